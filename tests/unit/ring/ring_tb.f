@@ -1,0 +1,7 @@
+rtl/eridanus_pkg.sv
+rtl/sync_2ff.sv
+rtl/reset_sync.sv
+rtl/ring_node.sv
+rtl/config_regs.sv
+rtl/register_ring.sv
+tests/unit/ring/ring_tb.sv
