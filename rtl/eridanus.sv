@@ -121,7 +121,9 @@ module eridanus
   logic [31:0] busy_count;
   logic [31:0] pair_count;
 
-  re_delay u_re_delay (
+  re_delay #(
+    .ROWS (ROWS)
+  ) u_re_delay (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
