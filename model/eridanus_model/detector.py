@@ -1,0 +1,415 @@
+"""Bit-exact model of the detector: energies, noise floor, hypothesis selection and the
+NR format 2 DMRS search.
+
+The model is fed one PRB at a time, in the order in which the correlator delivers them,
+and returns what the RTL sends for that PRB: detection events and the symbol end on the
+event bus, and format 2 jobs on the job bus. Numbers are Python ints.
+
+Usage
+    detector = Detector(cfg, rows=4)
+    events, jobs = detector.prb(tag, results, raw, symbol_last)
+
+    cfg      16 configuration words (a list, or a dict of word index to value; missing
+             words are zero).
+    tag      correlator.Tag of the PRB (slot, symbol, PRB).
+    results  results[group][shift] = (ant0_i, ant0_q, ant1_i, ant1_q), the 360 correlator
+             accumulators of the PRB as signed ints (see correlate_all).
+    raw      the 12 pass-0 RE pairs of the PRB, (i0, q0, i1, q1) each, RE 0 first.
+    symbol_last  true when the PRB closes its symbol.
+
+    events   list of Event, in the order in which the event bus carries them.
+    jobs     list of correlator.Job issued while this PRB was processed, in issue order.
+             The model takes every job as accepted at once and never ages one out; the
+             RTL numbers the jobs that the RE delay accepts, so the ids match when none
+             is lost.
+
+detector.status() gives status words 0 to 2. Turning detection on clears the RTL as a
+reset does, so a new Detector stands for it. The rows parameter does not change any
+result: the judge visits the groups in group order for every row count.
+"""
+
+from dataclasses import dataclass
+
+from . import prbs
+from .correlator import Job, Tag, correlate_prb
+
+GROUPS = 30
+SHIFTS = 12
+
+CFG_CTRL = 0
+CFG_CARRIER = 1
+CFG_REGION = 2
+CFG_DETECT0 = 3
+
+EVENT_DETECTION = 0
+EVENT_SYMBOL_END = 1
+
+MANTISSA = 7                                    # magnitude bits kept after the block exponent
+CLIP = (1 << MANTISSA) - 1                      # scaled values lie in -127 .. 127
+THRESHOLD_MAX = (1 << 17) - 1
+ENERGY_MAX = (1 << 32) - 1
+FLOOR_RISE = 6
+FLOOR_FALL = 2
+RUN_LIST = 4                                    # first-symbol runs kept for the second symbol
+
+DEFAULT_SINGLE_SHARE = 2                        # share 1 - 2^-2 = 0.75
+DEFAULT_PAIR_SHARE = 3                          # share 1 - 2^-3 = 0.875
+DEFAULT_NOISE_FACTOR = 64                       # 64/64 of the floor: 12 mean noise hypotheses
+DEFAULT_COHERENCE = 2                           # coherence 1 - 2^-2 = 0.75
+DEFAULT_DMRS_FACTOR = 28                        # threshold 4 f floor: about 2 noise DMRS energies
+
+
+@dataclass
+class Event:
+    """det_event_t."""
+    kind: int
+    tag: Tag
+    group: int = 0
+    shift: int = 0
+    energy: int = 0
+    ant0_i: int = 0
+    ant0_q: int = 0
+    ant1_i: int = 0
+    ant1_q: int = 0
+
+
+@dataclass
+class Settings:
+    """Detector fields of the configuration, with zero fields replaced by defaults."""
+    detect: bool
+    lte: bool
+    carrier_prbs: int
+    region_first: int
+    region_last: int
+    single_share: int
+    pair_share: int
+    noise_factor: int
+    floor_minimum: int
+    f2_start: int
+    f2_two: bool
+    f2_prbs: int
+    f2_scrambling: int
+    coherence: int
+    dmrs_factor: int
+
+    @classmethod
+    def from_words(cls, cfg):
+        if isinstance(cfg, dict):
+            words = [cfg.get(i, 0) for i in range(16)]
+        else:
+            words = list(cfg) + [0] * (16 - len(cfg))
+
+        def field(word, low, width, default=None):
+            value = (words[word] >> low) & ((1 << width) - 1)
+            return default if (default is not None and value == 0) else value
+
+        d = CFG_DETECT0
+        return cls(
+            detect=bool(words[CFG_CTRL] & 1),
+            lte=bool((words[CFG_CTRL] >> 1) & 1),
+            carrier_prbs=field(CFG_CARRIER, 0, 9),
+            region_first=field(CFG_CARRIER, 16, 9),
+            region_last=field(CFG_REGION, 0, 9),
+            single_share=field(d, 0, 3, DEFAULT_SINGLE_SHARE),
+            pair_share=field(d, 8, 3, DEFAULT_PAIR_SHARE),
+            noise_factor=field(d, 16, 8, DEFAULT_NOISE_FACTOR),
+            floor_minimum=field(d + 1, 0, 32),
+            f2_start=field(d + 2, 0, 4),
+            f2_two=bool(field(d + 2, 4, 1)),
+            f2_prbs=min(field(d + 2, 8, 5), 16),
+            f2_scrambling=field(d + 2, 16, 16),
+            coherence=field(d + 3, 0, 3, DEFAULT_COHERENCE),
+            dmrs_factor=field(d + 3, 8, 8, DEFAULT_DMRS_FACTOR),
+        )
+
+
+# ARITHMETIC
+
+def peak(raw):
+    """Largest ones' complement magnitude (v, or -v - 1 for a negative v) of the samples."""
+    return max(int(v) if v >= 0 else -int(v) - 1 for beat in raw for v in beat)
+
+
+def exponent(raw):
+    """Block exponent of the accumulators of a PRB, from its pass-0 samples.
+
+    Every sample magnitude is at most m + 1, so no accumulator component exceeds
+    25 (m + 1) + 16. The exponent is the smallest even shift that leaves at most 7
+    magnitude bits; even exponents halve the shifter.
+    """
+    bound = 25 * (peak(raw) + 1) + 16
+    excess = max(0, bound.bit_length() - MANTISSA)
+    return excess + (excess & 1)
+
+
+def sample_exponent(raw):
+    """Block exponent of the samples of a PRB: m + 1 shifted right by it fits 7 bits."""
+    return max(0, (peak(raw) + 1).bit_length() - MANTISSA)
+
+
+def scaled(value, shift):
+    """Value shifted right (towards minus infinity) and clipped to -127 .. 127."""
+    return max(-CLIP, min(CLIP, value >> shift))
+
+
+def scaled_components(acc, shift):
+    """The four scaled accumulator components of a hypothesis."""
+    return tuple(scaled(v, shift) for v in acc)
+
+
+def decision_energy(components):
+    """Decision energy D: the sum of the squared scaled components."""
+    return sum(v * v for v in components)
+
+
+def event_accumulators(components, shift):
+    """Accumulators carried by a detection event: the scaled components shifted back."""
+    return tuple(v << shift for v in components)
+
+
+def event_energy(energy, shift):
+    """Event energy E = (sum of the event accumulators squared) >> 12 = (D << 2 shift) >> 12."""
+    return min((energy << (2 * shift)) >> 12, ENERGY_MAX)
+
+
+def dmrs_cinit(slot, symbol, scrambling):
+    """c_init of the format 2 DMRS (TS 38.211 section 6.4.1.3.2)."""
+    return ((1 << 17) * (14 * slot + symbol + 1) * (2 * scrambling + 1) + 2 * scrambling) % (1 << 31)
+
+
+def dmrs_correlation(raw, tag, scrambling):
+    """Coherent energy K and DMRS energy Q of a PRB on REs 1, 4, 7, 10, in scaled samples.
+
+    Samples are scaled by the sample exponent. The DMRS value of RE 3k + 1 is
+    (1 - 2 c(8 prb + 2k)) + j (1 - 2 c(8 prb + 2k + 1)), unnormalized; each antenna's sum
+    of y conj(d) is squared and added into K, and Q is the sum of the squared samples.
+    """
+    shift = sample_exponent(raw)
+    bits = prbs.sequence(dmrs_cinit(tag.slot, tag.symbol, scrambling), 8, 8 * tag.prb)
+    sums = [0, 0, 0, 0]
+    energy = 0
+    for k in range(4):
+        a = 1 - 2 * int(bits[2 * k])
+        b = 1 - 2 * int(bits[2 * k + 1])
+        beat = [scaled(v, shift) for v in raw[3 * k + 1]]
+        energy += sum(v * v for v in beat)
+        for antenna in range(2):
+            i = beat[2 * antenna]
+            q = beat[2 * antenna + 1]
+            sums[2 * antenna] += a * i + b * q
+            sums[2 * antenna + 1] += a * q - b * i
+    coherent = sum(v * v for v in sums)
+    return coherent, energy, shift
+
+
+def correlate_all(raw, lte=False):
+    """The 360 results of a PRB as the correlator computes them: results[group][shift]."""
+    return [[correlate_prb(raw, group, shift, lte) for shift in range(SHIFTS)] for group in range(GROUPS)]
+
+
+# GROUP JUDGEMENT
+
+def top_two(energies):
+    """(D1, c1, D2, c2) in arrival order: a later shift replaces only a strictly smaller one."""
+    d1, c1 = energies[0], 0
+    d2, c2 = energies[1], 1
+    if d2 > d1:
+        d1, c1, d2, c2 = d2, 1, d1, 0
+    for shift in range(2, SHIFTS):
+        d = energies[shift]
+        if d > d1:
+            d1, c1, d2, c2 = d, shift, d1, c1
+        elif d > d2:
+            d2, c2 = d, shift
+    return d1, c1, d2, c2
+
+
+def judge(energies, single_share, pair_share, noise_threshold):
+    """Admitted (shift, D) pairs of one group and its score.
+
+    The group total T is the sum of the twelve decision energies, D1 and D2 the two
+    largest. A share field a stands for the share 1 - 2^-a of T. The strongest shift is
+    admitted alone when D1 + (T >> a) >= T (a = single_share). Both are admitted as a pair
+    when D1 + D2 + (T >> b) >= T (b = pair_share) and D2 holds at least twice what is
+    left (D2 >= 2 (T - D1 - D2)). Every admitted shift also needs D >= the noise
+    threshold. The score is the sum of the admitted energies.
+    """
+    total = sum(energies)
+    d1, c1, d2, c2 = top_two(energies)
+    single = d1 + (total >> single_share) >= total
+    pair = d1 + d2 + (total >> pair_share) >= total and d2 >= 2 * (total - d1 - d2)
+    admitted = []
+    if (single or pair) and d1 >= noise_threshold:
+        admitted.append((c1, d1))
+        if pair and d2 >= noise_threshold:
+            admitted.append((c2, d2))
+    return admitted, sum(d for _, d in admitted)
+
+
+# DETECTOR
+
+class Detector:
+    """Detector unit model; see the module text for the calling convention."""
+
+    def __init__(self, cfg, rows=4):
+        self.settings = Settings.from_words(cfg)
+        self.rows = rows
+        self.floor = 0
+        self.floor_loaded = False
+        self.detections = 0
+        self.f2_jobs = 0
+        self.f2_lost = 0
+        self.dropped = 0
+        self.next_id = 0
+        self.run = None                         # open run: [tag, prbs]
+        self.run_list = []                      # closed first-symbol runs: (first PRB, prbs)
+        self.run_slot = None
+        self.run_pointer = 0
+        self.previous_key = None
+        self.pending = None                     # noise sample of the last PUCCH-region PRB
+
+    # STATUS
+
+    def status(self):
+        """Status words 0 to 2 of the detector."""
+        floor = self.floor
+        f2 = (self.f2_jobs & 0xFFFF) | (min(self.f2_lost, 255) << 16) | (min(self.dropped, 255) << 24)
+        return [floor, self.detections & ENERGY_MAX, f2]
+
+    # HELPERS
+
+    def in_region(self, prb):
+        s = self.settings
+        return s.region_first <= prb <= s.region_last
+
+    def floor_effective(self):
+        return max(self.floor, self.settings.floor_minimum)
+
+    def noise_threshold(self, shift):
+        """Noise test threshold of a PRB in decision energy units.
+
+        The floor is a group total in energy units; a noise hypothesis averages a twelfth of
+        it. The factor is in 64ths of the floor, and a decision energy unit is 4^shift / 4096
+        energy units.
+        """
+        value = ((self.settings.noise_factor * self.floor_effective()) << 6) >> (2 * shift)
+        return max(1, min(value, THRESHOLD_MAX))
+
+    def update_floor(self, total):
+        """Floor update with a noise sample in energy units."""
+        if not self.floor_loaded:
+            self.floor = total
+            self.floor_loaded = True
+        else:
+            self.floor += (total - self.floor) >> (FLOOR_FALL if total < self.floor else FLOOR_RISE)
+
+    def issue(self, tag, prbs_count, second):
+        job = Job(Tag(tag.slot, tag.symbol, tag.prb), prbs_count, self.next_id, int(second))
+        self.next_id = (self.next_id + 1) % 8
+        self.f2_jobs += 1
+        return job
+
+    def close_run(self, jobs):
+        if self.run is None:
+            return
+        tag, count = self.run
+        jobs.append(self.issue(tag, count, False))
+        if len(self.run_list) < RUN_LIST:
+            self.run_list.append((tag.prb, count))
+        else:
+            self.f2_lost += 1
+        self.run = None
+
+    # FORMAT 2 SEARCH
+
+    def f2_search(self, tag, raw):
+        s = self.settings
+        jobs = []
+        if s.lte or s.f2_prbs == 0:
+            return jobs
+
+        # A new symbol closes the open run; the first format 2 symbol starts a new run list.
+        key = (tag.slot, tag.symbol)
+        new_symbol = key != self.previous_key
+        self.previous_key = key
+        if new_symbol:
+            self.close_run(jobs)
+            if tag.symbol == s.f2_start:
+                self.run_list = []
+                self.run_pointer = 0
+                self.run_slot = tag.slot
+
+        # Second symbol: the first symbol's runs again, each once its last PRB is in.
+        second = s.f2_two and s.f2_start <= 12 and tag.symbol == s.f2_start + 1
+        if second and tag.slot == self.run_slot and self.run_pointer < len(self.run_list):
+            first, count = self.run_list[self.run_pointer]
+            if tag.prb >= first + count - 1:
+                jobs.append(self.issue(Tag(tag.slot, tag.symbol, first), count, True))
+                self.run_pointer += 1
+
+        if tag.symbol != s.f2_start or not self.in_region(tag.prb):
+            return jobs
+
+        coherent, energy, shift = dmrs_correlation(raw, tag, s.f2_scrambling)
+        present = (coherent + ((8 * energy) >> s.coherence) >= 8 * energy
+                   and (energy << (2 * shift)) > (s.dmrs_factor * self.floor_effective()) << 2)
+
+        if present:
+            if self.run is not None and self.run[0].prb + self.run[1] == tag.prb:
+                self.run[1] += 1
+            else:
+                self.close_run(jobs)
+                self.run = [Tag(tag.slot, tag.symbol, tag.prb), 1]
+            if self.run[1] == s.f2_prbs:
+                self.close_run(jobs)
+        else:
+            self.close_run(jobs)
+
+        last = s.region_last if s.carrier_prbs == 0 else min(s.region_last, s.carrier_prbs - 1)
+        if tag.prb == last:
+            self.close_run(jobs)
+        return jobs
+
+    # ONE PRB
+
+    def prb(self, tag, results, raw, symbol_last=False):
+        """Process one PRB; returns (events, jobs). See the module text."""
+        s = self.settings
+        events = []
+        if not s.detect:
+            return events, []
+
+        shift = exponent(raw)
+        jobs = self.f2_search(tag, raw)
+
+        if self.in_region(tag.prb):
+            threshold = self.noise_threshold(shift)
+            if self.pending is not None:
+                self.update_floor(self.pending)
+            best_score = 0
+            best = []
+            best_group = 0
+            best_total = 0
+            group0_total = 0
+            for group in range(GROUPS):
+                components = [scaled_components(results[group][c], shift) for c in range(SHIFTS)]
+                energies = [decision_energy(v) for v in components]
+                if group == 0:
+                    group0_total = sum(energies)
+                admitted, score = judge(energies, s.single_share, s.pair_share, threshold)
+                if score > best_score:
+                    best_score = score
+                    best = [(c, d, components[c]) for c, d in admitted]
+                    best_group = group
+                    best_total = sum(energies)
+            for c, d, components in best:
+                acc = event_accumulators(components, shift)
+                events.append(Event(EVENT_DETECTION, Tag(tag.slot, tag.symbol, tag.prb), best_group, c,
+                                    event_energy(d, shift), *acc))
+            self.detections += len(best)
+            noise = best_total - best_score if best else group0_total
+            self.pending = min((noise << (2 * shift)) >> 12, ENERGY_MAX)
+
+        if symbol_last:
+            events.append(Event(EVENT_SYMBOL_END, Tag(tag.slot, tag.symbol, tag.prb)))
+        return events, jobs

@@ -1,0 +1,386 @@
+// Group judge, best group of the PRB, and the event queue of the detector.
+module det_select
+  import eridanus_pkg::*;
+#(
+  parameter int ROWS = 4
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  input  logic [2:0]            single_share,   // share 1 - 2^-a of the group total
+  input  logic [2:0]            pair_share,
+  input  logic [8:0]            region_first,
+  input  logic [8:0]            region_last,
+  input  logic [16:0]           noise_threshold,
+
+  input  logic [ROWS-1:0]       finished_valid,
+  output logic [ROWS-1:0]       finished_taken,
+  input  logic [ROWS-1:0][19:0] finished_total,
+  input  logic [ROWS-1:0][15:0] finished_energy1,
+  input  logic [ROWS-1:0][3:0]  finished_shift1,
+  input  logic [ROWS-1:0][31:0] finished_value1,
+  input  logic [ROWS-1:0][15:0] finished_energy2,
+  input  logic [ROWS-1:0][3:0]  finished_shift2,
+  input  logic [ROWS-1:0][31:0] finished_value2,
+  input  logic [ROWS-1:0][4:0]  finished_group,
+  input  re_tag_t [ROWS-1:0]    finished_tag,
+  input  logic [ROWS-1:0][2:0]  finished_exponent,
+  input  logic [ROWS-1:0]       finished_prb_last,
+  input  logic [ROWS-1:0]       finished_symbol_last,
+
+  output logic                  floor_sample,
+  output logic [19:0]           floor_total,
+  output logic [2:0]            floor_exponent,
+  output logic                  floor_apply,
+
+  output logic                  event_valid,
+  output det_event_t            event_data,
+  output logic [31:0]           detection_count,
+  output logic                  drop_pulse,
+  output logic [7:0]            drop_count
+);
+
+  localparam int ROW_W = $clog2(ROWS);
+
+  // JUDGE ROW SEQUENCE
+  // Rows finish their groups together, and the judge visits them one per cycle.
+  logic             judging;
+  logic [ROW_W-1:0] judge_row;
+  logic             visit;
+  logic [ROW_W-1:0] visit_row;
+  logic             visit_valid;
+  logic             visit_last;
+
+  assign visit = judging | finished_valid[0];
+  assign visit_row = judging ? judge_row : '0;
+  assign visit_valid = visit & finished_valid[visit_row];
+  assign visit_last = visit_row == ROW_W'(ROWS - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judging <= 1'b0;
+      judge_row <= '0;
+    end else if (visit) begin
+      judging <= ~visit_last;
+      judge_row <= visit_last ? '0 : visit_row + ROW_W'(1);
+    end
+  end
+
+  always_comb begin
+    finished_taken = '0;
+    if (visit_valid) begin
+      finished_taken[visit_row] = 1'b1;
+    end
+  end
+
+  // ROUND STATE
+  // Latched with row 0, whose group is present in every pass.
+  re_tag_t     round_tag;
+  logic        round_region;
+  logic        round_prb_last;
+  logic        round_symbol_last;
+  logic [2:0]  round_exponent;
+  logic [4:0]  round_group;
+  logic [19:0] prb_total;
+  logic        round_start;
+  logic        prb_start;
+
+  assign round_start = visit & (visit_row == '0);
+  assign prb_start = round_start & (finished_group[0] == 5'd0);
+
+  always_ff @(posedge clk) begin
+    if (round_start) begin
+      round_tag <= finished_tag[0];
+      round_region <= (finished_tag[0].prb >= region_first) & (finished_tag[0].prb <= region_last);
+      round_prb_last <= |(finished_valid & finished_prb_last);
+      round_symbol_last <= |(finished_valid & finished_symbol_last);
+      round_exponent <= finished_exponent[0];
+      round_group <= finished_group[0];
+    end
+    if (prb_start) begin
+      prb_total <= finished_total[0];
+    end
+  end
+
+  // JUDGE STAGE 1: VISITED ROW
+  logic             row_valid;
+  logic             row_last;
+  logic             row_first;
+  logic [ROW_W-1:0] row_index;
+  logic [19:0]      total;
+  logic [15:0]      energy1;
+  logic [15:0]      energy2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_valid <= 1'b0;
+      row_last <= 1'b0;
+      row_first <= 1'b0;
+    end else begin
+      row_valid <= visit_valid;
+      row_last <= visit & visit_last;
+      row_first <= prb_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_index <= visit_row;
+    total <= finished_total[visit_row];
+    energy1 <= finished_energy1[visit_row];
+    energy2 <= finished_energy2[visit_row];
+  end
+
+  // JUDGE STAGE 2: ADMISSION
+  // A share 1 - 2^-a makes each share test the sign of one three-operand sum. A PRB's
+  // noise threshold is taken with its first group; the floor moves only after.
+  logic [16:0]      pair_sum;
+  logic [21:0]      single_margin;
+  logic [21:0]      pair_margin;
+  logic [22:0]      rest_margin;
+  logic [16:0]      prb_threshold;
+  logic [16:0]      threshold;
+  logic             single;
+  logic             pair;
+  logic             admit1;
+  logic             admit2;
+  logic             score_valid;
+  logic             score_last;
+  logic [ROW_W-1:0] score_row;
+  logic [16:0]      score_single;
+  logic [16:0]      score_both;
+  logic             score_pair;
+
+  assign pair_sum = 17'(energy1) + 17'(energy2);
+  assign single_margin = 22'(energy1) + 22'(total >> single_share) - 22'(total);
+  assign pair_margin = 22'(energy1) + 22'(energy2) + 22'(total >> pair_share) - 22'(total);
+  assign rest_margin = 23'(energy2) + (23'(energy2) << 1) + (23'(energy1) << 1) - (23'(total) << 1);
+  assign threshold = row_first ? noise_threshold : prb_threshold;
+  assign single = ~single_margin[21];
+  assign pair = ~pair_margin[21] & ~rest_margin[22];
+  assign admit1 = (single | pair) & (17'(energy1) >= threshold);
+  assign admit2 = pair & (17'(energy2) >= threshold);
+
+  always_ff @(posedge clk) begin
+    if (row_first) begin
+      prb_threshold <= noise_threshold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      score_valid <= 1'b0;
+      score_last <= 1'b0;
+      floor_apply <= 1'b0;
+    end else begin
+      score_valid <= row_valid & admit1;
+      score_last <= row_last;
+      floor_apply <= row_first & round_region;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    score_row <= row_index;
+    score_single <= 17'(energy1);
+    score_both <= pair_sum;
+    score_pair <= admit2;
+  end
+
+  // JUDGE STAGE 3: BEST GROUP OF THE PRB
+  logic        prb_done;
+  logic [16:0] best_score;
+  logic [4:0]  best_group;
+  logic [3:0]  best_shift1;
+  logic [31:0] best_value1;
+  logic [15:0] best_energy1;
+  logic [3:0]  best_shift2;
+  logic [31:0] best_value2;
+  logic [15:0] best_energy2;
+  logic [19:0] best_total;
+  logic        best_pair;
+  logic [16:0] score;
+  logic        best_better;
+
+  assign score = score_pair ? score_both : score_single;
+  assign best_better = score_valid & round_region & (score > best_score);
+
+  // The last row of a round reaches this stage whether or not it had a group.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prb_done <= 1'b0;
+    end else begin
+      prb_done <= score_last & round_prb_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      best_score <= 17'd0;
+    end else if (prb_done) begin
+      best_score <= 17'd0;
+    end else if (best_better) begin
+      best_score <= score;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (best_better) begin
+      best_group <= round_group + 5'(score_row);
+      best_shift1 <= finished_shift1[score_row];
+      best_value1 <= finished_value1[score_row];
+      best_energy1 <= finished_energy1[score_row];
+      best_shift2 <= finished_shift2[score_row];
+      best_value2 <= finished_value2[score_row];
+      best_energy2 <= finished_energy2[score_row];
+      best_total <= finished_total[score_row];
+      best_pair <= score_pair;
+    end
+  end
+
+  // NOISE SAMPLE
+  // The residual of the best group is noise when the admitted shifts hold the users; a
+  // PRB without a detection gives the total of its group 0.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      floor_sample <= 1'b0;
+    end else begin
+      floor_sample <= prb_done & round_region;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prb_done) begin
+      floor_total <= (best_score != 17'd0) ? best_total - 20'(best_score) : prb_total;
+      floor_exponent <= round_exponent;
+    end
+  end
+
+  // EMIT STORE
+  // A PRB is emitted within about 20 cycles and a PRB takes at least 72, so the store is
+  // normally free; a PRB that still finds it busy is dropped whole and counted.
+  logic        emit_pending;
+  logic [1:0]  emit_count;
+  logic        emit_index;
+  logic        emit_symbol_last;
+  re_tag_t     emit_tag;
+  logic [4:0]  emit_group;
+  logic [2:0]  emit_exponent;
+  logic [3:0]  emit_shift [2];
+  logic [31:0] emit_value [2];
+  logic [15:0] emit_energy [2];
+  logic        emit_accept;
+  logic        emit_done;
+
+  assign emit_accept = prb_done & ~emit_pending;
+
+  always_ff @(posedge clk) begin
+    if (emit_accept) begin
+      emit_count <= (best_score == 17'd0) ? 2'd0 : (best_pair ? 2'd2 : 2'd1);
+      emit_symbol_last <= round_symbol_last;
+      emit_tag <= round_tag;
+      emit_group <= best_group;
+      emit_exponent <= round_exponent;
+      emit_shift[0] <= best_shift1;
+      emit_value[0] <= best_value1;
+      emit_energy[0] <= best_energy1;
+      emit_shift[1] <= best_shift2;
+      emit_value[1] <= best_value2;
+      emit_energy[1] <= best_energy2;
+    end
+  end
+
+  // EVENT ASSEMBLY
+  // The scaled components and the decision energy are shifted back by the PRB exponent in
+  // the event register itself, two bits (four for the energy) a cycle, while valid is low.
+  logic        assembling;
+  logic [2:0]  steps;
+  logic [43:0] energy_work;
+  logic        fire_detection;
+  logic        fire_symbol_end;
+  logic        start_detection;
+
+  assign start_detection = emit_pending & ~assembling & ({1'b0, emit_index} != emit_count) & ~emit_done;
+  assign fire_detection = assembling & (steps == 3'd0);
+  assign fire_symbol_end = emit_pending & ~assembling & emit_done & emit_symbol_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_pending <= 1'b0;
+      emit_index <= 1'b0;
+      emit_done <= 1'b0;
+      assembling <= 1'b0;
+      steps <= 3'd0;
+      drop_pulse <= 1'b0;
+      drop_count <= 8'd0;
+    end else begin
+      drop_pulse <= prb_done & emit_pending;
+      if (prb_done & emit_pending & (drop_count != 8'hFF)) begin
+        drop_count <= drop_count + 8'd1;
+      end
+      if (emit_accept) begin
+        emit_pending <= (best_score != 17'd0) | round_symbol_last;
+        emit_index <= 1'b0;
+        emit_done <= best_score == 17'd0;
+      end else if (emit_pending & ~assembling & emit_done) begin
+        emit_pending <= 1'b0;
+      end
+      if (start_detection) begin
+        assembling <= 1'b1;
+        steps <= emit_exponent;
+      end else if (fire_detection) begin
+        assembling <= 1'b0;
+        emit_index <= 1'b1;
+        emit_done <= emit_index | (emit_count == 2'd1);
+      end else if (assembling) begin
+        steps <= steps - 3'd1;
+      end
+    end
+  end
+
+  logic [31:0] value;
+
+  assign value = emit_value[emit_index];
+
+  always_ff @(posedge clk) begin
+    if (start_detection) begin
+      energy_work <= 44'(emit_energy[emit_index]);
+    end else if (assembling) begin
+      energy_work <= energy_work << 4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_detection) begin
+      event_data.ant0_i <= ACC_W'($signed(value[7:0]));
+      event_data.ant0_q <= ACC_W'($signed(value[15:8]));
+      event_data.ant1_i <= ACC_W'($signed(value[23:16]));
+      event_data.ant1_q <= ACC_W'($signed(value[31:24]));
+    end else if (assembling & (steps != 3'd0)) begin
+      event_data.ant0_i <= event_data.ant0_i << 2;
+      event_data.ant0_q <= event_data.ant0_q << 2;
+      event_data.ant1_i <= event_data.ant1_i << 2;
+      event_data.ant1_q <= event_data.ant1_q << 2;
+    end
+    if (fire_detection | fire_symbol_end) begin
+      event_data.kind <= fire_detection ? EVENT_DETECTION : EVENT_SYMBOL_END;
+      event_data.tag <= emit_tag;
+    end
+    if (fire_detection) begin
+      event_data.group <= emit_group;
+      event_data.shift <= emit_shift[emit_index];
+      event_data.energy <= energy_work[43:12];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid <= 1'b0;
+      detection_count <= 32'd0;
+    end else begin
+      event_valid <= fire_detection | fire_symbol_end;
+      if (fire_detection) begin
+        detection_count <= detection_count + 32'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,276 @@
+// Detector: hypothesis energies, noise floor, group selection and the NR format 2 DMRS search.
+module detector
+  import eridanus_pkg::*;
+#(
+  parameter int ROWS = 4
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  cfg_t                    cfg,
+
+  input  logic [ROWS-1:0]         result_valid,
+  input  corr_result_t [ROWS-1:0] result,
+
+  input  logic                    raw_valid,
+  input  logic [63:0]             raw_data,
+  input  re_ctl_t                 raw_ctl,
+
+  output logic                    event_valid,
+  output det_event_t              event_data,
+
+  output logic                    job_valid,
+  input  logic                    job_ready,
+  output f2_job_t                 job,
+
+  output logic [2:0][31:0]        status,
+  output logic [3:0]              errors
+);
+
+  // CONFIGURATION
+  // A zero field selects its default, so an all-zero word is a working setting.
+  logic [31:0] word_share;
+  logic [31:0] word_floor;
+  logic [31:0] word_format2;
+  logic [31:0] word_search;
+  logic        detection_on;
+  logic [2:0]  single_share;
+  logic [2:0]  pair_share;
+  logic [7:0]  noise_factor;
+  logic [2:0]  coherence;
+  logic [7:0]  dmrs_factor;
+  logic [8:0]  carrier_prbs;
+  logic [8:0]  region_first;
+  logic [8:0]  region_last;
+  logic [8:0]  close_prb;
+  logic [4:0]  resource_prbs;
+  logic        format2_enable;
+
+  assign word_share = cfg[CFG_DETECT0];
+  assign word_floor = cfg[CFG_DETECT0 + 1];
+  assign word_format2 = cfg[CFG_DETECT0 + 2];
+  assign word_search = cfg[CFG_DETECT0 + 3];
+  assign detection_on = cfg[CFG_CTRL][0];
+
+  assign single_share = (word_share[2:0] == 3'd0) ? 3'd2 : word_share[2:0];
+  assign pair_share = (word_share[10:8] == 3'd0) ? 3'd3 : word_share[10:8];
+  assign noise_factor = (word_share[23:16] == 8'd0) ? 8'd64 : word_share[23:16];
+  assign coherence = (word_search[2:0] == 3'd0) ? 3'd2 : word_search[2:0];
+  assign dmrs_factor = (word_search[15:8] == 8'd0) ? 8'd28 : word_search[15:8];
+
+  assign carrier_prbs = cfg[CFG_CARRIER][8:0];
+  assign region_first = cfg[CFG_CARRIER][24:16];
+  assign region_last = cfg[CFG_REGION][8:0];
+  assign resource_prbs = (word_format2[12:8] > 5'd16) ? 5'd16 : word_format2[12:8];
+  assign format2_enable = ~cfg[CFG_CTRL][1] & (resource_prbs != 5'd0);
+
+  always_comb begin
+    close_prb = region_last;
+    if ((carrier_prbs != 9'd0) & (carrier_prbs - 9'd1 < region_last)) begin
+      close_prb = carrier_prbs - 9'd1;
+    end
+  end
+
+  // UNIT CLOCK AND RESTART
+  // Turning detection on clears the unit as a reset does, because the state frozen when it
+  // was turned off belongs to an unfinished symbol.
+  logic unit_clk;
+  logic detection_seen;
+  logic unit_rst_n;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (detection_on | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (unit_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      detection_seen <= 1'b0;
+    end else begin
+      detection_seen <= detection_on;
+    end
+  end
+
+  assign unit_rst_n = rst_n & ~(detection_on & ~detection_seen);
+
+  // BLOCK EXPONENTS
+  logic       exponent_done;
+  logic [2:0] exponent;
+  logic [3:0] sample_exponent;
+  re_tag_t    exponent_tag;
+
+  det_exponent u_exponent (
+    .clk             (unit_clk),
+    .rst_n           (unit_rst_n),
+    .raw_valid       (raw_valid),
+    .raw_data        (raw_data),
+    .raw_ctl         (raw_ctl),
+    .done            (exponent_done),
+    .exponent        (exponent),
+    .sample_exponent (sample_exponent),
+    .tag             (exponent_tag)
+  );
+
+  // ENERGY UNITS
+  logic [ROWS-1:0]       finished_valid;
+  logic [ROWS-1:0]       finished_taken;
+  logic [ROWS-1:0][19:0] finished_total;
+  logic [ROWS-1:0][15:0] finished_energy1;
+  logic [ROWS-1:0][3:0]  finished_shift1;
+  logic [ROWS-1:0][31:0] finished_value1;
+  logic [ROWS-1:0][15:0] finished_energy2;
+  logic [ROWS-1:0][3:0]  finished_shift2;
+  logic [ROWS-1:0][31:0] finished_value2;
+  logic [ROWS-1:0][4:0]  finished_group;
+  re_tag_t [ROWS-1:0]    finished_tag;
+  logic [ROWS-1:0][2:0]  finished_exponent;
+  logic [ROWS-1:0]       finished_prb_last;
+  logic [ROWS-1:0]       finished_symbol_last;
+
+  for (genvar r = 0; r < ROWS; r++) begin : g_row
+    det_energy #(
+      .ROWS (ROWS)
+    ) u_energy (
+      .clk                  (unit_clk),
+      .rst_n                (unit_rst_n),
+      .scan_en              (scan_en),
+      .result_valid         (result_valid[r]),
+      .result               (result[r]),
+      .exponent             (exponent),
+      .finished_valid       (finished_valid[r]),
+      .finished_taken       (finished_taken[r]),
+      .finished_total       (finished_total[r]),
+      .finished_energy1     (finished_energy1[r]),
+      .finished_shift1      (finished_shift1[r]),
+      .finished_value1      (finished_value1[r]),
+      .finished_energy2     (finished_energy2[r]),
+      .finished_shift2      (finished_shift2[r]),
+      .finished_value2      (finished_value2[r]),
+      .finished_group       (finished_group[r]),
+      .finished_tag         (finished_tag[r]),
+      .finished_exponent    (finished_exponent[r]),
+      .finished_prb_last    (finished_prb_last[r]),
+      .finished_symbol_last (finished_symbol_last[r])
+    );
+  end
+
+  // GROUP SELECTION AND EVENTS
+  logic        floor_sample;
+  logic [19:0] floor_total;
+  logic [2:0]  floor_exponent;
+  logic        floor_apply;
+  logic [16:0] noise_threshold;
+  logic        select_event_valid;
+  logic [31:0] detection_count;
+  logic        drop_pulse;
+  logic [7:0]  drop_count;
+
+  det_select #(
+    .ROWS (ROWS)
+  ) u_select (
+    .clk                  (unit_clk),
+    .rst_n                (unit_rst_n),
+    .single_share         (single_share),
+    .pair_share           (pair_share),
+    .region_first         (region_first),
+    .region_last          (region_last),
+    .noise_threshold      (noise_threshold),
+    .finished_valid       (finished_valid),
+    .finished_taken       (finished_taken),
+    .finished_total       (finished_total),
+    .finished_energy1     (finished_energy1),
+    .finished_shift1      (finished_shift1),
+    .finished_value1      (finished_value1),
+    .finished_energy2     (finished_energy2),
+    .finished_shift2      (finished_shift2),
+    .finished_value2      (finished_value2),
+    .finished_group       (finished_group),
+    .finished_tag         (finished_tag),
+    .finished_exponent    (finished_exponent),
+    .finished_prb_last    (finished_prb_last),
+    .finished_symbol_last (finished_symbol_last),
+    .floor_sample         (floor_sample),
+    .floor_total          (floor_total),
+    .floor_exponent       (floor_exponent),
+    .floor_apply          (floor_apply),
+    .event_valid          (select_event_valid),
+    .event_data           (event_data),
+    .detection_count      (detection_count),
+    .drop_pulse           (drop_pulse),
+    .drop_count           (drop_count)
+  );
+
+  // NOISE FLOOR
+  logic [31:0] floor;
+  logic [43:0] dmrs_threshold;
+
+  det_noise_floor u_floor (
+    .clk             (unit_clk),
+    .rst_n           (unit_rst_n),
+    .noise_factor    (noise_factor),
+    .dmrs_factor     (dmrs_factor),
+    .floor_minimum   (word_floor),
+    .sample_valid    (floor_sample),
+    .sample_total    (floor_total),
+    .sample_exponent (floor_exponent),
+    .apply           (floor_apply),
+    .exponent        (exponent),
+    .floor           (floor),
+    .noise_threshold (noise_threshold),
+    .dmrs_threshold  (dmrs_threshold)
+  );
+
+  // FORMAT 2 SEARCH
+  logic        search_job_valid;
+  logic [15:0] job_count;
+  logic [7:0]  lost_count;
+  logic        lost_pulse;
+
+  det_f2_search u_format2 (
+    .clk             (unit_clk),
+    .rst_n           (unit_rst_n),
+    .enable          (format2_enable),
+    .start_symbol    (word_format2[3:0]),
+    .two_symbols     (word_format2[4]),
+    .resource_prbs   (resource_prbs),
+    .scrambling_id   (word_format2[31:16]),
+    .coherence       (coherence),
+    .region_first    (region_first),
+    .region_last     (region_last),
+    .close_prb       (close_prb),
+    .dmrs_threshold  (dmrs_threshold),
+    .raw_valid       (raw_valid),
+    .raw_data        (raw_data),
+    .raw_ctl         (raw_ctl),
+    .exponent_done   (exponent_done),
+    .sample_exponent (sample_exponent),
+    .job_valid       (search_job_valid),
+    .job_ready       (job_ready),
+    .job             (job),
+    .job_count       (job_count),
+    .lost_count      (lost_count),
+    .lost_pulse      (lost_pulse)
+  );
+
+  // OUTPUTS
+  // Valid bits are masked by the ungated copy of the enable, so a register frozen by the
+  // closed gate never repeats an event, a job or an error.
+  assign event_valid = select_event_valid & detection_seen;
+  assign job_valid = search_job_valid & detection_seen;
+  assign errors = {2'b00, lost_pulse & detection_seen, drop_pulse & detection_seen};
+
+  assign status[0] = floor;
+  assign status[1] = detection_count;
+  assign status[2] = {drop_count, lost_count, job_count};
+
+  // ORDER OF THE RAW AND RESULT STREAMS
+  // A PRB's exponent comes from its pass-0 raw beats, which lead its results.
+  always_ff @(posedge unit_clk) begin
+    if (unit_rst_n & result_valid[0] & (result[0].shift == 4'd0) & (result[0].group == 5'd0)) begin
+      assert (exponent_tag == result[0].tag);
+    end
+  end
+
+endmodule
