@@ -31,11 +31,11 @@ module config_regs
     4:  32'h0000_0000,
     5:  32'h0000_0000,
     6:  32'h0000_0000,
-    7:  32'h0000_0000,                           // CFG_CAND0
-    8:  32'h0000_0000,
-    9:  32'h0000_0000,
+    7:  32'h0000_7C80,                           // CFG_CAND0: formats 0 and 1 on, format 1 from symbol 0 for 12
+    8:  32'h0000_046A,                           // table and capture scaling, cover share
+    9:  32'h0000_0002,                           // LTE format 2 band of 2 PRBs at each edge
     10: 32'h0000_0000,                           // CFG_DEMAP0
-    11: 32'h0000_0000,
+    11: 32'h0000_E80B,                           // format 2 payload of 11 bits, estimate and LLR shifts
     12: 32'h0000_0000,
     13: 32'h0000_0000,                           // CFG_DECODE0
     14: 32'h0000_0000,

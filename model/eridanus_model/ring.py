@@ -59,8 +59,8 @@ CFG_DEFAULTS = (
     0x0000_0111,                         # CFG_CARRIER: 273 PRBs, PUCCH region from PRB 0
     0x0000_0110,                         # CFG_REGION: PUCCH region up to PRB 272
     0, 0, 0, 0,                          # detector
-    0, 0, 0,                             # candidates and reports
-    0, 0, 0,                             # demapper
+    0x0000_7C80, 0x0000_046A, 0x0000_0002,  # candidates and reports
+    0, 0x0000_E80B, 0,                   # demapper
     0, 0, 0,                             # decoders
 )
 

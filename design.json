@@ -1,0 +1,129 @@
+{
+  "top": "eridanus",
+  "files": [
+    "rtl/eridanus_pkg.sv",
+    "rtl/cand_pkg.sv",
+    "rtl/cand_head.sv",
+    "rtl/cand_hop.sv",
+    "rtl/cand_intake.sv",
+    "rtl/cand_queue.sv",
+    "rtl/cand_update.sv",
+    "rtl/clock_gate.sv",
+    "rtl/config_regs.sv",
+    "rtl/corr_phase_rom.sv",
+    "rtl/correlator_array.sv",
+    "rtl/correlator_lane.sv",
+    "rtl/correlator_row.sv",
+    "rtl/det_energy.sv",
+    "rtl/det_exponent.sv",
+    "rtl/det_f2_search.sv",
+    "rtl/det_gold.sv",
+    "rtl/det_noise_floor.sv",
+    "rtl/det_select.sv",
+    "rtl/detector.sv",
+    "rtl/eridanus.sv",
+    "rtl/llr_ingress.sv",
+    "rtl/llr_recovery.sv",
+    "rtl/phase_generator.sv",
+    "rtl/polar_construct.sv",
+    "rtl/polar_control.sv",
+    "rtl/polar_decoder.sv",
+    "rtl/polar_lane.sv",
+    "rtl/polar_path.sv",
+    "rtl/polar_rank_rom.sv",
+    "rtl/polar_sequence_rom.sv",
+    "rtl/polar_sorter.sv",
+    "rtl/re_delay.sv",
+    "rtl/re_ingress.sv",
+    "rtl/register_ring.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ring_node.sv",
+    "rtl/rm_decoder.sv",
+    "rtl/rotator_bank.sv",
+    "rtl/rpt_output.sv",
+    "rtl/rpt_scan.sv",
+    "rtl/soft_demapper.sv",
+    "rtl/soft_dmrs_ring.sv",
+    "rtl/soft_gold_jump.sv",
+    "rtl/soft_gold_step.sv",
+    "rtl/soft_memory.sv",
+    "rtl/soft_mrc.sv",
+    "rtl/soft_path.sv",
+    "rtl/soft_serial_multiply.sv",
+    "rtl/soft_slots.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/uci_reports.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.6782,
+      "target_ns": 0.6782
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "eridanus_tb",
+    "files": [
+      "tb/eridanus_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*/*.hex"
+    ],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=nr_f01",
+      "+test=lte",
+      "+test=nr_f2_rm",
+      "+test=nr_f2_polar",
+      "+test=llr",
+      "+test=shared_data",
+      "+test=overflow",
+      "+test=backpressure",
+      "+test=ring_resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/eridanus_model/top.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_re_pair_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1218 @@
+// Self-checking testbench of eridanus that replays one case of tests/cases at the ports.
+`timescale 1ns/1ps
+
+module eridanus_tb;
+  import eridanus_pkg::*;
+
+  // CASE FILE LIMITS
+  localparam int LANES = 48;                     // the design's default, never overridden
+  localparam int CASE_VERSION = 1;
+  localparam int MAX_CONFIG = 64;
+  localparam int MAX_RE = 32768;
+  localparam int MAX_LLR = 8192;
+  localparam int MAX_REPORTS = 512;
+  localparam int MAX_STATUS = 16;
+
+  // TIMING
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam int RESET_SYNC_STAGES = 2;          // both resets are sampled by two flops in their own domain
+  localparam int RESET_RING_CYCLES = 12;
+  localparam int RING_ANSWER_CYCLES = 400;       // ring_clk cycles before a missing answer fails
+  localparam int HISTORY = 8;
+
+  // RING FRAMES
+  localparam logic [1:0] OP_READ = 2'b01;
+  localparam logic [1:0] OP_WRITE = 2'b10;
+  localparam logic [1:0] OP_ANSWER = 2'b11;
+  localparam logic [1:0] RING_OK = 2'b00;
+  localparam logic [1:0] RING_CORE_RESET = 2'b01;
+  localparam logic [7:0] STATUS_BASE = 8'h10;
+  localparam logic [7:0] ERROR_WORD = 8'h20;
+  localparam int FRAME_BYTES = 6;
+  localparam logic [7:0] SCRATCH_WORD = 8'(CFG_DEMAP0 + 2);  // reserved bits only, so writes leave traffic alone
+
+  // CLOCKS
+  real  clk_period_ns = 0.6782;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  // The ring clock starts at an odd offset, so its edges drift against clk.
+  initial begin
+    #3.3;
+    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+  end
+
+  // DESIGN
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic [15:0] scan_out;
+  logic [63:0] s_re_tdata = '0;
+  logic [23:0] s_re_tuser = '0;
+  logic        s_re_tlast = 1'b0;
+  logic        s_re_tvalid = 1'b0;
+  logic        s_re_tready;
+  logic [63:0] s_llr_tdata = '0;
+  logic        s_llr_tlast = 1'b0;
+  logic        s_llr_tvalid = 1'b0;
+  logic        s_llr_tready;
+  logic [63:0] m_fwd_tdata;
+  logic [23:0] m_fwd_tuser;
+  logic        m_fwd_tlast;
+  logic        m_fwd_tvalid;
+  logic [63:0] m_rpt_tdata;
+  logic        m_rpt_tlast;
+  logic        m_rpt_tvalid;
+  logic        m_rpt_tready = 1'b1;
+  logic [7:0]  ring_in = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [7:0]  ring_out;
+  logic        ring_out_valid;
+
+  eridanus dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (1'b0),
+    .scan_in        (16'd0),
+    .scan_out       (scan_out),
+    .s_re_tdata     (s_re_tdata),
+    .s_re_tuser     (s_re_tuser),
+    .s_re_tlast     (s_re_tlast),
+    .s_re_tvalid    (s_re_tvalid),
+    .s_re_tready    (s_re_tready),
+    .s_llr_tdata    (s_llr_tdata),
+    .s_llr_tlast    (s_llr_tlast),
+    .s_llr_tvalid   (s_llr_tvalid),
+    .s_llr_tready   (s_llr_tready),
+    .m_fwd_tdata    (m_fwd_tdata),
+    .m_fwd_tuser    (m_fwd_tuser),
+    .m_fwd_tlast    (m_fwd_tlast),
+    .m_fwd_tvalid   (m_fwd_tvalid),
+    .m_rpt_tdata    (m_rpt_tdata),
+    .m_rpt_tlast    (m_rpt_tlast),
+    .m_rpt_tvalid   (m_rpt_tvalid),
+    .m_rpt_tready   (m_rpt_tready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in        (ring_in),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out       (ring_out),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // CASE
+  string       test_name = "";
+  bit          case_loaded = 1'b0;
+  string       case_folder;
+  logic [31:0] counts [0:15];
+  logic [47:0] config_writes [0:MAX_CONFIG-1];
+  logic [127:0] re_beats [0:MAX_RE-1];
+  logic [127:0] llr_beats [0:MAX_LLR-1];
+  logic [255:0] expected_reports [0:MAX_REPORTS-1];
+  logic [71:0] expected_status [0:MAX_STATUS-1];
+  bit          report_matched [0:MAX_REPORTS-1];
+
+  int config_count;
+  int re_count;
+  int llr_count;
+  int report_count;
+  int status_count;
+  int ready_high;
+  int ready_low;
+  int drain_cycles;
+  int timeout_cycles;
+  int first_dropped;
+  int dropped_beats;
+  int input_cycles;
+  bit workload_run;
+  bit reset_run;
+  int measured_first;
+
+  // Reset values of the configuration words
+  logic [31:0] default_config [0:CFG_WORDS-1];
+
+  initial begin
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      default_config[i] = 32'd0;
+    end
+    default_config[CFG_CARRIER] = 32'd273;
+    default_config[CFG_REGION] = 32'd272;
+    default_config[CFG_CAND0] = 32'h0000_7C80;
+    default_config[CFG_CAND0 + 1] = 32'h0000_046A;
+    default_config[CFG_CAND0 + 2] = 32'h0000_0002;
+    default_config[CFG_DEMAP0 + 1] = 32'h0000_E80B;
+  end
+
+  // VERDICT
+  int failures = 0;
+  int reports_received = 0;
+  int reports_matched = 0;
+  int unexpected_reports = 0;
+
+  task automatic fail(input string reason);
+    failures++;
+    $display("BENCH ERROR %t: %s", $realtime, reason);
+  endtask
+
+  // CASE LOADING
+  function automatic string case_file(input string name);
+    return {case_folder, "/", name};
+  endfunction
+
+  task automatic load_case();
+    case_folder = {"tests/cases/", test_name};
+    $readmemh(case_file("counts.hex"), counts, 0, 15);
+    if (counts[0] !== CASE_VERSION) begin
+      $display("BENCH FAIL: %s has case format %0d, the bench reads %0d", case_folder, counts[0], CASE_VERSION);
+      $finish;
+    end
+    if (counts[1] !== LANES) begin
+      $display("BENCH FAIL: %s was made for %0d lanes, the design has %0d", case_folder, counts[1], LANES);
+      $finish;
+    end
+    config_count = counts[2];
+    re_count = counts[3];
+    llr_count = counts[4];
+    report_count = counts[5];
+    status_count = counts[6];
+    ready_high = counts[7][15:0];
+    ready_low = counts[7][31:16];
+    drain_cycles = counts[8];
+    timeout_cycles = counts[9];
+    first_dropped = (counts[10] == 32'hffff_ffff) ? -1 : int'(counts[10]);
+    dropped_beats = counts[11];
+    input_cycles = counts[12];
+    workload_run = counts[13][0];
+    reset_run = counts[13][1];
+    measured_first = counts[14];
+    if (config_count > MAX_CONFIG || re_count > MAX_RE || llr_count > MAX_LLR || report_count > MAX_REPORTS
+        || status_count > MAX_STATUS) begin
+      $display("BENCH FAIL: %s holds more entries than the bench's arrays", case_folder);
+      $finish;
+    end
+    if (config_count > 0) $readmemh(case_file("config.hex"), config_writes, 0, config_count - 1);
+    if (re_count > 0) $readmemh(case_file("re.hex"), re_beats, 0, re_count - 1);
+    if (llr_count > 0) $readmemh(case_file("llr.hex"), llr_beats, 0, llr_count - 1);
+    if (report_count > 0) $readmemh(case_file("reports.hex"), expected_reports, 0, report_count - 1);
+    if (status_count > 0) $readmemh(case_file("status.hex"), expected_status, 0, status_count - 1);
+    for (int i = 0; i < MAX_REPORTS; i++) begin
+      report_matched[i] = 1'b0;
+    end
+  endtask
+
+  // REPORT FIELDS
+  function automatic string header_text(input logic [63:0] header);
+    return $sformatf("kind %0d slot %0d symbol %0d prb %0d group %0d shift %0d cover %0d symbols %0d prbs %0d a %0d valid %0d metric %0d",
+                     header[3:0], header[10:4], header[14:11], header[23:15], header[28:24], header[32:29],
+                     header[35:33], header[39:36], header[44:40], header[51:45], header[52], header[63:53]);
+  endfunction
+
+  // CLK DOMAIN MONITOR AND DRIVERS
+  // Everything on clk happens at the falling edge. The process first takes the outputs of the
+  // cycle that starts at the rising edge before it, then judges the handshakes of the
+  // previous cycle with the inputs that it drove then, and last drives the inputs of the
+  // coming cycle. Gated-clock flops in the design then never see an input change at their edge.
+  int  cycle = 0;
+  bit  checks_on = 1'b0;
+  int  traffic_starts = 0;                       // raised by the main sequence
+  int  traffic_started = 0;
+  bit  traffic_on = 1'b0;
+  bit  re_done = 1'b0;
+  bit  llr_done = 1'b0;
+  int  last_input_cycle = 0;
+  bit  report_checking = 1'b1;
+  int  pass_number = 0;
+  bit  re_hold = 1'b0;                           // source holds an unaccepted beat (reset run)
+  bit  core_reset_request = 1'b1;
+  int  core_release_countdown = 0;
+
+  // Drive state of the previous cycle
+  bit          re_valid_driven = 1'b0;
+  bit          llr_valid_driven = 1'b0;
+  bit          rpt_ready_driven = 1'b1;
+  bit          rst_driven [0:HISTORY-1];
+  bit          re_ready_seen = 1'b0;
+  bit          llr_ready_seen = 1'b0;
+  bit          rpt_valid_seen = 1'b0;
+  logic [63:0] rpt_data_seen;
+  logic        rpt_last_seen;
+
+  // Forward history, indexed by cycle modulo HISTORY
+  bit          forward_valid [0:HISTORY-1];
+  logic [63:0] forward_data [0:HISTORY-1];
+  logic [23:0] forward_user [0:HISTORY-1];
+  logic        forward_last [0:HISTORY-1];
+  int          forward_index [0:HISTORY-1];
+  int          forward_beats = 0;
+  int          forward_errors = 0;
+
+  // RE and LLR sources
+  int re_next = 0;
+  int re_wait = 0;
+  int re_accepted = 0;
+  int re_first_dropped_cycle = -1;
+  real measured_from_ns = 0.0;
+  real measured_to_ns = 0.0;
+  int llr_next = 0;
+  int llr_wait = 0;
+  int llr_accepted = 0;
+  int rpt_phase = 0;
+
+  // Report assembly
+  bit          header_pending = 1'b0;
+  logic [63:0] header_word;
+
+  // Reset checks
+  int  tready_errors = 0;
+  int  reset_errors = 0;
+
+  initial begin
+    for (int i = 0; i < HISTORY; i++) begin
+      rst_driven[i] = 1'b0;
+      forward_valid[i] = 1'b0;
+    end
+  end
+
+  task automatic take_report_beat(input logic [63:0] data, input logic last);
+    logic [63:0] payload;
+    int          found;
+    if (!last) begin
+      if (header_pending) fail($sformatf("report header %h followed by another header %h", header_word, data));
+      header_word = data;
+      header_pending = 1'b1;
+      return;
+    end
+    if (!header_pending) begin
+      fail($sformatf("report payload %h without a header", data));
+      return;
+    end
+    header_pending = 1'b0;
+    payload = data;
+    reports_received++;
+    if (!report_checking) begin
+      $display("BENCH NOTE %t: report not compared (after a core reset): %s payload %h", $realtime,
+               header_text(header_word), payload);
+      return;
+    end
+    found = -1;
+    for (int i = 0; i < report_count; i++) begin
+      if (!report_matched[i] && found < 0
+          && ((header_word ^ expected_reports[i][127:64]) & expected_reports[i][255:192]) == 64'd0
+          && ((payload ^ expected_reports[i][63:0]) & expected_reports[i][191:128]) == 64'd0) begin
+        found = i;
+      end
+    end
+    if (found >= 0) begin
+      report_matched[found] = 1'b1;
+      reports_matched++;
+      return;
+    end
+    unexpected_reports++;
+    fail($sformatf("unexpected report %s payload %h", header_text(header_word), payload));
+    for (int i = 0; i < report_count; i++) begin
+      if (!report_matched[i] && expected_reports[i][67:64] == header_word[3:0]
+          && expected_reports[i][74:68] == header_word[10:4] && expected_reports[i][87:79] == header_word[23:15]) begin
+        $display("    nearest expected: %s payload %h", header_text(expected_reports[i][127:64]), expected_reports[i][63:0]);
+      end
+    end
+  endtask
+
+  always @(negedge clk) begin
+    int  slot;
+    int  slot_before;
+    bit  re_handshake;
+    bit  llr_handshake;
+    bit  rpt_handshake;
+    bit  core_in_reset;
+    bit  core_reset_or_after;
+    string reset_position;
+
+    cycle++;
+
+    // Handshakes of the previous cycle
+    re_handshake = re_valid_driven && re_ready_seen;
+    llr_handshake = llr_valid_driven && llr_ready_seen;
+    rpt_handshake = rpt_valid_seen && rpt_ready_driven;
+    slot_before = (cycle - 1) % HISTORY;
+    forward_valid[slot_before] = re_handshake;
+    forward_data[slot_before] = s_re_tdata;
+    forward_user[slot_before] = s_re_tuser;
+    forward_last[slot_before] = s_re_tlast;
+    forward_index[slot_before] = re_next;
+    if (re_handshake) begin
+      re_accepted++;
+      if (re_next == first_dropped && pass_number == 0) re_first_dropped_cycle = cycle - 1;
+      if (re_next == measured_first && pass_number == 0) measured_from_ns = $realtime;
+      if (re_next == re_count - 1 && pass_number == 0) measured_to_ns = $realtime;
+    end
+    if (llr_handshake) llr_accepted++;
+
+    // Reset state of this cycle, from the rst_n values driven before it
+    for (int i = HISTORY - 1; i > 0; i--) begin
+      rst_driven[i] = rst_driven[i - 1];
+    end
+    rst_driven[0] = rst_n;
+    core_in_reset = !rst_driven[RESET_SYNC_STAGES - 1];
+    core_reset_or_after = core_in_reset || !rst_driven[RESET_SYNC_STAGES];
+    reset_position = !core_in_reset ? "the cycle after a core reset"
+                   : rst_driven[RESET_SYNC_STAGES] ? "the first cycle of a core reset" : "a core reset";
+
+    if (checks_on) begin
+      // Forward path: every accepted beat three cycles later, nothing else
+      slot = (cycle - 3) % HISTORY;
+      if (m_fwd_tvalid !== forward_valid[slot]) begin
+        forward_errors++;
+        fail($sformatf("m_fwd_tvalid is %b in cycle %0d, expected %b (RE beat %0d accepted 3 cycles before: %b)",
+                       m_fwd_tvalid, cycle, forward_valid[slot], forward_index[slot], forward_valid[slot]));
+        $error("forward path latency differs from 3 cycles");
+      end else if (forward_valid[slot] && (m_fwd_tdata !== forward_data[slot] || m_fwd_tuser !== forward_user[slot]
+                                           || m_fwd_tlast !== forward_last[slot])) begin
+        forward_errors++;
+        fail($sformatf("m_fwd beat %0d in cycle %0d: got data %h user %h last %b, expected data %h user %h last %b",
+                       forward_index[slot], cycle, m_fwd_tdata, m_fwd_tuser, m_fwd_tlast, forward_data[slot],
+                       forward_user[slot], forward_last[slot]));
+        $error("forward beat differs from the accepted beat");
+      end
+      if (m_fwd_tvalid === 1'b1) forward_beats++;
+
+      // Ready and valid against the core reset
+      if (s_re_tready !== rst_driven[RESET_SYNC_STAGES]) begin
+        tready_errors++;
+        if (tready_errors <= 10) begin
+          fail($sformatf("s_re_tready is %b in cycle %0d, expected %b (one cycle behind the synchronized core reset)",
+                         s_re_tready, cycle, rst_driven[RESET_SYNC_STAGES]));
+        end
+      end
+      if (core_reset_or_after && s_llr_tready !== 1'b0) begin
+        reset_errors++;
+        if (reset_errors <= 10) fail($sformatf("s_llr_tready is %b in cycle %0d, in %s", s_llr_tready, cycle, reset_position));
+      end
+      if (core_reset_or_after && m_rpt_tvalid !== 1'b0) begin
+        reset_errors++;
+        if (reset_errors <= 10) fail($sformatf("m_rpt_tvalid is %b in cycle %0d, in %s", m_rpt_tvalid, cycle, reset_position));
+      end
+      if (!traffic_on && !core_reset_or_after && m_rpt_tvalid !== 1'b0 && pass_number == 0) begin
+        reset_errors++;
+        if (reset_errors <= 10) fail($sformatf("m_rpt_tvalid is %b in cycle %0d before any traffic", m_rpt_tvalid, cycle));
+      end
+      if ($isunknown({s_llr_tready, s_re_tready, m_rpt_tvalid, m_fwd_tvalid})) begin
+        reset_errors++;
+        if (reset_errors <= 10) fail($sformatf("unknown ready or valid in cycle %0d", cycle));
+      end
+
+      // Reports: stable while held, then taken as header and payload beats
+      if (rpt_valid_seen && !rpt_ready_driven
+          && (m_rpt_tvalid !== 1'b1 || m_rpt_tdata !== rpt_data_seen || m_rpt_tlast !== rpt_last_seen)
+          && !core_reset_or_after) begin
+        fail($sformatf("m_rpt beat %h changed to valid %b data %h while m_rpt_tready was low (cycle %0d)",
+                       rpt_data_seen, m_rpt_tvalid, m_rpt_tdata, cycle));
+      end
+      if (rpt_handshake) take_report_beat(rpt_data_seen, rpt_last_seen);
+
+      // A core reset empties the report queue, which may cut a report after its header.
+      if (core_in_reset && header_pending) begin
+        $display("BENCH NOTE %t: a core reset cut the report after header %h", $realtime, header_word);
+        header_pending = 1'b0;
+      end
+    end
+
+    re_ready_seen = (s_re_tready === 1'b1);
+    llr_ready_seen = (s_llr_tready === 1'b1);
+    rpt_valid_seen = (m_rpt_tvalid === 1'b1);
+    rpt_data_seen = m_rpt_tdata;
+    rpt_last_seen = m_rpt_tlast;
+
+    // Core reset as requested, or released a set number of cycles after a ring byte
+    if (core_release_countdown > 0) begin
+      core_release_countdown--;
+      if (core_release_countdown == 0) core_reset_request = 1'b0;
+    end
+    rst_n = !core_reset_request;
+
+    // Traffic starts in the first cycle after the last configuration answer
+    if (traffic_starts != traffic_started) begin
+      traffic_started = traffic_starts;
+      traffic_on = 1'b1;
+      re_next = 0;
+      re_wait = (re_count > 0) ? int'(re_beats[0][127:96]) : 0;
+      re_done = (re_count == 0);
+      llr_next = 0;
+      llr_wait = (llr_count > 0) ? int'(llr_beats[0][127:96]) : 0;
+      llr_done = (llr_count == 0);
+      rpt_phase = 0;
+      last_input_cycle = cycle;
+    end
+
+    // RE source: beat k after its idle cycles, one cycle long. In the reset run the source
+    // holds a beat that a core reset refused, as an AXI source must.
+    if (traffic_on && !re_done) begin
+      if (re_valid_driven && !re_handshake && re_hold) begin
+        re_valid_driven = 1'b1;
+      end else begin
+        if (re_valid_driven) begin
+          re_next++;
+          last_input_cycle = cycle - 1;
+          if (re_next < re_count) re_wait = int'(re_beats[re_next][127:96]);
+        end
+        if (re_next >= re_count) begin
+          re_done = 1'b1;
+          re_valid_driven = 1'b0;
+        end else if (re_wait > 0) begin
+          re_wait--;
+          re_valid_driven = 1'b0;
+        end else begin
+          re_valid_driven = 1'b1;
+          s_re_tdata = re_beats[re_next][63:0];
+          s_re_tuser = re_beats[re_next][87:64];
+          s_re_tlast = re_beats[re_next][88];
+        end
+      end
+    end else begin
+      re_valid_driven = 1'b0;
+    end
+    s_re_tvalid = re_valid_driven;
+
+    // LLR source: beat k after its idle cycles, held until taken
+    if (traffic_on && !llr_done) begin
+      if (llr_valid_driven && !llr_handshake) begin
+        llr_valid_driven = 1'b1;
+      end else begin
+        if (llr_handshake) begin
+          llr_next++;
+          last_input_cycle = cycle - 1;
+          if (llr_next < llr_count) llr_wait = int'(llr_beats[llr_next][127:96]);
+        end
+        if (llr_next >= llr_count) begin
+          llr_done = 1'b1;
+          llr_valid_driven = 1'b0;
+        end else if (llr_wait > 0) begin
+          llr_wait--;
+          llr_valid_driven = 1'b0;
+        end else begin
+          llr_valid_driven = 1'b1;
+          s_llr_tdata = llr_beats[llr_next][63:0];
+          s_llr_tlast = llr_beats[llr_next][64];
+        end
+      end
+    end else begin
+      llr_valid_driven = 1'b0;
+    end
+    s_llr_tvalid = llr_valid_driven;
+
+    // Report ready: high for ready_high cycles, low for ready_low, from the first traffic cycle
+    if (traffic_on && ready_high > 0 && ready_low > 0) begin
+      rpt_ready_driven = (rpt_phase < ready_high);
+      rpt_phase = (rpt_phase + 1 == ready_high + ready_low) ? 0 : rpt_phase + 1;
+    end else begin
+      rpt_ready_driven = 1'b1;
+    end
+    m_rpt_tready = rpt_ready_driven;
+  end
+
+  // RING MONITOR AND DRIVER
+  // The ring process works at the falling edge of ring_clk like the clk process: it takes
+  // ring_out, then drives ring_rst_n and the next request byte that the main sequence posted.
+  // Answers follow the framing rule of the ring, so a cycle without ring_out_valid ends
+  // any frame and a cut answer is dropped.
+  int          ring_cycle = 0;
+  bit          ring_rst_driven [0:HISTORY-1];
+  logic [7:0]  answer_bytes [0:FRAME_BYTES-1];
+  int          answer_fill = 0;
+  int          answers_received = 0;
+  int          answers_cut = 0;
+  int          answer_cycle = 0;
+  logic [7:0]  last_answer [0:FRAME_BYTES-1];
+  logic [47:0] frame_log [0:15];                 // frames seen on ring_out, byte 0 in the top byte
+  int          frame_log_first [0:15];           // ring cycle of byte 0
+  int          answer_first_cycle = 0;
+  int          ring_errors = 0;
+  bit          ring_reset_request = 1'b1;
+  bit          frame_pending = 1'b0;
+  logic [7:0]  frame_bytes [0:FRAME_BYTES-1];
+  int          frame_next = 0;
+  int          frame_first_cycle = 0;
+  int          frame_core_reset_byte = -1;
+  int          frame_ring_reset_byte = -1;
+  int          frame_core_release_delay = -1;
+  int          frame_ring_release_byte = -1;
+  bit          frame_release = 1'b0;
+  int          frame_wait = 0;
+
+  initial begin
+    for (int i = 0; i < HISTORY; i++) begin
+      ring_rst_driven[i] = 1'b0;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    bit node_reset_edge;
+    ring_cycle++;
+    for (int i = HISTORY - 1; i > 0; i--) begin
+      ring_rst_driven[i] = ring_rst_driven[i - 1];
+    end
+    ring_rst_driven[0] = ring_rst_n;
+
+    // The node was in reset at the edge that ended the previous cycle
+    node_reset_edge = !ring_rst_driven[RESET_SYNC_STAGES];
+    if (checks_on) begin
+      if ($isunknown(ring_out_valid)) begin
+        ring_errors++;
+        fail($sformatf("ring_out_valid unknown in ring cycle %0d", ring_cycle));
+      end
+      if (node_reset_edge && ring_out_valid !== 1'b0) begin
+        ring_errors++;
+        fail($sformatf("ring_out_valid high in ring cycle %0d after an edge at which the node was in reset", ring_cycle));
+      end
+    end
+
+    if (!checks_on || ring_out_valid !== 1'b1) begin
+      if (answer_fill > 0) answers_cut++;
+      answer_fill = 0;
+    end else begin
+      if (answer_fill == 0) answer_first_cycle = ring_cycle;
+      answer_bytes[answer_fill] = ring_out;
+      answer_fill++;
+      if (answer_fill == FRAME_BYTES) begin
+        for (int i = 0; i < FRAME_BYTES; i++) begin
+          last_answer[i] = answer_bytes[i];
+        end
+        frame_log[answers_received % 16] = {answer_bytes[0], answer_bytes[1], answer_bytes[2], answer_bytes[3],
+                                             answer_bytes[4], answer_bytes[5]};
+        frame_log_first[answers_received % 16] = answer_first_cycle;
+        answers_received++;
+        answer_cycle = ring_cycle;
+        answer_fill = 0;
+      end
+    end
+
+    // Ring reset and request bytes as posted by the main sequence. A frame posted with a
+    // release starts at the first edge at which the node runs again.
+    if (frame_pending && frame_release) begin
+      ring_reset_request = 1'b0;
+      frame_release = 1'b0;
+      frame_wait = RESET_SYNC_STAGES;
+    end
+    if (frame_pending && frame_next == frame_ring_reset_byte) ring_reset_request = 1'b1;
+    if (frame_pending && frame_next == frame_ring_release_byte) ring_reset_request = 1'b0;
+    ring_rst_n = !ring_reset_request;
+    if (frame_pending && frame_wait > 0) begin
+      frame_wait--;
+      ring_in_valid = 1'b0;
+      ring_in = '0;
+    end else if (frame_pending) begin
+      if (frame_next == 0) frame_first_cycle = ring_cycle;
+      ring_in_valid = 1'b1;
+      ring_in = frame_bytes[frame_next];
+      if (frame_next == frame_core_reset_byte) core_reset_request = 1'b1;
+      if (frame_next == FRAME_BYTES - 1 && frame_core_release_delay >= 0) core_release_countdown = frame_core_release_delay + 1;
+      frame_next++;
+      if (frame_next == FRAME_BYTES) frame_pending = 1'b0;
+    end else begin
+      ring_in_valid = 1'b0;
+      ring_in = '0;
+    end
+  end
+
+  // RING ACCESSES
+  int ring_accesses = 0;                         // accesses answered so far
+  int ring_slowest = 0;
+
+  // The ring process sends the posted frame from its next falling edge on, one byte a cycle.
+  // A frame is posted at a rising edge, half a cycle away from that process. A reset of
+  // either side can be started with a chosen byte of the frame.
+  task automatic ring_send_frame(input logic [1:0] op, input logic [7:0] address, input logic [31:0] data,
+                                 input int core_reset_byte = -1, input int ring_reset_byte = -1,
+                                 input bit release_ring_reset = 1'b0, input logic [3:0] hop = 4'd0,
+                                 input logic [1:0] middle = 2'b00, input int core_release_delay = -1,
+                                 input int ring_release_byte = -1);
+    @(posedge ring_clk);
+    frame_bytes[0] = {op, middle, hop};
+    frame_bytes[1] = address;
+    frame_bytes[2] = data[7:0];
+    frame_bytes[3] = data[15:8];
+    frame_bytes[4] = data[23:16];
+    frame_bytes[5] = data[31:24];
+    frame_next = 0;
+    frame_core_reset_byte = core_reset_byte;
+    frame_ring_reset_byte = ring_reset_byte;
+    frame_release = release_ring_reset;
+    frame_core_release_delay = core_release_delay;
+    frame_ring_release_byte = ring_release_byte;
+    frame_wait = 0;
+    frame_pending = 1'b1;
+    wait (!frame_pending);
+  endtask
+
+  task automatic wait_answer(input int answers_before);
+    int waited;
+    waited = 0;
+    while (answers_received == answers_before && waited < RING_ANSWER_CYCLES) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+  endtask
+
+  // One access with its answer. Every answer must come within the access time of the
+  // register ring, 20 cycles from byte 0 to the last answer byte.
+  task automatic ring_access(input logic [1:0] op, input logic [7:0] address, input logic [31:0] data,
+                             output logic [1:0] status, output logic [31:0] answer, output bit answered,
+                             input bit release_ring_reset = 1'b0);
+    int answers_before;
+    answers_before = answers_received;
+    ring_send_frame(op, address, data, -1, -1, release_ring_reset);
+    wait_answer(answers_before);
+    answered = (answers_received != answers_before);
+    status = last_answer[0][5:4];
+    answer = {last_answer[5], last_answer[4], last_answer[3], last_answer[2]};
+    if (!answered) return;
+    ring_accesses++;
+    if (answers_received != answers_before + 1) begin
+      ring_errors++;
+      fail($sformatf("%0d ring answers to one access of address %h", answers_received - answers_before, address));
+    end
+    if (last_answer[0][7:6] !== OP_ANSWER || last_answer[0][3:0] !== 4'h0 || last_answer[1] !== address) begin
+      ring_errors++;
+      fail($sformatf("ring answer %h %h to an access of address %h is not an answer frame for it",
+                     last_answer[0], last_answer[1], address));
+    end
+    if (answer_cycle - frame_first_cycle > ring_slowest) ring_slowest = answer_cycle - frame_first_cycle;
+    if (answer_cycle - frame_first_cycle > 20) begin
+      ring_errors++;
+      fail($sformatf("ring access of address %h took %0d cycles, more than 20", address, answer_cycle - frame_first_cycle));
+    end
+    if (op == OP_WRITE && status === RING_OK && answer !== data) begin
+      ring_errors++;
+      fail($sformatf("ring write of %h to address %h answered with data %h", data, address, answer));
+    end
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] data);
+    logic [1:0]  status;
+    logic [31:0] answer;
+    bit          answered;
+    ring_access(OP_WRITE, address, data, status, answer, answered);
+    if (!answered) begin
+      ring_errors++;
+      fail($sformatf("no ring answer to the write of %h to address %h", data, address));
+    end else if (status !== RING_OK) begin
+      ring_errors++;
+      fail($sformatf("ring write of %h to address %h answered with status %b", data, address, status));
+    end
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] value, output bit good);
+    logic [1:0] status;
+    bit         answered;
+    ring_access(OP_READ, address, 32'd0, status, value, answered);
+    good = answered && status === RING_OK;
+    if (!answered) begin
+      ring_errors++;
+      fail($sformatf("no ring answer to the read of address %h", address));
+    end else if (status !== RING_OK) begin
+      ring_errors++;
+      fail($sformatf("ring read of address %h answered with status %b", address, status));
+    end
+  endtask
+
+  // CONFIGURATION AND STATUS
+  logic [31:0] written_config [0:CFG_WORDS-1];
+
+  task automatic write_configuration();
+    for (int i = 0; i < config_count; i++) begin
+      ring_write(config_writes[i][39:32], config_writes[i][31:0]);
+      if (config_writes[i][47:32] < CFG_WORDS) written_config[config_writes[i][35:32]] = config_writes[i][31:0];
+    end
+  endtask
+
+  task automatic check_configuration(input string when);
+    logic [31:0] value;
+    bit          good;
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      ring_read(8'(i), value, good);
+      if (good && value !== written_config[i]) begin
+        fail($sformatf("configuration word %0d reads %h %s, expected %h", i, value, when, written_config[i]));
+      end
+    end
+  endtask
+
+  logic [31:0] busy_read;
+  logic [31:0] pairs_read;
+  bit          busy_good;
+  bit          pairs_good;
+
+  task automatic check_status();
+    logic [31:0] value;
+    bit          good;
+    int          index;
+    for (int i = 0; i < status_count; i++) begin
+      index = expected_status[i][71:64];
+      ring_read(STATUS_BASE + 8'(index), value, good);
+      if (good && ((value ^ expected_status[i][31:0]) & expected_status[i][63:32]) != 32'd0) begin
+        fail($sformatf("status word %0d reads %h (%0d), expected %h (%0d) under mask %h", index, value, value,
+                       expected_status[i][31:0], expected_status[i][31:0], expected_status[i][63:32]));
+      end
+    end
+    ring_read(STATUS_BASE + 8'(STAT_BUSY), busy_read, busy_good);
+    ring_read(STATUS_BASE + 8'(STAT_PAIRS), pairs_read, pairs_good);
+  endtask
+
+  // WAITS
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  task automatic start_traffic();
+    @(negedge clk);
+    traffic_starts <= traffic_starts + 1;
+    @(negedge clk);
+    @(negedge clk);
+  endtask
+
+  // Wait for the end of the input, then for the drain and every expected report.
+  task automatic wait_for_reports();
+    int since_input;
+    wait (re_done && llr_done);
+    since_input = 0;
+    while (since_input < timeout_cycles && (since_input < drain_cycles || reports_matched < report_count)) begin
+      @(negedge clk);
+      since_input = cycle - last_input_cycle;
+    end
+  endtask
+
+  task automatic check_missing_reports();
+    for (int i = 0; i < report_count; i++) begin
+      if (!report_matched[i]) begin
+        fail($sformatf("expected report missing: %s payload %h", header_text(expected_reports[i][127:64]),
+                       expected_reports[i][63:0]));
+      end
+    end
+  endtask
+
+  // OVERFLOW WATCH
+  // The error word is read over the ring throughout the overflow run. Its overflow bit must
+  // be clear in every answer that left the core before the first dropped beat, and set in
+  // every read that reached the core after it.
+  int  error_reads = 0;
+  int  error_reads_before = 0;
+  int  error_reads_after = 0;
+
+  task automatic watch_overflow();
+    logic [31:0] value;
+    bit          good;
+    int          sent_cycle;
+    while (!re_done) begin
+      sent_cycle = cycle;
+      ring_read(ERROR_WORD, value, good);
+      if (good) begin
+        error_reads++;
+        if (re_first_dropped_cycle < 0) begin
+          error_reads_before++;
+          if (value[0] !== 1'b0) fail($sformatf("error word %h shows an overflow before the first dropped beat %0d was sent",
+                                                value, first_dropped));
+        end else if (sent_cycle > re_first_dropped_cycle + 3) begin
+          error_reads_after++;
+          if (value[0] !== 1'b1) fail($sformatf("error word %h shows no overflow after the first dropped beat %0d (cycle %0d)",
+                                                value, first_dropped, re_first_dropped_cycle));
+        end
+      end
+    end
+  endtask
+
+  // RING PROTOCOL
+  function automatic logic [47:0] frame_word(input logic [1:0] op, input logic [1:0] middle, input logic [3:0] hop,
+                                             input logic [7:0] address, input logic [31:0] data);
+    return {op, middle, hop, address, data[7:0], data[15:8], data[23:16], data[31:24]};
+  endfunction
+
+  // A frame that the node passes on must come back unchanged but for the hop count, each
+  // byte one cycle after it went in, and nothing else may come back.
+  task automatic ring_pass_through(input logic [1:0] op, input logic [3:0] hop, input string what);
+    int          answers_before;
+    logic [47:0] expected;
+    answers_before = answers_received;
+    ring_send_frame(op, SCRATCH_WORD, 32'h1234_5678, -1, -1, 1'b0, hop, 2'b10);
+    expected = frame_word(op, 2'b10, (op == OP_READ || op == OP_WRITE) ? hop - 4'd1 : hop, SCRATCH_WORD, 32'h1234_5678);
+    wait_ring(30);
+    if (answers_received != answers_before + 1) begin
+      ring_errors++;
+      fail($sformatf("%s: %0d frames came back, expected the one passed on", what, answers_received - answers_before));
+    end else if (frame_log[answers_before % 16] !== expected || frame_log_first[answers_before % 16] != frame_first_cycle + 1) begin
+      ring_errors++;
+      fail($sformatf("%s: frame %h came back %0d cycles after it was sent, expected %h after 1 cycle", what,
+                     frame_log[answers_before % 16], frame_log_first[answers_before % 16] - frame_first_cycle, expected));
+    end
+  endtask
+
+  // One access with its expected status and data, for the words that are not plain registers.
+  task automatic ring_expect(input logic [1:0] op, input logic [7:0] address, input logic [31:0] data,
+                             input logic [1:0] expected_status, input logic [31:0] expected_data, input string what);
+    logic [1:0]  status;
+    logic [31:0] answer;
+    bit          answered;
+    ring_access(op, address, data, status, answer, answered);
+    if (!answered || status !== expected_status || answer !== expected_data) begin
+      ring_errors++;
+      fail($sformatf("%s: answered %0d, status %b, data %h; expected status %b, data %h", what, answered, status, answer,
+                     expected_status, expected_data));
+    end
+  endtask
+
+  // A second request while the first is open gets a busy answer after the first answer and
+  // is not done.
+  task automatic ring_busy_check();
+    int          answers_before;
+    int          waited;
+    logic [31:0] kept;
+    bit          good;
+    ring_read(SCRATCH_WORD, kept, good);
+    answers_before = answers_received;
+    ring_send_frame(OP_READ, 8'(CFG_CARRIER), 32'd0);
+    @(negedge ring_clk);
+    ring_send_frame(OP_WRITE, SCRATCH_WORD, ~kept);
+    waited = 0;
+    while (answers_received < answers_before + 2 && waited < RING_ANSWER_CYCLES) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    wait_ring(20);
+    if (answers_received != answers_before + 2) begin
+      ring_errors++;
+      fail($sformatf("two requests one idle cycle apart got %0d answers, expected 2", answers_received - answers_before));
+    end else begin
+      if (frame_log[answers_before % 16] !== frame_word(OP_ANSWER, RING_OK, 4'h0, 8'(CFG_CARRIER), written_config[CFG_CARRIER])) begin
+        ring_errors++;
+        fail($sformatf("first of two close requests answered with %h, expected the read of CFG_CARRIER", frame_log[answers_before % 16]));
+      end
+      if (frame_log[(answers_before + 1) % 16] !== frame_word(OP_ANSWER, 2'b10, 4'h0, SCRATCH_WORD, 32'd0)) begin
+        ring_errors++;
+        fail($sformatf("second of two close requests answered with %h, expected a busy answer", frame_log[(answers_before + 1) % 16]));
+      end
+    end
+    ring_accesses = ring_accesses + 2;
+    ring_read(SCRATCH_WORD, kept, good);
+    if (good && kept !== written_config[SCRATCH_WORD]) fail($sformatf("a write answered busy changed word %0d to %h", SCRATCH_WORD, kept));
+  endtask
+
+  task automatic ring_protocol_checks();
+    logic [31:0] value;
+    bit          good;
+    ring_expect(OP_READ, 8'h21, 32'd0, RING_OK, 32'h4552_4931, "identity read");
+    ring_expect(OP_READ, 8'h22, 32'd0, 2'b11, 32'd0, "read of an unmapped address");
+    ring_expect(OP_WRITE, STATUS_BASE + 8'(STAT_PAIRS), 32'h0000_00A5, 2'b11, 32'h0000_00A5, "write to a status word");
+    ring_expect(OP_WRITE, 8'h21, 32'h0000_005A, 2'b11, 32'h0000_005A, "write to the identity word");
+    ring_expect(OP_WRITE, ERROR_WORD, 32'hFFFF_FFFF, RING_OK, 32'hFFFF_FFFF, "clear of the error word");
+    ring_read(ERROR_WORD, value, good);
+    if (good && value !== 32'd0) fail($sformatf("error word reads %h after it was cleared before traffic", value));
+    ring_pass_through(OP_READ, 4'd3, "read request for a node further on");
+    ring_pass_through(OP_WRITE, 4'd1, "write request for the next node");
+    ring_pass_through(OP_ANSWER, 4'd0, "answer of another node");
+    ring_pass_through(2'b00, 4'd0, "reserved frame");
+    ring_busy_check();
+  endtask
+
+  // The overflow bit of the error word is set exactly in the runs that drop RE pairs.
+  logic [31:0] error_word_end;
+
+  task automatic check_overflow_bit();
+    logic [31:0] value;
+    bit          good;
+    ring_read(ERROR_WORD, value, good);
+    if (good && value[0] !== (dropped_beats > 0)) begin
+      fail($sformatf("error word %h at the end: overflow bit %b, but the case drops %0d RE beats", value, value[0], dropped_beats));
+    end
+    error_word_end = value;
+  endtask
+
+  // RESET SEQUENCES
+
+  task automatic make_access_count(input bit odd);
+    logic [31:0] value;
+    bit          good;
+    if ((ring_accesses % 2 == 1) != odd) ring_read(8'(CFG_CTRL), value, good);
+  endtask
+
+  // Release the ring reset and send a write whose byte 0 reaches the node at the first edge
+  // at which it runs again, the third after ring_rst_n rises, with ring_in_valid low before.
+  task automatic ring_reset_release_and_write(input logic [31:0] data);
+    logic [1:0]  status;
+    logic [31:0] answer;
+    bit          answered;
+    ring_access(OP_WRITE, SCRATCH_WORD, data, status, answer, answered, 1'b1);
+    if (!answered || status !== RING_OK) begin
+      ring_errors++;
+      fail($sformatf("the write in the first ring cycle after a ring reset was %s", answered ? $sformatf("answered with status %b", status) : "not answered"));
+    end else begin
+      written_config[SCRATCH_WORD] = data;
+    end
+  endtask
+
+  // Ring reset during a write request, before its last byte: nothing is answered or done.
+  task automatic ring_reset_cutting_write();
+    int answers_before;
+    int cut_before;
+    $display("BENCH NOTE %t: ring reset cutting a write, after %0d answered accesses", $realtime, ring_accesses);
+    answers_before = answers_received;
+    cut_before = answers_cut;
+    ring_send_frame(OP_WRITE, SCRATCH_WORD, 32'hA5A5_0001, -1, 2);
+    wait_ring(8);
+    if (answers_received != answers_before || answers_cut != cut_before) fail("a write cut by a ring reset was answered or passed on");
+    ring_reset_release_and_write(32'h0000_1201);
+  endtask
+
+  // Ring reset after the last byte of a read request: no answer, or a cut one.
+  task automatic ring_reset_after_read();
+    int answers_before;
+    $display("BENCH NOTE %t: ring reset after a read request, after %0d answered accesses", $realtime, ring_accesses);
+    answers_before = answers_received;
+    ring_send_frame(OP_READ, 8'(CFG_REGION), 32'd0);
+    ring_reset_request = 1'b1;
+    wait_ring(8);
+    if (answers_received != answers_before) fail("a read in flight at a ring reset was answered in full");
+    ring_reset_release_and_write(32'h0000_1202);
+  endtask
+
+  // Ring reset released while a write frame is under way: the node ignores the rest of it.
+  task automatic ring_release_in_frame();
+    int          answers_before;
+    int          cut_before;
+    logic [31:0] value;
+    bit          good;
+    $display("BENCH NOTE %t: ring reset released in a frame, after %0d answered accesses", $realtime, ring_accesses);
+    ring_reset_request = 1'b1;
+    wait_ring(8);
+    answers_before = answers_received;
+    cut_before = answers_cut;
+    ring_send_frame(OP_WRITE, SCRATCH_WORD, 32'hA5A5_0002, -1, -1, 1'b0, 4'd0, 2'b00, -1, 1);
+    wait_ring(30);
+    if (answers_received != answers_before || answers_cut != cut_before) begin
+      fail("a write under way when the ring reset ended was answered or partly passed on");
+    end
+    ring_read(SCRATCH_WORD, value, good);
+    if (good && value !== written_config[SCRATCH_WORD]) fail($sformatf("a write under way when the ring reset ended changed word %0d to %h", SCRATCH_WORD, value));
+  endtask
+
+  task automatic ring_reset_sequence();
+    wait (re_next > re_count / 4);
+    make_access_count(1'b0);
+    ring_reset_cutting_write();
+    wait (re_next > re_count / 2);
+    make_access_count(1'b1);
+    ring_reset_after_read();
+    ring_release_in_frame();
+    check_configuration("after the ring resets");
+  endtask
+
+  // Core reset during the last byte of a write request, so the request reaches a core in
+  // reset: answered with status 01 and not done. The reset ends once the answer is in, and
+  // a write follows in the next ring cycle.
+  task automatic core_reset_during_write(input logic [31:0] marker);
+    logic [1:0]  status;
+    logic [31:0] answer;
+    bit          answered;
+    int          answers_before;
+    logic [31:0] value;
+    bit          good;
+    $display("BENCH NOTE %t: core reset during a write, after %0d answered accesses", $realtime, ring_accesses);
+    answers_before = answers_received;
+    ring_send_frame(OP_WRITE, 8'(CFG_CARRIER), 32'h0000_0030, FRAME_BYTES - 1);
+    wait_answer(answers_before);
+    if (answers_received == answers_before) begin
+      ring_errors++;
+      fail("a write that reached the core in reset was not answered");
+    end else begin
+      ring_accesses++;
+      if (last_answer[0] !== {OP_ANSWER, RING_CORE_RESET, 4'h0} || last_answer[1] !== 8'(CFG_CARRIER)
+          || {last_answer[5], last_answer[4], last_answer[3], last_answer[2]} !== 32'd0) begin
+        ring_errors++;
+        fail($sformatf("a write that reached the core in reset was answered with %h %h %h%h%h%h, expected status %b and zero data",
+                       last_answer[0], last_answer[1], last_answer[5], last_answer[4], last_answer[3], last_answer[2],
+                       RING_CORE_RESET));
+      end
+    end
+    wait_ring(2);
+    core_reset_request = 1'b0;
+    wait_clk(RESET_SYNC_STAGES + 1);
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      written_config[i] = default_config[i];
+    end
+    @(negedge ring_clk);
+    ring_access(OP_WRITE, SCRATCH_WORD, marker, status, answer, answered);
+    if (!answered || status !== RING_OK) begin
+      ring_errors++;
+      fail($sformatf("the write in the first ring cycle after a core reset was %s", answered ? $sformatf("answered with status %b", status) : "not answered"));
+    end else begin
+      written_config[SCRATCH_WORD] = marker;
+    end
+    check_configuration("after a core reset");
+    ring_read(ERROR_WORD, value, good);
+    if (good && value !== 32'd0) fail($sformatf("error word reads %h after a core reset, expected 0", value));
+  endtask
+
+  // The core reset ends at a sweep of cycles around the arrival of a write request, so that
+  // in one of the steps the request reaches the core in its first cycle out of reset. Every
+  // step must either be refused with status 01 and leave the word alone, or be answered and
+  // done, and once a step is refused every later release must be refused too.
+  task automatic core_release_sweep();
+    logic [1:0]  status;
+    logic [31:0] answer;
+    logic [31:0] value;
+    bit          good;
+    int          answers_before;
+    int          refused;
+    int          done;
+    refused = 0;
+    done = 0;
+    for (int delay = 0; delay < 32; delay++) begin
+      core_reset_request = 1'b1;
+      wait_ring(1);
+      answers_before = answers_received;
+      ring_send_frame(OP_WRITE, SCRATCH_WORD, 32'h0000_1300 + 32'(delay), -1, -1, 1'b0, 4'd0, 2'b00, delay);
+      wait_answer(answers_before);
+      status = last_answer[0][5:4];
+      answer = {last_answer[5], last_answer[4], last_answer[3], last_answer[2]};
+      wait (!core_reset_request);
+      wait_clk(RESET_SYNC_STAGES + 1);
+      ring_read(SCRATCH_WORD, value, good);
+      if (answers_received == answers_before) begin
+        fail($sformatf("core release %0d cycles after the last request byte: no answer", delay));
+      end else if (status === RING_CORE_RESET && answer === 32'd0 && good && value === default_config[SCRATCH_WORD]) begin
+        refused++;
+      end else if (status === RING_OK && answer === 32'h0000_1300 + 32'(delay) && good && value === answer && refused == 0) begin
+        done++;
+      end else begin
+        fail($sformatf("core release %0d cycles after the last request byte: answer status %b data %h, word then reads %h",
+                       delay, status, answer, value));
+      end
+      ring_accesses++;
+    end
+    $display("BENCH NOTE %t: core release sweep: %0d writes done, then %0d refused", $realtime, done, refused);
+    if (done == 0 || refused == 0) fail("the core release sweep did not cross the arrival of the request");
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      written_config[i] = default_config[i];
+    end
+  endtask
+
+  task automatic core_reset_sequence();
+    wait (re_next > re_count / 4);
+    make_access_count(1'b0);
+    core_reset_during_write(32'h0000_1203);
+    report_checking = 1'b0;
+    write_configuration();
+    wait (re_next > re_count / 2);
+    make_access_count(1'b1);
+    core_reset_during_write(32'h0000_1204);
+    core_release_sweep();
+    write_configuration();
+  endtask
+
+  // WATCHDOG
+  real watchdog_ns;
+
+  initial begin
+    #1;
+    wait (case_loaded);
+    watchdog_ns = (real'(input_cycles) + real'(timeout_cycles) + 200000.0) * clk_period_ns * (reset_run ? 2.0 : 1.0)
+                  + 200.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS;
+    #(watchdog_ns);
+    $display("BENCH ERROR %t: watchdog after %0d cycles: %0d of %0d RE beats and %0d of %0d LLR beats sent, %0d of %0d reports",
+             $realtime, cycle, re_accepted, re_count, llr_accepted, llr_count, reports_matched, report_count);
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // MAIN SEQUENCE
+  initial begin
+    string name;
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", name)) begin
+      $display("BENCH FAIL: no +test=NAME given");
+      $finish;
+    end
+    test_name = name;
+    load_case();
+    case_loaded = 1'b1;
+    $display("BENCH NOTE: case %s, %0d RE beats, %0d LLR beats, %0d reports, clk period %0.4f ns", case_folder, re_count,
+             llr_count, report_count, clk_period_ns);
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      written_config[i] = default_config[i];
+    end
+
+    // Both resets from the start for more than eight cycles of each clock; checks begin once
+    // they have acted
+    wait_ring(RESET_RING_CYCLES);
+    checks_on = 1'b1;
+    wait_ring(2);
+    ring_reset_request = 1'b0;
+    @(negedge clk);
+    core_reset_request = 1'b0;
+    wait_ring(4);
+
+    // Configuration, then traffic
+    if (reset_run) begin
+      check_configuration("after power-up reset");
+    end
+    write_configuration();
+    if (reset_run) ring_protocol_checks();
+    start_traffic();
+    if (first_dropped >= 0) watch_overflow();
+    if (reset_run) ring_reset_sequence();
+    wait_for_reports();
+    check_missing_reports();
+    check_status();
+    check_overflow_bit();
+
+    // Second pass of the reset run: core resets in mid-traffic, reports no longer judged
+    if (reset_run) begin
+      pass_number = 1;
+      re_hold = 1'b1;
+      start_traffic();
+      core_reset_sequence();
+      wait (re_done);
+      wait_clk(drain_cycles);
+      check_configuration("at the end");
+    end
+
+    // Overflow bounds and the workload figure
+    if (first_dropped >= 0) begin
+      if (re_first_dropped_cycle < 0) fail("the first dropped beat was never sent");
+      if (error_reads_before == 0 || error_reads_after == 0) begin
+        fail($sformatf("the error word was read %0d times before and %0d times after the first dropped beat; both must be seen",
+                       error_reads_before, error_reads_after));
+      end
+    end
+    if (workload_run) begin
+      if (busy_good && pairs_good && pairs_read != 0) begin
+        $display("FIGURE re_pair_cycles %0.2f", real'(busy_read) / real'(pairs_read));
+        $display("FIGURE workload_from_ns %0.1f", measured_from_ns);
+        $display("FIGURE workload_to_ns %0.1f", measured_to_ns);
+      end else begin
+        fail("busy and pair counts could not be read for the workload figure");
+      end
+    end
+
+    $display("BENCH NOTE: %0d cycles, %0d RE and %0d LLR beats accepted, %0d forwarded, %0d reports received, %0d of %0d matched",
+             cycle, re_accepted, llr_accepted, forward_beats, reports_received, reports_matched, report_count);
+    $display("BENCH NOTE: %0d ring frames received, %0d cut, slowest access %0d ring cycles, error word %h at the end of the case",
+             answers_received, answers_cut, ring_slowest, error_word_end);
+    if (first_dropped >= 0) begin
+      $display("BENCH NOTE: first dropped RE beat %0d accepted in cycle %0d; error word read %0d times before it and %0d times after",
+               first_dropped, re_first_dropped_cycle, error_reads_before, error_reads_after);
+    end
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors (forward %0d, s_re_tready %0d, reset %0d, ring %0d, unexpected reports %0d, missing reports %0d)",
+               failures, forward_errors, tready_errors, reset_errors, ring_errors, unexpected_reports, report_count - reports_matched);
+    end
+    $finish;
+  end
+
+endmodule
