@@ -1,0 +1,592 @@
+Candidates and reports
+----------------------
+
+The unit ``uci_reports`` turns the detector's events into users. It refers each detection to
+the cyclic shift of its user's first symbol, accumulates format 0 and format 1 users in the
+candidate table, sends the symbol correlations of LTE format 2 users to the soft path, and at
+each slot end scans the table and emits one report per user. Results of the RM and polar
+decoders become reports as well. All reports leave on ``m_rpt``.
+
+The submodules are ``cand_intake`` (classification and scaling), ``cand_queue`` (event
+queue), ``cand_hop`` (hop estimate), ``cand_head`` (queue head, LTE format 2 capture, slot
+close), ``cand_update`` (table read-modify-write), ``rpt_scan`` (slot-end scan and decisions)
+and ``rpt_output`` (output queue and stream). Their own types are in ``cand_pkg``. The
+reference model is ``model/eridanus_model/reports.py``.
+
+Configuration
+~~~~~~~~~~~~~
+
+The unit reads ``CFG_CTRL`` bit 0 (detection on) and bit 1 (LTE carrier), the carrier's PRB
+count ``cfg[CFG_CARRIER][8:0]`` and its own three words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - default
+   * - ``CFG_CAND0`` (7)
+     - [3:0]
+     - NR format 1 start symbol
+     - 0
+   * -
+     - [7:4]
+     - NR format 1 length code, length = 4 + code (codes above 10 give 14)
+     - 8 (12 symbols)
+   * -
+     - [11:8]
+     - NR format 0 start symbol
+     - 12
+   * -
+     - [12]
+     - NR format 0 has two symbols
+     - 1
+   * -
+     - [13]
+     - NR format 0 on
+     - 1
+   * -
+     - [14]
+     - format 1 on (NR format 1 and LTE formats 1, 1a, 1b)
+     - 1
+   * -
+     - [15]
+     - two HARQ-ACK bits (QPSK) in format 1, else one (BPSK)
+     - 0
+   * - ``CFG_CAND0 + 1`` (8)
+     - [3:0]
+     - table scaling shift ``corr_shift``
+     - 10
+   * -
+     - [7:4]
+     - capture scaling shift ``capture_shift``
+     - 6
+   * -
+     - [11:8]
+     - cover share threshold ``share``, in sixteenths
+     - 4
+   * - ``CFG_CAND0 + 2`` (9)
+     - [5:0]
+     - LTE format 2 band width ``f2_width`` in PRBs at each carrier edge
+     - 2
+
+The reset values of the three words are ``0x0000_7C80``, ``0x0000_046A`` and
+``0x0000_0002``. Other bits are ignored. A zero word is safe: both NR formats are off, the
+scaling shifts are 0 (values saturate), every format 1 candidate passes the share test, and
+no PRB is taken as LTE format 2. The NR windows must not overlap. Where they do, the symbols
+they share belong to format 1, so format 0 loses them.
+
+Event intake
+~~~~~~~~~~~~
+
+Events arrive at most one a cycle and cannot be stalled. Each event is classified and scaled
+in the cycle it arrives and registered, and from that register it enters the queue and the
+hop profiles. Every ``EVENT_SYMBOL_END`` is queued. A detection in symbol 14 or 15 is
+discarded, and otherwise it is classified and either queued or discarded without a count:
+
+* NR carrier. A detection in the format 1 window is a format 1 detection, one in the format 0
+  window a format 0 detection. Others are discarded.
+* LTE carrier. The tag's slot counts subframes and its symbols 0 to 6 and 7 to 13 are the two
+  LTE slots (normal cyclic prefix). A PRB below ``f2_width``, or with PRB + ``f2_width`` at
+  least the carrier's PRB count, carries format 2. A detection there is an LTE format 2
+  detection. A detection in another PRB is a format 1 detection if its symbol is 0 to 6 and
+  format 1 is on. Detections of other PRBs in the second slot are discarded (see LTE format 1).
+
+The 24-bit correlations are scaled on arrival by an arithmetic right shift and saturated. A
+format 1 detection keeps ``x = sat8(c >>> corr_shift)`` for each of ant0 I, ant0 Q, ant1 I
+and ant1 Q. An LTE format 2 detection keeps the upper 9 bits of ``sat12(c >>> capture_shift)``,
+that is the 12-bit value with its 3 low bits cleared, so its four values fit the queue entry
+of a format 1 detection. A format 0 detection keeps its energy in a 16-bit floating form
+``e16``. For an energy E below 2048,
+``e16 = E``. Otherwise, with b the index of the highest set bit of E, the exponent is b - 10
+in ``e16[15:11]`` and ``E >> (b - 10)`` is in ``e16[10:0]``. The form is truncated and
+monotonic in E.
+
+Cyclic-shift hop estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell's cyclic-shift hop is common to every user of a symbol, so we estimate it from all
+detections of the symbol together rather than from the strongest one. Each symbol gives a
+12-bin profile over the absolute cyclic shift. A detection adds the weight
+``e16[15:13] + 1`` (1 to 6, a quarter of the energy exponent) to the bin of its shift, and
+bins saturate at 63. The weight keeps strong users ahead of weak false detections, and a bin
+holds about ten strong detections before it saturates. Two domains are kept, each with a
+reference profile taken from its reference symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier
+     - domain
+     - detections
+     - reference symbol
+     - rule for the other symbols
+   * - NR
+     - 0
+     - format 1
+     - format 1 start symbol
+     - rotation
+   * - NR
+     - 1
+     - format 0
+     - format 0 start symbol
+     - rotation
+   * - LTE
+     - 0
+     - all, symbols 0 to 6
+     - 0
+     - rotation
+   * - LTE
+     - 1
+     - format 2 PRBs, symbols 0 and 7 to 13
+     - 0
+     - reflection
+
+Detections of a reference symbol fill the reference profile, those of other symbols the
+current profile. A detection that finds the queue full still counts in the profile, so an
+overloaded symbol keeps its estimate. When the symbol end of a non-reference symbol arrives,
+the current profile R is compared with the domain's reference P for every k from 0 to 11:
+
+* rotation, ``score(k) = sum over c of min(P[c], R[(c + k) mod 12])``
+* reflection, ``score(k) = sum over c of min(P[c], R[(k - c) mod 12])``
+
+The first k with the largest score is the symbol's estimate, and the current profile is then
+cleared. A detection of shift c is referred to the shift ``(c - k) mod 12`` of its first
+symbol under rotation, and ``(k - c) mod 12`` under reflection. Reference symbols use k = 0.
+All profiles are cleared when an event of a new slot arrives. The comparison takes three bins
+a cycle, so it takes 50 cycles. A symbol end that arrives while one runs gets k = 0, which
+cannot happen while a symbol lasts at least one PRB's passes (72 cycles at 60 lanes).
+
+The estimate is known only at the symbol end, so detections of a non-reference symbol wait at
+the queue head until their symbol's estimate is ready. The queue therefore holds all
+detections of such a symbol at once, which limits a symbol to 16 waiting detections (15 in
+the queue and one at its head).
+
+The rule survives near-equal users. Two users at shifts 0 and 3 of the start symbol, hopped
+by 2, give the score 2 min(P, R) at k = 2 against one minimum at k = 5 or 11. It cannot tell
+apart hops that leave the whole profile unchanged, for example users at every third shift
+with equal weights in every PRB. The host knows the cell's hopping identity and can recompute
+absolute shifts from the reported first-symbol shift.
+
+Event queue
+~~~~~~~~~~~
+
+Classified events wait in a 16-entry queue. A detection is taken while at most 14 entries are
+held, a symbol end while at most 15, so the last place always stays free for a symbol end.
+Each event that finds no place is dropped, counted in status word 2 and flagged on error bit
+1. The queue head takes events in order. It waits for the hop estimate of the entry's symbol
+(symbol ends included), for the update pipeline, for the capture output and for the scan as
+described below.
+
+Candidate key and table
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is one user hypothesis of one slot. Its key is the kind (0 format 0, 1 format 1),
+the PRB of the first slot, the sequence group, the cyclic shift of the first symbol and the
+cover code. On an LTE carrier the group is left out of the key, because group hopping changes
+it between slots. The entry stores the group of the detection that created it. Start symbol
+and length come from the configuration, so the whole key is known at the first detection of
+a user.
+
+The table holds the slots of parity p in the macros ``u_cand_<p>_0`` (word 0) and
+``u_cand_<p>_1`` (word 1), 256 entries each. The home index of a key is
+
+``PRB[7:0] xor reverse8({kind, shift[3:0], cover[2:0]}) xor (group << 2) xor PRB[8]``
+
+where ``reverse8`` reverses the bit order and the group is taken as 0 on an LTE carrier.
+Collisions are resolved by linear probing, index + 1 modulo 256. An update reads the entry at
+its index. A matching key is updated, an empty entry receives the new key, and any other key
+sends the update to the next index. Only a full table drops an update: its key is absent, all
+256 entries are used, and it has probed as far as the longest probe distance of any key
+inserted into this table since it was last cleared. Updates go to the filling pair only, so
+one count of used entries and one longest distance serve both pairs: they are cleared when a
+scan starts, and the next slot then fills the other pair, which its own scan has emptied.
+Each dropped update is counted in status word 1 and flagged on error bit 0.
+
+.. list-table:: Format 1 entry (bits of word 1 follow word 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [0]
+     - valid
+   * - [1]
+     - kind
+   * - [10:2]
+     - PRB
+   * - [15:11]
+     - group
+   * - [19:16]
+     - cyclic shift of the first symbol
+   * - [22:20]
+     - cover code
+   * - [35:23]
+     - magnitude, sum of ``|x|`` over the four parts of every detection, 13 bits
+   * - [79:36]
+     - DMRS sums, ant0 I, ant0 Q, ant1 I, ant1 Q, 11 bits each
+   * - [123:80]
+     - data sums, same order
+   * - [127:124]
+     - detections, saturating at 15
+
+.. list-table:: Format 0 entry
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [22:0]
+     - key, as for format 1 with cover code 0
+   * - [38:23]
+     - ``e16`` of the first symbol
+   * - [54:39]
+     - ``e16`` of the second symbol
+   * - [58:55]
+     - absolute cyclic shift of the second symbol
+   * - [60:59]
+     - symbols detected, bit 0 first symbol
+   * - [127:124]
+     - detections
+
+Update pipeline
+~~~~~~~~~~~~~~~
+
+Every macro input is driven from a register beside the pairs and every output is registered
+beside them. One read register serves both pairs. It takes the updates' pair in the cycle
+their read data arrives and the scanned pair in every other cycle (see the scan), which works
+because the macros hold their read data between reads. The same register also holds the
+entry an update writes, and both pairs take their write data from it, each with a valid bit
+register of its own. The scan's clear writes word 0 with that valid bit at 0.
+
+An update starts on an even cycle, its read reaches the macros on the next cycle, the read
+register holds the entry one cycle later, the new entry is formed in that cycle and loaded
+into the register, and its write reaches the macros three cycles after the read. Reads take
+the even cycles and writes the odd ones, so a pair takes one update every two cycles. An
+update that probes on starts again on the next even cycle, ahead of new updates, so updates
+of one key keep their order.
+
+The new entry is formed from the valid bit of the current entry alone: an empty entry starts
+afresh and any other accumulates. The key comparison then decides whether it is written
+(the key matches or the entry is empty) or the update probes on.
+
+An update reads the macros one cycle before the update started two cycles earlier writes
+them. When both have the same pair and index, the read register keeps the earlier update's
+new entry instead of taking the read data. The outcome is therefore that of running the
+updates one after the other in the order they started:
+
+* Two updates of the same key accumulate both contributions.
+* Two new keys with the same index: the first takes the index, the second finds it used and
+  probes on.
+
+An update that probes on may let a later update take a free index first. The set of entries
+is the same as in that order, but which keys a full table drops can differ from the
+reference model, which places keys in the order the updates started.
+
+Cover-code combining
+~~~~~~~~~~~~~~~~~~~~
+
+A format 1 user keeps one entry per cover-code hypothesis. DMRS and data are despread into
+separate sums for each antenna, so users that differ only in cover code are told apart.
+
+For NR format 1 of length L (3GPP TS 38.211, section 6.3.2.4 and 6.4.1.3.1), symbol j of the
+duration (j = symbol - start) carries DMRS when j is even. Its position is m = floor(j/2).
+The DMRS cover has ``N = ceil(L/2)`` elements and the data cover ``N = floor(L/2)``. Cover
+hypotheses i run from 0 to floor(L/2) - 1. The phase of ``w_i(m)``, in units of 2 pi / N, is
+taken from the table of orthogonal sequences (3GPP TS 38.211, section 6.3.2.4.1). For N = 4
+it is 0 or 2 by that table, and otherwise it is ``(i m) mod N``.
+
+For LTE formats 1, 1a and 1b (3GPP TS 36.211, section 5.4.1 and 5.5.2.2.1), symbols 2, 3
+and 4 of the first slot carry DMRS at positions 0 to 2 with N = 3 and phase ``(i m) mod 3``.
+Symbols 0, 1, 5 and 6 carry data at positions 0 to 3 with the length-4 table, where LTE covers
+0, 1 and 2 are the NR length-4 covers 0, 1 and 3. Three hypotheses are kept.
+
+The weight is ``C = round(64 cos(2 pi a / N))`` and ``S = round(64 sin(2 pi a / N))``,
+rounded to nearest. Each weight is within 0.8% of full scale of the exact value, which keeps
+the leakage between cover codes near -42 dB. Each antenna's contribution is ``x conj(w)``:
+
+* ``v_I = (x_I C + x_Q S) >>> 6``
+* ``v_Q = (x_Q C - x_I S) >>> 6``
+
+It is added with saturation to 11 bits to the DMRS or the data sums of the entry. A
+detection also adds ``|x|`` of its four parts to the magnitude and 1 to the detection count,
+the same in each of its hypotheses. A format 1 detection thus costs one update per hypothesis,
+up to 7.
+
+Format 1 decisions
+~~~~~~~~~~~~~~~~~~
+
+At the slot end a format 1 entry is live when both hold:
+
+* ``16 T >= share x magnitude``, with T the sum of the absolute values of the eight sums
+* ``2 x detections >= L``, with L the NR format 1 length, or 7 on an LTE carrier
+
+A live entry is reported and the others are dropped quietly. The first test rejects wrong
+cover hypotheses, which despread to near zero, and the second rejects isolated false
+detections, whose single term passes the first.
+
+The decision statistic combines both antennas,
+``z = sum over antennas of data sum x conj(DMRS sum)``, with products of the 11-bit sums.
+The bits follow the modulation of 3GPP TS 38.211, section 5.1, and 3GPP TS 36.211, section
+5.4.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - carrier, bits
+     - payload
+   * - NR, one bit
+     - b0 = (Re z + Im z < 0)
+   * - NR, two bits
+     - b0 = (Re z < 0), b1 = (Im z < 0)
+   * - LTE, one bit (1a)
+     - b0 = (Re z < 0) if abs(Re z) >= abs(Im z), else (Im z < 0)
+   * - LTE, two bits (1b)
+     - b0 = (Re z - Im z < 0), b1 = (Re z + Im z < 0)
+
+LTE multiplies the data by j when n'(n_s) is odd. The one-bit rule decides on the stronger
+axis and so holds either way. The two-bit rule assumes a factor of 1. For a user whose
+n'(n_s) is odd the host maps the reported bits 00, 10, 11, 01 to 10, 11, 01, 00. A positive
+SR alone decodes as bit 0.
+
+Format 0
+~~~~~~~~
+
+A format 0 entry records each detected symbol's energy and the absolute shift of the second
+symbol. The first-symbol shift in the key is absolute, the cyclic shift of the format 0
+reference symbol. The UCI value depends on the user's initial cyclic shift and the cell's
+hopping identity, neither of which the block knows, so the block makes no decision and the
+host derives HARQ-ACK and SR from the reported shifts. Every format 0 entry is reported.
+
+LTE format 2 capture
+~~~~~~~~~~~~~~~~~~~~
+
+LTE format 2 users are tracked in eight user slots rather than in the table. A user slot holds
+the PRB of the first slot, the cyclic shift of symbol 0 and the first symbol not yet sent. A
+detection of symbol s in the first slot is referred to symbol 0 by its hop estimate and
+matched on PRB and shift. Without a match it takes the lowest free user slot. In the second
+slot the standard's hopping moves the user to PRB ``N_RB - 1 - PRB``, and for a format 2
+resource with ``n_PUCCH < 12 N_RB^(2)`` it maps n' to 11 - n' (3GPP TS 36.211, section 5.4.2
+and 5.4.3).
+The shift of every format 2 user is therefore reflected, ``c_0 = K_s - c_s`` with one K_s
+for all users of symbol s, and K_s is the reflection estimate of domain 1. A second-slot
+detection is matched on the mirrored PRB and ``(K_s - c) mod 12`` and never takes a new user
+slot.
+
+Each matched detection of symbol s sends one beat, preceded by one zero beat for each symbol
+from the user's first unsent symbol to s - 1. A detection beat is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``complete``
+     - 0
+   * - ``key``
+     - 0
+   * - ``user``
+     - user slot, 0 to 7
+   * - ``symbol``
+     - 0 to 13
+   * - ``slot_half``
+     - symbol >= 7
+   * - ``dmrs``
+     - symbol is 1, 5, 8 or 12
+   * - correlations
+     - the upper 9 bits of ``sat12(c >>> capture_shift)``, low 3 bits 0, sign-extended to 16 bits
+
+A zero beat has the same fields with correlations 0. A detection with no user slot, or a
+detection of a symbol before the user's first unsent symbol (a second detection for a symbol),
+is counted in status word 3 and flagged on error bit 2. When the subframe closes, each user
+slot in use, in slot order, gets zero beats for its remaining symbols up to 13 and then one
+beat with ``complete = 1``, correlations 0 and the key {``KIND_LTE_F2``, subframe, symbol 0,
+first-slot PRB, 1 PRB, symbols 7}. Every user is therefore sent exactly 14 symbol beats, in
+symbol order, before its complete beat. Beats of different users interleave, which the soft
+path allows because it files each beat by user and symbol. The user slot is then free.
+
+The rule leaves out format 2 users in PRBs shared with format 1, whose second-slot n' follows
+another formula, and users first detected in the second slot.
+
+LTE format 1
+~~~~~~~~~~~~
+
+LTE formats 1, 1a and 1b are decided from the first slot alone. Second-slot detections in
+format 1 PRBs are discarded, so each user gives one report. The second slot's energy is not
+used because its shift and cover code follow a remapping that needs the cell's ``Delta_shift``
+and absolute hop, which the block does not have.
+
+Slot close and scan
+~~~~~~~~~~~~~~~~~~~
+
+The slot of parity p fills the pair p. The queue head closes the open slot in three cases:
+
+* the symbol end of symbol 13 reaches the head
+* an event of another slot reaches the head, which also pulses error bit 3
+* detection is off and the queue is empty, which closes a slot cut short
+
+To close, the head waits for the update pipeline to empty, sends the LTE format 2 beats of the
+close, waits until the scan is idle, and starts the scan of the pair. A slot of the same
+parity waits at the head until that scan has finished.
+
+The scan reads each of the 256 entries, clears its word 0 and emits the entry's report. It
+reads an entry only when the output queue has a free place for it, so backpressure holds the
+scan and nothing is lost. The scan works from the shared read register in the cycles the
+updates leave it and waits in the others, so a burst of updates pauses the scan. Without
+updates an entry takes 4 cycles when empty, 5 for format 0 and 17 for format 1. The scan ends
+when its last report has left the output queue, so every queued table report belongs to the
+scan's slot. After every core reset the scan clears word 0 of both pairs in 256 cycles, during
+which no slot opens.
+
+Reports
+~~~~~~~
+
+A report is two beats, header then payload, with ``tlast`` on the payload. ``m_rpt_tvalid``
+stays high until the beat is accepted and ``m_rpt_tdata`` is stable while it waits. The order
+of reports is free.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [3:0]
+     - kind, ``KIND_*``
+   * - [10:4]
+     - slot
+   * - [14:11]
+     - start symbol
+   * - [23:15]
+     - first PRB
+   * - [28:24]
+     - group
+   * - [32:29]
+     - cyclic shift of the first symbol
+   * - [35:33]
+     - cover code
+   * - [39:36]
+     - symbols
+   * - [44:40]
+     - PRBs
+   * - [51:45]
+     - payload bits A
+   * - [52]
+     - valid
+   * - [63:53]
+     - metric
+
+Payload bit i is UCI bit i, and bits from A up are 0.
+
+.. list-table:: Fields by kind
+   :header-rows: 1
+
+   * - kind
+     - symbols
+     - A and payload
+     - valid
+     - metric
+   * - ``KIND_NR_F0``
+     - symbols detected (1 or 2)
+     - 38: [15:0] ``e16`` first symbol, [31:16] ``e16`` second symbol, [35:32] absolute shift
+       of the second symbol, [37:36] symbols detected
+     - every symbol of the window detected
+     - larger ``e16`` >> 5
+   * - ``KIND_NR_F1``, ``KIND_LTE_F1``
+     - detections
+     - 1 or 2 HARQ-ACK bits
+     - 1
+     - min(T >> 2, 2047)
+   * - decoder results
+     - key symbols + 1
+     - decoder's A and payload
+     - CRC passed (RM always 1)
+     - min(decoder metric, 2047)
+
+Table reports have PRBs 1, start symbol from the configuration (0 on an LTE carrier) and the
+slot of the scan. Decoder reports take kind, slot, start symbol, first PRB and PRBs from the
+key and have group, shift and cover code 0.
+
+Output queue
+~~~~~~~~~~~~
+
+The output queue holds 8 table reports in the form the scan produced them: the key fields and
+either the format 1 decision and metric or the format 0 energies and shifts. Header and
+payload are formed as the report leaves, from the scan's slot and the configuration. Only the
+scan fills the queue, so a place that is free when the scan reads an entry is still free when
+its report is stored.
+
+Decoder results do not enter the queue. The header of a waiting result goes into the empty
+stream register, and the result is taken, with its ready bit, when its payload beat goes into
+the empty stream register after the header has left. Both beats are therefore formed from the
+result as the decoder holds it, which the unit relies on: a decoder keeps a result and its
+valid bit unchanged until the result is taken. Loading decoder beats only into an empty stream
+register keeps the ready bits independent of ``m_rpt_tready``, at the cost of an idle cycle
+ahead of each of the two beats. The decoders take turns, and after each table report a
+waiting decoder result goes before the next one. The ready bits are low in reset and in the
+first cycle after it, and ``m_rpt_tvalid`` is low in reset and in the first cycle after it.
+
+Status and errors
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - status word
+     - counter (cleared by core reset)
+   * - ``STAT_CAND0``
+     - reports sent (payload beats accepted), 32 bits, wrapping
+   * - ``STAT_CAND0 + 1``
+     - table updates dropped, bits [15:0], stopping at 65535
+   * - ``STAT_CAND0 + 2``
+     - queue drops, bits [15:0], stopping at 65535
+   * - ``STAT_CAND0 + 3``
+     - LTE format 2 detections not captured, bits [15:0], stopping at 65535
+
+.. list-table::
+   :header-rows: 1
+
+   * - error bit
+     - one-cycle pulse
+   * - 0
+     - a table update was dropped
+   * - 1
+     - an event was dropped at the queue
+   * - 2
+     - an LTE format 2 detection was not captured
+   * - 3
+     - a slot was closed by an event of another slot
+
+Timing, clocks and capacity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three clock gates open while their part has work and while core reset is asserted: the
+candidate side (queue, hop estimate, head and updates), the scan, and the output queue.
+Registers that load together have gates of their own, which are open in reset as well: each
+queue place, output place and user slot, the update stages, the read register, the head's
+entry, the capture beat, the stream register and each counter. All test enables are
+``scan_en``.
+
+A pair takes one update every two cycles. At 48 lanes a PRB lasts 96 cycles, so a PRB's
+detections can use 48 updates before the queue grows. A format 1 detection costs up to 7.
+The capacity limits are:
+
+* 16 detections of one non-reference symbol can wait for the hop estimate
+* 256 entries a slot, or 256 / floor(L/2) format 1 users of length L
+* 8 LTE format 2 users a subframe
+
+When the table is full, every update of an absent key probes as far as the longest probe
+distance of the table before it is dropped. A slot with more format 1 users than the table
+holds therefore slows the updates, and the queue drops events until the slot closes.
+
+Verification
+~~~~~~~~~~~~
+
+The reference model is untimed and takes the same actions in the same order. Its reports and
+capture beats equal the RTL's as long as no event is dropped at the queue and the table does
+not fill. A unit testbench compares the RTL with the model on NR format 1 of every length from
+4 to 14, NR format 0, LTE formats 1a, 1b and 2, two users differing only in cover code,
+near-equal users under shift hopping, a truncated slot, detection turned off mid-slot, a core
+reset in mid-traffic, LTE format 2 users with missed symbols and a second detection of one
+symbol, random backpressure on ``m_rpt`` and the capture port, and decoder results on both
+inputs, also arriving while the scans fill the output queue. A directed test drives updates into the table ports of the unit: three updates of
+one key back to back, two keys on one index, and two keys on one index alternating, so that
+an update probes past an entry still being written.

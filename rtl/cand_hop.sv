@@ -1,0 +1,281 @@
+// Cyclic-shift hop estimate from the 12-bin energy profiles of each symbol.
+module cand_hop
+  import cand_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  unit_cfg_t    cfg,
+
+  // CLASSIFIED EVENTS
+  input  logic         slot_change,              // the event is the first of a new slot
+  input  logic         entry_valid,
+  input  queue_entry_t entry,
+  input  logic [2:0]   entry_weight,
+  input  logic [11:0]  entry_bin,                // entry.shift, one-hot
+  input  logic         estimate,                 // the entry is a symbol end that needs an estimate
+  input  logic         domain,
+
+  // ESTIMATES
+  input  logic [3:0]   lookup_symbol,
+  output logic [3:0]   hop,
+  output logic         hop_valid,
+  input  logic         clear,                    // the symbol end of lookup_symbol leaves the queue
+
+  output logic         busy
+);
+
+  localparam int BINS = 12;
+  localparam int LANES = 3;
+  localparam int SYMBOLS = LAST_SYMBOL + 1;
+
+  typedef logic [5:0] profile_t [BINS];
+
+  // One current profile serves both domains, because no symbol fills the current profile of
+  // two domains: LTE symbol 0 fills both references, NR windows do not share symbols.
+  profile_t current;
+  profile_t reference [2];
+
+  // PROFILE UPDATE
+  logic       detection;
+  logic [1:0] domain_hit;
+  logic [1:0] domain_reference;
+  logic       current_hit;
+
+  // Detections dropped at a full queue still count in the profile, so an overloaded symbol
+  // keeps its estimate and the detections that did get in keep their users.
+  assign detection = entry_valid && entry.kind != CLASS_END;
+
+  always_comb begin
+    domain_hit = 2'b00;
+    domain_reference = 2'b00;
+    if (cfg.lte) begin
+      domain_hit[0] = entry.symbol <= 4'd6;
+      domain_hit[1] = entry.kind == CLASS_F2 && (entry.symbol == 4'd0 || entry.symbol >= 4'd7);
+      domain_reference = {2{entry.symbol == 4'd0}};
+    end else begin
+      domain_hit[0] = entry.kind == CLASS_F1;
+      domain_hit[1] = entry.kind == CLASS_F0;
+      domain_reference[0] = entry.symbol == cfg.f1_start;
+      domain_reference[1] = entry.symbol == cfg.f0_start;
+    end
+  end
+
+  assign current_hit = |(domain_hit & ~domain_reference);
+
+  // Bins saturate at 63.
+  function automatic logic [5:0] add_weight(profile_t profile, logic [11:0] chosen, logic [2:0] weight);
+    logic [5:0] bin;
+    logic [6:0] sum;
+    bin = 6'd0;
+    for (int j = 0; j < BINS; j++) begin
+      bin = bin | (profile[j] & {6{chosen[j]}});
+    end
+    sum = 7'(bin) + 7'(weight);
+    return sum[6] ? 6'h3F : sum[5:0];
+  endfunction
+
+  // ESTIMATE REQUEST
+  logic start;
+  logic start_domain;
+  logic start_reflect;
+  logic engine_busy;
+  logic launch;
+
+  assign start = estimate;
+  assign start_domain = domain;
+  assign start_reflect = cfg.lte && start_domain;
+  assign launch = start && !engine_busy;
+
+  // BINS
+  // A new slot clears the profiles, so its first detection finds its bin at 0. The sums are
+  // chosen after the adders, which keeps the slot comparison off their path.
+  logic [5:0] current_sum;
+  logic [5:0] reference_sum [2];
+
+  assign current_sum = slot_change ? 6'(entry_weight) : add_weight(current, entry_bin, entry_weight);
+  assign reference_sum[0] = slot_change ? 6'(entry_weight)
+                                        : add_weight(reference[0], entry_bin, entry_weight);
+  assign reference_sum[1] = slot_change ? 6'(entry_weight)
+                                        : add_weight(reference[1], entry_bin, entry_weight);
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < BINS; j++) begin
+      if (slot_change || start) begin
+        current[j] <= 6'd0;
+      end
+      if (detection && current_hit && entry_bin[j]) begin
+        current[j] <= current_sum;
+      end
+      for (int d = 0; d < 2; d++) begin
+        if (slot_change) begin
+          reference[d][j] <= 6'd0;
+        end
+        if (detection && domain_hit[d] && domain_reference[d] && entry_bin[j]) begin
+          reference[d][j] <= reference_sum[d];
+        end
+      end
+    end
+  end
+
+  // ENGINE
+  // Step k compares the reference with the current profile turned by k: rotated left for a
+  // hop, reversed and rotated right for the reflection of the second LTE slot. Three lanes
+  // take three bins a cycle, so a step takes four cycles. The turned copy moves three bins a
+  // cycle under the lanes, and one bin more or less on the last cycle of a step.
+  logic       running;
+  logic [3:0] step;
+  logic [1:0] quarter;
+  logic       engine_domain;
+  logic       engine_reflect;
+  logic [3:0] engine_symbol;
+  profile_t   turned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else if (launch) begin
+      running <= 1'b1;
+    end else if (step == 4'd11 && quarter == 2'd3) begin
+      running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      engine_domain <= start_domain;
+      engine_reflect <= start_reflect;
+      engine_symbol <= entry.symbol;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch) begin
+      step <= 4'd0;
+      quarter <= 2'd0;
+    end else begin
+      quarter <= quarter + 2'd1;
+      if (quarter == 2'd3) begin
+        step <= step + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < BINS; j++) begin
+      if (launch) begin
+        turned[j] <= slot_change ? 6'd0 : start_reflect ? current[(BINS - j) % BINS] : current[j];
+      end else if (quarter != 2'd3) begin
+        turned[j] <= turned[(j + 3) % BINS];
+      end else if (engine_reflect) begin
+        turned[j] <= turned[(j + 2) % BINS];
+      end else begin
+        turned[j] <= turned[(j + 4) % BINS];
+      end
+    end
+  end
+
+  // LANES, SCORE AND BEST STEP
+  logic [5:0]  minimum [LANES];
+  logic        minimum_valid;
+  logic        minimum_first;
+  logic        minimum_last;
+  logic [3:0]  minimum_step;
+  logic [9:0]  score;
+  logic        score_valid;
+  logic [3:0]  score_step;
+  logic [9:0]  best_score;
+  logic [3:0]  best_step;
+  logic        better;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      minimum_valid <= 1'b0;
+      score_valid <= 1'b0;
+    end else begin
+      minimum_valid <= running;
+      score_valid <= minimum_valid && minimum_last;
+    end
+  end
+
+  logic [5:0] lane_reference [LANES];
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      lane_reference[l] = reference[engine_domain][LANES * quarter + l];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      minimum[l] <= (lane_reference[l] < turned[l]) ? lane_reference[l] : turned[l];
+    end
+    minimum_first <= quarter == 2'd0;
+    minimum_last <= quarter == 2'd3;
+    minimum_step <= step;
+    score <= (minimum_first ? 10'd0 : score) + 10'(minimum[0]) + 10'(minimum[1]) + 10'(minimum[2]);
+    score_step <= minimum_step;
+  end
+
+  assign better = score_step == 4'd0 || score > best_score;
+
+  always_ff @(posedge clk) begin
+    if (score_valid && better) begin
+      best_score <= score;
+      best_step <= score_step;
+    end
+  end
+
+  assign engine_busy = running || minimum_valid || score_valid;
+  assign busy = engine_busy;
+
+  // ESTIMATE TABLE
+  logic [3:0]         hop_value [SYMBOLS];
+  logic [SYMBOLS-1:0] hop_ready;
+  logic               finish;
+  logic [3:0]         finish_step;
+
+  assign finish = score_valid && score_step == 4'd11;
+  assign finish_step = better ? score_step : best_step;
+
+  // A request that finds the engine busy gets hop 0 at once, so the queue never waits on it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hop_ready <= '0;
+    end else begin
+      for (int s = 0; s < SYMBOLS; s++) begin
+        if (clear && lookup_symbol == 4'(s)) begin
+          hop_ready[s] <= 1'b0;
+        end
+        if (finish && engine_symbol == 4'(s)) begin
+          hop_ready[s] <= 1'b1;
+        end
+        if (start && engine_busy && entry.symbol == 4'(s)) begin
+          hop_ready[s] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SYMBOLS; s++) begin
+      if (finish && engine_symbol == 4'(s)) begin
+        hop_value[s] <= finish_step;
+      end
+      if (start && engine_busy && entry.symbol == 4'(s)) begin
+        hop_value[s] <= 4'd0;
+      end
+    end
+  end
+
+  always_comb begin
+    hop = 4'd0;
+    hop_valid = 1'b0;
+    for (int s = 0; s < SYMBOLS; s++) begin
+      if (lookup_symbol == 4'(s)) begin
+        hop = hop_value[s];
+        hop_valid = hop_ready[s];
+      end
+    end
+  end
+
+endmodule
