@@ -495,7 +495,7 @@ def make(name, lanes, root):
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench cases from the reference model.")
-    parser.add_argument("--lanes", type=int, default=48)
+    parser.add_argument("--lanes", type=int, default=24)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser.add_argument("--only", nargs="*", default=None)
     parser.add_argument("--jobs", type=int, default=2)

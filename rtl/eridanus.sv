@@ -2,7 +2,7 @@
 module eridanus
   import eridanus_pkg::*;
 #(
-  parameter int LANES = 48
+  parameter int LANES = 24
 ) (
   // CLOCK, RESET, TEST
   input  logic        clk,

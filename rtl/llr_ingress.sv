@@ -43,24 +43,29 @@ module llr_ingress
   logic        held;
   logic        pop;
   logic        held_next;
+  logic        ready_q;
 
   assign held_next = (s_llr_tvalid && s_llr_tready) || (held && !pop);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held <= 1'b0;
-      s_llr_tready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
       held <= held_next;
-      s_llr_tready <= !held_next;
+      ready_q <= !held_next;
     end
   end
+
+  // The ready register would still be high in the first cycle of a reset, when the input
+  // register is already held clear, so the reset itself also gates the port.
+  assign s_llr_tready = ready_q & rst_n;
 
   logic held_clk;
 
   clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (s_llr_tready || !rst_n),
+    .enable      (ready_q || !rst_n),
     .test_enable (scan_en),
     .clk_gated   (held_clk)
   );

@@ -352,8 +352,11 @@ module llr_recovery
     end else begin
       new_value = new_sum[7:0];
     end
-    modified = read_data;
-    modified[8 * rmw_byte +: 8] = new_value;
+    // Every byte is merged with a fixed part-select. Yosys writes a store at a variable
+    // offset back out as a select with a negative base, and Verilator truncates that base.
+    for (int b = 0; b < 8; b++) begin
+      modified[8 * b +: 8] = (rmw_byte == 3'(b)) ? new_value : read_data[8 * b +: 8];
+    end
   end
 
   assign writeback = (access == WAIT) && read_valid;

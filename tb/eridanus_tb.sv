@@ -5,7 +5,7 @@ module eridanus_tb;
   import eridanus_pkg::*;
 
   // CASE FILE LIMITS
-  localparam int LANES = 48;                     // the design's default, never overridden
+  localparam int LANES = 24;                     // the design's default, never overridden
   localparam int CASE_VERSION = 1;
   localparam int MAX_CONFIG = 64;
   localparam int MAX_RE = 32768;

@@ -285,8 +285,8 @@ The report key is {``KIND_NR_F34``, slot, first symbol, first PRB, PRBs, min(sym
 The format is checked but not reported.
 
 ``s_llr`` ends in one input register that loads from the pins in every cycle in which
-``s_llr_tready`` is high. ``s_llr_tready`` is a register: it is low while the core is in
-reset and in the cycle after, and low while the input register holds a beat that has not
+``s_llr_tready`` is high. ``s_llr_tready`` is a register ANDed with the core reset: it is
+low in every cycle in which the core is in reset and in the cycle after, and low while the input register holds a beat that has not
 been taken, so at most one beat is taken every two cycles. The header stays in the input
 register until its codeword starts. A polar codeword first waits there for a slot, and an
 RM codeword, which needs no slot, waits for the RM decoder. Either way the demodulator is held

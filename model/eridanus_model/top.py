@@ -167,8 +167,8 @@ class _Chain:
 def _decode(codeword):
     key = codeword.key.word()
     if codeword.code == soft.CODE_POLAR:
-        payload, crc_ok, metric = polar.decode(codeword.mother, codeword.log2n, codeword.a, codeword.e)
-        return reports.DecodeResult(key, codeword.a, int(crc_ok), metric, polar.pack_payload(payload))
+        payload, crc_ok, metric = polar.result(codeword.mother, codeword.code, codeword.log2n, codeword.a, codeword.e)
+        return reports.DecodeResult(key, codeword.a, int(crc_ok), metric, payload)
     word = sum(int(bit) << i for i, bit in enumerate(codeword.payload))
     return reports.DecodeResult(key, codeword.a, 1, codeword.metric, word)
 
