@@ -102,7 +102,8 @@
       "+test=shared_data",
       "+test=overflow",
       "+test=backpressure",
-      "+test=ring_resets"
+      "+test=ring_resets",
+      "+test=table_full"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,6 +2,7 @@
 import argparse
 import os
 import sys
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -89,6 +90,15 @@ def encode_users(users, payload_bits, rng):
             if not user.cqi:
                 user.cqi = tuple(int(b) for b in rng.integers(0, 2, payload_bits))
             user.coded = rm.encode_lte(user.cqi)
+
+
+@dataclass
+class Format1Burst(NrFormat1):
+    """NR format 1 user that sends only its first symbols and is silent for the rest."""
+    sent: int = 1
+
+    def place(self, cell):
+        return super().place(cell)[:self.sent]
 
 
 # LLR STREAM
@@ -204,15 +214,20 @@ def compare(users, codewords, expected, cell, words):
     wanted = []
     for user in users:
         fields, payload = truth_fields(user, cell, words)
-        wanted.append((user.name or type(user).__name__, fields, payload))
+        short = isinstance(user, Format1Burst) and user.sent < user.symbols
+        wanted.append((user.name or type(user).__name__, fields, payload, short))
     for name, payload_bits, fields in codewords:
-        wanted.append((name, fields, payload_bits))
-    for name, fields, payload in wanted:
+        wanted.append((name, fields, payload_bits, False))
+    silent = 0
+    for name, fields, payload, short in wanted:
         match = None
         for index, (header, got) in enumerate(reports):
             if index not in used and all(header[key] == value for key, value in fields.items()):
                 match = index
                 break
+        if match is None and short:
+            silent += 1
+            continue
         if match is None:
             lines.append("%-10s missed  %s" % (name, fields))
             continue
@@ -230,6 +245,8 @@ def compare(users, codewords, expected, cell, words):
             lines.append("extra      report  %s payload %x" % (
                 dict((k, header[k]) for k in ("kind", "slot", "symbol", "prb", "group", "shift", "cover", "valid")),
                 payload))
+    if silent:
+        lines.append("%d users that fell silent before the end of their format 1 length gave no report" % silent)
     return lines
 
 
@@ -355,7 +372,26 @@ def case_nr_f2_polar(lanes, rng):
 
 
 def case_llr(lanes, rng):
-    words = config_words(52, candidates=dict(f0_on=0, f1_on=0), soft_fields=dict(reserved_slots=2))
+    # Beside the LLR input, a carrier of two PRBs inside a wider PUCCH region, so that the
+    # carrier's last PRB closes the format 2 run. The resource size is 4 and the user sends
+    # on 2 PRBs in the last symbol fed, so no other rule closes the run.
+    cell = Cell(n_prb=2, hopping_id=88)
+    slot = 3
+    users = [
+        NrFormat1(prb=0, slot=slot, start=0, symbols=4, m0=4, occ=0, bits=(1,), name="f1_prb0"),
+        NrFormat1(prb=1, slot=slot, start=0, symbols=4, m0=9, occ=1, bits=(0,), name="f1_prb1"),
+        NrFormat2(prb=0, prbs=2, slot=slot, start=13, symbols=1, rnti=0x1d2, n_id=61, n_id0=12,
+                  name="f2_prb0"),
+    ]
+    encode_users(users, 11, rng)
+    words = config_words(
+        2, region=(0, 5),
+        detector=dict(f2_start=13, f2_two=0, f2_prbs=4, f2_scrambling=12),
+        candidates=dict(f1_start=0, f1_length=4, f0_on=0),
+        soft_fields=dict(data_id=61, rnti=0x1d2, payload_bits=11, estimate_shift=8, llr_shift=13,
+                         reserved_slots=2))
+    re_beats = transmit(cell, users, nr_symbols(slot, [0, 1, 2, 3, 13]), rng, idle=passes(lanes) + 1)
+
     plan = [
         # name, format, A, E, slot, symbol, PRB, PRBs, symbols, CRC forced to fail
         ("rep_1200", 3, 20, 1200, 4, 0, 10, 5, 14, False),
@@ -373,8 +409,80 @@ def case_llr(lanes, rng):
         beats += llr_codeword(fmt, payload, e, slot, symbol, prb, prbs, symbols, rng, idle=40, flip_crc=fail)
         fields = dict(kind=3, slot=slot, symbol=symbol, prb=prb, prbs=prbs)
         codewords.append((name, None if fail else sum(b << i for i, b in enumerate(payload)), fields))
-    case = top.Case("llr", lanes, words, [], llr_beats=beats, drain=20000)
-    return case, Cell(n_prb=52), [], codewords
+
+    # Short payloads with the 6-bit CRC and parity-check bits, odd and even K, in each
+    # rate-matching mode. E above K + 189 adds the minimum-weight parity bit.
+    short = [
+        # name, format, A, E, PRB
+        ("k19_rep", 3, 13, 600, 2),
+        ("k19_punct", 4, 13, 230, 4),
+        ("k21_short", 3, 15, 40, 6),
+        ("k23_punct", 3, 17, 224, 8),
+        ("k18_rep", 4, 12, 300, 10),
+        ("k25_short", 4, 19, 50, 14),
+    ]
+    for name, fmt, a, e, prb in short:
+        payload = [int(b) for b in rng.integers(0, 2, a)]
+        beats += llr_codeword(fmt, payload, e, 10, 0, prb, 1, 14, rng, idle=40)
+        codewords.append((name, sum(b << i for i, b in enumerate(payload)),
+                          dict(kind=3, slot=10, symbol=0, prb=prb, prbs=1)))
+
+    # Weak codewords, so that the list paths stay close and the chosen path differs from
+    # the hard decisions in many bits. The model predicts the decoder's choice, right or not.
+    weak = [
+        # name, A, E, PRB, amplitude, noise
+        ("weak_a", 24, 160, 20, 10.0, 16.0),
+        ("weak_b", 40, 512, 21, 10.0, 16.0),
+        ("weak_c", 30, 200, 22, 12.0, 18.0),
+        ("weak_d", 20, 96, 23, 10.0, 16.0),
+        ("weak_e", 17, 120, 24, 9.0, 15.0),
+        ("weak_f", 52, 400, 25, 10.0, 16.0),
+        ("weak_g", 24, 300, 26, 8.0, 16.0),
+        ("weak_h", 36, 160, 27, 12.0, 16.0),
+    ]
+    for name, a, e, prb, amplitude, noise in weak:
+        payload = [int(b) for b in rng.integers(0, 2, a)]
+        beats += llr_codeword(3, payload, e, 11, 0, prb, 1, 14, rng, amplitude=amplitude, noise=noise, idle=40)
+        codewords.append((name, sum(b << i for i, b in enumerate(payload)),
+                          dict(kind=3, slot=11, symbol=0, prb=prb, prbs=1)))
+
+    # Two RM codewords back to back: the second waits while the RM decoder finishes the first.
+    for index, (a, e, prb) in enumerate(((11, 64, 30), (6, 40, 31))):
+        payload = [int(b) for b in rng.integers(0, 2, a)]
+        beats += llr_codeword(4, payload, e, 12, 0, prb, 1, 4, rng, idle=40 if index == 0 else 0)
+        codewords.append(("rm_pair%d" % index, sum(b << i for i, b in enumerate(payload)),
+                          dict(kind=3, slot=12, symbol=0, prb=prb, prbs=1)))
+    case = top.Case("llr", lanes, words, re_beats, llr_beats=beats, drain=20000)
+    return case, cell, users, codewords
+
+
+def case_table_full(lanes, rng):
+    # 64 format 1 users of length 8 fill the 256 entries (4 cover codes each) in their first
+    # symbol. With one first shift their keys would take distinct indices. Two users use a
+    # shift 8 apart, so their keys take the indices of the user two PRBs above, whose keys
+    # then probe on to the indices left free. The four users of those two pairs go on for
+    # four symbols, so that entries stored past their index are found in a full table. A
+    # format 0 user in symbol 13 finds no entry and is dropped.
+    cell = Cell(n_prb=64, hopping_id=700)
+    slot = 4
+    hop = generator.nr_cs_hop(cell.hopping_id, slot, 0)
+    common = (1 - hop) % 12
+    moved = (9 - hop) % 12
+    users = []
+    for prb in range(64):
+        if prb in (21, 40):
+            users.append(Format1Burst(prb=prb, slot=slot, start=0, symbols=8, m0=moved, bits=(prb % 2,),
+                                      sent=4, name="moved_%d" % prb))
+        elif prb in (23, 42):
+            users.append(Format1Burst(prb=prb, slot=slot, start=0, symbols=8, m0=common, bits=(1,),
+                                      sent=4, name="home_%d" % prb))
+        else:
+            users.append(Format1Burst(prb=prb, slot=slot, start=0, symbols=8, m0=common, bits=(0,),
+                                      sent=1, name="first_%d" % prb))
+    users.append(NrFormat0(prb=30, slot=slot, start=13, m0=5, harq=(1,), name="f0_dropped"))
+    words = config_words(64, candidates=dict(f1_start=0, f1_length=8, f0_start=13, f0_two=0))
+    beats = transmit(cell, users, nr_symbols(slot, [0, 1, 2, 3, 13]), rng, idle=passes(lanes) + 1)
+    return top.Case("table_full", lanes, words, beats), cell, users, []
 
 
 def case_shared_data(lanes, rng):
@@ -461,6 +569,7 @@ CASES = {
     "overflow": case_overflow,
     "backpressure": case_backpressure,
     "ring_resets": case_ring_resets,
+    "table_full": case_table_full,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}

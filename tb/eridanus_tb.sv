@@ -18,6 +18,7 @@ module eridanus_tb;
   localparam int RESET_SYNC_STAGES = 2;          // both resets are sampled by two flops in their own domain
   localparam int RESET_RING_CYCLES = 12;
   localparam int RING_ANSWER_CYCLES = 400;       // ring_clk cycles before a missing answer fails
+  localparam int LLR_STALL_CYCLES = 100000;      // clk cycles an LLR beat may wait for s_llr_tready
   localparam int HISTORY = 8;
 
   // RING FRAMES
@@ -260,6 +261,8 @@ module eridanus_tb;
   int llr_next = 0;
   int llr_wait = 0;
   int llr_accepted = 0;
+  int llr_stall = 0;
+  int llr_stall_longest = 0;
   int rpt_phase = 0;
 
   // Report assembly
@@ -477,10 +480,20 @@ module eridanus_tb;
     s_re_tvalid = re_valid_driven;
 
     // LLR source: beat k after its idle cycles, held until taken
+    // A beat that is never taken ends the run here rather than at the watchdog.
     if (traffic_on && !llr_done) begin
       if (llr_valid_driven && !llr_handshake) begin
         llr_valid_driven = 1'b1;
+        llr_stall++;
+        if (llr_stall > llr_stall_longest) llr_stall_longest = llr_stall;
+        if (llr_stall > LLR_STALL_CYCLES) begin
+          $display("BENCH ERROR %t: LLR beat %0d of %0d not taken for %0d cycles", $realtime, llr_next, llr_count,
+                   LLR_STALL_CYCLES);
+          $display("BENCH FAIL: s_llr_tready stalled");
+          $finish;
+        end
       end else begin
+        llr_stall = 0;
         if (llr_handshake) begin
           llr_next++;
           last_input_cycle = cycle - 1;
@@ -1202,6 +1215,7 @@ module eridanus_tb;
              cycle, re_accepted, llr_accepted, forward_beats, reports_received, reports_matched, report_count);
     $display("BENCH NOTE: %0d ring frames received, %0d cut, slowest access %0d ring cycles, error word %h at the end of the case",
              answers_received, answers_cut, ring_slowest, error_word_end);
+    if (llr_count > 0) $display("BENCH NOTE: longest wait of an LLR beat for s_llr_tready %0d cycles", llr_stall_longest);
     if (first_dropped >= 0) begin
       $display("BENCH NOTE: first dropped RE beat %0d accepted in cycle %0d; error word read %0d times before it and %0d times after",
                first_dropped, re_first_dropped_cycle, error_reads_before, error_reads_after);
