@@ -1,0 +1,117 @@
+B ?= build/eridanus
+FLOW_THREADS ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_PARAMETERS ?=
+SYNTH_EFFORT ?= medium
+SYNTH_SLVT_PRICE ?= 0.04
+
+R := $(B)/results
+P := $(B)/reports
+L := $(B)/logs
+S := $(B)/stamps
+V := $(B)/views
+
+include tools/tools.mk
+include scripts/checks.mk
+.DEFAULT_GOAL := all
+
+export PLATFORM_DIR FLOW_THREADS
+export FLOW_RESULTS := $(R)
+export FLOW_REPORTS := $(P)
+export FLOW_VIEWS := $(V)
+export FLOW_NETLIST := $(B)/synth/eridanus.v
+
+SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
+STAMP := scripts/content_stamp.sh
+
+.PHONY: all synth floorplan scan place cts route eco final gds views image checks early ci-flow power-sources ir equiv clean-flow FORCE
+all: gds views image checks
+
+$(B)/synth $(R) $(P) $(L) $(S) $(V):
+	mkdir -p $@
+
+# SYNTHESIS
+$(S)/synth.sum: FORCE | $(S)
+	@$(STAMP) $@ $(RTL_FILES) constraints/eridanus.sdc tools/synth.tcl $(SYNTH_PARAMETERS) $(SYNTH_EFFORT) $(SYNTH_SLVT_PRICE)
+$(B)/synth/eridanus.v: $(S)/synth.sum | $(B)/synth $(L)
+	SYNTH_TOP=eridanus SYNTH_RTL="$(RTL_FILES)" SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" SYNTH_SDC=constraints/eridanus.sdc \
+	SYNTH_OUT=$(B)/synth SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_SLVT_PRICE=$(SYNTH_SLVT_PRICE) \
+	$(SYNTHESIZE) > $(L)/0_synth.log 2>&1 || (tail -20 $(L)/0_synth.log; false)
+	python3 scripts/unit_cells.py $@ > $(B)/synth/unit_cells.txt
+synth: $(B)/synth/eridanus.v
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before and runs again only when the content of its inputs changes.
+define stage
+$(S)/$(1).sum: $(2) FORCE | $(S)
+	@$(STAMP) $$@ $(2) $(3) $(SETUP) $(FLOW_THREADS)
+$(R)/$(1).odb: $(S)/$(1).sum | $(R) $(P) $(L)
+	$(PLACE_AND_ROUTE) $(4) > $(L)/$(1).log 2>&1 || (tail -20 $(L)/$(1).log; false)
+endef
+
+$(eval $(call stage,1_floorplan,$(B)/synth/eridanus.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl,flow/floorplan.tcl))
+$(eval $(call stage,2_scan,$(R)/1_floorplan.odb,flow/scan.tcl,flow/scan.tcl))
+$(eval $(call stage,3_place,$(R)/2_scan.odb,flow/place.tcl flow/sites.tcl flow/stitch.tcl flow/scan_tree.tcl,flow/place.tcl))
+$(eval $(call stage,4_cts,$(R)/3_place.odb,flow/cts.tcl,flow/cts.tcl))
+$(eval $(call stage,5_route,$(R)/4_cts.odb,flow/route.tcl,flow/route.tcl))
+$(eval $(call stage,6_eco,$(R)/5_route.odb,flow/eco.tcl,flow/eco.tcl))
+$(eval $(call stage,6_final,$(R)/6_eco.odb,flow/finish.tcl,flow/finish.tcl))
+
+floorplan: $(R)/1_floorplan.odb
+scan: $(R)/2_scan.odb
+place: $(R)/3_place.odb
+cts: $(R)/4_cts.odb
+route: $(R)/5_route.odb
+eco: $(R)/6_eco.odb
+final: $(R)/6_final.odb
+
+# GDS AND HAND-OFF VIEWS
+$(B)/eridanus.gds: $(R)/6_final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(R)/6_final.def $@ > $(L)/7_gds.log 2>&1 || (tail -20 $(L)/7_gds.log; false)
+gds: $(B)/eridanus.gds
+
+# The timing views come from the functional constraints without driving cells, one corner a session.
+$(B)/views_timing.sdc: constraints/eridanus.sdc
+	( echo 'set_case_analysis 0 [get_ports scan_en]'; sed '/set_driving_cell/d' $< ) > $@
+$(V)/eridanus_%.lib: $(R)/6_final.odb $(B)/views_timing.sdc flow/views.tcl | $(V)
+	VIEW_CORNER=$* VIEW_SDC=$(B)/views_timing.sdc $(PLACE_AND_ROUTE) flow/views.tcl > $(L)/8_views_$*.log 2>&1 || (tail -20 $(L)/8_views_$*.log; false)
+views: $(V)/eridanus_ss.lib $(V)/eridanus_ff.lib $(B)/eridanus.gds
+	cp $(R)/6_final.v $(R)/6_final.spef $(B)/eridanus.gds constraints/func.sdc constraints/shift.sdc constraints/eridanus.sdc $(V)/
+
+# PICTURE
+image: $(R)/6_final.odb
+	IMAGE_DEF=$(R)/6_final.def IMAGE_PNG=$(B)/eridanus.png QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(L)/9_image.log 2>&1
+
+# POWER FEED POINTS AND DROP ESTIMATE
+# The feed points go under [power] in signoff/eridanus.toml whenever the outline changes.
+power-sources: $(R)/6_final.odb
+	python3 scripts/power_sources.py $(R)/6_final.def
+
+ir: $(R)/6_final.odb
+	python3 scripts/power_sources.py $(R)/6_final.def VDD 0.7 > $(P)/ir_sources_VDD.csv
+	python3 scripts/power_sources.py $(R)/6_final.def VSS 0.0 > $(P)/ir_sources_VSS.csv
+	$(PLACE_AND_ROUTE) flow/ir.tcl > $(L)/10_ir.log 2>&1 || (tail -20 $(L)/10_ir.log; false)
+	grep -A9 'IR report' $(L)/10_ir.log
+
+# OWN CHECKS
+checks: $(R)/6_final.odb
+	python3 scripts/check_slvt.py $(R)/6_final.v
+	python3 scripts/check_utilization.py $(R)/1_floorplan.def
+	python3 scripts/check_sites.py $(R)/6_final.def $(P)/register_sites.csv
+	python3 scripts/check_floorplan.py $(R)/6_final.def $(P)/scan_chains.txt
+
+# The specification's limits on the placed design, before routing.
+early: $(R)/3_place.odb
+	signoff run signoff/eridanus.toml --early $(R)/3_place.def
+
+# Flow checks for CI: full size through detailed routing, the floorplan and scan rules and the early sign-off.
+ci-flow: $(R)/6_eco.odb early
+	python3 scripts/check_floorplan.py $(R)/3_place.def $(P)/scan_chains.txt
+	python3 scripts/check_utilization.py $(R)/1_floorplan.def
+	python3 scripts/check_sites.py $(R)/3_place.def $(P)/register_sites.csv
+	python3 scripts/check_slack.py $(P) signoff/pending
+
+clean-flow:
+	rm -rf $(B)

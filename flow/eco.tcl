@@ -1,0 +1,64 @@
+source flow/setup.tcl
+load_stage $results/5_route.odb extracted
+dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Signal nets that a router report left a marker on.
+proc marked_nets {report} {
+  set marked {}
+  if {![file exists $report]} { return $marked }
+  set channel [open $report]
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+    if {$name ni {VDD VSS}} { dict set marked $name 1 }
+  }
+  close $channel
+  return $marked
+}
+
+# ECO ROUNDS
+# Each round repairs what still fails on the extracted wires and routes again only the nets
+# that changed or carry a router marker. Rounds stop when nothing fails, or after three.
+set marked [marked_nets $reports/5_route_drc.rpt]
+for {set round 1} {$round <= 3} {incr round} {
+  set setup [worst_slack -max]
+  set hold [worst_slack -min]
+  puts "ECO round $round: setup $setup hold $hold, nets with router markers [dict size $marked]"
+  if {$setup >= 0 && $hold >= 0 && ![dict size $marked]} break
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  if {$setup < 0 || $hold < 0} {
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+  }
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach name [dict keys $marked] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  puts "ECO round $round: nets routed again [dict size $touched]"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/6_eco_drc_$round.rpt -verbose 0
+  extract_for_timing
+  set marked [marked_nets $reports/6_eco_drc_$round.rpt]
+}
+
+report_stage 6_eco
+write_db $results/6_eco.odb

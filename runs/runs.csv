@@ -1,0 +1,12 @@
+run,date,commit,design,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cells,area_um2
+standin-place-1,2026-12-22,uncommitted,stand-in units,3_place,-139.2,-666477,-11.0,,,122634,32593
+standin-place-3,2026-12-22,uncommitted,stand-in units,3_place,15.1,0,-9.5,,,122634,32593
+standin-cts-1,2026-12-22,uncommitted,stand-in units,4_cts,-129.6,-18564,2.1,,,122634,33715
+standin-cts-2,2026-12-22,uncommitted,stand-in units,4_cts,-0.3,-0.3,4.9,,,122634,33715
+standin-route-1,2026-12-22,uncommitted,stand-in units,5_route,12.3,0,6.0,0,12,122634,33935
+real1,2026-12-22,uncommitted,RTL with polar stand-in,6_final,-11.7,-581,5.9,0,0,175859,43198
+real2,2026-12-22,uncommitted,RTL with polar stand-in,6_final,-0.7,-0.7,6.8,0,0,152987,39246
+real3,2026-12-22,uncommitted,RTL with polar stand-in,6_final,-9.4,-70,7.6,0,0,152987,39181
+snap1,2026-12-22,uncommitted,RTL,6_final,-17.3,-365,7.3,0,0,127553,34318
+default,2026-12-22,uncommitted,RTL,6_final,5.0,0,7.5,0,0,122644,33384
+hooks,2026-12-22,uncommitted,RTL,6_final,-17.3,-369,7.3,0,0,127553,34318

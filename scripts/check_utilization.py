@@ -1,0 +1,30 @@
+import re
+import sys
+
+from def_reader import Layout, kit_sizes
+
+TARGET = 62.0
+TOLERANCE = 1.0
+layout = Layout(sys.argv[1])
+sizes = kit_sizes()
+area = 0.0
+for master, *_ in layout.cells.values():
+    scan = re.match(r"DFFHQNx([123])_ASAP7_75t_(R|L|SL)$", master)
+    if scan:
+        master = f"SDFHx{scan.group(1)}_ASAP7_75t_{scan.group(2)}"
+    width, height = sizes[master]
+    area += width * height
+x0, y0, x1, y1 = layout.core()
+utilization = 100.0 * area / ((x1 - x0) * (y1 - y0))
+aspect = (x1 - x0) / (y1 - y0)
+print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f}, cells and macros {area:.0f} um2, utilization {utilization:.2f}%")
+failed = False
+if abs(utilization - TARGET) > TOLERANCE:
+    print(f"FAIL: utilization {utilization:.2f}% is not within {TOLERANCE}% of {TARGET}%")
+    failed = True
+if abs(aspect - 2.0) > 0.01:
+    print(f"FAIL: core is {aspect:.3f} times as wide as tall, not 2")
+    failed = True
+if failed:
+    sys.exit(1)
+print("PASS: utilization and outline")
