@@ -2,9 +2,18 @@ import os
 import re
 import sys
 
-folder, netlist, platform = sys.argv[1:4]
+folder, netlist, platform, stages = sys.argv[1:5]
 inputs = os.path.join(folder, "inputs")
-os.makedirs(inputs, exist_ok=True)
+os.makedirs(os.path.join(inputs, "stages"), exist_ok=True)
+
+# Synthesis names kept units with a slash in its stages and with a dot in the netlist. The
+# stages are copied with dots, or the checker finds no register of the netlist in them.
+unit = re.compile(r"\b(u_(?:correlator|polar|soft_path|detector|reports|re_delay|register_ring|re_ingress))/")
+for name in os.listdir(stages):
+    source = os.path.join(stages, name)
+    if os.path.isfile(source):
+        with open(source) as original, open(os.path.join(inputs, "stages", name), "w") as renamed:
+            renamed.write(unit.sub(r"\1.", original.read()))
 
 # The scan outputs exist only once the chains are stitched, so they leave the netlist's copy
 # as they leave the reference; their buffers then drive unnamed wires.

@@ -10,8 +10,7 @@ export FLOW_TOOL_HOOKS := tools/hooks.tcl
 # glitches and crossings are left to sign-off.
 equiv: $(R)/6_final.odb
 	rm -rf $(B)/equiv && mkdir -p $(B)/equiv/inputs
-	python3 tools/equiv_job.py $(B)/equiv $(R)/6_final.v $(PLATFORM_DIR)
-	cp -r $(B)/synth/stages $(B)/equiv/inputs/stages
+	python3 tools/equiv_job.py $(B)/equiv $(R)/6_final.v $(PLATFORM_DIR) $(B)/synth/stages
 	gatesyn ref --top eridanus --remove-port scan_out --findings $(B)/equiv/inputs/findings.txt \
 	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	  --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
