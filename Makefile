@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: all synth floorplan scan place cts route eco final gds views image checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: ci cases all synth floorplan scan place cts route eco final gds views image checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -115,3 +115,16 @@ ci-flow: $(R)/6_eco.odb early
 
 clean-flow:
 	rm -rf $(B)
+
+# REFERENCE MODEL CASES
+cases:
+	python3 model/make_cases.py --jobs 4
+
+# CONTINUOUS INTEGRATION
+# The function checks of the sign-off command, the flow at full size through detailed routing
+# with its own checks and the early sign-off, and the equivalence proof of the routed netlist.
+# A proof without an answer fails unless signoff/pending lists it.
+ci:
+	signoff run signoff/eridanus.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) equiv || python3 scripts/listed_pending.py equivalence signoff/pending
