@@ -17,21 +17,22 @@ Views
      - notes
    * - layout
      - ``build/eridanus/views/eridanus.gds``
-     - standard cells and SRAM macros merged, pins on their label layers
+     - standard cells merged; the SRAMs are empty cells of their own names, filled by the
+       memories' layout at chip assembly
    * - abstract
      - ``build/eridanus/views/eridanus.lef``
      - pins on M4 to M7, supply pins on M9, obstructions on M1 to M9
    * - netlist
-     - ``build/eridanus/views/eridanus.v``
+     - ``build/eridanus/views/6_final.v``
      - routed netlist with scan chains, no supply pins
    * - parasitics
-     - ``build/eridanus/views/eridanus.spef``
+     - ``build/eridanus/views/6_final.spef``
      - extracted from the routed layout
    * - constraints
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - one file per mode; port budgets count from the mean clock arrival
    * - timing models
-     - ``build/eridanus/views/eridanus_{SS,TT,FF}.lib``
+     - ``build/eridanus/views/eridanus_{ss,tt,ff}.lib``
      - one Liberty per corner, each written in a session with only that corner loaded,
        from an SDC without the driving-cell lines
 

@@ -1,6 +1,8 @@
 source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 set corner $::env(VIEW_CORNER)
+# The typical view is for integration only; the flow itself times the slow and fast corners.
+set corner_files(tt) TT
 set views $::env(FLOW_VIEWS)
 
 # One corner alone: with both loaded, the fast view takes the slow corner's clock-to-output.
