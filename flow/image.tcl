@@ -8,9 +8,14 @@ foreach macro {fakeram_256x64 fakeram7_128x64} {
 }
 read_def $::env(IMAGE_DEF)
 
-# Signal routing and cells, without the supply mesh, which would hide them.
-save_image -width 1200 \
+# Placement density over 3 um squares, with macros and pins: the wires of 110,000 cells would
+# hide the floorplan, and single cells are below a pixel at this size.
+gui::set_heatmap Placement GridX 3
+gui::set_heatmap Placement GridY 3
+save_image -width 600 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option [list "Instances/Physical/Fill cell" false] \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
+  -display_option [list "Heat Maps/Placement Density" true] \
   $::env(IMAGE_PNG)
