@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: ci cases all synth floorplan scan place cts route eco final gds views image checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: signoff ci cases all synth floorplan scan place cts route eco final gds views image checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -127,4 +127,15 @@ cases:
 ci:
 	signoff run signoff/eridanus.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) ci-flow
+	$(MAKE) equiv || python3 scripts/listed_pending.py equivalence signoff/pending
+
+# SIGN-OFF
+# Everything from synthesis to GDS, the hand-off views, the sign-off command and the project's
+# own checks: scan shift through every chain, the four-state reset check, the flow's checks and
+# the equivalence proof.
+signoff: all views
+	signoff run signoff/eridanus.toml -j 4
+	$(MAKE) scan-shift
+	$(MAKE) four-state
+	$(MAKE) four-state FOUR_STATE_NETLIST=$(R)/6_final.v CHECKS_DIR=$(B)/checks_final
 	$(MAKE) equiv || python3 scripts/listed_pending.py equivalence signoff/pending

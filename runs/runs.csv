@@ -10,4 +10,5 @@ real3,2026-12-22,uncommitted,RTL with polar stand-in,6_final,-9.4,-70,7.6,0,0,15
 snap1,2026-12-22,uncommitted,RTL,6_final,-17.3,-365,7.3,0,0,127553,34318
 default,2026-12-22,uncommitted,RTL,6_final,5.0,0,7.5,0,0,122644,33384
 hooks,2026-12-22,uncommitted,RTL,6_final,-17.3,-369,7.3,0,0,127553,34318
-r24a-sram-cells,2026-12-22,uncommitted,RTL,6_final,3.3,0,6.6,0,0,96366,28244
+r24a-sram-cells,2026-12-22,bcb04cf,RTL,6_final,3.3,0,6.6,0,0,96366,28244
+final,2026-12-22,b0eb52c,RTL LANES=24,6_final,3.3,0,6.6,0,0,96366,28244
