@@ -49,7 +49,7 @@ set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS BETWEEN CLK AND RING_CLK
-# The toggle handshakes hold their data until the synchronized toggle is seen, so each crossing only needs to arrive within half a shift cycle.
+# The ring handshake holds its words until the synchronized request or acknowledge is seen, so each crossing only needs to arrive within half a shift cycle.
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same bound in the other direction.
 set_max_delay -ignore_clock_latency 5000 -from [get_clocks ring_clk] -to [get_clocks clk]
