@@ -72,3 +72,14 @@ Own checks on the same build
 
 Not run: ``make signoff`` from a fresh clone (this run used the working build of the same
 commit's files), and the four-state check on the routed netlist of this build.
+
+CI from a fresh clone
+---------------------
+
+``.ci/run`` in a fresh clone of the landing commit, with an empty ``HOME``, took 15 minutes
+and ended with exit 0: lock N/A (no locked folder beside the clone), design, bench, coverage
+and mutants PASS (mutants 472 s); the flow from synthesis through routing reproduced the
+layout's figures (setup 3.30 ps, hold 6.63 ps, no router marker in the flow's own report);
+the floorplan, utilization, site and slack checks and the early sign-off passed; the layout
+link of the equivalence proof ended with exit 0 and the RTL link with exit 2, which
+``signoff/pending`` lists.
