@@ -64,14 +64,14 @@ Own checks on the same build
        16 chains of 1,496 to 1,497 flops and 113 (ring); all PASS
    * - ``make scan-shift`` (routed netlist)
      - 16 of 16 chains PASS
-   * - ``make four-state`` (synthesized netlist)
-     - 4 of 4 runs PASS
+   * - ``make four-state`` (synthesized and routed netlists)
+     - 4 of 4 runs PASS on each
    * - ``make equiv``
      - routed to synthesized: exit 0 in 5 s; RTL to synthesized: exit 2 (``runs/equivalence.rst``),
        listed in ``signoff/pending``
 
 Not run: ``make signoff`` from a fresh clone (this run used the working build of the same
-commit's files), and the four-state check on the routed netlist of this build.
+commit's files).
 
 CI from a fresh clone
 ---------------------

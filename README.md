@@ -98,8 +98,7 @@ times the whole layout at once.
 - The NR and LTE base-sequence tables and the RM basis tables were typed in and checked only
   for internal properties (distinct rows, low PAPR, code distance), not against the
   standards' text, which is not on this machine.
-- Four-state check on the routed netlist and `make signoff` from a fresh clone were not run
-  for this landing.
+- `make signoff` was not run from a fresh clone for this landing (CI was).
 
 ## Documents
 
