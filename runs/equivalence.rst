@@ -107,3 +107,33 @@ without proof. The cleaner fix for the third cause is in the RTL (four entries i
 Once synthesis writes that reference, the RTL proof can pair it with the synthesized netlist,
 and the layout proof closes the chain to the routed netlist. Both together take well under a
 minute. Until then ``make equiv`` fails, as it should.
+
+Trial of the fix in a scratch copy
+----------------------------------
+
+In a copy of the tree (not landed), ``re_delay`` read its three banks with a bounded index
+(``read3_bank[1] ? read_data[2] : read_data[read3_bank[0]]``, the same value for indices 0 to
+2), synthesis read the RTL with ``-undefined fixed`` and wrote its word-level reference with
+``-words``, and the flow ran again (4 minutes on 6 threads: 96,422 cells, setup +7.9 ps and
+hold +5.9 ps by the flow's own report, no router violation).
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof
+     - time
+     - verdict
+   * - word reference against the synthesized netlist, registers paired
+     - 6.6 s
+     - exit 0: 47,018 compare points, 22,665 registers paired, none unpaired
+   * - synthesized against routed (the committed layout job)
+     - 4.4 s
+     - exit 0
+   * - reference from the RTL (the committed RTL job), for comparison
+     - 1 min 20 s
+     - exit 2: 504 registers have no partner
+
+The word reference is synthesis's own reading of the RTL, so this chain takes the 648 removed
+register bits on synthesis's word; it is a weaker claim than a proof from an independent read
+of the RTL. The fix changes the netlist, so it needs a new layout and a whole sign-off run,
+which did not fit this landing. The landed layout keeps the open item in ``signoff/pending``.
