@@ -421,6 +421,13 @@ module re_delay
     read3_ctl <= read2_ctl;
   end
 
+  // Only banks 0 to 2 exist.
+  always_ff @(posedge clk) begin
+    if (rst_n & read3_valid) begin
+      assert (read3_bank != 2'd3);
+    end
+  end
+
   logic             read_clk;
   logic [2:0][63:0] read_data;
 
@@ -433,7 +440,8 @@ module re_delay
 
   always_ff @(posedge read_clk) begin
     read_data <= bank_read_data;
-    seq_data <= read_data[read3_bank];
+    // Three banks: index 3 never occurs, and the read stays inside the array.
+    seq_data <= read3_bank[1] ? read_data[2] : read_data[read3_bank[0]];
     seq_ctl <= read3_ctl;
   end
 
