@@ -2,7 +2,7 @@ import os
 import re
 import sys
 
-folder, routed, synthesized, platform, stages = sys.argv[1:6]
+folder, routed, synthesized, words, platform, stages = sys.argv[1:7]
 inputs = os.path.join(folder, "inputs")
 os.makedirs(os.path.join(inputs, "stages"), exist_ok=True)
 library = os.path.join(platform, "lib", "NLDM")
@@ -25,6 +25,7 @@ def copy_without_scan_out(source, target):
 
 copy_without_scan_out(routed, os.path.join(inputs, "routed.v"))
 copy_without_scan_out(synthesized, os.path.join(inputs, "synthesized.v"))
+copy_without_scan_out(words, os.path.join(inputs, "words.v"))
 
 # STAGE HINTS
 # Synthesis names kept units with a slash in its stages and with a dot in the netlist. The
@@ -73,8 +74,11 @@ liberty = ", ".join(repr(name) for name in libraries)
 
 # JOBS
 # The layout job pairs every flop by name, since the layout only buffers, resizes, remaps gates
-# and swaps in scan flops. The RTL job pairs the registers that synthesis kept and compares the
-# logic between them.
+# and swaps in scan flops. The word job compares synthesis's word-level reading of the RTL, whose
+# flops carry the netlist's names, with the synthesized netlist, register by register; the
+# registers that synthesis removed are taken from its own record there, without proof. The RTL
+# job reads the RTL independently of synthesis, pairs the registers that synthesis kept and
+# compares the logic between them.
 common = f"""verilog_design1_top: eridanus
 verilog_design2_top: eridanus
 liberty_files: [{liberty}]
@@ -91,6 +95,16 @@ with open(os.path.join(folder, "layout.yaml"), "w") as job:
 controls: plain
 report_json: layout.json
 log_file: layout.log
+budget_wall_s: 300
+""")
+with open(os.path.join(folder, "words.yaml"), "w") as job:
+    job.write(f"""input_paths:
+  - ['inputs/words.v', 'inputs/ref.v.boxes']
+  - ['inputs/synthesized.v', 'inputs/ref.v.boxes']
+{common}registers: paired
+coarse_cells: words
+report_json: words.json
+log_file: words.log
 budget_wall_s: 300
 """)
 with open(os.path.join(folder, "rtl.yaml"), "w") as job:

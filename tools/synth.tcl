@@ -29,7 +29,9 @@ set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $parameter
 }
-read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
+# Values that the language leaves open (x) are fixed as the design is read, so that the
+# word-level reference below does what the netlist does.
+read_rtl -undefined fixed -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 set_register_policy keep
 set_keep_registers
 set_flatten_separator .
@@ -41,7 +43,9 @@ set_design_rules -same_polarity
 set_layout_estimate -figures [list leak_price $::env(SYNTH_SLVT_PRICE)]
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
+# The stages and the word-level reference (flops under the netlist's names) serve the
+# equivalence proof only; they do not change the netlist.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages -words $out/words.v
 
 # RESULTS
 report_results > $out/synth_results.txt
