@@ -123,11 +123,11 @@ cases:
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command, the flow at full size through detailed routing
 # with its own checks and the early sign-off, and the equivalence proof of the routed netlist.
-# A proof without an answer fails unless signoff/pending lists it.
+# Only an answer of "equivalent" from both proofs passes.
 ci:
 	signoff run signoff/eridanus.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) ci-flow
-	$(MAKE) equiv || python3 scripts/listed_pending.py equivalence signoff/pending
+	$(MAKE) equiv
 
 # SIGN-OFF
 # Everything from synthesis to GDS, the hand-off views, the sign-off command and the project's
@@ -138,4 +138,4 @@ signoff: all views
 	$(MAKE) scan-shift
 	$(MAKE) four-state
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(R)/6_final.v CHECKS_DIR=$(B)/checks_final
-	$(MAKE) equiv || python3 scripts/listed_pending.py equivalence signoff/pending
+	$(MAKE) equiv
