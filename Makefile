@@ -133,8 +133,10 @@ ci:
 # Everything from synthesis to GDS, the hand-off views, the sign-off command and the project's
 # own checks: scan shift through every chain, the four-state reset check, the flow's checks and
 # the equivalence proof.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 signoff: all views
-	signoff run signoff/eridanus.toml -j 4
+	signoff run signoff/eridanus.toml -j 4 $(SIGNOFF_FLAGS)
 	$(MAKE) scan-shift
 	$(MAKE) four-state
 	$(MAKE) four-state FOUR_STATE_NETLIST=$(R)/6_final.v CHECKS_DIR=$(B)/checks_final
