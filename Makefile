@@ -26,8 +26,8 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: signoff ci cases all synth floorplan scan place cts route eco final gds views image checks early ci-flow power-sources ir equiv clean-flow FORCE
-all: gds views image checks
+.PHONY: signoff ci cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
 	mkdir -p $@
@@ -79,6 +79,12 @@ $(V)/eridanus_%.lib: $(R)/6_final.odb $(B)/views_timing.sdc flow/views.tcl | $(V
 	VIEW_CORNER=$* VIEW_SDC=$(B)/views_timing.sdc $(PLACE_AND_ROUTE) flow/views.tcl > $(L)/8_views_$*.log 2>&1 || (tail -20 $(L)/8_views_$*.log; false)
 views: $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanus_ff.lib $(B)/eridanus.gds
 	cp $(R)/6_final.v $(R)/6_final.spef $(B)/eridanus.gds constraints/func.sdc constraints/shift.sdc constraints/eridanus.sdc $(V)/
+
+# CLOCK TREE REPORT
+# Insertion delay, skew, levels and slew of each tree by kind of sink, one corner a session.
+$(P)/clock_tree_%.txt: $(R)/6_final.odb flow/clock_report.tcl constraints/func.sdc constraints/eridanus.sdc
+	VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/clock_report.tcl > $(L)/8_clock_$*.log 2>&1 || (tail -20 $(L)/8_clock_$*.log; false)
+clock-report: $(P)/clock_tree_ss.txt $(P)/clock_tree_tt.txt $(P)/clock_tree_ff.txt
 
 # PICTURE
 image: $(R)/6_final.odb
