@@ -299,7 +299,7 @@ def main():
     failures = ["model: " + text for text in check_model(np.random.default_rng(7))]
     for text in failures:
         print(text)
-    binary = os.path.join(args.build, "rows%d" % args.rows, "Vdetector_tb")
+    binary = os.path.join(os.path.abspath(args.build), "rows%d" % args.rows, "Vdetector_tb")
     os.makedirs(os.path.dirname(binary), exist_ok=True)
     command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
                "-Wno-style", "-GROWS=%d" % args.rows, "--top-module", "detector_tb",
