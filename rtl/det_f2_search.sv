@@ -33,7 +33,7 @@ module det_f2_search
 );
 
   localparam int QUEUE = 2;
-  localparam int RUNS = 4;
+  localparam int RUNS = 8;                       // first-symbol runs, one per open codeword slot
   localparam logic [4:0] AGE_LIMIT = 5'd24;      // PRBs a job may wait, as the RE delay holds them
 
   logic       pass_beat;
@@ -379,49 +379,60 @@ module det_f2_search
   end
 
   // RUN LIST FOR THE SECOND SYMBOL
+  localparam int LIST_W = $clog2(RUNS + 1);
+  localparam int INDEX_W = $clog2(RUNS);
+
   logic                 first_push;
   logic                 second_push;
   logic [8:0]           list_first [RUNS];
   logic [4:0]           list_prbs [RUNS];
-  logic [2:0]           list_count;
-  logic [2:0]           list_pointer;
+  logic [LIST_W-1:0]    list_count;
+  logic [LIST_W-1:0]    list_pointer;
   logic [6:0]           list_slot;
   logic                 list_clear;
-  logic [1:0]           pointer_index;
+  logic                 list_full;
+  logic [INDEX_W-1:0]   pointer_index;
+  logic [8:0]           pointer_first;
+  logic [4:0]           pointer_prbs;
   logic [9:0]           pointer_end;
 
   assign first_push = run_close | run_end | symbol_close;
   assign list_clear = new_symbol & enable & (raw_ctl.tag.symbol == start_symbol);
-  assign pointer_index = list_pointer[1:0];
+  assign list_full = list_count == LIST_W'(RUNS);
+  assign pointer_index = list_pointer[INDEX_W-1:0];
   assign second_push = last_beat & enable & second_symbol & (raw_ctl.tag.slot == list_slot)
                      & (list_pointer < list_count) & (10'(raw_ctl.tag.prb) >= pointer_end);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      list_count <= 3'd0;
-      list_pointer <= 3'd0;
+      list_count <= '0;
+      list_pointer <= '0;
     end else if (list_clear) begin
-      list_count <= 3'd0;
-      list_pointer <= 3'd0;
+      list_count <= '0;
+      list_pointer <= '0;
     end else begin
-      if (first_push & (list_count != 3'(RUNS))) begin
-        list_count <= list_count + 3'd1;
+      if (first_push & ~list_full) begin
+        list_count <= list_count + 1'b1;
       end
       if (second_push) begin
-        list_pointer <= list_pointer + 3'd1;
+        list_pointer <= list_pointer + 1'b1;
       end
     end
   end
 
-  // The pointer moves at most once a PRB, so its end can lag one cycle.
+  // The entry under the pointer is registered and its end formed a cycle later. The pointer
+  // moves at most once a PRB and an entry is written at least eleven cycles before its job,
+  // so the two-cycle lag is never seen.
   always_ff @(posedge clk) begin
-    pointer_end <= 10'(list_first[pointer_index]) + 10'(list_prbs[pointer_index]) - 10'd1;
+    pointer_first <= list_first[pointer_index];
+    pointer_prbs <= list_prbs[pointer_index];
+    pointer_end <= 10'(pointer_first) + 10'(pointer_prbs) - 10'd1;
     if (list_clear) begin
       list_slot <= raw_ctl.tag.slot;
     end
-    if (first_push & (list_count != 3'(RUNS))) begin
-      list_first[list_count[1:0]] <= run_tag.prb;
-      list_prbs[list_count[1:0]] <= run_prbs;
+    if (first_push & ~list_full) begin
+      list_first[list_count[INDEX_W-1:0]] <= run_tag.prb;
+      list_prbs[list_count[INDEX_W-1:0]] <= run_prbs;
     end
   end
 
@@ -455,7 +466,7 @@ module det_f2_search
   assign accept = job_valid & job_ready;
   assign expired = job_valid & ~job_ready & (prb_count - queue[queue_head].stamp >= AGE_LIMIT);
   assign pop = accept | expired;
-  assign list_lost = first_push & (list_count == 3'(RUNS)) & ~list_clear;
+  assign list_lost = first_push & list_full & ~list_clear;
   assign queue_lost = push & (queue_count == COUNT_W'(QUEUE)) & ~pop;
   assign stored = push & ~queue_lost;
 
@@ -468,8 +479,8 @@ module det_f2_search
     end else begin
       push_entry.tag.slot = raw_ctl.tag.slot;
       push_entry.tag.symbol = raw_ctl.tag.symbol;
-      push_entry.tag.prb = list_first[pointer_index];
-      push_entry.prbs = list_prbs[pointer_index];
+      push_entry.tag.prb = pointer_first;
+      push_entry.prbs = pointer_prbs;
       push_entry.second_symbol = 1'b1;
     end
   end

@@ -50,7 +50,7 @@ THRESHOLD_MAX = (1 << 17) - 1
 ENERGY_MAX = (1 << 32) - 1
 FLOOR_RISE = 6
 FLOOR_FALL = 2
-RUN_LIST = 4                                    # first-symbol runs kept for the second symbol
+RUN_LIST = 8                                    # first-symbol runs kept for the second symbol
 
 DEFAULT_SINGLE_SHARE = 2                        # share 1 - 2^-2 = 0.75
 DEFAULT_PAIR_SHARE = 3                          # share 1 - 2^-3 = 0.875

@@ -96,7 +96,7 @@ def quantize(values):
     return [(clipped(v[0].real), clipped(v[0].imag), clipped(v[1].real), clipped(v[1].imag)) for v in values]
 
 
-def make_grid(rng, cfg, lte, symbols, prbs, format2_first):
+def make_grid(rng, cfg, lte, symbols, prbs, format2_firsts):
     def gain():
         return (rng.normal(size=2) + 1j * rng.normal(size=2)) / np.sqrt(2)
 
@@ -133,10 +133,10 @@ def make_grid(rng, cfg, lte, symbols, prbs, format2_first):
                 values = AMPLITUDE * qpsk()[:, None] * gain()[None, :] + noise(20)
             grid[(slot, symbol, prb)] = values
         if size and not lte and (symbol == start or (two and symbol == start + 1)):
-            for user in range(2):
+            for first in format2_firsts:
                 channel = gain()
                 for k in range(size):
-                    prb = format2_first + user * size + k
+                    prb = first + k
                     if prb < prbs:
                         values = qpsk()
                         values[1::3] = generator.nr_f2_dmrs(slot, symbol, identity, prb)
@@ -145,30 +145,37 @@ def make_grid(rng, cfg, lte, symbols, prbs, format2_first):
 
 
 def make_case(name, rng):
-    """Configuration, LTE flag, symbols, RE gap, job_ready period, format 2 users' first PRB."""
+    """Configuration, LTE flag, symbols, RE gap, job_ready period, format 2 users' first PRBs."""
     cfg = [0] * 16
     prbs = 16
     if name == "mixed":
         cfg[0], cfg[1], cfg[2] = 1, prbs, prbs - 1
         cfg[5] = 12 | 1 << 4 | 2 << 8 | 77 << 16
-        return cfg, False, [(3, 11), (3, 12), (3, 13)], 10, 0, 4
+        return cfg, False, [(3, 11), (3, 12), (3, 13)], 10, 0, [4, 6]
     if name == "back_to_back":
         cfg[0], cfg[1], cfg[2] = 1, prbs | 2 << 16, prbs - 3
         cfg[5] = 12 | 1 << 4 | 2 << 8 | 501 << 16
-        return cfg, False, [(11, 11), (11, 12), (11, 13), (12, 0)], 1, 0, 4
+        return cfg, False, [(11, 11), (11, 12), (11, 13), (12, 0)], 1, 0, [4, 6]
     if name == "lte":
         cfg[0], cfg[1], cfg[2] = 3, prbs, prbs - 1
-        return cfg, True, [(5, 0), (5, 1), (5, 2)], 6, 0, 0
+        return cfg, True, [(5, 0), (5, 1), (5, 2)], 6, 0, []
     if name == "settings":
         cfg[0], cfg[1], cfg[2] = 1, prbs | 1 << 16, 12
         cfg[3] = 1 | 2 << 8 | 40 << 16
         cfg[4] = 20000
         cfg[5] = 4 | 3 << 8 | 65535 << 16
         cfg[6] = 3 | 16 << 8
-        return cfg, False, [(79, 3), (79, 4), (79, 5)], 3, 5, 2
+        return cfg, False, [(79, 3), (79, 4), (79, 5)], 3, 5, [2, 5]
+    if name == "run_list":
+        # Ten one-PRB users a PRB apart in each slot, more than the eight runs kept for the
+        # second symbol unless a fade hides some of them.
+        prbs = 20
+        cfg[0], cfg[1], cfg[2] = 1, prbs, prbs - 1
+        cfg[5] = 12 | 1 << 4 | 1 << 8 | 230 << 16
+        return cfg, False, [(8, 12), (8, 13), (9, 12), (9, 13)], 10, 0, list(range(0, prbs, 2))
     cfg[0], cfg[1], cfg[2] = 1, prbs, prbs - 1
     cfg[5] = 12 | 1 << 4 | 2 << 8 | 77 << 16
-    return cfg, False, [(3, 11), (3, 12), (3, 13), (4, 0)], 10, 0, 4
+    return cfg, False, [(3, 11), (3, 12), (3, 13), (4, 0)], 10, 0, [4, 6]
 
 
 # STIMULUS AND EXPECTATION
@@ -194,9 +201,9 @@ def pack_result(result):
 
 def prepare(name, seed, rows, folder):
     rng = np.random.default_rng(seed)
-    cfg, lte, symbols, gap, ready, format2_first = make_case(name, rng)
+    cfg, lte, symbols, gap, ready, format2_firsts = make_case(name, rng)
     prbs = cfg[1] & 511
-    grid = make_grid(rng, cfg, lte, symbols, prbs, format2_first)
+    grid = make_grid(rng, cfg, lte, symbols, prbs, format2_firsts)
 
     # A restart case turns detection off in a quiet gap before the third symbol.
     arrivals = {}
@@ -307,7 +314,8 @@ def main():
     command += [os.path.join(ROOT, source) for source in SOURCES] + [os.path.join(HERE, "detector_tb.sv")]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
 
-    for name in ("mixed", "back_to_back", "lte", "settings", "restart"):
+    cases = ("mixed", "back_to_back", "lte", "settings", "restart", "run_list")
+    for name in cases:
         for seed in args.seeds:
             folder = os.path.join(args.build, "rows%d_%s_%d" % (args.rows, name, seed))
             os.makedirs(folder, exist_ok=True)
@@ -320,7 +328,7 @@ def main():
                 "pass" if not problems else "; ".join(problems)))
             failures += ["%s %d: %s" % (name, seed, p) for p in problems]
 
-    print("%d passed, %d failed" % (5 * len(args.seeds) + 1 - len(set(f.split(":")[0] for f in failures)),
+    print("%d passed, %d failed" % (len(cases) * len(args.seeds) + 1 - len(set(f.split(":")[0] for f in failures)),
                                     len(set(f.split(":")[0] for f in failures))))
     return 1 if failures else 0
 
