@@ -98,6 +98,7 @@
       "+test=lte",
       "+test=nr_f2_rm",
       "+test=nr_f2_polar",
+      "+test=nr_f2_eight",
       "+test=llr",
       "+test=shared_data",
       "+test=overflow",

@@ -371,6 +371,13 @@ def case_nr_f2_polar(lanes, rng):
     return case, cell, users, codewords
 
 
+def case_nr_f2_eight(lanes, rng):
+    # Eight two-symbol polar users in slot 16, as many as there are soft-bit slots, so the
+    # detector's run list and the soft bits are both full. Slot 15 carries no user and lets
+    # the noise floor settle, which loads from the first PRB after detection is turned on.
+    return nr_f2_case("nr_f2_eight", lanes, rng, 20, 3, [(), (0, 4, 9, 14, 20, 27, 35, 44)], (15, 16))
+
+
 def case_llr(lanes, rng):
     # Beside the LLR input, a carrier of two PRBs inside a wider PUCCH region, so that the
     # carrier's last PRB closes the format 2 run. The resource size is 4 and the user sends
@@ -570,6 +577,7 @@ CASES = {
     "backpressure": case_backpressure,
     "ring_resets": case_ring_resets,
     "table_full": case_table_full,
+    "nr_f2_eight": case_nr_f2_eight,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
