@@ -168,10 +168,11 @@ Second review
      - moderate
      - Fixed 1,024-LLR slots cannot hold several two-symbol format 2 users open at once.
      - Partly fixed. Each open codeword keeps its own slot and write state, up to eight at
-       once; more are dropped and counted. The detector keeps four first-symbol runs, so a
-       fifth two-symbol user in one slot is lost (listed as open). Allocation by codeword
-       length was not built.
-     - ``test=nr_f2_rm``
+       once, and the detector keeps eight first-symbol runs to match, so eight two-symbol
+       users in one slot are all reported. A ninth, or one that finds every slot taken by
+       other codewords, is dropped and counted. Allocation by codeword length was not built
+       and stays open, so a one-PRB user still takes a whole slot.
+     - ``test=nr_f2_rm``, ``test=nr_f2_eight``; detector unit bench
 
 Not adopted: keeping 48 lanes whatever the first synthesis gives. The requirements set the
 sizing parameter from the measured size within its range, and every lane tests hypotheses.

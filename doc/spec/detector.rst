@@ -202,16 +202,23 @@ last PRB searched in the symbol (the region's last PRB, or the carrier's last if
 or when a beat of another symbol arrives. Each run that ends becomes one job with the tag
 of its first PRB and its length.
 
-When two symbols are configured and the start symbol is at most 12, the runs of the first
-symbol (up to four) are kept and issued again for the second symbol of the same slot with
-``second_symbol`` set. Each goes out when the pass-0 RE 11 beat of a PRB at or beyond its
-last PRB arrives, one job per PRB, so its PRBs are all in the RE delay. The second symbol
-is not searched.
+When two symbols are configured and the start symbol is at most 12, the first eight runs
+of the first symbol are kept and issued again for the second symbol of the same slot with
+``second_symbol`` set. Eight is the number of codewords that the soft path holds open at
+once. Each kept run goes out when the pass-0 RE 11 beat of a PRB at or beyond its last PRB
+arrives, one job per PRB, so its PRBs are all in the RE delay. The second symbol is not
+searched.
+
+A ninth or later run of the first symbol still issues its first-symbol job, but it is not
+kept, so its second symbol gets no job. The detector counts it as a lost job. In the soft
+path its first symbol either finds no free slot or is given up once the passes reach a
+symbol two later or another slot, and is counted there as well. No report is sent for such
+a user.
 
 Jobs wait in a two-entry queue. ``job.id`` is taken from a counter that steps 0 to 7 with
 every accepted job. A job that the RE delay has not taken within 24 pass-0 PRBs of being
 queued is dropped, because its PRBs have then left the buffer. A job that finds the queue
-full, or a first-symbol run beyond the fourth, is lost. Every loss is counted and flagged.
+full is lost. Every loss is counted and flagged.
 
 Configuration
 ~~~~~~~~~~~~~
