@@ -67,7 +67,7 @@ Own checks on the same build
    * - ``make four-state`` (synthesized and routed netlists)
      - 4 of 4 runs PASS on each
    * - ``make equiv``
-     - routed to synthesized: exit 0 in 5 s; RTL to synthesized: exit 2 (``runs/equivalence.rst``),
+     - routed to synthesized: exit 0 in 5 s; RTL to synthesized: exit 2 (record "Equivalence of the netlists with the RTL"),
        listed in ``signoff/pending``
 
 Not run: ``make signoff`` from a fresh clone (this run used the working build of the same
