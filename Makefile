@@ -77,8 +77,10 @@ $(B)/views_timing.sdc: constraints/eridanus.sdc
 	( echo 'set_case_analysis 0 [get_ports scan_en]'; sed '/set_driving_cell/d' $< ) > $@
 $(V)/eridanus_%.lib: $(R)/6_final.odb $(B)/views_timing.sdc flow/views.tcl | $(V)
 	VIEW_CORNER=$* VIEW_SDC=$(B)/views_timing.sdc $(PLACE_AND_ROUTE) flow/views.tcl > $(L)/8_views_$*.log 2>&1 || (tail -20 $(L)/8_views_$*.log; false)
-views: $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanus_ff.lib $(B)/eridanus.gds
-	cp $(R)/6_final.v $(R)/6_final.spef $(B)/eridanus.gds constraints/func.sdc constraints/shift.sdc constraints/eridanus.sdc $(V)/
+$(V)/eridanus_%.sdc: $(R)/6_final.odb constraints/%.sdc constraints/eridanus.sdc flow/handoff_sdc.tcl | $(V)
+	SDC_MODE=$* $(PLACE_AND_ROUTE) flow/handoff_sdc.tcl > $(L)/8_sdc_$*.log 2>&1 || (tail -20 $(L)/8_sdc_$*.log; false)
+views: $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanus_ff.lib $(V)/eridanus_func.sdc $(V)/eridanus_shift.sdc $(B)/eridanus.gds
+	cp $(R)/6_final.v $(R)/6_final.spef $(B)/eridanus.gds $(V)/
 
 # CLOCK TREE REPORT
 # Insertion delay, skew, levels and slew of each tree by kind of sink, one corner a session.

@@ -29,8 +29,11 @@ Views
      - ``build/eridanus/views/6_final.spef``
      - extracted from the routed layout
    * - constraints
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - one file per mode; port budgets count from the mean clock arrival
+     - ``build/eridanus/views/eridanus_{func,shift}.sdc``
+     - one file per mode, written by the timer from ``constraints/func.sdc`` and
+       ``constraints/shift.sdc`` on the final layout, with the on-chip variation derates
+       added. The port budgets count from the register nearest the mean clock arrival,
+       which the files name, so they need no other file.
    * - timing models
      - ``build/eridanus/views/eridanus_{ss,tt,ff}.lib``
      - one Liberty per corner, each written in a session with only that corner loaded,
