@@ -34,6 +34,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
   set tap_total [expr {round($core_height / $row_height) * (2 + $core_width / $tap_distance) * $tap_area}]
 }
+# The outline was fixed at RTL freeze. Later netlists keep it, and their utilization follows.
+puts "core from this netlist at [expr {100 * $utilization}]%: $core_width x $core_height um, frozen: $frozen_core um"
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set outline [open $reports/floorplan_outline.txt w]

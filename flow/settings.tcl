@@ -13,6 +13,7 @@ set macro_masters {fakeram_256x64 fakeram7_128x64}
 
 # FLOORPLAN
 set utilization 0.62
+set frozen_core {294.84 147.42}        ;# um, fixed at RTL freeze from that netlist at 62%
 set aspect_ratio 2.0                   ;# width over height
 set core_margin 1.08                   ;# die edge to core, four rows
 set site_width 0.054

@@ -5,6 +5,7 @@ from def_reader import Layout, kit_sizes
 
 TARGET = 62.0
 TOLERANCE = 1.0
+FROZEN_CORE = (294.84, 147.42)
 layout = Layout(sys.argv[1])
 sizes = kit_sizes()
 area = 0.0
@@ -21,6 +22,9 @@ print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f}, cells and ma
 failed = False
 if abs(utilization - TARGET) > TOLERANCE:
     print(f"FAIL: utilization {utilization:.2f}% is not within {TOLERANCE}% of {TARGET}%")
+    failed = True
+if abs(x1 - x0 - FROZEN_CORE[0]) > 0.001 or abs(y1 - y0 - FROZEN_CORE[1]) > 0.001:
+    print(f"FAIL: core is not the outline frozen at RTL freeze, {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
     failed = True
 if abs(aspect - 2.0) > 0.01:
     print(f"FAIL: core is {aspect:.3f} times as wide as tall, not 2")
