@@ -12,8 +12,9 @@ clocks and check them apart, so glitches and clock crossings are left to sign-of
 Results
 -------
 
-Run ``signoff-clean`` (commit ab2a8a2, LANES = 24, 96,403 synthesized cells, 22,561 flops,
-19 macros), on 6 threads.
+Run ``signoff-clean-3`` (commit 8a04c15, LANES = 24, 96,626 synthesized cells, 22,633 flops,
+19 macros), on 6 threads. The fault and the independent job ran on the layout of commit
+ab2a8a2, whose netlist has 72 flops fewer.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +24,12 @@ Run ``signoff-clean`` (commit ab2a8a2, LANES = 24, 96,403 synthesized cells, 22,
      - time
      - verdict
    * - synthesized against routed
-     - 22,665 storage cells (flops and clock gate latches) paired by name
-     - 5 s
+     - 22,737 storage cells (flops and clock gate latches) paired by name
+     - 3 s
      - equivalent (exit 0), certificate accepted
    * - word reference against synthesized
-     - 22,665 paired, none unpaired, 47,018 compare points
-     - 7 s
+     - 22,737 paired, none unpaired, 47,162 compare points
+     - 8 s
      - equivalent (exit 0), certificate accepted
    * - word reference against synthesized, one AND gate of the polar decoder made an OR
      - as above

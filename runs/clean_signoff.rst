@@ -1,0 +1,71 @@
+Sign-off from a clean clone
+===========================
+
+Each run below is ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8`` in a fresh clone of
+the named commit with an empty build folder: synthesis to GDS, the hand-off views, the
+sign-off command at ``-j 4``, the scan-shift and four-state checks and ``make equiv``. Each
+took about an hour. The last run, ``signoff-clean-3``, is the sign-off of record, and its
+``runs/signoff.csv`` is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-clean-1``
+     - ``signoff-clean-2``
+     - ``signoff-clean-3``
+   * - commit
+     - ab2a8a2 (bounded RE delay read, word reference)
+     - 3de067c (eight-run format 2 list)
+     - 8a04c15 (outline held at freeze)
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - core
+     - 294.84 x 147.42 um
+     - 295.38 x 147.69 um
+     - 294.84 x 147.42 um
+   * - setup slack, func, SS
+     - +11.7 ps
+     - +8.9 ps
+     - +13.2 ps
+   * - hold slack, func, FF
+     - +5.7 ps
+     - +3.6 ps
+     - +6.1 ps
+   * - static IR drop, worst rail
+     - 1.59%
+     - 1.55%
+     - 1.71% (12.0 mV)
+   * - placed cells (synthesized)
+     - 110,359 (96,403)
+     - 109,998 (96,626)
+     - 109,556 (96,626)
+   * - own checks and ``make equiv``
+     - pass
+     - pass
+     - pass
+
+Run ``signoff-clean-2`` passed, but its floorplan had derived the core again from the larger
+netlist (72 more flops), so the outline frozen at RTL freeze had grown by 0.54 x 0.27 um and
+the power feed points no longer sat on the straps they were placed for. The floorplan now
+keeps the frozen core, and the utilization check fails on any other::
+
+    core 295.38 x 147.69 um, aspect 2.000, cells and macros 27008 um2, utilization 61.91%
+    FAIL: core is not the outline frozen at RTL freeze, 294.84 x 147.42 um
+
+Lines of ``signoff-clean-3``::
+
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 90 of the die's 450 windows; --seed draws others
+            note: 57011 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS eridanus: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    PASS: scan shift through every chain
+    PASS: four-state check, 4 runs
+    PASS: four-state check, 4 runs
+
+Not checked: DRC ran on 90 of 450 windows, as the command draws them. The SRAMs have typical
+views only, so their timing, power and drop are estimates.

@@ -10,50 +10,51 @@ times on the chip.
 
 ![Placement density of the routed block, with the SRAMs and pins](runs/eridanus.png)
 
-**Status.** The sign-off command gives `SIGNOFF PASS` on the routed 24-lane layout (run
-`signoff-final`, [runs/final_signoff.rst](runs/final_signoff.rst)), and the project's own
-scan-shift, four-state and layout checks pass on it. One own item is open: the team's
-equivalence checker proves the routed netlist equal to the synthesized one but gives no answer
-for the RTL link (listed in [signoff/pending](signoff/pending), record
-[runs/equivalence.rst](runs/equivalence.rst)). The sign-off command's own `equiv` and `rtl`
-checks pass. See [Open items](#open-items).
+**Status.** Signed off: `make signoff` from a clean clone of commit 8a04c15 gives
+`SIGNOFF PASS` (run `signoff-clean-3`, record [Sign-off from a clean clone](runs/clean_signoff.rst)),
+and the project's own scan-shift, four-state and layout checks and the equivalence proofs
+(`make equiv`) pass on it. Open items are listed below.
 
 ## Targets and results
 
-Figures come from the run in the last column (records in [runs/](runs/)). `LANES` = 24.
+Figures come from run `signoff-clean-3` unless the last column says otherwise (records in
+[runs](runs/)). `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-final |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +9.7 ps (func), +4,247 ps (shift) | signoff-final |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +6.0 ps (FF), +16.9 ps (SS) | signoff-final |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met; worst port path +43.5 ps (`s_llr` in) | signoff-r24a (same layout) |
-| registers on port paths to mean clock arrival | 30 ps | 12.0 ps | signoff-final |
-| clock-pin slew at TT | 60 ps | 34.4 ps | signoff-final |
-| SLVT share of cells | <= 25% | 13.8% (15,264 of 110,383) | final build, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.67% (11.7 mV), estimate: SRAMs typical only | signoff-final |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-clean-3 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +13.2 ps (func), +4,277 ps (shift) | signoff-clean-3 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps (FF), +17.0 ps (SS) | signoff-clean-3 |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-clean-3 |
+| registers on port paths to mean clock arrival | 30 ps | 12.8 ps | signoff-clean-3 |
+| clock-pin slew at TT | 60 ps | 36.4 ps | signoff-clean-3 |
+| SLVT share of cells | <= 25% | 14.3% (15,661 of 109,556) | signoff-clean-3, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.71% (12.0 mV), estimate: SRAMs typical only | signoff-clean-3 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,294 registers) | final build, `make checks` |
-| starting utilization, outline | 62%, 2:1 | 62.01%, 294.84 x 147.42 um core | final build, `make checks` |
-| placed cells | about 86,000 planned | 110,383 (96,366 synthesized) | signoff-final |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-final |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-final |
-| coverage, lines and branches | >= 90% | 98.1%, 96.0% | signoff-final |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-final |
-| power, workload at TT | | 139.8 mW, of it 91.3 mW SRAMs (estimate) | signoff-final |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,294 registers) | signoff-clean-3, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14%, 294.84 x 147.42 um core | signoff-clean-3, `make checks` |
+| placed cells | about 86,000 planned | 109,556 (96,626 synthesized) | signoff-clean-3 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-clean-3 |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-clean-3 |
+| coverage, lines and branches | >= 90% | 98.0%, 96.0% | signoff-clean-3 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-clean-3 |
+| equivalence, routed netlist to RTL (`make equiv`) | both proofs exit 0 | exit 0 and exit 0 | signoff-clean-3 |
+| power, workload at TT | | 139.1 mW, of it 91.3 mW SRAMs (estimate) | signoff-clean-3 |
 
 ## Building and testing
 
 The project needs the machine's `signoff` command (the sign-off of record), the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, KLayout's Python module, and
 the team's synthesis, place-and-route, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst). Python packages are in `model/requirements.txt`.
+[Team tools](tools/README.rst). Python packages are in `model/requirements.txt`.
 
     make ci             # the test command, run by .ci/run
     make                # synthesis to GDS, picture and the own layout checks (build/eridanus)
     make views          # GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF
-    make signoff        # all of the above, the sign-off command and the own gate-level checks
+    make signoff        # all of the above, the sign-off command, the own gate-level checks and make equiv
+    make clock-report   # insertion delay and skew of each clock tree, per corner
+    make equiv          # equivalence of the routed netlist with the RTL (two proofs)
     make cases          # regenerate tests/cases from the reference model
 
 `make ci` runs the sign-off command's function checks (lock, design, bench, coverage,
@@ -65,7 +66,7 @@ and slack checks and the early sign-off of the placed design, and the equivalenc
 ## Sizing
 
 The sizing parameter `LANES` sets the correlator's rows of 12 lanes. Synthesis of the whole
-block gives 96,385 cells at 24 lanes and 119,019 at 48, so 24 is the lane count nearest the
+block gives 96,385 cells at 24 lanes and 119,019 at 48 ([Lane count](runs/lane_count.rst)), so 24 is the lane count nearest the
 planned 86,000 placed cells. It tests one RE pair against all 360 hypotheses every 15
 cycles, within the 16 cycles a 273-PRB carrier at 30 kHz allows.
 
@@ -73,8 +74,13 @@ cycles, within the 16 cycles a 273-PRB carrier at 30 kHz allows.
 
 The RTL is frozen at commit bcb04cf ("Set LANES to 24 and fix two soft-path faults found by
 the bench"); `LANES` = 24 gives `re_pair_cycles` = 15.00. The outline follows from that
-netlist at 62% starting utilization: core 294.84 x 147.42 um, die 297.00 x 149.58 um. From
-here an RTL change needs a reason from a report, a review or a failing test.
+netlist at 62% starting utilization: core 294.84 x 147.42 um, die 297.00 x 149.58 um. The
+floorplan keeps it for every later netlist. Changes since the freeze, with their reasons:
+
+- `re_delay` reads its three banks with a bounded index (commit 1978d30), because the
+  equivalence proof stopped at a read past the end of the array.
+- The detector keeps eight first-symbol format 2 runs instead of four (merge 8a97aae), for
+  the second design review's case 6; a bench run with eight two-symbol users covers it.
 
 ## Flat timing
 
@@ -83,28 +89,36 @@ times the whole layout at once.
 
 ## Open items
 
-- Equivalence by the team's checker: the RTL link is unproven (see Status). The fix found is
-  a word-level reference written by synthesis and a bounded read index in `re_delay`; both
-  need a new layout.
-- Size: 110,383 placed cells at the smallest lane count against 86,000 planned. The polar
-  decoder (22,500 synthesized cells against 16,000) and the lanes (about 1,000 cells against
-  800) were not reworked for area.
+- Size: 109,556 placed cells at the smallest lane count against 86,000 planned. Changes
+  within the architecture would save about 600 cells; the rest needs architecture changes
+  ([Area of the polar decoder and the correlator lanes](runs/area.rst)).
+- Equivalence: the chain from the RTL rests on synthesis's word-level reading of the RTL,
+  which takes the 648 register bits that synthesis removed as unread on trust. A proof from
+  an independent reading (`make equiv-independent`) ends without an answer
+  ([Equivalence of the netlists with the RTL](runs/equivalence.rst)).
 - From the second review of the plan: LTE format 1 is decided from the first slot only; the
-  absolute cyclic-shift hop of NR format 0 is left to the host; the detector keeps four
-  first-symbol format 2 runs a slot, so a fifth two-symbol user is lost
-  ([doc/design_review.rst](doc/design_review.rst)).
+  absolute cyclic-shift hop of NR format 0 is left to the host; soft-bit slots are not
+  allocated by codeword length ([Design review](doc/design_review.rst)).
+- Format 2 users share the eight soft-bit slots with polar codewords from the LLR input. The
+  model does not predict the outcome when earlier codewords still hold slots, and no case
+  covers it.
+- The noise floor is loaded from the first PUCCH-region PRB after detection is turned on. If
+  that PRB carries a user, the thresholds start high and users in the first PRBs can be
+  missed; the cases feed a quiet slot first.
 - The detector's energies use a per-PRB block exponent and 8-bit components, not the full
   24-bit accumulators, to fit its area; the model and the specification define them so.
 - The NR and LTE base-sequence tables and the RM basis tables were typed in and checked only
   for internal properties (distinct rows, low PAPR, code distance), not against the
   standards' text, which is not on this machine.
-- `make signoff` was not run from a fresh clone for this landing (CI was).
+- Four mutants of the sign-off draw survive. The equivalence checker proved one equal to
+  the original in a scratch run outside the make targets; the other three are argued, not
+  proved, to be unobservable at the ports (Verification, section "Mutation check").
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the plan and specification, with units, floorplan and clocking
-- [doc/interface.rst](doc/interface.rst): ports, registers, reports and reset rules
-- [doc/integration.rst](doc/integration.rst): integration notes
-- [doc/design_review.rst](doc/design_review.rst): the design review table
-- [doc/verification.rst](doc/verification.rst): model, cases, testbench and own checks
-- [runs/](runs/): run table and records
+- [Specification](doc/specification.rst): the plan and specification, with units, floorplan and clocking
+- [Interface](doc/interface.rst): ports, registers, reports and reset rules
+- [Integration notes](doc/integration.rst)
+- [Design review](doc/design_review.rst): the design review table
+- [Verification](doc/verification.rst): model, cases, testbench and own checks
+- [Runs](runs/): run table and records
