@@ -106,7 +106,10 @@ times the whole layout at once.
   that PRB carries a user, the thresholds start high and users in the first PRBs can be
   missed; the cases feed a quiet slot first.
 - The detector's energies use a per-PRB block exponent and 8-bit components, not the full
-  24-bit accumulators, to fit its area; the model and the specification define them so.
+  24-bit accumulators, to fit its area; the reference model defines them so. This
+  departs from the customer's arithmetic requirement ("truncated 32-bit energies"),
+  and stays open until the customer accepts it or the detector is widened, which the area
+  left no room for.
 - The NR and LTE base-sequence tables and the RM basis tables were typed in and checked only
   for internal properties (distinct rows, low PAPR, code distance), not against the
   standards' text, which is not on this machine.
