@@ -507,7 +507,9 @@ class SoftPath:
 
     With slots set, a format 2 first-symbol job finds no slot while that many format 2
     codewords are open (job taken, last replay not yet seen), which is the hardware's
-    outcome when every other slot is busy and no decoder frees one in between.
+    outcome when every other slot is busy and no decoder frees one in between. The caller
+    takes off the slots kept for the LLR input and those that a case's LLR codewords hold
+    while the jobs arrive, because LLR codewords come here only after the RE stream.
     """
     config: Config
     slots: int = None

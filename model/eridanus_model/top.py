@@ -17,6 +17,7 @@ STAT_OVERFLOW = 0
 STAT_NOISE = 1
 STAT_DET0 = 2
 STAT_CAND0 = 4
+STAT_SOFT0 = 8
 STAT_BUSY = 14
 STAT_PAIRS = 15
 
@@ -35,6 +36,12 @@ class Case:
     measured_first: int = 0                      # first RE beat of the measured symbol
     drain: int = 4000
     timeout: int = 200000
+    # Slots that LLR input codewords hold from before the first format 2 job to after the
+    # last. The model decodes LLR codewords after the RE stream and does not time them, so
+    # a case that sets this guarantees it by construction, with a codeword that pauses part
+    # way through its beats for longer than the RE stream.
+    llr_held_slots: int = 0
+    soft_counts: bool = False                    # also expect the format 2 losses (STAT_SOFT0)
 
 
 @dataclass
@@ -70,7 +77,7 @@ class _Chain:
         self.detector = detector.Detector(words, self.rows)
         self.reports = reports.ReportUnit(words)
         config = soft.Config.from_words(words)
-        slots = (7 if config.lte else 8) - config.llr_reserved_slots
+        slots = (7 if config.lte else 8) - config.llr_reserved_slots - case.llr_held_slots
         self.soft = soft.SoftPath(config, slots=slots)
         self.results = {}
         self.raw = {}
@@ -213,6 +220,9 @@ def run(case):
     status[STAT_DET0 + 1] = detector_status[2]
     for index, value in enumerate(chain.reports.status):
         status[STAT_CAND0 + index] = value
+    if case.soft_counts:
+        counts = chain.soft.counts
+        status[STAT_SOFT0] = counts.get("f2_no_slot", 0) | (counts.get("f2_dropped", 0) << 16)
     if chain.reports.slot_open:
         notes.append("slot %d still open at the end: its candidates are not reported" % chain.reports.fill_slot)
     if chain.soft.counts:
