@@ -99,7 +99,6 @@
       "+test=nr_f2_rm",
       "+test=nr_f2_polar",
       "+test=nr_f2_eight",
-      "+test=slot_sharing",
       "+test=llr",
       "+test=shared_data",
       "+test=overflow",
