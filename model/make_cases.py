@@ -330,7 +330,7 @@ def case_lte(lanes, rng):
     return top.Case("lte", lanes, words, beats), cell, users, []
 
 
-def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slots=0):
+def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots):
     cell = Cell(n_prb=52, hopping_id=77)
     users = []
     for slot, first_prbs in zip(slots, layout):
@@ -342,8 +342,7 @@ def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slo
         52,
         detector=dict(f2_start=12, f2_two=1, f2_prbs=prbs, f2_scrambling=311),
         candidates=dict(f0_on=0, f1_on=0),
-        soft_fields=dict(data_id=97, rnti=0x4601, payload_bits=payload_bits, estimate_shift=8, llr_shift=13,
-                         reserved_slots=reserved_slots))
+        soft_fields=dict(data_id=97, rnti=0x4601, payload_bits=payload_bits, estimate_shift=8, llr_shift=13))
     symbols = []
     for slot in slots:
         symbols += nr_symbols(slot, [12, 13])
@@ -376,37 +375,31 @@ def case_nr_f2_eight(lanes, rng):
     # Eight two-symbol polar users in slot 16, as many as there are soft-bit slots, so the
     # detector's run list and the soft bits are both full. Slot 15 carries no user and lets
     # the noise floor settle, which loads from the first PRB after detection is turned on.
-    return nr_f2_case("nr_f2_eight", lanes, rng, 20, 3, [(), (0, 4, 9, 14, 20, 27, 35, 44)], (15, 16))
-
-
-def case_slot_sharing(lanes, rng):
-    # Eight two-symbol polar users in slot 6 while two slots are kept for the LLR input and
-    # a third is held by an LLR codeword that stops part way through its beats. Five slots
-    # are left for format 2, and the detector issues the jobs in PRB order, so the users at
-    # PRBs 28, 36 and 45 are dropped and counted.
-    case, cell, users, codewords = nr_f2_case("slot_sharing", lanes, rng, 20, 3,
-                                              [(), (1, 5, 10, 15, 21, 28, 36, 45)], (5, 6),
-                                              reserved_slots=2)
+    # Slot 18 has eight more users while an LLR codeword holds one slot, so seven are left
+    # for them. The detector issues the jobs in PRB order, so the user at PRB 45 is dropped.
+    case, cell, users, codewords = nr_f2_case("nr_f2_eight", lanes, rng, 20, 3,
+                                              [(), (0, 4, 9, 14, 20, 27, 35, 44), (),
+                                               (1, 5, 10, 15, 21, 28, 36, 45)],
+                                              (15, 16, 17, 18))
+    first_beat = {}
+    for beat in case.re_beats:
+        first_beat.setdefault((beat.slot, beat.symbol), beat.cycle)
     last_re = case.re_beats[-1].cycle
 
-    # The first codeword is sent whole at the start and its slot is free again long before
-    # the first format 2 job, some 20,000 cycles later.
-    plan = [
-        # name, A, E, PRB, beats before the pause
-        ("llr_early", 24, 432, 30, None),
-        ("llr_held", 32, 512, 40, 16),
-    ]
-    for name, a, e, prb, sent in plan:
-        payload = [int(b) for b in rng.integers(0, 2, a)]
-        beats = llr_codeword(3, payload, e, 6, 0, prb, 4, 14, rng)
-        if sent is not None:
-            # The pause holds the codeword's slot open until at least 6,000 cycles after the
-            # last RE beat, because the block has no time-out for a stalled LLR stream.
-            beats[1 + sent].idle = last_re + 6000
-        case.llr_beats += beats
-        codewords.append((name, sum(b << i for i, b in enumerate(payload)),
-                          dict(kind=3, slot=6, symbol=0, prb=prb, prbs=4)))
-    case.llr_held_slots = 1
+    # Slot 16's codewords free their slots some 3,000 cycles after its last RE beat. The
+    # header comes halfway through the quiet slot 17, about 7,000 cycles after that and
+    # 11,000 before slot 18's first job. After 16 of its 64 LLR beats the codeword pauses
+    # until 6,000 cycles after the last RE beat, so it holds its slot open over every
+    # first-symbol job of slot 18, because the block has no time-out for a stalled LLR stream.
+    sent = 16
+    header = first_beat[(17, 13)]
+    payload = [int(b) for b in rng.integers(0, 2, 32)]
+    beats = llr_codeword(3, payload, 512, 18, 0, 40, 4, 14, rng, idle=header)
+    beats[1 + sent].idle = last_re + 6000 - (header + sent)
+    case.llr_beats = beats
+    codewords.append(("llr_held", sum(b << i for i, b in enumerate(payload)),
+                      dict(kind=3, slot=18, symbol=0, prb=40, prbs=4)))
+    case.llr_held_slots = {18: 1}
     case.soft_counts = True
     return case, cell, users, codewords
 
@@ -611,7 +604,6 @@ CASES = {
     "ring_resets": case_ring_resets,
     "table_full": case_table_full,
     "nr_f2_eight": case_nr_f2_eight,
-    "slot_sharing": case_slot_sharing,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}

@@ -508,11 +508,13 @@ class SoftPath:
     With slots set, a format 2 first-symbol job finds no slot while that many format 2
     codewords are open (job taken, last replay not yet seen), which is the hardware's
     outcome when every other slot is busy and no decoder frees one in between. The caller
-    takes off the slots kept for the LLR input and those that a case's LLR codewords hold
-    while the jobs arrive, because LLR codewords come here only after the RE stream.
+    takes off the slots kept for the LLR input. Jobs of an NR slot listed in held also lose
+    the slots that LLR codewords hold while they arrive, because LLR codewords come here
+    only after the RE stream.
     """
     config: Config
     slots: int = None
+    held: dict = field(default_factory=dict)     # NR slot -> slots held by LLR codewords
     codewords: list = field(default_factory=list)
     counts: dict = field(default_factory=dict)
     _jobs: dict = field(default_factory=dict)
@@ -540,7 +542,7 @@ class SoftPath:
                 self._count("f2_dropped")
                 self._jobs.pop(job_id, None)
                 return
-            if self.slots is not None and len(self._open) >= self.slots:
+            if self.slots is not None and len(self._open) >= self.slots - self.held.get(slot, 0):
                 self._count("f2_no_slot")
                 self._jobs.pop(job_id, None)
                 return

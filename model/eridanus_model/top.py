@@ -36,11 +36,12 @@ class Case:
     measured_first: int = 0                      # first RE beat of the measured symbol
     drain: int = 4000
     timeout: int = 200000
-    # Slots that LLR input codewords hold from before the first format 2 job to after the
-    # last. The model decodes LLR codewords after the RE stream and does not time them, so
-    # a case that sets this guarantees it by construction, with a codeword that pauses part
-    # way through its beats for longer than the RE stream.
-    llr_held_slots: int = 0
+    # Slots that LLR input codewords hold while the format 2 jobs of an NR slot arrive, by
+    # NR slot number. The model decodes LLR codewords after the RE stream and does not time
+    # them, so a case that sets this guarantees it by construction, with a codeword that
+    # starts after the earlier format 2 codewords are decoded and pauses part way through
+    # its beats until well after the slot's last first-symbol job.
+    llr_held_slots: dict = field(default_factory=dict)
     soft_counts: bool = False                    # also expect the format 2 losses (STAT_SOFT0)
 
 
@@ -77,8 +78,8 @@ class _Chain:
         self.detector = detector.Detector(words, self.rows)
         self.reports = reports.ReportUnit(words)
         config = soft.Config.from_words(words)
-        slots = (7 if config.lte else 8) - config.llr_reserved_slots - case.llr_held_slots
-        self.soft = soft.SoftPath(config, slots=slots)
+        slots = (7 if config.lte else 8) - config.llr_reserved_slots
+        self.soft = soft.SoftPath(config, slots=slots, held=dict(case.llr_held_slots))
         self.results = {}
         self.raw = {}
         self.replays = {}
