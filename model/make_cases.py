@@ -330,7 +330,7 @@ def case_lte(lanes, rng):
     return top.Case("lte", lanes, words, beats), cell, users, []
 
 
-def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots):
+def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slots=0):
     cell = Cell(n_prb=52, hopping_id=77)
     users = []
     for slot, first_prbs in zip(slots, layout):
@@ -342,7 +342,8 @@ def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots):
         52,
         detector=dict(f2_start=12, f2_two=1, f2_prbs=prbs, f2_scrambling=311),
         candidates=dict(f0_on=0, f1_on=0),
-        soft_fields=dict(data_id=97, rnti=0x4601, payload_bits=payload_bits, estimate_shift=8, llr_shift=13))
+        soft_fields=dict(data_id=97, rnti=0x4601, payload_bits=payload_bits, estimate_shift=8, llr_shift=13,
+                         reserved_slots=reserved_slots))
     symbols = []
     for slot in slots:
         symbols += nr_symbols(slot, [12, 13])
@@ -351,9 +352,15 @@ def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots):
 
 
 def case_nr_f2_rm(lanes, rng):
-    # Two adjacent users in slot 9; six two-symbol users open at once in slot 13.
-    return nr_f2_case("nr_f2_rm", lanes, rng, 11, 2,
-                      [(10, 12, 30), (4, 6, 8, 20, 40, 50)], (9, 13))
+    # Two adjacent users in slot 9; six two-symbol users open at once in slot 13. Three
+    # slots are kept for the LLR input, so five are left for format 2. Slot 9's codewords
+    # are decoded long before slot 13's first job, and the detector issues the jobs in PRB
+    # order, so the user at PRB 50 is dropped and counted.
+    case, cell, users, codewords = nr_f2_case("nr_f2_rm", lanes, rng, 11, 2,
+                                              [(10, 12, 30), (4, 6, 8, 20, 40, 50)], (9, 13),
+                                              reserved_slots=3)
+    case.soft_counts = True
+    return case, cell, users, codewords
 
 
 def case_nr_f2_polar(lanes, rng):
