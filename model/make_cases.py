@@ -330,7 +330,7 @@ def case_lte(lanes, rng):
     return top.Case("lte", lanes, words, beats), cell, users, []
 
 
-def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots):
+def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slots=0):
     cell = Cell(n_prb=52, hopping_id=77)
     users = []
     for slot, first_prbs in zip(slots, layout):
@@ -342,7 +342,8 @@ def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots):
         52,
         detector=dict(f2_start=12, f2_two=1, f2_prbs=prbs, f2_scrambling=311),
         candidates=dict(f0_on=0, f1_on=0),
-        soft_fields=dict(data_id=97, rnti=0x4601, payload_bits=payload_bits, estimate_shift=8, llr_shift=13))
+        soft_fields=dict(data_id=97, rnti=0x4601, payload_bits=payload_bits, estimate_shift=8, llr_shift=13,
+                         reserved_slots=reserved_slots))
     symbols = []
     for slot in slots:
         symbols += nr_symbols(slot, [12, 13])
@@ -351,9 +352,15 @@ def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots):
 
 
 def case_nr_f2_rm(lanes, rng):
-    # Two adjacent users in slot 9; six two-symbol users open at once in slot 13.
-    return nr_f2_case("nr_f2_rm", lanes, rng, 11, 2,
-                      [(10, 12, 30), (4, 6, 8, 20, 40, 50)], (9, 13))
+    # Two adjacent users in slot 9; six two-symbol users open at once in slot 13. Three
+    # slots are kept for the LLR input, so five are left for format 2. Slot 9's codewords
+    # are decoded long before slot 13's first job, and the detector issues the jobs in PRB
+    # order, so the user at PRB 50 is dropped and counted.
+    case, cell, users, codewords = nr_f2_case("nr_f2_rm", lanes, rng, 11, 2,
+                                              [(10, 12, 30), (4, 6, 8, 20, 40, 50)], (9, 13),
+                                              reserved_slots=3)
+    case.soft_counts = True
+    return case, cell, users, codewords
 
 
 def case_nr_f2_polar(lanes, rng):
@@ -375,7 +382,33 @@ def case_nr_f2_eight(lanes, rng):
     # Eight two-symbol polar users in slot 16, as many as there are soft-bit slots, so the
     # detector's run list and the soft bits are both full. Slot 15 carries no user and lets
     # the noise floor settle, which loads from the first PRB after detection is turned on.
-    return nr_f2_case("nr_f2_eight", lanes, rng, 20, 3, [(), (0, 4, 9, 14, 20, 27, 35, 44)], (15, 16))
+    # Slot 18 has eight more users while an LLR codeword holds one slot, so seven are left
+    # for them. The detector issues the jobs in PRB order, so the user at PRB 45 is dropped.
+    case, cell, users, codewords = nr_f2_case("nr_f2_eight", lanes, rng, 20, 3,
+                                              [(), (0, 4, 9, 14, 20, 27, 35, 44), (),
+                                               (1, 5, 10, 15, 21, 28, 36, 45)],
+                                              (15, 16, 17, 18))
+    first_beat = {}
+    for beat in case.re_beats:
+        first_beat.setdefault((beat.slot, beat.symbol), beat.cycle)
+    last_re = case.re_beats[-1].cycle
+
+    # Slot 16's codewords free their slots some 3,000 cycles after its last RE beat. The
+    # header comes halfway through the quiet slot 17, about 7,000 cycles after that and
+    # 11,000 before slot 18's first job. After 16 of its 64 LLR beats the codeword pauses
+    # until 6,000 cycles after the last RE beat, so it holds its slot open over every
+    # first-symbol job of slot 18, because the block has no time-out for a stalled LLR stream.
+    sent = 16
+    header = first_beat[(17, 13)]
+    payload = [int(b) for b in rng.integers(0, 2, 32)]
+    beats = llr_codeword(3, payload, 512, 18, 0, 40, 4, 14, rng, idle=header)
+    beats[1 + sent].idle = last_re + 6000 - (header + sent)
+    case.llr_beats = beats
+    codewords.append(("llr_held", sum(b << i for i, b in enumerate(payload)),
+                      dict(kind=3, slot=18, symbol=0, prb=40, prbs=4)))
+    case.llr_held_slots = {18: 1}
+    case.soft_counts = True
+    return case, cell, users, codewords
 
 
 def case_llr(lanes, rng):

@@ -17,6 +17,7 @@ STAT_OVERFLOW = 0
 STAT_NOISE = 1
 STAT_DET0 = 2
 STAT_CAND0 = 4
+STAT_SOFT0 = 8
 STAT_BUSY = 14
 STAT_PAIRS = 15
 
@@ -35,6 +36,13 @@ class Case:
     measured_first: int = 0                      # first RE beat of the measured symbol
     drain: int = 4000
     timeout: int = 200000
+    # Slots that LLR input codewords hold while the format 2 jobs of an NR slot arrive, by
+    # NR slot number. The model decodes LLR codewords after the RE stream and does not time
+    # them, so a case that sets this guarantees it by construction, with a codeword that
+    # starts after the earlier format 2 codewords are decoded and pauses part way through
+    # its beats until well after the slot's last first-symbol job.
+    llr_held_slots: dict = field(default_factory=dict)
+    soft_counts: bool = False                    # also expect the format 2 losses (STAT_SOFT0)
 
 
 @dataclass
@@ -71,7 +79,7 @@ class _Chain:
         self.reports = reports.ReportUnit(words)
         config = soft.Config.from_words(words)
         slots = (7 if config.lte else 8) - config.llr_reserved_slots
-        self.soft = soft.SoftPath(config, slots=slots)
+        self.soft = soft.SoftPath(config, slots=slots, held=dict(case.llr_held_slots))
         self.results = {}
         self.raw = {}
         self.replays = {}
@@ -213,6 +221,9 @@ def run(case):
     status[STAT_DET0 + 1] = detector_status[2]
     for index, value in enumerate(chain.reports.status):
         status[STAT_CAND0 + index] = value
+    if case.soft_counts:
+        counts = chain.soft.counts
+        status[STAT_SOFT0] = counts.get("f2_no_slot", 0) | (counts.get("f2_dropped", 0) << 16)
     if chain.reports.slot_open:
         notes.append("slot %d still open at the end: its candidates are not reported" % chain.reports.fill_slot)
     if chain.soft.counts:
