@@ -99,9 +99,15 @@ times the whole layout at once.
 - From the second review of the plan: LTE format 1 is decided from the first slot only; the
   absolute cyclic-shift hop of NR format 0 is left to the host; soft-bit slots are not
   allocated by codeword length ([Design review](doc/design_review.rst)).
-- Format 2 users share the eight soft-bit slots with polar codewords from the LLR input. The
-  model does not predict the outcome when earlier codewords still hold slots, and no case
-  covers it.
+- Soft-bit slots: the model does not time LLR input codewords against format 2 jobs, and
+  frees a format 2 slot at its last replay rather than after decoding. The cases that make
+  held and kept slots bind (`nr_f2_eight`, `nr_f2_rm`) state the held slots themselves and
+  rest on margins measured at 24 lanes only. Kept slots are not made to bind on LTE format 2,
+  and the peak count of slots in use (a field of the soft path's fourth status word) is not
+  compared.
+- An LLR input codeword that pauses part way holds the single rate-recovery engine as well
+  as its slot, so format 2 codewords wait behind it. The block has no time-out, so a
+  demodulator that never ends a codeword stops every format 2 decode.
 - The noise floor is loaded from the first PUCCH-region PRB after detection is turned on. If
   that PRB carries a user, the thresholds start high and users in the first PRBs can be
   missed; the cases feed a quiet slot first.
