@@ -49,7 +49,10 @@ and tag and control bits that travel with the data but are never used), and the 
 leaves them out as its register record says, without proof. The chain RTL, word reference,
 synthesized netlist, routed netlist is therefore a weaker claim than a proof from an
 independent reading of the RTL. That independent proof is kept as ``make equiv-independent``
-and still ends without an answer on those registers. The sign-off command's own ``equiv`` and
+and still ends without an answer on those registers. The checker can leave registers that
+nothing reads unpaired only where every register has a reset, and the plan leaves the
+datapath registers without one, so that setting was refused when we ran it by hand on the
+inputs of commit 1d73f74 (the team tools' log excerpts hold the lines). The sign-off command's own ``equiv`` and
 ``rtl`` checks pass on the same netlists.
 
 Changes that made the proof answer
