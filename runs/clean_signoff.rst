@@ -4,7 +4,7 @@ Sign-off from a clean clone
 Each run below is ``make signoff SIGNOFF_FLAGS=--record FLOW_THREADS=8`` in a fresh clone of
 the named commit with an empty build folder: synthesis to GDS, the hand-off views, the
 sign-off command at ``-j 4``, the scan-shift and four-state checks and ``make equiv``. Each
-took about an hour. The last run, ``signoff-clean-3``, is the sign-off of record, and its
+took about an hour. The last run, ``signoff-clean-4``, is the sign-off of record, and its
 ``runs/signoff.csv`` is committed.
 
 .. list-table::
@@ -14,11 +14,14 @@ took about an hour. The last run, ``signoff-clean-3``, is the sign-off of record
      - ``signoff-clean-1``
      - ``signoff-clean-2``
      - ``signoff-clean-3``
+     - ``signoff-clean-4``
    * - commit
      - ab2a8a2 (bounded RE delay read, word reference)
      - 3de067c (eight-run format 2 list)
      - 8a04c15 (outline held at freeze)
+     - 1d73f74 (soft-bit slot cases, new machine)
    * - verdict
+     - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 28 passed
      - SIGNOFF PASS, 28 passed
@@ -26,23 +29,29 @@ took about an hour. The last run, ``signoff-clean-3``, is the sign-off of record
      - 294.84 x 147.42 um
      - 295.38 x 147.69 um
      - 294.84 x 147.42 um
+     - 294.84 x 147.42 um
    * - setup slack, func, SS
      - +11.7 ps
      - +8.9 ps
+     - +13.2 ps
      - +13.2 ps
    * - hold slack, func, FF
      - +5.7 ps
      - +3.6 ps
      - +6.1 ps
+     - +6.1 ps
    * - static IR drop, worst rail
      - 1.59%
      - 1.55%
+     - 1.71% (12.0 mV)
      - 1.71% (12.0 mV)
    * - placed cells (synthesized)
      - 110,359 (96,403)
      - 109,998 (96,626)
      - 109,556 (96,626)
+     - 109,556 (96,626)
    * - own checks and ``make equiv``
+     - pass
      - pass
      - pass
      - pass
@@ -55,7 +64,13 @@ keeps the frozen core, and the utilization check fails on any other::
     core 295.38 x 147.69 um, aspect 2.000, cells and macros 27008 um2, utilization 61.91%
     FAIL: core is not the outline frozen at RTL freeze, 294.84 x 147.42 um
 
-Lines of ``signoff-clean-3``::
+Run ``signoff-clean-4`` was made on a new machine, after the bench gained the soft-bit slot
+cases (the RTL and the flow are those of ``signoff-clean-3``). Its recorded figures and its
+layout picture are identical to those of ``signoff-clean-3``, so the build repeats exactly
+at 8 threads. CI (``.ci/run`` with an empty HOME, in a fresh clone) passed on the same
+machine at commits 09c031e and 1d73f74, with both equivalence proofs at exit 0.
+
+Lines of ``signoff-clean-4``::
 
     PASS  slack        36 of 36 items passed
     PASS  drc          3 of 3 items passed
@@ -68,4 +83,6 @@ Lines of ``signoff-clean-3``::
     PASS: four-state check, 4 runs
 
 Not checked: DRC ran on 90 of 450 windows, as the command draws them. The SRAMs have typical
-views only, so their timing, power and drop are estimates.
+views only, so their timing, power and drop are estimates. The command's RTL comparison
+notes that 94 of its 69,484 compare points rest on 20,000 random cycles rather than a proof
+(among them ``u_detector.u_format2.square[13]`` and ``u_detector.u_select.score_pair``).

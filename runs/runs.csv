@@ -15,3 +15,4 @@ final,2026-12-22,b0eb52c,RTL LANES=24,6_final,3.3,0,6.6,0,0,96366,28244
 signoff-clean-1,2026-12-22,ab2a8a2,RTL LANES=24,signoff PASS,11.7,0,5.7,0,0,96403,28089
 signoff-clean-2,2026-12-22,3de067c,RTL LANES=24 (outline grown),signoff PASS,8.9,0,3.6,0,0,96626,28063
 signoff-clean-3,2026-12-22,8a04c15,RTL LANES=24,signoff PASS,13.2,0,6.1,0,0,96626,27988
+signoff-clean-4,2026-12-22,1d73f74,RTL LANES=24 (new machine),signoff PASS,13.2,0,6.1,0,0,96626,27988

@@ -10,37 +10,37 @@ times on the chip.
 
 ![Placement density of the routed block, with the SRAMs and pins](runs/eridanus.png)
 
-**Status.** Signed off: `make signoff` from a clean clone of commit 8a04c15 gives
-`SIGNOFF PASS` (run `signoff-clean-3`, record [Sign-off from a clean clone](runs/clean_signoff.rst)),
+**Status.** Signed off: `make signoff` from a clean clone of commit 1d73f74 gives
+`SIGNOFF PASS` (run `signoff-clean-4`, record [Sign-off from a clean clone](runs/clean_signoff.rst)),
 and the project's own scan-shift, four-state and layout checks and the equivalence proofs
 (`make equiv`) pass on it. Open items are listed below.
 
 ## Targets and results
 
-Figures come from run `signoff-clean-3` unless the last column says otherwise (records in
+Figures come from run `signoff-clean-4` unless the last column says otherwise (records in
 [runs](runs/)). `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-clean-3 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +13.2 ps (func), +4,277 ps (shift) | signoff-clean-3 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps (FF), +17.0 ps (SS) | signoff-clean-3 |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-clean-3 |
-| registers on port paths to mean clock arrival | 30 ps | 12.8 ps | signoff-clean-3 |
-| clock-pin slew at TT | 60 ps | 36.4 ps | signoff-clean-3 |
-| SLVT share of cells | <= 25% | 14.3% (15,661 of 109,556) | signoff-clean-3, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.71% (12.0 mV), estimate: SRAMs typical only | signoff-clean-3 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-clean-4 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +13.2 ps (func), +4,277 ps (shift) | signoff-clean-4 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps (FF), +17.0 ps (SS) | signoff-clean-4 |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-clean-4 |
+| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 12.8 ps (FF), 11.6 ps (TT), 11.3 ps (SS) | signoff-clean-4 |
+| clock-pin slew at TT | 60 ps | 36.4 ps | signoff-clean-4 |
+| SLVT share of cells | <= 25% | 14.3% (15,661 of 109,556) | signoff-clean-4, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.71% (12.0 mV), estimate: SRAMs typical only | signoff-clean-4 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,294 registers) | signoff-clean-3, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14%, 294.84 x 147.42 um core | signoff-clean-3, `make checks` |
-| placed cells | about 86,000 planned | 109,556 (96,626 synthesized) | signoff-clean-3 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-clean-3 |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-clean-3 |
-| coverage, lines and branches | >= 90% | 98.0%, 96.0% | signoff-clean-3 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-clean-3 |
-| equivalence, routed netlist to RTL (`make equiv`) | both proofs exit 0 | exit 0 and exit 0 | signoff-clean-3 |
-| power, workload at TT | | 139.1 mW, of it 91.3 mW SRAMs (estimate) | signoff-clean-3 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,294 registers) | signoff-clean-4, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14%, 294.84 x 147.42 um core | signoff-clean-4, `make checks` |
+| placed cells | about 86,000 planned | 109,556 (96,626 synthesized) | signoff-clean-4 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-clean-4 |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-clean-4 |
+| coverage, lines and branches | >= 90% | 98.0%, 96.0% | signoff-clean-4 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-clean-4 |
+| equivalence, routed netlist to RTL (`make equiv`) | both proofs exit 0 | exit 0 and exit 0 | signoff-clean-4 |
+| power, workload at TT | | 139.1 mW, of it 91.3 mW SRAMs (estimate) | signoff-clean-4 |
 
 ## Building and testing
 
