@@ -89,8 +89,11 @@ $(P)/clock_tree_%.txt: $(R)/6_final.odb flow/clock_report.tcl constraints/func.s
 clock-report: $(P)/clock_tree_ss.txt $(P)/clock_tree_tt.txt $(P)/clock_tree_ff.txt
 
 # PICTURE
-image: $(R)/6_final.odb
+image: $(R)/6_final.odb $(B)/eridanus_routing.png
 	IMAGE_DEF=$(R)/6_final.def IMAGE_PNG=$(B)/eridanus.png QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(L)/9_image.log 2>&1
+
+$(B)/eridanus_routing.png: $(B)/eridanus.gds flow/gds_picture.py
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_picture.py $< $@ > $(L)/9_routing_image.log 2>&1 || (tail -20 $(L)/9_routing_image.log; false)
 
 # POWER FEED POINTS AND DROP ESTIMATE
 # The feed points go under [power] in signoff/eridanus.toml whenever the outline changes.

@@ -10,6 +10,10 @@ times on the chip.
 
 ![Placement density of the routed block, with the SRAMs and pins](runs/eridanus.png)
 
+![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the regular cyan lines are the M7 supply straps)](runs/eridanus_routing.png)
+
+Both pictures are of the layout of run `signoff-clean-4`, drawn by `make image`.
+
 **Status.** Signed off: `make signoff` from a clean clone of commit 1d73f74 gives
 `SIGNOFF PASS` (run `signoff-clean-4`, record [Sign-off from a clean clone](runs/clean_signoff.rst)),
 and the project's own scan-shift, four-state and layout checks and the equivalence proofs
