@@ -124,8 +124,10 @@ times the whole layout at once.
   for internal properties (distinct rows, low PAPR, code distance), not against the
   standards' text, which is not on this machine.
 - Four mutants of the sign-off draw survive. The equivalence checker proved one equal to
-  the original in a scratch run outside the make targets; the other three are argued, not
-  proved, to be unobservable at the ports (Verification, section "Mutation check").
+  the original in a scratch run outside the make targets. Of the other three, one shows only
+  after 262,143 reports, which no bench run sends, one changes only the order of table
+  reports, which the interface leaves free, and one is argued from reachable-state facts
+  without a proof (Verification, section "Mutation check").
 
 ## Documents
 
