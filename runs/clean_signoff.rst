@@ -82,7 +82,42 @@ Lines of ``signoff-clean-4``::
     PASS: four-state check, 4 runs
     PASS: four-state check, 4 runs
 
-Not checked: DRC ran on 90 of 450 windows, as the command draws them. The SRAMs have typical
+The sign-off command runs its DRC deck on 90 of the die's 450 windows, drawn by a seed. On
+the layout of ``signoff-clean-4`` we ran ``signoff run --only drc`` again with seeds 2, 3, 4
+and 5, each in a folder of its own (5.5 to 6.5 minutes and 4.4 GB each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - violations
+     - stock-rule markers, not judged
+   * - default (``signoff-clean-4``)
+     - PASS
+     - 0
+     - 57,011
+   * - seed 2
+     - PASS
+     - 0
+     - 53,010
+   * - seed 3
+     - PASS
+     - 0
+     - 56,982
+   * - seed 4
+     - PASS
+     - 0
+     - 55,942
+   * - seed 5
+     - PASS
+     - 0
+     - 56,473
+
+Counted by the centres of their V1 shapes, the five draws cover about 250 distinct windows,
+so roughly 200 windows have never been checked.
+
+Not checked: beyond the draws above, DRC ran on no other windows. The SRAMs have typical
 views only, so their timing, power and drop are estimates. The command's RTL comparison
 notes that 94 of its 69,484 compare points rest on 20,000 random cycles rather than a proof
 (among them ``u_detector.u_format2.square[13]`` and ``u_detector.u_select.score_pair``).
