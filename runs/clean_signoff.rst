@@ -83,8 +83,9 @@ Lines of ``signoff-clean-4``::
     PASS: four-state check, 4 runs
 
 The sign-off command runs its DRC deck on 90 of the die's 450 windows, drawn by a seed. On
-the layout of ``signoff-clean-4`` we ran ``signoff run --only drc`` again with seeds 2, 3, 4
-and 5, each in a folder of its own (5.5 to 6.5 minutes and 4.4 GB each):
+the layout of ``signoff-clean-4`` we ran ``signoff run --only drc`` again with seeds 2 to 13,
+each in a folder of its own (seeds 2 to 5 alone in 5.5 to 6.5 minutes, seeds 6 to 13 two at
+a time at ``-j 6`` in 11 to 12.5 minutes, 4.4 GB each):
 
 .. list-table::
    :header-rows: 1
@@ -113,9 +114,42 @@ and 5, each in a folder of its own (5.5 to 6.5 minutes and 4.4 GB each):
      - PASS
      - 0
      - 56,473
+   * - seed 6
+     - PASS
+     - 0
+     - 54,824
+   * - seed 7
+     - PASS
+     - 0
+     - 54,706
+   * - seed 8
+     - PASS
+     - 0
+     - 55,683
+   * - seed 9
+     - PASS
+     - 0
+     - 54,573
+   * - seed 10
+     - PASS
+     - 0
+     - 55,150
+   * - seed 11
+     - PASS
+     - 0
+     - 53,322
+   * - seed 12
+     - PASS
+     - 0
+     - 55,980
+   * - seed 13
+     - PASS
+     - 0
+     - 56,646
 
-Counted by the centres of their V1 shapes, the five draws cover about 250 distinct windows,
-so roughly 200 windows have never been checked.
+Counted by the centres of their V1 shapes, the thirteen draws cover about 315 distinct
+windows, so roughly 135 windows have never been checked. The draws repeat windows more often
+than uniform draws would.
 
 Not checked: beyond the draws above, DRC ran on no other windows. The SRAMs have typical
 views only, so their timing, power and drop are estimates. The command's RTL comparison

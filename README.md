@@ -39,7 +39,7 @@ Figures come from run `signoff-clean-4` unless the last column says otherwise (r
 | scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,294 registers) | signoff-clean-4, `make checks` |
 | starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14%, 294.84 x 147.42 um core | signoff-clean-4, `make checks` |
 | placed cells | about 86,000 planned | 109,556 (96,626 synthesized) | signoff-clean-4 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 on four more draws, about 250 windows in all) | signoff-clean-4 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 on twelve more draws, about 315 windows in all) | signoff-clean-4 |
 | LVS (metal and vias traced to every pin) | pass | pass | signoff-clean-4 |
 | coverage, lines and branches | >= 90% | 98.0%, 96.0% | signoff-clean-4 |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-clean-4 |
