@@ -92,3 +92,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_re_pair_cycles"   # correlator cycles per RE pair over one full-carrier symbol
 max = 15.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+
+[[goal]]
+figure = "die_area_um2"           # die 297.00 x 149.58 um: core 294.84 x 147.42 um at 62% of the frozen netlist
+min = 44425.0
+max = 44426.0
