@@ -79,8 +79,15 @@ $(V)/eridanus_%.lib: $(R)/6_final.odb $(B)/views_timing.sdc flow/views.tcl | $(V
 	VIEW_CORNER=$* VIEW_SDC=$(B)/views_timing.sdc $(PLACE_AND_ROUTE) flow/views.tcl > $(L)/8_views_$*.log 2>&1 || (tail -20 $(L)/8_views_$*.log; false)
 $(V)/eridanus_%.sdc: $(R)/6_final.odb constraints/%.sdc constraints/eridanus.sdc flow/handoff_sdc.tcl | $(V)
 	SDC_MODE=$* $(PLACE_AND_ROUTE) flow/handoff_sdc.tcl > $(L)/8_sdc_$*.log 2>&1 || (tail -20 $(L)/8_sdc_$*.log; false)
-views: $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanus_ff.lib $(V)/eridanus_func.sdc $(V)/eridanus_shift.sdc $(B)/eridanus.gds
-	cp $(R)/6_final.v $(R)/6_final.spef $(B)/eridanus.gds $(V)/
+$(V)/eridanus.lef: $(R)/6_final.odb flow/abstract.tcl | $(V)
+	$(PLACE_AND_ROUTE) flow/abstract.tcl > $(L)/8_abstract.log 2>&1 || (tail -20 $(L)/8_abstract.log; false)
+
+# One SPEF serves every corner. The kit has one set of extraction rules, and the sign-off
+# extraction writes the same file for SS, TT and FF.
+views: $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanus_ff.lib $(V)/eridanus.lef $(V)/eridanus_func.sdc $(V)/eridanus_shift.sdc $(B)/eridanus.gds
+	cp $(R)/6_final.v $(V)/eridanus.v
+	cp $(R)/6_final.spef $(V)/eridanus.spef
+	cp $(B)/eridanus.gds $(V)/eridanus.gds
 
 # CLOCK TREE REPORT
 # Insertion delay, skew, levels and slew of each tree by kind of sink, one corner a session.

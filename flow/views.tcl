@@ -22,6 +22,3 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 write_timing_model -library_name eridanus_$corner $views/eridanus_$corner.lib
-if {$corner eq [lindex $corner_names 0]} {
-  write_abstract_lef -bloat_occupied_layers $views/eridanus.lef
-}
