@@ -1,0 +1,661 @@
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff-integ-x --run 'integ build, f2f9bea'
+
+.. begin pins
+
+.. list-table:: Signal pins by edge, positions in um from the die origin (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - pins
+     - layers
+     - span of pin centres
+     - mean pitch
+   * - RE input
+     - west
+     - 91
+     - M4, M6
+     - y 75.180 to 148.092
+     - 0.810
+   * - RE forward
+     - east
+     - 90
+     - M4, M6
+     - y 75.984 to 148.092
+     - 0.810
+   * - LLR input
+     - west
+     - 67
+     - M4, M6
+     - y 1.644 to 74.220
+     - 1.100
+   * - reports
+     - east
+     - 67
+     - M4, M6
+     - y 1.644 to 74.220
+     - 1.100
+   * - register ring
+     - south
+     - 18
+     - M5, M7
+     - x 137.100 to 159.888
+     - 1.340
+   * - ring clock and reset
+     - south
+     - 2
+     - M5, M7
+     - x 147.920 to 149.100
+     - 1.180
+   * - scan inputs
+     - north
+     - 16
+     - M5, M7
+     - x 129.084 to 146.192
+     - 1.141
+   * - scan outputs
+     - north
+     - 16
+     - M5, M7
+     - x 150.800 to 167.916
+     - 1.141
+   * - core clock, reset, shift enable
+     - north
+     - 3
+     - M5, M7
+     - x 147.372 to 149.628
+     - 1.128
+
+.. end pins
+
+.. begin clock-pins
+
+.. list-table:: Clock, reset and shift enable pins, centres in um (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - layer
+     - x
+     - y
+   * - ``clk``
+     - north
+     - M5
+     - 149.628
+     - 149.538
+   * - ``rst_n``
+     - north
+     - M7
+     - 148.496
+     - 149.545
+   * - ``scan_en``
+     - north
+     - M5
+     - 147.372
+     - 149.538
+   * - ``ring_clk``
+     - south
+     - M5
+     - 149.100
+     - 0.042
+   * - ``ring_rst_n``
+     - south
+     - M7
+     - 147.920
+     - 0.035
+
+.. end clock-pins
+
+.. begin forward-pins
+
+.. list-table:: Forward pins against their RE input pins (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - forward pins
+     - with an RE pin of the same name
+     - on the east edge level with it, same layer
+     - largest height difference (um)
+   * - 90
+     - 90
+     - 90
+     - 0.000
+
+.. end forward-pins
+
+.. begin supply-pins
+
+.. list-table:: Supply pins of the abstract, um (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width
+     - pitch
+     - x
+     - y
+   * - VDD
+     - M9
+     - 37
+     - 2.000
+     - 8.000
+     - 6.080 to 296.080
+     - 1.071 to 148.509
+   * - VSS
+     - M9
+     - 37
+     - 2.000
+     - 8.000
+     - 2.080 to 292.080
+     - 1.071 to 148.509
+
+.. end supply-pins
+
+.. begin obstructions
+
+.. list-table:: Obstructions of the abstract, share of the die (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - layers
+     - obstructed
+   * - LVTN, LVTP, RVTN, RVTP, SLVTN, SLVTP, M1, M2, M3, M4, M5, M6, M7, M8, M9
+     - 100%
+
+.. end obstructions
+
+.. begin feed-points
+
+.. list-table:: Feed points of the sign-off IR check (``[power]`` of the sign-off configuration)
+   :header-rows: 1
+
+   * - net
+     - layer
+     - points
+     - columns x rows
+     - largest gap in x (um)
+     - largest gap in y (um)
+   * - VDD
+     - M9
+     - 40
+     - 10 x 4
+     - 32.0
+     - 36.9
+   * - VSS
+     - M9
+     - 40
+     - 10 x 4
+     - 32.0
+     - 36.9
+
+.. end feed-points
+
+.. begin clock-trees
+
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - min
+     - mean
+     - max
+     - skew
+     - buffer levels
+     - worst slew
+   * - ``clk``
+     - SS
+     - 22,539
+     - 274.2
+     - 290.4
+     - 310.1
+     - 35.9
+     - 6 to 9
+     - 55.3
+   * - ``clk``
+     - TT
+     - 22,539
+     - 205.1
+     - 215.4
+     - 231.8
+     - 26.7
+     - 6 to 9
+     - 38.0
+   * - ``clk``
+     - FF
+     - 22,539
+     - 165.5
+     - 174.3
+     - 189.3
+     - 23.9
+     - 6 to 9
+     - 31.4
+   * - ``ring_clk``
+     - SS
+     - 113
+     - 100.1
+     - 101.2
+     - 102.1
+     - 2.0
+     - 3 to 3
+     - 21.9
+   * - ``ring_clk``
+     - TT
+     - 113
+     - 74.1
+     - 74.7
+     - 75.3
+     - 1.2
+     - 3 to 3
+     - 16.8
+   * - ``ring_clk``
+     - FF
+     - 113
+     - 60.1
+     - 60.7
+     - 61.3
+     - 1.1
+     - 3 to 3
+     - 14.8
+
+.. end clock-trees
+
+.. begin port-registers
+
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - largest distance
+   * - ``clk``
+     - SS
+     - 11.4
+   * - ``clk``
+     - TT
+     - 9.3
+   * - ``clk``
+     - FF
+     - 11.2
+   * - ``ring_clk``
+     - SS
+     - 1.1
+   * - ``ring_clk``
+     - TT
+     - 0.6
+   * - ``ring_clk``
+     - FF
+     - 0.5
+
+.. end port-registers
+
+.. begin budgets-func
+
+.. list-table:: Port budgets of mode func from ``constraints/func.sdc``, ps from the mean clock arrival
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - period
+     - outside the block, most
+     - outside, least (hold)
+     - left to the block
+   * - ``s_re_tdata[*]``, ``s_re_tuser[*]``, ``s_re_tlast``, ``s_re_tvalid``
+     - input
+     - ``clk``
+     - 678.2
+     - 270.0
+     - 0.0
+     - 408.2
+   * - ``s_re_tready``
+     - output
+     - ``clk``
+     - 678.2
+     - 270.0
+     - 0.0
+     - 408.2
+   * - ``m_fwd_tdata[*]``, ``m_fwd_tuser[*]``, ``m_fwd_tlast``, ``m_fwd_tvalid``
+     - output
+     - ``clk``
+     - 678.2
+     - 340.0
+     - 0.0
+     - 338.2
+   * - ``s_llr_tdata[*]``, ``s_llr_tlast``, ``s_llr_tvalid``
+     - input
+     - ``clk``
+     - 678.2
+     - 340.0
+     - 0.0
+     - 338.2
+   * - ``s_llr_tready``
+     - output
+     - ``clk``
+     - 678.2
+     - 340.0
+     - 0.0
+     - 338.2
+   * - ``m_rpt_tdata[*]``, ``m_rpt_tlast``, ``m_rpt_tvalid``
+     - output
+     - ``clk``
+     - 678.2
+     - 300.0
+     - 0.0
+     - 378.2
+   * - ``m_rpt_tready``
+     - input
+     - ``clk``
+     - 678.2
+     - 300.0
+     - 0.0
+     - 378.2
+   * - ``scan_in[0:14]``
+     - input
+     - ``clk``
+     - 678.2
+     - 339.1
+     - 0.0
+     - 339.1
+   * - ``scan_out[0:14]``
+     - output
+     - ``clk``
+     - 678.2
+     - 339.1
+     - 0.0
+     - 339.1
+   * - ``ring_in[*]``, ``ring_in_valid``, ``scan_in[15]``
+     - input
+     - ``ring_clk``
+     - 10,000.0
+     - 5,000.0
+     - 0.0
+     - 5,000.0
+   * - ``ring_out[*]``, ``ring_out_valid``, ``scan_out[15]``
+     - output
+     - ``ring_clk``
+     - 10,000.0
+     - 5,000.0
+     - 0.0
+     - 5,000.0
+   * - ``scan_en``
+     - input
+     - ``clk``
+     - 678.2
+     - 339.1
+     - 0.0
+     - 339.1
+
+.. end budgets-func
+
+.. begin budgets-shift
+
+.. list-table:: Port budgets of mode shift from ``constraints/shift.sdc``, ps from the mean clock arrival
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - clock
+     - period
+     - outside the block, most
+     - outside, least (hold)
+     - left to the block
+   * - ``s_re_tdata[*]``, ``s_re_tuser[*]``, ``s_re_tlast``, ``s_re_tvalid``, ``s_llr_tdata[*]``, ``s_llr_tlast``, ``s_llr_tvalid``, ``m_rpt_tready``, ``scan_en``, ``scan_in[0:14]``
+     - input
+     - ``clk``
+     - 10,000.0
+     - 5,000.0
+     - 0.0
+     - 5,000.0
+   * - ``s_re_tready``, ``s_llr_tready``, ``m_fwd_tdata[*]``, ``m_fwd_tuser[*]``, ``m_fwd_tlast``, ``m_fwd_tvalid``, ``m_rpt_tdata[*]``, ``m_rpt_tlast``, ``m_rpt_tvalid``, ``scan_out[0:14]``
+     - output
+     - ``clk``
+     - 10,000.0
+     - 5,000.0
+     - 0.0
+     - 5,000.0
+   * - ``ring_in[*]``, ``ring_in_valid``, ``scan_in[15]``
+     - input
+     - ``ring_clk``
+     - 10,000.0
+     - 5,000.0
+     - 0.0
+     - 5,000.0
+   * - ``ring_out[*]``, ``ring_out_valid``, ``scan_out[15]``
+     - output
+     - ``ring_clk``
+     - 10,000.0
+     - 5,000.0
+     - 0.0
+     - 5,000.0
+
+.. end budgets-shift
+
+.. begin scan-chains
+
+.. list-table:: Scan chains, scan pins on the north edge, x in um (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops
+     - ``scan_out`` against ``scan_in``
+     - ``scan_in`` pin
+     - ``scan_out`` pin
+   * - 0
+     - ``clk``
+     - 1,501
+     - inverted
+     - M5 x 129.084
+     - M7 x 150.800
+   * - 1
+     - ``clk``
+     - 1,501
+     - inverted
+     - M7 x 130.192
+     - M5 x 151.932
+   * - 2
+     - ``clk``
+     - 1,502
+     - same polarity
+     - M5 x 131.340
+     - M7 x 153.040
+   * - 3
+     - ``clk``
+     - 1,501
+     - inverted
+     - M7 x 132.496
+     - M5 x 154.236
+   * - 4
+     - ``clk``
+     - 1,501
+     - inverted
+     - M5 x 133.644
+     - M7 x 155.344
+   * - 5
+     - ``clk``
+     - 1,502
+     - same polarity
+     - M7 x 134.800
+     - M5 x 156.492
+   * - 6
+     - ``clk``
+     - 1,501
+     - inverted
+     - M5 x 135.948
+     - M7 x 157.648
+   * - 7
+     - ``clk``
+     - 1,501
+     - inverted
+     - M7 x 137.040
+     - M5 x 158.796
+   * - 8
+     - ``clk``
+     - 1,502
+     - same polarity
+     - M5 x 138.204
+     - M7 x 159.952
+   * - 9
+     - ``clk``
+     - 1,501
+     - inverted
+     - M7 x 139.344
+     - M5 x 161.052
+   * - 10
+     - ``clk``
+     - 1,501
+     - inverted
+     - M5 x 140.508
+     - M7 x 162.192
+   * - 11
+     - ``clk``
+     - 1,502
+     - same polarity
+     - M7 x 141.648
+     - M5 x 163.356
+   * - 12
+     - ``clk``
+     - 1,501
+     - inverted
+     - M5 x 142.764
+     - M7 x 164.496
+   * - 13
+     - ``clk``
+     - 1,501
+     - inverted
+     - M7 x 143.952
+     - M5 x 165.660
+   * - 14
+     - ``clk``
+     - 1,502
+     - same polarity
+     - M5 x 145.068
+     - M7 x 166.800
+   * - 15
+     - ``ring_clk``
+     - 113
+     - inverted
+     - M7 x 146.192
+     - M5 x 167.916
+
+.. end scan-chains
+
+.. begin ir-drop
+
+.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - rail
+     - average drop (mV)
+     - worst drop (mV)
+     - worst drop
+     - left to the chip (mV)
+     - left to the chip
+   * - VDD
+     - 2.9
+     - 9.3
+     - 1.33%
+     - 11.7
+     - 1.67%
+   * - VSS
+     - 3.3
+     - 12.0
+     - 1.71%
+     - 9.0
+     - 1.29%
+
+.. end ir-drop
+
+.. begin ir-estimate
+
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - rail
+     - power (mW)
+     - average drop (mV)
+     - worst drop (mV)
+     - worst drop
+   * - VDD
+     - 455
+     - 7.1
+     - 200.0
+     - 28.60%
+   * - VSS
+     - 455
+     - 7.1
+     - 155.0
+     - 22.09%
+
+.. end ir-estimate
+
+.. begin power
+
+.. list-table:: Power of the workload at TT, mW (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - part
+     - power
+   * - total
+     - 139.1
+   * - SRAMs (estimate)
+     - 91.3
+   * - flops
+     - 26.7
+   * - logic
+     - 11.9
+   * - clock tree
+     - 9.2
+   * - leakage, part of the above
+     - 2.7
+
+.. end power
+
+.. begin mean-arrival
+
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 272.2
+     - 202.6
+     - 164.6
+   * - ``ring_clk``
+     - 94.5
+     - 69.9
+     - 57.0
+
+.. end mean-arrival
+
+.. begin views
+
+.. list-table:: Views in the build's views folder, MB (integ build, f2f9bea)
+   :header-rows: 1
+
+   * - file
+     - size
+   * - ``eridanus.gds``
+     - 186.8
+   * - ``eridanus.lef``
+     - 0.1
+   * - ``eridanus.v``
+     - 21.0
+   * - ``eridanus.spef``
+     - 133.0
+   * - ``eridanus_ss.lib``
+     - 1.0
+   * - ``eridanus_tt.lib``
+     - 0.9
+   * - ``eridanus_ff.lib``
+     - 1.0
+   * - ``eridanus_func.sdc``
+     - 0.2
+   * - ``eridanus_shift.sdc``
+     - 0.2
+
+.. end views
