@@ -1,81 +1,326 @@
 Integration notes
 =================
 
-Eridanus-UCI is delivered as one hard block, ``eridanus``, placed four times on the chip
-(one per monitored carrier). These notes say what the chip level must provide and what it
-gets. Ports and their behaviour are in :doc:`interface`. Sizes quoted here are those of the
-release build recorded in ``runs/``.
+Eridanus-UCI is one flat hard block, ``eridanus``, with a die of 297.00 x 149.58 um. The
+chip places it four times, once for each monitored carrier. These notes give what the chip
+level gets from the block and what it must provide. Ports and their behaviour are in
+:doc:`interface`.
+
+The tables below are written by ``scripts/integration_tables.py`` from one build folder and
+the sign-off command's output on the same layout, into ``integration_tables.rst``. Every
+caption names the run. The figures here come from the integ build, which is ``make`` and
+``make views clock-report ir`` at ``FLOW_THREADS=4`` from an empty build folder at commit
+f2f9bea, and from ``signoff run signoff/eridanus.toml --only parasitics,power,ir,clocks``
+on that build (output ``build/signoff-integ-x``). Its final DEF is the one signed off in run
+``signoff-clean-4`` (the same SHA-256), and the power and drop figures agree with that run's.
+After a sign-off run the tables are written again with::
+
+    python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus \
+        --run "RUN, COMMIT" > doc/integration_tables.rst
+
+The first line of the file gives the command that wrote it.
 
 Views
 -----
+
+``make views`` builds every view from the final database into ``build/eridanus/views``.
+They are build products and are not committed.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file after ``make views``
-     - notes
+     - file
+     - holds
+     - leaves out
+     - made by
    * - layout
-     - ``build/eridanus/views/eridanus.gds``
-     - standard cells merged; the SRAMs are empty cells of their own names, filled by the
-       memories' layout at chip assembly
+     - ``eridanus.gds``
+     - every cell and wire of the block, with the kit's cell layouts merged in
+     - the SRAMs, which stay empty cells of their own names (``fakeram_256x64``,
+       ``fakeram7_128x64``) for the memories' layout at chip assembly
+     - ``flow/stream.py`` from the final DEF
    * - abstract
-     - ``build/eridanus/views/eridanus.lef``
-     - pins on M4 to M7, supply pins on M9, obstructions on M1 to M9
+     - ``eridanus.lef``
+     - outline, signal pins, VDD and VSS straps on M9, obstructions on M1 to M9
+     - antenna figures
+     - the router from the final database (``flow/abstract.tcl``)
    * - netlist
-     - ``build/eridanus/views/6_final.v``
-     - routed netlist with scan chains, no supply pins
+     - ``eridanus.v``
+     - the routed netlist with scan flops, chains, clock tree and repair buffers
+     - supply pins, tap, filler and decap cells
+     - the router (``flow/finish.tcl``)
    * - parasitics
-     - ``build/eridanus/views/6_final.spef``
-     - extracted from the routed layout
+     - ``eridanus.spef``
+     - the router's extraction of every signal net of the final layout
+     - corner variants, which the kit does not have (below)
+     - the router (``flow/finish.tcl``)
    * - constraints
-     - ``build/eridanus/views/eridanus_{func,shift}.sdc``
-     - one file per mode, written by the timer from ``constraints/func.sdc`` and
-       ``constraints/shift.sdc`` on the final layout, with the on-chip variation derates
-       added. The port budgets count from the register nearest the mean clock arrival,
-       which the files name, so they need no other file.
+     - ``eridanus_func.sdc``, ``eridanus_shift.sdc``
+     - one file per mode: clocks, port delays with their reference register named, case
+       analysis of ``scan_en``, exceptions, derates, drive and load
+     - the mean-arrival procedure that the source files call, replaced by the register it chose
+     - the timer on the final layout at SS, from ``constraints/func.sdc`` and
+       ``constraints/shift.sdc`` (``flow/handoff_sdc.tcl``)
    * - timing models
-     - ``build/eridanus/views/eridanus_{ss,tt,ff}.lib``
-     - one Liberty per corner, each written in a session with only that corner loaded,
-       from an SDC without the driving-cell lines
+     - ``eridanus_ss.lib``, ``eridanus_tt.lib``, ``eridanus_ff.lib``
+     - setup and hold at every input, clock to output at every output, minimum and maximum
+       clock tree path of both clocks, minimum period and pulse width, supply pins
+     - scan shift mode (``scan_en`` is held at 0 and has no arc), power
+     - one session a corner with only that corner's Liberty loaded, from
+       ``constraints/eridanus.sdc`` without its driving cells (``flow/views.tcl``)
 
-Clocks and resets
------------------
+The SRAMs have typical Liberty only, derated by 10% at every corner. Every timing arc
+through an SRAM rests on that view and is an estimate. No port arc of the models passes an
+SRAM. We traced every input forward and every output back through the routed netlist of the
+integ build in mode func, and none of the 259 endpoints and 183 startpoints found lies on an
+SRAM. The models' minimum period covers every inner path, those through the SRAMs too, so
+it is an estimate, as are all power and drop figures below.
 
-* ``clk`` runs at 1474.56 MHz in operation and 100 MHz in scan shift. It enters at the
-  middle of the north edge. The block's tree is balanced to its own registers, and the port
-  budgets count from the mean arrival at the port registers, so the chip level balances
-  to that mean arrival as read from the timing model.
-* ``ring_clk`` runs at 100 MHz, asynchronous to ``clk``, and enters at the middle of the
-  south edge.
-* ``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside the block. Both
-  must be held low together for at least 8 cycles of each clock at power-up.
+One SPEF serves every corner. The kit has one set of extraction rules
+(``rcx_patterns.rules``) with one corner model, so the RC of the wires does not change with
+the corner in the flow or in sign-off. The sign-off command writes a SPEF for each corner,
+and on the integ build its SS, TT and FF files are the same byte for byte, with 118.1 pF of
+wire capacitance at each corner. Note that the hand-off SPEF is the router's own extraction,
+which sums to 130.3 pF over the same 114,473 nets. The hand-off SPEF and the models written
+from it are therefore about 10% heavier in wire capacitance than what sign-off timed. For
+flat timing at the chip level we read the sign-off output's ``parasitics/SS.spef`` instead.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin views
+   :end-before: .. end views
+
+Pins
+----
+
+The abstract's pins sit at the die edge, each on a track of its layer. West and east pins
+alternate between M4 and M6, north and south pins between M5 and M7.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin pins
+   :end-before: .. end pins
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock-pins
+   :end-before: .. end clock-pins
+
+Each ``m_fwd_*`` pin sits on the east edge at exactly the height and on the layer of the
+``s_re_*`` pin of the same name, so the forward bus leaves in input bit order. The script
+checks it on the abstract:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin forward-pins
+   :end-before: .. end forward-pins
+
+A front end abutted on the west and a demodulator on the east keep the port wires short.
+The register ring pins on the south edge and the clock, reset and scan pins on the north
+edge lie in the middle of their edge.
 
 Power
 -----
 
-* The block's supply pins are the VDD and VSS straps on M9. The chip level joins them from
-  above, and the block has no ring of its own.
-* The block's static drop was judged with feed points at most 40 um apart on each rail.
-  The bumps or the chip's upper mesh must feed each rail at that pitch or finer, or the
-  drop grows beyond the share left to the block.
-* The drop limit of 3% of the supply covers the block alone. The chip level's own drop in
-  its upper mesh and bumps comes on top and must be budgeted there.
+The block's supply pins are its M9 straps, which run north to south over the whole core.
+The block has no ring of its own. The chip joins the straps from above.
 
-Test
+.. include:: integration_tables.rst
+   :start-after: .. begin supply-pins
+   :end-before: .. end supply-pins
+
+Sign-off fed each rail at points on its M9 straps in rows and columns no more than 40 um
+apart, which the sign-off configuration lists under ``[power]``:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin feed-points
+   :end-before: .. end feed-points
+
+The chip's bumps or upper grid must feed each rail at that pitch or finer. The block's drop
+holds only so. At 50 um the design review computed 15 to 25 mV for the block alone
+(Design review, R14).
+
+IR budget
+~~~~~~~~~
+
+The specification allows a static drop of 3% of the 0.70 V supply, 21 mV, on each rail.
+The chip's drop from its bumps to the block's M9 straps adds to the block's own, so the
+chip must keep its part within what the block leaves, rail by rail:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin ir-drop
+   :end-before: .. end ir-drop
+
+These drops come from the workload's activity at TT, with the SRAMs at their typical view
+and the specification's fixed figure per macro, so they are estimates. The router's own
+analysis (``make ir``) spreads an activity of 0.1 over every net, about three times the
+workload's power, and serves only to find crowded spots in the layout:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin ir-estimate
+   :end-before: .. end ir-estimate
+
+Power of the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command runs the bench's sustained workload (one full-carrier symbol, one RE
+pair every 16 cycles) on the final netlist with extracted wires at the functional period.
+The SRAM share and therefore the total are estimates. Each of the four instances draws this
+at the same workload.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin power
+   :end-before: .. end power
+
+Keep-outs and routing over the block
+------------------------------------
+
+* The abstract blocks M1 to M9 over the whole die. The chip routes no signal over the block
+  and places nothing inside its outline.
+* Over the core the block's own M8 mesh runs east to west and its M9 mesh north to south,
+  2.0 um straps with VDD and VSS 4 um apart. Only the layers above M9 are left to the chip,
+  for the supply connections to the M9 straps.
+* Signals reach the block only at its pins on the die edge, in the pin's own layer. The core
+  is 1.08 um inside the die on every side, and that margin holds no cell.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin obstructions
+   :end-before: .. end obstructions
+
+Clocks
+------
+
+``clk`` runs at 1474.56 MHz in operation and at 100 MHz in scan shift. ``ring_clk`` runs at
+100 MHz, asynchronous to ``clk``. Each enters at the middle of its edge and drives its own
+tree. ``make clock-report`` walks each tree from its pin to every clock pin, one corner a
+session, on the extracted layout in mode func:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin clock-trees
+   :end-before: .. end clock-trees
+
+The port budgets count from the mean arrival at the block's registers. Sign-off measures
+that mean midway between early and late arrival:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin mean-arrival
+   :end-before: .. end mean-arrival
+
+The registers on the port paths lie close to that mean at every corner:
+
+.. include:: integration_tables.rst
+   :start-after: .. begin port-registers
+   :end-before: .. end port-registers
+
+The models carry each clock's insertion delay as minimum and maximum clock tree paths. The
+chip's tree must bring the clock to the block's ``clk`` pin earlier than to the chip's own
+registers that exchange data with the block, by that insertion delay, so that both sides
+see the edge together.
+
+Port budgets
+------------
+
+Each budget is the part of the period that lies outside the block, counted from the mean
+clock arrival at the block's registers. The hand-off SDC names the register nearest that
+mean at SS as the ``-reference_pin`` of every port delay, and the models include it in
+their arcs. An input launched by a chip register that sees the edge at the block's mean
+arrival must reach the pin within the outside figure. An output leaves the outside figure
+for the chip's wire and the setup of the capturing register. The least figure of 0 ps means
+that inputs may change from the mean arrival on and that outputs hold until then, so the
+chip adds only what its own registers' hold needs.
+
+.. include:: integration_tables.rst
+   :start-after: .. begin budgets-func
+   :end-before: .. end budgets-func
+
+.. include:: integration_tables.rst
+   :start-after: .. begin budgets-shift
+   :end-before: .. end budgets-shift
+
+The resets carry no clock budget. The wire from each reset pin to the first stage of its
+synchronizer is bounded to 678.2 ps in mode func and 5 ns in mode shift, with no hold check.
+
+Resets
+------
+
+``rst_n`` resets the core (``clk``) and ``ring_rst_n`` the ring node (``ring_clk``). Both
+are asynchronous at the pins and pass two flops of their own clock inside. A domain is in
+reset from the third rising edge of its clock after its pin falls, and runs normally from
+the third rising edge after its pin rises.
+
+* At power-up both resets must be low together, with both clocks running, for at least
+  eight cycles of each clock. They may be released in either order.
+* The four instances may share their resets or have their own. The table gives what a reset
+  of one domain alone does. Interface, section "Ports in reset", has the full rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - core (``rst_n``)
+     - ring (``ring_rst_n``)
+   * - RE input and forward
+     - ``s_re_tready`` low and no beat taken. Beats already taken still leave on ``m_fwd``.
+     - no effect
+   * - LLR input and reports
+     - ``s_llr_tready`` and ``m_rpt_tvalid`` low in reset and the cycle after
+     - no effect
+   * - register ring
+     - frames pass on as usual, and a request for this node is answered with status ``01``
+     - ``ring_out_valid`` low, nothing taken or passed on, the open access dropped
+   * - configuration
+     - back to its defaults, detection off
+     - no effect
+
+A ring reset of one instance breaks the ring for all four. That node passes nothing on
+while it is in reset, and frames passing it are cut. The ring master must resend what was
+lost. A ring reset in the middle of an access needs ``clk`` at 200 MHz or more
+(Specification, register ring unit, section "Handshake and crossing").
+
+Register ring
+-------------
+
+The four instances share one 8-bit ring on ``ring_clk``. The ring master drives
+``ring_in`` of the first instance, each ``ring_out`` drives ``ring_in`` of the next
+instance, and ``ring_out`` of the last returns to the master. A request with hop count h is
+taken by the (h+1)-th instance after the master. Every instance passes each byte on one
+cycle after it came in, and one access takes 20 ``ring_clk`` cycles (200 ns) wherever the
+node sits on the ring.
+
+Between neighbours the ring is a path from one instance's output register to the next one's
+input register, with 5 ns outside each block. The chip must keep the skew of ``ring_clk``
+between neighbouring instances within that path's own hold margin, since the budgets' least
+figure is 0 ps. The ring pins lie in the middle 24 um of each instance's south edge.
+
+Scan
 ----
 
-* 16 scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold the ``clk`` flops,
-  chain 15 the ``ring_clk`` flops. ASAP7's scan flop has only an inverted output, so a
-  chain inverts once per flop. Chain lengths and inversion parities are written by the
-  flow into ``build/eridanus/reports/scan_chains.txt``.
-* ``scan_en`` is high only in scan shift, where every clock gate is held open.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 hold
+every ``clk`` flop and chain 15 every ``ring_clk`` flop, so no chain crosses clock domains.
+The scan flop has an inverted output only, so a chain of an odd number of flops delivers its
+data inverted. The polarity below is from the scan shift check's trace of the routed
+netlist of the same build, which passed on every chain.
 
-Placement on the chip
----------------------
+.. include:: integration_tables.rst
+   :start-after: .. begin scan-chains
+   :end-before: .. end scan-chains
 
-* The RE input and LLR input pins are on the west edge; the forward and report pins on the
-  east edge, with each forward pin at the height of its RE input pin. Abutting a front end on
-  the west and a demodulator on the east keeps the port wires short.
-* The register ring pins are on the south edge and are daisy-chained between the four
-  instances; each instance answers frames with hop count 0 and forwards the rest.
+For scan shift the chip must set up the block as follows:
+
+* ``scan_en`` high for the whole shift. It opens every clock gate and selects each flop's
+  scan input. In operation it must be low, as the functional SDC holds it.
+* ``clk`` at 100 MHz shifts chains 0 to 14, and ``ring_clk`` at 100 MHz shifts chain 15.
+  Mode shift times both at 10 ns with 5 ns outside the block at every port.
+* The scan shift check held both resets low, shifted chains 0 to 14 with ``clk`` alone and
+  then chain 15 with ``ring_clk`` alone. Shifting both at once was not simulated.
+* Capture runs in mode func, with ``scan_en`` low, which the models cover. No test
+  patterns come with the block.
+
+Not covered
+-----------
+
+* The hand-off SPEF and timing models are the router's extraction, about 10% heavier in
+  wire capacitance than sign-off's (above).
+* The models do not time mode shift. The chip times scan shift from ``eridanus_shift.sdc``
+  with the netlist and SPEF.
+* The abstract carries no antenna figures for the block's pins.
+* The reference register of the hand-off SDC is the one nearest the mean arrival at SS.
+  Sign-off chooses it again at each corner, so at TT and FF the hand-off files count from a
+  register that may lie a little off that corner's mean.
