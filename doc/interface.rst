@@ -1,8 +1,11 @@
 Eridanus-UCI interface
 ======================
 
-This is what is seen at the ports and in the registers of ``eridanus``. A bench that
-drives the ports as stated here and compares with the reference model must pass.
+This is what is seen at the ports and in the registers of ``eridanus``: the ports, the
+streams, the register ring and its registers, the reports, the resets, and the outcome
+wherever two requests meet on one address or resource. A bench that drives the ports as
+stated here and compares with the reference model must pass. The arithmetic behind the
+report payloads is the specification's and the model's.
 
 Ports
 -----
@@ -70,7 +73,7 @@ Ports
      - out
      - 90
      - ``clk``
-     - the accepted ``s_re`` beats, unchanged, exactly 3 cycles later; no backpressure
+     - the accepted ``s_re`` beats, unchanged, 3 cycles later; no backpressure
    * - ``m_rpt_tdata[63:0]``, ``m_rpt_tlast``, ``m_rpt_tvalid``, ``m_rpt_tready``
      - out, out, out, in
      - 67
@@ -97,30 +100,855 @@ Ports
      - ``ring_clk``
      - ring bytes to the next node
 
-RE forward path
----------------
+RE input and forward path
+-------------------------
+
+A beat of ``s_re`` carries one RE of both antennas, each component a signed 16-bit sample.
+The REs of a symbol arrive in subcarrier order, twelve per PRB, PRB 0 first, and ``tlast``
+marks the last RE of a symbol. The block counts the RE index within a PRB itself. It
+restarts after RE 11, after ``tlast`` and after a core reset, and is not taken from
+``tuser``. Every PRB takes the slot and symbol of the first beat of its symbol and the PRB
+number counted from that beat, so the ``tuser`` PRB field is not read. A stream that starts
+every symbol at PRB 0 gives the same tags. Symbols may be sent with any gap between them.
 
 Every beat accepted on ``s_re`` (``tvalid`` and ``tready`` high) appears on ``m_fwd`` three
 ``clk`` cycles later with the same ``tdata``, ``tuser`` and ``tlast`` and with ``tvalid``
 high. In every other cycle ``m_fwd_tvalid`` is low and the other forward outputs are
 undefined. The forward path has no enable, no backpressure and no dependence on
-configuration, detection or overflow.
+configuration, detection or overflow. ``s_re_tready`` is low only while the core is in
+reset (see Resets).
+
+Whether a symbol is taken in for detection is decided at its first beat, from
+``CFG_CTRL`` bit 0 and the room in the RE delay (see Requests that meet).
+
+LLR input
+---------
+
+A codeword on ``s_llr`` is one header beat and then ceil(E/8) beats of eight LLRs, LLR
+8b + j in ``[8j+7:8j]`` of beat b, with ``tlast`` on the last beat. LLRs past E in the last
+beat are ignored. The LLRs are the descrambled rate-matched bits f_0 .. f_(E-1) in order.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - bits
+     - field
+     - valid values
+   * - [3:0]
+     - format
+     - 3 or 4
+   * - [10:4]
+     - A, payload bits
+     - 3 to 64
+   * - [23:11]
+     - E, rate-matched length
+     - 1 to 8191, and at least A + CRC bits for A >= 12
+   * - [30:24]
+     - slot
+     -
+   * - [34:31]
+     - first symbol
+     - 0 to 13
+   * - [43:35]
+     - first PRB
+     -
+   * - [48:44]
+     - PRBs
+     - 1 to 16
+   * - [52:49]
+     - symbols
+     - 1 to 14
+   * - [63:53]
+     - reserved
+     - 0
+
+The report key is {``KIND_NR_F34``, slot, first symbol, first PRB, PRBs, min(symbols - 1, 7)}.
+The format is checked but not reported.
+
+``s_llr`` ends in one input register that loads from the pins in every cycle in which
+``s_llr_tready`` is high. ``s_llr_tready`` is a register ANDed with the core reset. It is
+low in every cycle in which the core is in reset and in the cycle after, and low while the
+input register holds a beat that has not been taken, so at most one beat is taken every two
+cycles. The header stays in the input register until its codeword starts. A polar codeword
+first waits there for a slot, and an RM codeword, which needs no slot, waits for the RM
+decoder. Either way the demodulator is held
+rather than the codeword lost.
+
+* A malformed header (a field outside the table) is dropped with every beat up to and
+  including the next ``tlast``, and counted in status word 0x19, bits [15:0].
+* A good header with ``tlast`` on itself is dropped and counted in status word 0x19,
+  bits [31:16].
+* ``tlast`` before the expected last beat ends the codeword there. ``tlast`` missing on the
+  expected last beat drops the following beats up to and including the next ``tlast``.
+  Either way the codeword is not decoded, its slot (if any) is freed, and the error is
+  counted in status word 0x19, bits [31:16].
+
+After reset and after every ``tlast`` the next beat is a header.
+
+.. note::
+
+   Pending merge: the LLR codeword time-out. A codeword that stops part way (``tvalid`` low
+   for good, no ``tlast``) holds the rate-recovery engine and its soft-bit slot until a core
+   reset today. A time-out is being added with a configuration field, a status counter and
+   an error bit. Its rule, the fate of beats of the abandoned codeword that arrive late, and
+   ``s_llr_tready`` during the recovery are entered here when it is merged.
 
 Reports
 -------
 
-A report is two beats on ``m_rpt``, header then payload, with ``tlast`` on the payload
-beat. The order of reports is free: the bench matches them as a set against the model.
-Reports are described in the candidates and reports unit.
+A report is two beats, header then payload, with ``tlast`` on the payload. ``m_rpt_tvalid``
+stays high until the beat is accepted and ``m_rpt_tdata`` is stable while it waits. The order
+of reports is free.
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [3:0]
+     - kind, ``KIND_*``
+   * - [10:4]
+     - slot
+   * - [14:11]
+     - start symbol
+   * - [23:15]
+     - first PRB
+   * - [28:24]
+     - group
+   * - [32:29]
+     - cyclic shift of the first symbol
+   * - [35:33]
+     - cover code
+   * - [39:36]
+     - symbols
+   * - [44:40]
+     - PRBs
+   * - [51:45]
+     - payload bits A
+   * - [52]
+     - valid
+   * - [63:53]
+     - metric
+
+Payload bit i is UCI bit i, and bits from A up are 0.
+
+.. list-table:: Fields by kind
+   :header-rows: 1
+
+   * - kind
+     - symbols
+     - A and payload
+     - valid
+     - metric
+   * - ``KIND_NR_F0``
+     - symbols detected (1 or 2)
+     - 38: [15:0] ``e16`` first symbol, [31:16] ``e16`` second symbol, [35:32] absolute shift
+       of the second symbol, [37:36] symbols detected
+     - every symbol of the window detected
+     - larger ``e16`` >> 5
+   * - ``KIND_NR_F1``, ``KIND_LTE_F1``
+     - detections
+     - 1 or 2 HARQ-ACK bits
+     - 1
+     - min(T >> 2, 2047)
+   * - decoder results
+     - key symbols + 1
+     - decoder's A and payload
+     - CRC passed (RM always 1)
+     - min(decoder metric, 2047)
+
+Table reports have PRBs 1, start symbol from the configuration (0 on an LTE carrier) and the
+slot of the scan. Decoder reports take kind, slot, start symbol, first PRB and PRBs from the
+key and have group, shift and cover code 0.
+
+Table reports are formed as they leave (see Requests that meet), decoder reports from the
+codeword's own key and result.
 
 Register ring
 -------------
 
-The register ring and its frames are described in the register ring unit.
+The chip's four instances sit on one 8-bit daisy-chained ring clocked by ``ring_clk``
+(100 MHz), each with its own node. The node lives in the ``ring_clk`` domain and only carries
+frames. The registers live in the core domain and reset with ``rst_n``. Cycles in this
+section are ``ring_clk`` cycles unless they are called ``clk`` cycles.
+
+Frames
+~~~~~~
+
+A frame is six bytes on ``ring_in`` in six consecutive cycles with ``ring_in_valid`` high.
+Data are sent least significant byte first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - request
+     - answer
+   * - 0
+     - ``{op[1:0], 2'b00, hop[3:0]}``
+     - ``{2'b11, status[1:0], 4'h0}``
+   * - 1
+     - word address
+     - word address of the request
+   * - 2 to 5
+     - write data, or zero for a read
+     - read data, the data of a write, or zero
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - frame
+   * - ``01``
+     - read request
+   * - ``10``
+     - write request
+   * - ``11``
+     - answer
+   * - ``00``
+     - reserved, passed on unchanged by every node
+
+.. list-table::
+   :header-rows: 1
+
+   * - status
+     - meaning
+     - data bytes
+   * - ``00``
+     - done
+     - the word read, or the data written
+   * - ``01``
+     - the core was in reset, nothing was done
+     - zero
+   * - ``10``
+     - busy, the node already had an access open, nothing was done
+     - zero
+   * - ``11``
+     - unmapped: a read above 0x21, or a write to a word that is not writable, nothing was done
+     - zero for a read, the data of the request for a write
+
+Framing follows ``ring_in_valid`` alone. The first valid byte after a cycle with
+``ring_in_valid`` low, or after the sixth byte of a frame, is byte 0 of a new frame. A cycle
+with ``ring_in_valid`` low ends any frame, so a frame cut short (by a reset further up the
+ring) is never joined to the next one. Bits [5:4] of byte 0 are not looked at and pass
+through unchanged.
+
+A node that sees a read or write request with hop 0 takes the frame and does not pass it
+on. If that frame is cut short, the node drops it. Any other request goes out with its hop
+count reduced by one, and answers and op ``00`` frames go out unchanged. Every byte that a
+node passes on leaves on ``ring_out`` exactly one cycle after it came in, so gaps and cut
+frames are kept. With four nodes, a request sent with hop 4 or more comes back to the ring
+master with its hop count reduced by four, which tells the master that no node took it.
+
+Answers and the shared ring_out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A node has at most one access open, from the first byte of its request until the last
+byte of its answer has left. Its answer frame leaves as six consecutive bytes, and starts
+only after a cycle in which both ``ring_in_valid`` and ``ring_out_valid`` were low, so it
+never cuts into a frame that the node is passing on. While the node sends an answer (or a
+busy answer), a frame for another node whose byte 0 arrives is dropped whole, because
+``ring_out`` is in use and the node keeps no buffer.
+
+When the ring master keeps one access outstanding at a time, the ring holds only the request
+or its answer, so no frame ever meets an answer and no byte is lost. The master must leave
+at least one idle cycle between its frames for the rules above to resynchronize a node
+after a reset. A master that sends more has the following outcomes.
+
+* A request for a node that has an access open is not done. The first such request gets
+  an answer with status ``10`` (busy), its address and zero data. Further requests that
+  arrive while that busy answer waits are dropped without an answer.
+* If the answer to the open access and a busy answer are both waiting when the line falls
+  idle, the answer to the access goes first.
+* An answer waits as long as frames keep passing through the node, and a frame for
+  another node that meets an answer being sent is dropped. The master sees no answer and
+  must time out.
+
+Access time
+~~~~~~~~~~~
+
+The table counts the cycles of one read or write, from the ``ring_clk`` edge at which the
+first node takes byte 0 of the request to the edge at which the ring master takes the last
+byte of the answer. It holds wherever the node sits on the ring of four, because the
+request and its answer together pass every node once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - request bytes 0 to 5 taken by the node
+     - 6
+   * - request raised, acknowledge through two synchronizer stages, answer taken
+     - 4
+   * - one output register in each of the four nodes
+     - 4
+   * - answer bytes 0 to 5 taken by the ring master
+     - 6
+   * - total
+     - 20 (200 ns)
+
+This needs the core to answer within one ``ring_clk`` cycle, which it does with ``clk``
+above about 500 MHz (at most five ``clk`` cycles from request to acknowledge). With a slower
+``clk`` the node waits for the core, and the access takes longer. The ring master may send
+the next request in the cycle after the last answer byte.
+
+Registers
+---------
+
+Word addresses are bytes, and every word is 32 bits. A read or write of an address that the
+table does not list is answered with status ``11`` and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - word
+     - access
+     - after core reset
+   * - 0x00 to 0x0F
+     - configuration ``cfg[0]`` to ``cfg[15]`` (package names ``CFG_*``)
+     - read, write
+     - the defaults below
+   * - 0x10 to 0x1F
+     - status ``status[0]`` to ``status[15]`` (package names ``STAT_*``)
+     - read; a write is answered with ``11``
+     - 0
+   * - 0x20
+     - error word
+     - read, write ones to clear
+     - 0
+   * - 0x21
+     - identity, 0x4552_4931 (``ERI1`` in ASCII)
+     - read; a write is answered with ``11``
+     - 0x4552_4931
+   * - 0x22 to 0xFF
+     - none
+     - status ``11``
+     -
+
+A write changes the word in the ``clk`` cycle in which the core answers, before the answer
+leaves the node, and the answer echoes the data written. A read takes the word in that
+cycle. Reads change nothing: no word is cleared or changed by being read.
+
+Configuration words
+~~~~~~~~~~~~~~~~~~~
+
+Every bit of the 16 configuration words is stored and reads back as written. Bits without a
+field are ignored by the design. The core never writes a configuration word itself, and only
+a ring write or a core reset changes one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - after core reset
+   * - 0x00 ``CFG_CTRL``
+     - [0]
+     - detection on
+     - 0
+   * - 
+     - [1]
+     - LTE carrier (else NR); change only with detection off and the RE delay idle
+     - 0
+   * - 0x01 ``CFG_CARRIER``
+     - [8:0]
+     - carrier PRBs
+     - 273
+   * - 
+     - [24:16]
+     - PUCCH region first PRB
+     - 0
+   * - 0x02 ``CFG_REGION``
+     - [8:0]
+     - PUCCH region last PRB (both ends included)
+     - 272
+   * - 0x03 ``CFG_DETECT0``
+     - [2:0]
+     - single share ``a``, share ``1 - 2^-a``; 0 selects 2
+     - 0
+   * - 
+     - [10:8]
+     - pair share ``b``, share ``1 - 2^-b``; 0 selects 3
+     - 0
+   * - 
+     - [23:16]
+     - noise factor ``n`` in 64ths of the floor; 0 selects 64
+     - 0
+   * - 0x04
+     - [31:0]
+     - floor minimum in energy units; 0 is none
+     - 0
+   * - 0x05
+     - [3:0]
+     - NR format 2 start symbol
+     - 0
+   * - 
+     - [4]
+     - NR format 2 resource has two symbols (detector and soft path)
+     - 0
+   * - 
+     - [12:8]
+     - NR format 2 resource PRBs; 0 turns the search off, above 16 acts as 16
+     - 0
+   * - 
+     - [31:16]
+     - NR format 2 DMRS scrambling identity ``N_ID^0`` (detector and soft path)
+     - 0
+   * - 0x06
+     - [2:0]
+     - coherence ``c``, coherence ``1 - 2^-c``; 0 selects 2
+     - 0
+   * - 
+     - [15:8]
+     - DMRS factor ``f``; 0 selects 28
+     - 0
+   * - 0x07 ``CFG_CAND0``
+     - [3:0]
+     - NR format 1 start symbol
+     - 0
+   * - 
+     - [7:4]
+     - NR format 1 length code, length = 4 + code (codes above 10 give 14)
+     - 8 (12 symbols)
+   * - 
+     - [11:8]
+     - NR format 0 start symbol
+     - 12
+   * - 
+     - [12]
+     - NR format 0 has two symbols
+     - 1
+   * - 
+     - [13]
+     - NR format 0 on
+     - 1
+   * - 
+     - [14]
+     - format 1 on (NR format 1 and LTE formats 1, 1a, 1b)
+     - 1
+   * - 
+     - [15]
+     - two HARQ-ACK bits (QPSK) in format 1, else one (BPSK)
+     - 0
+   * - 0x08
+     - [3:0]
+     - table scaling shift ``corr_shift``
+     - 10
+   * - 
+     - [7:4]
+     - capture scaling shift ``capture_shift``
+     - 6
+   * - 
+     - [11:8]
+     - cover share threshold ``share``, in sixteenths
+     - 4
+   * - 0x09
+     - [5:0]
+     - LTE format 2 band ``f2_width`` in PRBs at each carrier edge
+     - 2
+   * - 0x0A ``CFG_DEMAP0``
+     - [15:0]
+     - data scrambling identity: NR ``n_ID``, LTE ``N_ID^cell``
+     - 0
+   * - 
+     - [31:16]
+     - RNTI
+     - 0
+   * - 0x0B
+     - [6:0]
+     - format 2 payload bits A (NR and LTE); 0 drops every format 2 codeword
+     - 11
+   * - 
+     - [11:8]
+     - estimate shift ``s_h``
+     - 8
+   * - 
+     - [15:12]
+     - LLR shift ``s_l``, below 4 acts as 4
+     - 14
+   * - 0x0C
+     - 
+     - no field
+     - 0
+   * - 0x0D ``CFG_DECODE0``
+     - [1:0]
+     - soft-bit slots kept for the LLR input
+     - 0
+   * - 0x0E, 0x0F
+     - 
+     - no field
+     - 0
+
+The reset values of the words are 0x0000_0000, 0x0000_0111, 0x0000_0110, 0 for words 3 to 6,
+0x0000_7C80, 0x0000_046A, 0x0000_0002, 0, 0x0000_E80B, and 0 for words 12 to 15. They are one
+list, ``CFG_DEFAULT`` in ``rtl/config_regs.sv``, and ``CFG_DEFAULTS`` in the model's ``ring``
+module.
+
+* A zero detector field (words 3 to 6) selects the default given in its row, so zero words
+  give a working detector.
+* A zero candidate word (7 to 9) is safe: both NR formats are off, the scaling shifts are 0
+  (values saturate), every format 1 candidate passes the share test, and no PRB is taken as
+  LTE format 2. The NR format 0 and 1 windows must not overlap. Where they do, the symbols
+  they share belong to format 1, so format 0 loses them.
+* A zero word 11 is safe: with A = 0 every format 2 codeword is dropped and counted, and with
+  zero shifts the estimates and LLRs saturate.
+
+Configuration is static while detection is on. A write to another word while ``CFG_CTRL``
+bit 0 is set takes effect at once and may disturb the symbols in progress. The ring master
+should turn detection off, write, and turn it on again. The soft path takes the LTE flag,
+the symbol count, A, the shifts and the slot reservation one ``clk`` cycle after the write.
+
+.. note::
+
+   Pending merge: the LLR codeword time-out adds a configuration field (its word, bits,
+   default and the value that turns it off). It is entered in this table when it is merged.
+
+Status words
+~~~~~~~~~~~~
+
+Status words are read only. The ring cannot clear them, and a core reset sets every one to
+0. A counter is read as it stood in the ``clk`` cycle of the answer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - count or value
+     - at its end
+     - cleared by
+   * - 0x10 ``STAT_OVERFLOW``
+     - [31:0]
+     - RE pairs lost to RE delay overflow
+     - wraps
+     - core reset
+   * - 0x11 ``STAT_NOISE``
+     - [31:0]
+     - noise floor ``F`` in energy units
+     - 
+     - core reset, detection turned on
+   * - 0x12
+     - [31:0]
+     - detection events sent by the detector
+     - wraps
+     - core reset, detection turned on
+   * - 0x13
+     - [15:0]
+     - format 2 jobs accepted by the RE delay
+     - wraps
+     - core reset, detection turned on
+   * - 
+     - [23:16]
+     - format 2 jobs lost by the detector
+     - stops at 255
+     - core reset, detection turned on
+   * - 
+     - [31:24]
+     - PRBs dropped at the detector's event queue
+     - stops at 255
+     - core reset, detection turned on
+   * - 0x14 ``STAT_CAND0``
+     - [31:0]
+     - reports sent (payload beats accepted)
+     - wraps
+     - core reset
+   * - 0x15
+     - [15:0]
+     - candidate table updates dropped (full table)
+     - stops at 65535
+     - core reset
+   * - 0x16
+     - [15:0]
+     - events dropped at the candidate event queue
+     - stops at 65535
+     - core reset
+   * - 0x17
+     - [15:0]
+     - LTE format 2 detections not captured
+     - stops at 65535
+     - core reset
+   * - 0x18 ``STAT_SOFT0``
+     - [15:0]
+     - NR format 2 jobs dropped for lack of a soft-bit slot
+     - stops at 65535
+     - core reset
+   * - 
+     - [31:16]
+     - other NR format 2 losses: rejected jobs, bad codewords, first symbols given up
+     - stops at 65535
+     - core reset
+   * - 0x19
+     - [15:0]
+     - malformed LLR headers
+     - stops at 65535
+     - core reset
+   * - 
+     - [31:16]
+     - LLR codewords with a wrong beat count, or a header with ``tlast``
+     - stops at 65535
+     - core reset
+   * - 0x1A
+     - [15:0]
+     - RM results delivered
+     - stops at 65535
+     - core reset
+   * - 
+     - [31:16]
+     - polar jobs taken by the polar decoder
+     - stops at 65535
+     - core reset
+   * - 0x1B
+     - [15:0]
+     - LTE format 2 codewords or captures dropped
+     - stops at 65535
+     - core reset
+   * - 
+     - [19:16]
+     - soft-bit slots in use, one cycle earlier
+     - 
+     - core reset
+   * - 
+     - [23:20]
+     - most soft-bit slots in use since reset
+     - 
+     - core reset
+   * - 0x1C ``STAT_DECODE0``
+     - [31:0]
+     - polar results delivered
+     - wraps
+     - core reset
+   * - 0x1D
+     - [31:0]
+     - polar results with ``crc_ok`` 0, rejected jobs included
+     - wraps
+     - core reset
+   * - 0x1E ``STAT_BUSY``
+     - [31:0]
+     - cycles with a pass beat on the RE delay's read side (replays excluded)
+     - wraps
+     - core reset
+   * - 0x1F ``STAT_PAIRS``
+     - [31:0]
+     - RE pairs written to the RE delay
+     - wraps
+     - core reset
+
+While detection is off the detector's words 0x11 to 0x13 hold their values. The ``clk``
+cycle in which ``CFG_CTRL`` bit 0 turns from 0 to 1 clears them, because the detector
+restarts then.
+
+.. note::
+
+   Pending merge: the detector's new noise floor start rule and its exact 32-bit energies
+   change what word 0x11 holds after detection is turned on and the energy unit of the floor
+   and of the floor minimum (word 0x04). The LLR codeword time-out adds a status counter.
+   Both are entered in this table when they are merged.
+
+Error word
+~~~~~~~~~~
+
+Bit i of the error word is set by a one-cycle pulse from a unit and stays set until the ring
+master writes a one to it or the core is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - unit
+     - set by a one-cycle pulse when
+   * - 0
+     - RE delay
+     - an overflow episode starts (first lost RE pair of a symbol)
+   * - 1
+     - detector
+     - a PRB was dropped at the detector's event queue
+   * - 2
+     - detector
+     - a format 2 job was lost (queue full, not taken within 24 pass-0 PRBs, or a ninth run)
+   * - 3, 4
+     - detector
+     - never set
+   * - 5
+     - candidates
+     - a candidate table update was dropped
+   * - 6
+     - candidates
+     - an event was dropped at the candidate event queue
+   * - 7
+     - candidates
+     - an LTE format 2 detection was not captured
+   * - 8
+     - candidates
+     - a slot was closed by an event of another slot
+   * - 9
+     - soft path
+     - an NR format 2 job was dropped for lack of a slot
+   * - 10
+     - soft path
+     - another NR format 2 loss
+   * - 11
+     - soft path
+     - a malformed LLR header or a wrong beat count
+   * - 12
+     - soft path
+     - an LTE format 2 drop
+   * - 13
+     - polar decoder
+     - a job was rejected or its code could not be built
+   * - 14
+     - polar decoder
+     - a soft-bit word returned while the decoder was idle, never expected
+   * - 15 to 31
+     - 
+     - never set
+
+.. note::
+
+   Pending merge: the LLR codeword time-out adds an error bit, entered in this table when it
+   is merged.
 
 Resets
 ------
 
-The rules for each reset alone are stated in the register ring unit and summarized here.
-
 .. include:: spec/resets.rst
+
+Requests that meet
+------------------
+
+This section states the outcome, or that the order is free, wherever two requests can meet
+on one register, port or internal resource. The last column names the bench run that checks
+the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - requests
+     - outcome
+     - bench run
+   * - Ring write against the core's own updates of a configuration word
+     - None can meet: the core never writes a configuration word. A core reset returns every
+       word to its default, and a write answered before the reset is lost with the rest.
+     - ``ring_resets`` (defaults after each core reset)
+   * - Ring write to a status word or the identity
+     - Answered with status ``11``, the data of the request echoed, nothing changed. The
+       counter goes on counting.
+     - ``ring_resets``
+   * - Ring read of a status counter in the cycle it counts
+     - The read returns the value before that cycle's count. No count is lost or doubled.
+     - not tested
+   * - Error pulse in the ``clk`` cycle of a ring write that clears the same bit
+     - The bit stays set. A pulse in the cycle of a read of the error word is not in the answer
+       and shows at the next read.
+     - not tested (clearing alone: ``ring_resets``)
+   * - Pulse on a bit that is already set, between the master's read and its clear
+     - The bit is cleared with the old event. The status counter of the unit still counts both.
+     - not tested
+   * - Write of ``CFG_CTRL`` bit 0 from 0 to 1
+     - The detector restarts in that ``clk`` cycle: noise floor, open runs, queued jobs and
+       status words 0x11 to 0x13 are cleared. The RE delay takes in the next symbol that
+       starts.
+     - every run (the last configuration write), clearing of the words not tested
+   * - Detection turned off in mid-symbol
+     - The RE delay goes on writing the symbol under way and takes in no symbol that starts
+       later. The detector stops at once, so its events, jobs and error pulses stop. The
+       candidate table closes the open slot once its event queue is empty, and its reports are
+       sent. Which detections of the cut symbol and slot are reported is free.
+     - not tested
+   * - Detection turned on in mid-symbol, or off and on within one symbol
+     - The detector restarts cleared and judges the PRBs that reach it from then on. The
+       reports of the slot in which detection changed are free. From the first slot that starts
+       with detection on, with the configuration static, the outcome is as for a clean start.
+     - not tested
+   * - Write of any other configuration word while detection is on
+     - Takes effect at once. The outcome for symbols in progress, and for codewords already
+       taken by the soft path, is free.
+     - not tested
+   * - Write of ``CFG_CTRL`` bit 1, words 7 or 8 while table reports wait at ``m_rpt``
+     - A table report's kind (NR or LTE format 1), start symbol, A (one or two bits) and, for
+       format 0, the valid bit are taken from the configuration when its header is loaded into
+       the output register. A write between the scan and that moment changes them. Decoder
+       reports take every field from the codeword.
+     - not tested
+   * - Two ring requests for one node (a second one before the first is answered)
+     - The first is done. The first request that meets the open access gets a busy answer
+       (status ``10``, zero data) and is not done. Further requests that arrive while that busy
+       answer waits are dropped without an answer. The answer to the open access leaves before
+       the busy answer.
+     - ``ring_resets`` (one busy answer); dropped third request not tested
+   * - A frame for another node reaches a node while it sends an answer
+     - The frame is dropped whole, and the master sees no answer and must time out. An answer
+       waits as long as frames keep passing.
+     - not tested
+   * - ``m_rpt_tready`` low for long
+     - Nothing that reached the output is lost: the output queue holds 8 table reports, each
+       decoder holds its result, and the scan reads an entry only when the queue has room. The
+       held scan stops the next slot of the same parity from closing, and the queue head then
+       stops. Events that follow wait in the 16-place event queue and, once it is full, are
+       dropped, counted in word 0x16 and flagged on bit 6. The RM decoder holds its result, so
+       the rate-recovery engine stops at the next RM codeword and holds ``s_llr``. The polar
+       decoder finishes one more job and then holds. Slots stay in use, so later NR format 2
+       jobs are dropped for lack of a slot (word 0x18, bit 9) and LTE format 2 users wait.
+       ``s_re`` and ``m_fwd`` never stop. The order of reports is free.
+     - ``backpressure`` (ready 2 cycles in 1,002, nothing lost); losses not tested
+   * - Table reports and two decoder results waiting for ``m_rpt`` together
+     - Every report leaves whole, its two beats back to back apart from ``m_rpt_tready``. The
+       RM and polar results take turns, and a waiting decoder result goes after each table
+       report. The order of reports is free.
+     - ``llr``, ``nr_f2_polar`` (order not checked)
+   * - Soft-bit slots claimed in one cycle by an NR format 2 job, an LTE format 2 user and an
+       LLR header
+     - One slot is given a cycle, the lowest free one, to the demap job first, then LTE, then
+       the LLR input. Format 2 (NR and LTE) takes a slot only while more slots are free than
+       ``CFG_DECODE0`` [1:0] keeps for the LLR input. An NR job that finds none is dropped and
+       counted (word 0x18 [15:0], bit 9). An LTE user and a polar LLR header wait for a slot
+       and hold their input. An RM LLR codeword takes no slot.
+     - ``nr_f2_rm``, ``nr_f2_eight`` (kept and held slots); same-cycle order not tested
+   * - Rate-recovery engine wanted by a staged format 2 codeword and an LLR codeword
+     - They take turns when both wait. An LLR codeword holds the engine from its first LLR to
+       its last, so a paused LLR codeword delays every staged codeword behind it, and
+       ``s_llr_tready`` is low while the engine works on a beat.
+     - ``nr_f2_eight`` (paused LLR codeword ahead of slot 18)
+   * - LLR codeword that stops part way
+     - Holds the engine and its slot until a core reset. Pending merge: the time-out replaces
+       this outcome.
+     - not tested
+   * - New detection for a full candidate table
+     - An update of an absent key is dropped after probing as far as the longest probe distance
+       of the table, counted in word 0x15 and flagged on bit 5. A key already in the table is
+       still updated. Where an update that probes on lets a later one take a free index, which
+       keys are dropped is free (the reference model places keys in the order the updates
+       started).
+     - ``table_full``; the free choice not tested
+   * - Detections of one non-reference symbol beyond 16, or events beyond the event queue
+     - Dropped, counted in word 0x16 and flagged on bit 6. The hop estimate still counts them.
+     - not tested
+   * - A ninth LTE format 2 user in a subframe, or a second detection of one symbol
+     - Not captured, counted in word 0x17 and flagged on bit 7.
+     - not tested
+   * - An event of another slot reaching the queue head while a slot is open
+     - Closes the open slot, which is scanned and reported, and pulses bit 8.
+     - not tested
+   * - A ninth NR format 2 run in the first symbol of a two-symbol resource
+     - Its first-symbol job is issued but its second symbol gets none: counted in word 0x13
+       [23:16] and bit 2, and in the soft path in word 0x18 [31:16] and bit 10. No report.
+     - not tested
+   * - RE delay full (overflow)
+     - From RE 0 of the PRB that finds no room to the end of its symbol every RE pair is lost,
+       even if room appears. Each lost pair counts in word 0x10. Bit 0 is set once per episode,
+       one cycle after the first lost pair reaches the RE delay (three cycles after its
+       ``s_re`` handshake). The symbol is closed at its last written PRB, the next symbol is
+       judged afresh, and nothing written before is disturbed. A symbol that finds the RE
+       delay's table of eight held symbols full is lost the same way. Forwarding never changes.
+     - ``overflow`` (count, bit timing bounded by ring reads, reports before); a second episode
+       and the full symbol table not tested
+   * - Core reset alone in mid-traffic
+     - See Resets: ports in reset, traffic cut by a core reset, ring accesses at a reset.
+     - ``ring_resets`` (ports, ring answers, configuration); reports after the reset, a cut LLR
+       codeword and a cut report not checked
+   * - Ring reset alone in mid-traffic
+     - See Resets. The core, its registers and its traffic do not notice it.
+     - ``ring_resets``; a frame to another node cut by the reset not tested

@@ -39,12 +39,8 @@ records.
 RE stream
 ---------
 
-A beat of ``s_re`` carries one RE of both antennas. ``tdata[15:0]`` is antenna 0 I,
-``[31:16]`` antenna 0 Q, ``[47:32]`` antenna 1 I and ``[63:48]`` antenna 1 Q, each a signed
-16-bit sample. ``tuser[6:0]`` is the slot, ``[10:7]`` the symbol, ``[19:11]`` the PRB and
-``[23:20]`` is reserved. The REs of a symbol arrive in subcarrier order, twelve per PRB,
-PRB 0 first. ``tlast`` marks the last RE of a symbol. The RE index within a PRB is counted
-by the block (it restarts after ``tlast`` and after reset) and is not taken from ``tuser``.
+The RE stream's beat layout, order and tags are in the interface specification (RE input and
+forward path).
 
 Units
 -----

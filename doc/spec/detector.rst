@@ -223,94 +223,14 @@ full is lost. Every loss is counted and flagged.
 Configuration
 ~~~~~~~~~~~~~
 
-A zero field selects the default, so zero words give a working detector.
-
-.. list-table::
-   :header-rows: 1
-
-   * - word
-     - bits
-     - field
-     - default
-   * - ``CFG_DETECT0``
-     - [2:0]
-     - single share ``a``, share ``1 - 2^-a``
-     - 2 (0.75)
-   * -
-     - [10:8]
-     - pair share ``b``, share ``1 - 2^-b``
-     - 3 (0.875)
-   * -
-     - [23:16]
-     - noise factor ``n``, in 64ths of the floor
-     - 64
-   * - ``CFG_DETECT0 + 1``
-     - [31:0]
-     - floor minimum, energy units
-     - 0 (none)
-   * - ``CFG_DETECT0 + 2``
-     - [3:0]
-     - format 2 start symbol
-     - 0
-   * -
-     - [4]
-     - two symbols
-     - 0
-   * -
-     - [12:8]
-     - format 2 resource PRBs, 0 turns the search off, above 16 acts as 16
-     - 0 (off)
-   * -
-     - [31:16]
-     - DMRS scrambling identity ``N_ID^0``
-     - 0
-   * - ``CFG_DETECT0 + 3``
-     - [2:0]
-     - coherence ``c``, coherence ``1 - 2^-c``
-     - 2 (0.75)
-   * -
-     - [15:8]
-     - DMRS factor ``f``
-     - 28
-
-The other bits of these words are reserved and read as zero. The detector also uses
-``CFG_CTRL`` bit 0 (detection on) and bit 1 (LTE carrier, no format 2 search),
-``CFG_CARRIER`` [8:0] (PRBs) and [24:16] (PUCCH region first PRB) and ``CFG_REGION`` [8:0]
-(PUCCH region last PRB).
+The detector's words are 3 to 6, and it also reads ``CFG_CTRL``, ``CFG_CARRIER`` and
+``CFG_REGION``. The fields are in the interface specification (Configuration words).
 
 Status and errors
 ~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - output
-     - bits
-     - meaning
-   * - ``status[0]``
-     - [31:0]
-     - noise floor ``F`` in energy units
-   * - ``status[1]``
-     - [31:0]
-     - detection events sent
-   * - ``status[2]``
-     - [15:0]
-     - format 2 jobs accepted
-   * -
-     - [23:16]
-     - format 2 jobs lost, saturating at 255
-   * -
-     - [31:24]
-     - PRBs dropped by the event queue, saturating at 255
-   * - ``errors[0]``
-     -
-     - one-cycle pulse for a dropped PRB
-   * - ``errors[1]``
-     -
-     - one-cycle pulse for a lost format 2 job
-   * - ``errors[3:2]``
-     -
-     - always 0
+The detector's status words are 0x11 to 0x13 and its error bits are 1 to 4 of the error
+word (interface specification, Status words and Error word).
 
 Detection on and off
 ~~~~~~~~~~~~~~~~~~~~

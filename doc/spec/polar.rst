@@ -216,23 +216,8 @@ Ports and transfers
 A new job is taken only when the result of the last one has been loaded into the result
 register, and decoding can run while an earlier result waits for ``result_ready``.
 
-.. list-table::
-   :header-rows: 1
-
-   * - status or error
-     - meaning
-   * - ``status[0]``
-     - results delivered, counting from reset, wrapping at 2^32
-   * - ``status[1]``
-     - results with ``crc_ok`` 0, rejected jobs included
-   * - ``status[2]``
-     - 0 (not mapped)
-   * - ``errors[0]``
-     - pulse: a job was rejected or its code could not be built
-   * - ``errors[1]``
-     - pulse: a soft-bit word returned while the unit was idle
-   * - ``errors[3:2]``
-     - 0
+The unit's status words are 0x1C and 0x1D and its error bits are 13 to 16 of the error word
+(interface specification, Status words and Error word).
 
 Clock gate and reset
 ~~~~~~~~~~~~~~~~~~~~

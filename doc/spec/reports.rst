@@ -17,65 +17,8 @@ Configuration
 ~~~~~~~~~~~~~
 
 The unit reads ``CFG_CTRL`` bit 0 (detection on) and bit 1 (LTE carrier), the carrier's PRB
-count ``cfg[CFG_CARRIER][8:0]`` and its own three words.
-
-.. list-table::
-   :header-rows: 1
-
-   * - word
-     - bits
-     - field
-     - default
-   * - ``CFG_CAND0`` (7)
-     - [3:0]
-     - NR format 1 start symbol
-     - 0
-   * -
-     - [7:4]
-     - NR format 1 length code, length = 4 + code (codes above 10 give 14)
-     - 8 (12 symbols)
-   * -
-     - [11:8]
-     - NR format 0 start symbol
-     - 12
-   * -
-     - [12]
-     - NR format 0 has two symbols
-     - 1
-   * -
-     - [13]
-     - NR format 0 on
-     - 1
-   * -
-     - [14]
-     - format 1 on (NR format 1 and LTE formats 1, 1a, 1b)
-     - 1
-   * -
-     - [15]
-     - two HARQ-ACK bits (QPSK) in format 1, else one (BPSK)
-     - 0
-   * - ``CFG_CAND0 + 1`` (8)
-     - [3:0]
-     - table scaling shift ``corr_shift``
-     - 10
-   * -
-     - [7:4]
-     - capture scaling shift ``capture_shift``
-     - 6
-   * -
-     - [11:8]
-     - cover share threshold ``share``, in sixteenths
-     - 4
-   * - ``CFG_CAND0 + 2`` (9)
-     - [5:0]
-     - LTE format 2 band width ``f2_width`` in PRBs at each carrier edge
-     - 2
-
-The reset values of the three words are ``0x0000_7C80``, ``0x0000_046A`` and
-``0x0000_0002``. Other bits are ignored. A zero word is safe: both NR formats are off, the
-scaling shifts are 0 (values saturate), every format 1 candidate passes the share test, and
-no PRB is taken as LTE format 2. The NR windows must not overlap. Where they do, the symbols
-they share belong to format 1, so format 0 loses them.
+count ``cfg[CFG_CARRIER][8:0]`` and its own words 7 to 9. The fields are in the interface
+specification (Configuration words).
 
 Event intake
 ~~~~~~~~~~~~
@@ -174,8 +117,8 @@ Event queue
 
 Classified events wait in a 16-entry queue. A detection is taken while at most 14 entries are
 held, a symbol end while at most 15, so the last place always stays free for a symbol end.
-Each event that finds no place is dropped, counted in status word 2 and flagged on error bit
-1. The queue head takes events in order. It waits for the hop estimate of the entry's symbol
+Each event that finds no place is dropped, counted in status word 0x16 and flagged on error bit
+6. The queue head takes events in order. It waits for the hop estimate of the entry's symbol
 (symbol ends included), for the update pipeline, for the capture output and for the scan as
 described below.
 
@@ -202,7 +145,7 @@ sends the update to the next index. Only a full table drops an update: its key i
 inserted into this table since it was last cleared. Updates go to the filling pair only, so
 one count of used entries and one longest distance serve both pairs: they are cleared when a
 scan starts, and the next slot then fills the other pair, which its own scan has emptied.
-Each dropped update is counted in status word 1 and flagged on error bit 0.
+Each dropped update is counted in status word 0x15 and flagged on error bit 5.
 
 .. list-table:: Format 1 entry (bits of word 1 follow word 0)
    :header-rows: 1
@@ -397,7 +340,7 @@ from the user's first unsent symbol to s - 1. A detection beat is:
 
 A zero beat has the same fields with correlations 0. A detection with no user slot, or a
 detection of a symbol before the user's first unsent symbol (a second detection for a symbol),
-is counted in status word 3 and flagged on error bit 2. When the subframe closes, each user
+is counted in status word 0x17 and flagged on error bit 7. When the subframe closes, each user
 slot in use, in slot order, gets zero beats for its remaining symbols up to 13 and then one
 beat with ``complete = 1``, correlations 0 and the key {``KIND_LTE_F2``, subframe, symbol 0,
 first-slot PRB, 1 PRB, symbols 7}. Every user is therefore sent exactly 14 symbol beats, in
@@ -421,7 +364,7 @@ Slot close and scan
 The slot of parity p fills the pair p. The queue head closes the open slot in three cases:
 
 * the symbol end of symbol 13 reaches the head
-* an event of another slot reaches the head, which also pulses error bit 3
+* an event of another slot reaches the head, which also pulses error bit 8
 * detection is off and the queue is empty, which closes a slot cut short
 
 To close, the head waits for the update pipeline to empty, sends the LTE format 2 beats of the
@@ -440,70 +383,7 @@ which no slot opens.
 Reports
 ~~~~~~~
 
-A report is two beats, header then payload, with ``tlast`` on the payload. ``m_rpt_tvalid``
-stays high until the beat is accepted and ``m_rpt_tdata`` is stable while it waits. The order
-of reports is free.
-
-.. list-table:: Header
-   :header-rows: 1
-
-   * - bits
-     - field
-   * - [3:0]
-     - kind, ``KIND_*``
-   * - [10:4]
-     - slot
-   * - [14:11]
-     - start symbol
-   * - [23:15]
-     - first PRB
-   * - [28:24]
-     - group
-   * - [32:29]
-     - cyclic shift of the first symbol
-   * - [35:33]
-     - cover code
-   * - [39:36]
-     - symbols
-   * - [44:40]
-     - PRBs
-   * - [51:45]
-     - payload bits A
-   * - [52]
-     - valid
-   * - [63:53]
-     - metric
-
-Payload bit i is UCI bit i, and bits from A up are 0.
-
-.. list-table:: Fields by kind
-   :header-rows: 1
-
-   * - kind
-     - symbols
-     - A and payload
-     - valid
-     - metric
-   * - ``KIND_NR_F0``
-     - symbols detected (1 or 2)
-     - 38: [15:0] ``e16`` first symbol, [31:16] ``e16`` second symbol, [35:32] absolute shift
-       of the second symbol, [37:36] symbols detected
-     - every symbol of the window detected
-     - larger ``e16`` >> 5
-   * - ``KIND_NR_F1``, ``KIND_LTE_F1``
-     - detections
-     - 1 or 2 HARQ-ACK bits
-     - 1
-     - min(T >> 2, 2047)
-   * - decoder results
-     - key symbols + 1
-     - decoder's A and payload
-     - CRC passed (RM always 1)
-     - min(decoder metric, 2047)
-
-Table reports have PRBs 1, start symbol from the configuration (0 on an LTE carrier) and the
-slot of the scan. Decoder reports take kind, slot, start symbol, first PRB and PRBs from the
-key and have group, shift and cover code 0.
+The report format and the fields of every kind are in the interface specification (Reports).
 
 Output queue
 ~~~~~~~~~~~~
@@ -527,33 +407,8 @@ first cycle after it, and ``m_rpt_tvalid`` is low in reset and in the first cycl
 Status and errors
 ~~~~~~~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - status word
-     - counter (cleared by core reset)
-   * - ``STAT_CAND0``
-     - reports sent (payload beats accepted), 32 bits, wrapping
-   * - ``STAT_CAND0 + 1``
-     - table updates dropped, bits [15:0], stopping at 65535
-   * - ``STAT_CAND0 + 2``
-     - queue drops, bits [15:0], stopping at 65535
-   * - ``STAT_CAND0 + 3``
-     - LTE format 2 detections not captured, bits [15:0], stopping at 65535
-
-.. list-table::
-   :header-rows: 1
-
-   * - error bit
-     - one-cycle pulse
-   * - 0
-     - a table update was dropped
-   * - 1
-     - an event was dropped at the queue
-   * - 2
-     - an LTE format 2 detection was not captured
-   * - 3
-     - a slot was closed by an event of another slot
+The unit's status words are 0x14 to 0x17 and its error bits are 5 to 8 of the error word
+(interface specification, Status words and Error word).
 
 Timing, clocks and capacity
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

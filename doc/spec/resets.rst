@@ -46,10 +46,106 @@ A core reset alone returns every unit to its reset state, as each unit's section
 and the configuration to its defaults, so detection is off until the ring master turns it
 on again. The ring keeps running. A ring reset alone drops the access that the node has
 open, and the core with its configuration, status, error word and traffic does not notice
-it. The register ring unit states the outcome for an access in flight at either reset and
-for an access that starts in the first cycle after either reset ends.
+it. The outcome for a ring access in flight at either reset, and for an access that starts
+in the first cycle after either reset ends, is in the table of ring accesses below.
 
 The first transfer after a reset needs no pause. A beat offered on ``s_re`` or ``s_llr`` in
 the first cycle with its ready high is taken, and a ring frame whose byte 0 arrives at the
 first ``ring_clk`` edge at which the node runs (the third after ``ring_rst_n`` rises) is
 taken, provided ``ring_in_valid`` was low at the edge before.
+
+Traffic cut by a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset in mid-traffic forgets everything that the core holds, and nothing of it is
+reported afterwards.
+
+* A report whose header beat was accepted before the reset loses its payload beat. The next
+  beat on ``m_rpt`` is the header of a new report, so a receiver must drop a header that is
+  followed by another header.
+* An LLR codeword cut by the reset is forgotten. The first beat taken after the reset is
+  read as a header. If the source goes on with the cut codeword, that beat is normally a
+  malformed header, and it is dropped with every beat up to and including the next
+  ``tlast`` and counted, as stated for ``s_llr``.
+* RE beats accepted before the reset still leave on ``m_fwd``. The RE delay is empty after
+  the reset and writes nothing until detection is turned on and a symbol starts.
+* Every status word and the error word are 0 after the reset, and every report, format 2
+  job, LTE format 2 capture, soft-bit codeword and decode in progress is dropped without a
+  count.
+
+Ring accesses at a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset returns the configuration to its defaults (detection off) and clears the
+error word. The node goes on passing frames. While ``rst_n`` is low the core acknowledges
+every request at once with status ``01`` and does nothing. A ring reset returns the node to
+idle and lowers ``request``. While ``ring_rst_n`` is low, ``ring_out_valid`` is low from the
+first edge that sees it and no byte on ``ring_in`` is taken or passed on. The core's
+registers and traffic do not notice a ring reset, and error pulses during it are kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - when
+     - answer
+     - access done
+     - registers afterwards
+   * - core
+     - the request reaches the core while ``rst_n`` is low
+     - ``01``
+     - no
+     - defaults
+   * - core
+     - ``rst_n`` falls after the core took the request, up to the ``clk`` cycle in which it
+       would answer
+     - ``01``
+     - no
+     - defaults
+   * - core
+     - ``rst_n`` falls after the core answered
+     - as normal
+     - yes
+     - defaults
+   * - core
+     - the request reaches the core in the first ``clk`` cycle after ``rst_n`` rises, or
+       later
+     - as normal
+     - yes
+     - defaults with the write on top
+   * - core
+     - an access to another node, or a frame passing through this one
+     - as normal
+     - yes
+     - unchanged
+   * - ring
+     - ``ring_rst_n`` falls before the last byte of the request
+     - none
+     - no
+     - unchanged
+   * - ring
+     - ``ring_rst_n`` falls after the last byte of the request, before the last byte of
+       the answer has left
+     - none, or a cut answer that the master drops
+     - if the request had reached the core
+     - unchanged, or with the write
+   * - ring
+     - a frame is under way on ``ring_in`` when ``ring_rst_n`` rises
+     - none
+     - no
+     - unchanged
+   * - ring
+     - byte 0 of a request comes in the first cycle after ``ring_rst_n`` rises, with
+       ``ring_in_valid`` low in the last cycle of the reset
+     - as normal
+     - yes
+     - with the write
+
+A node leaving reset takes byte 0 in its first cycle only if ``ring_in_valid`` was low in
+the last cycle of the reset. If it was high, a frame was under way, and the node ignores
+every byte up to the next idle cycle, together with any frame joined to it without one.
+Frames passing through a node when its ring reset starts are cut there, and the nodes after
+it drop or pass on the cut frame as any other. The outcome of every case is the same after
+an odd and after an even number of earlier accesses.
+
+The model's ``ring`` module gives these cases as ``RESET_RULES`` for the case generator.

@@ -41,57 +41,8 @@ Configuration
 
 The fields that steer control (the LTE flag, the symbol count, A, the shifts and the slot
 reservation) are registered once and used from the copy, so a change takes effect one cycle
-later. The three identities only seed the sequences and are read as they are. Configuration
-is static while detection is on.
-
-.. list-table::
-   :header-rows: 1
-
-   * - word
-     - bits
-     - field
-     - reset default
-   * - ``CFG_CTRL``
-     - [1]
-     - LTE carrier
-     - 0
-   * - ``CFG_DETECT0 + 2``
-     - [4]
-     - NR format 2 resource has two symbols
-     - 0
-   * - ``CFG_DETECT0 + 2``
-     - [31:16]
-     - NR format 2 DMRS scrambling identity N_ID^0
-     - 0
-   * - ``CFG_DEMAP0``
-     - [15:0]
-     - data scrambling identity: NR n_ID, LTE N_ID^cell
-     - 0
-   * - ``CFG_DEMAP0``
-     - [31:16]
-     - RNTI
-     - 0
-   * - ``CFG_DEMAP0 + 1``
-     - [6:0]
-     - format 2 payload bits A (NR and LTE)
-     - 11
-   * - ``CFG_DEMAP0 + 1``
-     - [11:8]
-     - estimate shift ``s_h``
-     - 8
-   * - ``CFG_DEMAP0 + 1``
-     - [15:12]
-     - LLR shift ``s_l``, 4 to 15
-     - 14
-   * - ``CFG_DECODE0``
-     - [1:0]
-     - slots kept for the LLR input
-     - 0
-
-Every other bit of words 10 to 12 and bits [15:2] of word 13 are reserved and read as
-nothing. Bits [31:16] of word 13 belong to the polar decoder. The defaults make word 11
-``0x0000E80B``. A zero word is safe: with A = 0 every format 2 codeword is dropped and
-counted, and with zero shifts the estimates and LLRs saturate. An LLR shift below 4 acts as 4.
+later. The three identities only seed the sequences and are read as they are. The fields are
+in the interface specification (Configuration words).
 
 The shifts suit samples of about 2^11: a DMRS sum of about 2^14 becomes an estimate near
 64, and a combined value of about 2^19 an LLR near 32.
@@ -110,13 +61,13 @@ E = 16 x PRBs x symbols LLRs and takes a slot. A job with ``second_symbol`` = 1 
 two-symbol codeword with the same slot, first PRB and PRB count whose first symbol is one
 earlier.
 
-The job is dropped and counted (status word 0, bits [31:16]) when
+The job is dropped and counted (status word 0x18, bits [31:16]) when
 
 * the carrier is LTE,
 * A is outside 3 to 64, or A is 12 or more and E < A + CRC bits,
 * a second-symbol job finds no open first symbol, or the configuration has one symbol.
 
-A first-symbol job that finds no slot is dropped and counted in status word 0, bits [15:0].
+A first-symbol job that finds no slot is dropped and counted in status word 0x18, bits [15:0].
 The replay of a dropped job is ignored. The replay of a job must begin at least one cycle
 after the job and must not interleave with another replay, and every accepted job is
 replayed once and in full.
@@ -180,7 +131,7 @@ A replay PRB p of group g = p div 4 finds its entry good when
   symbol's walk has written fewer groups than g mod 8, so the entry is not yet overwritten.
 
 A replay PRB whose entry is not good marks its codeword bad. A bad codeword is dropped when
-its last symbol is staged and counted in status word 0, bits [31:16]. The walker reaches PRB
+its last symbol is staged and counted in status word 0x18, bits [31:16]. The walker reaches PRB
 p about 12 + p/4 cycles after the first pass-0 beat of its symbol (80 cycles for PRB 272),
 so a run is only replayed early enough to be marked bad if its passes take less time than
 that.
@@ -191,7 +142,7 @@ Two-symbol codewords
 A two-symbol codeword holds its slot from its first job to the end of its decode. Several
 can be open at once, each with its own slot. A first symbol whose second-symbol job has not
 come is given up when a pass beat arrives from another slot, or from a symbol two or more
-after its first one. The slot is freed and the loss counted in status word 0, bits [31:16].
+after its first one. The slot is freed and the loss counted in status word 0x18, bits [31:16].
 The rule relies on the detector issuing the second symbol's job before the passes of the
 following symbol.
 
@@ -243,65 +194,8 @@ otherwise. T of the triangular interleaver is the smallest T with T(T+1)/2 >= E.
 LLR input
 ~~~~~~~~~
 
-A codeword on ``s_llr`` is one header beat and then ceil(E/8) beats of eight LLRs, LLR
-8b + j in ``[8j+7:8j]`` of beat b, with ``tlast`` on the last beat. LLRs past E in the last
-beat are ignored. The LLRs are the descrambled rate-matched bits f_0 .. f_(E-1) in order.
-
-.. list-table:: Header beat
-   :header-rows: 1
-
-   * - bits
-     - field
-     - valid values
-   * - [3:0]
-     - format
-     - 3 or 4
-   * - [10:4]
-     - A, payload bits
-     - 3 to 64
-   * - [23:11]
-     - E, rate-matched length
-     - 1 to 8191, and at least A + CRC bits for A >= 12
-   * - [30:24]
-     - slot
-     -
-   * - [34:31]
-     - first symbol
-     - 0 to 13
-   * - [43:35]
-     - first PRB
-     -
-   * - [48:44]
-     - PRBs
-     - 1 to 16
-   * - [52:49]
-     - symbols
-     - 1 to 14
-   * - [63:53]
-     - reserved
-     - 0
-
-The report key is {``KIND_NR_F34``, slot, first symbol, first PRB, PRBs, min(symbols - 1, 7)}.
-The format is checked but not reported.
-
-``s_llr`` ends in one input register that loads from the pins in every cycle in which
-``s_llr_tready`` is high. ``s_llr_tready`` is a register ANDed with the core reset: it is
-low in every cycle in which the core is in reset and in the cycle after, and low while the input register holds a beat that has not
-been taken, so at most one beat is taken every two cycles. The header stays in the input
-register until its codeword starts. A polar codeword first waits there for a slot, and an
-RM codeword, which needs no slot, waits for the RM decoder. Either way the demodulator is held
-rather than the codeword lost.
-
-* A malformed header (a field outside the table) is dropped with every beat up to and
-  including the next ``tlast``, and counted in status word 1, bits [15:0].
-* A good header with ``tlast`` on itself is dropped and counted in status word 1,
-  bits [31:16].
-* ``tlast`` before the expected last beat ends the codeword there. ``tlast`` missing on the
-  expected last beat drops the following beats up to and including the next ``tlast``.
-  Either way the codeword is not decoded, its slot (if any) is freed, and the error is
-  counted in status word 1, bits [31:16].
-
-After reset and after every ``tlast`` the next beat is a header.
+The codeword format on ``s_llr``, its handshake and the outcome of a malformed codeword are in
+the interface specification (LLR input).
 
 Rate recovery
 ~~~~~~~~~~~~~
@@ -451,55 +345,9 @@ Report keys
 Status and errors
 ~~~~~~~~~~~~~~~~~
 
-Counters reset with ``rst_n`` and stop at their largest value.
-
-.. list-table::
-   :header-rows: 1
-
-   * - status word
-     - bits
-     - content
-   * - ``STAT_SOFT0``
-     - [15:0]
-     - NR format 2 jobs dropped for lack of a slot
-   * - ``STAT_SOFT0``
-     - [31:16]
-     - other NR format 2 losses: rejected jobs, bad codewords, first symbols given up
-   * - ``STAT_SOFT0 + 1``
-     - [15:0]
-     - malformed LLR headers
-   * - ``STAT_SOFT0 + 1``
-     - [31:16]
-     - LLR codewords with a wrong beat count
-   * - ``STAT_SOFT0 + 2``
-     - [15:0]
-     - RM results delivered
-   * - ``STAT_SOFT0 + 2``
-     - [31:16]
-     - polar jobs taken by the polar decoder
-   * - ``STAT_SOFT0 + 3``
-     - [15:0]
-     - LTE format 2 codewords or captures dropped
-   * - ``STAT_SOFT0 + 3``
-     - [19:16]
-     - slots in use, one cycle ago
-   * - ``STAT_SOFT0 + 3``
-     - [23:20]
-     - most slots in use since reset
-
-.. list-table::
-   :header-rows: 1
-
-   * - error bit
-     - one-cycle pulse with
-   * - 0
-     - an NR format 2 job dropped for lack of a slot
-   * - 1
-     - another NR format 2 loss
-   * - 2
-     - a malformed LLR header or a wrong beat count
-   * - 3
-     - an LTE format 2 drop
+The unit's status words are 0x18 to 0x1B and its error bits are 9 to 12 of the error word
+(interface specification, Status words and Error word). Its counters stop at their largest
+value.
 
 Reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~
