@@ -937,14 +937,15 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        [23:16] and bit 2, and in the soft path in word 0x18 [31:16] and bit 10. No report.
      - not tested
    * - RE delay full (overflow)
-     - From RE 0 of the PRB that finds no room to the end of its symbol every RE pair is lost,
-       even if room appears. Each lost pair counts in word 0x10. Bit 0 is set once per episode,
-       one cycle after the first lost pair reaches the RE delay (three cycles after its
-       ``s_re`` handshake). The symbol is closed at its last written PRB, the next symbol is
-       judged afresh, and nothing written before is disturbed. A symbol that finds the RE
-       delay's table of eight held symbols full is lost the same way. Forwarding never changes.
-     - ``overflow`` (count, bit timing bounded by ring reads, reports before); a second episode
-       and the full symbol table not tested
+     - From RE 0 of the PRB that finds no room to the end of its symbol every RE pair is
+       lost, even if room appears. Each lost pair counts in word 0x10. The pulse that
+       sets bit 0 comes once per episode, three cycles after the ``s_re`` handshake of
+       the first lost pair. The symbol is closed at its last written PRB, the next
+       symbol is judged afresh, and nothing written before is disturbed. A symbol that
+       finds the RE delay's table of eight held symbols full is lost the same way.
+       Forwarding never changes.
+     - ``overflow`` (count, bit timing bounded by ring reads, reports before); a second
+       episode and the full symbol table not tested
    * - Core reset alone in mid-traffic
      - See Resets: ports in reset, traffic cut by a core reset, ring accesses at a reset.
      - ``ring_resets`` (ports, ring answers, configuration); reports after the reset, a cut LLR
