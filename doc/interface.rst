@@ -171,8 +171,7 @@ low in every cycle in which the core is in reset and in the cycle after, and low
 input register holds a beat that has not been taken, so at most one beat is taken every two
 cycles. The header stays in the input register until its codeword starts. A polar codeword
 first waits there for a slot, and an RM codeword, which needs no slot, waits for the RM
-decoder. Either way the demodulator is held
-rather than the codeword lost.
+decoder. Either way the demodulator is held rather than the codeword lost.
 
 * A malformed header (a field outside the table) is dropped with every beat up to and
   including the next ``tlast``, and counted in status word 0x19, bits [15:0].
@@ -260,6 +259,46 @@ Payload bit i is UCI bit i, and bits from A up are 0.
 Table reports have PRBs 1, start symbol from the configuration (0 on an LTE carrier) and the
 slot of the scan. Decoder reports take kind, slot, start symbol, first PRB and PRBs from the
 key and have group, shift and cover code 0.
+
+.. list-table:: Kinds
+   :header-rows: 1
+
+   * - kind
+     - value
+     - source
+   * - ``KIND_NR_F0``
+     - 0
+     - candidate table, NR format 0
+   * - ``KIND_NR_F1``
+     - 1
+     - candidate table, NR format 1
+   * - ``KIND_NR_F2``
+     - 2
+     - RM or polar decoder, NR format 2 replayed from the RE delay
+   * - ``KIND_NR_F34``
+     - 3
+     - RM or polar decoder, LLR codeword from ``s_llr`` (formats 3 and 4)
+   * - ``KIND_LTE_F1``
+     - 4
+     - candidate table, LTE formats 1, 1a and 1b
+   * - ``KIND_LTE_F2``
+     - 5
+     - RM decoder, (20,A) code, LTE format 2
+
+A decoder report's key is {kind, slot, start symbol, first PRB, PRBs, symbols - 1}. The last
+field is 3 bits and stops at 7, and the header's symbols field is that value plus 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - key
+   * - NR format 2
+     - {``KIND_NR_F2``, slot, first symbol, first PRB, PRBs, symbols - 1}
+   * - LTE format 2
+     - {``KIND_LTE_F2``, subframe, 0, PRB of the first slot, 1, 7}
+   * - LLR input
+     - {``KIND_NR_F34``, header slot, first symbol, first PRB, PRBs, min(symbols - 1, 7)}
 
 Table reports are formed as they leave (see Requests that meet), decoder reports from the
 codeword's own key and result.

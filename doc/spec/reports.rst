@@ -342,8 +342,8 @@ A zero beat has the same fields with correlations 0. A detection with no user sl
 detection of a symbol before the user's first unsent symbol (a second detection for a symbol),
 is counted in status word 0x17 and flagged on error bit 7. When the subframe closes, each user
 slot in use, in slot order, gets zero beats for its remaining symbols up to 13 and then one
-beat with ``complete = 1``, correlations 0 and the key {``KIND_LTE_F2``, subframe, symbol 0,
-first-slot PRB, 1 PRB, symbols 7}. Every user is therefore sent exactly 14 symbol beats, in
+beat with ``complete = 1``, correlations 0 and the key of its LTE format 2 report
+(interface specification, Reports). Every user is therefore sent exactly 14 symbol beats, in
 symbol order, before its complete beat. Beats of different users interleave, which the soft
 path allows because it files each beat by user and symbol. The user slot is then free.
 

@@ -330,17 +330,8 @@ takes its next codeword after that.
 Report keys
 ~~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-
-   * - source
-     - key
-   * - NR format 2
-     - {``KIND_NR_F2``, slot, first symbol, first PRB, PRBs, symbols - 1}
-   * - LTE format 2
-     - the ``complete`` beat's key
-   * - LLR input
-     - {``KIND_NR_F34``, header slot, first symbol, first PRB, PRBs, min(symbols - 1, 7)}
+The key that each codeword carries to its report is in the interface specification
+(Reports).
 
 Status and errors
 ~~~~~~~~~~~~~~~~~
