@@ -37,7 +37,8 @@ Ports
      - in, out
      - 16
      - ``clk``, ``ring_clk``
-     - scan chains 0 to 14 (``clk``) and 15 (``ring_clk``)
+     - scan chains 0 to 14 (``clk``) and 15 (``ring_clk``); the chains are stitched in the
+       layout, and in the RTL ``scan_out`` is 0
    * - ``s_re_tdata[63:0]``
      - in
      - 64
