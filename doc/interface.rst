@@ -916,8 +916,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
    * - Two ring requests for one node (a second one before the first is answered)
      - The first is done. The first request that meets the open access gets a busy answer
        (status ``10``, zero data) and is not done. Further requests that arrive while that busy
-       answer waits are dropped without an answer. The answer to the open access leaves before
-       the busy answer.
+       answer waits are dropped without an answer. When both wait for an idle line, the
+       answer to the open access leaves first.
      - ``ring_resets`` (one busy answer); dropped third request not tested
    * - A frame for another node reaches a node while it sends an answer
      - The frame is dropped whole, and the master sees no answer and must time out. An answer
