@@ -37,8 +37,8 @@ Ports
      - in, out
      - 16
      - ``clk``, ``ring_clk``
-     - scan chains 0 to 14 (``clk``) and 15 (``ring_clk``); the chains are stitched in the
-       layout, and in the RTL ``scan_out`` is 0
+     - scan chains 0 to 14 (``clk``) and 15 (``ring_clk``), stitched in the layout
+       (``scan_out`` is 0 in the RTL)
    * - ``s_re_tdata[63:0]``
      - in
      - 64
@@ -242,8 +242,8 @@ Payload bit i is UCI bit i, and bits from A up are 0.
      - metric
    * - ``KIND_NR_F0``
      - symbols detected (1 or 2)
-     - 38: [15:0] ``e16`` first symbol, [31:16] ``e16`` second symbol, [35:32] absolute shift
-       of the second symbol, [37:36] symbols detected
+     - 38: [15:0] ``e16`` first symbol, [31:16] ``e16`` second symbol, [35:32] absolute
+       shift of the second symbol, [37:36] symbols detected
      - every symbol of the window detected
      - larger ``e16`` >> 5
    * - ``KIND_NR_F1``, ``KIND_LTE_F1``
@@ -364,7 +364,8 @@ Data are sent least significant byte first.
      - busy, the node already had an access open, nothing was done
      - zero
    * - ``11``
-     - unmapped: a read above 0x21, or a write to a word that is not writable, nothing was done
+     - unmapped: a read above 0x21, or a write to a word that is not writable, nothing was
+       done
      - zero for a read, the data of the request for a write
 
 Framing follows ``ring_in_valid`` alone. The first valid byte after a cycle with
@@ -452,7 +453,7 @@ table does not list is answered with status ``11`` and changes nothing.
      - the defaults below
    * - 0x10 to 0x1F
      - status ``status[0]`` to ``status[15]`` (package names ``STAT_*``)
-     - read; a write is answered with ``11``
+     - read (a write is answered with ``11``)
      - 0
    * - 0x20
      - error word
@@ -460,7 +461,7 @@ table does not list is answered with status ``11`` and changes nothing.
      - 0
    * - 0x21
      - identity, 0x4552_4931 (``ERI1`` in ASCII)
-     - read; a write is answered with ``11``
+     - read (a write is answered with ``11``)
      - 0x4552_4931
    * - 0x22 to 0xFF
      - none
@@ -469,7 +470,7 @@ table does not list is answered with status ``11`` and changes nothing.
 
 A write changes the word in the ``clk`` cycle in which the core answers, before the answer
 leaves the node, and the answer echoes the data written. A read takes the word in that
-cycle. Reads change nothing: no word is cleared or changed by being read.
+cycle. Reads change nothing, and no word is cleared by a read.
 
 Configuration words
 ~~~~~~~~~~~~~~~~~~~
@@ -491,7 +492,7 @@ a ring write or a core reset changes one.
      - 0
    * - 
      - [1]
-     - LTE carrier (else NR); change only with detection off and the RE delay idle
+     - LTE carrier (else NR), changed only with detection off and the RE delay idle
      - 0
    * - 0x01 ``CFG_CARRIER``
      - [8:0]
@@ -507,19 +508,19 @@ a ring write or a core reset changes one.
      - 272
    * - 0x03 ``CFG_DETECT0``
      - [2:0]
-     - single share ``a``, share ``1 - 2^-a``; 0 selects 2
+     - single share ``a``, share ``1 - 2^-a`` (0 selects 2)
      - 0
    * - 
      - [10:8]
-     - pair share ``b``, share ``1 - 2^-b``; 0 selects 3
+     - pair share ``b``, share ``1 - 2^-b`` (0 selects 3)
      - 0
    * - 
      - [23:16]
-     - noise factor ``n`` in 64ths of the floor; 0 selects 64
+     - noise factor ``n`` in 64ths of the floor (0 selects 64)
      - 0
    * - 0x04
      - [31:0]
-     - floor minimum in energy units; 0 is none
+     - floor minimum in energy units (0 for none)
      - 0
    * - 0x05
      - [3:0]
@@ -531,7 +532,7 @@ a ring write or a core reset changes one.
      - 0
    * - 
      - [12:8]
-     - NR format 2 resource PRBs; 0 turns the search off, above 16 acts as 16
+     - NR format 2 resource PRBs (0 turns the search off, above 16 acts as 16)
      - 0
    * - 
      - [31:16]
@@ -539,11 +540,11 @@ a ring write or a core reset changes one.
      - 0
    * - 0x06
      - [2:0]
-     - coherence ``c``, coherence ``1 - 2^-c``; 0 selects 2
+     - coherence ``c``, coherence ``1 - 2^-c`` (0 selects 2)
      - 0
    * - 
      - [15:8]
-     - DMRS factor ``f``; 0 selects 28
+     - DMRS factor ``f`` (0 selects 28)
      - 0
    * - 0x07 ``CFG_CAND0``
      - [3:0]
@@ -599,7 +600,7 @@ a ring write or a core reset changes one.
      - 0
    * - 0x0B
      - [6:0]
-     - format 2 payload bits A (NR and LTE); 0 drops every format 2 codeword
+     - format 2 payload bits A (NR and LTE) (0 drops every format 2 codeword)
      - 11
    * - 
      - [11:8]
@@ -870,8 +871,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - outcome
      - bench run
    * - Ring write against the core's own updates of a configuration word
-     - None can meet: the core never writes a configuration word. A core reset returns every
-       word to its default, and a write answered before the reset is lost with the rest.
+     - None can meet, because the core never writes a configuration word. A core reset
+       returns every word to its default, and a write answered before the reset is lost with
+       the rest.
      - ``ring_resets`` (defaults after each core reset)
    * - Ring write to a status word or the identity
      - Answered with status ``11``, the data of the request echoed, nothing changed. The
@@ -881,15 +883,16 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - The read returns the value before that cycle's count. No count is lost or doubled.
      - not tested
    * - Error pulse in the ``clk`` cycle of a ring write that clears the same bit
-     - The bit stays set. A pulse in the cycle of a read of the error word is not in the answer
-       and shows at the next read.
+     - The bit stays set. A pulse in the cycle of a read of the error word is not in the
+       answer and shows at the next read.
      - not tested (clearing alone: ``ring_resets``)
    * - Pulse on a bit that is already set, between the master's read and its clear
-     - The bit is cleared with the old event. The status counter of the unit still counts both.
+     - The bit is cleared with the old event. The status counter of the unit still counts
+       both.
      - not tested
    * - Write of ``CFG_CTRL`` bit 0 from 0 to 1
-     - The detector restarts in that ``clk`` cycle: noise floor, open runs, queued jobs and
-       status words 0x11 to 0x13 are cleared. The RE delay takes in the next symbol that
+     - The detector restarts in that ``clk`` cycle, which clears the noise floor, open runs,
+       queued jobs and status words 0x11 to 0x13. The RE delay takes in the next symbol that
        starts.
      - every run (the last configuration write), clearing of the words not tested
    * - Detection turned off in mid-symbol
@@ -908,10 +911,10 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        taken by the soft path, is free.
      - not tested
    * - Write of ``CFG_CTRL`` bit 1, words 7 or 8 while table reports wait at ``m_rpt``
-     - A table report's kind (NR or LTE format 1), start symbol, A (one or two bits) and, for
-       format 0, the valid bit are taken from the configuration when its header is loaded into
-       the output register. A write between the scan and that moment changes them. Decoder
-       reports take every field from the codeword.
+     - A table report's kind (NR or LTE format 1), start symbol, A (one or two bits) and,
+       for format 0, the valid bit are taken from the configuration when its header is
+       loaded into the output register. A write between the scan and that moment changes
+       them. Decoder reports take every field from the codeword.
      - not tested
    * - Two ring requests for one node (a second one before the first is answered)
      - The first is done. The first request that meets the open access gets a busy answer
@@ -920,8 +923,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        answer to the open access leaves first.
      - ``ring_resets`` (one busy answer); dropped third request not tested
    * - A frame for another node reaches a node while it sends an answer
-     - The frame is dropped whole, and the master sees no answer and must time out. An answer
-       waits as long as frames keep passing.
+     - The frame is dropped whole, and the master sees no answer and must time out. An
+       answer waits as long as frames keep passing.
      - not tested
    * - ``m_rpt_tready`` low for long
      - Nothing that reached the output is lost: the output queue holds 8 table reports, each
@@ -935,36 +938,37 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        ``s_re`` and ``m_fwd`` never stop. The order of reports is free.
      - ``backpressure`` (ready 2 cycles in 1,002, nothing lost); losses not tested
    * - Table reports and two decoder results waiting for ``m_rpt`` together
-     - Every report leaves whole, its two beats back to back apart from ``m_rpt_tready``. The
-       RM and polar results take turns, and a waiting decoder result goes after each table
-       report. The order of reports is free.
+     - Every report leaves whole, its two beats back to back apart from ``m_rpt_tready``.
+       The RM and polar results take turns, and a waiting decoder result goes after each
+       table report. The order of reports is free.
      - ``llr``, ``nr_f2_polar`` (order not checked)
    * - Soft-bit slots claimed in one cycle by an NR format 2 job, an LTE format 2 user and an
        LLR header
-     - One slot is given a cycle, the lowest free one, to the demap job first, then LTE, then
-       the LLR input. Format 2 (NR and LTE) takes a slot only while more slots are free than
-       ``CFG_DECODE0`` [1:0] keeps for the LLR input. An NR job that finds none is dropped and
-       counted (word 0x18 [15:0], bit 9). An LTE user and a polar LLR header wait for a slot
-       and hold their input. An RM LLR codeword takes no slot.
+     - One slot is given a cycle, the lowest free one, to the demap job first, then LTE,
+       then the LLR input. Format 2 (NR and LTE) takes a slot only while more slots are free
+       than ``CFG_DECODE0`` [1:0] keeps for the LLR input. An NR job that finds none is
+       dropped and counted (word 0x18 [15:0], bit 9). An LTE user and a polar LLR header
+       wait for a slot and hold their input. An RM LLR codeword takes no slot.
      - ``nr_f2_rm``, ``nr_f2_eight`` (kept and held slots); same-cycle order not tested
    * - Rate-recovery engine wanted by a staged format 2 codeword and an LLR codeword
-     - They take turns when both wait. An LLR codeword holds the engine from its first LLR to
-       its last, so a paused LLR codeword delays every staged codeword behind it, and
+     - They take turns when both wait. An LLR codeword holds the engine from its first LLR
+       to its last, so a paused LLR codeword delays every staged codeword behind it, and
        ``s_llr_tready`` is low while the engine works on a beat.
      - ``nr_f2_eight`` (paused LLR codeword ahead of slot 18)
    * - LLR codeword that stops part way
-     - Holds the engine and its slot until a core reset. Pending merge: the time-out replaces
-       this outcome.
+     - Holds the engine and its slot until a core reset. Pending merge: the time-out
+       replaces this outcome.
      - not tested
    * - New detection for a full candidate table
-     - An update of an absent key is dropped after probing as far as the longest probe distance
-       of the table, counted in word 0x15 and flagged on bit 5. A key already in the table is
-       still updated. Where an update that probes on lets a later one take a free index, which
-       keys are dropped is free (the reference model places keys in the order the updates
-       started).
+     - An update of an absent key is dropped after probing as far as the longest probe
+       distance of the table, counted in word 0x15 and flagged on bit 5. A key already in
+       the table is still updated. Where an update that probes on lets a later one take a
+       free index, which keys are dropped is free (the reference model places keys in the
+       order the updates started).
      - ``table_full``; the free choice not tested
    * - Detections of one non-reference symbol beyond 16, or events beyond the event queue
-     - Dropped, counted in word 0x16 and flagged on bit 6. The hop estimate still counts them.
+     - Dropped, counted in word 0x16 and flagged on bit 6. The hop estimate still counts
+       them.
      - not tested
    * - A ninth LTE format 2 user in a subframe, or a second detection of one symbol
      - Not captured, counted in word 0x17 and flagged on bit 7.
@@ -988,8 +992,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        episode and the full symbol table not tested
    * - Core reset alone in mid-traffic
      - See Resets: ports in reset, traffic cut by a core reset, ring accesses at a reset.
-     - ``ring_resets`` (ports, ring answers, configuration); reports after the reset, a cut LLR
-       codeword and a cut report not checked
+     - ``ring_resets`` (ports, ring answers, configuration); reports after the reset, a cut
+       LLR codeword and a cut report not checked
    * - Ring reset alone in mid-traffic
      - See Resets. The core, its registers and its traffic do not notice it.
      - ``ring_resets``; a frame to another node cut by the reset not tested
