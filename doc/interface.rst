@@ -32,7 +32,7 @@ Ports
      - in
      - 1
      - ``clk``
-     - scan shift enable; 0 in operation
+     - scan shift enable, held at 0 in operation (the outcome with 1 is free)
    * - ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      - 16
@@ -110,7 +110,24 @@ marks the last RE of a symbol. The block counts the RE index within a PRB itself
 restarts after RE 11, after ``tlast`` and after a core reset, and is not taken from
 ``tuser``. Every PRB takes the slot and symbol of the first beat of its symbol and the PRB
 number counted from that beat, so the ``tuser`` PRB field is not read. A stream that starts
-every symbol at PRB 0 gives the same tags. Symbols may be sent with any gap between them.
+every symbol at PRB 0 gives the same tags. Symbols may be sent with any gap between them. An
+"RE pair" in the status words is one accepted ``s_re`` beat.
+
+* On an NR carrier the slot field is the slot and the symbol field the symbol, 0 to 13.
+* On an LTE carrier the slot field counts subframes. Symbols 0 to 6 are the first LTE slot
+  and 7 to 13 the second (normal cyclic prefix only), and "the PRB of the first slot" is the
+  PRB of a user in symbols 0 to 6.
+* A ``tlast`` inside a PRB ends the PRB and the symbol there. The REs that the PRB lacks are
+  undefined, and what is detected in that PRB is free.
+* Detections in symbols 14 and 15 are discarded. Only PRBs of the PUCCH region (word 0x01
+  bits [24:16] to word 0x02 bits [8:0], both included) give detections. Symbols with more
+  than 511 PRBs are outside the stream layout, and their outcome is free.
+
+The RE delay holds 64 PRBs (768 RE pairs) of up to eight symbols. A PRB stays until the
+correlation passes of the 24 PRBs written after it are complete. Each PRB takes
+``12 PASSES`` cycles of passes, with ``PASSES = ceil(30 / (LANES / 12))`` (15 at 24 lanes,
+8 at 48), so a stream faster than one RE pair every ``PASSES`` cycles fills the buffer. The
+exact cycle of an overflow comes from the model's register-level RE delay.
 
 Every beat accepted on ``s_re`` (``tvalid`` and ``tready`` high) appears on ``m_fwd`` three
 ``clk`` cycles later with the same ``tdata``, ``tuser`` and ``tlast`` and with ``tvalid``
@@ -163,8 +180,12 @@ beat are ignored. The LLRs are the descrambled rate-matched bits f_0 .. f_(E-1) 
      - reserved
      - 0
 
-The report key is {``KIND_NR_F34``, slot, first symbol, first PRB, PRBs, min(symbols - 1, 7)}.
-The format is checked but not reported.
+The code follows A. A from 3 to 11 is the (32,11) Reed-Muller code, which takes no soft-bit
+slot. A from 12 to 64 is the polar code with a CRC of 6 bits (A up to 19) or 11 bits (A from
+20). Slot, first PRB and the sum of first symbol and symbols are not checked. The report key
+is {``KIND_NR_F34``, slot, first symbol, first PRB, PRBs, min(symbols - 1, 7)}. The format is
+checked but not reported. The LLR input does not depend on ``CFG_CTRL`` bit 0, so codewords
+are decoded with detection off.
 
 ``s_llr`` ends in one input register that loads from the pins in every cycle in which
 ``s_llr_tready`` is high. ``s_llr_tready`` is a register ANDed with the core reset. It is
@@ -174,16 +195,20 @@ cycles. The header stays in the input register until its codeword starts. A pola
 first waits there for a slot, and an RM codeword, which needs no slot, waits for the RM
 decoder. Either way the demodulator is held rather than the codeword lost.
 
-* A malformed header (a field outside the table) is dropped with every beat up to and
-  including the next ``tlast``, and counted in status word 0x19, bits [15:0].
+* A malformed header (a field outside the table, a nonzero reserved bit included) is dropped
+  with every beat up to and including the next ``tlast``, and counted in status word 0x19,
+  bits [15:0]. A malformed header that carries ``tlast`` itself is dropped alone.
 * A good header with ``tlast`` on itself is dropped and counted in status word 0x19,
   bits [31:16].
 * ``tlast`` before the expected last beat ends the codeword there. ``tlast`` missing on the
   expected last beat drops the following beats up to and including the next ``tlast``.
   Either way the codeword is not decoded, its slot (if any) is freed, and the error is
-  counted in status word 0x19, bits [31:16].
+  counted once in status word 0x19, bits [31:16].
+* Each of these pulses error bit 11 once.
 
-After reset and after every ``tlast`` the next beat is a header.
+After reset and after every ``tlast`` the next beat is a header. The rate-recovery engine
+takes about 4 cycles per LLR of a polar codeword, and ``s_llr_tready`` is low while it
+works, so a codeword of 4,608 LLRs holds the input for about 18,600 cycles.
 
 .. note::
 
@@ -230,7 +255,8 @@ of reports is free.
    * - [63:53]
      - metric
 
-Payload bit i is UCI bit i, and bits from A up are 0.
+Payload bit i is UCI bit i, and bits from A up are 0. The header's valid bit is 0 for a
+decoder result whose CRC failed, and such a result is still reported.
 
 .. list-table:: Fields by kind
    :header-rows: 1
@@ -258,8 +284,13 @@ Payload bit i is UCI bit i, and bits from A up are 0.
      - min(decoder metric, 2047)
 
 Table reports have PRBs 1, start symbol from the configuration (0 on an LTE carrier) and the
-slot of the scan. Decoder reports take kind, slot, start symbol, first PRB and PRBs from the
-key and have group, shift and cover code 0.
+slot of the scan. Their first PRB, group, shift and cover code are those of the candidate's
+key: the PRB, the group of the detection that created the entry, the cyclic shift referred
+to the first symbol of the user (absolute for format 0) and the cover code hypothesis. The
+format 1 symbols field counts detections and stops at 15. A polar job that the decoder
+rejects, or whose code cannot be built (the rate matching leaves too few usable bit
+indices), gives a report with valid 0, metric 2047 and payload 0. Decoder reports take kind,
+slot, start symbol, first PRB and PRBs from the key and have group, shift and cover code 0.
 
 .. list-table:: Kinds
    :header-rows: 1
@@ -287,7 +318,10 @@ key and have group, shift and cover code 0.
      - RM decoder, (20,A) code, LTE format 2
 
 A decoder report's key is {kind, slot, start symbol, first PRB, PRBs, symbols - 1}. The last
-field is 3 bits and stops at 7, and the header's symbols field is that value plus 1.
+field is 3 bits and stops at 7, and the header's symbols field is that value plus 1. For NR
+format 2 the first PRB and PRBs are those of the detected run of DMRS PRBs (at most the
+configured resource size), the start symbol is the configured one and the symbols come from
+word 0x05 bit 4.
 
 .. list-table::
    :header-rows: 1
@@ -303,6 +337,30 @@ field is 3 bits and stops at 7, and the header's symbols field is that value plu
 
 Table reports are formed as they leave (see Requests that meet), decoder reports from the
 codeword's own key and result.
+
+Table reports and slot close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Format 0 and format 1 users are gathered in a candidate table of 256 entries per slot. A
+format 1 user takes one entry per cover-code hypothesis (``floor(L / 2)`` for NR length L,
+3 on LTE) and a format 0 user one. The table reports of a slot are sent when the slot
+closes, which happens when the first of these reaches the head of the candidates' event
+queue:
+
+* the end of symbol 13 of the slot (the symbol's last PRB, marked by ``tlast``, once judged),
+* an event of another slot, which also pulses error bit 8,
+* nothing, with detection off and the queue empty, which closes a slot cut short.
+
+A slot therefore closes only if its symbol 13 is sent with detection on, or a later slot
+follows, or detection is turned off. To flush the last slot of a test, send symbol 13 or turn
+detection off. Slots of even and odd number use two halves of the table, and a slot waits
+until the reports of the previous slot of the same parity have all left. For 256 ``clk``
+cycles after a core reset the table is cleared and no slot opens.
+
+The cyclic shift of a user is referred to its first symbol with a per-symbol hop estimate.
+A detection of a symbol other than the reference symbol (the format 1 or format 0 start
+symbol on NR, symbol 0 on LTE) waits in the 16-place event queue until its symbol has ended,
+so at most 16 detections of one such symbol can wait.
 
 Register ring
 -------------
@@ -405,6 +463,19 @@ after a reset. A master that sends more has the following outcomes.
   another node that meets an answer being sent is dropped. The master sees no answer and
   must time out.
 
+Further rules at the node, from its receiver:
+
+* A request for this node (hop 0) is handled whatever the node sends. It starts an access
+  when none is open, gets a busy answer when an access is open and no busy answer waits, and
+  is dropped otherwise. Once a busy answer has left, the next request that meets the open
+  access gets a busy answer again.
+* A node that starts its answer puts byte 0 on ``ring_out`` at an edge at which no byte came
+  in and ``ring_out_valid`` was low. Any frame not for this node (a request with another
+  hop, an answer or an op ``00`` frame) whose byte 0 comes at one of the next five edges,
+  while answer bytes 1 to 5 leave, is dropped whole. One whose byte 0 comes later is passed
+  on.
+* The data bytes of a read request are ignored.
+
 Access time
 ~~~~~~~~~~~
 
@@ -432,7 +503,10 @@ request and its answer together pass every node once.
 This needs the core to answer within one ``ring_clk`` cycle, which it does with ``clk``
 above about 500 MHz (at most five ``clk`` cycles from request to acknowledge). With a slower
 ``clk`` the node waits for the core, and the access takes longer. The ring master may send
-the next request in the cycle after the last answer byte.
+the next request in the cycle after the last answer byte. A test should accept any access
+time up to 20 cycles, because the phase between the two clocks moves the handshake by a
+cycle. A read takes its word at a ``clk`` edge between the ``ring_clk`` edge that takes the
+last request byte and the one at which answer byte 0 leaves.
 
 Registers
 ---------
@@ -635,12 +709,32 @@ module.
   LTE format 2. The NR format 0 and 1 windows must not overlap. Where they do, the symbols
   they share belong to format 1, so format 0 loses them.
 * A zero word 11 is safe: with A = 0 every format 2 codeword is dropped and counted, and with
-  zero shifts the estimates and LLRs saturate.
+  zero shifts the estimates and LLRs saturate. An NR job with A outside 3 to 64 counts in word
+  0x18 [31:16] and bit 10, and an LTE user with A outside 1 to 11 in word 0x1B [15:0] and
+  bit 12.
+
+The design expects the ranges below, and the outcome for reports and status outside them is
+free. The forward path, the ring and the LLR input keep their rules whatever the words hold.
+
+* carrier PRBs 1 to 273, and region first PRB at most region last PRB, below the PRB count
+* NR format 0 and format 1 windows inside symbols 0 to 13 and not overlapping
+* NR format 2 start symbol at most 12 with two symbols, at most 13 with one
+* ``f2_width`` below half the carrier's PRB count
 
 Configuration is static while detection is on. A write to another word while ``CFG_CTRL``
 bit 0 is set takes effect at once and may disturb the symbols in progress. The ring master
 should turn detection off, write, and turn it on again. The soft path takes the LTE flag,
 the symbol count, A, the shifts and the slot reservation one ``clk`` cycle after the write.
+They apply to every format 2 codeword that the soft path still holds, so a write of
+``CFG_CTRL`` bit 1 or of words 0x05, 0x0A, 0x0B or 0x0D gives a free outcome for the format
+2 codewords not yet decoded, even with detection off. LLR codewords take A and E from their
+header, and only the slot reservation and the LTE flag (seven slots instead of eight) apply
+to them.
+
+``CFG_CTRL`` bit 1 (LTE) may change only while detection is off and the RE delay is idle.
+The RE delay is idle once status word 0x1E stops counting after detection was turned off,
+about ``64 x 12 x PASSES`` cycles after the last RE beat at the latest. One write may then
+set bit 1 and bit 0 together.
 
 .. note::
 
@@ -651,7 +745,8 @@ Status words
 ~~~~~~~~~~~~
 
 Status words are read only. The ring cannot clear them, and a core reset sets every one to
-0. A counter is read as it stood in the ``clk`` cycle of the answer.
+0. A counter is read as it stood in the ``clk`` cycle of the answer. Bits that the table does
+not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -776,6 +871,16 @@ Status words are read only. The ring cannot clear them, and a core reset sets ev
      - RE pairs written to the RE delay
      - wraps
      - core reset
+
+Word 0x14 counts reports of every kind, one cycle after the payload handshake. Word 0x1A
+counts RM results and word 0x1C polar results as the report output takes them (0x1A) or as
+the decoder loads them for it (0x1C), before they leave on ``m_rpt``. Word 0x17 counts
+detections that the candidates could not give to a user slot, and word 0x1B codewords and
+capture beats that the soft path drops, so one event never counts in both. A "detection
+event" (0x12) is one detected hypothesis sent to the candidates, and a "replay" (0x1E) is
+the RE delay reading a format 2 run back for the demapper. A first symbol is "given up"
+(0x18) when its second-symbol job has not come by the time the passes reach another slot or
+a symbol two later.
 
 While detection is off the detector's words 0x11 to 0x13 hold their values. The ``clk``
 cycle in which ``CFG_CTRL`` bit 0 turns from 0 to 1 clears them, because the detector
@@ -916,15 +1021,27 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        loaded into the output register. A write between the scan and that moment changes
        them. Decoder reports take every field from the codeword.
      - not tested
+   * - Write of ``CFG_CTRL`` bit 1 (LTE) while detection is on or the RE delay is busy
+     - Free. The flag is read as beats pass, so the symbols in the RE delay mix the two
+       sequence tables.
+     - not tested
+   * - Write of ``CFG_CTRL`` bit 1 or words 0x05, 0x0A, 0x0B, 0x0D while the soft path
+       holds format 2 codewords
+     - Takes effect one cycle later for every codeword not yet decoded, so their reports are
+       free. LLR codewords keep A and E from their header.
+     - not tested
    * - Two ring requests for one node (a second one before the first is answered)
-     - The first is done. The first request that meets the open access gets a busy answer
-       (status ``10``, zero data) and is not done. Further requests that arrive while that busy
-       answer waits are dropped without an answer. When both wait for an idle line, the
-       answer to the open access leaves first.
+     - The first is done. A request that meets the open access gets a busy answer (status
+       ``10``, zero data) and is not done, if no busy answer waits. Requests that arrive
+       while a busy answer waits are dropped without an answer, and once it has left the
+       next one gets a busy answer again. When both wait for an idle line, the answer to the
+       open access leaves first. A request for this node is handled the same while the node
+       sends.
      - ``ring_resets`` (one busy answer); dropped third request not tested
    * - A frame for another node reaches a node while it sends an answer
-     - The frame is dropped whole, and the master sees no answer and must time out. An
-       answer waits as long as frames keep passing.
+     - Any frame not for this node (request with another hop, answer, op ``00``) whose byte
+       0 comes at one of the five edges after answer byte 0 left is dropped whole, and the
+       master must time out. An answer waits as long as frames keep passing.
      - not tested
    * - ``m_rpt_tready`` low for long
      - Nothing that reached the output is lost: the output queue holds 8 table reports, each
@@ -944,11 +1061,13 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - ``llr``, ``nr_f2_polar`` (order not checked)
    * - Soft-bit slots claimed in one cycle by an NR format 2 job, an LTE format 2 user and an
        LLR header
-     - One slot is given a cycle, the lowest free one, to the demap job first, then LTE,
-       then the LLR input. Format 2 (NR and LTE) takes a slot only while more slots are free
-       than ``CFG_DECODE0`` [1:0] keeps for the LLR input. An NR job that finds none is
-       dropped and counted (word 0x18 [15:0], bit 9). An LTE user and a polar LLR header
-       wait for a slot and hold their input. An RM LLR codeword takes no slot.
+     - The soft path has eight soft-bit slots (seven on an LTE carrier), each holding one
+       codeword from its arrival to the end of its decode. One slot is given a cycle, the
+       lowest free one, to the demap job first, then LTE, then the LLR input. Format 2 (NR
+       and LTE) takes a slot only while more slots are free than ``CFG_DECODE0`` [1:0] keeps
+       for the LLR input. An NR job that finds none is dropped and counted (word 0x18
+       [15:0], bit 9). An LTE user and a polar LLR header wait for a slot and hold their
+       input. An RM LLR codeword takes no slot.
      - ``nr_f2_rm``, ``nr_f2_eight`` (kept and held slots); same-cycle order not tested
    * - Rate-recovery engine wanted by a staged format 2 codeword and an LLR codeword
      - They take turns when both wait. An LLR codeword holds the engine from its first LLR
@@ -960,18 +1079,19 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        replaces this outcome.
      - not tested
    * - New detection for a full candidate table
-     - An update of an absent key is dropped after probing as far as the longest probe
-       distance of the table, counted in word 0x15 and flagged on bit 5. A key already in
-       the table is still updated. Where an update that probes on lets a later one take a
-       free index, which keys are dropped is free (the reference model places keys in the
-       order the updates started).
+     - The table holds 256 entries per slot. An update of an absent key is dropped after
+       probing as far as the longest probe distance of the table, counted in word 0x15 and
+       flagged on bit 5. A key already in the table is still updated. Where an update that
+       probes on lets a later one take a free index, which keys are dropped is free (the
+       reference model places keys in the order the updates started).
      - ``table_full``; the free choice not tested
    * - Detections of one non-reference symbol beyond 16, or events beyond the event queue
      - Dropped, counted in word 0x16 and flagged on bit 6. The hop estimate still counts
        them.
      - not tested
    * - A ninth LTE format 2 user in a subframe, or a second detection of one symbol
-     - Not captured, counted in word 0x17 and flagged on bit 7.
+     - Not captured, counted in word 0x17 and flagged on bit 7. The soft path's word 0x1B
+       does not count it.
      - not tested
    * - An event of another slot reaching the queue head while a slot is open
      - Closes the open slot, which is scanned and reported, and pulses bit 8.
@@ -982,11 +1102,11 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - not tested
    * - RE delay full (overflow)
      - From RE 0 of the PRB that finds no room to the end of its symbol every RE pair is
-       lost, even if room appears. Each lost pair counts in word 0x10. The pulse that
-       sets bit 0 comes once per episode, three cycles after the ``s_re`` handshake of
-       the first lost pair. The symbol is closed at its last written PRB, the next
-       symbol is judged afresh, and nothing written before is disturbed. A symbol that
-       finds the RE delay's table of eight held symbols full is lost the same way.
+       lost, even if room appears. Each lost pair counts in word 0x10. The pulse that sets
+       bit 0 comes once per episode, three cycles after the ``s_re`` handshake of the first
+       lost pair. The symbol is closed at its last written PRB, the next symbol is judged
+       afresh, and nothing written before is disturbed. A symbol that finds the RE delay's
+       table of eight held symbols full is lost the same way, with its pulse and its count.
        Forwarding never changes.
      - ``overflow`` (count, bit timing bounded by ring reads, reports before); a second
        episode and the full symbol table not tested
