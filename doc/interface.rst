@@ -813,7 +813,8 @@ not list read 0.
      - core reset
    * - 
      - [31:16]
-     - other NR format 2 losses: rejected jobs, bad codewords, first symbols given up
+     - other NR format 2 losses: demap jobs rejected (LTE carrier, A out of range, E too short,
+       no open first symbol), bad codewords, first symbols given up
      - stops at 65535
      - core reset
    * - 0x19
