@@ -96,7 +96,7 @@ The types are in ``rtl/eridanus_pkg.sv``.
      - rule
    * - ``re_*``
      - ingress, RE delay
-     - data, ``re_tag_t``, last; valid only
+     - data, slot and symbol, last; valid only
      - one beat for each accepted ``s_re`` beat, one cycle after the input register
    * - ``seq_*``
      - RE delay, correlator

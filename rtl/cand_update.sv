@@ -133,16 +133,18 @@ module cand_update
   // without its 6 fraction bits. The two antennas' parts reach the result stage together,
   // antenna 0 one register further down. Copies of the phase and of the recirculation flag
   // select the factors, which keeps their fanout off this path.
+  // The low term's bits 3:0 and the high term's top bit can't reach the kept bits of the sum,
+  // so those bits are not registered.
   logic               factor_phase;
   logic               factor_recirculate;
   logic [7:0]         factor_i;
   logic [7:0]         factor_q;
   logic [7:0]         factor_c;
   logic [7:0]         factor_s;
-  logic signed [13:0] low_i;                     // x_i C[3:0] + x_q S[3:0]
-  logic signed [12:0] high_i;                    // x_i C[7:4] + x_q S[7:4]
-  logic signed [13:0] low_q;                     // x_q C[3:0] - x_i S[3:0]
-  logic signed [12:0] high_q;
+  logic signed [9:0]  low_i;                     // x_i C[3:0] + x_q S[3:0], bits 13:4
+  logic signed [11:0] high_i;                    // x_i C[7:4] + x_q S[7:4], bits 11:0
+  logic signed [9:0]  low_q;                     // x_q C[3:0] - x_i S[3:0], bits 13:4
+  logic signed [11:0] high_q;
   logic signed [9:0]  later_i;                   // antenna of the previous cycle
   logic signed [9:0]  later_q;
   logic signed [9:0]  earlier_i;
@@ -186,8 +188,12 @@ module cand_update
     return $signed(x) * $signed(weight[7:4]);
   endfunction
 
-  function automatic logic signed [16:0] join_halves(logic signed [13:0] low, logic signed [12:0] high);
-    return 17'(high) * 17'sd16 + 17'(low);
+  function automatic logic signed [9:0] low_upper(logic signed [13:0] low);
+    return low[13:4];
+  endfunction
+
+  function automatic logic signed [11:0] join_halves(logic signed [9:0] low, logic signed [11:0] high);
+    return high + 12'(low);
   endfunction
 
   function automatic logic [7:0] absolute(logic [7:0] value);
@@ -195,12 +201,12 @@ module cand_update
   endfunction
 
   always_ff @(posedge clk) begin
-    low_i <= 14'(times_low(factor_i, factor_c)) + 14'(times_low(factor_q, factor_s));
-    high_i <= 13'(times_high(factor_i, factor_c)) + 13'(times_high(factor_q, factor_s));
-    low_q <= 14'(times_low(factor_q, factor_c)) - 14'(times_low(factor_i, factor_s));
-    high_q <= 13'(times_high(factor_q, factor_c)) - 13'(times_high(factor_i, factor_s));
-    later_i <= 10'(join_halves(low_i, high_i) >>> 6);
-    later_q <= 10'(join_halves(low_q, high_q) >>> 6);
+    low_i <= low_upper(14'(times_low(factor_i, factor_c)) + 14'(times_low(factor_q, factor_s)));
+    high_i <= 12'(times_high(factor_i, factor_c)) + 12'(times_high(factor_q, factor_s));
+    low_q <= low_upper(14'(times_low(factor_q, factor_c)) - 14'(times_low(factor_i, factor_s)));
+    high_q <= 12'(times_high(factor_q, factor_c)) - 12'(times_high(factor_i, factor_s));
+    later_i <= 10'(join_halves(low_i, high_i) >>> 2);
+    later_q <= 10'(join_halves(low_q, high_q) >>> 2);
     earlier_i <= later_i;
     earlier_q <= later_q;
     magnitude <= 10'(absolute(request_stage.x[7:0])) + 10'(absolute(request_stage.x[15:8]))

@@ -77,11 +77,13 @@ module correlator_array
   end
 
   // RAW RE BUS
-  // One register beside the rotator bank and one at the east edge.
-  logic        raw_west_valid;
-  logic [63:0] raw_west_data;
-  re_ctl_t     raw_west_ctl;
-  logic        raw_clk;
+  // One register beside the rotator bank and one at the east edge. No reader of the raw bus
+  // uses symbol_last, so it is not carried and reads 0.
+  logic                       raw_west_valid;
+  logic [63:0]                raw_west_data;
+  logic [$bits(re_ctl_t)-2:0] raw_west_ctl;
+  logic [$bits(re_ctl_t)-2:0] raw_east_ctl;
+  logic                       raw_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,9 +104,16 @@ module correlator_array
 
   always_ff @(posedge raw_clk) begin
     raw_west_data <= seq_data;
-    raw_west_ctl <= seq_ctl;
+    raw_west_ctl <= {seq_ctl.tag, seq_ctl.pass, seq_ctl.re, seq_ctl.first, seq_ctl.last,
+                     seq_ctl.replay, seq_ctl.replay_end};
     raw_data <= raw_west_data;
-    raw_ctl <= raw_west_ctl;
+    raw_east_ctl <= raw_west_ctl;
+  end
+
+  always_comb begin
+    {raw_ctl.tag, raw_ctl.pass, raw_ctl.re, raw_ctl.first, raw_ctl.last,
+     raw_ctl.replay, raw_ctl.replay_end} = raw_east_ctl;
+    raw_ctl.symbol_last = 1'b0;
   end
 
 endmodule

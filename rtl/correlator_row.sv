@@ -35,8 +35,7 @@ module correlator_row
   logic [3:0]                      repeater_re;
   logic [1:0]                      repeater_quadrant;
   logic [2:0][1:0][1:0][ROT_W-1:0] repeater_stream;
-  re_tag_t                         pass_tag;
-  logic [4:0]                      pass_group;
+  logic [3:0]                      pass_number;    // bank pass, group ROWS pass + ROW
   logic                            pass_prb_last;
   logic                            pass_symbol_last;
 
@@ -80,8 +79,7 @@ module correlator_row
     repeater_quadrant <= bank_quadrant;
     repeater_stream <= bank_stream;
     if (bank_re == 4'd11) begin
-      pass_tag <= bank_tag;
-      pass_group <= 5'(ROWS * bank_pass + ROW);
+      pass_number <= bank_pass;
       pass_prb_last <= (bank_pass == 4'(PASSES - 1)) & (ROW == LAST_ROW);
       pass_symbol_last <= bank_symbol_last;
     end
@@ -149,7 +147,7 @@ module correlator_row
   // computes nothing in the next pass still delivers this one.
   logic [3:0] drain_shift;
   re_tag_t    drain_tag;
-  logic [4:0] drain_group;
+  logic [3:0] drain_number;
   logic       drain_prb_last;
   logic       drain_symbol_last;
   logic       result_group_last;
@@ -180,18 +178,38 @@ module correlator_row
 
   always_ff @(posedge clk) begin
     if (load) begin
-      drain_tag <= pass_tag;
-      drain_group <= pass_group;
+      drain_number <= pass_number;
       drain_prb_last <= pass_prb_last;
       drain_symbol_last <= pass_symbol_last;
     end
+  end
+
+  // PRB TAG
+  // The detector takes the tag of a PRB from row 0 alone, so the other rows carry none and
+  // give 0.
+  if (ROW == 0) begin : g_tag
+    re_tag_t pass_tag;
+
+    always_ff @(posedge repeater_clk) begin
+      if (bank_re == 4'd11) begin
+        pass_tag <= bank_tag;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load) begin
+        drain_tag <= pass_tag;
+      end
+    end
+  end else begin : g_untagged
+    assign drain_tag = '0;
   end
 
   assign result_valid = drain_active;
 
   always_comb begin
     result.tag = drain_tag;
-    result.group = drain_group;
+    result.group = 5'(ROWS * drain_number + ROW);
     result.shift = drain_shift;
     result.group_last = result_group_last;
     result.prb_last = result_prb_last;

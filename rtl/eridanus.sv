@@ -86,10 +86,11 @@ module eridanus
   );
 
   // RE INGRESS AND FORWARD PIPELINE
-  logic       re_valid;
+  logic        re_valid;
   logic [63:0] re_data;
-  re_tag_t    re_tag;
-  logic       re_last;
+  logic [6:0]  re_slot;
+  logic [3:0]  re_symbol;
+  logic        re_last;
 
   re_ingress u_re_ingress (
     .clk          (clk),
@@ -105,7 +106,8 @@ module eridanus
     .m_fwd_tvalid (m_fwd_tvalid),
     .re_valid     (re_valid),
     .re_data      (re_data),
-    .re_tag       (re_tag),
+    .re_slot      (re_slot),
+    .re_symbol    (re_symbol),
     .re_last      (re_last)
   );
 
@@ -130,7 +132,8 @@ module eridanus
     .cfg            (cfg),
     .re_valid       (re_valid),
     .re_data        (re_data),
-    .re_tag         (re_tag),
+    .re_slot        (re_slot),
+    .re_symbol      (re_symbol),
     .re_last        (re_last),
     .job_valid      (f2_job_valid),
     .job_ready      (f2_job_ready),

@@ -24,9 +24,7 @@ package eridanus_pkg;
     logic [3:0] re;                              // RE index within the PRB, 0 to 11
     logic       first;                           // RE 0 of a pass or replay PRB
     logic       last;                            // RE 11 of a pass or replay PRB
-    logic       last_pass;                       // this pass is the PRB's last one
     logic       replay;                          // format 2 demapper replay, not a pass
-    logic [2:0] replay_id;                       // replay job this beat belongs to
     logic       replay_end;                      // last beat of the replay job
     logic       symbol_last;                     // this PRB closes its symbol (tlast was seen)
   } re_ctl_t;

@@ -16,11 +16,11 @@ module polar_sorter (
 
   // Candidates are ordered by {metric, slot, other child}. They arrive in ascending slot
   // order, the hard decision first, so a new candidate goes behind every entry of equal
-  // metric and only the metrics need comparing.
+  // metric and only the metrics need comparing. The order of arrival stands in for the
+  // other child, so the key holds only metric and slot.
   typedef struct packed {
     logic [15:0] metric;
     logic [2:0]  slot;
-    logic        other;
   } key_t;
 
   // FEED REGISTERS
@@ -63,7 +63,6 @@ module polar_sorter (
     if (offer_valid) begin
       candidate.metric <= !offer_other ? offer_metric : (penalised[16] ? 16'hffff : penalised[15:0]);
       candidate.slot <= offer_slot;
-      candidate.other <= offer_other;
       candidate_bit <= offer_hard ^ offer_other;
     end
   end

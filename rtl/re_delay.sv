@@ -11,7 +11,8 @@ module re_delay
 
   input  logic        re_valid,
   input  logic [63:0] re_data,
-  input  re_tag_t     re_tag,
+  input  logic [6:0]  re_slot,
+  input  logic [3:0]  re_symbol,
   input  logic        re_last,
 
   input  logic        job_valid,
@@ -192,7 +193,6 @@ module re_delay
   logic [1:0] job_state;
   re_tag_t    job_tag;
   logic [4:0] job_prbs;
-  logic [2:0] job_id;
   prb_seq_t   job_start;
   logic       job_accept;
 
@@ -378,9 +378,7 @@ module re_delay
     issue_ctl.re = issue_re;
     issue_ctl.first = issue_re == 4'd0;
     issue_ctl.last = issue_re == 4'd11;
-    issue_ctl.last_pass = ~issue_replay & (issue_pass == 4'(PASSES - 1));
     issue_ctl.replay = issue_replay;
-    issue_ctl.replay_id = issue_replay ? job_id : 3'd0;
     issue_ctl.replay_end = issue_replay & (issue_re == 4'd11) & ({1'b0, replay_index} == job_prbs - 5'd1);
     issue_ctl.symbol_last = ~issue_replay & (issue_pass == 4'(PASSES - 1)) & issue_symbol_last;
   end
@@ -581,7 +579,7 @@ module re_delay
 
   always_ff @(posedge clk) begin
     if (symbol_open) begin
-      table_key[table_next] <= {re_tag.slot, re_tag.symbol};
+      table_key[table_next] <= {re_slot, re_symbol};
       table_base[table_next] <= write_prb;
     end
   end
@@ -657,7 +655,6 @@ module re_delay
     if (job_accept) begin
       job_tag <= job.tag;
       job_prbs <= job.prbs;
-      job_id <= job.id;
       job_start <= lookup_start;
     end
   end

@@ -18,7 +18,8 @@ module re_ingress
 
   output logic        re_valid,
   output logic [63:0] re_data,
-  output re_tag_t     re_tag,
+  output logic [6:0]  re_slot,
+  output logic [3:0]  re_symbol,
   output logic        re_last
 );
 
@@ -72,6 +73,11 @@ module re_ingress
   assign m_fwd_tlast = fwd_stage3_last;
 
   // COPY FOR THE RE DELAY
+  // The RE delay counts PRBs itself, so the PRB field of the tag is not copied.
+  re_tag_t stage1_tag;
+
+  assign stage1_tag = fwd_stage1_user[19:0];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       re_valid <= 1'b0;
@@ -82,7 +88,8 @@ module re_ingress
 
   always_ff @(posedge clk) begin
     re_data <= fwd_stage1_data;
-    re_tag <= fwd_stage1_user[19:0];
+    re_slot <= stage1_tag.slot;
+    re_symbol <= stage1_tag.symbol;
     re_last <= fwd_stage1_last;
   end
 

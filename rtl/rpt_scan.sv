@@ -176,7 +176,7 @@ module rpt_scan
   logic signed [10:0] factor_dmrs;
   logic [1:0]         role_factor;
   logic signed [16:0] product_low;
-  logic signed [16:0] product_high;
+  logic signed [15:0] product_high;              // bit 16 falls off the 22-bit product
   logic [1:0]         role_low;
   logic signed [21:0] product;
   logic [1:0]         role_product;

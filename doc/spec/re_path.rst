@@ -30,11 +30,12 @@ again. The forward valid bits are not reset. A beat accepted before or in the fi
 of a core reset therefore still leaves on ``m_fwd`` three cycles later, and no beat is
 accepted while ``s_re_tready`` is low.
 
-The RE delay receives its own copy (``re_valid``, ``re_data``, ``re_tag``, ``re_last``),
-registered one cycle after ``fwd_stage1_*`` beside the RE delay macros, so a beat accepted in
-cycle t is on ``re_*`` in cycle t + 2. Its registers hold the same bits as ``fwd_stage2_*``
-but sit at the other end of the die, so synthesis must keep both copies. ``re_valid`` is
-reset. ``re_tag`` is ``tuser[19:0]``.
+The RE delay receives its own copy (``re_valid``, ``re_data``, ``re_slot``, ``re_symbol``,
+``re_last``), registered one cycle after ``fwd_stage1_*`` beside the RE delay macros, so a
+beat accepted in cycle t is on ``re_*`` in cycle t + 2. Its registers hold some of the bits
+of ``fwd_stage2_*`` but sit at the other end of the die, so synthesis must keep both copies.
+``re_valid`` is reset. ``re_slot`` and ``re_symbol`` are the slot and symbol fields of
+``tuser``. The PRB field is not copied, because the RE delay counts PRBs itself.
 
 RE delay
 ~~~~~~~~
@@ -101,12 +102,10 @@ sequencer picks, in this order:
      - 0 to ``PASSES - 1``
    * - ``re``, ``first``, ``last``
      - RE index, ``re`` = 0, ``re`` = 11
-   * - ``last_pass``
-     - ``pass`` = ``PASSES - 1``
    * - ``symbol_last``
      - on every beat of the last pass of the PRB that closes its symbol: the one that
        ended with ``tlast``, or the last one written before an overflow
-   * - ``replay``, ``replay_id``, ``replay_end``
+   * - ``replay``, ``replay_end``
      - 0
 
 With the macros idle, RE 0 of pass 0 is on ``seq`` 7 cycles after RE 11 of its PRB was on
@@ -142,9 +141,9 @@ sequence and a longer run would carry the following PRBs under the job's tag.
 ``second_symbol`` is not used here.
 
 At the next pass boundary the run's PRBs are read back to back, 12 beats each. Replay
-beats carry ``replay`` = 1, ``replay_id`` = ``job.id``, ``first`` and ``last`` per PRB, the
-job's slot and symbol with the PRB number counted up from the job's, ``pass`` = 0, and
-``replay_end`` on the last beat of the run. The correlator ignores them and the raw bus
+beats carry ``replay`` = 1, ``first`` and ``last`` per PRB, the job's slot and symbol with
+the PRB number counted up from the job's, ``pass`` = 0, and ``replay_end`` on the last beat
+of the run. ``job.id`` is not used here. The correlator ignores them and the raw bus
 carries them to the detector and the demapper. Passes resume after the run.
 
 Overflow
@@ -256,7 +255,8 @@ lanes) still drain the previous pass.
    * - field
      - value
    * - ``tag``
-     - tag of the PRB
+     - tag of the PRB in row 0, and 0 in the other rows, because the detector takes the tag
+       from row 0
    * - ``group``, ``shift``
      - ``ROWS p + r``, 0 to 11 in order
    * - ``group_last``
@@ -272,7 +272,8 @@ lanes) still drain the previous pass.
 
 The raw bus carries every ``seq`` beat, pass or replay, unrotated and with its ``seq_ctl``,
 through one register beside the rotator bank (``raw_west_*``) to the output register at the
-correlator's east edge.
+correlator's east edge. Its ``symbol_last`` is always 0, because neither the detector nor
+the demapper reads it there.
 
 Latencies
 ~~~~~~~~~
@@ -378,8 +379,8 @@ Names are as synthesis keeps them, below ``u_re_ingress``, ``u_re_delay`` and
    * - ``fwd_stage3_*``
      - 90
      - east edge, at the ``m_fwd`` pins
-   * - ``re_valid``, ``re_data``, ``re_tag``, ``re_last``
-     - 86
+   * - ``re_valid``, ``re_data``, ``re_slot``, ``re_symbol``, ``re_last``
+     - 77
      - beside the RE delay macros
    * - ``bank_enable``, ``bank_write``, ``bank_address``, ``bank_data``
      - 3 x 74
@@ -406,10 +407,10 @@ Names are as synthesis keeps them, below ``u_re_ingress``, ``u_re_delay`` and
      - 4 x 24 per lane
      - lane column, east
    * - ``raw_west_*``
-     - 102
+     - 97
      - beside the rotator bank
-   * - ``raw_valid``, ``raw_data``, ``raw_ctl``
-     - 102
+   * - ``raw_valid``, ``raw_data``, ``raw_east_ctl``
+     - 97
      - east edge of the correlator
 
 Model

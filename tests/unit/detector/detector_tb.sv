@@ -82,7 +82,7 @@ module detector_tb
         result[r] = stimulus[cycle][r*129 +: 128];
       end
       raw_data = stimulus[cycle][ROWS*129 +: 64];
-      raw_ctl = stimulus[cycle][ROWS*129 + 64 +: 37];
+      raw_ctl = stimulus[cycle][ROWS*129 + 64 +: $bits(re_ctl_t)];
       raw_valid = stimulus[cycle][ROWS*129 + 101];
     end
     @(negedge clk);

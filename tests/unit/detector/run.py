@@ -185,9 +185,9 @@ def pack_tag(tag):
 
 
 def pack_ctl(ctl):
-    word = ctl.symbol_last | ctl.replay_end << 1 | ctl.replay_id << 2 | ctl.replay << 5
-    word |= ctl.last_pass << 6 | ctl.last << 7 | ctl.first << 8 | ctl.re << 9 | ctl.pass_ << 13
-    return word | pack_tag(ctl.tag) << 17
+    word = ctl.symbol_last | ctl.replay_end << 1 | ctl.replay << 2
+    word |= ctl.last << 3 | ctl.first << 4 | ctl.re << 5 | ctl.pass_ << 9
+    return word | pack_tag(ctl.tag) << 13
 
 
 def pack_result(result):

@@ -24,7 +24,8 @@ module re_path_tb
   logic                    m_fwd_tvalid;
   logic                    re_valid;
   logic [63:0]             re_data;
-  re_tag_t                 re_tag;
+  logic [6:0]              re_slot;
+  logic [3:0]              re_symbol;
   logic                    re_last;
   logic                    job_valid;
   logic                    job_ready;

@@ -27,19 +27,19 @@ def pack_tag(tag):
     return tag.slot | tag.symbol << 7 | tag.prb << 11
 
 
-def pack_ctl(ctl):
-    word = ctl.symbol_last | ctl.replay_end << 1 | ctl.replay_id << 2 | ctl.replay << 5
-    word |= ctl.last_pass << 6 | ctl.last << 7 | ctl.first << 8 | ctl.re << 9 | ctl.pass_ << 13
-    return word | pack_tag(ctl.tag) << 17
+def pack_ctl(ctl, symbol_last=True):
+    word = (ctl.symbol_last if symbol_last else 0) | ctl.replay_end << 1 | ctl.replay << 2
+    word |= ctl.last << 3 | ctl.first << 4 | ctl.re << 5 | ctl.pass_ << 9
+    return word | pack_tag(ctl.tag) << 13
 
 
-def pack_result(result):
+def pack_result(result, row):
     mask = (1 << 24) - 1
     word = result.ant0_i & mask | (result.ant0_q & mask) << 24
     word |= (result.ant1_i & mask) << 48 | (result.ant1_q & mask) << 72
     word |= result.symbol_last << 96 | result.prb_last << 97 | result.group_last << 98
-    word |= result.shift << 99 | result.group << 103 | pack_tag(result.tag) << 108
-    return word
+    word |= result.shift << 99 | result.group << 103
+    return word | (pack_tag(result.tag) << 108 if row == 0 else 0)
 
 
 # CASES
@@ -107,10 +107,11 @@ def expected(beats, lte, jobs, reset, cycles, rows, detection):
         "T": ["%d" % cycle for cycle in range(cycles) if ready[cycle]],
         "F": ["%d %016x %06x %d" % (cycle + 3, data, tuser, last)
               for cycle, (data, tuser, last) in sorted(accepted.items()) if cycle + 3 < cycles],
-        "S": ["%d %016x %010x" % (cycle, data, pack_ctl(ctl)) for cycle, data, ctl in trace["seq"]],
-        "W": ["%d %016x %010x" % (cycle, data, pack_ctl(ctl)) for cycle, data, ctl in trace["raw"]],
+        "S": ["%d %016x %09x" % (cycle, data, pack_ctl(ctl)) for cycle, data, ctl in trace["seq"]],
+        "W": ["%d %016x %09x" % (cycle, data, pack_ctl(ctl, symbol_last=False))
+              for cycle, data, ctl in trace["raw"]],
         "O": ["%d" % cycle for cycle in trace["pulses"]],
-        "R": ["%d %d %032x" % (cycle, row, pack_result(result)) for cycle, row, result in trace["results"]],
+        "R": ["%d %d %032x" % (cycle, row, pack_result(result, row)) for cycle, row, result in trace["results"]],
         "J": ["%d" % cycle for cycle, job in trace["accepted"]],
         "C": ["%d %d %d" % trace["counts"]],
     }
