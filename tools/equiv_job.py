@@ -79,13 +79,14 @@ liberty = ", ".join(repr(name) for name in libraries)
 # registers that synthesis removed are taken from its own record there, without proof. The RTL
 # job reads the RTL independently of synthesis, pairs the registers that synthesis kept and
 # compares the logic between them.
+threads = os.environ.get("FLOW_THREADS", "4")
 common = f"""verilog_design1_top: eridanus
 verilog_design2_top: eridanus
 liberty_files: [{liberty}]
 clock: [clk, ring_clk]
 control_rule: off
 constants: {{scan_en: 0}}
-threads: 6
+threads: {threads}
 """
 with open(os.path.join(folder, "layout.yaml"), "w") as job:
     job.write(f"""input_paths:
@@ -120,5 +121,5 @@ search: moved
 hints: ['inputs/stages']
 report_json: rtl.json
 log_file: rtl.log
-budget_wall_s: 900
+budget_wall_s: 300
 """)

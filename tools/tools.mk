@@ -5,15 +5,18 @@ SIMULATE_RANDOM_START = --two-state=random:$(1) --two-state-module eridanus
 export FLOW_TOOL_HOOKS := tools/hooks.tcl
 
 # EQUIVALENCE OF THE FINAL NETLIST WITH THE RTL
-# Two proofs chain the routed netlist to the RTL through the synthesized one: the layout job
-# pairs every flop by name, and the word job pairs the synthesized netlist's flops with those of
-# synthesis's word-level reading of the RTL (-words). Both must exit 0. The word reference takes
-# the registers that synthesis removed from synthesis's own record, without proof.
-# equiv-independent runs the third job, which reads the RTL apart from synthesis; it ends
-# without an answer today (see the README's open items), so it is not part of equiv.
+# Three proofs, and each must exit 0. The layout job pairs every flop of the routed netlist with
+# its namesake in the synthesized one. The word job pairs the synthesized netlist's flops with
+# those of synthesis's word-level reading of the RTL (-words), which takes the registers that
+# synthesis removed from synthesis's own record. The RTL job reads the RTL apart from synthesis
+# (gatesyn ref), so it leaves the registers that synthesis removed without a partner and ends
+# without an answer (exit 2) while the RTL holds registers that nothing reads.
+# All three run even when one fails, so that every verdict is in its log.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. Clocks are checked apart (control_rule off), so
 # glitches and crossings are left to sign-off.
+EQUIV_JOBS := layout words rtl
+
 .PHONY: equiv-inputs equiv-independent
 equiv-inputs: $(R)/6_final.odb
 	rm -rf $(B)/equiv && mkdir -p $(B)/equiv/inputs
@@ -25,10 +28,13 @@ equiv-inputs: $(R)/6_final.odb
 	test -f $(B)/equiv/inputs/ref.v.boxes || touch $(B)/equiv/inputs/ref.v.boxes
 
 equiv: equiv-inputs
-	log=$$(realpath $(L))/11_equiv_layout.log; cd $$(realpath $(B)/equiv) && eqcheck --config layout.yaml > $$log 2>&1 || (tail -20 $$log; false)
-	tail -1 $(L)/11_equiv_layout.log
-	log=$$(realpath $(L))/11_equiv_words.log; cd $$(realpath $(B)/equiv) && eqcheck --config words.yaml > $$log 2>&1 || (tail -20 $$log; false)
-	tail -1 $(L)/11_equiv_words.log
+	@failed=""; \
+	for job in $(EQUIV_JOBS); do \
+	  log=$$(realpath $(L))/11_equiv_$$job.log; \
+	  (cd $$(realpath $(B)/equiv) && eqcheck --config $$job.yaml > $$log 2>&1) || { failed="$$failed $$job"; tail -20 $$log; }; \
+	  echo "$$job: $$(tail -1 $$log)"; \
+	done; \
+	test -z "$$failed" || { echo "equivalence proofs without exit 0:$$failed"; false; }
 
 equiv-independent: equiv-inputs
 	log=$$(realpath $(L))/11_equiv_rtl.log; cd $$(realpath $(B)/equiv) && eqcheck --config rtl.yaml > $$log 2>&1 || (tail -20 $$log; false)
