@@ -134,7 +134,7 @@ cases:
 # CONTINUOUS INTEGRATION
 # The function checks of the sign-off command, the flow at full size through detailed routing
 # with its own checks and the early sign-off, and the equivalence proof of the routed netlist.
-# Only an answer of "equivalent" from both proofs passes.
+# Only an answer of "equivalent" from all three proofs passes.
 ci:
 	signoff run signoff/eridanus.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) ci-flow

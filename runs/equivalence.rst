@@ -1,13 +1,13 @@
 Equivalence of the netlists with the RTL
 ========================================
 
-``make equiv`` chains the routed netlist to the RTL through the synthesized netlist, in two
-proofs that must both answer "equivalent". The layout proof pairs every flop of the routed
-netlist with its namesake in the synthesized one. The word proof pairs every flop of the
-synthesized netlist with its namesake in a word-level reference that synthesis writes from its
-own reading of the RTL. Both hold ``scan_en`` at 0, drop ``scan_out`` on both sides, name both
-clocks and check them apart, so glitches and clock crossings are left to sign-off. CI and
-``make signoff`` fail unless both proofs pass.
+``make equiv`` runs three proofs, and each must answer "equivalent". The layout proof pairs
+every flop of the routed netlist with its namesake in the synthesized one. The word proof
+pairs every flop of the synthesized netlist with its namesake in a word-level reference that
+synthesis writes from its own reading of the RTL. The RTL proof compares the synthesized
+netlist with a reference read from the RTL apart from synthesis. All three hold ``scan_en`` at
+0, drop ``scan_out`` on both sides, name both clocks and check them apart, so glitches and
+clock crossings are left to sign-off. CI and ``make signoff`` fail unless all three pass.
 
 Results
 -------
@@ -40,6 +40,85 @@ ab2a8a2, whose netlist has 72 flops fewer.
      - 61 s
      - no answer (exit 2): 504 reference register bits have no partner
 
+Unread register bits
+--------------------
+
+The RTL proof pairs registers by name and finds no partner for a register that synthesis
+removed, so it can only answer once the RTL holds no register that nothing reads. We listed
+the bits from synthesis's register record (fate "removed", nothing reads them) on commit
+f2f9bea, LANES = 24, and removed those outside the detector and the LLR path in commit 3695545.
+Every output is unchanged. The bench passed all twelve runs (``signoff run
+signoff/eridanus.toml --only bench``), and the RE path and detector unit benches passed with
+the new control layout.
+
+.. list-table:: Register bits that synthesis removed as unread
+   :header-rows: 1
+
+   * - unit
+     - bits
+     - after commit 3695545
+   * - correlator lanes, upper two bits of ``acc_*`` and ``out_*``
+     - 384
+     - kept, the detector is to read all 24 bits
+   * - correlator rows, row 1 tag and group bit 0
+     - 42
+     - removed, row 0 alone carries the tag
+   * - correlator raw bus, ``symbol_last``, ``replay_id``, ``last_pass``
+     - 10
+     - removed
+   * - RE delay, ``replay_id``, ``last_pass``, job id
+     - 19
+     - removed
+   * - RE ingress, PRB field of the tag copy
+     - 9
+     - removed
+   * - polar sorter, other-child bit of the keys
+     - 9
+     - removed
+   * - candidate update and report scan, product bits beyond their sums
+     - 11
+     - removed
+   * - detector (energy units, block exponent, noise floor, format 2 search)
+     - 161
+     - open, with the detector's new arithmetic
+   * - LLR rate recovery, ``walk_index[12:10]``
+     - 3
+     - open, with the LLR time-out
+
+.. list-table:: RTL proof before and after, synthesized netlist against the RTL reference
+   :header-rows: 1
+
+   * - commit
+     - synthesized cells
+     - flops
+     - reference bits without partner
+     - time
+     - verdict
+   * - f2f9bea
+     - 96,626
+     - 22,633
+     - 504
+     - 87 s, 4 threads
+     - no answer (exit 2)
+   * - 3695545
+     - 97,489
+     - 22,631
+     - 401
+     - 68 s, 4 threads
+     - no answer (exit 2)
+
+The 401 are the 384 correlator bits, 14 bits of the noise floor and the 3 of the rate
+recovery. The other detector bits are not among them, but synthesis still removes them. The
+layout and word proofs on the same build (run ``unread-bits-1``, 22,735 storage cells) answer
+"equivalent" (exit 0) in 5 s and 9 s, so ``make equiv`` fails on the RTL proof alone, as it
+must until the remaining bits are read or gone.
+
+Synthesis gave 863 cells more after the change although it kept two flops fewer. The growth
+is spread over every unit, the untouched ones too, because synthesis aims at the period it
+can reach, and the estimated miss moved from 103 ps to 98 ps. The routed build met timing by
+the flow's final report (+5.5 ps setup, +5.3 ps hold) with no router DRC violation, in the
+frozen outline at 65% utilization.
+
 What the word proof takes on trust
 ----------------------------------
 
@@ -48,8 +127,9 @@ no output reads (among them the upper two bits of every correlator lane accumula
 and tag and control bits that travel with the data but are never used), and the reference
 leaves them out as its register record says, without proof. The chain RTL, word reference,
 synthesized netlist, routed netlist is therefore a weaker claim than a proof from an
-independent reading of the RTL. That independent proof is kept as ``make equiv-independent``
-and still ends without an answer on those registers. The checker can leave registers that
+independent reading of the RTL. That independent proof is now the third job of ``make equiv``
+(``make equiv-independent`` runs it alone) and ends without an answer while such registers
+remain. The checker can leave registers that
 nothing reads unpaired only where every register has a reset, and the plan leaves the
 datapath registers without one, so that setting was refused when we ran it by hand on the
 inputs of commit 1d73f74 (the team tools' log excerpts hold the lines). The sign-off command's own ``equiv`` and

@@ -16,3 +16,4 @@ signoff-clean-1,2026-12-22,ab2a8a2,RTL LANES=24,signoff PASS,11.7,0,5.7,0,0,9640
 signoff-clean-2,2026-12-22,3de067c,RTL LANES=24 (outline grown),signoff PASS,8.9,0,3.6,0,0,96626,28063
 signoff-clean-3,2026-12-22,8a04c15,RTL LANES=24,signoff PASS,13.2,0,6.1,0,0,96626,27988
 signoff-clean-4,2026-12-22,1d73f74,RTL LANES=24 (new machine),signoff PASS,13.2,0,6.1,0,0,96626,27988
+unread-bits-1,2026-12-22,3695545,RTL LANES=24 (unread register bits removed),6_final,5.5,0,5.3,,0,97489,28342

@@ -16,8 +16,11 @@ Both pictures are of the layout of run `signoff-clean-4`, drawn by `make image`.
 
 **Status.** Signed off: `make signoff` from a clean clone of commit 1d73f74 gives
 `SIGNOFF PASS` (run `signoff-clean-4`, record [Sign-off from a clean clone](runs/clean_signoff.rst)),
-and the project's own scan-shift, four-state and layout checks and the equivalence proofs
-(`make equiv`) pass on it. Open items are listed below.
+and the project's own scan-shift, four-state and layout checks and the two equivalence proofs
+of that time pass on it. Since then `make equiv` also runs the proof from an independent
+reading of the RTL, which ends without an answer while the RTL holds register bits that
+nothing reads, so `make ci` and `make signoff` fail on it for now. Open items are listed
+below.
 
 ## Targets and results
 
@@ -43,7 +46,7 @@ Figures come from run `signoff-clean-4` unless the last column says otherwise (r
 | LVS (metal and vias traced to every pin) | pass | pass | signoff-clean-4 |
 | coverage, lines and branches | >= 90% | 98.0%, 96.0% | signoff-clean-4 |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-clean-4 |
-| equivalence, routed netlist to RTL (`make equiv`) | both proofs exit 0 | exit 0 and exit 0 | signoff-clean-4 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | layout and word exit 0; RTL proof exit 2, 401 register bits unpaired | signoff-clean-4; unread-bits-1 |
 | power, workload at TT | | 139.1 mW, of it 91.3 mW SRAMs (estimate) | signoff-clean-4 |
 
 ## Building and testing
@@ -58,7 +61,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools named in
     make views          # GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF
     make signoff        # all of the above, the sign-off command, the own gate-level checks and make equiv
     make clock-report   # insertion delay and skew of each clock tree, per corner
-    make equiv          # equivalence of the routed netlist with the RTL (two proofs)
+    make equiv          # equivalence of the routed netlist with the RTL (three proofs)
     make cases          # regenerate tests/cases from the reference model
 
 `make ci` runs the sign-off command's function checks (lock, design, bench, coverage,
@@ -96,9 +99,11 @@ times the whole layout at once.
 - Size: 109,556 placed cells at the smallest lane count against 86,000 planned. Changes
   within the architecture would save about 600 cells; the rest needs architecture changes
   ([Area of the polar decoder and the correlator lanes](runs/area.rst)).
-- Equivalence: the chain from the RTL rests on synthesis's word-level reading of the RTL,
-  which takes the 648 register bits that synthesis removed as unread on trust. A proof from
-  an independent reading (`make equiv-independent`) ends without an answer
+- Equivalence: the proof from an independent reading of the RTL, the third of `make equiv`,
+  ends without an answer, because 401 register bits that nothing reads have no partner in
+  the netlist: the upper two bits of every correlator lane accumulator and output, which the
+  detector is to read once its energies take all 24 bits, and bits of the detector's noise
+  floor and of the LLR rate recovery. The bits that nothing read elsewhere are gone
   ([Equivalence of the netlists with the RTL](runs/equivalence.rst)).
 - From the second review of the plan: LTE format 1 is decided from the first slot only; the
   absolute cyclic-shift hop of NR format 0 is left to the host; soft-bit slots are not
