@@ -4,7 +4,9 @@ Detector
 The detector turns the correlator results of every PRB into detection events for the
 candidate table, keeps a noise floor of the PUCCH region, and searches the pass-0 REs for
 NR format 2 DMRS to issue demap jobs. It takes ``ROWS`` results a cycle without
-backpressure, one energy unit per correlator row, and emits at most one event a cycle.
+backpressure, one energy unit per correlator row, and emits at most one event a cycle. Its
+energies are the exact squares of the correlator's accumulators, truncated to 32 bits, as
+the customer's arithmetic requirement asks.
 
 A user puts almost all of its energy into one hypothesis of its group, while shared-channel
 data and noise spread theirs over the twelve shifts. The twelve shifts of a group form a
@@ -13,48 +15,104 @@ group, and a user also leaks a share of its energy into each wrong group. We the
 judge every hypothesis against its own group's total as well as against the noise floor,
 and keep only the best group of each PRB.
 
-Block exponent and decision energy
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Energies
+~~~~~~~~
 
-Exact 24-bit energies for 360 hypotheses at ``ROWS`` a cycle would need sixteen 24-bit
-squarers, so every PRB gets a block exponent instead, and the four accumulators of each
-hypothesis are reduced to 8-bit scaled components before they are squared.
+Every hypothesis gets the exact energy of its four correlator accumulators: the squares of
+antenna 0 I and Q and antenna 1 I and Q, each taken at its full 24 bits as a signed number,
+summed exactly, and truncated by dropping the 12 least significant bits of the sum.
 
-The exponent comes from the pass-0 raw beats of the PRB, which reach the detector at
-least three cycles before its first pass-0 result (the correlator gives five). With ``p``
-the largest ones' complement magnitude of the 48 samples (``v`` for ``v >= 0``, else
-``-v - 1``), every accumulator component lies within ``B = 25 (p + 1) + 16``. The excess
-``x = max(0, bitlength(B) - 7)`` is rounded up to an even count ``2k``, which halves the
-positions of the row shifters.
+``E = (ant0_i^2 + ant0_q^2 + ant1_i^2 + ant1_q^2) >> 12``
+
+This is the energy unit of the whole detector. The noise floor, the floor minimum, every
+threshold and the event energy are in it.
+
+No sum can overflow, because of the correlator's own bound. A rotated pair from the rotator
+bank has each component within 65,536 in magnitude. Its squared magnitude is at most 2^32
+for rotation 0 and at most 4,296,347,648 = 4096 (887^2 + 512^2) for rotations 1 and 2,
+reached near full-scale samples. A lane adds twelve such pairs, each turned by a multiple
+of 90 deg, so each antenna's complex sum has at most twelve times the largest magnitude.
+We use that bound throughout.
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
-     - definition
-     - range
-   * - exponent code ``k``
-     - ``ceil(x / 2)``
-     - 0 to 7
-   * - scaled component ``v``
-     - accumulator shifted right by ``2k`` (towards minus infinity), taken as an 8-bit
-       two's complement code, with -128 read as -127
-     - -127 to 127
-   * - decision energy ``D``
-     - sum of the four ``v^2`` (antenna 0 I, Q, antenna 1 I, Q)
-     - 0 to 64,516
-   * - group total ``T``
-     - sum of the group's twelve ``D``
-     - 0 to 774,192
+     - bound
+     - width
+   * - accumulator component
+     - 12 x 65,536 = 786,432
+     - 21 bits signed (bits 23 to 21 copy bit 20)
+   * - one antenna, ``I^2 + Q^2``
+     - 144 x 4,296,347,648 = 618,674,061,312
+     - below 2^40
+   * - sum of the four squares ``S``
+     - 1,237,348,122,624
+     - below 2^41
+   * - energy ``E = S >> 12``
+     - 302,086,944
+     - below 2^29
+   * - group total ``T``, twelve energies
+     - 3,625,043,328
+     - below 2^32
+   * - share and pair sums (below)
+     - at most ``2 T``
+     - below 2^33
+   * - noise threshold product ``n F_e``
+     - 255 x (2^32 - 1)
+     - below 2^40
 
-The bound guarantees that the shifted value fits 8 bits, and the energy unit asserts it
-in simulation. A decision energy unit is ``16^k / 4096`` energy units.
+Dropping 12 bits is the least truncation with which the group total of twelve energies
+still fits 32 bits (with 11 it could reach 7.25 x 10^9), so every energy, total and floor
+is an unsigned 32-bit value, and the event energy and the floor minimum keep the unit that
+they had. Bits 31 to 29 of every energy are 0. The energy unit asserts in simulation that
+bits 23 to 21 of each accumulator equal bit 20, so its squarers take 21-bit operands and
+give the same result as 24-bit ones.
 
-Each row keeps, while its group arrives shift 0 first, the total and the two strongest
-shifts ``D1 >= D2`` with their scaled components. Shifts 0 and 1 start the pair, and a
-later shift replaces a kept one only when its ``D`` is strictly larger, so ties keep the
-earlier shift. When a group ends, the row copies its
-result to a finished set that the judge reads within the next twelve cycles.
+Each row keeps, while its group arrives shift 0 first, the total ``T`` and the two
+strongest shifts ``E1 >= E2`` with their accumulators. Shifts 0 and 1 start the pair, and
+a later shift replaces a kept one only when its ``E`` is strictly larger, so ties keep the
+earlier shift. When a group ends, the row copies its result to a finished set that the
+judge reads within the next twelve cycles.
+
+Energy pipeline
+~~~~~~~~~~~~~~~
+
+Each correlator row delivers one hypothesis a cycle while it drains, so each row has its
+own energy unit with four squarers, and the unit takes one result every cycle without a
+stall. Four 21-bit squares and their sum do not fit one 678 ps cycle in ASAP7, so the
+squarers are pipelined. With the result on ``result[r]`` in cycle t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - register
+   * - t
+     - ``result[r]``, at the correlator's east edge
+   * - t + 1
+     - input register: the four 21-bit components, shift, group, tag and flags
+   * - t + 2
+     - partial products of the four squares, partly reduced in carry-save form
+   * - t + 3
+     - the four squares summed in carry-save form, two rows
+   * - t + 4
+     - energy register: the carried sum ``S``, of which ``E = S[40:12]`` is kept
+   * - t + 5
+     - running total and strongest two; the finished set at shift 11
+
+The energy latency is therefore 4 cycles, two more than the scaled squares had. The
+partial products of the four squares need about nine carry-save levels, which are split
+over two stages, and the 41-bit carry-propagate add has a stage of its own, so each stage
+stays within the 500 ps that the timing budget gives a register-to-register path.
+
+The added latency leaves the event timing intact. The finished set of a PRB's last group is
+loaded 5 cycles after the PRB's last result. The judge visits the ``ROWS`` rows in up to 5
+cycles, its admission and best-group stages and the event store take 4 more, and the at
+most three events of a PRB then leave on consecutive cycles, because an event no longer
+needs shifting back. The last event of a PRB thus leaves about 17 cycles after the PRB's
+last result at 60 lanes, within the 32 cycles of the event rule below, and the judge still
+reads each finished set well within its twelve cycles.
 
 Group judgement
 ~~~~~~~~~~~~~~~
@@ -69,23 +127,23 @@ keeps every test a single sum.
    * - test
      - rule
    * - single share
-     - ``D1 + (T >> a) >= T``, ``a`` the single share field
+     - ``E1 + (T >> a) >= T``, ``a`` the single share field
    * - pair share
-     - ``D1 + D2 + (T >> b) >= T`` and ``D2 >= 2 (T - D1 - D2)``, ``b`` the pair share
+     - ``E1 + E2 + (T >> b) >= T`` and ``E2 >= 2 (T - E1 - E2)``, ``b`` the pair share
        field
    * - noise
-     - ``D >= N``, the noise threshold of the PRB
+     - ``E >= N``, the noise threshold of the PRB, and the floor is loaded
 
 The strongest shift is admitted when it passes the single or the pair test and the noise
 test. The second shift is admitted when the pair test passes and it passes the noise test
-itself. The group's score is the sum of its admitted energies. Of the groups of one PRB,
-only the first one with the largest nonzero score yields detections, and only for a PRB
-inside the PUCCH region (first PRB to last PRB, both included). Every other PRB gives no
-detection.
+itself. The group's score is the sum of its admitted energies (below 2^32). Of the groups
+of one PRB, only the first one with the largest nonzero score yields detections, and only
+for a PRB inside the PUCCH region (first PRB to last PRB, both included). Every other PRB
+gives no detection.
 
 Two equal users in one group each hold half of the total, so no single-share threshold
 above the wrong-group shares could admit both. The pair test admits them together, and
-its condition on ``D2`` keeps it from admitting a noise shift beside a lone user. At most
+its condition on ``E2`` keeps it from admitting a noise shift beside a lone user. At most
 two hypotheses of a PRB are reported.
 
 The share defaults sit above the largest wrong-group shares of both base-sequence tables
@@ -113,7 +171,7 @@ Events
 
 After the last group of a PRB has been judged, its detections leave in order of strength,
 then ``EVENT_SYMBOL_END`` with the PRB's tag when the PRB closes its symbol. An event
-carries the scaled components shifted back, not the correlator's exact accumulators.
+carries the correlator's exact accumulators and the exact energy.
 
 .. list-table::
    :header-rows: 1
@@ -128,11 +186,10 @@ carries the scaled components shifted back, not the correlator's exact accumulat
      - the hypothesis
      - not defined
    * - ``ant0_i`` to ``ant1_q``
-     - ``v << 2k`` for each component, sign-extended to 24 bits
+     - the hypothesis's four 24-bit accumulators, unchanged
      - not defined
    * - ``energy``
-     - ``E = (ant0_i^2 + ant0_q^2 + ant1_i^2 + ant1_q^2) >> 12`` of the event's own
-       fields, which equals ``(D << 4k) >> 12`` and stays below 2^30
+     - ``E`` of the hypothesis, below 2^29
      - not defined
 
 The events of a PRB leave within 32 cycles of its last result, and a PRB takes at least
@@ -144,17 +201,17 @@ off.
 Noise floor
 ~~~~~~~~~~~
 
-The floor ``F`` estimates the total of a noise-only group in energy units. Every PUCCH-region
-PRB gives a noise sample once judged: the best group's residual ``T - score`` when a group
-was admitted, else the total of group 0, converted with ``(sample << 4k) >> 12`` and
-saturated to 32 bits. The first sample after reset or after detection is turned on loads
-the floor. Every later one
-moves it by ``(x - F) >> 2`` when below the floor and ``(x - F) >> 6`` when above
-(arithmetic shifts), so the floor settles on the quiet PRBs of the region.
+The floor ``F`` estimates the total of a noise-only group in energy units. Every
+PUCCH-region PRB gives a noise sample once judged: the best group's residual ``T - score``
+when a group was admitted, else the total ``T`` of group 0. A sample is below 2^32, so it
+needs no saturation.
 
+Once the floor is loaded, each sample ``x`` moves it by ``(x - F) >> 2`` when below the
+floor and ``(x - F) >> 6`` when above (arithmetic shifts of a 33-bit difference), so the
+floor settles on the quiet PRBs of the region and stays between its old value and ``x``.
 A sample takes effect when the next region PRB has taken its threshold. The noise
-threshold of a PRB and its format 2 tests therefore use the floor after the samples of
-all region PRBs but the one just before it.
+threshold of a PRB and its format 2 tests therefore use the floor after the samples of all
+region PRBs but the one just before it.
 
 .. list-table::
    :header-rows: 1
@@ -164,13 +221,40 @@ all region PRBs but the one just before it.
    * - effective floor ``F_e``
      - ``max(F, floor minimum)``
    * - noise threshold ``N``
-     - ``max(1, min(((n F_e) << 6) >> 4k, 2^17 - 1))`` decision units, ``n`` the noise
-       factor, ``k`` the PRB's exponent code
-   * - DMRS threshold
-     - ``4 f F_e`` squared sample units, ``f`` the DMRS factor
+     - ``max(1, min((n F_e) >> 6, 2^30 - 1))`` energy units, ``n`` the noise factor
+   * - DMRS test
+     - ``2 P > f F_e``, ``f`` the DMRS factor (NR format 2 DMRS search)
 
 A noise hypothesis averages a twelfth of the floor, so the default noise factor (64, a
-full floor) asks a hypothesis for twelve times the mean noise energy.
+full floor) asks a hypothesis for twelve times the mean noise energy. The limit on ``N``
+is above every energy, so it changes no decision and keeps the threshold at 30 bits.
+
+Floor start
+~~~~~~~~~~~
+
+After reset, and whenever detection is turned on, the floor is not loaded and ``F`` holds
+``2^32 - 1``, which no sample can reach. The first symbol that the detector completes in
+this state is the start symbol. It calibrates the floor and reports nothing.
+
+* Every PRB of the start symbol is judged as usual, but no hypothesis passes the noise
+  test, so no group scores and no detection event is sent. The noise sample of each region
+  PRB is therefore the total of its group 0.
+* Each such sample lowers ``F`` to ``min(F, x)`` as soon as it is known, so ``F`` ends as
+  the sample of the quietest region PRB of the symbol.
+* The PRB that closes the start symbol sends its ``EVENT_SYMBOL_END`` as in any symbol.
+  Once that PRB has been judged, the floor counts as loaded if ``F`` is below
+  ``2^32 - 1``. A start symbol without a region PRB leaves the floor unloaded, and the next
+  symbol is a start symbol again.
+* The DMRS test also needs the floor loaded, so the format 2 search finds no DMRS in the
+  start symbol and issues no job. If the start symbol is the configured format 2 start
+  symbol, its run list stays empty and its second symbol gets no job either.
+* The next symbol is judged against the loaded floor, with no sample waiting.
+
+A user that transmits in the start symbol is detected from its next symbol on, as if
+detection had been turned on one symbol later. We chose the smallest sample because a
+region with a few quiet PRBs then starts close to where the floor settles, whatever users
+the other PRBs carry, and because the start needs only the loaded bit and a minimum in
+front of the floor register. A user in the first region PRB no longer sets the floor.
 
 NR format 2 DMRS search
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -184,17 +268,25 @@ the sequence of section 5.2.1 and
 symbol come from the tag, so all 128 slot numbers are served. The sequence starts with the
 first pass-0 beat of the symbol and steps eight bits per PRB.
 
-The samples are scaled like the accumulators, with the sample exponent
-``s = max(0, bitlength(p + 1) - 7)`` of the same peak ``p``, shifted right by ``s``,
-taken as 8 bits and -128 read as -127. For each antenna the sum ``C`` of ``y conj(d)``
-over the four REs is formed, and
+The samples are used at their full 16 bits. For each antenna the sum ``C`` of
+``y conj(d)`` over the four REs is formed exactly, and two energies are truncated to 32
+bits as the hypothesis energies are:
 
-* ``K`` is the sum of the squared real and imaginary parts of both antennas' ``C``,
-* ``Q`` is the sum of the sixteen squared scaled samples.
+* ``K = (C0_re^2 + C0_im^2 + C1_re^2 + C1_im^2) >> 6``, the coherent energy,
+* ``P = (sum of the sixteen squared samples) >> 3``, the DMRS energy.
 
-A clean DMRS gives ``K = 8 Q``. The PRB holds DMRS when ``K + ((8 Q) >> c) >= 8 Q``
-(coherence at least ``1 - 2^-c``) and ``Q << 2s`` exceeds the DMRS threshold. With the
-default factor the threshold is about twice the DMRS energy of a noise-only PRB.
+A sample squared is at most 2^30, so the sixteen sum to at most 2^34 and ``P`` to at most
+2^31. Each term ``y conj(d)`` has a magnitude of at most 65,536, so each ``C`` component
+lies within 2^18 (20 bits signed) and, by the Cauchy-Schwarz inequality, each antenna's
+``|C|^2`` is at most 8 times that antenna's share of the squared samples. The sum of the
+four squares is therefore at most 2^37 and ``K`` at most 2^31. The drops of 6 and 3 bits
+are the least that keep both within 32 bits, and they make a clean DMRS give ``K = P``
+exactly, because ``(8 x) >> 6 = x >> 3``.
+
+The PRB holds DMRS when the floor is loaded, ``K + (P >> c) >= P`` (coherence at least
+``1 - 2^-c``, a 33-bit sum) and ``2 P > f F_e`` (a 40-bit product). With the default
+factor the threshold is about twice the DMRS energy of a noise-only PRB. These tests mean
+what the earlier scaled tests meant, without their rounding.
 
 Consecutive DMRS PRBs form a run. A run ends at a PRB without DMRS, at a gap in the PRB
 numbers, when it reaches the resource size (so two adjacent users give two runs), at the
@@ -289,7 +381,8 @@ Status and errors
      - meaning
    * - ``status[0]``
      - [31:0]
-     - noise floor ``F`` in energy units
+     - noise floor ``F`` in energy units; in the start symbol the smallest sample so far,
+       0xFFFF_FFFF before the first
    * - ``status[1]``
      - [31:0]
      - detection events sent
@@ -318,15 +411,21 @@ Detection on and off
 While ``CFG_CTRL`` bit 0 is clear, the detector's clock gate is closed and ``event_valid``,
 ``job_valid`` and ``errors`` are low. The cycle in which detection turns on clears the
 detector as a reset does (floor, runs, jobs and counters included), because the state
-frozen when it was turned off belongs to an unfinished symbol. The gate is open during
-reset.
+frozen when it was turned off belongs to an unfinished symbol. The floor is then unloaded
+and the next symbol completed is a start symbol. The gate is open during reset.
 
 Measured behaviour
 ~~~~~~~~~~~~~~~~~~
 
 We measured the rules with the reference model on correlator results computed bit-exactly
-from synthetic PRBs of amplitude 3,000, with an independent Rayleigh gain per antenna and
-complex noise. These are figures of the model, not of silicon.
+from synthetic PRBs of amplitude 3,000 with an independent Rayleigh gain per antenna and
+complex noise (seed 5). Each PRB is judged with the default configuration against the
+floor that the model settles to on 216 noise-only PRBs at the same noise power, and the
+floor is not moved by the PRBs measured. Two users of one group each have the full
+amplitude. In the strong and weak case the strong user has amplitude 8,000, the weak one
+30 dB less, and the noise is 20 dB below the weak user. The same inputs were run through
+the model of the scaled arithmetic that this section replaces, for comparison. These are
+figures of the model, not of silicon.
 
 .. list-table::
    :header-rows: 1
@@ -334,29 +433,44 @@ complex noise. These are figures of the model, not of silicon.
    * - case (default thresholds)
      - NR
      - LTE
+     - NR, LTE with the scaled arithmetic
    * - random QPSK data PRBs at 20 dB SNR (20,000 each), PRBs with a detection
-     - 0.24%
-     - 0.29%
+     - 0.28%
+     - 0.31%
+     - 0.28%, 0.29%
    * - one user, PRBs where it is detected at 6, 10 and 20 dB SNR (1,000 each)
-     - 60%, 89%, 99.8%
-     - 60%, 90%, 99.9%
-   * - two users of one group at 10 and 20 dB, PRBs where both are detected
-     - 62%, 98%
-     - 62%, 99%
+     - 63.0%, 89.8%, 99.7%
+     - 63.0%, 89.6%, 99.8%
+     - 59.9%, 89.3%, 99.7%; 58.8%, 88.9%, 99.8%
+   * - two users of one group at 10 and 20 dB SNR each, PRBs where both are detected
+     - 87.3%, 99.7%
+     - 87.7%, 99.8%
+     - 81.4%, 98.7%; 82.4%, 98.5%
+   * - a user 30 dB below another of its group, PRBs where the weak one is detected
+       (1,000)
+     - 99.9%
+     - 99.9%
+     - 3.8%, 4.6%
    * - wrong-group or extra detections in the user cases above
      - none
      - none
+     - 4, none
    * - random QPSK data PRBs passing the DMRS coherence test (10,000)
-     - 1.7%
+     - 1.4%
      -
+     - 1.4%
    * - format 2 PRBs passing the coherence test at 6 and 10 dB (1,000 each)
-     - 73%, 93%
+     - 72.2%, 92.2%
      -
+     - 71.9%, 92.0%
 
-The single-share test limits one user to about 4 dB of SNR per RE in one symbol, and
-three or more users in one group are not reported together. Data PRBs still produce
-about one false detection in 400. A per-symbol choice of the group over all PRBs would
-remove most of them but needs a symbol of storage, which the unit does not have.
+The exact energies matter most where users of one PRB differ in power. The scaled
+arithmetic kept the weak user of the strong and weak case in only a few levels of its
+components and lost it in more than 95% of the PRBs. The single-share test limits one
+user to about 4 dB of SNR per RE in one symbol, and three or more users in one group are
+not reported together. Data PRBs still produce about one false detection in 350. A
+per-symbol choice of the group over all PRBs would remove most of them but needs a symbol
+of storage, which the unit does not have.
 
 Units
 ~~~~~
@@ -368,16 +482,15 @@ Units
      - job
    * - ``detector``
      - configuration fields, clock gate, restart, outputs and status
-   * - ``det_exponent``
-     - peak magnitude of the pass-0 samples, block and sample exponents
    * - ``det_energy``
-     - one per row: scaled components, decision energies, group total, strongest two
-       shifts, finished set
+     - one per row: pipelined squarers, energies, group total, strongest two shifts,
+       finished set
    * - ``det_select``
      - judge, best group of the PRB, noise sample, event queue and event register
    * - ``det_noise_floor``
-     - floor, noise threshold, DMRS threshold
+     - floor, floor start, noise threshold, DMRS threshold
    * - ``det_f2_search``
-     - DMRS capture and correlation, runs, second-symbol list, job queue
+     - DMRS capture and correlation from the full samples, runs, second-symbol list, job
+       queue
    * - ``det_gold``
      - pseudo-random sequence from ``c_init``, eight bits per PRB
