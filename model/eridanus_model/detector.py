@@ -24,7 +24,9 @@ Usage
              is lost.
 
 detector.status() gives status words 0 to 2. Turning detection on clears the RTL as a
-reset does, so a new Detector stands for it. The rows parameter does not change any
+reset does, so a new Detector stands for it; its floor is unloaded, and the first symbol
+that it completes (the PRB with symbol_last) is the start symbol, which gives no detection
+and no job and leaves the floor at its smallest region sample. The rows parameter does not change any
 result: the judge visits the groups in group order for every row count.
 """
 
@@ -44,12 +46,14 @@ CFG_DETECT0 = 3
 EVENT_DETECTION = 0
 EVENT_SYMBOL_END = 1
 
-MANTISSA = 7                                    # magnitude bits kept after the block exponent
-CLIP = (1 << MANTISSA) - 1                      # scaled values lie in -127 .. 127
-THRESHOLD_MAX = (1 << 17) - 1
-ENERGY_MAX = (1 << 32) - 1
+ENERGY_DROP = 12                                # low bits of the four squares that the energy drops
+ACCUMULATOR_BOUND = 1 << 20                     # every correlator component lies within +-786,432
+THRESHOLD_MAX = (1 << 30) - 1
+FLOOR_EMPTY = (1 << 32) - 1                     # floor before the start symbol has loaded it
 FLOOR_RISE = 6
 FLOOR_FALL = 2
+K_DROP = 6
+P_DROP = 3
 RUN_LIST = 8                                    # first-symbol runs kept for the second symbol
 
 DEFAULT_SINGLE_SHARE = 2                        # share 1 - 2^-2 = 0.75
@@ -125,51 +129,16 @@ class Settings:
 
 # ARITHMETIC
 
-def peak(raw):
-    """Largest ones' complement magnitude (v, or -v - 1 for a negative v) of the samples."""
-    return max(int(v) if v >= 0 else -int(v) - 1 for beat in raw for v in beat)
+def energy(acc):
+    """Energy of one hypothesis: the four accumulators squared at full width, summed, 12 bits dropped.
 
-
-def exponent(raw):
-    """Block exponent of the accumulators of a PRB, from its pass-0 samples.
-
-    Every sample magnitude is at most m + 1, so no accumulator component exceeds
-    25 (m + 1) + 16. The exponent is the smallest even shift that leaves at most 7
-    magnitude bits; even exponents halve the shifter.
+    The correlator keeps every component within +-786,432, so bits 23 to 21 copy bit 20, the
+    sum stays below 2^41 and the energy below 2^29.
     """
-    bound = 25 * (peak(raw) + 1) + 16
-    excess = max(0, bound.bit_length() - MANTISSA)
-    return excess + (excess & 1)
-
-
-def sample_exponent(raw):
-    """Block exponent of the samples of a PRB: m + 1 shifted right by it fits 7 bits."""
-    return max(0, (peak(raw) + 1).bit_length() - MANTISSA)
-
-
-def scaled(value, shift):
-    """Value shifted right (towards minus infinity) and clipped to -127 .. 127."""
-    return max(-CLIP, min(CLIP, value >> shift))
-
-
-def scaled_components(acc, shift):
-    """The four scaled accumulator components of a hypothesis."""
-    return tuple(scaled(v, shift) for v in acc)
-
-
-def decision_energy(components):
-    """Decision energy D: the sum of the squared scaled components."""
-    return sum(v * v for v in components)
-
-
-def event_accumulators(components, shift):
-    """Accumulators carried by a detection event: the scaled components shifted back."""
-    return tuple(v << shift for v in components)
-
-
-def event_energy(energy, shift):
-    """Event energy E = (sum of the event accumulators squared) >> 12 = (D << 2 shift) >> 12."""
-    return min((energy << (2 * shift)) >> 12, ENERGY_MAX)
+    for value in acc:
+        if not -ACCUMULATOR_BOUND <= value < ACCUMULATOR_BOUND:
+            raise ValueError("accumulator %d outside the correlator's bound" % value)
+    return sum(v * v for v in acc) >> ENERGY_DROP
 
 
 def dmrs_cinit(slot, symbol, scrambling):
@@ -178,28 +147,28 @@ def dmrs_cinit(slot, symbol, scrambling):
 
 
 def dmrs_correlation(raw, tag, scrambling):
-    """Coherent energy K and DMRS energy Q of a PRB on REs 1, 4, 7, 10, in scaled samples.
+    """Coherent energy K and DMRS energy P of a PRB on REs 1, 4, 7, 10, from the full samples.
 
-    Samples are scaled by the sample exponent. The DMRS value of RE 3k + 1 is
-    (1 - 2 c(8 prb + 2k)) + j (1 - 2 c(8 prb + 2k + 1)), unnormalized; each antenna's sum
-    of y conj(d) is squared and added into K, and Q is the sum of the squared samples.
+    The DMRS value of RE 3k + 1 is (1 - 2 c(8 prb + 2k)) + j (1 - 2 c(8 prb + 2k + 1)),
+    unnormalized. Each antenna's sum of y conj(d) is squared and the four squares are added,
+    then 6 bits are dropped (K). The sixteen squared samples are added and 3 bits dropped (P).
+    A clean DMRS gives K = P.
     """
-    shift = sample_exponent(raw)
     bits = prbs.sequence(dmrs_cinit(tag.slot, tag.symbol, scrambling), 8, 8 * tag.prb)
     sums = [0, 0, 0, 0]
-    energy = 0
+    power = 0
     for k in range(4):
         a = 1 - 2 * int(bits[2 * k])
         b = 1 - 2 * int(bits[2 * k + 1])
-        beat = [scaled(v, shift) for v in raw[3 * k + 1]]
-        energy += sum(v * v for v in beat)
+        beat = raw[3 * k + 1]
+        power += sum(v * v for v in beat)
         for antenna in range(2):
             i = beat[2 * antenna]
             q = beat[2 * antenna + 1]
             sums[2 * antenna] += a * i + b * q
             sums[2 * antenna + 1] += a * q - b * i
-    coherent = sum(v * v for v in sums)
-    return coherent, energy, shift
+    coherent = sum(v * v for v in sums) >> K_DROP
+    return coherent, power >> P_DROP
 
 
 def correlate_all(raw, lte=False):
@@ -210,7 +179,7 @@ def correlate_all(raw, lte=False):
 # GROUP JUDGEMENT
 
 def top_two(energies):
-    """(D1, c1, D2, c2) in arrival order: a later shift replaces only a strictly smaller one."""
+    """(E1, c1, E2, c2) in arrival order: a later shift replaces only a strictly smaller one."""
     d1, c1 = energies[0], 0
     d2, c2 = energies[1], 1
     if d2 > d1:
@@ -225,21 +194,22 @@ def top_two(energies):
 
 
 def judge(energies, single_share, pair_share, noise_threshold):
-    """Admitted (shift, D) pairs of one group and its score.
+    """Admitted (shift, E) pairs of one group and its score.
 
-    The group total T is the sum of the twelve decision energies, D1 and D2 the two
-    largest. A share field a stands for the share 1 - 2^-a of T. The strongest shift is
-    admitted alone when D1 + (T >> a) >= T (a = single_share). Both are admitted as a pair
-    when D1 + D2 + (T >> b) >= T (b = pair_share) and D2 holds at least twice what is
-    left (D2 >= 2 (T - D1 - D2)). Every admitted shift also needs D >= the noise
-    threshold. The score is the sum of the admitted energies.
+    The group total T is the sum of the twelve energies, E1 and E2 the two largest. A share
+    field a stands for the share 1 - 2^-a of T. The strongest shift is admitted alone when
+    E1 + (T >> a) >= T (a = single_share). Both are admitted as a pair when
+    E1 + E2 + (T >> b) >= T (b = pair_share) and E2 holds at least twice what is left
+    (E2 >= 2 (T - E1 - E2)). Every admitted shift also needs E >= the noise
+    threshold; a threshold of None (floor not loaded) admits nothing. The score is the sum of
+    the admitted energies.
     """
     total = sum(energies)
     d1, c1, d2, c2 = top_two(energies)
     single = d1 + (total >> single_share) >= total
     pair = d1 + d2 + (total >> pair_share) >= total and d2 >= 2 * (total - d1 - d2)
     admitted = []
-    if (single or pair) and d1 >= noise_threshold:
+    if noise_threshold is not None and (single or pair) and d1 >= noise_threshold:
         admitted.append((c1, d1))
         if pair and d2 >= noise_threshold:
             admitted.append((c2, d2))
@@ -254,7 +224,7 @@ class Detector:
     def __init__(self, cfg, rows=4):
         self.settings = Settings.from_words(cfg)
         self.rows = rows
-        self.floor = 0
+        self.floor = FLOOR_EMPTY
         self.floor_loaded = False
         self.detections = 0
         self.f2_jobs = 0
@@ -274,7 +244,7 @@ class Detector:
         """Status words 0 to 2 of the detector."""
         floor = self.floor
         f2 = (self.f2_jobs & 0xFFFF) | (min(self.f2_lost, 255) << 16) | (min(self.dropped, 255) << 24)
-        return [floor, self.detections & ENERGY_MAX, f2]
+        return [floor, self.detections & 0xFFFFFFFF, f2]
 
     # HELPERS
 
@@ -285,23 +255,27 @@ class Detector:
     def floor_effective(self):
         return max(self.floor, self.settings.floor_minimum)
 
-    def noise_threshold(self, shift):
-        """Noise test threshold of a PRB in decision energy units.
+    def noise_threshold(self):
+        """Noise test threshold of a PRB in energy units, or None before the floor is loaded.
 
-        The floor is a group total in energy units; a noise hypothesis averages a twelfth of
-        it. The factor is in 64ths of the floor, and a decision energy unit is 4^shift / 4096
-        energy units.
+        The floor is a group total; a noise hypothesis averages a twelfth of it. The factor is
+        in 64ths of the floor.
         """
-        value = ((self.settings.noise_factor * self.floor_effective()) << 6) >> (2 * shift)
+        if not self.floor_loaded:
+            return None
+        value = (self.settings.noise_factor * self.floor_effective()) >> 6
         return max(1, min(value, THRESHOLD_MAX))
 
-    def update_floor(self, total):
-        """Floor update with a noise sample in energy units."""
-        if not self.floor_loaded:
-            self.floor = total
-            self.floor_loaded = True
-        else:
-            self.floor += (total - self.floor) >> (FLOOR_FALL if total < self.floor else FLOOR_RISE)
+    def dmrs_present(self, coherent, power):
+        """DMRS tests of a PRB: coherence and power against the floor, never before it is loaded."""
+        s = self.settings
+        return (self.floor_loaded
+                and coherent + (power >> s.coherence) >= power
+                and 2 * power > s.dmrs_factor * self.floor_effective())
+
+    def update_floor(self, sample):
+        """Floor update with a noise sample in energy units, once the floor is loaded."""
+        self.floor += (sample - self.floor) >> (FLOOR_FALL if sample < self.floor else FLOOR_RISE)
 
     def issue(self, tag, prbs_count, second):
         job = Job(Tag(tag.slot, tag.symbol, tag.prb), prbs_count, self.next_id, int(second))
@@ -350,9 +324,8 @@ class Detector:
         if tag.symbol != s.f2_start or not self.in_region(tag.prb):
             return jobs
 
-        coherent, energy, shift = dmrs_correlation(raw, tag, s.f2_scrambling)
-        present = (coherent + ((8 * energy) >> s.coherence) >= 8 * energy
-                   and (energy << (2 * shift)) > (s.dmrs_factor * self.floor_effective()) << 2)
+        coherent, power = dmrs_correlation(raw, tag, s.f2_scrambling)
+        present = self.dmrs_present(coherent, power)
 
         if present:
             if self.run is not None and self.run[0].prb + self.run[1] == tag.prb:
@@ -379,36 +352,41 @@ class Detector:
         if not s.detect:
             return events, []
 
-        shift = exponent(raw)
         jobs = self.f2_search(tag, raw)
 
         if self.in_region(tag.prb):
-            threshold = self.noise_threshold(shift)
+            threshold = self.noise_threshold()
             if self.pending is not None:
                 self.update_floor(self.pending)
+                self.pending = None
             best_score = 0
             best = []
             best_group = 0
             best_total = 0
             group0_total = 0
             for group in range(GROUPS):
-                components = [scaled_components(results[group][c], shift) for c in range(SHIFTS)]
-                energies = [decision_energy(v) for v in components]
+                energies = [energy(results[group][c]) for c in range(SHIFTS)]
                 if group == 0:
                     group0_total = sum(energies)
                 admitted, score = judge(energies, s.single_share, s.pair_share, threshold)
                 if score > best_score:
                     best_score = score
-                    best = [(c, d, components[c]) for c, d in admitted]
+                    best = admitted
                     best_group = group
                     best_total = sum(energies)
-            for c, d, components in best:
-                acc = event_accumulators(components, shift)
-                events.append(Event(EVENT_DETECTION, Tag(tag.slot, tag.symbol, tag.prb), best_group, c,
-                                    event_energy(d, shift), *acc))
+            for c, e in best:
+                events.append(Event(EVENT_DETECTION, Tag(tag.slot, tag.symbol, tag.prb), best_group, c, e,
+                                    *results[best_group][c]))
             self.detections += len(best)
             noise = best_total - best_score if best else group0_total
-            self.pending = min((noise << (2 * shift)) >> 12, ENERGY_MAX)
+            if self.floor_loaded:
+                self.pending = noise
+            else:
+                self.floor = min(self.floor, noise)
+
+        # The start symbol ends here: the floor is loaded if a region PRB gave a sample.
+        if symbol_last and not self.floor_loaded and self.floor != FLOOR_EMPTY:
+            self.floor_loaded = True
 
         if symbol_last:
             events.append(Event(EVENT_SYMBOL_END, Tag(tag.slot, tag.symbol, tag.prb)))

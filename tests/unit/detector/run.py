@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import glob
 import os
 import subprocess
 import sys
@@ -14,11 +15,9 @@ from eridanus_model import correlator, detector, generator, sequences  # noqa: E
 from eridanus_model.correlator import Tag  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
-SOURCES = [
-    "rtl/eridanus_pkg.sv", "sim/ICGx1_ASAP7_75t_R.sv", "rtl/clock_gate.sv", "rtl/det_gold.sv",
-    "rtl/det_exponent.sv", "rtl/det_energy.sv", "rtl/det_noise_floor.sv", "rtl/det_select.sv",
-    "rtl/det_f2_search.sv", "rtl/detector.sv",
-]
+SOURCES = ["rtl/eridanus_pkg.sv", "sim/ICGx1_ASAP7_75t_R.sv", "rtl/clock_gate.sv"]
+SOURCES += sorted(os.path.relpath(path, ROOT) for path in glob.glob(os.path.join(ROOT, "rtl", "det_*.sv")))
+SOURCES += ["rtl/detector.sv"]
 AMPLITUDE = 3000.0
 
 
@@ -45,20 +44,25 @@ def check_model(rng):
             failures.append("default shares below the wrong-group shares (%s)" % ("LTE" if lte else "NR"))
         print("wrong-group share %s: single %.3f, pair %.3f" % ("LTE" if lte else "NR", single, pair))
 
-    # The exponent must keep every component within 8 bits without clipping.
-    for _ in range(20):
-        scale = int(rng.choice([40, 700, 32767]))
-        raw = [tuple(int(v) for v in rng.integers(-scale - 1, scale + 1, 4)) for _ in range(12)]
-        shift = detector.exponent(raw)
-        for row in detector.correlate_all(raw, bool(rng.integers(2))):
-            for acc in row:
-                if any(not -128 <= v >> shift <= 127 for v in acc):
-                    failures.append("component outside 8 bits at exponent %d" % shift)
+    # Full-scale PRBs that match one hypothesis stay within the bounds of the energy table.
+    for lte in (False, True):
+        for group, shift in ((0, 0), (6, 7), (29, 11)):
+            phi = np.array(sequences.base_phases(group, lte))
+            user = np.exp(1j * (phi * np.pi / 4 + 2 * np.pi * shift * np.arange(12) / 12))
+            for scale in (32767.0, 46341.0):
+                raw = quantize(scale * user[:, None] * np.array([[1.0, 1.0]]))
+                failures += bound_problems(raw, lte)
+    failures += bound_problems([(-32768, -32768, -32768, -32768)] * 12, False)
 
     # One user in each group is detected alone, and data PRBs seldom give a detection.
     noise_rng = np.random.default_rng(11)
     for lte in (False, True):
-        unit = detector.Detector([1, 16, 15], rows=4)
+        unit = detector.Detector([3 if lte else 1, 16, 15], rows=4)
+        for prb in range(16):
+            raw = quantize((noise_rng.normal(size=(12, 2)) + 1j * noise_rng.normal(size=(12, 2))) * AMPLITUDE / 10)
+            events, _ = unit.prb(Tag(0, 13, prb), detector.correlate_all(raw, lte), raw, prb == 15)
+            if [e for e in events if e.kind == detector.EVENT_DETECTION]:
+                failures.append("detection in the start symbol")
         for group in range(30):
             shift = group % 12
             phi = np.array(sequences.base_phases(group, lte))
@@ -82,10 +86,24 @@ def check_model(rng):
     values = np.zeros(12, dtype=np.complex128)
     values[1::3] = generator.nr_f2_dmrs(tag.slot, tag.symbol, 501, tag.prb)
     raw = quantize(AMPLITUDE * values[:, None] * np.array([[1.0, 0.5j]]))
-    coherent, energy, _ = detector.dmrs_correlation(raw, tag, 501)
-    if not 0.999 * 8 * energy <= coherent <= 8 * energy:
-        failures.append("clean DMRS gives K %d, 8 Q %d" % (coherent, 8 * energy))
+    coherent, power = detector.dmrs_correlation(raw, tag, 501)
+    if not 0.999 * power <= coherent <= power:
+        failures.append("clean DMRS gives K %d, P %d" % (coherent, power))
     return failures
+
+
+def bound_problems(raw, lte):
+    """Accumulators, energies and group totals of a PRB against the bounds of the specification."""
+    problems = []
+    for row in detector.correlate_all(raw, lte):
+        energies = []
+        for acc in row:
+            if any(abs(v) > 786432 for v in acc):
+                problems.append("accumulator beyond 786,432: %s" % (acc,))
+            energies.append(detector.energy(acc))
+        if max(energies) > 302086944 or sum(energies) > 3625043328:
+            problems.append("energy %d or group total %d beyond its bound" % (max(energies), sum(energies)))
+    return problems
 
 
 # CASES
