@@ -8,6 +8,12 @@ backpressure, one energy unit per correlator row, and emits at most one event a 
 energies are the exact squares of the correlator's accumulators, truncated to 32 bits, as
 the customer's arithmetic requirement asks.
 
+The detector covers the energy tests and the format 2 DMRS search of the customer's detector
+unit. Cover-code combining across symbols and the format 0 and 1 decisions are made from its
+events by the candidates and reports unit. The format 2 search runs over the PUCCH region,
+and its jobs are served from the RE delay's 64 PRBs, which is the 64-PRB window of the
+requirement.
+
 A user puts almost all of its energy into one hypothesis of its group, while shared-channel
 data and noise spread theirs over the twelve shifts. The twelve shifts of a group form a
 complete DFT of the PRB, so the sum of a group's twelve energies is the same for every
@@ -27,12 +33,15 @@ summed exactly, and truncated by dropping the 12 least significant bits of the s
 This is the energy unit of the whole detector. The noise floor, the floor minimum, every
 threshold and the event energy are in it.
 
-No sum can overflow, because of the correlator's own bound. A rotated pair from the rotator
-bank has each component within 65,536 in magnitude. Its squared magnitude is at most 2^32
-for rotation 0 and at most 4,296,347,648 = 4096 (887^2 + 512^2) for rotations 1 and 2,
-reached near full-scale samples. A lane adds twelve such pairs, each turned by a multiple
-of 90 deg, so each antenna's complex sum has at most twelve times the largest magnitude.
-We use that bound throughout.
+No sum can overflow, because of the correlator's own bound, which we derive here from the
+rotator bank's formulas (RE path section). Rotation 0 is ``(x, y)`` with ``x = I + Q`` from
+-65,536 to 65,534 and ``y = Q - I`` within 65,535. The components of rotations 1 and 2 are
+``floor((375 I + 1399 Q) / 1024)`` and the like, within 56,768. So every rotated component
+lies within 65,536, and a lane's twelve terms keep each accumulator component within
+786,432. The squared magnitude of a rotated pair is at most 2^32 for rotation 0 and at most
+4,296,347,648 = 4096 (887^2 + 512^2) for rotations 1 and 2, reached near full-scale
+samples. The quadrant turns keep magnitudes, so each antenna's complex sum has at most twelve
+times the largest magnitude.
 
 .. list-table::
    :header-rows: 1
@@ -62,17 +71,24 @@ We use that bound throughout.
      - 255 x (2^32 - 1)
      - below 2^40
 
-Dropping 12 bits is the least truncation with which the group total of twelve energies
-still fits 32 bits (with 11 it could reach 7.25 x 10^9), so every energy, total and floor
-is an unsigned 32-bit value, and the event energy and the floor minimum keep the unit that
-they had. Bits 31 to 29 of every energy are 0. The energy unit asserts in simulation that
-bits 23 to 21 of each accumulator equal bit 20, so its squarers take 21-bit operands and
-give the same result as 24-bit ones.
+We drop 12 bits because that keeps the unit in which the candidate table already takes the
+event energy and the floor minimum is configured, and because with it the group total fits
+32 bits even by the simple bound of twelve largest energies above, which needs no argument
+about the group's DFT. By that argument the group total is in fact close to the largest
+single energy, so fewer bits could be dropped, but the unit would then change in every
+consumer. Every energy, total and floor is an unsigned 32-bit value. Bits 31 to 29 of every
+energy are 0.
+
+The bound is a property of the correlator's arithmetic, so bits 23 to 21 of every
+accumulator equal bit 20, and the squarers take 21-bit operands and give the same result as
+24-bit ones. The energy unit asserts this in simulation and the model raises an error if it
+fails, which no input can cause.
 
 Each row keeps, while its group arrives shift 0 first, the total ``T`` and the two
-strongest shifts ``E1 >= E2`` with their accumulators. Shifts 0 and 1 start the pair, and
-a later shift replaces a kept one only when its ``E`` is strictly larger, so ties keep the
-earlier shift. When a group ends, the row copies its result to a finished set that the
+strongest shifts ``E1 >= E2`` with their accumulators. Shifts 0 and 1 start the pair, with
+``E1`` the larger of the two (shift 0 when they are equal), and a later shift replaces a
+kept one only when its ``E`` is strictly larger. Ties therefore keep the earlier shift, and
+of two equal energies the earlier shift is ``E1``. When a group ends, the row copies its result to a finished set that the
 judge reads within the next twelve cycles.
 
 Energy pipeline
@@ -106,13 +122,15 @@ partial products of the four squares need about nine carry-save levels, which ar
 over two stages, and the 41-bit carry-propagate add has a stage of its own, so each stage
 stays within the 500 ps that the timing budget gives a register-to-register path.
 
-The added latency leaves the event timing intact. The finished set of a PRB's last group is
-loaded 5 cycles after the PRB's last result. The judge visits the ``ROWS`` rows in up to 5
-cycles, its admission and best-group stages and the event store take 4 more, and the at
-most three events of a PRB then leave on consecutive cycles, because an event no longer
-needs shifting back. The last event of a PRB thus leaves about 17 cycles after the PRB's
-last result at 60 lanes, within the 32 cycles of the event rule below, and the judge still
-reads each finished set well within its twelve cycles.
+The added latency leaves the event timing intact. ``ROWS = LANES/12`` is 2 at the signed-off
+24 lanes and at most 5 (60 lanes), and row r carries group ``ROWS p + r`` in pass p (RE path
+section). With the PRB's last result in cycle t, the finished sets are loaded in cycle t + 5
+and read in cycles t + 6 to t + 5 + ROWS. A row without a group in the last pass has no
+finished set and its visit is empty. The admission and best-group stages and the event store
+take 4 more cycles, and the at most three events of a PRB then leave on consecutive cycles,
+because an event no longer needs shifting back. The last event of a PRB therefore leaves by
+cycle t + 12 + ROWS (t + 17 at 60 lanes), within the 32 cycles of the event rule below, and
+the judge reads each finished set within its twelve cycles.
 
 Group judgement
 ~~~~~~~~~~~~~~~
@@ -132,7 +150,7 @@ keeps every test a single sum.
      - ``E1 + E2 + (T >> b) >= T`` and ``E2 >= 2 (T - E1 - E2)``, ``b`` the pair share
        field
    * - noise
-     - ``E >= N``, the noise threshold of the PRB, and the floor is loaded
+     - ``E >= N``, the noise threshold of the PRB; waived in the start symbol
 
 The strongest shift is admitted when it passes the single or the pair test and the noise
 test. The second shift is admitted when the pair test passes and it passes the noise test
@@ -143,8 +161,11 @@ gives no detection.
 
 Two equal users in one group each hold half of the total, so no single-share threshold
 above the wrong-group shares could admit both. The pair test admits them together, and
-its condition on ``E2`` keeps it from admitting a noise shift beside a lone user. At most
-two hypotheses of a PRB are reported.
+its condition on ``E2`` keeps it from admitting a noise shift beside a lone user on input
+with noise. On noise-free input the rest can be 0, and a shift holding only the lone user's
+leakage then passes the pair test. Only the noise test stops it, so a bench that feeds
+noise-free PRBs must configure a floor minimum above the leakage. At most two hypotheses of
+a PRB are reported.
 
 The share defaults sit above the largest wrong-group shares of both base-sequence tables
 (3GPP TS 38.211, section 5.2.2.2, and 3GPP TS 36.211, section 5.5.1.2). We computed them
@@ -169,9 +190,12 @@ for one user without noise in every pair of groups:
 Events
 ~~~~~~
 
-After the last group of a PRB has been judged, its detections leave in order of strength,
-then ``EVENT_SYMBOL_END`` with the PRB's tag when the PRB closes its symbol. An event
-carries the correlator's exact accumulators and the exact energy.
+After the last group of a PRB has been judged, its detections leave, ``E1`` first, then
+``EVENT_SYMBOL_END`` with the PRB's tag when the PRB closes its symbol. A PRB closes its
+symbol when its results carry ``symbol_last``, which the RE path sets on the PRB that ended
+with ``tlast`` or on the last PRB written before an overflow, so every symbol whose first PRB
+was written has exactly one. An event carries the correlator's exact accumulators and the
+exact energy.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +216,12 @@ carries the correlator's exact accumulators and the exact energy.
      - ``E`` of the hypothesis, below 2^29
      - not defined
 
-The events of a PRB leave within 32 cycles of its last result, and a PRB takes at least
-72 cycles, so the single PRB of queued events is free again in time. A PRB that finds it
-still busy is dropped whole (its detections and its symbol end), counted and flagged. With
-the correlator's pass rate this cannot happen. ``event_valid`` is low while detection is
-off.
+The event bus has no ready, as every result-side bus of the block. The events of a PRB
+leave within 32 cycles of its last result (by t + 12 + ROWS, above), and the last results of
+two PRBs are at least 72 cycles apart (six passes of 12 cycles at 60 lanes, more at fewer
+lanes, and replays only add gaps). The single PRB of events held for output is therefore
+always free when the next PRB is judged, and the detector has no drop path.
+``event_valid`` is low while detection is off.
 
 Noise floor
 ~~~~~~~~~~~
@@ -206,12 +231,22 @@ PUCCH-region PRB gives a noise sample once judged: the best group's residual ``T
 when a group was admitted, else the total ``T`` of group 0. A sample is below 2^32, so it
 needs no saturation.
 
-Once the floor is loaded, each sample ``x`` moves it by ``(x - F) >> 2`` when below the
-floor and ``(x - F) >> 6`` when above (arithmetic shifts of a 33-bit difference), so the
-floor settles on the quiet PRBs of the region and stays between its old value and ``x``.
-A sample takes effect when the next region PRB has taken its threshold. The noise
-threshold of a PRB and its format 2 tests therefore use the floor after the samples of all
-region PRBs but the one just before it.
+Each region PRB takes the floor once, in the cycle in which its first pass-0 beat (RE 0) is
+on the raw bus. Its DMRS test and its noise threshold both use the value taken then, and the
+floor's loaded bit taken with it. The sample of a region PRB is applied right after the next
+region PRB has taken the floor, whenever the sample is ready. With back-to-back passes the
+sample of PRB k - 1 is ready only while PRB k is in its passes, so PRB k uses the floor after
+the samples of all region PRBs before k - 1. A loaded floor moves with each sample ``x``:
+
+* below the floor, by ``(x - F) >> 2``, an arithmetic shift that rounds down, so by at least
+  one unit;
+* otherwise by ``(x - F + 63) >> 6``, rounded up, so a sample above the floor always lifts it
+  by at least one unit.
+
+Either step keeps ``F`` between its old value and ``x``. The floor settles on the quiet PRBs
+of the region. The model settles at 0.79 to 0.80 of the mean noise-only group total for
+noise variances of 1,800 to 100,000 LSB^2 per complex sample, and at 0.83 and 0.91 for 800
+and 200 LSB^2, where the truncation of each energy takes a larger share.
 
 .. list-table::
    :header-rows: 1
@@ -225,36 +260,46 @@ region PRBs but the one just before it.
    * - DMRS test
      - ``2 P > f F_e``, ``f`` the DMRS factor (NR format 2 DMRS search)
 
-A noise hypothesis averages a twelfth of the floor, so the default noise factor (64, a
-full floor) asks a hypothesis for twelve times the mean noise energy. The limit on ``N``
-is above every energy, so it changes no decision and keeps the threshold at 30 bits.
+A noise hypothesis averages a twelfth of the group total. With the floor at 0.8 of the mean
+total, the default noise factor (64, a full floor) asks a hypothesis for about 9.5 times the
+mean noise energy, and the default DMRS factor (28) asks for about 1.55 times the DMRS
+energy of a noise-only PRB. The limit on ``N`` is above every energy, so it changes no
+decision and keeps the threshold at 30 bits.
 
 Floor start
 ~~~~~~~~~~~
 
 After reset, and whenever detection is turned on, the floor is not loaded and ``F`` holds
-``2^32 - 1``, which no sample can reach. The first symbol that the detector completes in
-this state is the start symbol. It calibrates the floor and reports nothing.
+``2^32 - 1``, which no sample can reach. The detector ignores every result and raw beat
+until the first pass-0 beat of a PRB 0 arrives, so a symbol in progress at turn-on gives
+nothing. The symbol of that PRB 0 is the start symbol. It calibrates the floor and reports
+nothing.
 
-* Every PRB of the start symbol is judged as usual, but no hypothesis passes the noise
-  test, so no group scores and no detection event is sent. The noise sample of each region
-  PRB is therefore the total of its group 0.
-* Each such sample lowers ``F`` to ``min(F, x)`` as soon as it is known, so ``F`` ends as
-  the sample of the quietest region PRB of the symbol.
+* Every PRB of the start symbol is judged with the share tests alone, because there is no
+  floor for the noise test. No detection event is sent and the detection count does not
+  move. The noise sample of a region PRB is the usual one, so a PRB with one or two users
+  that the share tests admit gives the residual of its best group, which is noise.
+* Each sample lowers ``F`` to ``min(F, x)``, applied at the same point as a tracking step.
 * The PRB that closes the start symbol sends its ``EVENT_SYMBOL_END`` as in any symbol.
-  Once that PRB has been judged, the floor counts as loaded if ``F`` is below
-  ``2^32 - 1``. A start symbol without a region PRB leaves the floor unloaded, and the next
-  symbol is a start symbol again.
-* The DMRS test also needs the floor loaded, so the format 2 search finds no DMRS in the
-  start symbol and issues no job. If the start symbol is the configured format 2 start
-  symbol, its run list stays empty and its second symbol gets no job either.
-* The next symbol is judged against the loaded floor, with no sample waiting.
+* The DMRS test needs the floor loaded, so the format 2 search finds no DMRS in the start
+  symbol and issues no job. If the start symbol is the configured format 2 start symbol, its
+  run list stays empty and its second symbol gets no job either.
+* When the first pass-0 beat of the next symbol's PRB 0 arrives, the floor is loaded if
+  ``F`` is above 0 and below ``2^32 - 1``, and that PRB takes the loaded floor. The sample
+  of the start symbol's last region PRB is then applied as a tracking step. Otherwise ``F``
+  returns to ``2^32 - 1`` and the new symbol is another start symbol. This happens when no
+  region PRB of the start symbol had a sample ready in time (a one-PRB region, or a region
+  cut off by an overflow) or when every sample was 0 (an idle front end).
 
 A user that transmits in the start symbol is detected from its next symbol on, as if
-detection had been turned on one symbol later. We chose the smallest sample because a
-region with a few quiet PRBs then starts close to where the floor settles, whatever users
-the other PRBs carry, and because the start needs only the loaded bit and a minimum in
-front of the floor register. A user in the first region PRB no longer sets the floor.
+detection had been turned on one symbol later, provided that the start symbol has at least
+one region PRB whose sample is noise: a PRB without users, or one whose users the share
+tests admit. When every region PRB holds three or more users of one group, or shared-channel
+data, the smallest sample still carries user energy and the thresholds start high, as they
+would with any floor taken from that symbol. We chose the smallest sample because a region
+with a few quiet PRBs then starts close to where the floor settles, and because the start
+needs only the loaded bit, a minimum in front of the floor register and the waived noise
+test.
 
 NR format 2 DMRS search
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,8 +310,12 @@ PRB and correlates them with the DMRS of 3GPP TS 38.211, section 6.4.1.3.2: the 
 RE ``3k' + 1`` is ``(1 - 2 c(2m)) + j (1 - 2 c(2m + 1))`` with ``m = 4 PRB + k'``, ``c``
 the sequence of section 5.2.1 and
 ``c_init = (2^17 (14 n_slot + l + 1) (2 N_ID^0 + 1) + 2 N_ID^0) mod 2^31``. Slot and
-symbol come from the tag, so all 128 slot numbers are served. The sequence starts with the
-first pass-0 beat of the symbol and steps eight bits per PRB.
+symbol come from the tag, so all 128 slot numbers are served. The PRB of a tag counts from
+the symbol's first PRB (RE path section), so the pass-0 PRBs of a symbol arrive as 0, 1, 2
+and so on without a gap. The sequence therefore starts with the first pass-0 beat of the
+symbol and steps eight bits per PRB, which puts it at bit ``8 PRB`` for every PRB. The
+carrier's PRB 0 is taken as common resource block 0 (point A at the carrier's lowest
+subcarrier), so a carrier placed above point A is not served.
 
 The samples are used at their full 16 bits. For each antenna the sum ``C`` of
 ``y conj(d)`` over the four REs is formed exactly, and two energies are truncated to 32
@@ -307,10 +356,19 @@ path its first symbol either finds no free slot or is given up once the passes r
 symbol two later or another slot, and is counted there as well. No report is sent for such
 a user.
 
-Jobs wait in a two-entry queue. ``job.id`` is taken from a counter that steps 0 to 7 with
-every accepted job. A job that the RE delay has not taken within 24 pass-0 PRBs of being
-queued is dropped, because its PRBs have then left the buffer. A job that finds the queue
-full is lost. Every loss is counted and flagged.
+A second-symbol job carries the slot and symbol of the second symbol, the run's first PRB
+and its length, with ``second_symbol`` set. A kept run whose last PRB does not arrive in the
+second symbol is never issued, and is neither counted nor flagged. The list is cleared at
+the next format 2 start symbol begins.
+
+Jobs wait in a two-entry queue. A job counts as accepted when the RE delay takes it.
+``job.id`` is taken from a counter that steps 0 to 7 with every accepted job, so accepted
+jobs carry consecutive ids. A job that the RE delay has not taken within 24 pass-0 PRBs of
+being queued is dropped, because its PRBs have then left the buffer. A job that finds the
+queue full is lost, and a first-symbol run that found the queue full is still kept for the
+second symbol if it is among the first eight. Losses are counted per cycle: a cycle with a
+lost job, a dropped job or a ninth run gives one pulse on ``errors[1]`` and one count, also
+when a ninth run's own job finds the queue full in the same cycle.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -367,8 +425,12 @@ A zero field selects the default, so zero words give a working detector.
 
 The other bits of these words are reserved and read as zero. The detector also uses
 ``CFG_CTRL`` bit 0 (detection on) and bit 1 (LTE carrier, no format 2 search),
-``CFG_CARRIER`` [8:0] (PRBs) and [24:16] (PUCCH region first PRB) and ``CFG_REGION`` [8:0]
-(PUCCH region last PRB).
+``CFG_CARRIER`` [8:0] (the carrier's PRB count, so its last PRB is one less) and [24:16]
+(PUCCH region first PRB) and ``CFG_REGION`` [8:0] (PUCCH region last PRB). A first PRB above
+the last gives an empty region. A region beyond the carrier's PRBs holds only the PRBs that
+arrive. A format 2 start symbol of 14 or 15 matches no symbol, so the search never runs.
+Every field may change only while detection is off, as the configuration rule of the block
+says.
 
 Status and errors
 ~~~~~~~~~~~~~~~~~
@@ -385,22 +447,22 @@ Status and errors
        0xFFFF_FFFF before the first
    * - ``status[1]``
      - [31:0]
-     - detection events sent
+     - detection events sent, wrapping
    * - ``status[2]``
      - [15:0]
-     - format 2 jobs accepted
+     - format 2 jobs accepted, wrapping
    * -
      - [23:16]
-     - format 2 jobs lost, saturating at 255
+     - cycles with a lost format 2 job, saturating at 255
    * -
      - [31:24]
-     - PRBs dropped by the event queue, saturating at 255
+     - 0 (the event path cannot drop)
    * - ``errors[0]``
      -
-     - one-cycle pulse for a dropped PRB
+     - always 0
    * - ``errors[1]``
      -
-     - one-cycle pulse for a lost format 2 job
+     - one-cycle pulse for a cycle with a lost format 2 job
    * - ``errors[3:2]``
      -
      - always 0
@@ -411,8 +473,14 @@ Detection on and off
 While ``CFG_CTRL`` bit 0 is clear, the detector's clock gate is closed and ``event_valid``,
 ``job_valid`` and ``errors`` are low. The cycle in which detection turns on clears the
 detector as a reset does (floor, runs, jobs and counters included), because the state
-frozen when it was turned off belongs to an unfinished symbol. The floor is then unloaded
-and the next symbol completed is a start symbol. The gate is open during reset.
+frozen when it was turned off belongs to an unfinished symbol. The floor is then unloaded,
+and the first symbol whose PRB 0 arrives is a start symbol (Floor start). The gate is open
+during reset.
+
+Turning detection off withdraws a queued job and cuts off the events of a PRB in progress.
+Neither loses anything that was half taken: the RE delay and the soft path take a job only
+in the cycle of acceptance, and the candidates and reports unit closes a slot cut short once
+detection is off and its queue is empty.
 
 Measured behaviour
 ~~~~~~~~~~~~~~~~~~
