@@ -24,9 +24,9 @@ Usage
              is lost.
 
 detector.status() gives status words 0 to 2. Turning detection on clears the RTL as a
-reset does, so a new Detector stands for it; its floor is unloaded, and the first symbol
-that it completes (the PRB with symbol_last) is the start symbol, which gives no detection
-and no job and leaves the floor at its smallest region sample. The rows parameter does not change any
+reset does, so a new Detector stands for it. It ignores PRBs until a PRB 0, whose symbol is
+the start symbol: that symbol gives no detection and no job, and the floor takes the
+smallest of its region samples. The rows parameter does not change any
 result: the judge visits the groups in group order for every row count.
 """
 
@@ -201,7 +201,7 @@ def judge(energies, single_share, pair_share, noise_threshold):
     E1 + (T >> a) >= T (a = single_share). Both are admitted as a pair when
     E1 + E2 + (T >> b) >= T (b = pair_share) and E2 holds at least twice what is left
     (E2 >= 2 (T - E1 - E2)). Every admitted shift also needs E >= the noise
-    threshold; a threshold of None (floor not loaded) admits nothing. The score is the sum of
+    threshold; a threshold of None (start symbol) waives that test. The score is the sum of
     the admitted energies.
     """
     total = sum(energies)
@@ -209,9 +209,10 @@ def judge(energies, single_share, pair_share, noise_threshold):
     single = d1 + (total >> single_share) >= total
     pair = d1 + d2 + (total >> pair_share) >= total and d2 >= 2 * (total - d1 - d2)
     admitted = []
-    if noise_threshold is not None and (single or pair) and d1 >= noise_threshold:
+    waived = noise_threshold is None
+    if (single or pair) and (waived or d1 >= noise_threshold):
         admitted.append((c1, d1))
-        if pair and d2 >= noise_threshold:
+        if pair and (waived or d2 >= noise_threshold):
             admitted.append((c2, d2))
     return admitted, sum(d for _, d in admitted)
 
@@ -226,6 +227,8 @@ class Detector:
         self.rows = rows
         self.floor = FLOOR_EMPTY
         self.floor_loaded = False
+        self.synced = False                     # a PRB 0 has arrived since detection was turned on
+        self.symbol_key = None
         self.detections = 0
         self.f2_jobs = 0
         self.f2_lost = 0
@@ -256,7 +259,7 @@ class Detector:
         return max(self.floor, self.settings.floor_minimum)
 
     def noise_threshold(self):
-        """Noise test threshold of a PRB in energy units, or None before the floor is loaded.
+        """Noise test threshold of a PRB in energy units, or None (waived) in a start symbol.
 
         The floor is a group total; a noise hypothesis averages a twelfth of it. The factor is
         in 64ths of the floor.
@@ -274,8 +277,16 @@ class Detector:
                 and 2 * power > s.dmrs_factor * self.floor_effective())
 
     def update_floor(self, sample):
-        """Floor update with a noise sample in energy units, once the floor is loaded."""
-        self.floor += (sample - self.floor) >> (FLOOR_FALL if sample < self.floor else FLOOR_RISE)
+        """A noise sample in energy units: the minimum in a start symbol, else a tracking step.
+
+        A rising step is rounded up, so a sample above the floor always lifts it.
+        """
+        if not self.floor_loaded:
+            self.floor = min(self.floor, sample)
+        elif sample < self.floor:
+            self.floor += (sample - self.floor) >> FLOOR_FALL
+        else:
+            self.floor += (sample - self.floor + (1 << FLOOR_RISE) - 1) >> FLOOR_RISE
 
     def issue(self, tag, prbs_count, second):
         job = Job(Tag(tag.slot, tag.symbol, tag.prb), prbs_count, self.next_id, int(second))
@@ -352,10 +363,28 @@ class Detector:
         if not s.detect:
             return events, []
 
+        # Results before the first PRB 0 after detection was turned on belong to an earlier
+        # symbol and are ignored.
+        if not self.synced:
+            if tag.prb != 0:
+                return events, []
+            self.synced = True
+
+        # The first PRB of each symbol loads the floor after a start symbol, or starts another.
+        key = (tag.slot, tag.symbol)
+        if key != self.symbol_key:
+            self.symbol_key = key
+            if not self.floor_loaded:
+                if 0 < self.floor < FLOOR_EMPTY:
+                    self.floor_loaded = True
+                else:
+                    self.floor = FLOOR_EMPTY
+
         jobs = self.f2_search(tag, raw)
 
         if self.in_region(tag.prb):
             threshold = self.noise_threshold()
+            loaded = self.floor_loaded
             if self.pending is not None:
                 self.update_floor(self.pending)
                 self.pending = None
@@ -374,19 +403,12 @@ class Detector:
                     best = admitted
                     best_group = group
                     best_total = sum(energies)
-            for c, e in best:
-                events.append(Event(EVENT_DETECTION, Tag(tag.slot, tag.symbol, tag.prb), best_group, c, e,
-                                    *results[best_group][c]))
-            self.detections += len(best)
-            noise = best_total - best_score if best else group0_total
-            if self.floor_loaded:
-                self.pending = noise
-            else:
-                self.floor = min(self.floor, noise)
-
-        # The start symbol ends here: the floor is loaded if a region PRB gave a sample.
-        if symbol_last and not self.floor_loaded and self.floor != FLOOR_EMPTY:
-            self.floor_loaded = True
+            if loaded:
+                for c, e in best:
+                    events.append(Event(EVENT_DETECTION, Tag(tag.slot, tag.symbol, tag.prb), best_group, c, e,
+                                        *results[best_group][c]))
+                self.detections += len(best)
+            self.pending = best_total - best_score if best else group0_total
 
         if symbol_last:
             events.append(Event(EVENT_SYMBOL_END, Tag(tag.slot, tag.symbol, tag.prb)))
