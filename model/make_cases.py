@@ -19,6 +19,7 @@ MAXIMA = {"config": 64, "re": 32768, "llr": 8192, "reports": 512, "status": 16}
 
 # Sample scale: unit-power REs become about 2,000 LSB, so the noise at -20 dB is 200 LSB.
 SCALE = 2000.0
+START_SEED = 99
 
 
 # CONFIGURATION WORDS
@@ -57,24 +58,45 @@ def config_words(n_prb, lte=False, region=None, detector=None, candidates=None, 
 
 # RE STREAM
 
-def transmit(cell, users, symbols, rng, noise_db=-20.0, shared=(), idle=9, gaps=None):
-    """RE beats of the listed (slot, symbol) pairs with the users, shared data and noise."""
+def start_symbol(symbols):
+    """The symbol just before the first one fed, which the detector takes as its start symbol."""
+    slot, symbol = symbols[0]
+    return (slot, symbol - 1) if symbol else (slot - 1, 13)
+
+
+def transmit(cell, users, symbols, rng, noise_db=-20.0, shared=(), idle=9, gaps=None, calibrate=True):
+    """RE beats of the listed (slot, symbol) pairs with the users, shared data and noise.
+
+    With calibrate set, the symbol before the first listed one is fed first. The detector
+    reports nothing in the first symbol after detection is turned on and loads its noise
+    floor there, so that symbol carries only noise unless a user is placed in it.
+    """
     grid = channel.Grid(cell.n_prb)
     for slot, symbol in symbols:
         grid.symbol(slot, symbol)
+    start_grid = channel.Grid(cell.n_prb)
+    if calibrate:
+        start_grid.symbol(*start_symbol(symbols))
     for user in users:
         gains = user.gains if user.gains is not None else channel.user_gains(rng, user.power_db)
         for placed in user.place(cell):
-            if (placed.slot, placed.symbol) not in grid.symbols:
-                raise ValueError("%s sends in symbol %s that the case does not feed"
-                                 % (user.name, (placed.slot, placed.symbol)))
-            grid.add(placed.slot, placed.symbol, placed.prb, placed.values, gains)
+            key = (placed.slot, placed.symbol)
+            target = start_grid if key in start_grid.symbols else grid
+            if key not in target.symbols:
+                raise ValueError("%s sends in symbol %s that the case does not feed" % (user.name, key))
+            target.add(placed.slot, placed.symbol, placed.prb, placed.values, gains)
     for slot, symbol, prbs, power_db in shared:
         channel.add_shared_data(grid, rng, slot, symbol, prbs, power_db)
     channel.add_noise(grid, rng, noise_db)
     samples = channel.samples(grid, SCALE)
+
+    # The start symbol's noise comes from a generator of its own, so the noise of the other
+    # symbols does not depend on whether a start symbol is fed.
+    channel.add_noise(start_grid, np.random.default_rng(START_SEED), noise_db)
+    samples.update(channel.samples(start_grid, SCALE))
+
     beats = []
-    for slot, symbol in symbols:
+    for slot, symbol in start_grid.keys() + list(symbols):
         gap = idle if gaps is None else gaps(slot, symbol)
         beats += channel.symbol_beats(slot, symbol, samples[(slot, symbol)], gap)
     return channel.number_cycles(beats)
@@ -90,6 +112,11 @@ def encode_users(users, payload_bits, rng):
             if not user.cqi:
                 user.cqi = tuple(int(b) for b in rng.integers(0, 2, payload_bits))
             user.coded = rm.encode_lte(user.cqi)
+
+
+@dataclass
+class StartSymbolFormat0(NrFormat0):
+    """NR format 0 user sent in the start symbol, which the detector does not report."""
 
 
 @dataclass
@@ -215,11 +242,12 @@ def compare(users, codewords, expected, cell, words):
     for user in users:
         fields, payload = truth_fields(user, cell, words)
         short = isinstance(user, Format1Burst) and user.sent < user.symbols
-        wanted.append((user.name or type(user).__name__, fields, payload, short))
+        quiet = isinstance(user, StartSymbolFormat0)
+        wanted.append((user.name or type(user).__name__, fields, payload, short, quiet))
     for name, payload_bits, fields in codewords:
-        wanted.append((name, fields, payload_bits, False))
+        wanted.append((name, fields, payload_bits, False, False))
     silent = 0
-    for name, fields, payload, short in wanted:
+    for name, fields, payload, short, quiet in wanted:
         match = None
         for index, (header, got) in enumerate(reports):
             if index not in used and all(header[key] == value for key, value in fields.items()):
@@ -227,6 +255,9 @@ def compare(users, codewords, expected, cell, words):
                 break
         if match is None and short:
             silent += 1
+            continue
+        if match is None and quiet:
+            lines.append("%-10s not reported, sent in the start symbol %s" % (name, fields))
             continue
         if match is None:
             lines.append("%-10s missed  %s" % (name, fields))
@@ -274,9 +305,10 @@ def case_workload(lanes, rng):
         NrFormat0(prb=272, slot=slot, start=13, m0=11, harq=(), sr=True, name="f0_prb272"),
     ]
     words = config_words(273, candidates=dict(f1_start=0, f1_length=12, f0_start=13, f0_two=0))
-    # One full-carrier symbol at one RE pair every 16 cycles (273 PRBs at 30 kHz).
+    # One full-carrier symbol at one RE pair every 16 cycles (273 PRBs at 30 kHz), after the
+    # start symbol at the same rate.
     beats = transmit(cell, users, nr_symbols(slot, [13]), rng, idle=15)
-    case = top.Case("workload", lanes, words, beats, workload=True, measured_first=0)
+    case = top.Case("workload", lanes, words, beats, workload=True, measured_first=273 * 12)
     return case, cell, users, []
 
 
@@ -297,6 +329,16 @@ def case_nr_f01(lanes, rng):
         NrFormat0(prb=14, slot=slot, start=12, symbols=2, m0=2, harq=(0, 1), name="f0_prb14"),
         # Same table index as f0_prb3 in symbol 13, so the two updates meet in the pipeline.
         NrFormat0(prb=17, slot=slot, start=12, symbols=2, m0=9, harq=(0,), name="f0_prb17"),
+        # Two users of one PRB 30 dB apart, the weak one 10 dB above the noise.
+        NrFormat0(prb=12, slot=slot, start=12, symbols=2, m0=0, harq=(1,), gains=(10.0, 10.0j), name="strong"),
+        NrFormat0(prb=12, slot=slot, start=12, symbols=2, m0=3, harq=(0,), gains=(-0.316, 0.316j), name="weak"),
+        # Three users in the first region PRB of the start symbol, which no share test
+        # admits, so a floor taken from that PRB would start 150 times too high. A lone user
+        # in the next PRB must not be reported either.
+        StartSymbolFormat0(prb=0, slot=slot - 1, start=13, m0=0, harq=(1,), gains=(3.0, 3.0j), name="start_a"),
+        StartSymbolFormat0(prb=0, slot=slot - 1, start=13, m0=4, harq=(0,), gains=(3.0j, -3.0), name="start_b"),
+        StartSymbolFormat0(prb=0, slot=slot - 1, start=13, m0=8, harq=(1,), gains=(-3.0, 3.0), name="start_c"),
+        StartSymbolFormat0(prb=1, slot=slot - 1, start=13, m0=2, harq=(0,), gains=(3.0, -3.0j), name="start_d"),
     ]
     for other, prb, m0 in ((15, 7, 1), (10, 11, 5), (17, 22, 10)):
         users.append(NrFormat0(prb=prb, slot=other, start=12, symbols=2, m0=m0, harq=(1,),
@@ -330,7 +372,7 @@ def case_lte(lanes, rng):
     return top.Case("lte", lanes, words, beats), cell, users, []
 
 
-def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slots=0):
+def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slots=0, calibrate=True):
     cell = Cell(n_prb=52, hopping_id=77)
     users = []
     for slot, first_prbs in zip(slots, layout):
@@ -347,7 +389,7 @@ def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slo
     symbols = []
     for slot in slots:
         symbols += nr_symbols(slot, [12, 13])
-    beats = transmit(cell, users, symbols, rng, idle=passes(lanes) + 1)
+    beats = transmit(cell, users, symbols, rng, idle=passes(lanes) + 1, calibrate=calibrate)
     return top.Case(name, lanes, words, beats), cell, users, []
 
 
@@ -380,14 +422,14 @@ def case_nr_f2_polar(lanes, rng):
 
 def case_nr_f2_eight(lanes, rng):
     # Eight two-symbol polar users in slot 16, as many as there are soft-bit slots, so the
-    # detector's run list and the soft bits are both full. Slot 15 carries no user and lets
-    # the noise floor settle, which loads from the first PRB after detection is turned on.
+    # detector's run list and the soft bits are both full. Slot 15 carries no user. Its first
+    # symbol is the detector's start symbol, and the noise floor settles over the second.
     # Slot 18 has eight more users while an LLR codeword holds one slot, so seven are left
     # for them. The detector issues the jobs in PRB order, so the user at PRB 45 is dropped.
     case, cell, users, codewords = nr_f2_case("nr_f2_eight", lanes, rng, 20, 3,
                                               [(), (0, 4, 9, 14, 20, 27, 35, 44), (),
                                                (1, 5, 10, 15, 21, 28, 36, 45)],
-                                              (15, 16, 17, 18))
+                                              (15, 16, 17, 18), calibrate=False)
     first_beat = {}
     for beat in case.re_beats:
         first_beat.setdefault((beat.slot, beat.symbol), beat.cycle)
@@ -557,10 +599,13 @@ def case_overflow(lanes, rng):
     backlog = 64 * 12 * passes(lanes) + 1000
 
     # Symbol 12 arrives twice as fast as the correlator takes it, so the RE delay overflows
-    # part way through it. Symbol 13 starts once the backlog is gone.
+    # part way through it. The start symbol before it comes at the correlator's pace and
+    # symbol 13 once the backlog is gone.
     def gaps(slot_number, symbol):
+        if symbol == 11:
+            return slow
         if symbol == 12:
-            return passes(lanes) // 2 - 1
+            return [12 * slow] + [passes(lanes) // 2 - 1] * (100 * 12 - 1)
         return [backlog] + [slow] * (100 * 12 - 1)
 
     beats = transmit(cell, users, nr_symbols(slot, [12, 13]), rng, idle=None, gaps=gaps)
