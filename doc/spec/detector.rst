@@ -286,7 +286,8 @@ nothing.
   run list stays empty and its second symbol gets no job either.
 * When the first pass-0 beat of the next symbol's PRB 0 arrives, the floor is loaded if
   ``F`` is above 0 and below ``2^32 - 1``, and that PRB takes the loaded floor. The sample
-  of the start symbol's last region PRB is then applied as a tracking step. Otherwise ``F``
+  of the start symbol's last region PRB is applied as a tracking step when the next region
+  PRB has taken the floor. Otherwise ``F``
   returns to ``2^32 - 1`` and the new symbol is another start symbol. This happens when no
   region PRB of the start symbol had a sample ready in time (a one-PRB region, or a region
   cut off by an overflow) or when every sample was 0 (an idle front end).
