@@ -763,7 +763,8 @@ not list read 0.
      - core reset
    * - 0x11 ``STAT_NOISE``
      - [31:0]
-     - noise floor ``F`` in energy units
+     - noise floor ``F`` in energy units, 0xFFFF_FFFF until the start symbol's first
+       sample, then the smallest sample of the start symbol until the floor is loaded
      - 
      - core reset, detection turned on
    * - 0x12
@@ -778,12 +779,12 @@ not list read 0.
      - core reset, detection turned on
    * - 
      - [23:16]
-     - format 2 jobs lost by the detector
+     - cycles in which the detector lost a format 2 job
      - stops at 255
      - core reset, detection turned on
    * - 
      - [31:24]
-     - PRBs dropped at the detector's event queue
+     - PRBs dropped at the detector's event queue, always 0 (the event path cannot drop)
      - stops at 255
      - core reset, detection turned on
    * - 0x14 ``STAT_CAND0``
@@ -889,10 +890,8 @@ restarts then.
 
 .. note::
 
-   Pending merge: the detector's new noise floor start rule and its exact 32-bit energies
-   change what word 0x11 holds after detection is turned on and the energy unit of the floor
-   and of the floor minimum (word 0x04). The LLR codeword time-out adds a status counter.
-   Both are entered in this table when they are merged.
+   Pending merge: the LLR codeword time-out adds a status counter, entered in this table
+   when it is merged.
 
 Error word
 ~~~~~~~~~~
@@ -911,7 +910,7 @@ master writes a one to it or the core is reset.
      - an overflow episode starts (first lost RE pair of a symbol)
    * - 1
      - detector
-     - a PRB was dropped at the detector's event queue
+     - never set (the event path cannot drop a PRB)
    * - 2
      - detector
      - a format 2 job was lost (queue full, not taken within 24 pass-0 PRBs, or a ninth run)
