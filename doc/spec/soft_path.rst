@@ -19,7 +19,7 @@ codewords go to the polar decoder as jobs that name their soft-bit slot.
    * - ``soft_mrc``
      - channel estimate, two-antenna combining, rounding
    * - ``llr_ingress``
-     - LLR input register, header check, beat count
+     - LLR input register, header check, beat count, time-out
    * - ``llr_recovery``
      - rate recovery into the slot, descrambling of staged LLRs, the RM decoder's input
    * - ``soft_slots``
@@ -39,8 +39,8 @@ bit 0. A soft-bit word holds eight LLRs, LLR 8w + j in bits [8j+7:8j] of word w.
 Configuration
 ~~~~~~~~~~~~~
 
-The fields that steer control (the LTE flag, the symbol count, A, the shifts and the slot
-reservation) are registered once and used from the copy, so a change takes effect one cycle
+The fields that steer control (the LTE flag, the symbol count, A, the shifts, the slot
+reservation and the LLR input time-out) are registered once and used from the copy, so a change takes effect one cycle
 later. The three identities only seed the sequences and are read as they are. Configuration
 is static while detection is on.
 
@@ -87,8 +87,12 @@ is static while detection is on.
      - [1:0]
      - slots kept for the LLR input
      - 0
+   * - ``CFG_DECODE0``
+     - [15:8]
+     - LLR input time-out t, in units of 8,192 cycles, 0 for 256
+     - 0
 
-Every other bit of words 10 to 12 and bits [15:2] of word 13 are reserved and read as
+Every other bit of words 10 to 12 and bits [7:2] of word 13 are reserved and read as
 nothing. Bits [31:16] of word 13 belong to the polar decoder. The defaults make word 11
 ``0x0000E80B``. A zero word is safe: with A = 0 every format 2 codeword is dropped and
 counted, and with zero shifts the estimates and LLRs saturate. An LLR shift below 4 acts as 4.
@@ -301,7 +305,59 @@ rather than the codeword lost.
   Either way the codeword is not decoded, its slot (if any) is freed, and the error is
   counted in status word 1, bits [31:16].
 
-After reset and after every ``tlast`` the next beat is a header.
+After reset, after every ``tlast`` and after a time-out (below) the next beat is a header.
+
+LLR input time-out
+~~~~~~~~~~~~~~~~~~
+
+A codeword that stops part way would hold the recovery engine, and its slot if it is polar,
+until reset, and every format 2 codeword would wait behind it. The ingress therefore ends a
+codeword whose demodulator pauses for T cycles, with T = 8,192 t for t =
+``CFG_DECODE0`` [15:8] from 1 to 255, and T = 2^21 (2,097,152 cycles, 1.42 ms) for t = 0.
+
+* A codeword is open from the cycle after its header is taken up to the cycle in which its
+  ``tlast`` is taken. This includes a header that waits for a slot or for the RM decoder,
+  and a codeword whose beats are being dropped.
+* The ingress counts the cycles of an open codeword in which ``s_llr_tvalid`` is low. A cycle
+  with ``s_llr_tvalid`` high starts the count again, whether its beat is taken or not, so
+  the block's own backpressure never counts.
+* If a beat of an open codeword (its header included) is taken in cycle c and
+  ``s_llr_tvalid`` is low in cycles c + 1 to c + T, the time-out expires at the end of cycle
+  c + T. A beat offered in cycle c + T, after a pause of T - 1 cycles, belongs to the
+  codeword.
+* A new t applies to an open codeword too. A count that has already reached the new T
+  expires at once.
+
+When the time-out expires:
+
+* The codeword is not decoded and gives no report, as one with a wrong beat count. The
+  recovery engine ends it once its word in flight is written and frees its slot, if it has
+  one. A header that still waits for a slot or for the RM decoder is started as usual and
+  ended in the same way as soon as the engine takes it.
+* The time-out is counted in status word 3, bits [31:24], and pulses error bit 2. A
+  codeword whose beats were already being dropped is counted here as well.
+* The next beat taken is a header. Beats of the abandoned codeword that arrive later are
+  therefore read as a header. LLR data almost never pass the header check (bits [63:53]
+  must be zero), so such beats are dropped up to and including their ``tlast`` and counted
+  as a malformed header. Data that happen to form a good header start a codeword, which
+  the beat count then ends at the next ``tlast``.
+* ``s_llr_tready`` does not change for the time-out. The engine takes each beat of a
+  started codeword within tens of cycles, far less than the shortest T, so the input
+  register is empty at the end of the pause and ``s_llr_tready`` is high. A beat offered in
+  cycle c + T + 1 or later is therefore taken in the cycle it is offered. It waits in the
+  input register, with ``s_llr_tready`` low, while the engine ends the old codeword, which
+  takes a few cycles. A header that was still waiting for a slot or for the RM decoder
+  keeps the input register, and ``s_llr_tready`` low, until the engine takes it.
+
+The count is the demodulator's own pause, because backpressure restarts it. A PUCCH format
+3 or 4 codeword lies within one slot of 14 symbols, so a demodulator that sends the LLRs as
+the symbols arrive pauses for at most one slot plus its own processing time. The longest
+slot is 1 ms (1,474,560 cycles) at 15 kHz spacing, and the default of 2^21 cycles leaves
+0.42 ms above it. At the default a stopped codeword holds the engine for 1.42 ms at most.
+No value turns the time-out off, because the default covers every legal pause and the
+block has no other way out of a stopped codeword than a core reset. Like the rest of the
+LLR ingress, the count is cleared only by a core reset. The LLR input does not depend on
+``CFG_CTRL`` bit 0, so turning detection off or on neither stops nor clears it.
 
 Rate recovery
 ~~~~~~~~~~~~~
@@ -486,6 +542,9 @@ Counters reset with ``rst_n`` and stop at their largest value.
    * - ``STAT_SOFT0 + 3``
      - [23:20]
      - most slots in use since reset
+   * - ``STAT_SOFT0 + 3``
+     - [31:24]
+     - LLR codewords ended by the time-out, saturating at 255
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +556,7 @@ Counters reset with ``rst_n`` and stop at their largest value.
    * - 1
      - another NR format 2 loss
    * - 2
-     - a malformed LLR header or a wrong beat count
+     - a malformed LLR header, a wrong beat count or a time-out
    * - 3
      - an LTE format 2 drop
 
@@ -516,8 +575,9 @@ state, not registered pulses, so a gate that closes after them cannot hold them.
 that are written together and hold otherwise sit behind their own clock gates, open for the
 write and while ``rst_n`` is low: each ring entry and the walker state, each slot's fields
 and the polar job, the estimate sums and digits, each 16-bit lane of the demapper's request
-data, the LLR input register, the RM decoder's sums, job and best result, the engine's job,
-sequence, walk, next LLR and word in flight, and each status counter.
+data, the LLR input register, the time-out count, the RM decoder's sums, job and best
+result, the engine's job, sequence, walk, next LLR and word in flight, and each status
+counter.
 
 Sizes
 ~~~~~
