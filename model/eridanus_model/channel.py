@@ -101,6 +101,7 @@ class LlrBeat:
     idle: int                                    # cycles before tvalid, from the previous acceptance
     data: int                                    # s_llr_tdata
     last: bool
+    at_once: bool = False                        # must be taken in the first cycle it is offered
 
 
 def re_user(slot, symbol, prb):

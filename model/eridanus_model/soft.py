@@ -18,8 +18,9 @@ API
 * ``finish(key, a, e, llrs, lte)``: a ``Codeword`` with its slot contents, job fields and,
   for RM, the decoded payload and metric (``rm.decode``).
 * ``SoftPath``: events in hardware order (``demap_job``, ``replay``, ``symbol_seen``,
-  ``capture``, ``capture_complete``, ``llr_codeword``); results in ``codewords`` and drop
+  ``capture``, ``capture_complete``, ``llr_stream``); results in ``codewords`` and drop
   counts in ``counts``.
+* ``llr_timeout(units)``: the LLR input time-out in clk cycles.
 
 Conventions
 -----------
@@ -57,6 +58,10 @@ REPETITION = 0
 PUNCTURING = 1
 SHORTENING = 2
 
+# The LLR input time-out counts in units of 8,192 cycles, and a field of 0 gives 256 units.
+TIMEOUT_UNIT = 8192
+TIMEOUT_UNITS_DEFAULT = 256
+
 KIND_NR_F2 = 2
 KIND_NR_F34 = 3
 KIND_LTE_F2 = 5
@@ -83,6 +88,7 @@ class Config:
     estimate_shift: int = 8                      # word 11 [11:8]
     llr_shift: int = 14                          # word 11 [15:12]
     llr_reserved_slots: int = 0                  # word 13 [1:0]
+    llr_timeout: int = 0                         # word 13 [15:8]
 
     @classmethod
     def from_words(cls, words):
@@ -99,6 +105,7 @@ class Config:
             estimate_shift=(words[11] >> 8) & 0xF,
             llr_shift=(words[11] >> 12) & 0xF,
             llr_reserved_slots=words[13] & 0x3,
+            llr_timeout=(words[13] >> 8) & 0xFF,
         )
 
     def words(self):
@@ -107,7 +114,7 @@ class Config:
             10: (self.data_id & 0xFFFF) | ((self.rnti & 0xFFFF) << 16),
             11: (self.payload_bits & 0x7F) | ((self.estimate_shift & 0xF) << 8)
                 | ((self.llr_shift & 0xF) << 12),
-            13: self.llr_reserved_slots & 0x3,
+            13: (self.llr_reserved_slots & 0x3) | ((self.llr_timeout & 0xFF) << 8),
         }
 
 
@@ -180,6 +187,11 @@ class Header:
 
     def beats(self):
         return (self.e + 7) // 8
+
+
+def llr_timeout(units):
+    """Cycles with s_llr_tvalid low after a beat of an open codeword that end the codeword."""
+    return TIMEOUT_UNIT * (units or TIMEOUT_UNITS_DEFAULT)
 
 
 # CODES AND POLAR PARAMETERS
@@ -614,18 +626,48 @@ class SoftPath:
 
     # LLR input
 
-    def llr_codeword(self, header_word, beats):
-        """A header beat and its LLR beats (64-bit words), tlast on the last one."""
+    def llr_stream(self, beats):
+        """LLR input beats as (idle, tdata, tlast), in order.
+
+        idle is the number of cycles with s_llr_tvalid low before the beat, from the cycle after
+        the previous beat was taken, as the testbench drives them. A codeword whose next beat
+        comes after a pause of the time-out or more ends there, and that beat is a header. A
+        codeword still open after the last beat ends by the time-out too, which needs the run to
+        go on for the time-out after its last beat.
+        """
+        limit = llr_timeout(self.config.llr_timeout)
+        words = []
+        for idle, data, last in beats:
+            if words and idle >= limit:
+                self.llr_codeword(words[0], words[1:], timed_out=True)
+                words = []
+            words.append(data)
+            if last:
+                self.llr_codeword(words[0], words[1:])
+                words = []
+        if words:
+            self.llr_codeword(words[0], words[1:], timed_out=True)
+
+    def llr_codeword(self, header_word, beats, timed_out=False):
+        """A header beat and its LLR beats (64-bit words), tlast on the last one.
+
+        With timed_out the codeword has ended without tlast after these beats. It is counted as
+        the hardware counts it on the way: a malformed header, or a wrong beat count once the
+        expected last beat has come without tlast.
+        """
         header = Header.from_word(header_word)
         if not header.valid():
             self._count("header_errors")
-            return
-        if len(beats) != header.beats():
+        elif timed_out and len(beats) >= header.beats():
             self._count("length_errors")
-            return
-        values = []
-        for word in beats:
-            for j in range(8):
-                byte = (word >> (8 * j)) & 0xFF
-                values.append(byte - 256 if byte >= 128 else byte)
-        self.codewords.append(finish(header.key(), header.a, header.e, values))
+        elif not timed_out and len(beats) != header.beats():
+            self._count("length_errors")
+        elif not timed_out:
+            values = []
+            for word in beats:
+                for j in range(8):
+                    byte = (word >> (8 * j)) & 0xFF
+                    values.append(byte - 256 if byte >= 128 else byte)
+            self.codewords.append(finish(header.key(), header.a, header.e, values))
+        if timed_out:
+            self._count("timeouts")

@@ -21,6 +21,11 @@ STAT_SOFT0 = 8
 STAT_BUSY = 14
 STAT_PAIRS = 15
 
+# The error word follows the status words (0x10 + 16 = 0x20), so a case can list it as
+# index 16. Bit 11 is the soft path's error bit 2 (LLR input).
+STAT_ERRORS = 16
+ERROR_LLR_INPUT = 11
+
 
 @dataclass
 class Case:
@@ -43,6 +48,7 @@ class Case:
     # its beats until well after the slot's last first-symbol job.
     llr_held_slots: dict = field(default_factory=dict)
     soft_counts: bool = False                    # also expect the format 2 losses (STAT_SOFT0)
+    llr_counts: bool = False                     # also expect the LLR input counts and error bit
 
 
 @dataclass
@@ -181,15 +187,6 @@ def _decode(codeword):
     return reports.DecodeResult(key, codeword.a, 1, codeword.metric, word)
 
 
-def _llr_codewords(soft_path, beats):
-    words = []
-    for beat in beats:
-        words.append(beat.data)
-        if beat.last:
-            soft_path.llr_codeword(words[0], words[1:])
-            words = []
-
-
 def run(case):
     """Expected outputs of a case: forwarded beats, reports, status words and overflow."""
     notes = []
@@ -205,7 +202,7 @@ def run(case):
         else:
             chain.soft.capture(capture.user, capture.symbol,
                                (capture.ant0_i, capture.ant0_q, capture.ant1_i, capture.ant1_q))
-    _llr_codewords(chain.soft, case.llr_beats)
+    chain.soft.llr_stream([(beat.idle, beat.data, beat.last) for beat in case.llr_beats])
     for codeword in chain.soft.codewords:
         chain.reports.decode_result(_decode(codeword))
 
@@ -224,6 +221,15 @@ def run(case):
     if case.soft_counts:
         counts = chain.soft.counts
         status[STAT_SOFT0] = counts.get("f2_no_slot", 0) | (counts.get("f2_dropped", 0) << 16)
+    if case.llr_counts:
+        # Values with a mask: the peak of slots in use is not modelled, and no slot is in use
+        # at the end. Only the LLR input's bit of the error word is judged.
+        counts = chain.soft.counts
+        errors = counts.get("header_errors", 0) + counts.get("length_errors", 0) + counts.get("timeouts", 0)
+        status[STAT_SOFT0 + 1] = counts.get("header_errors", 0) | (counts.get("length_errors", 0) << 16)
+        status[STAT_SOFT0 + 3] = ((min(counts.get("timeouts", 0), 255) << 24) | counts.get("lte_dropped", 0),
+                                  0xFF0F_FFFF)
+        status[STAT_ERRORS] = (int(errors > 0) << ERROR_LLR_INPUT, 1 << ERROR_LLR_INPUT)
     if chain.reports.slot_open:
         notes.append("slot %d still open at the end: its candidates are not reported" % chain.reports.fill_slot)
     if chain.soft.counts:
