@@ -5,6 +5,7 @@ module llr_ingress
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic [7:0]  timeout_units,         // 8,192 cycles each, 0 for 256
 
   // LLR STREAM
   input  logic [63:0] s_llr_tdata,
@@ -32,7 +33,8 @@ module llr_ingress
 
   // EVENTS
   output logic        header_error,
-  output logic        length_error
+  output logic        length_error,
+  output logic        timeout_error
 );
 
   // INPUT REGISTER
@@ -137,31 +139,77 @@ module llr_ingress
     SLOT,
     START,
     STREAM,
-    DISCARD
+    DISCARD,
+    ABORT                                        // the time-out ends the codeword in recovery
   } state_t;
 
   state_t     state;
   logic [9:0] remaining;                         // beats still expected, less one
   logic [2:0] slot;
   logic       expected_last;
+  logic       in_codeword;                       // a header has been taken, its tlast not yet
+  logic       expired;
 
+  assign in_codeword = (state == SLOT) || (state == START) || (state == STREAM) || (state == DISCARD);
   assign slot_request = (state == SLOT);
   assign job_valid = (state == START);
   assign job_slot = slot;
   assign job_polar = polar;
-  assign beat_valid = (state == STREAM) && held;
+  assign beat_valid = ((state == STREAM) && held && !expired) || (state == ABORT);
   assign beat_data = held_data;
   assign expected_last = (remaining == '0);
-  assign beat_abort = (held_last != expected_last);
+  assign beat_abort = (state == ABORT) || (held_last != expected_last);
 
+  // After the time-out a held beat is the next header, so STREAM and DISCARD leave it.
   always_comb begin
     case (state)
       HEADER: pop = held && (!header_good || held_last);
       START: pop = job_ready;
       STREAM: pop = beat_valid && beat_ready;
-      DISCARD: pop = held;
+      DISCARD: pop = held && !expired;
       default: pop = 1'b0;
     endcase
+  end
+
+  // TIME-OUT
+  // The count restarts in every cycle after one with tvalid high, so backpressure never
+  // counts. tvalid is registered at the pin first, and the expiry is registered once more,
+  // which still leaves the beat offered in the cycle after the last counted one to be read
+  // as a header.
+  logic        offered;
+  logic [20:0] waited;
+  logic        expire;
+  logic [7:0]  limit_units;
+  logic        waited_clk;
+
+  always_ff @(posedge clk) begin
+    offered <= s_llr_tvalid;
+  end
+
+  assign limit_units = timeout_units - 8'd1;
+  assign expire = in_codeword && !offered && (waited >= {limit_units, 13'h1FFF});
+
+  clock_gate u_waited_gate (
+    .clk         (clk),
+    .enable      (in_codeword || offered || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (waited_clk)
+  );
+
+  always_ff @(posedge waited_clk) begin
+    if (!rst_n || offered) begin
+      waited <= '0;
+    end else begin
+      waited <= waited + 21'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state == HEADER) begin
+      expired <= 1'b0;
+    end else if (expire) begin
+      expired <= 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -180,9 +228,11 @@ module llr_ingress
       state <= HEADER;
       header_error <= 1'b0;
       length_error <= 1'b0;
+      timeout_error <= 1'b0;
     end else begin
       header_error <= 1'b0;
       length_error <= 1'b0;
+      timeout_error <= 1'b0;
       case (state)
         HEADER: begin
           if (held) begin
@@ -207,7 +257,9 @@ module llr_ingress
           end
         end
         STREAM: begin
-          if (pop) begin
+          if (expired) begin
+            state <= ABORT;
+          end else if (pop) begin
             if (beat_abort) begin
               length_error <= 1'b1;
             end
@@ -219,7 +271,16 @@ module llr_ingress
           end
         end
         DISCARD: begin
-          if (held && held_last) begin
+          if (expired) begin
+            timeout_error <= 1'b1;
+            state <= HEADER;
+          end else if (held && held_last) begin
+            state <= HEADER;
+          end
+        end
+        ABORT: begin
+          if (beat_ready) begin
+            timeout_error <= 1'b1;
             state <= HEADER;
           end
         end

@@ -61,6 +61,7 @@ module soft_path
   logic [3:0]  estimate_shift;
   logic [3:0]  llr_shift;
   logic [1:0]  reserved_for_llr;
+  logic [7:0]  llr_timeout;
 
   always_ff @(posedge clk) begin
     lte <= cfg[CFG_CTRL][1];
@@ -69,6 +70,7 @@ module soft_path
     estimate_shift <= cfg[CFG_DEMAP0 + 1][11:8];
     llr_shift <= cfg[CFG_DEMAP0 + 1][15:12];
     reserved_for_llr <= cfg[CFG_DECODE0][1:0];
+    llr_timeout <= cfg[CFG_DECODE0][15:8];
   end
 
   assign dmrs_id = cfg[CFG_DETECT0 + 2][31:16];
@@ -279,11 +281,13 @@ module soft_path
   logic        beat_abort;
   logic        header_error;
   logic        length_error;
+  logic        timeout_error;
 
   llr_ingress u_ingress (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .timeout_units (llr_timeout),
     .s_llr_tdata  (s_llr_tdata),
     .s_llr_tlast  (s_llr_tlast),
     .s_llr_tvalid (s_llr_tvalid),
@@ -303,7 +307,8 @@ module soft_path
     .beat_data    (beat_data),
     .beat_abort   (beat_abort),
     .header_error (header_error),
-    .length_error (length_error)
+    .length_error (length_error),
+    .timeout_error (timeout_error)
   );
 
   // RATE RECOVERY
@@ -437,13 +442,32 @@ module soft_path
       if (used > peak_in_use) begin
         peak_in_use <= used;
       end
-      errors <= {lte_dropped, header_error || length_error, format2_other, f2_no_slot};
+      errors <= {lte_dropped, header_error || length_error || timeout_error, format2_other, f2_no_slot};
+    end
+  end
+
+  // LLR codewords ended by the time-out, saturating at 255
+  logic [7:0] timeouts;
+  logic       timeout_clk;
+
+  clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      ((timeout_error && timeouts != 8'hFF) || !rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (timeout_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
+    if (!rst_n) begin
+      timeouts <= '0;
+    end else begin
+      timeouts <= timeouts + 8'd1;
     end
   end
 
   assign status[0] = {count[1], count[0]};
   assign status[1] = {count[3], count[2]};
   assign status[2] = {count[5], count[4]};
-  assign status[3] = {8'd0, peak_in_use, used, count[6]};
+  assign status[3] = {timeouts, peak_in_use, used, count[6]};
 
 endmodule
