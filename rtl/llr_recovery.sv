@@ -291,7 +291,9 @@ module llr_recovery
   assign staged_words = (length + 13'd7) >> 3;
 
   // TRIANGULAR INTERLEAVER, READ COLUMN-WISE IN ARRIVAL ORDER
-  logic [12:0] walk_index;                       // rate-matched index of LLR j
+  // The index is kept mod 1024 only, because puncturing and shortening have E < N <= 1024
+  // and repetition takes it mod N.
+  logic [9:0]  walk_index;                       // rate-matched index of LLR j, mod 1024
   logic [12:0] walk_left;                        // E - index
   logic [7:0]  walk_step;                        // T - row
   logic [7:0]  walk_column;
@@ -305,9 +307,9 @@ module llr_recovery
 
   always_comb begin
     case (mode)
-      REPETITION: selected = walk_index[9:0] & 10'((11'd1 << log2n) - 11'd1);
-      PUNCTURING: selected = walk_index[9:0] + puncture_offset;
-      default:    selected = walk_index[9:0];
+      REPETITION: selected = walk_index & 10'((11'd1 << log2n) - 11'd1);
+      PUNCTURING: selected = walk_index + puncture_offset;
+      default:    selected = walk_index;
     endcase
   end
 
@@ -495,11 +497,11 @@ module llr_recovery
       walk_step <= rows;
       walk_column <= '0;
     end else if (walk_down) begin
-      walk_index <= walk_index + 13'(walk_step);
+      walk_index <= walk_index + 10'(walk_step);
       walk_left <= walk_left - 13'(walk_step);
       walk_step <= walk_step - 8'd1;
     end else begin
-      walk_index <= 13'(walk_column) + 13'd1;
+      walk_index <= 10'(walk_column) + 10'd1;
       walk_left <= length - 13'(walk_column) - 13'd1;
       walk_step <= rows;
       walk_column <= walk_column + 8'd1;
