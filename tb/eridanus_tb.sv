@@ -480,9 +480,13 @@ module eridanus_tb;
     s_re_tvalid = re_valid_driven;
 
     // LLR source: beat k after its idle cycles, held until taken
-    // A beat that is never taken ends the run here rather than at the watchdog.
+    // A beat that is never taken ends the run here rather than at the watchdog. A beat
+    // marked in bit 65 must be taken in the first cycle it is offered.
     if (traffic_on && !llr_done) begin
       if (llr_valid_driven && !llr_handshake) begin
+        if (llr_stall == 0 && llr_beats[llr_next][65]) begin
+          fail($sformatf("LLR beat %0d was not taken in the first cycle it was offered (cycle %0d)", llr_next, cycle - 1));
+        end
         llr_valid_driven = 1'b1;
         llr_stall++;
         if (llr_stall > llr_stall_longest) llr_stall_longest = llr_stall;
