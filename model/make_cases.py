@@ -47,11 +47,11 @@ def config_words(n_prb, lte=False, region=None, detector=None, candidates=None, 
     words[8] = c["corr_shift"] | (c["capture_shift"] << 4) | (c["share"] << 8)
     words[9] = c["f2_width"]
 
-    s = dict(data_id=0, rnti=0, payload_bits=11, estimate_shift=8, llr_shift=14, reserved_slots=0)
+    s = dict(data_id=0, rnti=0, payload_bits=11, estimate_shift=8, llr_shift=14, reserved_slots=0, llr_timeout=0)
     s.update(soft_fields or {})
     words[10] = s["data_id"] | (s["rnti"] << 16)
     words[11] = s["payload_bits"] | (s["estimate_shift"] << 8) | (s["llr_shift"] << 12)
-    words[13] = s["reserved_slots"]
+    words[13] = s["reserved_slots"] | (s["llr_timeout"] << 8)
     return words
 
 
@@ -158,13 +158,15 @@ def write_case(root, case, expected):
                 [beat.data | (beat.user << 64) | (int(beat.last) << 88) | (beat.idle << 96)
                  for beat in case.re_beats])
     write_lines(os.path.join(folder, "llr.hex"), 128,
-                [beat.data | (int(beat.last) << 64) | (beat.idle << 96) for beat in case.llr_beats])
+                [beat.data | (int(beat.last) << 64) | (int(beat.at_once) << 65) | (beat.idle << 96)
+                 for beat in case.llr_beats])
     full = (1 << 64) - 1
     write_lines(os.path.join(folder, "reports.hex"), 256,
                 [payload | (header << 64) | (full << 128) | (full << 192)
                  for header, payload in sorted(expected.reports)])
+    masked = [(index, value if isinstance(value, tuple) else (value, 0xFFFFFFFF)) for index, value in status]
     write_lines(os.path.join(folder, "status.hex"), 72,
-                [(index << 64) | (0xFFFFFFFF << 32) | (value & 0xFFFFFFFF) for index, value in status])
+                [(index << 64) | (mask << 32) | (value & 0xFFFFFFFF) for index, (value, mask) in masked])
 
 
 # TRUTH
@@ -429,9 +431,10 @@ def case_llr(lanes, rng):
         detector=dict(f2_start=13, f2_two=0, f2_prbs=4, f2_scrambling=12),
         candidates=dict(f1_start=0, f1_length=4, f0_on=0),
         soft_fields=dict(data_id=61, rnti=0x1d2, payload_bits=11, estimate_shift=8, llr_shift=13,
-                         reserved_slots=2))
+                         reserved_slots=2, llr_timeout=1))
     re_beats = transmit(cell, users, nr_symbols(slot, [0, 1, 2, 3, 13]), rng, idle=passes(lanes) + 1)
-
+    beats = []
+    codewords = []
     plan = [
         # name, format, A, E, slot, symbol, PRB, PRBs, symbols, CRC forced to fail
         ("rep_1200", 3, 20, 1200, 4, 0, 10, 5, 14, False),
@@ -442,8 +445,6 @@ def case_llr(lanes, rng):
         ("rm_96", 4, 8, 96, 8, 0, 40, 1, 4, False),
         ("crc_fail", 3, 24, 200, 9, 0, 12, 1, 8, True),
     ]
-    beats = []
-    codewords = []
     for name, fmt, a, e, slot, symbol, prb, prbs, symbols, fail in plan:
         payload = [int(b) for b in rng.integers(0, 2, a)]
         beats += llr_codeword(fmt, payload, e, slot, symbol, prb, prbs, symbols, rng, idle=40, flip_crc=fail)
@@ -492,8 +493,42 @@ def case_llr(lanes, rng):
         beats += llr_codeword(4, payload, e, 12, 0, prb, 1, 4, rng, idle=40 if index == 0 else 0)
         codewords.append(("rm_pair%d" % index, sum(b << i for i, b in enumerate(payload)),
                           dict(kind=3, slot=12, symbol=0, prb=prb, prbs=1)))
-    case = top.Case("llr", lanes, words, re_beats, llr_beats=beats, drain=20000)
-    return case, cell, users, codewords
+
+    # Time-out of one unit, 8,192 cycles. These codewords come first on s_llr, and are made
+    # last so that the codewords above keep their data. The first stops after 4 of its 25 LLR
+    # beats and holds the recovery engine while the format 2 user's codeword is staged, which
+    # is therefore recovered and decoded after the time-out. The next header comes in the
+    # first cycle after the time-out and must be taken at once. A codeword that pauses one
+    # cycle short of the time-out goes on. The late beats of one that stops are taken as a
+    # header and dropped, and as its tlast comes only after another time-out, that beat is
+    # a header too.
+    timeout = soft.llr_timeout(1)
+    timed = []
+    timed_codewords = []
+    stalled = llr_codeword(3, [int(b) for b in rng.integers(0, 2, 24)], 200, 13, 0, 2, 1, 14, rng, idle=40)
+    timed += stalled[:5]
+
+    payload = [int(b) for b in rng.integers(0, 2, 20)]
+    resumed = llr_codeword(3, payload, 160, 13, 0, 3, 1, 14, rng, idle=timeout)
+    resumed[0].at_once = True
+    timed += resumed
+    timed_codewords.append(("after_timeout", sum(b << i for i, b in enumerate(payload)),
+                            dict(kind=3, slot=13, symbol=0, prb=3, prbs=1)))
+
+    payload = [int(b) for b in rng.integers(0, 2, 30)]
+    paused = llr_codeword(3, payload, 240, 13, 0, 4, 1, 14, rng, idle=40)
+    paused[6].idle = timeout - 1
+    timed += paused
+    timed_codewords.append(("short_pause", sum(b << i for i, b in enumerate(payload)),
+                            dict(kind=3, slot=13, symbol=0, prb=4, prbs=1)))
+
+    late = llr_codeword(3, [int(b) for b in rng.integers(0, 2, 24)], 200, 13, 0, 5, 1, 14, rng, idle=40)
+    late[5].idle = timeout + 50
+    late[-1].idle = timeout
+    timed += late
+
+    case = top.Case("llr", lanes, words, re_beats, llr_beats=timed + beats, drain=20000, llr_counts=True)
+    return case, cell, users, timed_codewords + codewords
 
 
 def case_table_full(lanes, rng):
