@@ -69,7 +69,11 @@ counts the cycles with ``s_llr_tvalid`` low and the testbench holds a beat with
 ``s_llr_tvalid`` high until it is taken. The model therefore applies it exactly: a beat whose
 idle cycles reach the time-out ends the open codeword and is read as a header, and a
 codeword still open after the last beat ends by the time-out, which the case's drain must
-cover.
+cover. The order of the reports is free, so the bench does not see that the format 2
+codeword of ``llr`` waits for the time-out. In one simulator run of ``llr`` at 24 lanes,
+with a monitor added outside the repository, the stalled codeword's last beat was taken in
+cycle 4,691 and the next header in cycle 12,884, that is c + T + 1. The engine took the
+format 2 codeword 5 cycles later, and its report left in cycle 13,032.
 
 The model frees a format 2 codeword's slot at its last replay, while the block frees
 it only once the codeword is recovered and decoded. A case in which the kept slots bind
