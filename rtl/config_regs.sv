@@ -37,7 +37,7 @@ module config_regs
     10: 32'h0000_0000,                           // CFG_DEMAP0
     11: 32'h0000_E80B,                           // format 2 payload of 11 bits, estimate and LLR shifts
     12: 32'h0000_0000,
-    13: 32'h0000_0000,                           // CFG_DECODE0
+    13: 32'h0000_0000,                           // CFG_DECODE0: no slots kept, LLR time-out of 2^21 cycles
     14: 32'h0000_0000,
     15: 32'h0000_0000
   };
