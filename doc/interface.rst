@@ -210,13 +210,57 @@ After reset and after every ``tlast`` the next beat is a header. The rate-recove
 takes about 4 cycles per LLR of a polar codeword, and ``s_llr_tready`` is low while it
 works, so a codeword of 4,608 LLRs holds the input for about 18,600 cycles.
 
-.. note::
+LLR input time-out
+^^^^^^^^^^^^^^^^^^
 
-   Pending merge: the LLR codeword time-out. A codeword that stops part way (``tvalid`` low
-   for good, no ``tlast``) holds the rate-recovery engine and its soft-bit slot until a core
-   reset today. A time-out is being added with a configuration field, a status counter and
-   an error bit. Its rule, the fate of beats of the abandoned codeword that arrive late, and
-   ``s_llr_tready`` during the recovery are entered here when it is merged.
+A codeword that stops part way would hold the recovery engine, and its slot if it is polar,
+until reset, and every format 2 codeword would wait behind it. The ingress therefore ends a
+codeword whose demodulator pauses for T cycles, with T = 8,192 t for t =
+``CFG_DECODE0`` [15:8] from 1 to 255, and T = 2^21 (2,097,152 cycles, 1.42 ms) for t = 0.
+
+* A codeword is open from the cycle after its header is taken up to the cycle in which its
+  ``tlast`` is taken. This includes a header that waits for a slot or for the RM decoder,
+  and a codeword whose beats are being dropped.
+* The ingress counts the cycles of an open codeword in which ``s_llr_tvalid`` is low. A cycle
+  with ``s_llr_tvalid`` high starts the count again, whether its beat is taken or not, so
+  the block's own backpressure never counts.
+* If a beat of an open codeword (its header included) is taken in cycle c and
+  ``s_llr_tvalid`` is low in cycles c + 1 to c + T, the time-out expires at the end of cycle
+  c + T. A beat offered in cycle c + T, after a pause of T - 1 cycles, belongs to the
+  codeword.
+* A new t applies to an open codeword too. A count that has already reached the new T
+  expires at once.
+
+When the time-out expires:
+
+* The codeword is not decoded and gives no report, as one with a wrong beat count. The
+  recovery engine ends it once its word in flight is written and frees its slot, if it has
+  one. A header that still waits for a slot or for the RM decoder is started as usual and
+  ended in the same way as soon as the engine takes it.
+* The time-out is counted in status word 3, bits [31:24], and pulses error bit 2. A
+  codeword whose beats were already being dropped is counted here as well.
+* The next beat taken is a header. Beats of the abandoned codeword that arrive later are
+  therefore read as a header. LLR data almost never pass the header check (bits [63:53]
+  must be zero), so such beats are dropped up to and including their ``tlast`` and counted
+  as a malformed header. Data that happen to form a good header start a codeword, which
+  the beat count then ends at the next ``tlast``.
+* ``s_llr_tready`` does not change for the time-out. The engine takes each beat of a
+  started codeword within tens of cycles, far less than the shortest T, so the input
+  register is empty at the end of the pause and ``s_llr_tready`` is high. A beat offered in
+  cycle c + T + 1 or later is therefore taken in the cycle it is offered. It waits in the
+  input register, with ``s_llr_tready`` low, while the engine ends the old codeword, which
+  takes a few cycles. A header that was still waiting for a slot or for the RM decoder
+  keeps the input register, and ``s_llr_tready`` low, until the engine takes it.
+
+The count is the demodulator's own pause, because backpressure restarts it. A PUCCH format
+3 or 4 codeword lies within one slot of 14 symbols, so a demodulator that sends the LLRs as
+the symbols arrive pauses for at most one slot plus its own processing time. The longest
+slot is 1 ms (1,474,560 cycles) at 15 kHz spacing, and the default of 2^21 cycles leaves
+0.42 ms above it. At the default a stopped codeword holds the engine for 1.42 ms at most.
+No value turns the time-out off, because the default covers every legal pause and the
+block has no other way out of a stopped codeword than a core reset. Like the rest of the
+LLR ingress, the count is cleared only by a core reset. The LLR input does not depend on
+``CFG_CTRL`` bit 0, so turning detection off or on neither stops nor clears it.
 
 Reports
 -------
@@ -692,6 +736,10 @@ a ring write or a core reset changes one.
      - [1:0]
      - soft-bit slots kept for the LLR input
      - 0
+   * - 
+     - [15:8]
+     - LLR input time-out t, in units of 8,192 cycles (0 selects 2^21 cycles)
+     - 0
    * - 0x0E, 0x0F
      - 
      - no field
@@ -735,11 +783,6 @@ to them.
 The RE delay is idle once status word 0x1E stops counting after detection was turned off,
 about ``64 x 12 x PASSES`` cycles after the last RE beat at the latest. One write may then
 set bit 1 and bit 0 together.
-
-.. note::
-
-   Pending merge: the LLR codeword time-out adds a configuration field (its word, bits,
-   default and the value that turns it off). It is entered in this table when it is merged.
 
 Status words
 ~~~~~~~~~~~~
@@ -853,6 +896,11 @@ not list read 0.
      - most soft-bit slots in use since reset
      - 
      - core reset
+   * - 
+     - [31:24]
+     - LLR codewords ended by the time-out
+     - stops at 255
+     - core reset
    * - 0x1C ``STAT_DECODE0``
      - [31:0]
      - polar results delivered
@@ -887,11 +935,6 @@ a symbol two later.
 While detection is off the detector's words 0x11 to 0x13 hold their values. The ``clk``
 cycle in which ``CFG_CTRL`` bit 0 turns from 0 to 1 clears them, because the detector
 restarts then.
-
-.. note::
-
-   Pending merge: the LLR codeword time-out adds a status counter, entered in this table
-   when it is merged.
 
 Error word
 ~~~~~~~~~~
@@ -937,7 +980,7 @@ master writes a one to it or the core is reset.
      - another NR format 2 loss
    * - 11
      - soft path
-     - a malformed LLR header or a wrong beat count
+     - a malformed LLR header, a wrong beat count or an LLR input time-out
    * - 12
      - soft path
      - an LTE format 2 drop
@@ -950,11 +993,6 @@ master writes a one to it or the core is reset.
    * - 15 to 31
      - 
      - never set
-
-.. note::
-
-   Pending merge: the LLR codeword time-out adds an error bit, entered in this table when it
-   is merged.
 
 Resets
 ------
@@ -1075,9 +1113,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        ``s_llr_tready`` is low while the engine works on a beat.
      - ``nr_f2_eight`` (paused LLR codeword ahead of slot 18)
    * - LLR codeword that stops part way
-     - Holds the engine and its slot until a core reset. Pending merge: the time-out
-       replaces this outcome.
-     - not tested
+     - Ended by the LLR input time-out, with no report: the engine and the slot are freed and
+       the next beat taken is a header (LLR input time-out).
+     - ``llr``
    * - New detection for a full candidate table
      - The table holds 256 entries per slot. An update of an absent key is dropped after
        probing as far as the longest probe distance of the table, counted in word 0x15 and

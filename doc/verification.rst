@@ -64,6 +64,17 @@ one simulator run at 24 lanes its header came about 7,500 cycles after slot 16's
 was freed and 11,500 cycles before slot 18's first job, and its slot stayed open for
 19,400 cycles after slot 18's last first-symbol job.
 
+The LLR input time-out depends only on the idle cycles of the LLR file, because the block
+counts the cycles with ``s_llr_tvalid`` low and the testbench holds a beat with
+``s_llr_tvalid`` high until it is taken. The model therefore applies it exactly: a beat whose
+idle cycles reach the time-out ends the open codeword and is read as a header, and a
+codeword still open after the last beat ends by the time-out, which the case's drain must
+cover. The order of the reports is free, so the bench does not see that the format 2
+codeword of ``llr`` waits for the time-out. In one simulator run of ``llr`` at 24 lanes,
+with a monitor added outside the repository, the stalled codeword's last beat was taken in
+cycle 4,691 and the next header in cycle 12,884, that is c + T + 1. The engine took the
+format 2 codeword 5 cycles later, and its report left in cycle 13,032.
+
 The model frees a format 2 codeword's slot at its last replay, while the block frees
 it only once the codeword is recovered and decoded. A case in which the kept slots bind
 therefore leaves the earlier codewords time to be decoded before the next slot's jobs. In
@@ -208,13 +219,14 @@ with ``s_re_tvalid`` low that follow beat ``k - 1`` (or that start at the first 
 for beat 0). ``s_re_tready`` is high outside reset, so the file fixes the arrival cycle of
 every beat, which the overflow prediction relies on.
 
-LLR beats (``llr.hex``) are ``[63:0]`` ``s_llr_tdata``, ``[64]`` ``s_llr_tlast``, zeros up
-to bit 95, and ``[127:96]`` idle cycles. The idle cycles of beat ``k`` count from the cycle
-after beat ``k - 1`` was accepted (or from the first traffic cycle). After them the beat is
-held with ``s_llr_tvalid`` high until ``s_llr_tready`` takes it. The LLR and RE streams run
-side by side from the same first traffic cycle. Each codeword is a header beat followed by
-ceil(E/8) LLR beats in the header format of the interface specification, with zero LLRs
-after the last one.
+LLR beats (``llr.hex``) are ``[63:0]`` ``s_llr_tdata``, ``[64]`` ``s_llr_tlast``, ``[65]``
+taken at once, zeros up to bit 95, and ``[127:96]`` idle cycles. The idle cycles of beat
+``k`` count from the cycle after beat ``k - 1`` was accepted (or from the first traffic
+cycle). After them the beat is held with ``s_llr_tvalid`` high until ``s_llr_tready`` takes
+it. A beat with bit 65 set fails the run unless it is taken in the first cycle it is
+offered. The LLR and RE streams run side by side from the same first traffic cycle. Each codeword is a header beat followed by
+ceil(E/8) LLR beats in the header format of the interface specification, with zero LLRs after the
+last one.
 
 Expected reports (``reports.hex``):
 
@@ -241,7 +253,10 @@ Expected status (``status.hex``) is ``[71:64]`` status word index (``STAT_OVERFL
 ``[63:32]`` mask and ``[31:0]`` value. After the drain the testbench reads each listed word
 over the ring at word address 0x10 plus the index and compares the masked bits. The files
 list the overflow, noise floor, detector, candidate, busy and pair words. ``nr_f2_rm`` and
-``nr_f2_eight`` also list ``STAT_SOFT0``, the soft path's count of format 2 losses.
+``nr_f2_eight`` also list ``STAT_SOFT0``, the soft path's count of format 2 losses. ``llr``
+also lists the LLR input counts (``STAT_SOFT0 + 1``), the time-out count and the slots in
+use at the end (``STAT_SOFT0 + 3``, with the peak masked out), and the error word as index
+16 (address 0x20) with only its bit 11, the soft path's LLR input error, in the mask.
 
 Runs and cases
 --------------
@@ -306,7 +321,15 @@ Runs and cases
        12 against noise 14 to 18) in which the list paths compete; two RM codewords back to
        back, so the second waits for the RM decoder. Beside them, RE traffic on a carrier of
        2 PRBs inside a PUCCH region to PRB 5: two format 1 users and a format 2 user on both
-       PRBs with a 4-PRB resource size, whose run only the carrier's last PRB closes
+       PRBs with a 4-PRB resource size, whose run only the carrier's last PRB closes. With the
+       time-out at 8,192 cycles, four codewords come first. The first stops after 4 of its
+       25 LLR beats and holds the recovery engine while the format 2 user's codeword is
+       staged. The next header comes after exactly 8,192 idle cycles and must be taken at
+       once and decoded. A codeword that pauses for 8,191 cycles must be decoded. The late
+       beats of one that stops for 8,242 cycles must be dropped as a malformed header, and
+       their ``tlast`` beat, which comes after another 8,192 idle cycles, is read as a header
+       as well. The three time-outs, the two malformed headers, no slot in use at the end and
+       the LLR input's error bit are checked
      - R10, R13; second review case 2
    * - ``shared_data``
      - NR on 36 PRBs with shared-channel QPSK in 20 PRBs of every symbol and five real
@@ -420,9 +443,9 @@ R4 also by the four-state check after reset.
      - 4,207
    * - ``llr``
      - 144
-     - 1,389
-     - 26
-     - 2,447
+     - 1,472
+     - 28
+     - 35,289
      - 20,000
    * - ``shared_data``
      - 3,456
@@ -455,7 +478,7 @@ R4 also by the four-state check after reset.
      - 78,335
      - 4,207
 
-Together the cases take about 860,000 cycles. Only the workload runs at the carrier's
+Together the cases take about 895,000 cycles. Only the workload runs at the carrier's
 16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
 24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
 users, which the block allows because the
@@ -960,3 +983,22 @@ repository, to show that it fails.
        dropped from the energy instead of 12
      - The full-scale PRBs give energies of 603,964,416, beyond the bound of 302,086,944,
        and the check lists them.
+   * - LLR case made by a model whose time-out ends a codeword only after a pause of more
+       than T (one cycle late)
+     - Run ``llr``: the header taken after exactly T idle cycles is reported as a codeword
+       the case does not expect, the stalled codeword that the data beats after it then
+       complete is missing, and ``STAT_SOFT0 + 3`` reads 3 time-outs against 1.
+   * - LLR case made by a model whose time-out ends a codeword after a pause of T - 1 (one
+       cycle early)
+     - Run ``llr``: the codeword that pauses for T - 1 cycles is reported although the case
+       does not expect it, and the malformed header and time-out counts differ.
+   * - RTL with the time-out never expiring
+     - Run ``llr``: the stalled codeword takes the next beats and gives a report with a
+       failing CRC, the codeword after it is missing, and no time-out is counted.
+   * - RTL with the time-out expiring one cycle early, and one cycle late
+     - Run ``llr``: early, the codeword that pauses for T - 1 cycles is missing and four
+       time-outs are counted against three. Late, the next header is read as a beat of the stalled
+       codeword, which is then reported, and its own codeword is missing.
+   * - RTL that holds ``s_llr_tready`` low in the cycle the time-out expires
+     - Run ``llr``: the header offered in the first cycle after the time-out is not taken
+       at once (bit 65 of its line), and that is the run's only error.

@@ -19,7 +19,7 @@ codewords go to the polar decoder as jobs that name their soft-bit slot.
    * - ``soft_mrc``
      - channel estimate, two-antenna combining, rounding
    * - ``llr_ingress``
-     - LLR input register, header check, beat count
+     - LLR input register, header check, beat count, time-out
    * - ``llr_recovery``
      - rate recovery into the slot, descrambling of staged LLRs, the RM decoder's input
    * - ``soft_slots``
@@ -39,10 +39,10 @@ bit 0. A soft-bit word holds eight LLRs, LLR 8w + j in bits [8j+7:8j] of word w.
 Configuration
 ~~~~~~~~~~~~~
 
-The fields that steer control (the LTE flag, the symbol count, A, the shifts and the slot
-reservation) are registered once and used from the copy, so a change takes effect one cycle
-later. The three identities only seed the sequences and are read as they are. The fields are
-in the interface specification (Configuration words).
+The fields that steer control (the LTE flag, the symbol count, A, the shifts, the slot
+reservation and the LLR input time-out) are registered once and used from the copy, so a
+change takes effect one cycle later. The three identities only seed the sequences and are
+read as they are. The fields are in the interface specification (Configuration words).
 
 The shifts suit samples of about 2^11: a DMRS sum of about 2^14 becomes an estimate near
 64, and a combined value of about 2^19 an LLR near 32.
@@ -194,8 +194,11 @@ otherwise. T of the triangular interleaver is the smallest T with T(T+1)/2 >= E.
 LLR input
 ~~~~~~~~~
 
-The codeword format on ``s_llr``, its handshake and the outcome of a malformed codeword are in
-the interface specification (LLR input).
+The codeword format on ``s_llr``, its handshake, the outcome of a malformed codeword and the
+time-out that ends a codeword whose demodulator stops part way are in the interface
+specification (LLR input). The time-out is one 21-bit count of the cycles of an open
+codeword in which ``s_llr_tvalid`` is low, in the LLR ingress. It ends the codeword through
+the engine's existing path for a wrong beat count.
 
 Rate recovery
 ~~~~~~~~~~~~~
@@ -355,8 +358,9 @@ state, not registered pulses, so a gate that closes after them cannot hold them.
 that are written together and hold otherwise sit behind their own clock gates, open for the
 write and while ``rst_n`` is low: each ring entry and the walker state, each slot's fields
 and the polar job, the estimate sums and digits, each 16-bit lane of the demapper's request
-data, the LLR input register, the RM decoder's sums, job and best result, the engine's job,
-sequence, walk, next LLR and word in flight, and each status counter.
+data, the LLR input register, the time-out count, the RM decoder's sums, job and best
+result, the engine's job, sequence, walk, next LLR and word in flight, and each status
+counter.
 
 Sizes
 ~~~~~
