@@ -16,3 +16,5 @@ signoff-clean-1,2026-12-22,ab2a8a2,RTL LANES=24,signoff PASS,11.7,0,5.7,0,0,9640
 signoff-clean-2,2026-12-22,3de067c,RTL LANES=24 (outline grown),signoff PASS,8.9,0,3.6,0,0,96626,28063
 signoff-clean-3,2026-12-22,8a04c15,RTL LANES=24,signoff PASS,13.2,0,6.1,0,0,96626,27988
 signoff-clean-4,2026-12-22,1d73f74,RTL LANES=24 (new machine),signoff PASS,13.2,0,6.1,0,0,96626,27988
+pdn-base,2026-12-22,f2f9bea,RTL LANES=24 (grid of record),6_final,7.5,0,6.2,0,0,96626,28185
+pdn-m8-vertical,2026-12-22,uncommitted,RTL LANES=24 (M8 north-south without M7 straps),6_final,0.5,0,6.1,0,0,96626,28243
