@@ -123,15 +123,24 @@ variant has two such columns per net in every 8 um where the grid of record has 
      - 56.8 mV, 748 mV
 
 The estimate of ``make ir`` takes a default activity of 0.1 on every net (455 mW), so only
-the ratio between the two columns counts. The sign-off figures are in
-`Power grid and IR estimate <power_grid.rst>`_.
+the ratio between the two columns counts. The sign-off check (``signoff run
+signoff/eridanus.toml --only grid,power,ir -j 4`` on the final layout of ``pdn-m8-vertical``)
+passed grid and failed ir::
+
+    FAIL  ir           0 of 2 items passed, 949 s
+            fail drop/VDD: 6.127 % (at most 3), 42.9 mV at u_soft_path.u_memory.u_soft1.u_macro (203.806, 97.728)
+            fail drop/VSS: 8.8407 % (at most 3), 61.9 mV at u_soft_path.u_memory.u_soft1.u_macro (203.806, 97.344)
+
+The grid of record gives 1.33% and 1.71% in ``signoff-clean-4`` with the same netlist and
+grid (`Power grid and IR estimate <power_grid.rst>`_).
 
 Decision
 --------
 
 We keep the M7 straps. Turned north-south, M8 runs beside M9 instead of across it, so the
 block loses its east-west mesh. Current from the M9 straps with feed points reaches the
-straps between them through the rails, and the average drop grows five to eight times. The
+straps between them through the rails, and the sign-off drop exceeds the 3% limit on both
+rails. The
 worst VSS drop sits in the channel between the candidate and soft-bit columns, where the
 rails reach only an M8 strap with no M9 strap above it. The extra columns of stacks raise the
 global-route excess two to three and a half times, and the setup slack of the flow falls
