@@ -122,7 +122,10 @@ times the whole layout at once.
   left no room for.
 - The NR and LTE base-sequence tables and the RM basis tables were typed in and checked only
   for internal properties (distinct rows, low PAPR, code distance), not against the
-  standards' text, which is not on this machine.
+  standards' text, which is not on this machine. No Python package that the model could
+  import holds them either. We read py3gpp 0.6.0, which the polar tests already use,
+  sionna-no-rt 2.2.0, neoradium 0.5.3, pyphynr 0.3.0, NRlabdtsc 1.0.0, commpy 1.2.0 and
+  deepwireless 0.9.3, and none has the length-12 base sequences or an RM basis table.
 - Four mutants of the sign-off draw survive. The equivalence checker proved one equal to
   the original in a scratch run outside the make targets. Of the other three, one shows only
   after 262,143 reports, which no bench run sends, one changes only the order of table
