@@ -126,11 +126,12 @@ times the whole layout at once.
   import holds them either. We read py3gpp 0.6.0, which the polar tests already use,
   sionna-no-rt 2.2.0, neoradium 0.5.3, pyphynr 0.3.0, NRlabdtsc 1.0.0, commpy 1.2.0 and
   deepwireless 0.9.3, and none has the length-12 base sequences or an RM basis table.
-- Four mutants of the sign-off draw survive. The equivalence checker proved one equal to
-  the original in a scratch run outside the make targets. Of the other three, one shows only
-  after 262,143 reports, which no bench run sends, one changes only the order of table
-  reports, which the interface leaves free, and one is argued from reachable-state facts
-  without a proof (Verification, section "Mutation check").
+- Four mutants of the sign-off draw survive. Two are proved equal to the original in
+  scratch runs outside the make targets, mutant 4 by the equivalence checker and mutant 91
+  by an open model checker, after every run of the equivalence checker from reset on it
+  ended without an answer. Of the other two, one shows only after 262,143 reports, which no
+  bench run sends, and one changes only the order of table reports, which the interface
+  leaves free (Verification, section "Mutation check").
 
 ## Documents
 
