@@ -774,9 +774,9 @@ each. It draws 30 over all modules and 20 more in control logic, and the bench m
 
 Four faults of the draw cannot be seen at the ports by any run, and stay as survivors:
 
-* Bit 2 of ``final_slot`` inverted in ``final_slot < 4'd8`` of the polar control. For every
-  4-bit value the compare depends on bit 3 only, so the fault changes nothing. The
-  equivalence checker proved the mutant equal to the original at the ports of
+* Bit 2 of ``final_slot`` inverted in ``final_slot < 4'd8`` of the polar control (sign-off
+  mutant 4). For every 4-bit value the compare depends on bit 3 only, so the fault changes
+  nothing. The equivalence checker proved the mutant equal to the original at the ports of
   ``polar_control``, register by register (exit 0 in under a second), and gave exit 1 for
   the same job with bit 3 inverted instead. The run was made by hand in a scratch folder and
   is not part of the make targets.
@@ -787,12 +787,74 @@ Four faults of the draw cannot be seen at the ports by any run, and stay as surv
   so only the order of the table reports changes, which the interface leaves free. With every received report printed, ``nr_f01``, ``lte`` and ``table_full`` gave
   the same reports in another order.
 * The polar control's ``sums`` register loaded in ``BLOCK_END`` as if no payload bits were
-  due. It then takes in ``BLOCK_END`` the value that ``NEXT_BLOCK`` gives it after the
-  payload step, and it is read only in the step phases, so no decode changes. This was not
-  proved formally. Three runs of the equivalence checker at the ports of ``polar_control``
-  (registers paired, and from reset with registers free) found no difference but ended
-  without an answer (exit 2). The argument rests on reachable-state facts (``stage`` is 3 and
-  ``word`` is 0 from the load to the next block) that the checker was not given.
+  due (sign-off mutant 91, ``payload_needed`` stuck at 0 as the condition of
+  ``state <= PAYLOAD`` in the logic of ``sums``). From the load to the next block ``sums``
+  holds the value that ``NEXT_BLOCK`` gives it after the payload step. In that time it
+  reaches the ports only through ``op_low_only`` and ``op_half``, which stay 0 because
+  ``stage`` is 3 and ``word`` is 0. The equivalence checker ended without an answer, and an
+  open model checker proved the mutant equal to the original (below).
+
+Proof of mutant 91
+~~~~~~~~~~~~~~~~~~
+
+We wrote the fault into a copy of ``polar_control`` as the sign-off command's mutants report
+places it (``rtl/polar_control.sv`` line 544). In ``BLOCK_END`` with ``payload_needed`` set
+and ``block`` below ``last_block``, the copy also loads ``sums`` with ``sum_mask`` of the
+next block's stage and word 0. The runs were made by hand in a scratch folder on commit
+f2f9bea and are not part of the make targets. For the equivalence checker both copies were
+synthesized apart with registers kept under their names and in their polarity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - claim
+     - result
+   * - equivalence checker, the two netlists, registers paired
+     - every register equal
+     - exit 1 in under a second, on the ten bits of ``sums``, which the fault does change
+   * - equivalence checker, the two netlists, from reset with registers free, 300 s
+     - ports equal after reset
+     - exit 2, its search for a relation between the registers used up the budget
+   * - the same, with the registers that no reset sets powering up alike, 600 s
+     - ports equal after reset
+     - exit 2, as above
+   * - equivalence checker, a word-level reference written from the original RTL against
+       the mutant's netlist, from reset, 600 s
+     - ports equal after reset
+     - exit 2, no relation between the registers found
+   * - the same, with the mutant's unset registers chosen after the reset, 600 s
+     - ports equal after reset
+     - exit 2, as above
+   * - open model checker (SymbiYosys, k-induction to depth 4) on a miter of the two RTL
+       copies with supporting invariants
+     - every output equal in every cycle, from any power-up common to both, with reset in
+       the first cycle and all other inputs free
+     - pass in 4 s
+   * - the same miter with the fault moved to ``stage``, a bounded check of one job
+       (N = 32, A = 20)
+     - every output equal
+     - fail at cycle 74, ``op_three`` and ``op_left_low`` differ
+
+The supporting invariants are proved with the claim, so nothing is assumed but the common
+power-up and the first reset:
+
+* in the original from ``LOAD`` to ``NEXT_BLOCK``, ``stage`` is 3 and ``word`` and ``sums``
+  are 0,
+* in ``TAIL``, ``word`` is ``last_word`` and ``sums`` is 0,
+* in ``STEP`` outside the wait and sum phases, ``sums`` is 0,
+* every register but ``sums`` is equal in both,
+* ``sums`` is equal in both, except in ``PAYLOAD`` and ``NEXT_BLOCK`` of a block below
+  ``last_block`` and in ``IDLE`` (after a reset during the payload step), where the
+  original's ``sums`` is 0, ``stage`` 3 and ``word`` 0.
+
+Values that the language leaves open are read as 0 in both copies, one fixed choice as
+synthesis makes one. Without that the induction fails on ``word[6]`` in ``sum_mask``, a read past the end
+of ``word`` that only a stage of 10 or more reaches, which a job in range never does. The
+same bounded check of one job passes on the true mutant to cycle 100.
+
+So mutant 91 is equal to the original at the ports of ``polar_control``. The proof is the
+open model checker's, because the equivalence checker gave no answer from reset.
 
 Own gate-level checks
 ---------------------
