@@ -15,7 +15,6 @@
     "rtl/correlator_lane.sv",
     "rtl/correlator_row.sv",
     "rtl/det_energy.sv",
-    "rtl/det_exponent.sv",
     "rtl/det_f2_search.sv",
     "rtl/det_gold.sv",
     "rtl/det_noise_floor.sv",

@@ -14,14 +14,12 @@ module det_f2_search
   input  logic [8:0]       region_first,
   input  logic [8:0]       region_last,
   input  logic [8:0]       close_prb,            // last PRB searched in a symbol
-  input  logic [43:0]      dmrs_threshold,       // squared sample units
+  input  logic             floor_loaded,
+  input  logic [39:0]      dmrs_threshold,       // f F_e
 
   input  logic             raw_valid,
   input  logic [63:0]      raw_data,
   input  re_ctl_t          raw_ctl,
-
-  input  logic             exponent_done,
-  input  logic [3:0]       sample_exponent,
 
   output logic             job_valid,
   input  logic             job_ready,
@@ -173,7 +171,6 @@ module det_f2_search
     CAPTURE,
     POSITION,
     COMPUTE,
-    LIMIT,
     DECIDE,
     RUN_CLOSE,
     RUN_END
@@ -181,8 +178,6 @@ module det_f2_search
 
   state_t     state;
   logic [4:0] step;
-  logic       exponent_seen;
-  logic [3:0] limit_steps;
   logic       present;
   logic       contiguous;
   logic       run_open;
@@ -196,15 +191,9 @@ module det_f2_search
     if (!rst_n) begin
       state <= IDLE;
       step <= 5'd0;
-      exponent_seen <= 1'b0;
-      limit_steps <= 4'd0;
     end else if (search_start) begin
       state <= CAPTURE;
-      exponent_seen <= 1'b0;
     end else begin
-      if (exponent_done) begin
-        exponent_seen <= 1'b1;
-      end
       case (state)
         CAPTURE: begin
           if (last_beat) begin
@@ -212,7 +201,7 @@ module det_f2_search
           end
         end
         POSITION: begin
-          if (gold_ready & exponent_seen & (gold_position == search_tag.prb)) begin
+          if (gold_ready & (gold_position == search_tag.prb)) begin
             state <= COMPUTE;
             step <= 5'd0;
           end else if (gold_ready & (gold_position > search_tag.prb)) begin
@@ -221,14 +210,7 @@ module det_f2_search
         end
         COMPUTE: begin
           step <= step + 5'd1;
-          if (step == 5'd22) begin
-            state <= LIMIT;
-            limit_steps <= sample_exponent;
-          end
-        end
-        LIMIT: begin
-          limit_steps <= limit_steps - 4'd1;
-          if (limit_steps == 4'd0) begin
+          if (step == 5'd23) begin
             state <= DECIDE;
           end
         end
@@ -245,23 +227,19 @@ module det_f2_search
     end
   end
 
-  // SCALED SAMPLES
-  // Steps 0 to 15 take the sixteen DMRS samples (by RE, then antenna 0 I, Q, antenna 1 I, Q),
-  // scaled to 8 bits by the PRB's sample exponent. -128 is taken as -127.
+  // SAMPLES
+  // Steps 0 to 15 take the sixteen DMRS samples at their full 16 bits (by RE, then
+  // antenna 0 I, Q, antenna 1 I, Q).
   logic               issue;
-  logic [15:0]        raw_sample;
-  logic signed [15:0] sample_shifted;
-  logic [7:0]         sample;
+  logic signed [15:0] sample;
   logic               sample_valid;
   logic [1:0]         sample_part;
-  logic               sample_first;            // RE 0: the sums start
+  logic               sample_first;            // RE 1: the sums start
   logic               sample_start;            // step 0: the DMRS energy starts
   logic               sign_real;
   logic               sign_imag;
 
   assign issue = (state == COMPUTE) & ~step[4];
-  assign raw_sample = capture[step[3:2]][16*step[1:0] +: 16];
-  assign sample_shifted = $signed(raw_sample) >>> sample_exponent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -272,7 +250,7 @@ module det_f2_search
   end
 
   always_ff @(posedge clk) begin
-    sample <= (sample_shifted[7:0] == 8'h80) ? 8'h81 : sample_shifted[7:0];
+    sample <= $signed(capture[step[3:2]][16*step[1:0] +: 16]);
     sample_part <= step[1:0];
     sample_first <= step[3:2] == 2'd0;
     sample_start <= step[3:0] == 4'd0;
@@ -283,68 +261,78 @@ module det_f2_search
   // COHERENT SUMS AND ENERGIES
   // The DMRS value is (1 - 2 c(2m)) + j (1 - 2 c(2m + 1)), so y conj(d) needs only signs:
   // an I sample adds to the real sum with the real sign and to the imaginary sum with the
-  // opposite of the imaginary sign, a Q sample the other way round. One squarer with a
-  // registered operand serves the sixteen samples (summed at steps 3 to 18) and then the
-  // four coherent sums (taken at steps 17 to 20, summed at steps 19 to 22).
-  logic signed [10:0] positive;
-  logic signed [10:0] negative;
+  // opposite of the imaginary sign, a Q sample the other way round. One squarer of two
+  // stages serves the sixteen samples (summed at steps 4 to 19) and then the four coherent
+  // sums (taken at steps 17 to 20, summed at steps 20 to 23).
+  logic signed [19:0] positive;
+  logic signed [19:0] negative;
   logic [1:0]         antenna_base;
-  logic [3:0][10:0]   sums;
-  logic [10:0]        operand;
+  logic [3:0][19:0]   sums;
+  logic [19:0]        operand;
   logic               operand_sample;
   logic               operand_start;
-  logic [20:0]        square;
+  logic signed [9:0]  operand_top;
+  logic        [9:0]  operand_bottom;
+  logic signed [19:0] top_top;
+  logic signed [20:0] top_bottom;
+  logic        [19:0] bottom_bottom;
+  logic               product_sample;
+  logic               product_start;
+  logic [39:0]        square;
   logic               square_sample;
   logic               square_start;
-  logic [17:0]        dmrs_energy;
-  logic [21:0]        coherent;
+  logic [34:0]        power;
+  logic [37:0]        coherent;
 
-  assign positive = 11'($signed(sample));
+  assign positive = 20'(sample);
   assign negative = -positive;
   assign antenna_base = {sample_part[1], 1'b0};
+  assign operand_top = $signed(operand[19:10]);
+  assign operand_bottom = operand[9:0];
 
   always_ff @(posedge clk) begin
     if (sample_valid) begin
       if (!sample_part[0]) begin
-        sums[antenna_base] <= (sample_first ? 11'd0 : sums[antenna_base]) + (sign_real ? negative : positive);
-        sums[antenna_base + 2'd1] <= (sample_first ? 11'd0 : sums[antenna_base + 2'd1]) + (sign_imag ? positive : negative);
+        sums[antenna_base] <= (sample_first ? 20'd0 : sums[antenna_base]) + (sign_real ? negative : positive);
+        sums[antenna_base + 2'd1] <= (sample_first ? 20'd0 : sums[antenna_base + 2'd1]) + (sign_imag ? positive : negative);
       end else begin
         sums[antenna_base] <= sums[antenna_base] + (sign_imag ? negative : positive);
         sums[antenna_base + 2'd1] <= sums[antenna_base + 2'd1] + (sign_real ? negative : positive);
       end
     end
-    operand <= sample_valid ? 11'(positive) : sums[step[1:0] - 2'd1];
+    operand <= sample_valid ? positive : sums[step[1:0] - 2'd1];
     operand_sample <= sample_valid;
     operand_start <= sample_start;
-    square <= 21'($signed(operand) * $signed(operand));
-    square_sample <= operand_sample;
-    square_start <= operand_start;
+    top_top <= operand_top * operand_top;
+    top_bottom <= operand_top * $signed({1'b0, operand_bottom});
+    bottom_bottom <= operand_bottom * operand_bottom;
+    product_sample <= operand_sample;
+    product_start <= operand_start;
+    square <= (40'($signed(top_top)) << 20) + (40'($signed(top_bottom)) << 11) + 40'(bottom_bottom);
+    square_sample <= product_sample;
+    square_start <= product_start;
     if (square_sample) begin
-      dmrs_energy <= (square_start ? 18'd0 : dmrs_energy) + 18'(square);
+      power <= (square_start ? 35'd0 : power) + 35'(square);
     end
-    if ((state == COMPUTE) & (step >= 5'd19)) begin
-      coherent <= ((step == 5'd19) ? 22'd0 : coherent) + 22'(square);
+    if ((state == COMPUTE) & (step >= 5'd20)) begin
+      coherent <= ((step == 5'd20) ? 38'd0 : coherent) + 38'(square);
     end
   end
 
   // DECISION
-  // Present when K >= (1 - 2^-coherence) 8 Q, 8 Q being the coherent energy of a clean
-  // DMRS, and when Q 4^exponent exceeds the DMRS threshold; the threshold is shifted down
-  // instead, two bits a cycle.
-  logic [43:0] limit;
+  // K and P are truncated to 32 bits. Present when the floor is loaded, when
+  // K + (P >> c) >= P and when 2 P exceeds f F_e.
+  logic [31:0] coherent_energy;
+  logic [31:0] dmrs_energy;
 
-  always_ff @(posedge clk) begin
-    if (search_start) begin
-      limit <= dmrs_threshold;
-    end else if ((state == LIMIT) & (limit_steps != 4'd0)) begin
-      limit <= limit >> 2;
-    end
-  end
+  assign coherent_energy = coherent[37:6];
+  assign dmrs_energy = power[34:3];
 
   always_ff @(posedge clk) begin
     if (state == DECIDE) begin
-      present <= (23'(coherent) + ((23'(dmrs_energy) << 3) >> coherence) >= (23'(dmrs_energy) << 3))
-               & (44'(dmrs_energy) > limit);
+      present <= floor_loaded
+               & (33'(coherent_energy) + 33'(dmrs_energy >> coherence) >= 33'(dmrs_energy))
+               & ({dmrs_energy, 1'b0} > 40'(dmrs_threshold));
     end
   end
 

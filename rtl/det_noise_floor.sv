@@ -1,4 +1,4 @@
-// Noise floor of the PUCCH region and the thresholds derived from it.
+// Noise floor of the PUCCH region, its start from the quietest PRB, and the thresholds derived from it.
 module det_noise_floor (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,28 +7,37 @@ module det_noise_floor (
   input  logic [7:0]  dmrs_factor,
   input  logic [31:0] floor_minimum,
 
-  input  logic        sample_valid,              // a PUCCH-region PRB has been judged
-  input  logic [19:0] sample_total,              // its noise estimate in decision energy units
-  input  logic [2:0]  sample_exponent,
+  input  logic        judged,                    // a PRB has been judged
+  input  logic        judged_region,             // it lies in the PUCCH region and gives a sample
+  input  logic        judged_symbol_last,        // it closes its symbol
+  input  logic [31:0] sample,
   input  logic        apply,                     // the next region PRB has taken its threshold
-  input  logic [2:0]  exponent,                  // of the PRB whose first group comes next
 
-  output logic [31:0] floor,                     // energy units
-  output logic [16:0] noise_threshold,           // decision energy units of that PRB
-  output logic [43:0] dmrs_threshold             // squared sample units
+  output logic [31:0] floor,
+  output logic        loaded,
+  output logic [29:0] noise_threshold,
+  output logic        search_loaded,             // floor state for the format 2 search
+  output logic [39:0] search_threshold
 );
 
-  // NOISE SAMPLE IN ENERGY UNITS
-  // A decision energy unit is 16^exponent / 4096 energy units. The sample waits until the
-  // next region PRB has taken its threshold, so a PRB's threshold never depends on the
-  // PRB just before it.
-  logic [47:0] sample;
+  localparam logic [31:0] EMPTY = 32'hFFFFFFFF;
+
+  // START SYMBOL
+  // Until the floor is loaded, each sample lowers it at once to the smaller of the two.
+  logic [31:0] start_floor;
+
+  assign start_floor = (judged_region & (sample < floor)) ? sample : floor;
+
+  // PENDING SAMPLE
+  // Once loaded, a sample waits until the next region PRB has taken its threshold, so a
+  // PRB's threshold never depends on the PRB just before it.
   logic        pending;
+  logic [31:0] pending_sample;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
-    end else if (sample_valid) begin
+    end else if (judged & judged_region & loaded) begin
       pending <= 1'b1;
     end else if (apply) begin
       pending <= 1'b0;
@@ -36,108 +45,85 @@ module det_noise_floor (
   end
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      sample <= 48'(sample_total) << {sample_exponent, 2'b00};
+    if (judged & judged_region) begin
+      pending_sample <= sample;
     end
   end
 
   // FLOOR
   // Moves by a quarter of the difference downwards and a sixty-fourth upwards, so it
-  // settles on the quiet PRBs of the region. Samples saturate at 32 bits, so the floor
-  // stays within them. The step is registered before it is added.
-  logic [31:0]        sample_saturated;
-  logic               loaded;
+  // settles on the quiet PRBs of the region. The step is registered before it is added.
   logic signed [32:0] difference;
   logic signed [32:0] step;
   logic               step_valid;
-  logic               floor_changed;
 
-  assign sample_saturated = (sample[47:44] != 4'd0) ? 32'hFFFFFFFF : sample[43:12];
-  assign difference = $signed({1'b0, sample_saturated}) - $signed({1'b0, floor});
+  assign difference = $signed({1'b0, pending_sample}) - $signed({1'b0, floor});
 
   always_ff @(posedge clk) begin
     if (apply & pending) begin
-      step <= loaded ? (difference >>> (difference[32] ? 2 : 6)) : difference;
+      step <= difference >>> (difference[32] ? 2 : 6);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      floor <= EMPTY;
       loaded <= 1'b0;
       step_valid <= 1'b0;
-      floor <= 32'd0;
-      floor_changed <= 1'b1;
     end else begin
       step_valid <= apply & pending;
-      floor_changed <= step_valid;
-      if (apply & pending) begin
-        loaded <= 1'b1;
-      end
-      if (step_valid) begin
+      if (judged & ~loaded) begin
+        floor <= start_floor;
+        loaded <= judged_symbol_last & (start_floor != EMPTY);
+      end else if (step_valid) begin
         floor <= floor + step[31:0];
       end
     end
   end
 
   // FACTOR PRODUCTS
-  // Shift and add over sixteen cycles, the noise factor first.
+  // Both follow the floor three cycles behind: effective floor, product, threshold.
   logic [31:0] floor_effective;
-  logic [4:0]  bit_count;
-  logic        multiplying;
-  logic [39:0] product;
-  logic [39:0] product_next;
-  logic [7:0]  factor;
   logic [39:0] noise_product;
+  logic [39:0] dmrs_product;
 
-  // Registered, so the comparison stays out of the adder's cycle; the floor is stable for
-  // two cycles before the products start.
   always_ff @(posedge clk) begin
     floor_effective <= (floor < floor_minimum) ? floor_minimum : floor;
+    noise_product <= floor_effective * noise_factor;
+    dmrs_product <= floor_effective * dmrs_factor;
   end
 
-  assign factor = bit_count[3] ? dmrs_factor : noise_factor;
-  assign product_next = ((bit_count[2:0] == 3'd0) ? 40'd0 : (product << 1))
-                      + (factor[3'd7 - bit_count[2:0]] ? 40'(floor_effective) : 40'd0);
+  always_ff @(posedge clk) begin
+    if (noise_product[39:6] > 34'h3FFFFFFF) begin
+      noise_threshold <= 30'h3FFFFFFF;
+    end else if (noise_product[39:6] == 34'd0) begin
+      noise_threshold <= 30'd1;
+    end else begin
+      noise_threshold <= noise_product[35:6];
+    end
+  end
+
+  // STATE FOR THE FORMAT 2 SEARCH
+  // Taken when the products have caught up with a judged PRB, and not at a later step, so
+  // a PRB's DMRS test sees the floor after the PRB before it was judged even when its own
+  // first group moves the floor before the test.
+  logic [2:0] catch_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      multiplying <= 1'b0;
-      bit_count <= 5'd0;
-    end else if (floor_changed) begin
-      multiplying <= 1'b1;
-      bit_count <= 5'd0;
-    end else if (multiplying) begin
-      multiplying <= bit_count != 5'd15;
-      bit_count <= bit_count + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (multiplying) begin
-      product <= product_next;
-      if (bit_count == 5'd7) begin
-        noise_product <= product_next;
-      end
-      if (bit_count == 5'd15) begin
-        dmrs_threshold <= 44'(product_next) << 2;
-      end
-    end
-  end
-
-  // NOISE THRESHOLD
-  // The floor is a noise group total, twelve mean noise hypotheses; in decision units of
-  // the PRB it is 4096 floor / 16^exponent.
-  logic [45:0] scaled_product;
-
-  assign scaled_product = (46'(noise_product) << 6) >> {exponent, 2'b00};
-
-  always_ff @(posedge clk) begin
-    if (scaled_product > 46'h1FFFF) begin
-      noise_threshold <= 17'h1FFFF;
-    end else if (scaled_product == 46'd0) begin
-      noise_threshold <= 17'd1;
+      catch_up <= 3'd0;
+      search_loaded <= 1'b0;
     end else begin
-      noise_threshold <= scaled_product[16:0];
+      catch_up <= {catch_up[1:0], judged};
+      if (catch_up[2]) begin
+        search_loaded <= loaded;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (catch_up[2]) begin
+      search_threshold <= dmrs_product;
     end
   end
 

@@ -11,26 +11,27 @@ module det_select
   input  logic [2:0]            pair_share,
   input  logic [8:0]            region_first,
   input  logic [8:0]            region_last,
-  input  logic [16:0]           noise_threshold,
+  input  logic                  floor_loaded,
+  input  logic [29:0]           noise_threshold,
 
   input  logic [ROWS-1:0]       finished_valid,
   output logic [ROWS-1:0]       finished_taken,
-  input  logic [ROWS-1:0][19:0] finished_total,
-  input  logic [ROWS-1:0][15:0] finished_energy1,
+  input  logic [ROWS-1:0][31:0] finished_total,
+  input  logic [ROWS-1:0][31:0] finished_energy1,
   input  logic [ROWS-1:0][3:0]  finished_shift1,
-  input  logic [ROWS-1:0][31:0] finished_value1,
-  input  logic [ROWS-1:0][15:0] finished_energy2,
+  input  logic [ROWS-1:0][95:0] finished_value1,
+  input  logic [ROWS-1:0][31:0] finished_energy2,
   input  logic [ROWS-1:0][3:0]  finished_shift2,
-  input  logic [ROWS-1:0][31:0] finished_value2,
+  input  logic [ROWS-1:0][95:0] finished_value2,
   input  logic [ROWS-1:0][4:0]  finished_group,
   input  re_tag_t [ROWS-1:0]    finished_tag,
-  input  logic [ROWS-1:0][2:0]  finished_exponent,
   input  logic [ROWS-1:0]       finished_prb_last,
   input  logic [ROWS-1:0]       finished_symbol_last,
 
-  output logic                  floor_sample,
-  output logic [19:0]           floor_total,
-  output logic [2:0]            floor_exponent,
+  output logic                  judged,         // a PRB has been judged
+  output logic                  judged_region,
+  output logic                  judged_symbol_last,
+  output logic [31:0]           noise_sample,
   output logic                  floor_apply,
 
   output logic                  event_valid,
@@ -79,9 +80,8 @@ module det_select
   logic        round_region;
   logic        round_prb_last;
   logic        round_symbol_last;
-  logic [2:0]  round_exponent;
   logic [4:0]  round_group;
-  logic [19:0] prb_total;
+  logic [31:0] prb_total;
   logic        round_start;
   logic        prb_start;
 
@@ -94,7 +94,6 @@ module det_select
       round_region <= (finished_tag[0].prb >= region_first) & (finished_tag[0].prb <= region_last);
       round_prb_last <= |(finished_valid & finished_prb_last);
       round_symbol_last <= |(finished_valid & finished_symbol_last);
-      round_exponent <= finished_exponent[0];
       round_group <= finished_group[0];
     end
     if (prb_start) begin
@@ -107,9 +106,9 @@ module det_select
   logic             row_last;
   logic             row_first;
   logic [ROW_W-1:0] row_index;
-  logic [19:0]      total;
-  logic [15:0]      energy1;
-  logic [15:0]      energy2;
+  logic [31:0]      total;
+  logic [31:0]      energy1;
+  logic [31:0]      energy2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,13 +131,16 @@ module det_select
 
   // JUDGE STAGE 2: ADMISSION
   // A share 1 - 2^-a makes each share test the sign of one three-operand sum. A PRB's
-  // noise threshold is taken with its first group; the floor moves only after.
-  logic [16:0]      pair_sum;
-  logic [21:0]      single_margin;
-  logic [21:0]      pair_margin;
-  logic [22:0]      rest_margin;
-  logic [16:0]      prb_threshold;
-  logic [16:0]      threshold;
+  // noise threshold and the loaded bit are taken with its first group; the floor moves
+  // only after.
+  logic [32:0]      pair_sum;
+  logic [33:0]      single_margin;
+  logic [34:0]      pair_margin;
+  logic [35:0]      rest_margin;
+  logic [29:0]      prb_threshold;
+  logic             prb_loaded;
+  logic [29:0]      threshold;
+  logic             loaded;
   logic             single;
   logic             pair;
   logic             admit1;
@@ -146,23 +148,25 @@ module det_select
   logic             score_valid;
   logic             score_last;
   logic [ROW_W-1:0] score_row;
-  logic [16:0]      score_single;
-  logic [16:0]      score_both;
+  logic [31:0]      score_single;
+  logic [31:0]      score_both;
   logic             score_pair;
 
-  assign pair_sum = 17'(energy1) + 17'(energy2);
-  assign single_margin = 22'(energy1) + 22'(total >> single_share) - 22'(total);
-  assign pair_margin = 22'(energy1) + 22'(energy2) + 22'(total >> pair_share) - 22'(total);
-  assign rest_margin = 23'(energy2) + (23'(energy2) << 1) + (23'(energy1) << 1) - (23'(total) << 1);
+  assign pair_sum = 33'(energy1) + 33'(energy2);
+  assign single_margin = 34'(energy1) + 34'(total >> single_share) - 34'(total);
+  assign pair_margin = 35'(pair_sum) + 35'(total >> pair_share) - 35'(total);
+  assign rest_margin = 36'(energy2) + (36'(energy2) << 1) + (36'(energy1) << 1) - (36'(total) << 1);
   assign threshold = row_first ? noise_threshold : prb_threshold;
-  assign single = ~single_margin[21];
-  assign pair = ~pair_margin[21] & ~rest_margin[22];
-  assign admit1 = (single | pair) & (17'(energy1) >= threshold);
-  assign admit2 = pair & (17'(energy2) >= threshold);
+  assign loaded = row_first ? floor_loaded : prb_loaded;
+  assign single = ~single_margin[33];
+  assign pair = ~pair_margin[34] & ~rest_margin[35];
+  assign admit1 = loaded & (single | pair) & (energy1 >= 32'(threshold));
+  assign admit2 = pair & (energy2 >= 32'(threshold));
 
   always_ff @(posedge clk) begin
     if (row_first) begin
       prb_threshold <= noise_threshold;
+      prb_loaded <= floor_loaded;
     end
   end
 
@@ -178,26 +182,27 @@ module det_select
     end
   end
 
+  // Both admitted energies together never exceed the group total, so 32 bits hold them.
   always_ff @(posedge clk) begin
     score_row <= row_index;
-    score_single <= 17'(energy1);
-    score_both <= pair_sum;
+    score_single <= energy1;
+    score_both <= pair_sum[31:0];
     score_pair <= admit2;
   end
 
   // JUDGE STAGE 3: BEST GROUP OF THE PRB
   logic        prb_done;
-  logic [16:0] best_score;
+  logic [31:0] best_score;
   logic [4:0]  best_group;
   logic [3:0]  best_shift1;
-  logic [31:0] best_value1;
-  logic [15:0] best_energy1;
+  logic [95:0] best_value1;
+  logic [31:0] best_energy1;
   logic [3:0]  best_shift2;
-  logic [31:0] best_value2;
-  logic [15:0] best_energy2;
-  logic [19:0] best_total;
+  logic [95:0] best_value2;
+  logic [31:0] best_energy2;
+  logic [31:0] best_total;
   logic        best_pair;
-  logic [16:0] score;
+  logic [31:0] score;
   logic        best_better;
 
   assign score = score_pair ? score_both : score_single;
@@ -214,9 +219,9 @@ module det_select
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      best_score <= 17'd0;
+      best_score <= 32'd0;
     end else if (prb_done) begin
-      best_score <= 17'd0;
+      best_score <= 32'd0;
     end else if (best_better) begin
       best_score <= score;
     end
@@ -241,44 +246,43 @@ module det_select
   // PRB without a detection gives the total of its group 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      floor_sample <= 1'b0;
+      judged <= 1'b0;
     end else begin
-      floor_sample <= prb_done & round_region;
+      judged <= prb_done;
     end
   end
 
   always_ff @(posedge clk) begin
     if (prb_done) begin
-      floor_total <= (best_score != 17'd0) ? best_total - 20'(best_score) : prb_total;
-      floor_exponent <= round_exponent;
+      judged_region <= round_region;
+      judged_symbol_last <= round_symbol_last;
+      noise_sample <= (best_score != 32'd0) ? best_total - best_score : prb_total;
     end
   end
 
   // EMIT STORE
-  // A PRB is emitted within about 20 cycles and a PRB takes at least 72, so the store is
+  // A PRB is emitted within a few cycles and a PRB takes at least 72, so the store is
   // normally free; a PRB that still finds it busy is dropped whole and counted.
   logic        emit_pending;
   logic [1:0]  emit_count;
-  logic        emit_index;
+  logic [1:0]  emit_index;
   logic        emit_symbol_last;
   re_tag_t     emit_tag;
   logic [4:0]  emit_group;
-  logic [2:0]  emit_exponent;
   logic [3:0]  emit_shift [2];
-  logic [31:0] emit_value [2];
-  logic [15:0] emit_energy [2];
+  logic [95:0] emit_value [2];
+  logic [31:0] emit_energy [2];
   logic        emit_accept;
-  logic        emit_done;
+  logic        emit_end;
 
   assign emit_accept = prb_done & ~emit_pending;
 
   always_ff @(posedge clk) begin
     if (emit_accept) begin
-      emit_count <= (best_score == 17'd0) ? 2'd0 : (best_pair ? 2'd2 : 2'd1);
+      emit_count <= (best_score == 32'd0) ? 2'd0 : (best_pair ? 2'd2 : 2'd1);
       emit_symbol_last <= round_symbol_last;
       emit_tag <= round_tag;
       emit_group <= best_group;
-      emit_exponent <= round_exponent;
       emit_shift[0] <= best_shift1;
       emit_value[0] <= best_value1;
       emit_energy[0] <= best_energy1;
@@ -288,27 +292,21 @@ module det_select
     end
   end
 
-  // EVENT ASSEMBLY
-  // The scaled components and the decision energy are shifted back by the PRB exponent in
-  // the event register itself, two bits (four for the energy) a cycle, while valid is low.
-  logic        assembling;
-  logic [2:0]  steps;
-  logic [43:0] energy_work;
-  logic        fire_detection;
-  logic        fire_symbol_end;
-  logic        start_detection;
+  // EVENTS
+  // The detections leave strongest first on consecutive cycles, then the symbol end.
+  logic fire_detection;
+  logic fire_symbol_end;
+  logic emit_second;
 
-  assign start_detection = emit_pending & ~assembling & ({1'b0, emit_index} != emit_count) & ~emit_done;
-  assign fire_detection = assembling & (steps == 3'd0);
-  assign fire_symbol_end = emit_pending & ~assembling & emit_done & emit_symbol_last;
+  assign emit_end = emit_index == emit_count;
+  assign emit_second = emit_index[0];
+  assign fire_detection = emit_pending & ~emit_end;
+  assign fire_symbol_end = emit_pending & emit_end & emit_symbol_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       emit_pending <= 1'b0;
-      emit_index <= 1'b0;
-      emit_done <= 1'b0;
-      assembling <= 1'b0;
-      steps <= 3'd0;
+      emit_index <= 2'd0;
       drop_pulse <= 1'b0;
       drop_count <= 8'd0;
     end else begin
@@ -317,57 +315,29 @@ module det_select
         drop_count <= drop_count + 8'd1;
       end
       if (emit_accept) begin
-        emit_pending <= (best_score != 17'd0) | round_symbol_last;
-        emit_index <= 1'b0;
-        emit_done <= best_score == 17'd0;
-      end else if (emit_pending & ~assembling & emit_done) begin
+        emit_pending <= (best_score != 32'd0) | round_symbol_last;
+        emit_index <= 2'd0;
+      end else if (fire_detection) begin
+        emit_index <= emit_index + 2'd1;
+      end else if (emit_pending) begin
         emit_pending <= 1'b0;
       end
-      if (start_detection) begin
-        assembling <= 1'b1;
-        steps <= emit_exponent;
-      end else if (fire_detection) begin
-        assembling <= 1'b0;
-        emit_index <= 1'b1;
-        emit_done <= emit_index | (emit_count == 2'd1);
-      end else if (assembling) begin
-        steps <= steps - 3'd1;
-      end
-    end
-  end
-
-  logic [31:0] value;
-
-  assign value = emit_value[emit_index];
-
-  always_ff @(posedge clk) begin
-    if (start_detection) begin
-      energy_work <= 44'(emit_energy[emit_index]);
-    end else if (assembling) begin
-      energy_work <= energy_work << 4;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_detection) begin
-      event_data.ant0_i <= ACC_W'($signed(value[7:0]));
-      event_data.ant0_q <= ACC_W'($signed(value[15:8]));
-      event_data.ant1_i <= ACC_W'($signed(value[23:16]));
-      event_data.ant1_q <= ACC_W'($signed(value[31:24]));
-    end else if (assembling & (steps != 3'd0)) begin
-      event_data.ant0_i <= event_data.ant0_i << 2;
-      event_data.ant0_q <= event_data.ant0_q << 2;
-      event_data.ant1_i <= event_data.ant1_i << 2;
-      event_data.ant1_q <= event_data.ant1_q << 2;
-    end
     if (fire_detection | fire_symbol_end) begin
       event_data.kind <= fire_detection ? EVENT_DETECTION : EVENT_SYMBOL_END;
       event_data.tag <= emit_tag;
     end
     if (fire_detection) begin
       event_data.group <= emit_group;
-      event_data.shift <= emit_shift[emit_index];
-      event_data.energy <= energy_work[43:12];
+      event_data.shift <= emit_shift[emit_second];
+      event_data.energy <= emit_energy[emit_second];
+      event_data.ant0_i <= emit_value[emit_second][23:0];
+      event_data.ant0_q <= emit_value[emit_second][47:24];
+      event_data.ant1_i <= emit_value[emit_second][71:48];
+      event_data.ant1_q <= emit_value[emit_second][95:72];
     end
   end
 

@@ -1,4 +1,4 @@
-// Detector: hypothesis energies, noise floor, group selection and the NR format 2 DMRS search.
+// Detector: exact hypothesis energies, noise floor, group selection and the NR format 2 DMRS search.
 module detector
   import eridanus_pkg::*;
 #(
@@ -95,50 +95,30 @@ module detector
 
   assign unit_rst_n = rst_n & ~(detection_on & ~detection_seen);
 
-  // BLOCK EXPONENTS
-  logic       exponent_done;
-  logic [2:0] exponent;
-  logic [3:0] sample_exponent;
-  re_tag_t    exponent_tag;
-
-  det_exponent u_exponent (
-    .clk             (unit_clk),
-    .rst_n           (unit_rst_n),
-    .raw_valid       (raw_valid),
-    .raw_data        (raw_data),
-    .raw_ctl         (raw_ctl),
-    .done            (exponent_done),
-    .exponent        (exponent),
-    .sample_exponent (sample_exponent),
-    .tag             (exponent_tag)
-  );
-
   // ENERGY UNITS
   logic [ROWS-1:0]       finished_valid;
   logic [ROWS-1:0]       finished_taken;
-  logic [ROWS-1:0][19:0] finished_total;
-  logic [ROWS-1:0][15:0] finished_energy1;
+  logic [ROWS-1:0][31:0] finished_total;
+  logic [ROWS-1:0][31:0] finished_energy1;
   logic [ROWS-1:0][3:0]  finished_shift1;
-  logic [ROWS-1:0][31:0] finished_value1;
-  logic [ROWS-1:0][15:0] finished_energy2;
+  logic [ROWS-1:0][95:0] finished_value1;
+  logic [ROWS-1:0][31:0] finished_energy2;
   logic [ROWS-1:0][3:0]  finished_shift2;
-  logic [ROWS-1:0][31:0] finished_value2;
+  logic [ROWS-1:0][95:0] finished_value2;
   logic [ROWS-1:0][4:0]  finished_group;
   re_tag_t [ROWS-1:0]    finished_tag;
-  logic [ROWS-1:0][2:0]  finished_exponent;
   logic [ROWS-1:0]       finished_prb_last;
   logic [ROWS-1:0]       finished_symbol_last;
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     det_energy #(
-      .ROWS (ROWS)
+      .LEAD (r == 0)
     ) u_energy (
       .clk                  (unit_clk),
       .rst_n                (unit_rst_n),
       .scan_en              (scan_en),
       .result_valid         (result_valid[r]),
       .result               (result[r]),
-      .exponent             (exponent),
       .finished_valid       (finished_valid[r]),
       .finished_taken       (finished_taken[r]),
       .finished_total       (finished_total[r]),
@@ -150,18 +130,19 @@ module detector
       .finished_value2      (finished_value2[r]),
       .finished_group       (finished_group[r]),
       .finished_tag         (finished_tag[r]),
-      .finished_exponent    (finished_exponent[r]),
       .finished_prb_last    (finished_prb_last[r]),
       .finished_symbol_last (finished_symbol_last[r])
     );
   end
 
   // GROUP SELECTION AND EVENTS
-  logic        floor_sample;
-  logic [19:0] floor_total;
-  logic [2:0]  floor_exponent;
+  logic        floor_loaded;
+  logic [29:0] noise_threshold;
+  logic        judged;
+  logic        judged_region;
+  logic        judged_symbol_last;
+  logic [31:0] noise_sample;
   logic        floor_apply;
-  logic [16:0] noise_threshold;
   logic        select_event_valid;
   logic [31:0] detection_count;
   logic        drop_pulse;
@@ -176,6 +157,7 @@ module detector
     .pair_share           (pair_share),
     .region_first         (region_first),
     .region_last          (region_last),
+    .floor_loaded         (floor_loaded),
     .noise_threshold      (noise_threshold),
     .finished_valid       (finished_valid),
     .finished_taken       (finished_taken),
@@ -188,12 +170,12 @@ module detector
     .finished_value2      (finished_value2),
     .finished_group       (finished_group),
     .finished_tag         (finished_tag),
-    .finished_exponent    (finished_exponent),
     .finished_prb_last    (finished_prb_last),
     .finished_symbol_last (finished_symbol_last),
-    .floor_sample         (floor_sample),
-    .floor_total          (floor_total),
-    .floor_exponent       (floor_exponent),
+    .judged               (judged),
+    .judged_region        (judged_region),
+    .judged_symbol_last   (judged_symbol_last),
+    .noise_sample         (noise_sample),
     .floor_apply          (floor_apply),
     .event_valid          (select_event_valid),
     .event_data           (event_data),
@@ -204,22 +186,25 @@ module detector
 
   // NOISE FLOOR
   logic [31:0] floor;
-  logic [43:0] dmrs_threshold;
+  logic        search_loaded;
+  logic [39:0] search_threshold;
 
   det_noise_floor u_floor (
-    .clk             (unit_clk),
-    .rst_n           (unit_rst_n),
-    .noise_factor    (noise_factor),
-    .dmrs_factor     (dmrs_factor),
-    .floor_minimum   (word_floor),
-    .sample_valid    (floor_sample),
-    .sample_total    (floor_total),
-    .sample_exponent (floor_exponent),
-    .apply           (floor_apply),
-    .exponent        (exponent),
-    .floor           (floor),
-    .noise_threshold (noise_threshold),
-    .dmrs_threshold  (dmrs_threshold)
+    .clk                (unit_clk),
+    .rst_n              (unit_rst_n),
+    .noise_factor       (noise_factor),
+    .dmrs_factor        (dmrs_factor),
+    .floor_minimum      (word_floor),
+    .judged             (judged),
+    .judged_region      (judged_region),
+    .judged_symbol_last (judged_symbol_last),
+    .sample             (noise_sample),
+    .apply              (floor_apply),
+    .floor              (floor),
+    .loaded             (floor_loaded),
+    .noise_threshold    (noise_threshold),
+    .search_loaded      (search_loaded),
+    .search_threshold   (search_threshold)
   );
 
   // FORMAT 2 SEARCH
@@ -229,29 +214,28 @@ module detector
   logic        lost_pulse;
 
   det_f2_search u_format2 (
-    .clk             (unit_clk),
-    .rst_n           (unit_rst_n),
-    .enable          (format2_enable),
-    .start_symbol    (word_format2[3:0]),
-    .two_symbols     (word_format2[4]),
-    .resource_prbs   (resource_prbs),
-    .scrambling_id   (word_format2[31:16]),
-    .coherence       (coherence),
-    .region_first    (region_first),
-    .region_last     (region_last),
-    .close_prb       (close_prb),
-    .dmrs_threshold  (dmrs_threshold),
-    .raw_valid       (raw_valid),
-    .raw_data        (raw_data),
-    .raw_ctl         (raw_ctl),
-    .exponent_done   (exponent_done),
-    .sample_exponent (sample_exponent),
-    .job_valid       (search_job_valid),
-    .job_ready       (job_ready),
-    .job             (job),
-    .job_count       (job_count),
-    .lost_count      (lost_count),
-    .lost_pulse      (lost_pulse)
+    .clk            (unit_clk),
+    .rst_n          (unit_rst_n),
+    .enable         (format2_enable),
+    .start_symbol   (word_format2[3:0]),
+    .two_symbols    (word_format2[4]),
+    .resource_prbs  (resource_prbs),
+    .scrambling_id  (word_format2[31:16]),
+    .coherence      (coherence),
+    .region_first   (region_first),
+    .region_last    (region_last),
+    .close_prb      (close_prb),
+    .floor_loaded   (search_loaded),
+    .dmrs_threshold (search_threshold),
+    .raw_valid      (raw_valid),
+    .raw_data       (raw_data),
+    .raw_ctl        (raw_ctl),
+    .job_valid      (search_job_valid),
+    .job_ready      (job_ready),
+    .job            (job),
+    .job_count      (job_count),
+    .lost_count     (lost_count),
+    .lost_pulse     (lost_pulse)
   );
 
   // OUTPUTS
@@ -264,13 +248,5 @@ module detector
   assign status[0] = floor;
   assign status[1] = detection_count;
   assign status[2] = {drop_count, lost_count, job_count};
-
-  // ORDER OF THE RAW AND RESULT STREAMS
-  // A PRB's exponent comes from its pass-0 raw beats, which lead its results.
-  always_ff @(posedge unit_clk) begin
-    if (unit_rst_n & result_valid[0] & (result[0].shift == 4'd0) & (result[0].group == 5'd0)) begin
-      assert (exponent_tag == result[0].tag);
-    end
-  end
 
 endmodule
