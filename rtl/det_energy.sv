@@ -37,8 +37,46 @@ module det_energy
     .clk_gated   (row_clk)
   );
 
-  // STAGE FLAGS
-  // One set of flags travels with each result through the four stages of the squarers.
+  // CARRY-SAVE REDUCTION
+  // Three rows at a time become a sum row and a carry row, until two rows are left. Bits
+  // above bit 43 are dropped, as the truncated energy never needs them.
+  function automatic logic [1:0][43:0] reduce(input logic [23:0][43:0] rows, input int count);
+    logic [23:0][43:0] work;
+    int                left;
+    int                kept;
+    logic [43:0]       a;
+    logic [43:0]       b;
+    logic [43:0]       c;
+    work = rows;
+    left = count;
+    for (int level = 0; level < 8; level++) begin
+      if (left > 2) begin
+        kept = 0;
+        for (int group = 0; group < 8; group++) begin
+          if (3 * group + 2 < left) begin
+            a = work[3*group];
+            b = work[3*group+1];
+            c = work[3*group+2];
+            work[kept] = a ^ b ^ c;
+            work[kept+1] = ((a & b) | (a & c) | (b & c)) << 1;
+            kept = kept + 2;
+          end
+        end
+        for (int rest = 0; rest < 2; rest++) begin
+          if (3 * (left / 3) + rest < left) begin
+            work[kept] = work[3*(left/3)+rest];
+            kept = kept + 1;
+          end
+        end
+        left = kept;
+      end
+    end
+    return {work[1], work[0]};
+  endfunction
+
+  // STAGE 1: INPUT
+  // Each component is held as its sign and its ones' complement magnitude y, so that
+  // x^2 = y^2 + sign (2 y + 1) needs only unsigned partial products.
   typedef struct packed {
     logic [3:0] shift;
     logic       group_last;
@@ -46,8 +84,18 @@ module det_energy
     logic       symbol_last;
   } flags_t;
 
+  logic [3:0][23:0] accumulators;
+  logic [3:0][23:0] folded;
   flags_t [3:0]     stage_flags;
   logic [3:0][95:0] stage_value;
+
+  assign accumulators = {result.ant1_q, result.ant1_i, result.ant0_q, result.ant0_i};
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      folded[i] = {accumulators[i][23], accumulators[i][22:0] ^ {23{accumulators[i][23]}}};
+    end
+  end
 
   always_ff @(posedge row_clk) begin
     if (!rst_n) begin
@@ -62,72 +110,58 @@ module det_energy
     stage_flags[0].group_last <= result.group_last;
     stage_flags[0].prb_last <= result.prb_last;
     stage_flags[0].symbol_last <= result.symbol_last;
-    stage_value[0] <= {result.ant1_q, result.ant1_i, result.ant0_q, result.ant0_i};
+    stage_value[0] <= folded;
     for (int s = 1; s < 4; s++) begin
       stage_flags[s] <= stage_flags[s-1];
       stage_value[s] <= stage_value[s-1];
     end
   end
 
-  // STAGE 2: PARTIAL PRODUCTS
-  // Each 24-bit operand is split into a signed top byte and two unsigned bytes, so every
-  // product is an 8 by 8 multiply.
-  logic signed [7:0]  top [4];
-  logic        [7:0]  middle [4];
-  logic        [7:0]  bottom [4];
-  logic signed [15:0] top_top [4];
-  logic signed [16:0] top_middle [4];
-  logic signed [16:0] top_bottom [4];
-  logic        [15:0] middle_middle [4];
-  logic        [15:0] middle_bottom [4];
-  logic        [15:0] bottom_bottom [4];
+  // STAGE 2: EACH SQUARE IN TWO ROWS
+  // The symmetric terms of y^2 are taken once at twice their weight: the diagonal row, one
+  // row per bit, and the sign correction make 24 rows.
+  logic [3:0][23:0][43:0] square_rows;
+  logic [3:0][1:0][43:0]  square_partial;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      top[i] = $signed(stage_value[0][24*i+16 +: 8]);
-      middle[i] = stage_value[0][24*i+8 +: 8];
-      bottom[i] = stage_value[0][24*i +: 8];
+      square_rows[i] = '0;
+      for (int b = 0; b < 22; b++) begin
+        square_rows[i][0][2*b] = stage_value[0][24*i+b];
+        square_rows[i][b+1] = stage_value[0][24*i+b] ? (44'(stage_value[0][24*i +: 23] >> (b + 1)) << (2 * b + 2)) : 44'd0;
+      end
+      square_rows[i][23] = stage_value[0][24*i+23] ? {20'd0, stage_value[0][24*i +: 23], 1'b1} : 44'd0;
     end
   end
 
   always_ff @(posedge row_clk) begin
     for (int i = 0; i < 4; i++) begin
-      top_top[i] <= top[i] * top[i];
-      top_middle[i] <= top[i] * $signed({1'b0, middle[i]});
-      top_bottom[i] <= top[i] * $signed({1'b0, bottom[i]});
-      middle_middle[i] <= middle[i] * middle[i];
-      middle_bottom[i] <= middle[i] * bottom[i];
-      bottom_bottom[i] <= bottom[i] * bottom[i];
+      square_partial[i] <= reduce(square_rows[i], 24);
     end
   end
 
-  // STAGE 3: ANTENNA SUMS
-  // Both squares of an antenna in one multi-operand sum, kept to the 44 bits from which the
-  // truncated 32-bit energy is taken.
-  logic [43:0] square [4];
-  logic [43:0] antenna_sum [2];
+  // STAGE 3: THE FOUR SQUARES IN TWO ROWS
+  logic [23:0][43:0] sum_rows;
+  logic [1:0][43:0]  sum_partial;
 
   always_comb begin
+    sum_rows = '0;
     for (int i = 0; i < 4; i++) begin
-      square[i] = (44'($signed(top_top[i])) << 32)
-                + (44'($signed(top_middle[i])) << 25)
-                + (44'($signed(top_bottom[i])) << 17)
-                + (44'(middle_middle[i]) << 16)
-                + (44'(middle_bottom[i]) << 9)
-                + 44'(bottom_bottom[i]);
+      sum_rows[2*i] = square_partial[i][0];
+      sum_rows[2*i+1] = square_partial[i][1];
     end
   end
 
   always_ff @(posedge row_clk) begin
-    antenna_sum[0] <= square[0] + square[1];
-    antenna_sum[1] <= square[2] + square[3];
+    sum_partial <= reduce(sum_rows, 8);
   end
 
   // STAGE 4: ENERGY
+  // The carried sum S, of which bits 43 to 12 are the truncated 32-bit energy.
   logic [43:0] sum;
   logic [31:0] energy;
 
-  assign sum = antenna_sum[0] + antenna_sum[1];
+  assign sum = sum_partial[0] + sum_partial[1];
 
   always_ff @(posedge row_clk) begin
     energy <= sum[43:12];
@@ -159,7 +193,12 @@ module det_energy
 
   assign energy_valid = stage_valid[3];
   assign energy_flags = stage_flags[3];
-  assign energy_value = stage_value[3];
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      energy_value[24*i +: 24] = {stage_value[3][24*i+23], stage_value[3][24*i +: 23] ^ {23{stage_value[3][24*i+23]}}};
+    end
+  end
+
   assign group_start = energy_flags.shift == 4'd0;
   assign above1 = group_start | (energy > energy1);
   assign above2 = (energy_flags.shift == 4'd1) | (energy > energy2);
@@ -186,16 +225,24 @@ module det_energy
     end
   end
 
-  always_ff @(posedge row_clk) begin
-    if (energy_valid) begin
-      total <= total_next;
-      energy1 <= energy1_next;
-      shift1 <= shift1_next;
-      value1 <= value1_next;
-      energy2 <= energy2_next;
-      shift2 <= shift2_next;
-      value2 <= value2_next;
-    end
+  // Gated rather than held by multiplexers, since most of these bits are accumulators.
+  logic top_clk;
+
+  clock_gate u_top_gate (
+    .clk         (clk),
+    .enable      (energy_valid | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (top_clk)
+  );
+
+  always_ff @(posedge top_clk) begin
+    total <= total_next;
+    energy1 <= energy1_next;
+    shift1 <= shift1_next;
+    value1 <= value1_next;
+    energy2 <= energy2_next;
+    shift2 <= shift2_next;
+    value2 <= value2_next;
   end
 
   // CORRELATOR BOUND
@@ -212,8 +259,16 @@ module det_energy
   // FINISHED GROUP
   // Held for the judge until this row finishes its next group, twelve cycles on.
   logic group_end;
+  logic finished_clk;
 
   assign group_end = energy_valid & energy_flags.group_last;
+
+  clock_gate u_finished_gate (
+    .clk         (clk),
+    .enable      (group_end | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (finished_clk)
+  );
 
   always_ff @(posedge row_clk) begin
     if (!rst_n) begin
@@ -225,18 +280,16 @@ module det_energy
     end
   end
 
-  always_ff @(posedge row_clk) begin
-    if (group_end) begin
-      finished_total <= total_next;
-      finished_energy1 <= energy1_next;
-      finished_shift1 <= shift1_next;
-      finished_value1 <= value1_next;
-      finished_energy2 <= energy2_next;
-      finished_shift2 <= shift2_next;
-      finished_value2 <= value2_next;
-      finished_prb_last <= energy_flags.prb_last;
-      finished_symbol_last <= energy_flags.symbol_last;
-    end
+  always_ff @(posedge finished_clk) begin
+    finished_total <= total_next;
+    finished_energy1 <= energy1_next;
+    finished_shift1 <= shift1_next;
+    finished_value1 <= value1_next;
+    finished_energy2 <= energy2_next;
+    finished_shift2 <= shift2_next;
+    finished_value2 <= value2_next;
+    finished_prb_last <= energy_flags.prb_last;
+    finished_symbol_last <= energy_flags.symbol_last;
   end
 
   // TAG AND GROUP OF THE LEAD ROW
@@ -254,11 +307,9 @@ module det_energy
       end
     end
 
-    always_ff @(posedge row_clk) begin
-      if (group_end) begin
-        finished_group <= stage_group[3];
-        finished_tag <= stage_tag[3];
-      end
+    always_ff @(posedge finished_clk) begin
+      finished_group <= stage_group[3];
+      finished_tag <= stage_tag[3];
     end
   end else begin : g_follow
     assign finished_group = 5'd0;

@@ -15,7 +15,7 @@ module det_f2_search
   input  logic [8:0]       region_last,
   input  logic [8:0]       close_prb,            // last PRB searched in a symbol
   input  logic             floor_loaded,
-  input  logic [39:0]      dmrs_threshold,       // f F_e
+  input  logic [38:0]      dmrs_threshold,       // f F_e / 2
 
   input  logic             raw_valid,
   input  logic [63:0]      raw_data,
@@ -273,12 +273,12 @@ module det_f2_search
   logic               operand_start;
   logic signed [9:0]  operand_top;
   logic        [9:0]  operand_bottom;
-  logic signed [19:0] top_top;
+  logic        [17:0] top_top;                // the square modulo 2^18 is all that the 38-bit sums need
   logic signed [20:0] top_bottom;
   logic        [19:0] bottom_bottom;
   logic               product_sample;
   logic               product_start;
-  logic [39:0]        square;
+  logic [37:0]        square;
   logic               square_sample;
   logic               square_start;
   logic [34:0]        power;
@@ -308,7 +308,7 @@ module det_f2_search
     bottom_bottom <= operand_bottom * operand_bottom;
     product_sample <= operand_sample;
     product_start <= operand_start;
-    square <= (40'($signed(top_top)) << 20) + (40'($signed(top_bottom)) << 11) + 40'(bottom_bottom);
+    square <= (38'(top_top) << 20) + (38'($signed(top_bottom)) << 11) + 38'(bottom_bottom);
     square_sample <= product_sample;
     square_start <= product_start;
     if (square_sample) begin
@@ -321,7 +321,7 @@ module det_f2_search
 
   // DECISION
   // K and P are truncated to 32 bits. Present when the floor is loaded, when
-  // K + (P >> c) >= P and when 2 P exceeds f F_e.
+  // K + (P >> c) >= P and when 2 P exceeds f F_e, that is P above half of it rounded down.
   logic [31:0] coherent_energy;
   logic [31:0] dmrs_energy;
 
@@ -332,7 +332,7 @@ module det_f2_search
     if (state == DECIDE) begin
       present <= floor_loaded
                & (33'(coherent_energy) + 33'(dmrs_energy >> coherence) >= 33'(dmrs_energy))
-               & ({dmrs_energy, 1'b0} > 40'(dmrs_threshold));
+               & (39'(dmrs_energy) > dmrs_threshold);
     end
   end
 

@@ -17,7 +17,7 @@ module det_noise_floor (
   output logic        loaded,
   output logic [29:0] noise_threshold,
   output logic        search_loaded,             // floor state for the format 2 search
-  output logic [39:0] search_threshold
+  output logic [38:0] search_threshold          // f F_e / 2: 2 P > f F_e is P > this
 );
 
   localparam logic [31:0] EMPTY = 32'hFFFFFFFF;
@@ -54,14 +54,14 @@ module det_noise_floor (
   // Moves by a quarter of the difference downwards and a sixty-fourth upwards, so it
   // settles on the quiet PRBs of the region. The step is registered before it is added.
   logic signed [32:0] difference;
-  logic signed [32:0] step;
+  logic [31:0]        step;
   logic               step_valid;
 
   assign difference = $signed({1'b0, pending_sample}) - $signed({1'b0, floor});
 
   always_ff @(posedge clk) begin
     if (apply & pending) begin
-      step <= difference >>> (difference[32] ? 2 : 6);
+      step <= 32'(difference >>> (difference[32] ? 2 : 6));
     end
   end
 
@@ -76,7 +76,7 @@ module det_noise_floor (
         floor <= start_floor;
         loaded <= judged_symbol_last & (start_floor != EMPTY);
       end else if (step_valid) begin
-        floor <= floor + step[31:0];
+        floor <= floor + step;
       end
     end
   end
@@ -86,20 +86,25 @@ module det_noise_floor (
   logic [31:0] floor_effective;
   logic [39:0] noise_product;
   logic [39:0] dmrs_product;
+  logic [33:0] noise_scaled;
+  logic [38:0] dmrs_half;
+
+  assign noise_product = floor_effective * noise_factor;
+  assign dmrs_product = floor_effective * dmrs_factor;
 
   always_ff @(posedge clk) begin
     floor_effective <= (floor < floor_minimum) ? floor_minimum : floor;
-    noise_product <= floor_effective * noise_factor;
-    dmrs_product <= floor_effective * dmrs_factor;
+    noise_scaled <= noise_product[39:6];
+    dmrs_half <= dmrs_product[39:1];
   end
 
   always_ff @(posedge clk) begin
-    if (noise_product[39:6] > 34'h3FFFFFFF) begin
+    if (noise_scaled > 34'h3FFFFFFF) begin
       noise_threshold <= 30'h3FFFFFFF;
-    end else if (noise_product[39:6] == 34'd0) begin
+    end else if (noise_scaled == 34'd0) begin
       noise_threshold <= 30'd1;
     end else begin
-      noise_threshold <= noise_product[35:6];
+      noise_threshold <= noise_scaled[29:0];
     end
   end
 
@@ -123,7 +128,7 @@ module det_noise_floor (
 
   always_ff @(posedge clk) begin
     if (catch_up[2]) begin
-      search_threshold <= dmrs_product;
+      search_threshold <= dmrs_half;
     end
   end
 

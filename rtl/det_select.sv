@@ -6,6 +6,7 @@ module det_select
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic [2:0]            single_share,   // share 1 - 2^-a of the group total
   input  logic [2:0]            pair_share,
@@ -227,18 +228,26 @@ module det_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (best_better) begin
-      best_group <= round_group + 5'(score_row);
-      best_shift1 <= finished_shift1[score_row];
-      best_value1 <= finished_value1[score_row];
-      best_energy1 <= finished_energy1[score_row];
-      best_shift2 <= finished_shift2[score_row];
-      best_value2 <= finished_value2[score_row];
-      best_energy2 <= finished_energy2[score_row];
-      best_total <= finished_total[score_row];
-      best_pair <= score_pair;
-    end
+  // The wide stores below are gated rather than held by multiplexers.
+  logic best_clk;
+
+  clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_better | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
+    best_group <= round_group + 5'(score_row);
+    best_shift1 <= finished_shift1[score_row];
+    best_value1 <= finished_value1[score_row];
+    best_energy1 <= finished_energy1[score_row];
+    best_shift2 <= finished_shift2[score_row];
+    best_value2 <= finished_value2[score_row];
+    best_energy2 <= finished_energy2[score_row];
+    best_total <= finished_total[score_row];
+    best_pair <= score_pair;
   end
 
   // NOISE SAMPLE
@@ -275,21 +284,28 @@ module det_select
   logic        emit_accept;
   logic        emit_end;
 
+  logic emit_clk;
+
   assign emit_accept = prb_done & ~emit_pending;
 
-  always_ff @(posedge clk) begin
-    if (emit_accept) begin
-      emit_count <= (best_score == 32'd0) ? 2'd0 : (best_pair ? 2'd2 : 2'd1);
-      emit_symbol_last <= round_symbol_last;
-      emit_tag <= round_tag;
-      emit_group <= best_group;
-      emit_shift[0] <= best_shift1;
-      emit_value[0] <= best_value1;
-      emit_energy[0] <= best_energy1;
-      emit_shift[1] <= best_shift2;
-      emit_value[1] <= best_value2;
-      emit_energy[1] <= best_energy2;
-    end
+  clock_gate u_emit_gate (
+    .clk         (clk),
+    .enable      (emit_accept | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (emit_clk)
+  );
+
+  always_ff @(posedge emit_clk) begin
+    emit_count <= (best_score == 32'd0) ? 2'd0 : (best_pair ? 2'd2 : 2'd1);
+    emit_symbol_last <= round_symbol_last;
+    emit_tag <= round_tag;
+    emit_group <= best_group;
+    emit_shift[0] <= best_shift1;
+    emit_value[0] <= best_value1;
+    emit_energy[0] <= best_energy1;
+    emit_shift[1] <= best_shift2;
+    emit_value[1] <= best_value2;
+    emit_energy[1] <= best_energy2;
   end
 
   // EVENTS
@@ -325,20 +341,26 @@ module det_select
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fire_detection | fire_symbol_end) begin
-      event_data.kind <= fire_detection ? EVENT_DETECTION : EVENT_SYMBOL_END;
-      event_data.tag <= emit_tag;
-    end
-    if (fire_detection) begin
-      event_data.group <= emit_group;
-      event_data.shift <= emit_shift[emit_second];
-      event_data.energy <= emit_energy[emit_second];
-      event_data.ant0_i <= emit_value[emit_second][23:0];
-      event_data.ant0_q <= emit_value[emit_second][47:24];
-      event_data.ant1_i <= emit_value[emit_second][71:48];
-      event_data.ant1_q <= emit_value[emit_second][95:72];
-    end
+  // A symbol end also loads the detection fields, which it leaves undefined.
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (fire_detection | fire_symbol_end | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (event_clk)
+  );
+
+  always_ff @(posedge event_clk) begin
+    event_data.kind <= fire_detection ? EVENT_DETECTION : EVENT_SYMBOL_END;
+    event_data.tag <= emit_tag;
+    event_data.group <= emit_group;
+    event_data.shift <= emit_shift[emit_second];
+    event_data.energy <= emit_energy[emit_second];
+    event_data.ant0_i <= emit_value[emit_second][23:0];
+    event_data.ant0_q <= emit_value[emit_second][47:24];
+    event_data.ant1_i <= emit_value[emit_second][71:48];
+    event_data.ant1_q <= emit_value[emit_second][95:72];
   end
 
   always_ff @(posedge clk) begin

@@ -153,6 +153,7 @@ module detector
   ) u_select (
     .clk                  (unit_clk),
     .rst_n                (unit_rst_n),
+    .scan_en              (scan_en),
     .single_share         (single_share),
     .pair_share           (pair_share),
     .region_first         (region_first),
@@ -187,7 +188,7 @@ module detector
   // NOISE FLOOR
   logic [31:0] floor;
   logic        search_loaded;
-  logic [39:0] search_threshold;
+  logic [38:0] search_threshold;
 
   det_noise_floor u_floor (
     .clk                (unit_clk),
