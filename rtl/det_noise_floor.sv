@@ -7,61 +7,88 @@ module det_noise_floor (
   input  logic [7:0]  dmrs_factor,
   input  logic [31:0] floor_minimum,
 
-  input  logic        judged,                    // a PRB has been judged
-  input  logic        judged_region,             // it lies in the PUCCH region and gives a sample
-  input  logic        judged_symbol_last,        // it closes its symbol
+  input  logic        symbol_start,              // first pass-0 beat of a PRB 0
+  input  logic        take,                      // first pass-0 beat of a region PRB
+  input  logic        judged,                    // a region PRB has been judged
   input  logic [31:0] sample,
-  input  logic        apply,                     // the next region PRB has taken its threshold
 
   output logic [31:0] floor,
-  output logic        loaded,
+  output logic        taken_loaded,              // as taken by the last region PRB
   output logic [29:0] noise_threshold,
-  output logic        search_loaded,             // floor state for the format 2 search
-  output logic [38:0] search_threshold          // f F_e / 2: 2 P > f F_e is P > this
+  output logic [38:0] search_threshold           // f F_e / 2: 2 P > f F_e is P > this
 );
 
   localparam logic [31:0] EMPTY = 32'hFFFFFFFF;
 
-  // START SYMBOL
-  // Until the floor is loaded, each sample lowers it at once to the smaller of the two.
-  logic [31:0] start_floor;
+  // LOADING
+  // A start symbol ends at the next PRB 0, which takes the loaded floor when the start
+  // symbol left one between 0 and all ones, and starts another start symbol otherwise.
+  logic loaded;
+  logic load;
+  logic restart;
 
-  assign start_floor = (judged_region & (sample < floor)) ? sample : floor;
+  assign load = symbol_start & ~loaded & (floor != 32'd0) & (floor != EMPTY);
+  assign restart = symbol_start & ~loaded & ~load;
 
-  // PENDING SAMPLE
-  // Once loaded, a sample waits until the next region PRB has taken its threshold, so a
-  // PRB's threshold never depends on the PRB just before it.
-  logic        pending;
+  // SAMPLE ORDER
+  // A sample is applied once the next region PRB has taken the floor, whichever of the two
+  // comes first. Passes run back to back, so a region PRB normally takes the floor while
+  // the one before it is still being judged, and its sample then applies as it arrives.
+  logic [1:0]  outstanding;                      // region PRBs that took the floor, not yet judged
+  logic        armed;                            // a take waits for the sample before it
+  logic        pending;                          // a sample waits for the next take
   logic [31:0] pending_sample;
+  logic        apply;
+  logic        apply_pending;
+  logic        apply_valid;
+  logic [31:0] apply_sample;
+
+  assign apply_pending = take & pending;
+  assign apply = apply_pending | (take & judged) | (judged & armed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      outstanding <= 2'd0;
+      armed <= 1'b0;
       pending <= 1'b0;
-    end else if (judged & judged_region & loaded) begin
-      pending <= 1'b1;
-    end else if (apply) begin
-      pending <= 1'b0;
+      apply_valid <= 1'b0;
+    end else begin
+      outstanding <= outstanding + 2'(take) - 2'(judged);
+      apply_valid <= apply;
+      if (take) begin
+        pending <= pending & judged;
+        armed <= judged ? (outstanding > 2'd1) : (~pending & (outstanding != 2'd0));
+      end else if (judged) begin
+        pending <= ~armed;
+        armed <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (judged & judged_region) begin
+    if (judged & (apply_pending | ~apply)) begin
       pending_sample <= sample;
+    end
+    if (apply) begin
+      apply_sample <= apply_pending ? pending_sample : sample;
     end
   end
 
   // FLOOR
-  // Moves by a quarter of the difference downwards and a sixty-fourth upwards, so it
+  // Unloaded, each sample lowers the floor to the smaller of the two. Loaded, it moves by
+  // a quarter of the difference downwards and by a sixty-fourth, rounded up, upwards, so it
   // settles on the quiet PRBs of the region. The step is registered before it is added.
   logic signed [32:0] difference;
   logic [31:0]        step;
   logic               step_valid;
+  logic [31:0]        start_floor;
 
-  assign difference = $signed({1'b0, pending_sample}) - $signed({1'b0, floor});
+  assign difference = $signed({1'b0, apply_sample}) - $signed({1'b0, floor});
+  assign start_floor = restart ? EMPTY : floor;
 
   always_ff @(posedge clk) begin
-    if (apply & pending) begin
-      step <= 32'(difference >>> (difference[32] ? 2 : 6));
+    if (apply_valid & loaded) begin
+      step <= difference[32] ? 32'(difference >>> 2) : 32'((34'(difference) + 34'sd63) >>> 6);
     end
   end
 
@@ -71,31 +98,44 @@ module det_noise_floor (
       loaded <= 1'b0;
       step_valid <= 1'b0;
     end else begin
-      step_valid <= apply & pending;
-      if (judged & ~loaded) begin
-        floor <= start_floor;
-        loaded <= judged_symbol_last & (start_floor != EMPTY);
+      step_valid <= apply_valid & loaded;
+      if (load) begin
+        loaded <= 1'b1;
+      end
+      if (apply_valid & ~loaded) begin
+        floor <= (apply_sample < start_floor) ? apply_sample : start_floor;
+      end else if (restart) begin
+        floor <= EMPTY;
       end else if (step_valid) begin
         floor <= floor + step;
       end
     end
   end
 
-  // FACTOR PRODUCTS
-  // Both follow the floor three cycles behind: effective floor, product, threshold.
+  // TAKEN FLOOR AND ITS PRODUCTS
+  // The thresholds follow a take by three cycles: effective floor, products, threshold.
   logic [31:0] floor_effective;
   logic [39:0] noise_product;
   logic [39:0] dmrs_product;
   logic [33:0] noise_scaled;
-  logic [38:0] dmrs_half;
 
   assign noise_product = floor_effective * noise_factor;
   assign dmrs_product = floor_effective * dmrs_factor;
 
   always_ff @(posedge clk) begin
-    floor_effective <= (floor < floor_minimum) ? floor_minimum : floor;
+    if (!rst_n) begin
+      taken_loaded <= 1'b0;
+    end else if (take) begin
+      taken_loaded <= loaded | load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      floor_effective <= (floor < floor_minimum) ? floor_minimum : floor;
+    end
     noise_scaled <= noise_product[39:6];
-    dmrs_half <= dmrs_product[39:1];
+    search_threshold <= dmrs_product[39:1];
   end
 
   always_ff @(posedge clk) begin
@@ -105,30 +145,6 @@ module det_noise_floor (
       noise_threshold <= 30'd1;
     end else begin
       noise_threshold <= noise_scaled[29:0];
-    end
-  end
-
-  // STATE FOR THE FORMAT 2 SEARCH
-  // Taken when the products have caught up with a judged PRB, and not at a later step, so
-  // a PRB's DMRS test sees the floor after the PRB before it was judged even when its own
-  // first group moves the floor before the test.
-  logic [2:0] catch_up;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      catch_up <= 3'd0;
-      search_loaded <= 1'b0;
-    end else begin
-      catch_up <= {catch_up[1:0], judged};
-      if (catch_up[2]) begin
-        search_loaded <= loaded;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (catch_up[2]) begin
-      search_threshold <= dmrs_half;
     end
   end
 

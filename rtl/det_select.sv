@@ -1,4 +1,4 @@
-// Group judge, best group of the PRB, and the event queue of the detector.
+// Group judge, best group of the PRB, noise sample and the events of the detector.
 module det_select
   import eridanus_pkg::*;
 #(
@@ -12,7 +12,7 @@ module det_select
   input  logic [2:0]            pair_share,
   input  logic [8:0]            region_first,
   input  logic [8:0]            region_last,
-  input  logic                  floor_loaded,
+  input  logic                  floor_loaded,   // as taken by the PRB
   input  logic [29:0]           noise_threshold,
 
   input  logic [ROWS-1:0]       finished_valid,
@@ -29,17 +29,12 @@ module det_select
   input  logic [ROWS-1:0]       finished_prb_last,
   input  logic [ROWS-1:0]       finished_symbol_last,
 
-  output logic                  judged,         // a PRB has been judged
-  output logic                  judged_region,
-  output logic                  judged_symbol_last,
+  output logic                  judged,         // a region PRB has been judged
   output logic [31:0]           noise_sample,
-  output logic                  floor_apply,
 
   output logic                  event_valid,
   output det_event_t            event_data,
-  output logic [31:0]           detection_count,
-  output logic                  drop_pulse,
-  output logic [7:0]            drop_count
+  output logic [31:0]           detection_count
 );
 
   localparam int ROW_W = $clog2(ROWS);
@@ -131,9 +126,9 @@ module det_select
   end
 
   // JUDGE STAGE 2: ADMISSION
-  // A share 1 - 2^-a makes each share test the sign of one three-operand sum. A PRB's
-  // noise threshold and the loaded bit are taken with its first group; the floor moves
-  // only after.
+  // A share 1 - 2^-a makes each share test the sign of one three-operand sum. The noise
+  // threshold and the loaded bit that the PRB took are held from its first group on. A
+  // start symbol has no floor, so its noise test is waived.
   logic [32:0]      pair_sum;
   logic [33:0]      single_margin;
   logic [34:0]      pair_margin;
@@ -161,8 +156,8 @@ module det_select
   assign loaded = row_first ? floor_loaded : prb_loaded;
   assign single = ~single_margin[33];
   assign pair = ~pair_margin[34] & ~rest_margin[35];
-  assign admit1 = loaded & (single | pair) & (energy1 >= 32'(threshold));
-  assign admit2 = pair & (energy2 >= 32'(threshold));
+  assign admit1 = (single | pair) & (~loaded | (energy1 >= 32'(threshold)));
+  assign admit2 = pair & (~loaded | (energy2 >= 32'(threshold)));
 
   always_ff @(posedge clk) begin
     if (row_first) begin
@@ -175,11 +170,9 @@ module det_select
     if (!rst_n) begin
       score_valid <= 1'b0;
       score_last <= 1'b0;
-      floor_apply <= 1'b0;
     end else begin
       score_valid <= row_valid & admit1;
       score_last <= row_last;
-      floor_apply <= row_first & round_region;
     end
   end
 
@@ -252,67 +245,34 @@ module det_select
 
   // NOISE SAMPLE
   // The residual of the best group is noise when the admitted shifts hold the users; a
-  // PRB without a detection gives the total of its group 0.
+  // PRB without an admitted group gives the total of its group 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       judged <= 1'b0;
     end else begin
-      judged <= prb_done;
+      judged <= prb_done & round_region;
     end
   end
 
   always_ff @(posedge clk) begin
     if (prb_done) begin
-      judged_region <= round_region;
-      judged_symbol_last <= round_symbol_last;
       noise_sample <= (best_score != 32'd0) ? best_total - best_score : prb_total;
     end
   end
 
-  // EMIT STORE
-  // A PRB is emitted within a few cycles and a PRB takes at least 72, so the store is
-  // normally free; a PRB that still finds it busy is dropped whole and counted.
+  // EVENTS
+  // The detections leave strongest first on consecutive cycles, then the symbol end. They
+  // are read from the best-group store, which the next PRB cannot change before its first
+  // round, twelve cycles after this one's last. A start symbol sends only its symbol ends.
   logic        emit_pending;
   logic [1:0]  emit_count;
   logic [1:0]  emit_index;
   logic        emit_symbol_last;
   re_tag_t     emit_tag;
-  logic [4:0]  emit_group;
-  logic [3:0]  emit_shift [2];
-  logic [95:0] emit_value [2];
-  logic [31:0] emit_energy [2];
-  logic        emit_accept;
   logic        emit_end;
-
-  logic emit_clk;
-
-  assign emit_accept = prb_done & ~emit_pending;
-
-  clock_gate u_emit_gate (
-    .clk         (clk),
-    .enable      (emit_accept | ~rst_n),
-    .test_enable (scan_en),
-    .clk_gated   (emit_clk)
-  );
-
-  always_ff @(posedge emit_clk) begin
-    emit_count <= (best_score == 32'd0) ? 2'd0 : (best_pair ? 2'd2 : 2'd1);
-    emit_symbol_last <= round_symbol_last;
-    emit_tag <= round_tag;
-    emit_group <= best_group;
-    emit_shift[0] <= best_shift1;
-    emit_value[0] <= best_value1;
-    emit_energy[0] <= best_energy1;
-    emit_shift[1] <= best_shift2;
-    emit_value[1] <= best_value2;
-    emit_energy[1] <= best_energy2;
-  end
-
-  // EVENTS
-  // The detections leave strongest first on consecutive cycles, then the symbol end.
-  logic fire_detection;
-  logic fire_symbol_end;
-  logic emit_second;
+  logic        emit_second;
+  logic        fire_detection;
+  logic        fire_symbol_end;
 
   assign emit_end = emit_index == emit_count;
   assign emit_second = emit_index[0];
@@ -320,24 +280,24 @@ module det_select
   assign fire_symbol_end = emit_pending & emit_end & emit_symbol_last;
 
   always_ff @(posedge clk) begin
+    if (prb_done) begin
+      emit_count <= ((best_score == 32'd0) | ~prb_loaded) ? 2'd0 : (best_pair ? 2'd2 : 2'd1);
+      emit_symbol_last <= round_symbol_last;
+      emit_tag <= round_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       emit_pending <= 1'b0;
       emit_index <= 2'd0;
-      drop_pulse <= 1'b0;
-      drop_count <= 8'd0;
+    end else if (prb_done) begin
+      emit_pending <= ((best_score != 32'd0) & prb_loaded) | round_symbol_last;
+      emit_index <= 2'd0;
+    end else if (fire_detection) begin
+      emit_index <= emit_index + 2'd1;
     end else begin
-      drop_pulse <= prb_done & emit_pending;
-      if (prb_done & emit_pending & (drop_count != 8'hFF)) begin
-        drop_count <= drop_count + 8'd1;
-      end
-      if (emit_accept) begin
-        emit_pending <= (best_score != 32'd0) | round_symbol_last;
-        emit_index <= 2'd0;
-      end else if (fire_detection) begin
-        emit_index <= emit_index + 2'd1;
-      end else if (emit_pending) begin
-        emit_pending <= 1'b0;
-      end
+      emit_pending <= 1'b0;
     end
   end
 
@@ -354,13 +314,13 @@ module det_select
   always_ff @(posedge event_clk) begin
     event_data.kind <= fire_detection ? EVENT_DETECTION : EVENT_SYMBOL_END;
     event_data.tag <= emit_tag;
-    event_data.group <= emit_group;
-    event_data.shift <= emit_shift[emit_second];
-    event_data.energy <= emit_energy[emit_second];
-    event_data.ant0_i <= emit_value[emit_second][23:0];
-    event_data.ant0_q <= emit_value[emit_second][47:24];
-    event_data.ant1_i <= emit_value[emit_second][71:48];
-    event_data.ant1_q <= emit_value[emit_second][95:72];
+    event_data.group <= best_group;
+    event_data.shift <= emit_second ? best_shift2 : best_shift1;
+    event_data.energy <= emit_second ? best_energy2 : best_energy1;
+    event_data.ant0_i <= emit_second ? best_value2[23:0] : best_value1[23:0];
+    event_data.ant0_q <= emit_second ? best_value2[47:24] : best_value1[47:24];
+    event_data.ant1_i <= emit_second ? best_value2[71:48] : best_value1[71:48];
+    event_data.ant1_q <= emit_second ? best_value2[95:72] : best_value1[95:72];
   end
 
   always_ff @(posedge clk) begin

@@ -95,6 +95,44 @@ module detector
 
   assign unit_rst_n = rst_n & ~(detection_on & ~detection_seen);
 
+  // START OF DETECTION
+  // After turn-on, raw beats count from the first pass-0 beat of a PRB 0 and results from
+  // the first result of a PRB 0, so a symbol in progress gives nothing.
+  logic            prb_beat;
+  logic            raw_start;
+  logic            raw_synced;
+  logic            raw_live;
+  logic            result_start;
+  logic            result_synced;
+  logic [ROWS-1:0] result_live;
+
+  assign prb_beat = raw_valid & ~raw_ctl.replay & (raw_ctl.pass == 4'd0) & raw_ctl.first;
+  assign raw_start = prb_beat & (raw_ctl.tag.prb == 9'd0);
+  assign raw_live = raw_valid & (raw_synced | raw_start);
+  assign result_start = result_valid[0] & (result[0].tag.prb == 9'd0) & (result[0].group == 5'd0)
+                      & (result[0].shift == 4'd0);
+  assign result_live = result_valid & {ROWS{result_synced | result_start}};
+
+  always_ff @(posedge unit_clk) begin
+    if (!unit_rst_n) begin
+      raw_synced <= 1'b0;
+      result_synced <= 1'b0;
+    end else begin
+      if (raw_start) begin
+        raw_synced <= 1'b1;
+      end
+      if (result_start) begin
+        result_synced <= 1'b1;
+      end
+    end
+  end
+
+  // FLOOR TAKE
+  // Each region PRB takes the floor with its first pass-0 beat.
+  logic floor_take;
+
+  assign floor_take = prb_beat & raw_live & (raw_ctl.tag.prb >= region_first) & (raw_ctl.tag.prb <= region_last);
+
   // ENERGY UNITS
   logic [ROWS-1:0]       finished_valid;
   logic [ROWS-1:0]       finished_taken;
@@ -117,7 +155,7 @@ module detector
       .clk                  (unit_clk),
       .rst_n                (unit_rst_n),
       .scan_en              (scan_en),
-      .result_valid         (result_valid[r]),
+      .result_valid         (result_live[r]),
       .result               (result[r]),
       .finished_valid       (finished_valid[r]),
       .finished_taken       (finished_taken[r]),
@@ -139,14 +177,9 @@ module detector
   logic        floor_loaded;
   logic [29:0] noise_threshold;
   logic        judged;
-  logic        judged_region;
-  logic        judged_symbol_last;
   logic [31:0] noise_sample;
-  logic        floor_apply;
   logic        select_event_valid;
   logic [31:0] detection_count;
-  logic        drop_pulse;
-  logic [7:0]  drop_count;
 
   det_select #(
     .ROWS (ROWS)
@@ -174,20 +207,14 @@ module detector
     .finished_prb_last    (finished_prb_last),
     .finished_symbol_last (finished_symbol_last),
     .judged               (judged),
-    .judged_region        (judged_region),
-    .judged_symbol_last   (judged_symbol_last),
     .noise_sample         (noise_sample),
-    .floor_apply          (floor_apply),
     .event_valid          (select_event_valid),
     .event_data           (event_data),
-    .detection_count      (detection_count),
-    .drop_pulse           (drop_pulse),
-    .drop_count           (drop_count)
+    .detection_count      (detection_count)
   );
 
   // NOISE FLOOR
   logic [31:0] floor;
-  logic        search_loaded;
   logic [38:0] search_threshold;
 
   det_noise_floor u_floor (
@@ -196,15 +223,13 @@ module detector
     .noise_factor       (noise_factor),
     .dmrs_factor        (dmrs_factor),
     .floor_minimum      (word_floor),
+    .symbol_start       (raw_start),
+    .take               (floor_take),
     .judged             (judged),
-    .judged_region      (judged_region),
-    .judged_symbol_last (judged_symbol_last),
     .sample             (noise_sample),
-    .apply              (floor_apply),
     .floor              (floor),
-    .loaded             (floor_loaded),
+    .taken_loaded       (floor_loaded),
     .noise_threshold    (noise_threshold),
-    .search_loaded      (search_loaded),
     .search_threshold   (search_threshold)
   );
 
@@ -226,9 +251,9 @@ module detector
     .region_first   (region_first),
     .region_last    (region_last),
     .close_prb      (close_prb),
-    .floor_loaded   (search_loaded),
+    .floor_loaded   (floor_loaded),
     .dmrs_threshold (search_threshold),
-    .raw_valid      (raw_valid),
+    .raw_valid      (raw_live),
     .raw_data       (raw_data),
     .raw_ctl        (raw_ctl),
     .job_valid      (search_job_valid),
@@ -244,10 +269,10 @@ module detector
   // closed gate never repeats an event, a job or an error.
   assign event_valid = select_event_valid & detection_seen;
   assign job_valid = search_job_valid & detection_seen;
-  assign errors = {2'b00, lost_pulse & detection_seen, drop_pulse & detection_seen};
+  assign errors = {2'b00, lost_pulse & detection_seen, 1'b0};
 
   assign status[0] = floor;
   assign status[1] = detection_count;
-  assign status[2] = {drop_count, lost_count, job_count};
+  assign status[2] = {8'd0, lost_count, job_count};
 
 endmodule
