@@ -85,6 +85,10 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   equivalence proof stopped at a read past the end of the array.
 - The detector keeps eight first-symbol format 2 runs instead of four (merge 8a97aae), for
   the second design review's case 6; a bench run with eight two-symbol users covers it.
+- The detector computes exact energies from the full 24-bit accumulators, with the noise
+  floor calibrated by a start symbol, and no longer uses a block exponent (commits 6d87269,
+  44b1fc7 and 5f7b34c), because requirement 3 asks for truncated 32-bit energies from the
+  24-bit accumulators.
 
 ## Flat timing
 
@@ -112,14 +116,9 @@ times the whole layout at once.
 - An LLR input codeword that pauses part way holds the single rate-recovery engine as well
   as its slot, so format 2 codewords wait behind it. The block has no time-out, so a
   demodulator that never ends a codeword stops every format 2 decode.
-- The noise floor is loaded from the first PUCCH-region PRB after detection is turned on. If
-  that PRB carries a user, the thresholds start high and users in the first PRBs can be
-  missed; the cases feed a quiet slot first.
-- The detector's energies use a per-PRB block exponent and 8-bit components, not the full
-  24-bit accumulators, to fit its area; the reference model defines them so. This
-  departs from the customer's arithmetic requirement ("truncated 32-bit energies"),
-  and stays open until the customer accepts it or the detector is widened, which the area
-  left no room for.
+- Size after the exact detector energies: synthesis gives 113,925 cells (detector 26,534,
+  was 12,721), above the about 110,000 synthesized cells that the sign-off machine fits. The
+  layout and sign-off figures above are of the netlist before this change.
 - The NR and LTE base-sequence tables and the RM basis tables were typed in and checked only
   for internal properties (distinct rows, low PAPR, code distance), not against the
   standards' text, which is not on this machine.
