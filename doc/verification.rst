@@ -373,12 +373,11 @@ number of earlier accesses, and an access in the first cycle after each reset. A
 first reset it checks the forward path, the ring answers and the configuration read back,
 not the reports.
 
-The RTL still computes the scaled energies and loads the floor from the first region PRB,
-so it misses against these cases until the detector follows its specification. In run
-``signoff-detspec`` (bench only, 24 lanes) all 12 runs fail on reports or on status word 1,
-the noise floor, while the forward path, ``s_re_tready``, the resets and the ring pass in
-every run. The detector's unit bench passes its model checks and differs from the model in
-all 6 of its cases.
+The RTL follows the detector section. In run ``signoff-detrtl`` (bench only, 24 lanes) all
+12 runs pass against these cases, and the detector's unit bench passes its model checks and
+all 6 of its cases with 2 rows (seeds 1 to 3) and 4 rows (seeds 1 and 2). Before the change,
+in run ``signoff-detspec``, all 12 runs failed on reports or on status word 1, the noise
+floor, while the forward path, ``s_re_tready``, the resets and the ring passed in every run.
 
 The two format 0 users of PRB 12 in ``nr_f01`` are 30 dB apart (29.9 dB in their
 energies), the weak one 10 dB above the noise per RE. The binding test is the pair test's

@@ -1,4 +1,4 @@
-// Noise floor of the PUCCH region and the thresholds derived from it.
+// Noise floor of the PUCCH region, its start from the quietest PRB, and the thresholds derived from it.
 module det_noise_floor (
   input  logic        clk,
   input  logic        rst_n,
@@ -7,137 +7,144 @@ module det_noise_floor (
   input  logic [7:0]  dmrs_factor,
   input  logic [31:0] floor_minimum,
 
-  input  logic        sample_valid,              // a PUCCH-region PRB has been judged
-  input  logic [19:0] sample_total,              // its noise estimate in decision energy units
-  input  logic [2:0]  sample_exponent,
-  input  logic        apply,                     // the next region PRB has taken its threshold
-  input  logic [2:0]  exponent,                  // of the PRB whose first group comes next
+  input  logic        symbol_start,              // first pass-0 beat of a PRB 0
+  input  logic        take,                      // first pass-0 beat of a region PRB
+  input  logic        judged,                    // a region PRB has been judged
+  input  logic [31:0] sample,
 
-  output logic [31:0] floor,                     // energy units
-  output logic [16:0] noise_threshold,           // decision energy units of that PRB
-  output logic [43:0] dmrs_threshold             // squared sample units
+  output logic [31:0] floor,
+  output logic        taken_loaded,              // as taken by the last region PRB
+  output logic [29:0] noise_threshold,
+  output logic [38:0] search_threshold           // f F_e / 2: 2 P > f F_e is P > this
 );
 
-  // NOISE SAMPLE IN ENERGY UNITS
-  // A decision energy unit is 16^exponent / 4096 energy units. The sample waits until the
-  // next region PRB has taken its threshold, so a PRB's threshold never depends on the
-  // PRB just before it.
-  logic [47:0] sample;
-  logic        pending;
+  localparam logic [31:0] EMPTY = 32'hFFFFFFFF;
+
+  // LOADING
+  // A start symbol ends at the next PRB 0, which takes the loaded floor when the start
+  // symbol left one between 0 and all ones, and starts another start symbol otherwise.
+  logic loaded;
+  logic load;
+  logic restart;
+
+  assign load = symbol_start & ~loaded & (floor != 32'd0) & (floor != EMPTY);
+  assign restart = symbol_start & ~loaded & ~load;
+
+  // SAMPLE ORDER
+  // A sample is applied once the next region PRB has taken the floor, whichever of the two
+  // comes first. Passes run back to back, so a region PRB normally takes the floor while
+  // the one before it is still being judged, and its sample then applies as it arrives.
+  logic [1:0]  outstanding;                      // region PRBs that took the floor, not yet judged
+  logic        armed;                            // a take waits for the sample before it
+  logic        pending;                          // a sample waits for the next take
+  logic [31:0] pending_sample;
+  logic        apply;
+  logic        apply_pending;
+  logic        apply_valid;
+  logic [31:0] apply_sample;
+
+  assign apply_pending = take & pending;
+  assign apply = apply_pending | (take & judged) | (judged & armed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      outstanding <= 2'd0;
+      armed <= 1'b0;
       pending <= 1'b0;
-    end else if (sample_valid) begin
-      pending <= 1'b1;
-    end else if (apply) begin
-      pending <= 1'b0;
+      apply_valid <= 1'b0;
+    end else begin
+      outstanding <= outstanding + 2'(take) - 2'(judged);
+      apply_valid <= apply;
+      if (take) begin
+        pending <= pending & judged;
+        armed <= judged ? (outstanding > 2'd1) : (~pending & (outstanding != 2'd0));
+      end else if (judged) begin
+        pending <= ~armed;
+        armed <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      sample <= 48'(sample_total) << {sample_exponent, 2'b00};
+    if (judged & (apply_pending | ~apply)) begin
+      pending_sample <= sample;
+    end
+    if (apply) begin
+      apply_sample <= apply_pending ? pending_sample : sample;
     end
   end
 
   // FLOOR
-  // Moves by a quarter of the difference downwards and a sixty-fourth upwards, so it
-  // settles on the quiet PRBs of the region. Samples saturate at 32 bits, so the floor
-  // stays within them. The step is registered before it is added.
-  logic [31:0]        sample_saturated;
-  logic               loaded;
+  // Unloaded, each sample lowers the floor to the smaller of the two. Loaded, it moves by
+  // a quarter of the difference downwards and by a sixty-fourth, rounded up, upwards, so it
+  // settles on the quiet PRBs of the region. The step is registered before it is added.
   logic signed [32:0] difference;
-  logic signed [32:0] step;
+  logic [31:0]        step;
   logic               step_valid;
-  logic               floor_changed;
+  logic [31:0]        start_floor;
 
-  assign sample_saturated = (sample[47:44] != 4'd0) ? 32'hFFFFFFFF : sample[43:12];
-  assign difference = $signed({1'b0, sample_saturated}) - $signed({1'b0, floor});
+  assign difference = $signed({1'b0, apply_sample}) - $signed({1'b0, floor});
+  assign start_floor = restart ? EMPTY : floor;
 
   always_ff @(posedge clk) begin
-    if (apply & pending) begin
-      step <= loaded ? (difference >>> (difference[32] ? 2 : 6)) : difference;
+    if (apply_valid & loaded) begin
+      step <= difference[32] ? 32'(difference >>> 2) : 32'((34'(difference) + 34'sd63) >>> 6);
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      floor <= EMPTY;
       loaded <= 1'b0;
       step_valid <= 1'b0;
-      floor <= 32'd0;
-      floor_changed <= 1'b1;
     end else begin
-      step_valid <= apply & pending;
-      floor_changed <= step_valid;
-      if (apply & pending) begin
+      step_valid <= apply_valid & loaded;
+      if (load) begin
         loaded <= 1'b1;
       end
-      if (step_valid) begin
-        floor <= floor + step[31:0];
+      if (apply_valid & ~loaded) begin
+        floor <= (apply_sample < start_floor) ? apply_sample : start_floor;
+      end else if (restart) begin
+        floor <= EMPTY;
+      end else if (step_valid) begin
+        floor <= floor + step;
       end
     end
   end
 
-  // FACTOR PRODUCTS
-  // Shift and add over sixteen cycles, the noise factor first.
+  // TAKEN FLOOR AND ITS PRODUCTS
+  // The thresholds follow a take by three cycles: effective floor, products, threshold.
   logic [31:0] floor_effective;
-  logic [4:0]  bit_count;
-  logic        multiplying;
-  logic [39:0] product;
-  logic [39:0] product_next;
-  logic [7:0]  factor;
   logic [39:0] noise_product;
+  logic [39:0] dmrs_product;
+  logic [33:0] noise_scaled;
 
-  // Registered, so the comparison stays out of the adder's cycle; the floor is stable for
-  // two cycles before the products start.
-  always_ff @(posedge clk) begin
-    floor_effective <= (floor < floor_minimum) ? floor_minimum : floor;
-  end
-
-  assign factor = bit_count[3] ? dmrs_factor : noise_factor;
-  assign product_next = ((bit_count[2:0] == 3'd0) ? 40'd0 : (product << 1))
-                      + (factor[3'd7 - bit_count[2:0]] ? 40'(floor_effective) : 40'd0);
+  assign noise_product = floor_effective * noise_factor;
+  assign dmrs_product = floor_effective * dmrs_factor;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      multiplying <= 1'b0;
-      bit_count <= 5'd0;
-    end else if (floor_changed) begin
-      multiplying <= 1'b1;
-      bit_count <= 5'd0;
-    end else if (multiplying) begin
-      multiplying <= bit_count != 5'd15;
-      bit_count <= bit_count + 5'd1;
+      taken_loaded <= 1'b0;
+    end else if (take) begin
+      taken_loaded <= loaded | load;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (multiplying) begin
-      product <= product_next;
-      if (bit_count == 5'd7) begin
-        noise_product <= product_next;
-      end
-      if (bit_count == 5'd15) begin
-        dmrs_threshold <= 44'(product_next) << 2;
-      end
+    if (take) begin
+      floor_effective <= (floor < floor_minimum) ? floor_minimum : floor;
     end
+    noise_scaled <= noise_product[39:6];
+    search_threshold <= dmrs_product[39:1];
   end
 
-  // NOISE THRESHOLD
-  // The floor is a noise group total, twelve mean noise hypotheses; in decision units of
-  // the PRB it is 4096 floor / 16^exponent.
-  logic [45:0] scaled_product;
-
-  assign scaled_product = (46'(noise_product) << 6) >> {exponent, 2'b00};
-
   always_ff @(posedge clk) begin
-    if (scaled_product > 46'h1FFFF) begin
-      noise_threshold <= 17'h1FFFF;
-    end else if (scaled_product == 46'd0) begin
-      noise_threshold <= 17'd1;
+    if (noise_scaled > 34'h3FFFFFFF) begin
+      noise_threshold <= 30'h3FFFFFFF;
+    end else if (noise_scaled == 34'd0) begin
+      noise_threshold <= 30'd1;
     end else begin
-      noise_threshold <= scaled_product[16:0];
+      noise_threshold <= noise_scaled[29:0];
     end
   end
 
