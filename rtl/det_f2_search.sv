@@ -445,7 +445,6 @@ module det_f2_search
   logic                     pop;
   logic                     accept;
   logic                     expired;
-  logic [2:0]               job_id;
   logic                     list_lost;
   logic                     queue_lost;
   logic                     stored;
@@ -478,7 +477,6 @@ module det_f2_search
       queue_count <= '0;
       queue_head <= '0;
       queue_tail <= '0;
-      job_id <= 3'd0;
       job_count <= 16'd0;
       lost_count <= 8'd0;
       lost_pulse <= 1'b0;
@@ -491,7 +489,6 @@ module det_f2_search
       end
       queue_count <= queue_count + COUNT_W'(stored) - COUNT_W'(pop);
       if (accept) begin
-        job_id <= job_id + 3'd1;
         job_count <= job_count + 16'd1;
       end
       lost_pulse <= expired | queue_lost | list_lost;
@@ -510,7 +507,6 @@ module det_f2_search
   assign job_valid = queue_count != '0;
   assign job.tag = queue[queue_head].tag;
   assign job.prbs = queue[queue_head].prbs;
-  assign job.id = job_id;
   assign job.second_symbol = queue[queue_head].second_symbol;
 
 endmodule

@@ -80,7 +80,6 @@ package eridanus_pkg;
   typedef struct packed {
     re_tag_t    tag;                             // first PRB of the run, its symbol and slot
     logic [4:0] prbs;                            // run length, 1 to 16
-    logic [2:0] id;
     logic       second_symbol;                   // second symbol of a two-symbol resource
   } f2_job_t;
 

@@ -364,9 +364,8 @@ and its length, with ``second_symbol`` set. A kept run whose last PRB does not a
 second symbol is never issued, and is neither counted nor flagged. The list is cleared at
 the next format 2 start symbol begins.
 
-Jobs wait in a two-entry queue. A job counts as accepted when the RE delay takes it.
-``job.id`` is taken from a counter that steps 0 to 7 with every accepted job, so accepted
-jobs carry consecutive ids. A job that the RE delay has not taken within 24 pass-0 PRBs of
+Jobs wait in a two-entry queue. A job counts as accepted when the RE delay takes it. A
+job carries no id, because the RE delay replays jobs in the order it takes them. A job that the RE delay has not taken within 24 pass-0 PRBs of
 being queued is dropped, because its PRBs have then left the buffer. A job that finds the
 queue full is lost, and a first-symbol run that found the queue full is still kept for the
 second symbol if it is among the first eight. Losses are counted per cycle: a cycle with a

@@ -144,7 +144,7 @@ At the next pass boundary the run's PRBs are read back to back, 12 beats each. R
 beats carry ``replay`` = 1, ``first`` and ``last`` per PRB, the job's slot and symbol with
 the PRB number counted up from the job's, ``pass`` = 0, and ``replay_end`` on the last beat
 of the run. The correlator ignores them and the raw bus carries them to the detector and
-the demapper. Passes resume after the run. The RE delay does not use ``job.id``.
+the demapper. Passes resume after the run.
 
 Overflow
 ~~~~~~~~

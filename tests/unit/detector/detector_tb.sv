@@ -109,7 +109,7 @@ module detector_tb
       $display("E 1 %0d %0d %0d", event_data.tag.slot, event_data.tag.symbol, event_data.tag.prb);
     end
     if (job_valid && job_ready) begin
-      $display("J %0d %0d %0d %0d %0d %0d", job.tag.slot, job.tag.symbol, job.tag.prb, job.prbs, job.id,
+      $display("J %0d %0d %0d %0d %0d", job.tag.slot, job.tag.symbol, job.tag.prb, job.prbs,
                job.second_symbol);
     end
     if (errors != 4'd0) begin

@@ -288,8 +288,8 @@ def prepare(name, seed, rows, folder):
             else:
                 expected.append("E 1 %d %d %d" % (event.tag.slot, event.tag.symbol, event.tag.prb))
         for job in jobs:
-            expected.append("J %d %d %d %d %d %d" % (job.tag.slot, job.tag.symbol, job.tag.prb, job.prbs, job.id,
-                                                     job.second_symbol))
+            expected.append("J %d %d %d %d %d" % (job.tag.slot, job.tag.symbol, job.tag.prb, job.prbs,
+                                                  job.second_symbol))
     status = unit.status()
     expected.append("S %d %d %d" % tuple(status))
     return expected

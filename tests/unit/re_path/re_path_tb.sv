@@ -104,7 +104,6 @@ module re_path_tb
       job.tag.symbol = jobs[job_index][24:21];
       job.tag.prb = jobs[job_index][20:12];
       job.prbs = jobs[job_index][11:7];
-      job.id = jobs[job_index][6:4];
       job.second_symbol = 1'b0;
       #1;
       if (job_valid && job_ready) begin
