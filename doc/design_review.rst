@@ -176,3 +176,185 @@ Second review
 
 Not adopted: keeping 48 lanes whatever the first synthesis gives. The requirements set the
 sizing parameter from the measured size within its range, and every lane tests hypotheses.
+
+Detector review
+---------------
+
+The detector section was changed for exact 32-bit energies of the 24-bit accumulators,
+as the arithmetic requirement asks, and for a start symbol that calibrates the noise floor.
+Before the RTL was changed to follow it, a reviewer who had no part in the change read the
+requirements and the changed section only, and worked cases through it. The cases covered
+the drain rate and the pipeline latency against the candidate table's updates, the widest
+sums, and the floor's arithmetic. The figures of the failing cases are the reviewer's,
+worked by hand or with short scripts outside the repository.
+
+Every finding was answered in the section, and in the reference model where it changes a
+result. The RTL does not follow the changed section yet, so the bench runs and the detector
+unit bench named below miss against it until it does (Verification, section Runs and
+cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - D1
+     - serious
+     - A one-PRB region with a user in every symbol. The start symbol's only sample is the
+       user's whole energy, so the floor starts at the user's level. The user was detected
+       in the next symbol in 10% of trials at 6 dB and 39% at 20 dB, against 58% and 100%
+       with a floor at the noise level. The same holds when every region PRB of the start
+       symbol carries a user.
+     - The start symbol is judged by the share tests alone and sends no event, so a PRB
+       with one or two admitted users gives its residual as the sample. The section states
+       the condition (a region PRB whose sample is noise) and the outcome when it fails. A
+       one-PRB region takes a second start symbol.
+     - ``test=nr_f01`` (users in PRBs 0 and 1 of the start symbol); detector unit bench.
+       The one-PRB region is specification only.
+   * - D2
+     - serious
+     - The DMRS generator stepped eight bits per arriving PRB, so after a gap in the PRB
+       numbers (PRB 11 after PRB 9) it gave m = 40 to 43 instead of 44 to 47. Whether the
+       PRB of m = 4 PRB + k' is the carrier PRB or the common resource block was open.
+     - Not adopted. Tags count PRBs from the symbol's first PRB without a gap, so the
+       generator stands at bit 8 PRB for every PRB. The carrier's PRB 0 is taken as common
+       resource block 0, and a carrier above point A is not served.
+     - ``test=nr_f2_rm``, ``test=nr_f2_eight`` (users above PRB 0). No gap test, because
+       the RE path cannot make a gap.
+   * - D3
+     - serious
+     - A sample up to 63 units above the floor never lifted it, so the floor settled at
+       0.18 of the mean noise total at 200 LSB^2 and 0.79 at 100,000 LSB^2. A start
+       symbol whose region PRBs are all zero loaded F = 0, and every coherent PRB then passed the DMRS test.
+     - The rise is rounded up, ``(x - F + 63) >> 6``. The floor loads only when
+       0 < F < 2^32 - 1, else the next symbol is another start symbol. The model's settling
+       ratios (0.79 to 0.91) are stated.
+     - floor word (0x11) at the end of every bench run; detector unit bench. The zero
+       start symbol is specification only.
+   * - D4
+     - moderate
+     - With back-to-back passes PRB k makes its DMRS test near cycle 10 and PRB k - 1 is
+       judged in cycles 17 to 25. When N and the loaded bit are taken was not named, and
+       the first PRB after the start symbol could meet an unloaded floor and lose a format 2
+       user at PRB 0.
+     - Each region PRB takes F and the loaded bit at its first pass-0 beat (RE 0) for both
+       its DMRS test and its noise threshold. The loaded bit is set at the next symbol's
+       PRB 0 before that PRB takes the floor.
+     - detector unit bench (``back_to_back``)
+   * - D5
+     - moderate
+     - At 48 lanes 30 = 7 x 4 + 2, so the last pass fills two of four rows. ROWS, the group
+       of each row and pass, the empty rows and the exact event latency ("about 17 cycles")
+       were not given.
+     - ROWS = LANES/12 (2 at 24 lanes, at most 5), row r carries group ROWS p + r, a row
+       without a group gives an empty visit, and the last event leaves by t + 12 + ROWS.
+     - ``test=nr_f01`` (groups 26 to 29); detector unit bench at 4 rows (partial last
+       pass). The latency is specification only.
+   * - D6
+     - moderate
+     - Events leave 15 to 17 cycles after a PRB's last result and PRBs are at least 72
+       cycles apart, so the event drop path, its count and its error bit could never act.
+       Whether the event bus has a ready was not stated.
+     - The event bus has no ready and the drop path is removed. The drop count (status
+       word 0x13 [31:24]) and its error bit read 0.
+     - status word 0x13 read in full at the end of every bench run
+   * - D7
+     - moderate
+     - A burst whose last symbol ends at PRB 272, or a symbol with its top PRBs missing, had
+       no defined closing PRB. The symbol end, the start symbol and the run end depend on
+       it.
+     - The closing PRB is the one whose results carry ``symbol_last`` (``tlast``, or the
+       last PRB written before an overflow), one per written symbol.
+     - detector unit bench (every symbol end against the model)
+   * - D8
+     - moderate
+     - Detection turned on inside a PRB or a group left a partial total and no group 0
+       sample, and whether a partial symbol is the start symbol was open.
+     - After turn-on the detector ignores every result and raw beat until the first pass-0
+       beat of a PRB 0, and that PRB's symbol is the start symbol.
+     - specification only (the unit bench's ``restart`` turns detection on between
+       symbols)
+   * - D9
+     - moderate
+     - Detection turned off while ``job_valid`` is high, or with a second event pending,
+       drops a valid before its transfer and cuts a PRB's events short of its symbol end.
+     - Not adopted. The section states that turn-off withdraws a queued job and cuts off a
+       PRB's events. Nothing is half taken, because the RE delay and the soft path take a
+       job only at acceptance and the candidates unit closes a slot cut short.
+     - specification only
+   * - D10
+     - moderate
+     - Five open cases of job accounting: a kept run whose first job was lost, a kept run
+       whose last PRB never comes, a time-out and a full queue in one cycle, the ids of
+       dropped jobs, and the symbol of a second-symbol job.
+     - Stated from the RTL's behaviour. A run whose first job was lost stays kept. A run
+       whose last PRB never comes is not issued or counted. A cycle gives one count and one
+       pulse. Accepted means taken by the RE delay, so ids are consecutive. The job carries
+       the second symbol. No tests were added, because the model has no job queue.
+     - detector unit bench (second-symbol jobs, ten runs in ``run_list``). The queue cases
+       are specification only.
+   * - D11
+     - moderate
+     - ``CFG_CARRIER`` [8:0] = 273 as a count or an index, a first region PRB above the
+       last, a region past the carrier, start symbols 14 and 15, and fields written while
+       detection is on were all undecided.
+     - The carrier field is a count, first above last gives an empty region, a region
+       holds only the PRBs that arrive, symbols 14 and 15 never match, and fields change
+       only while detection is off.
+     - ``test=llr`` (carrier of 2 PRBs in a region to PRB 5). The rest is specification
+       only.
+   * - D12
+     - moderate
+     - On noise-free input F = 0 and N = 1. A lone user with E1 = 5000, E2 = 1 and the rest
+       0 passes the pair test, so its leakage shift is sent as a second detection.
+     - Not adopted. The claim is qualified, since on noise-free input only a floor minimum
+       stops a leakage shift. A rule asking for a nonzero rest would reject two noise-free
+       users.
+     - specification only
+   * - D13
+     - moderate
+     - Two users at equal energy (shifts 3 and 8), or shift 1 above shift 0 at the start of
+       the pair. Neither E1 nor the order of two equal detections was stated.
+     - E1 is the larger of shifts 0 and 1 (shift 0 on a tie), and events leave E1 first, so
+       equal energies leave in shift order.
+     - detector unit bench (event order). Exact ties are specification only.
+   * - D14
+     - moderate
+     - The requirements give the detector cover-code combining, the format 0 and 1
+       decisions and a 64-PRB format 2 window, which the section did not place.
+     - Combining and the format 0 and 1 decisions are placed in the candidates and reports
+       unit. The 64-PRB window is the RE delay's span from which jobs are served.
+     - specification only
+   * - D15
+     - minor
+     - The twelve shifts of a group form a DFT, so a group total is at most 302,086,944
+       with a 12-bit drop, not 3,625,043,328. The "least truncation" rationale was wrong
+       and a 9-bit drop would fit.
+     - Rationale corrected. The 9-bit drop was not adopted, because the candidate table and
+       the floor minimum already use the 12-bit unit.
+     - detector unit bench (model check of the energy bounds)
+   * - D16
+     - minor
+     - The floor settles at about 0.79 of the mean noise total, so the default factors
+       give about 9.5 and 1.55 times, not 12 and 2 times.
+     - Restated with the settling ratio in the noise floor part. The DMRS search part still
+       says about twice.
+     - specification only
+   * - D17
+     - minor
+     - The component bound rested on the rotator's directions, given only in another
+       section, and a violation was caught by a simulation assertion alone.
+     - The rotator's bound (65,536 for rotation 0, 56,768 for rotations 1 and 2) is derived
+       in the section, and the 21-bit operand is a property of the correlator's arithmetic.
+       The squarers take the full 24 bits and the model raises an error if the bound fails.
+     - detector unit bench (full-scale PRBs within 786,432)
+   * - D18
+     - minor
+     - The event count after 2^32 events and the job count after 65,536 jobs had no stated
+       wrap or saturation.
+     - Both counts wrap and the lost count stops at 255. The model masks them so.
+     - specification only
