@@ -189,9 +189,8 @@ sums, and the floor's arithmetic. The figures of the failing cases are the revie
 worked by hand or with short scripts outside the repository.
 
 Every finding was answered in the section, and in the reference model where it changes a
-result. The RTL does not follow the changed section yet, so the bench runs and the detector
-unit bench named below miss against it until it does (Verification, section Runs and
-cases).
+result. The RTL was then written to the answered section, and the bench runs and the
+detector unit bench named below pass on it.
 
 .. list-table::
    :header-rows: 1
@@ -341,8 +340,7 @@ cases).
      - minor
      - The floor settles at about 0.79 of the mean noise total, so the default factors
        give about 9.5 and 1.55 times, not 12 and 2 times.
-     - Restated with the settling ratio in the noise floor part. The DMRS search part still
-       says about twice.
+     - Restated with the settling ratio in the noise floor part and in the DMRS search.
      - specification only
    * - D17
      - minor

@@ -337,7 +337,8 @@ exactly, because ``(8 x) >> 6 = x >> 3``.
 
 The PRB holds DMRS when the floor is loaded, ``K + (P >> c) >= P`` (coherence at least
 ``1 - 2^-c``, a 33-bit sum) and ``2 P > f F_e`` (a 40-bit product). With the default
-factor the threshold is about twice the DMRS energy of a noise-only PRB. These tests mean
+factor the threshold is about 1.55 times the DMRS energy of a noise-only PRB (Noise floor).
+These tests mean
 what the earlier scaled tests meant, without their rounding.
 
 Consecutive DMRS PRBs form a run. A run ends at a PRB without DMRS, at a gap in the PRB
@@ -361,7 +362,7 @@ a user.
 
 A second-symbol job carries the slot and symbol of the second symbol, the run's first PRB
 and its length, with ``second_symbol`` set. A kept run whose last PRB does not arrive in the
-second symbol is never issued, and is neither counted nor flagged. The list is cleared at
+second symbol is never issued, and is neither counted nor flagged. The list is cleared when
 the next format 2 start symbol begins.
 
 Jobs wait in a two-entry queue. A job counts as accepted when the RE delay takes it. A
