@@ -595,7 +595,20 @@ def case_ring_resets(lanes, rng):
     ]
     words = config_words(24, candidates=dict(f1_start=0, f1_length=4, f0_start=12, f0_two=1))
     beats = transmit(cell, users, nr_symbols(slot, [0, 1, 2, 3, 12, 13]), rng, idle=passes(lanes) + 1)
-    return top.Case("ring_resets", lanes, words, beats, reset_run=True), cell, users, []
+    case = top.Case("ring_resets", lanes, words, beats, reset_run=True)
+    return case, cell, users, ring_resets_codewords(case, rng)
+
+
+def ring_resets_codewords(case, rng):
+    """An RM and a polar codeword on s_llr in the middle of the reset run's traffic."""
+    start = case.re_beats[len(case.re_beats) // 2].cycle
+    codewords = []
+    for index, (fmt, a, e, prb) in enumerate(((4, 9, 48, 6), (3, 22, 240, 16))):
+        payload = [int(b) for b in rng.integers(0, 2, a)]
+        case.llr_beats += llr_codeword(fmt, payload, e, 2, 0, prb, 2, 14, rng, idle=start if index == 0 else 100)
+        codewords.append(("llr_prb%d" % prb, sum(b << i for i, b in enumerate(payload)),
+                          dict(kind=3, slot=2, symbol=0, prb=prb, prbs=2)))
+    return codewords
 
 
 CASES = {

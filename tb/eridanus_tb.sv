@@ -12,6 +12,7 @@ module eridanus_tb;
   localparam int MAX_LLR = 8192;
   localparam int MAX_REPORTS = 512;
   localparam int MAX_STATUS = 16;
+  localparam int MAX_BENCH_LLR = 512;            // LLR beats the bench makes itself
 
   // TIMING
   localparam real RING_PERIOD_NS = 10.0;
@@ -31,6 +32,10 @@ module eridanus_tb;
   localparam logic [7:0] ERROR_WORD = 8'h20;
   localparam int FRAME_BYTES = 6;
   localparam logic [7:0] SCRATCH_WORD = 8'(CFG_DEMAP0 + 2);  // reserved bits only, so writes leave traffic alone
+  localparam logic [7:0] SPARE_WORD = 8'(CFG_DECODE0 + 1);    // no field either
+  localparam int ERROR_LLR = 11;                 // error bit of a malformed LLR header or a wrong beat count
+  localparam int STAT_LLR = STAT_SOFT0 + 1;      // 0x19: [15:0] malformed headers, [31:16] wrong beat counts
+  localparam int CUT_SLOT = 100;                 // slot of the LLR codeword that a core reset cuts
 
   // CLOCKS
   real  clk_period_ns = 0.6782;
@@ -260,6 +265,14 @@ module eridanus_tb;
   real measured_to_ns = 0.0;
   int llr_next = 0;
   int llr_wait = 0;
+  int llr_total = 0;
+  bit llr_on = 1'b0;
+  bit llr_bench = 1'b0;                          // beats from bench_llr instead of the case
+  bit llr_bench_next = 1'b0;                     // the next traffic start sends bench_llr
+  int llr_starts = 0;                            // bench beats outside traffic, raised by the main sequence
+  int llr_started = 0;
+  logic [127:0] bench_llr [0:MAX_BENCH_LLR-1];
+  int bench_llr_count = 0;
   int llr_accepted = 0;
   int llr_stall = 0;
   int llr_stall_longest = 0;
@@ -296,6 +309,7 @@ module eridanus_tb;
     header_pending = 1'b0;
     payload = data;
     reports_received++;
+    if (header_word[3:0] == 4'(KIND_NR_F34) && header_word[10:4] == 7'(CUT_SLOT)) fail("the LLR codeword cut by a core reset was reported");
     if (!report_checking) begin
       $display("BENCH NOTE %t: report not compared (after a core reset): %s payload %h", $realtime,
                header_text(header_word), payload);
@@ -323,6 +337,10 @@ module eridanus_tb;
       end
     end
   endtask
+
+  function automatic logic [127:0] llr_entry(input int index);
+    return llr_bench ? bench_llr[index] : llr_beats[index];
+  endfunction
 
   always @(negedge clk) begin
     int  slot;
@@ -443,11 +461,23 @@ module eridanus_tb;
       re_next = 0;
       re_wait = (re_count > 0) ? int'(re_beats[0][127:96]) : 0;
       re_done = (re_count == 0);
+      llr_bench = llr_bench_next;
+      llr_total = llr_bench ? bench_llr_count : llr_count;
       llr_next = 0;
-      llr_wait = (llr_count > 0) ? int'(llr_beats[0][127:96]) : 0;
-      llr_done = (llr_count == 0);
+      llr_wait = (llr_total > 0) ? int'(llr_entry(0)[127:96]) : 0;
+      llr_done = (llr_total == 0);
+      llr_on = 1'b1;
       rpt_phase = 0;
       last_input_cycle = cycle;
+    end
+    if (llr_starts != llr_started) begin
+      llr_started = llr_starts;
+      llr_bench = 1'b1;
+      llr_total = bench_llr_count;
+      llr_next = 0;
+      llr_wait = (llr_total > 0) ? int'(llr_entry(0)[127:96]) : 0;
+      llr_done = (llr_total == 0);
+      llr_on = 1'b1;
     end
 
     // RE source: beat k after its idle cycles, one cycle long. In the reset run the source
@@ -481,13 +511,13 @@ module eridanus_tb;
 
     // LLR source: beat k after its idle cycles, held until taken
     // A beat that is never taken ends the run here rather than at the watchdog.
-    if (traffic_on && !llr_done) begin
+    if (llr_on && !llr_done) begin
       if (llr_valid_driven && !llr_handshake) begin
         llr_valid_driven = 1'b1;
         llr_stall++;
         if (llr_stall > llr_stall_longest) llr_stall_longest = llr_stall;
         if (llr_stall > LLR_STALL_CYCLES) begin
-          $display("BENCH ERROR %t: LLR beat %0d of %0d not taken for %0d cycles", $realtime, llr_next, llr_count,
+          $display("BENCH ERROR %t: LLR beat %0d of %0d not taken for %0d cycles", $realtime, llr_next, llr_total,
                    LLR_STALL_CYCLES);
           $display("BENCH FAIL: s_llr_tready stalled");
           $finish;
@@ -497,9 +527,9 @@ module eridanus_tb;
         if (llr_handshake) begin
           llr_next++;
           last_input_cycle = cycle - 1;
-          if (llr_next < llr_count) llr_wait = int'(llr_beats[llr_next][127:96]);
+          if (llr_next < llr_total) llr_wait = int'(llr_entry(llr_next)[127:96]);
         end
-        if (llr_next >= llr_count) begin
+        if (llr_next >= llr_total) begin
           llr_done = 1'b1;
           llr_valid_driven = 1'b0;
         end else if (llr_wait > 0) begin
@@ -507,8 +537,8 @@ module eridanus_tb;
           llr_valid_driven = 1'b0;
         end else begin
           llr_valid_driven = 1'b1;
-          s_llr_tdata = llr_beats[llr_next][63:0];
-          s_llr_tlast = llr_beats[llr_next][64];
+          s_llr_tdata = llr_entry(llr_next)[63:0];
+          s_llr_tlast = llr_entry(llr_next)[64];
         end
       end
     end else begin
@@ -554,6 +584,23 @@ module eridanus_tb;
   int          frame_ring_release_byte = -1;
   bit          frame_release = 1'b0;
   int          frame_wait = 0;
+  int          llr_beat_at_core_reset = -1;
+
+  // Scripted ring input, one entry a cycle ([8] valid, [7:0] byte), for the protocol cases
+  // that need several frames in a row. An armed script starts when byte 0 of an answer
+  // comes out on ring_out, after script_wait more cycles.
+  localparam int SCRIPT_MAX = 128;
+  localparam int TRACE = 1024;
+  logic [8:0]  script [0:SCRIPT_MAX-1];
+  int          script_length = 0;
+  int          script_next = 0;
+  bit          script_pending = 1'b0;
+  bit          script_armed = 1'b0;
+  int          script_wait = 0;
+  int          script_first_cycle = 0;
+  int          script_answer_cycle = 0;
+  int          script_ring_reset_at = -1;
+  logic [8:0]  out_trace [0:TRACE-1];            // ring_out of each ring cycle, by cycle modulo TRACE
 
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
@@ -601,6 +648,11 @@ module eridanus_tb;
         answer_fill = 0;
       end
     end
+    out_trace[ring_cycle % TRACE] = {ring_out_valid === 1'b1, ring_out};
+    if (script_armed && ring_out_valid === 1'b1 && answer_fill == 1 && ring_out[7:6] == OP_ANSWER) begin
+      script_armed = 1'b0;
+      script_answer_cycle = ring_cycle;
+    end
 
     // Ring reset and request bytes as posted by the main sequence. A frame posted with a
     // release starts at the first edge at which the node runs again.
@@ -611,6 +663,7 @@ module eridanus_tb;
     end
     if (frame_pending && frame_next == frame_ring_reset_byte) ring_reset_request = 1'b1;
     if (frame_pending && frame_next == frame_ring_release_byte) ring_reset_request = 1'b0;
+    if (script_pending && !script_armed && script_wait == 0 && script_next == script_ring_reset_at) ring_reset_request = 1'b1;
     ring_rst_n = !ring_reset_request;
     if (frame_pending && frame_wait > 0) begin
       frame_wait--;
@@ -620,10 +673,23 @@ module eridanus_tb;
       if (frame_next == 0) frame_first_cycle = ring_cycle;
       ring_in_valid = 1'b1;
       ring_in = frame_bytes[frame_next];
-      if (frame_next == frame_core_reset_byte) core_reset_request = 1'b1;
+      if (frame_next == frame_core_reset_byte) begin
+        core_reset_request = 1'b1;
+        llr_beat_at_core_reset = llr_next;
+      end
       if (frame_next == FRAME_BYTES - 1 && frame_core_release_delay >= 0) core_release_countdown = frame_core_release_delay + 1;
       frame_next++;
       if (frame_next == FRAME_BYTES) frame_pending = 1'b0;
+    end else if (script_pending && !script_armed && script_wait > 0) begin
+      script_wait--;
+      ring_in_valid = 1'b0;
+      ring_in = '0;
+    end else if (script_pending && !script_armed) begin
+      if (script_next == 0) script_first_cycle = ring_cycle;
+      ring_in_valid = script[script_next][8];
+      ring_in = script[script_next][7:0];
+      script_next++;
+      if (script_next == script_length) script_pending = 1'b0;
     end else begin
       ring_in_valid = 1'b0;
       ring_in = '0;
@@ -909,9 +975,331 @@ module eridanus_tb;
         fail($sformatf("second of two close requests answered with %h, expected a busy answer", frame_log[(answers_before + 1) % 16]));
       end
     end
-    ring_accesses = ring_accesses + 2;
+    ring_accesses++;
     ring_read(SCRATCH_WORD, kept, good);
     if (good && kept !== written_config[SCRATCH_WORD]) fail($sformatf("a write answered busy changed word %0d to %h", SCRATCH_WORD, kept));
+  endtask
+
+
+  // EXPECTED RING OUTPUT
+  // Frames that must come out on ring_out, in order, each with the ring cycle of its byte 0
+  // where that is fixed (-1 where it is not).
+  logic [47:0] want_frame [0:15];
+  int          want_first [0:15];
+  int          want_count = 0;
+
+  task automatic want(input logic [47:0] frame, input int first = -1);
+    want_frame[want_count] = frame;
+    want_first[want_count] = first;
+    want_count++;
+  endtask
+
+  task automatic check_frames(input int answers_before, input int cut_before, input string what);
+    int got;
+    got = answers_received - answers_before;
+    if (got != want_count || answers_cut != cut_before) begin
+      ring_errors++;
+      fail($sformatf("%s: %0d whole and %0d cut frames came out, expected %0d whole frames", what, got,
+                     answers_cut - cut_before, want_count));
+      for (int i = 0; i < got && i < 16; i++) begin
+        $display("    frame %h from ring cycle %0d", frame_log[(answers_before + i) % 16],
+                 frame_log_first[(answers_before + i) % 16]);
+      end
+    end else begin
+      for (int i = 0; i < want_count; i++) begin
+        if (frame_log[(answers_before + i) % 16] !== want_frame[i]
+            || (want_first[i] >= 0 && frame_log_first[(answers_before + i) % 16] != want_first[i])) begin
+          ring_errors++;
+          fail($sformatf("%s: frame %0d is %h from ring cycle %0d, expected %h from %0d", what, i,
+                         frame_log[(answers_before + i) % 16], frame_log_first[(answers_before + i) % 16],
+                         want_frame[i], want_first[i]));
+        end
+      end
+    end
+    want_count = 0;
+  endtask
+
+  function automatic logic [47:0] answer_word(input logic [1:0] status, input logic [7:0] address, input logic [31:0] data);
+    return frame_word(OP_ANSWER, status, 4'h0, address, data);
+  endfunction
+
+  task automatic expect_word(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    bit          good;
+    ring_read(address, value, good);
+    if (good && value !== expected) fail($sformatf("%s: word %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // RING SCRIPTS
+  task automatic script_clear();
+    script_length = 0;
+    script_ring_reset_at = -1;
+  endtask
+
+  task automatic script_frame(input logic [1:0] op, input logic [3:0] hop, input logic [7:0] address,
+                              input logic [31:0] data, input logic [1:0] middle = 2'b00);
+    logic [47:0] word;
+    word = frame_word(op, middle, hop, address, data);
+    for (int i = 0; i < FRAME_BYTES; i++) begin
+      script[script_length] = {1'b1, word[47 - 8 * i -: 8]};
+      script_length++;
+    end
+  endtask
+
+  task automatic script_idle(input int cycles);
+    repeat (cycles) begin
+      script[script_length] = 9'd0;
+      script_length++;
+    end
+  endtask
+
+  // An armed script waits for byte 0 of the next answer, so the caller sends the request
+  // that makes it and waits for the script itself.
+  task automatic script_send(input bit on_answer = 1'b0, input int delay = 0);
+    @(posedge ring_clk);
+    script_next = 0;
+    script_wait = delay;
+    script_armed = on_answer;
+    script_pending = 1'b1;
+    if (!on_answer) wait (!script_pending);
+  endtask
+
+  task automatic wait_frames(input int count);
+    int waited;
+    waited = 0;
+    while (answers_received < count && waited < RING_ANSWER_CYCLES) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    wait_ring(30);
+  endtask
+
+  // Frames for other nodes keep the line busy, so the answer to the open access waits. The
+  // second request meets the open access and gets a busy answer. The third finds that busy
+  // answer waiting and is dropped. Once the line is idle the answer goes first.
+  task automatic ring_third_request_check();
+    int answers_before;
+    int cut_before;
+    answers_before = answers_received;
+    cut_before = answers_cut;
+    script_clear();
+    script_frame(OP_READ, 4'd0, 8'(CFG_CARRIER), 32'd0);
+    script_frame(OP_READ, 4'd1, SCRATCH_WORD, 32'h0101_0101, 2'b10);
+    script_frame(OP_WRITE, 4'd0, SCRATCH_WORD, 32'h0000_1101);
+    script_frame(OP_WRITE, 4'd2, SCRATCH_WORD, 32'h0202_0202, 2'b10);
+    script_frame(OP_WRITE, 4'd0, SPARE_WORD, 32'h0000_1102);
+    script_frame(2'b00, 4'd5, SCRATCH_WORD, 32'h0303_0303, 2'b10);
+    script_frame(OP_ANSWER, 4'd0, SCRATCH_WORD, 32'h0404_0404, 2'b01);
+    script_send();
+    wait_frames(answers_before + 6);
+    want(frame_word(OP_READ, 2'b10, 4'd0, SCRATCH_WORD, 32'h0101_0101), script_first_cycle + 7);
+    want(frame_word(OP_WRITE, 2'b10, 4'd1, SCRATCH_WORD, 32'h0202_0202), script_first_cycle + 19);
+    want(frame_word(2'b00, 2'b10, 4'd5, SCRATCH_WORD, 32'h0303_0303), script_first_cycle + 31);
+    want(frame_word(OP_ANSWER, 2'b01, 4'd0, SCRATCH_WORD, 32'h0404_0404), script_first_cycle + 37);
+    want(answer_word(RING_OK, 8'(CFG_CARRIER), written_config[CFG_CARRIER]));
+    want(answer_word(2'b10, SCRATCH_WORD, 32'd0));
+    check_frames(answers_before, cut_before, "three requests with frames for other nodes between them");
+    ring_accesses++;
+    expect_word(SCRATCH_WORD, written_config[SCRATCH_WORD], "write answered busy");
+    expect_word(SPARE_WORD, written_config[SPARE_WORD], "write dropped while a busy answer waited");
+  endtask
+
+  // With the core clock slowed down the core answers long after the request, so a busy
+  // answer can leave while the access is still open. The next request then gets a busy
+  // answer again, and the answer to the access comes last.
+  localparam real SLOW_CLK_NS = 300.0;
+
+  task automatic ring_busy_again_check();
+    int  answers_before;
+    int  cut_before;
+    real fast_ns;
+    fast_ns = clk_period_ns;
+    clk_period_ns = SLOW_CLK_NS;
+    wait_ring(100);
+    answers_before = answers_received;
+    cut_before = answers_cut;
+    script_clear();
+    script_frame(OP_READ, 4'd0, 8'(CFG_CARRIER), 32'd0);
+    script_idle(1);
+    script_frame(OP_WRITE, 4'd0, SCRATCH_WORD, 32'h0000_1103);
+    script_idle(12);
+    script_frame(OP_WRITE, 4'd0, SPARE_WORD, 32'h0000_1104);
+    script_send();
+    wait_frames(answers_before + 3);
+    want(answer_word(2'b10, SCRATCH_WORD, 32'd0));
+    want(answer_word(2'b10, SPARE_WORD, 32'd0));
+    want(answer_word(RING_OK, 8'(CFG_CARRIER), written_config[CFG_CARRIER]));
+    check_frames(answers_before, cut_before, "a request after a busy answer has left, with the core clock slowed");
+    clk_period_ns = fast_ns;
+    wait_ring(100);
+    ring_accesses++;
+    expect_word(SCRATCH_WORD, written_config[SCRATCH_WORD], "first write answered busy");
+    expect_word(SPARE_WORD, written_config[SPARE_WORD], "second write answered busy");
+  endtask
+
+  // A frame not for this node whose byte 0 comes at one of the five edges after answer
+  // byte 0 left is dropped whole, and one that comes later is passed on. A request for
+  // this node is handled all the same and gets a busy answer after the answer.
+  task automatic ring_answer_window_check(input int delay, input logic [1:0] op, input logic [3:0] hop,
+                                          input logic [1:0] middle, input string what);
+    int          answers_before;
+    int          cut_before;
+    int          waited;
+    bit          request;
+    logic [31:0] data;
+    request = (op == OP_READ || op == OP_WRITE);
+    data = 32'h0000_1110 + 32'(delay);
+    answers_before = answers_received;
+    cut_before = answers_cut;
+    script_clear();
+    script_frame(op, hop, SCRATCH_WORD, data, middle);
+    script_send(1'b1, delay);
+    ring_send_frame(OP_READ, 8'(CFG_CARRIER), 32'd0);
+    waited = 0;
+    while (script_pending && waited < RING_ANSWER_CYCLES) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    script_pending = 1'b0;
+    script_armed = 1'b0;
+    want(answer_word(RING_OK, 8'(CFG_CARRIER), written_config[CFG_CARRIER]), script_answer_cycle);
+    if (request && hop == 4'd0) begin
+      want(answer_word(2'b10, SCRATCH_WORD, 32'd0));
+    end else if (delay >= 5) begin
+      want(frame_word(op, middle, request ? hop - 4'd1 : hop, SCRATCH_WORD, data), script_answer_cycle + delay + 1);
+    end
+    wait_frames(answers_before + want_count);
+    check_frames(answers_before, cut_before, what);
+    ring_accesses++;
+    if (request && hop == 4'd0) expect_word(SCRATCH_WORD, written_config[SCRATCH_WORD], "write answered busy while the answer left");
+  endtask
+
+  // A ring reset that starts while a frame for another node passes through cuts it. The
+  // bytes taken at the two edges after ring_rst_n falls still go out, then nothing, and the
+  // next frame passes whole.
+  task automatic ring_reset_cutting_pass_through();
+    int          answers_before;
+    int          cut_before;
+    logic [47:0] passed;
+    logic [8:0]  seen;
+    logic [8:0]  expected;
+    $display("BENCH NOTE %t: ring reset cutting a frame for the next node", $realtime);
+    answers_before = answers_received;
+    cut_before = answers_cut;
+    script_clear();
+    script_frame(OP_WRITE, 4'd1, SCRATCH_WORD, 32'h0505_0505, 2'b10);
+    script_ring_reset_at = 2;
+    script_send();
+    wait_ring(24);
+    passed = frame_word(OP_WRITE, 2'b10, 4'd0, SCRATCH_WORD, 32'h0505_0505);
+    for (int i = 0; i < 24; i++) begin
+      seen = out_trace[(script_first_cycle + 1 + i) % TRACE];
+      expected = (i < 4) ? {1'b1, passed[47 - 8 * i -: 8]} : 9'd0;
+      if (seen[8] !== expected[8] || (expected[8] && seen !== expected)) begin
+        ring_errors++;
+        fail($sformatf("frame cut by a ring reset: ring_out %b %h in cycle %0d after byte 0 went in, expected %b %h",
+                       seen[8], seen[7:0], i + 1, expected[8], expected[7:0]));
+      end
+    end
+    if (answers_received != answers_before || answers_cut != cut_before + 1) begin
+      ring_errors++;
+      fail($sformatf("frame cut by a ring reset: %0d whole and %0d cut frames came out, expected one cut frame",
+                     answers_received - answers_before, answers_cut - cut_before));
+    end
+    ring_reset_request = 1'b0;
+    wait_ring(4);
+    ring_pass_through(OP_WRITE, 4'd1, "frame for the next node after a ring reset cut one");
+  endtask
+
+  // LLR BEATS OF THE BENCH
+  function automatic logic [63:0] llr_header(input logic [3:0] format, input int a, input int e, input int slot,
+                                             input logic [10:0] reserved);
+    return {reserved, 4'd14, 5'd1, 9'd0, 4'd0, 7'(slot), 13'(e), 7'(a), format};
+  endfunction
+
+  task automatic bench_llr_add(input logic [63:0] data, input bit last);
+    bench_llr[bench_llr_count] = {32'd0, 31'd0, last, data};
+    bench_llr_count++;
+  endtask
+
+  task automatic send_bench_llr();
+    @(negedge clk);
+    llr_starts <= llr_starts + 1;
+    @(negedge clk);
+    @(negedge clk);
+    wait (llr_done);
+    wait_clk(100);
+  endtask
+
+  // A malformed LLR header pulses error bit 11 and counts in word 0x19. The bit is read
+  // set, a second malformed header pulses it again before the clear, and the clear removes
+  // both while the count keeps both. The first header carries tlast and is dropped alone,
+  // so the second is read as a header.
+  task automatic llr_error_bit_check();
+    bench_llr_count = 0;
+    bench_llr_add(llr_header(4'd0, 11, 32, 3, 11'd0), 1'b1);
+    send_bench_llr();
+    expect_word(STATUS_BASE + 8'(STAT_LLR), 32'h0000_0001, "LLR header with format 0 and tlast");
+    expect_word(ERROR_WORD, 32'(1) << ERROR_LLR, "error word after a malformed LLR header");
+    bench_llr_count = 0;
+    bench_llr_add(llr_header(4'd3, 20, 100, 3, 11'h080), 1'b0);
+    for (int i = 0; i < 13; i++) begin
+      bench_llr_add(64'h0101_0101_0101_0101, i == 12);
+    end
+    send_bench_llr();
+    expect_word(ERROR_WORD, 32'(1) << ERROR_LLR, "error word after a second malformed LLR header");
+    ring_write(ERROR_WORD, 32'(1) << ERROR_LLR);
+    expect_word(ERROR_WORD, 32'd0, "error word after its LLR bit was cleared");
+    expect_word(STATUS_BASE + 8'(STAT_LLR), 32'h0000_0002, "LLR header with reserved bit 60 set");
+  endtask
+
+  // A polar codeword long enough to be in flight at the first core reset of the second
+  // pass. Its LLR bytes are 0x11, so the beat taken as a header after the reset has
+  // format 1 and nonzero reserved bits.
+  task automatic make_cut_codeword();
+    bench_llr_count = 0;
+    bench_llr_add(llr_header(4'd3, 20, 4000, CUT_SLOT, 11'd0), 1'b0);
+    for (int i = 0; i < 500; i++) begin
+      bench_llr_add(64'h1111_1111_1111_1111, i == 499);
+    end
+  endtask
+
+  task automatic check_cut_codeword();
+    if (llr_beat_at_core_reset < 2 || llr_beat_at_core_reset > bench_llr_count - 2) begin
+      fail($sformatf("the core reset came at LLR beat %0d of %0d, so it did not cut the codeword", llr_beat_at_core_reset,
+                     bench_llr_count));
+    end
+    wait (llr_done);
+    wait_clk(100);
+    expect_word(STATUS_BASE + 8'(STAT_LLR), 32'h0000_0001, "LLR codeword cut by a core reset");
+  endtask
+
+  // DETECTOR RESTART
+  // With detection off the detector's words 0x11 to 0x13 hold the values that the case
+  // expects, and turning detection on clears them. The case must give 0x11 and 0x12 nonzero.
+  task automatic detector_restart_check();
+    logic [31:0] held;
+    bit          found;
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL] & ~32'd1);
+    wait_clk(2000);
+    for (int index = STAT_NOISE; index <= STAT_DET0 + 1; index++) begin
+      found = 1'b0;
+      held = 32'd0;
+      for (int i = 0; i < status_count; i++) begin
+        if (expected_status[i][71:64] == index && expected_status[i][63:32] == 32'hFFFF_FFFF) begin
+          held = expected_status[i][31:0];
+          found = 1'b1;
+        end
+      end
+      if (!found || (index < STAT_DET0 + 1 && held == 32'd0)) begin
+        fail($sformatf("the case gives status word %0d as %h, so its clear cannot be seen", index, held));
+      end
+      expect_word(STATUS_BASE + 8'(index), held, "detector status word with detection off");
+    end
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL]);
+    for (int index = STAT_NOISE; index <= STAT_DET0 + 1; index++) begin
+      expect_word(STATUS_BASE + 8'(index), 32'd0, "detector status word after detection was turned on");
+    end
   endtask
 
   task automatic ring_protocol_checks();
@@ -921,6 +1309,7 @@ module eridanus_tb;
     ring_expect(OP_READ, 8'h22, 32'd0, 2'b11, 32'd0, "read of an unmapped address");
     ring_expect(OP_WRITE, STATUS_BASE + 8'(STAT_PAIRS), 32'h0000_00A5, 2'b11, 32'h0000_00A5, "write to a status word");
     ring_expect(OP_WRITE, 8'h21, 32'h0000_005A, 2'b11, 32'h0000_005A, "write to the identity word");
+    llr_error_bit_check();
     ring_expect(OP_WRITE, ERROR_WORD, 32'hFFFF_FFFF, RING_OK, 32'hFFFF_FFFF, "clear of the error word");
     ring_read(ERROR_WORD, value, good);
     if (good && value !== 32'd0) fail($sformatf("error word reads %h after it was cleared before traffic", value));
@@ -929,6 +1318,14 @@ module eridanus_tb;
     ring_pass_through(OP_ANSWER, 4'd0, "answer of another node");
     ring_pass_through(2'b00, 4'd0, "reserved frame");
     ring_busy_check();
+    ring_third_request_check();
+    ring_busy_again_check();
+    ring_answer_window_check(0, OP_READ, 4'd1, 2'b10, "read for the next node at the edge after answer byte 0");
+    ring_answer_window_check(2, OP_ANSWER, 4'd0, 2'b01, "answer of another node at the third edge");
+    ring_answer_window_check(4, 2'b00, 4'd3, 2'b10, "reserved frame at the fifth edge");
+    ring_answer_window_check(5, OP_WRITE, 4'd2, 2'b10, "write for a node further on at the sixth edge");
+    ring_answer_window_check(1, OP_WRITE, 4'd0, 2'b00, "write for this node at the second edge");
+    ring_reset_cutting_pass_through();
   endtask
 
   // The overflow bit of the error word is set exactly in the runs that drop RE pairs.
@@ -1026,7 +1423,7 @@ module eridanus_tb;
   // Core reset during the last byte of a write request, so the request reaches a core in
   // reset: answered with status 01 and not done. The reset ends once the answer is in, and
   // a write follows in the next ring cycle.
-  task automatic core_reset_during_write(input logic [31:0] marker);
+  task automatic core_reset_during_write(input logic [31:0] marker, input logic [31:0] expected_error);
     logic [1:0]  status;
     logic [31:0] answer;
     bit          answered;
@@ -1066,7 +1463,7 @@ module eridanus_tb;
     end
     check_configuration("after a core reset");
     ring_read(ERROR_WORD, value, good);
-    if (good && value !== 32'd0) fail($sformatf("error word reads %h after a core reset, expected 0", value));
+    if (good && value !== expected_error) fail($sformatf("error word reads %h after a core reset, expected %h", value, expected_error));
   endtask
 
   // The core reset ends at a sweep of cycles around the arrival of a write request, so that
@@ -1116,14 +1513,14 @@ module eridanus_tb;
   task automatic core_reset_sequence();
     wait (re_next > re_count / 4);
     make_access_count(1'b0);
-    core_reset_during_write(32'h0000_1203);
+    core_reset_during_write(32'h0000_1203, 32'(1) << ERROR_LLR);
+    check_cut_codeword();
     report_checking = 1'b0;
     write_configuration();
     wait (re_next > re_count / 2);
     make_access_count(1'b1);
-    core_reset_during_write(32'h0000_1204);
+    core_reset_during_write(32'h0000_1204, 32'd0);
     core_release_sweep();
-    write_configuration();
   endtask
 
   // WATCHDOG
@@ -1132,7 +1529,7 @@ module eridanus_tb;
   initial begin
     #1;
     wait (case_loaded);
-    watchdog_ns = (real'(input_cycles) + real'(timeout_cycles) + 200000.0) * clk_period_ns * (reset_run ? 2.0 : 1.0)
+    watchdog_ns = (real'(input_cycles) + real'(timeout_cycles) + 200000.0) * clk_period_ns * (reset_run ? 3.0 : 1.0)
                   + 200.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS;
     #(watchdog_ns);
     $display("BENCH ERROR %t: watchdog after %0d cycles: %0d of %0d RE beats and %0d of %0d LLR beats sent, %0d of %0d reports",
@@ -1182,15 +1579,34 @@ module eridanus_tb;
     check_status();
     check_overflow_bit();
 
-    // Second pass of the reset run: core resets in mid-traffic, reports no longer judged
+    // Second pass of the reset run: core resets in mid-traffic, reports no longer judged.
+    // The bench's own LLR codeword replaces the case's, so that the first reset cuts it.
     if (reset_run) begin
+      detector_restart_check();
       pass_number = 1;
       re_hold = 1'b1;
+      make_cut_codeword();
+      llr_bench_next = 1'b1;
       start_traffic();
       core_reset_sequence();
-      wait (re_done);
+      wait (re_done && llr_done);
       wait_clk(drain_cycles);
-      check_configuration("at the end");
+      write_configuration();
+      check_configuration("at the end of the second pass");
+
+      // Third pass: the case again after the core resets, judged in full
+      pass_number = 2;
+      report_checking = 1'b1;
+      reports_matched = 0;
+      for (int i = 0; i < MAX_REPORTS; i++) begin
+        report_matched[i] = 1'b0;
+      end
+      llr_bench_next = 1'b0;
+      start_traffic();
+      wait_for_reports();
+      check_missing_reports();
+      check_status();
+      check_overflow_bit();
     end
 
     // Overflow bounds and the workload figure
