@@ -131,6 +131,11 @@ def write_lines(path, width, words):
             handle.write(hex_word(word, width) + "\n")
 
 
+# Error bits that a case must leave set, besides the overflow bit, by construction of its
+# traffic: counts word 15.
+ERROR_BITS = {"nr_f01": 1 << 8}
+
+
 def write_case(root, case, expected):
     folder = os.path.join(root, case.name)
     os.makedirs(folder, exist_ok=True)
@@ -150,7 +155,7 @@ def write_case(root, case, expected):
         len(expected.reports), len(status), case.ready_high | (case.ready_low << 16),
         case.drain, case.timeout,
         0xFFFFFFFF if expected.first_dropped is None else expected.first_dropped,
-        expected.dropped, max(last_re, llr_cycles), flags, case.measured_first, 0,
+        expected.dropped, max(last_re, llr_cycles), flags, case.measured_first, ERROR_BITS.get(case.name, 0),
     ]
     write_lines(os.path.join(folder, "counts.hex"), 32, counts)
     write_lines(os.path.join(folder, "config.hex"), 48, [(address << 32) | data for address, data in writes])
@@ -302,11 +307,21 @@ def case_nr_f01(lanes, rng):
         users.append(NrFormat0(prb=prb, slot=other, start=12, symbols=2, m0=m0, harq=(1,),
                                name="f0_slot%d" % other))
     symbols = nr_symbols(slot, list(range(10)) + [12, 13])
+    cut_users, cut_symbols = cut_slot_traffic()
+    users += cut_users
+    symbols += cut_symbols
     for other in (15, 10, 17):
         symbols += nr_symbols(other, [12, 13])
     words = config_words(24, candidates=dict(f1_start=0, f1_length=10, f0_start=12, f0_two=1))
     beats = transmit(cell, users, symbols, rng, idle=passes(lanes) + 1)
     return top.Case("nr_f01", lanes, words, beats), cell, users, []
+
+
+def cut_slot_traffic():
+    """Slot 3 ends with symbol 12, so the first event of the next slot closes it (error bit 8).
+    Its format 0 user sends only in symbol 12 and is reported from the slot close alone."""
+    users = [NrFormat0(prb=12, slot=3, start=12, symbols=1, m0=4, harq=(1,), name="cut_slot")]
+    return users, nr_symbols(3, [12])
 
 
 LTE_SOFT = dict(estimate_shift=4, llr_shift=11)

@@ -137,6 +137,7 @@ module eridanus_tb;
   bit workload_run;
   bit reset_run;
   int measured_first;
+  logic [31:0] error_bits;                       // error bits the case must leave set, besides overflow
 
   // Reset values of the configuration words
   logic [31:0] default_config [0:CFG_WORDS-1];
@@ -195,6 +196,7 @@ module eridanus_tb;
     workload_run = counts[13][0];
     reset_run = counts[13][1];
     measured_first = counts[14];
+    error_bits = counts[15];
     if (config_count > MAX_CONFIG || re_count > MAX_RE || llr_count > MAX_LLR || report_count > MAX_REPORTS
         || status_count > MAX_STATUS) begin
       $display("BENCH FAIL: %s holds more entries than the bench's arrays", case_folder);
@@ -1328,7 +1330,8 @@ module eridanus_tb;
     ring_reset_cutting_pass_through();
   endtask
 
-  // The overflow bit of the error word is set exactly in the runs that drop RE pairs.
+  // The overflow bit of the error word is set exactly in the runs that drop RE pairs, and the
+  // bits that the case names are set.
   logic [31:0] error_word_end;
 
   task automatic check_overflow_bit();
@@ -1337,6 +1340,9 @@ module eridanus_tb;
     ring_read(ERROR_WORD, value, good);
     if (good && value[0] !== (dropped_beats > 0)) begin
       fail($sformatf("error word %h at the end: overflow bit %b, but the case drops %0d RE beats", value, value[0], dropped_beats));
+    end
+    if (good && (value & error_bits) !== error_bits) begin
+      fail($sformatf("error word %h at the end lacks bits %h that the case sets", value, error_bits & ~value));
     end
     error_word_end = value;
   endtask
