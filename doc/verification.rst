@@ -186,8 +186,9 @@ expected reports compare with it.
      - measured beat
      - with flag 0, index of the first RE beat of the measured symbol
    * - 15
-     - reserved
-     - 0
+     - error bits
+     - bits of the error word, besides the overflow bit, that the case sets by the
+       construction of its traffic and that must be set at the end (0 for none)
 
 Configuration writes (``config.hex``) are ``[47:32]`` register address and ``[31:0]`` data.
 The address is the word address of the interface specification, which for the configuration
@@ -279,7 +280,9 @@ Runs and cases
        on cover code 2; format 0 users in slots whose groups are 26, 27, 28 and 29; two format 0
        users whose table index is the same in one symbol; two format 0 users in PRB 12 30 dB
        apart; in the start symbol, three users in PRB 0 (the first PUCCH-region PRB) and one
-       in PRB 1, none of which may be reported
+       in PRB 1, none of which may be reported. Slot 3 is fed
+       symbol 12 alone with a format 0 user, so the first event of slot 15 closes it: the user
+       must be reported (valid 0, one symbol detected) and error bit 8 must be set.
      - R1, R2, R9; second review cases 3 and 5
    * - ``lte``
      - LTE on 25 PRBs: formats 1 and 1a, three users in one PRB told apart by shift and cover
@@ -346,7 +349,8 @@ Runs and cases
        ``m_rpt_tready`` high for 2 cycles in every 1,002
      -
    * - ``ring_resets``
-     - traffic for the reset run: NR formats 0 and 1 on 24 PRBs
+     - traffic for the reset run: NR formats 0 and 1 on 24 PRBs, and an RM and a polar
+       codeword on ``s_llr`` halfway through the RE beats
      - R5
    * - ``table_full``
      - NR on 64 PRBs: 64 format 1 users of length 8 fill all 256 table entries (four cover
@@ -369,9 +373,9 @@ Every run also checks these in every cycle:
 The ``ring_resets`` case gives traffic and configuration only. Its expected reports and
 status hold for an uninterrupted run. The testbench takes the reset sequence from the rules
 of the interface specification: each reset alone in mid-traffic, after an odd and after an even
-number of earlier accesses, and an access in the first cycle after each reset. After the
-first reset it checks the forward path, the ring answers and the configuration read back,
-not the reports.
+number of earlier accesses, and an access in the first cycle after each reset. While the
+core resets go on it checks the forward path, the ring answers and the configuration read
+back, not the reports. A third pass of the case after the core resets is judged in full.
 
 The RTL follows the detector section. In run ``signoff-detrtl`` (bench only, 24 lanes) all
 12 runs pass against these cases, and the detector's unit bench passes its model checks and
@@ -411,10 +415,10 @@ R4 also by the four-state check after reset.
      - 104,831
      - 4,207
    * - ``nr_f01``
-     - 5,472
+     - 5,760
      - 0
-     - 15
-     - 93,023
+     - 16
+     - 97,919
      - 4,207
    * - ``lte``
      - 4,500
@@ -466,8 +470,8 @@ R4 also by the four-state check after reset.
      - 16,231
    * - ``ring_resets``
      - 2,016
-     - 0
-     - 3
+     - 38
+     - 5
      - 34,271
      - 4,207
    * - ``table_full``
@@ -477,7 +481,7 @@ R4 also by the four-state check after reset.
      - 78,335
      - 4,207
 
-Together the cases take about 895,000 cycles. Only the workload runs at the carrier's
+Together the cases take about 900,000 cycles. Only the workload runs at the carrier's
 16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
 24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
 users, which the block allows because the
@@ -501,6 +505,8 @@ user is reported with its payload, with these differences, which the cases keep 
   symbol 13 alone and marked not valid.
 * ``nr_f01``: the four users of the start symbol (``start_a`` to ``start_d``) give no
   report, as the start symbol requires.
+* ``nr_f01``: the format 0 user of slot 3 sends only in symbol 12 and is reported with one
+  symbol detected and marked not valid.
 * ``shared_data``: one data PRB passes the format 2 DMRS test and gives one RM report for a
   user that does not exist. RM payloads carry no CRC, so this is the bounded false report
   of the case. No data PRB gives a format 0 or 1 report.
@@ -608,8 +614,8 @@ Each received report is matched against the expected reports under their masks, 
 order, and each expected report is matched at most once. A report that matches none fails
 the run, and the bench prints the unmatched expected reports of the same kind, slot and PRB
 beside it. An expected report that is still unmatched at the end fails the run too. Every
-run also reads the error word at the end, and its overflow bit (bit 0) must be set exactly
-in a case that drops RE pairs.
+run also reads the error word at the end. Its overflow bit (bit 0) must be set exactly in a
+case that drops RE pairs, and the bits of ``counts.hex`` word 15 must be set.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -629,10 +635,59 @@ reset run also checks, before its traffic:
 * a second request sent one idle cycle after the first: the first is answered normally,
   then the second gets a busy answer (status ``10``, zero data) and is not done
 
+The phases below send several frames in a row from a script, one byte or idle cycle a
+``ring_clk`` cycle. Each checks every frame that comes back, in order, and that no frame
+comes back cut. Frames passed on must leave one cycle after they came in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - sent
+     - expected
+   * - third request
+     - a read for this node, then back to back a request for the next node, a write for
+       this node, a write for a node further on, a second write for this node, an op
+       ``00`` frame and an answer frame of another node
+     - the four frames for other nodes passed on (hop counts less one, op ``00`` and the
+       answer unchanged), then the answer to the read, then one busy answer for the first
+       write. The second write finds that busy answer waiting and gets nothing. Neither
+       write is done.
+   * - busy answer again
+     - with ``clk`` slowed to 300 ns, a read, one idle cycle, a write, 12 idle cycles and
+       a second write, all for this node
+     - a busy answer to each write, then the answer to the read. The core takes the read
+       only after both busy answers have left, so the second write meets the open access
+       with no busy answer waiting.
+   * - frames meeting an answer
+     - a read, and a frame whose byte 0 is sent a set number of cycles after answer byte 0
+       is seen on ``ring_out``: a read for the next node at 0 cycles, an answer of another
+       node at 2, an op ``00`` frame at 4, a write for a node further on at 5, a write
+       for this node at 1
+     - the answer to the read alone for 0, 2 and 4, where byte 0 reaches the node at one of
+       the five edges after answer byte 0 left. At 5 the frame is passed on right after the
+       answer. At 1 the request for this node gets a busy answer after the answer and is
+       not done.
+   * - ring reset cutting a passing frame
+     - a write for the next node, ``ring_rst_n`` falling with its byte 2, then after the
+       reset another write for the next node
+     - bytes 0 to 3 of the first frame on ``ring_out``, then ``ring_out_valid`` low for the
+       next 20 cycles, and the second frame passed on whole
+
+Before the error word is cleared, the run also sends LLR beats of its own, with detection
+on and no traffic:
+
+* a header with format 0 and ``tlast`` on itself. Word 0x19 must read 1 and the error word
+  bit 11 alone.
+* a header with reserved bit 60 set followed by 13 beats, the last with ``tlast``. The
+  first header must have been dropped alone, so this one counts as the second malformed
+  header. Bit 11, already set, pulses again. A write of bit 11 to the error word must then
+  leave it 0, while word 0x19 reads 2 and so counts both headers.
+
 Resets
 ~~~~~~
 
-The run ``ring_resets`` sends the case's traffic twice. Word 12 (``CFG_DEMAP0 + 2``) holds
+The run ``ring_resets`` sends the case's traffic three times. Word 12 (``CFG_DEMAP0 + 2``) holds
 reserved bits only, so the bench writes its markers there without disturbing the traffic.
 The accesses counted below are those answered before the reset.
 
@@ -672,20 +727,34 @@ The accesses counted below are those answered before the reset.
      -
      - all configuration words read, reports and status judged as in any run
      - as written, every report and status word of the case
+   * - detection off
+     -
+     - ``CFG_CTRL`` bit 0 cleared, then words 0x11 to 0x13 read
+     - the values of the case's status file, held (0x11 and 0x12 nonzero)
+   * - detection on
+     -
+     - ``CFG_CTRL`` bit 0 set again, then words 0x11 to 0x13 read
+     - all three 0
    * - core reset 1
      - even
      - ``rst_n`` falls with the last byte of a write to ``CFG_CARRIER``, so the request
-       reaches a core in reset, and rises after the answer
+       reaches a core in reset, and rises after the answer. A polar codeword of the bench
+       (E = 4,000, slot 100, LLR bytes 0x11) is then halfway through its 500 beats on
+       ``s_llr``, and its source goes on with the rest after the reset.
      - status ``01``, zero data, the write not done
    * - after it
      -
      - a write to word 12 in the next ``ring_clk`` cycle, then all configuration words and
-       the error word read
-     - answered and done, defaults with the write on top, error word 0
+       the error word read, and word 0x19 once the codeword's last beat is taken
+     - answered and done, defaults with the write on top. The first LLR beat after the
+       reset is a header with format 1, so the error word reads bit 11 alone and word 0x19
+       reads 1 (the rest dropped up to ``tlast``, no wrong beat count). No report of slot
+       100 may ever come.
    * - core reset 2
      - odd
-     - as core reset 1, after the case's configuration was written again
-     - as core reset 1
+     - as core reset 1, after the case's configuration was written again, with no LLR
+       codeword in flight
+     - as core reset 1, error word 0
    * - release sweep
      -
      - 32 core resets, each released 0 to 31 ``clk`` cycles after the last byte of a write
@@ -694,9 +763,17 @@ The accesses counted below are those answered before the reset.
        for the early releases and refused for the late ones, and both seen
 
 The ring resets must leave the core and its traffic alone, so the first pass is judged in
-full. Reports are not judged from the first core reset on, while the forward path, the
-ready and valid rules and the ring answers are judged to the end. In the second pass the RE
-source holds a beat that the block refuses, as an AXI source must.
+full. In the second pass reports are not judged from the first core reset on, while the
+forward path, the ready and valid rules and the ring answers are judged to the end. The RE
+source holds a beat that the block refuses, as an AXI source must. The sweep leaves the
+configuration at its defaults, so detection stays off for the rest of the second pass. Once
+it has drained, the case's configuration is written again and the case is sent a third
+time, RE and LLR beats alike. Its reports, status words and error bit are judged against
+the model as in the first pass, which shows that nothing of the cut traffic is left.
+
+The accesses that the table counts are those that reach the core, answered with status
+``00``, ``01`` or ``11``. A busy answer is not counted, because the request behind it is
+not done.
 
 The defaults that the bench expects come from the interface specification: ``CFG_CARRIER``
 0x0000_0111, ``CFG_REGION`` 0x0000_0110, words 7 to 9 0x0000_7C80, 0x0000_046A and
@@ -731,6 +808,63 @@ What the bench cannot see
   ``nr_f01`` in groups 26 to 29, whose reports must arrive.
 * The exact cycle of the overflow pulse is bounded as above.
 * The scan ports are held at 0 and ``scan_out`` is not looked at.
+
+These outcomes of the interface, where requests meet, have no case yet:
+
+* A ninth NR format 2 run in the first symbol. Every first-symbol job holds one of the eight
+  soft-bit slots, so the ninth run's job also finds no slot, and a case that shows the run
+  list's own loss needs the held-slot timing that ``nr_f2_eight`` states by construction.
+* A ninth LTE format 2 user, detection turned off or on in mid-symbol, and a slot flushed by
+  turning detection off. The model closes no slot at the end of its input, so these need
+  the model to take the timing of a configuration write.
+* Configuration writes while reports wait under backpressure, queue drops under long
+  backpressure, and the same-cycle order of soft-bit slot claims. The model is untimed and
+  cannot say which reports or claims a write or a drop meets.
+* A status counter read in the cycle it counts, and an error pulse in the exact cycle of a
+  read or a clear. The bench cannot aim at one ``clk`` cycle from the ring.
+* A second overflow episode and the full table of eight held symbols.
+
+Ring, error-bit and reset checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each check of the ring phases, the LLR error bit, the detector restart and the third pass
+of ``ring_resets`` was run once with a wrong expectation. The changes were made in a copy of
+the testbench outside the repository, built in Verilator like the sign-off bench, and each
+was seen to end the run with ``BENCH FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrong expectation
+     - what failed
+   * - third request: a second busy answer, for the dropped write
+     - 6 frames came out, 7 expected
+   * - busy answer again: the answer to the read first
+     - frames 0 to 2 differ (two busy answers came before the answer)
+   * - frames meeting an answer: op ``00`` frame at 4 cycles passed on
+     - 1 frame came out, 2 expected
+   * - frames meeting an answer: write at 5 cycles dropped
+     - 2 frames came out, 1 expected
+   * - ring reset cutting a passing frame: 3 bytes out instead of 4
+     - byte 3 (0x05) seen in the fourth cycle
+   * - word 0x19 of 2 after the first malformed header
+     - reads 1
+   * - error bit 11 still set after its clear
+     - error word reads 0
+   * - word 0x19 of 0 after the cut codeword
+     - reads 1
+   * - error word 0 after core reset 1
+     - reads 0x0000_0800
+   * - held detector words one higher
+     - 0x11, 0x12 and 0x13 read 0x1402, 0xA and 0
+   * - word 0x12 of 1 after detection was turned on
+     - reads 0
+   * - third pass: bit 0 of one expected payload inverted
+     - the polar codeword at PRB 16 is unexpected and its expected report missing
+   * - cut codeword key on slot 2, the slot of the case's codewords
+     - both case codewords reported in the first and third passes flagged as the cut one
+   * - ``nr_f01`` error bits 8 and 9 (word 15 of ``counts.hex`` edited by hand)
+     - the error word at the end lacks bit 9
 
 Running it
 ~~~~~~~~~~
