@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: signoff ci cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: signoff ci unit unit-tables unit-polar unit-detector unit-re-path cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -138,11 +138,29 @@ clean-flow:
 cases:
 	python3 model/make_cases.py --jobs 4
 
+# UNIT TESTS
+# The detector bench takes most of the time, so the tests run two at a time.
+unit:
+	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path
+
+unit-tables:
+	python3 tests/unit/tables/test_tables.py
+
+unit-polar:
+	python3 tests/unit/polar/test_polar_model.py
+
+unit-detector:
+	python3 tests/unit/detector/run.py
+
+unit-re-path:
+	python3 tests/unit/re_path/run.py
+
 # CONTINUOUS INTEGRATION
-# The function checks of the sign-off command, the flow at full size through detailed routing
-# with its own checks and the early sign-off, and the equivalence proof of the routed netlist.
-# Only an answer of "equivalent" from all three proofs passes.
+# The unit tests, the function checks of the sign-off command, the flow at full size through
+# detailed routing with its own checks and the early sign-off, and the equivalence proof of the
+# routed netlist. Only an answer of "equivalent" from all three proofs passes.
 ci:
+	$(MAKE) unit
 	signoff run signoff/eridanus.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) equiv
