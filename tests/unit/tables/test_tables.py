@@ -71,6 +71,12 @@ def test_base_sequences_distinct():
                     assert variant not in seen, (name, group, shift, turn, "equals group", seen.get(variant))
                     seen[variant] = group
 
+        variants = np.array(list(seen))
+        groups = np.array(list(seen.values()))
+        apart = (variants[:, None, :] != variants[None, :, :]).sum(axis=2)
+        closest = apart[groups[:, None] != groups[None, :]].min()
+        print(f"     {name} rows of different groups differ in at least {closest} REs under any shift and turn")
+
 
 def test_base_sequence_papr():
     for name, table in TABLES.items():
