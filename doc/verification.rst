@@ -528,6 +528,122 @@ depend on it. Every random draw comes from a NumPy generator seeded per case, so
 run gives the same bytes. The model needs Python 3.11 with the packages in
 ``model/requirements.txt``.
 
+Unit tests
+----------
+
+``make unit`` runs four quick tests, two at a time, and ``make ci`` runs it first. In one
+run from empty build folders they took 50 s together, most of it the detector bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - what it checks
+   * - ``tests/unit/tables/test_tables.py``
+     - the standard tables of the model and the RTL's copies of them, below
+   * - ``tests/unit/polar/test_polar_model.py``
+     - the polar model against py3gpp's reliability ranking and CRC, decoding, and the
+       polar constants of the RTL
+   * - ``tests/unit/detector/run.py``
+     - the detector model's shares and energy bounds, and the detector RTL against the model
+       in 6 cases (4 rows, seed 1)
+   * - ``tests/unit/re_path/run.py``
+     - every correlator result of the RE path RTL against the model in 3 cases (4 rows)
+
+The polar decoder's RTL bench (``tests/unit/polar/run.sh``) passes but is not part of
+``make unit``. With it the five took 58 s from empty build folders, too close to a minute.
+
+Standard tables
+~~~~~~~~~~~~~~~
+
+The model holds three tables typed in from the standards: the NR low-PAPR base sequences of
+length 12 (3GPP TS 38.211, section 5.2.2.2), the LTE base sequences of length 12 (3GPP TS
+36.211, section 5.5.1.2) and the RM basis of TS 38.212 table 5.3.3.3-1, whose rows 0 to 19
+give the LTE (20,A) code. Neither the standards' text nor a Python package that holds these
+tables is on this machine, so no test compares the entries with the standards.
+``test_tables.py`` checks instead the properties that a wrong entry is likely to break, and
+that the RTL holds exactly the model's tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - condition
+     - found
+   * - shape
+     - 30 rows of 12 phi values from -3, -1, 1 and 3 in each base-sequence table, 32 rows of
+       11 bits in the RM basis
+     - as stated
+   * - distinct rows
+     - the 30 rows of a table, each under all 12 cyclic shifts of its REs and all four
+       quarter turns, give 1,440 different sequences
+     - as stated, and rows of different groups differ in at least 2 REs under any shift
+       and turn
+   * - PAPR
+     - at most 3.0 dB (NR) and 4.25 dB (LTE), from an inverse DFT oversampled 64 times
+     - at most 2.80 dB (NR group 29) and 4.09 dB (LTE group 6)
+   * - wrong-group shares
+     - the largest share of one user's energy in one hypothesis of a wrong group, and in two,
+       equal the table of the specification's detector section to three decimals
+     - 0.5139 and 0.6979 (NR), 0.4563 and 0.6647 (LTE)
+   * - (32,A) minimum distance
+     - smallest weight over all 2^A - 1 nonzero payloads, for A = 1 to 11
+     - 32, then 16 for A = 2 to 6, 12 for A = 7 to 10, and 10 for A = 11
+   * - (20,A) minimum distance
+     - the same on rows 0 to 19
+     - 20, then 10 for A = 2, 8 for A = 3 to 6, 6 for A = 7 to 10, and 4 for A = 11
+   * - phase ROM
+     - ``rtl/corr_phase_rom.sv`` is exactly the text that ``sequences.py`` writes, and each
+       quadrant q of it stands for the table's phi (45 + 90 q degrees is phi times 45)
+     - equal
+   * - RM decoder basis
+     - the 32 words of ``BASIS`` in ``rtl/rm_decoder.sv`` equal the rows of ``rm.py``
+     - equal
+
+The PAPR bounds are ours and not figures of the standards. Each sits a little above the
+worst row of its table. The distances found are the test's expected values. The (20,A) code
+is checked up to A = 11 only, because the model and the decoder hold 11 columns and the
+soft path does not handle A of 12 or 13. Columns 1 to 5 of the RM basis must name each row
+exactly once, and ``rm.py`` stops at import when they do not, which fails the test.
+
+We applied the test's property checks to every change of one entry in a scratch script
+outside the repository. Of the 1,080 changes of one entry of a base-sequence table to
+another phi value, 1,072 (NR) and 981 (LTE) break at least one property. Every one of the 352 single-bit
+changes of the RM basis changes a minimum distance or stops ``rm.py`` at import. The rest
+would pass unseen, since the entries themselves cannot be compared here.
+
+Each check was seen to fail on a scratch copy of ``model/``, ``rtl/`` and the test with one
+change, the phase ROM written again from the changed model where the model changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - failing checks
+   * - NR group 0, RE 0, phi -3 to 2
+     - shape, PAPR (5.38 dB), wrong-group shares, phase ROM
+   * - NR group 2, REs 2 and 8, phi 3 to -1 (one entry cannot do it, as rows differ in
+       at least 2 REs)
+     - distinct rows (group 8 shifted by 10 REs and turned by 90 degrees), PAPR (5.83 dB)
+   * - NR group 0, RE 0, phi -3 to -1, and LTE group 0, RE 0, phi -1 to 1
+     - PAPR alone (4.67 and 5.00 dB)
+   * - NR group 3, RE 2, phi -1 to 1, and LTE group 0, RE 0, phi -1 to -3
+     - wrong-group shares alone
+   * - RM basis row 0, column 6, 0 to 2 in ``rm.py``
+     - shape, RM decoder basis
+   * - RM basis row 20, column 6, in both copies
+     - (32,A) distance alone, 9 instead of 10 for A = 11
+   * - RM basis row 0, column 6, in both copies
+     - (20,A) and (32,A) distances, 3 instead of 4 and 9 instead of 10 for A = 11
+   * - RM basis row 0, column 1, in both copies
+     - ``rm.py`` stops at import, the test exits with 1
+   * - ``corr_phase_rom.sv``, NR group 5, quadrant of RE 0 from 2 to 3
+     - phase ROM (text)
+   * - ``sequences.py`` writing ``(phi + 1) / 2`` as the quadrant, ROM written again
+     - phase ROM (quadrants)
+   * - ``rm_decoder.sv``, row 16, column 10
+     - RM decoder basis
+
 Testbench
 ---------
 

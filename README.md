@@ -57,6 +57,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools named in
 [Team tools](tools/README.rst). Python packages are in `model/requirements.txt`.
 
     make ci             # the test command, run by .ci/run
+    make unit           # model tests and unit benches, about 50 s
     make                # synthesis to GDS, picture and the own layout checks (build/eridanus)
     make views          # GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF
     make signoff        # all of the above, the sign-off command, the own gate-level checks and make equiv
@@ -64,9 +65,10 @@ the team's synthesis, place-and-route, simulation and equivalence tools named in
     make equiv          # equivalence of the routed netlist with the RTL (three proofs)
     make cases          # regenerate tests/cases from the reference model
 
-`make ci` runs the sign-off command's function checks (lock, design, bench, coverage,
-mutants), the flow at full size through detailed routing with the own floorplan, scan, site
-and slack checks and the early sign-off of the placed design, and the equivalence proof.
+`make ci` runs the unit tests, the sign-off command's function checks (lock, design, bench,
+coverage, mutants), the flow at full size through detailed routing with the own floorplan,
+scan, site and slack checks and the early sign-off of the placed design, and the
+equivalence proof.
 
 `build/` is a working folder and is not committed.
 
@@ -124,12 +126,18 @@ times the whole layout at once.
 - Size after the exact detector energies: synthesis gives 113,925 cells (detector 26,534,
   was 12,721), above the about 110,000 synthesized cells that the sign-off machine fits. The
   layout and sign-off figures above are of the netlist before this change.
-- The NR and LTE base-sequence tables and the RM basis tables were typed in and checked only
-  for internal properties (distinct rows, low PAPR, code distance), not against the
-  standards' text, which is not on this machine. No Python package that the model could
-  import holds them either. We read py3gpp 0.6.0, which the polar tests already use,
+- The NR and LTE base-sequence tables and the RM basis were typed in from the standards,
+  whose text is not on this machine, and no Python package that the model could import
+  holds them either. We read py3gpp 0.6.0, which the polar tests already use,
   sionna-no-rt 2.2.0, neoradium 0.5.3, pyphynr 0.3.0, NRlabdtsc 1.0.0, commpy 1.2.0 and
-  deepwireless 0.9.3, and none has the length-12 base sequences or an RM basis table.
+  deepwireless 0.9.3, and none has the length-12 base sequences or an RM basis table. So no
+  test compares the entries with the standards. `make unit` checks only their properties
+  (shape, rows distinct under every cyclic shift and quarter turn, PAPR within our own
+  bounds of 3.0 dB NR and 4.25 dB LTE, the detector's wrong-group shares, the minimum
+  distances of the (32,A) and (20,A) codes up to A = 11) and that the RTL's phase ROM and
+  RM decoder basis equal the model's (Verification, section "Standard tables"). Of the
+  1,080 changes of one entry to another phi value in each table, 8 (NR) and 99 (LTE) would
+  keep every property.
 - Four mutants of the sign-off draw survive. Two are proved equal to the original in
   scratch runs outside the make targets, mutant 4 by the equivalence checker and mutant 91
   by an open model checker, after every run of the equivalence checker from reset on it
