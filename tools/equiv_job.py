@@ -77,8 +77,8 @@ liberty = ", ".join(repr(name) for name in libraries)
 # and swaps in scan flops. The word job compares synthesis's word-level reading of the RTL, whose
 # flops carry the netlist's names, with the synthesized netlist, register by register; the
 # registers that synthesis removed are taken from its own record there, without proof. The RTL
-# job reads the RTL independently of synthesis, pairs the registers that synthesis kept and
-# compares the logic between them.
+# job reads the RTL independently of synthesis and pairs every register of it with the
+# synthesized netlist's namesake, which holds now that the RTL has no register that nothing reads.
 threads = os.environ.get("FLOW_THREADS", "4")
 common = f"""verilog_design1_top: eridanus
 verilog_design2_top: eridanus
@@ -112,14 +112,10 @@ with open(os.path.join(folder, "rtl.yaml"), "w") as job:
     job.write(f"""input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
   - ['inputs/synthesized.v', 'inputs/ref.v.boxes']
-{common}mode: replace
-golden_x: free
+{common}registers: paired
 coarse_cells: true
-reset: {{rst_n: 0, ring_rst_n: 0}}
-reset_cycles: 4
-search: moved
 hints: ['inputs/stages']
 report_json: rtl.json
 log_file: rtl.log
-budget_wall_s: 300
+budget_wall_s: 600
 """)

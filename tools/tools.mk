@@ -9,8 +9,8 @@ export FLOW_TOOL_HOOKS := tools/hooks.tcl
 # its namesake in the synthesized one. The word job pairs the synthesized netlist's flops with
 # those of synthesis's word-level reading of the RTL (-words), which takes the registers that
 # synthesis removed from synthesis's own record. The RTL job reads the RTL apart from synthesis
-# (gatesyn ref), so it leaves the registers that synthesis removed without a partner and ends
-# without an answer (exit 2) while the RTL holds registers that nothing reads.
+# (gatesyn ref) and pairs every register by name, so it fails on any register that synthesis
+# removed; the RTL holds none that nothing reads.
 # All three run even when one fails, so that every verdict is in its log.
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. Clocks are checked apart (control_rule off), so
