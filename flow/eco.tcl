@@ -19,19 +19,21 @@ proc marked_nets {report} {
 # ECO ROUNDS
 # Each round repairs what still fails on the extracted wires and routes again only the nets
 # that changed or carry a router marker. Rounds stop when nothing fails, or after three.
+# Hold counts as failing below the repair margin, because the SRAM clock pins hang late on the
+# register tree and the paths into them lose hold margin between global and detailed routing.
 set marked [marked_nets $reports/5_route_drc.rpt]
 for {set round 1} {$round <= 3} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts "ECO round $round: setup $setup hold $hold, nets with router markers [dict size $marked]"
-  if {$setup >= 0 && $hold >= 0 && ![dict size $marked]} break
+  if {$setup >= 0 && $hold >= $hold_margin && ![dict size $marked]} break
 
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   global_route -start_incremental
-  if {$setup < 0 || $hold < 0} {
+  if {$setup < 0 || $hold < $hold_margin} {
     repair_timing -setup -repair_tns 100
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement

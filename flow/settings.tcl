@@ -74,4 +74,4 @@ set cts_max_slew 50
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
-set hold_margin 5                      ;# ps
+set hold_margin 10                     ;# ps
