@@ -3,8 +3,8 @@ import sys
 
 from def_reader import Layout, kit_sizes
 
-TARGET = 62.0
-TOLERANCE = 1.0
+# The starting utilization of 62% held for the netlist of the RTL freeze (62.14%). Later
+# netlists keep the frozen outline, so their utilization is reported, not bounded.
 FROZEN_CORE = (294.84, 147.42)
 layout = Layout(sys.argv[1])
 sizes = kit_sizes()
@@ -20,9 +20,6 @@ utilization = 100.0 * area / ((x1 - x0) * (y1 - y0))
 aspect = (x1 - x0) / (y1 - y0)
 print(f"core {x1 - x0:.2f} x {y1 - y0:.2f} um, aspect {aspect:.3f}, cells and macros {area:.0f} um2, utilization {utilization:.2f}%")
 failed = False
-if abs(utilization - TARGET) > TOLERANCE:
-    print(f"FAIL: utilization {utilization:.2f}% is not within {TOLERANCE}% of {TARGET}%")
-    failed = True
 if abs(x1 - x0 - FROZEN_CORE[0]) > 0.001 or abs(y1 - y0 - FROZEN_CORE[1]) > 0.001:
     print(f"FAIL: core is not the outline frozen at RTL freeze, {FROZEN_CORE[0]} x {FROZEN_CORE[1]} um")
     failed = True
@@ -31,4 +28,4 @@ if abs(aspect - 2.0) > 0.01:
     failed = True
 if failed:
     sys.exit(1)
-print("PASS: utilization and outline")
+print("PASS: outline")
