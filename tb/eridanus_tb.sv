@@ -1297,14 +1297,16 @@ module eridanus_tb;
           found = 1'b1;
         end
       end
-      if (!found || (index < STAT_DET0 + 1 && held == 32'd0)) begin
+      if (!found || (index == STAT_NOISE && held == 32'hFFFF_FFFF) || (index > STAT_NOISE && index < STAT_DET0 + 1 && held == 32'd0)) begin
         fail($sformatf("the case gives status word %0d as %h, so its clear cannot be seen", index, held));
       end
       expect_word(STATUS_BASE + 8'(index), held, "detector status word with detection off");
     end
+    // The restart unloads the floor, which then reads all ones until the start symbol's first sample.
     ring_write(8'(CFG_CTRL), written_config[CFG_CTRL]);
     for (int index = STAT_NOISE; index <= STAT_DET0 + 1; index++) begin
-      expect_word(STATUS_BASE + 8'(index), 32'd0, "detector status word after detection was turned on");
+      expect_word(STATUS_BASE + 8'(index), (index == STAT_NOISE) ? 32'hFFFF_FFFF : 32'd0,
+                  "detector status word after detection was turned on");
     end
   endtask
 
