@@ -78,6 +78,67 @@ Units
      - ``register_ring`` and below
      - ring node, crossings, configuration and status registers
 
+Cell budgets
+~~~~~~~~~~~~
+
+The plan's first estimate was about 86,000 placed cells at 48 lanes. We build the block at
+``LANES = 24``, the smallest lane count in range, which tests an RE pair in 15 cycles
+against the carrier's 16. From now on each unit's budget is its synthesized size at 24
+lanes with the RTL of commit 134ab5f (exact detector energies, LLR time-out, unread
+registers removed), counted by instance with ``scripts/unit_cells.py``. The plan's rows map
+onto our units as follows:
+
+* RE ingress and forward, which included the RE delay, onto RE ingress and RE delay
+* rotator bank, phase generator and correlator rows onto the correlator
+* detector and NR format 2 search onto the detector, report assembler onto candidates and
+  reports, and ring node and configuration onto the register ring
+* soft demapper, LLR ingress and RM decoder onto the soft path
+
+==============================  ============================  ==============  ========
+unit                            modules                       first estimate  budget
+==============================  ============================  ==============  ========
+RE ingress and RE delay         ``re_ingress``, ``re_delay``  2,200           5,093
+correlator                      ``correlator_array``          41,900          27,567
+detector                        ``detector``                  11,000          26,636
+candidates and reports          ``uci_reports``               2,400           11,598
+soft path                       ``soft_path``                 10,500          17,211
+polar decoder                   ``polar_decoder``             16,000          22,964
+register ring                   ``register_ring``             2,000           3,108
+top, reset synchronizers        ``eridanus``, ``reset_sync``                  40
+total                                                         86,000          114,217
+==============================  ============================  ==============  ========
+
+The plan's correlator estimate is at 48 lanes. At 24 lanes it scales to 22,700 (3,500 for
+the rotator bank and 24 lanes of 800), and the first total to 66,800. The plan's detector
+row also held the candidate table, cover-code combining and the format 0 and 1 decisions,
+which sit in candidates and reports, so those two units compare best together (13,400
+planned, 38,234 now). The largest differences have these causes:
+
+* The detector squares the full 24-bit accumulators in four pipelined squarers per row and
+  keeps the two strongest shifts with their accumulators, because the arithmetic
+  requirement asks for exact truncated 32-bit energies. With scaled energies it had 12,721
+  cells in the netlist of run ``signoff-clean-4`` (96,626 cells in all).
+* The polar decoder's eight list paths take 12,830 cells, mostly the 8:1 crossbar of 64-bit
+  words that lazy path copying needs in each path. Its two reliability tables are logic,
+  because no SRAM word is free at N = 1024 (run record "Area of the polar decoder and the
+  correlator lanes").
+* A correlator lane has about 1,040 cells against 800, in four accumulators, output drain
+  and input registers (same record). The correlator has grown from 24,896 cells in run
+  ``signoff-clean-4``, because the detector now reads the top two accumulator bits.
+* Candidates and reports hold the hashed candidate table, the hop estimate, the detection
+  queue and the pipelined table update. We measured no breakdown of it or of the soft path.
+
+No logic was added to reach a size, and ``LANES`` is the only sizing parameter. Earlier the
+soft path, the candidates and reports and the detector were reworked for area with their
+function and models kept (run record "Lane count from the first synthesis"). The detector's
+scaled energies, which fell short of the arithmetic requirement, are now exact. The total is
+above the about 110,000 synthesized cells that the sign-off machine fits in one level, and
+no lane count in range is smaller.
+
+Layout adds clock tree, hold and repair buffers and tap cells. Run ``signoff-clean-4``
+placed 109,556 cells for 96,626 synthesized, a factor of 1.134. Placed cells of the current
+RTL (placed: see README targets).
+
 Unit boundaries
 ~~~~~~~~~~~~~~~
 
