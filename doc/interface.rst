@@ -139,6 +139,29 @@ reset (see Resets).
 Whether a symbol is taken in for detection is decided at its first beat, from
 ``CFG_CTRL`` bit 0 and the room in the RE delay (see Requests that meet).
 
+Detection start
+~~~~~~~~~~~~~~~
+
+After a core reset and whenever ``CFG_CTRL`` bit 0 turns on, the noise floor is not loaded
+and status word 0x11 reads 0xFFFF_FFFF. The detector ignores the symbol under way and takes
+the first symbol whose PRB 0 then reaches it as a calibrating symbol (specification,
+detector section, Floor start).
+
+* The calibrating symbol gives no detection event and no format 2 job, so nothing is
+  reported from it and word 0x12 does not count it. Word 0x11 holds the smallest noise
+  sample of its region PRBs so far.
+* A format 0 or 1 user that transmits in it is reported from its later symbols only. A
+  format 2 user whose resource starts in it gets no job and no report.
+* The floor is loaded when the next symbol's PRB 0 reaches the detector, if the smallest
+  sample is above 0. Otherwise (a one-PRB region, a region cut off by an overflow, or an
+  idle front end) that symbol calibrates again.
+
+The floor starts from the smallest sample, so the calibrating symbol should hold at least
+one region PRB without users. Energies, the floor and the floor minimum are in the
+detector's energy unit: the sum of the squares of a hypothesis's four 24-bit correlator
+accumulators with its 12 least significant bits dropped (specification, detector section,
+Energies).
+
 LLR input
 ---------
 
@@ -211,7 +234,7 @@ takes about 4 cycles per LLR of a polar codeword, and ``s_llr_tready`` is low wh
 works, so a codeword of 4,608 LLRs holds the input for about 18,600 cycles.
 
 LLR input time-out
-^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~
 
 A codeword that stops part way would hold the recovery engine, and its slot if it is polar,
 until reset, and every format 2 codeword would wait behind it. The ingress therefore ends a
@@ -228,16 +251,17 @@ codeword whose demodulator pauses for T cycles, with T = 8,192 t for t =
   ``s_llr_tvalid`` is low in cycles c + 1 to c + T, the time-out expires at the end of cycle
   c + T. A beat offered in cycle c + T, after a pause of T - 1 cycles, belongs to the
   codeword.
-* A new t applies to an open codeword too. A count that has already reached the new T
-  expires at once.
+* A new t applies one ``clk`` cycle after its write, to an open codeword too. A count that
+  has already reached the new T expires then.
 
 When the time-out expires:
 
-* The codeword is not decoded and gives no report, as one with a wrong beat count. The
-  recovery engine ends it once its word in flight is written and frees its slot, if it has
-  one. A header that still waits for a slot or for the RM decoder is started as usual and
-  ended in the same way as soon as the engine takes it.
-* The time-out is counted in status word 3, bits [31:24], and pulses error bit 2. A
+* The codeword is not decoded and gives no report, as one with a wrong beat count, but it
+  is not counted in word 0x19. The recovery engine ends it once its word in flight is
+  written and frees its slot, if it has one. A header that still waits for a slot or for
+  the RM decoder is started as usual and ended in the same way as soon as the engine takes
+  it.
+* The time-out is counted in status word 0x1B, bits [31:24], and pulses error bit 11. A
   codeword whose beats were already being dropped is counted here as well.
 * The next beat taken is a header. Beats of the abandoned codeword that arrive later are
   therefore read as a header. LLR data almost never pass the header check (bits [63:53]
@@ -572,7 +596,7 @@ table does not list is answered with status ``11`` and changes nothing.
    * - 0x10 to 0x1F
      - status ``status[0]`` to ``status[15]`` (package names ``STAT_*``)
      - read (a write is answered with ``11``)
-     - 0
+     - 0, and 0xFFFF_FFFF in 0x11
    * - 0x20
      - error word
      - read, write ones to clear
@@ -638,7 +662,7 @@ a ring write or a core reset changes one.
      - 0
    * - 0x04
      - [31:0]
-     - floor minimum in energy units (0 for none)
+     - floor minimum in energy units, used in place of a lower floor (0 for none)
      - 0
    * - 0x05
      - [3:0]
@@ -788,8 +812,8 @@ Status words
 ~~~~~~~~~~~~
 
 Status words are read only. The ring cannot clear them, and a core reset sets every one to
-0. A counter is read as it stood in the ``clk`` cycle of the answer. Bits that the table does
-not list read 0.
+0 apart from the noise floor in word 0x11, which it sets to 0xFFFF_FFFF. A counter is read
+as it stood in the ``clk`` cycle of the answer. Bits that the table does not list read 0.
 
 .. list-table::
    :header-rows: 1
@@ -806,10 +830,11 @@ not list read 0.
      - core reset
    * - 0x11 ``STAT_NOISE``
      - [31:0]
-     - noise floor ``F`` in energy units, 0xFFFF_FFFF until the start symbol's first
-       sample, then the smallest sample of the start symbol until the floor is loaded
+     - noise floor ``F`` in energy units. 0xFFFF_FFFF until the first sample of a
+       calibrating symbol, then its smallest sample until the floor is loaded (Detection
+       start)
      - 
-     - core reset, detection turned on
+     - set to 0xFFFF_FFFF by core reset and by detection turned on
    * - 0x12
      - [31:0]
      - detection events sent by the detector
@@ -933,8 +958,8 @@ the RE delay reading a format 2 run back for the demapper. A first symbol is "gi
 a symbol two later.
 
 While detection is off the detector's words 0x11 to 0x13 hold their values. The ``clk``
-cycle in which ``CFG_CTRL`` bit 0 turns from 0 to 1 clears them, because the detector
-restarts then.
+cycle in which ``CFG_CTRL`` bit 0 turns from 0 to 1 clears 0x12 and 0x13 and returns 0x11
+to 0xFFFF_FFFF, because the detector restarts then.
 
 Error word
 ~~~~~~~~~~
@@ -1032,12 +1057,17 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
    * - Pulse on a bit that is already set, between the master's read and its clear
      - The bit is cleared with the old event. The status counter of the unit still counts
        both.
-     - not tested
+     - ``ring_resets`` (a second malformed LLR header after the read of bit 11, then the
+       clear, word 0x19 at 2)
    * - Write of ``CFG_CTRL`` bit 0 from 0 to 1
-     - The detector restarts in that ``clk`` cycle, which clears the noise floor, open runs,
-       queued jobs and status words 0x11 to 0x13. The RE delay takes in the next symbol that
-       starts.
-     - every run (the last configuration write), clearing of the words not tested
+     - The detector restarts in that ``clk`` cycle. It unloads the noise floor, so word 0x11
+       reads 0xFFFF_FFFF, and clears open runs, queued jobs and words 0x12 and 0x13. The RE
+       delay takes in the next symbol that starts, and the first symbol whose PRB 0 reaches
+       the detector calibrates the floor and gives no report (Detection start).
+     - every run (the last configuration write, then a calibrating symbol); ``nr_f01``
+       (four users in the calibrating symbol, none reported); ``ring_resets`` (words held
+       with detection off, then read after it is turned on). The bench expects 0x11 to read 0
+       there and fails on 0xFFFF_FFFF.
    * - Detection turned off in mid-symbol
      - The RE delay goes on writing the symbol under way and takes in no symbol that starts
        later. The detector stops at once, so its events, jobs and error pulses stop. The
@@ -1045,7 +1075,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        sent. Which detections of the cut symbol and slot are reported is free.
      - not tested
    * - Detection turned on in mid-symbol, or off and on within one symbol
-     - The detector restarts cleared and judges the PRBs that reach it from then on. The
+     - The detector restarts cleared and ignores the PRBs of the symbol under way. The first
+       symbol whose PRB 0 then reaches it calibrates the floor (Detection start). The
        reports of the slot in which detection changed are free. From the first slot that starts
        with detection on, with the configuration static, the outcome is as for a clean start.
      - not tested
@@ -1075,12 +1106,14 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        next one gets a busy answer again. When both wait for an idle line, the answer to the
        open access leaves first. A request for this node is handled the same while the node
        sends.
-     - ``ring_resets`` (one busy answer); dropped third request not tested
+     - ``ring_resets`` (phases third request and busy answer again, and a write for this
+       node one cycle after answer byte 0 in phase frames meeting an answer)
    * - A frame for another node reaches a node while it sends an answer
      - Any frame not for this node (request with another hop, answer, op ``00``) whose byte
        0 comes at one of the five edges after answer byte 0 left is dropped whole, and the
        master must time out. An answer waits as long as frames keep passing.
-     - not tested
+     - ``ring_resets`` (phase frames meeting an answer, frames at 0, 2, 4 and 5 cycles, and
+       frames passing ahead of the answer in phase third request)
    * - ``m_rpt_tready`` low for long
      - Nothing that reached the output is lost: the output queue holds 8 table reports, each
        decoder holds its result, and the scan reads an entry only when the queue has room. The
@@ -1110,12 +1143,15 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
    * - Rate-recovery engine wanted by a staged format 2 codeword and an LLR codeword
      - They take turns when both wait. An LLR codeword holds the engine from its first LLR
        to its last, so a paused LLR codeword delays every staged codeword behind it, and
-       ``s_llr_tready`` is low while the engine works on a beat.
+       ``s_llr_tready`` is low while the engine works on a beat. The wait ends at the
+       codeword's ``tlast`` or at the LLR input time-out.
      - ``nr_f2_eight`` (paused LLR codeword ahead of slot 18)
    * - LLR codeword that stops part way
      - Ended by the LLR input time-out, with no report: the engine and the slot are freed and
-       the next beat taken is a header (LLR input time-out).
-     - ``llr``
+       the next beat taken is a header (LLR input time-out). It counts in word 0x1B [31:24]
+       and sets bit 11.
+     - ``llr`` (pauses of T - 1 and T cycles, a stop of 8,242 cycles, three time-outs and
+       bit 11)
    * - New detection for a full candidate table
      - The table holds 256 entries per slot. An update of an absent key is dropped after
        probing as far as the longest probe distance of the table, counted in word 0x15 and
@@ -1133,10 +1169,16 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - not tested
    * - An event of another slot reaching the queue head while a slot is open
      - Closes the open slot, which is scanned and reported, and pulses bit 8.
-     - not tested
+     - ``nr_f01`` (slot 3 ends with symbol 12 and is closed by slot 15, bit 8 at the end)
    * - A ninth NR format 2 run in the first symbol of a two-symbol resource
-     - Its first-symbol job is issued but its second symbol gets none: counted in word 0x13
-       [23:16] and bit 2, and in the soft path in word 0x18 [31:16] and bit 10. No report.
+     - Its first-symbol job is issued but its second symbol gets none, which the detector
+       counts in word 0x13 [23:16] and bit 2. The first-symbol jobs of the eight earlier runs
+       each hold a soft-bit slot until their second symbols arrive, so the ninth job normally
+       finds no slot and is dropped, counted in word 0x18 [15:0] and bit 9. Only if a slot is
+       free when it arrives (an earlier run's job was lost or found no slot, and a slot was
+       freed since) does it take one. Its first symbol is then given up and counted in word
+       0x18 [31:16] and bit 10. No report either way. With a one-symbol resource a ninth run
+       also counts in word 0x13 [23:16] and bit 2, although its job goes on as any other.
      - not tested
    * - RE delay full (overflow)
      - From RE 0 of the PRB that finds no room to the end of its symbol every RE pair is
@@ -1150,8 +1192,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        episode and the full symbol table not tested
    * - Core reset alone in mid-traffic
      - See Resets: ports in reset, traffic cut by a core reset, ring accesses at a reset.
-     - ``ring_resets`` (ports, ring answers, configuration); reports after the reset, a cut
-       LLR codeword and a cut report not checked
+     - ``ring_resets`` (ports, ring answers, configuration, an LLR codeword cut by the first
+       core reset, counted once in word 0x19 and never reported, and the third pass of the
+       case after the resets judged in full); a cut report not tested
    * - Ring reset alone in mid-traffic
      - See Resets. The core, its registers and its traffic do not notice it.
-     - ``ring_resets``; a frame to another node cut by the reset not tested
+     - ``ring_resets``, and its phase ring reset cutting a passing frame
