@@ -1066,8 +1066,7 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        the detector calibrates the floor and gives no report (Detection start).
      - every run (the last configuration write, then a calibrating symbol); ``nr_f01``
        (four users in the calibrating symbol, none reported); ``ring_resets`` (words held
-       with detection off, then read after it is turned on). The bench expects 0x11 to read 0
-       there and fails on 0xFFFF_FFFF.
+       with detection off, then read after it is turned on, 0x11 as 0xFFFF_FFFF).
    * - Detection turned off in mid-symbol
      - The RE delay goes on writing the symbol under way and takes in no symbol that starts
        later. The detector stops at once, so its events, jobs and error pulses stop. The

@@ -77,7 +77,8 @@ reported afterwards.
   ``tlast`` and counted, as stated for ``s_llr``.
 * RE beats accepted before the reset still leave on ``m_fwd``. The RE delay is empty after
   the reset and writes nothing until detection is turned on and a symbol starts.
-* Every status word and the error word are 0 after the reset, and every report, format 2
+* Every status word but the noise floor (0x11, all ones until the floor is loaded) and the
+  error word are 0 after the reset, and every report, format 2
   job, LTE format 2 capture, soft-bit codeword and decode in progress is dropped without a
   count.
 
