@@ -119,6 +119,42 @@ can reach, and the estimated miss moved from 103 ps to 98 ps. The routed build m
 the flow's final report (+5.5 ps setup, +5.3 ps hold) with no router DRC violation, in the
 frozen outline at 65% utilization.
 
+All register bits read
+----------------------
+
+With the exact detector energies the detector reads all 24 bits of every accumulator, and the
+noise floor, the detector's tags and the job id, the rate recovery's index bits and the
+remaining unread bits were removed (README, RTL freeze). Synthesis of commit 762c1a1 removes no
+register, and both the independent reference and the synthesized netlist hold 25,625 storage
+cells. The job as it stood, which searched only for moved registers, still ended without an
+answer (exit 2, 60 s) on the build of run ``closure-1``. Two variants of it were run by hand on
+the same inputs, each on 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL job
+     - compare points
+     - time
+     - verdict
+   * - registers searched for moves (``search: moved``), as committed then
+     - none decided
+     - 60 s
+     - no answer (exit 2)
+   * - every register searched (``search: all``)
+     - 1,920
+     - 122 s
+     - equivalent (exit 0), certificate accepted
+   * - every register paired by name (``registers: paired``, strict)
+     - 1,920
+     - 114 s
+     - equivalent (exit 0), certificate accepted
+
+The RTL job now pairs every register by name, the strictest of the three claims
+(commit 134ab5f). ``make equiv`` runs the layout, word and RTL jobs, and CI and ``make
+signoff`` fail unless all three exit 0. Run ``signoff-release-1`` gives the three verdicts of
+record (record "Release 1.0").
+
 What the word proof takes on trust
 ----------------------------------
 
@@ -127,8 +163,8 @@ no output reads (among them the upper two bits of every correlator lane accumula
 and tag and control bits that travel with the data but are never used), and the reference
 leaves them out as its register record says, without proof. The chain RTL, word reference,
 synthesized netlist, routed netlist is therefore a weaker claim than a proof from an
-independent reading of the RTL. That independent proof is now the third job of ``make equiv``
-(``make equiv-independent`` runs it alone) and ends without an answer while such registers
+independent reading of the RTL. That independent proof is the third job of ``make equiv``
+(``make equiv-independent`` runs it alone), and it answers now that no such registers
 remain. The checker can leave registers that
 nothing reads unpaired only where every register has a reset, and the plan leaves the
 datapath registers without one, so that setting was refused when we ran it by hand on the

@@ -35,10 +35,12 @@ sites (0.054 um). The die adds a margin of four rows (1.08 um) on every side for
    * - die
      - 323.46 x 162.81 um
 
-The netlist at ``LANES = 48`` has about 123,000 cells, well above the 86,000 of the plan, so
-the outline will shrink once the lane count is set. The flow derives the outline afresh from
-each netlist (``flow/floorplan.tcl``) and writes these figures to ``floorplan_outline.txt``
-in its reports. The outline is fixed at RTL freeze.
+The netlist at ``LANES = 48`` had about 123,000 cells, well above the 86,000 of the plan, so
+the outline shrank once the lane count was set. It was fixed at RTL freeze from the netlist
+of ``LANES = 24`` at 62.14%: core 294.84 x 147.42 um, die 297.00 x 149.58 um. The flow keeps
+that outline for every later netlist (``flow/floorplan.tcl``) and writes the utilization to
+``floorplan_outline.txt`` in its reports. A grown netlist raises the utilization (68.3% at the
+floorplan with the exact detector energies).
 
 Regions and macros
 ~~~~~~~~~~~~~~~~~~

@@ -12,42 +12,40 @@ times on the chip.
 
 ![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the regular cyan lines are the M7 supply straps)](runs/eridanus_routing.png)
 
-Both pictures are of the layout of run `signoff-clean-4`, drawn by `make image`.
+Both pictures are of the layout of run `signoff-release-1`, drawn by `make image`.
 
-**Status.** Signed off: `make signoff` from a clean clone of commit 1d73f74 gives
-`SIGNOFF PASS` (run `signoff-clean-4`, record [Sign-off from a clean clone](runs/clean_signoff.rst)),
-and the project's own scan-shift, four-state and layout checks and the two equivalence proofs
-of that time pass on it. Since then `make equiv` also runs the proof from an independent
-reading of the RTL, which ends without an answer while the RTL holds register bits that
-nothing reads, so `make ci` and `make signoff` fail on it for now. Open items are listed
-below.
+**Status.** RELEASE_STATUS
 
 ## Targets and results
 
-Figures come from run `signoff-clean-4` unless the last column says otherwise (records in
-[runs](runs/)). `LANES` = 24.
+Figures come from run `signoff-release-1`, `make signoff` with the release bars from a clean
+clone of commit 598d24e, unless the last column says otherwise (records in [runs](runs/),
+[Closure with the exact detector energies](runs/exact_energies_closure.rst) and
+[Release 1.0](runs/release.rst)). `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-clean-4 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +13.2 ps (func), +4,277 ps (shift) | signoff-clean-4 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +6.1 ps (FF), +17.0 ps (SS) | signoff-clean-4 |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-clean-4 |
-| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 12.8 ps (FF), 11.6 ps (TT), 11.3 ps (SS) | signoff-clean-4 |
-| clock-pin slew at TT | 60 ps | 36.4 ps | signoff-clean-4 |
-| SLVT share of cells | <= 25% | 14.3% (15,661 of 109,556) | signoff-clean-4, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.71% (12.0 mV), estimate: SRAMs typical only | signoff-clean-4 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-1 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +9.2 ps (func), +4,238 ps (shift) | signoff-release-1 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.7 ps (FF), +25.3 ps (SS) | signoff-release-1 |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-1 |
+| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 10.0 ps | signoff-release-1 |
+| clock-pin slew at TT | 60 ps | 39.1 ps | signoff-release-1 |
+| SLVT share of cells | <= 25% | 15.6% (20,706 of 132,863) | signoff-release-1, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.50% VDD, 1.67% VSS (11.7 mV), estimate: SRAMs typical only | signoff-release-1 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,294 registers) | signoff-clean-4, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14%, 294.84 x 147.42 um core | signoff-clean-4, `make checks` |
-| placed cells | about 86,000 planned | 109,556 (96,626 synthesized) | signoff-clean-4 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 on twelve more draws, about 315 windows in all) | signoff-clean-4 |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-clean-4 |
-| coverage, lines and branches | >= 90% | 98.0%, 96.0% | signoff-clean-4 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-clean-4 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | layout and word exit 0; RTL proof exit 2, 401 register bits unpaired | signoff-clean-4; unread-bits-1 |
-| power, workload at TT | | 139.1 mW, of it 91.3 mW SRAMs (estimate) | signoff-clean-4 |
+| arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-1, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.3% at the floorplan now | signoff-release-1, `make checks` |
+| placed cells | about 86,000 planned | 132,863 (114,217 synthesized) | signoff-release-1 |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8, M9 and thin M7 straps (open item) | signoff-release-1 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-release-1 |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-1 |
+| coverage, lines and branches | >= 90% | COVERAGE | signoff-release-1 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | MUTANTS | signoff-release-1 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-1 |
+| power, workload at TT | | 152.1 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-1 |
 
 ## Building and testing
 
@@ -74,10 +72,11 @@ equivalence proof.
 
 ## Sizing
 
-The sizing parameter `LANES` sets the correlator's rows of 12 lanes. Synthesis of the whole
-block gives 96,385 cells at 24 lanes and 119,019 at 48 ([Lane count](runs/lane_count.rst)), so 24 is the lane count nearest the
-planned 86,000 placed cells. It tests one RE pair against all 360 hypotheses every 15
-cycles, within the 16 cycles a 273-PRB carrier at 30 kHz allows.
+The sizing parameter `LANES` sets the correlator's rows of 12 lanes. At the smallest lane count
+in range, 24, the block tests one RE pair against all 360 hypotheses every 15 cycles, within
+the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis gives 114,217 cells
+([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes). The cell budget
+of each unit is restated from this synthesis in the specification (Cell budgets).
 
 ## RTL freeze
 
@@ -93,7 +92,17 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
 - The detector computes exact energies from the full 24-bit accumulators, with the noise
   floor calibrated by a start symbol, and no longer uses a block exponent (commits 6d87269,
   44b1fc7 and 5f7b34c), because requirement 3 asks for truncated 32-bit energies from the
-  24-bit accumulators.
+  24-bit accumulators. The detector grew from 12,721 to 26,636 synthesized cells.
+- Register bits that nothing read were removed (commits 3695545, bac2629 and 762c1a1): tag
+  and control fields that travelled unused through the RE path, the correlator rows and the
+  RE delay, low product bits of the candidate and report units, a bit of the polar sorter's
+  key, the top bits of the rate recovery's interleaver index and the format 2 job id. An
+  independent reading of the RTL pairs every register only without them, and `make equiv`
+  proves it.
+- The LLR ingress ends a codeword whose demodulator leaves `s_llr_tvalid` low for the time-out
+  of `CFG_DECODE0` [15:8] (commit 121cdf7), because a codeword that stopped part way held the
+  rate-recovery engine and its slot until reset and stopped every format 2 decode. The `llr`
+  bench run covers it.
 
 ## Flat timing
 
@@ -102,15 +111,20 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: 109,556 placed cells at the smallest lane count against 86,000 planned. Changes
-  within the architecture would save about 600 cells; the rest needs architecture changes
-  ([Area of the polar decoder and the correlator lanes](runs/area.rst)).
-- Equivalence: the proof from an independent reading of the RTL, the third of `make equiv`,
-  ends without an answer, because 401 register bits that nothing reads have no partner in
-  the netlist: the upper two bits of every correlator lane accumulator and output, which the
-  detector is to read once its energies take all 24 bits, and bits of the detector's noise
-  floor and of the LLR rate recovery. The bits that nothing read elsewhere are gone
-  ([Equivalence of the netlists with the RTL](runs/equivalence.rst)).
+- Size: the block has 132,863 placed cells (114,217 synthesized) at the smallest lane count,
+  against about 86,000 planned. The exact detector energies of the arithmetic requirement
+  took the detector from 12,721 to 26,636 synthesized cells, and the correlator grew by
+  2,700 cells because the detector now reads the upper accumulator bits. The budgets are
+  restated per unit in the specification (Cell budgets); closing the gap to the plan needs
+  architecture changes ([Area of the polar decoder and the correlator lanes](runs/area.rst)).
+  The synthesized count is past the 110,000 cells near which the sign-off command's memory
+  use on this machine was last measured.
+- Power on a signal layer: the supply grid keeps thin 0.288 um M7 straps under its M8 and M9
+  mesh, every 8 um per net, which departs from the requirement that power use M8 and M9
+  only. In this kit M8 runs east to west like the rails, so no rail crosses an M8 strap, and a
+  grid of via stacks alone (M8 turned north to south) read 6.1% and 8.8% of static drop
+  against the 3% limit and doubled the global-route excess
+  ([Power grid without M7 straps](runs/grid_without_m7.rst)).
 - From the second review of the plan: LTE format 1 is decided from the first slot only; the
   absolute cyclic-shift hop of NR format 0 is left to the host; soft-bit slots are not
   allocated by codeword length ([Design review](doc/design_review.rst)).
@@ -118,14 +132,18 @@ times the whole layout at once.
   frees a format 2 slot at its last replay rather than after decoding. The cases that make
   held and kept slots bind (`nr_f2_eight`, `nr_f2_rm`) state the held slots themselves and
   rest on margins measured at 24 lanes only. Kept slots are not made to bind on LTE format 2,
-  and the peak count of slots in use (a field of the soft path's fourth status word) is not
-  compared.
-- An LLR input codeword that pauses part way holds the single rate-recovery engine as well
-  as its slot, so format 2 codewords wait behind it. The block has no time-out, so a
-  demodulator that never ends a codeword stops every format 2 decode.
-- Size after the exact detector energies: synthesis gives 113,925 cells (detector 26,534,
-  was 12,721), above the about 110,000 synthesized cells that the sign-off machine fits. The
-  layout and sign-off figures above are of the netlist before this change.
+  and the peak count of slots in use is not compared.
+- LLR input time-out: a time-out while a header still waits for a slot or for the RM decoder
+  is built and specified but no case reaches it.
+- Noise floor start: with a one-PRB PUCCH region the start symbol's only sample is not ready
+  when the next symbol starts, so the floor loads in the third symbol, and a region whose
+  every PRB carries users that the share tests reject never loads it. Both are stated in the
+  detector section; no case covers them.
+- Interface outcomes without a bench case (Verification, section on the untested outcomes):
+  the ninth NR format 2 run of a symbol, a ninth LTE format 2 user, a configuration write
+  while reports wait under backpressure, detection turned off or on mid-symbol, a counter read
+  in the cycle it counts, an error pulse in the cycle of its clear, a second overflow episode
+  and the same-cycle order of soft-bit slot claims.
 - The NR and LTE base-sequence tables and the RM basis were typed in from the standards,
   whose text is not on this machine, and no Python package that the model could import
   holds them either. We read py3gpp 0.6.0, which the polar tests already use,
@@ -144,6 +162,9 @@ times the whole layout at once.
   ended without an answer. Of the other two, one shows only after 262,143 reports, which no
   bench run sends, and one changes only the order of table reports, which the interface
   leaves free (Verification, section "Mutation check").
+- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of this layout. The
+  thirteen draws of the earlier layout (about 315 windows) are not repeated here. SRAM timing,
+  power and drop rest on typical-only views.
 
 ## Documents
 
