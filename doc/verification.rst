@@ -342,7 +342,10 @@ Runs and cases
      - NR on 100 PRBs: symbol 12 at one RE pair every ``PASSES/2`` cycles (7 at 24 lanes)
        overflows the RE delay at PRB 73; symbol 13 follows once the backlog is gone; format 0
        users before and after the first lost pair. ``overflow_pulse`` must be high exactly
-       3 cycles after the handshake of the first dropped beat and in no other cycle.
+       3 cycles after the handshake of the first dropped beat and in no other cycle. The
+       PUCCH region is PRB 5 alone, so the start symbol's one noise sample still waits when
+       symbol 12 starts, symbol 12 calibrates again, and the user of PRB 5 must be reported
+       from symbol 13 alone (valid 0). The users outside the region give no report.
      - R11
    * - ``backpressure``
      - LTE with group hopping: eight format 1b users and two format 2 users, with
@@ -459,7 +462,7 @@ R4 also by the four-state check after reset.
    * - ``overflow``
      - 3,600
      - 0
-     - 5
+     - 1
      - 61,889
      - 4,207
    * - ``backpressure``
@@ -1042,6 +1045,25 @@ Four faults of the draw cannot be seen at the ports by any run, and stay as surv
   reaches the ports only through ``op_low_only`` and ``op_half``, which stay 0 because
   ``stage`` is 3 and ``word`` is 0. The equivalence checker ended without an answer, and an
   open model checker proved the mutant equal to the original (below).
+
+The exact detector energies changed the RTL, and with it the draw. In the draw of the current
+RTL (a ``--only coverage,mutants`` run on commit 8618466) 25 of the 30 faults over all modules
+were caught, one short of the bar, and the survivors were sign-off mutants 4 and 91 above, the
+sent-report count bit (now mutant 13), the candidate index bit (now 25), and three new ones:
+
+* Mutant 16, the noise floor's count of region PRBs that took the floor reset to 2 instead of
+  0. The first sample of the start symbol is then applied as soon as it is judged, instead of
+  at the next region PRB's take. That shows only where the start symbol has one region PRB,
+  so the ``overflow`` case now has a PUCCH region of PRB 5 alone. Its user must be reported
+  from symbol 13 alone, and the mutant reports it from both symbols (run ``overflow`` fails
+  with one unexpected and one missing report).
+* Mutant 28, bit 2 of ``x 896`` inverted in the rotator's -60 deg Q sum for antenna 1. The sum
+  is 1,024 times the rotated value and the error is 4, so a rotated sample changes by one
+  only where the sum lies within 4 of a multiple of 1,024. Reports carry energies in a 16-bit
+  float form and decisions, and no case shows the change. It stays a survivor.
+* Mutant 106 of the control draw, ``raw_synced`` stuck at 1, which takes raw beats before the
+  first PRB 0 after detection is turned on. Every case turns detection on between symbols, so
+  it stays a survivor (the interface outcome of detection turned on in mid-symbol is untested).
 
 Proof of mutant 91
 ~~~~~~~~~~~~~~~~~~

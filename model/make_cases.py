@@ -644,7 +644,10 @@ def case_overflow(lanes, rng):
     slot = 2
     users = [NrFormat0(prb=prb, slot=slot, start=12, symbols=2, m0=prb % 12, harq=(1,), name="f0_prb%d" % prb)
              for prb in (5, 40, 70, 90, 97)]
-    words = config_words(100, candidates=dict(f1_on=0, f0_start=12, f0_two=1))
+    # The PUCCH region is PRB 5 alone, so the start symbol's only noise sample is still
+    # waiting when symbol 12 starts. The floor then loads at symbol 13, and the user of PRB 5
+    # is reported from symbol 13 alone. The other users lie outside the region.
+    words = config_words(100, region=(5, 5), candidates=dict(f1_on=0, f0_start=12, f0_two=1))
     slow = passes(lanes) + 1
     backlog = 64 * 12 * passes(lanes) + 1000
 
