@@ -516,7 +516,7 @@ module eridanus_tb;
     // marked in bit 65 must be taken in the first cycle it is offered.
     if (llr_on && !llr_done) begin
       if (llr_valid_driven && !llr_handshake) begin
-        if (llr_stall == 0 && llr_beats[llr_next][65]) begin
+        if (llr_stall == 0 && llr_entry(llr_next)[65]) begin
           fail($sformatf("LLR beat %0d was not taken in the first cycle it was offered (cycle %0d)", llr_next, cycle - 1));
         end
         llr_valid_driven = 1'b1;
