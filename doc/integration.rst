@@ -8,11 +8,11 @@ level gets from the block and what it must provide. Ports and their behaviour ar
 
 The tables below are written by ``scripts/integration_tables.py`` from one build folder and
 the sign-off command's output on the same layout, into ``integration_tables.rst``. Every
-caption names the run. The figures here come from the integ build, which is ``make`` and
-``make views clock-report ir`` at ``FLOW_THREADS=4`` from an empty build folder at commit
-f2f9bea, and from ``signoff run signoff/eridanus.toml --only parasitics,power,ir,clocks``
-on that build (output ``build/signoff-integ-x``). Its final DEF is the one signed off in run
-``signoff-clean-4`` (the same SHA-256), and the power and drop figures agree with that run's.
+caption names the run. The figures here come from run ``signoff-release-1``, ``make signoff``
+from a clean clone of commit a1baf87, with ``make ir`` and ``make scan-shift`` run in the same
+build afterwards. Its final DEF is byte for byte the one of the release commit's runs (record
+"Release 1.0"). The paragraphs on traced port paths and on the SPEF files were measured on an
+earlier build of commit f2f9bea and were not repeated on this layout.
 After a sign-off run the tables are written again with::
 
     python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus \

@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff-integ-x --run 'integ build, f2f9bea'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-1, a1baf87'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (integ build, f2f9bea)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (integ build, f2f9bea)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (integ build, f2f9bea)
+.. list-table:: Forward pins against their RE input pins (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (integ build, f2f9bea)
+.. list-table:: Supply pins of the abstract, um (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (integ build, f2f9bea)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (integ build, f2f9bea)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - clock
@@ -205,64 +205,64 @@
      - worst slew
    * - ``clk``
      - SS
-     - 22,539
-     - 274.2
-     - 290.4
-     - 310.1
-     - 35.9
-     - 6 to 9
-     - 55.3
+     - 25,419
+     - 318.0
+     - 330.4
+     - 345.3
+     - 27.2
+     - 9 to 11
+     - 54.6
    * - ``clk``
      - TT
-     - 22,539
-     - 205.1
-     - 215.4
-     - 231.8
-     - 26.7
-     - 6 to 9
-     - 38.0
+     - 25,419
+     - 240.1
+     - 250.3
+     - 265.8
+     - 25.7
+     - 9 to 11
+     - 39.9
    * - ``clk``
      - FF
-     - 22,539
-     - 165.5
-     - 174.3
-     - 189.3
-     - 23.9
-     - 6 to 9
-     - 31.4
+     - 25,419
+     - 195.2
+     - 206.4
+     - 222.0
+     - 26.8
+     - 9 to 11
+     - 33.8
    * - ``ring_clk``
      - SS
      - 113
-     - 100.1
-     - 101.2
-     - 102.1
-     - 2.0
+     - 84.3
+     - 84.8
+     - 85.7
+     - 1.4
      - 3 to 3
-     - 21.9
+     - 15.5
    * - ``ring_clk``
      - TT
      - 113
-     - 74.1
-     - 74.7
-     - 75.3
-     - 1.2
+     - 63.7
+     - 64.2
+     - 65.0
+     - 1.3
      - 3 to 3
-     - 16.8
+     - 11.7
    * - ``ring_clk``
      - FF
      - 113
-     - 60.1
-     - 60.7
-     - 61.3
-     - 1.1
+     - 52.3
+     - 52.9
+     - 53.6
+     - 1.3
      - 3 to 3
-     - 14.8
+     - 10.4
 
 .. end clock-trees
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (integ build, f2f9bea)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - clock
@@ -270,22 +270,22 @@
      - largest distance
    * - ``clk``
      - SS
-     - 11.4
+     - 12.4
    * - ``clk``
      - TT
-     - 9.3
+     - 7.0
    * - ``clk``
      - FF
-     - 11.2
+     - 7.5
    * - ``ring_clk``
      - SS
-     - 1.1
+     - 0.9
    * - ``ring_clk``
      - TT
-     - 0.6
+     - 0.7
    * - ``ring_clk``
      - FF
-     - 0.5
+     - 0.7
 
 .. end port-registers
 
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (integ build, f2f9bea)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - chain
@@ -444,91 +444,91 @@
      - ``scan_out`` pin
    * - 0
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M5 x 129.084
      - M7 x 150.800
    * - 1
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M7 x 130.192
      - M5 x 151.932
    * - 2
      - ``clk``
-     - 1,502
+     - 1,694
      - same polarity
      - M5 x 131.340
      - M7 x 153.040
    * - 3
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M7 x 132.496
      - M5 x 154.236
    * - 4
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M5 x 133.644
      - M7 x 155.344
    * - 5
      - ``clk``
-     - 1,502
+     - 1,694
      - same polarity
      - M7 x 134.800
      - M5 x 156.492
    * - 6
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M5 x 135.948
      - M7 x 157.648
    * - 7
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M7 x 137.040
      - M5 x 158.796
    * - 8
      - ``clk``
-     - 1,502
+     - 1,694
      - same polarity
      - M5 x 138.204
      - M7 x 159.952
    * - 9
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M7 x 139.344
      - M5 x 161.052
    * - 10
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M5 x 140.508
      - M7 x 162.192
    * - 11
      - ``clk``
-     - 1,502
+     - 1,694
      - same polarity
      - M7 x 141.648
      - M5 x 163.356
    * - 12
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M5 x 142.764
      - M7 x 164.496
    * - 13
      - ``clk``
-     - 1,501
+     - 1,693
      - inverted
      - M7 x 143.952
      - M5 x 165.660
    * - 14
      - ``clk``
-     - 1,502
+     - 1,694
      - same polarity
      - M5 x 145.068
      - M7 x 166.800
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (integ build, f2f9bea)
+.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - rail
@@ -553,23 +553,23 @@
      - left to the chip (mV)
      - left to the chip
    * - VDD
-     - 2.9
-     - 9.3
-     - 1.33%
+     - 3.4
+     - 10.5
+     - 1.50%
+     - 10.5
+     - 1.50%
+   * - VSS
+     - 3.8
      - 11.7
      - 1.67%
-   * - VSS
-     - 3.3
-     - 12.0
-     - 1.71%
-     - 9.0
-     - 1.29%
+     - 9.3
+     - 1.33%
 
 .. end ir-drop
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (integ build, f2f9bea)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - rail
@@ -578,43 +578,43 @@
      - worst drop (mV)
      - worst drop
    * - VDD
-     - 455
-     - 7.1
-     - 200.0
-     - 28.60%
+     - 598
+     - 10.3
+     - 193.0
+     - 27.61%
    * - VSS
-     - 455
-     - 7.1
-     - 155.0
-     - 22.09%
+     - 598
+     - 10.4
+     - 164.0
+     - 23.42%
 
 .. end ir-estimate
 
 .. begin power
 
-.. list-table:: Power of the workload at TT, mW (integ build, f2f9bea)
+.. list-table:: Power of the workload at TT, mW (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 139.1
+     - 152.1
    * - SRAMs (estimate)
-     - 91.3
+     - 91.2
    * - flops
-     - 26.7
+     - 32.8
    * - logic
-     - 11.9
+     - 16.1
    * - clock tree
-     - 9.2
+     - 12.0
    * - leakage, part of the above
-     - 2.7
+     - 2.8
 
 .. end power
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (integ build, f2f9bea)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - clock
@@ -622,35 +622,35 @@
      - TT
      - FF
    * - ``clk``
-     - 272.2
-     - 202.6
-     - 164.6
+     - 309.7
+     - 235.5
+     - 194.9
    * - ``ring_clk``
-     - 94.5
-     - 69.9
-     - 57.0
+     - 78.5
+     - 59.7
+     - 49.4
 
 .. end mean-arrival
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (integ build, f2f9bea)
+.. list-table:: Views in the build's views folder, MB (signoff-release-1, a1baf87)
    :header-rows: 1
 
    * - file
      - size
    * - ``eridanus.gds``
-     - 186.8
+     - 202.6
    * - ``eridanus.lef``
      - 0.1
    * - ``eridanus.v``
-     - 21.0
+     - 24.7
    * - ``eridanus.spef``
-     - 133.0
+     - 153.9
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``
-     - 0.9
+     - 1.0
    * - ``eridanus_ff.lib``
      - 1.0
    * - ``eridanus_func.sdc``

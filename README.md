@@ -19,7 +19,7 @@ Both pictures are of the layout of run `signoff-release-1`, drawn by `make image
 ## Targets and results
 
 Figures come from run `signoff-release-1`, `make signoff` with the release bars from a clean
-clone of commit 598d24e, unless the last column says otherwise (records in [runs](runs/),
+clone of commit a1baf87, unless the last column says otherwise (records in [runs](runs/),
 [Closure with the exact detector energies](runs/exact_energies_closure.rst) and
 [Release 1.0](runs/release.rst)). `LANES` = 24.
 
@@ -42,8 +42,8 @@ clone of commit 598d24e, unless the last column says otherwise (records in [runs
 | signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8, M9 and thin M7 straps (open item) | signoff-release-1 |
 | router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-release-1 |
 | LVS (metal and vias traced to every pin) | pass | pass | signoff-release-1 |
-| coverage, lines and branches | >= 90% | COVERAGE | signoff-release-1 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | MUTANTS | signoff-release-1 |
+| coverage, lines and branches | >= 90% | 98.3%, 96.6% | signoff-release-1 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-release-1 |
 | equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-1 |
 | power, workload at TT | | 152.1 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-1 |
 
@@ -156,12 +156,14 @@ times the whole layout at once.
   RM decoder basis equal the model's (Verification, section "Standard tables"). Of the
   1,080 changes of one entry to another phi value in each table, 8 (NR) and 99 (LTE) would
   keep every property.
-- Four mutants of the sign-off draw survive. Two are proved equal to the original in
-  scratch runs outside the make targets, mutant 4 by the equivalence checker and mutant 91
-  by an open model checker, after every run of the equivalence checker from reset on it
-  ended without an answer. Of the other two, one shows only after 262,143 reports, which no
-  bench run sends, and one changes only the order of table reports, which the interface
-  leaves free (Verification, section "Mutation check").
+- Mutants: of the draw over all modules 26 of 30 are caught (the bar), and of the control
+  draw 18 of 20. Survivors: mutant 4 (proved equal by the equivalence checker in a scratch
+  run), 13 (shows only after 262,143 reports), 25 (changes only the order of table reports,
+  which the interface leaves free) and 28 (one LSB of a rotated sample where a sum lies
+  within 4 of a rounding step, which no report shows); in the control draw 91 (proved equal
+  by an open model checker after the equivalence checker ended without an answer) and 106
+  (detection turned on in mid-symbol, which no case does). Verification, section
+  "Mutation check".
 - DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of this layout. The
   thirteen draws of the earlier layout (about 315 windows) are not repeated here. SRAM timing,
   power and drop rest on typical-only views.
