@@ -16,7 +16,10 @@ three equivalence proofs.
   offered``). Every other check passed, the record check among them. CI (``.ci/run`` with an
   empty HOME in another fresh clone) passed on this commit in 22 minutes.
 * ``signoff-release-2``, commit 6e5531e, which reads the mark from the beat being sent:
-  RELEASE2_RESULT
+  still running when this record was written. It had passed lock, size, structure,
+  placement, design, crossings, coverage, LVS, equivalence, bench, macros, RTL, electrical,
+  parasitics, slack, corners, routing, power and IR; gate-level simulation, DRC, mutants,
+  goals and the record check had not ended. The tag ``v1.0`` is not set.
 
 Verdict
 -------
@@ -94,7 +97,7 @@ In ``signoff-release-1`` the make target stopped at the failed sign-off command,
 checks after it did not run there. ``make scan-shift`` was run by hand in that build
 afterwards and passed on all 16 chains (15 of 1,693 or 1,694 flops, one of 113 on
 ``ring_clk``). CI passed the three equivalence proofs on the same commit (exit 0 each).
-RELEASE2_OWN
+The own checks of ``signoff-release-2`` had not run when this record was written.
 
 What was not run or rests on estimates
 --------------------------------------
