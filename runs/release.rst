@@ -18,7 +18,8 @@ three equivalence proofs.
 * ``signoff-release-2``, commit 6e5531e, which reads the mark from the beat being sent:
   still running when this record was written. It had passed lock, size, structure,
   placement, design, crossings, coverage, LVS, equivalence, bench, macros, RTL, electrical,
-  parasitics, slack, corners, routing, power and IR; gate-level simulation, DRC, mutants,
+  parasitics, slack, corners, routing, power, IR, exceptions, constrained, clocks and SDC;
+  gate-level simulation, DRC, mutants,
   goals and the record check had not ended. The tag ``v1.0`` is not set.
 
 Verdict

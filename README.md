@@ -20,7 +20,7 @@ and failed gate-level simulation alone, on a bench fault: the check that a marke
 taken at once read the case file past its end, which only the all-ones start shows. Commit
 6e5531e mends the bench and changes nothing else; its release run (`signoff-release-2`) from a
 clean clone had passed every check it had reached (timing, electrical, IR, power, routing,
-LVS, bench, coverage, equivalence) when this was written, and its gate-level simulation,
+clocks, SDC, LVS, bench, coverage, equivalence) when this was written, and its gate-level simulation,
 DRC and mutant runs were still going. CI passed on a1baf87. The figures below, from
 `signoff-release-1`, are the best of record; the layout of both runs is the same byte for byte
 (record [Release 1.0](runs/release.rst)). Open items are listed below.
