@@ -1078,7 +1078,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        symbol whose PRB 0 then reaches it calibrates the floor (Detection start). The
        reports of the slot in which detection changed are free. From the first slot that starts
        with detection on, with the configuration static, the outcome is as for a clean start.
-     - not tested
+     - at the detector's own ports only: unit case ``restart_mid`` (off and on within one
+       symbol, the rest of the symbol left, the floor from the next symbol); no bench case
    * - Write of any other configuration word while detection is on
      - Takes effect at once. The outcome for symbols in progress, and for codewords already
        taken by the soft path, is free.

@@ -555,9 +555,18 @@ run from empty build folders they took 50 s together, most of it the detector be
        polar constants of the RTL
    * - ``tests/unit/detector/run.py``
      - the detector model's shares and energy bounds, and the detector RTL against the model
-       in 6 cases (4 rows, seed 1)
+       in 7 cases (4 rows, seed 1), ``restart_mid`` among them (below)
    * - ``tests/unit/re_path/run.py``
      - every correlator result of the RE path RTL against the model in 3 cases (4 rows)
+
+The detector case ``restart_mid`` turns detection off at the sixth PRB of a symbol and on
+again in its ninth, with a PUCCH region of PRB 10 alone. The RE delay still writes and sends
+on the symbol under way, so its PRBs 7 to 15 reach the detector after the restart. The run
+expects the detector to leave them and start from the next PRB 0, the model's detector being
+started afresh at the next symbol. Events and jobs that the cut symbol gave before the restart
+are left out of the comparison, since the model cannot say which PRBs were finished then;
+any that it gives after the restart stay in and fail the run. The case compares the status
+words too, whose floor moves if a cut PRB's sample is taken.
 
 The polar decoder's RTL bench (``tests/unit/polar/run.sh``) passes but is not part of
 ``make unit``. With it the five took 58 s from empty build folders, too close to a minute.
@@ -935,7 +944,9 @@ These outcomes of the interface, where requests meet, have no case yet:
   list's own loss needs the held-slot timing that ``nr_f2_eight`` states by construction.
 * A ninth LTE format 2 user, detection turned off or on in mid-symbol, and a slot flushed by
   turning detection off. The model closes no slot at the end of its input, so these need
-  the model to take the timing of a configuration write.
+  the model to take the timing of a configuration write. Detection turned off and on again
+  within one symbol is tested at the detector's own ports only, by the unit case
+  ``restart_mid`` (Unit tests).
 * Configuration writes while reports wait under backpressure, queue drops under long
   backpressure, and the same-cycle order of soft-bit slot claims. The model is untimed and
   cannot say which reports or claims a write or a drop meets.
@@ -1060,10 +1071,21 @@ sent-report count bit (now mutant 13), the candidate index bit (now 25), and thr
 * Mutant 28, bit 2 of ``x 896`` inverted in the rotator's -60 deg Q sum for antenna 1. The sum
   is 1,024 times the rotated value and the error is 4, so a rotated sample changes by one
   only where the sum lies within 4 of a multiple of 1,024. Reports carry energies in a 16-bit
-  float form and decisions, and no case shows the change. It stays a survivor.
+  float form and decisions, and no bench case shows the change, so it survives the sign-off
+  draw. The RE path unit test compares every 24-bit correlator result with the model: with
+  the fault written into a copy of ``rotator_bank.sv`` outside the repository, its case
+  ``lte_overflow`` failed (23,040 results, the first difference at result 18,368) and the
+  other two passed.
 * Mutant 106 of the control draw, ``raw_synced`` stuck at 1, which takes raw beats before the
-  first PRB 0 after detection is turned on. Every case turns detection on between symbols, so
-  it stays a survivor (the interface outcome of detection turned on in mid-symbol is untested).
+  first PRB 0 after detection is turned on. Every bench case turns detection on between
+  symbols, so it survives the sign-off draw. With the fault written into a copy of
+  ``detector.sv`` (its reset value set to 1), the detector unit case ``restart_mid`` failed on
+  the status words (floor 615,558 against 610,890 expected) and the other six passed. The
+  same case with a region of 16 PRBs did not see the fault, since one more sample then does
+  not move the floor's load.
+
+The sign-off command's mutation check runs the bench alone, so mutants 28 and 106 stay
+survivors in its count, and ``make unit`` in CI is the test that catches them.
 
 Proof of mutant 91
 ~~~~~~~~~~~~~~~~~~

@@ -77,6 +77,9 @@ module detector_tb
       if (header[3] != 0) begin
         cfg[CFG_CTRL][0] = ((cycle >= int'(header[2])) && (cycle < int'(header[3]))) ? 1'b0 : 1'b1;
       end
+      if ((header[3] != 0) && (cycle == int'(header[3]))) begin
+        $display("ON");
+      end
       for (int r = 0; r < ROWS; r++) begin
         result_valid[r] = stimulus[cycle][r*129 + 128];
         result[r] = stimulus[cycle][r*129 +: 128];

@@ -193,6 +193,10 @@ def make_case(name, rng):
         return cfg, False, [(8, 12), (8, 13), (9, 12), (9, 13)], 10, 0, list(range(0, prbs, 2))
     cfg[0], cfg[1], cfg[2] = 1, prbs, prbs - 1
     cfg[5] = 12 | 1 << 4 | 2 << 8 | 77 << 16
+    if name == "restart_mid":
+        # A PUCCH region of PRB 10 alone, so one early floor sample moves the floor's load.
+        cfg[1], cfg[2] = prbs | 10 << 16, 10
+        return cfg, False, [(3, 11), (3, 12), (3, 13), (4, 0), (4, 1), (4, 2), (4, 3)], 10, 0, [4, 6]
     return cfg, False, [(3, 11), (3, 12), (3, 13), (4, 0)], 10, 0, [4, 6]
 
 
@@ -223,7 +227,10 @@ def prepare(name, seed, rows, folder):
     prbs = cfg[1] & 511
     grid = make_grid(rng, cfg, lte, symbols, prbs, format2_firsts)
 
-    # A restart case turns detection off in a quiet gap before the third symbol.
+    # A restart case turns detection off in a quiet gap before the third symbol. The
+    # mid-symbol restart turns it off at the sixth PRB of the third symbol and on again in
+    # the ninth. The symbol under way is still written and sent on, so the detector must
+    # leave its remaining beats and start from the next PRB 0.
     arrivals = {}
     cycle = 5
     window = None
@@ -231,6 +238,8 @@ def prepare(name, seed, rows, folder):
         if name == "restart" and (slot, symbol) == symbols[2]:
             window = (cycle + 3000, cycle + 3600)
             cycle += 3700
+        if name == "restart_mid" and (slot, symbol) == symbols[2]:
+            window = (cycle + 5 * 12 * gap, cycle + (8 * 12 + 6) * gap)
         for prb in range(prbs):
             beats = quantize(grid[(slot, symbol, prb)])
             for re in range(12):
@@ -276,8 +285,11 @@ def prepare(name, seed, rows, folder):
 
     unit = detector.Detector(cfg, rows=rows)
     expected = []
+    restart = symbols[3] if name == "restart_mid" else symbols[2]
     for key in order:
-        if window and key[:2] == symbols[2] and key == next(k for k in order if k[:2] == symbols[2]):
+        if name == "restart_mid" and key[:2] == symbols[2]:
+            continue
+        if window and key[:2] == restart and key == next(k for k in order if k[:2] == restart):
             unit = detector.Detector(cfg, rows=rows)
         events, jobs = unit.prb(Tag(*key), results[key], raw[key], symbol_last.get(key, 0))
         for event in events:
@@ -293,6 +305,19 @@ def prepare(name, seed, rows, folder):
     status = unit.status()
     expected.append("S %d %d %d" % tuple(status))
     return expected
+
+
+def without_cut_symbol(log, slot, symbol):
+    """The log less the events and jobs that a symbol gave before detection off cut it at an
+    untimed point. Any that it gives after detection is on again stay in, and fail the run."""
+    lines = log.splitlines()
+    on = lines.index("ON") if "ON" in lines else len(lines)
+
+    def cut(line):
+        words = line.split()
+        tag = words[2:4] if line.startswith("E ") else words[1:3] if line.startswith("J ") else None
+        return tag == [str(slot), str(symbol)]
+    return "\n".join(line for index, line in enumerate(lines) if index > on or not cut(line))
 
 
 def compare(expected, log):
@@ -332,13 +357,15 @@ def main():
     command += [os.path.join(ROOT, source) for source in SOURCES] + [os.path.join(HERE, "detector_tb.sv")]
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
 
-    cases = ("mixed", "back_to_back", "lte", "settings", "restart", "run_list")
+    cases = ("mixed", "back_to_back", "lte", "settings", "restart", "restart_mid", "run_list")
     for name in cases:
         for seed in args.seeds:
             folder = os.path.join(args.build, "rows%d_%s_%d" % (args.rows, name, seed))
             os.makedirs(folder, exist_ok=True)
             expected = prepare(name, seed, args.rows, folder)
             log = subprocess.run([binary], cwd=folder, capture_output=True, text=True).stdout
+            if name == "restart_mid":
+                log = without_cut_symbol(log, 3, 13)
             problems = compare(expected, log)
             detections = sum(1 for line in expected if line.startswith("E 0"))
             print("%s seed %d: %d detections, %d jobs: %s" % (

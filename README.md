@@ -150,7 +150,8 @@ times the whole layout at once.
   detector section; no case covers them.
 - Interface outcomes without a bench case (Verification, section on the untested outcomes):
   the ninth NR format 2 run of a symbol, a ninth LTE format 2 user, a configuration write
-  while reports wait under backpressure, detection turned off or on mid-symbol, a counter read
+  while reports wait under backpressure, detection turned off or on mid-symbol (tested at the
+  detector's own ports by a unit case only), a counter read
   in the cycle it counts, an error pulse in the cycle of its clear, a second overflow episode
   and the same-cycle order of soft-bit slot claims.
 - The NR and LTE base-sequence tables and the RM basis were typed in from the standards,
@@ -171,8 +172,9 @@ times the whole layout at once.
   which the interface leaves free) and 28 (one LSB of a rotated sample where a sum lies
   within 4 of a rounding step, which no report shows); in the control draw 91 (proved equal
   by an open model checker after the equivalence checker ended without an answer) and 106
-  (detection turned on in mid-symbol, which no case does). Verification, section
-  "Mutation check".
+  (detection turned on in mid-symbol, which no bench case does). Mutants 28 and 106 are
+  caught by the unit tests that CI runs (RE path and detector), not by the bench, which is
+  all that the sign-off command's draw runs. Verification, section "Mutation check".
 - DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of this layout. The
   thirteen draws of the earlier layout (about 315 windows) are not repeated here. SRAM timing,
   power and drop rest on typical-only views.
