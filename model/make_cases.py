@@ -151,6 +151,13 @@ def llr_codeword(fmt, payload, e, slot, symbol, prb, prbs, symbols, rng, amplitu
 
 # WRITING
 
+def llr_marks(beat):
+    """Bits 66 to 68 of an LLR line: the beat must wait, and m_rpt_tready low or high again
+    from the cycle the beat is first offered."""
+    return (int(getattr(beat, "waits", False)) | (int(getattr(beat, "hold_reports", False)) << 1)
+            | (int(getattr(beat, "release_reports", False)) << 2))
+
+
 def write_lines(path, width, words):
     with open(path, "w") as handle:
         handle.write(GENERATED + "\n")
@@ -160,7 +167,7 @@ def write_lines(path, width, words):
 
 # Error bits that a case must leave set, besides the overflow bit, by construction of its
 # traffic: counts word 15.
-ERROR_BITS = {"nr_f01": 1 << 8}
+ERROR_BITS = {"nr_f01": 1 << 8, "lte": 1 << 7}
 
 
 def write_case(root, case, expected):
@@ -190,8 +197,8 @@ def write_case(root, case, expected):
                 [beat.data | (beat.user << 64) | (int(beat.last) << 88) | (beat.idle << 96)
                  for beat in case.re_beats])
     write_lines(os.path.join(folder, "llr.hex"), 128,
-                [beat.data | (int(beat.last) << 64) | (int(beat.at_once) << 65) | (beat.idle << 96)
-                 for beat in case.llr_beats])
+                [beat.data | (int(beat.last) << 64) | (int(beat.at_once) << 65) | (llr_marks(beat) << 66)
+                 | (beat.idle << 96) for beat in case.llr_beats])
     full = (1 << 64) - 1
     write_lines(os.path.join(folder, "reports.hex"), 256,
                 [payload | (header << 64) | (full << 128) | (full << 192)
@@ -372,7 +379,7 @@ LTE_SOFT = dict(estimate_shift=4, llr_shift=11)
 
 
 def case_lte(lanes, rng):
-    cell = Cell(n_prb=25, lte=True, hopping_id=137, delta_shift=1, n_cs1=0, n_rb2=2)
+    cell = Cell(n_prb=25, lte=True, hopping_id=137, delta_shift=1, n_cs1=0, n_rb2=6)
     subframe = 3
     users = [
         LteFormat1(n_pucch=0, subframe=subframe, kind="1a", bits=(0,), name="f1a_0"),
@@ -382,11 +389,25 @@ def case_lte(lanes, rng):
         LteFormat2(n_pucch=3, subframe=subframe, cqi=(1, 0, 1, 1, 0, 0, 1, 0, 1, 1), name="cqi_3"),
         LteFormat2(n_pucch=20, subframe=subframe, cqi=(0, 1, 1, 1, 0, 0, 1, 0, 0, 0), name="cqi_20"),
     ]
+    users += lte_format2_crowd(subframe)
     encode_users(users, 10, rng)
-    words = config_words(25, lte=True, candidates=dict(f2_width=1, capture_shift=6),
+    words = config_words(25, lte=True, candidates=dict(f2_width=3, capture_shift=6),
                          soft_fields=dict(data_id=137, payload_bits=10, **LTE_SOFT))
     beats = transmit(cell, users, nr_symbols(subframe, range(14)), rng, idle=passes(lanes) + 1)
     return top.Case("lte", lanes, words, beats), cell, users, []
+
+
+def lte_format2_crowd(subframe):
+    """Seven more format 2 users in the subframe, nine in all, one more than the captures hold.
+
+    Two users share each of the first four format 2 resource blocks, because the share tests
+    pass at most two users in a PRB, and the ninth has the fifth to itself.
+    """
+    cqis = ((0, 0, 1, 1, 0, 1, 0, 1, 1, 0), (1, 1, 0, 0, 1, 0, 0, 1, 0, 1), (0, 1, 0, 1, 1, 1, 0, 0, 1, 0),
+            (1, 0, 0, 0, 1, 1, 1, 0, 0, 1), (0, 0, 0, 1, 0, 1, 1, 1, 0, 1), (1, 1, 1, 0, 0, 0, 1, 1, 0, 0),
+            (0, 1, 1, 0, 1, 0, 1, 0, 1, 1))
+    return [LteFormat2(n_pucch=n_pucch, subframe=subframe, cqi=cqi, name="cqi_%d" % n_pucch)
+            for n_pucch, cqi in zip((9, 14, 24, 30, 36, 42, 48), cqis)]
 
 
 def nr_f2_case(name, lanes, rng, payload_bits, prbs, layout, slots, reserved_slots=0, calibrate=True):
@@ -584,8 +605,59 @@ def case_llr(lanes, rng):
     late[-1].idle = timeout
     timed += late
 
-    case = top.Case("llr", lanes, words, re_beats, llr_beats=timed + beats, drain=20000, llr_counts=True)
-    return case, cell, users, timed_codewords + codewords
+    waits, wait_codewords = waiting_header_beats(rng, timeout)
+
+    case = top.Case("llr", lanes, words, re_beats, llr_beats=timed + beats + waits, drain=20000, llr_counts=True)
+    return case, cell, users, timed_codewords + codewords + wait_codewords
+
+
+def waiting_header_beats(rng, timeout):
+    """Codewords whose header still waits in the input register while the time-out expires.
+
+    m_rpt_tready goes low when the first RM codeword is offered, so the RM decoder keeps its
+    result and the second RM header waits for it. That codeword's LLR beats stop for longer
+    than the time-out, and m_rpt_tready returns with the first of them, which must wait for
+    the header to leave. The engine ends the codeword, its beats are dropped as a malformed
+    header, and a polar codeword after them is decoded. The same follows with three polar
+    codewords held under backpressure and a fourth polar header that the recovery engine
+    does not take until m_rpt_tready returns.
+    """
+    beats = []
+    codewords = []
+    payload = [int(b) for b in rng.integers(0, 2, 9)]
+    held = llr_codeword(4, payload, 48, 14, 0, 1, 1, 4, rng, idle=40)
+    held[0].hold_reports = True
+    beats += held
+    codewords.append(("rm_held", sum(b << i for i, b in enumerate(payload)),
+                      dict(kind=3, slot=14, symbol=0, prb=1, prbs=1)))
+    beats += stalled_codeword(4, 7, 48, 14, 2, rng, timeout)
+    payload = [int(b) for b in rng.integers(0, 2, 20)]
+    beats += llr_codeword(3, payload, 160, 14, 0, 3, 1, 14, rng, idle=40)
+    codewords.append(("after_rm_wait", sum(b << i for i, b in enumerate(payload)),
+                      dict(kind=3, slot=14, symbol=0, prb=3, prbs=1)))
+
+    for index in range(3):
+        payload = [int(b) for b in rng.integers(0, 2, 12)]
+        polar = llr_codeword(3, payload, 32, 15, 0, index, 1, 14, rng, idle=40)
+        polar[0].hold_reports = index == 0
+        beats += polar
+        codewords.append(("polar_held%d" % index, sum(b << i for i, b in enumerate(payload)),
+                          dict(kind=3, slot=15, symbol=0, prb=index, prbs=1)))
+    beats += stalled_codeword(3, 12, 32, 15, 20, rng, timeout)
+    payload = [int(b) for b in rng.integers(0, 2, 20)]
+    beats += llr_codeword(3, payload, 160, 15, 0, 21, 1, 14, rng, idle=40)
+    codewords.append(("after_engine_wait", sum(b << i for i, b in enumerate(payload)),
+                      dict(kind=3, slot=15, symbol=0, prb=21, prbs=1)))
+    return beats, codewords
+
+
+def stalled_codeword(fmt, a, e, slot, prb, rng, timeout):
+    """A codeword whose first LLR beat comes after the time-out and lets m_rpt_tready go."""
+    beats = llr_codeword(fmt, [int(b) for b in rng.integers(0, 2, a)], e, slot, 0, prb, 1, 14, rng, idle=40)
+    beats[1].idle = timeout + 20
+    beats[1].waits = True
+    beats[1].release_reports = True
+    return beats
 
 
 def case_table_full(lanes, rng):
@@ -653,16 +725,35 @@ def case_overflow(lanes, rng):
 
     # Symbol 12 arrives twice as fast as the correlator takes it, so the RE delay overflows
     # part way through it. The start symbol before it comes at the correlator's pace and
-    # symbol 13 once the backlog is gone.
+    # symbol 13 once the backlog is gone. Symbol 0 of the next slot, without users, follows
+    # as fast as symbol 12 for a second episode.
+    fast = [passes(lanes) // 2 - 1] * (100 * 12 - 1)
+
     def gaps(slot_number, symbol):
         if symbol == 11:
             return slow
         if symbol == 12:
-            return [12 * slow] + [passes(lanes) // 2 - 1] * (100 * 12 - 1)
+            return [12 * slow] + fast
+        if symbol == 0:
+            return [slow] + fast
         return [backlog] + [slow] * (100 * 12 - 1)
 
-    beats = transmit(cell, users, nr_symbols(slot, [12, 13]), rng, idle=None, gaps=gaps)
+    beats = transmit(cell, users, nr_symbols(slot, [12, 13]) + [(slot + 1, 0)], rng, idle=None, gaps=gaps)
     return top.Case("overflow", lanes, words, beats), cell, users, []
+
+
+def second_episode(case, expected):
+    """Index of the first RE beat lost in the second overflow episode, the last symbol's.
+
+    An episode loses every pair from its first one to the end of its symbol, so the first
+    episode ends with the last beat before the symbol 13 that follows it.
+    """
+    first_end = next(index for index, beat in enumerate(case.re_beats)
+                     if index > expected.first_dropped and beat.last)
+    second = expected.dropped - (first_end - expected.first_dropped + 1)
+    if second <= 0:
+        raise SystemExit("the overflow case lost no RE pair in its last symbol")
+    return len(case.re_beats) - second
 
 
 def case_backpressure(lanes, rng):
@@ -733,6 +824,8 @@ def make(name, lanes, root):
     expected = top.run(case)
     if name == "overflow" and not expected.dropped:
         raise SystemExit("the overflow case lost no RE pair at %d lanes" % lanes)
+    if name == "overflow":
+        case.measured_first = second_episode(case, expected)
     last_re = case.re_beats[-1].cycle if case.re_beats else 0
     case.drain = max(case.drain, expected.idle_cycle - last_re + 4000)
     if case.ready_low:

@@ -137,6 +137,7 @@ module eridanus_tb;
   bit workload_run;
   bit reset_run;
   int measured_first;
+  int second_dropped;                            // first dropped beat of a second overflow episode, or -1
   logic [31:0] error_bits;                       // error bits the case must leave set, besides overflow
 
   // Reset values of the configuration words
@@ -196,6 +197,7 @@ module eridanus_tb;
     workload_run = counts[13][0];
     reset_run = counts[13][1];
     measured_first = counts[14];
+    second_dropped = (!workload_run && counts[11] != 0 && counts[14] != 0) ? int'(counts[14]) : -1;
     error_bits = counts[15];
     if (config_count > MAX_CONFIG || re_count > MAX_RE || llr_count > MAX_LLR || report_count > MAX_REPORTS
         || status_count > MAX_STATUS) begin
@@ -263,6 +265,7 @@ module eridanus_tb;
   int re_wait = 0;
   int re_accepted = 0;
   int re_first_dropped_cycle = -1;
+  int re_second_dropped_cycle = -1;
   real measured_from_ns = 0.0;
   real measured_to_ns = 0.0;
   int llr_next = 0;
@@ -278,7 +281,9 @@ module eridanus_tb;
   int llr_accepted = 0;
   int llr_stall = 0;
   int llr_stall_longest = 0;
+  int llr_waited = 0;                            // beats marked to wait that waited
   int rpt_phase = 0;
+  bit rpt_hold = 1'b0;                           // m_rpt_tready held low by a mark in the LLR file
 
   // Report assembly
   bit          header_pending = 1'b0;
@@ -369,6 +374,7 @@ module eridanus_tb;
     if (re_handshake) begin
       re_accepted++;
       if (re_next == first_dropped && pass_number == 0) re_first_dropped_cycle = cycle - 1;
+      if (re_next == second_dropped && pass_number == 0) re_second_dropped_cycle = cycle - 1;
       if (re_next == measured_first && pass_number == 0) measured_from_ns = $realtime;
       if (re_next == re_count - 1 && pass_number == 0) measured_to_ns = $realtime;
     end
@@ -513,7 +519,9 @@ module eridanus_tb;
 
     // LLR source: beat k after its idle cycles, held until taken
     // A beat that is never taken ends the run here rather than at the watchdog. A beat
-    // marked in bit 65 must be taken in the first cycle it is offered.
+    // marked in bit 65 must be taken in the first cycle it is offered, and one marked in bit
+    // 66 must not be. Bits 67 and 68 hold m_rpt_tready low, and let it go, from the cycle
+    // the beat is first offered.
     if (llr_on && !llr_done) begin
       if (llr_valid_driven && !llr_handshake) begin
         if (llr_stall == 0 && llr_entry(llr_next)[65]) begin
@@ -529,6 +537,14 @@ module eridanus_tb;
           $finish;
         end
       end else begin
+        if (llr_handshake && llr_entry(llr_next)[66]) begin
+          if (llr_stall == 0) begin
+            fail($sformatf("LLR beat %0d was taken in the first cycle it was offered (cycle %0d), so the header before it no longer waited",
+                           llr_next, cycle - 1));
+          end else begin
+            llr_waited++;
+          end
+        end
         llr_stall = 0;
         if (llr_handshake) begin
           llr_next++;
@@ -545,6 +561,8 @@ module eridanus_tb;
           llr_valid_driven = 1'b1;
           s_llr_tdata = llr_entry(llr_next)[63:0];
           s_llr_tlast = llr_entry(llr_next)[64];
+          if (llr_entry(llr_next)[67]) rpt_hold = 1'b1;
+          if (llr_entry(llr_next)[68]) rpt_hold = 1'b0;
         end
       end
     end else begin
@@ -553,7 +571,9 @@ module eridanus_tb;
     s_llr_tvalid = llr_valid_driven;
 
     // Report ready: high for ready_high cycles, low for ready_low, from the first traffic cycle
-    if (traffic_on && ready_high > 0 && ready_low > 0) begin
+    if (rpt_hold) begin
+      rpt_ready_driven = 1'b0;
+    end else if (traffic_on && ready_high > 0 && ready_low > 0) begin
       rpt_ready_driven = (rpt_phase < ready_high);
       rpt_phase = (rpt_phase + 1 == ready_high + ready_low) ? 0 : rpt_phase + 1;
     end else begin
@@ -884,10 +904,17 @@ module eridanus_tb;
   // OVERFLOW WATCH
   // The error word is read over the ring throughout the overflow run. Its overflow bit must
   // be clear in every answer that left the core before the first dropped beat, and set in
-  // every read that reached the core after it.
+  // every read that reached the core after it. In a case with a second episode the bench
+  // clears the bit once it is seen set. It must then stay clear, while the first episode
+  // goes on losing pairs, until the second episode's first dropped beat, and be set again
+  // after it.
   int  error_reads = 0;
   int  error_reads_before = 0;
   int  error_reads_after = 0;
+  int  error_reads_cleared = 0;
+  int  error_reads_again = 0;
+  bit  overflow_cleared = 1'b0;
+  int  overflow_clear_cycle = 0;
 
   task automatic watch_overflow();
     logic [31:0] value;
@@ -902,10 +929,23 @@ module eridanus_tb;
           error_reads_before++;
           if (value[0] !== 1'b0) fail($sformatf("error word %h shows an overflow before the first dropped beat %0d was sent",
                                                 value, first_dropped));
-        end else if (sent_cycle > re_first_dropped_cycle + 3) begin
+        end else if (!overflow_cleared && sent_cycle > re_first_dropped_cycle + 3) begin
           error_reads_after++;
           if (value[0] !== 1'b1) fail($sformatf("error word %h shows no overflow after the first dropped beat %0d (cycle %0d)",
                                                 value, first_dropped, re_first_dropped_cycle));
+          if (second_dropped >= 0 && value[0] === 1'b1) begin
+            ring_write(ERROR_WORD, 32'd1);
+            overflow_cleared = 1'b1;
+            overflow_clear_cycle = cycle;
+          end
+        end else if (overflow_cleared && re_second_dropped_cycle < 0) begin
+          error_reads_cleared++;
+          if (value[0] !== 1'b0) fail($sformatf("error word %h shows an overflow after its clear, before the second episode's first dropped beat %0d",
+                                                value, second_dropped));
+        end else if (overflow_cleared && sent_cycle > re_second_dropped_cycle + 3) begin
+          error_reads_again++;
+          if (value[0] !== 1'b1) fail($sformatf("error word %h shows no overflow after the second episode's first dropped beat %0d (cycle %0d)",
+                                                value, second_dropped, re_second_dropped_cycle));
         end
       end
     end
@@ -1628,6 +1668,10 @@ module eridanus_tb;
         fail($sformatf("the error word was read %0d times before and %0d times after the first dropped beat; both must be seen",
                        error_reads_before, error_reads_after));
       end
+      if (second_dropped >= 0 && (re_second_dropped_cycle < 0 || error_reads_cleared == 0 || error_reads_again == 0)) begin
+        fail($sformatf("second overflow episode: first dropped beat %0d sent in cycle %0d, error word read %0d times after the clear and %0d times after that beat; all must be seen",
+                       second_dropped, re_second_dropped_cycle, error_reads_cleared, error_reads_again));
+      end
     end
     if (workload_run) begin
       if (busy_good && pairs_good && pairs_read != 0) begin
@@ -1643,10 +1687,17 @@ module eridanus_tb;
              cycle, re_accepted, llr_accepted, forward_beats, reports_received, reports_matched, report_count);
     $display("BENCH NOTE: %0d ring frames received, %0d cut, slowest access %0d ring cycles, error word %h at the end of the case",
              answers_received, answers_cut, ring_slowest, error_word_end);
-    if (llr_count > 0) $display("BENCH NOTE: longest wait of an LLR beat for s_llr_tready %0d cycles", llr_stall_longest);
+    if (llr_count > 0) begin
+      $display("BENCH NOTE: longest wait of an LLR beat for s_llr_tready %0d cycles, %0d beats waited as marked", llr_stall_longest,
+               llr_waited);
+    end
     if (first_dropped >= 0) begin
       $display("BENCH NOTE: first dropped RE beat %0d accepted in cycle %0d; error word read %0d times before it and %0d times after",
                first_dropped, re_first_dropped_cycle, error_reads_before, error_reads_after);
+      if (second_dropped >= 0) begin
+        $display("BENCH NOTE: overflow bit cleared in cycle %0d; second episode from RE beat %0d, accepted in cycle %0d; error word read %0d times after the clear and %0d times after that beat",
+                 overflow_clear_cycle, second_dropped, re_second_dropped_cycle, error_reads_cleared, error_reads_again);
+      end
     end
     if (failures == 0) begin
       $display("BENCH PASS");
