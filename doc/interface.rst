@@ -1124,7 +1124,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        decoder finishes one more job and then holds. Slots stay in use, so later NR format 2
        jobs are dropped for lack of a slot (word 0x18, bit 9) and LTE format 2 users wait.
        ``s_re`` and ``m_fwd`` never stop. The order of reports is free.
-     - ``backpressure`` (ready 2 cycles in 1,002, nothing lost); losses not tested
+     - ``backpressure`` (ready 2 cycles in 1,002, nothing lost); ``llr`` (the RM decoder holds
+       its result and the next RM codeword holds ``s_llr``); losses not tested
    * - Table reports and two decoder results waiting for ``m_rpt`` together
      - Every report leaves whole, its two beats back to back apart from ``m_rpt_tready``.
        The RM and polar results take turns, and a waiting decoder result goes after each
@@ -1150,8 +1151,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - Ended by the LLR input time-out, with no report: the engine and the slot are freed and
        the next beat taken is a header (LLR input time-out). It counts in word 0x1B [31:24]
        and sets bit 11.
-     - ``llr`` (pauses of T - 1 and T cycles, a stop of 8,242 cycles, three time-outs and
-       bit 11)
+     - ``llr`` (pauses of T - 1 and T cycles, a stop of 8,242 cycles, an RM header that waits
+       for the RM decoder and a polar header that the held engine does not take, each ended
+       by the time-out, five time-outs and bit 11); a header that waits for a slot not tested
    * - New detection for a full candidate table
      - The table holds 256 entries per slot. An update of an absent key is dropped after
        probing as far as the longest probe distance of the table, counted in word 0x15 and
@@ -1166,7 +1168,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
    * - A ninth LTE format 2 user in a subframe, or a second detection of one symbol
      - Not captured, counted in word 0x17 and flagged on bit 7. The soft path's word 0x1B
        does not count it.
-     - not tested
+     - ``lte`` (nine users, eight reported, the ninth's 14 detections in word 0x17, bit 7);
+       a second detection of one symbol not tested
    * - An event of another slot reaching the queue head while a slot is open
      - Closes the open slot, which is scanned and reported, and pulses bit 8.
      - ``nr_f01`` (slot 3 ends with symbol 12 and is closed by slot 15, bit 8 at the end)
@@ -1188,8 +1191,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        afresh, and nothing written before is disturbed. A symbol that finds the RE delay's
        table of eight held symbols full is lost the same way, with its pulse and its count.
        Forwarding never changes.
-     - ``overflow`` (count, bit timing bounded by ring reads, reports before); a second
-       episode and the full symbol table not tested
+     - ``overflow`` (count, bit timing bounded by ring reads, reports before, a second
+       episode that sets bit 0 again after its clear in the first, word 0x10 counting both);
+       the full symbol table not tested
    * - Core reset alone in mid-traffic
      - See Resets: ports in reset, traffic cut by a core reset, ring accesses at a reset.
      - ``ring_resets`` (ports, ring answers, configuration, an LLR codeword cut by the first

@@ -75,6 +75,13 @@ with a monitor added outside the repository, the stalled codeword's last beat wa
 cycle 4,691 and the next header in cycle 12,884, that is c + T + 1. The engine took the
 format 2 codeword 5 cycles later, and its report left in cycle 13,032.
 
+A header that still waits in the input register when the time-out expires ends the same
+way in the model, because the model reads only the idle cycles. The block makes it wait
+only while something holds it, so ``llr`` holds ``m_rpt_tready`` low by marks in its LLR
+file (Case files), and marks the first beat after the pause as one that must wait. Such a
+beat is taken at once if the header had already left, so the mark shows that the header
+still waited. In the bench-only run ``signoff-benchy`` both marked beats waited.
+
 The model frees a format 2 codeword's slot at its last replay, while the block frees
 it only once the codeword is recovered and decoded. A case in which the kept slots bind
 therefore leaves the earlier codewords time to be decoded before the next slot's jobs. In
@@ -184,7 +191,8 @@ expected reports compare with it.
      - ``[0]`` print the workload figure, ``[1]`` traffic for the reset run (below)
    * - 14
      - measured beat
-     - with flag 0, index of the first RE beat of the measured symbol
+     - with flag 0, index of the first RE beat of the measured symbol. In a case that drops
+       RE beats, the first dropped beat of its second overflow episode, or 0 for none
    * - 15
      - error bits
      - bits of the error word, besides the overflow bit, that the case sets by the
@@ -221,11 +229,14 @@ for beat 0). ``s_re_tready`` is high outside reset, so the file fixes the arriva
 every beat, which the overflow prediction relies on.
 
 LLR beats (``llr.hex``) are ``[63:0]`` ``s_llr_tdata``, ``[64]`` ``s_llr_tlast``, ``[65]``
-taken at once, zeros up to bit 95, and ``[127:96]`` idle cycles. The idle cycles of beat
-``k`` count from the cycle after beat ``k - 1`` was accepted (or from the first traffic
-cycle). After them the beat is held with ``s_llr_tvalid`` high until ``s_llr_tready`` takes
-it. A beat with bit 65 set fails the run unless it is taken in the first cycle it is
-offered. The LLR and RE streams run side by side from the same first traffic cycle. Each codeword is a header beat followed by
+taken at once, ``[66]`` must wait, ``[67]`` hold reports, ``[68]`` release reports, zeros
+up to bit 95, and ``[127:96]`` idle cycles. The idle cycles of beat ``k`` count from the
+cycle after beat ``k - 1`` was accepted (or from the first traffic cycle). After them the
+beat is held with ``s_llr_tvalid`` high until ``s_llr_tready`` takes it. A beat with bit 65
+set fails the run unless it is taken in the first cycle it is offered, and a beat with bit
+66 set fails it if it is. From the first cycle in which a beat with bit 67 is offered,
+``m_rpt_tready`` is held low, and from the first cycle in which a beat with bit 68 is
+offered it follows the case's ready pattern again. The LLR and RE streams run side by side from the same first traffic cycle. Each codeword is a header beat followed by
 ceil(E/8) LLR beats in the header format of the interface specification, with zero LLRs after the
 last one.
 
@@ -286,7 +297,9 @@ Runs and cases
      - R1, R2, R9; second review cases 3 and 5
    * - ``lte``
      - LTE on 25 PRBs: formats 1 and 1a, three users in one PRB told apart by shift and cover
-       code, and two format 2 users with known CQI that hop between the band edges
+       code, and nine format 2 users with known CQI that hop between the band edges, two in
+       each of four PRBs and one in a fifth. The ninth is not captured, so eight must be
+       reported, word 0x17 must count the ninth user's 14 detections and bit 7 must be set
      - R1, R6; second review case 4
    * - ``nr_f2_rm``
      - NR format 2 with the (32,11) RM code, two symbols, 2-PRB resources: two adjacent users
@@ -331,8 +344,15 @@ Runs and cases
        once and decoded. A codeword that pauses for 8,191 cycles must be decoded. The late
        beats of one that stops for 8,242 cycles must be dropped as a malformed header, and
        their ``tlast`` beat, which comes after another 8,192 idle cycles, is read as a header
-       as well. The three time-outs, the two malformed headers, no slot in use at the end and
-       the LLR input's error bit are checked
+       as well. Last come two time-outs of a header that still waits. ``m_rpt_tready`` is held
+       low from an RM codeword on, so the RM decoder keeps its result and the next RM header
+       waits for it. Its LLR beats stop for 8,212 cycles and ``m_rpt_tready`` returns with the
+       first of them, which must not be taken at once. Then three polar codewords are sent with
+       ``m_rpt_tready`` low again, and the fourth polar header, which the recovery engine does
+       not take, waits in the same way. Both codewords must give no report, their late beats
+       count as malformed headers, and the polar codeword after each must be decoded. The five
+       time-outs, the four malformed headers, no slot in use at the end and the LLR input's
+       error bit are checked
      - R10, R13; second review case 2
    * - ``shared_data``
      - NR on 36 PRBs with shared-channel QPSK in 20 PRBs of every symbol and five real
@@ -345,7 +365,11 @@ Runs and cases
        3 cycles after the handshake of the first dropped beat and in no other cycle. The
        PUCCH region is PRB 5 alone, so the start symbol's one noise sample still waits when
        symbol 12 starts, symbol 12 calibrates again, and the user of PRB 5 must be reported
-       from symbol 13 alone (valid 0). The users outside the region give no report.
+       from symbol 13 alone (valid 0). The users outside the region give no report. Symbol 0
+       of slot 3, without users, follows at the rate of symbol 12 and overflows again. The
+       bench clears the error word's bit 0 as soon as it reads it set, during the first
+       episode, and the bit must read clear from then on until the second episode's first
+       dropped beat and set after it. The overflow count holds the pairs of both episodes.
      - R11
    * - ``backpressure``
      - LTE with group hopping: eight format 1b users and two format 2 users, with
@@ -426,7 +450,7 @@ R4 also by the four-state check after reset.
    * - ``lte``
      - 4,500
      - 0
-     - 6
+     - 12
      - 76,499
      - 4,207
    * - ``nr_f2_rm``
@@ -449,9 +473,9 @@ R4 also by the four-state check after reset.
      - 4,207
    * - ``llr``
      - 144
-     - 1,472
-     - 28
-     - 35,289
+     - 1,548
+     - 34
+     - 52,109
      - 20,000
    * - ``shared_data``
      - 3,456
@@ -460,11 +484,11 @@ R4 also by the four-state check after reset.
      - 58,751
      - 4,207
    * - ``overflow``
-     - 3,600
+     - 4,800
      - 0
      - 1
-     - 61,889
-     - 4,207
+     - 70,299
+     - 8,757
    * - ``backpressure``
      - 4,500
      - 0
@@ -484,7 +508,7 @@ R4 also by the four-state check after reset.
      - 78,335
      - 4,207
 
-Together the cases take about 900,000 cycles. Only the workload runs at the carrier's
+Together the cases take about 930,000 cycles. Only the workload runs at the carrier's
 16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
 24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
 users, which the block allows because the
@@ -523,6 +547,10 @@ user is reported with its payload, with these differences, which the cases keep 
   equals cover code 0 over the symbols sent.
 * ``nr_f2_rm``: the user of slot 13 at PRB 50 finds no slot and gives no report.
 * ``nr_f2_eight``: the user of slot 18 at PRB 45 finds no slot and gives no report.
+* ``lte``: the format 2 user ``cqi_14`` is the ninth of the subframe and is not captured.
+  The two users of PRB 1 have the same report key, so ``users.txt`` pairs their reports
+  crosswise and lists both as wrong payloads, although each payload is reported.
+* ``llr``: the two codewords ended by the time-out while their header waits give no report.
 
 The four format 1b users of ``backpressure`` with odd n'(n_s) are compared after the host's
 remapping of the reported bits that the candidates and reports unit specifies.
@@ -920,6 +948,17 @@ this bounds the pulse to that window and does not prove its exact cycle. The ove
 is among the status words, and the reports of the users before the first lost pair show that
 nothing written before it was disturbed.
 
+The case has a second episode, and ``counts.hex`` word 14 names its first dropped beat, which
+``make_cases.py`` finds from the model's total of lost pairs, because an episode loses every
+pair to the end of its symbol. The bench writes a one to bit 0 of the error word after the
+first read that shows it set. The reads after that write must show the bit clear until the
+second episode's first dropped beat was accepted, and set when sent more than three cycles
+after it, at least one of each. In the bench-only run ``signoff-benchy`` the first dropped
+beat was accepted in cycle 31,243 and the clear was done in cycle 31,863. The first episode's
+324 lost beats come one every 7 cycles, up to about cycle 33,500, so a pulse for every lost
+pair would fail. At the end bit 0 must be set and word 0x10 must hold the
+660 pairs of both episodes (324 and 336).
+
 Workload figure
 ~~~~~~~~~~~~~~~
 
@@ -942,17 +981,21 @@ These outcomes of the interface, where requests meet, have no case yet:
 * A ninth NR format 2 run in the first symbol. Every first-symbol job holds one of the eight
   soft-bit slots, so the ninth run's job also finds no slot, and a case that shows the run
   list's own loss needs the held-slot timing that ``nr_f2_eight`` states by construction.
-* A ninth LTE format 2 user, detection turned off or on in mid-symbol, and a slot flushed by
-  turning detection off. The model closes no slot at the end of its input, so these need
-  the model to take the timing of a configuration write. Detection turned off and on again
-  within one symbol is tested at the detector's own ports only, by the unit case
-  ``restart_mid`` (Unit tests).
+* Detection turned off or on in mid-symbol, and a slot flushed by turning detection off.
+  The model closes no slot at the end of its input, so these need the model to take the
+  timing of a configuration write. Detection turned off and on again within one symbol is
+  tested at the detector's own ports only, by the unit case ``restart_mid`` (Unit tests).
 * Configuration writes while reports wait under backpressure, queue drops under long
   backpressure, and the same-cycle order of soft-bit slot claims. The model is untimed and
   cannot say which reports or claims a write or a drop meets.
+* An LLR input time-out while a polar header waits for a soft-bit slot. In ``llr`` the
+  recovery engine took no fourth polar codeword under report backpressure, so LLR codewords
+  alone cannot hold all eight slots, and the case would need format 2 jobs timed against the LLR
+  input, which the model does not time. ``llr`` covers a header that waits for the RM
+  decoder and one that the held engine does not take.
 * A status counter read in the cycle it counts, and an error pulse in the exact cycle of a
   read or a clear. The bench cannot aim at one ``clk`` cycle from the ring.
-* A second overflow episode and the full table of eight held symbols.
+* The full table of eight held symbols in the RE delay.
 
 Ring, error-bit and reset checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1357,3 +1400,21 @@ repository, to show that it fails.
    * - RTL that holds ``s_llr_tready`` low in the cycle the time-out expires
      - Run ``llr``: the header offered in the first cycle after the time-out is not taken
        at once (bit 65 of its line), and that is the run's only error.
+   * - RTL whose time-out expires only while a codeword streams or drops beats, not while
+       its header waits (``llr_ingress.sv`` copied outside the repository)
+     - Run ``llr``: both codewords whose header waits are decoded and reported (two
+       unexpected reports), and word 0x14 reads 36 reports against 34, word 0x19 two
+       malformed headers against four and word 0x1B three time-outs against five.
+   * - Testbench that ignores the hold mark (bit 67) of the LLR file
+     - Run ``llr``: both marked beats are taken in the first cycle they are offered, so the
+       headers no longer waited, and these are the run's two errors.
+   * - RTL whose overflow pulse comes for every lost pair (``re_delay.sv`` copied)
+     - Run ``overflow``: all 152 reads after the clear show bit 0 set again.
+   * - RTL that gives no overflow pulse once 256 pairs are lost (``re_delay.sv`` copied)
+     - Run ``overflow``: the nine reads after the second episode's first dropped beat show
+       bit 0 clear, and so does the read at the end.
+   * - ``overflow`` case with word 0x10 expected at the first episode's 324 pairs
+     - Word 0x10 reads 660, the run's only error.
+   * - ``lte`` case made by a model that captures nine format 2 users
+     - The ninth user's report is missing, word 0x14 reads 12 reports against 13 and word
+       0x17 reads 14 against 0.

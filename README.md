@@ -142,18 +142,20 @@ times the whole layout at once.
   held and kept slots bind (`nr_f2_eight`, `nr_f2_rm`) state the held slots themselves and
   rest on margins measured at 24 lanes only. Kept slots are not made to bind on LTE format 2,
   and the peak count of slots in use is not compared.
-- LLR input time-out: a time-out while a header still waits for a slot or for the RM decoder
-  is built and specified but no case reaches it.
+- LLR input time-out: a time-out while a header still waits for a soft-bit slot is built and
+  specified but no case reaches it. In the `llr` run the recovery engine took no fourth polar
+  codeword under report backpressure, so LLR codewords alone cannot hold every slot. The `llr` run covers
+  a header that waits for the RM decoder and one that the held engine does not take.
 - Noise floor start: with a one-PRB PUCCH region the start symbol's only sample is not ready
   when the next symbol starts, so the floor loads in the third symbol, and a region whose
   every PRB carries users that the share tests reject never loads it. Both are stated in the
   detector section; no case covers them.
 - Interface outcomes without a bench case (Verification, section on the untested outcomes):
-  the ninth NR format 2 run of a symbol, a ninth LTE format 2 user, a configuration write
-  while reports wait under backpressure, detection turned off or on mid-symbol (tested at the
-  detector's own ports by a unit case only), a counter read
-  in the cycle it counts, an error pulse in the cycle of its clear, a second overflow episode
-  and the same-cycle order of soft-bit slot claims.
+  the ninth NR format 2 run of a symbol, a configuration write while reports wait under
+  backpressure, detection turned off or on mid-symbol and a slot flushed by turning it off
+  (tested at the detector's own ports by a unit case only), a counter read in the cycle it
+  counts, an error pulse in the cycle of its clear, the full table of held symbols in the RE
+  delay and the same-cycle order of soft-bit slot claims.
 - The NR and LTE base-sequence tables and the RM basis were typed in from the standards,
   whose text is not on this machine, and no Python package that the model could import
   holds them either. We read py3gpp 0.6.0, which the polar tests already use,
