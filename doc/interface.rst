@@ -1088,8 +1088,12 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - A table report's kind (NR or LTE format 1), start symbol, A (one or two bits) and,
        for format 0, the valid bit are taken from the configuration when its header is
        loaded into the output register. A write between the scan and that moment changes
-       them. Decoder reports take every field from the codeword.
-     - not tested
+       them. A format 1 user's bits are decided at the scan, and its payload is masked to
+       the A of its own header, so no payload bit at or above A is set. Decoder reports take
+       every field from the codeword.
+     - ``backpressure`` (word 7 written from two bits to one while seven table reports
+       wait; headers shown after the write carry A = 1 and payloads only bit 0); the LTE
+       flag, start symbols and format 0 valid bit not tested
    * - Write of ``CFG_CTRL`` bit 1 (LTE) while detection is on or the RE delay is busy
      - Free. The flag is read as beats pass, so the symbols in the RE delay mix the two
        sequence tables.

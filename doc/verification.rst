@@ -373,7 +373,10 @@ Runs and cases
      - R11
    * - ``backpressure``
      - LTE with group hopping: eight format 1b users and two format 2 users, with
-       ``m_rpt_tready`` high for 2 cycles in every 1,002
+       ``m_rpt_tready`` high for 2 cycles in every 1,002. Once the first report has left,
+       word 7 is written from two bits to one while seven table reports wait: headers shown
+       after the write's answer must carry A = 1 and payloads bit 0 alone, and none may be
+       shown while the write is under way
      -
    * - ``ring_resets``
      - traffic for the reset run: NR formats 0 and 1 on 24 PRBs, and an RM and a polar
@@ -985,9 +988,10 @@ These outcomes of the interface, where requests meet, have no case yet:
   The model closes no slot at the end of its input, so these need the model to take the
   timing of a configuration write. Detection turned off and on again within one symbol is
   tested at the detector's own ports only, by the unit case ``restart_mid`` (Unit tests).
-* Configuration writes while reports wait under backpressure, queue drops under long
-  backpressure, and the same-cycle order of soft-bit slot claims. The model is untimed and
-  cannot say which reports or claims a write or a drop meets.
+* Configuration writes while reports wait under backpressure, other than the write of
+  word 7 in ``backpressure``, queue drops under long backpressure, and the same-cycle order
+  of soft-bit slot claims. The model is untimed and cannot say which reports or claims a
+  write or a drop meets.
 * An LLR input time-out while a polar header waits for a soft-bit slot. In ``llr`` the
   recovery engine took no fourth polar codeword under report backpressure, so LLR codewords
   alone cannot hold all eight slots, and the case would need format 2 jobs timed against the LLR
@@ -1418,3 +1422,8 @@ repository, to show that it fails.
    * - ``lte`` case made by a model that captures nine format 2 users
      - The ninth user's report is missing, word 0x14 reads 12 reports against 13 and word
        0x17 reads 14 against 0.
+   * - RTL before the report output masked a table report's payload to its header's A
+       (commit 618a82d), with the ``backpressure`` write of word 7
+     - Run ``backpressure`` (sign-off bench only): the LTE format 1 users of slot 7 at PRBs
+       22 and 23 came with A = 1 and payload ``0x2``, two unexpected and two missing
+       reports. The same check passes on the masked output.

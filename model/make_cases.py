@@ -183,7 +183,8 @@ def write_case(root, case, expected):
 
     last_re = case.re_beats[-1].cycle if case.re_beats else 0
     llr_cycles = sum(beat.idle + 1 for beat in case.llr_beats)
-    flags = int(case.workload) | (int(case.reset_run) << 1)
+    flags = (int(case.workload) | (int(case.reset_run) << 1) | (int(getattr(case, "detection_cut", False)) << 2)
+             | (int(getattr(case, "late_write", False)) << 3))
     counts = [
         FORMAT_VERSION, case.lanes, len(writes), len(case.re_beats), len(case.llr_beats),
         len(expected.reports), len(status), case.ready_high | (case.ready_low << 16),
@@ -771,6 +772,7 @@ def case_backpressure(lanes, rng):
                          soft_fields=dict(data_id=250, payload_bits=8, **LTE_SOFT))
     beats = transmit(cell, users, nr_symbols(subframe, range(14)), rng, idle=passes(lanes) + 1)
     case = top.Case("backpressure", lanes, words, beats, ready_high=2, ready_low=1000)
+    case.late_write = True
     return case, cell, users, []
 
 

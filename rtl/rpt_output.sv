@@ -84,11 +84,15 @@ module rpt_output
   assign head = storage[read_pointer[POINTER_W-1:0]];
 
   // TABLE REPORT BEATS
+  // The scan decides a format 1 user's bits with the setting of its time, and the header
+  // takes A from the setting when it is loaded. The payload is masked to that header's A,
+  // so a write of the setting while reports wait leaves no bit at or above A.
   detail_f1_t  head_f1;
   detail_f0_t  head_f0;
   logic [15:0] stronger;
   logic [63:0] table_header;
   logic [63:0] table_payload;
+  logic        header_two_bits;
 
   assign head_f1 = head.detail;
   assign head_f0 = head.detail;
@@ -104,7 +108,7 @@ module rpt_output
       table_header = report_header(cfg.lte ? KIND_LTE_F1 : KIND_NR_F1, slot, cfg.lte ? 4'd0 : cfg.f1_start,
                                    head.prb, head.group, head.shift, head_f1.occ, head_f1.count, 5'd1,
                                    cfg.two_bits ? 7'd2 : 7'd1, 1'b1, head_f1.metric);
-      table_payload = 64'(head_f1.bits);
+      table_payload = header_two_bits ? 64'(head_f1.bits) : 64'(head_f1.bits[0]);
     end
   end
 
@@ -200,6 +204,12 @@ module rpt_output
         from_decoder <= 1'b0;
         decoder_first <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load && !beat && table_next && !decoder_header) begin
+      header_two_bits <= cfg.two_bits;
     end
   end
 

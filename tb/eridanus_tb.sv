@@ -136,6 +136,7 @@ module eridanus_tb;
   int input_cycles;
   bit workload_run;
   bit reset_run;
+  bit late_write_run;                            // a report word written while table reports wait
   int measured_first;
   int second_dropped;                            // first dropped beat of a second overflow episode, or -1
   logic [31:0] error_bits;                       // error bits the case must leave set, besides overflow
@@ -196,6 +197,7 @@ module eridanus_tb;
     input_cycles = counts[12];
     workload_run = counts[13][0];
     reset_run = counts[13][1];
+    late_write_run = counts[13][3];
     measured_first = counts[14];
     second_dropped = (!workload_run && counts[11] != 0 && counts[14] != 0) ? int'(counts[14]) : -1;
     error_bits = counts[15];
@@ -288,6 +290,16 @@ module eridanus_tb;
   // Report assembly
   bit          header_pending = 1'b0;
   logic [63:0] header_word;
+  bit          header_shown = 1'b0;              // a header beat waits on m_rpt
+  int          header_shown_cycle = 0;           // first cycle it was valid
+  int          header_cycle = 0;                 // that cycle, for the report being assembled
+
+  // A write of word 7 while table reports wait: headers shown before the write keep the old
+  // A, those shown after its answer take the new one.
+  int          late_write_sent = -1;             // clk cycle the request went out
+  int          late_write_done = -1;             // clk cycle its answer came back
+  int          late_write_a = 0;
+  int          late_reports = 0;
 
   // Reset checks
   int  tready_errors = 0;
@@ -307,6 +319,7 @@ module eridanus_tb;
       if (header_pending) fail($sformatf("report header %h followed by another header %h", header_word, data));
       header_word = data;
       header_pending = 1'b1;
+      header_cycle = header_shown_cycle;
       return;
     end
     if (!header_pending) begin
@@ -325,11 +338,15 @@ module eridanus_tb;
     found = -1;
     for (int i = 0; i < report_count; i++) begin
       if (!report_matched[i] && found < 0
-          && ((header_word ^ expected_reports[i][127:64]) & expected_reports[i][255:192]) == 64'd0
-          && ((payload ^ expected_reports[i][63:0]) & expected_reports[i][191:128]) == 64'd0) begin
+          && ((header_word ^ late_header(expected_reports[i][127:64])) & expected_reports[i][255:192]) == 64'd0
+          && ((payload ^ late_payload(expected_reports[i][127:64], expected_reports[i][63:0])) & expected_reports[i][191:128]) == 64'd0) begin
         found = i;
       end
     end
+    if (late_write_sent >= 0 && header_cycle >= late_write_sent && header_cycle <= late_write_done) begin
+      fail($sformatf("report header %s was shown while the write of word 7 was under way", header_text(header_word)));
+    end
+    if (late_write_done >= 0 && header_cycle > late_write_done && table_kind(header_word[3:0])) late_reports++;
     if (found >= 0) begin
       report_matched[found] = 1'b1;
       reports_matched++;
@@ -344,6 +361,22 @@ module eridanus_tb;
       end
     end
   endtask
+
+  function automatic bit table_kind(input logic [3:0] kind);
+    return kind == KIND_NR_F0 || kind == KIND_NR_F1 || kind == KIND_LTE_F1;
+  endfunction
+
+  // Expected header and payload of a table report whose header was shown after the write
+  function automatic logic [63:0] late_header(input logic [63:0] header);
+    if (late_write_done < 0 || header_cycle <= late_write_done || !table_kind(header[3:0])) return header;
+    header[51:45] = 7'(late_write_a);
+    return header;
+  endfunction
+
+  function automatic logic [63:0] late_payload(input logic [63:0] header, input logic [63:0] payload);
+    if (late_write_done < 0 || header_cycle <= late_write_done || !table_kind(header[3:0])) return payload;
+    return payload & ((64'd1 << late_write_a) - 64'd1);
+  endfunction
 
   function automatic logic [127:0] llr_entry(input int index);
     return llr_bench ? bench_llr[index] : llr_beats[index];
@@ -451,6 +484,11 @@ module eridanus_tb;
 
     re_ready_seen = (s_re_tready === 1'b1);
     llr_ready_seen = (s_llr_tready === 1'b1);
+    if (rpt_handshake && !rpt_last_seen) header_shown = 1'b0;
+    if (m_rpt_tvalid === 1'b1 && m_rpt_tlast === 1'b0 && !header_shown) begin
+      header_shown = 1'b1;
+      header_shown_cycle = cycle;
+    end
     rpt_valid_seen = (m_rpt_tvalid === 1'b1);
     rpt_data_seen = m_rpt_tdata;
     rpt_last_seen = m_rpt_tlast;
@@ -1575,6 +1613,26 @@ module eridanus_tb;
     core_release_sweep();
   endtask
 
+  // LATE REPORT WRITE
+  // Once the first report has left, word 7 is written with the other number of HARQ-ACK
+  // bits, in the cycle after a window of m_rpt_tready high, so that the ring access falls
+  // between two windows. Every table report has then been scanned, and the header that waits
+  // at the port was loaded before the write.
+  task automatic late_report_write();
+    logic [31:0] word;
+    wait (reports_received > 0);
+    wait (rpt_phase == ready_high + 1);
+    word = written_config[CFG_CAND0] ^ 32'h0000_8000;
+    late_write_a = word[15] ? 2 : 1;
+    late_write_sent = cycle;
+    ring_write(8'(CFG_CAND0), word);
+    written_config[CFG_CAND0] = word;
+    late_write_done = cycle;
+    $display("BENCH NOTE %t: word 7 written to %h (A = %0d) in cycles %0d to %0d", $realtime, word, late_write_a,
+             late_write_sent, late_write_done);
+    if (rpt_phase < ready_high + 1) fail("the write of word 7 did not end before the next window of m_rpt_tready");
+  endtask
+
   // WATCHDOG
   real watchdog_ns;
 
@@ -1626,6 +1684,7 @@ module eridanus_tb;
     start_traffic();
     if (first_dropped >= 0) watch_overflow();
     if (reset_run) ring_reset_sequence();
+    if (late_write_run) late_report_write();
     wait_for_reports();
     check_missing_reports();
     check_status();
@@ -1662,6 +1721,7 @@ module eridanus_tb;
     end
 
     // Overflow bounds and the workload figure
+    if (late_write_run && late_reports == 0) fail("no table report was shown after the write of word 7");
     if (first_dropped >= 0) begin
       if (re_first_dropped_cycle < 0) fail("the first dropped beat was never sent");
       if (error_reads_before == 0 || error_reads_after == 0) begin
@@ -1687,6 +1747,7 @@ module eridanus_tb;
              cycle, re_accepted, llr_accepted, forward_beats, reports_received, reports_matched, report_count);
     $display("BENCH NOTE: %0d ring frames received, %0d cut, slowest access %0d ring cycles, error word %h at the end of the case",
              answers_received, answers_cut, ring_slowest, error_word_end);
+    if (late_write_run) $display("BENCH NOTE: %0d table reports shown after the write of word 7", late_reports);
     if (llr_count > 0) begin
       $display("BENCH NOTE: longest wait of an LLR beat for s_llr_tready %0d cycles, %0d beats waited as marked", llr_stall_longest,
                llr_waited);

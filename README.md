@@ -151,8 +151,8 @@ times the whole layout at once.
   every PRB carries users that the share tests reject never loads it. Both are stated in the
   detector section; no case covers them.
 - Interface outcomes without a bench case (Verification, section on the untested outcomes):
-  the ninth NR format 2 run of a symbol, a configuration write while reports wait under
-  backpressure, detection turned off or on mid-symbol and a slot flushed by turning it off
+  the ninth NR format 2 run of a symbol, configuration writes other than the report width
+  (word 7) while reports wait under backpressure, detection turned off or on mid-symbol and a slot flushed by turning it off
   (tested at the detector's own ports by a unit case only), a counter read in the cycle it
   counts, an error pulse in the cycle of its clear, the full table of held symbols in the RE
   delay and the same-cycle order of soft-bit slot claims.
