@@ -112,6 +112,10 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   of `CFG_DECODE0` [15:8] (commit 121cdf7), because a codeword that stopped part way held the
   rate-recovery engine and its slot until reset and stopped every format 2 decode. The `llr`
   bench run covers it.
+- The report output masks a format 1 table report's payload to the A of its own header
+  (commit ec99a35), because the `backpressure` run failed when the report width (word 7)
+  was written while table reports waited: the header took the new A = 1 and the payload
+  kept bit 1 of the two bits decided at the scan.
 
 ## Flat timing
 
