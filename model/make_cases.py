@@ -709,7 +709,106 @@ def case_shared_data(lanes, rng):
         candidates=dict(f1_start=0, f1_length=4, f0_start=12, f0_two=1),
         soft_fields=dict(data_id=5, rnti=0x2b, payload_bits=9, estimate_shift=8, llr_shift=13))
     beats = transmit(cell, users, nr_symbols(slot, fed), rng, shared=shared, idle=passes(lanes) + 1)
-    return top.Case("shared_data", lanes, words, beats), cell, users, []
+    case = top.Case("shared_data", lanes, words, beats)
+    case.detection_cut = True
+    case.phases = detection_cut_phases(lanes, cell, words)
+    return case, cell, users, []
+
+
+# Detection is turned off in symbol 12 of slot 8, the format 0 start symbol, once 16 of its
+# 36 PRBs have been sent. The write takes about 270 clk cycles, so it lands near PRB 17.
+CUT_SYMBOL = 12
+CUT_BEATS = 16 * 12
+CUT_SEED = 2000
+
+
+@dataclass
+class CutPhases:
+    beats: list
+    cut_segment: int                             # beats of the first segment
+    cut_beat: int
+    cut_first: int
+    cut_last: int
+    cut_pairs: int
+    cut_busy: int
+    cut_drain: int
+    restart_drain: int
+    expected: object
+    users: list
+
+
+def detection_cut_phases(lanes, cell, words):
+    """Traffic of the phases that follow the main pass of shared_data.
+
+    The cut segment is slot 8, symbols 12 and 13, and symbol 0 of slot 9. Detection is turned
+    off in the cut symbol after the format 0 user of PRB 3 has been judged there, and the
+    rest goes by with detection off. Which reports of slot 8 come is free, so only the RE
+    delay's counts are predicted for it.
+
+    The restart segment is sent after detection is turned on again: a start symbol, then
+    slot 10, symbols 0 to 3, without symbol 13. Detection is turned off once the RE path is
+    idle, which closes slot 10, and its reports are those of a clean start.
+    """
+    rng = np.random.default_rng(CUT_SEED)
+    data_prbs = range(8, 28)
+    step = passes(lanes) + 1
+
+    cut_users = [
+        NrFormat0(prb=3, slot=8, start=12, symbols=2, m0=4, harq=(1,), name="cut_prb3"),
+        NrFormat0(prb=30, slot=8, start=12, symbols=2, m0=9, harq=(0,), name="cut_prb30"),
+    ]
+    cut_symbols = nr_symbols(8, [12, 13]) + [(9, 0)]
+    shared = [(slot, symbol, data_prbs, 0.0) for slot, symbol in cut_symbols]
+    cut_beats = transmit(cell, cut_users, cut_symbols, rng, shared=shared, idle=step, calibrate=False)
+    per_symbol = cell.n_prb * 12
+    cut_first = cut_symbols.index((8, CUT_SYMBOL)) * per_symbol
+    cut_last = cut_first + per_symbol - 1
+    through_cut = top.run(top.Case("shared_data", lanes, words, copy_beats(cut_beats[:cut_last + 1])))
+
+    restart_slot = 10
+    users = [
+        NrFormat1(prb=1, slot=restart_slot, start=0, symbols=4, m0=2, occ=0, bits=(1,), name="restart_prb1"),
+        NrFormat1(prb=30, slot=restart_slot, start=0, symbols=4, m0=0, occ=0, bits=(0,), name="restart_30a"),
+        NrFormat1(prb=30, slot=restart_slot, start=0, symbols=4, m0=6, occ=1, bits=(1,), power_db=-2.0,
+                  name="restart_30b"),
+    ]
+    symbols = nr_symbols(restart_slot, range(4))
+    shared = [(slot, symbol, data_prbs, 0.0) for slot, symbol in symbols]
+    restart_beats = transmit(cell, users, symbols, rng, shared=shared, idle=step)
+    restart = top.Case("shared_data", lanes, words, restart_beats, flush=True)
+    expected = top.run(restart)
+
+    return CutPhases(
+        beats=cut_beats + restart_beats, cut_segment=len(cut_beats), cut_beat=cut_first + CUT_BEATS,
+        cut_first=cut_first, cut_last=cut_last, cut_pairs=through_cut.status[top.STAT_PAIRS],
+        cut_busy=through_cut.status[top.STAT_BUSY],
+        cut_drain=max(0, through_cut.idle_cycle - cut_beats[-1].cycle) + 2000,
+        restart_drain=max(0, expected.idle_cycle - restart_beats[-1].cycle) + 2000,
+        expected=expected, users=users)
+
+
+def copy_beats(beats):
+    return [channel.ReBeat(idle=beat.idle, data=beat.data, user=beat.user, last=beat.last) for beat in beats]
+
+
+def write_phases(root, case):
+    """Files of the detection cut phases: phase.hex, phase_re.hex, phase_reports.hex and phase_status.hex."""
+    phases = case.phases
+    folder = os.path.join(root, case.name)
+    expected = phases.expected
+    status = sorted((index, value) for index, value in expected.status.items()
+                    if index in (top.STAT_NOISE, top.STAT_DET0, top.STAT_DET0 + 1, top.STAT_BUSY, top.STAT_PAIRS))
+    words = [len(phases.beats), phases.cut_segment, phases.cut_beat, phases.cut_first, phases.cut_last,
+             phases.cut_pairs, phases.cut_busy, phases.cut_drain, phases.restart_drain, len(expected.reports),
+             len(status)]
+    write_lines(os.path.join(folder, "phase.hex"), 32, words)
+    write_lines(os.path.join(folder, "phase_re.hex"), 128,
+                [beat.data | (beat.user << 64) | (int(beat.last) << 88) | (beat.idle << 96) for beat in phases.beats])
+    full = (1 << 64) - 1
+    write_lines(os.path.join(folder, "phase_reports.hex"), 256,
+                [payload | (header << 64) | (full << 128) | (full << 192) for header, payload in sorted(expected.reports)])
+    write_lines(os.path.join(folder, "phase_status.hex"), 72,
+                [(index << 64) | (0xFFFFFFFF << 32) | (value & 0xFFFFFFFF) for index, value in status])
 
 
 def case_overflow(lanes, rng):
@@ -837,6 +936,11 @@ def make(name, lanes, root):
     write_case(root, case, expected)
     lines = compare(users, codewords, expected, cell, case.config)
     lines += expected.notes
+    if getattr(case, "phases", None):
+        write_phases(root, case)
+        lines.append("after the main pass, detection turned off in slot 8 symbol %d and on again for slot 10:" % CUT_SYMBOL)
+        lines += ["  " + line for line in compare(case.phases.users, [], case.phases.expected, cell, case.config)]
+        lines += ["  " + line for line in case.phases.expected.notes]
     with open(os.path.join(root, name, "users.txt"), "w") as handle:
         handle.write("# Generated by model/make_cases.py\n")
         for line in lines:

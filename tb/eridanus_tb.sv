@@ -121,6 +121,9 @@ module eridanus_tb;
   logic [255:0] expected_reports [0:MAX_REPORTS-1];
   logic [71:0] expected_status [0:MAX_STATUS-1];
   bit          report_matched [0:MAX_REPORTS-1];
+  logic [31:0] phase_words [0:15];
+  logic [255:0] phase_reports [0:MAX_REPORTS-1];
+  logic [71:0] phase_status [0:MAX_STATUS-1];
 
   int config_count;
   int re_count;
@@ -137,6 +140,7 @@ module eridanus_tb;
   bit workload_run;
   bit reset_run;
   bit late_write_run;                            // a report word written while table reports wait
+  bit cut_run;                                   // detection turned off in mid-symbol after the case
   int measured_first;
   int second_dropped;                            // first dropped beat of a second overflow episode, or -1
   logic [31:0] error_bits;                       // error bits the case must leave set, besides overflow
@@ -197,6 +201,7 @@ module eridanus_tb;
     input_cycles = counts[12];
     workload_run = counts[13][0];
     reset_run = counts[13][1];
+    cut_run = counts[13][2];
     late_write_run = counts[13][3];
     measured_first = counts[14];
     second_dropped = (!workload_run && counts[11] != 0 && counts[14] != 0) ? int'(counts[14]) : -1;
@@ -211,6 +216,7 @@ module eridanus_tb;
     if (llr_count > 0) $readmemh(case_file("llr.hex"), llr_beats, 0, llr_count - 1);
     if (report_count > 0) $readmemh(case_file("reports.hex"), expected_reports, 0, report_count - 1);
     if (status_count > 0) $readmemh(case_file("status.hex"), expected_status, 0, status_count - 1);
+    if (cut_run) load_phases();
     for (int i = 0; i < MAX_REPORTS; i++) begin
       report_matched[i] = 1'b0;
     end
@@ -264,7 +270,12 @@ module eridanus_tb;
 
   // RE and LLR sources
   int re_next = 0;
+  int re_end = 0;
   int re_wait = 0;
+  int segment_starts = 0;                        // RE beats of a phase, raised by the main sequence
+  int segment_started = 0;
+  int segment_first = 0;
+  int segment_end = 0;
   int re_accepted = 0;
   int re_first_dropped_cycle = -1;
   int re_second_dropped_cycle = -1;
@@ -301,6 +312,14 @@ module eridanus_tb;
   int          late_write_a = 0;
   int          late_reports = 0;
 
+  // Detection cut: 1 while reports of the cut slot are free, 2 once detection is on again
+  int          cut_phase = 0;
+  int          cut_slot = -1;
+  int          cut_reports = 0;
+  int          cut_first_cycle = -1;             // cycles the cut symbol's first and last beats were accepted
+  int          cut_last_cycle = -1;
+  int          flush_sent = -1;                  // cycle of the write that turns detection off after the restart
+
   // Reset checks
   int  tready_errors = 0;
   int  reset_errors = 0;
@@ -330,6 +349,18 @@ module eridanus_tb;
     payload = data;
     reports_received++;
     if (header_word[3:0] == 4'(KIND_NR_F34) && header_word[10:4] == 7'(CUT_SLOT)) fail("the LLR codeword cut by a core reset was reported");
+    if (cut_phase == 1 && header_word[10:4] == 7'(cut_slot)) begin
+      cut_reports++;
+      $display("BENCH NOTE %t: report of the slot cut by detection off, content free: %s payload %h", $realtime,
+               header_text(header_word), payload);
+      return;
+    end
+    if (cut_phase == 2 && header_word[10:4] == 7'(cut_slot)) begin
+      fail($sformatf("report of slot %0d, which detection off cut, after detection was turned on again: %s", cut_slot,
+                     header_text(header_word)));
+      return;
+    end
+    if (cut_phase == 2 && flush_sent < 0) fail($sformatf("report before detection was turned off to close the slot: %s", header_text(header_word)));
     if (!report_checking) begin
       $display("BENCH NOTE %t: report not compared (after a core reset): %s payload %h", $realtime,
                header_text(header_word), payload);
@@ -410,6 +441,8 @@ module eridanus_tb;
       if (re_next == second_dropped && pass_number == 0) re_second_dropped_cycle = cycle - 1;
       if (re_next == measured_first && pass_number == 0) measured_from_ns = $realtime;
       if (re_next == re_count - 1 && pass_number == 0) measured_to_ns = $realtime;
+      if (cut_run && re_next == re_count + int'(phase_words[3])) cut_first_cycle = cycle - 1;
+      if (cut_run && re_next == re_count + int'(phase_words[4])) cut_last_cycle = cycle - 1;
     end
     if (llr_handshake) llr_accepted++;
 
@@ -507,6 +540,7 @@ module eridanus_tb;
       re_next = 0;
       re_wait = (re_count > 0) ? int'(re_beats[0][127:96]) : 0;
       re_done = (re_count == 0);
+      re_end = re_count;
       llr_bench = llr_bench_next;
       llr_total = llr_bench ? bench_llr_count : llr_count;
       llr_next = 0;
@@ -515,6 +549,13 @@ module eridanus_tb;
       llr_on = 1'b1;
       rpt_phase = 0;
       last_input_cycle = cycle;
+    end
+    if (segment_starts != segment_started) begin
+      segment_started = segment_starts;
+      re_next = segment_first;
+      re_end = segment_end;
+      re_wait = int'(re_beats[segment_first][127:96]);
+      re_done = 1'b0;
     end
     if (llr_starts != llr_started) begin
       llr_started = llr_starts;
@@ -535,9 +576,9 @@ module eridanus_tb;
         if (re_valid_driven) begin
           re_next++;
           last_input_cycle = cycle - 1;
-          if (re_next < re_count) re_wait = int'(re_beats[re_next][127:96]);
+          if (re_next < re_end) re_wait = int'(re_beats[re_next][127:96]);
         end
-        if (re_next >= re_count) begin
+        if (re_next >= re_end) begin
           re_done = 1'b1;
           re_valid_driven = 1'b0;
         end else if (re_wait > 0) begin
@@ -1633,6 +1674,127 @@ module eridanus_tb;
     if (rpt_phase < ready_high + 1) fail("the write of word 7 did not end before the next window of m_rpt_tready");
   endtask
 
+  // DETECTION CUT PHASES
+  // After the case has been judged, detection is turned off in the middle of a symbol while RE
+  // beats flow. The RE delay must write the rest of that symbol and no later one, the
+  // detector's words must hold, and the cut slot must be closed and reported with detection
+  // off, whatever its reports hold. Detection is then turned on again for a start symbol and
+  // a slot without symbol 13, and turned off once the RE path is idle, which must close that
+  // slot with the reports of a clean start.
+  int phase_beats;
+  int phase_report_count;
+  int phase_status_count;
+
+  task automatic load_phases();
+    $readmemh(case_file("phase.hex"), phase_words, 0, 10);
+    phase_beats = phase_words[0];
+    phase_report_count = phase_words[9];
+    phase_status_count = phase_words[10];
+    if (re_count + phase_beats > MAX_RE || phase_report_count > MAX_REPORTS || phase_status_count > MAX_STATUS) begin
+      $display("BENCH FAIL: %s holds more phase entries than the bench's arrays", case_folder);
+      $finish;
+    end
+    $readmemh(case_file("phase_re.hex"), re_beats, re_count, re_count + phase_beats - 1);
+    if (phase_report_count > 0) $readmemh(case_file("phase_reports.hex"), phase_reports, 0, phase_report_count - 1);
+    if (phase_status_count > 0) $readmemh(case_file("phase_status.hex"), phase_status, 0, phase_status_count - 1);
+  endtask
+
+  task automatic send_segment(input int first, input int last);
+    @(negedge clk);
+    segment_first = first;
+    segment_end = last;
+    segment_starts <= segment_starts + 1;
+    @(negedge clk);
+    @(negedge clk);
+    wait (re_done);
+  endtask
+
+  task automatic read_counters(output logic [31:0] pairs, output logic [31:0] busy);
+    bit good;
+    ring_read(STATUS_BASE + 8'(STAT_PAIRS), pairs, good);
+    ring_read(STATUS_BASE + 8'(STAT_BUSY), busy, good);
+  endtask
+
+  task automatic detection_cut_phases();
+    logic [31:0] held [0:2];
+    logic [31:0] pairs_before;
+    logic [31:0] busy_before;
+    logic [31:0] value;
+    bit          good;
+    int          cut_sent;
+    int          cut_done;
+    int          index;
+    int          waited;
+    int          segment;
+
+    // CUT
+    segment = re_count + int'(phase_words[1]);
+    cut_slot = int'(re_beats[re_count + int'(phase_words[3])][70:64]);
+    read_counters(pairs_before, busy_before);
+    cut_phase = 1;
+    fork
+      send_segment(re_count, segment);
+    join_none
+    wait (re_next > re_count + int'(phase_words[2]));
+    cut_sent = cycle;
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL] & ~32'd1);
+    cut_done = cycle;
+    for (int i = 0; i < 3; i++) begin
+      ring_read(STATUS_BASE + 8'(STAT_NOISE + i), held[i], good);
+    end
+    wait (re_done);
+    wait_clk(phase_words[7]);
+    $display("BENCH NOTE %t: detection turned off in cycles %0d to %0d, cut symbol accepted in cycles %0d to %0d", $realtime,
+             cut_sent, cut_done, cut_first_cycle, cut_last_cycle);
+    if (cut_first_cycle < 0 || cut_first_cycle >= cut_sent || cut_last_cycle <= cut_done) begin
+      fail("the write that turned detection off did not fall inside the cut symbol");
+    end
+    for (int i = 0; i < 3; i++) begin
+      expect_word(STATUS_BASE + 8'(STAT_NOISE + i), held[i], "detector word held with detection off");
+    end
+    expect_word(STATUS_BASE + 8'(STAT_PAIRS), pairs_before + phase_words[5], "RE pairs written up to the end of the cut symbol");
+    expect_word(STATUS_BASE + 8'(STAT_BUSY), busy_before + phase_words[6], "pass cycles up to the end of the cut symbol");
+    if (cut_reports == 0) fail($sformatf("slot %0d, cut by detection off, gave no report", cut_slot));
+
+    // RESTART AND FLUSH
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL]);
+    report_count = phase_report_count;
+    reports_matched = 0;
+    for (int i = 0; i < MAX_REPORTS; i++) begin
+      report_matched[i] = 1'b0;
+      if (i < report_count) expected_reports[i] = phase_reports[i];
+    end
+    cut_phase = 2;
+    read_counters(pairs_before, busy_before);
+    send_segment(segment, re_count + phase_beats);
+    wait_clk(phase_words[8]);
+    flush_sent = cycle;
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL] & ~32'd1);
+    waited = 0;
+    while (reports_matched < report_count && waited < timeout_cycles) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_clk(2000);
+    check_missing_reports();
+    for (int i = 0; i < phase_status_count; i++) begin
+      index = phase_status[i][71:64];
+      ring_read(STATUS_BASE + 8'(index), value, good);
+      if (index == STAT_PAIRS) value = value - pairs_before;
+      if (index == STAT_BUSY) value = value - busy_before;
+      if (good && value !== phase_status[i][31:0]) begin
+        fail($sformatf("status word %0d reads %h (%0d) after the restart, expected %h (%0d)%s", index, value, value,
+                       phase_status[i][31:0], phase_status[i][31:0],
+                       (index == STAT_PAIRS || index == STAT_BUSY) ? " more than before it" : ""));
+      end
+    end
+    ring_read(ERROR_WORD, value, good);
+    if (good && value[8] !== 1'b0) fail($sformatf("error word %h: a slot was closed by an event of another slot", value));
+    check_overflow_bit();
+    $display("BENCH NOTE: %0d reports of the cut slot %0d, %0d of %0d reports of the restart matched", cut_reports, cut_slot,
+             reports_matched, report_count);
+  endtask
+
   // WATCHDOG
   real watchdog_ns;
 
@@ -1640,7 +1802,7 @@ module eridanus_tb;
     #1;
     wait (case_loaded);
     watchdog_ns = (real'(input_cycles) + real'(timeout_cycles) + 200000.0) * clk_period_ns * (reset_run ? 3.0 : 1.0)
-                  + 200.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS;
+                  + 200.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS + (cut_run ? 300000.0 * clk_period_ns : 0.0);
     #(watchdog_ns);
     $display("BENCH ERROR %t: watchdog after %0d cycles: %0d of %0d RE beats and %0d of %0d LLR beats sent, %0d of %0d reports",
              $realtime, cycle, re_accepted, re_count, llr_accepted, llr_count, reports_matched, report_count);
@@ -1689,6 +1851,7 @@ module eridanus_tb;
     check_missing_reports();
     check_status();
     check_overflow_bit();
+    if (cut_run) detection_cut_phases();
 
     // Second pass of the reset run: core resets in mid-traffic, reports no longer judged.
     // The bench's own LLR codeword replaces the case's, so that the first reset cuts it.

@@ -49,6 +49,7 @@ class Case:
     llr_held_slots: dict = field(default_factory=dict)
     soft_counts: bool = False                    # also expect the format 2 losses (STAT_SOFT0)
     llr_counts: bool = False                     # also expect the LLR input counts and error bit
+    flush: bool = False                          # detection turned off after the RE stream closes the open slot
 
 
 @dataclass
@@ -195,6 +196,8 @@ def run(case):
 
     chain = _Chain(case)
     dropped, idle_cycle = chain.run(beats)
+    if case.flush:
+        chain.reports.flush()
 
     for capture in chain.reports.captures:
         if capture.complete:
