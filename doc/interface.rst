@@ -1066,20 +1066,27 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        the detector calibrates the floor and gives no report (Detection start).
      - every run (the last configuration write, then a calibrating symbol); ``nr_f01``
        (four users in the calibrating symbol, none reported); ``ring_resets`` (words held
-       with detection off, then read after it is turned on, 0x11 as 0xFFFF_FFFF).
+       with detection off, then read after it is turned on, 0x11 as 0xFFFF_FFFF);
+       ``shared_data`` (on again after a cut, the next slot against the model's clean start).
    * - Detection turned off in mid-symbol
      - The RE delay goes on writing the symbol under way and takes in no symbol that starts
        later. The detector stops at once, so its events, jobs and error pulses stop. The
        candidate table closes the open slot once its event queue is empty, and its reports are
        sent. Which detections of the cut symbol and slot are reported is free.
-     - not tested
+     - ``shared_data`` (off at PRB 16 of symbol 12, the format 0 start symbol: words 0x1E and
+       0x1F grow to the end of that symbol only, words 0x11 to 0x13 hold, and the slot's
+       reports come with detection off, their content not compared). A cut in a symbol whose
+       detections wait for a hop estimate fails on the RTL and is not in the bench
+       (Verification, Detection cut)
    * - Detection turned on in mid-symbol, or off and on within one symbol
      - The detector restarts cleared and ignores the PRBs of the symbol under way. The first
        symbol whose PRB 0 then reaches it calibrates the floor (Detection start). The
        reports of the slot in which detection changed are free. From the first slot that starts
        with detection on, with the configuration static, the outcome is as for a clean start.
      - at the detector's own ports only: unit case ``restart_mid`` (off and on within one
-       symbol, the rest of the symbol left, the floor from the next symbol); no bench case
+       symbol, the rest of the symbol left, the floor from the next symbol); no bench case.
+       The clean start after a cut: ``shared_data`` (on again between symbols, the next slot
+       judged in full)
    * - Write of any other configuration word while detection is on
      - Takes effect at once. The outcome for symbols in progress, and for codewords already
        taken by the soft path, is free.

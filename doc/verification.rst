@@ -136,6 +136,22 @@ expected reports compare with it.
      - 72
      - 16
      - expected status words with compare masks
+   * - ``phase.hex``
+     - 32
+     - 16
+     - settings of the detection cut phases (``shared_data`` only, Detection cut)
+   * - ``phase_re.hex``
+     - 128
+     - 32768 less the RE beats
+     - RE beats of the detection cut phases, as in ``re.hex``
+   * - ``phase_reports.hex``
+     - 256
+     - 512
+     - expected reports of the slot after the restart, as in ``reports.hex``
+   * - ``phase_status.hex``
+     - 72
+     - 16
+     - expected status words after the restart, as in ``status.hex``
 
 ``counts.hex`` holds these words, in this order:
 
@@ -188,7 +204,9 @@ expected reports compare with it.
      - cycles from the first traffic cycle to the last RE or LLR beat (information)
    * - 13
      - flags
-     - ``[0]`` print the workload figure, ``[1]`` traffic for the reset run (below)
+     - ``[0]`` print the workload figure, ``[1]`` traffic for the reset run (below),
+       ``[2]`` detection cut phases after the case, ``[3]`` word 7 written while table
+       reports wait
    * - 14
      - measured beat
      - with flag 0, index of the first RE beat of the measured symbol. In a case that drops
@@ -356,7 +374,10 @@ Runs and cases
      - R10, R13; second review case 2
    * - ``shared_data``
      - NR on 36 PRBs with shared-channel QPSK in 20 PRBs of every symbol and five real
-       users (formats 0, 1 and 2); the exact report set bounds the false detections
+       users (formats 0, 1 and 2); the exact report set bounds the false detections. Then
+       the detection cut phases: detection turned off in symbol 12 of slot 8 while its RE
+       beats flow, on again for a start symbol and slot 10 without symbol 13, and off once
+       more to close slot 10 (Detection cut)
      - second review case 1
    * - ``overflow``
      - NR on 100 PRBs: symbol 12 at one RE pair every ``PASSES/2`` cycles (7 at 24 lanes)
@@ -511,7 +532,9 @@ R4 also by the four-state check after reset.
      - 78,335
      - 4,207
 
-Together the cases take about 930,000 cycles. Only the workload runs at the carrier's
+The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment
+and 2,160 after the restart) and about 70,000 cycles to its run. Together the cases take
+about 1,000,000 cycles. Only the workload runs at the carrier's
 16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
 24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
 users, which the block allows because the
@@ -962,6 +985,80 @@ beat was accepted in cycle 31,243 and the clear was done in cycle 31,863. The fi
 pair would fail. At the end bit 0 must be set and word 0x10 must hold the
 660 pairs of both episodes (324 and 336).
 
+Detection cut
+~~~~~~~~~~~~~
+
+When flag 2 of ``counts.hex`` word 13 is set, the run goes on after the case has been judged
+with the beats of ``phase_re.hex``, in two segments. Detection is still on from the case.
+``phase.hex`` holds these words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - meaning
+   * - 0
+     - lines of ``phase_re.hex``
+   * - 1
+     - beats of the cut segment, the first one
+   * - 2
+     - the beat after whose acceptance detection is turned off
+   * - 3, 4
+     - first and last beat of the cut symbol
+   * - 5, 6
+     - RE pairs written (word 0x1F) and pass cycles (word 0x1E) of the cut segment, from the
+       model's RE delay on the beats up to the end of the cut symbol
+   * - 7
+     - cycles to wait after the cut segment
+   * - 8
+     - cycles to wait after the restart segment before detection is turned off
+   * - 9, 10
+     - lines of ``phase_reports.hex`` and ``phase_status.hex``
+
+The cut segment is slot 8, symbols 12 and 13, and symbol 0 of slot 9, with shared-channel
+data in PRBs 8 to 27 and format 0 users in PRBs 3 and 30. Symbol 12 is the format 0 start
+symbol, whose detections need no hop estimate. Once 16 of its 36 PRBs have been sent, the
+bench writes ``CFG_CTRL`` with bit 0 clear, and these must hold:
+
+* The write lands in the cut symbol: its first beat was accepted before the request went
+  out, and its last beat after the answer came back. In the bench-only run
+  ``signoff-benchz`` the write took cycles 74,747 to 75,019 of the cut symbol's 71,482 to
+  78,809.
+* Words 0x11 to 0x13, read right after the write, read the same after the segment.
+* Words 0x1F and 0x1E grow by exactly the pairs and pass cycles of the beats up to the end
+  of the cut symbol (432 and 6,480 at 24 lanes). The RE delay writes the rest of that symbol
+  and takes in neither symbol 13 nor slot 9.
+* Slot 8 gives at least one report before detection is turned on again. Its content is not
+  compared, because which detections of the cut slot are reported is free. A report of
+  slot 8 after detection is on again fails the run. The format 0 user of PRB 3 is judged
+  before the cut, and in ``signoff-benchz`` it was reported with one symbol detected.
+* Every RE beat is forwarded, as in every cycle of every run.
+
+The restart segment follows once detection is on again: a start symbol (slot 9, symbol 13)
+and slot 10, symbols 0 to 3, with three format 1 users of length 4 (two in PRB 30) and the
+same shared-channel data, but no symbol 13. Once the RE path is idle the bench turns
+detection off, which must close slot 10 with an empty queue. The model makes the expected
+reports from these beats alone, as for a clean start, and closes the open slot after them
+(``flush`` of the model's case). Then:
+
+* the reports of slot 10 must match ``phase_reports.hex`` exactly, and none may come before
+  the write that turns detection off,
+* words 0x11 to 0x13 must equal the model's, and words 0x1E and 0x1F must grow by the
+  model's counts of the segment,
+* the error word must show neither bit 8, which a slot closed by another slot's event sets,
+  nor the overflow bit.
+
+A cut in a symbol whose detections wait for a hop estimate (symbol 13, or a format 1 symbol
+other than the start symbol), once one of them has been judged, fails on the current RTL,
+and the run therefore cuts in symbol 12. With the same traffic cut at PRB 16 of symbol 13,
+outside the repository, slot 8 gave no report while detection was off, three reports of
+slot 8 came after it was turned on again (one of them a second entry of PRB 3 under another
+shift), and the error word ended with bit 8 set. A first form of the case, cut in symbol 1
+of a format 1 slot, also ended with bit 8 set. The detection of PRB 3 in symbol 13 waits at the head of the candidates' queue for the hop
+estimate that the symbol's end gives, and the cut symbol never ends there, so the queue does
+not empty while detection is off and the slot is not closed. The reports of slot 10 still
+matched the clean start.
+
 Workload figure
 ~~~~~~~~~~~~~~~
 
@@ -984,10 +1081,11 @@ These outcomes of the interface, where requests meet, have no case yet:
 * A ninth NR format 2 run in the first symbol. Every first-symbol job holds one of the eight
   soft-bit slots, so the ninth run's job also finds no slot, and a case that shows the run
   list's own loss needs the held-slot timing that ``nr_f2_eight`` states by construction.
-* Detection turned off or on in mid-symbol, and a slot flushed by turning detection off.
-  The model closes no slot at the end of its input, so these need the model to take the
-  timing of a configuration write. Detection turned off and on again within one symbol is
-  tested at the detector's own ports only, by the unit case ``restart_mid`` (Unit tests).
+* Detection turned on in mid-symbol. Detection turned off and on again within one symbol
+  is tested at the detector's own ports only, by the unit case ``restart_mid`` (Unit
+  tests). ``shared_data`` turns detection on between symbols only.
+* Detection turned off in a symbol whose detections wait for a hop estimate. It fails on the
+  current RTL and is not in the bench (Detection cut).
 * Configuration writes while reports wait under backpressure, other than the write of
   word 7 in ``backpressure``, queue drops under long backpressure, and the same-cycle order
   of soft-bit slot claims. The model is untimed and cannot say which reports or claims a
@@ -1427,3 +1525,25 @@ repository, to show that it fails.
      - Run ``backpressure`` (sign-off bench only): the LTE format 1 users of slot 7 at PRBs
        22 and 23 came with A = 1 and payload ``0x2``, two unexpected and two missing
        reports. The same check passes on the masked output.
+   * - Testbench copy expecting the last beat of the cut symbol 100 cycles after its first
+     - Run ``shared_data``: the write that turned detection off did not fall inside the cut
+       symbol, the run's only error.
+   * - Testbench copy expecting word 0x12 one higher with detection off
+     - Run ``shared_data``: word 0x12 reads 0xF against 0x10, the only error.
+   * - Testbench copy expecting words 0x1F and 0x1E, in two runs, one higher after the cut
+       segment
+     - Run ``shared_data``: 0xF30 against 0xF31, and 0xE3D0 against 0xE3D1, each the only
+       error.
+   * - Testbench copy asking for two reports of the cut slot
+     - Run ``shared_data``: one report of slot 8 came, and the check failed against two.
+   * - Testbench copy taking the write that closes slot 10 as sent 100,000 cycles later
+     - Run ``shared_data``: all three reports of slot 10 came before it.
+   * - Testbench copy with bit 0 of one expected payload of slot 10 inverted
+     - Run ``shared_data``: one unexpected and one missing report.
+   * - Testbench copy expecting word 0x11 one higher after the restart
+     - Run ``shared_data``: 0x63D2 against 0x63D3, the only error.
+   * - Case cut in symbol 13 instead of 12, the same traffic (made by ``make_cases.py`` with
+       ``CUT_SYMBOL = 13`` outside the repository), on the current RTL
+     - Run ``shared_data``: slot 8 gave no report with detection off, three reports of slot
+       8 came after it was turned on again, and the error word ended with bit 8 set. This
+       is the RTL's outcome, not a fault put in (Detection cut).

@@ -156,10 +156,18 @@ times the whole layout at once.
   detector section; no case covers them.
 - Interface outcomes without a bench case (Verification, section on the untested outcomes):
   the ninth NR format 2 run of a symbol, configuration writes other than the report width
-  (word 7) while reports wait under backpressure, detection turned off or on mid-symbol and a slot flushed by turning it off
-  (tested at the detector's own ports by a unit case only), a counter read in the cycle it
-  counts, an error pulse in the cycle of its clear, the full table of held symbols in the RE
-  delay and the same-cycle order of soft-bit slot claims.
+  (word 7) while reports wait under backpressure, detection turned on mid-symbol (tested at
+  the detector's own ports by a unit case only), a counter read in the cycle it counts, an
+  error pulse in the cycle of its clear, the full table of held symbols in the RE delay and
+  the same-cycle order of soft-bit slot claims. The `shared_data` run turns detection off in
+  the format 0 start symbol and checks the cut slot's close, the restart and a slot closed by
+  turning detection off. Detection turned off in a symbol whose detections wait for a hop
+  estimate does not close the cut slot as the interface states: with the `shared_data`
+  traffic cut in symbol 13 instead of 12, a detection judged before the cut waits at the head
+  of the candidates' queue for a symbol end that never comes, so slot 8 gave no report while
+  detection was off, was closed by the first event of the next slot after the restart (error
+  bit 8) and was reported then, with one extra entry. That cut is left out of the bench until
+  the RTL or the interface changes (Verification, Detection cut).
 - The NR and LTE base-sequence tables and the RM basis were typed in from the standards,
   whose text is not on this machine, and no Python package that the model could import
   holds them either. We read py3gpp 0.6.0, which the polar tests already use,
