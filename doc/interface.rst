@@ -1071,13 +1071,12 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
    * - Detection turned off in mid-symbol
      - The RE delay goes on writing the symbol under way and takes in no symbol that starts
        later. The detector stops at once, so its events, jobs and error pulses stop. The
-       candidate table closes the open slot once its event queue is empty, and its reports are
-       sent. Which detections of the cut symbol and slot are reported is free.
-     - ``shared_data`` (off at PRB 16 of symbol 12, the format 0 start symbol: words 0x1E and
-       0x1F grow to the end of that symbol only, words 0x11 to 0x13 hold, and the slot's
-       reports come with detection off, their content not compared). A cut in a symbol whose
-       detections wait for a hop estimate fails on the RTL and is not in the bench
-       (Verification, Detection cut)
+       candidate table drops the cut symbol's detections that wait for its hop estimate,
+       closes the open slot once its event queue is empty, and sends its reports. Which
+       detections of the cut symbol and slot are reported is free.
+     - ``shared_data`` (off at PRB 16 of symbol 13, whose detections wait for the hop
+       estimate: words 0x1E and 0x1F grow to the end of that symbol only, words 0x11 to 0x13
+       hold, and the slot's reports come with detection off, their content not compared)
    * - Detection turned on in mid-symbol, or off and on within one symbol
      - The detector restarts cleared and ignores the PRBs of the symbol under way. The first
        symbol whose PRB 0 then reaches it calibrates the floor (Detection start). The

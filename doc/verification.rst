@@ -1016,22 +1016,23 @@ with the beats of ``phase_re.hex``, in two segments. Detection is still on from 
      - lines of ``phase_reports.hex`` and ``phase_status.hex``
 
 The cut segment is slot 8, symbols 12 and 13, and symbol 0 of slot 9, with shared-channel
-data in PRBs 8 to 27 and format 0 users in PRBs 3 and 30. Symbol 12 is the format 0 start
-symbol, whose detections need no hop estimate. Once 16 of its 36 PRBs have been sent, the
-bench writes ``CFG_CTRL`` with bit 0 clear, and these must hold:
+data in PRBs 8 to 27 and format 0 users in PRBs 3 and 30. Symbol 13 is the second format 0
+symbol, whose detections wait at the queue head for the symbol's hop estimate. Once 16 of its
+36 PRBs have been sent, the bench writes ``CFG_CTRL`` with bit 0 clear, and these must hold:
 
 * The write lands in the cut symbol: its first beat was accepted before the request went
   out, and its last beat after the answer came back. In the bench-only run
-  ``signoff-benchz`` the write took cycles 74,747 to 75,019 of the cut symbol's 71,482 to
-  78,809.
+  ``signoff-cutfix`` the write took cycles 82,091 to 82,349 of the cut symbol's 78,826 to
+  86,153.
 * Words 0x11 to 0x13, read right after the write, read the same after the segment.
 * Words 0x1F and 0x1E grow by exactly the pairs and pass cycles of the beats up to the end
   of the cut symbol (432 and 6,480 at 24 lanes). The RE delay writes the rest of that symbol
-  and takes in neither symbol 13 nor slot 9.
+  and takes in no symbol of slot 9.
 * Slot 8 gives at least one report before detection is turned on again. Its content is not
   compared, because which detections of the cut slot are reported is free. A report of
-  slot 8 after detection is on again fails the run. The format 0 user of PRB 3 is judged
-  before the cut, and in ``signoff-benchz`` it was reported with one symbol detected.
+  slot 8 after detection is on again fails the run. In ``signoff-cutfix`` slot 8 gave two
+  reports, the format 0 users of PRBs 3 and 30 from symbol 12. The detection of PRB 3 in
+  symbol 13, judged before the cut, waited for the estimate and was dropped.
 * Every RE beat is forwarded, as in every cycle of every run.
 
 The restart segment follows once detection is on again: a start symbol (slot 9, symbol 13)
@@ -1048,16 +1049,16 @@ reports from these beats alone, as for a clean start, and closes the open slot a
 * the error word must show neither bit 8, which a slot closed by another slot's event sets,
   nor the overflow bit.
 
-A cut in a symbol whose detections wait for a hop estimate (symbol 13, or a format 1 symbol
-other than the start symbol), once one of them has been judged, fails on the current RTL,
-and the run therefore cuts in symbol 12. With the same traffic cut at PRB 16 of symbol 13,
-outside the repository, slot 8 gave no report while detection was off, three reports of
-slot 8 came after it was turned on again (one of them a second entry of PRB 3 under another
-shift), and the error word ended with bit 8 set. A first form of the case, cut in symbol 1
-of a format 1 slot, also ended with bit 8 set. The detection of PRB 3 in symbol 13 waits at the head of the candidates' queue for the hop
-estimate that the symbol's end gives, and the cut symbol never ends there, so the queue does
-not empty while detection is off and the slot is not closed. The reports of slot 10 still
-matched the clean start.
+The case first cut symbol 12, the format 0 start symbol, whose detections need no hop
+estimate. The same traffic cut at PRB 16 of symbol 13 failed on the RTL of commit afec68e:
+slot 8 gave no report while detection was off, three reports of slot 8 came after it was
+turned on again (one of them a second entry of PRB 3 under another shift), and the error word
+ended with bit 8 set. A first form of the case, cut in symbol 1 of a format 1 slot, also
+ended with bit 8 set. The detection of PRB 3 in symbol 13 waited at the head of the
+candidates' queue for the hop estimate that the symbol's end gives, and the cut symbol never
+ended there, so the queue did not empty while detection was off. The queue head now drops
+such an entry once detection is off, the intake empty and the estimate engine idle
+(Specification, Reports, Event queue), and the run cuts in symbol 13.
 
 Workload figure
 ~~~~~~~~~~~~~~~
@@ -1084,8 +1085,6 @@ These outcomes of the interface, where requests meet, have no case yet:
 * Detection turned on in mid-symbol. Detection turned off and on again within one symbol
   is tested at the detector's own ports only, by the unit case ``restart_mid`` (Unit
   tests). ``shared_data`` turns detection on between symbols only.
-* Detection turned off in a symbol whose detections wait for a hop estimate. It fails on the
-  current RTL and is not in the bench (Detection cut).
 * Configuration writes while reports wait under backpressure, other than the write of
   word 7 in ``backpressure``, queue drops under long backpressure, and the same-cycle order
   of soft-bit slot claims. The model is untimed and cannot say which reports or claims a
@@ -1526,15 +1525,18 @@ repository, to show that it fails.
        22 and 23 came with A = 1 and payload ``0x2``, two unexpected and two missing
        reports. The same check passes on the masked output.
    * - Testbench copy expecting the last beat of the cut symbol 100 cycles after its first
+       (cut in symbol 12, the case's first form)
      - Run ``shared_data``: the write that turned detection off did not fall inside the cut
        symbol, the run's only error.
-   * - Testbench copy expecting word 0x12 one higher with detection off
+   * - Testbench copy expecting word 0x12 one higher with detection off (cut in symbol 12,
+       the case's first form)
      - Run ``shared_data``: word 0x12 reads 0xF against 0x10, the only error.
    * - Testbench copy expecting words 0x1F and 0x1E, in two runs, one higher after the cut
-       segment
+       segment (cut in symbol 12, the case's first form)
      - Run ``shared_data``: 0xF30 against 0xF31, and 0xE3D0 against 0xE3D1, each the only
        error.
-   * - Testbench copy asking for two reports of the cut slot
+   * - Testbench copy asking for two reports of the cut slot (cut in symbol 12, the
+       case's first form)
      - Run ``shared_data``: one report of slot 8 came, and the check failed against two.
    * - Testbench copy taking the write that closes slot 10 as sent 100,000 cycles later
      - Run ``shared_data``: all three reports of slot 10 came before it.
@@ -1542,8 +1544,9 @@ repository, to show that it fails.
      - Run ``shared_data``: one unexpected and one missing report.
    * - Testbench copy expecting word 0x11 one higher after the restart
      - Run ``shared_data``: 0x63D2 against 0x63D3, the only error.
-   * - Case cut in symbol 13 instead of 12, the same traffic (made by ``make_cases.py`` with
-       ``CUT_SYMBOL = 13`` outside the repository), on the current RTL
+   * - Case cut in symbol 13 instead of 12 on the RTL of commit afec68e, before the queue
+       head dropped an entry that waits for the estimate of a cut symbol
      - Run ``shared_data``: slot 8 gave no report with detection off, three reports of slot
        8 came after it was turned on again, and the error word ended with bit 8 set. This
-       is the RTL's outcome, not a fault put in (Detection cut).
+       was the RTL's outcome, not a fault put in (Detection cut). The case now cuts in
+       symbol 13 and passes on the RTL that drops the entry.

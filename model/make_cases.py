@@ -715,9 +715,10 @@ def case_shared_data(lanes, rng):
     return case, cell, users, []
 
 
-# Detection is turned off in symbol 12 of slot 8, the format 0 start symbol, once 16 of its
-# 36 PRBs have been sent. The write takes about 270 clk cycles, so it lands near PRB 17.
-CUT_SYMBOL = 12
+# Detection is turned off in symbol 13 of slot 8, whose detections wait for the hop estimate,
+# once 16 of its 36 PRBs have been sent. The write takes about 270 clk cycles, so it lands
+# near PRB 17.
+CUT_SYMBOL = 13
 CUT_BEATS = 16 * 12
 CUT_SEED = 2000
 

@@ -18,6 +18,7 @@ module cand_head
   output logic [3:0]      lookup_symbol,
   input  logic [3:0]      hop,
   input  logic            hop_valid,
+  input  logic            hop_busy,
   output logic            clear,
 
   // TABLE UPDATES
@@ -308,6 +309,10 @@ module cand_head
             end else begin
               state <= TOKENS;
             end
+          end else if (!cfg.detect && !intake_busy && !hop_busy) begin
+            // Detection cut this symbol before its end, so its estimate never comes: the
+            // entry is dropped, and the slot closes once the queue is empty.
+            state <= IDLE;
           end
         end
 

@@ -162,6 +162,7 @@ module uci_reports
     .lookup_symbol (lookup_symbol),
     .hop           (hop),
     .hop_valid     (hop_valid),
+    .hop_busy      (hop_busy),
     .clear         (hop_clear),
     .token_valid   (token_valid),
     .token         (token),

@@ -120,7 +120,9 @@ held, a symbol end while at most 15, so the last place always stays free for a s
 Each event that finds no place is dropped, counted in status word 0x16 and flagged on error bit
 6. The queue head takes events in order. It waits for the hop estimate of the entry's symbol
 (symbol ends included), for the update pipeline, for the capture output and for the scan as
-described below.
+described below. With detection off, the intake empty and the estimate engine idle, no symbol
+end can come any more: an entry that still waits for its estimate, a detection of a symbol
+that detection off cut, is then dropped, so the queue empties and the open slot closes.
 
 Candidate key and table
 ~~~~~~~~~~~~~~~~~~~~~~~

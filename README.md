@@ -116,6 +116,10 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   (commit ec99a35), because the `backpressure` run failed when the report width (word 7)
   was written while table reports waited: the header took the new A = 1 and the payload
   kept bit 1 of the two bits decided at the scan.
+- The candidates' queue head drops an entry that waits for the hop estimate of a symbol that
+  detection off cut (commit after afec68e), because `shared_data` with detection turned off
+  in symbol 13 failed: the waiting detection held the queue, so the cut slot stayed open with
+  detection off and was closed by the next slot's event (error bit 8).
 
 ## Flat timing
 
@@ -160,14 +164,8 @@ times the whole layout at once.
   the detector's own ports by a unit case only), a counter read in the cycle it counts, an
   error pulse in the cycle of its clear, the full table of held symbols in the RE delay and
   the same-cycle order of soft-bit slot claims. The `shared_data` run turns detection off in
-  the format 0 start symbol and checks the cut slot's close, the restart and a slot closed by
-  turning detection off. Detection turned off in a symbol whose detections wait for a hop
-  estimate does not close the cut slot as the interface states: with the `shared_data`
-  traffic cut in symbol 13 instead of 12, a detection judged before the cut waits at the head
-  of the candidates' queue for a symbol end that never comes, so slot 8 gave no report while
-  detection was off, was closed by the first event of the next slot after the restart (error
-  bit 8) and was reported then, with one extra entry. That cut is left out of the bench until
-  the RTL or the interface changes (Verification, Detection cut).
+  symbol 13, whose detections wait for the hop estimate, and checks the cut slot's close, the
+  restart and a slot closed by turning detection off.
 - The NR and LTE base-sequence tables and the RM basis were typed in from the standards,
   whose text is not on this machine, and no Python package that the model could import
   holds them either. We read py3gpp 0.6.0, which the polar tests already use,
