@@ -117,7 +117,7 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   was written while table reports waited: the header took the new A = 1 and the payload
   kept bit 1 of the two bits decided at the scan.
 - The candidates' queue head drops an entry that waits for the hop estimate of a symbol that
-  detection off cut (commit after afec68e), because `shared_data` with detection turned off
+  detection off cut (commit 41c895d), because `shared_data` with detection turned off
   in symbol 13 failed: the waiting detection held the queue, so the cut slot stayed open with
   detection off and was closed by the next slot's event (error bit 8).
 
