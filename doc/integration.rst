@@ -8,11 +8,11 @@ level gets from the block and what it must provide. Ports and their behaviour ar
 
 The tables below are written by ``scripts/integration_tables.py`` from one build folder and
 the sign-off command's output on the same layout, into ``integration_tables.rst``. Every
-caption names the run. The figures here come from run ``signoff-release-1``, ``make signoff``
-from a clean clone of commit a1baf87, with ``make ir`` and ``make scan-shift`` run in the same
-build afterwards. Its final DEF is byte for byte the one of the release commit's runs (record
-"Release 1.0"). The paragraphs on traced port paths and on the SPEF files were measured on an
-earlier build of commit f2f9bea and were not repeated on this layout.
+caption names the run. The figures here come from run ``signoff-release-4``, ``make signoff``
+with the release bars from a clean clone of commit c3637d7 (tag ``v1.0``), with ``make ir``
+run in the same build afterwards (``make scan-shift`` is part of ``make signoff``). The
+paragraphs on traced port paths and on the SPEF files were measured on an earlier build of
+commit f2f9bea and were not repeated on this layout.
 After a sign-off run the tables are written again with::
 
     python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus \
@@ -150,8 +150,8 @@ chip must keep its part within what the block leaves, rail by rail:
 
 These drops come from the workload's activity at TT, with the SRAMs at their typical view
 and the specification's fixed figure per macro, so they are estimates. The router's own
-analysis (``make ir``) spreads an activity of 0.1 over every net, about three times the
-workload's power, and serves only to find crowded spots in the layout:
+analysis (``make ir``) spreads an activity of 0.1 over every net, about three and a half
+times the workload's power, and serves only to find crowded spots in the layout:
 
 .. include:: integration_tables.rst
    :start-after: .. begin ir-estimate

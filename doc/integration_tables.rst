@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-1, a1baf87'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-4, c3637d7'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-1, a1baf87)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-1, a1baf87)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-1, a1baf87)
+.. list-table:: Forward pins against their RE input pins (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-1, a1baf87)
+.. list-table:: Supply pins of the abstract, um (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-1, a1baf87)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-1, a1baf87)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - clock
@@ -205,64 +205,64 @@
      - worst slew
    * - ``clk``
      - SS
-     - 25,419
-     - 318.0
-     - 330.4
-     - 345.3
-     - 27.2
+     - 25,420
+     - 336.7
+     - 352.7
+     - 374.8
+     - 38.1
      - 9 to 11
-     - 54.6
+     - 55.3
    * - ``clk``
      - TT
-     - 25,419
-     - 240.1
-     - 250.3
-     - 265.8
-     - 25.7
+     - 25,420
+     - 260.1
+     - 269.3
+     - 287.3
+     - 27.2
      - 9 to 11
-     - 39.9
+     - 38.0
    * - ``clk``
      - FF
-     - 25,419
-     - 195.2
-     - 206.4
-     - 222.0
-     - 26.8
+     - 25,420
+     - 215.8
+     - 223.5
+     - 238.6
+     - 22.8
      - 9 to 11
-     - 33.8
+     - 32.9
    * - ``ring_clk``
      - SS
      - 113
-     - 84.3
-     - 84.8
-     - 85.7
-     - 1.4
+     - 82.0
+     - 82.8
+     - 84.2
+     - 2.2
      - 3 to 3
-     - 15.5
+     - 18.1
    * - ``ring_clk``
      - TT
      - 113
-     - 63.7
-     - 64.2
-     - 65.0
-     - 1.3
+     - 62.0
+     - 62.7
+     - 63.8
+     - 1.8
      - 3 to 3
-     - 11.7
+     - 13.2
    * - ``ring_clk``
      - FF
      - 113
-     - 52.3
-     - 52.9
-     - 53.6
-     - 1.3
+     - 51.1
+     - 51.8
+     - 52.7
+     - 1.6
      - 3 to 3
-     - 10.4
+     - 11.1
 
 .. end clock-trees
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-1, a1baf87)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - clock
@@ -270,22 +270,22 @@
      - largest distance
    * - ``clk``
      - SS
-     - 12.4
+     - 10.6
    * - ``clk``
      - TT
-     - 7.0
+     - 6.1
    * - ``clk``
      - FF
-     - 7.5
+     - 3.9
    * - ``ring_clk``
      - SS
-     - 0.9
+     - 1.4
    * - ``ring_clk``
      - TT
-     - 0.7
+     - 1.1
    * - ``ring_clk``
      - FF
-     - 0.7
+     - 1.0
 
 .. end port-registers
 
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-1, a1baf87)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - chain
@@ -468,14 +468,14 @@
      - M5 x 154.236
    * - 4
      - ``clk``
-     - 1,693
-     - inverted
+     - 1,694
+     - same polarity
      - M5 x 133.644
      - M7 x 155.344
    * - 5
      - ``clk``
-     - 1,694
-     - same polarity
+     - 1,693
+     - inverted
      - M7 x 134.800
      - M5 x 156.492
    * - 6
@@ -486,20 +486,20 @@
      - M7 x 157.648
    * - 7
      - ``clk``
-     - 1,693
-     - inverted
+     - 1,694
+     - same polarity
      - M7 x 137.040
      - M5 x 158.796
    * - 8
      - ``clk``
-     - 1,694
-     - same polarity
+     - 1,693
+     - inverted
      - M5 x 138.204
      - M7 x 159.952
    * - 9
      - ``clk``
-     - 1,693
-     - inverted
+     - 1,694
+     - same polarity
      - M7 x 139.344
      - M5 x 161.052
    * - 10
@@ -510,14 +510,14 @@
      - M7 x 162.192
    * - 11
      - ``clk``
-     - 1,694
-     - same polarity
+     - 1,693
+     - inverted
      - M7 x 141.648
      - M5 x 163.356
    * - 12
      - ``clk``
-     - 1,693
-     - inverted
+     - 1,694
+     - same polarity
      - M5 x 142.764
      - M7 x 164.496
    * - 13
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-1, a1baf87)
+.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - rail
@@ -554,22 +554,22 @@
      - left to the chip
    * - VDD
      - 3.4
-     - 10.5
-     - 1.50%
-     - 10.5
-     - 1.50%
+     - 10.4
+     - 1.49%
+     - 10.6
+     - 1.51%
    * - VSS
      - 3.8
-     - 11.7
-     - 1.67%
-     - 9.3
-     - 1.33%
+     - 10.9
+     - 1.56%
+     - 10.1
+     - 1.44%
 
 .. end ir-drop
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-1, a1baf87)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - rail
@@ -578,27 +578,27 @@
      - worst drop (mV)
      - worst drop
    * - VDD
-     - 598
-     - 10.3
-     - 193.0
-     - 27.61%
+     - 550
+     - 9.2
+     - 113.0
+     - 16.21%
    * - VSS
-     - 598
-     - 10.4
-     - 164.0
-     - 23.42%
+     - 550
+     - 9.4
+     - 158.0
+     - 22.61%
 
 .. end ir-estimate
 
 .. begin power
 
-.. list-table:: Power of the workload at TT, mW (signoff-release-1, a1baf87)
+.. list-table:: Power of the workload at TT, mW (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 152.1
+     - 151.9
    * - SRAMs (estimate)
      - 91.2
    * - flops
@@ -606,7 +606,7 @@
    * - logic
      - 16.1
    * - clock tree
-     - 12.0
+     - 11.8
    * - leakage, part of the above
      - 2.8
 
@@ -614,7 +614,7 @@
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-1, a1baf87)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - clock
@@ -622,31 +622,31 @@
      - TT
      - FF
    * - ``clk``
-     - 309.7
-     - 235.5
-     - 194.9
+     - 332.5
+     - 255.0
+     - 212.4
    * - ``ring_clk``
-     - 78.5
-     - 59.7
-     - 49.4
+     - 76.7
+     - 58.3
+     - 48.3
 
 .. end mean-arrival
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-1, a1baf87)
+.. list-table:: Views in the build's views folder, MB (signoff-release-4, c3637d7)
    :header-rows: 1
 
    * - file
      - size
    * - ``eridanus.gds``
-     - 202.6
+     - 203.0
    * - ``eridanus.lef``
      - 0.1
    * - ``eridanus.v``
-     - 24.7
+     - 24.6
    * - ``eridanus.spef``
-     - 153.9
+     - 155.5
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``

@@ -15,10 +15,14 @@ Runs
 * ``closure-2``: the ECO stage changed to repair hold up to the margin, then ``make signoff
   SIGNOFF_FLAGS=--record`` in the working build at commit f64feec. Every check but the
   bench-based ones passed. The bench, coverage, mutants and gate-level simulation failed on one
-  expectation of ``ring_resets`` (below), which commit 8d33ec3 corrected. The layout is the one
-  that later commits sign off, since no RTL, constraint or flow file changed after f64feec.
+  expectation of ``ring_resets`` (below), which commit 8d33ec3 corrected. No RTL, constraint
+  or flow file changed from f64feec up to commit 26a6975, whose release run
+  (``signoff-release-3``) signed off this same layout.
 * ``signoff-release-1``: ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit
-  598d24e (record "Release 1.0").
+  a1baf87 (record "Release 1.0").
+* ``signoff-release-4``: the same in a clean clone of the release commit c3637d7, after two
+  RTL changes in the report output and the candidates' queue head. The layout was made again
+  by the same scripts and settings, and signed off (record "Release 1.0").
 
 Hold into the soft-bit SRAMs
 ----------------------------

@@ -22,3 +22,5 @@ pdn-m8-vertical,2026-12-22,uncommitted,RTL LANES=24 (M8 north-south without M7 s
 closure-1,2026-12-22,762c1a1,RTL LANES=24 (exact detector energies; hold margin 10 ps),6_final,9.2,0,2.6,0,0,114217,31167
 closure-2,2026-12-22,f64feec,RTL LANES=24 (ECO repairs hold to the margin),signoff FAIL (bench expectation),9.2,0,11.7,0,0,114217,31354
 signoff-release-1,2026-12-22,a1baf87,RTL LANES=24 (release bars),signoff FAIL (gatesim: bench read past its case file),9.2,0,11.7,0,0,114217,31354
+signoff-release-3,2026-12-22,26a6975,RTL LANES=24 (release bars),signoff PASS,9.2,0,11.7,0,0,114217,31354
+signoff-release-4,2026-12-23,c3637d7,RTL LANES=24 (release bars; report payload mask and queue head drop),signoff PASS,12.1,0,11.2,0,0,113243,31306

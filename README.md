@@ -12,49 +12,47 @@ times on the chip.
 
 ![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the regular cyan lines are the M7 supply straps)](runs/eridanus_routing.png)
 
-Both pictures are of the layout of run `signoff-release-1`, drawn by `make image`.
+Both pictures are of the layout of run `signoff-release-4`, drawn by `make image`.
 
-**Status.** Release 1.0 is not signed off yet. The release run from a clean clone of commit
-a1baf87 (`signoff-release-1`, `make signoff` with `--release`, nothing pending) passed 28 checks
-and failed gate-level simulation alone, on a bench fault: the check that a marked LLR beat is
-taken at once read the case file past its end, which only the all-ones start shows. Commit
-6e5531e mends the bench and changes nothing else; its release run (`signoff-release-2`) from a
-clean clone had passed every check it had reached (timing, electrical, IR, power, routing,
-clocks, SDC, LVS, bench, coverage, equivalence) when this was written, and its gate-level simulation,
-DRC and mutant runs were still going. CI passed on a1baf87. The figures below, from
-`signoff-release-1`, are the best of record; the layout of both runs is the same byte for byte
-(record [Release 1.0](runs/release.rst)). Open items are listed below.
+**Status.** Release 1.0 is signed off: commit c3637d7, tag `v1.0`. Run `signoff-release-4`,
+`make signoff` with the release bars (`--release`, nothing pending) from a clean clone of that
+commit with an empty build folder, ended with `SIGNOFF PASS eridanus: 29 passed`, and the own
+checks after it (scan shift through every chain, the four-state check on both netlists and
+the three equivalence proofs) passed. CI passed on the same commit. The run before it,
+`signoff-release-3` on commit 26a6975, also passed; the release commit adds two RTL changes
+that new bench cases asked for (RTL freeze, below). Record [Release 1.0](runs/release.rst).
+Open items are listed below.
 
 ## Targets and results
 
-Figures come from run `signoff-release-1`, `make signoff` with the release bars from a clean
-clone of commit a1baf87, unless the last column says otherwise (records in [runs](runs/),
+Figures come from run `signoff-release-4`, `make signoff` with the release bars from a clean
+clone of commit c3637d7 (tag `v1.0`), unless the last column says otherwise (records in [runs](runs/),
 [Closure with the exact detector energies](runs/exact_energies_closure.rst) and
 [Release 1.0](runs/release.rst)). `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-1 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +9.2 ps (func), +4,238 ps (shift) | signoff-release-1 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.7 ps (FF), +25.3 ps (SS) | signoff-release-1 |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-1 |
-| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 10.0 ps | signoff-release-1 |
-| clock-pin slew at TT | 60 ps | 39.1 ps | signoff-release-1 |
-| SLVT share of cells | <= 25% | 15.6% (20,706 of 132,863) | signoff-release-1, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.50% VDD, 1.67% VSS (11.7 mV), estimate: SRAMs typical only | signoff-release-1 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-4 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +12.1 ps (func), +4,284 ps (shift) | signoff-release-4 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.2 ps (FF), +24.1 ps (SS) | signoff-release-4 |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-4 |
+| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 9.0 ps | signoff-release-4 |
+| clock-pin slew at TT | 60 ps | 37.0 ps | signoff-release-4 |
+| SLVT share of cells | <= 25% | 16.5% (21,732 of 131,874) | signoff-release-4, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.49% VDD, 1.56% VSS (10.9 mV), estimate: SRAMs typical only | signoff-release-4 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-1, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.3% at the floorplan now | signoff-release-1, `make checks` |
-| placed cells | about 86,000 planned | 132,863 (114,217 synthesized) | signoff-release-1 |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8, M9 and thin M7 straps (open item) | signoff-release-1 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-release-1 |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-1 |
-| coverage, lines and branches | >= 90% | 98.3%, 96.6% | signoff-release-1 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-release-1 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-1 |
-| power, workload at TT | | 152.1 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-1 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-4, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-4, `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,874 (113,243 synthesized) | signoff-release-4 |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8, M9 and thin M7 straps (open item) | signoff-release-4 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-release-4 |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-4 |
+| coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-4 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-release-4 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-4 |
+| power, workload at TT | | 151.9 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-4 |
 
 ## Building and testing
 
@@ -83,9 +81,10 @@ equivalence proof.
 
 The sizing parameter `LANES` sets the correlator's rows of 12 lanes. At the smallest lane count
 in range, 24, the block tests one RE pair against all 360 hypotheses every 15 cycles, within
-the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis gives 114,217 cells
-([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes). The cell budget
-of each unit is restated from this synthesis in the specification (Cell budgets).
+the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis of the release commit gives
+113,243 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
+The cell budget of each unit is restated in the specification (Cell budgets) from the
+synthesis of commit 134ab5f, 114,217 cells; the release is 974 cells under it.
 
 ## RTL freeze
 
@@ -128,7 +127,7 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: the block has 132,863 placed cells (114,217 synthesized) at the smallest lane count,
+- Size: the block has 131,874 placed cells (113,243 synthesized) at the smallest lane count,
   against about 86,000 planned. The exact detector energies of the arithmetic requirement
   took the detector from 12,721 to 26,636 synthesized cells, and the correlator grew by
   2,700 cells because the detector now reads the upper accumulator bits. The budgets are
