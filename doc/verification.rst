@@ -595,7 +595,8 @@ Unit tests
 ----------
 
 ``make unit`` runs four quick tests, two at a time, and ``make ci`` runs it first. In one
-run from empty build folders they took 50 s together, most of it the detector bench.
+run from empty build folders in a clean clone of commit c3637d7, with two DRC runs beside
+it, they took 60 s together, most of it the detector bench.
 
 .. list-table::
    :header-rows: 1
