@@ -152,9 +152,98 @@ Hand-off views and integration tables
 them before the sign-off command). The tables of the integration notes were written again
 from that build, after ``make ir``, and the layout pictures of the README come from it.
 
+Further DRC draws
+-----------------
+
+The sign-off command's DRC deck runs on 90 of the die's 450 windows, drawn by a seed. On the
+release layout we ran ``signoff run signoff/eridanus.toml --only drc --seed N -j 4`` with
+seeds 2 to 12 and 14 to 18, each in a folder of its own, two at a time, on a build of the
+release commit in the working tree, whose final DEF has the same SHA-256 as that of
+``signoff-release-4``. Each took 13.5 to 16 minutes and about 4.5 GB. Seed 13 was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - verdict
+     - violations
+     - stock-rule markers, not judged
+   * - default (``signoff-release-4``)
+     - PASS
+     - 0
+     - 58,797
+   * - seed 2
+     - PASS
+     - 0
+     - 54,540
+   * - seed 3
+     - PASS
+     - 0
+     - 59,839
+   * - seed 4
+     - PASS
+     - 0
+     - 60,664
+   * - seed 5
+     - PASS
+     - 0
+     - 58,730
+   * - seed 6
+     - PASS
+     - 0
+     - 56,059
+   * - seed 7
+     - PASS
+     - 0
+     - 55,318
+   * - seed 8
+     - PASS
+     - 0
+     - 58,025
+   * - seed 9
+     - PASS
+     - 0
+     - 57,575
+   * - seed 10
+     - PASS
+     - 0
+     - 57,936
+   * - seed 11
+     - PASS
+     - 0
+     - 55,440
+   * - seed 12
+     - PASS
+     - 0
+     - 58,623
+   * - seed 14
+     - PASS
+     - 0
+     - 56,251
+   * - seed 15
+     - PASS
+     - 0
+     - 57,778
+   * - seed 16
+     - PASS
+     - 0
+     - 58,106
+   * - seed 17
+     - PASS
+     - 0
+     - 57,855
+   * - seed 18
+     - PASS
+     - 0
+     - 59,275
+
+Counted by the centre of each window's clipped layout on a grid of 30 by 15 windows, the 17
+draws cover about 352 distinct windows, so about 98 windows of this layout were not checked.
+
 What was not run or rests on estimates
 --------------------------------------
 
-* The sign-off DRC ran on its default draw of 90 of the 450 windows.
+* The sign-off DRC ran on its default draw and on 16 further draws, about 352 of the 450
+  windows; the others were not checked.
 * SRAM timing, power and IR drop rest on the kit's typical-only SRAM views.
 * The hand-off views were built by ``make views`` in this build and are not committed.

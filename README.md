@@ -47,7 +47,7 @@ clone of commit c3637d7 (tag `v1.0`), unless the last column says otherwise (rec
 | starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-4, `make checks` |
 | placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,874 (113,243 synthesized) | signoff-release-4 |
 | signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8, M9 and thin M7 straps (open item) | signoff-release-4 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows) | signoff-release-4 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 16 further draws, about 352 windows in all) | signoff-release-4; further draws in [Release 1.0](runs/release.rst) |
 | LVS (metal and vias traced to every pin) | pass | pass | signoff-release-4 |
 | coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-4 |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-release-4 |
@@ -186,9 +186,10 @@ times the whole layout at once.
   (detection turned on in mid-symbol, which no bench case does). Mutants 28 and 106 are
   caught by the unit tests that CI runs (RE path and detector), not by the bench, which is
   all that the sign-off command's draw runs. Verification, section "Mutation check".
-- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of this layout. The
-  thirteen draws of the earlier layout (about 315 windows) are not repeated here. SRAM timing,
-  power and drop rest on typical-only views.
+- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release
+  layout and on 16 further draws (seeds 2 to 12 and 14 to 18), all without a violation; they
+  cover about 352 windows, and about 98 were not checked. SRAM timing, power and drop rest
+  on typical-only views.
 
 ## Documents
 
