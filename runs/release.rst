@@ -157,9 +157,9 @@ Further DRC draws
 
 The sign-off command's DRC deck runs on 90 of the die's 450 windows, drawn by a seed. On the
 release layout we ran ``signoff run signoff/eridanus.toml --only drc --seed N -j 4`` with
-seeds 2 to 12 and 14 to 18, each in a folder of its own, two at a time, on a build of the
-release commit in the working tree, whose final DEF has the same SHA-256 as that of
-``signoff-release-4``. Each took 13.5 to 16 minutes and about 4.5 GB. Seed 13 was not run.
+seeds 2 to 12 and 14 to 18, each in a folder of its own, one or two at a time and partly
+beside the release run, on a build of the release commit in the working tree, whose final
+DEF has the same SHA-256 as that of ``signoff-release-4``. Each took 13.5 to 16 minutes and about 4.5 GB. Seed 13 was not run.
 
 .. list-table::
    :header-rows: 1
