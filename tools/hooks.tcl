@@ -1,3 +1,2 @@
 # Options that only the router's own commands take, added to the flow's generic calls.
 set ::tool_options(cts) [list -max_skew $::cts_max_skew -max_slew $::cts_max_slew]
-set ::tool_options(pdngen) [list -feed_rail_ends]
