@@ -51,7 +51,7 @@ $(R)/$(1).odb: $(S)/$(1).sum | $(R) $(P) $(L)
 	$(PLACE_AND_ROUTE) $(4) > $(L)/$(1).log 2>&1 || (tail -20 $(L)/$(1).log; false)
 endef
 
-$(eval $(call stage,1_floorplan,$(B)/synth/eridanus.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl,flow/floorplan.tcl))
+$(eval $(call stage,1_floorplan,$(B)/synth/eridanus.v,flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/pdn_stacks.tcl,flow/floorplan.tcl))
 $(eval $(call stage,2_scan,$(R)/1_floorplan.odb,flow/scan.tcl,flow/scan.tcl))
 $(eval $(call stage,3_place,$(R)/2_scan.odb,flow/place.tcl flow/sites.tcl flow/stitch.tcl flow/scan_tree.tcl,flow/place.tcl))
 $(eval $(call stage,4_cts,$(R)/3_place.odb,flow/cts.tcl,flow/cts.tcl))
@@ -103,7 +103,7 @@ $(B)/eridanus_routing.png: $(B)/eridanus.gds flow/gds_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_picture.py $< $@ > $(L)/9_routing_image.log 2>&1 || (tail -20 $(L)/9_routing_image.log; false)
 
 # POWER FEED POINTS AND DROP ESTIMATE
-# The feed points go under [power] in signoff/eridanus.toml whenever the outline changes.
+# The feed points go under [power] in signoff/eridanus.toml whenever the outline or the straps change.
 power-sources: $(R)/6_final.odb
 	python3 scripts/power_sources.py $(R)/6_final.def
 

@@ -356,3 +356,83 @@ detector unit bench named below pass on it.
        wrap or saturation.
      - Both counts wrap and the lost count stops at 255. The model masks them so.
      - specification only
+
+Supply grid review
+------------------
+
+The power grid section was changed to put the supply on M8 and M9 only, with via stacks from
+every rail and SRAM pin. Before the flow script was written, a reviewer who had no part in
+the change read the requirements and the changed section only, and worked the cases below
+through it with a short model of the rows, the macros, the SRAM pins and the deck's M8 rules.
+The figures of the failing cases are the reviewer's. Each finding was answered in the section
+or in the flow script, and the layout runs named below cover them (record `Power grid on M8
+and M9 <../runs/grid_m8_m9.rst>`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - A rail that runs less than 0.74 um under a segment of its own net (west strip VDD,
+       rails ending at 5.994 under a segment from 5.7) has no merged stack, and its landing
+       in the middle of the strap lies 0.059 um from that segment's end.
+     - Merged stacks may sit anywhere inside the overlap, and a segment end that faces a
+       landing closer than 1 um is shortened to 1.2 um from it.
+     - floorplan report of every run: 0 rails without a stack
+   * - G2
+     - serious
+     - In the 3.23 um channel the free middle of both straps lies over the halo, so 137 VDD
+       and 135 VSS rail pieces have no landing.
+     - A landing may sit anywhere on the part of its strap over the rail, with its V8 cuts
+       20 nm inside M9. Segments that block it are cut or shortened.
+     - floorplan report: 0 rails without a stack
+   * - G3
+     - serious
+     - SRAM pins are not on the rail grid, and 66 pins in 14 macros have a landing that
+       straddles the edge of a segment of their own net, so neither rule applies.
+     - Same as G1: the segment end that faces the landing is shortened, or the landing
+       moves up to 0.2 um along the strap.
+     - floorplan report: 0 SRAM pins without a stack
+   * - G4
+     - serious
+     - The sign-off check draws each SRAM pin's current at the pin centre. A pin that is
+       blocked at one of its two straps reaches the other through up to 6.8 um of 0.096 um
+       M4, and the drop at the correlation buffer comes to about 22 mV on VSS.
+     - Up to three landings on each strap a pin or rail crosses (at the centre and 0.6 um
+       either side), where the M8 rules allow. Not fixed: a pin blocked at its nearer strap
+       still reaches the farther one along M4.
+     - sign-off IR of runs ``grid-2`` and ``grid-4``
+   * - G5
+     - serious
+     - A rail that is blocked at its last strap before a halo hangs up to 15.7 um past its
+       last stack, which adds about 11 mV at three times the average density.
+     - Tried in ``grid-2``: such an end got a landing at its last strap by cutting the
+       segment of the other net. Each cut removes the only segment of that net in its span,
+       so the other net's drop rose by 4 mV, and the rule was taken out.
+     - sign-off IR of runs ``grid-1``, ``grid-2`` and ``grid-4``
+   * - G6
+     - minor
+     - V8 arrays of the top track would stick out of straps that end at 148.509.
+     - The straps run over the whole core height and the segments stay inside the core.
+     - sign-off DRC of run ``grid-1``
+   * - G7
+     - minor
+     - Segments past the last strap of each net at the east edge were not defined.
+     - Segments exist only between two straps of their net.
+     - floorplan report: 0 M8 pieces without a V8
+   * - G8
+     - minor
+     - Three stack columns per strap touch 36 M7 tracks in 8 um, against 12 in release 1.0.
+     - Accepted. The global route's excess stays below that of release 1.0.
+     - global route of every run
+   * - G9
+     - minor
+     - The strap table of the 6.25 um channel had the nets swapped, and other wording slips.
+     - Corrected.
+     - specification only

@@ -36,11 +36,16 @@ set pin_layers_top {M5 M7}
 
 # POWER GRID
 set rail_width 0.018
-set mesh_width 2.0                     ;# the widest that M8 and M9 allow
-set mesh_pitch 8.0                     ;# one VDD and one VSS strap in every pitch
-set mesh_offset 2.0
-set strap_width 0.288                  ;# M7 straps under the mesh
-set stack_columns 2                    ;# cuts across each rail-to-M7 via stack, to keep M3 to M6 open
+set strap_width 2.0                    ;# M9, the widest allowed
+set strap_pitch 8.0                    ;# one VDD and one VSS strap in every pitch
+set strap_offset 1.5                   ;# first VSS strap centre from the die's west edge, VDD 4 um east
+set segment_width 1.89                 ;# M8, centred on a rail, covers seven rails
+set segment_period 44                  ;# rows between repeats of the M8 tracks
+set segment_tracks {4 VSS 15 VDD 26 VSS 37 VDD}
+set segment_end 0.2                    ;# from the strap centre, so the middle of each strap is free
+set segment_clearance 1.0              ;# M8 edges of 1 um or more keep 1 um to all other M8
+set segment_cut 1.2                    ;# either side of a landing that a segment would block
+set landing_offsets {0 -0.6 0.6}       ;# from the strap centre, each taken where the M8 rules allow
 
 # SCAN
 set scan_chains 15                     ;# clk chains; ring_clk has the sixteenth

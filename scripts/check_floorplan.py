@@ -31,6 +31,16 @@ for net, layers in layout.wire_layers.items():
         failures.append(f"net {net} is routed on {sorted(layers)}")
         break
 
+# SUPPLY LAYERS
+# The supply uses M8 and M9. On M3 to M7 it has only the landing metal of its via stacks.
+for net in ("VDD", "VSS"):
+    if net not in layout.supply_wires:
+        failures.append(f"no supply wiring for {net}")
+        continue
+    for (layer, shape), count in sorted(layout.supply_wires[net].items()):
+        if layer in ("M3", "M4", "M5", "M6", "M7"):
+            failures.append(f"{net} has {count} wires on {layer} ({shape or 'no shape'}) that are not vias")
+
 # MACROS: ORIENTATION AND KEEP-OUTS
 halo = float(setting("macro_halo"))
 facing = {"u_re_delay": ("FN", "FN"), "u_reports": ("N", "FN"), "u_soft_path": ("N", "FN"), "u_polar": ("FN", "N")}

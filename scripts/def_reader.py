@@ -31,6 +31,7 @@ class Layout:
         self.cells = {}
         self.pins = {}
         self.wire_layers = {}
+        self.supply_wires = {}
         section = None
         statement = ""
         with open(path) as def_file:
@@ -86,8 +87,17 @@ class Layout:
         if layers:
             self.wire_layers[name] = layers
 
+    # Supply wiring: each piece is a wire with two points or a via with one point and a name.
     def _specialnets(self, text):
-        pass
+        name = re.match(r"\s*-\s+(\S+)", text).group(1)
+        wires = self.supply_wires.setdefault(name, {})
+        for piece in re.split(r"\b(?:ROUTED|NEW)\s+", text)[1:]:
+            layer = piece.split()[0]
+            shape = re.search(r"\+\s+SHAPE\s+(\w+)", piece)
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", piece)
+            if len(points) >= 2:
+                key = (layer, shape.group(1) if shape else "")
+                wires[key] = wires.get(key, 0) + 1
 
     def core(self):
         return (min(r[0] for r in self.rows), min(r[1] for r in self.rows),

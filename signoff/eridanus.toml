@@ -60,29 +60,29 @@ reason = "request and answer words, held from before the handshake level changes
 # POWER
 # Feed points on the M9 straps, no more than 40 um apart on each rail, written by
 # scripts/power_sources.py (make power-sources) from the final layout of a 297.00 x 149.58 um die.
-# They must be written again whenever the outline changes.
+# They must be written again whenever the outline or the straps change.
 [power]
 sources.VDD = [
-  ["M9", 15.080, 19.508], ["M9", 15.080, 56.362], ["M9", 15.080, 93.218], ["M9", 15.080, 130.072],
-  ["M9", 47.080, 19.508], ["M9", 47.080, 56.362], ["M9", 47.080, 93.218], ["M9", 47.080, 130.072],
-  ["M9", 71.080, 19.508], ["M9", 71.080, 56.362], ["M9", 71.080, 93.218], ["M9", 71.080, 130.072],
-  ["M9", 103.080, 19.508], ["M9", 103.080, 56.362], ["M9", 103.080, 93.218], ["M9", 103.080, 130.072],
-  ["M9", 135.080, 19.508], ["M9", 135.080, 56.362], ["M9", 135.080, 93.218], ["M9", 135.080, 130.072],
-  ["M9", 167.080, 19.508], ["M9", 167.080, 56.362], ["M9", 167.080, 93.218], ["M9", 167.080, 130.072],
-  ["M9", 191.080, 19.508], ["M9", 191.080, 56.362], ["M9", 191.080, 93.218], ["M9", 191.080, 130.072],
-  ["M9", 223.080, 19.508], ["M9", 223.080, 56.362], ["M9", 223.080, 93.218], ["M9", 223.080, 130.072],
-  ["M9", 255.080, 19.508], ["M9", 255.080, 56.362], ["M9", 255.080, 93.218], ["M9", 255.080, 130.072],
-  ["M9", 279.080, 19.508], ["M9", 279.080, 56.362], ["M9", 279.080, 93.218], ["M9", 279.080, 130.072],
+  ["M9", 13.500, 19.508], ["M9", 13.500, 56.362], ["M9", 13.500, 93.218], ["M9", 13.500, 130.072],
+  ["M9", 45.500, 19.508], ["M9", 45.500, 56.362], ["M9", 45.500, 93.218], ["M9", 45.500, 130.072],
+  ["M9", 77.500, 19.508], ["M9", 77.500, 56.362], ["M9", 77.500, 93.218], ["M9", 77.500, 130.072],
+  ["M9", 101.500, 19.508], ["M9", 101.500, 56.362], ["M9", 101.500, 93.218], ["M9", 101.500, 130.072],
+  ["M9", 133.500, 19.508], ["M9", 133.500, 56.362], ["M9", 133.500, 93.218], ["M9", 133.500, 130.072],
+  ["M9", 165.500, 19.508], ["M9", 165.500, 56.362], ["M9", 165.500, 93.218], ["M9", 165.500, 130.072],
+  ["M9", 189.500, 19.508], ["M9", 189.500, 56.362], ["M9", 189.500, 93.218], ["M9", 189.500, 130.072],
+  ["M9", 221.500, 19.508], ["M9", 221.500, 56.362], ["M9", 221.500, 93.218], ["M9", 221.500, 130.072],
+  ["M9", 253.500, 19.508], ["M9", 253.500, 56.362], ["M9", 253.500, 93.218], ["M9", 253.500, 130.072],
+  ["M9", 277.500, 19.508], ["M9", 277.500, 56.362], ["M9", 277.500, 93.218], ["M9", 277.500, 130.072],
 ]
 sources.VSS = [
-  ["M9", 19.080, 19.508], ["M9", 19.080, 56.362], ["M9", 19.080, 93.218], ["M9", 19.080, 130.072],
-  ["M9", 43.080, 19.508], ["M9", 43.080, 56.362], ["M9", 43.080, 93.218], ["M9", 43.080, 130.072],
-  ["M9", 75.080, 19.508], ["M9", 75.080, 56.362], ["M9", 75.080, 93.218], ["M9", 75.080, 130.072],
-  ["M9", 107.080, 19.508], ["M9", 107.080, 56.362], ["M9", 107.080, 93.218], ["M9", 107.080, 130.072],
-  ["M9", 131.080, 19.508], ["M9", 131.080, 56.362], ["M9", 131.080, 93.218], ["M9", 131.080, 130.072],
-  ["M9", 163.080, 19.508], ["M9", 163.080, 56.362], ["M9", 163.080, 93.218], ["M9", 163.080, 130.072],
-  ["M9", 195.080, 19.508], ["M9", 195.080, 56.362], ["M9", 195.080, 93.218], ["M9", 195.080, 130.072],
-  ["M9", 219.080, 19.508], ["M9", 219.080, 56.362], ["M9", 219.080, 93.218], ["M9", 219.080, 130.072],
-  ["M9", 251.080, 19.508], ["M9", 251.080, 56.362], ["M9", 251.080, 93.218], ["M9", 251.080, 130.072],
-  ["M9", 283.080, 19.508], ["M9", 283.080, 56.362], ["M9", 283.080, 93.218], ["M9", 283.080, 130.072],
+  ["M9", 17.500, 19.508], ["M9", 17.500, 56.362], ["M9", 17.500, 93.218], ["M9", 17.500, 130.072],
+  ["M9", 41.500, 19.508], ["M9", 41.500, 56.362], ["M9", 41.500, 93.218], ["M9", 41.500, 130.072],
+  ["M9", 73.500, 19.508], ["M9", 73.500, 56.362], ["M9", 73.500, 93.218], ["M9", 73.500, 130.072],
+  ["M9", 105.500, 19.508], ["M9", 105.500, 56.362], ["M9", 105.500, 93.218], ["M9", 105.500, 130.072],
+  ["M9", 137.500, 19.508], ["M9", 137.500, 56.362], ["M9", 137.500, 93.218], ["M9", 137.500, 130.072],
+  ["M9", 161.500, 19.508], ["M9", 161.500, 56.362], ["M9", 161.500, 93.218], ["M9", 161.500, 130.072],
+  ["M9", 193.500, 19.508], ["M9", 193.500, 56.362], ["M9", 193.500, 93.218], ["M9", 193.500, 130.072],
+  ["M9", 225.500, 19.508], ["M9", 225.500, 56.362], ["M9", 225.500, 93.218], ["M9", 225.500, 130.072],
+  ["M9", 249.500, 19.508], ["M9", 249.500, 56.362], ["M9", 249.500, 93.218], ["M9", 249.500, 130.072],
+  ["M9", 281.500, 19.508], ["M9", 281.500, 56.362], ["M9", 281.500, 93.218], ["M9", 281.500, 130.072],
 ]

@@ -128,6 +128,11 @@ layer.
 Power grid
 ~~~~~~~~~~
 
+The supply uses M8 and M9 only. M9 carries the block's supply pins as north-south straps,
+M8 spreads the current east to west between them, and every M1/M2 rail and every SRAM
+supply pin reaches M8 or M9 through via stacks. The only supply metal on M3 to M7 is the
+landing metal of these stacks.
+
 .. list-table::
    :header-rows: 1
 
@@ -139,44 +144,163 @@ Power grid
      - rails on every row edge
      - 0.018 um
      - 0.54 um
-   * - M7
-     - vertical straps under the M9 straps
-     - 0.288 um
-     - 8 um
    * - M8
-     - horizontal straps, VDD and VSS 4 um apart
-     - 2.0 um
-     - 8 um
+     - east-west segments, each from one M9 strap of its net to the next
+     - 1.89 um
+     - four tracks in every 11.88 um (44 rows), two per net
    * - M9
-     - vertical straps, VDD and VSS 4 um apart, the block's supply pins
+     - north-south straps over the whole core height, the block's supply pins; VSS at
+       x = 1.5 + 8k um, VDD at 5.5 + 8k um
      - 2.0 um
      - 8 um
 
-* The M2 rails reach every M7 strap they cross through a stack of vias two cuts wide, which
-  leaves M3 to M6 open for signals. The stacks stop at M7 because a stack to M9 would cross
-  the M8 strap of the other net.
-* M7 joins M8, and M8 joins M9, at every crossing of the same net. Cuts keep a pitch of
-  0.114 um, which the DRC deck needs between M6 and M7 and between M8 and M9.
-* The SRAM supply pins run east to west on M4 and join the M7 straps above them.
-* Where a rail runs on past its last strap beside a macro, a short strap feeds its end.
-* M8 and M9 straps are 2.0 um wide, the widest the layers allow. M7 straps take 7% of the
-  M7 tracks.
+Rules of the kit that decide the layout:
 
-The static drop limit is 3% of the 0.70 V typical supply, 21 mV on each rail. The sign-off
-IR check feeds each rail at points on its M9 straps: rows at most 40 um apart and centred in
-the core, and columns aimed at most 32 um apart, each moved to the nearest strap of its net
-(at most 4 um away), so no two neighbouring points are more than 40 um apart. This is the pitch of at most
+* M8 runs east-west like the rails and the SRAM pins, so a rail never crosses an M8 shape.
+  It lies under one or between two.
+* The DRC deck asks for 1 um between any two M8 shapes where one has an edge of 1 um or
+  more (M8.S.8, measured edge to edge in projection), 0.5 um for edges of 0.5 to 1 um and
+  0.12 um for edges of 0.12 to 0.5 um. A long M8 line therefore keeps a band of 1 um on
+  each side free of all other M8, and a narrow line over every rail, 0.27 um from the
+  next one, is illegal.
+* The stacks keep the cuts of the release 1.0 stacks, which passed the deck: two V2, V3 and
+  V4 cuts (three V4 on an SRAM pin), one V5, one V6 of 0.288 x 0.032 um. New are the M7
+  landing, 0.288 x 0.054 um (M7 must be at least 44 nm tall and exactly as wide as the V6
+  cut), three V7 cuts, the M8 landing, 0.282 x 0.080 um, and two V8 cuts of 0.040 um at a
+  pitch of 0.114 um.
+
+M8 segments
+^^^^^^^^^^^
+
+Each M8 segment starts 0.2 um past the centre of one M9 strap of its net and ends 0.2 um
+before the centre of the next, so it crosses exactly one strap of the other net on the way.
+Its ends land on the two straps of its net through V8 arrays over the 0.8 um of overlap (7 x
+16 cuts), and the middle 0.4 um of every strap stays free of its own net's M8 for the
+landings of single rails. The segments of a net take its two tracks in turn, so a segment
+and its neighbour meet on the same strap 5.94 um apart in height, and M9 carries the current
+between them.
+
+The tracks sit on rails of their own net, rows 4, 15, 26 and 37 of every 44 counted from the
+south core edge (VSS, VDD, VSS, VDD). Centred on a rail, a segment covers exactly seven rails,
+three of its own net and four of the other. Neighbouring tracks are 2.97 um apart, which
+leaves the 1.08 um that M8.S.8 asks for between segments. At any point east to west each
+net has one segment in every 11.88 um, 0.159 um of M8 per um of height, against 0.25 in
+release 1.0. Two segments of a net in the same span would block every rail near either of
+them at the strap between, so the alternation costs the mesh half of its tracks.
+
+M9 straps
+^^^^^^^^^
+
+The straps moved 1.58 um west from release 1.0 (VSS from 3.08 + 8k to 1.5 + 8k), so that every
+channel of rows beside the macros holds a strap of each net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rows
+     - width
+     - VSS strap over the rows
+     - VDD strap over the rows
+   * - west strip
+     - 4.91 um
+     - 1.08 to 2.5
+     - 4.5 to 5.99
+   * - between the correlation buffer and the soft bits
+     - 6.21 um
+     - 192.5 to 194.35
+     - 188.5 to 190.5
+   * - between the soft bits and the path memories
+     - 3.19 um
+     - 232.5 to 233.17
+     - 229.99 to 230.5
+   * - east strip
+     - 8.64 um
+     - 288.5 to 290.5
+     - 292.5 to 294.5
+
+The first VSS strap lies 0.58 um into the die's margin west of the core and keeps its full
+width there.
+
+Stacks
+^^^^^^
+
+A flow script (``flow/pdn_stacks.tcl``) draws the straps, the segments and every stack after
+the grid generator has drawn the rails. It finds the rails, the SRAM pins and the straps by
+query. A rail or pin reaches the grid in two ways:
+
+* Under a segment of its own net (all of its M8 landing inside the segment), it stacks into
+  the segment: a rail 0.4 um inside both ends of the segment, an SRAM pin every 2 um along it.
+* At each strap of its net that it crosses, it stacks to M9 through M8 landings of its own,
+  at the centre of the strap and 0.6 um either side, wherever the landing stays 1 um from
+  every facing M8 edge of 1 um or more and 0.5 um from the other stacks of the same rail or
+  pin. The segment of the other net that crosses a strap moves to the other track at the
+  next strap of the same net, so a rail or pin that it blocks at one strap is free at the
+  next, 8 um on.
+
+A rail or pin that is blocked at every strap it crosses (the short rails of the channels and
+some SRAM pins that straddle a segment edge) gets a landing at its first strap, and the
+segments in the way are cut 1.2 um either side of it, or shortened where their end faces it.
+Every piece keeps a V8 array on a strap of its net, and a piece that no longer reaches one is
+left out. Each cut removes the only segment of that net in its span for one track period, so
+cuts are made only for rails and pins that would otherwise have no stack.
+
+The script counts the stacks of each kind and stops the floorplan on a rail or SRAM pin
+without a stack, and on an M8 piece with no V8 to M9 (``1_floorplan_grid.txt`` in the flow's
+reports). ``scripts/check_floorplan.py`` fails on any supply wire on M3 to M7 that is not a
+via.
+
+Drop
+^^^^
+
+The limit is 3% of the 0.70 V typical supply, 21 mV on each rail. The sign-off IR check feeds
+each rail at points on its M9 straps: rows at most 40 um apart and centred in the core, and
+columns aimed at most 32 um apart, each moved to the nearest strap of its net (at most 4 um
+away), so no two neighbouring points are more than 40 um apart. This is the pitch of at most
 40 um per rail that the integration notes state for the bumps above the block. The points are
 listed under ``[power]`` in ``signoff/eridanus.toml``, written from the final layout by
 ``scripts/power_sources.py`` (``make power-sources``), and must be written again whenever the
-outline changes.
+outline or the straps change.
 
-The router's own grid analysis (``make ir``), at a uniform activity of 0.1 and 562 mW, about
-twice the plan's estimate, gives an average drop of 6.3 mV on VDD and 6.5 mV on VSS. 1.5% of
-the cell pins see more than 21 mV, in a few dense clusters of flops and arithmetic near the
-south edge, where the worst drop is 144 mV. These figures are estimates on a typical-only
-macro model and a uniform activity. The sign-off IR run, with the workload's activity,
-decides, and lower straps go over those clusters if it shows them too.
+The estimate below uses the sign-off check's sheet and via resistances (M1 1.268, M2 0.832,
+M4 0.487, M8 and M9 0.401 ohm per square; 17.2 ohm per V2 or V3 cut, 11.8 per V4 or V5, 8.2 per
+V6 or V7, 6.3 per V8) and the 152 mW of the workload in ``signoff-release-4`` (61 mW in cells,
+91 mW in the SRAMs), which is 5.0 uA/um2 over the core on average.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - working
+     - drop
+   * - mesh around a feed point
+     - 5.9 mA a point (32 x 37 um); M9 1.6 ohm per square north-south, M8 2.5 east-west
+       plus the climbs through M9 between tracks, about 3.2;
+       I / 2 pi x sqrt(1.6 x 3.2) x ln(17 um / 1 um)
+     - 6.0 mV (4.3 in release 1.0)
+   * - rail between stacks
+     - 1.1 uA per um of rail, 27.8 ohm/um for M1 and M2 together, stacks 16 um apart where a
+       segment blocks every second strap: I R L2 / 8
+     - 1.0 mV, 2.9 mV at three times the average density
+   * - rail end at a halo, blocked at its last strap
+     - up to 15.7 um of rail past its last stack: I R L2 / 2
+     - 3.8 mV, 11 mV at three times the average density
+   * - SRAM pin
+     - 0.18 mA a pin drawn at its centre, up to 6.8 um of M4 (5.07 ohm/um) to the strap
+       where it is free, then the stack
+     - up to 12 mV
+   * - worst cell or pin
+     - mesh plus the worst local part
+     - 17 to 21 mV
+
+The estimate leaves no margin, and the sign-off IR run decides. The router's own analysis
+(``make ir``), at a uniform activity of 0.1, serves to find crowded spots only.
+
+Release 1.0 grid
+^^^^^^^^^^^^^^^^
+
+Release 1.0 (commit c3637d7) joined the rails and the SRAM pins to 0.288 um M7 straps under
+each M9 strap, and M7 to 2 um M8 straps every 8 um per net. That departed from requirement 5
+(`Power grid without M7 straps <../../runs/grid_without_m7.rst>`_).
 
 Clocking
 ~~~~~~~~
