@@ -8,8 +8,8 @@ level gets from the block and what it must provide. Ports and their behaviour ar
 
 The tables below are written by ``scripts/integration_tables.py`` from one build folder and
 the sign-off command's output on the same layout, into ``integration_tables.rst``. Every
-caption names the run. The figures here come from run ``signoff-release-4``, ``make signoff``
-with the release bars from a clean clone of commit c3637d7 (tag ``v1.0``), with ``make ir``
+caption names the run. The figures here come from run ``signoff-release-5``, ``make signoff``
+with the release bars from a clean clone of commit 6c2b01b (release 1.1), with ``make ir``
 run in the same build afterwards (``make scan-shift`` is part of ``make signoff``). The
 paragraphs on traced port paths and on the SPEF files were measured on an earlier build of
 commit f2f9bea and were not repeated on this layout.
@@ -119,8 +119,10 @@ edge lie in the middle of their edge.
 Power
 -----
 
-The block's supply pins are its M9 straps, which run north to south over the whole core.
-The block has no ring of its own. The chip joins the straps from above.
+The block's supply pins are its M9 straps, which run north to south over the whole core:
+VSS centred at x = 1.5 + 8k um and VDD at 5.5 + 8k um from the die's west edge. Release 1.0
+had them 1.58 um further east. The block has no ring of its own. The chip joins the straps
+from above.
 
 .. include:: integration_tables.rst
    :start-after: .. begin supply-pins
@@ -174,9 +176,10 @@ Keep-outs and routing over the block
 
 * The abstract blocks M1 to M9 over the whole die. The chip routes no signal over the block
   and places nothing inside its outline.
-* Over the core the block's own M8 mesh runs east to west and its M9 mesh north to south,
-  2.0 um straps with VDD and VSS 4 um apart. Only the layers above M9 are left to the chip,
-  for the supply connections to the M9 straps.
+* Over the core the block's own M8 segments (1.89 um wide, on four tracks in every 11.88 um)
+  run east to west between its M9 straps, and the M9 straps (2.0 um, VDD and VSS 4 um apart)
+  run north to south. The first VSS strap reaches 0.58 um into the margin west of the core.
+  Only the layers above M9 are left to the chip, for the supply connections to the M9 straps.
 * Signals reach the block only at its pins on the die edge, in the pin's own layer. The core
   is 1.08 um inside the die on every side, and that margin holds no cell.
 

@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-4, c3637d7'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-5, 6c2b01b'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-4, c3637d7)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-4, c3637d7)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-4, c3637d7)
+.. list-table:: Forward pins against their RE input pins (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-4, c3637d7)
+.. list-table:: Supply pins of the abstract, um (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - net
@@ -139,21 +139,21 @@
      - 37
      - 2.000
      - 8.000
-     - 6.080 to 296.080
-     - 1.071 to 148.509
+     - 4.500 to 294.500
+     - 1.080 to 148.500
    * - VSS
      - M9
      - 37
      - 2.000
      - 8.000
-     - 2.080 to 292.080
-     - 1.071 to 148.509
+     - 0.500 to 290.500
+     - 1.080 to 148.500
 
 .. end supply-pins
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-4, c3637d7)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-4, c3637d7)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - clock
@@ -206,63 +206,63 @@
    * - ``clk``
      - SS
      - 25,420
-     - 336.7
-     - 352.7
-     - 374.8
-     - 38.1
-     - 9 to 11
-     - 55.3
+     - 319.6
+     - 335.9
+     - 353.8
+     - 34.1
+     - 8 to 10
+     - 55.2
    * - ``clk``
      - TT
      - 25,420
-     - 260.1
-     - 269.3
-     - 287.3
-     - 27.2
-     - 9 to 11
-     - 38.0
+     - 240.9
+     - 250.9
+     - 265.2
+     - 24.3
+     - 8 to 10
+     - 38.4
    * - ``clk``
      - FF
      - 25,420
-     - 215.8
-     - 223.5
-     - 238.6
-     - 22.8
-     - 9 to 11
-     - 32.9
+     - 196.0
+     - 204.9
+     - 216.8
+     - 20.8
+     - 8 to 10
+     - 34.3
    * - ``ring_clk``
      - SS
      - 113
-     - 82.0
-     - 82.8
-     - 84.2
-     - 2.2
-     - 3 to 3
-     - 18.1
+     - 67.6
+     - 68.6
+     - 69.4
+     - 1.8
+     - 2 to 2
+     - 20.0
    * - ``ring_clk``
      - TT
      - 113
-     - 62.0
-     - 62.7
-     - 63.8
-     - 1.8
-     - 3 to 3
-     - 13.2
+     - 50.5
+     - 51.3
+     - 51.9
+     - 1.4
+     - 2 to 2
+     - 14.9
    * - ``ring_clk``
      - FF
      - 113
-     - 51.1
-     - 51.8
-     - 52.7
-     - 1.6
-     - 3 to 3
-     - 11.1
+     - 41.3
+     - 41.9
+     - 42.6
+     - 1.3
+     - 2 to 2
+     - 12.9
 
 .. end clock-trees
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-4, c3637d7)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - clock
@@ -270,22 +270,22 @@
      - largest distance
    * - ``clk``
      - SS
-     - 10.6
+     - 13.0
    * - ``clk``
      - TT
-     - 6.1
+     - 7.8
    * - ``clk``
      - FF
-     - 3.9
+     - 5.0
    * - ``ring_clk``
      - SS
-     - 1.4
+     - 1.0
    * - ``ring_clk``
      - TT
-     - 1.1
+     - 0.8
    * - ``ring_clk``
      - FF
-     - 1.0
+     - 0.7
 
 .. end port-registers
 
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-4, c3637d7)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - chain
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-4, c3637d7)
+.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - rail
@@ -553,23 +553,23 @@
      - left to the chip (mV)
      - left to the chip
    * - VDD
-     - 3.4
-     - 10.4
-     - 1.49%
-     - 10.6
-     - 1.51%
-   * - VSS
      - 3.8
-     - 10.9
-     - 1.56%
-     - 10.1
-     - 1.44%
+     - 17.2
+     - 2.45%
+     - 3.8
+     - 0.55%
+   * - VSS
+     - 3.7
+     - 15.1
+     - 2.16%
+     - 5.9
+     - 0.84%
 
 .. end ir-drop
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-4, c3637d7)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - rail
@@ -578,35 +578,35 @@
      - worst drop (mV)
      - worst drop
    * - VDD
-     - 550
-     - 9.2
-     - 113.0
-     - 16.21%
+     - 561
+     - 14.4
+     - 260.0
+     - 37.19%
    * - VSS
-     - 550
-     - 9.4
-     - 158.0
-     - 22.61%
+     - 561
+     - 14.2
+     - 208.0
+     - 29.75%
 
 .. end ir-estimate
 
 .. begin power
 
-.. list-table:: Power of the workload at TT, mW (signoff-release-4, c3637d7)
+.. list-table:: Power of the workload at TT, mW (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 151.9
+     - 151.8
    * - SRAMs (estimate)
      - 91.2
    * - flops
      - 32.8
    * - logic
-     - 16.1
+     - 16.0
    * - clock tree
-     - 11.8
+     - 11.7
    * - leakage, part of the above
      - 2.8
 
@@ -614,7 +614,7 @@
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-4, c3637d7)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - clock
@@ -622,31 +622,31 @@
      - TT
      - FF
    * - ``clk``
-     - 332.5
-     - 255.0
-     - 212.4
+     - 318.0
+     - 238.0
+     - 195.3
    * - ``ring_clk``
-     - 76.7
-     - 58.3
-     - 48.3
+     - 62.8
+     - 47.2
+     - 38.7
 
 .. end mean-arrival
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-4, c3637d7)
+.. list-table:: Views in the build's views folder, MB (signoff-release-5, 6c2b01b)
    :header-rows: 1
 
    * - file
      - size
    * - ``eridanus.gds``
-     - 203.0
+     - 201.9
    * - ``eridanus.lef``
      - 0.1
    * - ``eridanus.v``
      - 24.6
    * - ``eridanus.spef``
-     - 155.5
+     - 154.9
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``

@@ -151,6 +151,10 @@ of our own, because the grid generator refuses it. We did not try that. An M9 th
 east-west would change the block's supply pins and the feed points of the integration notes,
 so we did not try it either. The departure from requirement 5 stays, and the README lists it.
 
+The stack through an M8 line was tried later as a third attempt, with M8 segments that keep
+the deck's 1 um spacing, and it replaced these straps in release 1.1 (record `Power grid on
+M8 and M9 <grid_m8_m9.rst>`_).
+
 Not run
 -------
 

@@ -24,12 +24,12 @@ three equivalence proofs.
 * ``signoff-release-3``, commit 26a6975 (6e5531e with records only): ``SIGNOFF PASS
   eridanus: 29 passed``, and the own checks after it passed. The make target took 72
   minutes. Its layout is byte for byte that of ``signoff-release-1``, so its figures are the
-  same. This run was not tagged, because two bench cases added after it failed on its RTL:
+  same. This run was not made the release, because two bench cases added after it failed on its RTL:
   a write of the report width while table reports waited gave format 1 reports with a
   payload bit at A (``backpressure``), and detection turned off in a symbol whose
   detections wait for the hop estimate left the cut slot open until the next slot's event
   (``shared_data``). Both were mended in the RTL (README, RTL freeze).
-* ``signoff-release-4``, commit c3637d7, the release commit, tagged ``v1.0``: ``SIGNOFF PASS
+* ``signoff-release-4``, commit c3637d7, the release commit of release 1.0: ``SIGNOFF PASS
   eridanus: 29 passed``; the own checks after it passed (scan shift through every chain,
   the four-state check on the synthesized and the routed netlist, and the layout, word and
   independent RTL equivalence proofs, each exit 0). The make target took 72 minutes
@@ -76,7 +76,7 @@ Figures
    * - figure
      - ``signoff-clean-4`` (commit 1d73f74)
      - ``signoff-release-1`` and ``-3`` (commits a1baf87, 26a6975)
-     - ``signoff-release-4`` (commit c3637d7, ``v1.0``)
+     - ``signoff-release-4`` (commit c3637d7, release 1.0)
    * - synthesized cells
      - 96,626
      - 114,217

@@ -24,3 +24,8 @@ closure-2,2026-12-22,f64feec,RTL LANES=24 (ECO repairs hold to the margin),signo
 signoff-release-1,2026-12-22,a1baf87,RTL LANES=24 (release bars),signoff FAIL (gatesim: bench read past its case file),9.2,0,11.7,0,0,114217,31354
 signoff-release-3,2026-12-22,26a6975,RTL LANES=24 (release bars),signoff PASS,9.2,0,11.7,0,0,114217,31354
 signoff-release-4,2026-12-23,c3637d7,RTL LANES=24 (release bars; report payload mask and queue head drop),signoff PASS,12.1,0,11.2,0,0,113243,31306
+grid-1,2026-12-23,uncommitted,RTL of c3637d7; supply on M8 and M9 (1.35 um segments; one landing a strap),6_final (sign-off IR fail: VDD 3.18%),1.2,0,12.1,0,0,113243,31312
+grid-2,2026-12-23,uncommitted,as grid-1 with 1.89 um segments; three landings a strap; rail ends fed by cuts,6_final (406 router violations; sign-off IR fail: VSS 3.56%),,,,0,406,113243,
+grid-3,2026-12-23,uncommitted,as grid-2 with stacks 0.5 um apart,6_final,3.6,0,12.0,0,0,113243,31325
+grid-4,2026-12-23,uncommitted,as grid-3 without the rail-end cuts; first VSS strap at full width,6_final (sign-off IR 2.45% VDD 2.16% VSS; DRC and LVS pass),6.1,0,12.0,0,0,113243,31251
+signoff-release-5,2026-12-23,6c2b01b,RTL LANES=24 (release bars; supply on M8 and M9 alone),signoff PASS,11.9,0,11.3,0,0,113243,31251

@@ -300,7 +300,8 @@ Release 1.0 grid
 
 Release 1.0 (commit c3637d7) joined the rails and the SRAM pins to 0.288 um M7 straps under
 each M9 strap, and M7 to 2 um M8 straps every 8 um per net. That departed from requirement 5
-(`Power grid without M7 straps <../../runs/grid_without_m7.rst>`_).
+(`Power grid without M7 straps <../../runs/grid_without_m7.rst>`_). The runs that led to the
+grid above are in the record `Power grid on M8 and M9 <../../runs/grid_m8_m9.rst>`_.
 
 Clocking
 ~~~~~~~~

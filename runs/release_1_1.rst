@@ -1,0 +1,103 @@
+Release 1.1
+===========
+
+Release 1.1 is release 1.0 with the supply on M8 and M9 alone (record `Power grid on M8 and
+M9 <grid_m8_m9.rst>`_). The RTL, the outline, the macro and pin placement and the constraints
+are those of release 1.0. The release run is ``make signoff SIGNOFF_FLAGS=--release
+FLOW_THREADS=8`` in a fresh clone with an empty build folder, as for release 1.0.
+
+* A first start, with ``SIGNOFF_FLAGS="--release --record"``, stopped after the layout with
+  ``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your
+  own``. The sign-off command does not record in a release run.
+* ``signoff-release-5``, commit 6c2b01b: ``SIGNOFF PASS eridanus: 29 passed`` (not
+  applicable: frozen, antenna, rebuilt, levels, faults). The own checks after it passed: scan
+  shift through all 16 chains, the four-state check on the synthesized and the routed netlist,
+  and the layout, word and independent-RTL equivalence proofs, each ``EQUIVALENT (exit 0)``.
+  The make target took 69 minutes and at most 12.0 GB. Its final DEF has the same SHA-256
+  as that of the working-tree run ``grid-4``. The record check passed against
+  ``runs/signoff.csv`` as it stood (all figures within 2%).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff-release-4`` (1.0)
+     - ``signoff-release-5`` (1.1)
+   * - static drop, VDD
+     - 1.49%, 10.4 mV
+     - 2.45%, 17.2 mV at ``u_re_delay.read_data[103]`` (25.7, 67.2)
+   * - static drop, VSS
+     - 1.56%, 10.9 mV
+     - 2.16%, 15.1 mV at a correlator clock buffer (67.4, 118.3)
+   * - router's drop estimate (``make ir``, activity 0.1), VDD average and worst
+     - 9.2 mV, 113 mV (550 mW)
+     - 14.4 mV, 260 mV (561 mW)
+   * - the same, VSS
+     - 9.4 mV, 158 mV
+     - 14.2 mV, 208 mV
+   * - power, workload at TT
+     - 151.9 mW (91.2 mW SRAMs)
+     - 151.8 mW (91.2 mW SRAMs)
+   * - gcell edges over the adjusted capacity, first global route and after repair
+     - 974, 888
+     - 536, 540
+   * - M7 signal wire
+     - 62,998 um
+     - 59,309 um
+   * - signal wire, all layers; vias
+     - 868,812 um; 1,325,057
+     - 865,187 um; 1,323,237
+   * - setup slack, func SS and shift SS
+     - +12.1 ps, +4,284 ps
+     - +11.9 ps, +4,288 ps
+   * - hold slack, func FF and SS
+     - +11.2 ps, +24.1 ps
+     - +11.3 ps, +27.2 ps
+   * - clock skew, port skew, clock-pin slew at TT
+     - 23.5 ps, 9.0 ps, 37.0 ps
+     - 25.9 ps, 10.8 ps, 38.0 ps
+   * - synthesized and placed cells
+     - 113,243 and 131,874
+     - 113,243 and 131,519
+   * - utilization, floorplan and routed
+     - 68.1%, 72.0%
+     - 68.1%, 71.9%
+   * - SLVT share
+     - 16.5%
+     - 16.7%
+   * - router violations, DRC violations (default draw), stock-rule markers
+     - 0, 0, 58,797
+     - 0, 0, 60,484
+   * - LVS
+     - pass
+     - pass
+   * - supply metal on M3 to M7 other than via landings (``scripts/check_floorplan.py``)
+     - 82 M7 straps and 37,818 pieces of M5 and M6 fill (fails)
+     - none (passes)
+
+The other figures of the report (bench, coverage, mutants, the SRAMs' power) are those of
+release 1.0, since the RTL and the bench did not change. ``runs/signoff.csv`` was not written
+again: the sign-off command refuses ``--record`` in a release run, and every recorded figure
+of this run lies within 2% of it.
+
+The floorplan rule seen failing
+-------------------------------
+
+``scripts/check_floorplan.py`` on the placed layout of release 1.0 (``signoff-release-4``'s
+build) before the new grid::
+
+    FAIL: VDD has 9407 wires on M5 (DRCFILL) that are not vias
+    FAIL: VDD has 9407 wires on M6 (DRCFILL) that are not vias
+    FAIL: VDD has 39 wires on M7 (STRIPE) that are not vias
+    FAIL: VSS has 9502 wires on M5 (DRCFILL) that are not vias
+    FAIL: VSS has 9502 wires on M6 (DRCFILL) that are not vias
+    FAIL: VSS has 43 wires on M7 (STRIPE) that are not vias
+
+and ``PASS: floorplan and scan`` on the placed and final layouts of release 1.1. The
+floorplan stage's own stop on a rail without a stack was seen on a trial of the script before
+it cut blocking segments (``supply grid: 112 rails or SRAM pins without a stack``), and its
+stop on an M8 piece without a V8 on a trial before pieces that lost their strap were dropped
+(11 pieces).

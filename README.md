@@ -10,49 +10,59 @@ times on the chip.
 
 ![Placement density of the routed block, with the SRAMs and pins](runs/eridanus.png)
 
-![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the regular cyan lines are the M7 supply straps)](runs/eridanus_routing.png)
+![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the short cyan marks in columns are the M7 landings of the supply stacks)](runs/eridanus_routing.png)
 
-Both pictures are of the layout of run `signoff-release-4`, drawn by `make image`.
+Both pictures are of the layout of run `signoff-release-5`, drawn by `make image`.
 
-**Status.** Release 1.0 is signed off: commit c3637d7, tag `v1.0`. Run `signoff-release-4`,
-`make signoff` with the release bars (`--release`, nothing pending) from a clean clone of that
-commit with an empty build folder, ended with `SIGNOFF PASS eridanus: 29 passed`, and the own
-checks after it (scan shift through every chain, the four-state check on both netlists and
-the three equivalence proofs) passed. CI passed on the same commit. The run before it,
-`signoff-release-3` on commit 26a6975, also passed; the release commit adds two RTL changes
-that new bench cases asked for (RTL freeze, below). Record [Release 1.0](runs/release.rst).
+**Status.** Release 1.1 is signed off: commit 6c2b01b, run `signoff-release-5`. It is release
+1.0 with the supply on M8 and M9 alone. `make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`
+(the release bars, nothing pending) in a fresh clone of that commit with an empty build folder
+ended with `SIGNOFF PASS eridanus: 29 passed`, and the own checks after it (scan shift through
+every chain, the four-state check on both netlists and the three equivalence proofs) passed.
+Records [Release 1.1](runs/release_1_1.rst) and [Power grid on M8 and M9](runs/grid_m8_m9.rst).
 Open items are listed below.
+
+Releases are named by commit, since a checkout of the landed branch carries no tags:
+
+| release | commit | run | supply grid |
+|---|---|---|---|
+| 1.1 | 6c2b01b | `signoff-release-5` | M8 and M9, via stacks only |
+| 1.0 | c3637d7 | `signoff-release-4` | M8 and M9 over thin M7 straps ([Release 1.0](runs/release.rst)) |
+
+To build release 1.0, clone the repository, `git checkout c3637d7`, link an empty `build/` and
+run `make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those
+of `signoff-release-4`.
 
 ## Targets and results
 
-Figures come from run `signoff-release-4`, `make signoff` with the release bars from a clean
-clone of commit c3637d7 (tag `v1.0`), unless the last column says otherwise (records in [runs](runs/),
-[Closure with the exact detector energies](runs/exact_energies_closure.rst) and
-[Release 1.0](runs/release.rst)). `LANES` = 24.
+Figures come from run `signoff-release-5`, `make signoff` with the release bars from a clean
+clone of commit 6c2b01b (release 1.1), unless the last column says otherwise (records in
+[runs](runs/), [Closure with the exact detector energies](runs/exact_energies_closure.rst),
+[Release 1.0](runs/release.rst) and [Release 1.1](runs/release_1_1.rst)). `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-4 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +12.1 ps (func), +4,284 ps (shift) | signoff-release-4 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.2 ps (FF), +24.1 ps (SS) | signoff-release-4 |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-4 |
-| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 9.0 ps | signoff-release-4 |
-| clock-pin slew at TT | 60 ps | 37.0 ps | signoff-release-4 |
-| SLVT share of cells | <= 25% | 16.5% (21,732 of 131,874) | signoff-release-4, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.49% VDD, 1.56% VSS (10.9 mV), estimate: SRAMs typical only | signoff-release-4 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-5 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +11.9 ps (func), +4,288 ps (shift) | signoff-release-5 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.3 ps (FF), +27.2 ps (SS) | signoff-release-5 |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-5 |
+| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 10.8 ps | signoff-release-5 |
+| clock-pin slew at TT | 60 ps | 38.0 ps | signoff-release-5 |
+| SLVT share of cells | <= 25% | 16.7% (21,983 of 131,519) | signoff-release-5, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 2.45% VDD (17.2 mV), 2.16% VSS (15.1 mV), estimate: SRAMs typical only | signoff-release-5 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-4, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-4, `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,874 (113,243 synthesized) | signoff-release-4 |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8, M9 and thin M7 straps (open item) | signoff-release-4 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 16 further draws, about 352 windows in all) | signoff-release-4; further draws in [Release 1.0](runs/release.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-4 |
-| coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-4 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-release-4 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-4 |
-| power, workload at TT | | 151.9 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-4 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-5, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-5, `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,519 (113,243 synthesized) | signoff-release-5 |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-5 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in further draws, see the record) | signoff-release-5; further draws in [Release 1.1](runs/release_1_1.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-5 |
+| coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-5 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-release-5 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-5 |
+| power, workload at TT | | 151.8 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-5 |
 
 ## Building and testing
 
@@ -84,7 +94,7 @@ in range, 24, the block tests one RE pair against all 360 hypotheses every 15 cy
 the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis of the release commit gives
 113,243 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
 The cell budget of each unit is restated in the specification (Cell budgets) from the
-synthesis of commit 134ab5f, 114,217 cells; the release is 974 cells under it.
+synthesis of commit 134ab5f, 114,217 cells; release 1.1 is 974 cells under it.
 
 ## RTL freeze
 
@@ -135,12 +145,12 @@ times the whole layout at once.
   architecture changes ([Area of the polar decoder and the correlator lanes](runs/area.rst)).
   The synthesized count is past the 110,000 cells near which the sign-off command's memory
   use on this machine was last measured.
-- Power on a signal layer: the supply grid keeps thin 0.288 um M7 straps under its M8 and M9
-  mesh, every 8 um per net, which departs from the requirement that power use M8 and M9
-  only. In this kit M8 runs east to west like the rails, so no rail crosses an M8 strap, and a
-  grid of via stacks alone (M8 turned north to south) read 6.1% and 8.8% of static drop
-  against the 3% limit and doubled the global-route excess
-  ([Power grid without M7 straps](runs/grid_without_m7.rst)).
+- Supply grid margin: with the supply on M8 and M9 alone the static drop rose from 1.49% and
+  1.56% (release 1.0) to 2.45% and 2.16%, 3.8 mV under the limit on VDD. The kit's DRC deck
+  keeps every long M8 edge 1 um from all other M8, so each net has half the east-west M8 of
+  release 1.0, rails that a segment blocks reach M9 every 16 um, and 117 segments are cut
+  for the rails of the narrow channels, among them every VSS segment between the first two
+  VSS straps beside the west strip ([Power grid on M8 and M9](runs/grid_m8_m9.rst)).
 - From the second review of the plan: LTE format 1 is decided from the first slot only; the
   absolute cyclic-shift hop of NR format 0 is left to the host; soft-bit slots are not
   allocated by codeword length ([Design review](doc/design_review.rst)).
@@ -187,9 +197,8 @@ times the whole layout at once.
   caught by the unit tests that CI runs (RE path and detector), not by the bench, which is
   all that the sign-off command's draw runs. Verification, section "Mutation check".
 - DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release
-  layout and on 16 further draws (seeds 2 to 12 and 14 to 18), all without a violation; they
-  cover about 352 windows, and about 98 were not checked. SRAM timing, power and drop rest
-  on typical-only views.
+  layout and on further draws, all without a violation; the windows not checked are listed in
+  [Release 1.1](runs/release_1_1.rst). SRAM timing, power and drop rest on typical-only views.
 
 ## Documents
 
