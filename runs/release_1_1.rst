@@ -16,6 +16,8 @@ FLOW_THREADS=8`` in a fresh clone with an empty build folder, as for release 1.0
   The make target took 69 minutes and at most 12.0 GB. Its final DEF has the same SHA-256
   as that of the working-tree run ``grid-4``. The record check passed against
   ``runs/signoff.csv`` as it stood (all figures within 2%).
+* CI (``.ci/run`` with an empty HOME in a fresh clone) passed on commit eae5839, which adds
+  only the tools' log excerpts to the release commit, in 1,198 s with all three proofs exit 0.
 
 Before and after
 ----------------
@@ -79,9 +81,14 @@ Before and after
      - none (passes)
 
 The other figures of the report (bench, coverage, mutants, the SRAMs' power) are those of
-release 1.0, since the RTL and the bench did not change. ``runs/signoff.csv`` was not written
-again: the sign-off command refuses ``--record`` in a release run, and every recorded figure
-of this run lies within 2% of it.
+release 1.0, since the RTL and the bench did not change.
+
+``runs/signoff.csv`` held the figures of ``signoff-release-1``. The sign-off command refuses
+``--record`` in a release run, so it was written in a run of its own on the release build,
+``signoff run signoff/eridanus.toml --record --only bench,size,placement,exceptions,slack,power,routing
+-j 4`` (7 passed, 25 minutes), which renewed every recorded figure: cell area 20,440 um2,
+wire length 865,187 um, power 151.8 mW, setup +11.9 ps, hold +11.3 ps, 113,243 synthesized
+cells.
 
 The floorplan rule seen failing
 -------------------------------

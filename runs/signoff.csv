@@ -2,16 +2,16 @@ name,figure,value
 eridanus,bench_re_pair_cycles,15
 eridanus,bench_workload_from_ns,38612.8
 eridanus,bench_workload_to_ns,74140
-eridanus,cell_area_um2,20543.7
+eridanus,cell_area_um2,20440.4
 eridanus,core_area_um2,43465.3
 eridanus,die_area_um2,44425.3
 eridanus,excepted_endpoints,316
 eridanus,exceptions,14
-eridanus,hold_slack_ns,0.011696
+eridanus,hold_slack_ns,0.011292
 eridanus,max_delays_ns,5.6782
 eridanus,period_ns,0.6782
-eridanus,power_mw,152.09
-eridanus,setup_slack_ns,0.009157
-eridanus,synth_cells,114217
+eridanus,power_mw,151.784
+eridanus,setup_slack_ns,0.011935
+eridanus,synth_cells,113243
 eridanus,timed_endpoints,105264
-eridanus,wire_length_um,853316
+eridanus,wire_length_um,865187
