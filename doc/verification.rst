@@ -594,9 +594,14 @@ run gives the same bytes. The model needs Python 3.11 with the packages in
 Unit tests
 ----------
 
-``make unit`` runs four quick tests, two at a time, and ``make ci`` runs it first. In one
-run from empty build folders in a clean clone of commit c3637d7, with two DRC runs beside
-it, they took 60 s together, most of it the detector bench.
+``make unit`` runs four quick tests, two at a time, and ``make ci`` runs it first. The RTL
+benches among them are built with the simulator's two-state build into one executable each,
+through ``tools/unit_sim.py``. Until commit 9dbb090 the scripts called Verilator directly,
+although the simulator serves this step. After the change, in the working tree with DRC runs
+beside it, the four took 27 s from empty build folders, most of it the detector bench, and gave
+the same per-case counts as before. The detector bench with mutant 106 written into a copy of
+``detector.sv`` still failed ``restart_mid`` on the status words (floor 615,558 against
+610,890).
 
 .. list-table::
    :header-rows: 1

@@ -270,8 +270,8 @@ Verification
   with the model. It covers a rejected job, a job whose code cannot be built, a reset in the
   middle of a job followed by a job in the first cycle after the reset, N = 32 to 1024, E
   above and below N, puncturing, shortening, repetition, parity-check bits with and without
-  the row-weight bit, and CRC failures. ``tests/unit/polar/run.sh`` builds it in Verilator
-  and generates new cases. It also passes in the simulator in four states and from random
+  the row-weight bit, and CRC failures. ``tests/unit/polar/run.sh`` builds it with the simulator's
+  two-state build and generates new cases. It also passes in the simulator in four states and from random
   start states, and on the netlist of the trial synthesis.
 * About 1,600 further model codewords passed bit for bit in scratch runs, among them every
   combination of A in {12, 13, 19, 20, 21, 40, 63, 64} with E at and around each N, jobs

@@ -10,9 +10,11 @@ import numpy as np
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
 
 from eridanus_model import correlator, detector, generator, sequences  # noqa: E402
 from eridanus_model.correlator import Tag  # noqa: E402
+import unit_sim  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SOURCES = ["rtl/eridanus_pkg.sv", "sim/ICGx1_ASAP7_75t_R.sv", "rtl/clock_gate.sv"]
@@ -349,13 +351,9 @@ def main():
     failures = ["model: " + text for text in check_model(np.random.default_rng(7))]
     for text in failures:
         print(text)
-    binary = os.path.join(os.path.abspath(args.build), "rows%d" % args.rows, "Vdetector_tb")
-    os.makedirs(os.path.dirname(binary), exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "2", "-Wno-fatal", "-Wno-lint",
-               "-Wno-style", "-GROWS=%d" % args.rows, "--top-module", "detector_tb",
-               "-Mdir", os.path.dirname(binary), "-o", "Vdetector_tb"]
-    command += [os.path.join(ROOT, source) for source in SOURCES] + [os.path.join(HERE, "detector_tb.sv")]
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    sources = [os.path.join(ROOT, source) for source in SOURCES] + [os.path.join(HERE, "detector_tb.sv")]
+    binary = unit_sim.build("detector_tb", sources, os.path.join(os.path.abspath(args.build), "rows%d" % args.rows),
+                            params={"ROWS": args.rows}, assertions=True)
 
     cases = ("mixed", "back_to_back", "lte", "settings", "restart", "restart_mid", "run_list")
     for name in cases:

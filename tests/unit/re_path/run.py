@@ -9,8 +9,10 @@ import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
+sys.path.insert(0, os.path.join(ROOT, "tools"))
 
 from eridanus_model.correlator import Job, Tag, run_re_path  # noqa: E402
+import unit_sim  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 SOURCES = [
@@ -141,12 +143,9 @@ def main():
     args = parser.parse_args()
     os.makedirs(args.build, exist_ok=True)
 
-    binary = os.path.join(args.build, "obj", "Vre_path_tb")
-    command = ["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-GROWS=%d" % args.rows, "--top-module", "re_path_tb", "-Mdir", os.path.join(args.build, "obj")]
-    command += [os.path.join(ROOT, name) for name in SOURCES]
-    command += [os.path.join(HERE, "ICGx1_ASAP7_75t_R.sv"), os.path.join(HERE, "re_path_tb.sv")]
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
+    sources = [os.path.join(ROOT, name) for name in SOURCES]
+    sources += [os.path.join(HERE, "ICGx1_ASAP7_75t_R.sv"), os.path.join(HERE, "re_path_tb.sv")]
+    binary = unit_sim.build("re_path_tb", sources, os.path.join(args.build, "obj"), params={"ROWS": args.rows})
 
     rng = random.Random(2026)
     passed = True
