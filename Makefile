@@ -75,18 +75,23 @@ gds: $(B)/eridanus.gds
 # The timing views come from the functional constraints without driving cells, one corner a session.
 $(B)/views_timing.sdc: constraints/eridanus.sdc
 	( echo 'set_case_analysis 0 [get_ports scan_en]'; sed '/set_driving_cell/d' $< ) > $@
-$(V)/eridanus_%.lib: $(R)/6_final.odb $(B)/views_timing.sdc flow/views.tcl | $(V)
-	VIEW_CORNER=$* VIEW_SDC=$(B)/views_timing.sdc $(PLACE_AND_ROUTE) flow/views.tcl > $(L)/8_views_$*.log 2>&1 || (tail -20 $(L)/8_views_$*.log; false)
+$(V)/eridanus_%.lib: $(R)/6_final.odb $(V)/eridanus.spef $(B)/views_timing.sdc flow/views.tcl | $(V)
+	VIEW_CORNER=$* VIEW_SDC=$(B)/views_timing.sdc VIEW_SPEF=$(V)/eridanus.spef $(PLACE_AND_ROUTE) flow/views.tcl > $(L)/8_views_$*.log 2>&1 || (tail -20 $(L)/8_views_$*.log; false)
 $(V)/eridanus_%.sdc: $(R)/6_final.odb constraints/%.sdc constraints/eridanus.sdc flow/handoff_sdc.tcl | $(V)
 	SDC_MODE=$* $(PLACE_AND_ROUTE) flow/handoff_sdc.tcl > $(L)/8_sdc_$*.log 2>&1 || (tail -20 $(L)/8_sdc_$*.log; false)
 $(V)/eridanus.lef: $(R)/6_final.odb flow/abstract.tcl | $(V)
 	$(PLACE_AND_ROUTE) flow/abstract.tcl > $(L)/8_abstract.log 2>&1 || (tail -20 $(L)/8_abstract.log; false)
 
 # One SPEF serves every corner. The kit has one set of extraction rules, and the sign-off
-# extraction writes the same file for SS, TT and FF.
-views: $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanus_ff.lib $(V)/eridanus.lef $(V)/eridanus_func.sdc $(V)/eridanus_shift.sdc $(B)/eridanus.gds
+# extraction writes the same file for SS, TT and FF. The hand-off SPEF, and the timing views
+# written from it, come from OpenROAD's extraction of the final DEF, which equals sign-off's;
+# the router's own extraction is about 10% heavier (flow/extract.tcl).
+$(V)/eridanus.spef: $(R)/6_final.odb flow/extract.tcl | $(V)
+	EXTRACT_DEF=$(R)/6_final.def EXTRACT_SPEF=$@.part openroad -exit flow/extract.tcl > $(L)/8_extract.log 2>&1 || (tail -20 $(L)/8_extract.log; false)
+	grep -q '^\*D_NET' $@.part || (echo "hand-off SPEF without nets"; false)
+	mv $@.part $@
+views: $(V)/eridanus.spef $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanus_ff.lib $(V)/eridanus.lef $(V)/eridanus_func.sdc $(V)/eridanus_shift.sdc $(B)/eridanus.gds
 	cp $(R)/6_final.v $(V)/eridanus.v
-	cp $(R)/6_final.spef $(V)/eridanus.spef
 	cp $(B)/eridanus.gds $(V)/eridanus.gds
 
 # CLOCK TREE REPORT

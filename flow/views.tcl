@@ -16,7 +16,7 @@ foreach macro $macro_masters {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_db $results/6_final.odb
-read_spef $results/6_final.spef
+read_spef $::env(VIEW_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
