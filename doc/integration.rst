@@ -52,9 +52,9 @@ They are build products and are not committed.
      - the router (``flow/finish.tcl``)
    * - parasitics
      - ``eridanus.spef``
-     - the router's extraction of every signal net of the final layout
+     - an extraction of every signal net of the final layout, equal to sign-off's
      - corner variants, which the kit does not have (below)
-     - the router (``flow/finish.tcl``)
+     - OpenROAD from the final DEF with the kit's rules (``flow/extract.tcl``)
    * - constraints
      - ``eridanus_func.sdc``, ``eridanus_shift.sdc``
      - one file per mode: clocks, port delays with their reference register named, case
@@ -68,7 +68,8 @@ They are build products and are not committed.
        clock tree path of both clocks, minimum period and pulse width, supply pins
      - scan shift mode (``scan_en`` is held at 0 and has no arc), power
      - one session a corner with only that corner's Liberty loaded, from
-       ``constraints/eridanus.sdc`` without its driving cells (``flow/views.tcl``)
+       ``constraints/eridanus.sdc`` without its driving cells, on the hand-off SPEF
+       (``flow/views.tcl``)
 
 The SRAMs have typical Liberty only, derated by 10% at every corner. Every timing arc
 through an SRAM rests on that view and is an estimate. No port arc of the models passes an
@@ -80,11 +81,14 @@ it is an estimate, as are all power and drop figures below.
 One SPEF serves every corner. The kit has one set of extraction rules
 (``rcx_patterns.rules``) with one corner model, so the RC of the wires does not change with
 the corner in the flow or in sign-off. The sign-off command writes a SPEF for each corner,
-and on the integ build its SS, TT and FF files are the same byte for byte, with 118.1 pF of
-wire capacitance at each corner. Note that the hand-off SPEF is the router's own extraction,
-which sums to 130.3 pF over the same 114,473 nets. The hand-off SPEF and the models written
-from it are therefore about 10% heavier in wire capacitance than what sign-off timed. For
-flat timing at the chip level we read the sign-off output's ``parasitics/SS.spef`` instead.
+and on the release 1.1 layout its SS, TT and FF files are the same byte for byte. The
+router's own extraction, which the flow times with, is about 10% heavier: on the release 1.1
+layout (the ``grid-4`` build, whose final DEF is that of ``signoff-release-5``) it summed to
+153.1 pF over 138,574 nets, against 138.7 pF in sign-off's SS file. The hand-off SPEF is
+therefore extracted apart from the flow (``flow/extract.tcl``). On that layout it was equal to
+sign-off's SS file but for the date line, and the timing models are written from it. Until
+commit 9dbb090 (release 1.1 included) the hand-off SPEF was the router's file, and the models
+were written from it.
 
 .. include:: integration_tables.rst
    :start-after: .. begin views
@@ -319,8 +323,6 @@ For scan shift the chip must set up the block as follows:
 Not covered
 -----------
 
-* The hand-off SPEF and timing models are the router's extraction, about 10% heavier in
-  wire capacitance than sign-off's (above).
 * The models do not time mode shift. The chip times scan shift from ``eridanus_shift.sdc``
   with the netlist and SPEF.
 * The abstract carries no antenna figures for the block's pins.
