@@ -99,7 +99,7 @@
       "+test=nr_f2_polar",
       "+test=nr_f2_eight",
       "+test=llr",
-      "+test=shared_data",
+      "+test=shared_data +then=mid_symbol",
       "+test=overflow",
       "+test=backpressure",
       "+test=ring_resets",

@@ -152,6 +152,11 @@ expected reports compare with it.
      - 72
      - 16
      - expected status words after the restart, as in ``status.hex``
+   * - ``restart.hex``
+     - 32
+     - 8
+     - settings of the detection restart (``mid_symbol`` only, Detection restart in
+       mid-symbol)
 
 ``counts.hex`` holds these words, in this order:
 
@@ -206,7 +211,7 @@ expected reports compare with it.
      - flags
      - ``[0]`` print the workload figure, ``[1]`` traffic for the reset run (below),
        ``[2]`` detection cut phases after the case, ``[3]`` word 7 written while table
-       reports wait
+       reports wait, ``[4]`` detection turned off and on again within one symbol
    * - 14
      - measured beat
      - with flag 0, index of the first RE beat of the measured symbol. In a case that drops
@@ -379,6 +384,14 @@ Runs and cases
        beats flow, on again for a start symbol and slot 10 without symbol 13, and off once
        more to close slot 10 (Detection cut)
      - second review case 1
+   * - ``mid_symbol`` (after ``shared_data`` in its run, ``+then=mid_symbol``)
+     - NR on 12 PRBs with a PUCCH region of PRB 8 alone: a clean start and a format 0 user
+       in slot 1, then detection turned off and on again in symbol 13 of slot 2 ahead of
+       its region PRB, which holds a format 0 user. The detector must leave the rest of that
+       symbol, clear its words and calibrate again from symbol 11 of slot 3, so the format
+       0 user of slot 3 is reported from symbol 13 alone (valid 0) and the user of the cut
+       symbol not at all (Detection restart in mid-symbol)
+     -
    * - ``overflow``
      - NR on 100 PRBs: symbol 12 at one RE pair every ``PASSES/2`` cycles (7 at 24 lanes)
        overflows the RE delay at PRB 73; symbol 13 follows once the backlog is gone; format 0
@@ -411,6 +424,12 @@ Runs and cases
        in the full table, the others fall silent. A format 0 user in symbol 13 finds no
        entry and is dropped and counted.
      - R1
+
+The sign-off command takes at most twelve runs, and the cases above fill them. The run of
+``shared_data`` therefore judges ``mid_symbol`` after it (``+test=shared_data
++then=mid_symbol``). Between the two cases the bench resets the core, which returns the
+configuration, the status words and the error word to their defaults, and it then runs the
+second case from its configuration writes as it runs the first.
 
 Every run also checks these in every cycle:
 
@@ -530,6 +549,12 @@ R4 also by the four-state check after reset.
      - 0
      - 8
      - 78,335
+     - 4,207
+   * - ``mid_symbol``
+     - 1,152
+     - 0
+     - 2
+     - 21,274
      - 4,207
 
 The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment
@@ -759,6 +784,8 @@ A run
    expected report has come or the case's timeout has passed.
 #. The status words of ``status.hex`` are read over the ring and compared under their masks.
    The error word is read last.
+#. With ``+then=NAME`` the bench resets the core for 16 cycles and runs the case ``NAME``
+   from step 2 on, judged in the same way. The watchdog allows for both cases.
 
 A watchdog ends a run that hangs, for example on a ring answer that never comes. An LLR
 beat that waits more than 100,000 cycles for ``s_llr_tready`` ends the run at once as a
@@ -1066,6 +1093,102 @@ ended there, so the queue did not empty while detection was off. The queue head 
 such an entry once detection is off, the intake empty and the estimate engine idle
 (Specification, Reports, Event queue), and the run cuts in symbol 13.
 
+Detection restart in mid-symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case ``mid_symbol`` turns detection off and on again inside one symbol that the RE delay
+has taken in, so that the rest of that symbol reaches a detector that has just restarted.
+When flag 4 of ``counts.hex`` word 13 is set, the bench reads ``restart.hex``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - meaning
+   * - 0
+     - the beat after whose acceptance detection is turned off
+   * - 1, 2
+     - first and last beat of the cut symbol
+   * - 3
+     - first beat of the cut symbol's region PRB
+   * - 4 to 6
+     - words 0x11 to 0x13 before the cut symbol, from the model
+   * - 7
+     - cycles to wait, once the beats before the cut symbol have been sent, before those
+       words are read
+
+The carrier has 12 PRBs and the PUCCH region is PRB 8 alone, so every start takes two
+symbols. The start symbol's only sample still waits when the next symbol begins, and that
+symbol calibrates again (Specification, detector section, Floor start). The case sends:
+
+* slot 1, symbols 10 to 13, a clean start with a format 0 user in PRB 8 in symbols 12 and
+  13, which must be reported from both,
+* after a gap of about 1,700 cycles, symbol 13 of slot 2, the cut symbol, with a format 0
+  user in PRB 8,
+* slot 3, symbols 11 to 13, with a format 0 user in PRB 8 in symbols 12 and 13.
+
+Every symbol starts with detection on, so the RE delay takes each one in whole. In the gap
+the bench reads words 0x11 to 0x13, which must equal the model's after slot 1. Once the cut
+symbol's PRB 1 has started, the bench writes ``CFG_CTRL`` with bit 0 clear and, as soon as
+that write is answered, with bit 0 set. The symbols are paced at 17 cycles per RE pair, so a
+PRB takes 204 cycles and one write about 270. Then these must hold:
+
+* Words 0x11 to 0x13, read right after the second write, are 0xFFFF_FFFF, 0 and 0.
+* The write that turns detection off goes out after the cut symbol's first beat was
+  accepted, and the write that turns it on again is answered before the first beat of the
+  cut symbol's region PRB is accepted. Otherwise the run fails, because it would no longer
+  test the restart ahead of that PRB.
+* The reports and status words at the end equal the model's. The detector ignores the rest
+  of the cut symbol, so symbol 11 of slot 3 is the next start symbol and symbol 12
+  calibrates again. The user of slot 3 is then reported from symbol 13 alone (valid 0), the
+  user of the cut symbol gives no report, and slot 2 gives none.
+
+The model gives these values from three runs of its chain. The run over all beats, with
+detection on throughout, gives the RE delay's words (0x10, 0x1E and 0x1F), because the RE
+delay writes the whole cut symbol whatever the detector does. The run over slot 1 alone
+gives the reports of slot 1 and words 0x11 to 0x13 before the cut, and the run over slot 3
+alone, as a clean start, gives its reports and the final words 0x11 to 0x13. The
+candidates' words 0x14 to 0x17 are the sums of the two.
+
+Both writes land well inside the cut symbol. In the bench-only sign-off run of the working
+tree, counted from the acceptance of the cut symbol's first beat, the write that turned
+detection off took cycles 205 to 476 and the one that turned it on again cycles 476 to 742.
+The region PRB started in cycle 1,632 and the symbol ended in cycle 2,431. The simulator
+gave the same cycles within one. The case adds about 33,000 cycles and 0.4 s of Verilator
+time to the run, which took 1.9 s.
+
+Each check of the restart, and the judgement of a second case in one run, was seen to fail
+once with a wrong expectation, in a scratch copy of the case files or of the testbench built
+in Verilator like the sign-off bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrong expectation
+     - what failed
+   * - word 0x12 before the cut given as 0 in ``restart.hex``
+     - the case cannot show the clear, and word 0x12 reads 2 against 0
+   * - word 0x12 before the cut one higher in ``restart.hex``
+     - word 0x12 reads 2 against 3, the only error
+   * - testbench expecting word 0x12 held at 2 after detection is on again
+     - word 0x12 reads 0 against 2, the only error
+   * - testbench taking the beat after beat 0 of ``restart.hex`` as the cut symbol's first
+     - the write that turned detection off went out before that beat, the only error
+   * - testbench taking PRB 1 of the cut symbol as its region PRB
+     - the write that turned detection on was not answered before that PRB started, the only
+       error
+   * - bit 0 of the payload of slot 1's report inverted in ``reports.hex``
+     - one unexpected and one missing report
+   * - word 0x1F one higher in ``status.hex``
+     - word 0x1F reads 1,152 against 1,153, the only error
+
+With ``raw_synced`` stuck at 1 (reset value 1 in a copy of ``detector.sv``), the restarted
+detector takes the cut symbol's region PRB as a floor take. The start symbol's sample is then
+applied as soon as it is judged, the floor loads one symbol early, and symbol 12 of slot 3
+is judged with it. The run failed in Verilator and in the simulator alike. The user of slot
+3 came with both symbols and valid 1 (one unexpected and one missing report), word 0x11
+read 5,809 against 5,883 and word 0x12 read 2 against 1.
+
 Workload figure
 ~~~~~~~~~~~~~~~
 
@@ -1083,14 +1206,18 @@ What the bench cannot see
 * The exact cycle of the overflow pulse is bounded as above.
 * The scan ports are held at 0 and ``scan_out`` is not looked at.
 
-These outcomes of the interface, where requests meet, have no case yet:
+Detection turned off and on again within one symbol, with the rest of that symbol reaching
+the restarted detector, is covered by ``mid_symbol`` in the ``shared_data`` run (Detection
+restart in mid-symbol). These outcomes of the interface, where requests meet, have no case
+yet:
 
 * A ninth NR format 2 run in the first symbol. Every first-symbol job holds one of the eight
   soft-bit slots, so the ninth run's job also finds no slot, and a case that shows the run
   list's own loss needs the held-slot timing that ``nr_f2_eight`` states by construction.
-* Detection turned on in mid-symbol. Detection turned off and on again within one symbol
-  is tested at the detector's own ports only, by the unit case ``restart_mid`` (Unit
-  tests). ``shared_data`` turns detection on between symbols only.
+* Detection turned on in the middle of a symbol that started with detection off. The RE
+  delay does not take such a symbol in, so only words 0x1E and 0x1F would show how the rest
+  of it is handled. ``mid_symbol`` turns detection on in a symbol that started with detection
+  on.
 * Configuration writes while reports wait under backpressure, other than the write of
   word 7 in ``backpressure``, queue drops under long backpressure, and the same-cycle order
   of soft-bit slot claims. The model is untimed and cannot say which reports or claims a
@@ -1227,15 +1354,38 @@ sent-report count bit (now mutant 13), the candidate index bit (now 25), and thr
   ``lte_overflow`` failed (23,040 results, the first difference at result 18,368) and the
   other two passed.
 * Mutant 106 of the control draw, ``raw_synced`` stuck at 1, which takes raw beats before the
-  first PRB 0 after detection is turned on. Every bench case turns detection on between
-  symbols, so it survives the sign-off draw. With the fault written into a copy of
+  first PRB 0 after detection is turned on. While every bench case turned detection on
+  between symbols, it survived the sign-off draw. With the fault written into a copy of
   ``detector.sv`` (its reset value set to 1), the detector unit case ``restart_mid`` failed on
   the status words (floor 615,558 against 610,890 expected) and the other six passed. The
   same case with a region of 16 PRBs did not see the fault, since one more sample then does
-  not move the floor's load.
+  not move the floor's load. The case ``mid_symbol`` now shows it at the ports with a region
+  of PRB 8 alone (Detection restart in mid-symbol). With the fault in a scratch copy of the
+  RTL, the ``shared_data`` run failed in Verilator and in the simulator, because the user of
+  slot 3 came from both symbols and words 0x11 and 0x12 differed.
 
-The sign-off command's mutation check runs the bench alone, so mutants 28 and 106 stay
-survivors in its count, and ``make unit`` in CI is the test that catches them.
+The sign-off command's mutation check runs the bench alone, so mutant 28 stays a survivor in
+its count, and ``make unit`` in CI is the test that catches it. A ``--only coverage,mutants``
+run on the working tree with ``mid_symbol`` gave these results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - caught
+     - bar
+     - survivors
+   * - all modules
+     - 26 of 30
+     - 26
+     - 4, 13, 25 and 28 (above)
+   * - control logic
+     - 19 of 20
+     - 14
+     - 91 (above)
+
+Mutant 106 was caught by the run ``test=shared_data,then=mid_symbol``. Coverage in the same
+run was 98.5% of lines and 97.0% of branches.
 
 Proof of mutant 91
 ~~~~~~~~~~~~~~~~~~

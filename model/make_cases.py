@@ -120,6 +120,11 @@ class StartSymbolFormat0(NrFormat0):
 
 
 @dataclass
+class CutSymbolFormat0(NrFormat0):
+    """NR format 0 user sent in the symbol in which detection is turned off and on again."""
+
+
+@dataclass
 class Format1Burst(NrFormat1):
     """NR format 1 user that sends only its first symbols and is silent for the rest."""
     sent: int = 1
@@ -184,7 +189,7 @@ def write_case(root, case, expected):
     last_re = case.re_beats[-1].cycle if case.re_beats else 0
     llr_cycles = sum(beat.idle + 1 for beat in case.llr_beats)
     flags = (int(case.workload) | (int(case.reset_run) << 1) | (int(getattr(case, "detection_cut", False)) << 2)
-             | (int(getattr(case, "late_write", False)) << 3))
+             | (int(getattr(case, "late_write", False)) << 3) | (int(getattr(case, "restart", None) is not None) << 4))
     counts = [
         FORMAT_VERSION, case.lanes, len(writes), len(case.re_beats), len(case.llr_beats),
         len(expected.reports), len(status), case.ready_high | (case.ready_low << 16),
@@ -257,10 +262,14 @@ def compare(users, codewords, expected, cell, words):
     for user in users:
         fields, payload = truth_fields(user, cell, words)
         short = isinstance(user, Format1Burst) and user.sent < user.symbols
-        quiet = isinstance(user, StartSymbolFormat0)
+        quiet = None
+        if isinstance(user, StartSymbolFormat0):
+            quiet = "sent in the start symbol"
+        elif isinstance(user, CutSymbolFormat0):
+            quiet = "sent in the symbol cut by the restart"
         wanted.append((user.name or type(user).__name__, fields, payload, short, quiet))
     for name, payload_bits, fields in codewords:
-        wanted.append((name, fields, payload_bits, False, False))
+        wanted.append((name, fields, payload_bits, False, None))
     silent = 0
     for name, fields, payload, short, quiet in wanted:
         match = None
@@ -272,7 +281,7 @@ def compare(users, codewords, expected, cell, words):
             silent += 1
             continue
         if match is None and quiet:
-            lines.append("%-10s not reported, sent in the start symbol %s" % (name, fields))
+            lines.append("%-10s not reported, %s %s" % (name, quiet, fields))
             continue
         if match is None:
             lines.append("%-10s missed  %s" % (name, fields))
@@ -812,6 +821,92 @@ def write_phases(root, case):
                 [(index << 64) | (0xFFFFFFFF << 32) | (value & 0xFFFFFFFF) for index, value in status])
 
 
+# Detection is turned off once PRB 1 of the cut symbol has started and turned on again as
+# soon as that write is answered. Each write takes about 270 clk cycles, so they are
+# answered in PRBs 2 and 3, well before the region PRB.
+RESTART_REGION_PRB = 8
+RESTART_OFF_BEATS = 12
+RESTART_READ_CYCLES = 1000                       # three ring reads and their posting
+
+
+@dataclass
+class Restart:
+    off_beat: int                                # beat after whose acceptance detection is turned off
+    cut_first: int
+    cut_last: int
+    region_beat: int                             # first beat of the cut symbol's region PRB
+    before: tuple                                # words 0x11 to 0x13 before the cut
+    settle: int                                  # cycles after the last beat before the cut, before the reads
+
+
+def case_mid_symbol(lanes, rng):
+    """Detection turned off and on again within one symbol that the RE delay takes in.
+
+    The PUCCH region is PRB 8 alone, so every start takes two symbols: the start symbol's
+    only sample is still waiting when the next symbol starts, which therefore calibrates
+    again. Slot 1 is a clean start with a format 0 user in symbols 12 and 13. Symbol 13 of
+    slot 2 is the cut symbol, with a format 0 user in the region PRB. The restart leaves the
+    rest of it, so symbol 11 of slot 3 is the next start symbol and symbol 12 calibrates
+    again. The format 0 user of slot 3 is then reported from symbol 13 alone. A detector that
+    took the cut symbol's region PRB after the restart would load the floor one symbol early
+    and report that user from both symbols.
+    """
+    cell = Cell(n_prb=12, hopping_id=404)
+    words = config_words(12, region=(RESTART_REGION_PRB, RESTART_REGION_PRB),
+                         candidates=dict(f1_on=0, f0_start=12, f0_two=1))
+    step = passes(lanes) + 1
+    prb = RESTART_REGION_PRB
+    before_users = [NrFormat0(prb=prb, slot=1, start=12, symbols=2, m0=3, harq=(1,), name="before")]
+    cut_users = [CutSymbolFormat0(prb=prb, slot=2, start=13, symbols=1, m0=7, harq=(0,), name="cut")]
+    after_users = [NrFormat0(prb=prb, slot=3, start=12, symbols=2, m0=5, harq=(0, 1), name="after")]
+    before = transmit(cell, before_users, nr_symbols(1, [11, 12, 13]), rng, idle=step)
+    cut = transmit(cell, cut_users, [(2, 13)], rng, idle=step, calibrate=False)
+    after = transmit(cell, after_users, nr_symbols(3, [12, 13]), rng, idle=step)
+
+    # The detector's words are read in the gap before the cut symbol, once the last symbol
+    # before it has been judged.
+    expected_before = top.run(top.Case("mid_symbol", lanes, words, copy_beats(before)))
+    settle = expected_before.idle_cycle - before[-1].cycle + 500
+    cut[0].idle = settle + RESTART_READ_CYCLES
+    beats = channel.number_cycles(copy_beats(before + cut + after))
+
+    # The RE delay takes in every symbol, because each starts with detection on, so its
+    # counts come from the whole stream. The detector and the candidates see the stream
+    # before the cut symbol and, as after a clean start, the stream after it.
+    whole = top.run(top.Case("mid_symbol", lanes, words, copy_beats(beats)))
+    expected_after = top.run(top.Case("mid_symbol", lanes, words, copy_beats(after)))
+    status = dict(whole.status)
+    for index in (top.STAT_NOISE, top.STAT_DET0, top.STAT_DET0 + 1):
+        status[index] = expected_after.status[index]
+    for index in range(top.STAT_CAND0, top.STAT_CAND0 + 4):
+        status[index] = expected_before.status[index] + expected_after.status[index]
+    expected = top.Expected(
+        forward=whole.forward, reports=expected_before.reports + expected_after.reports, status=status,
+        first_dropped=None, dropped=whole.dropped, idle_cycle=whole.idle_cycle,
+        notes=["before the cut: " + note for note in expected_before.notes]
+        + ["after the restart: " + note for note in expected_after.notes])
+    if whole.dropped:
+        raise SystemExit("mid_symbol dropped RE pairs")
+
+    cut_first = len(before)
+    case = top.Case("mid_symbol", lanes, words, beats)
+    case.restart = Restart(
+        off_beat=cut_first + RESTART_OFF_BEATS, cut_first=cut_first, cut_last=cut_first + len(cut) - 1,
+        region_beat=cut_first + prb * 12,
+        before=tuple(expected_before.status[index] for index in (top.STAT_NOISE, top.STAT_DET0, top.STAT_DET0 + 1)),
+        settle=settle)
+    case.expected = expected
+    return case, cell, before_users + cut_users + after_users, []
+
+
+def write_restart(root, case):
+    """restart.hex of a case that turns detection off and on again within one symbol."""
+    restart = case.restart
+    words = [restart.off_beat, restart.cut_first, restart.cut_last, restart.region_beat] + list(restart.before)
+    words.append(restart.settle)
+    write_lines(os.path.join(root, case.name, "restart.hex"), 32, words)
+
+
 def case_overflow(lanes, rng):
     cell = Cell(n_prb=100, hopping_id=13)
     slot = 2
@@ -915,6 +1010,7 @@ CASES = {
     "ring_resets": case_ring_resets,
     "table_full": case_table_full,
     "nr_f2_eight": case_nr_f2_eight,
+    "mid_symbol": case_mid_symbol,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
@@ -923,7 +1019,7 @@ SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
 def make(name, lanes, root):
     rng = np.random.default_rng(SEEDS[name])
     case, cell, users, codewords = CASES[name](lanes, rng)
-    expected = top.run(case)
+    expected = getattr(case, "expected", None) or top.run(case)
     if name == "overflow" and not expected.dropped:
         raise SystemExit("the overflow case lost no RE pair at %d lanes" % lanes)
     if name == "overflow":
@@ -937,6 +1033,8 @@ def make(name, lanes, root):
     write_case(root, case, expected)
     lines = compare(users, codewords, expected, cell, case.config)
     lines += expected.notes
+    if getattr(case, "restart", None):
+        write_restart(root, case)
     if getattr(case, "phases", None):
         write_phases(root, case)
         lines.append("after the main pass, detection turned off in slot 8 symbol %d and on again for slot 10:" % CUT_SYMBOL)

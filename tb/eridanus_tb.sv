@@ -124,6 +124,7 @@ module eridanus_tb;
   logic [31:0] phase_words [0:15];
   logic [255:0] phase_reports [0:MAX_REPORTS-1];
   logic [71:0] phase_status [0:MAX_STATUS-1];
+  logic [31:0] restart_words [0:7];
 
   int config_count;
   int re_count;
@@ -141,6 +142,7 @@ module eridanus_tb;
   bit reset_run;
   bit late_write_run;                            // a report word written while table reports wait
   bit cut_run;                                   // detection turned off in mid-symbol after the case
+  bit restart_run;                               // detection turned off and on again within one symbol
   int measured_first;
   int second_dropped;                            // first dropped beat of a second overflow episode, or -1
   logic [31:0] error_bits;                       // error bits the case must leave set, besides overflow
@@ -203,6 +205,7 @@ module eridanus_tb;
     reset_run = counts[13][1];
     cut_run = counts[13][2];
     late_write_run = counts[13][3];
+    restart_run = counts[13][4];
     measured_first = counts[14];
     second_dropped = (!workload_run && counts[11] != 0 && counts[14] != 0) ? int'(counts[14]) : -1;
     error_bits = counts[15];
@@ -217,6 +220,7 @@ module eridanus_tb;
     if (report_count > 0) $readmemh(case_file("reports.hex"), expected_reports, 0, report_count - 1);
     if (status_count > 0) $readmemh(case_file("status.hex"), expected_status, 0, status_count - 1);
     if (cut_run) load_phases();
+    if (restart_run) $readmemh(case_file("restart.hex"), restart_words, 0, 7);
     for (int i = 0; i < MAX_REPORTS; i++) begin
       report_matched[i] = 1'b0;
     end
@@ -319,6 +323,15 @@ module eridanus_tb;
   int          cut_first_cycle = -1;             // cycles the cut symbol's first and last beats were accepted
   int          cut_last_cycle = -1;
   int          flush_sent = -1;                  // cycle of the write that turns detection off after the restart
+
+  // Detection restart in mid-symbol: cycles of the two writes and of the cut symbol's beats
+  int          restart_off_sent = -1;
+  int          restart_off_done = -1;
+  int          restart_on_sent = -1;
+  int          restart_on_done = -1;
+  int          restart_first_cycle = -1;         // first beat of the cut symbol accepted
+  int          restart_region_cycle = -1;        // first beat of its region PRB
+  int          restart_last_cycle = -1;
 
   // Reset checks
   int  tready_errors = 0;
@@ -443,6 +456,9 @@ module eridanus_tb;
       if (re_next == re_count - 1 && pass_number == 0) measured_to_ns = $realtime;
       if (cut_run && re_next == re_count + int'(phase_words[3])) cut_first_cycle = cycle - 1;
       if (cut_run && re_next == re_count + int'(phase_words[4])) cut_last_cycle = cycle - 1;
+      if (restart_run && re_next == int'(restart_words[1])) restart_first_cycle = cycle - 1;
+      if (restart_run && re_next == int'(restart_words[3])) restart_region_cycle = cycle - 1;
+      if (restart_run && re_next == int'(restart_words[2])) restart_last_cycle = cycle - 1;
     end
     if (llr_handshake) llr_accepted++;
 
@@ -1795,14 +1811,94 @@ module eridanus_tb;
              reports_matched, report_count);
   endtask
 
+  // DETECTION RESTART IN MID-SYMBOL
+  // Every symbol of the case starts with detection on, so the RE delay takes each one in
+  // whole. In the gap before the cut symbol the detector's words must hold the model's
+  // values. Once the cut symbol's PRB 1 has started, detection is turned off, and on again
+  // as soon as that write is answered. The restart must clear the words at once, and the
+  // rest of the cut symbol, which reaches the detector after it, must leave no trace: the
+  // run judges every report and status word against the model, which starts afresh at the
+  // next symbol. Both writes must fall inside the cut symbol and ahead of its region PRB,
+  // or the run does not test what it is meant to.
+  task automatic mid_symbol_restart();
+    wait (re_next >= int'(restart_words[1]));
+    wait_clk(restart_words[7]);
+    if (restart_words[4] == 32'hFFFF_FFFF || restart_words[5] == 32'd0) begin
+      fail($sformatf("the case gives words 0x11 and 0x12 before the cut as %h and %h, so the restart's clear cannot be seen",
+                     restart_words[4], restart_words[5]));
+    end
+    for (int i = 0; i < 3; i++) begin
+      expect_word(STATUS_BASE + 8'(STAT_NOISE + i), restart_words[4 + i], "detector word before the cut symbol");
+    end
+    wait (re_next > int'(restart_words[0]));
+    restart_off_sent = cycle;
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL] & ~32'd1);
+    restart_off_done = cycle;
+    restart_on_sent = cycle;
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL]);
+    restart_on_done = cycle;
+    for (int i = 0; i < 3; i++) begin
+      expect_word(STATUS_BASE + 8'(STAT_NOISE + i), (i == 0) ? 32'hFFFF_FFFF : 32'd0,
+                  "detector word after detection was turned on in mid-symbol");
+    end
+  endtask
+
+  task automatic check_restart_landing();
+    $display("BENCH NOTE %t: detection off in cycles %0d to %0d, on in cycles %0d to %0d; cut symbol accepted in cycles %0d to %0d, its region PRB from cycle %0d",
+             $realtime, restart_off_sent, restart_off_done, restart_on_sent, restart_on_done, restart_first_cycle,
+             restart_last_cycle, restart_region_cycle);
+    if (restart_first_cycle < 0 || restart_first_cycle >= restart_off_sent) begin
+      fail("the write that turned detection off went out before the cut symbol's first beat was accepted");
+    end
+    if (restart_region_cycle < 0 || restart_region_cycle <= restart_on_done) begin
+      fail("the write that turned detection on again was not answered before the cut symbol's region PRB started");
+    end
+  endtask
+
+  // NEXT CASE
+  // A run may judge a second case after the first (+then=NAME). A core reset between them
+  // returns the configuration, the status words and the error word to their defaults, so
+  // the second case starts as after power-up.
+  task automatic next_case(input string name);
+    $display("BENCH NOTE %t: core reset, then case %s", $realtime, name);
+    core_reset_request = 1'b1;
+    wait_clk(16);
+    core_reset_request = 1'b0;
+    wait_clk(RESET_SYNC_STAGES + 1);
+    cut_phase = 0;
+    report_checking = 1'b1;
+    reports_matched = 0;
+    test_name = name;
+    load_case();
+    $display("BENCH NOTE: case %s, %0d RE beats, %0d LLR beats, %0d reports", case_folder, re_count, llr_count, report_count);
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      written_config[i] = default_config[i];
+    end
+    write_configuration();
+    start_traffic();
+    if (restart_run) mid_symbol_restart();
+    wait_for_reports();
+    check_missing_reports();
+    check_status();
+    check_overflow_bit();
+    if (restart_run) check_restart_landing();
+  endtask
+
   // WATCHDOG
-  real watchdog_ns;
+  real         watchdog_ns;
+  string       next_name;
+  logic [31:0] next_counts [0:15];
 
   initial begin
     #1;
     wait (case_loaded);
     watchdog_ns = (real'(input_cycles) + real'(timeout_cycles) + 200000.0) * clk_period_ns * (reset_run ? 3.0 : 1.0)
                   + 200.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS + (cut_run ? 300000.0 * clk_period_ns : 0.0);
+    if ($value$plusargs("then=%s", next_name)) begin
+      $readmemh({"tests/cases/", next_name, "/counts.hex"}, next_counts, 0, 15);
+      watchdog_ns += (real'(next_counts[12]) + real'(next_counts[9]) + 100000.0) * clk_period_ns
+                     + 100.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS;
+    end
     #(watchdog_ns);
     $display("BENCH ERROR %t: watchdog after %0d cycles: %0d of %0d RE beats and %0d of %0d LLR beats sent, %0d of %0d reports",
              $realtime, cycle, re_accepted, re_count, llr_accepted, llr_count, reports_matched, report_count);
@@ -1905,6 +2001,9 @@ module eridanus_tb;
         fail("busy and pair counts could not be read for the workload figure");
       end
     end
+
+    // A second case, judged in full like the first
+    if ($value$plusargs("then=%s", name)) next_case(name);
 
     $display("BENCH NOTE: %0d cycles, %0d RE and %0d LLR beats accepted, %0d forwarded, %0d reports received, %0d of %0d matched",
              cycle, re_accepted, llr_accepted, forward_beats, reports_received, reports_matched, report_count);
