@@ -1082,10 +1082,12 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        symbol whose PRB 0 then reaches it calibrates the floor (Detection start). The
        reports of the slot in which detection changed are free. From the first slot that starts
        with detection on, with the configuration static, the outcome is as for a clean start.
-     - at the detector's own ports only: unit case ``restart_mid`` (off and on within one
-       symbol, the rest of the symbol left, the floor from the next symbol); no bench case.
-       The clean start after a cut: ``shared_data`` (on again between symbols, the next slot
-       judged in full)
+     - off and on within one symbol: ``mid_symbol`` in the ``shared_data`` run (ahead of the
+       region PRB of a one-PRB region, words 0x11 to 0x13 cleared at once, the rest of the
+       symbol left, the next slot's user reported from its calibrated symbol alone), and the
+       unit case ``restart_mid`` at the detector's own ports. On in a symbol that started with
+       detection off: not tested. The clean start after a cut: ``shared_data`` (on again
+       between symbols, the next slot judged in full)
    * - Write of any other configuration word while detection is on
      - Takes effect at once. The outcome for symbols in progress, and for codewords already
        taken by the soft path, is free.

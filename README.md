@@ -169,8 +169,9 @@ times the whole layout at once.
   detector section; no case covers them.
 - Interface outcomes without a bench case (Verification, section on the untested outcomes):
   the ninth NR format 2 run of a symbol, configuration writes other than the report width
-  (word 7) while reports wait under backpressure, detection turned on mid-symbol (tested at
-  the detector's own ports by a unit case only), a counter read in the cycle it counts, an
+  (word 7) while reports wait under backpressure, detection turned on in a symbol that
+  started with detection off (off and on again within one symbol is the bench case
+  `mid_symbol`), a counter read in the cycle it counts, an
   error pulse in the cycle of its clear, the full table of held symbols in the RE delay and
   the same-cycle order of soft-bit slot claims. The `shared_data` run turns detection off in
   symbol 13, whose detections wait for the hop estimate, and checks the cut slot's close, the
