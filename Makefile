@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: signoff ci unit unit-tables unit-polar unit-detector unit-re-path cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -146,7 +146,7 @@ cases:
 # UNIT TESTS
 # The detector bench takes most of the time, so the tests run two at a time.
 unit:
-	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path
+	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path unit-report-count
 
 unit-tables:
 	python3 tests/unit/tables/test_tables.py
@@ -159,6 +159,9 @@ unit-detector:
 
 unit-re-path:
 	python3 tests/unit/re_path/run.py
+
+unit-report-count:
+	python3 tests/unit/report_count/run.py
 
 # CONTINUOUS INTEGRATION
 # The unit tests, the function checks of the sign-off command, the flow at full size through

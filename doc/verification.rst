@@ -619,7 +619,7 @@ run gives the same bytes. The model needs Python 3.11 with the packages in
 Unit tests
 ----------
 
-``make unit`` runs four quick tests, two at a time, and ``make ci`` runs it first. The RTL
+``make unit`` runs five quick tests, two at a time, and ``make ci`` runs it first. The RTL
 benches among them are built with the simulator's two-state build into one executable each,
 through ``tools/unit_sim.py``. Until commit 9dbb090 the scripts called Verilator directly,
 although the simulator serves this step. After the change, in the working tree with DRC runs
@@ -627,6 +627,8 @@ beside it, the four took 27 s from empty build folders, most of it the detector 
 the same per-case counts as before. The detector bench with mutant 106 written into a copy of
 ``detector.sv`` still failed ``restart_mid`` on the status words (floor 615,558 against
 610,890).
+With the report count bench added, ``make unit`` took 26 s from an empty build folder, and
+the report count bench alone took under 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -643,6 +645,9 @@ the same per-case counts as before. The detector bench with mutant 106 written i
        in 7 cases (4 rows, seed 1), ``restart_mid`` among them (below)
    * - ``tests/unit/re_path/run.py``
      - every correlator result of the RE path RTL against the model in 3 cases (4 rows)
+   * - ``tests/unit/report_count/run.py``
+     - the sent-report count of ``rpt_output`` in every cycle until it passes 2^18, and both
+       beats of every report against the table report or decoder result that made it (below)
 
 The detector case ``restart_mid`` turns detection off at the sixth PRB of a symbol and on
 again in its ninth, with a PUCCH region of PRB 10 alone. The RE delay still writes and sends
@@ -652,6 +657,27 @@ started afresh at the next symbol. Events and jobs that the cut symbol gave befo
 are left out of the comparison, since the model cannot say which PRBs were finished then;
 any that it gives after the restart stay in and fail the run. The case compares the status
 words too, whose floor moves if a cut PRB's sample is taken.
+
+The report count bench drives ``rpt_output`` at its own ports, as ``uci_reports`` does. Table
+reports are pushed back to back whenever the queue has room, and decoder results are held on
+both inputs until they are taken. The slot and the configuration fields of the headers change
+only while the queue is drained, as at the end of a scan. ``m_rpt_tready`` follows a random
+pattern with stalls of up to 500 cycles. The run sends 262,208 reports (seed 1, about 1.5
+million cycles, 1.2 s) and fails on any of these:
+
+* ``sent`` differs from the bench's own count in any cycle, the count taking each report in
+  the second cycle after its payload handshake,
+* a beat changes while it waits for ``m_rpt_tready``,
+* ``tlast`` is missing on a payload beat or set on a header beat,
+* a header matches no report that went in, or its payload differs,
+* a report that went in has not left at the end,
+* no report leaves for 20,000 cycles, the run ends short of 2^18 + 16 reports, the build
+  fails, or the bench gives no result within 60 s.
+
+The headers are formed in the bench from the fields of the interface specification (Reports).
+The order of reports is free, so a received report is matched against all those still out.
+We saw each check fail once on a scratch copy of the bench with one wrong expectation, and the
+run and build checks on a short run, a short time limit and a broken source.
 
 The polar decoder's RTL bench (``tests/unit/polar/run.sh``) passes but is not part of
 ``make unit``. With it the five took 58 s from empty build folders, too close to a minute.
@@ -1320,8 +1346,12 @@ Four faults of the draw cannot be seen at the ports by any run, and stay as surv
   ``polar_control``, register by register (exit 0 in under a second), and gave exit 1 for
   the same job with bit 3 inverted instead. The run was made by hand in a scratch folder and
   is not part of the make targets.
-* Bit 17 of the sent-report count (status word 4) stuck at 0 in the toggle term of bit 18.
-  The count would have to reach 262,143 reports, while a case sends at most 26.
+* Bit 17 of the sent-report count (status word 4) stuck at 0 in the toggle term of bit 18
+  (mutant 13). The count would have to reach 262,143 reports, while a case sends at most 26.
+  The report count unit test catches it. With the fault written into ``increment32`` of a
+  scratch worktree, the test failed in the cycle the count should have reached 262,144, where
+  ``sent`` read 0, and it ended at 64 against 262,208. The same term stuck at 1 failed at
+  131,072, where ``sent`` read 393,216.
 * Bit 7 of the candidate table index inverted in the update path. Every read and write of
   the updates uses the same inverted index, and the scan reads and clears all 256 entries,
   so only the order of the table reports changes, which the interface leaves free. With every received report printed, ``nr_f01``, ``lte`` and ``table_full`` gave
@@ -1364,9 +1394,10 @@ sent-report count bit (now mutant 13), the candidate index bit (now 25), and thr
   RTL, the ``shared_data`` run failed in Verilator and in the simulator, because the user of
   slot 3 came from both symbols and words 0x11 and 0x12 differed.
 
-The sign-off command's mutation check runs the bench alone, so mutant 28 stays a survivor in
-its count, and ``make unit`` in CI is the test that catches it. A ``--only coverage,mutants``
-run on the working tree with ``mid_symbol`` gave these results:
+The sign-off command's mutation check runs the bench alone, so mutants 13 and 28 stay
+survivors in its count, and ``make unit`` in CI is the test that catches them. The
+``--only coverage,mutants`` run on the working tree with ``mid_symbol`` (before commit
+b809f01) gave these results:
 
 .. list-table::
    :header-rows: 1
