@@ -337,7 +337,7 @@ decoder result whose CRC failed, and such a result is still reported.
    * - ``KIND_NR_F0``
      - symbols detected (1 or 2)
      - 38: [15:0] ``e16`` first symbol, [31:16] ``e16`` second symbol, [35:32] absolute
-       shift of the second symbol, [37:36] symbols detected
+       shift of the second symbol, [37:36] symbols detected as a bitmap, bit 36 the first symbol
      - every symbol of the window detected
      - larger ``e16`` >> 5
    * - ``KIND_NR_F1``, ``KIND_LTE_F1``
