@@ -622,13 +622,12 @@ Unit tests
 ``make unit`` runs five quick tests, two at a time, and ``make ci`` runs it first. The RTL
 benches among them are built with the simulator's two-state build into one executable each,
 through ``tools/unit_sim.py``. Until commit 9dbb090 the scripts called Verilator directly,
-although the simulator serves this step. After the change, in the working tree with DRC runs
-beside it, the four took 27 s from empty build folders, most of it the detector bench, and gave
+although the simulator serves this step. On commit db3dbbf, with DRC runs beside it, the
+four took 27 s from empty build folders, most of it the detector bench, and gave
 the same per-case counts as before. The detector bench with mutant 106 written into a copy of
 ``detector.sv`` still failed ``restart_mid`` on the status words (floor 615,558 against
-610,890).
-With the report count bench added, ``make unit`` took 26 s from an empty build folder, and
-the report count bench alone took under 2 s.
+610,890). With the report count bench added (commit 23aa99b), ``make unit`` took 28 s from
+an empty build folder, and the report count bench alone took under 2 s.
 
 .. list-table::
    :header-rows: 1
@@ -680,7 +679,8 @@ We saw each check fail once on a scratch copy of the bench with one wrong expect
 run and build checks on a short run, a short time limit and a broken source.
 
 The polar decoder's RTL bench (``tests/unit/polar/run.sh``) passes but is not part of
-``make unit``. With it the five took 58 s from empty build folders, too close to a minute.
+``make unit``. Added to the first four, when they were still built in Verilator, the five
+took 58 s from empty build folders, too close to a minute.
 
 Standard tables
 ~~~~~~~~~~~~~~~
@@ -1396,8 +1396,8 @@ sent-report count bit (now mutant 13), the candidate index bit (now 25), and thr
 
 The sign-off command's mutation check runs the bench alone, so mutants 13 and 28 stay
 survivors in its count, and ``make unit`` in CI is the test that catches them. The
-``--only coverage,mutants`` run on the working tree with ``mid_symbol`` (before commit
-b809f01) gave these results:
+``--only coverage,mutants`` run on the working tree that became commit b809f01 (with
+``mid_symbol``) gave these results:
 
 .. list-table::
    :header-rows: 1
