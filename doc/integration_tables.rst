@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-5, 6c2b01b'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 /work/main/scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-6, 9b44ffc'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-5, 6c2b01b)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-5, 6c2b01b)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-5, 6c2b01b)
+.. list-table:: Forward pins against their RE input pins (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-5, 6c2b01b)
+.. list-table:: Supply pins of the abstract, um (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-5, 6c2b01b)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-5, 6c2b01b)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - clock
@@ -262,7 +262,7 @@
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-5, 6c2b01b)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - clock
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-5, 6c2b01b)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - chain
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-5, 6c2b01b)
+.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - rail
@@ -569,7 +569,7 @@
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-5, 6c2b01b)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - rail
@@ -592,7 +592,7 @@
 
 .. begin power
 
-.. list-table:: Power of the workload at TT, mW (signoff-release-5, 6c2b01b)
+.. list-table:: Power of the workload at TT, mW (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - part
@@ -614,7 +614,7 @@
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-5, 6c2b01b)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - clock
@@ -634,7 +634,7 @@
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-5, 6c2b01b)
+.. list-table:: Views in the build's views folder, MB (signoff-release-6, 9b44ffc)
    :header-rows: 1
 
    * - file
@@ -646,7 +646,7 @@
    * - ``eridanus.v``
      - 24.6
    * - ``eridanus.spef``
-     - 154.9
+     - 228.7
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``

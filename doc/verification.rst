@@ -1177,7 +1177,7 @@ alone, as a clean start, gives its reports and the final words 0x11 to 0x13. The
 candidates' words 0x14 to 0x17 are the sums of the two.
 
 Both writes land well inside the cut symbol. In the bench-only sign-off run of the working
-tree, counted from the acceptance of the cut symbol's first beat, the write that turned
+tree that became commit b809f01, counted from the acceptance of the cut symbol's first beat, the write that turned
 detection off took cycles 205 to 476 and the one that turned it on again cycles 476 to 742.
 The region PRB started in cycle 1,632 and the symbol ended in cycle 2,431. The simulator
 gave the same cycles within one. The case adds about 33,000 cycles and 0.4 s of Verilator

@@ -29,3 +29,4 @@ grid-2,2026-12-23,uncommitted,as grid-1 with 1.89 um segments; three landings a 
 grid-3,2026-12-23,uncommitted,as grid-2 with stacks 0.5 um apart,6_final,3.6,0,12.0,0,0,113243,31325
 grid-4,2026-12-23,uncommitted,as grid-3 without the rail-end cuts; first VSS strap at full width,6_final (sign-off IR 2.45% VDD 2.16% VSS; DRC and LVS pass),6.1,0,12.0,0,0,113243,31251
 signoff-release-5,2026-12-23,6c2b01b,RTL LANES=24 (release bars; supply on M8 and M9 alone),signoff PASS,11.9,0,11.3,0,0,113243,31251
+signoff-release-6,2026-12-23,9b44ffc,RTL LANES=24 (release bars; layout of release 1.1; hand-off SPEF equal to sign-off's),signoff PASS,11.9,0,11.3,0,0,113243,31251

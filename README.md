@@ -12,20 +12,23 @@ times on the chip.
 
 ![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the short cyan marks in columns are the M7 landings of the supply stacks)](runs/eridanus_routing.png)
 
-Both pictures are of the layout of run `signoff-release-5`, drawn by `make image`.
+Both pictures are of the layout of runs `signoff-release-5` and `signoff-release-6`, drawn by `make image`, which gave the same files in both.
 
-**Status.** Release 1.1 is signed off: commit 6c2b01b, run `signoff-release-5`. It is release
-1.0 with the supply on M8 and M9 alone. `make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`
-(the release bars, nothing pending) in a fresh clone of that commit with an empty build folder
-ended with `SIGNOFF PASS eridanus: 29 passed`, and the own checks after it (scan shift through
-every chain, the four-state check on both netlists and the three equivalence proofs) passed.
-Records [Release 1.1](runs/release_1_1.rst) and [Power grid on M8 and M9](runs/grid_m8_m9.rst).
-Open items are listed below.
+**Status.** Release 1.2 is signed off: commit 9b44ffc, run `signoff-release-6`. It is the
+layout of release 1.1 (supply on M8 and M9 alone) with a hand-off SPEF and timing models that
+agree with sign-off's extraction, one more bench case and unit benches built by the simulator.
+`make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` (the release bars, nothing pending) in a
+fresh clone of that commit with an empty build folder ended with `SIGNOFF PASS eridanus: 29
+passed`, and the own checks after it (scan shift through every chain, the four-state check on
+both netlists and the three equivalence proofs) passed. Records [Release 1.2](runs/release_1_2.rst),
+[Release 1.1](runs/release_1_1.rst) and [Power grid on M8 and M9](runs/grid_m8_m9.rst). Later
+commits add tests and records only. Open items are listed below.
 
 Releases are named by commit, since a checkout of the landed branch carries no tags:
 
 | release | commit | run | supply grid |
 |---|---|---|---|
+| 1.2 | 9b44ffc | `signoff-release-6` | as 1.1; hand-off SPEF and models from an extraction equal to sign-off's |
 | 1.1 | 6c2b01b | `signoff-release-5` | M8 and M9, via stacks only |
 | 1.0 | c3637d7 | `signoff-release-4` | M8 and M9 over thin M7 straps ([Release 1.0](runs/release.rst)) |
 
@@ -35,34 +38,36 @@ of `signoff-release-4`.
 
 ## Targets and results
 
-Figures come from run `signoff-release-5`, `make signoff` with the release bars from a clean
-clone of commit 6c2b01b (release 1.1), unless the last column says otherwise (records in
+Figures come from run `signoff-release-6`, `make signoff` with the release bars from a clean
+clone of commit 9b44ffc (release 1.2), unless the last column says otherwise (records in
 [runs](runs/), [Closure with the exact detector energies](runs/exact_energies_closure.rst),
-[Release 1.0](runs/release.rst) and [Release 1.1](runs/release_1_1.rst)). `LANES` = 24.
+[Release 1.0](runs/release.rst), [Release 1.1](runs/release_1_1.rst) and
+[Release 1.2](runs/release_1_2.rst)). The layout and every figure below but the control
+mutants equal those of `signoff-release-5` (release 1.1). `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-5 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +11.9 ps (func), +4,288 ps (shift) | signoff-release-5 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.3 ps (FF), +27.2 ps (SS) | signoff-release-5 |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-5 |
-| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 10.8 ps | signoff-release-5 |
-| clock-pin slew at TT | 60 ps | 38.0 ps | signoff-release-5 |
-| SLVT share of cells | <= 25% | 16.7% (21,983 of 131,519) | signoff-release-5, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 2.45% VDD (17.2 mV), 2.16% VSS (15.1 mV), estimate: SRAMs typical only | signoff-release-5 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-6 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +11.9 ps (func), +4,288 ps (shift) | signoff-release-6 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.3 ps (FF), +27.2 ps (SS) | signoff-release-6 |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-6 |
+| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 10.8 ps | signoff-release-6 |
+| clock-pin slew at TT | 60 ps | 38.0 ps | signoff-release-6 |
+| SLVT share of cells | <= 25% | 16.7% (21,983 of 131,519) | signoff-release-6, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 2.45% VDD (17.2 mV), 2.16% VSS (15.1 mV), estimate: SRAMs typical only | signoff-release-6 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-5, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-5, `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,519 (113,243 synthesized) | signoff-release-5 |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-5 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 49 further draws; 412 windows in all, 38 not checked) | signoff-release-5; further draws in [Release 1.1](runs/release_1_1.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-5 |
-| coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-5 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 18 of 20 | signoff-release-5 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-5 |
-| power, workload at TT | | 151.8 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-5 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-6, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-6, `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,519 (113,243 synthesized) | signoff-release-6 |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-6 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 49 further draws; 412 windows in all, 38 not checked) | signoff-release-6; further draws in [Release 1.1](runs/release_1_1.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-6 |
+| coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-6 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-6 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-6 |
+| power, workload at TT | | 151.8 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-6 |
 
 ## Building and testing
 
@@ -94,7 +99,7 @@ in range, 24, the block tests one RE pair against all 360 hypotheses every 15 cy
 the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis of the release commit gives
 113,243 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
 The cell budget of each unit is restated in the specification (Cell budgets) from the
-synthesis of commit 134ab5f, 114,217 cells; release 1.1 is 974 cells under it.
+synthesis of commit 134ab5f, 114,217 cells; releases 1.1 and 1.2 are 974 cells under it.
 
 ## RTL freeze
 
@@ -189,14 +194,15 @@ times the whole layout at once.
   1,080 changes of one entry to another phi value in each table, 8 (NR) and 99 (LTE) would
   keep every property.
 - Mutants: of the draw over all modules 26 of 30 are caught (the bar), and of the control
-  draw 18 of 20. Survivors: mutant 4 (proved equal by the equivalence checker in a scratch
+  draw 19 of 20. Survivors: mutant 4 (proved equal by the equivalence checker in a scratch
   run), 13 (shows only after 262,143 reports), 25 (changes only the order of table reports,
   which the interface leaves free) and 28 (one LSB of a rotated sample where a sum lies
   within 4 of a rounding step, which no report shows); in the control draw 91 (proved equal
-  by an open model checker after the equivalence checker ended without an answer) and 106
-  (detection turned on in mid-symbol, which no bench case does). Mutants 28 and 106 are
-  caught by the unit tests that CI runs (RE path and detector), not by the bench, which is
-  all that the sign-off command's draw runs. Verification, section "Mutation check".
+  by an open model checker after the equivalence checker ended without an answer). Mutants
+  13 and 28 are caught by unit tests that CI runs (report count and RE path), not by the
+  bench, which is all that the sign-off command's draw runs. Mutant 106 (detection restarted
+  in mid-symbol) is caught by the bench case `mid_symbol` since release 1.2. Verification,
+  section "Mutation check".
 - DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.1
   layout and on 49 further draws, all without a violation. They checked 412 windows (91.6%,
   counted by `scripts/drc_windows.py`); the 38 not checked lie mostly over the SRAM columns
