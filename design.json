@@ -97,7 +97,7 @@
       "+test=lte",
       "+test=nr_f2_rm",
       "+test=nr_f2_polar",
-      "+test=nr_f2_eight",
+      "+test=nr_f2_eight +then=nr_f2_nine",
       "+test=llr",
       "+test=shared_data +then=mid_symbol",
       "+test=overflow",

@@ -1194,7 +1194,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        freed since) does it take one. Its first symbol is then given up and counted in word
        0x18 [31:16] and bit 10. No report either way. With a one-symbol resource a ninth run
        also counts in word 0x13 [23:16] and bit 2, although its job goes on as any other.
-     - not tested
+     - ``nr_f2_nine`` (nine runs, the ninth's job finds no slot, words 0x13 [23:16] and
+       0x18 [15:0] at 1, bits 2 and 9 set, bit 10 clear, no report); a ninth job that finds
+       a free slot and a ninth run of a one-symbol resource not tested
    * - RE delay full (overflow)
      - From RE 0 of the PRB that finds no room to the end of its symbol every RE pair is
        lost, even if room appears. Each lost pair counts in word 0x10. The pulse that sets

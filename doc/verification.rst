@@ -287,11 +287,15 @@ free.
 Expected status (``status.hex``) is ``[71:64]`` status word index (``STAT_OVERFLOW`` is 0),
 ``[63:32]`` mask and ``[31:0]`` value. After the drain the testbench reads each listed word
 over the ring at word address 0x10 plus the index and compares the masked bits. The files
-list the overflow, noise floor, detector, candidate, busy and pair words. ``nr_f2_rm`` and
-``nr_f2_eight`` also list ``STAT_SOFT0``, the soft path's count of format 2 losses. ``llr``
-also lists the LLR input counts (``STAT_SOFT0 + 1``), the time-out count and the slots in
-use at the end (``STAT_SOFT0 + 3``, with the peak masked out), and the error word as index
-16 (address 0x20) with only its bit 11, the soft path's LLR input error, in the mask.
+list the overflow, noise floor, detector, candidate, busy and pair words. ``nr_f2_rm``,
+``nr_f2_eight`` and ``nr_f2_nine`` also list ``STAT_SOFT0``, the soft path's count of format
+2 losses. ``llr`` also lists the LLR input counts (``STAT_SOFT0 + 1``), the time-out count and
+the slots in use at the end (``STAT_SOFT0 + 3``, with the peak masked out), and the error word
+as index 16 (address 0x20) with only its bit 11, the soft path's LLR input error, in the mask.
+``nr_f2_nine`` lists the error word with bits 2, 9 and 10 in the mask, each expected set
+exactly when the model counts the matching format 2 loss (words 0x13 [23:16], 0x18 [15:0]
+and 0x18 [31:16]). Unlike ``counts.hex`` word 15, which only asks for bits to be set, this
+entry also fails on a bit that is set but not expected.
 
 Runs and cases
 --------------
@@ -351,6 +355,13 @@ Runs and cases
        The codeword must be reported once it completes. While it pauses it also holds the
        recovery engine, so slot 18's codewords are recovered and decoded after it.
      - R7, R8; second review case 6
+   * - ``nr_f2_nine`` (after ``nr_f2_eight`` in its run, ``+then=nr_f2_nine``)
+     - NR format 2 with the (32,11) RM code, two symbols, 2-PRB resources: nine users at
+       non-adjacent PRBs in slot 6, one run more than the detector keeps for the second
+       symbol. The eight users at the lowest PRBs must be reported. The ninth run, at PRB
+       46, must count once in word 0x13 [23:16] and once in word 0x18 [15:0], set error bits
+       2 and 9 and leave bit 10 clear, and give no report (Ninth format 2 run)
+     - second review case 6
    * - ``llr``
      - 23 format 3 and 4 codewords on ``s_llr``: polar with repetition (E = 1200), with
        puncturing (E = 300), with shortening (E = 100), N = 1024 (E = 900), E = 4,608 on 16
@@ -427,9 +438,10 @@ Runs and cases
 
 The sign-off command takes at most twelve runs, and the cases above fill them. The run of
 ``shared_data`` therefore judges ``mid_symbol`` after it (``+test=shared_data
-+then=mid_symbol``). Between the two cases the bench resets the core, which returns the
-configuration, the status words and the error word to their defaults, and it then runs the
-second case from its configuration writes as it runs the first.
++then=mid_symbol``), and the run of ``nr_f2_eight`` judges ``nr_f2_nine`` after it
+(``+test=nr_f2_eight +then=nr_f2_nine``). Between the two cases the bench resets the core,
+which returns the configuration, the status words and the error word to their defaults, and
+it then runs the second case from its configuration writes as it runs the first.
 
 Every run also checks these in every cycle:
 
@@ -556,6 +568,12 @@ R4 also by the four-state check after reset.
      - 2
      - 21,274
      - 4,207
+   * - ``nr_f2_nine``
+     - 1,872
+     - 0
+     - 8
+     - 31,823
+     - 4,207
 
 The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment
 and 2,160 after the restart) and about 70,000 cycles to its run. Together the cases take
@@ -598,6 +616,8 @@ user is reported with its payload, with these differences, which the cases keep 
   equals cover code 0 over the symbols sent.
 * ``nr_f2_rm``: the user of slot 13 at PRB 50 finds no slot and gives no report.
 * ``nr_f2_eight``: the user of slot 18 at PRB 45 finds no slot and gives no report.
+* ``nr_f2_nine``: the user at PRB 46 is the ninth run of its symbol, finds no slot and gives
+  no report.
 * ``lte``: the format 2 user ``cqi_14`` is the ninth of the subframe and is not captured.
   The two users of PRB 1 have the same report key, so ``users.txt`` pairs their reports
   crosswise and lists both as wrong payloads, although each payload is reported.
@@ -1215,6 +1235,61 @@ is judged with it. The run failed in Verilator and in the simulator alike. The u
 3 came with both symbols and valid 1 (one unexpected and one missing report), word 0x11
 read 5,809 against 5,883 and word 0x12 read 2 against 1.
 
+Ninth format 2 run
+~~~~~~~~~~~~~~~~~~
+
+The case ``nr_f2_nine`` sends slot 6 of an NR carrier of 52 PRBs, after its start symbol, with
+nine two-symbol format 2 users at PRBs 0, 5, 11, 16, 22, 28, 34, 40 and 46 (RM code, 2-PRB
+resources, no slot kept for the LLR input and no LLR traffic). The detector closes the runs
+in PRB order, so the run at PRB 46 is the ninth. We expect these outcomes, all from the
+model:
+
+* The ninth run's first-symbol job is issued but the run is not kept, so word 0x13 [23:16]
+  reads 1 and error bit 2 is set. Word 0x13 [15:0] reads 17, the nine first-symbol jobs and
+  the eight second-symbol jobs.
+* The first eight jobs take the eight soft-bit slots and hold them to the end of their
+  decode, which needs their second symbols in symbol 13. The ninth job comes in symbol 12
+  and finds none, so word 0x18 [15:0] reads 1 and bit 9 is set. No first symbol is given
+  up, so word 0x18 [31:16] reads 0 and bit 10 stays clear.
+* The eight users at the lower PRBs are reported with their payloads, and the ninth gives
+  no report.
+
+Unlike the held slot of ``nr_f2_eight``, this loss does not depend on timing, because no
+slot can be free before the first second-symbol job. The model already followed the
+specification for a ninth run. Its detector counts a run beyond the eighth as lost, and its
+soft path drops a first-symbol job that finds every slot open. We added only the expected
+error bits (the status entry above) to the model's output for this case.
+
+The sign-off command allows twelve runs, so the case is judged after ``nr_f2_eight`` in the
+same run. Both passed in Verilator as sign-off builds the bench (``--only design,bench``,
+twelve runs passed) and in the simulator, with the error word at 0x0000_0204 at the end.
+The case adds 44,277 cycles to the run (116,450 to 160,727). The chained run took 2.3 s of
+Verilator time in the sign-off run, well under the bench's limit of 4 s, and the case alone
+took 0.5 to 0.6 s.
+
+Each expectation was seen to fail once. We ran the sign-off bench's executable from a
+scratch folder that held a changed copy of the case's files and links to the other cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrong expectation
+     - what failed
+   * - word 0x13 with [23:16] of 2, and of 0
+     - word 0x13 reads 0x0001_0011, the only error
+   * - word 0x18 [15:0] of 2, and of 0
+     - word 0x18 reads 1, the only error
+   * - error word entry with bit 2 clear, with bit 9 clear, and with bit 10 set
+     - the error word reads 0x0000_0204, the only error
+   * - ``counts.hex`` word 15 with bit 10 added
+     - the error word at the end lacks bit 10, the only error
+   * - one expected report fewer (the one at PRB 11)
+     - its report is unexpected, the only error
+
+``counts.hex`` word 15 with bit 2 or bit 9 cleared still passes, because the bench only asks
+for the bits of that word to be set. The error word entry of ``status.hex`` is the check
+that fails when either bit is missing.
+
 Workload figure
 ~~~~~~~~~~~~~~~
 
@@ -1237,9 +1312,11 @@ the restarted detector, is covered by ``mid_symbol`` in the ``shared_data`` run 
 restart in mid-symbol). These outcomes of the interface, where requests meet, have no case
 yet:
 
-* A ninth NR format 2 run in the first symbol. Every first-symbol job holds one of the eight
-  soft-bit slots, so the ninth run's job also finds no slot, and a case that shows the run
-  list's own loss needs the held-slot timing that ``nr_f2_eight`` states by construction.
+* A ninth NR format 2 run in the first symbol whose job finds a free slot, which then gives
+  up its first symbol (word 0x18 [31:16], bit 10). A slot is free only if an earlier run's
+  job was lost or found no slot and a slot was freed since, and the model does not time slot
+  frees against the jobs. ``nr_f2_nine`` covers the usual outcome, a ninth job without a
+  slot. A ninth run of a one-symbol resource is not tested either.
 * Detection turned on in the middle of a symbol that started with detection off. The RE
   delay does not take such a symbol in, so only words 0x1E and 0x1F would show how the rest
   of it is handled. ``mid_symbol`` turns detection on in a symbol that started with detection

@@ -172,7 +172,7 @@ def write_lines(path, width, words):
 
 # Error bits that a case must leave set, besides the overflow bit, by construction of its
 # traffic: counts word 15.
-ERROR_BITS = {"nr_f01": 1 << 8, "lte": 1 << 7}
+ERROR_BITS = {"nr_f01": 1 << 8, "lte": 1 << 7, "nr_f2_nine": (1 << 2) | (1 << 9)}
 
 
 def write_case(root, case, expected):
@@ -498,6 +498,18 @@ def case_nr_f2_eight(lanes, rng):
                       dict(kind=3, slot=18, symbol=0, prb=40, prbs=4)))
     case.llr_held_slots = {18: 1}
     case.soft_counts = True
+    return case, cell, users, codewords
+
+
+def case_nr_f2_nine(lanes, rng):
+    # Nine two-symbol RM users in slot 6, one more than the detector keeps for the second
+    # symbol. The detector issues the jobs in PRB order, so the run at PRB 46 is the ninth.
+    # Its first-symbol job goes out but is not kept, and it finds all eight soft-bit slots
+    # held by the first symbols of the other runs, so it is dropped without a report.
+    case, cell, users, codewords = nr_f2_case("nr_f2_nine", lanes, rng, 11, 2,
+                                              [(0, 5, 11, 16, 22, 28, 34, 40, 46)], (6,))
+    case.soft_counts = True
+    case.format2_errors = True
     return case, cell, users, codewords
 
 
@@ -1011,6 +1023,7 @@ CASES = {
     "table_full": case_table_full,
     "nr_f2_eight": case_nr_f2_eight,
     "mid_symbol": case_mid_symbol,
+    "nr_f2_nine": case_nr_f2_nine,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}

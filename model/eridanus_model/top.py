@@ -25,6 +25,9 @@ STAT_PAIRS = 15
 # index 16. Bit 11 is the soft path's error bit 2 (LLR input).
 STAT_ERRORS = 16
 ERROR_LLR_INPUT = 11
+ERROR_F2_LOST = 2                                # detector: a format 2 job lost, or a ninth run
+ERROR_F2_NO_SLOT = 9                             # soft path: an NR job found no slot
+ERROR_F2_OTHER = 10                              # soft path: other NR format 2 losses
 
 
 @dataclass
@@ -49,6 +52,7 @@ class Case:
     llr_held_slots: dict = field(default_factory=dict)
     soft_counts: bool = False                    # also expect the format 2 losses (STAT_SOFT0)
     llr_counts: bool = False                     # also expect the LLR input counts and error bit
+    format2_errors: bool = False                 # also expect the format 2 loss bits of the error word
     flush: bool = False                          # detection turned off after the RE stream closes the open slot
 
 
@@ -233,6 +237,17 @@ def run(case):
         status[STAT_SOFT0 + 3] = ((min(counts.get("timeouts", 0), 255) << 24) | counts.get("lte_dropped", 0),
                                   0xFF0F_FFFF)
         status[STAT_ERRORS] = (int(errors > 0) << ERROR_LLR_INPUT, 1 << ERROR_LLR_INPUT)
+    if case.format2_errors:
+        # Only the three format 2 loss bits are judged, each set exactly when its count is
+        # nonzero, because the model does not follow the other units' bits.
+        counts = chain.soft.counts
+        lost = (detector_status[2] >> 16) & 0xFF
+        value = ((int(lost > 0) << ERROR_F2_LOST) | (int(counts.get("f2_no_slot", 0) > 0) << ERROR_F2_NO_SLOT)
+                 | (int(counts.get("f2_dropped", 0) > 0) << ERROR_F2_OTHER))
+        mask = (1 << ERROR_F2_LOST) | (1 << ERROR_F2_NO_SLOT) | (1 << ERROR_F2_OTHER)
+        if case.llr_counts:
+            raise ValueError("a case judges either the LLR input's or the format 2 bits of the error word")
+        status[STAT_ERRORS] = (value, mask)
     if chain.reports.slot_open:
         notes.append("slot %d still open at the end: its candidates are not reported" % chain.reports.fill_slot)
     if chain.soft.counts:
