@@ -172,7 +172,8 @@ Second review
        users in one slot are all reported. A ninth, or one that finds every slot taken by
        other codewords, is dropped and counted. Allocation by codeword length was not built
        and stays open, so a one-PRB user still takes a whole slot.
-     - ``test=nr_f2_rm``, ``test=nr_f2_eight``; detector unit bench
+     - ``test=nr_f2_rm``, ``test=nr_f2_eight`` with ``nr_f2_nine`` chained after it (a ninth
+       run dropped and counted); detector unit bench
 
 Not adopted: keeping 48 lanes whatever the first synthesis gives. The requirements set the
 sizing parameter from the measured size within its range, and every lane tests hypotheses.

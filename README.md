@@ -173,7 +173,8 @@ times the whole layout at once.
   every PRB carries users that the share tests reject never loads it. Both are stated in the
   detector section; no case covers them.
 - Interface outcomes without a bench case (Verification, section on the untested outcomes):
-  the ninth NR format 2 run of a symbol, configuration writes other than the report width
+  a ninth NR format 2 run that finds a free soft-bit slot (the usual ninth run, dropped
+  for want of a slot, is the bench case `nr_f2_nine`), configuration writes other than the report width
   (word 7) while reports wait under backpressure, detection turned on in a symbol that
   started with detection off (off and on again within one symbol is the bench case
   `mid_symbol`), a counter read in the cycle it counts, an
