@@ -1493,7 +1493,10 @@ survivors in its count, and ``make unit`` in CI is the test that catches them. T
      - 91 (above)
 
 Mutant 106 was caught by the run ``test=shared_data,then=mid_symbol``. Coverage in the same
-run was 98.5% of lines and 97.0% of branches.
+run was 98.5% of lines and 97.0% of branches. The release run ``signoff-release-6`` (commit
+9b44ffc) and a ``--only lock,design,bench,coverage,mutants`` run on commit 73fffcc, with
+``nr_f2_nine`` too, gave the same mutant counts and survivors; the latter covered 98.6% of
+lines and 97.0% of branches.
 
 Proof of mutant 91
 ~~~~~~~~~~~~~~~~~~

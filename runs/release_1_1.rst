@@ -128,12 +128,13 @@ In a later session we drew seeds from 100 on, with the same command on the same 
 its 90 window clips about two minutes after it starts and then runs the deck on them for
 about 16 minutes. We read each new draw's windows from its clips, stopped the draws that
 added no window to those already checked or being checked, and let the others run to the
-end. Seeds 102 to 105, 107 to 111, 114, 117, 120 and 121 were stopped that way and are not
-counted, since their deck did not finish. Seeds 100, 101, 106, 112, 113, 115, 116, 118, 119
-and 122 (10 draws) ran to the end and all passed with 0 violations, each in 990 to 1,184 s.
+end. Seeds 102 to 105, 107 to 111, 114, 117, 120, 121, 123 to 127, 129, 130, 132, 133 and 135
+to 139, 141 and 142 were stopped that way and are not counted, since their deck did not
+finish. Seeds 100, 101, 106, 112, 113, 115, 116, 118, 119, 122, 128, 131, 134 and 140 (14
+draws) ran to the end and all passed with 0 violations, each in 990 to 1,436 s.
 
-``scripts/drc_windows.py`` over the output folders of the default draw and the 49 further
-draws counts 412 of the 450 windows (91.6%) as checked. The 38 windows not checked (x and y
+``scripts/drc_windows.py`` over the output folders of the default draw and the 53 further
+draws counts 420 of the 450 windows (93.3%) as checked. The 30 windows not checked (x and y
 ranges in um from the die origin):
 
-(10-20, 10-20), (290-300, 20-30), (240-250, 30-40), (10-20, 40-50), (180-190, 40-50), (220-230, 40-50), (240-250, 40-50), (10-20, 50-60), (220-230, 50-60), (240-250, 50-60), (280-290, 50-60), (180-190, 60-70), (240-250, 60-70), (10-20, 70-80), (160-170, 70-80), (220-230, 70-80), (240-250, 70-80), (10-20, 80-90), (170-180, 80-90), (210-220, 80-90), (220-230, 80-90), (10-20, 90-100), (160-170, 90-100), (170-180, 90-100), (200-210, 90-100), (180-190, 100-110), (200-210, 100-110), (210-220, 100-110), (220-230, 100-110), (10-20, 110-120), (160-170, 110-120), (180-190, 110-120), (200-210, 110-120), (220-230, 110-120), (240-250, 110-120), (280-290, 110-120), (10-20, 120-130), (20-30, 140-150).
+(10-20, 10-20), (290-300, 20-30), (240-250, 30-40), (10-20, 40-50), (180-190, 40-50), (220-230, 40-50), (240-250, 40-50), (220-230, 50-60), (240-250, 60-70), (10-20, 70-80), (160-170, 70-80), (240-250, 70-80), (170-180, 80-90), (210-220, 80-90), (220-230, 80-90), (10-20, 90-100), (160-170, 90-100), (200-210, 90-100), (180-190, 100-110), (200-210, 100-110), (210-220, 100-110), (220-230, 100-110), (10-20, 110-120), (160-170, 110-120), (180-190, 110-120), (200-210, 110-120), (220-230, 110-120), (240-250, 110-120), (280-290, 110-120), (10-20, 120-130).

@@ -94,5 +94,5 @@ Further DRC draws
 -----------------
 
 The further DRC draws on the release 1.1 layout (record Release 1.1, Further DRC draws) hold
-for this release, whose final DEF is the same: 412 of the 450 windows checked, all without a
+for this release, whose final DEF is the same: 420 of the 450 windows checked, all without a
 violation. The release run's own default draw passed too.

@@ -62,7 +62,7 @@ mutants equal those of `signoff-release-5` (release 1.1). `LANES` = 24.
 | starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-6, `make checks` |
 | placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,519 (113,243 synthesized) | signoff-release-6 |
 | signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-6 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 49 further draws; 412 windows in all, 38 not checked) | signoff-release-6; further draws in [Release 1.1](runs/release_1_1.rst) |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 53 further draws; 420 windows in all, 30 not checked) | signoff-release-6; further draws in [Release 1.1](runs/release_1_1.rst) |
 | LVS (metal and vias traced to every pin) | pass | pass | signoff-release-6 |
 | coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-6 |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-6 |
@@ -205,8 +205,8 @@ times the whole layout at once.
   in mid-symbol) is caught by the bench case `mid_symbol` since release 1.2. Verification,
   section "Mutation check".
 - DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.1
-  layout and on 49 further draws, all without a violation. They checked 412 windows (91.6%,
-  counted by `scripts/drc_windows.py`); the 38 not checked lie mostly over the SRAM columns
+  layout and on 53 further draws, all without a violation. They checked 420 windows (93.3%,
+  counted by `scripts/drc_windows.py`); the 30 not checked lie mostly over the SRAM columns
   and are listed in [Release 1.1](runs/release_1_1.rst). No draw covers the whole die.
 - SRAM timing, power and drop rest on typical-only views.
 
