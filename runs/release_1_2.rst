@@ -22,7 +22,8 @@ FLOW_THREADS=8`` in a fresh clone with an empty build folder, as for the earlier
   ``test=shared_data,then=mid_symbol``. The survivors are 4, 13, 25, 28 and 91
   (Verification, section "Mutation check").
 * CI (``.ci/run`` with an empty HOME in a fresh clone) passed on commit 32a76b9 in 917 s,
-  with all three proofs exit 0.
+  and on commit 73fffcc (with the bench case ``nr_f2_nine``) in 1,001 s, each with all three
+  proofs exit 0.
 
 Changes from release 1.1
 ------------------------
