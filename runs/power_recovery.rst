@@ -1,0 +1,113 @@
+Power recovery: breakdown of release 1.2 and prediction
+=======================================================
+
+Release 1.2 (commit 9b44ffc, run ``signoff-release-6``) draws 151.8 mW on the workload at
+the typical corner. We ran sign-off's power and IR checks again on its layout
+(``signoff run signoff/eridanus.toml --only power,ir --out build/so_power12``, rebuilt from
+9b44ffc's scripts with the same final DEF) and split the power by unit and kind with
+``scripts/power_breakdown.py build/so_power12``, which reads the run's
+``power/instances.tsv``, the workload's pin activity and the macros' Liberty. The run gave
+``power_mw=151.78``, and IR 2.45%, equal to release 1.2.
+
+Breakdown
+---------
+
+The SRAM clock pins are each macro's clock-pin energy from its view (1.345 pJ on every
+transition of ``clk``, whether or not ``ce_in`` is high) times the transitions that the
+workload gave the pin. The SRAM other pins are the rest of the macros' own power, leakage
+included. The fixed part is the specification's 3.0 mW for each 256x64 and 1.5 mW for each
+128x64, which sign-off adds to each macro. Cells that layout added carry no unit.
+
+==========================  ===============  ======  ======
+kind                        unit             cells   mW
+==========================  ===============  ======  ======
+SRAM clock pins             all                      43.70
+SRAM other pins             all                      2.53
+SRAM fixed (specification)  all                      45.00
+flops                       u_correlator     7777    18.60
+flops                       u_detector       5184    8.07
+flops                       u_re_delay       1244    2.05
+flops                       u_soft_path      3693    1.94
+flops                       u_register_ring  770     1.27
+flops                       u_re_ingress     348     0.60
+flops                       u_reports        3137    0.25
+flops                       u_polar          3357    0.03
+flops                       resets           4       0.01
+flops                       all              25514   32.82
+clock gates                 all              112     0.07
+tree                        layout           1429    11.65
+logic                       u_correlator     19225   10.41
+logic                       u_detector       20366   1.91
+logic                       u_soft_path      12582   0.42
+logic                       u_re_delay       3016    0.28
+logic                       other units      18839   0.09
+logic                       all              84028   13.10
+hold buffers                layout           9553    0.61
+repair buffers              layout           9444    2.29
+port buffers                layout           272     0.01
+scan-enable tree            layout           1142    0.00
+total                                                151.78
+==========================  ===============  ======  ======
+
+Leakage is 2.83 mW in all: 2.449 mW in the SRAM views, 0.339 mW SLVT, 0.030 mW LVT and
+0.013 mW RVT cells.
+
+Every SRAM took the clock in every cycle. The 11 macros on ``clk`` drew 3.97 mW each on
+their clock pins, and the eight polar macros 0.01 mW each, because they sit behind the
+decoder's own clock gate, which the workload opened in 0.18% of the cycles. The access duty
+of each SRAM is the share of the workload's 116,979 cycles (79,333.3 ns at 678.2 ps) with
+its ``ce_in`` high.
+
+==============================  ======  ==================  ====================
+SRAMs                           macros  access duty         clock pins (mW)
+==============================  ======  ==================  ====================
+``u_re_delay.u_bank0`` to 2     3       29.86% each         11.90
+``u_reports.u_cand_*``          4       0.22, 0, 0.67, 0.23%  15.87
+``u_soft_path.u_memory.u_soft*`` 4      0 (never accessed)  15.87
+``u_polar.u_path0`` to 7        8       0 (never accessed)  0.06
+==============================  ======  ==================  ====================
+
+The workload carries no LLR input and no decoding, so the soft-bit and polar memories are
+idle throughout, and the candidate tables are touched only when a detection is written or
+reported.
+
+Other registers that take the clock without need
+------------------------------------------------
+
+We listed the flops whose clock pin saw every clock edge while their D input changed in
+fewer than 2% of the cycles: 2,761 flops drawing 5.0 mW. The largest groups:
+
+* the 16 configuration words in ``u_register_ring.u_config`` (512 flops, 0.99 mW), which
+  load through a feedback multiplexer and change only on a ring write;
+* the soft memory's read data registers ``out_data`` (256 flops, 0.47 mW), which load
+  every cycle because ``rd_out`` holds between reads;
+* the RE-delay table and request registers (0.6 mW over six groups), and the three forward
+  pipeline stages (0.45 mW), whose data change only on valid beats.
+
+Among the 112 clock gates, those of the correlator rows (84.6% open), the energy units
+(86.5%) and the detector (96.4%) follow the passes that the workload needs. The LLR input
+register's gate (``u_soft_path.u_ingress.u_held_gate``) is open in 99.999% of the cycles
+although no LLR arrives, because it loads whenever ``s_llr_tready`` is high so that no input
+drives an enable. Its 65 flops draw 0.12 mW.
+
+Prediction
+----------
+
+We predicted each fix from the breakdown before the RTL was changed.
+
+* **SRAM clock gates.** A gated macro sees a clock edge only in the cycles with its
+  enable high, so each saves its clock-pin power times one less its duty: 8.35 mW on the
+  RE-delay banks, 15.83 mW on the candidate tables, 15.87 mW on the soft memory and
+  0.06 mW on the polar macros, 40.10 mW in all. The 19 buffers that drove the macros' clock
+  pins (0.25 mW) are replaced by the gates, which switch their output only when open. We
+  counted them as even.
+* **Configuration word gates.** A gate on each of the 16 words, open for its write and in
+  reset, saves the words' 0.99 mW, less about 0.01 mW for the 16 closed gates.
+* **Not changed.** The soft memory's read registers, the RE-delay and forward-pipeline
+  registers and the LLR input register were left as they are. Gating them would put a valid
+  or read strobe on a gate enable at a port or a memory output, for 0.1 to 0.5 mW each, and
+  these paths hold the port budgets and the scripted register sites.
+
+The predicted total is 151.78 - 40.10 - 0.98 = **110.7 mW**, against the goal of 130 mW.
+Hold and repair buffers may move by a few hundred cells with the new clock arrival at the
+macros, which we expected to change the total by well under 1 mW.
