@@ -4,6 +4,7 @@ module config_regs
 (
   input  logic        clk,
   input  logic        rst_n,                     // synchronized core reset, synchronous
+  input  logic        scan_en,
 
   // REQUEST FROM THE RING NODE, HELD WHILE REQUEST IS HIGH
   input  logic        request,                   // synchronized
@@ -102,16 +103,28 @@ module config_regs
   logic [31:0] errors;
   logic [31:0] clear;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cfg <= CFG_DEFAULT;
-    end else begin
-      for (int i = 0; i < CFG_WORDS; i++) begin
-        if (answer_step && write_q && select[i]) begin
-          cfg[i] <= data_q;
-        end
+  // Each word has a clock gate of its own, open only for its write and in reset, because
+  // the words change a few times a run and would otherwise take the clock in every cycle.
+  for (genvar i = 0; i < CFG_WORDS; i++) begin : g_word
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((answer_step & write_q & select[i]) | ~rst_n),
+      .test_enable (scan_en),
+      .clk_gated   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      if (!rst_n) begin
+        word <= CFG_DEFAULT[i];
+      end else begin
+        word <= data_q;
       end
     end
+
+    assign cfg[i] = word;
   end
 
   // An error pulse in the cycle of a clear keeps its bit set, so no event is lost.

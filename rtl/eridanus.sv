@@ -74,6 +74,7 @@ module eridanus
   register_ring u_register_ring (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_core_rst_n),
     .ring_in        (ring_in),

@@ -372,6 +372,8 @@ module polar_decoder
 
   sram_128x64 u_path0 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[0]),
     .write      (memory_write[0]),
     .address    (memory_address[0]),
@@ -381,6 +383,8 @@ module polar_decoder
 
   sram_128x64 u_path1 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[1]),
     .write      (memory_write[1]),
     .address    (memory_address[1]),
@@ -390,6 +394,8 @@ module polar_decoder
 
   sram_128x64 u_path2 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[2]),
     .write      (memory_write[2]),
     .address    (memory_address[2]),
@@ -399,6 +405,8 @@ module polar_decoder
 
   sram_128x64 u_path3 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[3]),
     .write      (memory_write[3]),
     .address    (memory_address[3]),
@@ -408,6 +416,8 @@ module polar_decoder
 
   sram_128x64 u_path4 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[4]),
     .write      (memory_write[4]),
     .address    (memory_address[4]),
@@ -417,6 +427,8 @@ module polar_decoder
 
   sram_128x64 u_path5 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[5]),
     .write      (memory_write[5]),
     .address    (memory_address[5]),
@@ -426,6 +438,8 @@ module polar_decoder
 
   sram_128x64 u_path6 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[6]),
     .write      (memory_write[6]),
     .address    (memory_address[6]),
@@ -435,6 +449,8 @@ module polar_decoder
 
   sram_128x64 u_path7 (
     .clk        (clk_decoder),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (memory_enable[7]),
     .write      (memory_write[7]),
     .address    (memory_address[7]),

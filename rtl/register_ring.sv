@@ -4,6 +4,7 @@ module register_ring
 (
   input  logic        clk,
   input  logic        rst_n,                     // synchronized core reset, synchronous
+  input  logic        scan_en,
   input  logic        ring_clk,
   input  logic        ring_rst_n,                // synchronized ring reset, synchronous
 
@@ -67,6 +68,7 @@ module register_ring
   config_regs u_config (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .request         (request_synced),
     .request_write   (request_write),
     .request_address (request_address),

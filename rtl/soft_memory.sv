@@ -2,6 +2,7 @@
 module soft_memory (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,               // opens the macros' clock gates in scan shift
 
   // DEMAPPER, SERVED FIRST
   input  logic        demap_valid,
@@ -169,6 +170,8 @@ module soft_memory (
 
   sram_256x64 u_soft0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (macro_enable[0]),
     .write      (macro_write),
     .address    (macro_address),
@@ -178,6 +181,8 @@ module soft_memory (
 
   sram_256x64 u_soft1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (macro_enable[1]),
     .write      (macro_write),
     .address    (macro_address),
@@ -187,6 +192,8 @@ module soft_memory (
 
   sram_256x64 u_soft2 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (macro_enable[2]),
     .write      (macro_write),
     .address    (macro_address),
@@ -196,6 +203,8 @@ module soft_memory (
 
   sram_256x64 u_soft3 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (macro_enable[3]),
     .write      (macro_write),
     .address    (macro_address),

@@ -97,6 +97,7 @@ module soft_path
 
   soft_memory u_memory (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst_n             (rst_n),
     .demap_valid       (demap_request_valid),
     .demap_write       (demap_request_write),

@@ -1,15 +1,27 @@
-// Single-port 128x64 SRAM wrapper.
+// Single-port 128x64 SRAM wrapper with the macro's clock gated by the access enable.
 module sram_128x64 (
   input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        enable,                    // read or write this cycle
   input  logic        write,
   input  logic [6:0]  address,
   input  logic [63:0] write_data,
-  output logic [63:0] read_data                  // one cycle after a read
+  output logic [63:0] read_data                  // one cycle after a read, held until the next
 );
 
+  logic clk_macro;
+
+  // An idle macro sees no clock edge. Reset and scan_en open the gate as they open every other.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable | ~rst_n),
+    .test_enable (scan_en),
+    .clk_gated   (clk_macro)
+  );
+
   fakeram7_128x64 u_macro (
-    .clk     (clk),
+    .clk     (clk_macro),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),

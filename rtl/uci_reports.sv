@@ -370,6 +370,8 @@ module uci_reports
 
   sram_256x64 u_cand_0_0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (port_enable0[0]),
     .write      (port_write[0]),
     .address    (port_index[0]),
@@ -379,6 +381,8 @@ module uci_reports
 
   sram_256x64 u_cand_0_1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (port_enable1[0]),
     .write      (port_write[0]),
     .address    (port_index[0]),
@@ -388,6 +392,8 @@ module uci_reports
 
   sram_256x64 u_cand_1_0 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (port_enable0[1]),
     .write      (port_write[1]),
     .address    (port_index[1]),
@@ -397,6 +403,8 @@ module uci_reports
 
   sram_256x64 u_cand_1_1 (
     .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .enable     (port_enable1[1]),
     .write      (port_write[1]),
     .address    (port_index[1]),
