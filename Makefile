@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -146,7 +146,7 @@ cases:
 # UNIT TESTS
 # The detector bench takes most of the time, so the tests run two at a time.
 unit:
-	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path unit-report-count
+	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring
 
 unit-tables:
 	python3 tests/unit/tables/test_tables.py
@@ -162,6 +162,19 @@ unit-re-path:
 
 unit-report-count:
 	python3 tests/unit/report_count/run.py
+
+unit-polar-rtl:
+	sh tests/unit/polar/run.sh
+
+unit-sram-gate:
+	python3 tests/unit/sram_gate/run.py
+
+# The ring bench reports its verdict in the log and ends with $$finish either way.
+unit-ring:
+	mkdir -p build/unit_ring
+	$(SIMULATE) -f tests/unit/ring/ring_tb.f --top ring_tb --seed 1 > build/unit_ring/run.log 2>&1 || (tail -20 build/unit_ring/run.log; false)
+	tail -3 build/unit_ring/run.log
+	grep -q '^BENCH PASS' build/unit_ring/run.log
 
 # CONTINUOUS INTEGRATION
 # The unit tests, the function checks of the sign-off command, the flow at full size through

@@ -639,7 +639,7 @@ run gives the same bytes. The model needs Python 3.11 with the packages in
 Unit tests
 ----------
 
-``make unit`` runs five quick tests, two at a time, and ``make ci`` runs it first. The RTL
+``make unit`` runs eight quick tests, two at a time, and ``make ci`` runs it first. The RTL
 benches among them are built with the simulator's two-state build into one executable each,
 through ``tools/unit_sim.py``. Until commit 9dbb090 the scripts called Verilator directly,
 although the simulator serves this step. On commit db3dbbf, with DRC runs beside it, the
@@ -647,7 +647,17 @@ four took 27 s from empty build folders, most of it the detector bench, and gave
 the same per-case counts as before. The detector bench with mutant 106 written into a copy of
 ``detector.sv`` still failed ``restart_mid`` on the status words (floor 615,558 against
 610,890). With the report count bench added (commit 23aa99b), ``make unit`` took 28 s from
-an empty build folder, and the report count bench alone took under 2 s.
+an empty build folder, and the report count bench alone took under 2 s. With the polar
+decoder's RTL bench and the SRAM gate bench added, all seven passed in 31 s from empty build
+folders, and in 41 s in a second such run while other jobs loaded the machine. The two new
+benches take about 2 s and 3 s alone. With the ring bench added, ``make unit`` took 39 s.
+
+The register-ring bench had not been run since the configuration words got reset values
+other than 0: its shadow still reset words 7, 8, 9 and 11 to 0, and a run at the commit of
+the power record gave 1,336 errors in 575,222 checks and ``BENCH FAIL``, with exit 0. The
+shadow now takes the reset values of the Interface's configuration words, and the run passes
+(0 errors, on the RTL with the word clock gates too). It ends with ``$finish`` either way,
+so ``make unit-ring`` reads ``BENCH PASS`` from its log.
 
 .. list-table::
    :header-rows: 1
@@ -667,6 +677,15 @@ an empty build folder, and the report count bench alone took under 2 s.
    * - ``tests/unit/report_count/run.py``
      - the sent-report count of ``rpt_output`` in every cycle until it passes 2^18, and both
        beats of every report against the table report or decoder result that made it (below)
+   * - ``tests/unit/polar/run.sh``
+     - the polar decoder RTL against the model in 36 codewords, a reset in mid-job and two
+       rejected jobs (below)
+   * - ``tests/unit/sram_gate/run.py``
+     - the read data of both gated SRAM wrappers against their macro models on the free
+       clock in every cycle, and the gated clock's edges (below)
+   * - ``tests/unit/ring/ring_tb.sv`` (``make unit-ring``)
+     - four register-ring nodes in a chain: every access against a shadow of each node's
+       configuration, with ring and core resets in mid-traffic (below)
 
 The detector case ``restart_mid`` turns detection off at the sixth PRB of a symbol and on
 again in its ninth, with a PUCCH region of PRB 10 alone. The RE delay still writes and sends
@@ -698,9 +717,91 @@ The order of reports is free, so a received report is matched against all those 
 We saw each check fail once on a scratch copy of the bench with one wrong expectation, and the
 run and build checks on a short run, a short time limit and a broken source.
 
-The polar decoder's RTL bench (``tests/unit/polar/run.sh``) passes but is not part of
-``make unit``. Added to the first four, when they were still built in Verilator, the five
-took 58 s from empty build folders, too close to a minute.
+The polar decoder's RTL bench decodes the model's cases through a stand-in for the soft-bit
+memory, with random read stalls and read latency and random backpressure on the result. The
+cases are 36 codewords, six for each N from 32 to 1024 (seed 1), and each result is compared
+bit for bit with the model's CRC verdict, metric and payload. The first codeword is offered in
+the first cycle after a reset that cuts a job short, and a job out of range and one whose code
+cannot be built must both be rejected. The status counters are checked at the end. The run
+takes about 110,000 cycles and 2 s from an empty build folder. It was left out of ``make
+unit`` while the benches were built in Verilator, because the five tests then took 58 s, and
+it is now part of it as ``unit-polar-rtl``. The bench ends with ``$finish`` whether it passes or
+not, so ``run.sh`` reads the verdict from its log and fails on a non-zero exit or a missing
+``BENCH PASS``. A scratch copy of ``run.sh`` that replaced the expected payload of the first
+case gave ``37 passed, 1 failed`` with ``FAIL case after reset``, and exit 1.
+
+The SRAM gate bench places each gated wrapper (``sram_256x64``, ``sram_128x64``) beside its
+macro model clocked by the free clock with the same ``ce_in``, and drives all four with one
+stimulus. The 128-word pair takes the low seven address bits. The bench first writes every
+address and then reads address 0, so the memories and outputs start equal. From the cycle
+after that read, ``read_data`` of each wrapper is compared with its reference after every
+rising edge. Traffic comes in bursts of 1 to 64 back-to-back accesses between idle stretches
+of 0 to 4,999 cycles. The bursts mix reads and writes, often start with a read in the first
+cycle after an idle stretch, and read addresses that were just written. Pulses of
+``scan_en`` (1 to 12 cycles, or 40 to 439 in one of eight) fall in idle and access cycles
+alike, and the other inputs keep changing while ``enable`` is low. Resets of 1 to 20 cycles
+come about every 2,000 cycles with ``enable`` low, as the parents hold their registered
+enables clear in reset, and half of them are followed by an access in the first cycle after
+the reset. Each input change comes at a random point of either clock phase, so a gate whose latch is missing or open in the wrong phase gives an early or
+extra edge. The run fails on any of these:
+
+* a gated wrapper's ``read_data`` differs from its reference,
+* a reference's output differs from the bench's own copy of the memory, which gives read data
+  one cycle after a read and holds it until the next read,
+* a gated clock rises in a cycle without ``enable``, ``scan_en`` or reset, or misses such a
+  cycle,
+* the run holds fewer than 1,000 reads, writes or back-to-back accesses, no read after an idle
+  stretch of 1,000 cycles or more, fewer than 100 reads after an idle stretch or of the
+  address written in the cycle before, or fewer than 100 cycles with ``scan_en`` high among
+  idle cycles and among accesses, fewer than 100 resets, or fewer than 30 accesses in the
+  first cycle after a reset,
+* the build fails, fewer cycles are checked than asked for, or the bench gives no result
+  within 60 s.
+
+The edge check is needed because a gate that never closes gives the same read data, the
+macro still having ``ce_in``. Two seeds of 1,000,000 checked cycles each give 96,704 and
+93,209 reads, 2,999 and 2,896 of them in the first cycle after an idle stretch (197 and 216
+after one of 1,000 cycles or more), 18,564 and 17,894 reads of the address written in the
+cycle before, 109,882 and 105,908 cycles with ``scan_en`` high, and 500 and 524 resets with
+278 and 291 accesses in the first cycle after one. Before the resets were added, the bench
+also passed in the simulator's four-state mode (seed 1, 200,000 cycles), which is not part of
+``make unit``; that mode was not run again.
+We saw each check fail once on a wrong copy in the build folder, built with
+``tools/unit_sim.py`` and run with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrong copy
+     - first failure
+     - checks failed
+   * - gate enable tied to ``write``
+     - edge 257, the first read: gated 0, reference ``102aceb9af8e2597``
+     - reference, edges
+   * - gate enable and ``ce_in`` tied to 1
+     - edge 258, an idle cycle: the gated output took a new word
+     - reference, edges
+   * - gate enable tied to 1, ``ce_in`` kept
+     - edge 258: a gated edge in an idle cycle
+     - edges
+   * - gate enable without its reset term (``enable`` alone)
+     - edge 2,709, in a reset: no gated edge
+     - edges
+   * - gate test enable tied to 0
+     - edge 685, ``scan_en`` high in an idle cycle: no gated edge
+     - edges
+   * - clock gate model without its latch (``GCLK = CLK & (ENA | SE)``)
+     - edge 312: the read meant for edge 313 taken in the high phase before it
+     - reference, edges
+   * - clock gate model with its latch open while the clock is high
+     - edge 312, as without the latch
+     - reference, edges
+   * - 256-word macro model that also puts the write data on its output
+     - edge 262
+     - expected
+   * - a run of 3,000 cycles
+     - the minimum counts
+     - coverage
 
 Standard tables
 ~~~~~~~~~~~~~~~

@@ -9,4 +9,12 @@ binary=$(python3 "$root/tools/unit_sim.py" --top polar_decoder_tb --dir "$work/o
   "$root/sim/fakeram7_128x64.sv" "$root/tests/unit/polar/ICGx1_ASAP7_75t_R.sv" \
   "$root/tests/unit/polar/polar_decoder_tb.sv")
 cd "$root"
-"$binary" +cases="$work/cases.txt"
+
+# The bench ends with $finish whether it passes or not, so its verdict is read from the log.
+status=0
+"$binary" +cases="$work/cases.txt" > "$work/run.log" || status=$?
+cat "$work/run.log"
+if [ "$status" -ne 0 ] || ! grep -qx "BENCH PASS" "$work/run.log"; then
+  echo "POLAR RTL UNIT FAIL (bench exit $status)" >&2
+  exit 1
+fi

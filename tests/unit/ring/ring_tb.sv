@@ -62,6 +62,7 @@ module ring_tb;
     register_ring u_ring (
       .clk            (clk),
       .rst_n          (core_rst_sync[k]),
+      .scan_en        (1'b0),
       .ring_clk       (ring_clk),
       .ring_rst_n     (ring_rst_sync[k]),
       .ring_in        (link[k]),
@@ -196,6 +197,10 @@ module ring_tb;
     case (word)
       CFG_CARRIER: return 32'h0000_0111;
       CFG_REGION: return 32'h0000_0110;
+      7: return 32'h0000_7C80;
+      8: return 32'h0000_046A;
+      9: return 32'h0000_0002;
+      11: return 32'h0000_E80B;
       default: return 32'h0;
     endcase
   endfunction
