@@ -23,7 +23,7 @@ export FLOW_REPORTS := $(P)
 export FLOW_VIEWS := $(V)
 export FLOW_NETLIST := $(B)/synth/eridanus.v
 
-SETUP := flow/setup.tcl flow/settings.tcl constraints/eridanus.sdc tools/hooks.tcl
+SETUP := flow/setup.tcl flow/settings.tcl flow/extract.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
 .PHONY: signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
@@ -84,8 +84,8 @@ $(V)/eridanus.lef: $(R)/6_final.odb flow/abstract.tcl | $(V)
 
 # One SPEF serves every corner. The kit has one set of extraction rules, and the sign-off
 # extraction writes the same file for SS, TT and FF. The hand-off SPEF, and the timing views
-# written from it, come from OpenROAD's extraction of the final DEF, which equals sign-off's;
-# the router's own extraction is about 10% heavier (flow/extract.tcl).
+# written from it, come from OpenROAD's extraction of the final DEF, which equals sign-off's
+# (flow/extract.tcl).
 $(V)/eridanus.spef: $(R)/6_final.odb flow/extract.tcl | $(V)
 	EXTRACT_DEF=$(R)/6_final.def EXTRACT_SPEF=$@.part openroad -exit flow/extract.tcl > $(L)/8_extract.log 2>&1 || (tail -20 $(L)/8_extract.log; false)
 	grep -q '^\*D_NET' $@.part || (echo "hand-off SPEF without nets"; false)

@@ -3,14 +3,25 @@ load_stage $results/3_place.odb
 dont_use_cells
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS OFF THE TREE
-# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the
-# flops. Their clock pins are taken off the net here and hung on the register tree afterwards.
+# SRAM CLOCK GATES OFF THE TREE
+# Each SRAM's clock comes through a clock gate of its own in the SRAM wrapper, whose output
+# drives the macro's clock pin alone. The tree builder would put those gates on a macro tree
+# of their own, clocked well before the flops, so each gate's clock pin is taken off its net
+# here and hung on the register tree afterwards.
 set memory_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  lappend memory_clocks [list $inst [$pin getNet]]
+  set gated [[$inst findITerm clk] getNet]
+  set gate ""
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  }
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+    puts "Error: the clock pin of [$inst getName] is not driven by a clock gate"
+    exit 1
+  }
+  set pin [$gate findITerm CLK]
+  lappend memory_clocks [list $inst $gate [$pin getNet]]
   $pin disconnect
 }
 
@@ -46,11 +57,15 @@ proc driver_location {net} {
   }
 }
 
-# The SRAM takes a buffer of its own beside the leaf buffer, driven from the same net, so that
-# its clock pin loads no leaf net and arrives with the flops'.
-set memory_buffers 0
+# The SRAM's clock gate takes the place of a buffer of its own beside the leaf buffer nearest
+# the macro's clock pin, driven from the same net as that leaf buffer, so that the macro loads
+# no leaf net and its clock arrives with the flops'. The gate stands at the clock pin, in the
+# tree buffers' SLVT flavour and at the strength of an 8x buffer: the wrapper's 1x gate gave
+# the macros' 25 fF clock pins a slew of 203 ps and an arrival 82 ps after the flops'.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+set memory_gates 0
 foreach entry $memory_clocks {
-  lassign $entry inst root
+  lassign $entry inst gate root
   lassign [[$inst findITerm clk] getAvgXY] found x y
   set best ""
   set best_distance 1e18
@@ -67,23 +82,18 @@ foreach entry $memory_clocks {
     if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
   }
   if {$leaf_buffer eq ""} {
-    [$inst findITerm clk] connect $best
-    continue
+    set parent $best
+  } else {
+    set parent [[$leaf_buffer findITerm A] getNet]
   }
-  set parent [[$leaf_buffer findITerm A] getNet]
-  set name "clkbuf_memory_$memory_buffers"
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  [$inst findITerm clk] connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  incr memory_buffers
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect $parent
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  incr memory_gates
 }
 detailed_placement
-puts "memory clock buffers: $memory_buffers"
+puts "SRAM clock gates hung on the register tree: $memory_gates"
 
 # PORT BUDGETS FROM THE BUILT TREE
 estimate_parasitics -placement

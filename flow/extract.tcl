@@ -1,10 +1,10 @@
 # Hand-off parasitics of the final layout, extracted by OpenROAD from the final DEF with the kit's
 # one set of extraction rules. The cut layers take the via resistances that the platform's RC
 # settings give (in kilo-ohms there, in ohms on the technology layers).
-# The router's own extraction (flow/finish.tcl), which the flow times with, came out 10.4%
-# heavier in net capacitance on the release 1.1 layout (grid-4 build: 153.1 against 138.7 pF),
-# and this script's file was equal to the SS extraction of signoff-release-5 but for the date
-# line (tools/README.rst).
+# The router's own extraction came out 10.4% heavier in net capacitance on the release 1.1
+# layout (grid-4 build: 153.1 against 138.7 pF), and this script's file was equal to the SS
+# extraction of signoff-release-5 but for the date line (tools/README.rst). The flow's routed
+# stages time with this script too (extract_for_timing).
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

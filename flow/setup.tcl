@@ -73,12 +73,19 @@ proc load_stage {db {wires none}} {
   read_tree_constraints
 }
 
-# The timer takes extracted wires by way of a SPEF file.
-proc extract_for_timing {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $::results/extracted.spef
-  read_spef $::results/extracted.spef
+# The routed stages time with OpenROAD's extraction of the layout (flow/extract.tcl), because
+# the router's own extraction came out 10% heavier than sign-off's and its hold slack up to
+# 3 ps better. Without a DEF the current database is written out first.
+proc extract_for_timing {{def ""} {spef ""}} {
+  if {$def eq ""} {
+    set def $::results/extracted.def
+    write_def $def
+  }
+  if {$spef eq ""} {
+    set spef $::results/extracted.spef
+  }
+  exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef openroad -exit flow/extract.tcl >& $spef.log
+  read_spef $spef
 }
 
 proc read_tree_constraints {} {
