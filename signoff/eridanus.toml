@@ -86,3 +86,9 @@ sources.VSS = [
   ["M9", 249.500, 19.508], ["M9", 249.500, 56.362], ["M9", 249.500, 93.218], ["M9", 249.500, 130.072],
   ["M9", 281.500, 19.508], ["M9", 281.500, 56.362], ["M9", 281.500, 93.218], ["M9", 281.500, 130.072],
 ]
+
+# GOALS
+# Workload power at the typical corner, with the SRAM clocks gated by their access enables.
+[[goal]]
+figure = "power_mw"
+max = 130

@@ -311,12 +311,49 @@ edge. The tree builder uses SLVT buffers (``BUFx12``, ``BUFx8``, ``BUFx4``) with
 of 25 ps and a slew bound of 50 ps at the slow corner, so that the clock pins stay under
 60 ps at the typical corner. Clock wires are estimated on M5 and routed on M4 to M7.
 
-The tree builder would put the 19 SRAMs on a macro tree of their own and clock them long
-before the flops. Their clock pins are therefore taken off the clock net before the tree is
-built. Afterwards each SRAM gets a buffer of its own, a copy of the leaf buffer of its own
-clock nearest to it, driven from the same net. The SRAM then arrives with the flops and loads
-no leaf net. Joined straight to a leaf net, three SRAMs raised the slew at their neighbours'
-clock pins to 93 ps at the typical corner.
+SRAM clock gates
+^^^^^^^^^^^^^^^^
+
+Each SRAM wrapper gates its macro's clock with the access enable, through the clock-gate
+wrapper, with ``scan_en`` as the test enable. Core reset opens the gate too, as it opens every
+other gate. The gate's output drives the macro's ``clk`` pin and nothing else, so an idle macro
+sees no clock edge. The macro still takes the enable on ``ce_in``. The kit's view charges
+1.345 pJ on each edge of ``clk`` whether or not ``ce_in`` is high, so the gate is what saves the
+power. The read data stays unchanged across idle cycles because no edge reaches the macro.
+That it also stays unchanged across writes rests on the project's simulation model of the
+macros, which, like the rest of the SRAM view, is an estimate. The kit's behavioural model
+sets ``rd_out`` to unknown on an edge with ``ce_in`` low.
+
+* **Where the gates sit.** The 19 gates are ``u_clock_gate`` in each wrapper
+  (``u_re_delay.u_bank0`` to ``u_bank2``, ``u_soft_path.u_memory.u_soft0`` to ``u_soft3``,
+  ``u_reports.u_cand_0_0`` to ``u_cand_1_1`` and ``u_polar.u_path0`` to ``u_path7``). The
+  eight polar gates follow the decoder's own gate on ``clk_decoder``, so two gates stand in
+  series there.
+* **How the tree treats them.** The tree builder would put the gates on a tree of their own
+  and clock them long before the flops, so each gate's clock pin is taken off its net before
+  the tree is built. Afterwards each gate takes the place that the SRAM's own buffer had
+  before this change: it is driven from the same net as the leaf buffer nearest the macro's
+  clock pin, and it is placed at that pin. The layout swaps the wrapper's 1x gate for
+  ``ICGx8DC_ASAP7_75t_SL``, because the 1x gate gave the 25 fF clock pin a slew of 203 ps
+  and clocked the macros 82 ps after the flops at SS in a first layout. The 8x gate is 5 to
+  24 ps faster into that pin than the buffer copy it replaces. In the layout of run
+  ``gate-2`` the 19 macros' clocks arrived at 300.0 to 338.3 ps at SS (mean 313.1 ps),
+  against 293.6 to 341.1 ps (mean 312.0 ps) for all sinks, with a slew of at most 29.8 ps.
+* **How the enable is timed.** The gate's latch is open while the clock is low, so the enable
+  must settle before the rising edge at the gate's clock pin, less the gate's setup time.
+  The timer checks it as a clock-gating setup check at the slow corner, in both modes, with
+  the same OCV and uncertainty as the flops. The enable is the same net as ``ce_in``, whose
+  setup is checked at the macro's pin, and it is registered in every wrapper's parent. The
+  gate's clock pin stands one gate delay before the macro's, and the 8x gate's setup (68 to
+  78 ps at SS) is longer than the macro's 50 ps, so the gate's check is the one that binds.
+  The enable must arrive about 114 ps before the flops' edge, 64 ps earlier than the macro
+  alone asked. In run ``gate-2`` sign-off's setup slack at SS was +14.1 ps over all paths.
+* **Scan.** ``scan_en`` opens every gate in shift, so the macros see the clock in shift as
+  they did before. In capture the gates follow the enable. The macros are not on the chains.
+
+Joined straight to a leaf net, three SRAMs raised the slew at their neighbours' clock pins to
+93 ps at the typical corner (release 1.0), which is why each macro has a clock driver of its
+own.
 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). The
 flow reads the SDC again once the tree is built and the wires have values, then repairs
