@@ -437,3 +437,265 @@ and M9 <../runs/grid_m8_m9.rst>`_).
      - The strap table of the 6.25 um channel had the nets swapped, and other wording slips.
      - Corrected.
      - specification only
+
+SRAM clock gate review
+----------------------
+
+The SRAM wrappers were changed to gate each macro's clock with its access enable through the
+kit's ICG, with ``scan_en`` as the test enable, while the macro keeps ``ce_in`` on the same
+enable. In the layout each gate takes the place of the buffer that its macro had, on the parent
+net of the nearest leaf buffer, in the SLVT flavour. The 16 configuration words in
+``config_regs`` each got a clock gate too, opened by their write or by reset. Before the layout
+was built, a reviewer who had no part in the change read the requirements, the sections SRAM
+clock gates and Scan of the floorplan, power, clocking and scan specification, the changed RTL
+and clock-tree script, the simulation models of the gate and the macros, and the kit's Liberty
+of the ICG, the tree buffers and both SRAMs, and the bench's checks of the configuration
+words. The cases worked were a read after idle stretches
+of one and eight cycles, back-to-back accesses, the first access after each reset, scan shift
+and capture, hold at the fast corner, the ring clock, mutants of both gate enables and the
+clock-gating setup check. Delays and slews are the Liberty's at 25 fF (the macro's clock pin
+without wire), with the 5% derates and the uncertainties of the constraints. Two small
+simulations were run outside the project. One drove a wrapper beside the previous wrapper, an
+enable mutant and the kit's behavioural macro model. The other compared the new
+``config_regs`` with its previous version over 15,143 cycles with 200 core resets, 200
+withdrawn requests and 200 writes whose request rose in the first cycle after a reset. The
+bench, the layout flow and sign-off were not run. The clock-tree script was changed after the
+reviewed version to use ``ICGx8DC_ASAP7_75t_SL``, and G1 gives the figures of both cells.
+The wrappers were changed after it too, to open the gate in reset, and rows G12 to G16
+cover that change. A reviewer who had no part in it reviewed the reset term afterwards from
+the requirements, the plan's reset rule and the changed wrappers, and worked the macro in core
+reset, the first access after a reset, the timing of the reset into the gate at SS, two
+mutants of the term and whether the rule needs it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - serious
+     - The reviewed change makes each SRAM gate ``ICGx1_ASAP7_75t_SL``. Into the 25 fF clock
+       pin its delay is 59, 81 and 119 ps at FF, TT and SS, against 22, 28 and 37 ps for the
+       ``BUFx8`` copy it replaces (20 to 32 ps for ``BUFx12``, 29 to 51 ps for ``BUFx4``),
+       and its output slew is 123, 167 and 251 ps. The clock-pin slew at typical is then
+       167 ps against the 60 ps of the Clocking section and of sign-off, and 251 ps at SS is
+       over the macro view's limit of 227 ps. At FF the macro is clocked 30 to 39 ps after
+       the flops, so each of the 1,398 macro input pins needs its data 99 ps after the
+       launching edge instead of 60 ps (50 ps hold, 8 ps uncertainty and the derates), which
+       is 38 ps more hold padding a pin. At SS the macro is clocked 68 to 87 ps late, and
+       every path from ``rd_out`` loses as much.
+     - Made in the clock-tree script after the reviewed version. ``ICGx8DC_ASAP7_75t_SL``
+       takes 15.5, 19.9 and 27.3 ps with a slew of 18, 24 and 35 ps, so it clocks the macro
+       5 to 14 ps before a buffer copy would at FF and 5 to 24 ps before at SS. Hold at the
+       macro inputs then needs 53 ps instead of 60, and setup into them loses up to 24 ps.
+       Its clock pin adds 6 to 7 fF to the parent net, against 0.5 to 1.5 fF for a buffer.
+       The specification now names the 8x gate and gives the measured arrival of the
+       macros' clocks.
+     - runs ``gate-2`` and ``gate-4`` (``signoff run --only power,ir,timing``), and the
+       release run (Power recovery)
+   * - G2
+     - minor
+     - The section says that the read data does not change across idle cycles either way,
+       because the macro updates ``rd_out`` only on a read. That is true of the project's
+       models only. The kit's behavioural model of ``fakeram_256x64`` sets ``rd_out`` to
+       unknown on an edge with ``ce_in`` low and loads it with the addressed word on a write,
+       and the Liberty view says nothing about it. With the kit's model, the previous
+       wrapper's read data went all unknown at the first idle edge, while the gated wrapper
+       kept its last read value. The polar decoder's word registers follow ``rd_out`` in
+       every cycle.
+     - The section now says so.
+     - specification only
+   * - G3
+     - minor
+     - With the project's models, the mutant that ties an SRAM gate's enable to 1 behaves
+       exactly like the ungated wrapper, because ``ce_in`` still blocks the access. Its read
+       data equalled the previous wrapper's in every cycle of cases G4 to G6. Tying the test
+       enable to 1 does the same, since the gate model opens on either input. The design's
+       ports then behave identically, so no bench that watches them can kill these mutants.
+       Tying the test enable to 0 changes nothing that the bench (``scan_en`` low) or the
+       scan shift simulation (no macro on a chain) can see.
+     - Open. A better test, with the design as it is: the project's SRAM models report a
+       clock edge that arrives with ``ce_in`` low (with a plusarg that turns this off for the
+       scan shift simulation), and the scan shift simulation checks that every macro is
+       clocked in shift. Whether sign-off's mutant run counts the model's report as a kill
+       was not checked. Not made: the unit bench ``tests/unit/sram_gate`` counts the gated
+       edges and fails on each of these mutants, but sign-off's mutant draw runs only the
+       top-level bench, so such a mutant survives there. This stays an open weakness.
+     - unit bench (``make unit-sram-gate``); sign-off mutant draw: none
+   * - G4
+     - none
+     - A read in the first cycle after an idle stretch of one or of many cycles. The enable is
+       a register that changes just after a rising edge, while the gate's latch is closed. The
+       latch takes it in the low phase, so the next edge reaches the macro with ``ce_in``
+       high. Reads after one and after eight idle cycles returned the written word, as through
+       the previous wrapper. In the polar decoder a stopped ``clk_decoder`` rests low, the
+       memory gate's latch follows ``memory_enable``, and the first edge after a restart makes
+       the access that ``memory_enable`` holds, as the macro on ``clk_decoder`` did before.
+     - none needed
+     - ``test=workload`` (not run in this review)
+   * - G5
+     - none
+     - Back-to-back accesses (read after read, write then read of the same address, read then
+       write). The gate stays open and passes whole pulses. The read after the write returned
+       the new word, and the read data stayed through the following write, as through the
+       previous wrapper.
+     - none needed
+     - ``test=workload`` (not run in this review)
+   * - G6
+     - none
+     - An access in the first cycle after each reset ends. The SRAM enables are cleared in
+       core reset, so no edge reaches a macro then, and the first enable after the reset is
+       set at the first edge with ``rst_n`` high and passes at the next one, as before. The
+       word gates take ``~rst_n`` in the low phase before each reset edge, the last one
+       included, so every word loads its default. A ring reset alone does not reach
+       ``config_regs``, and a request withdrawn before its answer still writes its word, as
+       before. The new ``config_regs`` differed from the previous one in no cycle, writes in
+       the first cycle after a reset included.
+     - none needed
+     - ``test=ring_resets`` (not run in this review)
+   * - G7
+     - none
+     - Scan shift and capture. ``scan_en`` high passes the clock through every SRAM and word
+       gate, so the words shift, and the macros take the clock in shift with the shifting
+       enable registers on ``ce_in``, as before. In capture the gates follow their enables,
+       which come from scan flops. The macros are on no chain. The layout's constraints leave
+       ``scan_en`` free, so the flow times the registers behind the gates, which OpenSTA
+       would leave untimed with the test enable held at 1.
+     - none needed
+     - scan shift simulation (not run in this review)
+   * - G8
+     - none
+     - The ring clock. The change touches no ``ring_clk`` register, synchronizer or crossing
+       constraint. ``register_ring`` only passes ``scan_en`` on. The held request data still
+       enter ``data_q`` at the start of a request, and the words take ``data_q`` on a gated
+       branch of ``clk``, so no new crossing arises. Chain 15 is unchanged.
+     - none needed
+     - sign-off crossings (not run in this review)
+   * - G9
+     - none
+     - Mutants of the word gates' enable. Without the ``~rst_n`` term a word keeps its value
+       through a core reset. At power-up the simulation hides this, because the gate model's
+       latch starts unknown and the word registers take its first change to unknown as a
+       rising edge and load their defaults. The mutant first differed 47 cycles in, after the
+       first reset that followed a write. Without ``answer_step`` the stale select of the last
+       word written lets the next write's data into that word too (13,979 of 15,143 cycles
+       differed). Tying the enable to 1 makes every word follow ``data_q``.
+     - none needed. In the reset run the bench reads every configuration word against its
+       default after a core reset, and again after loading the case.
+     - ``test=ring_resets`` (not run in this review)
+   * - G10
+     - none
+     - The clock-gating setup check at SS. The gate's clock pin lies on the parent net, one
+       leaf buffer before the flops and one gate delay before the macro, and the enable must
+       settle a setup time before its rising edge there. The gate's setup is 68 to 78 ps for
+       ``ICGx8DC_ASAP7_75t_SL`` and 37 to 45 ps for ``ICGx1_ASAP7_75t_SL`` (enable slew 20 to
+       80 ps, clock slew 20 to 40 ps), against 50 ps at ``ce_in``. The gate's check binds
+       wherever gate delay and gate setup together exceed 50 ps, by 54 ps with the 8x cell
+       and by 111 ps with the 1x cell, so the section is right. With the 8x cell and a
+       ``BUFx8`` leaf, the enable must arrive 114 ps before the flops' edge, 64 ps earlier
+       than the macro's own check asked before the change. The gate's hold at FF (minus 9 to
+       27 ps) is met because the enable is launched one leaf buffer after the gate's edge.
+     - none needed
+     - sign-off setup at SS in both modes (not run in this review)
+   * - G11
+     - none
+     - Glitches on the gate enable. ``bank_enable`` (RE delay), ``macro_enable`` (soft bits),
+       ``port_enable0`` and ``port_enable1`` (report candidates) and ``memory_enable`` (polar
+       decoder, on ``clk_decoder``) are registers on the gate's own clock, cleared in reset
+       and wired straight to the wrappers. The word enables in ``config_regs`` are a gate of
+       three registers and ``~rst_n``. Their glitches fall in the low phase, when the latch is
+       open but the gate's output is held low, so none reaches the words while the setup
+       check holds.
+     - none needed
+     - RTL and specification only
+   * - G12
+     - minor
+     - The macro in core reset. The gate now passes every reset edge to the macro with
+       ``ce_in`` low (six of six edges in a simulated reset, none with the term dropped). The
+       project's models ignore these edges, so ``rd_out`` and the array keep their values. The
+       kit's behavioural model of ``fakeram_256x64`` sets ``rd_out`` to unknown at the first
+       reset edge, and it stays unknown until the first read after the reset, where the gate
+       closed in reset kept the last word read. The kit has no behavioural model of
+       ``fakeram7_128x64``, only an empty module. Registers do take ``rd_out`` in reset and
+       just after it: the polar decoder's word registers on every edge of its clock, the
+       soft-bit read registers in every cycle, and the RE delay and candidate read registers
+       through gates that reset opens. The report scan's clear after reset writes bits 63 to 1
+       of the candidate read register back into every word 0 with its valid bit at 0. This is
+       the state in which the project's models leave ``rd_out`` at power-up, where the
+       four-state reset check starts, so the kit's model adds no unknown that the check does
+       not meet already. What is wrong is the text. The section SRAM clock gates of the
+       floorplan, power, clocking and scan specification says that the read data stays
+       unchanged across idle cycles because no edge reaches the macro, which does not hold in
+       core reset.
+     - The section now says that core reset passes every edge to the macro with ``ce_in``
+       low, which leaves the read data unchanged in the project's models and unknown in the
+       kit's model until the first read after the reset.
+     - four-state reset check of the release run
+   * - G13
+     - none
+     - The first access in the first cycle after a reset ends. ``rst_n`` rises just after the
+       last reset edge R, at which every parent clears its enable, so the gate's enable falls
+       in the low phase after R and edge R+1 is blocked with ``ce_in`` low. An access asked for
+       in the first cycle sets the enable at R+1 and reaches the macro at R+2 with ``ce_in``
+       high, as it did without the term. A write issued in the last cycle before a reset has
+       its enable high at the first reset edge and lands there, with or without the term, as
+       through the ungated wrapper. In a four-state simulation with each macro model, the read
+       at R+2 returned the word written before the reset (from unknown with the kit's model), a
+       write and read of another address in the next cycles were right, and the write at the
+       first reset edge was read back after the reset. The unit bench, whose enable is already
+       high at R+1, ran 278 and 291 accesses in the first cycle after 500 and 524 resets
+       without a failure.
+     - none needed
+     - ``tests/unit/sram_gate`` (seeds 1 and 2, 1,000,000 cycles each, run in this review),
+       ``test=ring_resets`` (not run in this review)
+   * - G14
+     - none
+     - ``rst_n`` into the gate's enable at SS. It leaves the second flop of ``reset_sync``,
+       crosses the wide reset tree and an OR2 at each wrapper, and must settle a gate setup
+       before the gate's clock edge, which comes one leaf buffer before the flops'. A timing
+       report at SS with the functional constraints, on the routed netlist and extracted wires
+       of a layout of the changed RTL that is not in the table of runs (build folder
+       ``gate4``), gave +147.4 to +343.4 ps on the 19 SRAM gates. The worst is
+       ``u_polar.u_path6``. The flop is clocked at 321.6 ps and takes 52.6 ps to its output,
+       and the path takes 252.0 ps through seven repeaters and 76.8 ps through the OR2, so the
+       enable arrives at 703.1 ps against 850.5 ps required (gate clock 260.6 ps, 20 ps
+       uncertainty, 6.8 ps pessimism removed and 75.2 ps setup). Over all of the reset's
+       endpoints the worst is +73.1 ps (a flop in the Reed-Muller decoder), and a 1x gate there
+       has +77.9 ps, so the SRAM gates do not bind. Each OR2 drives only its gate, so the
+       enable's slew (51.5 ps at the worst gate) keeps the setup within the 68 to 78 ps of G10
+       however wide the reset tree grows. The hold margin at SS is at least +152.2 ps.
+     - none needed
+     - sign-off setup at SS in both modes and hold at FF (not run in this review)
+   * - G15
+     - none
+     - Mutants of the term: ``enable`` alone, and ``enable | rst_n``. The gate's enable differs
+       from ``enable`` only where ``enable`` is low, so every edge that either mutant adds or
+       removes comes with ``ce_in`` low. The project's models then change neither ``rd_out``
+       nor the array, no port of the design changes, and ``tb/eridanus_tb.sv``, the only bench
+       of the sign-off mutation draw, cannot kill them. The sign-off command's description says
+       that it sets aside a mutant whose only change is at a RAM's pins while it is idle.
+       Whether it would set these two aside was not checked. The unit bench kills both by its
+       count of gated edges, with no failure of its read-data checks. The mutant without the
+       term failed at the first reset (edges 2,709 and 2,893 for seeds 1 and 2), the inverted
+       one at the first idle edge after the fill (edges 258 and 267). With the kit's model the
+       first mutant keeps ``rd_out`` through reset and the second turns it unknown in every
+       idle cycle, but the benches use the project's models.
+     - none needed. ``make unit`` runs the unit bench, and CI runs it first.
+     - ``tests/unit/sram_gate`` (both mutants, run in this review)
+   * - G16
+     - none
+     - Whether the plan's rule needs the term. The rule opens every clock gate in its domain's
+       reset so that registers behind a closed gate still reset. Behind an SRAM gate stands
+       only the macro's clock pin, with no reset and no register that resets, and in reset
+       ``ce_in`` is low, so the open gate makes no access (G12) and dropping it changes no data
+       (G15). The term is required by the rule's wording, not by its reason. It costs the
+       macros' clock energy during reset and the timing of G14, and it makes the unit bench's
+       edge count the test of the term.
+     - none needed. The term stays, as the specification states. Leaving it out would need an
+       exception for gates with nothing to reset behind them, written into the plan's rule and
+       the specification first.
+     - ``tests/unit/sram_gate`` (G15)

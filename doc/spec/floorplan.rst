@@ -320,9 +320,13 @@ other gate. The gate's output drives the macro's ``clk`` pin and nothing else, s
 sees no clock edge. The macro still takes the enable on ``ce_in``. The kit's view charges
 1.345 pJ on each edge of ``clk`` whether or not ``ce_in`` is high, so the gate is what saves the
 power. The read data stays unchanged across idle cycles because no edge reaches the macro.
-That it also stays unchanged across writes rests on the project's simulation model of the
-macros, which, like the rest of the SRAM view, is an estimate. The kit's behavioural model
-sets ``rd_out`` to unknown on an edge with ``ce_in`` low.
+In core reset the gate is open and the macro sees every edge with ``ce_in`` low, because each
+parent clears its registered enable in reset. The project's simulation model of the macros
+ignores those edges, and holds the read data across writes too. Both rest on that model,
+which, like the rest of the SRAM view, is an estimate. The kit's behavioural model sets
+``rd_out`` to unknown on an edge with ``ce_in`` low, so with it the read data would be unknown
+from the first reset edge to the first read after reset, the state that the project's model
+gives at power-up.
 
 * **Where the gates sit.** The 19 gates are ``u_clock_gate`` in each wrapper
   (``u_re_delay.u_bank0`` to ``u_bank2``, ``u_soft_path.u_memory.u_soft0`` to ``u_soft3``,
