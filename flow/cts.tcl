@@ -92,8 +92,40 @@ foreach entry $memory_clocks {
   $gate setPlacementStatus PLACED
   incr memory_gates
 }
+
+# CLOCK BUFFERS OFF THE RAIL ENDS BESIDE THE SRAMS
+# The rows that start at an SRAM's edge are fed from the east or west only, and a tree
+# buffer there drew the worst static drop of the block (23.4 mV, 3.3% of VDD, at the east
+# edge of the RE-delay banks). Tree buffers within the clearance of an SRAM's side move out
+# of it before legalisation.
+set rail_end_clearance [expr {int(3.0 * [$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set moved_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  foreach box $macro_boxes {
+    if {$y < [$box yMin] || $y > [$box yMax]} continue
+    set east [expr {[$box xMax] + $rail_end_clearance}]
+    set west [expr {[$box xMin] - $rail_end_clearance - $width}]
+    if {$x >= [$box xMax] && $x < $east} {
+      $inst setLocation $east $y
+      incr moved_buffers
+    } elseif {$x <= [$box xMin] && $x > $west} {
+      $inst setLocation $west $y
+      incr moved_buffers
+    }
+  }
+}
 detailed_placement
 puts "SRAM clock gates hung on the register tree: $memory_gates"
+puts "tree buffers moved off the rail ends beside the SRAMs: $moved_buffers"
 
 # PORT BUDGETS FROM THE BUILT TREE
 estimate_parasitics -placement
