@@ -172,7 +172,11 @@ Power of the workload
 The sign-off command runs the bench's sustained workload (one full-carrier symbol, one RE
 pair every 16 cycles) on the final netlist with extracted wires at the functional period.
 The SRAM share and therefore the total are estimates. Each of the four instances draws this
-at the same workload.
+at the same workload. From release 1.3 on, each SRAM's clock is gated by its access enable,
+so an idle macro draws no clock-pin power. The kit's view charges 1.345 pJ on every clock
+edge, so a macro that the chip keeps busy in every cycle draws 3.97 mW more on its clock pin
+than this workload gives it. The workload reaches the RE-delay banks in 30% of its cycles and
+the other 16 macros in under 1%.
 
 .. include:: integration_tables.rst
    :start-after: .. begin power
@@ -218,6 +222,10 @@ The registers on the port paths lie close to that mean at every corner:
 .. include:: integration_tables.rst
    :start-after: .. begin port-registers
    :end-before: .. end port-registers
+
+Each SRAM takes its clock through a clock gate of its own, placed at the macro's clock pin
+and driven from the parent of the nearest leaf buffer, so the macros are clocked with the
+flops. ``scan_en`` opens every gate, so all macros take the clock in scan shift.
 
 The models carry each clock's insertion delay as minimum and maximum clock tree paths. The
 chip's tree must bring the clock to the block's ``clk`` pin earlier than to the chip's own

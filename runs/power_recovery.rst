@@ -111,3 +111,80 @@ We predicted each fix from the breakdown before the RTL was changed.
 The predicted total is 151.78 - 40.10 - 0.98 = **110.7 mW**, against the goal of 130 mW.
 Hold and repair buffers may move by a few hundred cells with the new clock arrival at the
 macros, which we expected to change the total by well under 1 mW.
+
+Runs
+----
+
+Each run below is a build of the working tree at 8 threads into a folder of its own, from
+synthesis to the views, judged at each stage as the flow went. Runs ``gate-2`` and
+``gate-4`` were then judged by ``signoff run signoff/eridanus.toml -D build=... --only
+power,ir,timing`` with their own ``--out``. The release 1.2 build (``rel-1.2``) is the
+working-tree build of commit 72d2040, whose final DEF is that of ``signoff-release-6``.
+
+* ``gate-1``, SRAM clock gates only, with the wrapper's ``ICGx1_ASAP7_75t_R`` swapped to its
+  SLVT flavour and hung where each macro's buffer had been. Failed at the tree: the 1x gate
+  drove the macro's 25 fF clock pin with a slew of 203 ps, and the macros were clocked at
+  424.7 ps mean at SS against 336.2 ps for all sinks (skew 117.4 ps). Hold repair then added
+  13,034 buffers against 9,556, the flow's setup slack fell to +0.3 ps, and global routing
+  had 709 and 635 gcell edges over capacity, against 536 and 540. The cause was the gate's
+  drive, so the next run took an 8x gate.
+* ``gate-2``, with ``ICGx8DC_ASAP7_75t_SL`` for the SRAM gates and the configuration word
+  gates. 113,077 synthesized cells (113,243 before). After the tree the macros arrived at
+  313.1 ps mean at SS (300.0 to 338.3 ps) against 312.0 ps for all sinks, with a slew of at
+  most 29.8 ps. 9,708 hold buffers, 641 and 549 gcell edges over capacity. Sign-off on its
+  layout: ``power_mw=110.89``, setup +14.1 ps (SS), hold +8.1 ps (FF), IR 2.89% on VDD
+  (20.2 mV at a clock buffer, ``clkbuf_6_10_0_clk`` at (25.3, 128.8)) and 1.98% on VSS, and
+  every timing, electrical and parasitics item passed.
+* ``gate-3``, as ``gate-2`` with the ECO and final stages timed on OpenROAD's extraction
+  (``extract_for_timing``). The ECO's timer read setup +14.1 ps and hold +7.6 ps where
+  ``gate-2``'s read +11.1 and +7.4 ps, and its repair resized 216 cells and added 2,484 hold
+  buffers against 280 and 2,447. 131,332 placed cells, and the three equivalence proofs
+  exited 0.
+* ``gate-4``, as ``gate-3`` with the SRAM gates also opened by core reset (the plan's rule
+  for every clock gate, design review G12 to G16). The small netlist change moved the
+  placement: the first ECO round read setup +2.5 ps on a soft-bit multiply path
+  (``u_soft_path.u_demapper.u_mrc.digits[0]`` to ``m1_real[18]``). The ECO now repairs setup
+  below 5 ps, so that the flow's reading, with both corners in one session, keeps a few ps
+  from sign-off's, and it repairs hold only where hold is below its margin. Before that
+  second change, a setup round also ran hold repair at a hold slack of 12.0 ps and added
+  1,750 buffers. The final flow reading was setup +5.2 ps and hold +12.0 ps, with 132,201
+  placed cells, 10,324 hold buffers, 566 and 527 gcell edges over capacity, and the macros'
+  clocks at 338.3 ps mean at SS (323.4 to 353.9 ps) against 334.0 ps for all sinks.
+  Sign-off on its layout, with ``--record``: ``power_mw=110.54``, setup +6.2 ps, hold
+  +12.0 ps, and every timing, size and routing item passed, but IR failed on VDD:
+  ``fail drop/VDD: 3.3419 % (at most 3), 23.4 mV at clkbuf_0_u_re_delay__1443_ (25.434,
+  69.39)``. The worst tile was the same 10 um tile as in release 1.2 (17.2 mV at a read
+  register at (25.7, 67.2)) and as in ``gate-2`` (20.2 mV at a tree buffer beside the
+  third bank). It is the west end of the rows that start at the east edge of the RE-delay
+  banks, which their rails feed from the east only, and the new tree put a root buffer
+  there. The window's own cell power was the same 0.25 mW in both layouts, so the buffer's
+  place, not the block's power, made the drop.
+* ``gate-5``, as ``gate-4`` with the tree buffers that land within 3 um of an SRAM's side
+  moved out of that strip before legalisation (86 buffers). The flow read setup +5.2 ps and
+  hold +12.2 ps, with 604 and 569 gcell edges over capacity. Sign-off on its layout, with
+  ``--record`` (``--only power,ir,timing,size,routing``): ``power_mw=110.44``, setup
+  +5.5 ps, hold +12.2 ps, IR 17.0 mV (2.43%) on VDD at a flop of the format 2 search and
+  14.9 mV (2.12%) on VSS, and every item passed. This layout went to the release run.
+
+Repairs against the router's extraction
+---------------------------------------
+
+The router's own extraction, which timed the ECO and final stages until this change, was
+about 10% heavier than sign-off's. On the routed database of release 1.2 we timed the ECO's
+first round both ways and ran its repair (a scratch script, not part of the flow):
+
+=================================  ===================  ==================================
+                                   router's extraction  OpenROAD's, equal to sign-off's
+=================================  ===================  ==================================
+setup slack before repair          +6.0 ps              +11.3 ps
+hold slack before repair           +6.5 ps              +3.3 ps
+cells resized by the repair        219                  168
+hold buffers added by the repair   2,477                2,505
+=================================  ===================  ==================================
+
+The setup repair changed no cell either way, since setup passed. Every cell that the ECO
+changed was hold repair, and the heavier extraction read hold 3 ps better than sign-off's,
+so it did not make the ECO add cells for paths that pass with sign-off's parasitics: it
+resized 51 more cells and added 28 fewer buffers. The earlier stages repair on placement and
+global-route estimates, which no extraction enters. The flow now times the routed stages on
+OpenROAD's extraction, so that its ECO sees sign-off's slack.

@@ -30,3 +30,8 @@ grid-3,2026-12-23,uncommitted,as grid-2 with stacks 0.5 um apart,6_final,3.6,0,1
 grid-4,2026-12-23,uncommitted,as grid-3 without the rail-end cuts; first VSS strap at full width,6_final (sign-off IR 2.45% VDD 2.16% VSS; DRC and LVS pass),6.1,0,12.0,0,0,113243,31251
 signoff-release-5,2026-12-23,6c2b01b,RTL LANES=24 (release bars; supply on M8 and M9 alone),signoff PASS,11.9,0,11.3,0,0,113243,31251
 signoff-release-6,2026-12-23,9b44ffc,RTL LANES=24 (release bars; layout of release 1.1; hand-off SPEF equal to sign-off's),signoff PASS,11.9,0,11.3,0,0,113243,31251
+gate-1,2026-12-23,uncommitted,SRAM clock gates with the 1x gate (tree: macros 88 ps late; 13034 hold buffers),6_final,0.3,0,12.0,0,0,113414,31588
+gate-2,2026-12-23,uncommitted,8x SRAM clock gates and configuration word gates,6_final (sign-off 110.89 mW; setup 14.1 hold 8.1 ps; IR 2.89% VDD),10.8,0,10.1,0,0,113077,31258
+gate-3,2026-12-23,uncommitted,as gate-2 with the routed stages timed on OpenROAD's extraction,6_final,14.1,0,10.2,0,0,113077,31259
+gate-4,2026-12-23,uncommitted,as gate-3 with the SRAM gates opened in reset; ECO setup margin 5 ps,6_final (sign-off 110.54 mW; setup 6.2 hold 12.0 ps; IR 3.34% VDD: fail),5.2,0,12.0,0,0,113373,31354
+gate-5,2026-12-23,uncommitted,as gate-4 with tree buffers kept 3 um from the SRAMs' sides,6_final (sign-off 110.44 mW; setup 5.5 hold 12.2 ps; IR 2.43% VDD 2.12% VSS),5.2,0,12.2,0,0,113373,31337

@@ -7,11 +7,11 @@ eridanus,core_area_um2,43465.3
 eridanus,die_area_um2,44425.3
 eridanus,excepted_endpoints,316
 eridanus,exceptions,14
-eridanus,hold_slack_ns,0.011292
+eridanus,hold_slack_ns,0.012194
 eridanus,max_delays_ns,5.6782
 eridanus,period_ns,0.6782
-eridanus,power_mw,151.784
-eridanus,setup_slack_ns,0.011935
-eridanus,synth_cells,113243
-eridanus,timed_endpoints,105264
-eridanus,wire_length_um,865187
+eridanus,power_mw,110.438
+eridanus,setup_slack_ns,0.005536
+eridanus,synth_cells,113373
+eridanus,timed_endpoints,105338
+eridanus,wire_length_um,864548

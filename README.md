@@ -134,6 +134,14 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   detection off cut (commit 41c895d), because `shared_data` with detection turned off
   in symbol 13 failed: the waiting detection held the queue, so the cut slot stayed open with
   detection off and was closed by the next slot's event (error bit 8).
+- The SRAM wrappers gate their macro's clock with the access enable, with `scan_en` as the
+  test enable and core reset opening the gate, and each of the 16 configuration words in
+  `config_regs` has a clock gate opened by its write or by reset (commit 6f9f15a; units
+  `re_delay`, `soft_memory`, `uci_reports`, `polar_decoder` and the register ring). The power
+  report of release 1.2 showed every macro on `clk` drawing its full clock-pin power
+  (3.97 mW each, 43.7 mW in all) whatever its access duty, which was 30% for the RE-delay
+  banks and under 1% for the other eight macros, and the configuration words drawing
+  0.99 mW while they change a few times a run ([Power recovery](runs/power_recovery.rst)).
 
 ## Flat timing
 
