@@ -188,3 +188,30 @@ so it did not make the ECO add cells for paths that pass with sign-off's parasit
 resized 51 more cells and added 28 fewer buffers. The earlier stages repair on placement and
 global-route estimates, which no extraction enters. The flow now times the routed stages on
 OpenROAD's extraction, so that its ECO sees sign-off's slack.
+
+Setup slack after the gates
+---------------------------
+
+Sign-off read setup +5.5 ps at SS on ``gate-5`` against +11.9 ps on release 1.2. The worst
+endpoints of the flow's final report (``6_final.setup.txt``, same layout) are the soft-bit
+combiner's products ``u_soft_path.u_demapper.u_mrc.m1_real`` and ``m1_imag`` (+5.2 to
++11.4 ps) and the soft memory's read registers ``u_soft_path.u_memory.macro_data`` (+6.2 to
++11.7 ps). On the worst, ``digits[34]`` to ``m1_imag[19]``, the launch clock arrives at
+337.0 ps and the capture clock at 279.6 ps (both with the SDC's derates), and the 572 ps of
+logic is a chain of full adders and majority gates. In ``gate-2``, before the netlist change
+of ``gate-4`` moved the placement, sign-off read +14.1 ps.
+
+We tried to take the margin back in the ECO stage, from the routed database of ``gate-5``,
+each run timed on OpenROAD's extraction as the flow does:
+
+* ``eco-1``: the ECO's setup margin raised from 5 to 14 ps. Its repair resized 28 and then
+  139 cells and added one hold buffer; the flow's setup reading went from +2.9 ps before the
+  ECO to +6.3 ps after its third round, where ``gate-5``'s ECO ended at +5.2 ps.
+* ``eco-2``: as ``eco-1``, with the setup repair allowed to spend up to 20% of area for 1%
+  of period, against 1.2% by default (an option of the place-and-route tool's own). Its first
+  round ended at +5.1 ps, as without it, with no further gain. We stopped the run after that
+  round.
+
+Neither reached the +11.9 ps of release 1.2, because sizing does not shorten the adder
+chain nor move the capture clock, so neither change was kept. The setup figure of release
+1.3 is therefore below that of release 1.2; it is listed among the README's open items.
