@@ -144,7 +144,7 @@ def main():
     os.makedirs(args.build, exist_ok=True)
 
     sources = [os.path.join(ROOT, name) for name in SOURCES]
-    sources += [os.path.join(HERE, "ICGx1_ASAP7_75t_R.sv"), os.path.join(HERE, "re_path_tb.sv")]
+    sources += [os.path.join(ROOT, "sim", "ICGx1_ASAP7_75t_R.sv"), os.path.join(HERE, "re_path_tb.sv")]
     binary = unit_sim.build("re_path_tb", sources, os.path.join(args.build, "obj"), params={"ROWS": args.rows})
 
     rng = random.Random(2026)
