@@ -8,9 +8,9 @@ level gets from the block and what it must provide. Ports and their behaviour ar
 
 The tables below are written by ``scripts/integration_tables.py`` from one build folder and
 the sign-off command's output on the same layout, into ``integration_tables.rst``. Every
-caption names the run. The figures here come from run ``signoff-release-6``, ``make signoff``
-with the release bars from a clean clone of commit 9b44ffc (release 1.2, the layout of
-release 1.1), with ``make ir`` run in the same build afterwards (``make scan-shift`` is part
+caption names the run. The figures here come from run ``signoff-release-7``, ``make signoff``
+with the release bars from a clean clone of commit 2d13d87 (release 1.3, with the SRAM and
+configuration word clock gates), with ``make ir`` run in the same build afterwards (``make scan-shift`` is part
 of ``make signoff``). The paragraph on traced port paths was measured on an earlier build of
 commit f2f9bea and was not repeated on this layout.
 After a sign-off run the tables are written again with::
@@ -87,7 +87,7 @@ layout (the ``grid-4`` build, whose final DEF is that of ``signoff-release-5``) 
 153.1 pF over 138,574 nets, against 138.7 pF in sign-off's SS file. The hand-off SPEF is
 therefore extracted apart from the flow (``flow/extract.tcl``). On that layout it was equal to
 sign-off's SS file but for the date line, and the timing models are written from it; the
-same held in ``signoff-release-6``. Until commit 9dbb090 (release 1.1 included) the hand-off
+same held in ``signoff-release-6`` and ``signoff-release-7``. Until commit 9dbb090 (release 1.1 included) the hand-off
 SPEF was the router's file, and the models were written from it. Against those models the
 release 1.2 models ask up to 15.4 ps more hold time at an input at SS (11.1 ps at FF) and up
 to 15.1 ps less setup time, and their minimum period is 5 to 8 ps shorter at SS (record

@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 /work/main/scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-6, 9b44ffc'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-7, 2d13d87'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-6, 9b44ffc)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-6, 9b44ffc)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-6, 9b44ffc)
+.. list-table:: Forward pins against their RE input pins (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-6, 9b44ffc)
+.. list-table:: Supply pins of the abstract, um (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-6, 9b44ffc)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-6, 9b44ffc)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - clock
@@ -206,63 +206,63 @@
    * - ``clk``
      - SS
      - 25,420
-     - 319.6
-     - 335.9
-     - 353.8
-     - 34.1
-     - 8 to 10
-     - 55.2
+     - 317.3
+     - 336.3
+     - 364.0
+     - 46.7
+     - 7 to 11
+     - 47.0
    * - ``clk``
      - TT
      - 25,420
-     - 240.9
-     - 250.9
-     - 265.2
-     - 24.3
-     - 8 to 10
-     - 38.4
+     - 234.7
+     - 250.7
+     - 281.2
+     - 46.5
+     - 7 to 11
+     - 34.8
    * - ``clk``
      - FF
      - 25,420
-     - 196.0
-     - 204.9
-     - 216.8
-     - 20.8
-     - 8 to 10
-     - 34.3
+     - 189.4
+     - 203.9
+     - 239.6
+     - 50.2
+     - 7 to 11
+     - 29.3
    * - ``ring_clk``
      - SS
      - 113
-     - 67.6
-     - 68.6
-     - 69.4
-     - 1.8
-     - 2 to 2
-     - 20.0
+     - 80.7
+     - 81.1
+     - 81.5
+     - 0.8
+     - 3 to 3
+     - 15.2
    * - ``ring_clk``
      - TT
      - 113
-     - 50.5
-     - 51.3
-     - 51.9
-     - 1.4
-     - 2 to 2
-     - 14.9
+     - 60.9
+     - 61.3
+     - 61.7
+     - 0.7
+     - 3 to 3
+     - 11.1
    * - ``ring_clk``
      - FF
      - 113
-     - 41.3
-     - 41.9
-     - 42.6
-     - 1.3
-     - 2 to 2
-     - 12.9
+     - 50.3
+     - 50.6
+     - 51.1
+     - 0.7
+     - 3 to 3
+     - 9.4
 
 .. end clock-trees
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-6, 9b44ffc)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - clock
@@ -270,22 +270,22 @@
      - largest distance
    * - ``clk``
      - SS
-     - 13.0
+     - 14.1
    * - ``clk``
      - TT
-     - 7.8
+     - 7.4
    * - ``clk``
      - FF
-     - 5.0
+     - 9.1
    * - ``ring_clk``
      - SS
-     - 1.0
+     - 0.4
    * - ``ring_clk``
      - TT
-     - 0.8
+     - 0.4
    * - ``ring_clk``
      - FF
-     - 0.7
+     - 0.4
 
 .. end port-registers
 
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-6, 9b44ffc)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - chain
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-6, 9b44ffc)
+.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - rail
@@ -553,23 +553,23 @@
      - left to the chip (mV)
      - left to the chip
    * - VDD
-     - 3.8
-     - 17.2
-     - 2.45%
-     - 3.8
-     - 0.55%
+     - 3.2
+     - 17.0
+     - 2.43%
+     - 4.0
+     - 0.57%
    * - VSS
-     - 3.7
-     - 15.1
-     - 2.16%
-     - 5.9
-     - 0.84%
+     - 3.1
+     - 14.8
+     - 2.12%
+     - 6.2
+     - 0.88%
 
 .. end ir-drop
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-6, 9b44ffc)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - rail
@@ -578,35 +578,35 @@
      - worst drop (mV)
      - worst drop
    * - VDD
-     - 561
-     - 14.4
-     - 260.0
-     - 37.19%
+     - 532
+     - 14.1
+     - 136.0
+     - 19.45%
    * - VSS
-     - 561
-     - 14.2
-     - 208.0
-     - 29.75%
+     - 532
+     - 13.6
+     - 226.0
+     - 32.33%
 
 .. end ir-estimate
 
 .. begin power
 
-.. list-table:: Power of the workload at TT, mW (signoff-release-6, 9b44ffc)
+.. list-table:: Power of the workload at TT, mW (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 151.8
+     - 110.4
    * - SRAMs (estimate)
-     - 91.2
+     - 51.3
    * - flops
-     - 32.8
+     - 31.8
    * - logic
-     - 16.0
+     - 16.1
    * - clock tree
-     - 11.7
+     - 11.3
    * - leakage, part of the above
      - 2.8
 
@@ -614,7 +614,7 @@
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-6, 9b44ffc)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - clock
@@ -622,31 +622,31 @@
      - TT
      - FF
    * - ``clk``
-     - 318.0
-     - 238.0
-     - 195.3
+     - 313.9
+     - 234.4
+     - 191.0
    * - ``ring_clk``
-     - 62.8
-     - 47.2
-     - 38.7
+     - 75.8
+     - 57.4
+     - 47.5
 
 .. end mean-arrival
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-6, 9b44ffc)
+.. list-table:: Views in the build's views folder, MB (signoff-release-7, 2d13d87)
    :header-rows: 1
 
    * - file
      - size
    * - ``eridanus.gds``
-     - 201.9
+     - 201.5
    * - ``eridanus.lef``
      - 0.1
    * - ``eridanus.v``
      - 24.6
    * - ``eridanus.spef``
-     - 228.7
+     - 227.9
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``

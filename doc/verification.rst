@@ -1599,6 +1599,15 @@ run was 98.5% of lines and 97.0% of branches. The release run ``signoff-release-
 ``nr_f2_nine`` too, gave the same mutant counts and survivors; the latter covered 98.6% of
 lines and 97.0% of branches.
 
+The SRAM and configuration word clock gates (release 1.3) changed the RTL and with it the
+numbering of the draw. In the release run ``signoff-release-7`` (commit 2d13d87) 26 of the
+30 faults over all modules and 19 of the 20 in control logic were caught, and the survivors
+were the same faults as above under new numbers: 4 (``final_slot`` bit 2), 14 (the
+sent-report count's bit 17, formerly 13), 26 (the candidate index bit, formerly 25), 29 (the
+rotator's ``x 896`` bit, formerly 28) and control mutant 91. Control mutant 106 is still the
+detection restart, caught by ``test=shared_data,then=mid_symbol``. Neither draw held a fault
+in a clock gate's enable. Coverage in that run was 98.6% of lines and 97.0% of branches.
+
 Proof of mutant 91
 ~~~~~~~~~~~~~~~~~~
 

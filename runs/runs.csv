@@ -37,3 +37,4 @@ gate-4,2026-12-23,uncommitted,as gate-3 with the SRAM gates opened in reset; ECO
 gate-5,2026-12-23,uncommitted,as gate-4 with tree buffers kept 3 um from the SRAMs' sides,6_final (sign-off 110.44 mW; setup 5.5 hold 12.2 ps; IR 2.43% VDD 2.12% VSS),5.2,0,12.2,0,0,113373,31337
 eco-1,2026-12-23,uncommitted,as gate-5 with the ECO's setup margin at 14 ps,6_eco (3 rounds; 167 cells resized),6.3,0,12.2,0,0,113373,
 eco-2,2026-12-23,uncommitted,as eco-1 with setup repair spending up to 20% of area for 1% of period,6_eco round 1 (stopped),5.1,0,12.2,0,0,113373,
+signoff-release-7,2026-12-23,2d13d87,RTL LANES=24 (release bars; SRAM and configuration word clock gates),signoff PASS (110.44 mW),5.5,0,12.2,0,0,113373,31337

@@ -343,6 +343,9 @@ gives at power-up.
   24 ps faster into that pin than the buffer copy it replaces. In the layout of run
   ``gate-2`` the 19 macros' clocks arrived at 300.0 to 338.3 ps at SS (mean 313.1 ps),
   against 293.6 to 341.1 ps (mean 312.0 ps) for all sinks, with a slew of at most 29.8 ps.
+  In the release 1.3 layout (run ``signoff-release-7``) they arrived at 324.8 to 356.0 ps
+  (mean 341.9 ps) against 317.3 to 364.0 ps (mean 336.3 ps) for all sinks, with a slew of at
+  most 30.7 ps.
 * **How the enable is timed.** The gate's latch is open while the clock is low, so the enable
   must settle before the rising edge at the gate's clock pin, less the gate's setup time.
   The timer checks it as a clock-gating setup check at the slow corner, in both modes, with
@@ -351,7 +354,9 @@ gives at power-up.
   gate's clock pin stands one gate delay before the macro's, and the 8x gate's setup (68 to
   78 ps at SS) is longer than the macro's 50 ps, so the gate's check is the one that binds.
   The enable must arrive about 114 ps before the flops' edge, 64 ps earlier than the macro
-  alone asked. In run ``gate-2`` sign-off's setup slack at SS was +14.1 ps over all paths.
+  alone asked. In run ``gate-2`` sign-off's setup slack at SS was +14.1 ps over all paths,
+  and in ``signoff-release-7`` +5.5 ps, on a soft-bit combiner path that no gate enable
+  reaches.
 * **Scan.** ``scan_en`` opens every gate in shift, so the macros see the clock in shift as
   they did before. In capture the gates follow the enable. The macros are not on the chains.
 
