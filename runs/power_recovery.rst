@@ -58,14 +58,14 @@ decoder's own clock gate, which the workload opened in 0.18% of the cycles. The 
 of each SRAM is the share of the workload's 116,979 cycles (79,333.3 ns at 678.2 ps) with
 its ``ce_in`` high.
 
-==============================  ======  ==================  ====================
-SRAMs                           macros  access duty         clock pins (mW)
-==============================  ======  ==================  ====================
-``u_re_delay.u_bank0`` to 2     3       29.86% each         11.90
-``u_reports.u_cand_*``          4       0.22, 0, 0.67, 0.23%  15.87
-``u_soft_path.u_memory.u_soft*`` 4      0 (never accessed)  15.87
-``u_polar.u_path0`` to 7        8       0 (never accessed)  0.06
-==============================  ======  ==================  ====================
+================================  ======  ====================  ====================
+SRAMs                             macros  access duty           clock pins (mW)
+================================  ======  ====================  ====================
+``u_re_delay.u_bank0`` to 2       3       29.86% each           11.90
+``u_reports.u_cand_*``            4       0.22, 0, 0.67, 0.23%  15.87
+``u_soft_path.u_memory.u_soft*``  4       0 (never accessed)    15.87
+``u_polar.u_path0`` to 7          8       0 (never accessed)    0.06
+================================  ======  ====================  ====================
 
 The workload carries no LLR input and no decoding, so the soft-bit and polar memories are
 idle throughout, and the candidate tables are touched only when a detection is written or
