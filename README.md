@@ -12,62 +12,65 @@ times on the chip.
 
 ![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the short cyan marks in columns are the M7 landings of the supply stacks)](runs/eridanus_routing.png)
 
-Both pictures are of the layout of runs `signoff-release-5` and `signoff-release-6`, drawn by `make image`, which gave the same files in both.
+Both pictures are of the layout of run `signoff-release-7` (release 1.3), drawn by `make image` in its build.
 
-**Status.** Release 1.2 is signed off: commit 9b44ffc, run `signoff-release-6`. It is the
-layout of release 1.1 (supply on M8 and M9 alone) with a hand-off SPEF and timing models that
-agree with sign-off's extraction, one more bench case and unit benches built by the simulator.
+**Status.** Release 1.3 is signed off: commit 2d13d87, run `signoff-release-7`. It is release
+1.2 with the SRAM macros' clocks gated by their access enables and a clock gate on each
+configuration word, which took the workload's power at TT from 151.8 to 110.4 mW.
 `make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` (the release bars, nothing pending) in a
 fresh clone of that commit with an empty build folder ended with `SIGNOFF PASS eridanus: 29
 passed`, and the own checks after it (scan shift through every chain, the four-state check on
-both netlists and the three equivalence proofs) passed. Records [Release 1.2](runs/release_1_2.rst),
-[Release 1.1](runs/release_1_1.rst) and [Power grid on M8 and M9](runs/grid_m8_m9.rst). Later
-commits add tests and records only. Open items are listed below.
+both netlists and the three equivalence proofs) passed. Records [Release 1.3](runs/release_1_3.rst),
+[Power recovery](runs/power_recovery.rst), [Release 1.2](runs/release_1_2.rst) and
+[Release 1.1](runs/release_1_1.rst). Later commits add tests, records and documents only.
+Open items are listed below; five figures of release 1.2 (setup slack, clock skew, the port
+registers' distance from the mean clock arrival, hold buffers and global-route overflow) are
+worse in release 1.3, each within its limit.
 
 Releases are named by commit, since a checkout of the landed branch carries no tags:
 
 | release | commit | run | supply grid |
 |---|---|---|---|
+| 1.3 | 2d13d87 | `signoff-release-7` | as 1.1; SRAM and configuration word clock gates (110.4 mW against 151.8 mW) |
 | 1.2 | 9b44ffc | `signoff-release-6` | as 1.1; hand-off SPEF and models from an extraction equal to sign-off's |
 | 1.1 | 6c2b01b | `signoff-release-5` | M8 and M9, via stacks only |
 | 1.0 | c3637d7 | `signoff-release-4` | M8 and M9 over thin M7 straps ([Release 1.0](runs/release.rst)) |
 
-To build release 1.0, clone the repository, `git checkout c3637d7`, link an empty `build/` and
-run `make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those
-of `signoff-release-4`.
+To build an earlier release, clone the repository, check out its commit (9b44ffc for release
+1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
+SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those of its run.
 
 ## Targets and results
 
-Figures come from run `signoff-release-6`, `make signoff` with the release bars from a clean
-clone of commit 9b44ffc (release 1.2), unless the last column says otherwise (records in
-[runs](runs/), [Closure with the exact detector energies](runs/exact_energies_closure.rst),
-[Release 1.0](runs/release.rst), [Release 1.1](runs/release_1_1.rst) and
-[Release 1.2](runs/release_1_2.rst)). The layout and every figure below but the control
-mutants equal those of `signoff-release-5` (release 1.1). `LANES` = 24.
+Figures come from run `signoff-release-7`, `make signoff` with the release bars from a clean
+clone of commit 2d13d87 (release 1.3), unless the last column says otherwise (records in
+[runs](runs/), [Release 1.3](runs/release_1_3.rst), [Power recovery](runs/power_recovery.rst),
+[Closure with the exact detector energies](runs/exact_energies_closure.rst) and the earlier
+release records). `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-6 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +11.9 ps (func), +4,288 ps (shift) | signoff-release-6 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +11.3 ps (FF), +27.2 ps (SS) | signoff-release-6 |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-6 |
-| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 10.8 ps | signoff-release-6 |
-| clock-pin slew at TT | 60 ps | 38.0 ps | signoff-release-6 |
-| SLVT share of cells | <= 25% | 16.7% (21,983 of 131,519) | signoff-release-6, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 2.45% VDD (17.2 mV), 2.16% VSS (15.1 mV), estimate: SRAMs typical only | signoff-release-6 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-7 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +5.5 ps (func; release 1.2: +11.9), +4,300 ps (shift) | signoff-release-7 |
+| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +12.2 ps (FF), +28.9 ps (SS) | signoff-release-7 |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-7 |
+| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 14.6 ps | signoff-release-7 |
+| clock-pin slew at TT | 60 ps | 34.9 ps | signoff-release-7 |
+| SLVT share of cells | <= 25% | 16.0% (21,143 of 132,425) | signoff-release-7, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 2.43% VDD (17.0 mV), 2.12% VSS (14.8 mV), estimate: SRAMs typical only | signoff-release-7 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-6, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-6, `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 131,519 (113,243 synthesized) | signoff-release-6 |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-6 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 53 further draws; 420 windows in all, 30 not checked) | signoff-release-6; further draws in [Release 1.1](runs/release_1_1.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-6 |
-| coverage, lines and branches | >= 90% | 98.5%, 97.0% | signoff-release-6 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-6 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-6 |
-| power, workload at TT | | 151.8 mW, of it 91.2 mW SRAMs (estimate) | signoff-release-6 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-7, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-7, `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 132,425 (113,373 synthesized) | signoff-release-7 |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-7 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 24 further draws; 403 windows in all, 47 not checked) | signoff-release-7; further draws in [Release 1.3](runs/release_1_3.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-7 |
+| coverage, lines and branches | >= 90% | 98.6%, 97.0% | signoff-release-7 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-7 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-7 |
+| power, workload at TT | at most 130 mW (goal of the sign-off configuration) | 110.4 mW (release 1.2: 151.8), of it 51.3 mW SRAMs (estimate) | signoff-release-7 |
 
 ## Building and testing
 
@@ -97,9 +100,10 @@ equivalence proof.
 The sizing parameter `LANES` sets the correlator's rows of 12 lanes. At the smallest lane count
 in range, 24, the block tests one RE pair against all 360 hypotheses every 15 cycles, within
 the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis of the release commit gives
-113,243 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
+113,373 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
 The cell budget of each unit is restated in the specification (Cell budgets) from the
-synthesis of commit 134ab5f, 114,217 cells; releases 1.1 and 1.2 are 974 cells under it.
+synthesis of commit 134ab5f, 114,217 cells; releases 1.1 and 1.2 are 974 cells under it, and
+release 1.3, with its 35 new clock gates, 844.
 
 ## RTL freeze
 
@@ -140,8 +144,9 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   `re_delay`, `soft_memory`, `uci_reports`, `polar_decoder` and the register ring). The power
   report of release 1.2 showed every macro on `clk` drawing its full clock-pin power
   (3.97 mW each, 43.7 mW in all) whatever its access duty, which was 30% for the RE-delay
-  banks and under 1% for the other eight macros, and the configuration words drawing
+  banks and under 1% for the other eight macros on `clk`, and the configuration words drawing
   0.99 mW while they change a few times a run ([Power recovery](runs/power_recovery.rst)).
+  Release 1.3 draws 110.4 mW on the workload, against 151.8 mW.
 
 ## Flat timing
 
@@ -150,7 +155,7 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: the block has 131,874 placed cells (113,243 synthesized) at the smallest lane count,
+- Size: the block has 132,425 placed cells (113,373 synthesized) at the smallest lane count,
   against about 86,000 planned. The exact detector energies of the arithmetic requirement
   took the detector from 12,721 to 26,636 synthesized cells, and the correlator grew by
   2,700 cells because the detector now reads the upper accumulator bits. The budgets are
@@ -203,20 +208,53 @@ times the whole layout at once.
   1,080 changes of one entry to another phi value in each table, 8 (NR) and 99 (LTE) would
   keep every property.
 - Mutants: of the draw over all modules 26 of 30 are caught (the bar), and of the control
-  draw 19 of 20. Survivors: mutant 4 (proved equal by the equivalence checker in a scratch
-  run), 13 (shows only after 262,143 reports), 25 (changes only the order of table reports,
-  which the interface leaves free) and 28 (one LSB of a rotated sample where a sum lies
+  draw 19 of 20. The clock gates of release 1.3 renumbered the draw; the survivors are the
+  same faults. Survivors: mutant 4 (proved equal by the equivalence checker in a scratch
+  run), 14 (shows only after 262,143 reports), 26 (changes only the order of table reports,
+  which the interface leaves free) and 29 (one LSB of a rotated sample where a sum lies
   within 4 of a rounding step, which no report shows); in the control draw 91 (proved equal
   by an open model checker after the equivalence checker ended without an answer). Mutants
-  13 and 28 are caught by unit tests that CI runs (report count and RE path), not by the
+  14 and 29 are caught by unit tests that CI runs (report count and RE path), not by the
   bench, which is all that the sign-off command's draw runs. Mutant 106 (detection restarted
   in mid-symbol) is caught by the bench case `mid_symbol` since release 1.2. Verification,
   section "Mutation check".
-- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.1
-  layout and on 53 further draws, all without a violation. They checked 420 windows (93.3%,
-  counted by `scripts/drc_windows.py`); the 30 not checked lie mostly over the SRAM columns
-  and are listed in [Release 1.1](runs/release_1_1.rst). No draw covers the whole die.
-- SRAM timing, power and drop rest on typical-only views.
+- SRAM clock gate mutants: a mutant that ties an SRAM gate's enable or test enable to 1, or
+  drops or inverts the gate's reset term, changes no port of the design with the project's
+  SRAM models, because `ce_in` still blocks every access. The top-level bench, which is all
+  that the sign-off command's mutant draw runs, cannot kill such a mutant; the unit bench
+  `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
+  the release run's draw (Design review, SRAM clock gate review, G3 and G15).
+- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.3
+  layout and on 24 further draws, all without a violation. They checked 403 windows (89.6%,
+  counted by `scripts/drc_windows.py`); the 47 not checked lie mostly over the SRAM columns
+  and are listed in [Release 1.3](runs/release_1_3.rst). No draw covers the whole die, and
+  the draws of release 1.1 (420 windows) do not hold for the new layout.
+- SRAM timing, power and drop rest on typical-only views. The kit's behavioural model of
+  `fakeram_256x64` sets `rd_out` unknown on an edge with `ce_in` low and loads it on a write;
+  the project's models, which the benches use, hold it. With the gates an idle macro sees no
+  edge, but the polar decoder's word registers follow `rd_out` in every cycle, so a chip
+  simulation with the kit's model would see other values there between reads than the
+  project's benches (Design review, G2).
+- Setup slack: release 1.3 has +5.5 ps at SS (func), against +11.9 ps in release 1.2. The
+  worst endpoints are the soft-bit combiner's products (`u_soft_path.u_demapper.u_mrc`) and the
+  soft memory's read registers; the netlist change of the gates moved the placement, and
+  before it (run `gate-2`) sign-off read +14.1 ps. Two ECO trials on the routed layout, with
+  a setup margin of 14 ps and with the repair allowed to spend more area, ended at +6.3 and
+  +5.1 ps, so neither was kept ([Power recovery](runs/power_recovery.rst), section "Setup slack
+  after the gates"). Taking the margin back needs a shorter adder chain in the combiner or a
+  later capture clock, which were not tried.
+- Clock tree: with the SRAM gates the skew of `clk` rose from 34.1 to 46.7 ps at SS, 24.3 to
+  46.5 ps at TT and 20.8 to 50.2 ps at FF, at the same mean insertion, and the registers on
+  port paths lie up to 14.6 ps from the mean arrival against 10.8 ps (limit 33.9 ps). Hold
+  repair added 10,448 buffers against 9,553, so the block has 906 more placed cells than
+  release 1.2. Global routing had 604 and 569 gcell edges over capacity against 536 and 540;
+  detailed routing ended with no violation. The cause of the skew (the gated macro branches,
+  or the tree buffers moved out of the SRAM strips) was not separated.
+- Power not taken: the LLR input register's clock gate is open in 99.999% of the workload's
+  cycles (65 flops, 0.12 mW), and the soft memory's read registers, the RE-delay table and
+  the forward pipeline registers load in every cycle (0.1 to 0.5 mW each). Gating them would
+  put a port's valid or a memory output on a gate enable, on paths that hold the port budgets
+  and the scripted register sites ([Power recovery](runs/power_recovery.rst), Prediction).
 
 ## Documents
 
