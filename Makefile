@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl flow/extract.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: clock-breakdown signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -99,6 +99,22 @@ views: $(V)/eridanus.spef $(V)/eridanus_ss.lib $(V)/eridanus_tt.lib $(V)/eridanu
 $(P)/clock_tree_%.txt: $(R)/6_final.odb flow/clock_report.tcl constraints/func.sdc constraints/eridanus.sdc
 	VIEW_CORNER=$* $(PLACE_AND_ROUTE) flow/clock_report.tcl > $(L)/8_clock_$*.log 2>&1 || (tail -20 $(L)/8_clock_$*.log; false)
 clock-report: $(P)/clock_tree_ss.txt $(P)/clock_tree_tt.txt $(P)/clock_tree_ff.txt
+
+# HOLD BUFFERS AND CLOCK TREE BREAKDOWN
+# Hold buffers by stage, class and corner, the tree's branches per corner and the worst paths,
+# one corner and mode a session, into reports/breakdown.
+BREAKDOWN_STAGES := 3_place 4_cts 5_route 6_eco 6_final
+BREAKDOWN_RUNS := func:ss func:tt func:ff shift:ss shift:ff
+clock-breakdown: $(R)/6_final.odb | $(P)
+	mkdir -p $(P)/breakdown
+	for stage in $(BREAKDOWN_STAGES); do \
+	  BREAKDOWN_DB=$(R)/$$stage.odb BREAKDOWN_OUT=$(P)/breakdown $(PLACE_AND_ROUTE) flow/clock_breakdown.tcl > $(L)/12_breakdown_$$stage.log 2>&1 || exit 1; \
+	done
+	for run in $(BREAKDOWN_RUNS); do \
+	  BREAKDOWN_MODE=$${run%:*} BREAKDOWN_CORNER=$${run#*:} BREAKDOWN_OUT=$(P)/breakdown \
+	  $(PLACE_AND_ROUTE) flow/clock_breakdown.tcl > $(L)/12_breakdown_$${run%:*}_$${run#*:}.log 2>&1 || exit 1; \
+	done
+	python3 scripts/clock_breakdown.py $(P)/breakdown $(P)/breakdown
 
 # PICTURE
 image: $(R)/6_final.odb $(B)/eridanus_routing.png
