@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl flow/extract.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: clock-breakdown signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: bench-kit-models clock-breakdown signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -154,6 +154,31 @@ ci-flow: $(R)/6_eco.odb early
 
 clean-flow:
 	rm -rf $(B)
+
+# KIT SRAM MODELS
+# Every run of the top bench in design.json, with the kit's behavioural model of fakeram_256x64
+# in place of the project's. The kit's fakeram7_128x64 is an empty black box, so the project's
+# model stays in for that macro. A run passes on exit 0 with BENCH PASS as its last line.
+# The kit's model ORs each write into the stored word, so every run fails with it (see the
+# design review's SRAM clock gate review, G2).
+KIT_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog
+KIT_BENCH_DIR ?= build/kit_models
+
+bench-kit-models:
+	rm -rf $(KIT_BENCH_DIR) && mkdir -p $(KIT_BENCH_DIR)
+	sed 's|^-y sim$$|$(KIT_MODELS)/fakeram_256x64.v\nsim/fakeram7_128x64.sv\nsim/ICGx1_ASAP7_75t_R.sv|' tb/eridanus_tb.f > $(KIT_BENCH_DIR)/files.f
+	python3 -c 'import json; d = json.load(open("design.json")); [print(p, "+period_ns=%s" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' > $(KIT_BENCH_DIR)/runs.txt
+	@passed=0; failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/ +period_ns=.*//; s/^+//; s/ +/,/g; s/=/_/g'); \
+	  log=$(KIT_BENCH_DIR)/$$name.log; \
+	  $(SIMULATE) -f $(KIT_BENCH_DIR)/files.f --top eridanus_tb --seed 1 $$args < /dev/null > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  echo "$$name: exit $$status, $$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)"; \
+	done < $(KIT_BENCH_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # REFERENCE MODEL CASES
 cases:

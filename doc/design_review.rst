@@ -507,8 +507,21 @@ mutants of the term and whether the rule needs it.
        wrapper's read data went all unknown at the first idle edge, while the gated wrapper
        kept its last read value. The polar decoder's word registers follow ``rd_out`` in
        every cycle.
-     - The section now says so.
-     - specification only
+     - The section now says so. For release 1.4 the top testbench ran once with the kit's
+       model of ``fakeram_256x64`` in place of the project's (``make bench-kit-models``;
+       the kit's ``fakeram7_128x64`` is an empty black box, so the project's model stayed in
+       for it). All 12 runs failed, none of them on read data held across an idle edge: the
+       kit's model ORs each write into the stored word, so bits written as 0 read back
+       unknown from the first write on, and that reached the correlator through the RE delay
+       banks. No macro behaves so, and with the OR taken out of a diagnostic copy of the
+       model (kept outside the project) all 12 runs passed with the kit's read port: unknown
+       read data on an idle edge, and the old word on a write. Over the 12 runs every idle
+       edge that reached a macro came in core reset. One dependency remains: the report scan
+       reads an entry's words, clears word 0 at the same index, and keeps taking ``rd_out``
+       of that macro in the following cycles, so it needs the old word after a write edge,
+       which both models give and a write-through macro would not.
+     - ``make bench-kit-models`` (fails on the kit model's OR); the 12 runs of the top
+       testbench with the project's models pass
    * - G3
      - minor
      - With the project's models, the mutant that ties an SRAM gate's enable to 1 behaves
