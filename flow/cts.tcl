@@ -3,95 +3,60 @@ load_stage $results/3_place.odb
 dont_use_cells
 set block [ord::get_db_block]
 
-# SRAM CLOCK GATES OFF THE TREE
-# Each SRAM's clock comes through a clock gate of its own in the SRAM wrapper, whose output
-# drives the macro's clock pin alone. The tree builder would put those gates on a macro tree
-# of their own, clocked well before the flops, so each gate's clock pin is taken off its net
-# here and hung on the register tree afterwards.
-set memory_clocks {}
+# CLOCK GATES
+# Each SRAM's clock comes through a gate of its own in the SRAM wrapper, whose output drives
+# the macro's clock pin alone. The gate is swapped for the 8x SLVT gate and placed at that pin,
+# because the wrapper's 1x gate gave the macros' 25 fF clock pins a slew of 203 ps. The RTL's
+# gates take the SLVT flavour of the tree buffers, so that their delay follows the tree's from
+# corner to corner, and each moves to the centre of its flops, so that the tree below it starts
+# from the middle of its branch.
+set memory_gate [[ord::get_db] findMaster $memory_gate_master]
+set branch_gate [[ord::get_db] findMaster $branch_gate_master]
+set memory_gates 0
+set branch_gates 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set gated [[$inst findITerm clk] getNet]
-  set gate ""
-  foreach iterm [$gated getITerms] {
-    if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set loads {}
+  set macro ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lappend loads $iterm
+    if {[[[$iterm getInst] getMaster] isBlock]} { set macro $iterm }
   }
-  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
-    puts "Error: the clock pin of [$inst getName] is not driven by a clock gate"
-    exit 1
+  if {$macro ne ""} {
+    $inst swapMaster $memory_gate
+    lassign [$macro getAvgXY] found x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr memory_gates
+  } else {
+    lappend gates [list $inst $loads]
   }
-  set pin [$gate findITerm CLK]
-  lappend memory_clocks [list $inst $gate [$pin getNet]]
-  $pin disconnect
 }
+foreach entry $gates {
+  lassign $entry inst loads
+  $inst swapMaster $branch_gate
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  $inst setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $inst setPlacementStatus PLACED
+  incr branch_gates
+}
+detailed_placement
+puts "SRAM clock gates at their macros' clock pins: $memory_gates"
+puts "RTL clock gates at the centres of their flops: $branch_gates"
 
 # CLOCK TREE
+# The SRAM gates stay on the clock net, so the tree builder balances each macro's branch
+# with the flops' branches.
 clock_tree_synthesis -buf_list $cts_buffers -root_buf [lindex $cts_buffers 0] \
   -sink_clustering_enable {*}[tool_options cts]
-
-# Leaf nets of a clock: those that drive flops only.
-proc leaf_nets {net} {
-  set leaves {}
-  set flops 0
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[regexp {^(BUF|CKINV|INV)} $master]} {
-      lappend leaves {*}[leaf_nets [[[$iterm getInst] findITerm Y] getNet]]
-    } elseif {[regexp {^(SDF|DFF)} $master]} {
-      incr flops
-    } else {
-      incr others
-    }
-  }
-  if {$flops && !$others} { lappend leaves $net }
-  return $leaves
-}
-proc driver_location {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
-  }
-  foreach bterm [$net getBTerms] {
-    return [list [[[lindex [$bterm getBPins] 0] getBBox] xMin] [[[lindex [$bterm getBPins] 0] getBBox] yMin]]
-  }
-}
-
-# The SRAM's clock gate takes the place of a buffer of its own beside the leaf buffer nearest
-# the macro's clock pin, driven from the same net as that leaf buffer, so that the macro loads
-# no leaf net and its clock arrives with the flops'. The gate stands at the clock pin, in the
-# tree buffers' SLVT flavour and at the strength of an 8x buffer: the wrapper's 1x gate gave
-# the macros' 25 fF clock pins a slew of 203 ps and an arrival 82 ps after the flops'.
-set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
-set memory_gates 0
-foreach entry $memory_clocks {
-  lassign $entry inst gate root
-  lassign [[$inst findITerm clk] getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach net [leaf_nets $root] {
-    lassign [driver_location $net] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set leaf_buffer ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] }
-  }
-  if {$leaf_buffer eq ""} {
-    set parent $best
-  } else {
-    set parent [[$leaf_buffer findITerm A] getNet]
-  }
-  $gate swapMaster $gate_master
-  [$gate findITerm CLK] connect $parent
-  $gate setLocation [expr {int($x)}] [expr {int($y)}]
-  $gate setPlacementStatus PLACED
-  incr memory_gates
-}
 
 # CLOCK BUFFERS OFF THE RAIL ENDS BESIDE THE SRAMS
 # The rows that start at an SRAM's edge are fed from the east or west only, and a tree
@@ -124,7 +89,6 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
-puts "SRAM clock gates hung on the register tree: $memory_gates"
 puts "tree buffers moved off the rail ends beside the SRAMs: $moved_buffers"
 
 # PORT BUDGETS FROM THE BUILT TREE
@@ -133,8 +97,8 @@ read_tree_constraints
 report_clock_skew > $reports/4_cts_skew.txt
 
 # REPAIR
+# Hold is repaired on the routed stages alone, where the clock wires have their real values.
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

@@ -19,18 +19,17 @@ proc marked_nets {report} {
 # ECO ROUNDS
 # Each round repairs what still fails on the extracted wires and routes again only the nets
 # that changed or carry a router marker. Rounds stop when nothing fails, or after three.
-# Hold counts as failing below the repair margin, because the SRAM clock pins hang late on the
-# register tree and the paths into them lose hold margin between global and detailed routing.
-# Setup counts as failing below a small margin too, because the flow's timer, with both
-# corners loaded in one session, can read a few ps apart from sign-off's on the same
-# extraction.
-set setup_margin 5                     ;# ps
+# Hold counts as failing below the reserve that the block keeps for flat timing at the chip's
+# top. Setup counts as failing below a margin over the release's aim of +11.9 ps, because the
+# flow's timer, with both corners loaded in one session, can read a few ps apart from
+# sign-off's on the same extraction.
+set setup_margin 14                    ;# ps
 set marked [marked_nets $reports/5_route_drc.rpt]
 for {set round 1} {$round <= 3} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts "ECO round $round: setup $setup hold $hold, nets with router markers [dict size $marked]"
-  if {$setup >= $setup_margin && $hold >= $hold_margin && ![dict size $marked]} break
+  if {$setup >= $setup_margin && $hold >= $hold_reserve && ![dict size $marked]} break
 
   set before {}
   foreach inst [$block getInsts] {
@@ -40,8 +39,8 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
-  if {$hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+  if {$hold < $hold_reserve} {
+    repair_timing -hold -hold_margin $hold_reserve {*}[tool_options hold]
   }
   detailed_placement
   set touched {}

@@ -11,7 +11,7 @@ global_route -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_reserve + $hold_route_allowance}] {*}[tool_options hold]
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -74,9 +74,12 @@ set forward_share(3) 1.0
 set cts_buffers {BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set cts_max_skew 25                    ;# ps, where the tree builder takes bounds
 set cts_max_slew 50
+set memory_gate_master ICGx8DC_ASAP7_75t_SL
+set branch_gate_master ICGx2_ASAP7_75t_SL
 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
 set route_adjustment 0.25
-set hold_margin 10                     ;# ps
+set hold_reserve 6                     ;# ps, kept for flat timing at the chip's top
+set hold_route_allowance 4             ;# ps, lost between global and detailed routing
