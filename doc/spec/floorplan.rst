@@ -309,7 +309,62 @@ Clocking
 ``clk`` enters at the middle of the north edge and ``ring_clk`` at the middle of the south
 edge. The tree builder uses SLVT buffers (``BUFx12``, ``BUFx8``, ``BUFx4``) with a skew bound
 of 25 ps and a slew bound of 50 ps at the slow corner, so that the clock pins stay under
-60 ps at the typical corner. Clock wires are estimated on M5 and routed on M4 to M7.
+60 ps at the typical corner. Clock wires are estimated on M5 and routed on M4 to M7, with the
+builder's double spacing on the upper half of the levels.
+
+``clk`` reaches 25,420 clock pins: 23,064 flops behind the RTL's 128 clock gates, 2,337 free
+flops and the 19 SRAMs, each behind a gate of its own. The skew of ``clk`` comes from the
+gates rather than from the wires, so the layout places the gates before the tree is built:
+
+* Each RTL gate becomes ``ICGx2_ASAP7_75t_SL``, the flavour of the tree buffers, so that its
+  delay follows theirs from corner to corner. The 1x RVT gate of the RTL drove subtrees whose
+  arrival at FF and SS moved apart from the free flops'.
+* Each RTL gate moves to the centre of its flops, so that its subtree starts from the middle
+  of its branch. Placed by the timing of its enable, a gate could stand tens of um from its
+  flops, and its branch came out with fewer levels and earlier than the rest.
+* The SRAM gates stay on the clock net while the tree is built (see below).
+
+Built on the release 1.3 placement and timed on placement estimates, these steps took the skew
+of ``clk`` from 69.6 to 18.8 ps at FF and from 55.4 to 18.1 ps at SS, and the mean insertion
+at SS from 373 to 325 ps (runs/clock_hold_breakdown.rst). Every sink is 8 to 10 levels from the
+port. A lower skew bound gives the same tree, because the builder sets about 38 ps aside for
+routing and balances as far as it can at either bound. Smaller leaf clusters cut the levels to
+5 to 8 but doubled the skew, and the 4x gate saved 9 ps of insertion for 5 ps more skew.
+
+Hold
+^^^^
+
+The requirements set a hold uncertainty of 8 ps. The layout keeps a further reserve of 6 ps
+for flat timing at the chip's top, where the four instances are timed together, each from its
+own netlist and SPEF. A hold check inside one instance differs there from the block's own
+sign-off only in what lies outside the block or over it:
+
+* The chip's tree drives ``clk`` in place of the SDC's ``BUFx4_R``. Every path of the block
+  shares the root buffer, so a different edge there moves launch and capture alike, and the
+  reconvergence credit takes back the derates on it.
+* The block's abstract covers M1 to M8 over the whole core, so the chip can route over the
+  block only on M9 between the straps, two layers above the clock nets and behind the M8
+  segments.
+* The chip's grid adds its own drop to the block's, and where two branches of the tree see
+  different drops their delays part. Paths whose launch and capture part at the root have
+  about 190 ps of uncommon clock path at FF on each side.
+* The notes on closing of the sign-off command (section "asap7, at 20,000 cells and more")
+  report hold inside a block of this kit 4 to 6 ps worse in flat timing at a top than alone.
+
+We keep 6 ps, the top of that range, because the first two terms come to nothing and the third
+cannot be sized before the chip's grid is known. The reserve holds for each instance alike,
+since no path inside one instance reaches another. The ring's paths between neighbours are port
+paths, whose budgets leave the skew of ``ring_clk`` between instances to the chip (see the
+integration notes).
+
+Hold is repaired on the routed stages only, where the clock wires have their real values.
+Global routing repairs every hold check to 10 ps, the reserve and 4 ps that the release 1.3
+layout lost between global and detailed routing, and the ECO repairs the ends that fall below
+the reserve on the extracted wires. Both repair only the ends that miss, 1 ps past the margin.
+On release 1.3 the tree stage had repaired hold on placement estimates with a 10 ps margin and
+each stage also padded ends that met it, which took 10,448 buffers. Of these, 71% sat on scan
+links, whose need comes from the uncertainty on a short ``QN`` to ``SI`` wire and not from
+skew, so the chains keep their order by place.
 
 SRAM clock gates
 ^^^^^^^^^^^^^^^^
@@ -333,19 +388,16 @@ gives at power-up.
   ``u_reports.u_cand_0_0`` to ``u_cand_1_1`` and ``u_polar.u_path0`` to ``u_path7``). The
   eight polar gates follow the decoder's own gate on ``clk_decoder``, so two gates stand in
   series there.
-* **How the tree treats them.** The tree builder would put the gates on a tree of their own
-  and clock them long before the flops, so each gate's clock pin is taken off its net before
-  the tree is built. Afterwards each gate takes the place that the SRAM's own buffer had
-  before this change: it is driven from the same net as the leaf buffer nearest the macro's
-  clock pin, and it is placed at that pin. The layout swaps the wrapper's 1x gate for
-  ``ICGx8DC_ASAP7_75t_SL``, because the 1x gate gave the 25 fF clock pin a slew of 203 ps
-  and clocked the macros 82 ps after the flops at SS in a first layout. The 8x gate is 5 to
-  24 ps faster into that pin than the buffer copy it replaces. In the layout of run
-  ``gate-2`` the 19 macros' clocks arrived at 300.0 to 338.3 ps at SS (mean 313.1 ps),
-  against 293.6 to 341.1 ps (mean 312.0 ps) for all sinks, with a slew of at most 29.8 ps.
-  In the release 1.3 layout (run ``signoff-release-7``) they arrived at 324.8 to 356.0 ps
-  (mean 341.9 ps) against 317.3 to 364.0 ps (mean 336.3 ps) for all sinks, with a slew of at
-  most 30.7 ps.
+* **How the tree treats them.** Each gate is swapped for ``ICGx8DC_ASAP7_75t_SL`` and placed
+  at its macro's clock pin before the tree is built, because the wrapper's 1x gate gave the
+  25 fF clock pin a slew of 203 ps. The gate stays on its clock net, so the tree builder
+  balances the macro's branch with the flops'. Up to release 1.3 the gates were taken off
+  the net for the tree and hung afterwards beside the nearest leaf buffer, on that leaf's
+  parent net. The gate and its wire then loaded that net: at FF the free flops beside the
+  ``u_soft2`` macro came 35 ps after the mean arrival, and the macros arrived over 35 ps.
+  In the layout of run ``tree-1`` the 19 macros' clocks arrive at 281.4 to 297.6 ps at SS
+  (mean 288.7 ps), against 277.7 to 303.0 ps (mean 292.3 ps) for all sinks, with a slew of
+  at most 29.4 ps.
 * **How the enable is timed.** The gate's latch is open while the clock is low, so the enable
   must settle before the rising edge at the gate's clock pin, less the gate's setup time.
   The timer checks it as a clock-gating setup check at the slow corner, in both modes, with
@@ -362,7 +414,7 @@ gives at power-up.
 
 Joined straight to a leaf net, three SRAMs raised the slew at their neighbours' clock pins to
 93 ps at the typical corner (release 1.0), which is why each macro has a clock driver of its
-own.
+own, the gate.
 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). The
 flow reads the SDC again once the tree is built and the wires have values, then repairs
