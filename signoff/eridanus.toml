@@ -92,3 +92,13 @@ sources.VSS = [
 [[goal]]
 figure = "power_mw"
 max = 130
+
+# Setup slack in func at SS, at least that of release 1.2, once the clock tree was planned.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0119
+
+# Hold slack in every mode at SS and FF, at least the reserve kept for flat timing at the chip's top.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
