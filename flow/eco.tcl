@@ -62,6 +62,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   puts "ECO round $round: nets routed again [dict size $touched]"
   global_route -end_incremental
+  if {![dict size $touched]} break
   detailed_route -output_drc $reports/6_eco_drc_$round.rpt -verbose 0
   extract_for_timing
   set marked [marked_nets $reports/6_eco_drc_$round.rpt]
