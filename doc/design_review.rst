@@ -712,3 +712,257 @@ mutants of the term and whether the rule needs it.
        exception for gates with nothing to reset behind them, written into the plan's rule and
        the specification first.
      - ``tests/unit/sram_gate`` (G15)
+
+Clock tree and hold repair review
+---------------------------------
+
+Release 1.4 rebuilds the clock tree of ``clk`` with every clock gate placed first: the 19 SRAM
+gates become ``ICGx8DC_ASAP7_75t_SL`` at their macros' clock pins and stay on the clock net
+while the tree is built, and the 128 RTL gates become ``ICGx2_ASAP7_75t_SL`` at the centre of
+their flops. Hold is no longer repaired at the tree stage. Global routing repairs it to 10 ps
+and the ECO to a reserve of 6 ps kept for flat timing at the chip's top, both only on the ends
+that miss, 1 ps past the margin. A reviewer who had no part in the change worked the cases below on commit 71d091a against
+release 1.3 (commit 9995e5f). The review read the requirements, the block plan and its
+design review, the sections Clocking, Hold, SRAM clock gates and Scan of the floorplan, power,
+clocking and scan specification with their changes since release 1.3, the sections Clocks,
+Port budgets and Register ring of the integration notes, the changed clock-tree, routing, ECO
+and settings scripts and the router's hooks, the stage loading and clock report scripts, the
+three constraint files and the sign-off command's ``at_mean_arrival`` helper, the clock-gate
+wrapper, both SRAM wrappers, ``reset_sync`` and ``register_ring``, the enable of every
+``clock_gate`` instance in the RTL, and the kit's Liberty of ``ICGx1``, ``ICGx2`` and
+``ICGx8DC`` (RVT and SLVT) and ``SDFHx1`` at SS, TT and FF, with the SRAMs' typical views. It also read the
+reports and logs of run ``tree-1`` and the sign-off command's notes on closing (section
+"asap7, at 20,000 cells and more"), which the Hold section cites. The routed layout of
+``tree-1`` (final database and SPEF) was timed in the router's timer with the review's own
+scripts, one corner a session, at FF and SS in modes ``func`` and ``shift`` and at TT in
+``func``, with the project's constraints unchanged, and once at FF with a check derate of
+1.10 added on the two SRAM cells. Port registers were found by walking the netlist from each
+data and scan port to the first sequential cell. The flow, sign-off, the testbench, the scan
+shift simulation, an IR run and a flat timing run of four instances were not run, and no
+project file was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 6 8 33 28 20
+
+   * - id
+     - case
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - H1
+     - 1, 6
+     - serious
+     - The block plan gives the SRAMs 10% derate because their Liberty is typical only, so
+       setup and hold of 55 ps. The constraints derate only ``-cell_delay`` on the two SRAM
+       cells, which moves the read data (218 to 240 ps) but not the checks, so the timer uses
+       the view's 50 ps at every input pin and corner. On ``tree-1`` at FF the worst SRAM input
+       has +6.63 ps (``u_polar.u_path0.u_macro/we_in``, launched by ``u_polar.memory_write[0]``
+       at 166.1 ps, macro clock at 184.1 ps, 8 ps uncertainty, 13.0 ps pessimism removed,
+       "library hold time 50.00"). With ``set_timing_derate -cell_check`` of 1.10 on both cells
+       the report reads 55.00 ps and the worst pin has +1.63 ps. The report of SRAM pins below
+       the 6 ps reserve filled its 30 lines, and 15 of the 19 macros have a pin below it
+       (worst pins of ``u_path0``, ``u_path2``, ``u_bank1``, ``u_path4``, ``u_soft2``,
+       ``u_bank0`` at +1.6 to +2.2 ps). Nothing fails at 0 ps. Setup into the macros at SS
+       keeps at least +256 ps with the derate. Every timer that reads these constraints sees
+       50 ps, so no run catches the difference.
+     - Add ``set_timing_derate -cell_check`` of 1.10 on ``fakeram_256x64`` and
+       ``fakeram7_128x64`` in all three constraint files, and check that a hold report at
+       an SRAM pin reads 55.00 ps (the review set early and late alike and did not find out
+       which of the two the timer applies to a hold check). The routed stages then repair the
+       macro inputs to the reserve. The Timing budget section of the plan and the SRAM clock
+       gates section should name the constraint that carries the derate.
+     - Fixed in commit b68340b: both factors of ``-cell_check`` are 1.10 on the two SRAM
+       cells in the layout and shift constraints (the functional file sources the layout's).
+       A hold report at ``u_polar.u_path0.u_macro/we_in`` on ``tree-1`` then read
+       "library hold time 55.00" and +1.63 ps; the release layout is repaired to the reserve
+       with it. Sign-off timing at FF of the release run
+   * - H2
+     - 6
+     - minor
+     - The Hold section and the settings take 4 ps as the hold lost between global and
+       detailed routing (``hold_route_allowance``). On ``tree-1`` the repair on global routes
+       left every end at +10.000 ps or more (2,308 buffers), and the first ECO round read
+       -1.537 ps on the extracted wires at ``u_polar.u_path0.u_macro/addr_in[6]``, a loss of
+       at least 11.5 ps at an SRAM pin. The ECO repaired 23 ends with 23 buffers in one round
+       and ended at +6.23 ps, so the layout meets its reserve, but the allowance is not what
+       this layout shows. The cause was not diagnosed here.
+     - State the loss measured on ``tree-1`` in the Hold section and in the run record.
+       Either keep 4 ps and rely on the ECO, whose three rounds then carry the repair, or
+       find why the SRAM pins lose more (wire to the macro's M4 pins, or the gate's short
+       clock net) and give those ends their own allowance.
+     - The Hold section states the loss measured on ``tree-1``, and the ECO's rounds carry
+       the rest. The ECO log of each run (round 1 hold figure); no check holds it to the
+       allowance
+   * - H3
+     - 6
+     - minor
+     - The derivation of the 6 ps reserve does not follow. The section sets the chip's clock
+       driver and the wiring over the block to nothing and keeps the chip's supply drop as
+       the one remaining term, then takes 6 ps from the sign-off notes, which report hold
+       4 to 6 ps worse in flat timing at a top than in the block alone. Static timing has no
+       supply-drop term, so that observation cannot come from the chip's grid. It comes from
+       what flat timing sees and the block's own run does not: the chip's constraints (its
+       uncertainty and derates take the place of the block's), the edge at the clock port,
+       and how the parasitics are read per corner (the same notes record fast-corner hold
+       6 ps off when one SPEF served both corners). The supply-drop term is left unsized and
+       is covered by no run. The section also gives about 190 ps of uncommon clock path on
+       each side. The ends that set the reserve on ``tree-1`` share more: the worst link has
+       7.92 ps of pessimism removed at a 10% spread of derates, so about 79 ps of its 175 to
+       183 ps insertion is common and about 100 ps is not.
+     - Say that the reserve stands for the difference measured between flat and alone, and
+       what that difference assumes of the chip's run (the same 8 ps hold uncertainty and 5%
+       OCV inside the block, pessimism removal on, one SPEF read for each corner). Size the
+       supply-drop term separately once the chip's grid is known, from the delay change per
+       mV of the tree buffers and about 100 ps of uncommon path, or list it as open.
+     - The Hold section now says that the reserve stands for the measured difference, what it
+       assumes of the chip's run, and that it leaves out the supply drop, with the shared and
+       separate clock path of the ends that set it. The supply term stays open in the README.
+       No run covers it; a flat timing run of the four instances at FF would
+   * - H4
+     - 6
+     - minor
+     - What the reserve leaves to the chip is not written where the chip reads it. The
+       integration notes do not mention the reserve, so the chip does not learn that hold
+       inside each instance has +6.23 ps at FF beyond the 8 ps uncertainty, with 19 ends
+       below 7 ps, 70 below 8 ps and 314 below 10 ps (256 scan inputs and 57 SRAM pins). The
+       reserve does not cover port paths between instances (the ring, and any scan chain
+       joined across instances at the top), a chip constraint file with more uncertainty or
+       derate than the block's, the block's own static drop (up to 17 to 21 mV, in no timing
+       run), or the SRAM hold beyond the view (H1). Inside one instance it holds for all four
+       alike, since each instance has the same netlist and SPEF and no internal path reaches
+       another instance.
+     - Add a paragraph to the integration notes, section Clocks: the block's internal hold
+       margin at FF, what the 6 ps is meant to absorb, and the conditions of H3 that the
+       chip's flat run must keep.
+     - The integration notes, section Clocks, now give the reserve, the conditions on the
+       chip's run and what it leaves out (document)
+   * - H5
+     - 1, 3
+     - minor
+     - The integration notes, section Clocks, still say that each SRAM gate is driven from
+       the parent of the nearest leaf buffer, which this change removes, and their tables of
+       clock trees, mean arrival and port registers are those of ``signoff-release-7``
+       (port registers 14.1, 7.4 and 9.1 ps at SS, TT and FF). ``tree-1`` has 14.5, 11.3 and
+       9.7 ps by the same measure.
+     - Update the sentence with this change, and the tables from the next release run.
+     - The sentence is updated; the tables come from the release 1.4 run (document)
+   * - H6
+     - 2
+     - note
+     - Scan links between gate branches. With chains ordered by place, 6,596 of the 25,498
+       links join flops of different branches (5,581 between two RTL gates, 1,015 between a
+       gate and the free tree, 1,398 distinct branch pairs). In ``shift`` at FF the worst of
+       them has +6.23 ps, which is the block's worst hold
+       (``u_correlator.g_row[1].u_row.repeater_stream[94]`` to
+       ``g_row[0].u_row.repeater_stream[76]``, 0.5 um apart, no buffer, launch at 165.7 ps
+       early, capture at 191.6 ps late). Their median is +17.4 ps against +26.5 ps on links
+       within one branch, and 56 of them are below 8 ps and 241 below 10 ps, against 0 and 12
+       within a branch. Every link meets the reserve. The Hold section says that the scan
+       links' need comes from the uncertainty on a short wire and not from skew. That holds
+       within a branch, but the ends that set the reserve are cross-branch links, whose skew
+       between branches is also the part that a supply difference at the top would move.
+     - Reword that sentence. Keeping the chains by place is still the cheaper choice, since
+       all these links meet. If the reserve grows (H1, H3), count the buffers it costs on
+       cross-branch links before reordering chains.
+     - The Hold section now says where the links' need comes from. The chains keep their
+       order by place; the count of buffers on cross-branch links stays in the README's open
+       items. The scan shift simulation of every chain and hold at FF in ``shift`` of the
+       release run
+   * - H7
+     - 3, 4
+     - note
+     - ``m_rpt_tready`` reaches the enable of ``u_reports.u_output.u_stream_gate``
+       through an input buffer and two OR2 gates, so a sequential cell on a port path takes
+       its clock at 216.6 ps (late) at SS, 75.7 ps before the mean arrival of 292.3 ps and far
+       outside the 30 ps of the port registers. The clock report counts only register and
+       macro pins as port registers and does not show it. It meets with +90.7 ps at SS, more
+       than the +84.4 ps of the read pointer register behind the same port.
+     - Name this gate enable in the Clocking section as a port endpoint with its own figure,
+       or register the ready term before the gate. Count gate enables among the port
+       endpoints of the clock report. Not done for release 1.4; listed in the README's
+       open items.
+     - none
+   * - H8
+     - 6
+     - note
+     - The ECO now stops at 14 ps of setup. Its last round read +14.90 ps with both corners
+       and the layout constraints, and SS alone in ``func`` reads +12.69 ps on the same
+       extraction (to ``u_correlator.u_rotator.bank_rotated[197]``). That is above the
+       release's aim of +11.9 ps but below the ECO's own margin, which is the gap that the
+       ECO script's comment expects.
+     - none needed for this change. Judge setup by sign-off's SS figure.
+     - sign-off setup at SS (not run here)
+   * - H9
+     - 1
+     - none
+     - SRAM clocks with the gates on the net. The macros' clocks arrive at 178.9 to 191.3 ps
+       at FF against 177.7 to 197.0 ps for all 25,420 sinks, and at 281.4 to 297.6 ps at SS
+       against 277.7 to 303.0 ps, as the specification says, with a slew of at most 29.4 ps.
+       As constrained, hold at the SRAM inputs at FF is +6.63 to +17.56 ps over the 19 macros
+       (+66.9 ps and more at SS), and the read data keep 196 ps of early clock to output. The
+       SRAM gates' enables have at least +149.3 ps of setup at SS and +94.6 ps of hold at FF.
+     - none needed (but see H1 and H2)
+     - routed timing of ``tree-1`` at FF and SS (run here)
+   * - H10
+     - 2
+     - none
+     - Shift timing of gated flops. The sign-off notes warn that a timer may leave the flops
+       behind a gate untimed when its test enable is held at 1. The router's timer timed
+       every scan link in ``shift``. All but 16 of the 25,498 links came within 0.01 ps of
+       their ``func`` figure and those 16 up to 1.9 ps better, because ``scan_en`` changes no
+       clock arrival through a gate. The worst
+       hold at SS is +18.29 ps in both modes.
+     - none needed
+     - routed timing of ``tree-1`` in both modes (run here)
+   * - H11
+     - 3
+     - none
+     - Port registers against the mean arrival. By the clock report's measure (late arrival
+       against the mean of all clock pins) the 325 data-port registers of ``clk`` lie within 14.5,
+       11.3 and 9.7 ps at SS, TT and FF. By the sign-off helper's measure (midway between early
+       and late, registers only, from its reference pin) they lie within 12.2, 9.6 and 8.4 ps,
+       and the scan ports' registers within 8.2 ps.
+       At every corner the worst is ``u_re_ingress.fwd_stage1_data[61]``, early, at the west
+       edge. All are within the 30 ps rule. The port budgets meet at SS (RE input +193.6 ps,
+       LLR input +84.1 ps, forward output +120.9 ps, reports +100.7 ps, ``m_rpt_tready``
+       +84.4 ps, ``s_llr_tready`` +88.8 ps) and hold at FF (at least +13.1 ps, LLR input).
+     - none needed (but see H5 and H7)
+     - clock report of each corner (``tree-1``), sign-off port budgets (not run here)
+   * - H12
+     - 4
+     - none
+     - Gates that open in the first cycle after reset. Every gate takes ``~rst_n`` into its
+       enable, and after the change each RTL gate's clock leads its own flops by 23.5 to
+       185.8 ps at SS (14 to 117 ps at FF), so the clock-gating check is the tighter end of
+       each enable path. At SS the worst gate setup over all 147 gates is +55.07 ps
+       (``u_soft_path.u_slots.g_slot[3]``, a functional enable 17 um from the gate). From
+       ``u_core_reset.stage2`` the worst gate has +106.3 ps (``u_soft_path.u_rm.u_gate``,
+       51 um from its enable's driver, enable slew 97 ps) against +71.2 ps at the worst flop
+       of the reset, so the reset's release is timed into every gate with room. The gates
+       farthest from their drivers (about 100 um, ``u_soft_path.u_demapper.u_mrc``) have
+       +96.8 ps and more. Enable hold at FF is at least +74.6 ps on the RTL gates.
+     - none needed
+     - routed timing of ``tree-1`` at SS and FF (run here); bench runs with an access in
+       the first cycle after each reset (not run here)
+   * - H13
+     - 5
+     - none
+     - The ring clock. No gate lies on ``ring_clk``, so the change does not touch it. Its
+       113 flops are 3 levels from the pin with a skew of 0.7 to 1.0 ps and lie within
+       0.5 ps of their mean. Ring port hold at FF is +19.05 ps at ``ring_in`` and +56.57 ps
+       at ``ring_out``, and setup keeps more than 4.2 ns. The crossings meet their 678.2 ps
+       bound with +459.4 ps at SS and have no hold check. Chain 15 holds only ``ring_clk``
+       flops.
+     - none needed
+     - routed timing of ``tree-1`` (run here); sign-off crossings (not run here)
+   * - H14
+     - 6
+     - none
+     - The reserve as constrained. On ``tree-1`` the worst hold is +6.23 ps at FF and
+       +18.29 ps at SS in both modes, so the 6 ps reserve is met at both corners with the
+       constraints as they stand. Hold repair inserted 2,308 buffers on global routes and 23 in
+       the ECO, and the setup repairs about 110 more, against 10,448 in release 1.3.
+     - none needed (but see H1 to H4)
+     - the ECO's hold figure; sign-off hold at FF (not run here)

@@ -224,8 +224,16 @@ The registers on the port paths lie close to that mean at every corner:
    :end-before: .. end port-registers
 
 Each SRAM takes its clock through a clock gate of its own, placed at the macro's clock pin
-and driven from the parent of the nearest leaf buffer, so the macros are clocked with the
+and balanced by the tree builder with the flops' branches, so the macros are clocked with the
 flops. ``scan_en`` opens every gate, so all macros take the clock in scan shift.
+
+Every hold check inside the block has at least 6 ps beyond the 8 ps hold uncertainty at SS and
+FF. The specification keeps that reserve for the chip's flat timing of the four instances
+(Floorplan, power, clocking and scan, section Hold). The chip's run keeps it if it applies the
+block's 8 ps hold uncertainty and 5% OCV inside the block, removes the common-path pessimism and
+reads the block's SPEF once for each corner. It does not cover an uneven drop of the chip's grid
+over the block, port paths between instances such as the ring, or chip constraints with more
+uncertainty or derate than the block's.
 
 The models carry each clock's insertion delay as minimum and maximum clock tree paths. The
 chip's tree must bring the clock to the block's ``clk`` pin earlier than to the chip's own

@@ -337,7 +337,7 @@ Hold
 The requirements set a hold uncertainty of 8 ps. The layout keeps a further reserve of 6 ps
 for flat timing at the chip's top, where the four instances are timed together, each from its
 own netlist and SPEF. A hold check inside one instance differs there from the block's own
-sign-off only in what lies outside the block or over it:
+sign-off only in what the chip's run brings from outside the block:
 
 * The chip's tree drives ``clk`` in place of the SDC's ``BUFx4_R``. Every path of the block
   shares the root buffer, so a different edge there moves launch and capture alike, and the
@@ -345,80 +345,36 @@ sign-off only in what lies outside the block or over it:
 * The block's abstract covers M1 to M8 over the whole core, so the chip can route over the
   block only on M9 between the straps, two layers above the clock nets and behind the M8
   segments.
-* The chip's grid adds its own drop to the block's, and where two branches of the tree see
-  different drops their delays part. Paths whose launch and capture part at the root have
-  about 190 ps of uncommon clock path at FF on each side.
-* The notes on closing of the sign-off command (section "asap7, at 20,000 cells and more")
-  report hold inside a block of this kit 4 to 6 ps worse in flat timing at a top than alone.
+* The chip's constraints and its reading of the parasitics take the place of the block's.
+  The notes on closing of the sign-off command (section "asap7, at 20,000 cells and more")
+  report hold inside a block of this kit 4 to 6 ps worse in flat timing at a top than alone,
+  and fast-corner hold 6 ps off where one SPEF was read for both corners.
 
-We keep 6 ps, the top of that range, because the first two terms come to nothing and the third
-cannot be sized before the chip's grid is known. The reserve holds for each instance alike,
-since no path inside one instance reaches another. The ring's paths between neighbours are port
-paths, whose budgets leave the skew of ``ring_clk`` between instances to the chip (see the
-integration notes).
+The reserve stands for that measured difference, and we keep 6 ps, the top of its range. It
+assumes that the chip's run keeps the block's 8 ps hold uncertainty and 5% OCV inside the
+block, removes the common-path pessimism, and reads the SPEF once for each corner. It holds for
+each instance alike, since no path inside one instance reaches another. It does not cover the
+supply drop, which static timing leaves out for the block alone too: the ends that set the
+reserve share about 80 ps of their 175 to 185 ps of insertion at FF and have about 100 ps on
+separate branches, whose delays part where the chip's grid drops unevenly. Nor does it cover
+the ring's paths between neighbours, which are port paths whose budgets leave the skew of
+``ring_clk`` between instances to the chip (see the integration notes).
 
 Hold is repaired on the routed stages only, where the clock wires have their real values.
 Global routing repairs every hold check to 10 ps, the reserve and 4 ps that the release 1.3
 layout lost between global and detailed routing, and the ECO repairs the ends that fall below
 the reserve on the extracted wires. Both repair only the ends that miss, 1 ps past the margin.
-On release 1.3 the tree stage had repaired hold on placement estimates with a 10 ps margin and
-each stage also padded ends that met it, which took 10,448 buffers. Of these, 71% sat on scan
-links, whose need comes from the uncertainty on a short ``QN`` to ``SI`` wire and not from
-skew, so the chains keep their order by place.
+On the layout of run ``tree-1`` one SRAM address pin lost 11.5 ps between the two, and the ECO
+took it and 22 other ends back to the reserve with 23 buffers in one round. On release 1.3 the
+tree stage had repaired hold on placement estimates with a 10 ps margin and each stage also
+padded ends that met it, which took 10,448 buffers, 71% of them on scan links. Within one
+branch of the tree a link's need comes from the uncertainty on a short ``QN`` to ``SI`` wire.
+On ``tree-1`` the links that set the worst hold join flops of different branches (241 of the
+253 links under 10 ps), but all of them meet the reserve, so the chains keep their order by
+place.
 
-SRAM clock gates
-^^^^^^^^^^^^^^^^
-
-Each SRAM wrapper gates its macro's clock with the access enable, through the clock-gate
-wrapper, with ``scan_en`` as the test enable. Core reset opens the gate too, as it opens every
-other gate. The gate's output drives the macro's ``clk`` pin and nothing else, so an idle macro
-sees no clock edge. The macro still takes the enable on ``ce_in``. The kit's view charges
-1.345 pJ on each edge of ``clk`` whether or not ``ce_in`` is high, so the gate is what saves the
-power. The read data stays unchanged across idle cycles because no edge reaches the macro.
-In core reset the gate is open and the macro sees every edge with ``ce_in`` low, because each
-parent clears its registered enable in reset. The project's simulation model of the macros
-ignores those edges, and holds the read data across writes too. Both rest on that model,
-which, like the rest of the SRAM view, is an estimate. The kit's behavioural model sets
-``rd_out`` to unknown on an edge with ``ce_in`` low, so with it the read data would be unknown
-from the first reset edge to the first read after reset, the state that the project's model
-gives at power-up.
-
-* **Where the gates sit.** The 19 gates are ``u_clock_gate`` in each wrapper
-  (``u_re_delay.u_bank0`` to ``u_bank2``, ``u_soft_path.u_memory.u_soft0`` to ``u_soft3``,
-  ``u_reports.u_cand_0_0`` to ``u_cand_1_1`` and ``u_polar.u_path0`` to ``u_path7``). The
-  eight polar gates follow the decoder's own gate on ``clk_decoder``, so two gates stand in
-  series there.
-* **How the tree treats them.** Each gate is swapped for ``ICGx8DC_ASAP7_75t_SL`` and placed
-  at its macro's clock pin before the tree is built, because the wrapper's 1x gate gave the
-  25 fF clock pin a slew of 203 ps. The gate stays on its clock net, so the tree builder
-  balances the macro's branch with the flops'. Up to release 1.3 the gates were taken off
-  the net for the tree and hung afterwards beside the nearest leaf buffer, on that leaf's
-  parent net. The gate and its wire then loaded that net: at FF the free flops beside the
-  ``u_soft2`` macro came 35 ps after the mean arrival, and the macros arrived over 35 ps.
-  In the layout of run ``tree-1`` the 19 macros' clocks arrive at 281.4 to 297.6 ps at SS
-  (mean 288.7 ps), against 277.7 to 303.0 ps (mean 292.3 ps) for all sinks, with a slew of
-  at most 29.4 ps.
-* **How the enable is timed.** The gate's latch is open while the clock is low, so the enable
-  must settle before the rising edge at the gate's clock pin, less the gate's setup time.
-  The timer checks it as a clock-gating setup check at the slow corner, in both modes, with
-  the same OCV and uncertainty as the flops. The enable is the same net as ``ce_in``, whose
-  setup is checked at the macro's pin, and it is registered in every wrapper's parent. The
-  gate's clock pin stands one gate delay before the macro's, and the 8x gate's setup (68 to
-  78 ps at SS) is longer than the macro's 50 ps, so the gate's check is the one that binds.
-  The enable must arrive about 114 ps before the flops' edge, 64 ps earlier than the macro
-  alone asked. In run ``gate-2`` sign-off's setup slack at SS was +14.1 ps over all paths,
-  and in ``signoff-release-7`` +5.5 ps, on a soft-bit combiner path that no gate enable
-  reaches.
-* **Scan.** ``scan_en`` opens every gate in shift, so the macros see the clock in shift as
-  they did before. In capture the gates follow the enable. The macros are not on the chains.
-
-Joined straight to a leaf net, three SRAMs raised the slew at their neighbours' clock pins to
-93 ps at the typical corner (release 1.0), which is why each macro has a clock driver of its
-own, the gate.
-
-Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``). The
-flow reads the SDC again once the tree is built and the wires have values, then repairs
-setup and hold. The registers on port paths must lie within 30 ps of the mean arrival.
+The SRAMs' setup and hold times take the same 10% derate as their delays, because their views
+are typical only: 55 ps at every input pin.
 
 Scan
 ~~~~
