@@ -119,6 +119,7 @@ clock-breakdown: $(R)/6_final.odb | $(P)
 # PICTURE
 image: $(R)/6_final.odb $(B)/eridanus_routing.png
 	IMAGE_DEF=$(R)/6_final.def IMAGE_PNG=$(B)/eridanus.png QT_QPA_PLATFORM=offscreen openroad -exit flow/image.tcl > $(L)/9_image.log 2>&1
+	IMAGE_DEF=$(R)/6_final.def IMAGE_PNG=$(B)/eridanus_clock.png QT_QPA_PLATFORM=offscreen openroad -exit flow/clock_image.tcl > $(L)/9_clock_image.log 2>&1 || (tail -20 $(L)/9_clock_image.log; false)
 
 $(B)/eridanus_routing.png: $(B)/eridanus.gds flow/gds_picture.py
 	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/gds_picture.py $< $@ > $(L)/9_routing_image.log 2>&1 || (tail -20 $(L)/9_routing_image.log; false)
