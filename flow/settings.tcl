@@ -54,7 +54,7 @@ set scan_bin_height 4.32               ;# chains snake through bands of 16 rows
 set synchronizer_first_stages {*.stage1 *.stage1$*}
 
 # PLACEMENT
-set place_density 0.70
+set place_density 0.66
 
 # Lane registers by name (brackets unescaped): row, lane, kind, field and bit. The kinds stand
 # west to east in the order given, the fields bottom to top. Lane 0 is at the east end of its row.
