@@ -102,10 +102,12 @@ clock-report: $(P)/clock_tree_ss.txt $(P)/clock_tree_tt.txt $(P)/clock_tree_ff.t
 
 # HOLD BUFFERS AND CLOCK TREE BREAKDOWN
 # Hold buffers by stage, class and corner, the tree's branches per corner and the worst paths,
-# one corner and mode a session, into reports/breakdown.
+# one corner and mode a session, into reports/breakdown. It reads the databases as they stand,
+# so that a build made at another thread count is not made again.
 BREAKDOWN_STAGES := 3_place 4_cts 5_route 6_eco 6_final
 BREAKDOWN_RUNS := func:ss func:tt func:ff shift:ss shift:ff
-clock-breakdown: $(R)/6_final.odb | $(P)
+clock-breakdown: | $(P)
+	for stage in $(BREAKDOWN_STAGES); do test -f $(R)/$$stage.odb || { echo "no $(R)/$$stage.odb"; exit 1; }; done
 	mkdir -p $(P)/breakdown
 	for stage in $(BREAKDOWN_STAGES); do \
 	  BREAKDOWN_DB=$(R)/$$stage.odb BREAKDOWN_OUT=$(P)/breakdown $(PLACE_AND_ROUTE) flow/clock_breakdown.tcl > $(L)/12_breakdown_$$stage.log 2>&1 || exit 1; \
