@@ -18,6 +18,14 @@ DERATE_LATE = 1.05
 DERATE_EARLY = 0.95
 
 
+
+# The SRAM gates are the 8x gate; every other clock gate is one of the RTL's.
+SRAM_GATE = 'ICGx8DC'
+
+
+def is_rtl_gate(master):
+    return master.startswith('ICG') and not master.startswith(SRAM_GATE)
+
 def plain(name):
     return name.replace('\\', '')
 
@@ -293,8 +301,8 @@ def main():
                 chain.append(parent)
                 parent = plain(nodes[parent]['parent'])
             chain.reverse()
-            rtl_gates = [node for node in chain if nodes[node]['master'].startswith('ICGx1')]
-            sram_gates = [node for node in chain if nodes[node]['master'].startswith('ICGx8')]
+            rtl_gates = [node for node in chain if is_rtl_gate(nodes[node]['master'])]
+            sram_gates = [node for node in chain if nodes[node]['master'].startswith(SRAM_GATE)]
             late = float(sink['late'])
             level = int(sink['level'])
             record = (late, level)
@@ -358,7 +366,7 @@ def main():
                 gate_outputs = [row[1] for row in chosen]
                 gate_skews = [row[2] for row in chosen]
             elif kind == 'SRAM gates':
-                sram = [node for node, row in nodes.items() if row['master'].startswith('ICGx8')]
+                sram = [node for node, row in nodes.items() if row['master'].startswith(SRAM_GATE)]
                 gates = len(sram)
                 gate_outputs = [float(nodes[node]['output_late']) for node in sram]
             rows.append([kind, len(arrivals), gates or '', f'{min(levels)}-{max(levels)}', *spread(arrivals),
