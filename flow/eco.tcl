@@ -20,16 +20,18 @@ proc marked_nets {report} {
 # Each round repairs what still fails on the extracted wires and routes again only the nets
 # that changed or carry a router marker. Rounds stop when nothing fails, or after three.
 # Hold counts as failing below the reserve that the block keeps for flat timing at the chip's
-# top. Setup counts as failing below a margin over the release's aim of +11.9 ps, because the
-# flow's timer, with both corners loaded in one session, can read a few ps apart from
-# sign-off's on the same extraction.
+# top, and 1 ps over it, because sign-off read the worst hold 0.2 and 0.3 ps under the flow's
+# figure on the layouts of tree-1 and tree-3. Setup counts as failing below a margin over the
+# release's aim of +11.9 ps, because the flow's timer, with both corners loaded in one session,
+# can read a few ps apart from sign-off's on the same extraction.
 set setup_margin 14                    ;# ps
+set hold_margin [expr {$hold_reserve + 1}]
 set marked [marked_nets $reports/5_route_drc.rpt]
 for {set round 1} {$round <= 3} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts "ECO round $round: setup $setup hold $hold, nets with router markers [dict size $marked]"
-  if {$setup >= $setup_margin && $hold >= $hold_reserve && ![dict size $marked]} break
+  if {$setup >= $setup_margin && $hold >= $hold_margin && ![dict size $marked]} break
 
   set before {}
   foreach inst [$block getInsts] {
@@ -39,8 +41,8 @@ for {set round 1} {$round <= 3} {incr round} {
   if {$setup < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   }
-  if {$hold < $hold_reserve} {
-    repair_timing -hold -hold_margin $hold_reserve {*}[tool_options hold]
+  if {$hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin {*}[tool_options hold]
   }
   detailed_placement
   set touched {}
