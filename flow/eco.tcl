@@ -16,6 +16,36 @@ proc marked_nets {report} {
   return $marked
 }
 
+# CLOCK GATES OFF THE RAIL ENDS BESIDE THE SRAMS
+# The rows that start at an SRAM's edge are fed from one side only. The RTL's clock gates stand
+# at the centre of their flops, and the RE-delay read gate came to lie 1.2 um from the banks'
+# east edge, where it drew 21.2 mV (3.03% of VDD) in the layout of tree-3. A gate within 3 um of
+# an SRAM's side moves out of that strip, and its nets are routed again in the first round.
+set clearance [expr {int(3.0 * [$block getDbUnitsPerMicron])}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
+}
+set moved_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match ICG* [$master getName]] || [$master getName] eq $memory_gate_master} continue
+  lassign [$inst getLocation] x y
+  foreach box $macro_boxes {
+    if {$y < [$box yMin] || $y > [$box yMax]} continue
+    set east [expr {[$box xMax] + $clearance}]
+    set west [expr {[$box xMin] - $clearance - [$master getWidth]}]
+    if {$x >= [$box xMax] && $x < $east} {
+      $inst setLocation $east $y
+      lappend moved_gates $inst
+    } elseif {$x <= [$box xMin] && $x > $west} {
+      $inst setLocation $west $y
+      lappend moved_gates $inst
+    }
+  }
+}
+puts "clock gates moved off the rail ends beside the SRAMs: [llength $moved_gates]"
+
 # ECO ROUNDS
 # Each round repairs what still fails on the extracted wires and routes again only the nets
 # that changed or carry a router marker. Rounds stop when nothing fails, or after three.
@@ -27,6 +57,12 @@ proc marked_nets {report} {
 set setup_margin 14                    ;# ps
 set hold_margin [expr {$hold_reserve + 1}]
 set marked [marked_nets $reports/5_route_drc.rpt]
+foreach inst $moved_gates {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set marked [$net getName] 1 }
+  }
+}
 for {set round 1} {$round <= 3} {incr round} {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
