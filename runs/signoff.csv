@@ -2,7 +2,7 @@ name,figure,value
 eridanus,bench_re_pair_cycles,15
 eridanus,bench_workload_from_ns,38612.8
 eridanus,bench_workload_to_ns,74140
-eridanus,cell_area_um2,20440.4
+eridanus,cell_area_um2,19834.6
 eridanus,core_area_um2,43465.3
 eridanus,die_area_um2,44425.3
 eridanus,excepted_endpoints,316
@@ -14,4 +14,4 @@ eridanus,power_mw,110.438
 eridanus,setup_slack_ns,0.005536
 eridanus,synth_cells,113373
 eridanus,timed_endpoints,105338
-eridanus,wire_length_um,864548
+eridanus,wire_length_um,869750
