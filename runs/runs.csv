@@ -38,3 +38,12 @@ gate-5,2026-12-23,uncommitted,as gate-4 with tree buffers kept 3 um from the SRA
 eco-1,2026-12-23,uncommitted,as gate-5 with the ECO's setup margin at 14 ps,6_eco (3 rounds; 167 cells resized),6.3,0,12.2,0,0,113373,
 eco-2,2026-12-23,uncommitted,as eco-1 with setup repair spending up to 20% of area for 1% of period,6_eco round 1 (stopped),5.1,0,12.2,0,0,113373,
 signoff-release-7,2026-12-23,2d13d87,RTL LANES=24 (release bars; SRAM and configuration word clock gates),signoff PASS (110.44 mW),5.5,0,12.2,0,0,113373,31337
+tree-1,2026-12-24,uncommitted,RTL LANES=24; SRAM gates on the clock net for the tree; RTL gates ICGx2_SL at their flops' centre; hold repaired on the routed stages only (10 ps at global route; 6 ps reserve in the ECO),6_final (sign-off timing: setup 15.2 hold 6.0 ps; clock report skew 25.3 SS 19.3 FF; 2456 hold buffers; GRT 659/585),15.2,0,6.0,0,0,113373,30690
+density-66,2026-12-24,uncommitted,as tree-1 with placement density 0.66,6_final (skew 31.9 SS 22.8 FF; 3139 hold buffers; GRT 429/407),14.3,0,6.1,0,0,113373,
+density-68,2026-12-24,uncommitted,as tree-1 with placement density 0.68,6_final (skew 29.4 SS 25.9 FF; 2517 hold buffers; GRT 458/461),14.0,0,6.1,0,0,113373,
+tree-2,2026-12-24,uncommitted,as density-68 with the SRAMs' setup and hold checks derated by 10%,6_eco round 1 (stopped: GRT 616/581),7.4,0,1.9,0,,113373,
+density-64,2026-12-24,uncommitted,as tree-2 with placement density 0.64,6_eco round 2 (stopped: setup 11.8 ps under the aim of 11.9; GRT 491/409),11.8,0,6.1,0,0,113373,
+tree-3,2026-12-24,3d6346d,as tree-2 with placement density 0.66,6_final (skew 33.2 SS 25.7 FF; 2920 hold buffers; GRT 473/421; sign-off timing setup 14.4 hold 5.8 ps; IR VDD 3.03% failed),14.4,0,5.8,0,0,113373,30641
+tree-4,2026-12-24,e268638,tree-3 routes with the ECO's hold margin at the reserve plus 1 ps,6_final (setup 14.0 hold 7.1 ps in the flow; the IR miss of tree-3 stays),14.0,0,7.1,0,0,113373,
+gates-in-tree,2026-12-24,uncommitted,tree-4 with the RTL gates also moved off the SRAM rail ends in the tree stage,5_route (stopped: GRT 2312/2286; the tree stage's setup repair resized 188 cells against 13971),,,,2312,,113373,
+tree-5,2026-12-24,e9cccfe,tree-4 with the ECO moving 26 RTL gates out of the 3 um strips beside the SRAMs,6_final (skew 35.2 SS 25.6 FF; 2980 hold buffers; GRT 473/421; setup 14.1 hold 7.1 ps in the flow),14.1,0,7.1,0,0,113373,
