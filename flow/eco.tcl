@@ -16,35 +16,89 @@ proc marked_nets {report} {
   return $marked
 }
 
-# CLOCK GATES OFF THE RAIL ENDS BESIDE THE SRAMS
-# The rows that start at an SRAM's edge are fed from one side only. The RTL's clock gates stand
-# at the centre of their flops, and the RE-delay read gate came to lie 1.2 um from the banks'
-# east edge, where it drew 21.2 mV (3.03% of VDD) in the layout of tree-3. A gate within 3 um of
-# an SRAM's side moves out of that strip, and its nets are routed again in the first round.
-set clearance [expr {int(3.0 * [$block getDbUnitsPerMicron])}]
+# CLOCK CELLS OFF THE RAIL ENDS BESIDE THE SRAMS
+# A row that starts at an SRAM's side is fed from one side only, and all the current of the
+# cells between the SRAM and the row's first via stack flows along the end of its rails. In the
+# layout of tree-3 a root buffer and a leaf buffer in such a stretch east of the RE-delay banks
+# drew 21.2 mV (3.03% of VDD) at the rail end. Each tree buffer and RTL clock gate that stands
+# between an SRAM's side and the first M2 to M3 via of either of its rails moves past that via,
+# and its nets are routed again in the first round.
+set dbu [$block getDbUnitsPerMicron]
+set stacks [dict create]
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      if {[[$via getBottomLayer] getName] ne "M2"} continue
+      dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+proc rail_stack {stacks rail side edge} {
+  set best ""
+  foreach row_y [dict keys $stacks] {
+    if {abs($row_y - $rail) > 20} continue
+    foreach x [dict get $stacks $row_y] {
+      if {$side eq "east" && $x > $edge && ($best eq "" || $x < $best)} { set best $x }
+      if {$side eq "west" && $x < $edge && ($best eq "" || $x > $best)} { set best $x }
+    }
+  }
+  return $best
+}
 set macro_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macro_boxes [$inst getBBox] }
 }
-set moved_gates {}
+set reach [expr {int(16.0 * $dbu)}]
+set moved_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match ICG* [$master getName]] || [$master getName] eq $memory_gate_master} continue
-  lassign [$inst getLocation] x y
+  set name [$master getName]
+  if {[string match BUF* $name]} {
+    set output [$inst findITerm Y]
+  } elseif {[string match ICG* $name] && $name ne $memory_gate_master} {
+    set output [$inst findITerm GCLK]
+  } else {
+    continue
+  }
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
+  set box_of_cell [$inst getBBox]
+  set x [$box_of_cell xMin]
+  set rails [list [$box_of_cell yMin] [$box_of_cell yMax]]
   foreach box $macro_boxes {
-    if {$y < [$box yMin] || $y > [$box yMax]} continue
-    set east [expr {[$box xMax] + $clearance}]
-    set west [expr {[$box xMin] - $clearance - [$master getWidth]}]
-    if {$x >= [$box xMax] && $x < $east} {
-      $inst setLocation $east $y
-      lappend moved_gates $inst
-    } elseif {$x <= [$box xMin] && $x > $west} {
-      $inst setLocation $west $y
-      lappend moved_gates $inst
+    if {[$box_of_cell yMin] < [$box yMin] || [$box_of_cell yMax] > [$box yMax]} continue
+    if {$x >= [$box xMax] && $x < [$box xMax] + $reach} {
+      set side east
+      set edge [$box xMax]
+    } elseif {[$box_of_cell xMax] <= [$box xMin] && [$box_of_cell xMax] > [$box xMin] - $reach} {
+      set side west
+      set edge [$box xMin]
+    } else {
+      continue
     }
+    set target ""
+    foreach rail $rails {
+      set stack [rail_stack $stacks $rail $side $edge]
+      if {$stack eq ""} continue
+      if {$side eq "east" && [$box_of_cell xMax] > $stack} continue
+      if {$side eq "west" && $x < $stack} continue
+      if {$side eq "east"} {
+        set candidate [expr {$stack + int(0.5 * $dbu)}]
+        if {$target eq "" || $candidate > $target} { set target $candidate }
+      } else {
+        set candidate [expr {$stack - int(0.5 * $dbu) - [$master getWidth]}]
+        if {$target eq "" || $candidate < $target} { set target $candidate }
+      }
+    }
+    if {$target ne ""} {
+      $inst setLocation $target [lindex [$inst getLocation] 1]
+      lappend moved_cells $inst
+    }
+    break
   }
 }
-puts "clock gates moved off the rail ends beside the SRAMs: [llength $moved_gates]"
+puts "clock cells moved past the first via stack beside the SRAMs: [llength $moved_cells]"
 
 # ECO ROUNDS
 # Each round repairs what still fails on the extracted wires and routes again only the nets
@@ -57,7 +111,7 @@ puts "clock gates moved off the rail ends beside the SRAMs: [llength $moved_gate
 set setup_margin 14                    ;# ps
 set hold_margin [expr {$hold_reserve + 1}]
 set marked [marked_nets $reports/5_route_drc.rpt]
-foreach inst $moved_gates {
+foreach inst $moved_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} { dict set marked [$net getName] 1 }
