@@ -46,4 +46,5 @@ density-64,2026-12-24,uncommitted,as tree-2 with placement density 0.64,6_eco ro
 tree-3,2026-12-24,3d6346d,as tree-2 with placement density 0.66,6_final (skew 33.2 SS 25.7 FF; 2920 hold buffers; GRT 473/421; sign-off timing setup 14.4 hold 5.8 ps; IR VDD 3.03% failed),14.4,0,5.8,0,0,113373,30641
 tree-4,2026-12-24,e268638,tree-3 routes with the ECO's hold margin at the reserve plus 1 ps,6_final (setup 14.0 hold 7.1 ps in the flow; the IR miss of tree-3 stays),14.0,0,7.1,0,0,113373,
 gates-in-tree,2026-12-24,uncommitted,tree-4 with the RTL gates also moved off the SRAM rail ends in the tree stage,5_route (stopped: GRT 2312/2286; the tree stage's setup repair resized 188 cells against 13971),,,,2312,,113373,
-tree-5,2026-12-24,e9cccfe,tree-4 with the ECO moving 26 RTL gates out of the 3 um strips beside the SRAMs,6_final (skew 35.2 SS 25.6 FF; 2980 hold buffers; GRT 473/421; setup 14.1 hold 7.1 ps in the flow),14.1,0,7.1,0,0,113373,
+tree-5,2026-12-24,e9cccfe,tree-4 with the ECO moving 26 RTL gates out of the 3 um strips beside the SRAMs,6_final (skew 35.2 SS 25.6 FF; 2980 hold buffers; GRT 473/421; sign-off timing setup 14.4 hold 6.8 ps; IR VDD 3.032% failed),14.4,0,6.8,0,0,113373,
+tree-6,2026-12-24,32ec302,tree-4 with the ECO moving 232 clock cells past the first via stack beside the SRAMs,6_final (skew 40.2 SS 30.0 FF; 4101 hold buffers; GRT 473/421; setup 14.0 hold 7.1 ps in the flow),14.0,0,7.1,0,0,113373,

@@ -295,13 +295,14 @@ V6 or V7, 6.3 per V8) and the 152 mW of the workload in ``signoff-release-4`` (6
 The estimate leaves no margin, and the sign-off IR run decides. The router's own analysis
 (``make ir``), at a uniform activity of 0.1, serves to find crowded spots only.
 
-No clock cell stands within 3 um of an SRAM's side, where the rows are fed from one side only
-and a clock cell, which switches every cycle, draws the most current for its area. The tree
-stage moves its buffers out of that strip, and the ECO moves the RTL's clock gates, which stand
-at the centre of their flops, out of it once the routes exist. In the layout of run ``tree-3``
-the RE-delay read gate, 1.2 um from the banks' edge, drew 21.2 mV (3.03%), and in
-a layout of release 1.3 before the tree stage kept its buffers out, a root buffer at the same
-edge had drawn 23.4 mV.
+No clock cell stands between an SRAM's side and the first via stack of its rails. A row that
+starts at an SRAM's side is fed from one side only, so all the current of the cells in that
+stretch flows along the end of its rails, and a clock cell, which switches every cycle, draws
+the most for its area. The tree stage moves its buffers 3 um out, and the ECO moves every tree
+buffer and RTL clock gate that still stands in such a stretch past the first M2 to M3 via of
+its rails (232 cells in the release layout), once the routes exist. In run ``tree-5`` a root
+buffer and a leaf buffer in the stretch east of the RE-delay banks drew 21.2 mV (3.03%) at the
+rail end, and moving the RTL gates 3 um out had not changed it.
 
 Release 1.0 grid
 ^^^^^^^^^^^^^^^^
@@ -330,8 +331,8 @@ gates rather than from the wires, so the layout places the gates before the tree
 * Each RTL gate moves to the centre of its flops, so that its subtree starts from the middle
   of its branch. Placed by the timing of its enable, a gate could stand tens of um from its
   flops, and its branch came out with fewer levels and earlier than the rest.
-  Once the routes exist, the ECO moves a gate that lands within 3 um of an SRAM's side out of
-  that strip (see Drop).
+  Once the routes exist, the ECO moves a gate that lands between an SRAM's side and the first
+  via stack of its rails past that stack (see Drop).
 * The SRAM gates stay on the clock net while the tree is built (see below).
 
 Built on the release 1.3 placement and timed on placement estimates, these steps took the skew
