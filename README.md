@@ -12,65 +12,73 @@ times on the chip.
 
 ![Signal wiring of the streamed layout: M3 green, M4 red, M5 yellow, M6 magenta, M7 cyan (the short cyan marks in columns are the M7 landings of the supply stacks)](runs/eridanus_routing.png)
 
-Both pictures are of the layout of run `signoff-release-7` (release 1.3), drawn by `make image` in its build.
+![Clock tree: the routed clock nets with their buffers and gates over the macros](runs/eridanus_clock.png)
 
-**Status.** Release 1.3 is signed off: commit 2d13d87, run `signoff-release-7`. It is release
-1.2 with the SRAM macros' clocks gated by their access enables and a clock gate on each
-configuration word, which took the workload's power at TT from 151.8 to 110.4 mW.
-`make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` (the release bars, nothing pending) in a
-fresh clone of that commit with an empty build folder ended with `SIGNOFF PASS eridanus: 29
-passed`, and the own checks after it (scan shift through every chain, the four-state check on
-both netlists and the three equivalence proofs) passed. Records [Release 1.3](runs/release_1_3.rst),
-[Power recovery](runs/power_recovery.rst), [Release 1.2](runs/release_1_2.rst) and
-[Release 1.1](runs/release_1_1.rst). Later commits add tests, records and documents only.
-Open items are listed below; five figures of release 1.2 (setup slack, clock skew, the port
-registers' distance from the mean clock arrival, hold buffers and global-route overflow) are
-worse in release 1.3, each within its limit.
+The pictures are of the layout of run `signoff-release-8` (release 1.4), drawn by `make image` in its build.
+
+**Status.** Release 1.4 is signed off: commit 32ec302, run `signoff-release-8`. It is release
+1.3 with the clock tree planned from the floorplan and the paths, and hold repaired on the
+routed stages only. `make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` (the release bars,
+nothing pending) in a fresh clone of that commit with an empty build folder ended with
+`SIGNOFF PASS eridanus: 29 passed`, and the own checks after it (scan shift through every chain, the four-state
+check on both netlists and the three equivalence proofs) passed. Hold buffers fell from 10,448
+to 4,101, the skew of `clk` at FF from 50.2 to 30.0 ps and setup slack rose from
++5.5 to +14.2 ps. Records [Release 1.4](runs/release_1_4.rst), [Hold buffers and clock
+tree of release 1.3](runs/clock_hold_breakdown.rst), [Release 1.3](runs/release_1_3.rst),
+[Power recovery](runs/power_recovery.rst), [Release 1.2](runs/release_1_2.rst) and [Release
+1.1](runs/release_1_1.rst). Later commits add records and documents only. Three aims of the
+release were missed, each listed below with its best figure: the skew of `clk` at SS is
+40.2 ps against 34.1, the registers on port paths lie 15.3 ps from the mean clock arrival
+against 14.6, and the DRC draws checked 283 of the 450 windows against the 90% aimed at. CI was
+not timed alone in this session.
 
 Releases are named by commit, since a checkout of the landed branch carries no tags:
 
 | release | commit | run | supply grid |
 |---|---|---|---|
+| 1.4 | 32ec302 | `signoff-release-8` | as 1.1; clock tree planned, hold repaired on the routed stages (4,101 hold buffers against 10,448) |
 | 1.3 | 2d13d87 | `signoff-release-7` | as 1.1; SRAM and configuration word clock gates (110.4 mW against 151.8 mW) |
 | 1.2 | 9b44ffc | `signoff-release-6` | as 1.1; hand-off SPEF and models from an extraction equal to sign-off's |
 | 1.1 | 6c2b01b | `signoff-release-5` | M8 and M9, via stacks only |
 | 1.0 | c3637d7 | `signoff-release-4` | M8 and M9 over thin M7 straps ([Release 1.0](runs/release.rst)) |
 
-To build an earlier release, clone the repository, check out its commit (9b44ffc for release
-1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
+To build an earlier release, clone the repository, check out its commit (2d13d87 for release
+1.3, 9b44ffc for release 1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
 SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those of its run.
 
 ## Targets and results
 
-Figures come from run `signoff-release-7`, `make signoff` with the release bars from a clean
-clone of commit 2d13d87 (release 1.3), unless the last column says otherwise (records in
-[runs](runs/), [Release 1.3](runs/release_1_3.rst), [Power recovery](runs/power_recovery.rst),
-[Closure with the exact detector energies](runs/exact_energies_closure.rst) and the earlier
-release records). `LANES` = 24.
+Figures come from run `signoff-release-8`, `make signoff` with the release bars from a clean
+clone of commit 32ec302 (release 1.4), unless the last column says otherwise (records in
+[runs](runs/), [Release 1.4](runs/release_1_4.rst) and the earlier release records). Release
+1.3's figures are in parentheses. `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-7 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0 | +5.5 ps (func; release 1.2: +11.9), +4,300 ps (shift) | signoff-release-7 |
-| hold slack, SS and FF, 8 ps uncertainty | >= 0 | +12.2 ps (FF), +28.9 ps (SS) | signoff-release-7 |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-7 |
-| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps, 5% of the period) | 14.6 ps | signoff-release-7 |
-| clock-pin slew at TT | 60 ps | 34.9 ps | signoff-release-7 |
-| SLVT share of cells | <= 25% | 16.0% (21,143 of 132,425) | signoff-release-7, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 2.43% VDD (17.0 mV), 2.12% VSS (14.8 mV), estimate: SRAMs typical only | signoff-release-7 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-8 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.2 ps (func; +5.5), +4,288 ps (shift) | signoff-release-8 |
+| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +6.8 ps (FF; +12.2), +21.0 ps (SS; +28.9) | signoff-release-8 |
+| hold buffers | aim <= 7,000 | 4,101 (10,448) | signoff-release-8 build, `make clock-breakdown` |
+| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 40.2 ps at SS (46.7), missed; 31.7 ps at TT (46.5); 30.0 ps at FF (50.2) | signoff-release-8 build |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-8 |
+| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 15.3 (aim 14.6, missed) ps (14.6) | signoff-release-8 |
+| clock-pin slew at TT | 60 ps | 41.0 ps (34.9) | signoff-release-8 |
+| SLVT share of cells | <= 25% | 16.9% (21,110 of 125,116) | signoff-release-8, `make checks` |
+| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.97% VDD (13.8 mV), estimate: SRAMs typical only | signoff-release-8 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-7, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held, 68.1% at the floorplan now | signoff-release-7, `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets) | 132,425 (113,373 synthesized) | signoff-release-7 |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-7 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on 90 of 450 windows; 0 in 24 further draws; 403 windows in all, 47 not checked) | signoff-release-7; further draws in [Release 1.3](runs/release_1_3.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-7 |
-| coverage, lines and branches | >= 90% | 98.6%, 97.0% | signoff-release-7 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-7 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-7 |
-| power, workload at TT | at most 130 mW (goal of the sign-off configuration) | 110.4 mW (release 1.2: 151.8), of it 51.3 mW SRAMs (estimate) | signoff-release-7 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-8, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | signoff-release-8, `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 125,116 (132,425; 113,373 synthesized) | signoff-release-8 |
+| gcell edges over capacity, first global route and after repair | aim <= 540 | 473 and 421 (604 and 569) | signoff-release-8 build, route log |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-8 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in 4 further draws; 283 windows in all, 167 not checked) | signoff-release-8; further draws in [Release 1.4](runs/release_1_4.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-8 |
+| coverage, lines and branches | >= 90% | 98.6%, 97.0% | signoff-release-8 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-8 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-8 |
+| power, workload at TT | at most 130 mW (goal of the sign-off configuration); aim <= 110.4 mW | 109.1 mW (110.4), of it 51.3 mW SRAMs (estimate) | signoff-release-8 |
 
 ## Building and testing
 
@@ -155,7 +163,7 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: the block has 132,425 placed cells (113,373 synthesized) at the smallest lane count,
+- Size: the block has 125,116 placed cells (113,373 synthesized) at the smallest lane count,
   against about 86,000 planned. The exact detector energies of the arithmetic requirement
   took the detector from 12,721 to 26,636 synthesized cells, and the correlator grew by
   2,700 cells because the detector now reads the upper accumulator bits. The budgets are
@@ -224,32 +232,40 @@ times the whole layout at once.
   that the sign-off command's mutant draw runs, cannot kill such a mutant; the unit bench
   `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
   the release run's draw (Design review, SRAM clock gate review, G3 and G15).
-- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.3
-  layout and on 24 further draws, all without a violation. They checked 403 windows (89.6%,
-  counted by `scripts/drc_windows.py`); the 47 not checked lie mostly over the SRAM columns
-  and are listed in [Release 1.3](runs/release_1_3.rst). No draw covers the whole die, and
-  the draws of release 1.1 (420 windows) do not hold for the new layout.
+- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.4
+  layout and on 4 further draws, all without a violation. They checked 283
+  windows (counted by `scripts/drc_windows.py`), short of the 90% (405) aimed at; the windows
+  not checked, most of them over the SRAM columns, are listed in [Release 1.4](runs/release_1_4.rst).
+  The draws of release 1.3 do not hold for the new layout. A draw takes about 110 CPU-minutes
+  on this machine, and the release's other runs left room for no more.
 - SRAM timing, power and drop rest on typical-only views. The kit's behavioural model of
-  `fakeram_256x64` sets `rd_out` unknown on an edge with `ce_in` low and loads it on a write;
-  the project's models, which the benches use, hold it. With the gates an idle macro sees no
-  edge, but the polar decoder's word registers follow `rd_out` in every cycle, so a chip
-  simulation with the kit's model would see other values there between reads than the
-  project's benches (Design review, G2).
-- Setup slack: release 1.3 has +5.5 ps at SS (func), against +11.9 ps in release 1.2. The
-  worst endpoints are the soft-bit combiner's products (`u_soft_path.u_demapper.u_mrc`) and the
-  soft memory's read registers; the netlist change of the gates moved the placement, and
-  before it (run `gate-2`) sign-off read +14.1 ps. Two ECO trials on the routed layout, with
-  a setup margin of 14 ps and with the repair allowed to spend more area, ended at +6.3 and
-  +5.1 ps, so neither was kept ([Power recovery](runs/power_recovery.rst), section "Setup slack
-  after the gates"). Taking the margin back needs a shorter adder chain in the combiner or a
-  later capture clock, which were not tried.
-- Clock tree: with the SRAM gates the skew of `clk` rose from 34.1 to 46.7 ps at SS, 24.3 to
-  46.5 ps at TT and 20.8 to 50.2 ps at FF, at the same mean insertion, and the registers on
-  port paths lie up to 14.6 ps from the mean arrival against 10.8 ps (limit 33.9 ps). Hold
-  repair added 10,448 buffers against 9,553, so the block has 906 more placed cells than
-  release 1.2. Global routing had 604 and 569 gcell edges over capacity against 536 and 540;
-  detailed routing ended with no violation. The cause of the skew (the gated macro branches,
-  or the tree buffers moved out of the SRAM strips) was not separated.
+  `fakeram_256x64` ORs each write into the stored word, sets `rd_out` unknown on an edge with
+  `ce_in` low and loads the old word on a write; the project's models, which the benches use,
+  replace the word and hold `rd_out`. With the kit's model all 12 runs of the top testbench
+  fail on the OR (`make bench-kit-models`); with the OR taken out of a diagnostic copy they
+  pass. The report scan takes `rd_out` of the candidate table's word-0 macros after its clear
+  write to the same entry, so it needs the old word after a write edge, which both models give
+  and a write-through macro would not (Design review, G2).
+- Clock skew at SS: 40.2 ps on the release layout against the aim of 34.1 ps (30.0 ps at FF,
+  aim 30). The best layout, `tree-1` at placement density 0.70, had 25.3 ps at SS but 659 and
+  585 gcell edges over capacity. At 0.66 the tree came out at 33.2 ps (`tree-3`). The static
+  drop then needed the ECO to move 232 tree buffers and RTL gates out of the stretches between
+  the SRAMs' sides and the first via stacks of their rails, which took the skew to 40.2 ps
+  at SS and added about 1,100 hold buffers. A tree planned with those stretches kept free from
+  the start was not tried for want of time ([Release 1.4](runs/release_1_4.rst)).
+- Run-to-run spread of the layout: two runs at placement density 0.68 that differed only in
+  the SRAM checks' derate had 458 and 616 gcell edges over capacity, and moving 26 gates by up
+  to 3 um before the tree's repair turned 13,971 resized cells into 188 and the overflow into
+  2,312. The release layout's 473 edges leave 67 under the aim.
+- Hold reserve: the 6 ps kept for flat timing at the chip's top stands for a difference
+  measured in the sign-off command's notes, not for a run of our own. The chip grid's uneven
+  drop over the block is left out, and no flat timing of the four instances was run (Design
+  review, H3 and H4). The worst hold paths are scan links between gate branches (Design review,
+  H6); reordering the chains by branch was not tried.
+- `m_rpt_tready` reaches the enable of the report output's clock gate through logic only, so
+  a gate whose clock leads the mean arrival by about 76 ps at SS sits on a port path. It meets
+  with +90.7 ps on tree-1, and the clock report does not count it among the port registers
+  (Design review, H7).
 - Power not taken: the LLR input register's clock gate is open in 99.999% of the workload's
   cycles (65 flops, 0.12 mW), and the soft memory's read registers, the RE-delay table and
   the forward pipeline registers load in every cycle (0.1 to 0.5 mW each). Gating them would
