@@ -48,3 +48,4 @@ tree-4,2026-12-24,e268638,tree-3 routes with the ECO's hold margin at the reserv
 gates-in-tree,2026-12-24,uncommitted,tree-4 with the RTL gates also moved off the SRAM rail ends in the tree stage,5_route (stopped: GRT 2312/2286; the tree stage's setup repair resized 188 cells against 13971),,,,2312,,113373,
 tree-5,2026-12-24,e9cccfe,tree-4 with the ECO moving 26 RTL gates out of the 3 um strips beside the SRAMs,6_final (skew 35.2 SS 25.6 FF; 2980 hold buffers; GRT 473/421; sign-off timing setup 14.4 hold 6.8 ps; IR VDD 3.032% failed),14.4,0,6.8,0,0,113373,
 tree-6,2026-12-24,32ec302,tree-4 with the ECO moving 232 clock cells past the first via stack beside the SRAMs,6_final (skew 40.2 SS 30.0 FF; 4101 hold buffers; GRT 473/421; setup 14.0 hold 7.1 ps in the flow),14.0,0,7.1,0,0,113373,
+signoff-release-8,2026-12-24,32ec302,RTL LANES=24 (release bars; planned clock tree and hold repair on the routed stages),signoff PASS (109.05 mW; setup 14.2 hold 6.8 ps; IR 1.97% VDD; 4101 hold buffers),14.2,0,6.8,0,0,113373,

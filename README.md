@@ -253,6 +253,14 @@ times the whole layout at once.
   the SRAMs' sides and the first via stacks of their rails, which took the skew to 40.2 ps
   at SS and added about 1,100 hold buffers. A tree planned with those stretches kept free from
   the start was not tried for want of time ([Release 1.4](runs/release_1_4.rst)).
+- Port registers: sign-off puts the registers on port paths up to 15.3 ps from the mean clock
+  arrival on the release layout, against 14.6 ps in release 1.3 (limit 33.9 ps, met). The ECO's
+  moves of clock cells beside the SRAMs came after the tree was built; the figure was not
+  worked on.
+- Integration tables: `doc/integration_tables.rst` still holds the figures of
+  `signoff-release-7`; the release 1.4 insertion and skew per corner are in
+  [Release 1.4](runs/release_1_4.rst) and were not yet written into the tables, and
+  `runs/signoff.csv` was not renewed with `--record` after the release run.
 - Run-to-run spread of the layout: two runs at placement density 0.68 that differed only in
   the SRAM checks' derate had 458 and 616 gcell edges over capacity, and moving 26 gates by up
   to 3 um before the tree's repair turned 13,971 resized cells into 188 and the overflow into
