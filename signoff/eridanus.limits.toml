@@ -11,6 +11,9 @@ ir_drop_pct = 3.0              # static drop on each rail
 top_layer = "M7"               # signals on M1 to M7
 top_supply_layer = "M9"        # supply mesh on M8 and M9
 
+[power]
+corner = "SS"                  # static drop at SS, 0.63 V, 100 C, as the targets are given
+
 [power.macro_mw]
 fakeram_256x64 = 3.0
 fakeram7_128x64 = 1.5
