@@ -50,7 +50,7 @@ set_input_delay {*}$clk_outside -max 300 [get_ports m_rpt_tready]
 set_input_delay {*}$clk_outside -min 0 [get_ports m_rpt_tready]
 
 # SCAN PORTS AT HALF THE PERIOD
-# scan_en has no delay here. Layout then assumes neither mode's value of it, and each mode's own file times it.
+# scan_en has no delay here, so layout assumes neither value of it. Mode shift times its paths.
 set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$clk_outside -max 339.1 $scan_inputs

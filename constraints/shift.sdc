@@ -1,8 +1,9 @@
 source /opt/signoff/sdc.tcl
 
 # MODE
-# Scan shift holds the shift enable high.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its paths to the scan flops' enables and the clock gates' test enables
+# are timed at the shift clock, under which it rises and falls around each capture edge. Every scan
+# flop's shift and functional inputs are then both timed here.
 
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]

@@ -58,7 +58,7 @@ They are build products and are not committed.
    * - constraints
      - ``eridanus_func.sdc``, ``eridanus_shift.sdc``
      - one file per mode: clocks, port delays with their reference register named, case
-       analysis of ``scan_en``, exceptions, derates, drive and load
+       analysis of ``scan_en`` in mode func, exceptions, derates, drive and load
      - the mean-arrival procedure that the source files call, replaced by the register it chose
      - the timer on the final layout at SS, from ``constraints/func.sdc`` and
        ``constraints/shift.sdc`` (``flow/handoff_sdc.tcl``)
@@ -331,7 +331,9 @@ netlist of the same build, which passed on every chain.
 For scan shift the chip must set up the block as follows:
 
 * ``scan_en`` high for the whole shift. It opens every clock gate and selects each flop's
-  scan input. In operation it must be low, as the functional SDC holds it.
+  scan input. In operation it must be low, as the functional SDC holds it. It may rise and
+  fall only while ``clk`` runs at the shift rate: mode shift times its paths to every scan
+  enable and test enable at 10 ns, and mode func does not time them.
 * ``clk`` at 100 MHz shifts chains 0 to 14, and ``ring_clk`` at 100 MHz shifts chain 15.
   Mode shift times both at 10 ns with 5 ns outside the block at every port.
 * The scan shift check held both resets low, shifted chains 0 to 14 with ``clk`` alone and

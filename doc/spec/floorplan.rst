@@ -418,8 +418,8 @@ inverted at every stage of a chain.
 ``scan_en`` reaches every flop through a tree of its own: sinks are split by place into
 groups of at most 24, each group gets a buffer at its centre, and so on up to the port's
 buffer. The layout SDC gives ``scan_en`` no input delay, so that neither mode's value is
-assumed and the scan paths get hold repair. The functional and shift SDC files hold it at 0
-and 1.
+assumed and the scan paths get hold repair. The functional SDC holds it at 0. The shift SDC
+leaves it free and times its paths at the 10 ns shift clock, under which it changes.
 
 Scripted register sites
 ~~~~~~~~~~~~~~~~~~~~~~~
