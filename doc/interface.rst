@@ -243,7 +243,8 @@ codeword whose demodulator pauses for T cycles, with T = 8,192 t for t =
 
 * A codeword is open from the cycle after its header is taken up to the cycle in which its
   ``tlast`` is taken. This includes a header that waits for a slot or for the RM decoder,
-  and a codeword whose beats are being dropped.
+  a codeword whose beats are being dropped, and the beats dropped after a malformed header,
+  so the time-out also ends that drop.
 * The ingress counts the cycles of an open codeword in which ``s_llr_tvalid`` is low. A cycle
   with ``s_llr_tvalid`` high starts the count again, whether its beat is taken or not, so
   the block's own backpressure never counts.
@@ -262,7 +263,8 @@ When the time-out expires:
   the RM decoder is started as usual and ended in the same way as soon as the engine takes
   it.
 * The time-out is counted in status word 0x1B, bits [31:24], and pulses error bit 11. A
-  codeword whose beats were already being dropped is counted here as well.
+  codeword whose beats were already being dropped, and a drop after a malformed header, are
+  counted here as well.
 * The next beat taken is a header. Beats of the abandoned codeword that arrive later are
   therefore read as a header. LLR data almost never pass the header check (bits [63:53]
   must be zero), so such beats are dropped up to and including their ``tlast`` and counted
@@ -338,7 +340,7 @@ decoder result whose CRC failed, and such a result is still reported.
      - symbols detected (1 or 2)
      - 38: [15:0] ``e16`` first symbol, [31:16] ``e16`` second symbol, [35:32] absolute
        shift of the second symbol, [37:36] symbols detected as a bitmap, bit 36 the first symbol
-     - every symbol of the window detected
+     - the symbols detected are exactly those of the window
      - larger ``e16`` >> 5
    * - ``KIND_NR_F1``, ``KIND_LTE_F1``
      - detections
@@ -421,9 +423,11 @@ queue:
 
 A slot therefore closes only if its symbol 13 is sent with detection on, or a later slot
 follows, or detection is turned off. To flush the last slot of a test, send symbol 13 or turn
-detection off. Slots of even and odd number use two halves of the table, and a slot waits
-until the reports of the previous slot of the same parity have all left. For 256 ``clk``
-cycles after a core reset the table is cleared and no slot opens.
+detection off. The end of a symbol 14 or 15 that follows symbol 13 opens its slot again, so
+the next slot's first event closes it and pulses bit 8. Slots of even and odd number use two
+halves of the table, and a slot waits until the reports of the previous slot of the same
+parity have all left. For 256 ``clk`` cycles after a core reset the table is cleared and no
+slot opens.
 
 The cyclic shift of a user is referred to its first symbol with a per-symbol hop estimate.
 A detection of a symbol other than the reference symbol (the format 1 or format 0 start
@@ -523,7 +527,8 @@ at least one idle cycle between its frames for the rules above to resynchronize 
 after a reset. A master that sends more has the following outcomes.
 
 * A request for a node that has an access open is not done. The first such request gets
-  an answer with status ``10`` (busy), its address and zero data. Further requests that
+  an answer with status ``10`` (busy), its address and zero data, which starts at the first
+  edge after the request's last byte at which an answer may start. Further requests that
   arrive while that busy answer waits are dropped without an answer.
 * If the answer to the open access and a busy answer are both waiting when the line falls
   idle, the answer to the access goes first.
@@ -533,10 +538,11 @@ after a reset. A master that sends more has the following outcomes.
 
 Further rules at the node, from its receiver:
 
-* A request for this node (hop 0) is handled whatever the node sends. It starts an access
-  when none is open, gets a busy answer when an access is open and no busy answer waits, and
-  is dropped otherwise. Once a busy answer has left, the next request that meets the open
-  access gets a busy answer again.
+* A request for this node (hop 0) is handled whatever the node sends. It is judged against
+  the open access and a waiting busy answer when its byte 0 arrives, not when it is
+  complete. It starts an access when none is open, gets a busy answer when an access is
+  open and no busy answer waits, and is dropped otherwise. Once a busy answer has left, the
+  next request that meets the open access gets a busy answer again.
 * A node that starts its answer puts byte 0 on ``ring_out`` at an edge at which no byte came
   in and ``ring_out_valid`` was low. Any frame not for this node (a request with another
   hop, an answer or an op ``00`` frame) whose byte 0 comes at one of the next five edges,
@@ -789,7 +795,8 @@ The design expects the ranges below, and the outcome for reports and status outs
 free. The forward path, the ring and the LLR input keep their rules whatever the words hold.
 
 * carrier PRBs 1 to 273, and region first PRB at most region last PRB, below the PRB count
-* NR format 0 and format 1 windows inside symbols 0 to 13 and not overlapping
+* NR format 0 and format 1 windows inside symbols 0 to 13 and not overlapping, where the
+  window of a format that is off does not count
 * NR format 2 start symbol at most 12 with two symbols, at most 13 with one
 * ``f2_width`` below half the carrier's PRB count
 
@@ -913,12 +920,13 @@ as it stood in the ``clk`` cycle of the answer. Bits that the table does not lis
      - core reset
    * - 
      - [19:16]
-     - soft-bit slots in use, one cycle earlier
+     - soft-bit slots in use, one cycle earlier. On an LTE carrier the format 2 capture area
+       (slot 7) counts as in use, so the value is 1 with nothing in flight.
      - 
      - core reset
    * - 
      - [23:20]
-     - most soft-bit slots in use since reset
+     - most soft-bit slots in use since reset, counted as in [19:16]
      - 
      - core reset
    * - 
@@ -943,7 +951,8 @@ as it stood in the ``clk`` cycle of the answer. Bits that the table does not lis
      - core reset
    * - 0x1F ``STAT_PAIRS``
      - [31:0]
-     - RE pairs written to the RE delay
+     - RE pairs written to the RE delay, a dropped last write of a PRB cut short by ``tlast``
+       included
      - wraps
      - core reset
 

@@ -427,11 +427,12 @@ Scripted register sites
 Before the first placement a script fixes these registers on free sites and lists each site
 in ``register_sites.csv`` in the flow's reports:
 
-* The lane registers of every correlator row. Each row has a band of a quarter of the core
-  height. The correlator spans 11.35% to 40.4% of the core width, and each lane takes a
-  twelfth of it, lane 11 in the west and lane 0 in the east. In a lane, the input,
-  accumulator and output registers stand in three columns from west to east, one bit per
-  row, with ``ant0_i``, ``ant0_q``, ``ant1_i`` and ``ant1_q`` stacked upwards.
+* The lane registers of every correlator row. Each row has a band of the core height divided
+  by ``ROWS``, half of it at 24 lanes. The correlator spans 11.35% to 40.4% of the core
+  width, and each lane takes a twelfth of it, lane 11 in the west and lane 0 in the east.
+  In a lane, the input, accumulator and output registers stand in three columns from west
+  to east, one bit per row, with ``ant0_i``, ``ant0_q``, ``ant1_i`` and ``ant1_q`` stacked
+  upwards.
 * The forward pipeline: ``fwd_stage1_*`` at the west core edge, ``fwd_stage2_*`` at 46.8% of
   the core width and ``fwd_stage3_*`` at the east core edge, each register in the row of its
   pin's height.

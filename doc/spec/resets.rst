@@ -157,8 +157,9 @@ sees it through two flip-flops. In the table "before" and "after" refer to these
      - with the write
 
 A node leaving reset takes byte 0 at its first running edge only if ``ring_in_valid`` was
-low at the last edge of the reset. If it was high, a frame was under way, and the node ignores
-every byte up to the next idle cycle, together with any frame joined to it without one.
+low at the last edge of the reset. If it was high, a frame was under way, and the node neither
+takes nor passes on any byte up to the next idle cycle, together with any frame joined to it
+without one.
 Frames passing through a node when its ring reset starts are cut there, and the nodes after
 it drop or pass on the cut frame as any other. The outcome of every case is the same after
 an odd and after an even number of earlier accesses.

@@ -87,7 +87,8 @@ REs. With y the sample of an antenna (``[15:0]`` antenna 0 I, ``[31:16]`` antenn
 * Each data RE gives z = sum over both antennas of conj(h') y', and the pair (Re z, Im z).
 * The value is round(z / 2^(s_l - 4)), saturated to -127 .. 127.
 * The pair of data RE k in the codeword is descrambled with c(2k) and c(2k + 1) of
-  c_init = n_RNTI 2^15 + n_ID (TS 38.211 clause 6.3.2.5.1): an LLR whose bit is 1 is negated.
+  c_init = (n_RNTI 2^15 + n_ID) mod 2^31 (TS 38.211 clause 6.3.2.5.1): an LLR whose bit is 1
+  is negated.
 
 "round" is round to nearest with ties away from zero, computed as
 (x + 2^(s-1) - [x < 0]) >> s for s > 0 and x for s = 0. Because rounding and the limit are
@@ -158,10 +159,10 @@ is dropped and counted (normal cyclic prefix only).
 
 A ``complete`` beat with A from 1 to 11 waits for a slot, and ``capture_ready`` stays low
 meanwhile. Its key is kept for the report. The unit then computes
-c_init = (floor(n_s / 2) + 1)(2 N_ID^cell + 1) 2^16 + n_RNTI (TS 36.211 clause 5.4.2), with
-the key's slot taken as the subframe, reads the user's 14 words as two groups of seven, 12
-cycles apart, and runs them through the NR arithmetic as two groups, symbols 0 to 6 and 7
-to 13:
+c_init = ((floor(n_s / 2) + 1)(2 N_ID^cell + 1) 2^16 + n_RNTI) mod 2^31 (TS 36.211 clause
+5.4.2), with the key's slot taken as the subframe, reads the user's 14 words as two groups
+of seven, 12 cycles apart, and runs them through the NR arithmetic as two groups, symbols 0
+to 6 and 7 to 13:
 
 * the estimate sum is the sum of the two DMRS correlations of the group (no sequence),
 * the five data symbols give LLR pairs 0 to 4 and 5 to 9, descrambled with c(0) to c(19),
@@ -206,10 +207,10 @@ Rate recovery
 One engine recovers the codewords, taking staged codewords (NR and LTE format 2) and LLR
 input codewords in turn when both wait. Every LLR is added, saturating to -128 .. 127, at
 its mother-code position, in arrival order. Staged LLR j is first negated where c(j) = 1:
-NR codewords start the sequence at c_init = n_RNTI 2^15 + n_ID, taken from the demapper's
-sequence jump, and the engine waits out the one cycle a symbol in which the DMRS walker uses
-the jump. LTE codewords start from the state staged in word 67. LLR input codewords arrive
-descrambled.
+NR codewords start the sequence at c_init = (n_RNTI 2^15 + n_ID) mod 2^31, taken from the
+demapper's sequence jump, and the engine waits out the one cycle a symbol in which the DMRS
+walker uses the jump. LTE codewords start from the state staged in word 67. LLR input
+codewords arrive descrambled.
 
 * RM codes: position j mod 32 for arriving LLR j. The engine passes beat b, with the lanes
   past E cleared, to the RM decoder, which keeps the 32 sums. An RM codeword therefore starts
