@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl flow/extract.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: bench-kit-models clock-breakdown signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: bench-kit-models clock-breakdown signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring unit-rm-decoder unit-soft-mrc cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -190,7 +190,8 @@ cases:
 # UNIT TESTS
 # The detector bench takes most of the time, so the tests run two at a time.
 unit:
-	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring
+	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring \
+	  unit-rm-decoder unit-soft-mrc
 
 unit-tables:
 	python3 tests/unit/tables/test_tables.py
@@ -212,6 +213,12 @@ unit-polar-rtl:
 
 unit-sram-gate:
 	python3 tests/unit/sram_gate/run.py
+
+unit-rm-decoder:
+	python3 tests/unit/rm_decoder/run.py
+
+unit-soft-mrc:
+	python3 tests/unit/soft_mrc/run.py
 
 # The ring bench reports its verdict in the log and ends with $$finish either way.
 unit-ring:

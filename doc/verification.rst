@@ -639,7 +639,7 @@ run gives the same bytes. The model needs Python 3.11 with the packages in
 Unit tests
 ----------
 
-``make unit`` runs eight quick tests, two at a time, and ``make ci`` runs it first. The RTL
+``make unit`` runs ten quick tests, two at a time, and ``make ci`` runs it first. The RTL
 benches among them are built with the simulator's two-state build into one executable each,
 through ``tools/unit_sim.py``. Until commit 9dbb090 the scripts called Verilator directly,
 although the simulator serves this step. On commit db3dbbf, with DRC runs beside it, the
@@ -686,6 +686,13 @@ so ``make unit-ring`` reads ``BENCH PASS`` from its log.
    * - ``tests/unit/ring/ring_tb.sv`` (``make unit-ring``)
      - four register-ring nodes in a chain: every access against a shadow of each node's
        configuration, with ring and core resets in mid-traffic (below)
+   * - ``tests/unit/rm_decoder/run.py``
+     - payload, metric, key and A of the RM decoder against the model in 682 codewords, among
+       them 60 whose exact transform reaches +512 in a first-stage sum (four LLRs of -128 in
+       one index group) and E of 20 to 64 with negated lanes
+   * - ``tests/unit/soft_mrc/run.py``
+     - every LLR pair of ``soft_mrc`` against the model for each of the 256 pairs of estimate
+       and LLR shifts, on NR PRBs with channels of every phase from 2^7 to 2^15 and LTE groups
 
 The detector case ``restart_mid`` turns detection off at the sixth PRB of a symbol and on
 again in its ninth, with a PUCCH region of PRB 10 alone. The RE delay still writes and sends

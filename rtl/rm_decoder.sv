@@ -161,12 +161,12 @@ module rm_decoder
   // STAGE 1: SIGNED SUMS OVER THE TWO UPPER INDEX BITS
   // S[c] = sum over d of (-1)^(m.g + t.d) L[row(8d + c)], the upper index bits d against t.
   logic             valid1;
-  logic [7:0][9:0]  spread1;
+  logic [7:0][10:0] spread1;
 
   // A negated term is added as its complement, and the ones are added once per sum.
   always_ff @(posedge gated_clk) begin
     for (int c = 0; c < 8; c++) begin
-      logic [9:0] terms [4];
+      logic [10:0] terms [4];
       logic [2:0] ones;
       ones = '0;
       for (int d = 0; d < 4; d++) begin
@@ -176,19 +176,19 @@ module rm_decoder
         row = ROW_OF[8 * d + c];
         value = sums[row / 8][8 * (row % 8) +: 8];
         negate = mask_signs[row] ^ (^(quarter & 2'(d)));
-        terms[d] = {{2{value[7] ^ negate}}, value ^ {8{negate}}};
+        terms[d] = {{3{value[7] ^ negate}}, value ^ {8{negate}}};
         ones = ones + 3'(negate);
       end
-      spread1[c] <= terms[0] + terms[1] + terms[2] + terms[3] + 10'(ones);
+      spread1[c] <= terms[0] + terms[1] + terms[2] + terms[3] + 11'(ones);
     end
   end
 
   // STAGE 2: TRANSFORM OVER LOWER INDEX BITS 2 AND 1
   logic             valid2;
-  logic [7:0][11:0] spread2;
+  logic [7:0][12:0] spread2;
 
   always_ff @(posedge gated_clk) begin
-    logic signed [10:0] layer [8];
+    logic signed [11:0] layer [8];
     for (int c = 0; c < 8; c++) begin
       if (c < 4) begin
         layer[c] = $signed(spread1[c]) + $signed(spread1[c + 4]);
@@ -198,9 +198,9 @@ module rm_decoder
     end
     for (int c = 0; c < 8; c++) begin
       if (c % 4 < 2) begin
-        spread2[c] <= 12'(layer[c]) + 12'(layer[c + 2]);
+        spread2[c] <= 13'(layer[c]) + 13'(layer[c + 2]);
       end else begin
-        spread2[c] <= 12'(layer[c - 2]) - 12'(layer[c]);
+        spread2[c] <= 13'(layer[c - 2]) - 13'(layer[c]);
       end
     end
   end
@@ -214,16 +214,16 @@ module rm_decoder
   logic [3:0]       negative3;
   logic [3:0]       odd3;
 
-  logic signed [12:0] total;
+  logic signed [13:0] total;
   logic [12:0]        total_size;
 
-  assign total = 13'($signed(spread2[0])) + 13'($signed(spread2[1]));
-  assign total_size = (total ^ {13{total[12]}}) + 13'(total[12]);
+  assign total = 14'($signed(spread2[0])) + 14'($signed(spread2[1]));
+  assign total_size = 13'((total ^ {14{total[13]}}) + 14'(total[13]));
 
   always_ff @(posedge gated_clk) begin
     for (int q = 0; q < 4; q++) begin
-      logic [11:0] x;
-      logic [11:0] y;
+      logic [12:0] x;
+      logic [12:0] y;
       x = spread2[2 * q];
       y = spread2[2 * q + 1];
       // |x| + |y| is x^sx + y^sy + sx + sy.
@@ -233,12 +233,12 @@ module rm_decoder
         odd3[q] <= 1'b0;
       end else if (single && q == 0) begin
         magnitude3[q] <= total_size;
-        negative3[q] <= total[12];
+        negative3[q] <= total[13];
         odd3[q] <= 1'b0;
       end else begin
-        magnitude3[q] <= 13'(x ^ {12{x[11]}}) + 13'(y ^ {12{y[11]}}) + 13'(x[11]) + 13'(y[11]);
-        negative3[q] <= (x != '0) ? x[11] : y[11];
-        odd3[q] <= (x != '0) && (y != '0) && (x[11] != y[11]);
+        magnitude3[q] <= (x ^ {13{x[12]}}) + (y ^ {13{y[12]}}) + 13'(x[12]) + 13'(y[12]);
+        negative3[q] <= (x != '0) ? x[12] : y[12];
+        odd3[q] <= (x != '0) && (y != '0) && (x[12] != y[12]);
       end
     end
   end

@@ -67,13 +67,15 @@ module soft_mrc (
                                        input logic [21:0] offset);
     logic [21:0] low;
     logic [21:0] high;
+    logic signed [21:0] shifted;
     logic [7:0]  window;
     logic        negative;
     logic        over;
     logic        borrow;
     low = (22'd1 << shift) - 22'd1;
-    high = ~((22'd1 << (5'(shift) + 5'd7)) - 22'd1);
-    window = 8'(value >> shift);
+    high = 22'(~((23'd1 << (5'(shift) + 5'd7)) - 23'd1));
+    shifted = $signed(value) >>> shift;
+    window = shifted[7:0];
     negative = value[21] || (value & ~(offset - 22'd1)) == '0;
     over = value[21] ? ((value | ~high) != '1) : ((value & high) != '0);
     borrow = negative && ((value & low) == '0) && (shift != 4'd0);
