@@ -208,7 +208,8 @@ slot. A from 12 to 64 is the polar code with a CRC of 6 bits (A up to 19) or 11 
 20). Slot, first PRB and the sum of first symbol and symbols are not checked. The report key
 is {``KIND_NR_F34``, slot, first symbol, first PRB, PRBs, min(symbols - 1, 7)}. The format is
 checked but not reported. The LLR input does not depend on ``CFG_CTRL`` bit 0, so codewords
-are decoded with detection off.
+are decoded with detection off. Format 2 first symbols that still wait for their second
+symbol give up their soft-bit slots when detection is turned off.
 
 ``s_llr`` ends in one input register that loads from the pins in every cycle in which
 ``s_llr_tready`` is high. ``s_llr_tready`` is a register ANDed with the core reset. It is
@@ -262,9 +263,9 @@ When the time-out expires:
   written and frees its slot, if it has one. A header that still waits for a slot or for
   the RM decoder is started as usual and ended in the same way as soon as the engine takes
   it.
-* The time-out is counted in status word 0x1B, bits [31:24], and pulses error bit 11. A
-  codeword whose beats were already being dropped, and a drop after a malformed header, are
-  counted here as well.
+* The time-out is counted in status word 0x1B, bits [31:24], and pulses error bit 11 once,
+  at the expiry, also for a header that still waits. A codeword whose beats were already
+  being dropped, and a drop after a malformed header, are counted here as well.
 * The next beat taken is a header. Beats of the abandoned codeword that arrive later are
   therefore read as a header. LLR data almost never pass the header check (bits [63:53]
   must be zero), so such beats are dropped up to and including their ``tlast`` and counted
@@ -964,7 +965,7 @@ capture beats that the soft path drops, so one event never counts in both. A "de
 event" (0x12) is one detected hypothesis sent to the candidates, and a "replay" (0x1E) is
 the RE delay reading a format 2 run back for the demapper. A first symbol is "given up"
 (0x18) when its second-symbol job has not come by the time the passes reach another slot or
-a symbol two later.
+a symbol two later, or detection is turned off.
 
 While detection is off the detector's words 0x11 to 0x13 hold their values. The ``clk``
 cycle in which ``CFG_CTRL`` bit 0 turns from 0 to 1 clears 0x12 and 0x13 and returns 0x11
@@ -1082,10 +1083,13 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        later. The detector stops at once, so its events, jobs and error pulses stop. The
        candidate table drops the cut symbol's detections that wait for its hop estimate,
        closes the open slot once its event queue is empty, and sends its reports. Which
-       detections of the cut symbol and slot are reported is free.
+       detections of the cut symbol and slot are reported is free. Format 2 first symbols
+       whose second-symbol job has not come are given up once staged, and counted in word
+       0x18 [31:16] and bit 10.
      - ``shared_data`` (off at PRB 16 of symbol 13, whose detections wait for the hop
        estimate: words 0x1E and 0x1F grow to the end of that symbol only, words 0x11 to 0x13
-       hold, and the slot's reports come with detection off, their content not compared)
+       hold, and the slot's reports come with detection off, their content not compared);
+       first symbols given up not tested
    * - Detection turned on in mid-symbol, or off and on within one symbol
      - The detector restarts cleared and ignores the PRBs of the symbol under way. The first
        symbol whose PRB 0 then reaches it calibrates the floor (Detection start). The

@@ -212,6 +212,21 @@ module llr_ingress
     end
   end
 
+  // The time-out is counted at its expiry in every state, once, while a header that waits
+  // for a slot or for the RM decoder is ended only when the engine takes it. A tlast taken
+  // in the cycle of expiry completes the codeword, so nothing is counted then.
+  logic tlast_taken;
+
+  assign tlast_taken = pop && held_last && (state == STREAM || state == DISCARD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      timeout_error <= 1'b0;
+    end else begin
+      timeout_error <= expire && !expired && !tlast_taken;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (slot_request && slot_grant) begin
       slot <= slot_granted;
@@ -228,11 +243,9 @@ module llr_ingress
       state <= HEADER;
       header_error <= 1'b0;
       length_error <= 1'b0;
-      timeout_error <= 1'b0;
     end else begin
       header_error <= 1'b0;
       length_error <= 1'b0;
-      timeout_error <= 1'b0;
       case (state)
         HEADER: begin
           if (held) begin
@@ -272,7 +285,6 @@ module llr_ingress
         end
         DISCARD: begin
           if (expired) begin
-            timeout_error <= 1'b1;
             state <= HEADER;
           end else if (held && held_last) begin
             state <= HEADER;
@@ -280,7 +292,6 @@ module llr_ingress
         end
         ABORT: begin
           if (beat_ready) begin
-            timeout_error <= 1'b1;
             state <= HEADER;
           end
         end

@@ -119,6 +119,7 @@ module rpt_output
   // bits never wait on m_rpt_tready. The decoders take turns, and after each table report a
   // waiting result goes first. Nothing is taken in reset or in the cycle after it.
   logic           active;
+  logic           stream_valid;                  // the stream register holds a beat
   logic           beat;                          // 1 while the payload beat is next
   logic           from_decoder;                  // the payload beat is a decoder's
   logic           from_rm;                       // and the RM decoder's
@@ -135,10 +136,10 @@ module rpt_output
   logic [10:0]    result_metric;
 
   assign decoder_waiting = rm_result_valid || polar_result_valid;
-  assign header_slot = active && !m_rpt_tvalid && !beat && (decoder_first || count == '0);
+  assign header_slot = active && !stream_valid && !beat && (decoder_first || count == '0);
   assign pick_rm = rm_result_valid && (!polar_result_valid || !decoder_turn);
   assign decoder_header = header_slot && decoder_waiting;
-  assign decoder_payload = !m_rpt_tvalid && beat && from_decoder;
+  assign decoder_payload = !stream_valid && beat && from_decoder;
   assign rm_result_ready = decoder_payload && from_rm;
   assign polar_result_ready = decoder_payload && !from_rm;
 
@@ -159,7 +160,7 @@ module rpt_output
   logic [63:0] data_inverted;
   logic        stream_clk;
 
-  assign load = !m_rpt_tvalid || m_rpt_tready;
+  assign load = !stream_valid || m_rpt_tready;
   assign table_next = count != '0 && !(decoder_first && decoder_waiting);
   assign next_valid = decoder_header || decoder_payload || (beat ? !from_decoder : table_next);
   assign pop = load && beat && !from_decoder;
@@ -179,7 +180,7 @@ module rpt_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      m_rpt_tvalid <= 1'b0;
+      stream_valid <= 1'b0;
       m_rpt_tlast <= 1'b0;
       beat <= 1'b0;
       from_decoder <= 1'b0;
@@ -189,7 +190,7 @@ module rpt_output
     end else begin
       active <= 1'b1;
       if (load) begin
-        m_rpt_tvalid <= next_valid;
+        stream_valid <= next_valid;
         if (next_valid) begin
           m_rpt_tlast <= beat;
           beat <= ~beat;
@@ -226,6 +227,10 @@ module rpt_output
 
   assign m_rpt_tdata = ~data_inverted;
 
+  // The valid register would still be high in the first cycle of a reset, so the reset itself
+  // also gates the port.
+  assign m_rpt_tvalid = stream_valid & rst_n;
+
   // REPORTS SENT
   // The counter holds its complement, so that the flops' inverted outputs drive the status word.
   logic [31:0] sent_inverted;
@@ -257,6 +262,6 @@ module rpt_output
 
   assign sent = ~sent_inverted;
 
-  assign busy = push || count != '0 || decoder_waiting || m_rpt_tvalid || beat || accepted || !active;
+  assign busy = push || count != '0 || decoder_waiting || stream_valid || beat || accepted || !active;
 
 endmodule

@@ -29,6 +29,7 @@ module soft_demapper
   input  lte_f2_capture_t capture,
 
   // SLOT TABLE
+  output logic            f2_arriving,           // a job is at the slot table, taken or not
   output logic            f2_valid,
   output logic            f2_second,
   output report_key_t     f2_key,
@@ -250,6 +251,7 @@ module soft_demapper
                          && (payload_bits <= 7'd11 || {1'b0, job_length} >= polar_minimum);
   assign job_acceptable = !lte && job_code_good && job_prbs != 5'd0 && (two_symbols || !job_second);
 
+  assign f2_arriving = job_valid;
   assign f2_valid = job_valid && job_acceptable;
   assign f2_second = job_second;
   assign f2_e = job_length;

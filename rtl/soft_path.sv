@@ -52,6 +52,7 @@ module soft_path
   // The fields that steer control are registered here, so no path runs from the register
   // ring into the allocation logic. The identities only seed the sequences and are taken
   // as they are. The configuration is static while detection is on.
+  logic        detection;
   logic        lte;
   logic        two_symbols;
   logic [15:0] dmrs_id;
@@ -64,6 +65,7 @@ module soft_path
   logic [7:0]  llr_timeout;
 
   always_ff @(posedge clk) begin
+    detection <= cfg[CFG_CTRL][0];
     lte <= cfg[CFG_CTRL][1];
     two_symbols <= cfg[CFG_DETECT0 + 2][4];
     payload_bits <= cfg[CFG_DEMAP0 + 1][6:0];
@@ -125,6 +127,7 @@ module soft_path
   assign soft_rd_data = read_data;
 
   // SLOT TABLE
+  logic        f2_arriving;
   logic        f2_valid;
   logic        f2_second;
   report_key_t f2_key;
@@ -166,9 +169,11 @@ module soft_path
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .detection        (detection),
     .lte              (lte),
     .format2_a        (payload_bits),
     .reserved_for_llr (reserved_for_llr),
+    .f2_arriving      (f2_arriving),
     .f2_valid         (f2_valid),
     .f2_second        (f2_second),
     .f2_key           (f2_key),
@@ -239,6 +244,7 @@ module soft_path
     .capture_valid    (capture_valid),
     .capture_ready    (capture_ready),
     .capture          (capture),
+    .f2_arriving      (f2_arriving),
     .f2_valid         (f2_valid),
     .f2_second        (f2_second),
     .f2_key           (f2_key),

@@ -5,11 +5,13 @@ module soft_slots
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        detection,             // CFG_CTRL bit 0, registered
   input  logic        lte,
   input  logic [6:0]  format2_a,
   input  logic [1:0]  reserved_for_llr,
 
   // FORMAT 2 JOBS, ONE CYCLE EACH
+  input  logic        f2_arriving,           // a job, taken or rejected
   input  logic        f2_valid,
   input  logic        f2_second,
   input  report_key_t f2_key,                // symbol is the job's own symbol
@@ -86,6 +88,7 @@ module soft_slots
   logic                          pair [SLOTS];   // two-symbol NR format 2 codeword
   logic        [SLOTS-1:0]       half_staged;    // first symbol of two staged
   logic        [SLOTS-1:0]       claimed;        // the second symbol's job has arrived
+  logic        [SLOTS-1:0]       second_lost;    // the second symbol's job can no longer come
   logic        [SLOTS-1:0]       bad;
 
   // ALLOCATION
@@ -152,12 +155,54 @@ module soft_slots
   assign granted_slot = chosen;
 
   // ABANDONED FIRST HALVES
-  // One slot is looked at per pass beat, so each is checked within eight beats.
-  logic [2:0] watch;
-  logic       abandon;
+  // One slot is looked at per pass beat, so each is checked within eight beats. A slot
+  // whose second symbol can no longer come for another reason is given up at once, the
+  // lowest first. No first half is given up in a cycle in which a demap job arrives or a
+  // bad codeword is dropped, so every format 2 loss is counted apart and a second-symbol
+  // job never meets the release of its own slot. The watch then stays for the next beat.
+  logic [2:0]       watch;
+  logic             staged_finished;
+  logic             hold;
+  logic             abandon_passed;
+  logic [SLOTS-1:0] orphan;
+  logic             orphan_found;
+  logic [2:0]       orphan_slot;
+  logic             abandon_orphan;
+  logic             abandon;
+  logic [2:0]       abandon_slot;
 
-  assign abandon = pass_valid && state[watch] == OPEN && pair[watch] && half_staged[watch] && !claimed[watch]
-                   && (pass_slot != key[watch].slot || pass_symbol > key[watch].symbol + 4'd1);
+  assign hold = f2_arriving || (staged_finished && (bad[staged_done_slot] || staged_done_bad));
+  assign abandon_passed = pass_valid && state[watch] == OPEN && pair[watch] && half_staged[watch] && !claimed[watch]
+                          && (pass_slot != key[watch].slot || pass_symbol > key[watch].symbol + 4'd1);
+
+  always_comb begin
+    orphan_found = 1'b0;
+    orphan_slot = '0;
+    for (int s = SLOTS - 1; s >= 0; s--) begin
+      orphan[s] = state[s] == OPEN && pair[s] && half_staged[s] && !claimed[s] && second_lost[s];
+      if (orphan[s]) begin
+        orphan_found = 1'b1;
+        orphan_slot = 3'(s);
+      end
+    end
+  end
+
+  assign abandon_orphan = orphan_found && !abandon_passed;
+  assign abandon = !hold && (abandon_passed || abandon_orphan);
+  assign abandon_slot = abandon_passed ? watch : orphan_slot;
+
+  // The detector issues no job while detection is off and starts afresh when it is turned
+  // on, so a first half open then never gets its second. The flag waits one cycle more
+  // than the detector, for the last job on its way to the table.
+  logic stopped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stopped <= 1'b1;
+    end else begin
+      stopped <= !detection;
+    end
+  end
 
   // READ PORT
   // The recovery queue and the polar queue share one read of the table; the polar job
@@ -171,7 +216,6 @@ module soft_slots
   logic [2:0]            polar_head;
   logic                  polar_push;
   logic                  polar_load;
-  logic                  staged_finished;
   logic [2:0]            read_slot;
 
   assign staged_finished = staged_done && (!pair[staged_done_slot] || half_staged[staged_done_slot]);
@@ -271,7 +315,7 @@ module soft_slots
     end else begin
       abandoned <= abandon;
       dropped_bad <= staged_finished && (bad[staged_done_slot] || staged_done_bad);
-      if (pass_valid) begin
+      if (pass_valid && !(hold && abandon_passed)) begin
         watch <= watch + 3'd1;
       end
       for (int s = 0; s < SLOTS; s++) begin
@@ -281,7 +325,7 @@ module soft_slots
         if (staged_finished && staged_done_slot == 3'(s)) begin
           state[s] <= recovery_push ? RECOVERY : FREE;
         end
-        if (abandon && watch == 3'(s)) begin
+        if (abandon && abandon_slot == 3'(s)) begin
           state[s] <= FREE;
         end
         if (engine_done && engine_slot == 3'(s)) begin
@@ -356,7 +400,10 @@ module soft_slots
       if (allocate && chosen == 3'(s)) begin
         half_staged[s] <= 1'b0;
         claimed[s] <= 1'b0;
+        second_lost[s] <= new_pair && f2_key.symbol == 4'd13;
         bad[s] <= 1'b0;
+      end else if (stopped && state[s] == OPEN && pair[s] && !claimed[s]) begin
+        second_lost[s] <= 1'b1;
       end
       if (f2_valid && f2_second && match_found && match_slot == 3'(s)) begin
         claimed[s] <= 1'b1;

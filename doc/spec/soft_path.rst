@@ -142,10 +142,16 @@ Two-symbol codewords
 
 A two-symbol codeword holds its slot from its first job to the end of its decode. Several
 can be open at once, each with its own slot. A first symbol whose second-symbol job has not
-come is given up when a pass beat arrives from another slot, or from a symbol two or more
-after its first one. The slot is freed and the loss counted in status word 0x18, bits [31:16].
-The rule relies on the detector issuing the second symbol's job before the passes of the
-following symbol.
+come is given up, once it is staged, as soon as that job can no longer come:
+
+* a pass beat arrives from another slot, or from a symbol two or more after its first one,
+* detection is off (``CFG_CTRL`` bit 0), because the detector then issues no job and starts
+  afresh when it is turned on, or
+* its first symbol is 13.
+
+The slot is freed and the loss counted in status word 0x18, bits [31:16], once for each
+first symbol. The rule relies on the detector issuing the second symbol's job before the
+passes of the following symbol.
 
 LTE format 2
 ~~~~~~~~~~~~

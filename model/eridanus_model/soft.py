@@ -585,6 +585,10 @@ class SoftPath:
         if entry.halves == 0:
             self._open.remove(entry)
             self.codewords.append(finish(k, self.config.payload_bits, entry.e, entry.llrs))
+        elif k.symbol == SYMBOLS_PER_SLOT - 1 and not getattr(entry, "second", False):
+            # A first half in symbol 13 has no second symbol to wait for.
+            self._open.remove(entry)
+            self._count("f2_dropped")
 
     def symbol_seen(self, slot, symbol):
         """A pass beat of (slot, symbol): first halves whose second symbol can no longer come
