@@ -671,7 +671,7 @@ so ``make unit-ring`` reads ``BENCH PASS`` from its log.
        polar constants of the RTL
    * - ``tests/unit/detector/run.py``
      - the detector model's shares and energy bounds, and the detector RTL against the model
-       in 7 cases (4 rows, seed 1), ``restart_mid`` among them (below)
+       in 8 cases (4 rows, seed 1), ``restart_mid`` and ``high_region`` among them (below)
    * - ``tests/unit/re_path/run.py``
      - every correlator result of the RE path RTL against the model in 3 cases (4 rows)
    * - ``tests/unit/report_count/run.py``
@@ -702,6 +702,12 @@ started afresh at the next symbol. Events and jobs that the cut symbol gave befo
 are left out of the comparison, since the model cannot say which PRBs were finished then;
 any that it gives after the restart stay in and fail the run. The case compares the status
 words too, whose floor moves if a cut PRB's sample is taken.
+
+The detector case ``high_region`` puts the PUCCH region at PRBs 64 to 71 of a 72-PRB carrier
+and sends one RE pair every 8 cycles, so at 4 rows the passes run back to back and the first
+pass-0 beats of consecutive PRBs are 96 cycles apart. Format 2 users start at PRBs 64 and 68.
+Their jobs carry their first PRBs only if the DMRS sequence reaches PRB 64 within those 96
+cycles.
 
 The report count bench drives ``rpt_output`` at its own ports, as ``uci_reports`` does. Table
 reports are pushed back to back whenever the queue has room, and decoder results are held on

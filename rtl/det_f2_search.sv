@@ -80,6 +80,7 @@ module det_f2_search
   logic        gold_ready;
   logic        gold_advance;
   logic [8:0]  gold_position;
+  logic [8:0]  gold_target;                      // newest pass-0 PRB
   logic [7:0]  gold_bits;
 
   assign symbol_index = (11'(raw_ctl.tag.slot) << 4) - (11'(raw_ctl.tag.slot) << 1) + 11'(raw_ctl.tag.symbol) + 11'd1;
@@ -124,6 +125,16 @@ module det_f2_search
       gold_ready <= 1'b0;
     end else if (gold_load) begin
       gold_ready <= 1'b1;
+    end
+  end
+
+  // The sequence follows every pass-0 PRB of the symbol, in the region or not, so it is in
+  // place before a region PRB's capture ends, however high the region starts.
+  assign gold_advance = gold_ready & (gold_position < gold_target);
+
+  always_ff @(posedge clk) begin
+    if (first_beat) begin
+      gold_target <= raw_ctl.tag.prb;
     end
   end
 
@@ -184,7 +195,6 @@ module det_f2_search
   re_tag_t    run_tag;
   logic [4:0] run_prbs;
 
-  assign gold_advance = (state == POSITION) & gold_ready & (gold_position < search_tag.prb);
   assign contiguous = run_open & (10'(run_tag.prb) + 10'(run_prbs) == 10'(search_tag.prb));
 
   always_ff @(posedge clk) begin

@@ -316,9 +316,10 @@ the sequence of section 5.2.1 and
 symbol come from the tag, so all 128 slot numbers are served. The PRB of a tag counts from
 the symbol's first PRB (RE path section), so the pass-0 PRBs of a symbol arrive as 0, 1, 2
 and so on without a gap. The sequence therefore starts with the first pass-0 beat of the
-symbol and steps eight bits per PRB, which puts it at bit ``8 PRB`` for every PRB. The
-carrier's PRB 0 is taken as common resource block 0 (point A at the carrier's lowest
-subcarrier), so a carrier placed above point A is not served.
+symbol and steps eight bits with every PRB, in the region or not, which puts it at bit
+``8 PRB`` for every PRB, wherever the region starts. The carrier's PRB 0 is taken as common
+resource block 0 (point A at the carrier's lowest subcarrier), so a carrier placed above
+point A is not served.
 
 The samples are used at their full 16 bits. For each antenna the sum ``C`` of
 ``y conj(d)`` over the four REs is formed exactly, and two energies are truncated to 32

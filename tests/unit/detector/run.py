@@ -193,6 +193,13 @@ def make_case(name, rng):
         cfg[0], cfg[1], cfg[2] = 1, prbs, prbs - 1
         cfg[5] = 12 | 1 << 4 | 1 << 8 | 230 << 16
         return cfg, False, [(8, 12), (8, 13), (9, 12), (9, 13)], 10, 0, list(range(0, prbs, 2))
+    if name == "high_region":
+        # A PUCCH region at the top of a 72-PRB carrier, sent at one RE pair every 8 cycles, so
+        # at 4 rows the passes run back to back and a PRB's search has 96 cycles.
+        prbs = 72
+        cfg[0], cfg[1], cfg[2] = 1, prbs | 64 << 16, prbs - 1
+        cfg[5] = 12 | 2 << 8 | 77 << 16
+        return cfg, False, [(3, 11), (3, 12), (3, 13)], 8, 0, [64, 68]
     cfg[0], cfg[1], cfg[2] = 1, prbs, prbs - 1
     cfg[5] = 12 | 1 << 4 | 2 << 8 | 77 << 16
     if name == "restart_mid":
@@ -355,7 +362,7 @@ def main():
     binary = unit_sim.build("detector_tb", sources, os.path.join(os.path.abspath(args.build), "rows%d" % args.rows),
                             params={"ROWS": args.rows}, assertions=True)
 
-    cases = ("mixed", "back_to_back", "lte", "settings", "restart", "restart_mid", "run_list")
+    cases = ("mixed", "back_to_back", "lte", "settings", "restart", "restart_mid", "run_list", "high_region")
     for name in cases:
         for seed in args.seeds:
             folder = os.path.join(args.build, "rows%d_%s_%d" % (args.rows, name, seed))
