@@ -10,7 +10,7 @@ module cand_hop
   input  logic         slot_change,              // the event is the first of a new slot
   input  logic         entry_valid,
   input  queue_entry_t entry,
-  input  logic [2:0]   entry_weight,
+  input  logic [LEVEL_BITS-1:0] entry_level,     // profile weight minus 1
   input  logic [11:0]  entry_bin,                // entry.shift, one-hot
   input  logic         estimate,                 // the entry is a symbol end that needs an estimate
   input  logic         domain,
@@ -27,8 +27,12 @@ module cand_hop
   localparam int BINS = 12;
   localparam int LANES = 3;
   localparam int SYMBOLS = LAST_SYMBOL + 1;
+  localparam int SCORE_BITS = BIN_BITS + 4;
 
-  typedef logic [5:0] profile_t [BINS];
+  typedef logic [BIN_BITS-1:0] bin_t;
+  typedef logic [BIN_BITS:0] carry_t;
+  typedef logic [SCORE_BITS-1:0] score_t;
+  typedef bin_t profile_t [BINS];
 
   // One current profile serves both domains, because no symbol fills the current profile of
   // two domains: LTE symbol 0 fills both references, NR windows do not share symbols.
@@ -62,16 +66,16 @@ module cand_hop
 
   assign current_hit = |(domain_hit & ~domain_reference);
 
-  // Bins saturate at 63.
-  function automatic logic [5:0] add_weight(profile_t profile, logic [11:0] chosen, logic [2:0] weight);
-    logic [5:0] bin;
-    logic [6:0] sum;
-    bin = 6'd0;
+  // The weight is the level plus 1, taken as the adder's carry in. Bins saturate.
+  function automatic bin_t add_weight(profile_t profile, logic [11:0] chosen, logic [LEVEL_BITS-1:0] level);
+    bin_t   bin;
+    carry_t sum;
+    bin = '0;
     for (int j = 0; j < BINS; j++) begin
-      bin = bin | (profile[j] & {6{chosen[j]}});
+      bin = bin | (profile[j] & {BIN_BITS{chosen[j]}});
     end
-    sum = 7'(bin) + 7'(weight);
-    return sum[6] ? 6'h3F : sum[5:0];
+    sum = carry_t'(bin) + carry_t'(level) + 1'b1;
+    return sum[BIN_BITS] ? '1 : sum[BIN_BITS-1:0];
   endfunction
 
   // ESTIMATE REQUEST
@@ -89,26 +93,26 @@ module cand_hop
   // BINS
   // A new slot clears the profiles, so its first detection finds its bin at 0. The sums are
   // chosen after the adders, which keeps the slot comparison off their path.
-  logic [5:0] current_sum;
-  logic [5:0] reference_sum [2];
+  bin_t current_sum;
+  bin_t reference_sum [2];
+  bin_t first_sum;
 
-  assign current_sum = slot_change ? 6'(entry_weight) : add_weight(current, entry_bin, entry_weight);
-  assign reference_sum[0] = slot_change ? 6'(entry_weight)
-                                        : add_weight(reference[0], entry_bin, entry_weight);
-  assign reference_sum[1] = slot_change ? 6'(entry_weight)
-                                        : add_weight(reference[1], entry_bin, entry_weight);
+  assign first_sum = bin_t'(entry_level) + 1'b1;
+  assign current_sum = slot_change ? first_sum : add_weight(current, entry_bin, entry_level);
+  assign reference_sum[0] = slot_change ? first_sum : add_weight(reference[0], entry_bin, entry_level);
+  assign reference_sum[1] = slot_change ? first_sum : add_weight(reference[1], entry_bin, entry_level);
 
   always_ff @(posedge clk) begin
     for (int j = 0; j < BINS; j++) begin
       if (slot_change || start) begin
-        current[j] <= 6'd0;
+        current[j] <= '0;
       end
       if (detection && current_hit && entry_bin[j]) begin
         current[j] <= current_sum;
       end
       for (int d = 0; d < 2; d++) begin
         if (slot_change) begin
-          reference[d][j] <= 6'd0;
+          reference[d][j] <= '0;
         end
         if (detection && domain_hit[d] && domain_reference[d] && entry_bin[j]) begin
           reference[d][j] <= reference_sum[d];
@@ -163,7 +167,7 @@ module cand_hop
   always_ff @(posedge clk) begin
     for (int j = 0; j < BINS; j++) begin
       if (launch) begin
-        turned[j] <= slot_change ? 6'd0 : start_reflect ? current[(BINS - j) % BINS] : current[j];
+        turned[j] <= slot_change ? '0 : start_reflect ? current[(BINS - j) % BINS] : current[j];
       end else if (quarter != 2'd3) begin
         turned[j] <= turned[(j + 3) % BINS];
       end else if (engine_reflect) begin
@@ -175,15 +179,15 @@ module cand_hop
   end
 
   // LANES, SCORE AND BEST STEP
-  logic [5:0]  minimum [LANES];
+  bin_t        minimum [LANES];
   logic        minimum_valid;
   logic        minimum_first;
   logic        minimum_last;
   logic [3:0]  minimum_step;
-  logic [9:0]  score;
+  score_t      score;
   logic        score_valid;
   logic [3:0]  score_step;
-  logic [9:0]  best_score;
+  score_t      best_score;
   logic [3:0]  best_step;
   logic        better;
 
@@ -197,7 +201,7 @@ module cand_hop
     end
   end
 
-  logic [5:0] lane_reference [LANES];
+  bin_t lane_reference [LANES];
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -212,7 +216,7 @@ module cand_hop
     minimum_first <= quarter == 2'd0;
     minimum_last <= quarter == 2'd3;
     minimum_step <= step;
-    score <= (minimum_first ? 10'd0 : score) + 10'(minimum[0]) + 10'(minimum[1]) + 10'(minimum[2]);
+    score <= (minimum_first ? '0 : score) + score_t'(minimum[0]) + score_t'(minimum[1]) + score_t'(minimum[2]);
     score_step <= minimum_step;
   end
 

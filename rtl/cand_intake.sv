@@ -16,7 +16,7 @@ module cand_intake
   output logic         slot_change,              // an event of another slot than the one before
   output logic         entry_valid,              // a symbol end or a kept detection
   output queue_entry_t entry,                    // also for every other event
-  output logic [2:0]   entry_weight,             // profile weight, 1 to 6
+  output logic [LEVEL_BITS-1:0] entry_level,     // profile weight minus 1
   output logic [11:0]  entry_bin,                // the shift, one-hot
   output logic         estimate,                 // a symbol end that needs a hop estimate
   output logic         domain                    // and its domain
@@ -129,7 +129,7 @@ module cand_intake
   always_ff @(posedge clk) begin
     entry_inverted <= ~next_entry;
     entry_bin <= 12'(1) << event_data.shift;
-    entry_weight <= e16[15:13] + 3'd1;
+    entry_level <= energy_level(e16);
     domain <= domain_of(cfg, event_data.tag.symbol);
   end
 

@@ -9,6 +9,8 @@ package cand_pkg;
   localparam int USERS = 8;                      // LTE format 2 user slots
   localparam int OUTPUT_DEPTH = 8;               // reports in the output queue
   localparam logic [6:0] F0_PAYLOAD_BITS = 7'd38;
+  localparam int LEVEL_BITS = 9;                 // profile weight minus 1, 0 to 351
+  localparam int BIN_BITS = 12;                  // profile bin, saturating at 4095
 
   // DETECTION CLASSES
   localparam logic [1:0] CLASS_F0 = 2'd0;
@@ -188,6 +190,13 @@ package cand_pkg;
     end
     shifted = energy >> exponent;
     return {exponent, shifted[10:0]};
+  endfunction
+
+  // Log2 of the energy in sixteenths of an octave above 1024: the exponent and the four mantissa
+  // bits below the leading one. Energies below 1024 have no leading one at bit 10, so their
+  // mantissa bits are masked to keep the level monotonic.
+  function automatic logic [LEVEL_BITS-1:0] energy_level(logic [15:0] e16);
+    return {e16[15:11], e16[9:6] & {4{|e16[15:10]}}};
   endfunction
 
   // COUNTERS

@@ -73,7 +73,7 @@ module uci_reports
   logic         slot_change;
   logic         entry_valid;
   queue_entry_t entry;
-  logic [2:0]   entry_weight;
+  logic [LEVEL_BITS-1:0] entry_level;
   logic [11:0]  entry_bin;
   logic         estimate;
   logic         estimate_domain;
@@ -92,7 +92,7 @@ module uci_reports
     .slot_change  (slot_change),
     .entry_valid  (entry_valid),
     .entry        (entry),
-    .entry_weight (entry_weight),
+    .entry_level  (entry_level),
     .entry_bin    (entry_bin),
     .estimate     (estimate),
     .domain       (estimate_domain)
@@ -124,7 +124,7 @@ module uci_reports
     .slot_change   (slot_change),
     .entry_valid   (entry_valid),
     .entry         (entry),
-    .entry_weight  (entry_weight),
+    .entry_level   (entry_level),
     .entry_bin     (entry_bin),
     .estimate      (estimate),
     .domain        (estimate_domain),

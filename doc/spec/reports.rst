@@ -52,9 +52,11 @@ Cyclic-shift hop estimate
 The cell's cyclic-shift hop is common to every user of a symbol, so we estimate it from all
 detections of the symbol together rather than from the strongest one. Each symbol gives a
 12-bin profile over the absolute cyclic shift. A detection adds the weight
-``e16[15:13] + 1`` (1 to 6, a quarter of the energy exponent) to the bin of its shift, and
-bins saturate at 63. The weight keeps strong users ahead of weak false detections, and a bin
-holds about ten strong detections before it saturates. Two domains are kept, each with a
+``{e16[15:11], e16[9:6]} + 1`` to the bin of its shift, with ``e16[9:6]`` taken as 0 when
+``e16[15:10]`` is 0 (E below 1,024). The weight is the energy's logarithm in steps of 1/16
+octave, monotonic in E and from 1 to 352. Bins saturate at 4,095, which holds eleven
+detections of the largest weight. The weight keeps strong users ahead of weak false
+detections and sets users of different energy apart. Two domains are kept, each with a
 reference profile taken from its reference symbol.
 
 .. list-table::
@@ -106,11 +108,15 @@ the queue head until their symbol's estimate is ready. The queue therefore holds
 detections of such a symbol at once, which limits a symbol to 16 waiting detections (15 in
 the queue and one at its head).
 
-The rule survives near-equal users. Two users at shifts 0 and 3 of the start symbol, hopped
-by 2, give the score 2 min(P, R) at k = 2 against one minimum at k = 5 or 11. It cannot tell
-apart hops that leave the whole profile unchanged, for example users at every third shift
-with equal weights in every PRB. The host knows the cell's hopping identity and can recompute
-absolute shifts from the reported first-symbol shift.
+Users are told apart by their energy. Two users at shifts 0 and 6 of the start symbol,
+weighted a and b there and a' and b' in a symbol hopped by k, score min(a, a') + min(b, b')
+at k and min(a, b') + min(b, a') at k + 6. The first is larger by min(a, a') - max(b, b')
+when both weights of one user exceed both of the other's, so users 0.5 dB apart (2.6 steps)
+are kept apart unless a symbol's energy spread closes that gap. The estimate cannot tell
+apart hops that leave the whole profile unchanged, that is users 6, 4 or 3 shifts apart
+whose weights are equal within a step, for example users of equal energy. The first k then
+wins, and in every symbol with a larger true hop each user's detections are referred to the
+other's shift and accumulated in its entries.
 
 Event queue
 ~~~~~~~~~~~

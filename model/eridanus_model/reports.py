@@ -43,6 +43,8 @@ TABLE_ENTRIES = 256
 USER_SLOTS = 8
 F0_PAYLOAD_BITS = 38
 COUNTER_LIMIT = 0xFFFF                           # drop and miss counters stop here
+WEIGHT_FRACTION = 4                              # profile weight steps of 1/16 octave
+BIN_LIMIT = 4095                                 # profile bins saturate here
 
 # DETECTION CLASSES
 CLASS_F0 = 0
@@ -141,6 +143,18 @@ def energy16(energy):
         return energy
     exponent = energy.bit_length() - 11
     return (exponent << 11) | (energy >> exponent)
+
+
+def profile_weight(e16):
+    """Profile weight of a detection: log2 of its energy in sixteenths of an octave above 1024, plus 1.
+
+    The weight is the exponent of e16 followed by the four mantissa bits below its leading
+    one, plus 1, so it is 1 for energies below 1088 and at most 352.
+    """
+    if e16 < 1024:
+        return 1
+    fraction = (e16 >> (10 - WEIGHT_FRACTION)) & ((1 << WEIGHT_FRACTION) - 1)
+    return ((e16 >> 11) << WEIGHT_FRACTION | fraction) + 1
 
 
 def scale(value, shift, bits):
@@ -435,9 +449,9 @@ class ReportUnit:
         )
 
     def _profile(self, entry):
-        """Add a detection to the profiles: weight e16[15:13] + 1, bins saturating at 63."""
+        """Add a detection's weight to the profiles, bins saturating at BIN_LIMIT."""
         cfg = self.cfg
-        weight = (entry.e16 >> 13) + 1
+        weight = profile_weight(entry.e16)
         domains = []
         if cfg.lte:
             if entry.symbol <= 6:
@@ -449,7 +463,7 @@ class ReportUnit:
         references = cfg.reference_domains(entry.symbol)
         for domain in domains:
             bins = self.reference[domain] if domain in references else self.current
-            bins[entry.shift] = min(63, bins[entry.shift] + weight)
+            bins[entry.shift] = min(BIN_LIMIT, bins[entry.shift] + weight)
 
     def _symbol_end(self, symbol):
         if symbol > LAST_SYMBOL:
