@@ -93,17 +93,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=nr_f01",
-      "+test=lte",
-      "+test=nr_f2_rm",
-      "+test=nr_f2_polar",
+      "+test=nr_f01 +then=nr_f1_hop",
+      "+test=lte +then=nr_f2_high",
+      "+test=nr_f2_rm +then=rm_saturated",
+      "+test=nr_f2_polar +then=nr_f2_shift15",
       "+test=nr_f2_eight +then=nr_f2_nine",
-      "+test=llr",
+      "+test=llr +then=llr_waiting",
       "+test=shared_data +then=mid_symbol",
-      "+test=overflow",
-      "+test=backpressure",
+      "+test=overflow +then=report_reset",
+      "+test=backpressure +then=llr_detection_off",
       "+test=ring_resets",
-      "+test=table_full"
+      "+test=table_full +then=nr_f2_shift14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -26,7 +26,8 @@ First review
        256 entries also loses about a third of distinct users.
      - Every hypothesis of the PRB's group that passes the thresholds is a detection. The
        candidate key is hashed with linear probing, and only a full table drops a user.
-     - ``test=nr_f01``
+     - ``test=nr_f01``; ``nr_f1_hop``, chained after ``test=nr_f01`` (shifts 0 and 6
+       under a hop of 8, and under random hops)
    * - R2
      - serious
      - At 48 lanes rows 2 and 3 compute nothing in pass 7 but still drain groups 26 and 27

@@ -1089,7 +1089,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - ``shared_data`` (off at PRB 16 of symbol 13, whose detections wait for the hop
        estimate: words 0x1E and 0x1F grow to the end of that symbol only, words 0x11 to 0x13
        hold, and the slot's reports come with detection off, their content not compared);
-       first symbols given up not tested
+       ``llr_detection_off`` (off after symbol 8 with eight first symbols open: all eight
+       given up and counted, and the LLR codeword that follows decoded)
    * - Detection turned on in mid-symbol, or off and on within one symbol
      - The detector restarts cleared and ignores the PRBs of the symbol under way. The first
        symbol whose PRB 0 then reaches it calibrates the floor (Detection start). The
@@ -1178,7 +1179,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        and sets bit 11.
      - ``llr`` (pauses of T - 1 and T cycles, a stop of 8,242 cycles, an RM header that waits
        for the RM decoder and a polar header that the held engine does not take, each ended
-       by the time-out, five time-outs and bit 11); a header that waits for a slot not tested
+       by the time-out, five time-outs and bit 11); ``llr_waiting`` (an RM header waiting for
+       the RM decoder and a polar header waiting for a slot, each counted with bit 11 at the
+       expiry while it waits)
    * - New detection for a full candidate table
      - The table holds 256 entries per slot. An update of an absent key is dropped after
        probing as far as the longest probe distance of the table, counted in word 0x15 and
@@ -1225,7 +1228,9 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - See Resets: ports in reset, traffic cut by a core reset, ring accesses at a reset.
      - ``ring_resets`` (ports, ring answers, configuration, an LLR codeword cut by the first
        core reset, counted once in word 0x19 and never reported, and the third pass of the
-       case after the resets judged in full); a cut report not tested
+       case after the resets judged in full); ``report_reset`` (a waiting header or payload
+       beat at a core reset, with ``m_rpt_tready`` high only in the cycle that ends at the
+       first edge in reset)
    * - Ring reset alone in mid-traffic
      - See Resets. The core, its registers and its traffic do not notice it.
      - ``ring_resets``, and its phase ring reset cutting a passing frame

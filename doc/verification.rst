@@ -157,6 +157,12 @@ expected reports compare with it.
      - 8
      - settings of the detection restart (``mid_symbol`` only, Detection restart in
        mid-symbol)
+   * - ``detection_off.hex``
+     - 32
+     - 2
+     - cycles from the last RE beat to the write that turns detection off, and the soft-bit
+       slots in use just before it (``llr_detection_off`` only, Detection off before the LLR
+       input)
 
 ``counts.hex`` holds these words, in this order:
 
@@ -211,7 +217,9 @@ expected reports compare with it.
      - flags
      - ``[0]`` print the workload figure, ``[1]`` traffic for the reset run (below),
        ``[2]`` detection cut phases after the case, ``[3]`` word 7 written while table
-       reports wait, ``[4]`` detection turned off and on again within one symbol
+       reports wait, ``[4]`` detection turned off and on again within one symbol, ``[5]``
+       LLR time-out of a waiting header, ``[6]`` core resets while a report beat waits, ``[7]``
+       detection turned off between the RE and the LLR beats
    * - 14
      - measured beat
      - with flag 0, index of the first RE beat of the measured symbol. In a case that drops
@@ -295,7 +303,9 @@ as index 16 (address 0x20) with only its bit 11, the soft path's LLR input error
 ``nr_f2_nine`` lists the error word with bits 2, 9 and 10 in the mask, each expected set
 exactly when the model counts the matching format 2 loss (words 0x13 [23:16], 0x18 [15:0]
 and 0x18 [31:16]). Unlike ``counts.hex`` word 15, which only asks for bits to be set, this
-entry also fails on a bit that is set but not expected.
+entry also fails on a bit that is set but not expected. ``llr_detection_off`` lists
+``STAT_SOFT0``, ``STAT_SOFT0 + 3`` and the error word too (Detection off before the LLR
+input).
 
 Runs and cases
 --------------
@@ -322,6 +332,14 @@ Runs and cases
        symbol 12 alone with a format 0 user, so the first event of slot 15 closes it: the user
        must be reported (valid 0, one symbol detected) and error bit 8 must be set.
      - R1, R2, R9; second review cases 3 and 5
+   * - ``nr_f1_hop`` (after ``nr_f01`` in its run, ``+then=nr_f1_hop``)
+     - NR format 1 of length 12 with two HARQ-ACK bits on 12 PRBs, format 0 off, after a
+       slot of noise. In slots 2 and 3 two users on PRB 5 and one group at first shifts 0
+       and 6 have Rayleigh channels and their own cover codes and bits. The cell's hop is 0
+       in symbol 0 and then 8 in every later symbol of slot 2 and random in slot 3. Exactly
+       the four users must be reported, each at its own shift with its own cover code and
+       bits (Hop estimate with users at shifts 0 and 6)
+     - R1
    * - ``lte``
      - LTE on 25 PRBs: formats 1 and 1a, three users in one PRB told apart by shift and cover
        code, and nine format 2 users with known CQI that hop between the band edges, two in
@@ -336,7 +354,13 @@ Runs and cases
        at PRB 50 is dropped and must be counted in ``STAT_SOFT0``, once for lack of a slot and
        once for its second-symbol job.
      - R7, R8; second review case 6
-   * - ``nr_f2_polar``
+   * - ``nr_f2_high`` (after ``lte`` in its run, ``+then=nr_f2_high``)
+     - NR format 2 on a full carrier of 273 PRBs with the PUCCH region at PRBs 253 to 272,
+       one symbol, 3-PRB resources and A = 8. One user on PRBs 253 and 254, and symbol 8 is
+       sent whole at one RE pair every 16 cycles after a start symbol at the same rate, so
+       the passes run back to back. The user must be reported from one job for both PRBs
+       with its payload 0xA5
+     -
      - as ``nr_f2_rm`` with a 20-bit payload (polar, E = 96 < N = 128), 3-PRB resources,
        adjacent users in slots 11 and 19, and two format 3 codewords on ``s_llr`` while the
        first halves of slot 19 wait in the soft bits
@@ -388,6 +412,14 @@ Runs and cases
        time-outs, the four malformed headers, no slot in use at the end and the LLR input's
        error bit are checked
      - R10, R13; second review case 2
+   * - ``llr_detection_off`` (after ``backpressure`` in its run, ``+then=llr_detection_off``)
+     - NR format 2 on 20 PRBs, two symbols from symbol 8, 1-PRB resources, A = 8: a slot of
+       noise, then symbols 0 to 8 of slot 4 with eight users at PRBs 0, 2 and so on to 14,
+       whose first symbols take all eight soft-bit slots. Detection is turned off before
+       symbol 9, and a polar codeword (A = 20, E = 200) on ``s_llr`` must then be decoded
+       and reported. The eight first symbols must be given up and counted in word 0x18
+       [31:16] and error bit 10 (Detection off before the LLR input)
+     -
    * - ``shared_data``
      - NR on 36 PRBs with shared-channel QPSK in 20 PRBs of every symbol and five real
        users (formats 0, 1 and 2); the exact report set bounds the false detections. Then
@@ -427,6 +459,38 @@ Runs and cases
      - traffic for the reset run: NR formats 0 and 1 on 24 PRBs, and an RM and a polar
        codeword on ``s_llr`` halfway through the RE beats
      - R5
+   * - ``rm_saturated`` (after ``nr_f2_rm``)
+     - 18 RM codewords on ``s_llr`` with E = 32 whose LLRs agree in sign with the codeword.
+       All eight A = 7 payloads (0x4f among them) whose codeword is 1 on the four rows of one
+       index group (b = c + 8d) and whose winning transform sums their LLRs of -128 to +512,
+       and two such payloads of other groups for each A from 8 to 11, with the other LLRs 15
+       to 50 in magnitude. A = 7, payload 0x4f gives metric 1,409. Two A = 11 codewords at
+       full saturation (-128 and +127) sum eight rows to +1,024. Each must be reported with
+       its payload and the exact transform's metric
+     -
+   * - ``nr_f2_shift15`` (after ``nr_f2_polar``) and ``nr_f2_shift14`` (after
+       ``table_full``)
+     - one slot of eight one-symbol, one-PRB NR format 2 users in symbol 8 (A = 8), of
+       amplitude 6,000 to 12,000 against noise 250, antenna 0 of user k in octant k and
+       antenna 1 in octant k + 3, with the LLR shift at 14 and the estimate shift at 15 or
+       14. The estimates take both signs in I and Q, at most 4 in magnitude under 14 and 2
+       under 15, and every report must match the model
+     -
+   * - ``llr_waiting`` (after ``llr``)
+     - bench codewords with the time-out at 8,192 cycles and ``m_rpt_tready`` low. An RM
+       header waits behind a held RM result, and a polar header waits for a slot behind ten
+       held polar codewords. Words 0x1B and 0x20 are read 1,500 cycles before the time-out
+       expires and 600 cycles after, while the header still waits: the count must rise by one
+       and bit 11 must be set at the expiry. Once ``m_rpt_tready`` is high again the held
+       codewords must be reported, the header must give no report and no second count, and
+       word 0x19 must stay 0
+     -
+   * - ``report_reset`` (after ``overflow``)
+     - a bench RM codeword's header beat, and then its payload beat, waits on ``m_rpt``.
+       ``rst_n`` falls 0.05, 0.45 and 0.95 of a period after edge X, and ``m_rpt_tready`` is
+       high only in the cycle that ends at edge X + 3, the first at which the core is in
+       reset. ``m_rpt_tvalid`` must be low in that cycle, so no beat is taken
+     - R4
    * - ``table_full``
      - NR on 64 PRBs: 64 format 1 users of length 8 fill all 256 table entries (four cover
        codes each) in their first symbol. Two of them use a first shift 8 apart from the
@@ -436,10 +500,8 @@ Runs and cases
        entry and is dropped and counted.
      - R1
 
-The sign-off command takes at most twelve runs, and the cases above fill them. The run of
-``shared_data`` therefore judges ``mid_symbol`` after it (``+test=shared_data
-+then=mid_symbol``), and the run of ``nr_f2_eight`` judges ``nr_f2_nine`` after it
-(``+test=nr_f2_eight +then=nr_f2_nine``). Between the two cases the bench resets the core,
+The sign-off command takes at most twelve runs, so ten runs judge a second case after the
+first (``+test=NAME +then=NAME2``), as the table gives. Between the two cases the bench resets the core,
 which returns the configuration, the status words and the error word to their defaults, and
 it then runs the second case from its configuration writes as it runs the first.
 
@@ -574,10 +636,47 @@ R4 also by the four-state check after reset.
      - 8
      - 31,823
      - 4,207
+   * - ``rm_saturated``
+     - 0
+     - 90
+     - 18
+     - 810
+     - 4,000
+   * - ``nr_f2_shift14``, ``nr_f2_shift15``
+     - 576
+     - 0
+     - 8
+     - 9,791
+     - 4,219
+   * - ``llr_waiting``, ``report_reset``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 4,000
+   * - ``nr_f1_hop``
+     - 6,048
+     - 0
+     - 4
+     - 102,815
+     - 4,207
+   * - ``nr_f2_high``
+     - 6,552
+     - 0
+     - 1
+     - 104,831
+     - 4,207
+   * - ``llr_detection_off``
+     - 5,520
+     - 26
+     - 1
+     - 97,572
+     - 4,207
 
 The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment
-and 2,160 after the restart) and about 70,000 cycles to its run. Together the cases take
-about 1,000,000 cycles. Only the workload runs at the carrier's
+and 2,160 after the restart) and about 70,000 cycles to its run. The bench's own codewords
+of ``llr_waiting`` and ``report_reset`` take about 30,000 and 14,000 cycles. Together the
+cases take about 1,400,000 cycles. Only the workload and ``nr_f2_high`` run at the carrier's
 16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
 24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
 users, which the block allows because the
@@ -586,9 +685,12 @@ one, because the detector takes the first symbol after detection is turned on as
 symbol and reports nothing in it (specification, detector section "Floor start"). That
 symbol carries only noise, drawn from a generator of its own so that the other symbols'
 noise does not depend on it, except in ``nr_f01``, which places users in it.
-``nr_f2_eight`` starts with its quiet slot and needs no extra symbol. In the workload the
-start symbol is a full carrier at the same rate, and the measured symbol begins at RE beat
-3,276.
+``nr_f2_eight`` starts with its quiet slot and needs no extra symbol, and so do
+``nr_f1_hop`` and ``llr_detection_off`` with their slots of noise. ``nr_f2_high`` starts
+with symbol 13 of the slot before its user's. In ``nr_f1_hop`` and ``nr_f2_high`` the noise
+is 250 LSB per component, so the users (amplitudes 3,400 to 5,000) are about 20 dB above it.
+In the workload the start symbol is a full carrier at the same rate, and the measured symbol
+begins at RE beat 3,276.
 
 Model against the transmitted users
 -----------------------------------
@@ -622,6 +724,8 @@ user is reported with its payload, with these differences, which the cases keep 
   The two users of PRB 1 have the same report key, so ``users.txt`` pairs their reports
   crosswise and lists both as wrong payloads, although each payload is reported.
 * ``llr``: the two codewords ended by the time-out while their header waits give no report.
+* ``llr_detection_off``: the eight format 2 users send only their first symbol and give no
+  report.
 
 The four format 1b users of ``backpressure`` with odd n'(n_s) are compared after the host's
 remapping of the reported bits that the candidates and reports unit specifies.
@@ -1403,6 +1507,41 @@ scratch folder that held a changed copy of the case's files and links to the oth
 ``counts.hex`` word 15 with bit 2 or bit 9 cleared still passes, because the bench only asks
 for the bits of that word to be set. The error word entry of ``status.hex`` is the check
 that fails when either bit is missing.
+
+Detection off before the LLR input
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``llr_detection_off`` the eight first-symbol jobs of slot 4 take all eight soft-bit slots,
+and symbol 9, which would bring their second-symbol jobs, is never sent. After the last RE
+beat the bench waits for the cycles in ``detection_off.hex`` (the RE path's idle cycle in the
+model plus 500), reads word 0x1B, which must show eight slots in use, and writes
+``CFG_CTRL`` with bit 0 clear. The LLR header comes 3,000 cycles later, and the run fails if
+it was offered before that write was answered. The codeword then needs a slot that only the
+giving up of the first symbols can free. A block that keeps them never takes its LLR beats,
+and the bench ends the run after 100,000 cycles with ``s_llr_tready stalled``.
+
+The model does not see detection turned off. It keeps the eight first symbols open and
+decodes the LLR codeword regardless, which gives the expected report. ``make_cases.py``
+sets the status entries that depend on the first symbols being given up: word 0x18 at
+0x0008_0000, word 0x1B [19:16] at 0 (no slot in use at the end), and the error word with
+bits 2, 9 and 10 in the mask, bit 10 set.
+
+Hop estimate with users at shifts 0 and 6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cell's hop in ``nr_f1_hop`` is set by the case (``HoppedFormat1``), not taken from the
+hopping identity, so that slot 2 has a hop of 8 in symbols 1 to 13. The hops of slot 3 are
+drawn from the case's generator. Two users at shifts 0 and 6 give the same profile score at
+k and k + 6 when their weights are equal, so the users have Rayleigh channels drawn from a
+generator of their own (``HOP_CHANNEL_SEED``). With seed 279 user A's channel energy is 6.6
+dB above B's in slot 2 and 4.9 dB below it in slot 3, and every user is within 3.5 dB of its
+nominal power.
+
+The bench compares the block with the model, which would pass a block that makes the
+model's own error. ``make_cases.py`` therefore also compares the model's reports of this case
+with the users sent, and stops unless there are exactly four reports, each user's valid and
+at its own first shift, cover code and bits. A model that exchanges the two users, or
+reports users that nobody sent, cannot write the case.
 
 Workload figure
 ~~~~~~~~~~~~~~~

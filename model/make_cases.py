@@ -189,7 +189,9 @@ def write_case(root, case, expected):
     last_re = case.re_beats[-1].cycle if case.re_beats else 0
     llr_cycles = sum(beat.idle + 1 for beat in case.llr_beats)
     flags = (int(case.workload) | (int(case.reset_run) << 1) | (int(getattr(case, "detection_cut", False)) << 2)
-             | (int(getattr(case, "late_write", False)) << 3) | (int(getattr(case, "restart", None) is not None) << 4))
+             | (int(getattr(case, "late_write", False)) << 3) | (int(getattr(case, "restart", None) is not None) << 4)
+             | (int(getattr(case, "waiting_timeout", False)) << 5) | (int(getattr(case, "report_reset", False)) << 6)
+             | (int(getattr(case, "detection_off", None) is not None) << 7))
     counts = [
         FORMAT_VERSION, case.lanes, len(writes), len(case.re_beats), len(case.llr_beats),
         len(expected.reports), len(status), case.ready_high | (case.ready_low << 16),
@@ -267,6 +269,8 @@ def compare(users, codewords, expected, cell, words):
             quiet = "sent in the start symbol"
         elif isinstance(user, CutSymbolFormat0):
             quiet = "sent in the symbol cut by the restart"
+        elif isinstance(user, FirstSymbolFormat2):
+            quiet = "second symbol not sent"
         wanted.append((user.name or type(user).__name__, fields, payload, short, quiet))
     for name, payload_bits, fields in codewords:
         wanted.append((name, fields, payload_bits, False, None))
@@ -1009,6 +1013,336 @@ def ring_resets_codewords(case, rng):
     return codewords
 
 
+# Saturated LLRs on the four rows b = c + 8d of one index group c
+SATURATED_SEED = 2200
+SATURATED_SLOT = 20
+SATURATED_EXAMPLE = (7, 0x4F, 1409)              # A, payload and metric of the exact transform
+SATURATED_GROUPS_PER_A = 2                       # codewords for each A from 8 to 11
+FULL_SATURATION = (0x5B8, 0x78A)                 # A = 11 payloads sent as -128 and +127
+
+
+def saturated_payloads(a):
+    """(group, payload) of every A-bit payload whose codeword is 1 on the four rows of a group
+    and whose winning transform sums their LLRs of -128 to +512 over index bits 3 and 4."""
+    found = []
+    for value in range(1 << a):
+        bits = [(value >> n) & 1 for n in range(a)]
+        coded = rm.encode(bits)
+        lower_u = (value >> 1) & 0x7
+        for group in range(8):
+            rows = [rm.ROW_OF_LABEL[8 * d + group] for d in range(4)]
+            if all(coded[row] for row in rows) and (bits[0] + bin(lower_u & group).count("1")) % 2 == 0:
+                found.append((group, value))
+    return found
+
+
+def saturated_llrs(coded, group, rng, metric=None):
+    """-128 on the group's rows, 15 to 50 in magnitude elsewhere, signed by the coded bits.
+    With metric given, the magnitudes add up to it."""
+    rows = {rm.ROW_OF_LABEL[8 * d + group] for d in range(4)}
+    others = [int(m) for m in rng.integers(15, 51, rm.ROWS - len(rows))]
+    if metric is not None:
+        excess = sum(others) + 128 * len(rows) - metric
+        index = 0
+        while excess:
+            step = 1 if excess > 0 else -1
+            if 15 <= others[index] - step <= 50:
+                others[index] -= step
+                excess -= step
+            index = (index + 1) % len(others)
+    llrs = []
+    for row in range(rm.ROWS):
+        magnitude = 128 if row in rows else others.pop()
+        llrs.append(-magnitude if coded[row] else magnitude)
+    return llrs
+
+
+def layer_peak(llrs, payload):
+    """Largest sum of the payload's transform over eight rows whose index bits 0 and 1 agree."""
+    mask = payload >> 6
+    u = (payload >> 1) & 0x1F
+    spread = [0] * rm.ROWS
+    for row in range(rm.ROWS):
+        negated = (bin(mask & rm.MASK_BITS[row]).count("1") + bin(u & rm.LABELS[row]).count("1")) & 1
+        spread[rm.LABELS[row]] = -llrs[row] if negated else llrs[row]
+    return max(sum(spread[(b << 2) | low] for b in range(8)) for low in range(4))
+
+
+def case_rm_saturated(lanes, rng):
+    # (32, A) codewords with E = 32 on s_llr: all eight such payloads for A = 7, which share
+    # one group, two of other groups for each A from 8 to 11, and two A = 11 codewords at
+    # full saturation. Every LLR agrees in sign with its codeword, so the exact transform's
+    # winner is the payload sent, with the sum of all magnitudes as its metric.
+    rng = np.random.default_rng(SATURATED_SEED)
+    cell = Cell(n_prb=12, hopping_id=21)
+    words = config_words(12)
+    example_a, example_payload, example_metric = SATURATED_EXAMPLE
+    chosen = [(example_a, group, payload) for group, payload in saturated_payloads(example_a)]
+    for a in range(example_a + 1, rm.MAX_A + 1):
+        found = saturated_payloads(a)
+        groups = sorted({group for group, _ in found})
+        for group in rng.choice(groups, size=SATURATED_GROUPS_PER_A, replace=False):
+            payloads = [payload for g, payload in found if g == group]
+            chosen.append((a, int(group), int(payloads[int(rng.integers(0, len(payloads)))])))
+    chosen += [(rm.MAX_A, None, payload) for payload in FULL_SATURATION]
+    beats = []
+    codewords = []
+    for index, (a, group, payload) in enumerate(chosen):
+        example = (a, payload) == (example_a, example_payload)
+        bits = [(payload >> n) & 1 for n in range(a)]
+        if group is None:
+            llrs = [-128 if bit else 127 for bit in rm.encode(bits)]
+            if layer_peak(llrs, payload) != 1024:
+                raise SystemExit("payload %x at full saturation does not sum eight rows to +1024" % payload)
+        else:
+            llrs = saturated_llrs(rm.encode(bits), group, rng, example_metric if example else None)
+        decoded, metric = rm.decode(llrs, a)
+        if rm.payload_word(decoded) != payload or metric != sum(abs(value) for value in llrs):
+            raise SystemExit("RM decoder: payload %x of group %s gives %x, metric %d" % (
+                payload, group, rm.payload_word(decoded), metric))
+        if example and metric != example_metric:
+            raise SystemExit("RM decoder: metric %d for payload %x, expected %d" % (metric, payload, example_metric))
+        header = soft.Header(3 + index % 2, a, rm.ROWS, SATURATED_SLOT, 0, index, 1, 14)
+        line = [header.word()] + channel.pack_llrs(llrs)
+        for position, word in enumerate(line):
+            beats.append(channel.LlrBeat(idle=40 if position == 0 else 0, data=word, last=position == len(line) - 1))
+        codewords.append(("a%d_%03x" % (a, payload), payload,
+                          dict(kind=3, slot=SATURATED_SLOT, symbol=0, prb=index, prbs=1)))
+    if not any(name == "a7_04f" for name, _, _ in codewords):
+        raise SystemExit("payload 0x4f of A = 7 is not among the saturated codewords")
+    return top.Case("rm_saturated", lanes, words, [], llr_beats=beats), cell, [], codewords
+
+
+# NR format 2 users with their channels in every octant, one slot under two estimate shifts
+OCTANT_SEED = 2100
+OCTANT_PRBS = (1, 4, 7, 10, 13, 16, 19, 22)
+OCTANT_NOISE_DB = 20.0 * np.log10(250.0 / SCALE)
+OCTANT_PAYLOAD_BITS = 8
+
+
+def nr_f2_octants(name, lanes, estimate_shift):
+    # Eight one-symbol, one-PRB users in symbol 8 of slot 4, amplitudes 6,000 to 12,000 against
+    # noise of 250. User k has antenna 0 in octant k and antenna 1 in octant k + 3, so
+    # the estimates take both signs in I and Q. Both shifts see the same slot.
+    rng = np.random.default_rng(OCTANT_SEED)
+    cell = Cell(n_prb=24, hopping_id=95)
+    slot = 4
+    users = []
+    for k, prb in enumerate(OCTANT_PRBS):
+        amplitude = (6000.0 + 6000.0 * k / 7.0) / SCALE
+        phases = [(octant + rng.uniform(0.2, 0.8)) * np.pi / 4.0 for octant in (k, (k + 3) % 8)]
+        users.append(NrFormat2(prb=prb, prbs=1, slot=slot, start=8, symbols=1, rnti=0x3c5, n_id=95, n_id0=480,
+                               gains=tuple(amplitude * np.exp(1j * phase) for phase in phases),
+                               name="octant%d" % k))
+    encode_users(users, OCTANT_PAYLOAD_BITS, rng)
+    words = config_words(
+        24,
+        detector=dict(f2_start=8, f2_two=0, f2_prbs=1, f2_scrambling=480),
+        candidates=dict(f0_on=0, f1_on=0),
+        soft_fields=dict(data_id=95, rnti=0x3c5, payload_bits=OCTANT_PAYLOAD_BITS, estimate_shift=estimate_shift,
+                         llr_shift=14))
+    beats = transmit(cell, users, nr_symbols(slot, [8]), rng, noise_db=OCTANT_NOISE_DB, idle=passes(lanes) + 1)
+    return top.Case(name, lanes, words, beats), cell, users, []
+
+
+def case_nr_f2_shift14(lanes, rng):
+    return nr_f2_octants("nr_f2_shift14", lanes, 14)
+
+
+def case_nr_f2_shift15(lanes, rng):
+    return nr_f2_octants("nr_f2_shift15", lanes, 15)
+
+
+def case_llr_waiting(lanes, rng):
+    # No traffic of its own: the testbench sends its own LLR codewords and judges the LLR
+    # time-out of a header that waits in the input register.
+    case = top.Case("llr_waiting", lanes, config_words(12))
+    case.waiting_timeout = True
+    return case, Cell(n_prb=12), [], []
+
+
+def case_report_reset(lanes, rng):
+    # No traffic of its own: the testbench sends its own LLR codewords and resets the core
+    # while their reports wait on m_rpt.
+    case = top.Case("report_reset", lanes, config_words(12))
+    case.report_reset = True
+    return case, Cell(n_prb=12), [], []
+def noise_power_db(per_component):
+    """Noise power in dB of unit power from its standard deviation per component in LSB."""
+    return 10.0 * np.log10(2.0 * (per_component / SCALE) ** 2)
+
+
+def amplitude_db(amplitude):
+    return 20.0 * np.log10(amplitude / SCALE)
+
+
+def case_nr_f2_high(lanes, rng):
+    # A format 2 user on the first two PRBs of a region that starts at PRB 253 of a full
+    # carrier. Symbol 8 comes at the carrier's rate of one RE pair every 16 cycles, so the
+    # passes run back to back and the first region PRB's DMRS search has little time to
+    # reach bit 8 x 253 of its sequence.
+    cell = Cell(n_prb=273, hopping_id=253)
+    slot = 5
+    users = [NrFormat2(prb=253, prbs=2, slot=slot, start=8, symbols=1, rnti=0x3c1, n_id=211, n_id0=0x4D2,
+                       payload=(1, 0, 1, 0, 0, 1, 0, 1), power_db=amplitude_db(5000.0), name="f2_prb253")]
+    encode_users(users, 8, rng)
+    words = config_words(
+        273, region=(253, 272),
+        detector=dict(f2_start=8, f2_two=0, f2_prbs=3, f2_scrambling=0x4D2),
+        candidates=dict(f0_on=0, f1_on=0),
+        soft_fields=dict(data_id=211, rnti=0x3c1, payload_bits=8, estimate_shift=8, llr_shift=13))
+    if words[5] != 0x04D2_0308:
+        raise ValueError("nr_f2_high: word 5 is %08x" % words[5])
+
+    # The start symbol is the last one of the slot before, so the floor is loaded when
+    # symbol 8 begins.
+    beats = transmit(cell, users, [(slot - 1, 13), (slot, 8)], rng, noise_db=noise_power_db(250.0), idle=15,
+                     calibrate=False)
+    return top.Case("nr_f2_high", lanes, words, beats), cell, users, []
+
+
+@dataclass
+class FirstSymbolFormat2(NrFormat2):
+    """NR format 2 user of a two-symbol resource whose second symbol is never sent."""
+
+    def place(self, cell):
+        return [placed for placed in super().place(cell) if placed.symbol == self.start]
+
+
+# Cycles from the RE path going idle after symbol 8 to the write that turns detection off,
+# and from then to the LLR header. A ring write takes about 300 clk cycles.
+DETECTION_OFF_SETTLE = 500
+DETECTION_OFF_LLR = 3000
+
+
+def case_llr_detection_off(lanes, rng):
+    # Eight two-symbol users open their first symbols in all eight soft-bit slots. Detection
+    # is turned off before symbol 9, so no second-symbol job can come, and a polar LLR
+    # codeword must then find a slot and be decoded with detection off.
+    cell = Cell(n_prb=20, hopping_id=118)
+    slot = 4
+    users = [FirstSymbolFormat2(prb=prb, prbs=1, slot=slot, start=8, symbols=2, rnti=0x118, n_id=118, n_id0=0x4D2,
+                                name="f2_prb%d" % prb)
+             for prb in range(0, 16, 2)]
+    encode_users(users, 8, rng)
+    words = config_words(
+        20, region=(0, 19),
+        detector=dict(f2_start=8, f2_two=1, f2_prbs=1, f2_scrambling=0x4D2),
+        candidates=dict(f0_on=0, f1_on=0),
+        soft_fields=dict(data_id=118, rnti=0x118, payload_bits=8, estimate_shift=8, llr_shift=13))
+    if words[5] != 0x04D2_0118:
+        raise ValueError("llr_detection_off: word 5 is %08x" % words[5])
+
+    # A slot of noise loads the floor, then symbols 0 to 8 of the users' slot.
+    symbols = nr_symbols(slot - 1, range(14)) + nr_symbols(slot, range(9))
+    beats = transmit(cell, users, symbols, rng, idle=passes(lanes) + 1, calibrate=False)
+    payload = [int(b) for b in rng.integers(0, 2, 20)]
+    llr_beats = llr_codeword(3, payload, 200, slot, 10, 16, 1, 4, rng)
+    codewords = [("llr_off", sum(b << i for i, b in enumerate(payload)),
+                  dict(kind=3, slot=slot, symbol=10, prb=16, prbs=1))]
+    case = top.Case("llr_detection_off", lanes, words, beats, llr_beats=llr_beats, flush=True)
+    expected = top.run(case)
+
+    # The header's idle cycles do not change what the model predicts, so they are set from
+    # the RE path's idle cycle afterwards.
+    settle = expected.idle_cycle - beats[-1].cycle + DETECTION_OFF_SETTLE
+    llr_beats[0].idle = beats[-1].cycle + settle + DETECTION_OFF_LLR
+
+    # The model does not see detection turned off, so it keeps the open first symbols. All
+    # eight are given up then, counted in word 0x18 [31:16] and error bit 10, and no slot
+    # is in use at the end.
+    if len(expected.reports) != 1:
+        raise ValueError("llr_detection_off: the model gives %d reports" % len(expected.reports))
+    expected.status[top.STAT_SOFT0] = len(users) << 16
+    expected.status[top.STAT_SOFT0 + 3] = (0, 0x000F_0000)
+    expected.status[top.STAT_ERRORS] = (1 << top.ERROR_F2_OTHER,
+                                        (1 << top.ERROR_F2_LOST) | (1 << top.ERROR_F2_NO_SLOT) | (1 << top.ERROR_F2_OTHER))
+    case.expected = expected
+    case.detection_off = (settle, len(users))
+    return case, cell, users, codewords
+
+
+@dataclass
+class HoppedFormat1(NrFormat1):
+    """NR format 1 user under a cyclic-shift hop per symbol given by the case."""
+    hops: tuple = ()
+
+    def place(self, cell):
+        result = super().place(cell)
+        ramp = np.arange(generator.SUBCARRIERS)
+        for placed in result:
+            shift = (self.m0 + self.hops[placed.symbol]) % 12
+            placed.values = placed.values * np.exp(2j * np.pi * (shift - placed.shift) * ramp / 12)
+            placed.shift = shift
+        return result
+
+
+# Rayleigh channels of the two hop slots. With this seed user A's channel energy is 6.6 dB
+# above B's in slot 2 and 4.9 dB below it in slot 3, and every user is within 3.5 dB of
+# its nominal power, so a profile weight that follows the energy tells the users apart.
+HOP_CHANNEL_SEED = 279
+HOP_PRB = 5
+
+
+def rayleigh_gains(rng, amplitude):
+    return amplitude / SCALE * (rng.normal(size=2) + 1j * rng.normal(size=2)) / np.sqrt(2.0)
+
+
+def hop_pair(slot, hops, rng, channels):
+    """Users A and B of one PRB and group at first shifts 0 and 6, with their own cover codes
+    and HARQ-ACK bits."""
+    covers = rng.choice(6, size=2, replace=False)
+    bits = [(0, 1), (1, 0)] if rng.integers(0, 2) else [(1, 1), (0, 0)]
+    users = []
+    for name, m0, amplitude, cover, harq in zip("AB", (0, 6), (3600.0, 3400.0), covers, bits):
+        users.append(HoppedFormat1(prb=HOP_PRB, slot=slot, start=0, symbols=12, m0=m0, occ=int(cover), bits=harq,
+                                   gains=tuple(rayleigh_gains(channels, amplitude)), hops=hops,
+                                   name="%s_slot%d" % (name, slot)))
+    return users
+
+
+def case_nr_f1_hop(lanes, rng):
+    # Two format 1 users on one PRB and group at first shifts 0 and 6, in two slots after a
+    # slot of noise. The cell's hop is 0 in symbol 0 and then 8 in every later symbol of
+    # slot 2 and random in slot 3. The two users' profile scores alike at k and k + 6 unless
+    # their weights differ, so an estimate that cannot tell them apart exchanges them.
+    cell = Cell(n_prb=12, hopping_id=606)
+    channels = np.random.default_rng(HOP_CHANNEL_SEED)
+    fixed = (0,) + (8,) * 13
+    random_hops = (0,) + tuple(int(hop) for hop in rng.integers(0, 12, 13))
+    users = hop_pair(2, fixed, rng, channels) + hop_pair(3, random_hops, rng, channels)
+    words = config_words(12, candidates=dict(f1_start=0, f1_length=12, f0_start=12, f0_two=1, f0_on=0,
+                                             two_bits=1))
+    if words[7] != 0xDC80:
+        raise ValueError("nr_f1_hop: word 7 is %04x" % words[7])
+    symbols = nr_symbols(1, range(14)) + nr_symbols(2, range(14)) + nr_symbols(3, range(14))
+    beats = transmit(cell, users, symbols, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False)
+    case = top.Case("nr_f1_hop", lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
+
+
+def check_exact_reports(name, users, expected, cell, words):
+    """Stop unless the reports are exactly the users sent, each with its own shift, cover code
+    and bits, valid, and no other."""
+    reports = [(unpack_header(header), payload) for header, payload in expected.reports]
+    faults = []
+    for user in users:
+        fields, payload = truth_fields(user, cell, words)
+        found = [(header, got) for header, got in reports if all(header[key] == fields[key] for key in fields)]
+        if len(found) != 1 or found[0][1] != payload or not found[0][0]["valid"]:
+            faults.append("%s: %d reports with %s, payloads %s, for payload %x" % (
+                user.name, len(found), fields, [hex(got) for _, got in found], payload))
+    if len(reports) != len(users):
+        faults.append("%d reports for %d users" % (len(reports), len(users)))
+    if faults:
+        for header, payload in reports:
+            faults.append("report %s payload %x" % (
+                dict((k, header[k]) for k in ("slot", "prb", "group", "shift", "cover", "valid")), payload))
+        raise ValueError("%s: the model's reports are not the users sent\n    %s" % (name, "\n    ".join(faults)))
+
+
 CASES = {
     "workload": case_workload,
     "nr_f01": case_nr_f01,
@@ -1024,9 +1358,19 @@ CASES = {
     "nr_f2_eight": case_nr_f2_eight,
     "mid_symbol": case_mid_symbol,
     "nr_f2_nine": case_nr_f2_nine,
+    "rm_saturated": case_rm_saturated,
+    "nr_f2_shift14": case_nr_f2_shift14,
+    "nr_f2_shift15": case_nr_f2_shift15,
+    "llr_waiting": case_llr_waiting,
+    "report_reset": case_report_reset,
+    "nr_f2_high": case_nr_f2_high,
+    "llr_detection_off": case_llr_detection_off,
+    "nr_f1_hop": case_nr_f1_hop,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
+# Seeds of their own, so that the order of CASES does not move these cases' draws
+SEEDS.update(nr_f2_high=1100, llr_detection_off=1101, nr_f1_hop=1102)
 
 
 def make(name, lanes, root):
@@ -1043,11 +1387,15 @@ def make(name, lanes, root):
         period = case.ready_high + case.ready_low
         case.drain += (2 * len(expected.reports) // case.ready_high + 2) * period
     case.timeout = case.drain + 200000
+    if getattr(case, "exact_users", None):
+        check_exact_reports(name, case.exact_users, expected, cell, case.config)
     write_case(root, case, expected)
     lines = compare(users, codewords, expected, cell, case.config)
     lines += expected.notes
     if getattr(case, "restart", None):
         write_restart(root, case)
+    if getattr(case, "detection_off", None) is not None:
+        write_lines(os.path.join(root, name, "detection_off.hex"), 32, list(case.detection_off))
     if getattr(case, "phases", None):
         write_phases(root, case)
         lines.append("after the main pass, detection turned off in slot 8 symbol %d and on again for slot 10:" % CUT_SYMBOL)

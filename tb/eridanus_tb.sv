@@ -125,6 +125,7 @@ module eridanus_tb;
   logic [255:0] phase_reports [0:MAX_REPORTS-1];
   logic [71:0] phase_status [0:MAX_STATUS-1];
   logic [31:0] restart_words [0:7];
+  logic [31:0] detection_off_words [0:1];
 
   int config_count;
   int re_count;
@@ -143,6 +144,9 @@ module eridanus_tb;
   bit late_write_run;                            // a report word written while table reports wait
   bit cut_run;                                   // detection turned off in mid-symbol after the case
   bit restart_run;                               // detection turned off and on again within one symbol
+  bit waiting_timeout_run;                       // LLR time-out of a header that waits in the input register
+  bit report_reset_run;                          // core resets while a report beat waits on m_rpt
+  bit detection_off_run;                         // detection turned off between the RE beats and the LLR beats
   int measured_first;
   int second_dropped;                            // first dropped beat of a second overflow episode, or -1
   logic [31:0] error_bits;                       // error bits the case must leave set, besides overflow
@@ -206,6 +210,9 @@ module eridanus_tb;
     cut_run = counts[13][2];
     late_write_run = counts[13][3];
     restart_run = counts[13][4];
+    waiting_timeout_run = counts[13][5];
+    report_reset_run = counts[13][6];
+    detection_off_run = counts[13][7];
     measured_first = counts[14];
     second_dropped = (!workload_run && counts[11] != 0 && counts[14] != 0) ? int'(counts[14]) : -1;
     error_bits = counts[15];
@@ -221,6 +228,7 @@ module eridanus_tb;
     if (status_count > 0) $readmemh(case_file("status.hex"), expected_status, 0, status_count - 1);
     if (cut_run) load_phases();
     if (restart_run) $readmemh(case_file("restart.hex"), restart_words, 0, 7);
+    if (detection_off_run) $readmemh(case_file("detection_off.hex"), detection_off_words, 0, 1);
     for (int i = 0; i < MAX_REPORTS; i++) begin
       report_matched[i] = 1'b0;
     end
@@ -336,6 +344,14 @@ module eridanus_tb;
   // Reset checks
   int  tready_errors = 0;
   int  reset_errors = 0;
+
+  // rst_n at the last rising edge of clk, because the report reset check lets it fall
+  // between the clk edges.
+  logic rst_at_edge = 1'b0;
+
+  always @(posedge clk) begin
+    rst_at_edge = rst_n;
+  end
 
   initial begin
     for (int i = 0; i < HISTORY; i++) begin
@@ -462,11 +478,11 @@ module eridanus_tb;
     end
     if (llr_handshake) llr_accepted++;
 
-    // Reset state of this cycle, from the rst_n values driven before it
+    // Reset state of this cycle, from the rst_n values at the edges before it
     for (int i = HISTORY - 1; i > 0; i--) begin
       rst_driven[i] = rst_driven[i - 1];
     end
-    rst_driven[0] = rst_n;
+    rst_driven[0] = rst_at_edge;
     core_in_reset = !rst_driven[RESET_SYNC_STAGES - 1];
     core_reset_or_after = core_in_reset || !rst_driven[RESET_SYNC_STAGES];
     reset_position = !core_in_reset ? "the cycle after a core reset"
@@ -1855,6 +1871,243 @@ module eridanus_tb;
     end
   endtask
 
+  // BENCH CODEWORDS WITH EXPECTED REPORTS
+  // An all-zero payload sent as LLRs of +40 decodes to 0. The RM metric is then the sum of
+  // the 32 magnitudes, and a polar result passes its CRC, whose metric is not judged.
+  localparam logic [7:0] CLEAN_LLR = 8'd40;
+  localparam int STAT_LLR_TIMEOUTS = STAT_SOFT0 + 3;  // 0x1B: [31:24] LLR input time-outs
+  localparam int TIMEOUT_UNIT = 8192;
+  localparam int HELD_POLAR = 10;               // two decoded and held, eight in the soft-bit slots
+
+  task automatic bench_codeword(input int a, input int e, input int slot, input bit expect_report);
+    logic [63:0] header;
+    bench_llr_add(llr_header(4'd3, a, e, slot, 11'd0), 1'b0);
+    for (int i = 0; i < (e + 7) / 8; i++) begin
+      bench_llr_add({8{CLEAN_LLR}}, i == (e + 7) / 8 - 1);
+    end
+    if (!expect_report) return;
+    header = '0;
+    header[3:0] = KIND_NR_F34;
+    header[10:4] = 7'(slot);
+    header[39:36] = 4'd8;
+    header[44:40] = 5'd1;
+    header[51:45] = 7'(a);
+    header[52] = 1'b1;
+    header[63:53] = 11'(32 * CLEAN_LLR);
+    expected_reports[report_count] = {(a <= 11) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h001F_FFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF_FFFF,
+                                      header, 64'd0};
+    report_matched[report_count] = 1'b0;
+    report_count++;
+  endtask
+
+  // Sends the bench's beats and returns the cycle in which the last one was taken.
+  task automatic send_held_llr(output int taken);
+    send_bench_llr();
+    taken = last_input_cycle;
+  endtask
+
+  // LLR TIME-OUT OF A WAITING HEADER
+  // With T = 8,192 and m_rpt_tready low, a header waits in the input register behind a decoder
+  // result that cannot leave. The time-out expires at the end of cycle c + T, c being the
+  // cycle the header was taken, and must be counted in word 0x1B and set error bit 11 then,
+  // while the header still waits. Releasing m_rpt_tready then lets the held reports out and
+  // the header start and end, with no report and no second count.
+  task automatic waiting_header_expiry(input string what, input int taken, input logic [31:0] count_before,
+                                       input int reports_before, input int reports_held);
+    logic [31:0] count;
+    logic [31:0] errors;
+    logic [31:0] header_errors;
+    bit          good;
+    int          expiry;
+    int          waited;
+    expiry = taken + TIMEOUT_UNIT;
+    while (cycle < expiry - 1500) @(negedge clk);
+    if (s_llr_tready !== 1'b0 || m_rpt_tvalid !== 1'b1) begin
+      fail($sformatf("%s: s_llr_tready %b and m_rpt_tvalid %b before the time-out, so the header did not wait behind a held report",
+                     what, s_llr_tready, m_rpt_tvalid));
+    end
+    ring_read(STATUS_BASE + 8'(STAT_LLR_TIMEOUTS), count, good);
+    if (good && count[31:24] !== count_before[31:24]) begin
+      fail($sformatf("%s: word 0x1B [31:24] is %0d before the time-out, expected %0d", what, count[31:24], count_before[31:24]));
+    end
+    ring_read(ERROR_WORD, errors, good);
+    if (good && errors[ERROR_LLR] !== 1'b0) fail($sformatf("%s: error bit 11 set before the time-out (error word %h)", what, errors));
+    while (cycle < expiry + 600) @(negedge clk);
+    ring_read(STATUS_BASE + 8'(STAT_LLR_TIMEOUTS), count, good);
+    if (good && count[31:24] !== count_before[31:24] + 8'd1) begin
+      fail($sformatf("%s: word 0x1B [31:24] is %0d after the time-out expired in cycle %0d, expected %0d", what, count[31:24],
+                     expiry, count_before[31:24] + 8'd1));
+    end
+    ring_read(ERROR_WORD, errors, good);
+    if (good && errors[ERROR_LLR] !== 1'b1) begin
+      fail($sformatf("%s: error bit 11 clear after the time-out expired in cycle %0d (error word %h)", what, expiry, errors));
+    end
+    if (s_llr_tready !== 1'b0 || m_rpt_tvalid !== 1'b1) begin
+      fail($sformatf("%s: s_llr_tready %b and m_rpt_tvalid %b when the words were read, so the header no longer waited", what,
+                     s_llr_tready, m_rpt_tvalid));
+    end
+
+    // RELEASE
+    rpt_hold = 1'b0;
+    waited = 0;
+    while ((reports_received - reports_before < reports_held || s_llr_tready !== 1'b1) && waited < 20000) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_clk(500);
+    if (reports_received - reports_before != reports_held) begin
+      fail($sformatf("%s: %0d reports after m_rpt_tready rose, expected %0d", what, reports_received - reports_before,
+                     reports_held));
+    end
+    if (s_llr_tready !== 1'b1) fail($sformatf("%s: s_llr_tready still low after the waiting header was ended", what));
+    ring_read(STATUS_BASE + 8'(STAT_LLR_TIMEOUTS), count, good);
+    if (good && count[31:24] !== count_before[31:24] + 8'd1) begin
+      fail($sformatf("%s: word 0x1B [31:24] is %0d once the header was ended, expected %0d", what, count[31:24],
+                     count_before[31:24] + 8'd1));
+    end
+    ring_read(STATUS_BASE + 8'(STAT_LLR), header_errors, good);
+    if (good && header_errors !== 32'd0) fail($sformatf("%s: word 0x19 reads %h, the time-out counted there too", what, header_errors));
+    ring_write(ERROR_WORD, 32'(1) << ERROR_LLR);
+  endtask
+
+  task automatic waiting_header_timeout_check();
+    logic [31:0] count;
+    bit          good;
+    int          taken;
+    int          reports_before;
+    int          case_reports;
+    case_reports = report_count;
+    written_config[CFG_DECODE0] = (written_config[CFG_DECODE0] & ~32'h0000_FF00) | 32'h0000_0100;
+    ring_write(8'(CFG_DECODE0), written_config[CFG_DECODE0]);
+    ring_read(STATUS_BASE + 8'(STAT_LLR_TIMEOUTS), count, good);
+
+    // RM HEADER BEHIND A HELD RM RESULT
+    rpt_hold = 1'b1;
+    reports_before = reports_received;
+    bench_llr_count = 0;
+    bench_codeword(6, 32, 60, 1'b1);
+    send_held_llr(taken);
+    bench_llr_count = 0;
+    bench_llr_add(llr_header(4'd4, 8, 48, 61, 11'd0), 1'b0);
+    send_held_llr(taken);
+    waiting_header_expiry("RM header waiting for the RM decoder", taken, count, reports_before, 1);
+
+    // POLAR HEADER WAITING FOR A SLOT
+    // The polar decoder holds two results, so the other eight codewords keep every slot.
+    ring_read(STATUS_BASE + 8'(STAT_LLR_TIMEOUTS), count, good);
+    rpt_hold = 1'b1;
+    reports_before = reports_received;
+    bench_llr_count = 0;
+    for (int i = 0; i < HELD_POLAR; i++) begin
+      bench_codeword(12, 32, 62 + i, 1'b1);
+    end
+    bench_llr_add(llr_header(4'd3, 12, 32, 62 + HELD_POLAR, 11'd0), 1'b0);
+    send_held_llr(taken);
+    waiting_header_expiry("polar header waiting for a slot", taken, count, reports_before, HELD_POLAR);
+
+    // The case's report count (word 0x14) takes in the bench's reports.
+    for (int i = 0; i < status_count; i++) begin
+      if (expected_status[i][71:64] == 8'(STAT_CAND0)) expected_status[i][31:0] += 32'(report_count - case_reports);
+    end
+  endtask
+
+  // M_RPT AT A CORE RESET
+  // A report beat, the header or the payload, waits with m_rpt_tready low. rst_n falls a
+  // fraction of a clk period after edge X, so edge X + 3 is the first at which the core is
+  // in reset, and the sink raises m_rpt_tready only in the cycle that ends at that edge. No
+  // transfer may complete there, so m_rpt_tvalid must be low in that cycle.
+  localparam int RESET_PHASES = 3;
+  localparam real RESET_PHASE [0:RESET_PHASES-1] = '{0.05, 0.45, 0.95};
+
+  task automatic report_reset_trial(input bit payload, input real phase, input int slot);
+    string what;
+    int    waited;
+    bit    valid_seen;
+    bit    ready_seen;
+    what = $sformatf("%s beat waiting, rst_n falling %0.2f of a period after edge X", payload ? "payload" : "header", phase);
+
+    // A REPORT WAITS
+    rpt_hold = 1'b1;
+    bench_llr_count = 0;
+    bench_codeword(6, 32, slot, 1'b0);
+    send_bench_llr();
+    waited = 0;
+    while (m_rpt_tvalid !== 1'b1 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (payload) begin
+      @(posedge clk);
+      rpt_hold = 1'b0;
+      @(posedge clk);
+      rpt_hold = 1'b1;
+      wait_clk(2);
+    end
+    if (m_rpt_tvalid !== 1'b1 || m_rpt_tlast !== payload) begin
+      fail($sformatf("%s: m_rpt_tvalid %b tlast %b before the reset, so the beat did not wait", what, m_rpt_tvalid, m_rpt_tlast));
+    end
+
+    // RESET AND THE SINK'S ONE READY CYCLE
+    @(posedge clk);
+    #(phase * clk_period_ns);
+    core_reset_request = 1'b1;
+    rst_n = 1'b0;
+    @(posedge clk);
+    @(posedge clk);
+    rpt_hold = 1'b0;
+    #(0.9 * clk_period_ns);
+    valid_seen = (m_rpt_tvalid === 1'b1);
+    ready_seen = (m_rpt_tready === 1'b1);
+    @(posedge clk);
+    rpt_hold = 1'b1;
+    if (!ready_seen) fail($sformatf("%s: the sink did not raise m_rpt_tready in the cycle ending at edge X + 3", what));
+    if (valid_seen) begin
+      fail($sformatf("%s: m_rpt_tvalid high in the cycle ending at edge X + 3, the first at which the core is in reset, so the beat was taken",
+                     what));
+    end
+    wait_clk(16);
+    core_reset_request = 1'b0;
+    wait_clk(RESET_SYNC_STAGES + 1);
+    for (int i = 0; i < CFG_WORDS; i++) begin
+      written_config[i] = default_config[i];
+    end
+    rpt_hold = 1'b0;
+    wait_clk(200);
+    if (m_rpt_tvalid !== 1'b0) fail($sformatf("%s: m_rpt_tvalid %b after the reset, with no report to send", what, m_rpt_tvalid));
+  endtask
+
+  task automatic report_reset_check();
+    for (int payload = 0; payload < 2; payload++) begin
+      for (int i = 0; i < RESET_PHASES; i++) begin
+        report_reset_trial(payload[0], RESET_PHASE[i], 70 + RESET_PHASES * payload + i);
+      end
+    end
+    check_configuration("after the core resets under a waiting report");
+  endtask
+
+  // DETECTION OFF BEFORE THE LLR INPUT
+  // Detection is turned off once the RE path has gone idle after the last RE beat, and
+  // before the first LLR beat is offered, so the LLR codewords are decoded with detection
+  // off. Format 2 first symbols still open then get no second-symbol job. The soft-bit
+  // slots in use are read just before, so the run shows that they were held.
+  task automatic detection_off_write();
+    logic [31:0] value;
+    bit          good;
+    int          sent;
+    wait (re_done);
+    wait_clk(detection_off_words[0]);
+    ring_read(STATUS_BASE + 8'(STAT_SOFT0 + 3), value, good);
+    if (good && value[19:16] !== 4'(detection_off_words[1])) begin
+      fail($sformatf("word 0x1B reads %h before detection is turned off: %0d soft-bit slots in use, expected %0d", value,
+                     value[19:16], detection_off_words[1]));
+    end
+    sent = cycle;
+    ring_write(8'(CFG_CTRL), written_config[CFG_CTRL] & ~32'd1);
+    written_config[CFG_CTRL] = written_config[CFG_CTRL] & ~32'd1;
+    $display("BENCH NOTE %t: detection turned off in cycles %0d to %0d", $realtime, sent, cycle);
+    if (llr_next != 0 || llr_valid_driven) fail("the first LLR beat was offered before detection was turned off");
+  endtask
+
   // NEXT CASE
   // A run may judge a second case after the first (+then=NAME). A core reset between them
   // returns the configuration, the status words and the error word to their defaults, so
@@ -1876,7 +2129,10 @@ module eridanus_tb;
     end
     write_configuration();
     start_traffic();
+    if (waiting_timeout_run) waiting_header_timeout_check();
+    if (report_reset_run) report_reset_check();
     if (restart_run) mid_symbol_restart();
+    if (detection_off_run) detection_off_write();
     wait_for_reports();
     check_missing_reports();
     check_status();
@@ -1940,9 +2196,12 @@ module eridanus_tb;
     write_configuration();
     if (reset_run) ring_protocol_checks();
     start_traffic();
+    if (waiting_timeout_run) waiting_header_timeout_check();
+    if (report_reset_run) report_reset_check();
     if (first_dropped >= 0) watch_overflow();
     if (reset_run) ring_reset_sequence();
     if (late_write_run) late_report_write();
+    if (detection_off_run) detection_off_write();
     wait_for_reports();
     check_missing_reports();
     check_status();
