@@ -105,7 +105,9 @@ puts "clock cells moved past the first via stack beside the SRAMs: [llength $mov
 # that changed or carry a router marker. Rounds stop when nothing fails, or after three.
 # Hold counts as failing below the reserve that the block keeps for flat timing at the chip's
 # top, and 1 ps over it, because sign-off read the worst hold 0.2 and 0.3 ps under the flow's
-# figure on the layouts of tree-1 and tree-3. Setup counts as failing below a margin over the
+# figure on the layouts of tree-1 and tree-3. The constraints are read again after each
+# extraction, because the port delays count from the mean clock arrival, which the moved clock
+# cells and the new wires shift. Setup counts as failing below a margin over the
 # release's aim of +11.9 ps, because the flow's timer, with both corners loaded in one session,
 # can read a few ps apart from sign-off's on the same extraction.
 set setup_margin 14                    ;# ps
@@ -157,6 +159,7 @@ for {set round 1} {$round <= 3} {incr round} {
   if {![dict size $touched]} break
   detailed_route -output_drc $reports/6_eco_drc_$round.rpt -verbose 0
   extract_for_timing
+  read_tree_constraints
   set marked [marked_nets $reports/6_eco_drc_$round.rpt]
 }
 

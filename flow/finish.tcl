@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage $results/6_eco.odb placement
+load_stage $results/6_eco.odb extracted
 
 # FILL
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
