@@ -47,6 +47,17 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 5000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# SHIFT ENABLE
+# scan_en reaches the flops of both clocks, and the tester moves it against the clock that shifts,
+# so it has a delay against each clock. Against the other clock it has the rest of the shift
+# period after its 5 ns outside the block, one period in all, in place of the half period of the
+# ring handshake's crossings.
+set_input_delay {*}$ring_outside -max 5000 -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Same bound in the other direction.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # ASYNCHRONOUS RESETS
 # Both resets enter a two-flop synchronizer in their own domain, so only the wire to its first stage is bounded.
 set_max_delay -ignore_clock_latency 5000 -from [get_ports {rst_n ring_rst_n}]
