@@ -2,16 +2,16 @@ name,figure,value
 eridanus,bench_re_pair_cycles,15
 eridanus,bench_workload_from_ns,38612.8
 eridanus,bench_workload_to_ns,74140
-eridanus,cell_area_um2,19834.6
+eridanus,cell_area_um2,20276.5
 eridanus,core_area_um2,43465.3
 eridanus,die_area_um2,44425.3
-eridanus,excepted_endpoints,316
-eridanus,exceptions,14
-eridanus,hold_slack_ns,0.012194
+eridanus,excepted_endpoints,78376
+eridanus,exceptions,15
+eridanus,hold_slack_ns,0.001544
 eridanus,max_delays_ns,5.6782
 eridanus,period_ns,0.6782
-eridanus,power_mw,110.438
-eridanus,setup_slack_ns,0.005536
+eridanus,power_mw,101.451
+eridanus,setup_slack_ns,0.010674
 eridanus,synth_cells,113373
-eridanus,timed_endpoints,105338
-eridanus,wire_length_um,869750
+eridanus,timed_endpoints,132794
+eridanus,wire_length_um,880124
