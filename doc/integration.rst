@@ -149,7 +149,8 @@ holds only so. At 50 um the design review computed 15 to 25 mV for the block alo
 IR budget
 ~~~~~~~~~
 
-The specification allows a static drop of 3% of the 0.70 V supply, 21 mV, on each rail.
+The specification allows a static drop of 3% of the supply at SS (0.63 V, 100 C), 18.9 mV, on
+each rail.
 The chip's drop from its bumps to the block's M9 straps adds to the block's own, so the
 chip must keep its part within what the block leaves, rail by rail:
 
@@ -157,7 +158,7 @@ chip must keep its part within what the block leaves, rail by rail:
    :start-after: .. begin ir-drop
    :end-before: .. end ir-drop
 
-These drops come from the workload's activity at TT, with the SRAMs at their typical view
+These drops come from the workload's activity at SS, with the SRAMs at their typical view
 and the specification's fixed figure per macro, so they are estimates. The router's own
 analysis (``make ir``) spreads an activity of 0.1 over every net, about three and a half
 times the workload's power, and serves only to find crowded spots in the layout:

@@ -7,8 +7,7 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-SUPPLY_VOLTS = 0.70
-IR_LIMIT_PCT = 3.0
+CORNER_SUPPLY = {"SS": ("SS", 0.63, 100), "TT": ("TT", 0.70, 25), "FF": ("FF", 0.77, 0)}
 CORNERS = ("ss", "tt", "ff")
 
 parser = argparse.ArgumentParser()
@@ -349,14 +348,18 @@ def ir_report(path, net=None):
     return found
 
 
-limit_mv = SUPPLY_VOLTS * IR_LIMIT_PCT * 10.0
+# The drop is judged at the corner and against the limit of the sign-off configuration.
+limits = tomllib.loads(read(ROOT / "signoff" / "eridanus.limits.toml"))
+ir_limit_pct = limits["limits"]["ir_drop_pct"]
+power_corner, supply_volts, power_celsius = CORNER_SUPPLY[limits.get("power", {}).get("corner", "TT")]
+limit_mv = supply_volts * ir_limit_pct * 10.0
 rows = []
 for net in ("VDD", "VSS"):
     found = ir_report(signoff / "ir" / f"{net}.log")
     worst = found["worst"] * 1000.0
     rows.append([net, number(found["average"] * 1000.0), number(worst), f"{found['percent']:.2f}%",
-                 number(limit_mv - worst), f"{IR_LIMIT_PCT - found['percent']:.2f}%"])
-table("ir-drop", f"Static IR drop of the block at the workload's power, against {IR_LIMIT_PCT:.0f}% ({limit_mv:.0f} mV) of {SUPPLY_VOLTS:.2f} V ({run})",
+                 number(limit_mv - worst), f"{ir_limit_pct - found['percent']:.2f}%"])
+table("ir-drop", f"Static IR drop of the block at the workload's power at {power_corner} ({supply_volts:.2f} V, {power_celsius} C), against {ir_limit_pct:.0f}% ({limit_mv:.1f} mV) ({run})",
       ["rail", "average drop (mV)", "worst drop (mV)", "worst drop", "left to the chip (mV)", "left to the chip"], rows)
 
 rows = []
@@ -377,7 +380,7 @@ for key, label in (("power_mw", "total"), ("macro_power_mw", "SRAMs (estimate)")
     if key not in figures:
         fail(f"the sign-off report has no {key}")
     rows.append([label, number(figures[key])])
-table("power", f"Power of the workload at TT, mW ({run})", ["part", "power"], rows)
+table("power", f"Power of the workload at {power_corner} ({supply_volts:.2f} V, {power_celsius} C), mW ({run})", ["part", "power"], rows)
 
 rows = []
 for clock in ("clk", "ring_clk"):

@@ -88,7 +88,7 @@ sources.VSS = [
 ]
 
 # GOALS
-# Workload power at the typical corner, with the SRAM clocks gated by their access enables.
+# Workload power at the [power] corner (SS), with the SRAM clocks gated by their access enables.
 [[goal]]
 figure = "power_mw"
 max = 130

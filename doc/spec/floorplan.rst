@@ -252,7 +252,8 @@ via.
 Drop
 ^^^^
 
-The limit is 3% of the 0.70 V typical supply, 21 mV on each rail. The sign-off IR check feeds
+The limit is 3% of the supply at SS (0.63 V, 100 C), 18.9 mV on each rail, and the sign-off
+IR check computes the drop at SS from the workload's power at that corner. It feeds
 each rail at points on its M9 straps: rows at most 40 um apart and centred in the core, and
 columns aimed at most 32 um apart, each moved to the nearest strap of its net (at most 4 um
 away), so no two neighbouring points are more than 40 um apart. This is the pitch of at most
@@ -263,8 +264,10 @@ outline or the straps change.
 
 The estimate below uses the sign-off check's sheet and via resistances (M1 1.268, M2 0.832,
 M4 0.487, M8 and M9 0.401 ohm per square; 17.2 ohm per V2 or V3 cut, 11.8 per V4 or V5, 8.2 per
-V6 or V7, 6.3 per V8) and the 152 mW of the workload in ``signoff-release-4`` (61 mW in cells,
-91 mW in the SRAMs), which is 5.0 uA/um2 over the core on average.
+V6 or V7, 6.3 per V8) and the 152 mW of the workload at TT in ``signoff-release-4`` (61 mW in
+cells, 91 mW in the SRAMs), which is 5.0 uA/um2 over the core on average. That is 217 mA, more
+than the about 160 mA that the workload draws at SS from 0.63 V in later releases, so the
+estimate holds at SS as well.
 
 .. list-table::
    :header-rows: 1
