@@ -7,11 +7,11 @@ eridanus,core_area_um2,43465.3
 eridanus,die_area_um2,44425.3
 eridanus,excepted_endpoints,78376
 eridanus,exceptions,15
-eridanus,hold_slack_ns,0.001544
-eridanus,max_delays_ns,5.6782
+eridanus,hold_slack_ns,0.007032
+eridanus,max_delays_ns,15.6782
 eridanus,period_ns,0.6782
 eridanus,power_mw,101.451
-eridanus,setup_slack_ns,0.010674
+eridanus,setup_slack_ns,0.014157
 eridanus,synth_cells,113373
 eridanus,timed_endpoints,132794
 eridanus,wire_length_um,880124
