@@ -47,6 +47,15 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside reset pins, each synchronized in its own domain"
 
+# Mode shift leaves scan_en free, so the reset pins reach the synchronizers' first stages there
+# too. Scan shift holds both resets low, and no bypass goes round the synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_core_reset.stage1", "u_ring_reset.stage1"]
+modes = ["shift"]
+reason = "outside reset pins into their two-flop synchronizers, which scan shift does not bypass"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_ring.u_node.request$*", "u_register_ring.u_config.acknowledge$*"]
