@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py build/eridanus --signoff build/signoff/eridanus --run 'signoff-release-7, 2d13d87'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py /var/cache/eridanus-rel9/eridanus --signoff /var/cache/eridanus-rel9/signoff/eridanus --run 'signoff-release-9, 48a9b29'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-7, 2d13d87)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-7, 2d13d87)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-7, 2d13d87)
+.. list-table:: Forward pins against their RE input pins (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-7, 2d13d87)
+.. list-table:: Supply pins of the abstract, um (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-7, 2d13d87)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-7, 2d13d87)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - clock
@@ -205,64 +205,64 @@
      - worst slew
    * - ``clk``
      - SS
-     - 25,420
-     - 317.3
-     - 336.3
-     - 364.0
-     - 46.7
-     - 7 to 11
-     - 47.0
+     - 25,779
+     - 265.2
+     - 284.0
+     - 319.4
+     - 54.2
+     - 6 to 9
+     - 65.3
    * - ``clk``
      - TT
-     - 25,420
-     - 234.7
-     - 250.7
-     - 281.2
-     - 46.5
-     - 7 to 11
-     - 34.8
+     - 25,779
+     - 199.9
+     - 214.8
+     - 248.0
+     - 48.1
+     - 6 to 9
+     - 54.6
    * - ``clk``
      - FF
-     - 25,420
-     - 189.4
-     - 203.9
-     - 239.6
-     - 50.2
-     - 7 to 11
-     - 29.3
+     - 25,779
+     - 163.1
+     - 177.3
+     - 210.3
+     - 47.2
+     - 6 to 9
+     - 50.7
    * - ``ring_clk``
      - SS
      - 113
-     - 80.7
-     - 81.1
-     - 81.5
-     - 0.8
+     - 84.5
+     - 85.0
+     - 85.4
+     - 0.9
      - 3 to 3
-     - 15.2
+     - 14.6
    * - ``ring_clk``
      - TT
      - 113
-     - 60.9
-     - 61.3
-     - 61.7
+     - 63.9
+     - 64.3
+     - 64.6
      - 0.7
      - 3 to 3
-     - 11.1
+     - 10.6
    * - ``ring_clk``
      - FF
      - 113
-     - 50.3
-     - 50.6
-     - 51.1
-     - 0.7
+     - 52.8
+     - 53.3
+     - 53.6
+     - 0.8
      - 3 to 3
-     - 9.4
+     - 9.1
 
 .. end clock-trees
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-7, 2d13d87)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - clock
@@ -270,19 +270,19 @@
      - largest distance
    * - ``clk``
      - SS
-     - 14.1
+     - 16.3
    * - ``clk``
      - TT
-     - 7.4
+     - 14.9
    * - ``clk``
      - FF
-     - 9.1
+     - 14.2
    * - ``ring_clk``
      - SS
      - 0.4
    * - ``ring_clk``
      - TT
-     - 0.4
+     - 0.3
    * - ``ring_clk``
      - FF
      - 0.4
@@ -378,13 +378,6 @@
      - 5,000.0
      - 0.0
      - 5,000.0
-   * - ``scan_en``
-     - input
-     - ``clk``
-     - 678.2
-     - 339.1
-     - 0.0
-     - 339.1
 
 .. end budgets-func
 
@@ -428,12 +421,19 @@
      - 5,000.0
      - 0.0
      - 5,000.0
+   * - ``scan_en``
+     - input
+     - ``ring_clk``
+     - 10,000.0
+     - 5,000.0
+     - 0.0
+     - 5,000.0
 
 .. end budgets-shift
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-7, 2d13d87)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - chain
@@ -444,91 +444,91 @@
      - ``scan_out`` pin
    * - 0
      - ``clk``
-     - 1,693
+     - 1,717
      - inverted
      - M5 x 129.084
      - M7 x 150.800
    * - 1
      - ``clk``
-     - 1,693
+     - 1,717
      - inverted
      - M7 x 130.192
      - M5 x 151.932
    * - 2
      - ``clk``
-     - 1,694
+     - 1,718
      - same polarity
      - M5 x 131.340
      - M7 x 153.040
    * - 3
      - ``clk``
-     - 1,693
+     - 1,717
      - inverted
      - M7 x 132.496
      - M5 x 154.236
    * - 4
      - ``clk``
-     - 1,694
-     - same polarity
+     - 1,717
+     - inverted
      - M5 x 133.644
      - M7 x 155.344
    * - 5
      - ``clk``
-     - 1,693
-     - inverted
+     - 1,718
+     - same polarity
      - M7 x 134.800
      - M5 x 156.492
    * - 6
      - ``clk``
-     - 1,693
+     - 1,717
      - inverted
      - M5 x 135.948
      - M7 x 157.648
    * - 7
      - ``clk``
-     - 1,694
-     - same polarity
+     - 1,717
+     - inverted
      - M7 x 137.040
      - M5 x 158.796
    * - 8
      - ``clk``
-     - 1,693
-     - inverted
+     - 1,718
+     - same polarity
      - M5 x 138.204
      - M7 x 159.952
    * - 9
      - ``clk``
-     - 1,694
-     - same polarity
+     - 1,717
+     - inverted
      - M7 x 139.344
      - M5 x 161.052
    * - 10
      - ``clk``
-     - 1,693
+     - 1,717
      - inverted
      - M5 x 140.508
      - M7 x 162.192
    * - 11
      - ``clk``
-     - 1,693
-     - inverted
+     - 1,718
+     - same polarity
      - M7 x 141.648
      - M5 x 163.356
    * - 12
      - ``clk``
-     - 1,694
-     - same polarity
+     - 1,717
+     - inverted
      - M5 x 142.764
      - M7 x 164.496
    * - 13
      - ``clk``
-     - 1,693
+     - 1,717
      - inverted
      - M7 x 143.952
      - M5 x 165.660
    * - 14
      - ``clk``
-     - 1,694
+     - 1,718
      - same polarity
      - M5 x 145.068
      - M7 x 166.800
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power, against 3% (21 mV) of 0.70 V (signoff-release-7, 2d13d87)
+.. list-table:: Static IR drop of the block at the workload's power at SS (0.63 V, 100 C), against 3% (18.9 mV) (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - rail
@@ -553,23 +553,23 @@
      - left to the chip (mV)
      - left to the chip
    * - VDD
-     - 3.2
-     - 17.0
-     - 2.43%
-     - 4.0
-     - 0.57%
-   * - VSS
      - 3.1
-     - 14.8
-     - 2.12%
-     - 6.2
-     - 0.88%
+     - 12.0
+     - 1.91%
+     - 6.9
+     - 1.09%
+   * - VSS
+     - 3.0
+     - 13.0
+     - 2.06%
+     - 5.9
+     - 0.94%
 
 .. end ir-drop
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net (signoff-release-7, 2d13d87)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - rail
@@ -578,43 +578,43 @@
      - worst drop (mV)
      - worst drop
    * - VDD
-     - 532
-     - 14.1
-     - 136.0
-     - 19.45%
+     - 551
+     - 14.5
+     - 209.0
+     - 29.83%
    * - VSS
-     - 532
-     - 13.6
-     - 226.0
-     - 32.33%
+     - 551
+     - 14.1
+     - 158.0
+     - 22.51%
 
 .. end ir-estimate
 
 .. begin power
 
-.. list-table:: Power of the workload at TT, mW (signoff-release-7, 2d13d87)
+.. list-table:: Power of the workload at SS (0.63 V, 100 C), mW (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 110.4
+     - 101.5
    * - SRAMs (estimate)
      - 51.3
    * - flops
-     - 31.8
+     - 25.8
    * - logic
-     - 16.1
+     - 14.5
    * - clock tree
-     - 11.3
+     - 9.8
    * - leakage, part of the above
-     - 2.8
+     - 5.0
 
 .. end power
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-7, 2d13d87)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - clock
@@ -622,31 +622,31 @@
      - TT
      - FF
    * - ``clk``
-     - 313.9
-     - 234.4
-     - 191.0
+     - 265.5
+     - 200.9
+     - 165.9
    * - ``ring_clk``
-     - 75.8
-     - 57.4
-     - 47.5
+     - 79.4
+     - 60.2
+     - 50.0
 
 .. end mean-arrival
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-7, 2d13d87)
+.. list-table:: Views in the build's views folder, MB (signoff-release-9, 48a9b29)
    :header-rows: 1
 
    * - file
      - size
    * - ``eridanus.gds``
-     - 201.5
+     - 201.7
    * - ``eridanus.lef``
      - 0.1
    * - ``eridanus.v``
-     - 24.6
+     - 24.4
    * - ``eridanus.spef``
-     - 227.9
+     - 225.9
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``

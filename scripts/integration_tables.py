@@ -261,6 +261,7 @@ def port_budgets(mode):
         if not found:
             continue
         direction, reference, side, delay, target = found.groups()
+        target = target.removeprefix("-add_delay ")
         clock = "ring_clk" if reference.startswith("ring") else "clk"
         named = re.fullmatch(r"\$(\w+)", target)
         ports = variables[named.group(1)] if named else re.fullmatch(r"\[get_ports \{?(.*?)\}?\]", target).group(1).split()
@@ -368,7 +369,7 @@ for net in ("VDD", "VSS"):
     worst = found["worst"] * 1000.0
     rows.append([net, number(found["power"] * 1000.0, 0), number(found["average"] * 1000.0), number(worst),
                  f"{found['percent']:.2f}%"])
-table("ir-estimate", f"The router's own drop estimate at an activity of 0.1 on every net ({run})",
+table("ir-estimate", f"The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V ({run})",
       ["rail", "power (mW)", "average drop (mV)", "worst drop (mV)", "worst drop"], rows)
 
 # POWER
