@@ -51,5 +51,6 @@ tree-6,2026-12-24,32ec302,tree-4 with the ECO moving 232 clock cells past the fi
 signoff-release-8,2026-12-24,32ec302,RTL LANES=24 (release bars; planned clock tree and hold repair on the routed stages),signoff PASS (109.05 mW; setup 14.2 hold 6.8 ps; IR 1.97% VDD; 4101 hold buffers),14.2,0,6.8,0,0,113373,
 base-1,2026-12-24,a662c3b,release 1.4 built again with the SS drop corner of the limits and scan_en free in mode shift,signoff --only slack power ir (DEF equal to signoff-release-8; shift setup -910 ps from scan_en to the 113 ring_clk flops; IR at SS 12.2 and 12.5 mV; 100.14 mW at SS),-910.0,,6.8,,,113373,
 fix-1,2026-12-24,cc614b8,RTL with six of the seven faults mended,6_final (skew 43.5 SS; mean insertion 354.5 ps SS),14.3,0,7.1,,0,,
-fix-2,2026-12-25,4d0c465,RTL with all seven faults mended,6_final and signoff --only (flow setup 10.5 hold 3.0 ps; sign-off setup 10.7 hold 1.5 ps at scan_in[11]; IR at SS 12.97 mV 2.06%; 101.45 mW at SS; 127995 placed cells),10.7,0,1.5,,0,114846,
-fix-3,2026-12-25,bbbd067,fix-2 with the ECO reading the constraints again after each extraction,6_final and signoff --only (flow setup 13.9 hold 7.1 ps; sign-off setup 14.2 hold 7.0 ps),14.2,0,7.0,,0,114846,
+fix-2,2026-12-25,4d0c465,RTL with all seven faults mended,6_final and signoff --only (flow setup 10.5 hold 3.0 ps; sign-off setup 10.7 hold 1.5 ps at scan_in[11]; IR at SS 12.97 mV 2.06%; 101.45 mW at SS; 127995 placed cells),10.7,0,1.5,,0,114827,
+fix-3,2026-12-25,bbbd067,fix-2 with the ECO reading the constraints again after each extraction,6_final and signoff --only (flow setup 13.9 hold 7.1 ps; sign-off setup 14.2 hold 7.0 ps),14.2,0,7.0,,0,114827,
+signoff-release-9,2026-12-25,48a9b29,RTL LANES=24 with seven faults mended (release bars),signoff FAIL: crossings and record (27 passed; 101.45 mW at SS; setup 14.2 hold 7.0 ps; IR at SS 2.06% VSS; 4712 hold buffers),14.2,0,7.0,0,0,114827,

@@ -14,28 +14,40 @@ times on the chip.
 
 ![Clock tree: the routed clock nets with their buffers and gates over the macros](runs/eridanus_clock.png)
 
-The pictures are of the layout of run `signoff-release-8` (release 1.4), drawn by `make image` in its build.
+The pictures are of the layout of run `signoff-release-9` (release 1.5, not signed off), drawn by `make image` in its build.
 
-**Status.** Release 1.4 is signed off: commit 32ec302, run `signoff-release-8`. It is release
-1.3 with the clock tree planned from the floorplan and the paths, and hold repaired on the
-routed stages only. `make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` (the release bars,
-nothing pending) in a fresh clone of that commit with an empty build folder ended with
-`SIGNOFF PASS eridanus: 29 passed`, and the own checks after it (scan shift through every chain, the four-state
-check on both netlists and the three equivalence proofs) passed. Hold buffers fell from 10,448
-to 4,101, the skew of `clk` at FF from 50.2 to 30.0 ps and setup slack rose from
-+5.5 to +14.2 ps. Records [Release 1.4](runs/release_1_4.rst), [Hold buffers and clock
-tree of release 1.3](runs/clock_hold_breakdown.rst), [Release 1.3](runs/release_1_3.rst),
-[Power recovery](runs/power_recovery.rst), [Release 1.2](runs/release_1_2.rst) and [Release
-1.1](runs/release_1_1.rst). Later commits add records and documents only. Three aims of the
-release were missed, each listed below with its best figure: the skew of `clk` at SS is
-40.2 ps against 34.1, the registers on port paths lie 15.3 ps from the mean clock arrival
-against 14.6, and the DRC draws checked 283 of the 450 windows against the 90% aimed at. CI was
-not timed alone in this session.
+**Status.** Release 1.5 is not signed off. Release 1.4 (commit 32ec302, run
+`signoff-release-8`) is the last signed-off release. Release 1.5 is release 1.4 with seven
+faults of the RTL mended, each with a bench case that fails on release 1.4, the static drop
+judged at SS and the scan enable timed in mode shift. Its run `signoff-release-9`,
+`make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone of commit 48a9b29 with
+an empty build folder, ended `SIGNOFF FAIL eridanus (not signed off): 27 passed; failed:
+crossings, record`. Both failures are in the sign-off configuration and record, not in the
+layout:
+
+- crossings: with `scan_en` free in mode shift, the two reset pins reach their synchronizers'
+  first stages there too, and the reset entry listed mode func only. Commit bb65c6a adds the
+  entry for mode shift, and `signoff run --only crossings` on the same layout then passed
+  (8 of 8).
+- record: `runs/signoff.csv` held `max_delays_ns` from a run with an earlier form of the shift
+  constraints (5.6782 against 15.678). Commit 9ad9e87 renews it from the release layout.
+
+No whole release run was made after these two commits, because one takes about 2.3 hours
+and did not fit into the session. The own checks after the run (scan shift, the four-state
+check on both netlists and the three equivalence proofs) are listed in
+[Release 1.5](runs/release_1_5.rst). The DEF of `signoff-release-9` is byte-equal to that of
+the working run `fix-3`. Records [Release 1.5](runs/release_1_5.rst), [Release
+1.4](runs/release_1_4.rst), [Hold buffers and clock tree of release 1.3](runs/clock_hold_breakdown.rst),
+[Release 1.3](runs/release_1_3.rst), [Power recovery](runs/power_recovery.rst), [Release
+1.2](runs/release_1_2.rst) and [Release 1.1](runs/release_1_1.rst). Aims missed in release
+1.5 are listed below with their figures: the skew of `clk` (54.2 ps at SS, 47.2 ps at FF),
+the port registers (17.0 ps against 14.6) and DRC coverage.
 
 Releases are named by commit, since a checkout of the landed branch carries no tags:
 
 | release | commit | run | supply grid |
 |---|---|---|---|
+| 1.5, not signed off | 48a9b29 | `signoff-release-9` (FAIL: crossings and record, mended in bb65c6a and 9ad9e87) | as 1.1; seven RTL faults mended, drop at SS, scan_en timed in mode shift |
 | 1.4 | 32ec302 | `signoff-release-8` | as 1.1; clock tree planned, hold repaired on the routed stages (4,101 hold buffers against 10,448) |
 | 1.3 | 2d13d87 | `signoff-release-7` | as 1.1; SRAM and configuration word clock gates (110.4 mW against 151.8 mW) |
 | 1.2 | 9b44ffc | `signoff-release-6` | as 1.1; hand-off SPEF and models from an extraction equal to sign-off's |
@@ -48,37 +60,38 @@ SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those of
 
 ## Targets and results
 
-Figures come from run `signoff-release-8`, `make signoff` with the release bars from a clean
-clone of commit 32ec302 (release 1.4), unless the last column says otherwise (records in
-[runs](runs/), [Release 1.4](runs/release_1_4.rst) and the earlier release records). Release
-1.3's figures are in parentheses. `LANES` = 24.
+Figures come from run `signoff-release-9`, `make signoff` with the release bars from a clean
+clone of commit 48a9b29 (release 1.5, not signed off: crossings and record failed, as above),
+unless the last column says otherwise (records in [runs](runs/), [Release
+1.5](runs/release_1_5.rst) and the earlier release records). Release 1.4's figures are in
+parentheses. `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-8 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.2 ps (func; +5.5), +4,288 ps (shift) | signoff-release-8 |
-| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +6.8 ps (FF; +12.2), +21.0 ps (SS; +28.9) | signoff-release-8 |
-| hold buffers | aim <= 7,000 | 4,101 (10,448) | signoff-release-8 build, `make clock-breakdown` |
-| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 40.2 ps at SS (46.7), missed; 31.7 ps at TT (46.5); 30.0 ps at FF (50.2) | signoff-release-8 build |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-8 |
-| registers on port paths to mean clock arrival | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 15.3 (aim 14.6, missed) ps (14.6) | signoff-release-8 |
-| clock-pin slew at TT | 60 ps | 41.0 ps (34.9) | signoff-release-8 |
-| SLVT share of cells | <= 25% | 16.9% (21,110 of 125,116) | signoff-release-8, `make checks` |
-| static IR drop per rail, feed points 40 um apart at most | <= 3% | 1.97% VDD (13.8 mV), estimate: SRAMs typical only | signoff-release-8 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-9 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.2 ps (func; +14.2), +4,107 ps (shift, now with `scan_en` free) | signoff-release-9 |
+| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +7.0 ps (FF; +6.8), +18.0 ps (SS; +21.0) | signoff-release-9 |
+| hold buffers | aim <= 7,000 | 4,712 (4,101) | fix-3 build (same DEF), `make clock-breakdown` |
+| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 54.2 ps at SS (40.2), missed; 48.1 ps at TT (31.7); 47.2 ps at FF (30.0), missed | signoff-release-9 build |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-9 |
+| registers on port paths to mean clock arrival, mode func | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 17.0 ps (15.3), aim missed | signoff-release-9 |
+| clock-pin slew at TT | 60 ps | 54.5 ps (41.0) | signoff-release-9 |
+| SLVT share of cells | <= 25% | 16.0% (20,504 of 127,998) | signoff-release-9, `make checks` |
+| static IR drop per rail at SS (0.63 V, 100 C), feed points 40 um apart at most | <= 3%, 18.9 mV | 2.06% VSS (13.0 mV), 1.91% VDD (12.0 mV); estimate, SRAMs typical only (release 1.4 at SS: 1.99%, 12.5 mV) | signoff-release-9 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-8, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | signoff-release-8, `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 125,116 (132,425; 113,373 synthesized) | signoff-release-8 |
-| gcell edges over capacity, first global route and after repair | aim <= 540 | 473 and 421 (604 and 569) | signoff-release-8 build, route log |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-8 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in 4 further draws; 283 windows in all, 167 not checked) | signoff-release-8; further draws in [Release 1.4](runs/release_1_4.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-8 |
-| coverage, lines and branches | >= 90% | 98.6%, 97.0% | signoff-release-8 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-8 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-8 |
-| power, workload at TT | at most 130 mW (goal of the sign-off configuration); aim <= 110.4 mW | 109.1 mW (110.4), of it 51.3 mW SRAMs (estimate) | signoff-release-8 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-9, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | signoff-release-9, `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 127,998 (125,116; 114,827 synthesized) | signoff-release-9 |
+| gcell edges over capacity, first global route and after repair | aim <= 540 | 476 and 419 (473 and 421) | signoff-release-9 build, route log |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-9 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in the further draws listed in the record) | signoff-release-9; further draws in [Release 1.5](runs/release_1_5.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-9 |
+| coverage, lines and branches | >= 90% | 98.6%, 97.1% | signoff-release-9 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-9 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | see [Release 1.5](runs/release_1_5.rst) | signoff-release-9 build |
+| power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 101.5 mW, of it 51.3 mW SRAMs (estimate); release 1.4 at SS 100.1 mW, at TT 109.1 mW | signoff-release-9 |
 
 ## Building and testing
 
@@ -163,7 +176,7 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: the block has 125,116 placed cells (113,373 synthesized) at the smallest lane count,
+- Size: the block has 127,998 placed cells (114,827 synthesized) at the smallest lane count,
   against about 86,000 planned. The exact detector energies of the arithmetic requirement
   took the detector from 12,721 to 26,636 synthesized cells, and the correlator grew by
   2,700 cells because the detector now reads the upper accumulator bits. The budgets are
@@ -185,10 +198,18 @@ times the whole layout at once.
   held and kept slots bind (`nr_f2_eight`, `nr_f2_rm`) state the held slots themselves and
   rest on margins measured at 24 lanes only. Kept slots are not made to bind on LTE format 2,
   and the peak count of slots in use is not compared.
-- LLR input time-out: a time-out while a header still waits for a soft-bit slot is built and
-  specified but no case reaches it. In the `llr` run the recovery engine took no fourth polar
-  codeword under report backpressure, so LLR codewords alone cannot hold every slot. The `llr` run covers
-  a header that waits for the RM decoder and one that the held engine does not take.
+- Hop estimate: users 6, 4 or 3 shifts apart whose energies are equal within a 1/16-octave
+  step still cannot be told apart, and their symbols are then summed into each other's
+  entries. In the model, users at 0 and 6 with 3,600 and 3,400 of amplitude still fail 1 of 50
+  seeds under each hop pattern, and users of equal energy 19 of 20 (Specification, Candidates
+  and reports, Cyclic-shift hop estimate; [Release 1.5](runs/release_1_5.rst)). Finding the
+  hop from the cell's hopping identity, as the plan's second review proposed, is not built.
+- Clock tree: the new netlist gave a different tree. Skew of `clk` is 54.2 ps at SS and 47.2
+  ps at FF, against 40.2 and 30.0 in release 1.4 and the aims of 34.1 and 30; the registers on
+  port paths lie 17.0 ps from the mean arrival against the aim of 14.6. No run went into it.
+  In release 1.4 the best tree (`tree-1`, 25.3 ps at SS) came at 659 gcell edges over
+  capacity, and the ECO's moves of clock cells beside the SRAMs, which the static drop needs,
+  cost about 7 ps ([Release 1.4](runs/release_1_4.rst)).
 - Noise floor start: with a one-PRB PUCCH region the start symbol's only sample is not ready
   when the next symbol starts, so the floor loads in the third symbol, and a region whose
   every PRB carries users that the share tests reject never loads it. Both are stated in the
@@ -232,12 +253,11 @@ times the whole layout at once.
   that the sign-off command's mutant draw runs, cannot kill such a mutant; the unit bench
   `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
   the release run's draw (Design review, SRAM clock gate review, G3 and G15).
-- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.4
-  layout and on 4 further draws, all without a violation. They checked 283
-  windows (counted by `scripts/drc_windows.py`), short of the 90% (405) aimed at; the windows
-  not checked, most of them over the SRAM columns, are listed in [Release 1.4](runs/release_1_4.rst).
-  The draws of release 1.3 do not hold for the new layout. A draw takes about 110 CPU-minutes
-  on this machine, and the release's other runs left room for no more.
+- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.5
+  layout and on further draws of the same layout, all without a violation. The windows
+  checked and not checked are counted by `scripts/drc_windows.py` and listed in
+  [Release 1.5](runs/release_1_5.rst); they fall short of the 90% (405) aimed at. A draw
+  takes about 35 minutes at three jobs on this machine.
 - SRAM timing, power and drop rest on typical-only views. The kit's behavioural model of
   `fakeram_256x64` ORs each write into the stored word, sets `rd_out` unknown on an edge with
   `ce_in` low and loads the old word on a write; the project's models, which the benches use,
@@ -246,25 +266,14 @@ times the whole layout at once.
   pass. The report scan takes `rd_out` of the candidate table's word-0 macros after its clear
   write to the same entry, so it needs the old word after a write edge, which both models give
   and a write-through macro would not (Design review, G2).
-- Clock skew at SS: 40.2 ps on the release layout against the aim of 34.1 ps (30.0 ps at FF,
-  aim 30). The best layout, `tree-1` at placement density 0.70, had 25.3 ps at SS but 659 and
-  585 gcell edges over capacity. At 0.66 the tree came out at 33.2 ps (`tree-3`). The static
-  drop then needed the ECO to move 232 tree buffers and RTL gates out of the stretches between
-  the SRAMs' sides and the first via stacks of their rails, which took the skew to 40.2 ps
-  at SS and added about 1,100 hold buffers. A tree planned with those stretches kept free from
-  the start was not tried for want of time ([Release 1.4](runs/release_1_4.rst)).
-- Port registers: sign-off puts the registers on port paths up to 15.3 ps from the mean clock
-  arrival on the release layout, against 14.6 ps in release 1.3 (limit 33.9 ps, met). The ECO's
-  moves of clock cells beside the SRAMs came after the tree was built; the figure was not
-  worked on.
-- Integration tables: `doc/integration_tables.rst` still holds the figures of
-  `signoff-release-7`; the release 1.4 insertion and skew per corner are in
-  [Release 1.4](runs/release_1_4.rst) and were not yet written into the tables, and
-  `runs/signoff.csv` was not renewed with `--record` after the release run.
+- Integration tables: `doc/integration_tables.rst` is written from `signoff-release-9` and its
+  build (`make ir` was run in the build of `fix-3`, whose DEF is the same).
 - Run-to-run spread of the layout: two runs at placement density 0.68 that differed only in
   the SRAM checks' derate had 458 and 616 gcell edges over capacity, and moving 26 gates by up
   to 3 um before the tree's repair turned 13,971 resized cells into 188 and the overflow into
-  2,312. The release layout's 473 edges leave 67 under the aim.
+  2,312. The release layout's 476 edges leave 64 under the aim. With the same flow, the RTL of
+  release 1.5 moved the mean insertion of `clk` at SS from 285.6 to 354.5 ps in one run
+  (`fix-1`) and back to 284.0 in the next.
 - Hold reserve: the 6 ps kept for flat timing at the chip's top stands for a difference
   measured in the sign-off command's notes, not for a run of our own. The chip grid's uneven
   drop over the block is left out, and no flat timing of the four instances was run (Design
