@@ -33,7 +33,9 @@ patch was written, so none stays behind.
   no room for it.
 * The own checks (``make scan-shift``, ``make four-state`` on both netlists and ``make
   equiv``), which ``make signoff`` runs only after a passing sign-off, were run by hand in the
-  same build: @OWN@
+  same build and all passed: scan shift through all 16 chains, the four-state check (4 runs)
+  on the synthesized and on the routed netlist, and the layout, word and independent-RTL
+  equivalence proofs, each ``EQUIVALENT (exit 0)``.
 
 Faults mended
 -------------

@@ -33,9 +33,9 @@ layout:
   constraints (5.6782 against 15.678). Commit 9ad9e87 renews it from the release layout.
 
 No whole release run was made after these two commits, because one takes about 2.3 hours
-and did not fit into the session. The own checks after the run (scan shift, the four-state
-check on both netlists and the three equivalence proofs) are listed in
-[Release 1.5](runs/release_1_5.rst). The DEF of `signoff-release-9` is byte-equal to that of
+and did not fit into the session. The own checks, run by hand in the release build after
+the sign-off command (scan shift through every chain, the four-state check on both netlists
+and the three equivalence proofs), all passed. The DEF of `signoff-release-9` is byte-equal to that of
 the working run `fix-3`. Records [Release 1.5](runs/release_1_5.rst), [Release
 1.4](runs/release_1_4.rst), [Hold buffers and clock tree of release 1.3](runs/clock_hold_breakdown.rst),
 [Release 1.3](runs/release_1_3.rst), [Power recovery](runs/power_recovery.rst), [Release
@@ -90,7 +90,7 @@ parentheses. `LANES` = 24.
 | LVS (metal and vias traced to every pin) | pass | pass | signoff-release-9 |
 | coverage, lines and branches | >= 90% | 98.6%, 97.1% | signoff-release-9 |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-9 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | see [Release 1.5](runs/release_1_5.rst) | signoff-release-9 build |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-9 build, run by hand |
 | power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 101.5 mW, of it 51.3 mW SRAMs (estimate); release 1.4 at SS 100.1 mW, at TT 109.1 mW | signoff-release-9 |
 
 ## Building and testing
