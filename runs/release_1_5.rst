@@ -252,9 +252,9 @@ Not done or not checked
   whole chain.
 * Skew of ``clk`` and the port registers: missed, not worked on.
 * DRC: the default draw of the release run and the further draws on the same layout
-  (seeds @SEEDS@) passed without a violation; together they checked @WINDOWS@ of the 450
-  windows, short of the 90% aimed at. The windows not checked are listed by
-  ``scripts/drc_windows.py``.
+  (seeds 1, 100, 106, 16, 62 and 11; draws of seeds 140 and 2 were stopped unfinished at the end of the session) passed without a violation; together they checked 326 of the 450
+  windows, short of the 90% (405) aimed at. The 124 windows not checked are listed by
+  ``scripts/drc_windows.py`` on the seven output folders.
 * CI was not timed alone in this session.
 * The bench's item 1 case gives eight codewords for A = 7 and two for each A from 8 to 11;
   a mutant that keeps ``spread2`` one bit short survives it, because no codeword-like LLRs
