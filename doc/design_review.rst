@@ -160,11 +160,16 @@ Second review
      - moderate
      - Estimating the common cyclic-shift hop from the strongest detection exchanges two
        users of nearly equal power.
-     - Fixed for format 1: the hop maximizes the circular correlation of the symbol's shift
-       profile, summed over all PRBs, with the start symbol's. Open for format 0: the
+     - Partly fixed for format 1: the hop maximizes the circular correlation of the
+       symbol's shift profile, summed over all PRBs and weighted by each detection's log
+       energy, with the start symbol's. Users whose weights differ keep their own entries.
+       Open for users 6, 4 or 3 shifts apart whose weights are equal within a step of the
+       weight (1/16 octave): the estimate cannot tell such hops apart, and their symbols are
+       exchanged (in the model, the case of shifts 0 and 6 fails 1 of 50 seeds for each hop
+       pattern). The search from the hopping identity was not built. Open for format 0: the
        absolute hop needs the hopping identity, so reports carry absolute shifts for the
        host.
-     - ``test=nr_f01``; reports unit bench
+     - ``test=nr_f01``; ``nr_f1_hop`` (shifts 0 and 6 at amplitudes 3,600 and 3,400)
    * - 6
      - moderate
      - Fixed 1,024-LLR slots cannot hold several two-symbol format 2 users open at once.
