@@ -791,9 +791,15 @@ so ``make unit-ring`` reads ``BENCH PASS`` from its log.
      - four register-ring nodes in a chain: every access against a shadow of each node's
        configuration, with ring and core resets in mid-traffic (below)
    * - ``tests/unit/rm_decoder/run.py``
-     - payload, metric, key and A of the RM decoder against the model in 682 codewords, among
+     - payload, metric, key and A of the RM decoder against the model in 690 codewords, among
        them 60 whose exact transform reaches +512 in a first-stage sum (four LLRs of -128 in
-       one index group) and E of 20 to 64 with negated lanes
+       one index group), 8 of A = 11 whose winner reaches +1,024 in a second-stage sum
+       (``layer``: eight LLRs of -128 that the winner's mask and u negate together) and E of
+       20 to 64 with negated lanes. The third-stage sum (``spread2``) cannot reach +2,048 and
+       ``total`` cannot reach +4,096: no mask and u of the code negate all 16 rows of a half
+       (a search over all 32 masks and 16 values of u's bits 1 to 4 with the model's basis
+       found none), and an LLR is at most +127. A mutant that keeps either of them one bit
+       short at its positive end therefore changes no result.
    * - ``tests/unit/soft_mrc/run.py``
      - every LLR pair of ``soft_mrc`` against the model for each of the 256 pairs of estimate
        and LLR shifts, on NR PRBs with channels of every phase from 2^7 to 2^15 and LTE groups

@@ -46,6 +46,49 @@ def group_cases(rng):
     return cases
 
 
+def winner_layers(llrs, bits):
+    """The second-stage sums (layer) of the exact winner's mask and u, by label bits 1 and 0.
+
+    A layer sums the eight rows whose labels share bits 1 and 0, each negated by the mask and
+    by u's bits 2 to 4, ahead of the signs of u's bits 1 and 0.
+    """
+    a = len(bits)
+    u = sum(bits[1 + k] << k for k in range(min(a, 6) - 1))
+    m = sum(bits[6 + j] << j for j in range(max(a - 6, 0)))
+    sums = [0] * 4
+    for row in range(rm.ROWS):
+        b = rm.LABELS[row]
+        sign = bin(m & rm.MASK_BITS[row]).count("1") + bin((u >> 2) & (b >> 2)).count("1")
+        sums[b & 3] += -llrs[row] if sign & 1 else llrs[row]
+    return sums
+
+
+def layer_cases(rng):
+    """Codewords whose exact winner has a second-stage sum of +1024.
+
+    Eight rows of one label set are -128 and a mask with u's bits 2 to 4 negates all eight,
+    which only some masks of A = 11 can do. The others are +-15 to +-50 as the codeword gives.
+    """
+    cases = []
+    a = rm.MAX_A
+    for payload in range(1 << a):
+        bits = [(payload >> k) & 1 for k in range(a)]
+        code = rm.encode(bits)
+        for low in range(4):
+            rows = [row for row in range(rm.ROWS) if rm.LABELS[row] & 3 == low]
+            if not all(code[row] for row in rows):
+                continue
+            llrs = [rng.randint(15, 50) * (-1 if code[row] else 1) for row in range(rm.ROWS)]
+            for row in rows:
+                llrs[row] = -128
+            winner, _ = rm.decode(llrs, a)
+            if list(winner) == bits and 1024 in winner_layers(llrs, bits):
+                cases.append(("layer", a, llrs, [False] * rm.ROWS))
+    if not cases:
+        raise SystemExit("no codeword reaches a second-stage sum of +1024")
+    return cases
+
+
 def random_cases(rng, count):
     """Codewords of LLRs that are mostly -128 or 127, some negated, E of 20 to 64."""
     cases = []
@@ -100,7 +143,7 @@ def main():
     binary = unit_sim.build("rm_decoder_tb", sources, os.path.join(build, "obj"))
 
     rng = random.Random(args.seed)
-    cases = group_cases(rng) + random_cases(rng, args.random)
+    cases = group_cases(rng) + layer_cases(rng) + random_cases(rng, args.random)
     path = os.path.join(build, "cases.txt")
     keys = write_cases(path, cases, rng)
     try:
@@ -123,7 +166,7 @@ def main():
             wrong.setdefault(kind, []).append("A %d: payload 0x%x metric %d, expected 0x%x metric %d%s"
                                               % (a, got[4], got[3], payload, metric,
                                                  "" if got[:3] == want[:3] else ", key, A or crc_ok wrong"))
-    for kind in ("group", "random", "extreme"):
+    for kind in ("group", "layer", "random", "extreme"):
         count = sum(1 for case in cases if case[0] == kind)
         failures = wrong.get(kind, [])
         print("%s %s: %d codewords, %d wrong" % ("FAIL" if failures else "PASS", kind, count, len(failures)))
