@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py /var/cache/eridanus-rel9/eridanus --signoff /var/cache/eridanus-rel9/signoff/eridanus --run 'signoff-release-9, 48a9b29'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py /var/cache/eridanus-rel10/eridanus --signoff /var/cache/eridanus-rel10/signoff/eridanus --run 'signoff-release-10, 15f8efe'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-9, 48a9b29)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-9, 48a9b29)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-9, 48a9b29)
+.. list-table:: Forward pins against their RE input pins (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-9, 48a9b29)
+.. list-table:: Supply pins of the abstract, um (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-9, 48a9b29)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-9, 48a9b29)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - clock
@@ -262,7 +262,7 @@
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-9, 48a9b29)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - clock
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-9, 48a9b29)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - chain
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power at SS (0.63 V, 100 C), against 3% (18.9 mV) (signoff-release-9, 48a9b29)
+.. list-table:: Static IR drop of the block at the workload's power at SS (0.63 V, 100 C), against 3% (18.9 mV) (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - rail
@@ -569,7 +569,7 @@
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V (signoff-release-9, 48a9b29)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - rail
@@ -592,7 +592,7 @@
 
 .. begin power
 
-.. list-table:: Power of the workload at SS (0.63 V, 100 C), mW (signoff-release-9, 48a9b29)
+.. list-table:: Power of the workload at SS (0.63 V, 100 C), mW (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - part
@@ -614,7 +614,7 @@
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-9, 48a9b29)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - clock
@@ -634,7 +634,7 @@
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-9, 48a9b29)
+.. list-table:: Views in the build's views folder, MB (signoff-release-10, 15f8efe)
    :header-rows: 1
 
    * - file
