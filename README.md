@@ -14,29 +14,19 @@ times on the chip.
 
 ![Clock tree: the routed clock nets with their buffers and gates over the macros](runs/eridanus_clock.png)
 
-The pictures are of the layout of run `signoff-release-9` (release 1.5, not signed off), drawn by `make image` in its build.
+The pictures are of the layout of run `signoff-release-10` (release 1.5), drawn by `make image` in its build.
 
-**Status.** Release 1.5 is not signed off. Release 1.4 (commit 32ec302, run
-`signoff-release-8`) is the last signed-off release. Release 1.5 is release 1.4 with seven
-faults of the RTL mended, each with a bench case that fails on release 1.4, the static drop
-judged at SS and the scan enable timed in mode shift. Its run `signoff-release-9`,
-`make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone of commit 48a9b29 with
-an empty build folder, ended `SIGNOFF FAIL eridanus (not signed off): 27 passed; failed:
-crossings, record`. Both failures are in the sign-off configuration and record, not in the
-layout:
-
-- crossings: with `scan_en` free in mode shift, the two reset pins reach their synchronizers'
-  first stages there too, and the reset entry listed mode func only. Commit bb65c6a adds the
-  entry for mode shift, and `signoff run --only crossings` on the same layout then passed
-  (8 of 8).
-- record: `runs/signoff.csv` held `max_delays_ns` from a run with an earlier form of the shift
-  constraints (5.6782 against 15.678). Commit 9ad9e87 renews it from the release layout.
-
-No whole release run was made after these two commits, because one takes about 2.3 hours
-and did not fit into the session. The own checks, run by hand in the release build after
-the sign-off command (scan shift through every chain, the four-state check on both netlists
-and the three equivalence proofs), all passed. The DEF of `signoff-release-9` is byte-equal to that of
-the working run `fix-3`. Records [Release 1.5](runs/release_1_5.rst), [Release
+**Status.** Release 1.5 (commit 15f8efe, run `signoff-release-10`) is signed off: `make
+signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone of 15f8efe with an empty build
+folder ended `SIGNOFF PASS eridanus: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` after 2 h 29 min, and the own checks that `make signoff` runs after it (scan
+shift through all 16 chains, the four-state check on the synthesized and the routed netlist,
+and the three equivalence proofs, each exit 0) passed in the same run, 2 h 43 min in all.
+Release 1.5 is release 1.4 with seven faults of the RTL mended, each with a bench case that
+fails on release 1.4, the static drop judged at SS and the scan enable timed in mode shift.
+Its DEF is byte-equal to those of the earlier run `signoff-release-9` (commit 48a9b29, which
+failed crossings and record through faults of the sign-off configuration and record, mended
+in bb65c6a and 9ad9e87) and of the working run `fix-3`. Records [Release 1.5](runs/release_1_5.rst), [Release
 1.4](runs/release_1_4.rst), [Hold buffers and clock tree of release 1.3](runs/clock_hold_breakdown.rst),
 [Release 1.3](runs/release_1_3.rst), [Power recovery](runs/power_recovery.rst), [Release
 1.2](runs/release_1_2.rst) and [Release 1.1](runs/release_1_1.rst). Aims missed in release
@@ -47,51 +37,51 @@ Releases are named by commit, since a checkout of the landed branch carries no t
 
 | release | commit | run | supply grid |
 |---|---|---|---|
-| 1.5, not signed off | 48a9b29 | `signoff-release-9` (FAIL: crossings and record, mended in bb65c6a and 9ad9e87) | as 1.1; seven RTL faults mended, drop at SS, scan_en timed in mode shift |
+| 1.5 | 15f8efe | `signoff-release-10` | as 1.1; seven RTL faults mended, drop at SS, scan_en timed in mode shift |
 | 1.4 | 32ec302 | `signoff-release-8` | as 1.1; clock tree planned, hold repaired on the routed stages (4,101 hold buffers against 10,448) |
 | 1.3 | 2d13d87 | `signoff-release-7` | as 1.1; SRAM and configuration word clock gates (110.4 mW against 151.8 mW) |
 | 1.2 | 9b44ffc | `signoff-release-6` | as 1.1; hand-off SPEF and models from an extraction equal to sign-off's |
 | 1.1 | 6c2b01b | `signoff-release-5` | M8 and M9, via stacks only |
 | 1.0 | c3637d7 | `signoff-release-4` | M8 and M9 over thin M7 straps ([Release 1.0](runs/release.rst)) |
 
-To build an earlier release, clone the repository, check out its commit (2d13d87 for release
+To build an earlier release, clone the repository, check out its commit (15f8efe for release 1.5, 32ec302 for release 1.4, 2d13d87 for release
 1.3, 9b44ffc for release 1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
 SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those of its run.
 
 ## Targets and results
 
-Figures come from run `signoff-release-9`, `make signoff` with the release bars from a clean
-clone of commit 48a9b29 (release 1.5, not signed off: crossings and record failed, as above),
+Figures come from run `signoff-release-10`, `make signoff` with the release bars from a clean
+clone of commit 15f8efe (release 1.5),
 unless the last column says otherwise (records in [runs](runs/), [Release
 1.5](runs/release_1_5.rst) and the earlier release records). Release 1.4's figures are in
 parentheses. `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-9 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.2 ps (func; +14.2), +4,107 ps (shift, now with `scan_en` free) | signoff-release-9 |
-| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +7.0 ps (FF; +6.8), +18.0 ps (SS; +21.0) | signoff-release-9 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-10 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.2 ps (func; +14.2), +4,107 ps (shift, now with `scan_en` free) | signoff-release-10 |
+| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +7.0 ps (FF; +6.8), +18.0 ps (SS; +21.0) | signoff-release-10 |
 | hold buffers | aim <= 7,000 | 4,712 (4,101) | fix-3 build (same DEF), `make clock-breakdown` |
-| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 54.2 ps at SS (40.2), missed; 48.1 ps at TT (31.7); 47.2 ps at FF (30.0), missed | signoff-release-9 build |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-9 |
-| registers on port paths to mean clock arrival, mode func | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 17.0 ps (15.3), aim missed | signoff-release-9 |
-| clock-pin slew at TT | 60 ps | 54.5 ps (41.0) | signoff-release-9 |
-| SLVT share of cells | <= 25% | 16.0% (20,504 of 127,998) | signoff-release-9, `make checks` |
-| static IR drop per rail at SS (0.63 V, 100 C), feed points 40 um apart at most | <= 3%, 18.9 mV | 2.06% VSS (13.0 mV), 1.91% VDD (12.0 mV); estimate, SRAMs typical only (release 1.4 at SS: 1.99%, 12.5 mV) | signoff-release-9 |
+| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 54.2 ps at SS (40.2), missed; 48.1 ps at TT (31.7); 47.2 ps at FF (30.0), missed | signoff-release-10 build |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-10 |
+| registers on port paths to mean clock arrival, mode func | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 17.0 ps (15.3), aim missed | signoff-release-10 |
+| clock-pin slew at TT | 60 ps | 54.5 ps (41.0) | signoff-release-10 |
+| SLVT share of cells | <= 25% | 16.0% (20,504 of 127,998) | signoff-release-10, `make checks` |
+| static IR drop per rail at SS (0.63 V, 100 C), feed points 40 um apart at most | <= 3%, 18.9 mV | 2.06% VSS (13.0 mV), 1.91% VDD (12.0 mV); estimate, SRAMs typical only (release 1.4 at SS: 1.99%, 12.5 mV) | signoff-release-10 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-9, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | signoff-release-9, `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 127,998 (125,116; 114,827 synthesized) | signoff-release-9 |
-| gcell edges over capacity, first global route and after repair | aim <= 540 | 476 and 419 (473 and 421) | signoff-release-9 build, route log |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-9 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in six further draws; 326 windows in all, 124 not checked) | signoff-release-9; further draws in [Release 1.5](runs/release_1_5.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-9 |
-| coverage, lines and branches | >= 90% | 98.6%, 97.1% | signoff-release-9 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-9 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-9 build, run by hand |
-| power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 101.5 mW, of it 51.3 mW SRAMs (estimate); release 1.4 at SS 100.1 mW, at TT 109.1 mW | signoff-release-9 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-10, `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | signoff-release-10, `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 127,998 (125,116; 114,827 synthesized) | signoff-release-10 |
+| gcell edges over capacity, first global route and after repair | aim <= 540 | 476 and 419 (473 and 421) | signoff-release-10 build, route log |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-10 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in six further draws; 326 windows in all, 124 not checked) | signoff-release-10; further draws in [Release 1.5](runs/release_1_5.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-10 |
+| coverage, lines and branches | >= 90% | 98.6%, 97.1% | signoff-release-10 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-10 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-10, `make signoff` |
+| power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 101.5 mW, of it 51.3 mW SRAMs (estimate); release 1.4 at SS 100.1 mW, at TT 109.1 mW | signoff-release-10 |
 
 ## Building and testing
 
@@ -266,8 +256,8 @@ times the whole layout at once.
   pass. The report scan takes `rd_out` of the candidate table's word-0 macros after its clear
   write to the same entry, so it needs the old word after a write edge, which both models give
   and a write-through macro would not (Design review, G2).
-- Integration tables: `doc/integration_tables.rst` is written from `signoff-release-9` and its
-  build (`make ir` was run in the build of `fix-3`, whose DEF is the same).
+- Integration tables: `doc/integration_tables.rst` is written from `signoff-release-10` and its
+  build, after `make ir` in that build.
 - Run-to-run spread of the layout: two runs at placement density 0.68 that differed only in
   the SRAM checks' derate had 458 and 616 gcell edges over capacity, and moving 26 gates by up
   to 3 um before the tree's repair turned 13,971 resized cells into 188 and the overflow into
