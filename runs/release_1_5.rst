@@ -7,8 +7,29 @@ grid, the clock tree plan and the margins of the constraints are those of releas
 new layout from synthesis, not an ECO: every fault changes the netlist, and no ECO script or
 patch was written, so none stays behind.
 
-* ``signoff-release-9``, commit 48a9b29, ``make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8``
-  in a fresh clone with an empty build folder, 2 h 18 min, largest process 11.1 GB::
+* ``signoff-release-10``, commit 15f8efe, ``make signoff SIGNOFF_FLAGS=--release
+  FLOW_THREADS=8`` in a fresh clone with an empty build folder. The sign-off command ended
+  after 2 h 29 min, and the own checks that ``make signoff`` runs after a passing sign-off
+  ended 2 h 43 min after the start::
+
+    PASS  crossings    8 of 8 items passed, 474 s
+    PASS  mutants      2 of 2 items passed, 7202 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS eridanus: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS: scan shift through every chain
+    PASS: four-state check, 4 runs
+    PASS: four-state check, 4 runs
+    layout: ... Verdict: EQUIVALENT (exit 0) ...
+    words: ... Verdict: EQUIVALENT (exit 0) ...
+    rtl: ... Verdict: EQUIVALENT (exit 0) ...
+
+  Release 1.5 is signed off by this run. Its DEF (``9586c0925a977770...``) is byte-equal to
+  that of ``signoff-release-9`` and of the working run ``fix-3``, so every figure below is
+  the same in all three; the GDS differs only in the time stamps of its records (same size,
+  1,638 bytes differ). The mutant survivors are those of ``signoff-release-9``: 4, 14, 26
+  and 29 of the full draw and 91 of the control draw.
+* ``signoff-release-9``, commit 48a9b29, the same command, 2 h 18 min, largest process 11.1 GB::
 
     FAIL  crossings    6 of 7 items passed, 422 s
             fail unlisted/shift: 2 crossings with no [[crossing]] entry: ring_rst_n (asynchronous) to u_ring_reset.stage1 (ring_clk), rst_n (asynchronous) to u_core_reset.stage1 (clk).
@@ -16,26 +37,17 @@ patch was written, so none stays behind.
             fail max_delays_ns: 15.678, recorded as 5.6782 (within 0.114)
     SIGNOFF FAIL eridanus (not signed off): 27 passed; failed: crossings, record; not applicable: frozen, antenna, rebuilt, levels, faults
 
-  Release 1.5 is therefore not signed off. Every other check passed, among them bench (the
-  twelve runs with the seven new cases), coverage, mutants, gatesim, equiv, rtl, slack, drc,
-  lvs, power, ir and goals. Both failures are in the sign-off configuration and record:
+  Both failures were in the sign-off configuration and record:
 
   * crossings: mode shift now leaves ``scan_en`` free, so the reset pins reach their
     synchronizers' first stages in that mode too, and the reset entry named mode func only.
     Commit bb65c6a adds an entry for mode shift. ``signoff run --only crossings`` on the
-    same layout then passed (8 of 8).
+    same layout then passed (8 of 8), as did the whole run ``signoff-release-10``.
   * record: ``runs/signoff.csv`` had been renewed on ``fix-2``, before the shift constraints
     took their final form, so it held ``max_delays_ns`` = 5.6782 where the one-period bound
-    on ``scan_en``'s crossings gives 15.678. Commit 9ad9e87 renews it from ``fix-3``, whose
-    DEF is byte-equal to the release's (``9586c0925a977770...``).
+    on ``scan_en``'s crossings gives 15.678. Commit 9ad9e87 renews it from ``fix-3``.
 
-  No whole run was made after these commits: one takes about 2.3 hours, and the session had
-  no room for it.
-* The own checks (``make scan-shift``, ``make four-state`` on both netlists and ``make
-  equiv``), which ``make signoff`` runs only after a passing sign-off, were run by hand in the
-  same build and all passed: scan shift through all 16 chains, the four-state check (4 runs)
-  on the synthesized and on the routed netlist, and the layout, word and independent-RTL
-  equivalence proofs, each ``EQUIVALENT (exit 0)``.
+  The own checks, run by hand in that build after the sign-off command, all passed.
 
 Faults mended
 -------------
@@ -243,21 +255,27 @@ netlist, as ``fix-1`` had already shown, and no run went into it.
 Not done or not checked
 -----------------------
 
-* Release 1.5 is not signed off (above). The two failing items are mended and each was
-  checked by a partial run on the release layout, but no whole run followed.
 * Hop estimate: users whose energies are equal within a 1/16-octave step are still
   exchanged or summed into each other's entries; the mend does not cover them. Finding the
   hop from the cell's hopping identity was not built.
 * The LTE domains of the hop estimate were checked on the estimator alone, not through the
   whole chain.
 * Skew of ``clk`` and the port registers: missed, not worked on.
-* DRC: the default draw of the release run and the further draws on the same layout
-  (seeds 1, 100, 106, 16, 62 and 11; draws of seeds 140 and 2 were stopped unfinished at the end of the session) passed without a violation; together they checked 326 of the 450
-  windows, short of the 90% (405) aimed at. The 124 windows not checked are listed by
-  ``scripts/drc_windows.py`` on the seven output folders.
+* DRC: the default draw of ``signoff-release-10`` and 15 further draws on the same layout
+  (seeds 1, 100, 106, 16, 62, 11, 2, 140 and 3 to 8, each ``signoff run --only drc --seed N
+  -j 3``, about 35 to 40 minutes each) passed without a violation. Together they checked 377
+  of the 450 windows (83.8%), short of the 90% (405) aimed at. The last eight draws added 51
+  windows, the last two only 5, so the draw does not appear to pick windows evenly and further
+  draws were not run. The 73 windows not checked are listed by ``scripts/drc_windows.py`` on
+  the 16 output folders; 58 of them lie east of x = 150 um.
 * CI was not timed alone in this session.
-* The bench's item 1 case gives eight codewords for A = 7 and two for each A from 8 to 11;
-  a mutant that keeps ``spread2`` one bit short survives it, because no codeword-like LLRs
-  were found that reach +2,048 there.
+* The bench's item 1 case gives eight codewords for A = 7 and two for each A from 8 to 11.
+  A mutant that keeps ``spread2`` one bit short survives it and the RM decoder unit bench:
+  no mask and u of the code negate all 16 rows of a half (a search in the model's basis over
+  all 32 masks and the 16 values of u's bits 1 to 4), so ``spread2`` never reaches +2,048 and
+  the mutant changes no result. A mutant that keeps ``layer`` one bit short also survived
+  both; ``layer`` does reach +1,024 for some masks of A = 11, and the unit bench now has
+  eight such codewords, which kill it (after this release's commit; the unit bench is not
+  part of the sign-off command's bench).
 * The hold reserve's supply term (Design review, H3), the cross-branch scan links (H6) and
   ``m_rpt_tready`` on a gate enable (H7) stand as in release 1.4.

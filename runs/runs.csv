@@ -54,3 +54,4 @@ fix-1,2026-12-24,cc614b8,RTL with six of the seven faults mended,6_final (skew 4
 fix-2,2026-12-25,4d0c465,RTL with all seven faults mended,6_final and signoff --only (flow setup 10.5 hold 3.0 ps; sign-off setup 10.7 hold 1.5 ps at scan_in[11]; IR at SS 12.97 mV 2.06%; 101.45 mW at SS; 127995 placed cells),10.7,0,1.5,,0,114827,
 fix-3,2026-12-25,bbbd067,fix-2 with the ECO reading the constraints again after each extraction,6_final and signoff --only (flow setup 13.9 hold 7.1 ps; sign-off setup 14.2 hold 7.0 ps),14.2,0,7.0,,0,114827,
 signoff-release-9,2026-12-25,48a9b29,RTL LANES=24 with seven faults mended (release bars),signoff FAIL: crossings and record (27 passed; 101.45 mW at SS; setup 14.2 hold 7.0 ps; IR at SS 2.06% VSS; 4712 hold buffers),14.2,0,7.0,0,0,114827,
+signoff-release-10,2026-12-25,15f8efe,RTL LANES=24 with seven faults mended (release bars),signoff PASS (29 passed) and the own checks of make signoff passed; DEF byte-equal to signoff-release-9 (101.45 mW at SS; setup 14.2 hold 7.0 ps; IR at SS 2.06% VSS; 4712 hold buffers),14.2,0,7.0,0,0,114827,

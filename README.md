@@ -76,7 +76,7 @@ parentheses. `LANES` = 24.
 | placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 127,998 (125,116; 114,827 synthesized) | signoff-release-10 |
 | gcell edges over capacity, first global route and after repair | aim <= 540 | 476 and 419 (473 and 421) | signoff-release-10 build, route log |
 | signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-10 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in six further draws; 326 windows in all, 124 not checked) | signoff-release-10; further draws in [Release 1.5](runs/release_1_5.rst) |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in 15 further draws; 377 windows in all, 73 not checked) | signoff-release-10; further draws in [Release 1.5](runs/release_1_5.rst) |
 | LVS (metal and vias traced to every pin) | pass | pass | signoff-release-10 |
 | coverage, lines and branches | >= 90% | 98.6%, 97.1% | signoff-release-10 |
 | mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-10 |
@@ -244,10 +244,12 @@ times the whole layout at once.
   `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
   the release run's draw (Design review, SRAM clock gate review, G3 and G15).
 - DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.5
-  layout and on six further draws of the same layout (seeds 1, 100, 106, 16, 62 and 11), all
-  without a violation. Together they checked 326 windows, counted by `scripts/drc_windows.py`,
-  short of the 90% (405) aimed at; 124 were not checked ([Release 1.5](runs/release_1_5.rst)). A draw
-  takes about 35 minutes at three jobs on this machine.
+  layout and on 15 further draws of the same layout (seeds 1, 100, 106, 16, 62, 11, 2, 140 and
+  3 to 8), all without a violation. Together they checked 377 windows (83.8%), counted by
+  `scripts/drc_windows.py`, short of the 90% (405) aimed at; 73 were not checked, 58 of them
+  east of x = 150 um ([Release 1.5](runs/release_1_5.rst)). The last two draws added only 5
+  windows, so more draws were not run. A draw takes about 35 to 40 minutes at three jobs on
+  this machine.
 - SRAM timing, power and drop rest on typical-only views. The kit's behavioural model of
   `fakeram_256x64` ORs each write into the stored word, sets `rd_out` unknown on an edge with
   `ce_in` low and loads the old word on a write; the project's models, which the benches use,
