@@ -15,12 +15,14 @@ export FLOW_TOOL_HOOKS := tools/hooks.tcl
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real
 # build folder with its inputs one level down. Clocks are checked apart (control_rule off), so
 # glitches and crossings are left to sign-off.
+# EQUIV_NETLIST is the routed netlist to prove: the final stage's by default, the ECO stage's in CI.
 EQUIV_JOBS := layout words rtl
+EQUIV_NETLIST ?= $(R)/6_final.v
 
 .PHONY: equiv-inputs equiv-independent
-equiv-inputs: $(R)/6_final.odb
+equiv-inputs: $(EQUIV_NETLIST)
 	rm -rf $(B)/equiv && mkdir -p $(B)/equiv/inputs
-	python3 tools/equiv_job.py $(B)/equiv $(R)/6_final.v $(B)/synth/eridanus.v $(B)/synth/words.v $(PLATFORM_DIR) $(B)/synth/stages
+	python3 tools/equiv_job.py $(B)/equiv $(EQUIV_NETLIST) $(B)/synth/eridanus.v $(B)/synth/words.v $(PLATFORM_DIR) $(B)/synth/stages
 	gatesyn ref --top eridanus --remove-port scan_out --findings $(B)/equiv/inputs/findings.txt \
 	  --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
 	  --lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
