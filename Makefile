@@ -59,6 +59,13 @@ $(eval $(call stage,5_route,$(R)/4_cts.odb,flow/route.tcl,flow/route.tcl))
 $(eval $(call stage,6_eco,$(R)/5_route.odb,flow/eco.tcl,flow/eco.tcl))
 $(eval $(call stage,6_final,$(R)/6_eco.odb,flow/finish.tcl,flow/finish.tcl))
 
+# The final stage writes its netlist with its database. CI proves the ECO stage's netlist, which
+# differs from the final one only by fill cells, which neither netlist holds, so that CI needs
+# no final stage (about a quarter of an hour of extraction and reports).
+$(R)/6_final.v: $(R)/6_final.odb ;
+$(R)/6_eco.v: $(R)/6_eco.odb flow/netlist.tcl
+	NETLIST_DB=$(R)/6_eco.odb NETLIST_OUT=$@ $(PLACE_AND_ROUTE) flow/netlist.tcl > $(L)/6_eco_netlist.log 2>&1 || (tail -20 $(L)/6_eco_netlist.log; false)
+
 floorplan: $(R)/1_floorplan.odb
 scan: $(R)/2_scan.odb
 place: $(R)/3_place.odb
@@ -228,14 +235,19 @@ unit-ring:
 	grep -q '^BENCH PASS' build/unit_ring/run.log
 
 # CONTINUOUS INTEGRATION
-# The unit tests, the function checks of the sign-off command, the flow at full size through
-# detailed routing with its own checks and the early sign-off, and the equivalence proof of the
-# routed netlist. Only an answer of "equivalent" from all three proofs passes.
+# The unit tests, then side by side the function checks of the sign-off command (4 jobs) and the
+# flow at full size through detailed routing and its ECO (FLOW_THREADS) with its own checks, the
+# early sign-off and the equivalence proofs of the routed netlist. Only an answer of
+# "equivalent" from all three proofs passes.
+.PHONY: ci-functions ci-layout
 ci:
 	$(MAKE) unit
+	$(MAKE) -j 2 -Oline ci-functions ci-layout
+ci-functions:
 	signoff run signoff/eridanus.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
+ci-layout:
 	$(MAKE) ci-flow
-	$(MAKE) equiv
+	$(MAKE) equiv EQUIV_NETLIST=$(R)/6_eco.v
 
 # SIGN-OFF
 # Everything from synthesis to GDS, the hand-off views, the sign-off command and the project's
