@@ -237,12 +237,13 @@ unit-ring:
 # CONTINUOUS INTEGRATION
 # The unit tests, then side by side the function checks of the sign-off command (4 jobs) and the
 # flow at full size through detailed routing and its ECO (FLOW_THREADS) with its own checks, the
-# early sign-off and the equivalence proofs of the routed netlist. Only an answer of
+# early sign-off and the equivalence proofs of the routed netlist. The third job lets the early
+# sign-off of the placed design run beside the clock tree, routing and ECO. Only an answer of
 # "equivalent" from all three proofs passes.
 .PHONY: ci-functions ci-layout
 ci:
 	$(MAKE) unit
-	$(MAKE) -j 2 -Oline ci-functions ci-layout
+	$(MAKE) -j 3 -Oline ci-functions ci-layout
 ci-functions:
 	signoff run signoff/eridanus.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-ci
 ci-layout:
