@@ -268,7 +268,13 @@ Not done or not checked
   windows, the last two only 5, so the draw does not appear to pick windows evenly and further
   draws were not run. The 73 windows not checked are listed by ``scripts/drc_windows.py`` on
   the 16 output folders; 58 of them lie east of x = 150 um.
-* CI was not timed alone in this session.
+* CI, ``.ci/run`` in a fresh clone with an empty build folder and an empty HOME, alone on this
+  machine (15 cores): 2,801 s on 48dd55b, over the 30-minute aim (mutants about 12 minutes,
+  the early sign-off about 9, the ECO about 9, the final stage and the proofs the rest).
+  After this release's commit, CI runs the function checks beside the flow, lets the early
+  sign-off run beside the tree, routing and ECO, and proves the ECO stage's netlist, which
+  was byte-equal to the final one on this release's build; it then passed in 1,937 s with two
+  jobs (5825984) and 1,653 s with three (00b3b00).
 * The bench's item 1 case gives eight codewords for A = 7 and two for each A from 8 to 11.
   A mutant that keeps ``spread2`` one bit short survives it and the RM decoder unit bench:
   no mask and u of the code negate all 16 rows of a half (a search in the model's basis over

@@ -99,10 +99,15 @@ the team's synthesis, place-and-route, simulation and equivalence tools named in
     make equiv          # equivalence of the routed netlist with the RTL (three proofs)
     make cases          # regenerate tests/cases from the reference model
 
-`make ci` runs the unit tests, the sign-off command's function checks (lock, design, bench,
-coverage, mutants), the flow at full size through detailed routing with the own floorplan,
-scan, site and slack checks and the early sign-off of the placed design, and the
-equivalence proof.
+`make ci` runs the unit tests, then side by side the sign-off command's function checks
+(lock, design, bench, coverage, mutants) and the flow at full size through detailed routing
+and the ECO with the own floorplan, scan, site and slack checks, the early sign-off of the
+placed design and the equivalence proofs of the ECO stage's netlist. The final stage (fill,
+extraction, final reports) is left to `make signoff`; its netlist was byte-equal to the ECO
+stage's on the build of `signoff-release-10`. `.ci/run` in a fresh clone of commit 00b3b00
+with an empty build folder and an empty HOME, alone on this machine (15 cores), passed in
+1,653 s, against the 30-minute aim. Before these changes it took 2,801 s (commit 48dd55b),
+and with two jobs in place of three 1,937 s.
 
 `build/` is a working folder and is not committed.
 
