@@ -785,8 +785,8 @@ module.
   give a working detector.
 * A zero candidate word (7 to 9) is safe: both NR formats are off, the scaling shifts are 0
   (values saturate), every format 1 candidate passes the share test, and no PRB is taken as
-  LTE format 2. The NR format 0 and 1 windows must not overlap. Where they do, the symbols
-  they share belong to format 1, so format 0 loses them.
+  LTE format 2. The NR format 0 and 1 windows must not overlap while both formats are on.
+  Where they do, the symbols they share belong to format 1, so format 0 loses them.
 * A zero word 11 is safe: with A = 0 every format 2 codeword is dropped and counted, and with
   zero shifts the estimates and LLRs saturate. An NR job with A outside 3 to 64 counts in word
   0x18 [31:16] and bit 10, and an LTE user with A outside 1 to 11 in word 0x1B [15:0] and

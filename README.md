@@ -163,6 +163,23 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   banks and under 1% for the other eight macros on `clk`, and the configuration words drawing
   0.99 mW while they change a few times a run ([Power recovery](runs/power_recovery.rst)).
   Release 1.3 draws 110.4 mW on the workload, against 151.8 mW.
+- `rm_decoder` keeps every stage of its transform one bit wider (commit e6a7df0), because
+  four LLRs of -128 negated by a mask or by the sign of u overflowed the first-stage sums and
+  codewords of 7 to 11 bits decoded to a wrong payload with valid 1.
+- `soft_mrc` windows its rounded estimate with an arithmetic shift (commit e6a7df0), because
+  at shift 15 a negative format 2 estimate read as about +127.
+- `soft_slots` gives up a staged format 2 first symbol while detection is off or when its
+  first symbol is 13 (commit 0eabb70), because open first symbols otherwise held every
+  soft-bit slot and stopped LLR input codewords while detection stayed off.
+- `llr_ingress` pulses its time-out error once, at expiry, in every state (commit 0eabb70),
+  because a header waiting for a slot or the RM decoder was counted only once it was taken.
+- `rpt_output` ANDs `m_rpt_tvalid` with the synchronized core reset (commit 0eabb70), because
+  the bare register could transfer a beat at the first edge in reset.
+- `det_f2_search` steps the DMRS sequence toward the newest pass-0 PRB in any state (commit
+  cc614b8), because a PUCCH region high in the carrier lost its first PRBs.
+- The hop estimate weighs each detection by its log energy in 1/16-octave steps (commit
+  4d0c465; `cand_hop`, `cand_intake`, `cand_pkg`), because a weight of the energy's top
+  exponent bits gave users of similar power the same weight.
 
 ## Flat timing
 
