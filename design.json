@@ -5,6 +5,7 @@
     "rtl/cand_pkg.sv",
     "rtl/cand_head.sv",
     "rtl/cand_hop.sv",
+    "rtl/cand_vote.sv",
     "rtl/cand_intake.sv",
     "rtl/cand_queue.sv",
     "rtl/cand_update.sv",
@@ -93,8 +94,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=nr_f01 +then=nr_f1_hop",
-      "+test=lte +then=nr_f2_high",
+      "+test=nr_f01 +then=nr_f1_hop +then2=nr_f1_hop_equal",
+      "+test=lte +then=nr_f2_high +then2=lte_hop_equal",
       "+test=nr_f2_rm +then=rm_saturated",
       "+test=nr_f2_polar +then=nr_f2_shift15",
       "+test=nr_f2_eight +then=nr_f2_nine",
@@ -102,8 +103,8 @@
       "+test=shared_data +then=mid_symbol",
       "+test=overflow +then=report_reset",
       "+test=backpressure +then=llr_detection_off",
-      "+test=ring_resets",
-      "+test=table_full +then=nr_f2_shift14"
+      "+test=ring_resets +then=nr_f1_hop_apart",
+      "+test=table_full +then=nr_f2_shift14 +then2=nr_f0_hop_equal"
     ]
   },
   "spec": "doc/specification.rst",

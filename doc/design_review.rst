@@ -27,7 +27,8 @@ First review
      - Every hypothesis of the PRB's group that passes the thresholds is a detection. The
        candidate key is hashed with linear probing, and only a full table drops a user.
      - ``test=nr_f01``; ``nr_f1_hop``, chained after ``test=nr_f01`` (shifts 0 and 6
-       under a hop of 8, and under random hops)
+       under a hop of 8, and under random hops); ``nr_f1_hop_equal``, ``nr_f1_hop_apart``,
+       ``lte_hop_equal`` and ``nr_f0_hop_equal`` (users of equal or nearly equal energy)
    * - R2
      - serious
      - At 48 lanes rows 2 and 3 compute nothing in pass 7 but still drain groups 26 and 27
@@ -160,16 +161,17 @@ Second review
      - moderate
      - Estimating the common cyclic-shift hop from the strongest detection exchanges two
        users of nearly equal power.
-     - Partly fixed for format 1: the hop maximizes the circular correlation of the
-       symbol's shift profile, summed over all PRBs and weighted by each detection's log
-       energy, with the start symbol's. Users whose weights differ keep their own entries.
-       Open for users 6, 4 or 3 shifts apart whose weights are equal within a step of the
-       weight (1/16 octave): the estimate cannot tell such hops apart, and their symbols are
-       exchanged (in the model, the case of shifts 0 and 6 fails 1 of 50 seeds for each hop
-       pattern). The search from the hopping identity was not built. Open for format 0: the
-       absolute hop needs the hopping identity, so reports carry absolute shifts for the
-       host.
-     - ``test=nr_f01``; ``nr_f1_hop`` (shifts 0 and 6 at amplitudes 3,600 and 3,400)
+     - Fixed for NR formats 0 and 1 and both LTE domains: each detection votes for the hops
+       that refer it to the start symbol's detections of its own PRB and group (the mirrored
+       PRB in the second LTE slot), weighted by how alike the two detections' antenna
+       amplitudes and inter-antenna phases are, so users are told apart by their channels
+       and not by their energies. Open for users of one PRB and group whose channel vectors
+       are alike up to a common factor (equal levels on both antennas and an inter-antenna
+       phase within about 11 degrees): their votes still tie, and the first hop wins. The
+       search from the hopping identity was not built. Open for format 0: the absolute hop
+       needs the hopping identity, so reports carry absolute shifts for the host.
+     - ``test=nr_f01``; ``nr_f1_hop`` (shifts 0 and 6 at amplitudes 3,600 and 3,400);
+       ``nr_f1_hop_equal``, ``nr_f1_hop_apart``, ``lte_hop_equal``, ``nr_f0_hop_equal``
    * - 6
      - moderate
      - Fixed 1,024-LLR slots cannot hold several two-symbol format 2 users open at once.

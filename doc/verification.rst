@@ -340,6 +340,40 @@ Runs and cases
        the four users must be reported, each at its own shift with its own cover code and
        bits (Hop estimate with users at shifts 0 and 6)
      - R1
+   * - ``nr_f1_hop_equal`` (third in its run, ``+then2=nr_f1_hop_equal``)
+     - NR format 1 of length 12 with one HARQ-ACK bit on 12 PRBs, format 0 off, after a slot
+       of noise. In slot 2 two users on PRB 10 and group 6 at first shifts 0 and 6 (cover codes
+       3 and 5, amplitudes 3,600 and 3,400, real channels of 0.95 and 0.81 and of 0.87 and
+       1.04) are 0.2 dB apart in energy, under a hop of 0 in symbol 0 and 8 in every later
+       symbol. Slots 3 to 6 repeat the pair with channels of magnitude 0.8 to 1.2 and random
+       phase under random hops. In slot 7 both users have amplitude 3,600 and channels of
+       magnitude 1, so they differ only in phase. Slot 8 has users at shifts 0, 4 and 8 and
+       slot 9 at 0, 3, 6 and 9, all of equal amplitude in group 6, two on PRB 10 and the others
+       on PRB 3. Exactly the 19 users must be reported, each at its own first shift with its
+       own cover code and bit (Hop estimate with users of equal energy)
+     - R1
+   * - ``nr_f1_hop_apart`` (after ``ring_resets`` in its run, ``+then=nr_f1_hop_apart``)
+     - as ``nr_f1_hop_equal`` with two HARQ-ACK bits and users of equal amplitude. In slot 2
+       two users on PRB 2 in group 17 share first shift 10 (cover codes 5 and 4) and two on
+       PRB 7 in group 6 share shift 4 (cover codes 5 and 3), under hops of 0, 11, 3, 8, 7, 1,
+       1, 11, 4, 10, 10, 10, 6 and 6 in symbols 0 to 13. Under random hops, slot 3 has users
+       at shifts 2 and 6 on PRB 2 and 10 on PRB 7, and slot 4 at 1 and 4 on PRB 2 and 7 and
+       10 on PRB 7. Exactly the 11 users must be reported in the same way
+     - R1
+   * - ``lte_hop_equal`` (third in its run, ``+then2=lte_hop_equal``)
+     - LTE on 15 PRBs with format 1b and format 2 on the outer PRB of each band edge, after a
+       subframe of noise. In subframes 2 to 6 two format 1b users (n_PUCCH 0 and 6) on PRB 1
+       and two format 2 users (n_PUCCH 0 and 6) on PRBs 0 and 14 are 6 shifts apart, all of
+       equal amplitude with channels of magnitude 1 and random phase, under the cell's own
+       hop. Exactly the 20 users must be reported, the format 1b users at their own shifts
+       with their own bits and the format 2 users with their own CQI
+     - R1
+   * - ``nr_f0_hop_equal`` (third in its run, ``+then2=nr_f0_hop_equal``)
+     - NR format 0 in symbols 12 and 13 on 12 PRBs, format 1 off, after two symbols of noise.
+       In slots 2 to 9 two users with a positive SR alone are 6 shifts apart on PRB 4, of
+       equal amplitude with channels of magnitude 1 and random phase, under the cell's own
+       hop. Exactly the 16 users must be reported, each at its own shifts in both symbols
+     - R1
    * - ``lte``
      - LTE on 25 PRBs: formats 1 and 1a, three users in one PRB told apart by shift and cover
        code, and nine format 2 users with known CQI that hop between the band edges, two in
@@ -361,6 +395,7 @@ Runs and cases
        the passes run back to back. The user must be reported from one job for both PRBs
        with its payload 0xA5
      -
+   * - ``nr_f2_polar``
      - as ``nr_f2_rm`` with a 20-bit payload (polar, E = 96 < N = 128), 3-PRB resources,
        adjacent users in slots 11 and 19, and two format 3 codewords on ``s_llr`` while the
        first halves of slot 19 wait in the soft bits
@@ -500,10 +535,14 @@ Runs and cases
        entry and is dropped and counted.
      - R1
 
-The sign-off command takes at most twelve runs, so ten runs judge a second case after the
-first (``+test=NAME +then=NAME2``), as the table gives. Between the two cases the bench resets the core,
-which returns the configuration, the status words and the error word to their defaults, and
-it then runs the second case from its configuration writes as it runs the first.
+The sign-off command takes at most twelve runs, so eleven runs judge a second case after the
+first (``+test=NAME +then=NAME2``), and three of them a third (``+then2=NAME3``): the runs
+are ``nr_f01``, ``nr_f1_hop`` and ``nr_f1_hop_equal``; ``lte``, ``nr_f2_high`` and
+``lte_hop_equal``; ``ring_resets`` and ``nr_f1_hop_apart``; ``table_full``,
+``nr_f2_shift14`` and ``nr_f0_hop_equal``; and the pairs that the table gives. Between two
+cases the bench resets the core, which returns the configuration, the status words and the
+error word to their defaults, and it then runs the next case from its configuration writes
+as it runs the first.
 
 Every run also checks these in every cycle:
 
@@ -660,6 +699,30 @@ R4 also by the four-state check after reset.
      - 4
      - 102,815
      - 4,207
+   * - ``nr_f1_hop_equal`` (third in its run, ``+then2=nr_f1_hop_equal``)
+     - 18,144
+     - 0
+     - 19
+     - 308,447
+     - 4,207
+   * - ``nr_f1_hop_apart``
+     - 8,064
+     - 0
+     - 11
+     - 137,087
+     - 4,207
+   * - ``lte_hop_equal`` (third in its run, ``+then2=lte_hop_equal``)
+     - 15,120
+     - 0
+     - 20
+     - 257,039
+     - 4,207
+   * - ``nr_f0_hop_equal``
+     - 2,592
+     - 0
+     - 16
+     - 44,063
+     - 4,207
    * - ``nr_f2_high``
      - 6,552
      - 0
@@ -676,7 +739,7 @@ R4 also by the four-state check after reset.
 The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment
 and 2,160 after the restart) and about 70,000 cycles to its run. The bench's own codewords
 of ``llr_waiting`` and ``report_reset`` take about 30,000 and 14,000 cycles. Together the
-cases take about 1,400,000 cycles. Only the workload and ``nr_f2_high`` run at the carrier's
+cases take about 2,150,000 cycles. Only the workload and ``nr_f2_high`` run at the carrier's
 16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
 24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
 users, which the block allows because the
@@ -1537,9 +1600,8 @@ Hop estimate with users at shifts 0 and 6
 
 The cell's hop in ``nr_f1_hop`` is set by the case (``HoppedFormat1``), not taken from the
 hopping identity, so that slot 2 has a hop of 8 in symbols 1 to 13. The hops of slot 3 are
-drawn from the case's generator. Two users at shifts 0 and 6 give the same profile score at
-k and k + 6 when their weights are equal, so the users have Rayleigh channels drawn from a
-generator of their own (``HOP_CHANNEL_SEED``). With seed 279 user A's channel energy is 6.6
+drawn from the case's generator. The users have Rayleigh channels drawn from a generator of
+their own (``HOP_CHANNEL_SEED``). With seed 279 user A's channel energy is 6.6
 dB above B's in slot 2 and 4.9 dB below it in slot 3, and every user is within 3.5 dB of its
 nominal power.
 
@@ -1548,6 +1610,23 @@ model's own error. ``make_cases.py`` therefore also compares the model's reports
 with the users sent, and stops unless there are exactly four reports, each user's valid and
 at its own first shift, cover code and bits. A model that exchanges the two users, or
 reports users that nobody sent, cannot write the case.
+
+Hop estimate with users of equal energy
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``nr_f1_hop_equal``, ``nr_f1_hop_apart``, ``lte_hop_equal`` and ``nr_f0_hop_equal`` send
+users of equal or nearly equal energy, with first shifts 6, 4 or 3 apart, whose energy
+profile alone cannot tell the hops apart (Specification, Candidates and reports, Cyclic-shift
+hop estimate). Their channels come from generators of their own (seeds 283 to 286), and their
+hops, cover codes and bits from the case's generator. The users of group 17 in
+``nr_f1_hop_apart`` take their base sequence from the case rather than from the cell
+(``GroupedFormat1``). A PRB yields at most two detections, so the slots with three and four
+users spread them over two PRBs.
+
+``make_cases.py`` checks these cases against the users sent as it does ``nr_f1_hop``. Two LTE
+format 2 users of one PRB pair have the same report fields, so each must also be matched by
+its own CQI, and no report may serve two users. A format 0 report must also carry its user's
+own shift of symbol 13 (payload bits 35 to 32).
 
 Workload figure
 ~~~~~~~~~~~~~~~

@@ -1328,12 +1328,24 @@ def check_exact_reports(name, users, expected, cell, words):
     and bits, valid, and no other."""
     reports = [(unpack_header(header), payload) for header, payload in expected.reports]
     faults = []
+    used = set()
     for user in users:
         fields, payload = truth_fields(user, cell, words)
-        found = [(header, got) for header, got in reports if all(header[key] == fields[key] for key in fields)]
-        if len(found) != 1 or found[0][1] != payload or not found[0][0]["valid"]:
-            faults.append("%s: %d reports with %s, payloads %s, for payload %x" % (
-                user.name, len(found), fields, [hex(got) for _, got in found], payload))
+        found = [index for index, (header, _) in enumerate(reports) if all(header[key] == fields[key] for key in fields)]
+
+        # LTE format 2 reports carry no shift, so two users of one PRB pair are told apart by
+        # their payloads. Format 0 carries its bits in the shifts, the second symbol's absolute
+        # shift in payload bits 35:32.
+        exact = [index for index in found if payload is None or reports[index][1] == payload]
+        if isinstance(user, NrFormat0) and user.symbols == 2:
+            second = user.place(cell)[1].shift
+            exact = [index for index in exact if (reports[index][1] >> 32) & 0xF == second]
+        if len(exact) != 1 or exact[0] in used or not reports[exact[0]][0]["valid"]:
+            faults.append("%s: %d reports with %s, payloads %s, for payload %s" % (
+                user.name, len(found), fields, [hex(reports[index][1]) for index in found],
+                "none" if payload is None else "%x" % payload))
+        else:
+            used.add(exact[0])
     if len(reports) != len(users):
         faults.append("%d reports for %d users" % (len(reports), len(users)))
     if faults:
@@ -1341,6 +1353,175 @@ def check_exact_reports(name, users, expected, cell, words):
             faults.append("report %s payload %x" % (
                 dict((k, header[k]) for k in ("slot", "prb", "group", "shift", "cover", "valid")), payload))
         raise ValueError("%s: the model's reports are not the users sent\n    %s" % (name, "\n    ".join(faults)))
+
+
+@dataclass
+class GroupedFormat1(HoppedFormat1):
+    """Hopped NR format 1 user whose sequence group is set by the case rather than the cell."""
+    group: int = None
+
+    def place(self, cell):
+        result = super().place(cell)
+        if self.group is None:
+            return result
+        for placed in result:
+            placed.values = placed.values * generator.base_sequence(self.group) / generator.base_sequence(placed.group)
+            placed.group = self.group
+        return result
+
+
+# Channel generators of the equal-energy hop cases, apart from the case generators so that
+# adding a user does not move the hops, covers or bits.
+EQUAL_CHANNEL_SEED = 283
+APART_CHANNEL_SEED = 284
+LTE_CHANNEL_SEED = 285
+F0_CHANNEL_SEED = 286
+HOP_AMPLITUDE = 3600.0
+
+
+def channel_gains(channels, amplitude, magnitudes=None):
+    """Gains of both antennas at random phases, magnitudes uniform from 0.8 to 1.2 unless given."""
+    if magnitudes is None:
+        magnitudes = channels.uniform(0.8, 1.2, 2)
+    phases = channels.uniform(0.0, 2.0 * np.pi, 2)
+    return tuple(amplitude / SCALE * np.asarray(magnitudes) * np.exp(1j * phases))
+
+
+def random_hops(rng):
+    return (0,) + tuple(int(hop) for hop in rng.integers(0, 12, 13))
+
+
+def hop_bits(rng, count, two_bits):
+    """HARQ-ACK bits of users of one slot, no two alike where the bit count allows it."""
+    if two_bits:
+        return [((value >> 1) & 1, value & 1) for value in rng.permutation(4)[:count]]
+    first = int(rng.integers(0, 2))
+    return [((first + index) % 2,) for index in range(count)]
+
+
+def hop_slot(slot, hops, layout, rng, channels, two_bits, amplitudes=None, magnitudes=None):
+    """Format 1 users of one slot at (PRB, group, first shift), with distinct random cover codes."""
+    covers = rng.choice(6, size=len(layout), replace=False)
+    bits = hop_bits(rng, len(layout), two_bits)
+    amplitudes = amplitudes or [HOP_AMPLITUDE] * len(layout)
+    users = []
+    for (prb, group, m0), cover, harq, amplitude in zip(layout, covers, bits, amplitudes):
+        users.append(GroupedFormat1(prb=prb, slot=slot, start=0, symbols=12, m0=m0, occ=int(cover), bits=harq,
+                                    gains=channel_gains(channels, amplitude, magnitudes), hops=hops, group=group,
+                                    name="s%d_prb%d_m%d" % (slot, prb, m0)))
+    return users
+
+
+def hop_case(name, lanes, rng, users, two_bits, word7, slots):
+    cell = Cell(n_prb=12, hopping_id=606)
+    words = config_words(12, region=(0, 11), candidates=dict(f1_start=0, f1_length=12, f0_start=12, f0_two=1,
+                                                             f0_on=0, two_bits=int(two_bits)))
+    if words[7] != word7 or words[1] != 12 or words[2] != 11:
+        raise ValueError("%s: words 1, 2 and 7 are %x, %x and %04x" % (name, words[1], words[2], words[7]))
+    symbols = []
+    for slot in range(1, slots + 1):
+        symbols += nr_symbols(slot, range(14))
+    beats = transmit(cell, users, symbols, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False)
+    case = top.Case(name, lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
+
+
+def case_nr_f1_hop_equal(lanes, rng):
+    # One-bit format 1 users of nearly or exactly equal energy whose first shifts are 6, 4 or
+    # 3 apart, after a slot of noise. Group 6 is the cell's own (hopping identity 606).
+    channels = np.random.default_rng(EQUAL_CHANNEL_SEED)
+    fixed = (0,) + (8,) * 13
+    bit = int(rng.integers(0, 2))
+    users = [
+        GroupedFormat1(prb=10, slot=2, start=0, symbols=12, m0=0, occ=3, bits=(bit,), hops=fixed, group=6,
+                       gains=(3600.0 / SCALE * 0.95, 3600.0 / SCALE * 0.81), name="A_slot2"),
+        GroupedFormat1(prb=10, slot=2, start=0, symbols=12, m0=6, occ=5, bits=(1 - bit,), hops=fixed, group=6,
+                       gains=(3400.0 / SCALE * 0.87, 3400.0 / SCALE * 1.04), name="B_slot2"),
+    ]
+
+    # Pairs with random channels and hops
+    for slot in range(3, 7):
+        users += hop_slot(slot, random_hops(rng), [(10, 6, 0), (10, 6, 6)], rng, channels, False,
+                          amplitudes=(3600.0, 3400.0))
+
+    # Users that differ only in the phases of their channels
+    users += hop_slot(7, random_hops(rng), [(10, 6, 0), (10, 6, 6)], rng, channels, False, magnitudes=(1.0, 1.0))
+
+    # A PRB holds at most two detections, so the third and fourth users go to PRB 3.
+    users += hop_slot(8, random_hops(rng), [(10, 6, 0), (10, 6, 4), (3, 6, 8)], rng, channels, False)
+    users += hop_slot(9, random_hops(rng), [(10, 6, 0), (10, 6, 6), (3, 6, 3), (3, 6, 9)], rng, channels, False)
+    return hop_case("nr_f1_hop_equal", lanes, rng, users, False, 0x5C80, 9)
+
+
+def case_nr_f1_hop_apart(lanes, rng):
+    # Two-bit format 1 users of equal amplitude in pairs that share a shift, on PRBs whose
+    # shifts are 6, 4 or 3 apart, in groups 17 and 6, after a slot of noise.
+    channels = np.random.default_rng(APART_CHANNEL_SEED)
+    hops = (0, 11, 3, 8, 7, 1, 1, 11, 4, 10, 10, 10, 6, 6)
+    layout = [(2, 17, 10), (2, 17, 10), (7, 6, 4), (7, 6, 4)]
+    bits = hop_bits(rng, len(layout), True)
+    users = []
+    for (prb, group, m0), cover, harq in zip(layout, (5, 4, 5, 3), bits):
+        users.append(GroupedFormat1(prb=prb, slot=2, start=0, symbols=12, m0=m0, occ=cover, bits=harq,
+                                    gains=channel_gains(channels, HOP_AMPLITUDE), hops=hops, group=group,
+                                    name="s2_prb%d_c%d" % (prb, cover)))
+    users += hop_slot(3, random_hops(rng), [(2, 17, 2), (2, 17, 6), (7, 6, 10)], rng, channels, True)
+    users += hop_slot(4, random_hops(rng), [(2, 17, 1), (2, 17, 4), (7, 6, 7), (7, 6, 10)], rng, channels, True)
+    return hop_case("nr_f1_hop_apart", lanes, rng, users, True, 0xDC80, 4)
+
+
+def case_lte_hop_equal(lanes, rng):
+    # Pairs of format 1b users and pairs of format 2 users, 6 shifts apart and of equal
+    # amplitude, under the cell's own hop, after a subframe of noise. Format 2 holds the outer
+    # PRB of each edge (N_RB^(2) = 2) and format 1 the next one in.
+    cell = Cell(n_prb=15, lte=True, hopping_id=211, delta_shift=1, n_cs1=0, n_rb2=2)
+    channels = np.random.default_rng(LTE_CHANNEL_SEED)
+    users = []
+    for subframe in range(2, 7):
+        for n_pucch, bits in zip((0, 6), hop_bits(rng, 2, True)):
+            users.append(LteFormat1(n_pucch=n_pucch, subframe=subframe, kind="1b", bits=bits,
+                                    gains=channel_gains(channels, HOP_AMPLITUDE, (1.0, 1.0)),
+                                    name="f1b_%d_sf%d" % (n_pucch, subframe)))
+        for n_pucch in (0, 6):
+            users.append(LteFormat2(n_pucch=n_pucch, subframe=subframe,
+                                    gains=channel_gains(channels, HOP_AMPLITUDE, (1.0, 1.0)),
+                                    name="cqi_%d_sf%d" % (n_pucch, subframe)))
+    encode_users(users, 10, rng)
+    words = config_words(15, lte=True, candidates=dict(f2_width=1, capture_shift=6, two_bits=1),
+                         soft_fields=dict(data_id=211, payload_bits=10, **LTE_SOFT))
+    symbols = []
+    for subframe in range(1, 7):
+        symbols += nr_symbols(subframe, range(14))
+    beats = transmit(cell, users, symbols, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False)
+    case = top.Case("lte_hop_equal", lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
+
+
+def case_nr_f0_hop_equal(lanes, rng):
+    # Two-symbol format 0 users with a positive SR alone, in pairs 6 shifts apart and of
+    # equal amplitude, under the cell's own hop, after two symbols of noise.
+    cell = Cell(n_prb=12, hopping_id=606)
+    channels = np.random.default_rng(F0_CHANNEL_SEED)
+    users = []
+    for slot in range(2, 10):
+        m0 = int(rng.integers(0, 6))
+        for offset in (0, 6):
+            users.append(NrFormat0(prb=4, slot=slot, start=12, symbols=2, m0=m0 + offset, sr=True,
+                                   gains=channel_gains(channels, HOP_AMPLITUDE, (1.0, 1.0)),
+                                   name="sr_m%d_slot%d" % (m0 + offset, slot)))
+    words = config_words(12, region=(0, 11), candidates=dict(f1_on=0, f0_start=12, f0_two=1))
+    symbols = []
+    for slot in range(1, 10):
+        symbols += nr_symbols(slot, [12, 13])
+    beats = transmit(cell, users, symbols, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False)
+    case = top.Case("nr_f0_hop_equal", lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
 
 
 CASES = {
@@ -1366,11 +1547,16 @@ CASES = {
     "nr_f2_high": case_nr_f2_high,
     "llr_detection_off": case_llr_detection_off,
     "nr_f1_hop": case_nr_f1_hop,
+    "nr_f1_hop_equal": case_nr_f1_hop_equal,
+    "nr_f1_hop_apart": case_nr_f1_hop_apart,
+    "lte_hop_equal": case_lte_hop_equal,
+    "nr_f0_hop_equal": case_nr_f0_hop_equal,
 }
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
 # Seeds of their own, so that the order of CASES does not move these cases' draws
-SEEDS.update(nr_f2_high=1100, llr_detection_off=1101, nr_f1_hop=1102)
+SEEDS.update(nr_f2_high=1100, llr_detection_off=1101, nr_f1_hop=1102, nr_f1_hop_equal=1103,
+             nr_f1_hop_apart=1104, lte_hop_equal=1105, nr_f0_hop_equal=1106)
 
 
 def make(name, lanes, root):

@@ -14,6 +14,9 @@ module cand_hop
   input  logic [11:0]  entry_bin,                // entry.shift, one-hot
   input  logic         estimate,                 // the entry is a symbol end that needs an estimate
   input  logic         domain,
+  input  logic [4:0]   entry_group,
+  input  logic [8:0]   entry_listed_prb,
+  input  logic [7:0]   entry_part [4],
 
   // ESTIMATES
   input  logic [3:0]   lookup_symbol,
@@ -229,6 +232,43 @@ module cand_hop
     end
   end
 
+  // VOTES
+  // Where any detection of the symbol matched a reference detection, the first hop with the
+  // most votes is the estimate, and the profile's otherwise.
+  logic [VOTE_BITS-1:0] vote_score;
+  logic                 voted;
+  logic [VOTE_BITS-1:0] vote_best_score;
+  logic [3:0]           vote_best_step;
+  logic                 vote_better;
+
+  cand_vote u_vote (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .cfg              (cfg),
+    .slot_change      (slot_change),
+    .entry_valid      (entry_valid),
+    .entry            (entry),
+    .entry_group      (entry_group),
+    .entry_listed_prb (entry_listed_prb),
+    .entry_part       (entry_part),
+    .domain_hit       (domain_hit),
+    .domain_reference (domain_reference),
+    .estimate         (start),
+    .launch           (launch),
+    .read_step        (score_step),
+    .read_score       (vote_score),
+    .voted            (voted)
+  );
+
+  assign vote_better = score_step == 4'd0 || vote_score > vote_best_score;
+
+  always_ff @(posedge clk) begin
+    if (score_valid && vote_better) begin
+      vote_best_score <= vote_score;
+      vote_best_step <= score_step;
+    end
+  end
+
   assign engine_busy = running || minimum_valid || score_valid;
   assign busy = engine_busy;
 
@@ -239,7 +279,13 @@ module cand_hop
   logic [3:0]         finish_step;
 
   assign finish = score_valid && score_step == 4'd11;
-  assign finish_step = better ? score_step : best_step;
+  always_comb begin
+    if (voted) begin
+      finish_step = vote_better ? score_step : vote_best_step;
+    end else begin
+      finish_step = better ? score_step : best_step;
+    end
+  end
 
   // A request that finds the engine busy gets hop 0 at once, so the queue never waits on it.
   always_ff @(posedge clk) begin

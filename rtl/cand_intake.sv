@@ -19,7 +19,10 @@ module cand_intake
   output logic [LEVEL_BITS-1:0] entry_level,     // profile weight minus 1
   output logic [11:0]  entry_bin,                // the shift, one-hot
   output logic         estimate,                 // a symbol end that needs a hop estimate
-  output logic         domain                    // and its domain
+  output logic         domain,                   // and its domain
+  output logic [4:0]   entry_group,
+  output logic [8:0]   entry_listed_prb,         // PRB of the first LTE slot
+  output logic [7:0]   entry_part [4]            // ant0 I, ant0 Q, ant1 I, ant1 Q
 );
 
   // CLASSIFICATION
@@ -131,6 +134,20 @@ module cand_intake
     entry_bin <= 12'(1) << event_data.shift;
     entry_level <= energy_level(e16);
     domain <= domain_of(cfg, event_data.tag.symbol);
+  end
+
+  // SIGNATURE PARTS
+  // The hop vote reads the values that the class keeps: 8 bits of a capture value, the
+  // scaled correlation otherwise.
+  always_ff @(posedge clk) begin
+    entry_group <= event_data.group;
+    entry_listed_prb <= (cfg.lte && kind == CLASS_F2 && event_data.tag.symbol >= 4'd7)
+                        ? cfg.prbs - 9'd1 - event_data.tag.prb : event_data.tag.prb;
+    for (int p = 0; p < 4; p++) begin
+      logic [8:0] captured;
+      captured = capture9(shifted[p]);
+      entry_part[p] <= (kind == CLASS_F2) ? captured[8:1] : saturate8(shifted[p]);
+    end
   end
 
   assign entry = ~entry_inverted;

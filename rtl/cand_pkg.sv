@@ -11,6 +11,11 @@ package cand_pkg;
   localparam logic [6:0] F0_PAYLOAD_BITS = 7'd38;
   localparam int LEVEL_BITS = 9;                 // profile weight minus 1, 0 to 351
   localparam int BIN_BITS = 12;                  // profile bin, saturating at 4095
+  localparam int REFERENCE_ENTRIES = 16;         // reference detections kept for the hop vote
+  localparam int AMP_LEVEL_BITS = 8;             // antenna amplitude level, 1/32 octave
+  localparam int PHASE_BITS = 5;                 // inter-antenna phase, 1/32 turn
+  localparam int VOTE_WEIGHT_BITS = 10;          // one vote, at most 574
+  localparam int VOTE_BITS = 14;                 // vote score, saturating
 
   // DETECTION CLASSES
   localparam logic [1:0] CLASS_F0 = 2'd0;

@@ -77,6 +77,9 @@ module uci_reports
   logic [11:0]  entry_bin;
   logic         estimate;
   logic         estimate_domain;
+  logic [4:0]   entry_group;
+  logic [8:0]   entry_listed_prb;
+  logic [7:0]   entry_part [4];
   logic         queue_drop;
   logic         head_valid;
   queue_entry_t head_entry;
@@ -95,7 +98,10 @@ module uci_reports
     .entry_level  (entry_level),
     .entry_bin    (entry_bin),
     .estimate     (estimate),
-    .domain       (estimate_domain)
+    .domain       (estimate_domain),
+    .entry_group     (entry_group),
+    .entry_listed_prb (entry_listed_prb),
+    .entry_part      (entry_part)
   );
 
   cand_queue u_queue (
@@ -128,6 +134,9 @@ module uci_reports
     .entry_bin     (entry_bin),
     .estimate      (estimate),
     .domain        (estimate_domain),
+    .entry_group   (entry_group),
+    .entry_listed_prb (entry_listed_prb),
+    .entry_part    (entry_part),
     .lookup_symbol (lookup_symbol),
     .hop           (hop),
     .hop_valid     (hop_valid),

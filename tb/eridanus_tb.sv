@@ -2155,6 +2155,11 @@ module eridanus_tb;
       watchdog_ns += (real'(next_counts[12]) + real'(next_counts[9]) + 100000.0) * clk_period_ns
                      + 100.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS;
     end
+    if ($value$plusargs("then2=%s", next_name)) begin
+      $readmemh({"tests/cases/", next_name, "/counts.hex"}, next_counts, 0, 15);
+      watchdog_ns += (real'(next_counts[12]) + real'(next_counts[9]) + 100000.0) * clk_period_ns
+                     + 100.0 * RING_ANSWER_CYCLES * RING_PERIOD_NS;
+    end
     #(watchdog_ns);
     $display("BENCH ERROR %t: watchdog after %0d cycles: %0d of %0d RE beats and %0d of %0d LLR beats sent, %0d of %0d reports",
              $realtime, cycle, re_accepted, re_count, llr_accepted, llr_count, reports_matched, report_count);
@@ -2261,8 +2266,9 @@ module eridanus_tb;
       end
     end
 
-    // A second case, judged in full like the first
+    // A second and a third case, judged in full like the first
     if ($value$plusargs("then=%s", name)) next_case(name);
+    if ($value$plusargs("then2=%s", name)) next_case(name);
 
     $display("BENCH NOTE: %0d cycles, %0d RE and %0d LLR beats accepted, %0d forwarded, %0d reports received, %0d of %0d matched",
              cycle, re_accepted, llr_accepted, forward_beats, reports_received, reports_matched, report_count);

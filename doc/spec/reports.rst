@@ -8,9 +8,9 @@ each slot end scans the table and emits one report per user. Results of the RM a
 decoders become reports as well. All reports leave on ``m_rpt``.
 
 The submodules are ``cand_intake`` (classification and scaling), ``cand_queue`` (event
-queue), ``cand_hop`` (hop estimate), ``cand_head`` (queue head, LTE format 2 capture, slot
-close), ``cand_update`` (table read-modify-write), ``rpt_scan`` (slot-end scan and decisions)
-and ``rpt_output`` (output queue and stream). Their own types are in ``cand_pkg``. The
+queue), ``cand_hop`` (hop estimate), ``cand_vote`` (hop votes), ``cand_head`` (queue head,
+LTE format 2 capture, slot close), ``cand_update`` (table read-modify-write), ``rpt_scan``
+(slot-end scan and decisions) and ``rpt_output`` (output queue and stream). Their own types are in ``cand_pkg``. The
 reference model is ``model/eridanus_model/reports.py``.
 
 Configuration
@@ -49,15 +49,12 @@ monotonic in E.
 Cyclic-shift hop estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The cell's cyclic-shift hop is common to every user of a symbol, so we estimate it from all
-detections of the symbol together rather than from the strongest one. Each symbol gives a
-12-bin profile over the absolute cyclic shift. A detection adds the weight
-``{e16[15:11], e16[9:6]} + 1`` to the bin of its shift, with ``e16[9:6]`` taken as 0 when
-``e16[15:10]`` is 0 (E below 1,024). The weight is the energy's logarithm in steps of 1/16
-octave, monotonic in E and from 1 to 352. Bins saturate at 4,095, which holds eleven
-detections of the largest weight. The weight keeps strong users ahead of weak false
-detections and sets users of different energy apart. Two domains are kept, each with a
-reference profile taken from its reference symbol.
+The cell's cyclic-shift hop is common to every user of a symbol. Two estimates are formed
+for each symbol that needs one: a vote that pairs each detection with the detections of its
+own PRB and group in the reference symbol, and a profile that compares the symbol's energies
+over all PRBs with the reference symbol's. The vote is taken whenever any detection of the
+symbol found a partner, and the profile otherwise. Two domains are kept, each with its
+reference symbol.
 
 .. list-table::
    :header-rows: 1
@@ -88,35 +85,78 @@ reference profile taken from its reference symbol.
      - 0
      - reflection
 
-Detections of a reference symbol fill the reference profile, those of other symbols the
-current profile. A detection that finds the queue full still counts in the profile, so an
-overloaded symbol keeps its estimate. When the symbol end of a non-reference symbol arrives,
-the current profile R is compared with the domain's reference P for every k from 0 to 11:
+A detection of shift c is referred to the shift ``(c - k) mod 12`` of its first symbol under
+rotation, and ``(k - c) mod 12`` under reflection, where k is its symbol's estimate.
+Reference symbols use k = 0. Detections that find the queue full still count in both
+estimates, so an overloaded symbol keeps its estimate.
+
+Antenna signature. Each detection has a signature taken from the four 8-bit values that its
+class keeps (the scaled correlations, or bits 11 to 4 of the capture values of LTE format 2):
+
+* for each antenna, the level of its amplitude: with M and m the larger and the smaller of
+  ``|I|`` and ``|Q|``, the amplitude is ``max(M, M - M/8 + m/2)``, within -3% and +0.6% of
+  ``sqrt(I^2 + Q^2)``, and its level is ``32 p + f``, where p is the position of its leading
+  one and f the five bits below it (0 for a zero amplitude, at most 255);
+* the phase between the antennas in 1/32 turn: ant0's phase less ant1's, modulo 32. An
+  antenna's phase is ``8 q + s``, where q is the quadrant (0 for I > 0 and Q >= 0, then
+  counter-clockwise; 0 for I = Q = 0) and s the step within it. With u the part along the
+  quadrant's first axis and v the other (u = ``|I|`` in quadrants 0 and 2), j counts the
+  thresholds t of 25, 53 and 86 with ``128 min(u, v) >= t max(u, v)``, and s is j when
+  ``v <= u`` and 7 - j otherwise.
+
+The cover code, the data and the hop turn both antennas of a user alike, so a user's
+signature is the same in every symbol of its slot.
+
+Vote. The first 16 detections of a slot's reference symbols are listed with their domains,
+PRB, group, shift and signature; later ones are not listed. A detection of another symbol
+pairs with each listed detection of its domain on the same PRB and group, or, under
+reflection, on the mirrored PRB (carrier PRBs - 1 - PRB) in any group, since LTE group hopping
+changes the group between slots. The detector reports at most two detections of a PRB, so a
+detection has at most two partners. Each partner adds a vote to the hop k that refers the
+detection to the partner's shift s (k = ``(c - s) mod 12`` under rotation, ``(c + s) mod 12``
+under reflection). The vote is
+
+``min(a0, b0) + min(a1, b1) + 4 (16 - d)``
+
+with a and b the two detections' amplitude levels of each antenna and d the circular
+distance of their inter-antenna phases (0 to 16). Votes add into 12 scores that saturate at
+16,383, and the first k with the largest score is the estimate.
+
+For the true hop each detection pairs with its own user's reference detection, so the vote
+gains the full agreement of both signatures. A hop that refers a detection to another user's
+shift pairs two users' signatures, and loses by the difference of their antenna levels and
+by the distance of their inter-antenna phases. Users of different PRBs or groups never pair.
+Users of one PRB and group whose channels differ in either antenna's amplitude or in the
+phase between the antennas are thus kept apart whatever their energies. Users of one PRB and
+group whose channel vectors are alike up to a common factor (equal levels on both antennas
+and an inter-antenna phase within about one step, 11.25 degrees) still score alike, and the
+first k wins.
+
+Profile. Each symbol gives a 12-bin profile over the absolute cyclic shift. A detection adds
+the weight ``{e16[15:11], e16[9:6]} + 1`` to the bin of its shift, with ``e16[9:6]`` taken as
+0 when ``e16[15:10]`` is 0 (E below 1,024). The weight is the energy's logarithm in steps of
+1/16 octave, monotonic in E and from 1 to 352. Bins saturate at 4,095. Detections of a
+reference symbol fill the domain's reference profile P, those of other symbols the current
+profile R. At the symbol end R is compared with P for every k from 0 to 11:
 
 * rotation, ``score(k) = sum over c of min(P[c], R[(c + k) mod 12])``
 * reflection, ``score(k) = sum over c of min(P[c], R[(k - c) mod 12])``
 
-The first k with the largest score is the symbol's estimate, and the current profile is then
-cleared. A detection of shift c is referred to the shift ``(c - k) mod 12`` of its first
-symbol under rotation, and ``(k - c) mod 12`` under reflection. Reference symbols use k = 0.
-All profiles are cleared when an event of a new slot arrives. The comparison takes three bins
-a cycle, so it takes 50 cycles. A symbol end that arrives while one runs gets k = 0, which
-cannot happen while a symbol lasts at least one PRB's passes (72 cycles at 60 lanes).
+and the first k with the largest score is the profile's estimate. The profile cannot tell
+apart hops that leave the whole profile unchanged; it serves symbols whose detections have
+no partner in the reference list.
+
+Timing. The vote trails the intake by four cycles. The scores and the current profile are
+cleared when the symbol end arrives, and all lists, profiles and scores when an event of a
+new slot arrives. The comparison takes three bins a cycle, so an estimate takes 50 cycles,
+and the vote scores, frozen at the symbol end, are compared in step with the profile's. A
+symbol end that arrives while one runs gets k = 0, which cannot happen while a symbol lasts
+at least one PRB's passes (72 cycles at 60 lanes).
 
 The estimate is known only at the symbol end, so detections of a non-reference symbol wait at
 the queue head until their symbol's estimate is ready. The queue therefore holds all
 detections of such a symbol at once, which limits a symbol to 16 waiting detections (15 in
 the queue and one at its head).
-
-Users are told apart by their energy. Two users at shifts 0 and 6 of the start symbol,
-weighted a and b there and a' and b' in a symbol hopped by k, score min(a, a') + min(b, b')
-at k and min(a, b') + min(b, a') at k + 6. The first is larger by min(a, a') - max(b, b')
-when both weights of one user exceed both of the other's, so users 0.5 dB apart (2.6 steps)
-are kept apart unless a symbol's energy spread closes that gap. The estimate cannot tell
-apart hops that leave the whole profile unchanged, that is users 6, 4 or 3 shifts apart
-whose weights are equal within a step, for example users of equal energy. The first k then
-wins, and in every symbol with a larger true hop each user's detections are referred to the
-other's shift and accumulated in its entries.
 
 Event queue
 ~~~~~~~~~~~

@@ -45,6 +45,8 @@ F0_PAYLOAD_BITS = 38
 COUNTER_LIMIT = 0xFFFF                           # drop and miss counters stop here
 WEIGHT_FRACTION = 4                              # profile weight steps of 1/16 octave
 BIN_LIMIT = 4095                                 # profile bins saturate here
+REFERENCE_ENTRIES = 16                           # reference detections kept for the vote
+VOTE_LIMIT = 0x3FFF                              # vote scores saturate here
 
 # DETECTION CLASSES
 CLASS_F0 = 0
@@ -219,6 +221,62 @@ def estimate(reference, current, reflect):
     return best_k
 
 
+def amplitude_level(i, q):
+    """log2 of one antenna's amplitude in 1/32 octave, 0 to 255, from its 8-bit parts.
+
+    The amplitude is max(M, M - M/8 + m/2) of the larger and smaller part magnitudes M and m,
+    within -3% and +0.6% of the true one, and the level takes the five bits below its leading
+    one as the fraction.
+    """
+    a, b = abs(i), abs(q)
+    major, minor = max(a, b), min(a, b)
+    amplitude = max(major, major - (major >> 3) + (minor >> 1))
+    if amplitude == 0:
+        return 0
+    top = amplitude.bit_length() - 1
+    return (top << 5) | (((amplitude << 5) >> top) & 31)
+
+
+PHASE_STEPS = 32                                 # inter-antenna phase in 1/32 turn
+PHASE_WEIGHT = 4                                 # vote per step of phase agreement
+TAN_STEPS = (25, 53, 86)                         # 128 tan(11.25, 22.5, 33.75 degrees)
+
+
+def phase_step(i, q):
+    """Phase of i + jq in 1/32 turn, 0 to 31, from the signs and exact comparisons."""
+    if i > 0 and q >= 0:
+        quadrant = 0
+    elif i <= 0 and q > 0:
+        quadrant = 1
+    elif i < 0 and q <= 0:
+        quadrant = 2
+    elif i >= 0 and q < 0:
+        quadrant = 3
+    else:
+        quadrant = 0
+    u, v = (abs(i), abs(q)) if quadrant in (0, 2) else (abs(q), abs(i))
+    upper = v > u
+    if upper:
+        u, v = v, u
+    step = sum(1 for t in TAN_STEPS if (v << 7) >= u * t)
+    return 8 * quadrant + (7 - step if upper else step)
+
+
+def signature(parts):
+    """(ant0 level, ant1 level, inter-antenna phase) of a detection's four 8-bit parts."""
+    a0i, a0q, a1i, a1q = parts
+    theta = (phase_step(a0i, a0q) - phase_step(a1i, a1q)) % PHASE_STEPS
+    return amplitude_level(a0i, a0q), amplitude_level(a1i, a1q), theta
+
+
+def vote_weight(reference, detection):
+    """Vote of a detection for the hop that refers it to a reference detection."""
+    distance = (reference[2] - detection[2]) % PHASE_STEPS
+    distance = min(distance, PHASE_STEPS - distance)
+    return (min(reference[0], detection[0]) + min(reference[1], detection[1])
+            + PHASE_WEIGHT * (PHASE_STEPS // 2 - distance))
+
+
 # RECORDS
 
 @dataclass
@@ -250,6 +308,7 @@ class Entry:
     x: tuple = (0, 0, 0, 0)                      # sat8(c >>> corr_shift)
     e16: int = 0
     c16: tuple = (0, 0, 0, 0)                    # sat12(c >>> capture_shift), 3 low bits cleared
+    signature: tuple = (0, 0, 0)                 # ant0 level, ant1 level, inter-antenna phase
 
 
 @dataclass
@@ -390,6 +449,9 @@ class ReportUnit:
         self.tail_slot = None
         self.current = [0] * 12
         self.reference = [[0] * 12, [0] * 12]
+        self.listed = []                         # (domains, prb, group, shift, signature)
+        self.votes = [0] * 12
+        self.voted = False
         self.hop = [0] * SYMBOLS
         self.hop_valid = [False] * SYMBOLS
         self.queue = []
@@ -409,6 +471,9 @@ class ReportUnit:
         if self.tail_slot is None or event.slot != self.tail_slot:
             self.current = [0] * 12
             self.reference = [[0] * 12, [0] * 12]
+            self.listed = []
+            self.votes = [0] * 12
+            self.voted = False
         self.tail_slot = event.slot
 
         if event.kind == EVENT_SYMBOL_END:
@@ -440,12 +505,14 @@ class ReportUnit:
         else:
             return None
         corr = (event.ant0_i, event.ant0_q, event.ant1_i, event.ant1_q)
+        x = tuple(scale(c, cfg.corr_shift, 8) for c in corr)
+        c16 = tuple(scale(c, cfg.capture_shift, 12) & ~7 for c in corr)
+        # the signature takes the values that the class keeps, 8 bits of a capture value
+        parts = tuple(c >> 4 for c in c16) if cls == CLASS_F2 else x
         return Entry(
             kind=EVENT_DETECTION, slot=event.slot, symbol=symbol, cls=cls, prb=event.prb,
-            group=event.group, shift=event.shift,
-            x=tuple(scale(c, cfg.corr_shift, 8) for c in corr),
-            e16=energy16(event.energy),
-            c16=tuple(scale(c, cfg.capture_shift, 12) & ~7 for c in corr),
+            group=event.group, shift=event.shift, x=x, e16=energy16(event.energy), c16=c16,
+            signature=signature(parts),
         )
 
     def _profile(self, entry):
@@ -464,6 +531,41 @@ class ReportUnit:
         for domain in domains:
             bins = self.reference[domain] if domain in references else self.current
             bins[entry.shift] = min(BIN_LIMIT, bins[entry.shift] + weight)
+        self._vote(entry, [d for d in domains if d in references], [d for d in domains if d not in references])
+
+    def _vote(self, entry, listed, voting):
+        """List a reference detection, or let another detection vote for the hops that refer it to
+        the listed detections of its PRB and group (LTE second slot: of its mirrored PRB)."""
+        cfg = self.cfg
+        if listed:
+            if len(self.listed) < REFERENCE_ENTRIES:
+                self.listed.append((tuple(listed), entry.prb, entry.group, entry.shift, entry.signature))
+            return
+        if not voting:
+            return
+        domain = voting[0]
+        mirrored = cfg.lte and domain == 1
+        matched = []
+        for domains, prb, group, shift, sig in self.listed:
+            if domain not in domains:
+                continue
+            if mirrored:
+                if prb != (cfg.prbs - 1 - entry.prb) & 0x1FF:
+                    continue
+                k = (entry.shift + shift) % 12
+            else:
+                if prb != entry.prb or group != entry.group:
+                    continue
+                k = (entry.shift - shift) % 12
+            matched.append((k, vote_weight(sig, entry.signature)))
+        # The detector reports at most two detections of a PRB, so the first and the last
+        # matching listed detections are all that can match. Were both hops the same, the
+        # first vote would count alone.
+        votes = matched[:1] + [vote for vote in matched[1:][-1:] if vote[0] != matched[0][0]]
+        for k, weight in votes:
+            self.votes[k] = min(VOTE_LIMIT, self.votes[k] + weight)
+        if matched:
+            self.voted = True
 
     def _symbol_end(self, symbol):
         if symbol > LAST_SYMBOL:
@@ -472,9 +574,14 @@ class ReportUnit:
         if mode is None:
             return
         domain, reflect = mode
-        self.hop[symbol] = estimate(self.reference[domain], self.current, reflect)
+        if self.voted:
+            self.hop[symbol] = self.votes.index(max(self.votes))
+        else:
+            self.hop[symbol] = estimate(self.reference[domain], self.current, reflect)
         self.hop_valid[symbol] = True
         self.current = [0] * 12
+        self.votes = [0] * 12
+        self.voted = False
 
     # HEAD
 

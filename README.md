@@ -180,6 +180,12 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
 - The hop estimate weighs each detection by its log energy in 1/16-octave steps (commit
   4d0c465; `cand_hop`, `cand_intake`, `cand_pkg`), because a weight of the energy's top
   exponent bits gave users of similar power the same weight.
+- The hop estimate votes each detection for the hops that refer it to the start symbol's
+  detections of its PRB and group, weighted by their antenna signatures (new unit
+  `cand_vote`; `cand_hop`, `cand_intake`, `cand_pkg`, `uci_reports`), because the energy
+  profile alone exchanged format 1 users of equal energy 6, 4 or 3 shifts apart and made up
+  users that nobody sent. The candidates and reports unit grew by about 5,600 synthesized
+  cells.
 
 ## Flat timing
 
@@ -210,12 +216,11 @@ times the whole layout at once.
   held and kept slots bind (`nr_f2_eight`, `nr_f2_rm`) state the held slots themselves and
   rest on margins measured at 24 lanes only. Kept slots are not made to bind on LTE format 2,
   and the peak count of slots in use is not compared.
-- Hop estimate: users 6, 4 or 3 shifts apart whose energies are equal within a 1/16-octave
-  step still cannot be told apart, and their symbols are then summed into each other's
-  entries. In the model, users at 0 and 6 with 3,600 and 3,400 of amplitude still fail 1 of 50
-  seeds under each hop pattern, and users of equal energy 19 of 20 (Specification, Candidates
-  and reports, Cyclic-shift hop estimate; [Release 1.5](runs/release_1_5.rst)). Finding the
-  hop from the cell's hopping identity, as the plan's second review proposed, is not built.
+- Hop estimate: users of one PRB and group whose channel vectors are alike up to a common
+  factor (equal amplitude on both antennas and an inter-antenna phase within about one
+  11.25-degree step) still tie in the hop vote, and the first hop wins (Specification,
+  Candidates and reports, Cyclic-shift hop estimate). Finding the hop from the cell's hopping
+  identity, as the plan's second review proposed, is not built.
 - Clock tree: the new netlist gave a different tree. Skew of `clk` is 54.2 ps at SS and 47.2
   ps at FF, against 40.2 and 30.0 in release 1.4 and the aims of 34.1 and 30; the registers on
   port paths lie 17.0 ps from the mean arrival against the aim of 14.6. No run went into it.
