@@ -1193,6 +1193,12 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - Dropped, counted in word 0x16 and flagged on bit 6. The hop estimate still counts
        them.
      - not tested
+   * - More than 16 detections in the reference symbols of a slot
+     - The hop vote lists the first 16. Detections of later symbols whose PRB and group have
+       no listed detection do not vote, and a symbol none of whose detections votes takes the
+       hop of the energy profile (Specification, Candidates and reports, Cyclic-shift hop
+       estimate). Nothing is counted.
+     - ``table_full`` (64 format 1 users in their first symbol)
    * - A ninth LTE format 2 user in a subframe, or a second detection of one symbol
      - Not captured, counted in word 0x17 and flagged on bit 7. The soft path's word 0x1B
        does not count it.

@@ -112,12 +112,17 @@ The plan's correlator estimate is at 48 lanes. At 24 lanes it scales to 22,700 (
 the rotator bank and 24 lanes of 800), and the first total to 66,800. The plan's detector
 row also held the candidate table, cover-code combining and the format 0 and 1 decisions,
 which sit in candidates and reports, so those two units compare best together (13,400
-planned, 38,234 now). The largest differences have these causes:
+planned, 44,860 in the synthesis of commit 3c82958). The largest differences have these
+causes:
 
 * The detector squares the full 24-bit accumulators in four pipelined squarers per row and
   keeps the two strongest shifts with their accumulators, because the arithmetic
   requirement asks for exact truncated 32-bit energies. With scaled energies it had 12,721
   cells in the netlist of run ``signoff-clean-4`` (96,626 cells in all).
+* Candidates and reports hold the hop vote (Candidates and reports, Cyclic-shift hop
+  estimate): the list of 16 reference detections, the two partners' votes and 12 scores with
+  their frozen copies. The unit has 18,535 cells in the synthesis of commit 3c82958, against
+  12,873 without the vote.
 * The polar decoder's eight list paths take 12,830 cells, mostly the 8:1 crossbar of 64-bit
   words that lazy path copying needs in each path. Its two reliability tables are logic,
   because no SRAM word is free at N = 1024 (run record "Area of the polar decoder and the
