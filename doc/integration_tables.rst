@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py /var/cache/eridanus-rel10/eridanus --signoff /var/cache/eridanus-rel10/signoff/eridanus --run 'signoff-release-10, 15f8efe'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py /var/cache/eridanus-rel11/eridanus --signoff /var/cache/eridanus-rel11/signoff/eridanus --run 'signoff-release-11, e481e9c'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-10, 15f8efe)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-10, 15f8efe)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-10, 15f8efe)
+.. list-table:: Forward pins against their RE input pins (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-10, 15f8efe)
+.. list-table:: Supply pins of the abstract, um (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-10, 15f8efe)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-10, 15f8efe)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - clock
@@ -205,64 +205,64 @@
      - worst slew
    * - ``clk``
      - SS
-     - 25,779
-     - 265.2
-     - 284.0
-     - 319.4
-     - 54.2
-     - 6 to 9
-     - 65.3
+     - 26,998
+     - 279.4
+     - 298.6
+     - 325.7
+     - 46.3
+     - 6 to 8
+     - 50.7
    * - ``clk``
      - TT
-     - 25,779
-     - 199.9
-     - 214.8
-     - 248.0
-     - 48.1
-     - 6 to 9
-     - 54.6
+     - 26,998
+     - 207.8
+     - 225.2
+     - 245.2
+     - 37.4
+     - 6 to 8
+     - 39.2
    * - ``clk``
      - FF
-     - 25,779
-     - 163.1
-     - 177.3
-     - 210.3
-     - 47.2
-     - 6 to 9
-     - 50.7
+     - 26,998
+     - 167.8
+     - 185.9
+     - 202.7
+     - 34.9
+     - 6 to 8
+     - 37.0
    * - ``ring_clk``
      - SS
      - 113
-     - 84.5
-     - 85.0
-     - 85.4
-     - 0.9
+     - 83.9
+     - 84.3
+     - 84.9
+     - 1.0
      - 3 to 3
-     - 14.6
+     - 15.2
    * - ``ring_clk``
      - TT
      - 113
-     - 63.9
-     - 64.3
-     - 64.6
-     - 0.7
+     - 63.2
+     - 63.7
+     - 64.2
+     - 1.0
      - 3 to 3
-     - 10.6
+     - 11.3
    * - ``ring_clk``
      - FF
      - 113
-     - 52.8
-     - 53.3
-     - 53.6
+     - 52.1
+     - 52.5
+     - 52.9
      - 0.8
      - 3 to 3
-     - 9.1
+     - 10.0
 
 .. end clock-trees
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-10, 15f8efe)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - clock
@@ -270,19 +270,19 @@
      - largest distance
    * - ``clk``
      - SS
-     - 16.3
+     - 16.2
    * - ``clk``
      - TT
-     - 14.9
+     - 12.2
    * - ``clk``
      - FF
-     - 14.2
+     - 11.0
    * - ``ring_clk``
      - SS
-     - 0.4
+     - 0.5
    * - ``ring_clk``
      - TT
-     - 0.3
+     - 0.5
    * - ``ring_clk``
      - FF
      - 0.4
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-10, 15f8efe)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - chain
@@ -444,92 +444,92 @@
      - ``scan_out`` pin
    * - 0
      - ``clk``
-     - 1,717
-     - inverted
+     - 1,798
+     - same polarity
      - M5 x 129.084
      - M7 x 150.800
    * - 1
      - ``clk``
-     - 1,717
+     - 1,799
      - inverted
      - M7 x 130.192
      - M5 x 151.932
    * - 2
      - ``clk``
-     - 1,718
+     - 1,798
      - same polarity
      - M5 x 131.340
      - M7 x 153.040
    * - 3
      - ``clk``
-     - 1,717
+     - 1,799
      - inverted
      - M7 x 132.496
      - M5 x 154.236
    * - 4
      - ``clk``
-     - 1,717
+     - 1,799
      - inverted
      - M5 x 133.644
      - M7 x 155.344
    * - 5
      - ``clk``
-     - 1,718
+     - 1,798
      - same polarity
      - M7 x 134.800
      - M5 x 156.492
    * - 6
      - ``clk``
-     - 1,717
+     - 1,799
      - inverted
      - M5 x 135.948
      - M7 x 157.648
    * - 7
      - ``clk``
-     - 1,717
-     - inverted
+     - 1,798
+     - same polarity
      - M7 x 137.040
      - M5 x 158.796
    * - 8
      - ``clk``
-     - 1,718
-     - same polarity
+     - 1,799
+     - inverted
      - M5 x 138.204
      - M7 x 159.952
    * - 9
      - ``clk``
-     - 1,717
+     - 1,799
      - inverted
      - M7 x 139.344
      - M5 x 161.052
    * - 10
      - ``clk``
-     - 1,717
-     - inverted
+     - 1,798
+     - same polarity
      - M5 x 140.508
      - M7 x 162.192
    * - 11
      - ``clk``
-     - 1,718
-     - same polarity
+     - 1,799
+     - inverted
      - M7 x 141.648
      - M5 x 163.356
    * - 12
      - ``clk``
-     - 1,717
-     - inverted
+     - 1,798
+     - same polarity
      - M5 x 142.764
      - M7 x 164.496
    * - 13
      - ``clk``
-     - 1,717
+     - 1,799
      - inverted
      - M7 x 143.952
      - M5 x 165.660
    * - 14
      - ``clk``
-     - 1,718
-     - same polarity
+     - 1,799
+     - inverted
      - M5 x 145.068
      - M7 x 166.800
    * - 15
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power at SS (0.63 V, 100 C), against 3% (18.9 mV) (signoff-release-10, 15f8efe)
+.. list-table:: Static IR drop of the block at the workload's power at SS (0.63 V, 100 C), against 3% (18.9 mV) (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - rail
@@ -554,22 +554,22 @@
      - left to the chip
    * - VDD
      - 3.1
-     - 12.0
-     - 1.91%
-     - 6.9
-     - 1.09%
+     - 12.8
+     - 2.04%
+     - 6.1
+     - 0.96%
    * - VSS
-     - 3.0
-     - 13.0
-     - 2.06%
-     - 5.9
-     - 0.94%
+     - 3.1
+     - 13.1
+     - 2.07%
+     - 5.8
+     - 0.93%
 
 .. end ir-drop
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V (signoff-release-10, 15f8efe)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - rail
@@ -578,43 +578,43 @@
      - worst drop (mV)
      - worst drop
    * - VDD
-     - 551
-     - 14.5
-     - 209.0
-     - 29.83%
+     - 564
+     - 15.0
+     - 319.0
+     - 45.62%
    * - VSS
-     - 551
-     - 14.1
-     - 158.0
-     - 22.51%
+     - 564
+     - 14.8
+     - 235.0
+     - 33.57%
 
 .. end ir-estimate
 
 .. begin power
 
-.. list-table:: Power of the workload at SS (0.63 V, 100 C), mW (signoff-release-10, 15f8efe)
+.. list-table:: Power of the workload at SS (0.63 V, 100 C), mW (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 101.5
+     - 102.2
    * - SRAMs (estimate)
      - 51.3
    * - flops
-     - 25.8
+     - 26.1
    * - logic
-     - 14.5
+     - 14.6
    * - clock tree
-     - 9.8
+     - 10.2
    * - leakage, part of the above
-     - 5.0
+     - 5.1
 
 .. end power
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-10, 15f8efe)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - clock
@@ -622,31 +622,31 @@
      - TT
      - FF
    * - ``clk``
-     - 265.5
-     - 200.9
-     - 165.9
+     - 279.3
+     - 210.8
+     - 174.1
    * - ``ring_clk``
-     - 79.4
-     - 60.2
-     - 50.0
+     - 78.9
+     - 59.7
+     - 49.3
 
 .. end mean-arrival
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-10, 15f8efe)
+.. list-table:: Views in the build's views folder, MB (signoff-release-11, e481e9c)
    :header-rows: 1
 
    * - file
      - size
    * - ``eridanus.gds``
-     - 201.7
+     - 206.9
    * - ``eridanus.lef``
      - 0.1
    * - ``eridanus.v``
-     - 24.4
+     - 25.4
    * - ``eridanus.spef``
-     - 225.9
+     - 235.4
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``
