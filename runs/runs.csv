@@ -55,3 +55,5 @@ fix-2,2026-12-25,4d0c465,RTL with all seven faults mended,6_final and signoff --
 fix-3,2026-12-25,bbbd067,fix-2 with the ECO reading the constraints again after each extraction,6_final and signoff --only (flow setup 13.9 hold 7.1 ps; sign-off setup 14.2 hold 7.0 ps),14.2,0,7.0,,0,114827,
 signoff-release-9,2026-12-25,48a9b29,RTL LANES=24 with seven faults mended (release bars),signoff FAIL: crossings and record (27 passed; 101.45 mW at SS; setup 14.2 hold 7.0 ps; IR at SS 2.06% VSS; 4712 hold buffers),14.2,0,7.0,0,0,114827,
 signoff-release-10,2026-12-25,15f8efe,RTL LANES=24 with seven faults mended (release bars),signoff PASS (29 passed) and the own checks of make signoff passed; DEF byte-equal to signoff-release-9 (101.45 mW at SS; setup 14.2 hold 7.0 ps; IR at SS 2.06% VSS; 4712 hold buffers),14.2,0,7.0,0,0,114827,
+vote-1,2026-12-25,3c82958,RTL LANES=24 with the hop vote,6_final and signoff --only (flow setup 13.6 hold 7.1 ps; sign-off setup 14.4 hold 6.7 ps; 102.21 mW at SS; 132713 placed cells; skew 46.3 SS; record renewed),14.4,0,6.7,567,0,119060,21148
+signoff-release-11,2026-12-25,e481e9c,RTL LANES=24 with the hop vote (release bars),signoff PASS (29 passed) and the own checks of make signoff passed; DEF byte-equal to vote-1 (102.21 mW at SS; setup 14.4 hold 6.7 ps; IR at SS 2.07% VSS; 3687 hold buffers; mutants 27 of 30 and 19 of 20),14.4,0,6.7,567,0,119060,21148

@@ -14,29 +14,32 @@ times on the chip.
 
 ![Clock tree: the routed clock nets with their buffers and gates over the macros](runs/eridanus_clock.png)
 
-The pictures are of the layout of run `signoff-release-10` (release 1.5), drawn by `make image` in its build.
+The pictures are of the layout of run `signoff-release-11` (release 1.6), drawn by `make image` in its build.
 
-**Status.** Release 1.5 (commit 15f8efe, run `signoff-release-10`) is signed off: `make
-signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone of 15f8efe with an empty build
+**Status.** Release 1.6 (commit e481e9c, run `signoff-release-11`) is signed off: `make
+signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone of e481e9c with an empty build
 folder ended `SIGNOFF PASS eridanus: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults` after 2 h 29 min, and the own checks that `make signoff` runs after it (scan
-shift through all 16 chains, the four-state check on the synthesized and the routed netlist,
-and the three equivalence proofs, each exit 0) passed in the same run, 2 h 43 min in all.
-Release 1.5 is release 1.4 with seven faults of the RTL mended, each with a bench case that
-fails on release 1.4, the static drop judged at SS and the scan enable timed in mode shift.
-Its DEF is byte-equal to those of the earlier run `signoff-release-9` (commit 48a9b29, which
-failed crossings and record through faults of the sign-off configuration and record, mended
-in bb65c6a and 9ad9e87) and of the working run `fix-3`. Records [Release 1.5](runs/release_1_5.rst), [Release
-1.4](runs/release_1_4.rst), [Hold buffers and clock tree of release 1.3](runs/clock_hold_breakdown.rst),
-[Release 1.3](runs/release_1_3.rst), [Power recovery](runs/power_recovery.rst), [Release
-1.2](runs/release_1_2.rst) and [Release 1.1](runs/release_1_1.rst). Aims missed in release
-1.5 are listed below with their figures: the skew of `clk` (54.2 ps at SS, 47.2 ps at FF),
-the port registers (17.0 ps against 14.6) and DRC coverage.
+levels, faults` 2 h 59 min after the start, and the own checks that `make signoff` runs after
+it (scan shift through all 16 chains, the four-state check on the synthesized and the routed
+netlist, and the three equivalence proofs, each exit 0) passed in the same run, 3 h 17 min in
+all. Release 1.6 is release 1.5 with the hop estimate mended: each detection votes
+for the hops that refer it to the start symbol's detections of its PRB and group, weighted by
+their antenna signatures, so format 1 users of equal energy 6, 4 or 3 shifts apart keep their
+own symbols. Four bench cases that fail on release 1.5 pass on it. Its final DEF is byte-equal
+to that of the working build `vote-1`. Records [Release 1.6](runs/release_1_6.rst), [Release
+1.5](runs/release_1_5.rst), [Release 1.4](runs/release_1_4.rst), [Hold buffers and clock tree
+of release 1.3](runs/clock_hold_breakdown.rst), [Release 1.3](runs/release_1_3.rst), [Power
+recovery](runs/power_recovery.rst), [Release 1.2](runs/release_1_2.rst) and [Release
+1.1](runs/release_1_1.rst). Aims missed in release 1.6 are listed below with their figures:
+the skew of `clk` (46.3 ps at SS, 34.9 ps at FF), the port registers (16.2 ps against 14.6),
+the first global route (567 gcell edges against 540), the placed cells (132,713 against
+129,000) and DRC coverage.
 
 Releases are named by commit, since a checkout of the landed branch carries no tags:
 
 | release | commit | run | supply grid |
 |---|---|---|---|
+| 1.6 | e481e9c | `signoff-release-11` | as 1.1; hop estimate votes by PRB, group and antenna signature |
 | 1.5 | 15f8efe | `signoff-release-10` | as 1.1; seven RTL faults mended, drop at SS, scan_en timed in mode shift |
 | 1.4 | 32ec302 | `signoff-release-8` | as 1.1; clock tree planned, hold repaired on the routed stages (4,101 hold buffers against 10,448) |
 | 1.3 | 2d13d87 | `signoff-release-7` | as 1.1; SRAM and configuration word clock gates (110.4 mW against 151.8 mW) |
@@ -44,44 +47,43 @@ Releases are named by commit, since a checkout of the landed branch carries no t
 | 1.1 | 6c2b01b | `signoff-release-5` | M8 and M9, via stacks only |
 | 1.0 | c3637d7 | `signoff-release-4` | M8 and M9 over thin M7 straps ([Release 1.0](runs/release.rst)) |
 
-To build an earlier release, clone the repository, check out its commit (15f8efe for release 1.5, 32ec302 for release 1.4, 2d13d87 for release
-1.3, 9b44ffc for release 1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
+To build an earlier release, clone the repository, check out its commit (e481e9c for release
+1.6, 15f8efe for release 1.5, 32ec302 for release 1.4, 2d13d87 for release 1.3, 9b44ffc for release 1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
 SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those of its run.
 
 ## Targets and results
 
-Figures come from run `signoff-release-10`, `make signoff` with the release bars from a clean
-clone of commit 15f8efe (release 1.5),
-unless the last column says otherwise (records in [runs](runs/), [Release
-1.5](runs/release_1_5.rst) and the earlier release records). Release 1.4's figures are in
-parentheses. `LANES` = 24.
+Figures come from run `signoff-release-11`, `make signoff` with the release bars from a clean
+clone of commit e481e9c (release 1.6), unless the last column says otherwise (records in
+[runs](runs/), [Release 1.6](runs/release_1_6.rst) and the earlier release records). Release
+1.5's figures are in parentheses. `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-10 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.2 ps (func; +14.2), +4,107 ps (shift, now with `scan_en` free) | signoff-release-10 |
-| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +7.0 ps (FF; +6.8), +18.0 ps (SS; +21.0) | signoff-release-10 |
-| hold buffers | aim <= 7,000 | 4,712 (4,101) | fix-3 build (same DEF), `make clock-breakdown` |
-| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 54.2 ps at SS (40.2), missed; 48.1 ps at TT (31.7); 47.2 ps at FF (30.0), missed | signoff-release-10 build |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-10 |
-| registers on port paths to mean clock arrival, mode func | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 17.0 ps (15.3), aim missed | signoff-release-10 |
-| clock-pin slew at TT | 60 ps | 54.5 ps (41.0) | signoff-release-10 |
-| SLVT share of cells | <= 25% | 16.0% (20,504 of 127,998) | signoff-release-10, `make checks` |
-| static IR drop per rail at SS (0.63 V, 100 C), feed points 40 um apart at most | <= 3%, 18.9 mV | 2.06% VSS (13.0 mV), 1.91% VDD (12.0 mV); estimate, SRAMs typical only (release 1.4 at SS: 1.99%, 12.5 mV) | signoff-release-10 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-11 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.4 ps (func; +14.2), +4,136 ps (shift; +4,107) | signoff-release-11 |
+| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +6.7 ps (FF; +7.0), +20.1 ps (SS; +18.0) | signoff-release-11 |
+| hold buffers | aim <= 7,000 | 3,687 (4,712) | vote-1 build (same DEF), `make clock-breakdown` |
+| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 46.3 ps at SS (54.2), missed; 37.4 ps at TT (48.1); 34.9 ps at FF (47.2), missed | vote-1 build (same DEF) |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-11 |
+| registers on port paths to mean clock arrival, mode func | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 16.2 ps (17.0), aim missed | vote-1 build (same DEF), `make clock-report` |
+| clock-pin slew at TT | 60 ps | 39.2 ps (54.5) | vote-1 build (same DEF), `make clock-report` |
+| SLVT share of cells | <= 25% | 16.6% (22,012 of 132,713) | vote-1 build (same DEF), `make checks` |
+| static IR drop per rail at SS (0.63 V, 100 C), feed points 40 um apart at most | <= 3%, 18.9 mV | 2.07% VSS (13.1 mV), 2.04% VDD (12.8 mV); estimate, SRAMs typical only (release 1.5: 2.06%, 13.0 mV) | signoff-release-11 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | signoff-release-10, `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | signoff-release-10, `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 127,998 (125,116; 114,827 synthesized) | signoff-release-10 |
-| gcell edges over capacity, first global route and after repair | aim <= 540 | 476 and 419 (473 and 421) | signoff-release-10 build, route log |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-10 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in 15 further draws; 377 windows in all, 73 not checked) | signoff-release-10; further draws in [Release 1.5](runs/release_1_5.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-10 |
-| coverage, lines and branches | >= 90% | 98.6%, 97.1% | signoff-release-10 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | signoff-release-10 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-10, `make signoff` |
-| power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 101.5 mW, of it 51.3 mW SRAMs (estimate); release 1.4 at SS 100.1 mW, at TT 109.1 mW | signoff-release-10 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | vote-1 build (same DEF), `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | vote-1 build (same DEF), `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 132,713 (127,998; 119,060 synthesized), aim missed | signoff-release-11 |
+| gcell edges over capacity, first global route and after repair | aim <= 540 | 567 and 529 (476 and 419), first global route over the aim | vote-1 build (same DEF), route log |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-11 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in 6 further draws; 310 windows in all, 140 not checked) | signoff-release-11; further draws in [Release 1.6](runs/release_1_6.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-11 |
+| coverage, lines and branches | >= 90% | 98.7%, 97.1% | signoff-release-11 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-release-11 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-11, `make signoff` |
+| power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 102.2 mW (estimate; release 1.5: 101.5 mW) | signoff-release-11 |
 
 ## Building and testing
 
@@ -116,10 +118,11 @@ and with two jobs in place of three 1,937 s.
 The sizing parameter `LANES` sets the correlator's rows of 12 lanes. At the smallest lane count
 in range, 24, the block tests one RE pair against all 360 hypotheses every 15 cycles, within
 the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis of the release commit gives
-113,373 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
+119,060 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
 The cell budget of each unit is restated in the specification (Cell budgets) from the
 synthesis of commit 134ab5f, 114,217 cells; releases 1.1 and 1.2 are 974 cells under it, and
-release 1.3, with its 35 new clock gates, 844.
+release 1.3, with its 35 new clock gates, 844. Release 1.6, with the hop vote, is 4,843 cells
+over it.
 
 ## RTL freeze
 
@@ -194,10 +197,11 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: the block has 127,998 placed cells (114,827 synthesized) at the smallest lane count,
-  against about 86,000 planned. The exact detector energies of the arithmetic requirement
-  took the detector from 12,721 to 26,636 synthesized cells, and the correlator grew by
-  2,700 cells because the detector now reads the upper accumulator bits. The budgets are
+- Size: the block has 132,713 placed cells (119,060 synthesized) at the smallest lane count,
+  against about 86,000 planned and the aim of 129,000. The exact detector energies of the
+  arithmetic requirement took the detector from 12,721 to 26,636 synthesized cells, the
+  correlator grew by 2,700 cells because the detector now reads the upper accumulator bits,
+  and the hop vote of release 1.6 took candidates and reports from 12,873 to 18,535. The budgets are
   restated per unit in the specification (Cell budgets); closing the gap to the plan needs
   architecture changes ([Area of the polar decoder and the correlator lanes](runs/area.rst)).
   The synthesized count is past the 110,000 cells near which the sign-off command's memory
@@ -221,9 +225,10 @@ times the whole layout at once.
   11.25-degree step) still tie in the hop vote, and the first hop wins (Specification,
   Candidates and reports, Cyclic-shift hop estimate). Finding the hop from the cell's hopping
   identity, as the plan's second review proposed, is not built.
-- Clock tree: the new netlist gave a different tree. Skew of `clk` is 54.2 ps at SS and 47.2
-  ps at FF, against 40.2 and 30.0 in release 1.4 and the aims of 34.1 and 30; the registers on
-  port paths lie 17.0 ps from the mean arrival against the aim of 14.6. No run went into it.
+- Clock tree: each new netlist gives a different tree. Skew of `clk` is 46.3 ps at SS and
+  34.9 ps at FF (54.2 and 47.2 in release 1.5, 40.2 and 30.0 in release 1.4), against the aims
+  of 34.1 and 30; the registers on port paths lie 16.2 ps from the mean arrival against the aim
+  of 14.6. No run went into it.
   In release 1.4 the best tree (`tree-1`, 25.3 ps at SS) came at 659 gcell edges over
   capacity, and the ECO's moves of clock cells beside the SRAMs, which the static drop needs,
   cost about 7 ps ([Release 1.4](runs/release_1_4.rst)).
@@ -253,30 +258,31 @@ times the whole layout at once.
   RM decoder basis equal the model's (Verification, section "Standard tables"). Of the
   1,080 changes of one entry to another phi value in each table, 8 (NR) and 99 (LTE) would
   keep every property.
-- Mutants: of the draw over all modules 26 of 30 are caught (the bar), and of the control
-  draw 19 of 20. The clock gates of release 1.3 renumbered the draw; the survivors are the
-  same faults. Survivors: mutant 4 (proved equal by the equivalence checker in a scratch
-  run), 14 (shows only after 262,143 reports), 26 (changes only the order of table reports,
-  which the interface leaves free) and 29 (one LSB of a rotated sample where a sum lies
-  within 4 of a rounding step, which no report shows); in the control draw 91 (proved equal
-  by an open model checker after the equivalence checker ended without an answer). Mutants
-  14 and 29 are caught by unit tests that CI runs (report count and RE path), not by the
-  bench, which is all that the sign-off command's draw runs. Mutant 106 (detection restarted
-  in mid-symbol) is caught by the bench case `mid_symbol` since release 1.2. Verification,
-  section "Mutation check".
+- Mutants: of the release 1.6 draw over all modules 27 of 30 are caught (the bar is 85%), and
+  of the control draw 19 of 20. The hop vote's unit renumbered the draw, so the survivors are
+  new ones, and none of them has been answered with a better test yet:
+  - 5: bit 2 of `final_slot` inverted in `final_slot < 4'd8` (`polar_control`). By reading,
+    if `final_slot` never exceeds 7, the comparison holds either way, which would make it an
+    equal mutant; not proved.
+  - 15: bit 17 of the sent-report count's carry test stuck at 0 (`cand_pkg`, used by
+    `rpt_output`). It shows only after 2^17 reports, past every bench run; the report count
+    unit test that CI runs carries the count past bit 18, but was not run against this mutant.
+  - 27: bit 7 of the candidate table's request index inverted (`cand_update`). By reading, it
+    moves every key to another index alike, which changes only the order of table reports,
+    which the interface leaves free; not proved.
+  - control 91: as in release 1.5, proved equal by an open model checker in an earlier release.
+  Verification, section "Mutation check", describes the earlier draws.
 - SRAM clock gate mutants: a mutant that ties an SRAM gate's enable or test enable to 1, or
   drops or inverts the gate's reset term, changes no port of the design with the project's
   SRAM models, because `ce_in` still blocks every access. The top-level bench, which is all
   that the sign-off command's mutant draw runs, cannot kill such a mutant; the unit bench
   `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
   the release run's draw (Design review, SRAM clock gate review, G3 and G15).
-- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.5
-  layout and on 15 further draws of the same layout (seeds 1, 100, 106, 16, 62, 11, 2, 140 and
-  3 to 8), all without a violation. Together they checked 377 windows (83.8%), counted by
-  `scripts/drc_windows.py`, short of the 90% (405) aimed at; 73 were not checked, 58 of them
-  east of x = 150 um ([Release 1.5](runs/release_1_5.rst)). The last two draws added only 5
-  windows, so more draws were not run. A draw takes about 35 to 40 minutes at three jobs on
-  this machine.
+- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.6
+  layout and on six further draws of the same layout (seeds 1 to 6, on the build of `vote-1`),
+  all without a violation. Together they checked 310 windows (68.9%), counted by
+  `scripts/drc_windows.py`, short of the 90% (405) aimed at. A draw takes about 35 to 45
+  minutes at three jobs on this machine.
 - SRAM timing, power and drop rest on typical-only views. The kit's behavioural model of
   `fakeram_256x64` ORs each write into the stored word, sets `rd_out` unknown on an edge with
   `ce_in` low and loads the old word on a write; the project's models, which the benches use,
@@ -285,7 +291,7 @@ times the whole layout at once.
   pass. The report scan takes `rd_out` of the candidate table's word-0 macros after its clear
   write to the same entry, so it needs the old word after a write edge, which both models give
   and a write-through macro would not (Design review, G2).
-- Integration tables: `doc/integration_tables.rst` is written from `signoff-release-10` and its
+- Integration tables: `doc/integration_tables.rst` is written from `signoff-release-11` and its
   build, after `make ir` in that build.
 - Run-to-run spread of the layout: two runs at placement density 0.68 that differed only in
   the SRAM checks' derate had 458 and 616 gcell edges over capacity, and moving 26 gates by up
