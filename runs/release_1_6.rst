@@ -200,7 +200,7 @@ Not done or not checked
 * DRC: the default draw of the release run and six further draws on the same layout (seeds 1
   to 6, ``signoff run --only drc --seed N`` on the build of ``vote-1``) found no violation;
   together they checked 310 of the 450 windows (``scripts/drc_windows.py``), short of the
-  90% aimed at. Draws with seeds 7 and 8 were still running when this record was written.
+  90% aimed at. Draws with seeds 7 and 8 were started and stopped unfinished at the end of the session.
 * Mutants: the survivors of the release draw are 5 (bit 2 of ``final_slot`` inverted in
   ``final_slot < 4'd8``, ``polar_control``), 15 (bit 17 of the sent-report count's carry test
   stuck at 0, shows only after 2^17 reports), 27 (bit 7 of the candidate table's request index
