@@ -25,6 +25,9 @@ module det_f2_search
   input  logic             job_ready,
   output f2_job_t          job,
 
+  output logic             found,                // a PRB of the format 2 resource, by DMRS or kept run
+  output re_tag_t          found_tag,
+
   output logic [15:0]      job_count,
   output logic [7:0]       lost_count,
   output logic             lost_pulse
@@ -431,6 +434,33 @@ module det_f2_search
     if (first_push & ~list_full) begin
       list_first[list_count[INDEX_W-1:0]] <= run_tag.prb;
       list_prbs[list_count[INDEX_W-1:0]] <= run_prbs;
+    end
+  end
+
+  // FORMAT 2 PRBS
+  // A PRB whose DMRS the search found, or a second-symbol PRB inside the next kept run, is
+  // reported so that its energy stays out of the floor. The decision of a first-symbol PRB
+  // comes about 40 cycles after its RE 11 beat and a second-symbol PRB is known at that
+  // beat, so the two never coincide: a symbol's first PRB has at least six passes.
+  logic second_found;
+
+  assign second_found = last_beat & enable & second_symbol & (raw_ctl.tag.slot == list_slot)
+                      & (list_pointer < list_count) & (raw_ctl.tag.prb >= pointer_first)
+                      & (10'(raw_ctl.tag.prb) <= pointer_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      found <= 1'b0;
+    end else begin
+      found <= ((state == RUN_CLOSE) & present) | second_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == RUN_CLOSE) begin
+      found_tag <= search_tag;
+    end else if (second_found) begin
+      found_tag <= raw_ctl.tag;
     end
   end
 

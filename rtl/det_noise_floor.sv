@@ -11,6 +11,7 @@ module det_noise_floor (
   input  logic        take,                      // first pass-0 beat of a region PRB
   input  logic        judged,                    // a region PRB has been judged
   input  logic [31:0] sample,
+  input  logic        hold,                      // the sample leaves the floor as it is
 
   output logic [31:0] floor,
   output logic        taken_loaded,              // as taken by the last region PRB
@@ -38,10 +39,12 @@ module det_noise_floor (
   logic        armed;                            // a take waits for the sample before it
   logic        pending;                          // a sample waits for the next take
   logic [31:0] pending_sample;
+  logic        pending_hold;
   logic        apply;
   logic        apply_pending;
   logic        apply_valid;
   logic [31:0] apply_sample;
+  logic        apply_hold;
 
   assign apply_pending = take & pending;
   assign apply = apply_pending | (take & judged) | (judged & armed);
@@ -68,9 +71,11 @@ module det_noise_floor (
   always_ff @(posedge clk) begin
     if (judged & (apply_pending | ~apply)) begin
       pending_sample <= sample;
+      pending_hold <= hold;
     end
     if (apply) begin
       apply_sample <= apply_pending ? pending_sample : sample;
+      apply_hold <= apply_pending ? pending_hold : hold;
     end
   end
 
@@ -88,7 +93,11 @@ module det_noise_floor (
 
   always_ff @(posedge clk) begin
     if (apply_valid & loaded) begin
-      step <= difference[32] ? 32'(difference >>> 2) : 32'((34'(difference) + 34'sd63) >>> 6);
+      if (apply_hold) begin
+        step <= 32'd0;
+      end else begin
+        step <= difference[32] ? 32'(difference >>> 2) : 32'((34'(difference) + 34'sd63) >>> 6);
+      end
     end
   end
 
@@ -103,7 +112,7 @@ module det_noise_floor (
         loaded <= 1'b1;
       end
       if (apply_valid & ~loaded) begin
-        floor <= (apply_sample < start_floor) ? apply_sample : start_floor;
+        floor <= ((apply_sample < start_floor) & ~apply_hold) ? apply_sample : start_floor;
       end else if (restart) begin
         floor <= EMPTY;
       end else if (step_valid) begin

@@ -12,6 +12,8 @@ module det_select
   input  logic [2:0]            pair_share,
   input  logic [8:0]            region_first,
   input  logic [8:0]            region_last,
+  input  logic                  format2_found,  // a format 2 PRB, ahead of its judgement
+  input  re_tag_t               format2_tag,
   input  logic                  floor_loaded,   // as taken by the PRB
   input  logic [29:0]           noise_threshold,
 
@@ -31,6 +33,7 @@ module det_select
 
   output logic                  judged,         // a region PRB has been judged
   output logic [31:0]           noise_sample,
+  output logic                  noise_hold,     // the PRB gives no sample
 
   output logic                  event_valid,
   output det_event_t            event_data,
@@ -243,9 +246,51 @@ module det_select
     best_pair <= score_pair;
   end
 
+  // FORMAT 2 PRBS
+  // The search decides a PRB at least 40 cycles before it is judged and the next one's
+  // decision can come first, so the two newest format 2 PRBs are kept. An entry is used
+  // once.
+  re_tag_t    format2_kept [2];
+  logic [1:0] format2_live;
+  logic [1:0] format2_match;
+  logic       format2_prb;
+
+  for (genvar e = 0; e < 2; e++) begin : g_format2
+    assign format2_match[e] = format2_live[e] & (format2_kept[e] == round_tag);
+  end
+
+  assign format2_prb = |format2_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      format2_live <= 2'b00;
+    end else if (format2_found) begin
+      format2_live <= {format2_live[0] & ~(prb_done & format2_match[0]), 1'b1};
+    end else if (prb_done) begin
+      format2_live <= format2_live & ~format2_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (format2_found) begin
+      format2_kept[1] <= format2_kept[0];
+      format2_kept[0] <= format2_tag;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && format2_found && format2_live[1] && !(prb_done && format2_match[1])) begin
+      $error("det_select: a format 2 PRB was pushed out before it was judged");
+    end
+  end
+`endif
+
   // NOISE SAMPLE
   // The residual of the best group is noise when the admitted shifts hold the users; a
-  // PRB without an admitted group gives the total of its group 0.
+  // PRB without an admitted group gives the total of its group 0. A format 2 PRB gives
+  // none, because its user fills the PRB without an admitted group and would lift the
+  // floor.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       judged <= 1'b0;
@@ -257,6 +302,7 @@ module det_select
   always_ff @(posedge clk) begin
     if (prb_done) begin
       noise_sample <= (best_score != 32'd0) ? best_total - best_score : prb_total;
+      noise_hold <= format2_prb;
     end
   end
 

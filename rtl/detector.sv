@@ -178,6 +178,9 @@ module detector
   logic [29:0] noise_threshold;
   logic        judged;
   logic [31:0] noise_sample;
+  logic        noise_hold;
+  logic        format2_found;
+  re_tag_t     format2_tag;
   logic        select_event_valid;
   logic [31:0] detection_count;
 
@@ -191,6 +194,8 @@ module detector
     .pair_share           (pair_share),
     .region_first         (region_first),
     .region_last          (region_last),
+    .format2_found        (format2_found),
+    .format2_tag          (format2_tag),
     .floor_loaded         (floor_loaded),
     .noise_threshold      (noise_threshold),
     .finished_valid       (finished_valid),
@@ -208,6 +213,7 @@ module detector
     .finished_symbol_last (finished_symbol_last),
     .judged               (judged),
     .noise_sample         (noise_sample),
+    .noise_hold           (noise_hold),
     .event_valid          (select_event_valid),
     .event_data           (event_data),
     .detection_count      (detection_count)
@@ -227,6 +233,7 @@ module detector
     .take               (floor_take),
     .judged             (judged),
     .sample             (noise_sample),
+    .hold               (noise_hold),
     .floor              (floor),
     .taken_loaded       (floor_loaded),
     .noise_threshold    (noise_threshold),
@@ -259,6 +266,8 @@ module detector
     .job_valid      (search_job_valid),
     .job_ready      (job_ready),
     .job            (job),
+    .found          (format2_found),
+    .found_tag      (format2_tag),
     .job_count      (job_count),
     .lost_count     (lost_count),
     .lost_pulse     (lost_pulse)

@@ -233,6 +233,14 @@ PUCCH-region PRB gives a noise sample once judged: the best group's residual ``T
 when a group was admitted, else the total ``T`` of group 0. A sample is below 2^32, so it
 needs no saturation.
 
+An NR format 2 user fills its PRBs with QPSK data and DMRS and has no admitted group, so its
+total is signal. A PRB that the format 2 search found to hold DMRS, and a second-symbol PRB
+inside the next kept run (NR format 2 DMRS search), therefore gives no sample, and the floor
+keeps its value for it. The search decides a PRB at least 40 cycles before the PRB is judged,
+and the judge keeps the two newest format 2 PRBs, because the next PRB's decision can arrive
+first. LTE format 2 users sit on one cyclic shift like format 1 users, so their PRBs give the
+residual of their admitted group as any other PRB.
+
 Each region PRB takes the floor once, in the cycle in which its first pass-0 beat (RE 0) is
 on the raw bus. Its DMRS test and its noise threshold both use the value taken then, and the
 floor's loaded bit taken with it. The sample of a region PRB is applied right after the next
@@ -246,7 +254,10 @@ the samples of all region PRBs before k - 1. A loaded floor moves with each samp
   by at least one unit.
 
 Either step keeps ``F`` between its old value and ``x``. The floor settles on the quiet PRBs
-of the region. The model settles at 0.79 to 0.80 of the mean noise-only group total for
+of the region. Region PRBs whose energy is neither noise nor an admitted user still lift it,
+by at most ``1/64`` of their excess each: PRBs of three or more users of one group, shared
+channel data, and format 2 users too weak for the DMRS test or beyond the eighth run of the
+first symbol in their second symbol. The model settles at 0.79 to 0.80 of the mean noise-only group total for
 noise variances of 1,800 to 100,000 LSB^2 per complex sample, and at 0.83 and 0.91 for 800
 and 200 LSB^2, where the truncation of each energy takes a larger share.
 
@@ -484,6 +495,6 @@ Units
      - floor, floor start, noise threshold, DMRS threshold
    * - ``det_f2_search``
      - DMRS capture and correlation from the full samples, runs, second-symbol list, job
-       queue
+       queue, format 2 PRBs for the floor
    * - ``det_gold``
      - pseudo-random sequence from ``c_init``, eight bits per PRB

@@ -240,6 +240,7 @@ class Detector:
         self.run_pointer = 0
         self.previous_key = None
         self.pending = None                     # noise sample of the last PUCCH-region PRB
+        self.format2_prb = False                # the search found this PRB to hold format 2
 
     # STATUS
 
@@ -324,10 +325,13 @@ class Detector:
                 self.run_pointer = 0
                 self.run_slot = tag.slot
 
-        # Second symbol: the first symbol's runs again, each once its last PRB is in.
+        # Second symbol: the first symbol's runs again, each once its last PRB is in. A PRB
+        # inside the next kept run is a format 2 PRB.
         second = s.f2_two and s.f2_start <= 12 and tag.symbol == s.f2_start + 1
         if second and tag.slot == self.run_slot and self.run_pointer < len(self.run_list):
             first, count = self.run_list[self.run_pointer]
+            if first <= tag.prb <= first + count - 1:
+                self.format2_prb = True
             if tag.prb >= first + count - 1:
                 jobs.append(self.issue(Tag(tag.slot, tag.symbol, first), count, True))
                 self.run_pointer += 1
@@ -337,6 +341,7 @@ class Detector:
 
         coherent, power = dmrs_correlation(raw, tag, s.f2_scrambling)
         present = self.dmrs_present(coherent, power)
+        self.format2_prb = present
 
         if present:
             if self.run is not None and self.run[0].prb + self.run[1] == tag.prb:
@@ -380,6 +385,7 @@ class Detector:
                 else:
                     self.floor = FLOOR_EMPTY
 
+        self.format2_prb = False
         jobs = self.f2_search(tag, raw)
 
         if self.in_region(tag.prb):
@@ -408,7 +414,12 @@ class Detector:
                     events.append(Event(EVENT_DETECTION, Tag(tag.slot, tag.symbol, tag.prb), best_group, c, e,
                                         *results[best_group][c]))
                 self.detections += len(best)
-            self.pending = best_total - best_score if best else group0_total
+            # A format 2 user fills its PRB without an admitted group, so a PRB that the
+            # search found to hold format 2 gives no sample.
+            if self.format2_prb:
+                self.pending = None
+            else:
+                self.pending = best_total - best_score if best else group0_total
 
         if symbol_last:
             events.append(Event(EVENT_SYMBOL_END, Tag(tag.slot, tag.symbol, tag.prb)))
