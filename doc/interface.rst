@@ -1193,12 +1193,19 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - Dropped, counted in word 0x16 and flagged on bit 6. The hop estimate still counts
        them.
      - not tested
-   * - More than 16 detections in the reference symbols of a slot
-     - The hop vote lists the first 16. Detections of later symbols whose PRB and group have
-       no listed detection do not vote, and a symbol none of whose detections votes takes the
-       hop of the energy profile (Specification, Candidates and reports, Cyclic-shift hop
-       estimate). Nothing is counted.
-     - ``table_full`` (64 format 1 users in their first symbol)
+   * - More than 16 detections in the reference symbols of a slot, or more than 8 in one
+       domain's while both domains are on
+     - The hop vote lists the first 16, or the first 8 of each domain. Detections of later
+       symbols whose PRB and group have no listed detection do not vote, and a symbol none of
+       whose detections votes takes the hop of the energy profile (Specification, Candidates
+       and reports, Cyclic-shift hop estimate). Nothing is counted.
+     - ``table_full`` (64 format 1 users in their first symbol); ``nr_f1_hop_crowded``
+       (16 format 0 detections ahead of the format 1 start symbol)
+   * - Two users of one PRB and group with channels alike up to a common factor
+     - The hop vote ties and the users' detections can be exchanged, which gives live
+       reports with cover codes that were not sent (Specification, Candidates and reports,
+       Cyclic-shift hop estimate).
+     - ``nr_f1_hop_alike``, a listed miss
    * - A ninth LTE format 2 user in a subframe, or a second detection of one symbol
      - Not captured, counted in word 0x17 and flagged on bit 7. The soft path's word 0x1B
        does not count it.

@@ -105,7 +105,9 @@ module cand_vote
   endfunction
 
   // REFERENCE LIST
-  // Keys are written as a reference detection enters, its signature two cycles later.
+  // Keys are written as a reference detection enters, its signature two cycles later. With
+  // both domains on, each keeps half of the list, because one domain's reference symbol can
+  // come first and would otherwise fill it. An entry of both domains counts in both.
   logic [ENTRIES-1:0] listed;
   logic [1:0]         list_domains [ENTRIES];
   logic [8:0]         list_prb [ENTRIES];
@@ -115,11 +117,15 @@ module cand_vote
   level_t             list_level1 [ENTRIES];
   phase_t             list_phase [ENTRIES];
   logic [INDEX_BITS:0] list_count;
+  logic [INDEX_BITS:0] domain_count [2];
 
   // STAGE 1: MATCHES AND KEYS
   logic       detection;
   logic [1:0] voting;
   logic [1:0] listing;
+  logic [1:0] kept;
+  logic       shared;
+  logic [INDEX_BITS:0] domain_limit;
   logic       mirrored;
   logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] match;
@@ -153,21 +159,35 @@ module cand_vote
     end
   end
 
-  assign write = |listing && (slot_change || list_count != (INDEX_BITS + 1)'(ENTRIES));
+  assign shared = cfg.lte ? (cfg.f2_width != '0) : (cfg.f0_on && cfg.f1_on);
+  assign domain_limit = shared ? (INDEX_BITS + 1)'(ENTRIES / 2) : (INDEX_BITS + 1)'(ENTRIES);
+
+  for (genvar d = 0; d < 2; d++) begin : g_kept
+    assign kept[d] = listing[d] && (slot_change || domain_count[d] != domain_limit);
+  end
+
+  assign write = |kept;
   assign write_index = slot_change ? '0 : list_count[INDEX_BITS-1:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       listed <= '0;
       list_count <= '0;
+      domain_count <= '{default: '0};
     end else if (entry_valid || slot_change) begin
       if (slot_change) begin
         listed <= '0;
         list_count <= '0;
+        domain_count <= '{default: '0};
       end
       if (write) begin
         listed[write_index] <= 1'b1;
         list_count <= (INDEX_BITS + 1)'(write_index) + 1'b1;
+        for (int d = 0; d < 2; d++) begin
+          if (kept[d]) begin
+            domain_count[d] <= (slot_change ? '0 : domain_count[d]) + 1'b1;
+          end
+        end
       end
     end
   end
@@ -175,7 +195,7 @@ module cand_vote
   always_ff @(posedge clk) begin
     for (int r = 0; r < ENTRIES; r++) begin
       if (write && write_index == index_t'(r)) begin
-        list_domains[r] <= listing;
+        list_domains[r] <= kept;
         list_prb[r] <= entry_listed_prb;
         list_group[r] <= entry_group;
         list_shift[r] <= entry.shift;

@@ -107,8 +107,13 @@ class keeps (the scaled correlations, or bits 11 to 4 of the capture values of L
 The cover code, the data and the hop turn both antennas of a user alike, so a user's
 signature is the same in every symbol of its slot.
 
-Vote. The first 16 detections of a slot's reference symbols are listed with their domains,
-PRB, group, shift and signature; later ones are not listed. A detection of another symbol
+Vote. A slot's reference detections are listed with their domains, PRB, group, shift and
+signature, in a list of 16. With only one domain on, its first 16 are listed. With both on
+(NR formats 0 and 1, or an LTE carrier with format 2 PRBs), each domain lists its first 8,
+because one domain's reference symbol can come first and hold many detections (NR format 0
+in symbol 0 ahead of the format 1 start symbol) and would otherwise leave no place for the
+other's. A detection of both domains (an LTE format 2 PRB in symbol 0) takes one entry and
+counts in both. Later detections are not listed. A detection of another symbol
 pairs with each listed detection of its domain on the same PRB and group, or, under
 reflection, on the mirrored PRB (carrier PRBs - 1 - PRB) in any group, since LTE group hopping
 changes the group between slots. The detector reports at most two detections of a PRB, so a
@@ -127,10 +132,16 @@ gains the full agreement of both signatures. A hop that refers a detection to an
 shift pairs two users' signatures, and loses by the difference of their antenna levels and
 by the distance of their inter-antenna phases. Users of different PRBs or groups never pair.
 Users of one PRB and group whose channels differ in either antenna's amplitude or in the
-phase between the antennas are thus kept apart whatever their energies. Users of one PRB and
-group whose channel vectors are alike up to a common factor (equal levels on both antennas
-and an inter-antenna phase within about one step, 11.25 degrees) still score alike, and the
-first k wins.
+phase between the antennas are thus kept apart whatever their energies. The hop is common to
+the symbol, so the listed detections decide it for the unlisted ones as well.
+
+The vote cannot separate two users of one PRB and group whose channel vectors are alike up to
+a common factor (equal levels on both antennas and an inter-antenna phase within about one
+step, 11.25 degrees) and whose shifts are as far apart as the two tied hops. Both hops then
+score alike within noise, the first k wins, and the two users' detections are exchanged in
+the symbols where it is the wrong one. Their cover-code sums then mix both users, and the
+scan reports live entries with cover codes that nobody sent. Only the phase progression of
+each user over the slot's symbols, which the cover code fixes, tells such users apart.
 
 Profile. Each symbol gives a 12-bin profile over the absolute cyclic shift. A detection adds
 the weight ``{e16[15:11], e16[9:6]} + 1`` to the bin of its shift, with ``e16[9:6]`` taken as

@@ -538,8 +538,13 @@ class ReportUnit:
         the listed detections of its PRB and group (LTE second slot: of its mirrored PRB)."""
         cfg = self.cfg
         if listed:
-            if len(self.listed) < REFERENCE_ENTRIES:
-                self.listed.append((tuple(listed), entry.prb, entry.group, entry.shift, entry.signature))
+            # With both domains on, each keeps half of the list, so that a reference symbol
+            # of one domain that comes first cannot fill it.
+            shared = cfg.f2_width != 0 if cfg.lte else (cfg.f0_on and cfg.f1_on)
+            limit = REFERENCE_ENTRIES // 2 if shared else REFERENCE_ENTRIES
+            kept = [d for d in listed if sum(d in domains for domains, *_ in self.listed) < limit]
+            if kept:
+                self.listed.append((tuple(kept), entry.prb, entry.group, entry.shift, entry.signature))
             return
         if not voting:
             return
