@@ -26,7 +26,7 @@ export FLOW_NETLIST := $(B)/synth/eridanus.v
 SETUP := flow/setup.tcl flow/settings.tcl flow/extract.tcl constraints/eridanus.sdc tools/hooks.tcl
 STAMP := scripts/content_stamp.sh
 
-.PHONY: bench-kit-models clock-breakdown signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring unit-rm-decoder unit-soft-mrc cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
+.PHONY: bench-kit-models clock-breakdown signoff ci unit unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring unit-rm-decoder unit-soft-mrc unit-listed-misses cases all synth floorplan scan place cts route eco final gds views image clock-report checks early ci-flow power-sources ir equiv clean-flow FORCE
 all: gds views image checks clock-report
 
 $(B)/synth $(R) $(P) $(L) $(S) $(V):
@@ -195,10 +195,11 @@ cases:
 	python3 model/make_cases.py --jobs 4
 
 # UNIT TESTS
-# The detector bench takes most of the time, so the tests run two at a time.
+# The listed misses and the detector bench take most of the time, so the tests run two at a
+# time, the listed misses first.
 unit:
-	$(MAKE) -j 2 -O unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl unit-sram-gate unit-ring \
-	  unit-rm-decoder unit-soft-mrc
+	$(MAKE) -j 2 -O unit-listed-misses unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl \
+	  unit-sram-gate unit-ring unit-rm-decoder unit-soft-mrc
 
 unit-tables:
 	python3 tests/unit/tables/test_tables.py
@@ -226,6 +227,11 @@ unit-rm-decoder:
 
 unit-soft-mrc:
 	python3 tests/unit/soft_mrc/run.py
+
+# Cases that the model is known to get wrong. The target fails once one of them gives exactly
+# the users sent, or when its case in tests/cases does not state the miss.
+unit-listed-misses:
+	python3 tests/unit/listed_misses/run.py
 
 # The ring bench reports its verdict in the log and ends with $$finish either way.
 unit-ring:

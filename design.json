@@ -96,12 +96,12 @@
       "+test=workload",
       "+test=nr_f01 +then=nr_f1_hop +then2=nr_f1_hop_equal",
       "+test=lte +then=nr_f2_high +then2=lte_hop_equal",
-      "+test=nr_f2_rm +then=rm_saturated",
-      "+test=nr_f2_polar +then=nr_f2_shift15",
-      "+test=nr_f2_eight +then=nr_f2_nine",
+      "+test=nr_f2_rm +then=rm_saturated +then2=nr_f1_hop_alike",
+      "+test=nr_f2_polar +then=nr_f2_shift15 +then2=nr_f1_hop_crowded",
+      "+test=nr_f2_eight +then=nr_f2_nine +then2=nr_f2_floor_power",
       "+test=llr +then=llr_waiting",
       "+test=shared_data +then=mid_symbol",
-      "+test=overflow +then=report_reset",
+      "+test=overflow +then=report_reset +then2=nr_f2_floor",
       "+test=backpressure +then=llr_detection_off",
       "+test=ring_resets +then=nr_f1_hop_apart",
       "+test=table_full +then=nr_f2_shift14 +then2=nr_f0_hop_equal"

@@ -374,6 +374,26 @@ Runs and cases
        equal amplitude with channels of magnitude 1 and random phase, under the cell's own
        hop. Exactly the 16 users must be reported, each at its own shifts in both symbols
      - R1
+   * - ``nr_f1_hop_alike`` (third in its run, ``+then2=nr_f1_hop_alike``)
+     - NR format 1 of length 12 with two HARQ-ACK bits on 12 PRBs, format 0 off, after a slot
+       of noise. In each of slots 2 to 9 user A (first shift 0, cover code 5, bits 0) and user
+       B (shift 6, cover code 2, bits 3) share PRB 4 and group 3 at amplitude 3,600, under a
+       hop of 0 in symbol 0 and 8 in every later symbol. A's channel has magnitudes 0.91 and
+       1.09 at random phases and B's is A's turned by one common random phase, both drawn
+       anew in every slot. A listed miss: the model gives 64 reports for the 16 users, and the
+       bench compares the block with those (Hop estimate with alike channels)
+     - R1
+   * - ``nr_f1_hop_crowded`` (third in its run, ``+then2=nr_f1_hop_crowded``)
+     - NR on 24 PRBs with format 0 of one symbol in symbol 0 and format 1 of length 12 from
+       symbol 2 with two HARQ-ACK bits, after a slot of noise. Two draws of two slots each. In
+       the first slot two format 1 users on PRB 20 of the cell's group are at first shifts 0
+       and 6, with channels of magnitude 1 whose inter-antenna phases are a quarter turn or
+       more apart, under a hop of 0 in symbols 0 to 2 and 8 after. The second slot repeats
+       the pair and adds one format 0 user on each of PRBs 0 to 15 in symbol 0, so the slot's
+       reference symbols hold 18 detections, 16 of them in the format 0 domain. Exactly the
+       40 users must be reported, the pair of the second slot at the same shifts, cover codes
+       and bits as in the first (Hop vote with a crowded reference symbol)
+     - R1
    * - ``lte``
      - LTE on 25 PRBs: formats 1 and 1a, three users in one PRB told apart by shift and cover
        code, and nine format 2 users with known CQI that hop between the band edges, two in
@@ -534,12 +554,36 @@ Runs and cases
        in the full table, the others fall silent. A format 0 user in symbol 13 finds no
        entry and is dropped and counted.
      - R1
+   * - ``nr_f2_floor`` (third in its run, ``+then2=nr_f2_floor``)
+     - NR on 64 PRBs, all in the PUCCH region, with format 1 in symbols 0 to 5 and format 0
+       in symbols 12 and 13 on, and one-symbol format 2 in symbol 10 with 16-PRB resources
+       and A = 10 (RM). After a slot of noise, symbol 10 of slot 2 holds four users of 16 PRBs
+       at PRBs 0, 16, 32 and 48, amplitude 4,000 and channel magnitude 1. Exactly the four
+       users must be reported, each on 16 PRBs with its payload, and the floor (word 0x11)
+       must match the model (Noise floor under format 2 users)
+     -
+   * - ``nr_f2_floor_power`` (third in its run, ``+then2=nr_f2_floor_power``)
+     - as ``nr_f2_floor`` on 18 PRBs with two-symbol format 2 from symbol 10, 7-PRB
+       resources and A = 26 (polar): users at PRB 0 (5 PRBs, amplitude 6,222), PRB 7 (5 PRBs,
+       6,609) and PRB 13 (2 PRBs, 3,232, channel magnitudes 0.79 and 0.77). All three must be
+       reported with their payloads
+     -
 
 The sign-off command takes at most twelve runs, so eleven runs judge a second case after the
-first (``+test=NAME +then=NAME2``), and three of them a third (``+then2=NAME3``): the runs
-are ``nr_f01``, ``nr_f1_hop`` and ``nr_f1_hop_equal``; ``lte``, ``nr_f2_high`` and
-``lte_hop_equal``; ``ring_resets`` and ``nr_f1_hop_apart``; ``table_full``,
-``nr_f2_shift14`` and ``nr_f0_hop_equal``; and the pairs that the table gives. Between two
+first (``+test=NAME +then=NAME2``), and seven of them a third (``+then2=NAME3``). The runs
+with three cases are:
+
+* ``nr_f01``, ``nr_f1_hop`` and ``nr_f1_hop_equal``
+* ``lte``, ``nr_f2_high`` and ``lte_hop_equal``
+* ``nr_f2_rm``, ``rm_saturated`` and ``nr_f1_hop_alike``
+* ``nr_f2_polar``, ``nr_f2_shift15`` and ``nr_f1_hop_crowded``
+* ``nr_f2_eight``, ``nr_f2_nine`` and ``nr_f2_floor_power``
+* ``overflow``, ``report_reset`` and ``nr_f2_floor``
+* ``table_full``, ``nr_f2_shift14`` and ``nr_f0_hop_equal``
+
+The others are ``ring_resets`` and ``nr_f1_hop_apart``, and the pairs that the table gives.
+The four cases added last went to the runs that were shortest before, so the longest run is
+still ``nr_f01`` with its two hop cases (545,196 cycles). Between two
 cases the bench resets the core, which returns the configuration, the status words and the
 error word to their defaults, and it then runs the next case from its configuration writes
 as it runs the first.
@@ -735,11 +779,35 @@ R4 also by the four-state check after reset.
      - 1
      - 97,572
      - 4,207
+   * - ``nr_f1_hop_alike``
+     - 18,144
+     - 0
+     - 64
+     - 308,447
+     - 4,207
+   * - ``nr_f1_hop_crowded``
+     - 20,160
+     - 0
+     - 40
+     - 342,719
+     - 4,207
+   * - ``nr_f2_floor``
+     - 11,520
+     - 0
+     - 4
+     - 195,839
+     - 4,416
+   * - ``nr_f2_floor_power``
+     - 3,456
+     - 0
+     - 3
+     - 58,751
+     - 4,207
 
 The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment
 and 2,160 after the restart) and about 70,000 cycles to its run. The bench's own codewords
 of ``llr_waiting`` and ``report_reset`` take about 30,000 and 14,000 cycles. Together the
-cases take about 2,150,000 cycles. Only the workload and ``nr_f2_high`` run at the carrier's
+cases take about 3,080,000 cycles. Only the workload and ``nr_f2_high`` run at the carrier's
 16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
 24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
 users, which the block allows because the
@@ -749,7 +817,9 @@ symbol and reports nothing in it (specification, detector section "Floor start")
 symbol carries only noise, drawn from a generator of its own so that the other symbols'
 noise does not depend on it, except in ``nr_f01``, which places users in it.
 ``nr_f2_eight`` starts with its quiet slot and needs no extra symbol, and so do
-``nr_f1_hop`` and ``llr_detection_off`` with their slots of noise. ``nr_f2_high`` starts
+``nr_f1_hop``, the other hop cases, ``llr_detection_off``, ``nr_f2_floor`` and
+``nr_f2_floor_power`` with the noise they start with. The two floor cases then send only the
+format 2 symbols of their users' slot. ``nr_f2_high`` starts
 with symbol 13 of the slot before its user's. In ``nr_f1_hop`` and ``nr_f2_high`` the noise
 is 250 LSB per component, so the users (amplitudes 3,400 to 5,000) are about 20 dB above it.
 In the workload the start symbol is a full carrier at the same rate, and the measured symbol
@@ -789,6 +859,41 @@ user is reported with its payload, with these differences, which the cases keep 
 * ``llr``: the two codewords ended by the time-out while their header waits give no report.
 * ``llr_detection_off``: the eight format 2 users send only their first symbol and give no
   report.
+* ``nr_f1_hop_alike`` is a listed miss (below). The two users of slots 6 and 9 are reported
+  at each other's shifts, the users of the other six slots at their own, and 52 more live
+  reports in slots 2 to 9 carry cover codes that nobody sent.
+
+Apart from the listed misses, the hop cases, ``nr_f2_floor`` and ``nr_f2_floor_power`` must
+give exactly the users sent, and ``make_cases.py`` stops unless they do (Hop estimate with
+users at shifts 0 and 6).
+
+Listed misses
+~~~~~~~~~~~~~
+
+A case whose model reports are known not to be the users sent stays in the bench as a
+listed miss (``LISTED_MISSES`` in ``make_cases.py``), so that the block is still compared
+with the model on it. Its exact-report check still runs. When the check fails, the case is
+written with the model's reports as the expected ones, and ``users.txt`` starts with the line
+``listed miss, NAME: the model's reports are not the users sent`` and the faults found.
+When the check passes, the generator stops, because the case must then leave the list and
+be judged like the other hop cases.
+
+``make unit-listed-misses`` (part of ``make unit``) runs ``tests/unit/listed_misses/run.py``,
+which makes each listed case in ``build/listed_misses`` and prints its faults under
+``EXPECTED FAILURE``. It fails if a listed case passes the exact check, if generation stops
+for any other reason, or if the case in ``tests/cases`` does not state the miss in its
+``users.txt``. The only listed miss is ``nr_f1_hop_alike`` (Hop estimate with alike
+channels). The test takes about two minutes, nearly all of it the model's run of the case's nine
+slots.
+
+We saw the test fail on three wrong inputs, each in a scratch tree with copies of the model,
+the case and the test (the model of release 1.6 for the first and the third, that of this
+change for the second), and each ending with ``LISTED MISSES UNIT FAIL`` and exit 1:
+
+* ``nr_f1_hop`` named on the command line, which passes the exact check: ``unexpected pass``,
+* user B's two antenna gains swapped in ``case_nr_f1_hop_alike``, so that the channels are no
+  longer alike: ``unexpected pass``,
+* the miss line deleted from the case's ``users.txt``: ``does not state the miss``.
 
 The four format 1b users of ``backpressure`` with odd n'(n_s) are compared after the host's
 remapping of the reported bits that the candidates and reports unit specifies.
@@ -801,12 +906,14 @@ Regenerating the cases
 one lane count (``--lanes``, 24 by default), because the overflow case and the busy count
 depend on it. Every random draw comes from a NumPy generator seeded per case, so a second
 run gives the same bytes. The model needs Python 3.11 with the packages in
-``model/requirements.txt``.
+``model/requirements.txt``. With the four cases of the hop vote's reference list and the
+noise floor, ``--jobs 12`` writes all 30 cases in 3 minutes, most of it the longest hop cases
+(about 2 minutes each).
 
 Unit tests
 ----------
 
-``make unit`` runs ten quick tests, two at a time, and ``make ci`` runs it first. The RTL
+``make unit`` runs eleven tests, two at a time, and ``make ci`` runs it first. The RTL
 benches among them are built with the simulator's two-state build into one executable each,
 through ``tools/unit_sim.py``. Until commit 9dbb090 the scripts called Verilator directly,
 although the simulator serves this step. On commit db3dbbf, with DRC runs beside it, the
@@ -818,6 +925,8 @@ an empty build folder, and the report count bench alone took under 2 s. With the
 decoder's RTL bench and the SRAM gate bench added, all seven passed in 31 s from empty build
 folders, and in 41 s in a second such run while other jobs loaded the machine. The two new
 benches take about 2 s and 3 s alone. With the ring bench added, ``make unit`` took 39 s.
+With the listed misses added it took 2 min 19 s, nearly all of it the model's run of
+``nr_f1_hop_alike`` (139 s), which starts first and runs beside the others.
 
 The register-ring bench had not been run since the configuration words got reset values
 other than 0: its shadow still reset words 7, 8, 9 and 11 to 0, and a run at the commit of
@@ -866,6 +975,9 @@ so ``make unit-ring`` reads ``BENCH PASS`` from its log.
    * - ``tests/unit/soft_mrc/run.py``
      - every LLR pair of ``soft_mrc`` against the model for each of the 256 pairs of estimate
        and LLR shifts, on NR PRBs with channels of every phase from 2^7 to 2^15 and LTE groups
+   * - ``tests/unit/listed_misses/run.py``
+     - that every listed miss still fails the exact-report check and is stated in its
+       ``users.txt`` (Listed misses)
 
 The detector case ``restart_mid`` turns detection off at the sixth PRB of a symbol and on
 again in its ninth, with a PUCCH region of PRB 10 alone. The RE delay still writes and sends
@@ -1627,6 +1739,167 @@ users spread them over two PRBs.
 format 2 users of one PRB pair have the same report fields, so each must also be matched by
 its own CQI, and no report may serve two users. A format 0 report must also carry its user's
 own shift of symbol 13 (payload bits 35 to 32).
+
+Hop estimate with alike channels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``nr_f1_hop_alike`` sends two users of one PRB and group at first shifts 0 and 6 whose
+channel vectors are alike up to a common factor. Their signatures agree in both levels and in
+the inter-antenna phase, so the vote scores the hops k and k + 6 alike, and the energy
+profile cannot part them either (Specification, Candidates and reports, Cyclic-shift hop
+estimate). Each of the eight slots draws A's antenna phases and the common phase from a
+generator of the case's own (seed 287). The case fails the exact-report check with the model
+of release 1.6 and with the model of the reference list and floor change alike, with the same
+64 reports, so it stays in as a listed miss (Listed misses). The block is still compared with
+the model on it.
+
+Hop vote with a crowded reference symbol
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``nr_f1_hop_crowded`` the format 0 start symbol (symbol 0) comes before the format 1 start
+symbol (symbol 2). In the second slot of each draw its 16 format 0 detections are the first
+of the slot. Release 1.6 listed only the first 16 reference detections of a slot, so the
+format 1 pair found no partner, its symbols took the hop of the energy profile, and that
+cannot tell two users of equal energy at shifts 0 and 6 apart. The pair's inter-antenna
+phases are drawn a quarter turn or more apart (seed 288), so a vote that lists both users
+keeps them apart. The format 0 users follow the case's hop (``HoppedFormat0``), which is 0
+in symbol 0, with random first shifts and bits.
+
+Noise floor under format 2 users
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.6 every region PRB gave a noise sample, and the sample of an NR format 2 PRB is
+its user's energy. The floor therefore rose through a symbol of wide format 2 users, and the
+DMRS test of the later PRBs failed. ``nr_f2_floor`` fills the 64-PRB region with four users
+of 16 PRBs in one symbol, and ``nr_f2_floor_power`` puts a weak 2-PRB user above two strong
+5-PRB users in two symbols. Both start with a slot of noise, in which the floor settles, and
+then send only the users' symbols. Their channel phases come from generators of their own
+(seeds 289 and 290).
+
+For each of the four cases ``make_cases.py`` compares the configuration words with the
+values that the case is written for and stops if one differs: word 0 of 1, words 1 and 2 of
+the carrier and region, words 3, 4 and 6 of 0 (detector defaults), word 7 of 0xDC80,
+0xE082 or 0x7C20, word 5 of 0x0272_100A and 0x0272_071A and word 11 of 0xE80A and 0xE81A in
+the floor cases.
+
+We made the four cases with the model of release 1.6 (its ``eridanus_model`` package beside
+the new ``make_cases.py``), and ran the RTL of release 1.6 on the case files of this change,
+each case alone in the simulator with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - model of release 1.6
+     - RTL of release 1.6
+     - this change, model and RTL
+   * - ``nr_f1_hop_alike``
+     - written as a listed miss, 64 reports for 16 users
+     - ``BENCH PASS``, 64 of 64 reports matched, since the model's reports did not change
+     - the same 64 reports, ``BENCH PASS``
+   * - ``nr_f1_hop_crowded``
+     - stopped: 47 reports for 40 users. The pair of slot 5 is exchanged (shift 0 with cover
+       code 1 and bits 2, shift 6 with cover code 0 and bits 0), and slot 3 has 7 more live
+       reports at PRB 20
+     - ``BENCH FAIL``, 16 errors: 11 unexpected and 4 missing reports, word 0x14 reads 47
+       against 40
+     - exactly the 40 users, ``BENCH PASS``
+   * - ``nr_f2_floor``
+     - stopped: PRB 32 reported on 13 PRBs and PRB 48 on 2, payloads right
+     - ``BENCH FAIL``, 5 errors: those two reports unexpected and the 16-PRB ones missing,
+       word 0x11 reads 1,428,245 against 13,311
+     - four reports of 16 PRBs, ``BENCH PASS``
+   * - ``nr_f2_floor_power``
+     - stopped: PRB 13 not reported, 2 reports for 3 users
+     - ``BENCH FAIL``, 4 errors: the report of PRB 13 missing, word 0x11 reads 353,140
+       against 13,850, word 0x13 4 against 6 and word 0x14 2 against 3
+     - three reports, ``BENCH PASS``
+
+With the floor change the regenerated cases differ from the earlier ones in the floor at the
+end (word 0x11 in ``status.hex``) of ten cases, and in no other file. Reports, RE beats and
+configuration are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - word 0x11 before
+     - word 0x11 after
+   * - ``nr_f2_rm``
+     - 16,409
+     - 4,487
+   * - ``nr_f2_polar``
+     - 23,362
+     - 4,626
+   * - ``nr_f2_eight``
+     - 18,786
+     - 4,629
+   * - ``nr_f2_nine``
+     - 16,805
+     - 12,790
+   * - ``nr_f2_high``
+     - 17,356
+     - 12,997
+   * - ``nr_f2_shift14``, ``nr_f2_shift15``
+     - 606,286
+     - 6,930
+   * - ``llr``
+     - 12,624
+     - 4,081
+   * - ``llr_detection_off``
+     - 14,963
+     - 4,448
+   * - ``shared_data``
+     - 25,652
+     - 25,651
+
+The RTL of release 1.6 fails nine of the twelve runs on the new case files: seven on word
+0x11 alone, and the runs of ``nr_f1_hop_crowded``, ``nr_f2_floor`` and ``nr_f2_floor_power``
+also on reports. ``workload``, the run of ``nr_f01`` and that of ``ring_resets`` pass. With
+the RTL of the change all twelve runs pass in the simulator (seed 1), and in Verilator as
+sign-off builds the bench (``signoff run --only design,bench``, 16 of 16 items passed).
+
+The new cases lengthen four runs. Processor time of each run in Verilator, from the sign-off
+build's executable, one run at a time on a machine loaded by a layout run beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - seconds before
+     - seconds after
+   * - ``nr_f2_rm``, ``rm_saturated``, ``nr_f1_hop_alike``
+     - 78,485
+     - 398,854
+     - 2.1
+     - 12.9
+   * - ``nr_f2_polar``, ``nr_f2_shift15``, ``nr_f1_hop_crowded``
+     - 86,996
+     - 441,642
+     - 2.5
+     - 13.2
+   * - ``nr_f2_eight``, ``nr_f2_nine``, ``nr_f2_floor_power``
+     - 160,727
+     - 232,364
+     - 4.4
+     - 6.8
+   * - ``overflow``, ``report_reset``, ``nr_f2_floor``
+     - 101,007
+     - 308,972
+     - 2.9
+     - 9.3
+   * - all twelve runs
+     -
+     -
+     - 80.5
+     - 110.7
+
+The twelve runs already took twice the 40 s that the sign-off command asks for together, and
+the four cases add about 30 s. ``nr_f1_hop_alike`` and ``nr_f1_hop_crowded`` take about 11 s
+each. The sign-off run that built the executable gave 115 s in all, with four runs at a time.
+In the simulator the twelve runs took 32 s one at a time, against 27 s before.
 
 Workload figure
 ~~~~~~~~~~~~~~~

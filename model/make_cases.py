@@ -1351,7 +1351,7 @@ def check_exact_reports(name, users, expected, cell, words):
     if faults:
         for header, payload in reports:
             faults.append("report %s payload %x" % (
-                dict((k, header[k]) for k in ("slot", "prb", "group", "shift", "cover", "valid")), payload))
+                dict((k, header[k]) for k in ("slot", "prb", "prbs", "group", "shift", "cover", "valid")), payload))
         raise ValueError("%s: the model's reports are not the users sent\n    %s" % (name, "\n    ".join(faults)))
 
 
@@ -1524,6 +1524,146 @@ def case_nr_f0_hop_equal(lanes, rng):
     return case, cell, users, []
 
 
+def check_words(name, words, wanted):
+    """Stop unless the configuration words are those that the case is written for."""
+    wrong = ["word %d is %x, not %x" % (index, words[index], value)
+             for index, value in sorted(wanted.items()) if words[index] != value]
+    if wrong:
+        raise ValueError("%s: %s" % (name, ", ".join(wrong)))
+
+
+# Channel generators of the alike, crowded and floor cases
+ALIKE_CHANNEL_SEED = 287
+CROWDED_CHANNEL_SEED = 288
+FLOOR_CHANNEL_SEED = 289
+FLOOR_POWER_CHANNEL_SEED = 290
+
+
+def case_nr_f1_hop_alike(lanes, rng):
+    # Users A and B on PRB 4 in group 3 at first shifts 0 and 6 whose channels are alike up
+    # to a common factor, after a slot of noise. Each of slots 2 to 9 draws A's antenna
+    # phases and the common phase anew.
+    channels = np.random.default_rng(ALIKE_CHANNEL_SEED)
+    fixed = (0,) + (8,) * 13
+    users = []
+    for slot in range(2, 10):
+        first = channel_gains(channels, HOP_AMPLITUDE, (0.91, 1.09))
+        common = np.exp(1j * channels.uniform(0.0, 2.0 * np.pi))
+        for name, m0, cover, bits, gains in (("A", 0, 5, (0, 0), first),
+                                             ("B", 6, 2, (1, 1), tuple(common * np.asarray(first)))):
+            users.append(GroupedFormat1(prb=4, slot=slot, start=0, symbols=12, m0=m0, occ=cover, bits=bits,
+                                        gains=gains, hops=fixed, group=3, name="%s_slot%d" % (name, slot)))
+    case, cell, users, codewords = hop_case("nr_f1_hop_alike", lanes, rng, users, True, 0xDC80, 9)
+    check_words(case.name, case.config, {0: 1, 1: 12, 2: 11, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0xDC80})
+    return case, cell, users, codewords
+
+
+@dataclass
+class HoppedFormat0(NrFormat0):
+    """NR format 0 user under a cyclic-shift hop per symbol given by the case."""
+    hops: tuple = ()
+
+    def place(self, cell):
+        result = super().place(cell)
+        ramp = np.arange(generator.SUBCARRIERS)
+        for placed in result:
+            shift = (self.m0 + self.m_cs() + self.hops[placed.symbol]) % 12
+            placed.values = placed.values * np.exp(2j * np.pi * (shift - placed.shift) * ramp / 12)
+            placed.shift = shift
+        return result
+
+
+def crowded_pair(channels):
+    """Gains of two users of magnitude 1 whose inter-antenna phases are a quarter turn or more apart."""
+    first = channels.uniform(0.0, 2.0 * np.pi, 2)
+    apart = channels.uniform(0.5 * np.pi, 1.5 * np.pi)
+    own = channels.uniform(0.0, 2.0 * np.pi)
+    second = np.array([own, own - (first[0] - first[1]) - apart])
+    scale = HOP_AMPLITUDE / SCALE
+    return tuple(scale * np.exp(1j * first)), tuple(scale * np.exp(1j * second))
+
+
+def case_nr_f1_hop_crowded(lanes, rng):
+    # Two-bit format 1 users in symbols 2 to 13 on PRB 20 at first shifts 0 and 6, with a
+    # hop of 0 in symbols 0 to 2 and 8 after, after a slot of noise. The second slot of
+    # each draw repeats the pair and adds a one-symbol format 0 user in symbol 0 of each of
+    # PRBs 0 to 15, so the slot's reference symbols hold 18 detections, the format 0 ones
+    # first.
+    cell = Cell(n_prb=24, hopping_id=606)
+    channels = np.random.default_rng(CROWDED_CHANNEL_SEED)
+    hops = (0, 0, 0) + (8,) * 11
+    draws = 2
+    users = []
+    for draw in range(draws):
+        slot = 2 + 2 * draw
+        covers = rng.choice(6, size=2, replace=False)
+        bits = hop_bits(rng, 2, True)
+        gains = crowded_pair(channels)
+        for pair_slot in (slot, slot + 1):
+            for m0, cover, harq, pair_gains in zip((0, 6), covers, bits, gains):
+                users.append(GroupedFormat1(prb=20, slot=pair_slot, start=2, symbols=12, m0=m0, occ=int(cover),
+                                            bits=harq, gains=pair_gains, hops=hops, name="s%d_m%d" % (pair_slot, m0)))
+        for prb in range(16):
+            users.append(HoppedFormat0(prb=prb, slot=slot + 1, start=0, symbols=1, m0=int(rng.integers(0, 12)),
+                                       harq=(int(rng.integers(0, 2)),), hops=hops,
+                                       gains=channel_gains(channels, HOP_AMPLITUDE),
+                                       name="s%d_f0_prb%d" % (slot + 1, prb)))
+    words = config_words(24, region=(0, 23), candidates=dict(f1_start=2, f1_length=12, f0_start=0, f0_two=0,
+                                                             two_bits=1))
+    check_words("nr_f1_hop_crowded", words, {0: 1, 1: 24, 2: 23, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0xE082})
+    symbols = []
+    for slot in range(1, 2 + 2 * draws):
+        symbols += nr_symbols(slot, range(14))
+    beats = transmit(cell, users, symbols, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False)
+    case = top.Case("nr_f1_hop_crowded", lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
+
+
+def floor_case(name, lanes, rng, channels, n_prb, layout, symbols, prbs, payload_bits, wanted):
+    """NR format 2 users of one slot after a slot of noise, formats 0 and 1 on in other symbols.
+
+    Only the users' symbols of slot 2 are fed, because the floor has settled over slot 1.
+    """
+    cell = Cell(n_prb=n_prb, hopping_id=626)
+    users = []
+    for prb, width, amplitude, magnitudes in layout:
+        users.append(NrFormat2(prb=prb, prbs=width, slot=2, start=10, symbols=symbols, rnti=0x4601, n_id=97,
+                               n_id0=0x272, gains=channel_gains(channels, amplitude, magnitudes),
+                               name="prb%d" % prb))
+    encode_users(users, payload_bits, rng)
+    words = config_words(
+        n_prb, region=(0, n_prb - 1),
+        detector=dict(f2_start=10, f2_two=int(symbols == 2), f2_prbs=prbs, f2_scrambling=0x272),
+        candidates=dict(f1_start=0, f1_length=6, f0_start=12, f0_two=1),
+        soft_fields=dict(data_id=97, rnti=0x4601, payload_bits=payload_bits, estimate_shift=8, llr_shift=14))
+    wanted.update({0: 1, 1: n_prb, 2: n_prb - 1, 3: 0, 4: 0, 6: 0, 7: 0x7C20})
+    check_words(name, words, wanted)
+    fed = nr_symbols(1, range(14)) + nr_symbols(2, range(10, 10 + symbols))
+    beats = transmit(cell, users, fed, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False)
+    case = top.Case(name, lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
+
+
+def case_nr_f2_floor(lanes, rng):
+    # Four one-symbol users of 16 PRBs each fill the 64-PRB region in symbol 10, so that a
+    # floor that followed their PRBs would rise through the symbol.
+    channels = np.random.default_rng(FLOOR_CHANNEL_SEED)
+    layout = [(prb, 16, 4000.0, (1.0, 1.0)) for prb in (0, 16, 32, 48)]
+    return floor_case("nr_f2_floor", lanes, rng, channels, 64, layout, 1, 16, 10, {5: 0x0272_100A, 11: 0xE80A})
+
+
+def case_nr_f2_floor_power(lanes, rng):
+    # Two strong two-symbol users of 5 PRBs below a weak one of 2 PRBs, polar with A = 26.
+    channels = np.random.default_rng(FLOOR_POWER_CHANNEL_SEED)
+    layout = [(0, 5, 6222.0, (1.0, 1.0)), (7, 5, 6609.0, (1.0, 1.0)), (13, 2, 3232.0, (0.79, 0.77))]
+    return floor_case("nr_f2_floor_power", lanes, rng, channels, 18, layout, 2, 7, 26,
+                      {5: 0x0272_071A, 11: 0xE81A})
+
+
 CASES = {
     "workload": case_workload,
     "nr_f01": case_nr_f01,
@@ -1551,12 +1691,23 @@ CASES = {
     "nr_f1_hop_apart": case_nr_f1_hop_apart,
     "lte_hop_equal": case_lte_hop_equal,
     "nr_f0_hop_equal": case_nr_f0_hop_equal,
+    "nr_f1_hop_alike": case_nr_f1_hop_alike,
+    "nr_f1_hop_crowded": case_nr_f1_hop_crowded,
+    "nr_f2_floor": case_nr_f2_floor,
+    "nr_f2_floor_power": case_nr_f2_floor_power,
 }
+
+# Cases whose model reports are known not to be exactly the users sent. Each is still written,
+# with the model's reports as the bench's expectation, and make() stops once one of them passes
+# the exact check, so that the list is kept true.
+LISTED_MISSES = {"nr_f1_hop_alike"}
+NOW_EXACT = "the model now reports exactly the users sent, so the case must leave LISTED_MISSES"
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
 # Seeds of their own, so that the order of CASES does not move these cases' draws
 SEEDS.update(nr_f2_high=1100, llr_detection_off=1101, nr_f1_hop=1102, nr_f1_hop_equal=1103,
-             nr_f1_hop_apart=1104, lte_hop_equal=1105, nr_f0_hop_equal=1106)
+             nr_f1_hop_apart=1104, lte_hop_equal=1105, nr_f0_hop_equal=1106, nr_f1_hop_alike=1107,
+             nr_f1_hop_crowded=1108, nr_f2_floor=1109, nr_f2_floor_power=1110)
 
 
 def make(name, lanes, root):
@@ -1573,11 +1724,23 @@ def make(name, lanes, root):
         period = case.ready_high + case.ready_low
         case.drain += (2 * len(expected.reports) // case.ready_high + 2) * period
     case.timeout = case.drain + 200000
+    miss = None
     if getattr(case, "exact_users", None):
-        check_exact_reports(name, case.exact_users, expected, cell, case.config)
+        try:
+            check_exact_reports(name, case.exact_users, expected, cell, case.config)
+        except ValueError as error:
+            if name not in LISTED_MISSES:
+                raise
+            miss = str(error).splitlines()
+        else:
+            if name in LISTED_MISSES:
+                raise ValueError("%s: %s" % (name, NOW_EXACT))
     write_case(root, case, expected)
     lines = compare(users, codewords, expected, cell, case.config)
     lines += expected.notes
+    if miss:
+        faults = [line.strip() for line in miss[1:] if not line.strip().startswith("report ")]
+        lines = ["listed miss, " + miss[0]] + ["  " + fault for fault in faults] + lines
     if getattr(case, "restart", None):
         write_restart(root, case)
     if getattr(case, "detection_off", None) is not None:
