@@ -100,6 +100,41 @@ foreach inst [$block getInsts] {
 }
 puts "clock cells moved past the first via stack beside the SRAMs: [llength $moved_cells]"
 
+# CLOCK GATE FEEDS
+# Each gate listed takes its clock from the input of the tree buffer that feeds it, and that
+# buffer goes when nothing else hangs on it. Both nets are routed again in the first round.
+# soft_mrc's estimate gate sat one tree buffer deeper than its branch needs: its 48 registers
+# arrived 13 ps after those of the products they feed, and with the derates on the two
+# branches below their common buffer the paths into m1_real and m1_imag missed setup by up
+# to 16.3 ps after three rounds, while the paths into the gate's own registers kept 25.8 ps.
+set gate_feed_shortcuts {u_soft_path.u_demapper.u_mrc.u_estimate_gate.u_icg}
+set shortcut_nets {}
+foreach name $gate_feed_shortcuts {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "clock gate $name is not in the layout" }
+  set clock_pin [$gate findITerm CLK]
+  set feed [$clock_pin getNet]
+  set buffer ""
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+  }
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+    error "clock gate $name is not fed by a tree buffer"
+  }
+  set upper [[$buffer findITerm A] getNet]
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  lappend shortcut_nets [$upper getName]
+  if {[llength [$feed getITerms]] == 1} {
+    puts "clock gate $name: fed from [$upper getName], buffer [$buffer getName] removed"
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $feed
+  } else {
+    puts "clock gate $name: fed from [$upper getName]"
+    lappend shortcut_nets [$feed getName]
+  }
+}
+
 # ECO ROUNDS
 # Each round repairs what still fails on the extracted wires and routes again only the nets
 # that changed or carry a router marker. Rounds stop when nothing fails, or after three.
@@ -113,6 +148,7 @@ puts "clock cells moved past the first via stack beside the SRAMs: [llength $mov
 set setup_margin 14                    ;# ps
 set hold_margin [expr {$hold_reserve + 1}]
 set marked [marked_nets $reports/5_route_drc.rpt]
+foreach name $shortcut_nets { dict set marked $name 1 }
 foreach inst $moved_cells {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
