@@ -189,6 +189,15 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   profile alone exchanged format 1 users of equal energy 6, 4 or 3 shifts apart and made up
   users that nobody sent. The candidates and reports unit grew by about 5,600 synthesized
   cells.
+- A PRB that the format 2 search finds to hold DMRS, or a second-symbol PRB inside a kept
+  run, gives the noise floor no sample (commit a22607e; `det_f2_search`, `det_select`,
+  `det_noise_floor`, `detector`), because format 2 PRBs have no admitted group and their
+  whole energy lifted the floor until later format 2 users were lost and runs nobody sent
+  were reported (`nr_f2_floor`, `nr_f2_floor_power`).
+- With both hop domains on, each keeps 8 of the 16 places of the vote's reference list
+  (commit af270be; `cand_vote`), because 16 format 0 detections in symbol 0 filled the list
+  ahead of the format 1 start symbol and two format 1 users were exchanged
+  (`nr_f1_hop_crowded`).
 
 ## Flat timing
 
@@ -220,11 +229,20 @@ times the whole layout at once.
   held and kept slots bind (`nr_f2_eight`, `nr_f2_rm`) state the held slots themselves and
   rest on margins measured at 24 lanes only. Kept slots are not made to bind on LTE format 2,
   and the peak count of slots in use is not compared.
-- Hop estimate: users of one PRB and group whose channel vectors are alike up to a common
-  factor (equal amplitude on both antennas and an inter-antenna phase within about one
-  11.25-degree step) still tie in the hop vote, and the first hop wins (Specification,
-  Candidates and reports, Cyclic-shift hop estimate). Finding the hop from the cell's hopping
-  identity, as the plan's second review proposed, is not built.
+- Hop estimate: two users of one PRB and group whose channel vectors are alike up to a
+  common factor, and whose shifts are as far apart as the two tied hops, still tie in the hop
+  vote. The first hop wins, the two users are exchanged in some symbols, and live reports with
+  cover codes that nobody sent follow (Specification, Candidates and reports, Cyclic-shift
+  hop estimate). The bench case `nr_f1_hop_alike` is a listed miss for it (Verification,
+  Listed misses): 64 reports for 16 users. No per-symbol evidence separates such users; a
+  mend needs each user's phase progression over the slot, which the cover code fixes, and is
+  not built. Finding the hop from the cell's hopping identity, as the plan's second review
+  proposed, is not built either, and would not mend the bench cases, whose hops come from no
+  hopping sequence.
+- Noise floor: region PRBs whose energy is neither noise nor an admitted user (three or more
+  users of one group, shared-channel data, format 2 users too weak for the DMRS test) still
+  lift the floor, by at most 1/64 of their excess each (Specification, Detector, Noise
+  floor).
 - Clock tree: each new netlist gives a different tree. Skew of `clk` is 46.3 ps at SS and
   34.9 ps at FF (54.2 and 47.2 in release 1.5, 40.2 and 30.0 in release 1.4), against the aims
   of 34.1 and 30; the registers on port paths lie 16.2 ps from the mean arrival against the aim
