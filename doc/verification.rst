@@ -902,8 +902,8 @@ Regenerating the cases
 ----------------------
 
 ``make cases`` runs ``python3 model/make_cases.py``, which rewrites every folder under
-``tests/cases/`` in about a minute on two processes (``--jobs``). The cases are made for
-one lane count (``--lanes``, 24 by default), because the overflow case and the busy count
+``tests/cases/`` in about three minutes on twelve processes (``--jobs 12``). The cases are
+made for one lane count (``--lanes``, 24 by default), because the overflow case and the busy count
 depend on it. Every random draw comes from a NumPy generator seeded per case, so a second
 run gives the same bytes. The model needs Python 3.11 with the packages in
 ``model/requirements.txt``. With the four cases of the hop vote's reference list and the
