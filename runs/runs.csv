@@ -57,3 +57,7 @@ signoff-release-9,2026-12-25,48a9b29,RTL LANES=24 with seven faults mended (rele
 signoff-release-10,2026-12-25,15f8efe,RTL LANES=24 with seven faults mended (release bars),signoff PASS (29 passed) and the own checks of make signoff passed; DEF byte-equal to signoff-release-9 (101.45 mW at SS; setup 14.2 hold 7.0 ps; IR at SS 2.06% VSS; 4712 hold buffers),14.2,0,7.0,0,0,114827,
 vote-1,2026-12-25,3c82958,RTL LANES=24 with the hop vote,6_final and signoff --only (flow setup 13.6 hold 7.1 ps; sign-off setup 14.4 hold 6.7 ps; 102.21 mW at SS; 132713 placed cells; skew 46.3 SS; record renewed),14.4,0,6.7,567,0,119060,21148
 signoff-release-11,2026-12-25,e481e9c,RTL LANES=24 with the hop vote (release bars),signoff PASS (29 passed) and the own checks of make signoff passed; DEF byte-equal to vote-1 (102.21 mW at SS; setup 14.4 hold 6.7 ps; IR at SS 2.07% VSS; 3687 hold buffers; mutants 27 of 30 and 19 of 20),14.4,0,6.7,567,0,119060,21148
+list16x2-1,2026-12-25,uncommitted,RTL LANES=24 with the floor mend and a reference list of 16 per domain,6_eco (5 rounds tried by hand stayed at -0.45 ps; 122503 synthesized cells; first global route 529 gcell edges),-0.45,,7.07,529,,122503,
+list8-1,2026-12-25,af270be,RTL LANES=24 with the floor mend and the shared reference list,6_eco (setup -35.0 ps after the tree and -16.3 after three ECO rounds on soft_mrc m1_real and m1_imag; first global route 494 gcell edges),-16.3,,7.09,494,,119059,
+feed-1,2026-12-25,1131b1d,RTL LANES=24 with the floor mend and the shared reference list; ECO moves soft_mrc's estimate gate one tree buffer up,6_final and make checks (flow setup 3.8 hold 7.1 ps; 134119 placed cells; 4171 hold buffers; skew 45.7 SS),3.8,0,7.1,494,0,119059,
+signoff-release-12,2026-12-25,1131b1d,RTL LANES=24 release 1.7 candidate (release bars),signoff FAIL (27 passed; goals: setup 4.2 ps against 11.9; record: excepted endpoints 82258 against 82033); DEF byte-equal to feed-1 (102.44 mW at SS; hold 6.7 ps; IR at SS 2.39%),4.2,0,6.7,494,0,119040,21298

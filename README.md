@@ -35,6 +35,17 @@ the skew of `clk` (46.3 ps at SS, 34.9 ps at FF), the port registers (16.2 ps ag
 the first global route (567 gcell edges against 540), the placed cells (132,713 against
 129,000) and DRC coverage.
 
+**Release 1.7 candidate, not signed off.** Commit 1131b1d mends the noise floor (a PRB that
+the format 2 search finds to hold DMRS gives the floor no sample) and the hop vote's reference
+list (with both domains on, each keeps 8 of its 16 places). Its release run
+`signoff-release-12` (`make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone
+with an empty build folder) ended `SIGNOFF FAIL eridanus (not signed off): 27 passed; failed:
+goals, record` after 2 h 55 min. Setup in mode func at SS is +4.2 ps against the goal of
++11.9 ps, and the record was not renewed from the new layout (endpoints under exceptions 82,258
+against the recorded 82,033). The own checks of `make signoff` did not run. Release 1.6 below
+stays the signed-off release, and the figures of the table below are still its own. Record:
+[Release 1.7 candidate](runs/release_1_7_candidate.rst).
+
 Releases are named by commit, since a checkout of the landed branch carries no tags:
 
 | release | commit | run | supply grid |
@@ -206,7 +217,8 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: the block has 132,713 placed cells (119,060 synthesized) at the smallest lane count,
+- Size: the block has 132,713 placed cells (119,060 synthesized; 134,119 and 119,040 in the
+  release 1.7 candidate) at the smallest lane count,
   against about 86,000 planned and the aim of 129,000. The exact detector energies of the
   arithmetic requirement took the detector from 12,721 to 26,636 synthesized cells, the
   correlator grew by 2,700 cells because the detector now reads the upper accumulator bits,
@@ -246,7 +258,15 @@ times the whole layout at once.
 - Clock tree: each new netlist gives a different tree. Skew of `clk` is 46.3 ps at SS and
   34.9 ps at FF (54.2 and 47.2 in release 1.5, 40.2 and 30.0 in release 1.4), against the aims
   of 34.1 and 30; the registers on port paths lie 16.2 ps from the mean arrival against the aim
-  of 14.6. No run went into it.
+  of 14.6. No run went into it. On the release 1.7 candidate's layout the skew is 45.7 ps at SS
+  and 33.3 ps at FF and the port registers lie 12.2 ps from the mean.
+- Setup of the release 1.7 candidate: +4.2 ps at sign-off against the goal of +11.9 ps. Its
+  tree left soft_mrc's product registers (`m1_real`, `m1_imag`) early against their launch
+  registers; the ECO step that feeds the unit's estimate gate one tree buffer higher took the
+  products from -16.3 to +3.8 ps at the flow's extraction, and the paths into the gate's own
+  registers then have about 5 ps, so that step is spent. The next paths (polar path writes,
+  the detector's noise threshold, correlator accumulators) lie at about +10 ps. The sign-off
+  record is to be renewed from the layout that closes.
   In release 1.4 the best tree (`tree-1`, 25.3 ps at SS) came at 659 gcell edges over
   capacity, and the ECO's moves of clock cells beside the SRAMs, which the static drop needs,
   cost about 7 ps ([Release 1.4](runs/release_1_4.rst)).
@@ -277,7 +297,7 @@ times the whole layout at once.
   1,080 changes of one entry to another phi value in each table, 8 (NR) and 99 (LTE) would
   keep every property.
 - Mutants: of the release 1.6 draw over all modules 27 of 30 are caught (the bar is 85%), and
-  of the control draw 19 of 20. The hop vote's unit renumbered the draw, so the survivors are
+  of the control draw 19 of 20. The release 1.7 candidate's run drew the same survivors. The hop vote's unit renumbered the draw, so the survivors are
   new ones, and none of them has been answered with a better test yet:
   - 5: bit 2 of `final_slot` inverted in `final_slot < 4'd8` (`polar_control`). By reading,
     if `final_slot` never exceeds 7, the comparison holds either way, which would make it an
@@ -296,7 +316,10 @@ times the whole layout at once.
   that the sign-off command's mutant draw runs, cannot kill such a mutant; the unit bench
   `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
   the release run's draw (Design review, SRAM clock gate review, G3 and G15).
-- DRC: the sign-off deck ran on its default draw of 90 of the 450 windows of the release 1.6
+- DRC: on the release 1.7 candidate's layout, the default draw of `signoff-release-12` and
+  draws with seeds 1 to 6 on the build of `feed-1` found no violation, 313 of 450 windows in
+  all (Release 1.7 candidate). For release 1.6: the sign-off deck ran on its default draw of
+  90 of the 450 windows of the release 1.6
   layout and on six further draws of the same layout (seeds 1 to 6, on the build of `vote-1`),
   all without a violation. Together they checked 310 windows (68.9%), counted by
   `scripts/drc_windows.py`, short of the 90% (405) aimed at. A draw takes about 35 to 45
