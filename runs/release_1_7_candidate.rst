@@ -122,6 +122,9 @@ All runs used ``FLOW_THREADS=8`` and are in ``runs/runs.csv``.
   buffer that fed it and removes the buffer, then routes both nets in its first round. The
   rounds ended at setup +3.8 ps and hold +7.1 ps; the next paths lie at +9.6 ps and above.
   The release clone's final DEF (``7127d409...`` by md5) is byte-equal to this build's.
+* **eco6-1** (uncommitted, a copy of ``feed-1``'s build with up to six ECO rounds): rounds 4
+  and 5 ended at +3.82 ps and then found nothing to route again, so more rounds do not close
+  the products' paths.
 
 Figures
 -------
@@ -186,8 +189,8 @@ aim of 14.6 ps. The skew of ``clk`` still misses its aims of 34.1 ps at SS and 3
 DRC
 ---
 
-The release run's default draw (90 windows) and further draws with seeds 1 to 6 on the build
-of ``feed-1`` found no violation. Together they checked 313 of the 450 windows (69.6%),
+The release run's default draw (90 windows) and further draws with seeds 1 to 8 on the build
+of ``feed-1`` found no violation. Together they checked 335 of the 450 windows (74.4%),
 counted by ``scripts/drc_windows.py``, against the aim of 405.
 
 Not done or not checked

@@ -61,3 +61,4 @@ list16x2-1,2026-12-25,uncommitted,RTL LANES=24 with the floor mend and a referen
 list8-1,2026-12-25,af270be,RTL LANES=24 with the floor mend and the shared reference list,6_eco (setup -35.0 ps after the tree and -16.3 after three ECO rounds on soft_mrc m1_real and m1_imag; first global route 494 gcell edges),-16.3,,7.09,494,,119059,
 feed-1,2026-12-25,1131b1d,RTL LANES=24 with the floor mend and the shared reference list; ECO moves soft_mrc's estimate gate one tree buffer up,6_final and make checks (flow setup 3.8 hold 7.1 ps; 134119 placed cells; 4171 hold buffers; skew 45.7 SS),3.8,0,7.1,494,0,119059,
 signoff-release-12,2026-12-25,1131b1d,RTL LANES=24 release 1.7 candidate (release bars),signoff FAIL (27 passed; goals: setup 4.2 ps against 11.9; record: excepted endpoints 82258 against 82033); DEF byte-equal to feed-1 (102.44 mW at SS; hold 6.7 ps; IR at SS 2.39%),4.2,0,6.7,494,0,119040,21298
+eco6-1,2026-12-25,uncommitted,as feed-1 with up to six ECO rounds,6_eco (rounds 4 and 5 stayed at +3.82 ps and routed nothing more),3.82,0,7.12,494,,119059,

@@ -317,7 +317,7 @@ times the whole layout at once.
   `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
   the release run's draw (Design review, SRAM clock gate review, G3 and G15).
 - DRC: on the release 1.7 candidate's layout, the default draw of `signoff-release-12` and
-  draws with seeds 1 to 6 on the build of `feed-1` found no violation, 313 of 450 windows in
+  draws with seeds 1 to 8 on the build of `feed-1` found no violation, 335 of 450 windows in
   all (Release 1.7 candidate). For release 1.6: the sign-off deck ran on its default draw of
   90 of the 450 windows of the release 1.6
   layout and on six further draws of the same layout (seeds 1 to 6, on the build of `vote-1`),
