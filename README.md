@@ -104,7 +104,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools named in
 [Team tools](tools/README.rst). Python packages are in `model/requirements.txt`.
 
     make ci             # the test command, run by .ci/run
-    make unit           # model tests and unit benches, about half a minute
+    make unit           # model tests, unit benches and the listed misses, about two and a half minutes
     make                # synthesis to GDS, picture and the own layout checks (build/eridanus)
     make views          # GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF
     make signoff        # all of the above, the sign-off command, the own gate-level checks and make equiv
