@@ -82,21 +82,32 @@ module det_noise_floor (
   // FLOOR
   // Unloaded, each sample lowers the floor to the smaller of the two. Loaded, it moves by
   // a quarter of the difference downwards and by a sixty-fourth, rounded up, upwards, so it
-  // settles on the quiet PRBs of the region. The step is registered before it is added.
+  // settles on the quiet PRBs of the region. A sample above twice the floor is not noise
+  // (shared-channel data, a crowded group, an unfound format 2 user) and lifts the floor by
+  // F / 1024, rounded up, so a loaded region moves it little while a real rise of the noise
+  // is still followed. The step is registered before it is added.
   logic signed [32:0] difference;
+  logic               above_twice;
+  logic [21:0]        limited_step;
   logic [31:0]        step;
   logic               step_valid;
   logic [31:0]        start_floor;
 
   assign difference = $signed({1'b0, apply_sample}) - $signed({1'b0, floor});
+  assign above_twice = {1'b0, apply_sample} > {floor, 1'b0};
+  assign limited_step = floor[31:10] + 22'(|floor[9:0]);
   assign start_floor = restart ? EMPTY : floor;
 
   always_ff @(posedge clk) begin
     if (apply_valid & loaded) begin
       if (apply_hold) begin
         step <= 32'd0;
+      end else if (difference[32]) begin
+        step <= 32'(difference >>> 2);
+      end else if (above_twice) begin
+        step <= 32'(limited_step);
       end else begin
-        step <= difference[32] ? 32'(difference >>> 2) : 32'((34'(difference) + 34'sd63) >>> 6);
+        step <= 32'((34'(difference) + 34'sd63) >>> 6);
       end
     end
   end

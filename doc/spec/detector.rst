@@ -250,16 +250,22 @@ the samples of all region PRBs before k - 1. A loaded floor moves with each samp
 
 * below the floor, by ``(x - F) >> 2``, an arithmetic shift that rounds down, so by at least
   one unit;
-* otherwise by ``(x - F + 63) >> 6``, rounded up, so a sample above the floor always lifts it
-  by at least one unit.
+* above twice the floor, by ``ceil(F / 1024)``;
+* otherwise by ``(x - F + 63) >> 6``, rounded up.
 
-Either step keeps ``F`` between its old value and ``x``. The floor settles on the quiet PRBs
-of the region. Region PRBs whose energy is neither noise nor an admitted user still lift it,
-by at most ``1/64`` of their excess each: PRBs of three or more users of one group, shared
-channel data, and format 2 users too weak for the DMRS test or beyond the eighth run of the
-first symbol in their second symbol. The model settles at 0.79 to 0.80 of the mean noise-only group total for
-noise variances of 1,800 to 100,000 LSB^2 per complex sample, and at 0.83 and 0.91 for 800
-and 200 LSB^2, where the truncation of each energy takes a larger share.
+Either step keeps ``F`` between its old value and ``x``, and a sample above the floor always
+lifts it by at least one unit. The floor settles on the quiet PRBs of the region. A
+noise-only group total lies above twice the settled floor in about 0.8% of PRBs (a run of
+the rule on 200,000 group totals of 24 complex Gaussian samples, which moved the settled
+floor from 0.793 to 0.791 of the mean), so a sample there is taken as not noise: PRBs of
+three or more users of one group, shared-channel data, and format 2 users too weak for the
+DMRS test or beyond the eighth run of the first symbol in their second symbol. Each such PRB
+lifts the floor by a 1024th at most, so a region fully loaded with them for a whole slot
+(336 PRB samples at 24 PRBs) raises it by a factor of at most 1.39, while the floor still
+follows a real rise of the noise at that rate. The model settles at 0.79 to 0.80 of the mean
+noise-only group total for noise variances of 1,800 to 100,000 LSB^2 per complex sample, and
+at 0.83 and 0.91 for 800 and 200 LSB^2, where the truncation of each energy takes a larger
+share.
 
 .. list-table::
    :header-rows: 1

@@ -52,6 +52,7 @@ THRESHOLD_MAX = (1 << 30) - 1
 FLOOR_EMPTY = (1 << 32) - 1                     # floor before the start symbol has loaded it
 FLOOR_RISE = 6
 FLOOR_FALL = 2
+FLOOR_LIMIT = 10                                # a sample above twice the floor lifts it by F / 1024
 K_DROP = 6
 P_DROP = 3
 RUN_LIST = 8                                    # first-symbol runs kept for the second symbol
@@ -280,12 +281,16 @@ class Detector:
     def update_floor(self, sample):
         """A noise sample in energy units: the minimum in a start symbol, else a tracking step.
 
-        A rising step is rounded up, so a sample above the floor always lifts it.
+        A rising step is rounded up, so a sample above the floor always lifts it. A sample
+        above twice the floor is not noise (a noise-only group total passes it in under 1% of
+        PRBs), and its step is limited to F / 1024, rounded up.
         """
         if not self.floor_loaded:
             self.floor = min(self.floor, sample)
         elif sample < self.floor:
             self.floor += (sample - self.floor) >> FLOOR_FALL
+        elif sample > 2 * self.floor:
+            self.floor += (self.floor + (1 << FLOOR_LIMIT) - 1) >> FLOOR_LIMIT
         else:
             self.floor += (sample - self.floor + (1 << FLOOR_RISE) - 1) >> FLOOR_RISE
 
