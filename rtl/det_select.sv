@@ -105,7 +105,6 @@ module det_select
   logic             row_last;
   logic             row_first;
   logic [ROW_W-1:0] row_index;
-  logic [31:0]      total;
   logic [31:0]      energy1;
   logic [31:0]      energy2;
 
@@ -121,21 +120,35 @@ module det_select
     end
   end
 
+  // The share tests' bounds and the pair's sum are formed here from the visited row, so that
+  // stage 2 only compares: e1 >= T - (T >> a) for one group, and for two groups
+  // e1 + e2 >= T - (T >> b) and 2 (e1 + e2) >= 2 T - e2, the last being 3 e2 + 2 e1 >= 2 T.
+  logic [31:0]        visit_total;
+  logic [31:0]        visit_energy1;
+  logic [31:0]        visit_energy2;
+  logic [31:0]        single_bound;
+  logic [31:0]        pair_bound;
+  logic [32:0]        pair_sum;
+  logic signed [34:0] rest_bound;
+
+  assign visit_total = finished_total[visit_row];
+  assign visit_energy1 = finished_energy1[visit_row];
+  assign visit_energy2 = finished_energy2[visit_row];
+
   always_ff @(posedge clk) begin
     row_index <= visit_row;
-    total <= finished_total[visit_row];
-    energy1 <= finished_energy1[visit_row];
-    energy2 <= finished_energy2[visit_row];
+    energy1 <= visit_energy1;
+    energy2 <= visit_energy2;
+    single_bound <= visit_total - (visit_total >> single_share);
+    pair_bound <= visit_total - (visit_total >> pair_share);
+    pair_sum <= 33'(visit_energy1) + 33'(visit_energy2);
+    rest_bound <= $signed({2'b00, visit_total, 1'b0}) - $signed({3'b000, visit_energy2});
   end
 
   // JUDGE STAGE 2: ADMISSION
-  // A share 1 - 2^-a makes each share test the sign of one three-operand sum. The noise
+  // A share 1 - 2^-a makes each share test one comparison with a bound of stage 1. The noise
   // threshold and the loaded bit that the PRB took are held from its first group on. A
   // start symbol has no floor, so its noise test is waived.
-  logic [32:0]      pair_sum;
-  logic [33:0]      single_margin;
-  logic [34:0]      pair_margin;
-  logic [35:0]      rest_margin;
   logic [29:0]      prb_threshold;
   logic             prb_loaded;
   logic [29:0]      threshold;
@@ -151,14 +164,10 @@ module det_select
   logic [31:0]      score_both;
   logic             score_pair;
 
-  assign pair_sum = 33'(energy1) + 33'(energy2);
-  assign single_margin = 34'(energy1) + 34'(total >> single_share) - 34'(total);
-  assign pair_margin = 35'(pair_sum) + 35'(total >> pair_share) - 35'(total);
-  assign rest_margin = 36'(energy2) + (36'(energy2) << 1) + (36'(energy1) << 1) - (36'(total) << 1);
   assign threshold = row_first ? noise_threshold : prb_threshold;
   assign loaded = row_first ? floor_loaded : prb_loaded;
-  assign single = ~single_margin[33];
-  assign pair = ~pair_margin[34] & ~rest_margin[35];
+  assign single = energy1 >= single_bound;
+  assign pair = (pair_sum >= 33'(pair_bound)) & ($signed({1'b0, pair_sum, 1'b0}) >= rest_bound);
   assign admit1 = (single | pair) & (~loaded | (energy1 >= 32'(threshold)));
   assign admit2 = pair & (~loaded | (energy2 >= 32'(threshold)));
 
