@@ -229,8 +229,14 @@ unit-soft-mrc:
 	python3 tests/unit/soft_mrc/run.py
 
 # Cases that the model is known to get wrong. The target fails once one of them gives exactly
-# the users sent, or when its case in tests/cases does not state the miss.
+# the users sent, or when its case in tests/cases does not state the miss. A case that states a
+# miss in tests/cases but has left LISTED_MISSES is no longer judged by the test, so the two
+# lists are compared first.
 unit-listed-misses:
+	@stated="$$(grep -l '^listed miss' tests/cases/*/users.txt | cut -d/ -f3 | LC_ALL=C sort | xargs)"; \
+	listed="$$(cd model && python3 -c 'import make_cases; print(*sorted(make_cases.LISTED_MISSES))')"; \
+	test "$$stated" = "$$listed" || { echo "misses stated in tests/cases: $$stated, LISTED_MISSES: $$listed"; \
+	  echo "LISTED MISSES UNIT FAIL"; false; }
 	python3 tests/unit/listed_misses/run.py
 
 # The ring bench reports its verdict in the log and ends with $$finish either way.

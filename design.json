@@ -99,8 +99,8 @@
       "+test=nr_f2_rm +then=rm_saturated +then2=nr_f1_hop_alike",
       "+test=nr_f2_polar +then=nr_f2_shift15 +then2=nr_f1_hop_crowded",
       "+test=nr_f2_eight +then=nr_f2_nine +then2=nr_f2_floor_power",
-      "+test=llr +then=llr_waiting",
-      "+test=shared_data +then=mid_symbol",
+      "+test=llr +then=llr_waiting +then2=nr_f1_data_floor",
+      "+test=shared_data +then=mid_symbol +then2=nr_f1_hop_identity",
       "+test=overflow +then=report_reset +then2=nr_f2_floor",
       "+test=backpressure +then=llr_detection_off",
       "+test=ring_resets +then=nr_f1_hop_apart",

@@ -64,8 +64,12 @@ def start_symbol(symbols):
     return (slot, symbol - 1) if symbol else (slot - 1, 13)
 
 
-def transmit(cell, users, symbols, rng, noise_db=-20.0, shared=(), idle=9, gaps=None, calibrate=True):
+def transmit(cell, users, symbols, rng, noise_db=-20.0, shared=(), idle=9, gaps=None, calibrate=True, data=()):
     """RE beats of the listed (slot, symbol) pairs with the users, shared data and noise.
+
+    Shared data of a listed power takes a new random gain in every PRB and symbol. Each data
+    entry (slot, symbol, amplitude, channels) instead sends random QPSK through a fixed
+    channel per PRB, the channels mapping a PRB to its gain on each antenna.
 
     With calibrate set, the symbol before the first listed one is fed first. The detector
     reports nothing in the first symbol after detection is turned on and loads its noise
@@ -87,6 +91,10 @@ def transmit(cell, users, symbols, rng, noise_db=-20.0, shared=(), idle=9, gaps=
             target.add(placed.slot, placed.symbol, placed.prb, placed.values, gains)
     for slot, symbol, prbs, power_db in shared:
         channel.add_shared_data(grid, rng, slot, symbol, prbs, power_db)
+    for slot, symbol, amplitude, channels in data:
+        for prb, gains in sorted(channels.items()):
+            values = generator.qpsk_bits(rng.integers(0, 2, 2 * generator.SUBCARRIERS))
+            grid.add(slot, symbol, prb, values, amplitude / SCALE * np.asarray(gains))
     channel.add_noise(grid, rng, noise_db)
     samples = channel.samples(grid, SCALE)
 
@@ -1412,8 +1420,8 @@ def hop_slot(slot, hops, layout, rng, channels, two_bits, amplitudes=None, magni
     return users
 
 
-def hop_case(name, lanes, rng, users, two_bits, word7, slots):
-    cell = Cell(n_prb=12, hopping_id=606)
+def hop_case(name, lanes, rng, users, two_bits, word7, slots, hopping_id=606):
+    cell = Cell(n_prb=12, hopping_id=hopping_id)
     words = config_words(12, region=(0, 11), candidates=dict(f1_start=0, f1_length=12, f0_start=12, f0_two=1,
                                                              f0_on=0, two_bits=int(two_bits)))
     if words[7] != word7 or words[1] != 12 or words[2] != 11:
@@ -1537,25 +1545,70 @@ ALIKE_CHANNEL_SEED = 287
 CROWDED_CHANNEL_SEED = 288
 FLOOR_CHANNEL_SEED = 289
 FLOOR_POWER_CHANNEL_SEED = 290
+DATA_FLOOR_CHANNEL_SEED = 291
+IDENTITY_CHANNEL_SEED = 292
+
+
+def identity_hops(hopping_id, slot):
+    """Cyclic-shift hops n_cs of TS 38.211 clause 6.3.2.2.2 in symbols 0 to 13, referred to symbol 0."""
+    hops = [generator.nr_cs_hop(hopping_id, slot, symbol) for symbol in range(generator.SYMBOLS_PER_SLOT)]
+    return tuple((hop - hops[0]) % 12 for hop in hops)
+
+
+def alike_pair(slot, prb, group, covers, hops, channels, suffix):
+    """Users A (first shift 0, bits 0) and B (shift 6, bits 3) whose channels differ by one common phase."""
+    first = channel_gains(channels, HOP_AMPLITUDE, (0.91, 1.09))
+    common = np.exp(1j * channels.uniform(0.0, 2.0 * np.pi))
+    users = []
+    for name, m0, cover, bits, gains in (("A", 0, covers[0], (0, 0), first),
+                                         ("B", 6, covers[1], (1, 1), tuple(common * np.asarray(first)))):
+        users.append(GroupedFormat1(prb=prb, slot=slot, start=0, symbols=12, m0=m0, occ=cover, bits=bits,
+                                    gains=gains, hops=hops, group=group, name="%s_%s" % (name, suffix)))
+    return users
 
 
 def case_nr_f1_hop_alike(lanes, rng):
     # Users A and B on PRB 4 in group 3 at first shifts 0 and 6 whose channels are alike up
-    # to a common factor, after a slot of noise. Each of slots 2 to 9 draws A's antenna
-    # phases and the common phase anew.
+    # to a common factor, after a slot of noise, under the cell's own hops. Each of slots 2
+    # to 9 draws A's antenna phases and the common phase anew.
     channels = np.random.default_rng(ALIKE_CHANNEL_SEED)
-    fixed = (0,) + (8,) * 13
+    hopping_id = 606
     users = []
     for slot in range(2, 10):
-        first = channel_gains(channels, HOP_AMPLITUDE, (0.91, 1.09))
-        common = np.exp(1j * channels.uniform(0.0, 2.0 * np.pi))
-        for name, m0, cover, bits, gains in (("A", 0, 5, (0, 0), first),
-                                             ("B", 6, 2, (1, 1), tuple(common * np.asarray(first)))):
-            users.append(GroupedFormat1(prb=4, slot=slot, start=0, symbols=12, m0=m0, occ=cover, bits=bits,
-                                        gains=gains, hops=fixed, group=3, name="%s_slot%d" % (name, slot)))
-    case, cell, users, codewords = hop_case("nr_f1_hop_alike", lanes, rng, users, True, 0xDC80, 9)
+        users += alike_pair(slot, 4, 3, (5, 2), identity_hops(hopping_id, slot), channels, "slot%d" % slot)
+    case, cell, users, codewords = hop_case("nr_f1_hop_alike", lanes, rng, users, True, 0xDC80, 9,
+                                            hopping_id=hopping_id)
     check_words(case.name, case.config, {0: 1, 1: 12, 2: 11, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0xDC80})
     return case, cell, users, codewords
+
+
+# Hopping identity, slot, PRB, group and the cover codes of users A and B in each draw
+IDENTITY_DRAWS = ((959, 1, 4, 3, (5, 2)), (177, 2, 7, 29, (0, 4)))
+IDENTITY_HOPS_959 = (0, 7, 3, 11, 2, 10, 9, 10, 11, 8, 7, 1, 2, 1)
+
+
+def case_nr_f1_hop_identity(lanes, rng):
+    # The alike pair of nr_f1_hop_alike under the hops of two hopping identities, one draw a
+    # slot after a slot of noise.
+    channels = np.random.default_rng(IDENTITY_CHANNEL_SEED)
+    if identity_hops(959, 1) != IDENTITY_HOPS_959:
+        raise ValueError("nr_f1_hop_identity: hops of identity 959 in slot 1 are %s" % (identity_hops(959, 1),))
+    users = []
+    for hopping_id, slot, prb, group, covers in IDENTITY_DRAWS:
+        users += alike_pair(slot, prb, group, covers, identity_hops(hopping_id, slot), channels,
+                            "id%d" % hopping_id)
+    cell = Cell(n_prb=12, hopping_id=IDENTITY_DRAWS[0][0])
+    words = config_words(12, region=(0, 11), candidates=dict(f1_start=0, f1_length=12, f0_start=12, f0_two=1,
+                                                             f0_on=0, two_bits=1))
+    check_words("nr_f1_hop_identity", words, {0: 1, 1: 12, 2: 11, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0xDC80})
+    symbols = []
+    for slot in range(IDENTITY_DRAWS[-1][1] + 1):
+        symbols += nr_symbols(slot, range(14))
+    beats = transmit(cell, users, symbols, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False)
+    case = top.Case("nr_f1_hop_identity", lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
 
 
 @dataclass
@@ -1664,6 +1717,47 @@ def case_nr_f2_floor_power(lanes, rng):
                       {5: 0x0272_071A, 11: 0xE81A})
 
 
+# Shared-channel data amplitude in the two loaded slots of a draw
+DATA_AMPLITUDES = (3600.0, 11400.0)
+
+
+def case_nr_f1_data_floor(lanes, rng):
+    # Shared-channel data on region PRBs 0 to 15 and one format 1 user on each of PRBs 16 to
+    # 23 in every symbol of two slots, after a slot of noise. The data is at the users' level
+    # in the first slot and 10 dB above it in the second. Its PRBs have no admitted group, so
+    # each gives its whole total as a noise sample, and a floor that followed them would rise
+    # above the users' hypotheses.
+    channels = np.random.default_rng(DATA_FLOOR_CHANNEL_SEED)
+    cell = Cell(n_prb=24, hopping_id=int(rng.integers(0, 1024)))
+    draws = 2
+    users = []
+    data = []
+    symbols = []
+    for draw in range(draws):
+        quiet = 1 + 3 * draw
+        symbols += nr_symbols(quiet, range(14))
+        data_channels = {prb: channel_gains(channels, SCALE) for prb in range(16)}      # unit amplitude
+        for slot, amplitude in zip((quiet + 1, quiet + 2), DATA_AMPLITUDES):
+            hops = identity_hops(cell.hopping_id, slot)
+            for prb in range(16, 24):
+                bits = tuple(int(bit) for bit in rng.integers(0, 2, 2))
+                users.append(GroupedFormat1(prb=prb, slot=slot, start=0, symbols=12, m0=int(rng.integers(0, 12)),
+                                            occ=int(rng.integers(0, 6)), bits=bits, hops=hops,
+                                            group=int(rng.integers(0, 30)),
+                                            gains=channel_gains(channels, HOP_AMPLITUDE),
+                                            name="s%d_prb%d" % (slot, prb)))
+            symbols += nr_symbols(slot, range(14))
+            data += [(slot, symbol, amplitude, data_channels) for symbol in range(14)]
+    words = config_words(24, region=(0, 23), candidates=dict(f1_start=0, f1_length=12, f0_start=12, f0_two=1,
+                                                             f0_on=0, two_bits=1))
+    check_words("nr_f1_data_floor", words, {0: 1, 1: 24, 2: 23, 3: 0, 4: 0, 5: 0, 6: 0, 7: 0xDC80})
+    beats = transmit(cell, users, symbols, rng, noise_db=noise_power_db(250.0), idle=passes(lanes) + 1,
+                     calibrate=False, data=data)
+    case = top.Case("nr_f1_data_floor", lanes, words, beats)
+    case.exact_users = users
+    return case, cell, users, []
+
+
 CASES = {
     "workload": case_workload,
     "nr_f01": case_nr_f01,
@@ -1695,19 +1789,22 @@ CASES = {
     "nr_f1_hop_crowded": case_nr_f1_hop_crowded,
     "nr_f2_floor": case_nr_f2_floor,
     "nr_f2_floor_power": case_nr_f2_floor_power,
+    "nr_f1_data_floor": case_nr_f1_data_floor,
+    "nr_f1_hop_identity": case_nr_f1_hop_identity,
 }
 
 # Cases whose model reports are known not to be exactly the users sent. Each is still written,
 # with the model's reports as the bench's expectation, and make() stops once one of them passes
 # the exact check, so that the list is kept true.
-LISTED_MISSES = {"nr_f1_hop_alike"}
+LISTED_MISSES = {"nr_f1_hop_alike", "nr_f1_hop_identity"}
 NOW_EXACT = "the model now reports exactly the users sent, so the case must leave LISTED_MISSES"
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}
 # Seeds of their own, so that the order of CASES does not move these cases' draws
 SEEDS.update(nr_f2_high=1100, llr_detection_off=1101, nr_f1_hop=1102, nr_f1_hop_equal=1103,
              nr_f1_hop_apart=1104, lte_hop_equal=1105, nr_f0_hop_equal=1106, nr_f1_hop_alike=1107,
-             nr_f1_hop_crowded=1108, nr_f2_floor=1109, nr_f2_floor_power=1110)
+             nr_f1_hop_crowded=1108, nr_f2_floor=1109, nr_f2_floor_power=1110, nr_f1_data_floor=1111,
+             nr_f1_hop_identity=1112)
 
 
 def make(name, lanes, root):
