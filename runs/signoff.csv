@@ -2,16 +2,16 @@ name,figure,value
 eridanus,bench_re_pair_cycles,15
 eridanus,bench_workload_from_ns,38612.8
 eridanus,bench_workload_to_ns,74140
-eridanus,cell_area_um2,21147.6
+eridanus,cell_area_um2,21169.8
 eridanus,core_area_um2,43465.3
 eridanus,die_area_um2,44425.3
-eridanus,excepted_endpoints,82033
+eridanus,excepted_endpoints,82558
 eridanus,exceptions,15
-eridanus,hold_slack_ns,0.00673
+eridanus,hold_slack_ns,0.006748
 eridanus,max_delays_ns,15.6782
 eridanus,period_ns,0.6782
-eridanus,power_mw,102.213
-eridanus,setup_slack_ns,0.01436
-eridanus,synth_cells,119060
-eridanus,timed_endpoints,138889
-eridanus,wire_length_um,899860
+eridanus,power_mw,101.058
+eridanus,setup_slack_ns,0.014094
+eridanus,synth_cells,120190
+eridanus,timed_endpoints,139764
+eridanus,wire_length_um,924367
