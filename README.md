@@ -209,6 +209,15 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   (commit af270be; `cand_vote`), because 16 format 0 detections in symbol 0 filled the list
   ahead of the format 1 start symbol and two format 1 users were exchanged
   (`nr_f1_hop_crowded`).
+- A noise sample above twice the floor lifts the floor by F/1024 at most (commit e82078a;
+  `det_noise_floor`), because region PRBs with no admitted group gave their whole total:
+  shared-channel data 10 dB above 8 format 1 users on 16 of 24 region PRBs lifted the floor
+  above every user's hypotheses and the users were lost for the rest of the slot
+  (`nr_f1_data_floor`).
+- The detector's judge forms the share tests' bounds and the pair's sum one stage earlier
+  (commit c766eb6; `det_select`), because the three-operand sums of the admission stage
+  were the worst path of the layout, at +6.1 ps after the ECO against the goal of +11.9 ps.
+  Its decisions are the same in every cycle.
 
 ## Flat timing
 
@@ -251,10 +260,6 @@ times the whole layout at once.
   not built. Finding the hop from the cell's hopping identity, as the plan's second review
   proposed, is not built either, and would not mend the bench cases, whose hops come from no
   hopping sequence.
-- Noise floor: region PRBs whose energy is neither noise nor an admitted user (three or more
-  users of one group, shared-channel data, format 2 users too weak for the DMRS test) still
-  lift the floor, by at most 1/64 of their excess each (Specification, Detector, Noise
-  floor).
 - Clock tree: each new netlist gives a different tree. Skew of `clk` is 46.3 ps at SS and
   34.9 ps at FF (54.2 and 47.2 in release 1.5, 40.2 and 30.0 in release 1.4), against the aims
   of 34.1 and 30; the registers on port paths lie 16.2 ps from the mean arrival against the aim
