@@ -199,7 +199,7 @@ cases:
 # time, the listed misses first.
 unit:
 	$(MAKE) -j 2 -O unit-listed-misses unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl \
-	  unit-sram-gate unit-ring unit-rm-decoder unit-soft-mrc
+	  unit-sram-gate unit-ring unit-rm-decoder unit-soft-mrc unit-identity
 
 unit-tables:
 	python3 tests/unit/tables/test_tables.py
@@ -227,6 +227,9 @@ unit-rm-decoder:
 
 unit-soft-mrc:
 	python3 tests/unit/soft_mrc/run.py
+
+unit-identity:
+	python3 tests/unit/identity/run.py
 
 # Cases that the model is known to get wrong. The target fails once one of them gives exactly
 # the users sent, or when its case in tests/cases does not state the miss. A case that states a

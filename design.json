@@ -5,6 +5,7 @@
     "rtl/cand_pkg.sv",
     "rtl/cand_head.sv",
     "rtl/cand_hop.sv",
+    "rtl/cand_identity.sv",
     "rtl/cand_vote.sv",
     "rtl/cand_intake.sv",
     "rtl/cand_queue.sv",

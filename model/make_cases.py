@@ -1796,7 +1796,7 @@ CASES = {
 # Cases whose model reports are known not to be exactly the users sent. Each is still written,
 # with the model's reports as the bench's expectation, and make() stops once one of them passes
 # the exact check, so that the list is kept true.
-LISTED_MISSES = {"nr_f1_hop_alike", "nr_f1_hop_identity"}
+LISTED_MISSES = set()
 NOW_EXACT = "the model now reports exactly the users sent, so the case must leave LISTED_MISSES"
 
 SEEDS = {name: 1000 + index for index, name in enumerate(CASES)}

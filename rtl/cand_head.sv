@@ -128,6 +128,7 @@ module cand_head
   logic       pair_busy;
   logic       needs_hop;
   logic       must_wait_hop;
+  logic       stranded;
   logic [3:0] applied_hop;
   logic [3:0] rotated_shift;
   logic [3:0] reflected_shift;
@@ -137,6 +138,7 @@ module cand_head
   assign pair_busy = scan_busy && (scan_both || scan_parity == current.slot[0]);
   assign needs_hop = needs_estimate(cfg, current.symbol);
   assign must_wait_hop = needs_hop && !hop_valid;
+  assign stranded = must_wait_hop && !cfg.detect && !intake_busy && !hop_busy;
   assign applied_hop = needs_hop ? hop : 4'd0;
   assign rotated_shift = (current.shift >= applied_hop) ? current.shift - applied_hop
                                                         : current.shift + 4'd12 - applied_hop;
@@ -309,9 +311,10 @@ module cand_head
             end else begin
               state <= TOKENS;
             end
-          end else if (!cfg.detect && !intake_busy && !hop_busy) begin
-            // Detection cut this symbol before its end, so its estimate never comes: the
-            // entry is dropped, and the slot closes once the queue is empty.
+          end else if (stranded) begin
+            // Detection cut this symbol before its end, or its estimate is tied and the
+            // identity search has no more evidence, so its hop never comes: the entry is
+            // dropped, and the slot closes once the queue is empty.
             state <= IDLE;
           end
         end
@@ -365,7 +368,9 @@ module cand_head
   end
 
   assign pop = state == IDLE && head_valid;
-  assign clear = state == CHECK && slot_open && !wrong_slot && !must_wait_hop && symbol_end;
+  // A dropped symbol end clears its symbol too, so that a hop settled later is not left ready
+  // for the next slot.
+  assign clear = state == CHECK && slot_open && !wrong_slot && (!must_wait_hop || stranded) && symbol_end;
   assign token_valid = state == TOKENS;
   assign scan_start = state == SCAN && !scan_busy;
   assign scan_slot = fill_slot;

@@ -4,6 +4,7 @@ module cand_hop
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  unit_cfg_t    cfg,
 
   // CLASSIFIED EVENTS
@@ -270,24 +271,124 @@ module cand_hop
   end
 
   assign engine_busy = running || minimum_valid || score_valid;
-  assign busy = engine_busy;
 
-  // ESTIMATE TABLE
-  logic [3:0]         hop_value [SYMBOLS];
-  logic [SYMBOLS-1:0] hop_ready;
-  logic               finish;
-  logic [3:0]         finish_step;
+  // TIE MASK
+  // The hops whose deciding score reaches 15/16 of the best are tied with the estimate:
+  // 16 sigma >= 15 B holds exactly when sigma >= B - floor(B / 16). Scores that are all 0
+  // tie nothing, because no detection waits for such a symbol. The mask is ready three
+  // cycles after the last score.
+  score_t      decisive;
+  score_t      sigma [BINS];
+  score_t      finish_best;
+  logic        finish;
+  logic [3:0]  finish_step;
+  logic        tie_valid;
+  logic        threshold_valid;
+  logic        mask_valid;
+  score_t      tie_best;
+  score_t      tie_threshold;
+  logic        tie_empty;
+  logic [3:0]  tie_step;
+  logic [3:0]  tie_symbol;
+  logic [11:0] tie_mask;
+  logic        tie_voted;
+  logic        tie_single;
+  logic        fill_tracked;
 
   assign finish = score_valid && score_step == 4'd11;
+  assign decisive = voted ? score_t'(vote_score) : score;
+
   always_comb begin
     if (voted) begin
       finish_step = vote_better ? score_step : vote_best_step;
+      finish_best = vote_better ? score_t'(vote_score) : score_t'(vote_best_score);
     end else begin
       finish_step = better ? score_step : best_step;
+      finish_best = better ? score : best_score;
     end
   end
 
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < BINS; k++) begin
+      if (score_valid && score_step == 4'(k)) begin
+        sigma[k] <= decisive;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tie_valid <= 1'b0;
+      threshold_valid <= 1'b0;
+      mask_valid <= 1'b0;
+    end else begin
+      tie_valid <= finish;
+      threshold_valid <= tie_valid;
+      mask_valid <= threshold_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      tie_best <= finish_best;
+      tie_step <= finish_step;
+      tie_symbol <= engine_symbol;
+      tie_voted <= voted;
+    end
+    tie_threshold <= tie_best - (tie_best >> 4);
+    tie_empty <= tie_best == '0;
+    for (int k = 0; k < BINS; k++) begin
+      tie_mask[k] <= tie_empty ? tie_step == 4'(k) : sigma[k] >= tie_threshold;
+    end
+  end
+
+  assign tie_single = (tie_mask & ~(12'd1 << tie_step)) == '0;
+
+  // IDENTITY SEARCH
+  logic [SYMBOLS-1:0] settle;
+  logic [SYMBOLS-1:0] rewrite;
+  logic [3:0]         settled_hop [SYMBOLS];
+  logic               last_end;
+  logic               identity_busy;
+
+  assign last_end = entry_valid && entry.kind == CLASS_END && entry.symbol == 4'(LAST_SYMBOL);
+
+  cand_identity u_identity (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .cfg           (cfg),
+    .slot_change   (slot_change),
+    .slot          (entry.slot),
+    .launch        (launch),
+    .launch_symbol (entry.symbol),
+    .last_end      (last_end),
+    .finish        (finish),
+    .fill          (mask_valid),
+    .fill_mask     (tie_mask),
+    .fill_voted    (tie_voted),
+    .fill_tracked  (fill_tracked),
+    .clear         (clear),
+    .clear_symbol  (lookup_symbol),
+    .settle        (settle),
+    .rewrite       (rewrite),
+    .settled_hop   (settled_hop),
+    .busy          (identity_busy)
+  );
+
+  assign busy = engine_busy || tie_valid || threshold_valid || mask_valid || identity_busy;
+
+  // ESTIMATE TABLE
+  // The table holds the hops of one slot. A pass takes about 1,040 cycles, so the search
+  // settles a slot's symbols well before the next slot estimates the same symbols.
+  // A tied estimate waits for the identity search unless the search has no place for it.
   // A request that finds the engine busy gets hop 0 at once, so the queue never waits on it.
+  logic [3:0]         hop_value [SYMBOLS];
+  logic [SYMBOLS-1:0] hop_ready;
+  logic               fill_ready;
+
+  assign fill_ready = tie_single || !fill_tracked;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hop_ready <= '0;
@@ -296,8 +397,11 @@ module cand_hop
         if (clear && lookup_symbol == 4'(s)) begin
           hop_ready[s] <= 1'b0;
         end
-        if (finish && engine_symbol == 4'(s)) begin
+        if (settle[s]) begin
           hop_ready[s] <= 1'b1;
+        end
+        if (mask_valid && tie_symbol == 4'(s)) begin
+          hop_ready[s] <= fill_ready;
         end
         if (start && engine_busy && entry.symbol == 4'(s)) begin
           hop_ready[s] <= 1'b1;
@@ -308,8 +412,11 @@ module cand_hop
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SYMBOLS; s++) begin
-      if (finish && engine_symbol == 4'(s)) begin
-        hop_value[s] <= finish_step;
+      if (rewrite[s]) begin
+        hop_value[s] <= settled_hop[s];
+      end
+      if (mask_valid && tie_symbol == 4'(s)) begin
+        hop_value[s] <= tie_step;
       end
       if (start && engine_busy && entry.symbol == 4'(s)) begin
         hop_value[s] <= 4'd0;

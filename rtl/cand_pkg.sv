@@ -4,7 +4,7 @@ package cand_pkg;
   import eridanus_pkg::*;
 
   // SIZES
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 48;
   localparam int LAST_SYMBOL = 13;
   localparam int USERS = 8;                      // LTE format 2 user slots
   localparam int OUTPUT_DEPTH = 8;               // reports in the output queue

@@ -19,6 +19,11 @@ module cand_queue
 
   localparam int POINTER_W = $clog2(QUEUE_DEPTH);
 
+  // The depth need not be a power of two, so the pointers wrap at its last place.
+  function automatic logic [POINTER_W-1:0] next_place(logic [POINTER_W-1:0] place);
+    return (place == POINTER_W'(QUEUE_DEPTH - 1)) ? '0 : place + 1'b1;
+  endfunction
+
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W:0]   count;
@@ -38,10 +43,10 @@ module cand_queue
       count <= '0;
     end else begin
       if (accepted) begin
-        write_pointer <= write_pointer + 1'b1;
+        write_pointer <= next_place(write_pointer);
       end
       if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+        read_pointer <= next_place(read_pointer);
       end
       count <= count + (POINTER_W + 1)'(accepted) - (POINTER_W + 1)'(pop);
     end
@@ -70,6 +75,14 @@ module cand_queue
   end
 
   assign head_valid = count != '0;
-  assign head_entry = storage[read_pointer];
+
+  always_comb begin
+    head_entry = storage[0];
+    for (int i = 1; i < QUEUE_DEPTH; i++) begin
+      if (read_pointer == POINTER_W'(i)) begin
+        head_entry = storage[i];
+      end
+    end
+  end
 
 endmodule

@@ -126,6 +126,7 @@ module uci_reports
   cand_hop u_hop (
     .clk           (candidates_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .cfg           (unit_cfg),
     .slot_change   (slot_change),
     .entry_valid   (entry_valid),

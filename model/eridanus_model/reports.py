@@ -3,8 +3,10 @@
 The unit takes the detector's events in order and the decoders' results, and produces the
 reports of ``m_rpt`` (header and payload words) and the LTE format 2 capture beats. The
 model is untimed. It follows the RTL action by action, so its reports and capture beats
-equal the RTL's as long as no queue overflows and the candidate table never fills (see the
-specification section on candidates and reports).
+equal the RTL's as long as no queue overflows, the candidate table never fills, the identity
+search never finds its four items taken, and detection is not turned off and on again while
+a symbol waits for its hop (the RTL then drops the waiting detections, the model refers them
+at the next slot; see the specification section on candidates and reports).
 
 Typical use::
 
@@ -21,6 +23,7 @@ from dataclasses import dataclass, field
 import math
 
 from .common import saturate, shift_right, round_nearest
+from .identity import HopIdentity, tie_mask
 
 # PACKAGE CONSTANTS
 EVENT_DETECTION = 0
@@ -201,24 +204,26 @@ def table_index(kind, prb, group, shift, cover):
 
 # HOP ESTIMATOR
 
-def estimate(reference, current, reflect):
+def estimate_scores(reference, current, reflect):
     """Circular correlation of two 12-bin profiles by sums of bin minima.
 
     Rotation: score(k) = sum_c min(reference[c], current[(c + k) mod 12]).
     Reflection: score(k) = sum_c min(reference[c], current[(k - c) mod 12]).
-    The first k with the largest score wins.
     """
-    best_k = 0
-    best_score = -1
+    scores = []
     for k in range(12):
         score = 0
         for c in range(12):
             other = (k - c) % 12 if reflect else (c + k) % 12
             score += min(reference[c], current[other])
-        if score > best_score:
-            best_score = score
-            best_k = k
-    return best_k
+        scores.append(score)
+    return scores
+
+
+def estimate(reference, current, reflect):
+    """The first k with the largest score."""
+    scores = estimate_scores(reference, current, reflect)
+    return scores.index(max(scores))
 
 
 def amplitude_level(i, q):
@@ -455,6 +460,7 @@ class ReportUnit:
         self.hop = [0] * SYMBOLS
         self.hop_valid = [False] * SYMBOLS
         self.queue = []
+        self.identity = HopIdentity(self.cfg.lte, self.cfg.f1_start, self.cfg.f0_start)
 
         # head side
         self.slot_open = False
@@ -469,6 +475,10 @@ class ReportUnit:
             event = Event(**event)
         cfg = self.cfg
         if self.tail_slot is None or event.slot != self.tail_slot:
+            # The old slot's waiting symbols take their first best hops and leave before any
+            # estimate of the new slot is stored.
+            self._decide(self.identity.new_slot(event.slot))
+            self._drain()
             self.current = [0] * 12
             self.reference = [[0] * 12, [0] * 12]
             self.listed = []
@@ -478,6 +488,8 @@ class ReportUnit:
 
         if event.kind == EVENT_SYMBOL_END:
             self._symbol_end(event.symbol)
+            if event.symbol == LAST_SYMBOL:
+                self._decide(self.identity.finalize())
             self.queue.append(Entry(EVENT_SYMBOL_END, event.slot, event.symbol))
         elif event.kind == EVENT_DETECTION:
             entry = self._classify(event)
@@ -580,13 +592,22 @@ class ReportUnit:
             return
         domain, reflect = mode
         if self.voted:
-            self.hop[symbol] = self.votes.index(max(self.votes))
+            scores = list(self.votes)
         else:
-            self.hop[symbol] = estimate(self.reference[domain], self.current, reflect)
-        self.hop_valid[symbol] = True
+            scores = estimate_scores(self.reference[domain], self.current, reflect)
+        # A symbol whose best hops tie within 1/16 waits for the hopping identity.
+        mask, first = tie_mask(scores)
+        self.hop[symbol] = first
+        self.hop_valid[symbol] = mask == 1 << first
+        self._decide(self.identity.add(symbol, domain, reflect, mask, first, self.voted))
         self.current = [0] * 12
         self.votes = [0] * 12
         self.voted = False
+
+    def _decide(self, decided):
+        for symbol, hop in decided:
+            self.hop[symbol] = hop
+            self.hop_valid[symbol] = True
 
     # HEAD
 
