@@ -432,8 +432,9 @@ slot opens.
 
 The cyclic shift of a user is referred to its first symbol with a per-symbol hop estimate.
 A detection of a symbol other than the reference symbol (the format 1 or format 0 start
-symbol on NR, symbol 0 on LTE) waits in the 16-place event queue until its symbol has ended,
-so at most 16 detections of one such symbol can wait.
+symbol on NR, symbol 0 on LTE) waits in the 48-place event queue until its symbol has ended,
+and one whose estimate ties two or more hops waits until the cell's hopping identity decides
+it, up to eight voted symbols later; the events behind it wait too, so at most 48 can wait.
 
 Register ring
 -------------
@@ -1144,7 +1145,7 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - Nothing that reached the output is lost: the output queue holds 8 table reports, each
        decoder holds its result, and the scan reads an entry only when the queue has room. The
        held scan stops the next slot of the same parity from closing, and the queue head then
-       stops. Events that follow wait in the 16-place event queue and, once it is full, are
+       stops. Events that follow wait in the 48-place event queue and, once it is full, are
        dropped, counted in word 0x16 and flagged on bit 6. The RM decoder holds its result, so
        the rate-recovery engine stops at the next RM codeword and holds ``s_llr``. The polar
        decoder finishes one more job and then holds. Slots stay in use, so later NR format 2
@@ -1189,7 +1190,8 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
        probes on lets a later one take a free index, which keys are dropped is free (the
        reference model places keys in the order the updates started).
      - ``table_full``; the free choice not tested
-   * - Detections of one non-reference symbol beyond 16, or events beyond the event queue
+   * - Events beyond the 48 places of the event queue (detections of one non-reference
+       symbol, or of the symbols that wait for the hopping identity, and those behind them)
      - Dropped, counted in word 0x16 and flagged on bit 6. The hop estimate still counts
        them.
      - not tested
@@ -1202,10 +1204,12 @@ the outcome at the ports (runs of ``tb/eridanus_tb.sv``), or says that none does
      - ``table_full`` (64 format 1 users in their first symbol); ``nr_f1_hop_crowded``
        (16 format 0 detections ahead of the format 1 start symbol)
    * - Two users of one PRB and group with channels alike up to a common factor
-     - The hop vote ties and the users' detections can be exchanged, which gives live
-       reports with cover codes that were not sent (Specification, Candidates and reports,
-       Cyclic-shift hop estimate).
-     - ``nr_f1_hop_alike``, a listed miss
+     - The hop vote ties, and the hopping identity that fits the slot's estimates decides
+       the tied symbols once the slot's votes hold 20 bits, about eight tied symbols. With
+       less evidence (a short format 1 user alone, format 0 alone) the first best hop stays,
+       and the users' detections can be exchanged, which gives live reports with cover codes
+       that were not sent (Specification, Candidates and reports, Cyclic-shift hop estimate).
+     - ``nr_f1_hop_alike``, ``nr_f1_hop_identity``; the short case not tested
    * - A ninth LTE format 2 user in a subframe, or a second detection of one symbol
      - Not captured, counted in word 0x17 and flagged on bit 7. The soft path's word 0x1B
        does not count it.

@@ -135,13 +135,46 @@ Users of one PRB and group whose channels differ in either antenna's amplitude o
 phase between the antennas are thus kept apart whatever their energies. The hop is common to
 the symbol, so the listed detections decide it for the unlisted ones as well.
 
-The vote cannot separate two users of one PRB and group whose channel vectors are alike up to
-a common factor (equal levels on both antennas and an inter-antenna phase within about one
-step, 11.25 degrees) and whose shifts are as far apart as the two tied hops. Both hops then
-score alike within noise, the first k wins, and the two users' detections are exchanged in
-the symbols where it is the wrong one. Their cover-code sums then mix both users, and the
-scan reports live entries with cover codes that nobody sent. Only the phase progression of
-each user over the slot's symbols, which the cover code fixes, tells such users apart.
+Two users of one PRB and group whose channel vectors are alike up to a common factor (equal
+levels on both antennas and an inter-antenna phase within about one step, 11.25 degrees),
+and whose shifts are as far apart as two hops, score those hops alike within noise: in the
+bench cases of such pairs the second best hop scored 0.986 to 1.000 of the best. The cell's
+own hops decide such ties (Hopping identity, below).
+
+Hopping identity. The cell's hop of symbol s in slot t is
+``n(s) = (sum over m = 0 to 7 of 2^m c(112 t + 8 s + m)) mod 12``, with ``c`` the sequence of
+3GPP TS 38.211, section 5.2.1, for ``c_init`` the hopping identity, 0 to 1023 (section
+6.3.2.2.2). On an LTE carrier ``c_init`` is the cell identity, 0 to 503, and the tag's slot
+counts subframes, so ``56 n_s + 8 (s mod 7) = 112 t + 8 s`` gives ``n_cs^cell`` of 3GPP TS
+36.211, section 5.4. The block does not know the identity and finds it from the estimates:
+
+* Each estimated symbol keeps the 12 scores that decide it (the votes, or the profile's
+  scores) and its tie mask, the hops k with ``16 score(k) >= 15 best``. A symbol whose mask
+  holds only its first best hop, or whose scores are all 0, takes that hop as before. Any
+  other symbol is tied and waits: its hop is not ready.
+* A voted symbol is evidence: an identity fits it when the hop that the identity predicts
+  for it lies in its mask. The prediction is ``n(s) - n(r)`` for a rotation domain with
+  reference symbol r (the format 1 or the format 0 start symbol, LTE symbol 0), and
+  ``n(0) + n(s) + 11`` for the reflection of the second LTE slot, whose format 2 users map
+  n' to 11 - n'; all mod 12. A profile's estimate is no evidence, because two users of one
+  group can together look like another group's pair in some symbols, whose detections find
+  no partner and leave the profile to a wrong hop; such a symbol can still wait.
+* The evidence of a symbol holds ``floor(8 log2(12 / n))`` eighths of a bit for a mask of n
+  hops (28 for one hop, 20 for two, 0 for a profile).
+* After each new evidence symbol, if a symbol waits, the identities that fit all the slot's
+  evidence so far are found. If none fits, every waiting symbol takes its first best hop. If
+  the evidence holds at least 20 bits, each waiting symbol for which all fitting identities
+  predict one hop takes it. Otherwise they wait.
+* At the symbol end of symbol 13, and when an event of a new slot arrives, every symbol that
+  still waits takes its first best hop.
+
+Each decision depends only on the evidence and its order, not on how long a search takes.
+The 20 bits keep a hop sequence that comes from no identity from being taken for one of the
+1,024: after 20 bits about one in a thousand slots of such hops still fits one. Two alike
+users at shifts 6 apart give 2.5 bits a symbol, so their tied symbols are decided at the
+eighth voted symbol of the slot, and then each later one at its own estimate. A slot with
+less evidence than that, such as a format 1 user of four symbols alone or format 0 alone,
+keeps the first best hop in its tied symbols.
 
 Profile. Each symbol gives a 12-bin profile over the absolute cyclic shift. A detection adds
 the weight ``{e16[15:11], e16[9:6]} + 1`` to the bin of its shift, with ``e16[9:6]`` taken as
@@ -159,21 +192,29 @@ no partner in the reference list.
 
 Timing. The vote trails the intake by four cycles. The scores and the current profile are
 cleared when the symbol end arrives, and all lists, profiles and scores when an event of a
-new slot arrives. The comparison takes three bins a cycle, so an estimate takes 50 cycles,
-and the vote scores, frozen at the symbol end, are compared in step with the profile's. A
-symbol end that arrives while one runs gets k = 0, which cannot happen while a symbol lasts
-at least one PRB's passes (72 cycles at 60 lanes).
+new slot arrives. The comparison takes three bins a cycle, and the tie mask three cycles
+more, so an estimate takes 53 cycles, and the vote scores, frozen at the symbol end, are
+compared in step with the profile's. A symbol end that arrives while one runs gets k = 0,
+which cannot happen while a symbol lasts at least one PRB's passes (72 cycles at 60 lanes).
 
 The estimate is known only at the symbol end, so detections of a non-reference symbol wait at
-the queue head until their symbol's estimate is ready. The queue therefore holds all
-detections of such a symbol at once, which limits a symbol to 16 waiting detections (15 in
-the queue and one at its head).
+the queue head until their symbol's hop is ready, and a tied symbol's detections and every
+event behind them wait until the identity search decides it. The search (``cand_identity``)
+takes its items in order: an estimate, the close at symbol 13 and a new slot. A new slot
+steps the sequence from position 1600 of its x1 and of the x2 of each bit of ``c_init``,
+28 positions a cycle, which takes ``4 t`` cycles for slot t. A search over the identities
+walks them in Gray-code order, one a cycle, in a pipeline of five stages: 1,029 cycles on an
+NR carrier and 517 on an LTE carrier, where identities 504 to 511 are skipped. It keeps up
+while the waiting symbols last longer than a search, six PRBs at 24 lanes. It holds four
+items; an estimate that finds them all taken keeps its first best hop, and a new slot or a
+close that finds them taken abandons the slot's search, so its tied symbols keep their first
+best hops. The bench never held more than two.
 
 Event queue
 ~~~~~~~~~~~
 
-Classified events wait in a 16-entry queue. A detection is taken while at most 14 entries are
-held, a symbol end while at most 15, so the last place always stays free for a symbol end.
+Classified events wait in a 48-entry queue. A detection is taken while at most 46 entries are
+held, a symbol end while at most 47, so the last place always stays free for a symbol end.
 Each event that finds no place is dropped, counted in status word 0x16 and flagged on error bit
 6. The queue head takes events in order. It waits for the hop estimate of the entry's symbol
 (symbol ends included), for the update pipeline, for the capture output and for the scan as
