@@ -28,7 +28,8 @@ First review
        candidate key is hashed with linear probing, and only a full table drops a user.
      - ``test=nr_f01``; ``nr_f1_hop``, chained after ``test=nr_f01`` (shifts 0 and 6
        under a hop of 8, and under random hops); ``nr_f1_hop_equal``, ``nr_f1_hop_apart``,
-       ``lte_hop_equal`` and ``nr_f0_hop_equal`` (users of equal or nearly equal energy)
+       ``lte_hop_equal`` and ``nr_f0_hop_equal`` (users of equal or nearly equal energy);
+       ``nr_f1_hop_alike`` and ``nr_f1_hop_identity`` (users with alike channels)
    * - R2
      - serious
      - At 48 lanes rows 2 and 3 compute nothing in pass 7 but still drain groups 26 and 27
@@ -134,7 +135,8 @@ Second review
        a pair test admits two equal users, only the best group of a PRB yields detections,
        and only inside the configured PUCCH region. About one data PRB in 400 still gives a
        false detection (model figure).
-     - ``test=shared_data``; detector unit bench
+     - ``test=shared_data``; ``nr_f1_data_floor`` (data on 16 region PRBs beside format 1
+       users, no false report); detector unit bench
    * - 2
      - serious
      - A format 3 codeword of 4,608 LLRs overflows a 1,024-LLR slot when LLRs are stored
@@ -165,13 +167,18 @@ Second review
        that refer it to the start symbol's detections of its own PRB and group (the mirrored
        PRB in the second LTE slot), weighted by how alike the two detections' antenna
        amplitudes and inter-antenna phases are, so users are told apart by their channels
-       and not by their energies. Open for users of one PRB and group whose channel vectors
-       are alike up to a common factor (equal levels on both antennas and an inter-antenna
-       phase within about 11 degrees): their votes still tie, and the first hop wins. The
-       search from the hopping identity was not built. Open for format 0: the absolute hop
-       needs the hopping identity, so reports carry absolute shifts for the host.
+       and not by their energies. Users of one PRB and group whose channel vectors are alike
+       up to a common factor (equal levels on both antennas and an inter-antenna phase within
+       about 11 degrees) still tie in the vote. Since commit 05558ff such a tied symbol waits
+       until the cell's hopping identity, searched from the slot's votes, decides its hop
+       (:doc:`specification`, Candidates and reports, Cyclic-shift hop estimate, "Hopping
+       identity"). Open: a slot whose votes hold under 20 bits (format 1 of four symbols
+       alone, or format 0 alone) keeps the first best hop in its tied symbols. Open for format
+       0: the absolute hop is still left to the host, so its reports carry absolute shifts.
      - ``test=nr_f01``; ``nr_f1_hop`` (shifts 0 and 6 at amplitudes 3,600 and 3,400);
-       ``nr_f1_hop_equal``, ``nr_f1_hop_apart``, ``lte_hop_equal``, ``nr_f0_hop_equal``
+       ``nr_f1_hop_equal``, ``nr_f1_hop_apart``, ``lte_hop_equal``, ``nr_f0_hop_equal``;
+       ``nr_f1_hop_alike`` and ``nr_f1_hop_identity`` (alike channels under the cell's own
+       hops); identity unit bench. No case has a slot under 20 bits with alike users.
    * - 6
      - moderate
      - Fixed 1,024-LLR slots cannot hold several two-symbol format 2 users open at once.
@@ -240,9 +247,12 @@ detector unit bench named below pass on it.
        symbol whose region PRBs are all zero loaded F = 0, and every coherent PRB then passed the DMRS test.
      - The rise is rounded up, ``(x - F + 63) >> 6``. The floor loads only when
        0 < F < 2^32 - 1, else the next symbol is another start symbol. The model's settling
-       ratios (0.79 to 0.91) are stated.
-     - floor word (0x11) at the end of every bench run; detector unit bench. The zero
-       start symbol is specification only.
+       ratios (0.79 to 0.91) are stated. Later, a sample above twice the floor lifts it by
+       ``ceil(F / 1024)`` at most (commit e82078a), because region PRBs of shared-channel data
+       gave their whole totals and carried the floor above the users.
+     - floor word (0x11) at the end of every bench run; ``nr_f1_data_floor`` (the floor under
+       data 10 dB above the users); detector unit bench. The zero start symbol is
+       specification only.
    * - D4
      - moderate
      - With back-to-back passes PRB k makes its DMRS test near cycle 10 and PRB k - 1 is

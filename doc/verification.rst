@@ -36,7 +36,7 @@ Model chain
      - ``detector.py``
      - results of each PRB, detection events and format 2 jobs
    * - candidates and reports
-     - ``reports.py``
+     - ``reports.py``, ``identity.py``
      - events and decode results, reports and LTE format 2 captures
    * - soft path
      - ``soft.py``, ``rm.py``
@@ -377,12 +377,19 @@ Runs and cases
    * - ``nr_f1_hop_alike`` (third in its run, ``+then2=nr_f1_hop_alike``)
      - NR format 1 of length 12 with two HARQ-ACK bits on 12 PRBs, format 0 off, after a slot
        of noise. In each of slots 2 to 9 user A (first shift 0, cover code 5, bits 0) and user
-       B (shift 6, cover code 2, bits 3) share PRB 4 and group 3 at amplitude 3,600, under a
-       hop of 0 in symbol 0 and 8 in every later symbol. A's channel has magnitudes 0.91 and
-       1.09 at random phases and B's is A's turned by one common random phase, both drawn
-       anew in every slot. A listed miss: the model gives 64 reports for the 16 users, and the
-       bench compares the block with those (Hop estimate with alike channels)
-     - R1
+       B (shift 6, cover code 2, bits 3) share PRB 4 and group 3 at amplitude 3,600, under the
+       hops of 3GPP TS 38.211 for the cell's hopping identity 606. A's channel has magnitudes
+       0.91 and 1.09 at random phases and B's is A's turned by one common random phase, both
+       drawn anew in every slot. Exactly the 16 users must be reported (Hop estimate with
+       alike channels)
+     - R1; second review case 5
+   * - ``nr_f1_hop_identity`` (third in its run, ``+then2=nr_f1_hop_identity``)
+     - as ``nr_f1_hop_alike``, with one alike pair in each of two slots after a slot of noise:
+       in slot 1 on PRB 4 and group 3 (cover codes 5 and 2) under the hops of hopping identity
+       959, and in slot 2 on PRB 7 and group 29 (cover codes 0 and 4) under those of identity
+       177. Exactly the 4 users must be reported (Hop estimate under the cell's hopping
+       identity)
+     - R1; second review case 5
    * - ``nr_f1_hop_crowded`` (third in its run, ``+then2=nr_f1_hop_crowded``)
      - NR on 24 PRBs with format 0 of one symbol in symbol 0 and format 1 of length 12 from
        symbol 2 with two HARQ-ACK bits, after a slot of noise. Two draws of two slots each. In
@@ -568,9 +575,19 @@ Runs and cases
        6,609) and PRB 13 (2 PRBs, 3,232, channel magnitudes 0.79 and 0.77). All three must be
        reported with their payloads
      -
+   * - ``nr_f1_data_floor`` (third in its run, ``+then2=nr_f1_data_floor``)
+     - NR format 1 of length 12 with two HARQ-ACK bits on 24 PRBs, all in the PUCCH region,
+       format 0 off. Two draws, each a slot of noise and two loaded slots. In every symbol of
+       a loaded slot, shared-channel QPSK data with one channel per PRB fills PRBs 0 to 15,
+       and one format 1 user of random group, shift, cover code and bits sits on each of PRBs
+       16 to 23 under the hops of the cell's hopping identity (859, drawn by the case). The
+       data has the users' amplitude (3,600) in the first loaded slot and 11,400, 10 dB more,
+       in the second. Exactly the 32 users must be reported, and the floor (word 0x11) must
+       match the model (Noise floor under shared-channel data)
+     - second review case 1
 
 The sign-off command takes at most twelve runs, so eleven runs judge a second case after the
-first (``+test=NAME +then=NAME2``), and seven of them a third (``+then2=NAME3``). The runs
+first (``+test=NAME +then=NAME2``), and nine of them a third (``+then2=NAME3``). The runs
 with three cases are:
 
 * ``nr_f01``, ``nr_f1_hop`` and ``nr_f1_hop_equal``
@@ -578,12 +595,16 @@ with three cases are:
 * ``nr_f2_rm``, ``rm_saturated`` and ``nr_f1_hop_alike``
 * ``nr_f2_polar``, ``nr_f2_shift15`` and ``nr_f1_hop_crowded``
 * ``nr_f2_eight``, ``nr_f2_nine`` and ``nr_f2_floor_power``
+* ``llr``, ``llr_waiting`` and ``nr_f1_data_floor``
+* ``shared_data``, ``mid_symbol`` and ``nr_f1_hop_identity``
 * ``overflow``, ``report_reset`` and ``nr_f2_floor``
 * ``table_full``, ``nr_f2_shift14`` and ``nr_f0_hop_equal``
 
-The others are ``ring_resets`` and ``nr_f1_hop_apart``, and the pairs that the table gives.
-The four cases added last went to the runs that were shortest before, so the longest run is
-still ``nr_f01`` with its two hop cases (545,196 cycles). Between two
+The other two runs are ``backpressure`` with ``llr_detection_off`` and ``ring_resets`` with
+``nr_f1_hop_apart``. The two cases added last went to the runs of ``llr`` and
+``shared_data``. In the simulator (seed 1) the first grew from 167,659 to 590,845 cycles and
+is now the longest run, ahead of ``nr_f01`` with its two hop cases (545,196 cycles). The
+second grew from 174,444 to 289,178 cycles (174,429 and 289,164 in Verilator). Between two
 cases the bench resets the core, which returns the configuration, the status words and the
 error word to their defaults, and it then runs the next case from its configuration writes
 as it runs the first.
@@ -782,7 +803,7 @@ R4 also by the four-state check after reset.
    * - ``nr_f1_hop_alike``
      - 18,144
      - 0
-     - 64
+     - 16
      - 308,447
      - 4,207
    * - ``nr_f1_hop_crowded``
@@ -803,27 +824,38 @@ R4 also by the four-state check after reset.
      - 3
      - 58,751
      - 4,207
+   * - ``nr_f1_data_floor``
+     - 24,192
+     - 0
+     - 32
+     - 411,263
+     - 4,207
+   * - ``nr_f1_hop_identity``
+     - 6,048
+     - 0
+     - 4
+     - 102,815
+     - 4,207
 
-The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment
-and 2,160 after the restart) and about 70,000 cycles to its run. The bench's own codewords
-of ``llr_waiting`` and ``report_reset`` take about 30,000 and 14,000 cycles. Together the
-cases take about 3,080,000 cycles. Only the workload and ``nr_f2_high`` run at the carrier's
-16 cycles per RE pair. The other cases send one RE pair every ``PASSES + 2`` cycles (17 at
-24 lanes), apart from the fast symbol of ``overflow``, and feed only the symbols that carry
-users, which the block allows because the
-RE index restarts at every ``tlast``. Every case starts with the symbol before its first
-one, because the detector takes the first symbol after detection is turned on as its start
-symbol and reports nothing in it (specification, detector section "Floor start"). That
-symbol carries only noise, drawn from a generator of its own so that the other symbols'
-noise does not depend on it, except in ``nr_f01``, which places users in it.
-``nr_f2_eight`` starts with its quiet slot and needs no extra symbol, and so do
-``nr_f1_hop``, the other hop cases, ``llr_detection_off``, ``nr_f2_floor`` and
-``nr_f2_floor_power`` with the noise they start with. The two floor cases then send only the
-format 2 symbols of their users' slot. ``nr_f2_high`` starts
-with symbol 13 of the slot before its user's. In ``nr_f1_hop`` and ``nr_f2_high`` the noise
-is 250 LSB per component, so the users (amplitudes 3,400 to 5,000) are about 20 dB above it.
-In the workload the start symbol is a full carrier at the same rate, and the measured symbol
-begins at RE beat 3,276.
+The detection cut phases of ``shared_data`` add 3,456 RE beats (1,296 in the cut segment and
+2,160 after the restart) and about 70,000 cycles to its run. The bench's own codewords of
+``llr_waiting`` and ``report_reset`` take about 30,000 and 14,000 cycles. Together the
+twelve runs take 4,093,807 cycles in the simulator (seed 1). Only the workload and
+``nr_f2_high`` run at the carrier's 16 cycles per RE pair. The other cases send one RE pair
+every ``PASSES + 2`` cycles (17 at 24 lanes), apart from the fast symbol of ``overflow``,
+and feed only the symbols that carry users, which the block allows because the RE index
+restarts at every ``tlast``. Every case starts with the symbol before its first one, because
+the detector takes the first symbol after detection is turned on as its start symbol and
+reports nothing in it (specification, detector section "Floor start"). That symbol carries
+only noise, drawn from a generator of its own so that the other symbols' noise does not
+depend on it, except in ``nr_f01``, which places users in it. ``nr_f2_eight`` starts with
+its quiet slot and needs no extra symbol, and so do ``nr_f1_hop``, the other hop cases,
+``llr_detection_off``, ``nr_f1_data_floor``, ``nr_f2_floor`` and ``nr_f2_floor_power`` with
+the noise they start with. ``nr_f2_floor`` and ``nr_f2_floor_power`` then send only the
+format 2 symbols of their users' slot. ``nr_f2_high`` starts with symbol 13 of the slot
+before its user's. In ``nr_f1_hop`` and ``nr_f2_high`` the noise is 250 LSB per component,
+so the users (amplitudes 3,400 to 5,000) are about 20 dB above it. In the workload the start
+symbol is a full carrier at the same rate, and the measured symbol begins at RE beat 3,276.
 
 Model against the transmitted users
 -----------------------------------
@@ -855,17 +887,15 @@ user is reported with its payload, with these differences, which the cases keep 
   no report.
 * ``lte``: the format 2 user ``cqi_14`` is the ninth of the subframe and is not captured.
   The two users of PRB 1 have the same report key, so ``users.txt`` pairs their reports
-  crosswise and lists both as wrong payloads, although each payload is reported.
+  crosswise and lists both as wrong payloads, although each payload is reported. The same
+  holds for the two format 2 users of subframe 2 in ``lte_hop_equal``.
 * ``llr``: the two codewords ended by the time-out while their header waits give no report.
 * ``llr_detection_off``: the eight format 2 users send only their first symbol and give no
   report.
-* ``nr_f1_hop_alike`` is a listed miss (below). The two users of slots 6 and 9 are reported
-  at each other's shifts, the users of the other six slots at their own, and 52 more live
-  reports in slots 2 to 9 carry cover codes that nobody sent.
 
-Apart from the listed misses, the hop cases, ``nr_f2_floor`` and ``nr_f2_floor_power`` must
-give exactly the users sent, and ``make_cases.py`` stops unless they do (Hop estimate with
-users at shifts 0 and 6).
+The hop cases, ``nr_f2_floor``, ``nr_f2_floor_power`` and ``nr_f1_data_floor`` must give
+exactly the users sent, and ``make_cases.py`` stops unless they do (Hop estimate with users
+at shifts 0 and 6). No case is a listed miss at present.
 
 Listed misses
 ~~~~~~~~~~~~~
@@ -878,22 +908,36 @@ written with the model's reports as the expected ones, and ``users.txt`` starts 
 When the check passes, the generator stops, because the case must then leave the list and
 be judged like the other hop cases.
 
-``make unit-listed-misses`` (part of ``make unit``) runs ``tests/unit/listed_misses/run.py``,
-which makes each listed case in ``build/listed_misses`` and prints its faults under
-``EXPECTED FAILURE``. It fails if a listed case passes the exact check, if generation stops
-for any other reason, or if the case in ``tests/cases`` does not state the miss in its
-``users.txt``. The only listed miss is ``nr_f1_hop_alike`` (Hop estimate with alike
-channels). The test takes about two minutes, nearly all of it the model's run of the case's nine
-slots.
+``make unit-listed-misses`` (part of ``make unit``) first compares the cases whose
+``users.txt`` in ``tests/cases`` states a miss with ``LISTED_MISSES`` and fails when the two
+differ. A case taken off the list while its files still state the miss would otherwise no
+longer be judged. It then runs ``tests/unit/listed_misses/run.py``, which makes each listed
+case in ``build/listed_misses`` and prints its faults under ``EXPECTED FAILURE``. It fails if
+a listed case passes the exact check, if generation stops for any other reason, or if the
+case in ``tests/cases`` does not state the miss in its ``users.txt``.
 
-We saw the test fail on three wrong inputs, each in a scratch tree with copies of the model,
-the case and the test (the model of release 1.6 for the first and the third, that of this
-change for the second), and each ending with ``LISTED MISSES UNIT FAIL`` and exit 1:
+The list is empty since the cell's hopping identity decides tied hop estimates (commit
+05558ff). ``nr_f1_hop_alike`` and ``nr_f1_hop_identity``, the two cases listed before it, now
+give exactly the users sent (Hop estimate with alike channels). With nothing listed the test
+passes in under a second.
+
+With ``nr_f1_hop_alike`` still listed, we saw the test fail on three wrong inputs, each in a
+scratch tree with copies of the model, the case and the test (the model of release 1.6 for
+the first and the third, that of the reference list and floor change for the second), and each
+ending with ``LISTED MISSES UNIT FAIL`` and exit 1:
 
 * ``nr_f1_hop`` named on the command line, which passes the exact check: ``unexpected pass``,
 * user B's two antenna gains swapped in ``case_nr_f1_hop_alike``, so that the channels are no
   longer alike: ``unexpected pass``,
 * the miss line deleted from the case's ``users.txt``: ``does not state the miss``.
+
+On the current tree, in a copy outside the repository, ``make unit-listed-misses`` ended with
+``LISTED MISSES UNIT FAIL`` on each of these:
+
+* the miss line added to the ``users.txt`` of ``nr_f1_hop`` alone: ``misses stated in
+  tests/cases: nr_f1_hop, LISTED_MISSES:`` (empty),
+* ``nr_f1_hop`` added to ``LISTED_MISSES`` alone: the same comparison, the other way round,
+* both: the comparison passes, and the case's run (22 s) gives ``unexpected pass``.
 
 The four format 1b users of ``backpressure`` with odd n'(n_s) are compared after the host's
 remapping of the reported bits that the candidates and reports unit specifies.
@@ -901,19 +945,22 @@ remapping of the reported bits that the candidates and reports unit specifies.
 Regenerating the cases
 ----------------------
 
-``make cases`` runs ``python3 model/make_cases.py``, which rewrites every folder under
-``tests/cases/`` in about three minutes on twelve processes (``--jobs 12``). The cases are
-made for one lane count (``--lanes``, 24 by default), because the overflow case and the busy count
-depend on it. Every random draw comes from a NumPy generator seeded per case, so a second
-run gives the same bytes. The model needs Python 3.11 with the packages in
-``model/requirements.txt``. With the four cases of the hop vote's reference list and the
-noise floor, ``--jobs 12`` writes all 30 cases in 3 minutes, most of it the longest hop cases
-(about 2 minutes each).
+``make cases`` runs ``python3 model/make_cases.py --jobs 4``, which rewrites every folder
+under ``tests/cases/`` on four processes. The cases are made for one lane count
+(``--lanes``, 24 by default), because the overflow case and the busy count depend on it.
+Every random draw comes from a NumPy generator seeded per case, so a second run gives the
+same bytes. The model needs Python 3.11 with the packages in ``model/requirements.txt``.
+With the four cases of the hop vote's reference list and the noise floor, ``--jobs 12``
+wrote all 30 cases in 3 minutes, most of it the longest hop cases (about 2 minutes each). On
+commit 4bcc000, ``python3 model/make_cases.py --jobs 4 --out`` into an empty folder outside
+the repository wrote all 32 cases in 3 min 53 s (11 min 56 s of processor time), and ``diff
+-r`` found that folder equal to ``tests/cases``. We did not time ``--jobs 12`` on this
+commit.
 
 Unit tests
 ----------
 
-``make unit`` runs eleven tests, two at a time, and ``make ci`` runs it first. The RTL
+``make unit`` runs twelve tests, two at a time, and ``make ci`` runs it first. The RTL
 benches among them are built with the simulator's two-state build into one executable each,
 through ``tools/unit_sim.py``. Until commit 9dbb090 the scripts called Verilator directly,
 although the simulator serves this step. On commit db3dbbf, with DRC runs beside it, the
@@ -926,7 +973,10 @@ decoder's RTL bench and the SRAM gate bench added, all seven passed in 31 s from
 folders, and in 41 s in a second such run while other jobs loaded the machine. The two new
 benches take about 2 s and 3 s alone. With the ring bench added, ``make unit`` took 39 s.
 With the listed misses added it took 2 min 19 s, nearly all of it the model's run of
-``nr_f1_hop_alike`` (139 s), which starts first and runs beside the others.
+``nr_f1_hop_alike`` (139 s), which starts first and runs beside the others. On commit
+4bcc000, with the identity bench added and no listed miss left, all twelve passed in 39 s
+in a copy of the tree with no build folder, and in 37 s in the working tree with its build
+folders in place. The identity bench alone took 9 s from an empty build folder.
 
 The register-ring bench had not been run since the configuration words got reset values
 other than 0: its shadow still reset words 7, 8, 9 and 11 to 0, and a run at the commit of
@@ -976,8 +1026,11 @@ so ``make unit-ring`` reads ``BENCH PASS`` from its log.
      - every LLR pair of ``soft_mrc`` against the model for each of the 256 pairs of estimate
        and LLR shifts, on NR PRBs with channels of every phase from 2^7 to 2^15 and LTE groups
    * - ``tests/unit/listed_misses/run.py``
-     - that every listed miss still fails the exact-report check and is stated in its
-       ``users.txt`` (Listed misses)
+     - that the cases stating a miss are those listed, and that every listed miss still fails
+       the exact-report check and is stated in its ``users.txt`` (Listed misses)
+   * - ``tests/unit/identity/run.py`` (``make unit-identity``)
+     - the hopping identity search of ``cand_identity`` against a reference and the model's
+       ``HopIdentity``, in 78 checks of the hop table (below)
 
 The detector case ``restart_mid`` turns detection off at the sixth PRB of a symbol and on
 again in its ninth, with a PUCCH region of PRB 10 alone. The RE delay still writes and sends
@@ -1100,6 +1153,35 @@ We saw each check fail once on a wrong copy in the build folder, built with
    * - a run of 3,000 cycles
      - the minimum counts
      - coverage
+
+The identity bench drives ``cand_identity`` alone from a command file, with a stand-in for
+the estimate engine that gives each tie mask 53 cycles after its launch, and prints the hop
+table (ready bits and hops) once the search is idle. A reference in ``run.py`` takes the same
+items without timing, and the model's ``HopIdentity`` takes them as well, so every decision
+is compared three ways. Each scenario runs once with a table after every item and once with
+its items 850 cycles apart, less than one NR search (1,029 cycles), so that they queue. The
+scenarios are:
+
+* pairs tied in every estimate between the true hop and the hop 6 away, under hopping
+  identities 959 (slot 1), 177 (slot 2) and 1023 (slot 127),
+* four NR draws, each with a random configuration, and four LTE draws, two slots each, with
+  masks of up to five hops, one estimate in ten wrong and one in five from a profile,
+* an LTE pair under identity 507, which the search must skip,
+* evidence of exactly 160 and of 159 eighths of a bit, the 20-bit bound and just below it,
+  ending on a mask of each size from 1 to 12 hops,
+* a slot whose ties are still open when the next slot starts,
+* a tied symbol whose entries the queue head clears, which must stay not ready (items one at
+  a time only),
+* eleven estimates one engine time apart, which overfill the search's four items, and a new
+  slot that finds them full and gives the slot's search up.
+
+Two checks of the reference come first. Its hops of identity 959 in slot 1 must equal the
+sequence written into the test, and the tied pair of that slot must narrow the fitting
+identities to 959 alone (168, 30, 9, 3 and then 1 left after each tied symbol). The run fails
+on a table that differs, a table taken while the search is busy, a decision on which the
+model disagrees, or no end within 120 s. All 78 checks passed on commit 4bcc000, in 9 s from
+an empty build folder. The commit that added the bench (05558ff) records eleven faults
+planted in the RTL one at a time and each caught. We did not repeat them.
 
 Standard tables
 ~~~~~~~~~~~~~~~
@@ -1230,7 +1312,8 @@ A run
 #. The status words of ``status.hex`` are read over the ring and compared under their masks.
    The error word is read last.
 #. With ``+then=NAME`` the bench resets the core for 16 cycles and runs the case ``NAME``
-   from step 2 on, judged in the same way. The watchdog allows for both cases.
+   from step 2 on, judged in the same way, and likewise a third case named by
+   ``+then2=NAME3``. The watchdog allows for every case of the run.
 
 A watchdog ends a run that hangs, for example on a ring answer that never comes. An LLR
 beat that waits more than 100,000 cycles for ``s_llr_tready`` ends the run at once as a
@@ -1536,7 +1619,7 @@ ended with bit 8 set. The detection of PRB 3 in symbol 13 waited at the head of 
 candidates' queue for the hop estimate that the symbol's end gives, and the cut symbol never
 ended there, so the queue did not empty while detection was off. The queue head now drops
 such an entry once detection is off, the intake empty and the estimate engine idle
-(Specification, Reports, Event queue), and the run cuts in symbol 13.
+(Specification, Candidates and reports, Event queue), and the run cuts in symbol 13.
 
 Detection restart in mid-symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1746,12 +1829,70 @@ Hop estimate with alike channels
 ``nr_f1_hop_alike`` sends two users of one PRB and group at first shifts 0 and 6 whose
 channel vectors are alike up to a common factor. Their signatures agree in both levels and in
 the inter-antenna phase, so the vote scores the hops k and k + 6 alike, and the energy
-profile cannot part them either (Specification, Candidates and reports, Cyclic-shift hop
-estimate). Each of the eight slots draws A's antenna phases and the common phase from a
-generator of the case's own (seed 287). The case fails the exact-report check with the model
-of release 1.6 and with the model of the reference list and floor change alike, with the same
-64 reports, so it stays in as a listed miss (Listed misses). The block is still compared with
-the model on it.
+profile cannot part them either. Such a symbol's tie mask holds both hops, and the symbol
+waits until the cell's hopping identity decides it (Specification, Candidates and reports,
+Cyclic-shift hop estimate, "Hopping identity"). Each of the eight slots draws A's antenna
+phases and the common phase from a generator of the case's own (seed 287).
+
+Until commit bfcf5f5 the case had a hop of 0 in symbol 0 and 8 in every later symbol, which
+comes from no hopping identity. It failed the exact-report check with the model of release
+1.6 and with the model of the reference list and floor change alike, with the same 64
+reports, and stayed in as a listed miss. It now takes the hops of the cell's identity 606 in
+slots 2 to 9. The model before commit 05558ff gives 68 reports for its 16 users. Each user is
+reported under its own shift and cover code, those of slots 7 and 8 with wrong bits, and 52
+more live reports carry cover codes that nobody sent. The model and the RTL of commit 05558ff
+give exactly the 16 users, so the case left the list (next section).
+
+Hop estimate under the cell's hopping identity
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``nr_f1_hop_identity`` sends the alike pair of ``nr_f1_hop_alike`` once in each of two
+slots, after a slot of noise. In slot 1 the pair is on PRB 4 and group 3 (cover codes 5 and
+2) under the hops of hopping identity 959, and in slot 2 on PRB 7 and group 29 (cover codes
+0 and 4) under those of identity 177. The block carries no identity over from one slot to
+the next and must find the second one afresh. The channels come from a generator of the
+case's own (seed 292). ``make_cases.py`` stops unless the hops of identity 959 in slot 1 are
+0, 7, 3, 11, 2, 10, 9, 10, 11, 8, 7, 1, 2 and 1, a sequence written into the script, and the
+identity unit bench checks its reference against the same sequence. In a scratch script
+outside the repository, py3gpp's ``nrPRBS`` with the hop formula of the specification gave
+the model's hops for identities 959 (slot 1), 177 (slot 2) and 606 (slot 2). The case's
+configuration words are checked as those of the floor cases below (words 0 to 7, word 7 of
+0xDC80).
+
+We made the three cases whose reports the identity changes with the model before commit
+05558ff (its ``eridanus_model`` beside the current ``make_cases.py``), and ran the RTL before
+that commit on the case files of commit 4bcc000, each case alone in the simulator with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - model before 05558ff
+     - RTL before 05558ff
+     - commit 4bcc000, model and RTL
+   * - ``nr_f1_hop_alike``
+     - stopped: 68 reports for 16 users
+     - ``BENCH FAIL``, 85 errors: 68 unexpected and 16 missing reports, word 0x14 reads 68
+       against 16
+     - exactly the 16 users, ``BENCH PASS``
+   * - ``nr_f1_hop_identity``
+     - stopped: 20 reports for 4 users
+     - ``BENCH FAIL``, 25 errors: 20 unexpected and 4 missing reports, word 0x14 reads 20
+       against 4
+     - exactly the 4 users, ``BENCH PASS``
+   * - ``lte_hop_equal``
+     - written, exactly the 20 users. The two format 2 reports of subframe 2 at PRB 0 carry
+       metrics 1,546 and 1,575
+     - ``BENCH FAIL``, 4 errors: 2 unexpected and 2 missing reports
+     - the same payloads with metrics 1,579 and 1,599, ``BENCH PASS``
+
+The tied symbols of ``lte_hop_equal`` are now decided by its cell identity (211). Of its
+files only ``reports.hex`` changed, in the metrics of those two reports.
+
+Alone in the simulator, ``nr_f1_hop_identity`` takes 114,990 cycles and ``nr_f1_hop_alike``
+320,624. The run of ``shared_data``, ``mid_symbol`` and ``nr_f1_hop_identity`` took 1.4 s in
+the simulator (seed 1) and 4.5 s of processor time in a Verilator build of the bench made
+outside the repository, against 2.7 s for the run without the third case.
 
 Hop vote with a crowded reference symbol
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1784,7 +1925,8 @@ the floor cases.
 
 We made the four cases with the model of release 1.6 (its ``eridanus_model`` package beside
 the new ``make_cases.py``), and ran the RTL of release 1.6 on the case files of this change,
-each case alone in the simulator with seed 1:
+each case alone in the simulator with seed 1. These runs are of the change that added the
+four cases (commit 48d6ac7), when ``nr_f1_hop_alike`` still had its fixed hop:
 
 .. list-table::
    :header-rows: 1
@@ -1815,9 +1957,10 @@ each case alone in the simulator with seed 1:
        against 13,850, word 0x13 4 against 6 and word 0x14 2 against 3
      - three reports, ``BENCH PASS``
 
-With the floor change the regenerated cases differ from the earlier ones in the floor at the
+With that floor change the regenerated cases differ from the earlier ones in the floor at the
 end (word 0x11 in ``status.hex``) of ten cases, and in no other file. Reports, RE beats and
-configuration are unchanged.
+configuration are unchanged. The floor limit of the next section changed several of these
+values again.
 
 .. list-table::
    :header-rows: 1
@@ -1901,6 +2044,50 @@ the four cases add about 30 s. ``nr_f1_hop_alike`` and ``nr_f1_hop_crowded`` tak
 each. The sign-off run that built the executable gave 115 s in all, with four runs at a time.
 In the simulator the twelve runs took 32 s one at a time, against 27 s before.
 
+Noise floor under shared-channel data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A region PRB that holds shared-channel data, three or more users of one group, or a format 2
+user that the DMRS search misses has no admitted group, so its whole total is the floor's
+sample. Each such sample lifted the floor by a 64th of its excess, and a region loaded with
+data carried the floor above the users' hypotheses. Since commit e82078a a sample above
+twice the floor lifts it by ``ceil(F / 1024)`` at most (Specification, Detector, Noise
+floor). ``nr_f1_data_floor`` loads 16 of its 24 region PRBs with data in every symbol, beside
+eight format 1 users, at the users' amplitude in the first loaded slot of each draw and 10 dB
+above it in the second. Each data PRB keeps one channel for a draw, drawn from a generator of
+the case's own (seed 291), and each user has its own group, shift, cover code and bits.
+Its configuration words are checked as those of the floor cases above (words 0 to 7, word 7
+of 0xDC80).
+
+We made the case with the model before commit e82078a (its ``eridanus_model`` beside the
+current ``make_cases.py``), and ran the RTL before that commit on the case file of commit
+4bcc000, alone in the simulator with seed 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - before commit e82078a
+     - result
+   * - model
+     - stopped: 16 reports for 32 users, every user of the second loaded slots (3 and 6)
+       missing
+   * - RTL
+     - ``BENCH FAIL``, 19 errors: the 16 reports of slots 3 and 6 missing, word 0x11 reads
+       595,187 against 13,051, word 0x12 197 events against 389 and word 0x14 16 reports
+       against 32
+
+On commit 4bcc000 the model gives exactly the 32 users and the RTL passes the case. Alone in
+the simulator it takes 423,441 cycles. The run of ``llr``, ``llr_waiting`` and
+``nr_f1_data_floor`` took 2.5 s in the simulator (seed 1) and 8.5 s of processor time in the
+Verilator build named above, against 1.6 s for the run without the third case.
+
+Commit e82078a regenerated every case. Only word 0x11 in ``status.hex`` changed, in 15 cases
+(and in ``phase_status.hex`` of ``shared_data``), and no report changed. The largest changes
+were ``lte`` (20,290 to 4,511), ``shared_data`` (25,651 to 4,413, and 25,555 to 3,855 after
+the restart) and ``nr_f2_nine`` (12,790 to 4,616). The floors of the other twelve cases
+moved by at most 332 units. We read these from the commit's changes to ``tests/cases``, and
+did not run the RTL before the commit on the other cases.
+
 Workload figure
 ~~~~~~~~~~~~~~~
 
@@ -1944,6 +2131,11 @@ yet:
 * A status counter read in the cycle it counts, and an error pulse in the exact cycle of a
   read or a clear. The bench cannot aim at one ``clk`` cycle from the ring.
 * The full table of eight held symbols in the RE delay.
+* A slot whose votes hold less than 20 bits while alike users tie (format 1 of four symbols
+  alone, or format 0 alone), which keeps the first best hop in its tied symbols, and
+  detection turned off and on again while a tied symbol waits for the identity search. The
+  search's overload path, with all four of its items taken, is reached only by the identity
+  unit bench (Specification, Candidates and reports, Cyclic-shift hop estimate).
 
 Ring, error-bit and reset checks seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1994,8 +2186,14 @@ Sign-off builds the bench with the design's files in Verilator and models the cl
 cell from the PDK's Liberty. For the simulator, ``tb/eridanus_tb.f`` lists the two packages
 and lets every module be found by name in ``rtl/`` and ``sim/``, where
 ``sim/ICGx1_ASAP7_75t_R.sv`` models the clock gate cell. The command lines are kept with
-the team's tools (``tools/``). A passing run takes well under a second of processor time,
-and a run whose reports are missing waits for the case's timeout, about 1.5 seconds.
+the team's tools (``tools/``). A run whose reports are missing also waits for the case's
+timeout, 200,000 cycles after its drain.
+
+On commit 4bcc000 all twelve runs passed in the simulator (seed 1) in 20.3 s, one run at a
+time, each run taking 1.0 to 2.5 s on about five threads. In a Verilator build of
+``tb/eridanus_tb.f`` made by hand outside the repository, with the clock gate model of
+``sim/``, they passed in 65.6 s of processor time, 1.9 to 9.2 s a run. Sign-off was not run
+on this commit.
 
 Mutation check
 --------------
@@ -2035,7 +2233,7 @@ Four faults of the draw cannot be seen at the ports by any run, and stay as surv
   the same job with bit 3 inverted instead. The run was made by hand in a scratch folder and
   is not part of the make targets.
 * Bit 17 of the sent-report count (status word 4) stuck at 0 in the toggle term of bit 18
-  (mutant 13). The count would have to reach 262,143 reports, while a case sends at most 26.
+  (mutant 13). The count would have to reach 262,143 reports, while a case sends at most 40.
   The report count unit test catches it. With the fault written into ``increment32`` of a
   scratch worktree, the test failed in the cycle the count should have reached 262,144, where
   ``sent`` read 0, and it ended at 64 against 262,208. The same term stuck at 1 failed at
