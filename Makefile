@@ -195,8 +195,7 @@ cases:
 	python3 model/make_cases.py --jobs 4
 
 # UNIT TESTS
-# The listed misses and the detector bench take most of the time, so the tests run two at a
-# time, the listed misses first.
+# The tests run two at a time; the detector and identity benches take most of the time.
 unit:
 	$(MAKE) -j 2 -O unit-listed-misses unit-tables unit-polar unit-detector unit-re-path unit-report-count unit-polar-rtl \
 	  unit-sram-gate unit-ring unit-rm-decoder unit-soft-mrc unit-identity

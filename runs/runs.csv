@@ -62,3 +62,13 @@ list8-1,2026-12-25,af270be,RTL LANES=24 with the floor mend and the shared refer
 feed-1,2026-12-25,1131b1d,RTL LANES=24 with the floor mend and the shared reference list; ECO moves soft_mrc's estimate gate one tree buffer up,6_final and make checks (flow setup 3.8 hold 7.1 ps; 134119 placed cells; 4171 hold buffers; skew 45.7 SS),3.8,0,7.1,494,0,119059,
 signoff-release-12,2026-12-25,1131b1d,RTL LANES=24 release 1.7 candidate (release bars),signoff FAIL (27 passed; goals: setup 4.2 ps against 11.9; record: excepted endpoints 82258 against 82033); DEF byte-equal to feed-1 (102.44 mW at SS; hold 6.7 ps; IR at SS 2.39%),4.2,0,6.7,494,0,119040,21298
 eco6-1,2026-12-25,uncommitted,as feed-1 with up to six ECO rounds,6_eco (rounds 4 and 5 stayed at +3.82 ps and routed nothing more),3.82,0,7.12,494,,119059,
+base-1,2026-12-26,f83ca76,RTL LANES=24 as feed-1 rebuilt from synthesis on this machine,6_eco (setup and hold as feed-1: 3.82 and 7.13 ps; first global route 494 and 419 gcell edges),3.82,0,7.13,494,,119059,
+eco-price-1,2026-12-26,uncommitted,as base-1 with the repair's price of speed at 20 and high effort ahead of the ECO rounds,6_eco round 1 (setup +1.854 ps after the first repair against +1.858 in base-1; stopped),1.85,,,494,,119059,
+eco-routed-1,2026-12-26,uncommitted,as base-1 with the router's own repair of routed timing in place of the ECO rounds,6_eco (stopped: detailed routing found no access point for clock cells that the ECO had moved; a second try with placement legalized first was stopped once select-1 closed),,,,494,,119059,
+floor-1,2026-12-26,e82078a,RTL LANES=24 with the noise floor's limit,6_eco (setup +6.1 ps on det_select score_pair: 565 ps of logic from energy2; hold 7.17 ps; 459 and 451 gcell edges),6.14,0,7.17,459,,119071,
+select-1,2026-12-26,c766eb6,RTL LANES=24 with the judge's share-test bounds one stage earlier,6_final and make checks (flow setup 14.0 ps after the tree +12.3 ps; hold 7.2 ps; 579 and 495 gcell edges),14.02,0,7.21,579,0,120209,
+record-13,2026-12-26,c766eb6,select-1's build,signoff --only size placement routing power slack constrained exceptions sdc --record (setup 14.1 ps func SS; hold 6.7 ps; 101.06 mW; 82558 endpoints under exceptions),14.09,0,6.75,579,,120190,21170
+signoff-release-13,2026-12-26,9ed418d,RTL LANES=24 noise floor limit without the hopping identity (release bars),stopped by hand after the flow and the first checks once the hopping identity closed timing; no verdict,,,,,,,
+ident-1,2026-12-26,uncommitted (as 05558ff),RTL LANES=24 with the hopping identity and a 48-place event queue,6_eco (setup +5.9 after the tree; ECO -18.5 then +4.5 then +14.4 ps; hold 7.10 ps; 644 and 580 gcell edges),14.38,0,7.10,644,,130270,
+ident-2,2026-12-26,4bcc000,as ident-1 from main's build,6_final and make checks (same ECO figures as ident-1; 145159 placed cells; SLVT 16.9%; skew 51.8 ps SS),14.38,0,7.10,644,0,130270,
+record-14,2026-12-26,d6d6e0a,ident-2's build,signoff --only size placement routing power slack constrained exceptions sdc --record (setup 14.5 ps func SS; hold 7.0 ps; 101.72 mW; 93001 endpoints under exceptions; 130251 synthesized cells),14.55,0,6.99,644,,130251,23359

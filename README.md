@@ -104,7 +104,7 @@ the team's synthesis, place-and-route, simulation and equivalence tools named in
 [Team tools](tools/README.rst). Python packages are in `model/requirements.txt`.
 
     make ci             # the test command, run by .ci/run
-    make unit           # model tests, unit benches and the listed misses, about two and a half minutes
+    make unit           # model tests, unit benches and the listed misses, about 40 seconds
     make                # synthesis to GDS, picture and the own layout checks (build/eridanus)
     make views          # GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF
     make signoff        # all of the above, the sign-off command, the own gate-level checks and make equiv
@@ -218,6 +218,13 @@ floorplan keeps it for every later netlist. Changes since the freeze, with their
   (commit c766eb6; `det_select`), because the three-operand sums of the admission stage
   were the worst path of the layout, at +6.1 ps after the ECO against the goal of +11.9 ps.
   Its decisions are the same in every cycle.
+- A symbol whose hop estimate ties within 1/16 waits until the cell's hopping identity,
+  found from the slot's votes, decides it (commit 05558ff; new unit `cand_identity`,
+  `cand_hop`, `cand_head`, `cand_queue`, `cand_pkg`), and the event queue holds 48 events
+  instead of 16 for the detections that wait meanwhile, because two users of one PRB and
+  group with channels alike up to a common phase tied in the vote, were exchanged in some
+  symbols and gave reports that nobody sent (`nr_f1_hop_alike`, `nr_f1_hop_identity`).
+  Synthesis grew from 120,190 to 130,251 cells.
 
 ## Flat timing
 
@@ -250,16 +257,16 @@ times the whole layout at once.
   held and kept slots bind (`nr_f2_eight`, `nr_f2_rm`) state the held slots themselves and
   rest on margins measured at 24 lanes only. Kept slots are not made to bind on LTE format 2,
   and the peak count of slots in use is not compared.
-- Hop estimate: two users of one PRB and group whose channel vectors are alike up to a
-  common factor, and whose shifts are as far apart as the two tied hops, still tie in the hop
-  vote. The first hop wins, the two users are exchanged in some symbols, and live reports with
-  cover codes that nobody sent follow (Specification, Candidates and reports, Cyclic-shift
-  hop estimate). The bench case `nr_f1_hop_alike` is a listed miss for it (Verification,
-  Listed misses): 64 reports for 16 users. No per-symbol evidence separates such users; a
-  mend needs each user's phase progression over the slot, which the cover code fixes, and is
-  not built. Finding the hop from the cell's hopping identity, as the plan's second review
-  proposed, is not built either, and would not mend the bench cases, whose hops come from no
-  hopping sequence.
+- Hop estimate: a tied symbol is decided by the cell's hopping identity only once the slot's
+  votes hold 20 bits, about eight tied symbols of a pair of alike users. A slot with less
+  (format 1 of four symbols alone, format 0 alone) keeps the first best hop in its tied
+  symbols, so alike users there can still be exchanged; no case has one. The identity is
+  found again in every slot, not carried over. While symbols wait, their detections and the
+  events behind them fill the event queue: `lte_hop_equal` (four users a symbol, eight
+  symbols) reached 35 of its 48 places, so an LTE subframe with more users a symbol can drop
+  events (Specification, Candidates and reports, Cyclic-shift hop estimate and Event queue).
+  When detection is turned off and on again while a symbol waits, the block drops the
+  waiting detections and the model refers them at the next slot; no case does this.
 - Clock tree: each new netlist gives a different tree. Skew of `clk` is 46.3 ps at SS and
   34.9 ps at FF (54.2 and 47.2 in release 1.5, 40.2 and 30.0 in release 1.4), against the aims
   of 34.1 and 30; the registers on port paths lie 16.2 ps from the mean arrival against the aim
