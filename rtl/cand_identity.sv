@@ -452,7 +452,10 @@ module cand_identity
 
   // EVIDENCE
   // Symbols without evidence keep a full mask, so they never make an identity inconsistent.
-  logic [11:0] mask [SYMBOLS];
+  // The masks are one packed vector: each symbol's has a clock gate of its own, and an
+  // unpacked array written under several clocks reads as a memory that the sign-off's
+  // reading of the RTL cannot map.
+  logic [SYMBOLS-1:0][11:0] mask;
   logic [8:0]  information;
   logic        informed;
 
