@@ -72,3 +72,6 @@ signoff-release-13,2026-12-26,9ed418d,RTL LANES=24 noise floor limit without the
 ident-1,2026-12-26,uncommitted (as 05558ff),RTL LANES=24 with the hopping identity and a 48-place event queue,6_eco (setup +5.9 after the tree; ECO -18.5 then +4.5 then +14.4 ps; hold 7.10 ps; 644 and 580 gcell edges),14.38,0,7.10,644,,130270,
 ident-2,2026-12-26,4bcc000,as ident-1 from main's build,6_final and make checks (same ECO figures as ident-1; 145159 placed cells; SLVT 16.9%; skew 51.8 ps SS),14.38,0,7.10,644,0,130270,
 record-14,2026-12-26,d6d6e0a,ident-2's build,signoff --only size placement routing power slack constrained exceptions sdc --record (setup 14.5 ps func SS; hold 7.0 ps; 101.72 mW; 93001 endpoints under exceptions; 130251 synthesized cells),14.55,0,6.99,644,,130251,23359
+signoff-release-14,2026-12-26,9dd7b34,RTL LANES=24 release 1.7 with the hopping identity (release bars),signoff FAIL (28 passed; rtl: the check's reading of the RTL left a memory cell of cand_identity's unpacked mask array that no Liberty maps); DEF as ident-2; setup 14.5 ps; 111 min 40 s,14.5,0,7.0,644,0,130251,23359
+ident-3,2026-12-26,uncommitted (as 2ae7f0d without its comment),RTL LANES=24 with the identity search's masks as one packed vector,6_eco (register names changed; +1.8 ps after the tree; 669 and 633 gcell edges; ECO +0.2 then +8.8 then +13.7 ps and +14.0 after its last round; hold 7.08 ps),14.01,0,7.08,669,,130251,
+record-15,2026-12-26,2ae7f0d,ident-3's build (final DEF byte-equal to signoff-release-15's),signoff --only size placement routing power slack constrained exceptions sdc --record (setup 14.2 ps func SS; hold 7.0 ps; 101.05 mW; 93001 endpoints under exceptions),14.23,0,7.04,669,,130251,23345
