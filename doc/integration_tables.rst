@@ -1,8 +1,8 @@
-.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py /var/cache/eridanus-rel11/eridanus --signoff /var/cache/eridanus-rel11/signoff/eridanus --run 'signoff-release-11, e481e9c'
+.. Written by scripts/integration_tables.py and not edited by hand. Command: python3 scripts/integration_tables.py /var/cache/id-build/eridanus --signoff /var/cache/eridanus-rel15/signoff/eridanus --run 'signoff-release-15, 2ae7f0d'
 
 .. begin pins
 
-.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-11, e481e9c)
+.. list-table:: Signal pins by edge, positions in um from the die origin (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - ports
@@ -70,7 +70,7 @@
 
 .. begin clock-pins
 
-.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-11, e481e9c)
+.. list-table:: Clock, reset and shift enable pins, centres in um (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - pin
@@ -108,7 +108,7 @@
 
 .. begin forward-pins
 
-.. list-table:: Forward pins against their RE input pins (signoff-release-11, e481e9c)
+.. list-table:: Forward pins against their RE input pins (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - forward pins
@@ -124,7 +124,7 @@
 
 .. begin supply-pins
 
-.. list-table:: Supply pins of the abstract, um (signoff-release-11, e481e9c)
+.. list-table:: Supply pins of the abstract, um (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - net
@@ -153,7 +153,7 @@
 
 .. begin obstructions
 
-.. list-table:: Obstructions of the abstract, share of the die (signoff-release-11, e481e9c)
+.. list-table:: Obstructions of the abstract, share of the die (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - layers
@@ -191,7 +191,7 @@
 
 .. begin clock-trees
 
-.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-11, e481e9c)
+.. list-table:: Clock insertion delay at every clock pin, late arrivals with 5% derate, ps (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - clock
@@ -205,64 +205,64 @@
      - worst slew
    * - ``clk``
      - SS
-     - 26,998
-     - 279.4
-     - 298.6
-     - 325.7
-     - 46.3
+     - 30,607
+     - 257.7
+     - 279.9
+     - 306.0
+     - 48.3
      - 6 to 8
-     - 50.7
+     - 56.0
    * - ``clk``
      - TT
-     - 26,998
-     - 207.8
-     - 225.2
-     - 245.2
-     - 37.4
+     - 30,607
+     - 196.1
+     - 211.6
+     - 235.1
+     - 39.0
      - 6 to 8
-     - 39.2
+     - 46.5
    * - ``clk``
      - FF
-     - 26,998
-     - 167.8
-     - 185.9
-     - 202.7
-     - 34.9
+     - 30,607
+     - 159.5
+     - 175.1
+     - 197.3
+     - 37.8
      - 6 to 8
-     - 37.0
+     - 43.1
    * - ``ring_clk``
      - SS
      - 113
-     - 83.9
-     - 84.3
-     - 84.9
-     - 1.0
-     - 3 to 3
-     - 15.2
+     - 61.0
+     - 61.8
+     - 62.8
+     - 1.8
+     - 2 to 2
+     - 18.8
    * - ``ring_clk``
      - TT
      - 113
-     - 63.2
-     - 63.7
-     - 64.2
-     - 1.0
-     - 3 to 3
-     - 11.3
+     - 45.6
+     - 46.5
+     - 47.5
+     - 1.8
+     - 2 to 2
+     - 14.2
    * - ``ring_clk``
      - FF
      - 113
-     - 52.1
-     - 52.5
-     - 52.9
-     - 0.8
-     - 3 to 3
-     - 10.0
+     - 37.4
+     - 38.3
+     - 39.3
+     - 1.9
+     - 2 to 2
+     - 12.2
 
 .. end clock-trees
 
 .. begin port-registers
 
-.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-11, e481e9c)
+.. list-table:: Port registers, largest distance from the mean arrival of all clock pins, ps (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - clock
@@ -270,22 +270,22 @@
      - largest distance
    * - ``clk``
      - SS
-     - 16.2
+     - 17.5
    * - ``clk``
      - TT
-     - 12.2
+     - 13.4
    * - ``clk``
      - FF
-     - 11.0
+     - 13.5
    * - ``ring_clk``
      - SS
-     - 0.5
+     - 0.8
    * - ``ring_clk``
      - TT
-     - 0.5
+     - 0.8
    * - ``ring_clk``
      - FF
-     - 0.4
+     - 0.9
 
 .. end port-registers
 
@@ -433,7 +433,7 @@
 
 .. begin scan-chains
 
-.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-11, e481e9c)
+.. list-table:: Scan chains, scan pins on the north edge, x in um (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - chain
@@ -444,98 +444,98 @@
      - ``scan_out`` pin
    * - 0
      - ``clk``
-     - 1,798
-     - same polarity
+     - 2,039
+     - not traced
      - M5 x 129.084
      - M7 x 150.800
    * - 1
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,039
+     - not traced
      - M7 x 130.192
      - M5 x 151.932
    * - 2
      - ``clk``
-     - 1,798
-     - same polarity
+     - 2,039
+     - not traced
      - M5 x 131.340
      - M7 x 153.040
    * - 3
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,039
+     - not traced
      - M7 x 132.496
      - M5 x 154.236
    * - 4
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,040
+     - not traced
      - M5 x 133.644
      - M7 x 155.344
    * - 5
      - ``clk``
-     - 1,798
-     - same polarity
+     - 2,039
+     - not traced
      - M7 x 134.800
      - M5 x 156.492
    * - 6
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,039
+     - not traced
      - M5 x 135.948
      - M7 x 157.648
    * - 7
      - ``clk``
-     - 1,798
-     - same polarity
+     - 2,039
+     - not traced
      - M7 x 137.040
      - M5 x 158.796
    * - 8
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,039
+     - not traced
      - M5 x 138.204
      - M7 x 159.952
    * - 9
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,040
+     - not traced
      - M7 x 139.344
      - M5 x 161.052
    * - 10
      - ``clk``
-     - 1,798
-     - same polarity
+     - 2,039
+     - not traced
      - M5 x 140.508
      - M7 x 162.192
    * - 11
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,039
+     - not traced
      - M7 x 141.648
      - M5 x 163.356
    * - 12
      - ``clk``
-     - 1,798
-     - same polarity
+     - 2,039
+     - not traced
      - M5 x 142.764
      - M7 x 164.496
    * - 13
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,039
+     - not traced
      - M7 x 143.952
      - M5 x 165.660
    * - 14
      - ``clk``
-     - 1,799
-     - inverted
+     - 2,040
+     - not traced
      - M5 x 145.068
      - M7 x 166.800
    * - 15
      - ``ring_clk``
      - 113
-     - inverted
+     - not traced
      - M7 x 146.192
      - M5 x 167.916
 
@@ -543,7 +543,7 @@
 
 .. begin ir-drop
 
-.. list-table:: Static IR drop of the block at the workload's power at SS (0.63 V, 100 C), against 3% (18.9 mV) (signoff-release-11, e481e9c)
+.. list-table:: Static IR drop of the block at the workload's power at SS (0.63 V, 100 C), against 3% (18.9 mV) (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - rail
@@ -554,22 +554,22 @@
      - left to the chip
    * - VDD
      - 3.1
-     - 12.8
-     - 2.04%
-     - 6.1
-     - 0.96%
+     - 13.9
+     - 2.20%
+     - 5.0
+     - 0.80%
    * - VSS
      - 3.1
-     - 13.1
-     - 2.07%
-     - 5.8
-     - 0.93%
+     - 16.1
+     - 2.55%
+     - 2.8
+     - 0.45%
 
 .. end ir-drop
 
 .. begin ir-estimate
 
-.. list-table:: The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V (signoff-release-11, e481e9c)
+.. list-table:: The router's own drop estimate at an activity of 0.1 on every net, at 0.70 V (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - rail
@@ -578,43 +578,43 @@
      - worst drop (mV)
      - worst drop
    * - VDD
-     - 564
-     - 15.0
-     - 319.0
-     - 45.62%
+     - 559
+     - 14.9
+     - 247.0
+     - 35.31%
    * - VSS
-     - 564
-     - 14.8
-     - 235.0
-     - 33.57%
+     - 559
+     - 15.2
+     - 330.0
+     - 47.10%
 
 .. end ir-estimate
 
 .. begin power
 
-.. list-table:: Power of the workload at SS (0.63 V, 100 C), mW (signoff-release-11, e481e9c)
+.. list-table:: Power of the workload at SS (0.63 V, 100 C), mW (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 102.2
+     - 101.1
    * - SRAMs (estimate)
      - 51.3
    * - flops
-     - 26.1
+     - 26.2
    * - logic
-     - 14.6
+     - 14.7
    * - clock tree
-     - 10.2
+     - 8.9
    * - leakage, part of the above
-     - 5.1
+     - 5.2
 
 .. end power
 
 .. begin mean-arrival
 
-.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-11, e481e9c)
+.. list-table:: Mean clock arrival at the registers, midway between early and late, mode func, ps (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - clock
@@ -622,31 +622,31 @@
      - TT
      - FF
    * - ``clk``
-     - 279.3
-     - 210.8
-     - 174.1
+     - 260.9
+     - 197.5
+     - 163.6
    * - ``ring_clk``
-     - 78.9
-     - 59.7
-     - 49.3
+     - 57.3
+     - 43.2
+     - 35.7
 
 .. end mean-arrival
 
 .. begin views
 
-.. list-table:: Views in the build's views folder, MB (signoff-release-11, e481e9c)
+.. list-table:: Views in the build's views folder, MB (signoff-release-15, 2ae7f0d)
    :header-rows: 1
 
    * - file
      - size
    * - ``eridanus.gds``
-     - 206.9
+     - 217.2
    * - ``eridanus.lef``
      - 0.1
    * - ``eridanus.v``
-     - 25.4
+     - 27.9
    * - ``eridanus.spef``
-     - 235.4
+     - 255.9
    * - ``eridanus_ss.lib``
      - 1.0
    * - ``eridanus_tt.lib``

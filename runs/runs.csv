@@ -75,3 +75,4 @@ record-14,2026-12-26,d6d6e0a,ident-2's build,signoff --only size placement routi
 signoff-release-14,2026-12-26,9dd7b34,RTL LANES=24 release 1.7 with the hopping identity (release bars),signoff FAIL (28 passed; rtl: the check's reading of the RTL left a memory cell of cand_identity's unpacked mask array that no Liberty maps); DEF as ident-2; setup 14.5 ps; 111 min 40 s,14.5,0,7.0,644,0,130251,23359
 ident-3,2026-12-26,uncommitted (as 2ae7f0d without its comment),RTL LANES=24 with the identity search's masks as one packed vector,6_eco (register names changed; +1.8 ps after the tree; 669 and 633 gcell edges; ECO +0.2 then +8.8 then +13.7 ps and +14.0 after its last round; hold 7.08 ps),14.01,0,7.08,669,,130251,
 record-15,2026-12-26,2ae7f0d,ident-3's build (final DEF byte-equal to signoff-release-15's),signoff --only size placement routing power slack constrained exceptions sdc --record (setup 14.2 ps func SS; hold 7.0 ps; 101.05 mW; 93001 endpoints under exceptions),14.23,0,7.04,669,,130251,23345
+signoff-release-15,2026-12-26,2ae7f0d,RTL LANES=24 release 1.7 (release bars),SIGNOFF PASS (29 passed; 2 h 7 min; own checks passed: scan shift; four-state on both netlists; three proofs exit 0; 2 h 18 min in all); DEF byte-equal to ident-3; 101.05 mW; IR 2.55%; coverage 98.6/97.3; mutants 26 of 30 and 19 of 20,14.23,0,7.04,669,0,130251,23345

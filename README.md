@@ -14,42 +14,46 @@ times on the chip.
 
 ![Clock tree: the routed clock nets with their buffers and gates over the macros](runs/eridanus_clock.png)
 
-The pictures are of the layout of run `signoff-release-11` (release 1.6), drawn by `make image` in its build.
+The pictures are of the layout of run `signoff-release-15` (release 1.7), drawn by `make image`
+in the build `ident-3`, whose final DEF is byte-equal to that run's.
 
-**Status.** Release 1.6 (commit e481e9c, run `signoff-release-11`) is signed off: `make
-signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone of e481e9c with an empty build
+**Status.** Release 1.7 (commit 2ae7f0d, run `signoff-release-15`) is signed off: `make
+signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone of 2ae7f0d with an empty build
 folder ended `SIGNOFF PASS eridanus: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults` 2 h 59 min after the start, and the own checks that `make signoff` runs after
-it (scan shift through all 16 chains, the four-state check on the synthesized and the routed
-netlist, and the three equivalence proofs, each exit 0) passed in the same run, 3 h 17 min in
-all. Release 1.6 is release 1.5 with the hop estimate mended: each detection votes
-for the hops that refer it to the start symbol's detections of its PRB and group, weighted by
-their antenna signatures, so format 1 users of equal energy 6, 4 or 3 shifts apart keep their
-own symbols. Four bench cases that fail on release 1.5 pass on it. Its final DEF is byte-equal
-to that of the working build `vote-1`. Records [Release 1.6](runs/release_1_6.rst), [Release
-1.5](runs/release_1_5.rst), [Release 1.4](runs/release_1_4.rst), [Hold buffers and clock tree
-of release 1.3](runs/clock_hold_breakdown.rst), [Release 1.3](runs/release_1_3.rst), [Power
-recovery](runs/power_recovery.rst), [Release 1.2](runs/release_1_2.rst) and [Release
-1.1](runs/release_1_1.rst). Aims missed in release 1.6 are listed below with their figures:
-the skew of `clk` (46.3 ps at SS, 34.9 ps at FF), the port registers (16.2 ps against 14.6),
-the first global route (567 gcell edges against 540), the placed cells (132,713 against
-129,000) and DRC coverage.
+levels, faults` 2 h 7 min after the start, and the own checks that `make signoff`
+runs after it (scan shift through all 16 chains, the four-state check on the synthesized and
+the routed netlist, and the three equivalence proofs, each exit 0) passed in the same run,
+2 h 18 min in all. Release 1.7 is release 1.6 with four mends of the RTL:
 
-**Release 1.7 candidate, not signed off.** Commit 1131b1d mends the noise floor (a PRB that
-the format 2 search finds to hold DMRS gives the floor no sample) and the hop vote's reference
-list (with both domains on, each keeps 8 of its 16 places). Its release run
-`signoff-release-12` (`make signoff SIGNOFF_FLAGS=--release FLOW_THREADS=8` in a fresh clone
-with an empty build folder) ended `SIGNOFF FAIL eridanus (not signed off): 27 passed; failed:
-goals, record` after 2 h 55 min. Setup in mode func at SS is +4.2 ps against the goal of
-+11.9 ps, and the record was not renewed from the new layout (endpoints under exceptions 82,258
-against the recorded 82,033). The own checks of `make signoff` did not run. Release 1.6 below
-stays the signed-off release, and the figures of the table below are still its own. Record:
-[Release 1.7 candidate](runs/release_1_7_candidate.rst).
+- the noise floor takes no sample from a PRB that the NR format 2 search finds to hold DMRS
+  (a22607e), and a sample above twice the floor lifts it by `ceil(F / 1024)` at most
+  (e82078a), so shared-channel data, crowded groups and unfound format 2 users no longer
+  lift it above the users;
+- the hop vote keeps 8 of its 16 reference places for each domain when both are on (af270be);
+- a tied hop estimate waits until the cell's hopping identity, found from the slot's votes,
+  decides it, and the event queue holds 48 events (05558ff, 2ae7f0d), so two users of one PRB
+  and group with channels alike up to a common phase keep their own symbols.
+
+Seven bench cases fail on the RTL before their mend (three of them on release 1.6 itself) and pass on it, and no listed miss is left. The judge's
+share-test bounds moved one stage earlier (c766eb6) and the ECO stage feeds soft_mrc's
+estimate gate one tree buffer higher (1131b1d), which took setup from +3.8 ps to +14.2 ps.
+The first release run of this RTL, `signoff-release-14` (9dd7b34), failed only the check
+`rtl` on a memory that its reading of the RTL could not map, mended in 2ae7f0d. Records
+[Release 1.7](runs/release_1_7.rst), [Release 1.7 candidate](runs/release_1_7_candidate.rst),
+[Release 1.6](runs/release_1_6.rst), [Release 1.5](runs/release_1_5.rst), [Release
+1.4](runs/release_1_4.rst), [Hold buffers and clock tree of release
+1.3](runs/clock_hold_breakdown.rst), [Release 1.3](runs/release_1_3.rst), [Power
+recovery](runs/power_recovery.rst), [Release 1.2](runs/release_1_2.rst) and [Release
+1.1](runs/release_1_1.rst). Aims missed in release 1.7 are listed below with their figures:
+the skew of `clk` (48.3 ps at SS, 37.8 ps at FF), the port registers (17.5 ps against 14.6),
+the first global route (669 gcell edges against 540), the placed cells (145,305 against
+129,000) and DRC coverage.
 
 Releases are named by commit, since a checkout of the landed branch carries no tags:
 
 | release | commit | run | supply grid |
 |---|---|---|---|
+| 1.7 | 2ae7f0d | `signoff-release-15` | as 1.1; noise floor limit, hop estimate decided by the cell's hopping identity |
 | 1.6 | e481e9c | `signoff-release-11` | as 1.1; hop estimate votes by PRB, group and antenna signature |
 | 1.5 | 15f8efe | `signoff-release-10` | as 1.1; seven RTL faults mended, drop at SS, scan_en timed in mode shift |
 | 1.4 | 32ec302 | `signoff-release-8` | as 1.1; clock tree planned, hold repaired on the routed stages (4,101 hold buffers against 10,448) |
@@ -58,43 +62,44 @@ Releases are named by commit, since a checkout of the landed branch carries no t
 | 1.1 | 6c2b01b | `signoff-release-5` | M8 and M9, via stacks only |
 | 1.0 | c3637d7 | `signoff-release-4` | M8 and M9 over thin M7 straps ([Release 1.0](runs/release.rst)) |
 
-To build an earlier release, clone the repository, check out its commit (e481e9c for release
-1.6, 15f8efe for release 1.5, 32ec302 for release 1.4, 2d13d87 for release 1.3, 9b44ffc for release 1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
+To build an earlier release, clone the repository, check out its commit (2ae7f0d for release
+1.7, e481e9c for release 1.6, 15f8efe for release 1.5, 32ec302 for release 1.4, 2d13d87 for release 1.3, 9b44ffc for release 1.2, c3637d7 for release 1.0), link an empty `build/` and run `make signoff
 SIGNOFF_FLAGS=--release FLOW_THREADS=8`. Its layout and its figures are those of its run.
 
 ## Targets and results
 
-Figures come from run `signoff-release-11`, `make signoff` with the release bars from a clean
-clone of commit e481e9c (release 1.6), unless the last column says otherwise (records in
-[runs](runs/), [Release 1.6](runs/release_1_6.rst) and the earlier release records). Release
-1.5's figures are in parentheses. `LANES` = 24.
+Figures come from run `signoff-release-15`, `make signoff` with the release bars from a clean
+clone of commit 2ae7f0d (release 1.7), unless the last column says otherwise (records in
+[runs](runs/), [Release 1.7](runs/release_1_7.rst) and the earlier release records). The
+build `ident-3` has the same final DEF, byte for byte. Release 1.6's figures are in
+parentheses. `LANES` = 24.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-11 |
-| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.4 ps (func; +14.2), +4,136 ps (shift; +4,107) | signoff-release-11 |
-| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +6.7 ps (FF; +7.0), +20.1 ps (SS; +18.0) | signoff-release-11 |
-| hold buffers | aim <= 7,000 | 3,687 (4,712) | vote-1 build (same DEF), `make clock-breakdown` |
-| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 46.3 ps at SS (54.2), missed; 37.4 ps at TT (48.1); 34.9 ps at FF (47.2), missed | vote-1 build (same DEF) |
-| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-11 |
-| registers on port paths to mean clock arrival, mode func | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 16.2 ps (17.0), aim missed | vote-1 build (same DEF), `make clock-report` |
-| clock-pin slew at TT | 60 ps | 39.2 ps (54.5) | vote-1 build (same DEF), `make clock-report` |
-| SLVT share of cells | <= 25% | 16.6% (22,012 of 132,713) | vote-1 build (same DEF), `make checks` |
-| static IR drop per rail at SS (0.63 V, 100 C), feed points 40 um apart at most | <= 3%, 18.9 mV | 2.07% VSS (13.1 mV), 2.04% VDD (12.8 mV); estimate, SRAMs typical only (release 1.5: 2.06%, 13.0 mV) | signoff-release-11 |
+| clock | 678.2 ps (1474.56 MHz) | met in mode func at SS, TT and FF | signoff-release-15 |
+| setup slack, SS 0.63 V 100 C, 5% OCV, 20 ps uncertainty | >= 0; release aim +11.9 ps (goal) | +14.2 ps (func; +14.4), +4,033 ps (shift; +4,136) | signoff-release-15 |
+| hold slack, SS and FF, 8 ps uncertainty | >= the 6 ps reserve for flat timing at the top (goal) | +7.0 ps (FF; +6.7), +19.6 ps (SS; +20.1) | signoff-release-15 |
+| hold buffers | aim <= 7,000 | 4,635 (3,687) | ident-3 build (same DEF), `make clock-breakdown` |
+| skew of `clk`, late arrivals with derates (`make clock-report`) | aim <= 34.1 ps at SS, <= 30 ps at FF | 48.3 ps at SS (46.3), missed; 39.0 ps at TT (37.4); 37.8 ps at FF (34.9), missed | ident-3 build (same DEF) |
+| port budgets from the mean clock arrival | RE in 270, LLR in 340, forward out 340, reports out 300, ring 5,000 ps | met (sign-off slack check) | signoff-release-15 |
+| registers on port paths to mean clock arrival, mode func | 30 ps (the sign-off command applies 33.9 ps); aim <= 14.6 ps | 17.5 ps (16.2), aim missed | ident-3 build (same DEF), `make clock-report` |
+| clock-pin slew at TT | 60 ps | 46.5 ps (39.2) | ident-3 build (same DEF), `make clock-report` |
+| SLVT share of cells | <= 25% | 16.0% (23,243 of 145,305) | ident-3 build (same DEF), `make checks` |
+| static IR drop per rail at SS (0.63 V, 100 C), feed points 40 um apart at most | <= 3%, 18.9 mV | 2.55% VSS (16.1 mV), 2.20% VDD (13.9 mV); estimate, SRAMs typical only (release 1.6: 2.07%, 13.1 mV) | signoff-release-15 |
 | RE forward latency | <= 5 cycles, equal on every beat | 3 cycles, asserted on every beat | bench, every run |
 | correlator cycles per RE pair, full-carrier symbol | <= 15 (carrier: 16) | 15.00 | bench `test=workload` |
 | arithmetic | bit-exact to the model, 24-bit accumulators, truncated 32-bit energies | met: energies are the 24-bit accumulators squared, summed and truncated (Specification, Detector) | bench, every run |
-| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | vote-1 build (same DEF), `make checks` |
-| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | vote-1 build (same DEF), `make checks` |
-| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 132,713 (127,998; 119,060 synthesized), aim missed | signoff-release-11 |
-| gcell edges over capacity, first global route and after repair | aim <= 540 | 567 and 529 (476 and 419), first global route over the aim | vote-1 build (same DEF), route log |
-| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-11 |
-| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in 6 further draws; 310 windows in all, 140 not checked) | signoff-release-11; further draws in [Release 1.6](runs/release_1_6.rst) |
-| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-11 |
-| coverage, lines and branches | >= 90% | 98.7%, 97.1% | signoff-release-11 |
-| mutants caught, all and control draws | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff-release-11 |
-| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-11, `make signoff` |
-| power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 102.2 mW (estimate; release 1.5: 101.5 mW) | signoff-release-11 |
+| scripted registers from their sites after detailed placement | <= 1 um | 0.000 um (6,678 registers) | ident-3 build (same DEF), `make checks` |
+| starting utilization, outline | 62%, 2:1, fixed at RTL freeze | 62.14% at the freeze (bcb04cf); outline 294.84 x 147.42 um core held | ident-3 build (same DEF), `make checks` |
+| placed cells | about 86,000 planned; budget 114,217 synthesized (Specification, Cell budgets); aim <= 129,000 | 145,305 (132,713; 130,251 synthesized), aim missed | ident-3 build (same DEF), `make checks` |
+| gcell edges over capacity, first global route and after repair | aim <= 540 | 669 and 633 (567 and 529), both over the aim | ident-3 build (same DEF), route log |
+| signals on M1 to M7, power on M8 and M9 | | signals M2 to M7; power on M8 and M9, with only the landings of its via stacks on M3 to M7 (`scripts/check_floorplan.py`) | signoff-release-15 |
+| router and DRC violations (non-stock rules) | 0 | 0 and 0 (DRC on the default 90 of 450 windows; 0 in 4 further draws; 277 windows in all, 173 not checked) | signoff-release-15; further draws in [Release 1.7](runs/release_1_7.rst) |
+| LVS (metal and vias traced to every pin) | pass | pass | signoff-release-15 |
+| coverage, lines and branches | >= 90% | 98.6%, 97.3% (98.7%, 97.1%) | signoff-release-15 |
+| mutants caught, all and control draws | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 (27 of 30, 19 of 20) | signoff-release-15 |
+| equivalence, routed netlist to RTL (`make equiv`) | all three proofs exit 0 | exit 0, exit 0, exit 0 | signoff-release-15, `make signoff` |
+| power, workload at SS (0.63 V, 100 C), the sign-off configuration's power corner | at most 130 mW (goal of the sign-off configuration) | 101.05 mW (estimate; release 1.6: 102.21 mW) | signoff-release-15 |
 
 ## Building and testing
 
@@ -129,11 +134,12 @@ and with two jobs in place of three 1,937 s.
 The sizing parameter `LANES` sets the correlator's rows of 12 lanes. At the smallest lane count
 in range, 24, the block tests one RE pair against all 360 hypotheses every 15 cycles, within
 the 16 cycles a 273-PRB carrier at 30 kHz allows, and synthesis of the release commit gives
-119,060 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
+130,251 cells ([Lane count](runs/lane_count.rst) for the first synthesis at 24 and 48 lanes).
 The cell budget of each unit is restated in the specification (Cell budgets) from the
 synthesis of commit 134ab5f, 114,217 cells; releases 1.1 and 1.2 are 974 cells under it, and
 release 1.3, with its 35 new clock gates, 844. Release 1.6, with the hop vote, is 4,843 cells
-over it.
+over it, and release 1.7, with the hopping-identity search and the 48-place event queue,
+16,034.
 
 ## RTL freeze
 
@@ -233,12 +239,12 @@ times the whole layout at once.
 
 ## Open items
 
-- Size: the block has 132,713 placed cells (119,060 synthesized; 134,119 and 119,040 in the
-  release 1.7 candidate) at the smallest lane count,
+- Size: the block has 145,159 placed cells (130,251 synthesized) at the smallest lane count,
   against about 86,000 planned and the aim of 129,000. The exact detector energies of the
   arithmetic requirement took the detector from 12,721 to 26,636 synthesized cells, the
   correlator grew by 2,700 cells because the detector now reads the upper accumulator bits,
-  and the hop vote of release 1.6 took candidates and reports from 12,873 to 18,535. The budgets are
+  the hop vote of release 1.6 took candidates and reports from 12,873 to 18,535, and the
+  hopping-identity search and event queue of release 1.7 to 28,046. The budgets are
   restated per unit in the specification (Cell budgets); closing the gap to the plan needs
   architecture changes ([Area of the polar decoder and the correlator lanes](runs/area.rst)).
   The synthesized count is past the 110,000 cells near which the sign-off command's memory
@@ -267,21 +273,19 @@ times the whole layout at once.
   events (Specification, Candidates and reports, Cyclic-shift hop estimate and Event queue).
   When detection is turned off and on again while a symbol waits, the block drops the
   waiting detections and the model refers them at the next slot; no case does this.
-- Clock tree: each new netlist gives a different tree. Skew of `clk` is 46.3 ps at SS and
-  34.9 ps at FF (54.2 and 47.2 in release 1.5, 40.2 and 30.0 in release 1.4), against the aims
-  of 34.1 and 30; the registers on port paths lie 16.2 ps from the mean arrival against the aim
-  of 14.6. No run went into it. On the release 1.7 candidate's layout the skew is 45.7 ps at SS
-  and 33.3 ps at FF and the port registers lie 12.2 ps from the mean.
-- Setup of the release 1.7 candidate: +4.2 ps at sign-off against the goal of +11.9 ps. Its
-  tree left soft_mrc's product registers (`m1_real`, `m1_imag`) early against their launch
-  registers; the ECO step that feeds the unit's estimate gate one tree buffer higher took the
-  products from -16.3 to +3.8 ps at the flow's extraction, and the paths into the gate's own
-  registers then have about 5 ps, so that step is spent. The next paths (polar path writes,
-  the detector's noise threshold, correlator accumulators) lie at about +10 ps. The sign-off
-  record is to be renewed from the layout that closes.
-  In release 1.4 the best tree (`tree-1`, 25.3 ps at SS) came at 659 gcell edges over
-  capacity, and the ECO's moves of clock cells beside the SRAMs, which the static drop needs,
-  cost about 7 ps ([Release 1.4](runs/release_1_4.rst)).
+- Clock tree: each new netlist gives a different tree. Skew of `clk` is 48.3 ps at SS and
+  37.8 ps at FF (46.3 and 34.9 in release 1.6, 54.2 and 47.2 in release 1.5, 40.2 and 30.0 in
+  release 1.4), against the aims of 34.1 and 30; the registers on port paths lie 17.5 ps from
+  the mean arrival against the aim of 14.6. No run went into it. In release 1.4 the best tree
+  (`tree-1`, 25.3 ps at SS) came at 659 gcell edges over capacity, and the ECO's moves of
+  clock cells beside the SRAMs, which the static drop needs, cost about 7 ps ([Release
+  1.4](runs/release_1_4.rst)).
+- Setup margin: +14.2 ps at sign-off against the goal of +11.9 ps. The layouts of this
+  release moved from +3.8 to +14.2 ps through two RTL-side causes (soft_mrc's estimate gate
+  fed one tree buffer higher by the ECO, the judge's share tests one stage earlier); the
+  next paths of the candidate (polar path writes, the detector's noise threshold,
+  correlator accumulators) lay at about +10 ps at the flow, and a new netlist can bring them
+  back.
 - Noise floor start: with a one-PRB PUCCH region the start symbol's only sample is not ready
   when the next symbol starts, so the floor loads in the third symbol, and a region whose
   every PRB carries users that the share tests reject never loads it. Both are stated in the
@@ -308,18 +312,26 @@ times the whole layout at once.
   RM decoder basis equal the model's (Verification, section "Standard tables"). Of the
   1,080 changes of one entry to another phi value in each table, 8 (NR) and 99 (LTE) would
   keep every property.
-- Mutants: of the release 1.6 draw over all modules 27 of 30 are caught (the bar is 85%), and
-  of the control draw 19 of 20. The release 1.7 candidate's run drew the same survivors. The hop vote's unit renumbered the draw, so the survivors are
-  new ones, and none of them has been answered with a better test yet:
+- Mutants: of the release 1.7 draw over all modules 26 of 30 are caught (the bar is 85%, 26 of
+  30), and of the control draw 19 of 20 (`signoff-release-15`; `signoff-release-14` drew the
+  same survivors). The new units renumbered the draw, and none of the survivors has been
+  answered with a better test yet:
   - 5: bit 2 of `final_slot` inverted in `final_slot < 4'd8` (`polar_control`). By reading,
     if `final_slot` never exceeds 7, the comparison holds either way, which would make it an
     equal mutant; not proved.
-  - 15: bit 17 of the sent-report count's carry test stuck at 0 (`cand_pkg`, used by
+  - 16: bit 17 of the sent-report count's carry test stuck at 0 (`cand_pkg`, used by
     `rpt_output`). It shows only after 2^17 reports, past every bench run; the report count
     unit test that CI runs carries the count past bit 18, but was not run against this mutant.
-  - 27: bit 7 of the candidate table's request index inverted (`cand_update`). By reading, it
-    moves every key to another index alike, which changes only the order of table reports,
-    which the interface leaves free; not proved.
+  - 23: bit 2 of the judge's single-group bound `T - (T >> a)` inverted (`det_select`). It
+    moves the bound by 4 energy units, which changes a decision only where a group's energy
+    lies within 4 units of its share bound; no case puts one there. A unit case with an
+    energy on the bound is the test it needs; not written.
+  - 26: the reset term of the clock gate of event queue place 18 stuck at 1 (`cand_queue`), so
+    that gate stays open. By reading, the place then takes every later push and loses an
+    entry that waits there; no bench run had an entry waiting in place 18 while later events
+    were pushed, since where the write pointer stands depends on all events since reset. A
+    queue unit test that fills every place behind a waiting head is the test it needs; not
+    written.
   - control 91: as in release 1.5, proved equal by an open model checker in an earlier release.
   Verification, section "Mutation check", describes the earlier draws.
 - SRAM clock gate mutants: a mutant that ties an SRAM gate's enable or test enable to 1, or
@@ -328,14 +340,12 @@ times the whole layout at once.
   that the sign-off command's mutant draw runs, cannot kill such a mutant; the unit bench
   `tests/unit/sram_gate` counts the gated edges and kills each of them. No such mutant was in
   the release run's draw (Design review, SRAM clock gate review, G3 and G15).
-- DRC: on the release 1.7 candidate's layout, the default draw of `signoff-release-12` and
-  draws with seeds 1 to 8 on the build of `feed-1` found no violation, 335 of 450 windows in
-  all (Release 1.7 candidate). For release 1.6: the sign-off deck ran on its default draw of
-  90 of the 450 windows of the release 1.6
-  layout and on six further draws of the same layout (seeds 1 to 6, on the build of `vote-1`),
-  all without a violation. Together they checked 310 windows (68.9%), counted by
-  `scripts/drc_windows.py`, short of the 90% (405) aimed at. A draw takes about 35 to 45
-  minutes at three jobs on this machine.
+- DRC: on the release 1.7 layout the sign-off deck ran on its default draw of 90 of the 450
+  windows and on four further draws (seeds 1 to 4, on the build of `ident-3`), all without a
+  violation. Together they checked 277 windows (61.6%), counted by `scripts/drc_windows.py`,
+  short of the 90% (405) aimed at. Six draws on the superseded layout of `ident-2` (304
+  windows) found none either ([Release 1.7](runs/release_1_7.rst)). A draw takes about 30
+  minutes at two jobs on this machine.
 - SRAM timing, power and drop rest on typical-only views. The kit's behavioural model of
   `fakeram_256x64` ORs each write into the stored word, sets `rd_out` unknown on an edge with
   `ce_in` low and loads the old word on a write; the project's models, which the benches use,
